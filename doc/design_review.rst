@@ -1,0 +1,184 @@
+==========================
+Lenham-DBP design review
+==========================
+
+The plan was reviewed before design work by reviewers who had no part in it,
+working concrete cases through it. Findings DR-1 to DR-10 come from the
+review of the first architecture. DR-11 to DR-13 come from a second review
+of the changed architecture. Severity is high for wrong function, lost data
+or a missed target, medium for a check that would pass on a faulty design,
+and low for a margin.
+
+The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 27 7 24 21 10
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run that shows it
+     - Result
+   * - DR-1 Request priority starves updates
+     - A request stream to one bank (constant ``addr[7:6]``) reads its
+       counter macro every cycle. That bank's updates never get a cycle, its
+       credits run out, the ingress head blocks and ``ntc_credit`` stops for
+       all four banks. A debug read of that bank holds ``ahb_hreadyout`` low
+       as long.
+     - high
+     - Starvation guard. A bank whose oldest pending notice update or debug
+       read has waited 16 cycles makes the spine hold ``req_ready`` low for
+       two cycles, which gives every bank a read and a write slot.
+     - Bench run with a one-bank request stream and notices to all banks.
+       Assertions bound every access's wait and the credit gap, and the
+       debug read completes.
+     - not yet run
+   * - DR-2 Read-modify-write window on a shared row
+     - Fills to entries 8 and 9 of one bank (lanes 0 and 1 of row 2 of
+       ``u_sig_ram0``) arrive back to back. The second reads before the first
+       writes and writes lane 0 back invalid, so a later evict of entry 8
+       trains nothing. An increment of counter 0x123 and a decrement of 0x125
+       (both row 0x12) lose one the same way.
+     - high
+     - Every read-modify-write holds its row from read to write on each
+       macro. A later access to a row in flight takes the merged row from
+       the earlier update, or waits. Merged rows wait in a write buffer, and
+       reads are bypassed from it.
+     - Bench runs with back-to-back updates to different lanes and counters
+       of one row, checked against the model. A planted fault that removes
+       the row hold fails the bench.
+     - not yet run
+   * - DR-3 Latency table omitted the spine-side port register
+     - With every partition port registered on both sides, the table missed
+       the spine-side prediction register and counted a repeater stage once,
+       though it sits on the way up and the way down: 11 cycles against the
+       limit of 10.
+     - high
+     - Bypass, nibble select and thresholds in one cycle before the bank
+       output register. Seven edges, nine with a repeater stage each way.
+     - ``FIGURE pred_latency_cycles`` in every bench run, held to 10 at most
+       by the goal, on the RTL and in gate simulation of the final netlists
+       with scan.
+     - not yet run
+   * - DR-4 Credits granted twice around memory test
+     - Reset, initialisation and eight credits; the tile raises and drops
+       ``tst_mbist_mode``; re-initialisation returns eight more. The sender
+       holds 16 credits for an 8-entry queue and a burst loses 8 notices. A
+       notice pending when the test starts has nowhere to go.
+     - high
+     - Credits are granted once per reset. On entry the spine stops notices
+       and requests, and the engines start once every bank is idle. Held
+       notices go on after re-initialisation.
+     - Bench run of reset, traffic, memory test and traffic. The sender
+       model asserts that it never holds more than 8 credits and that no
+       notice is lost, and the model matches after the test.
+     - not yet run
+   * - DR-5 Test-mode inputs passed through port registers
+     - Registered ``tst_scan_en`` and ``tst_scan_mode`` are scan flops and
+       carry pattern bits in shift. Clock-gate test enables drop, gated
+       groups miss shift edges, and the macro enable hold-off lifts, so
+       shift writes the macros.
+     - high
+     - The three ``tst_`` mode inputs are static test nets, never registered,
+       buffered to every scan multiplexer, clock gate and macro enable gate,
+       and timed in shift.
+     - Chain flush of every chain in shift on the final netlists, with the
+       macro enables asserted off throughout.
+     - not yet run
+   * - DR-6 Memory test started on an edge of a static pin
+     - The tile sets ``tst_mbist_mode`` high and then releases reset. No rise
+       follows, so the test never starts and ``tst_mbist_done`` stays low.
+       The collars route the initialisation writes to idle engines, and the
+       banks report initialised with nothing written.
+     - high
+     - The test starts on the level: pin high and no test finished since
+       the pin was last low. Initialisation runs only in function, after
+       reset with the pin low and after each test.
+     - Bench runs with the pin held high through reset and raised after
+       traffic; both report done and pass. A planted stuck bit in one macro
+       model sets exactly that macro's fail bit.
+     - not yet run
+   * - DR-7 IR drop limit not split between the levels
+     - A limit of 3% at both levels lets a bank cell see 3% in the top grid
+       and 3% in its own, 6% in all, with both checks passing.
+     - medium
+     - 1% inside the bank, fed at its M6 pins; 2% in the top grid from the
+       stated bump positions to each bank's pins and the spine's cells.
+     - Sign-off ir at both levels.
+     - not yet run
+   * - DR-8 Cell ceiling allows three times the estimate
+     - A ceiling of 44,000 cells per bank, with the size check's factor of
+       1.5, lets a synthesised bank of 66,000 cells pass.
+     - low
+     - Not adopted. The ceiling is twice each level's estimate because
+       synthesis settings alone move the count by half. The planned size is
+       held by the count at the first synthesis, with ``UPD_DEPTH`` set within
+       4 to 16 to come nearest 22,000 placed cells per bank, and by the die
+       area that 52% utilization gives at RTL freeze.
+     - Cell counts of the first synthesis and the first placement against
+       22,000 and 14,000, in the targets table of the Lenham-DBP plan.
+     - not yet run
+   * - DR-9 Macro power counted twice
+     - Sign-off adds the fixed macro power to each macro's own Liberty power.
+       The kit views charge 1.345 pJ per clock edge, so a 256x64 is taken at
+       about 6 mW and a 128x64 at about 8 mW: 34 mW per bank against 13 mW.
+     - medium
+     - The flow and sign-off read run-time copies of the kit's Liberty with
+       the power groups removed and the timing unchanged, made by a script of
+       the project.
+     - Sign-off power report gives 3.0 and 2.0 mW per instance. The script's
+       own test fails on a view that still carries power.
+     - not yet run
+   * - DR-10 Five macros do not fit one column at the bank edge
+     - 3 x 42.0 + 2 x 33.6 = 193.2 um against a bank at most about 135 um
+       tall. A 6 um channel in front of a pin edge gets no well taps and
+       holds neither the collars nor the hold buffers.
+     - high
+     - Two columns: the three 256x64 at the outer edge, the two 128x64 at
+       least 16 um in front of their pin edge. A channel that holds cells is
+       at least 16 um wide.
+     - Floorplan script's geometry report and the layout picture; sign-off
+       placement (taps) on the bank.
+     - not yet run
+   * - DR-11 Bank select constant at one home
+     - Lines interleave over the 64 home nodes by ``addr[5:0]``, so at one
+       home the bank select ``addr[1:0]`` never changes. One bank took all
+       traffic, and most notices failed the index check, since their
+       ``ntc_idx[1:0]`` differed from that constant.
+     - high
+     - Bank select is ``addr[7:6]``, the index check compares ``ntc_idx[1:0]``
+       with ``addr[7:6]``, and the hashes take ``addr[39:8]``. The workload
+       run uses one home's addresses.
+     - Workload run with ``addr[5:0]`` constant: throughput figures at least
+       1,000 per 1,000 cycles, no mismatch counted, requests spread over the
+       four banks.
+     - not yet run
+   * - DR-12 ``tst_mbist_mode`` unsynchronised and switching live collars
+     - The pin changes with no relation to ``mesh_clk``. It reached the test
+       controller's flops unsynchronised and switched the collars while the
+       function had macro accesses in flight, which can corrupt a row or
+       start the engines in some banks only.
+     - high
+     - One two-flop synchroniser in the top. The registered ``bist_mode``
+       selects the collars and changes only with every macro enable off,
+       after the banks report idle. The top starts initialisation after
+       ``bist_mode`` has fallen.
+     - Sign-off crossings on the synchroniser. Bench runs that raise and
+       drop the pin during traffic, with an assertion that ``bist_mode``
+       changes only with every macro enable off; the model matches after
+       the test.
+     - not yet run
+   * - DR-13 Sampler decrements trip the starvation guard
+     - With one request and one evict per bank every four cycles and every
+       request hitting, a decrement with its own read and write needs five
+       counter macro cycles in four. The backlog made updates wait 16
+       cycles, and the guard lowered ``req_ready`` under spread traffic.
+     - high
+     - A decrement reuses its request's row read and needs only a
+       write-buffer slot. It never waits and never counts toward the guard.
+       With no slot free it is dropped and counted in ``DROPPED_DECS``.
+     - Workload run with the heavy evict-and-hit mix checks ``GUARD_COUNT``
+       = 0 and the throughput figures.
+     - not yet run

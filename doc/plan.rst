@@ -1,0 +1,1048 @@
+=================
+Lenham-DBP plan
+=================
+
+1 Scope
+=======
+
+Lenham-DBP is the dead-block predictor of one home node of a server LLC. For
+each read request it answers dead, live or no-prediction, so that the home
+node can start a speculative memory read before its 12-cycle directory lookup
+resolves. Fill and last-copy eviction notices from the same home node train
+it. The processor has 64 home nodes on its mesh, each with one predictor.
+
+The design has two levels. The top level ``lenham_dbp`` holds the spine
+(request and notice steering, the register interface, the memory-test
+controller and the test access). The partition ``dbp_bank`` is hardened once
+and placed four times as ``u_bank0`` to ``u_bank3``, with no parameter
+override at the top. Each bank holds five SRAM macros, 20 in all. The kit is
+ASAP7 and the only clock, ``mesh_clk``, runs at 1.1 GHz (909 ps).
+
+The planned size is 22,000 placed cells per bank and 14,000 in the top, about
+102,000 in all. The requirements are those of the Lenham-DBP implementation
+specification. Port and register behaviour is specified in the Lenham-DBP
+interface specification.
+
+2 Function
+==========
+
+2.1 Hash input
+--------------
+
+Each home node sees one value of ``addr[5:0]``, and ``addr[7:6]`` selects the
+bank (Lenham-DBP interface specification, section 3). The hashes below take
+the line address bits above the bank bits as their input::
+
+  h[31:0] = addr[39:8]
+
+2.2 Signature fold
+------------------
+
+The spine folds the 16-bit PC hash and ``h`` into a 12-bit signature, the same
+way for requests and fills::
+
+  sig[11:0] = pc[11:0] ^ {8'h00, pc[15:12]} ^ h[11:0] ^ h[23:12] ^ {4'h0, h[31:24]}
+
+2.3 Sampler key
+---------------
+
+The spine computes a 25-bit sampler key from ``h`` alone::
+
+  row [6:0] = h[6:0]   ^ h[13:7]  ^ h[20:14] ^ h[27:21] ^ {3'b000, h[31:28]}
+  pos0[5:0] = h[5:0]   ^ h[16:11] ^ h[27:22]
+  pos1[5:0] = h[10:5]  ^ h[21:16] ^ {2'b00, h[31:28]}
+  pos2[5:0] = h[15:10] ^ h[26:21] ^ {h[0], h[31:27]}
+  key[24:0] = {pos2, pos1, pos0, row}
+
+The mask of a key is the 64-bit word with bits ``pos0``, ``pos1`` and ``pos2``
+set. It has one, two or three bits set, since positions can coincide.
+
+2.4 Table layouts
+-----------------
+
+Each bank holds three tables. Their layouts in the macros are given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Table
+     - Macros
+     - Layout
+   * - Counters
+     - ``u_ctr_ram``
+     - 4,096 four-bit saturating counters. Counter ``s`` is row ``s[11:4]``,
+       bits ``[4*s[3:0]+3 : 4*s[3:0]]``.
+   * - Fill signatures
+     - ``u_sig_ram0``, ``u_sig_ram1``
+     - 2,048 entries of 16 bits. Entry ``e`` is in ``u_sig_ram{e[10]}``, row
+       ``e[9:2]``, lane ``e[1:0]`` at bits ``[16*lane+15 : 16*lane]``. Lane bit
+       15 is the valid bit, bits 11:0 hold the fill signature and bits 14:12
+       are zero.
+   * - Sampler
+     - ``u_blm_ram0``, ``u_blm_ram1``
+     - Two generations of a blocked Bloom filter, one macro each. A key
+       selects row ``key.row`` (7 bits) and its mask selects the bits.
+
+A notice names its entry as ``entry = ntc_idx[12:2]`` (11 bits) within the
+bank.
+
+2.5 Lookup and thresholds
+-------------------------
+
+A request reads counter ``ctr = counter[sig]`` and answers:
+
+* dead (code 2) if ``ctr >= DEAD_THR``,
+* else live (code 1) if ``ctr <= LIVE_THR``,
+* else no-prediction (code 0).
+
+Dead is tested first, so it wins when the thresholds overlap. With ``ENABLE``
+at 0 every request answers 0, while lookups, sampler probes and training go on
+as usual. ``ENABLE``, ``DEAD_THR`` and ``LIVE_THR`` are fields of the ``CTRL``
+register. Counters start at 4'd8, the no-prediction value between the reset
+thresholds.
+
+2.6 Training
+------------
+
+A fill (``ntc_evict`` = 0) writes its entry's lane as ``{valid 1, 3'b000,
+sig}``, with ``sig`` folded from ``ntc_addr`` and ``ntc_pc``. It also sets the
+key's mask bits in the current sampler generation with one masked write, with
+no read-modify-write.
+
+An evict (``ntc_evict`` = 1) reads the entry's lane. If the lane is valid, the
+counter of the stored signature is incremented (saturating at 15) and the
+valid bit is cleared. If the lane is invalid, nothing is trained and the evict
+is counted in ``INVALID_EVICTS``. An evict does not touch the sampler.
+
+A request probes both sampler generations at ``key.row``. It hits when every
+mask bit is set in the current generation, or in the older one unless that
+one is being cleared. A hit decrements ``counter[sig]`` (saturating at 0)
+after the lookup, and the prediction uses the value before the decrement.
+Section 5 gives how the decrement is applied.
+
+2.7 Sampler generations
+-----------------------
+
+Fills go to the current generation and are counted. When the count reaches
+``GEN_SIZE`` (count at least ``GEN_SIZE``, with ``GEN_SIZE`` not 0), the older
+generation is cleared over 128 consecutive write cycles on its own write port,
+while fills still go to the current one. Fills during the clear are not
+counted. The roles then swap and the count restarts at 0. While the older
+generation is being cleared, its probe result is ignored. ``GEN_SIZE`` = 0
+never swaps. Initialisation clears both generations and makes generation 0
+current.
+
+At the reset value ``GEN_SIZE`` = 1024, a full generation holds 8 fills a row
+on average. With at most 3 bits set per fill, at most 31% of a row's 64 bits
+are set, and a key that was never filled hits that generation with a
+probability of about 3% (0.31 cubed, computed here). With both generations
+probed, the false-hit rate is at most about 6%.
+
+3 Request pipeline and latency
+==============================
+
+The request path has a fixed length and is never stalled inside a bank. The
+counter macro serves a request read in every cycle that has one; updates,
+write-buffer drains, debug reads and initialisation take the other cycles.
+All four banks have the same latency, so predictions leave in acceptance
+order and the spine merges them as an OR of the four banks' valid-qualified
+outputs, with no arbitration.
+
+The table gives each clock edge after the acceptance edge 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 38 42
+
+   * - Edge
+     - Level
+     - Register or event at the edge
+     - Work in the cycle before the edge
+   * - 0
+     - top
+     - Request port register (acceptance)
+     - ``req_valid`` and ``req_ready`` high
+   * - 1
+     - top
+     - Spine-side bank-port register of the selected bank
+     - Signature fold, sampler key, bank steering
+   * - 2
+     - bank
+     - Bank input register
+     - Spine wire to the bank pin
+   * - 3
+     - bank
+     - ``u_ctr_ram``, ``u_blm_ram0`` and ``u_blm_ram1`` sample the row address
+     - Collar multiplexer from the bank input register to the macro pins
+   * - 4
+     - bank
+     - Read data registers ``rd_q``
+     - Macro read
+   * - 5
+     - bank
+     - Bank output register (``prd_`` ports); decrement into the write buffer
+     - Write-buffer bypass, nibble select, thresholds, sampler hit
+   * - 6
+     - top
+     - Spine-side prediction register
+     - Bank pin to the spine
+   * - 7
+     - top
+     - Prediction port register
+     - Merge of the four banks
+
+``pred_valid`` is high in the cycle after edge 7, a latency of 7 cycles. If
+the floorplan needs a repeater stage in the spine between the two pairs of
+banks, it adds one register on the way up and one on the way down, to all
+four banks alike, for 9 cycles. The limit is 10 cycles. Test logic adds no
+stage.
+
+The macros' kit Liberty views (typical only, taken with a 10% derate) give a
+clock-to-output of 218 ps and a setup and hold of 50 ps on every input. The
+path into edge 3 carries the collar multiplexer and the scan hold-off into the
+macro pins, and the path into edge 5 carries the bypass, so edge 4 has the
+most room.
+
+4 Memories
+==========
+
+Each bank holds five macros, listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 17 10 14 12 16 18
+
+   * - Instance
+     - Macro
+     - Words x bits
+     - Size (um)
+     - Ports
+     - Content
+     - Update
+   * - ``u_ctr_ram``
+     - ``fakeram_256x64``
+     - 256 x 64
+     - 16.72 x 42.0
+     - 1 read/write
+     - 4,096 counters, 16 a row
+     - Read-modify-write; write buffer; bypass
+   * - ``u_sig_ram0``
+     - ``fakeram_256x64``
+     - 256 x 64
+     - 16.72 x 42.0
+     - 1 read/write
+     - Entries 0 to 1,023, 4 lanes a row
+     - Read-modify-write; write buffer; bypass
+   * - ``u_sig_ram1``
+     - ``fakeram_256x64``
+     - 256 x 64
+     - 16.72 x 42.0
+     - 1 read/write
+     - Entries 1,024 to 2,047
+     - Read-modify-write; write buffer; bypass
+   * - ``u_blm_ram0``
+     - ``fakeregfile_128x64``
+     - 128 x 64
+     - 8.36 x 33.6
+     - 1 read, 1 write, bit mask
+     - Sampler generation 0
+     - Masked write; clear by rows; same-row read and write bypassed
+   * - ``u_blm_ram1``
+     - ``fakeregfile_128x64``
+     - 128 x 64
+     - 8.36 x 33.6
+     - 1 read, 1 write, bit mask
+     - Sampler generation 1
+     - Masked write; clear by rows; same-row read and write bypassed
+
+The kit's pin names are used. ``fakeram_256x64`` has ``clk``, ``ce_in``,
+``we_in``, ``addr_in[7:0]``, ``wd_in[63:0]`` and ``rd_out[63:0]``, with no
+write mask. Read data appears after the edge that samples the address with
+``ce_in`` high. A write replaces the row. The read data after a write cycle is
+the old row, and the design never uses it. ``fakeregfile_128x64`` has
+``rclk``, ``ren_in``, ``raddr_in[6:0]`` and ``rdata_out[63:0]`` on its read
+port, and ``wclk``, ``wen_in``, ``waddr_in[6:0]``, ``wdata_in[63:0]`` and
+``wmask_in[63:0]`` (1 writes the bit) on its write port. Both clocks take
+``mesh_clk``. A read and a write of one row at one edge return the old row, so
+the bank ORs the written bits into the probe result in that case.
+
+Each macro sits in a wrapper module instantiated in ``dbp_bank`` under the
+instance name above, holding the kit macro as ``u_macro``. The wrapper holds
+the collar multiplexer on every macro input, the scan hold-off and the read
+data register ``rd_q``. The collar selects the bank's memory-test engine while
+the registered ``bist_mode`` is high. ``rd_q`` feeds the function and the test
+comparator alike, so the read path is the same in both modes. The scan
+hold-off forces every macro enable (``ce_in``, ``we_in``, ``ren_in``,
+``wen_in``) to 0 while ``tst_scan_mode`` or ``tst_scan_en`` is high, so scan
+never writes a macro.
+
+5 Update ordering
+=================
+
+The single-port macros have no write mask, so every update of a counter or a
+signature lane is a read-modify-write of a 64-bit row. Each bank holds
+``UPD_DEPTH`` pending updates (8; accepted values 4 to 16) and applies
+notices in arrival order.
+
+The rules are these:
+
+* Every read-modify-write holds its row on its macro from the read to the
+  write. A later access to a row in flight takes the merged row from the
+  earlier update, or waits. Two updates to different lanes or counters of one
+  row therefore both survive.
+* Merged rows wait in a write buffer for a free write cycle. Every read of the
+  counter and signature macros, the request's lookup included, is corrected
+  from the write buffer (bypass).
+* A fill and a later evict of one entry retire in arrival order, so the evict
+  trains the counter of the fill's signature.
+* A decrement reuses its request's counter row as read at edge 4 and corrected
+  at edge 5. It needs a write-buffer slot and never a macro read. If no slot
+  is free at edge 5, the decrement is dropped and counted in
+  ``DROPPED_DECS``. Decrements never wait and never count toward the
+  starvation guard.
+* An increment from an evict and a decrement to one counter may apply in
+  either order, and neither is lost.
+* A prediction reflects every update to its counter that was merged before
+  its lookup read.
+
+The time bound within which notices and decrements become visible is part of
+the interface (Lenham-DBP interface specification, section 8).
+
+6 Throughput and the starvation guard
+=====================================
+
+The block takes one request and one notice per cycle with addresses spread
+over the banks. Each bank then sees one request and one notice every four
+cycles. The following table counts the macro accesses per bank in four
+cycles, for the heaviest mix, in which every notice is an evict and every
+request hits the sampler.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 16 16 14 16
+
+   * - Macro
+     - Request
+     - Evict
+     - Decrement
+     - Total
+     - Capacity
+   * - ``u_ctr_ram``
+     - 1 read
+     - 1 read, 1 write
+     - 1 write
+     - 4
+     - 4
+   * - ``u_sig_ram0`` or ``u_sig_ram1``
+     - 0
+     - 1 read, 1 write
+     - 0
+     - 2
+     - 4
+   * - ``u_blm_ram0/1`` read ports
+     - 1 read each
+     - 0
+     - 0
+     - 1 each
+     - 4 each
+   * - ``u_blm_ram0/1`` write ports
+     - 0
+     - 0
+     - 0
+     - 0
+     - 4 each
+
+A fill instead of an evict takes one read and one write of a signature macro
+and one masked write of the current sampler generation, and nothing of the
+counter macro.
+
+The counter macro is the only one used to its capacity. Of its four cycles,
+the request read takes one, and the evict's read and write take two. The
+decrement's write takes the fourth, or is dropped when the write buffer has
+no free slot. The accesses that can't be dropped thus use at most three of
+every four cycles, so the pending updates drain as fast as they arrive and no
+backlog builds up.
+
+The starvation guard covers uneven traffic. A bank whose oldest pending macro
+access (a notice update or a debug read, never a decrement) has waited 16
+cycles raises ``cfg_starve``, a registered output. The spine, seeing any
+bank's starve flag, holds ``req_ready`` low for two cycles and then ignores
+the flags for at least two more. The two cycles without requests give every
+bank one read and one write slot. A request stream to a single bank therefore
+runs slightly below one request a cycle, and ``UPD_DEPTH`` bounds how long the
+bank absorbs it before credits are withheld. ``GUARD_COUNT`` counts the guard
+events. The workload run with the heavy evict-and-hit mix must leave it at 0
+(measured: not yet run).
+
+7 Notice credits
+================
+
+The spine holds an ingress queue of ``NTC_CREDITS`` = 8 notices. The sender
+starts with no credits after reset. When the first initialisation after reset
+has ended in all four banks, the predictor pulses ``ntc_credit`` eight times,
+once a cycle, and never again until the next reset. After that, one credit
+returns each time a notice leaves the ingress queue, dispatched to a bank or
+dropped for an index mismatch.
+
+The spine keeps ``UPD_DEPTH`` credits for each bank. The notice at the head
+of the ingress queue is dispatched only when its bank has a credit, and the
+bank pulses its own ``ntc_credit`` port as each update retires from its
+pending queue. A same-bank burst fills that bank's queue, then the ingress
+queue, and then withholds credit from the sender. Head-of-line blocking is
+intended. Dispatch stops during initialisation and memory test, and held
+notices go on afterwards.
+
+8 Initialisation
+================
+
+A bank initialises when the top pulses ``cfg_init_start``. In 256 cycles it
+writes every row of ``u_ctr_ram`` with 64'h8888_8888_8888_8888 (every counter
+4'd8), writes every row of ``u_sig_ram0`` and ``u_sig_ram1`` with 0 (all
+entries invalid), and clears the 128 rows of both sampler generations through
+both write ports at once. It then raises ``cfg_init_done``, a level that
+``bist_mode`` clears.
+
+After reset with the synchronised ``tst_mbist_mode`` low, the top pulses
+``cfg_init_start`` to all four banks. When all four report done, the eight
+credits go out and ``req_ready`` rises. After a memory test the top pulses
+``cfg_init_start`` again. That re-initialisation returns no credit. Held
+notices then go on and ``req_ready`` rises when all banks are initialised.
+
+9 Modes and test inputs
+=======================
+
+The design has three modes, set by the three static test inputs as the
+following table shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 14 16 12 32
+
+   * - Mode
+     - ``tst_scan_mode``
+     - ``tst_scan_en``
+     - ``tst_mbist_mode``
+     - Period
+     - Operation
+   * - func
+     - 0
+     - 0
+     - 0
+     - 909 ps
+     - Function; scan capture also runs at this period and is timed as func
+   * - shift
+     - 1
+     - 1
+     - 0
+     - 10 ns
+     - Scan shift at 100 MHz; every macro enable held off
+   * - mbist
+     - 0
+     - 0
+     - 1
+     - 909 ps
+     - Memory test at speed
+
+The three inputs are static test nets, never registered. A registered one
+would be a scan flop itself and carry pattern bits during shift. They are
+buffered from the north edge to every scan multiplexer, clock-gate test
+enable and macro enable gate, and timed as data in shift. ``tst_mbist_mode``
+is the one exception at the top, where a two-flop synchroniser samples it
+once, since the memory test starts from its level. Inside the banks
+``tst_mbist_mode`` has no function; the registered ``bist_mode`` selects the
+collars.
+
+Scan is full scan with mux-D flops, eight chains per bank and eight in the
+top's own logic, none over 500 flops. The test note gives the chains and
+their port bits (Lenham-DBP test note, section 1).
+
+10 Memory test
+==============
+
+10.1 Start and entry
+--------------------
+
+A memory test is wanted while the synchronised ``tst_mbist_mode`` is high and
+no test has finished since it was last low. A pin held high through reset
+therefore runs one test. On entry the top stops accepting requests
+(``req_ready`` low) and dispatching notices. It waits until every bank reports
+``bist_idle`` (no request in its pipeline, no pending update, write buffers
+drained, no debug read, not initialising; a registered output), and for at
+least 8 cycles after stopping. It then raises ``bist_mode`` to all banks, a
+register that changes only while every functional macro enable is off, and
+one cycle later pulses ``bist_start``.
+
+10.2 Algorithm
+--------------
+
+Each bank's engine tests its five macros in parallel. It runs March C-
+(up w0; up r0,w1; up r1,w0; down r0,w1; down r1,w0; up r0) with a solid
+background (all 0 and all 1), then with a checkerboard background
+(64'hAAAA_AAAA_AAAA_AAAA and 64'h5555_5555_5555_5555 alternating by row
+parity). It then runs a mask test of the two 128x64 macros: over a 0
+background it writes all ones with mask 64'h5555_5555_5555_5555 and reads
+back expecting that mask, then does the same with 64'hAAAA_AAAA_AAAA_AAAA. The
+engine raises ``bist_done`` with ``bist_fail[4:0]`` = {blm1, blm0, sig1, sig0,
+ctr}, where 1 means a mismatch was seen.
+
+10.3 Length
+-----------
+
+The following table works out the test length in cycles (computed here).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Part
+     - Cycles
+     - Basis
+   * - March C- on the 256-row macros
+     - 5,120
+     - 10 operations a row x 256 rows x 2 backgrounds
+   * - March C- on the 128-row macros
+     - 2,560
+     - 10 x 128 x 2, in parallel with the above
+   * - Mask test on the 128-row macros
+     - 768
+     - 3 passes (background, masked write, read) x 128 rows x 2 masks
+   * - Longest path, March then mask test in series
+     - 5,888
+     - 5,120 + 768
+   * - Pipeline turn-around and handshakes
+     - 112 at most
+     - Allowance
+   * - Total
+     - 5,200 to 6,000
+     - Against the budget of 20,000 (30% at most)
+
+The top collects the 20 fail bits, counts the cycles from ``bist_start`` to the
+last ``bist_done`` into ``MBIST_CYCLES``, raises ``tst_mbist_done`` (a level,
+until the pin falls) and drives ``tst_mbist_pass`` high if no fail bit is set.
+Measured length: ``FIGURE mbist_cycles`` of the memory-test run, not yet run.
+
+10.4 Exit
+---------
+
+When the synchronised pin falls, the top lowers ``bist_mode`` and then pulses
+``cfg_init_start``. The banks re-initialise (section 8). No predictions are
+produced during the memory test, since no request is accepted.
+
+11 Reset
+========
+
+The design has one reset, ``mesh_rst_n``, synchronous and active low, in the
+one clock domain, at both levels. Registers are reset only where the function
+needs it; data registers have no reset.
+
+The minimum reset length is 4 rising edges of ``mesh_clk`` with
+``mesh_rst_n`` low. The longest chains that reset must clear take two edges.
+The ``tst_mbist_mode`` synchroniser has no reset and needs two edges to hold
+the pin's present level, which the first decision after reset reads. The
+prediction port's tag and code have no reset and are cleared through the
+valid-qualified merge in two edges. A macro access launched at the last edge
+before reset completes at the first edge in reset, and the macro enables
+are reset at that edge. Four edges are twice the longest of these chains.
+
+A reset in mid-traffic has the following effect at each port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Port group
+     - During reset and after it ends
+   * - Request (``req_``)
+     - ``req_ready`` is low from the first edge in reset and stays low until
+       initialisation ends in all four banks, 256 cycles and a few more after
+       reset. No request is accepted at an edge at which ``mesh_rst_n`` is
+       low, though ``req_ready`` may still be high before the first such
+       edge.
+   * - Prediction (``pred_``)
+     - ``pred_valid`` is low from the first edge in reset. Requests in
+       flight at that edge get no prediction. ``pred_tag`` and ``pred_code``
+       are 0 from the second edge in reset.
+   * - Notice (``ntc_``)
+     - Notices in the ingress queue and the banks' pending updates are lost,
+       and a notice at an edge at which ``mesh_rst_n`` is low is ignored.
+       ``ntc_credit`` is low. Credits restart from zero: the sender holds
+       none after reset and gets eight once initialisation ends.
+   * - AHB-Lite (``ahb_``)
+     - ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY in reset. A
+       transfer in flight is abandoned: a write in its data phase is not
+       performed and a read in wait states ends without its data. No
+       transfer is accepted in reset. A transfer whose address phase is in
+       the first cycle after reset is served normally, during
+       initialisation too. Every register takes its reset value.
+   * - Memory test (``tst_mbist_``)
+     - ``tst_mbist_done`` and ``tst_mbist_pass`` are low. A test in progress
+       is abandoned. With the pin high when reset ends, a new test runs and
+       no initialisation precedes it.
+   * - Scan (``tst_scan_``)
+     - In shift the scan multiplexers select the chain, so ``mesh_rst_n``
+       does not change shifted data.
+
+The bench applies the reset at its minimum length from a random start state,
+in mid-traffic, and accesses every port in the first cycle after reset ends
+(result: not yet run).
+
+12 Clocking
+===========
+
+``mesh_clk`` is the only clock, at 909 ps in func and mbist and 10 ns in
+shift. Its port and ``mesh_rst_n`` are on the south edge at the spine's
+centre line. The top's
+clock tree drives the spine's registers and the four banks' ``mesh_clk``
+pins. Each bank has its own tree, built in the bank's flow. The top's tree
+allows for the bank insertion delay that the bank's timing views give, so
+that the registers on either side of each spine path are clocked near the
+mean arrival from which the port budgets count.
+
+Clock gates are instantiated through the wrappers ``dbp_clock_gate`` (bank)
+and ``lenham_clock_gate`` (top) around the kit cell ``ICGx1_ASAP7_75t_R``
+(pins ``CLK``, ``ENA``, ``SE``, ``GCLK``), one for each register group with a
+common load enable. ``SE`` takes ``tst_scan_en``, so every gated register
+shifts. Each enable comes straight from a flop, so it settles early in the
+909 ps cycle, and the gated-clock setup and hold checks (sign-off timing,
+gating slack) are read in every run. Idle means clock running, no request or
+notice, queues empty and tables initialised. The idle standard-cell power
+target (section 16) holds the gates to that.
+
+13 Floorplan
+============
+
+Every size in this section is an estimate computed here. The first placement
+run replaces it (not yet run).
+
+13.1 Arrangement
+----------------
+
+The die is rectangular. The top's logic is a north-south spine in the middle,
+with two banks on each side, stacked: ``u_bank0`` south-west, ``u_bank1``
+south-east, ``u_bank2`` north-west, ``u_bank3`` north-east. The east pair is
+mirrored about the vertical axis (MY), so one abstract serves all four and
+every bank pin faces the spine. The home-node ports are on the south edge
+under the spine; AHB-Lite and test access are on the north edge. The request
+path runs up the spine and the prediction path down it. A repeater stage, if
+needed, sits between the two pairs.
+
+13.2 Bank
+---------
+
+The bank's area is derived in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Item
+     - Area (um2)
+     - Basis
+   * - Three 256x64 macros
+     - 2,106.7
+     - 3 x 16.72 x 42.0
+   * - Two 128x64 macros
+     - 561.8
+     - 2 x 8.36 x 33.6
+   * - Standard cells
+     - 2,600
+     - 22,000 cells at about 0.118 um2
+   * - Core at 52% utilization
+     - 10,132
+     - (cells + macros) / 0.52
+   * - Core as drawn, 75.0 x 135.0 um
+     - 10,125
+     - 52.0% utilization; cells fill 35% of the area left by the macros
+
+The height is set by the outer macro column: 126.0 um of macros and 4.5 um at
+each end, 135.0 um in all, which is 500 cell rows of 0.270 um. The width
+follows from the area, 10,132 / 135.0 = 75.0 um.
+
+Five macros don't fit one column at the bank edge (3 x 42.0 + 2 x 33.6 =
+193.2 um against 135.0 um), so they stand in two columns. Rows under 14 um
+beside a macro get no well taps, so a channel that holds cells (collar
+multiplexers and about five hold buffers per macro input, against the
+macros' 50 ps hold) is at least 16 um wide, and a narrower gap holds no cells.
+The following table gives the columns across the bank of ``u_bank0``, from
+its outer (west) edge to its spine edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - Column
+     - Width (um)
+     - Content
+   * - Outer macro column
+     - 16.72
+     - ``u_sig_ram0``, ``u_ctr_ram``, ``u_sig_ram1`` from south to north,
+       pin edges toward the spine; the counter macro in the middle, nearest
+       the request pins
+   * - Channel
+     - 16.0
+     - Collars and hold buffers of the outer column
+   * - Sampler column
+     - 8.36
+     - ``u_blm_ram0``, ``u_blm_ram1``, 67.2 um together, centred beside
+       ``u_ctr_ram``, pin edges toward the spine
+   * - Logic
+     - 33.92
+     - Pipeline, queues, write buffers and memory-test engine; bank pins on
+       the spine edge
+   * - Total
+     - 75.0
+     -
+
+The macro positions in the bank's own coordinates are these (um, lower-left
+corner; macros flipped so that their pin edge faces the spine).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Instance
+     - x
+     - y
+     - Extent in y
+   * - ``u_sig_ram0``
+     - 0.0
+     - 4.5
+     - 4.5 to 46.5
+   * - ``u_ctr_ram``
+     - 0.0
+     - 46.5
+     - 46.5 to 88.5
+   * - ``u_sig_ram1``
+     - 0.0
+     - 88.5
+     - 88.5 to 130.5
+   * - ``u_blm_ram0``
+     - 32.72
+     - 33.9
+     - 33.9 to 67.5
+   * - ``u_blm_ram1``
+     - 32.72
+     - 67.5
+     - 67.5 to 101.1
+
+The bank has 241 pins (149 inputs, 92 outputs) on M4 and M6 along its
+135.0 um spine edge, with the ``req_`` and ``prd_`` pins at mid-height. The
+macros block M1 to M4, so the bank routes over them on M5 and M6.
+
+13.3 Die
+--------
+
+The die is derived in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Item
+     - Size (um)
+     - Basis
+   * - Width
+     - 180.0
+     - 75.0 + 30.0 (spine) + 75.0
+   * - Height
+     - 280.0
+     - 135.0 + 10.0 (gap) + 135.0
+   * - Area
+     - 50,400 um2
+     - 180.0 x 280.0
+
+The spine is 30.0 um wide. Its 14,000 cells (about 1,650 um2) would need only
+11.4 um over the die's height at 52%. The width is set instead by the
+north-south wires: about 470 signals to and from the far pair pass the near
+pair, and 30.0 um offers 625 M5 tracks (0.048 um pitch) and 468 M7 tracks
+(0.064 um pitch), of which about half are used. The spine holds cells and is
+wider than 16 um. The gap between the stacked banks on each side is 10.0 um,
+a plain channel that holds no cells. The bank origins are (0.0, 0.0) for
+``u_bank0``, (0.0, 145.0) for ``u_bank2``, (105.0, 0.0) for ``u_bank1`` and
+(105.0, 145.0) for ``u_bank3``, the east pair mirrored.
+
+The south edge carries the 145 home-node pins, ``mesh_clk`` and
+``mesh_rst_n``, and the north edge carries 171 pins, on M5 and M7 under the
+spine.
+
+13.4 Layers
+-----------
+
+Banks route M1 to M6 and end their supply grid on M6, with their pins on M4
+and M6. The top routes signals up to M7; M5 and M7 carry the spine's
+north-south runs. M8 and M9 carry power over the whole die. The macros'
+rails on M4 are reached by M5 straps over the macros.
+
+14 Power
+========
+
+14.1 Grid and static drop
+-------------------------
+
+The static drop adds across the levels, so the 3% per rail of the
+specification is split. A bank may drop at most 1% inside its own grid, fed
+at its M6 supply pins. The top may drop at most 2% in its grid, from its
+supply sources to each bank's pins and to the spine's cells. The top's M8 and
+M9 straps reach the banks' M6 grid through via stacks.
+
+The top's supply sources are the tile's bumps, not the whole strap set. They
+sit on the M9 straps at a 50 um pitch in both axes. Taking the die's
+lower-left corner as origin, the VDD bumps are at (25 + 50i, 25 + 50j) um and
+the VSS bumps at (50 + 50i, 50 + 50j) um, each rail's bumps offset by 25 um in
+both axes from the other's. On the estimated die this gives 24 VDD and 15 VSS
+bumps.
+
+14.2 Macro power
+----------------
+
+Each 256x64 macro is taken at 3 mW and each 128x64 at 2 mW, which is 13 mW
+per bank and 52 mW for the die. The kit's Liberty views of both macros charge
+1.345 pJ on each clock edge, about 3 mW per clock pin at 1.1 GHz, which would
+come on top of these figures (about 6 mW per 256x64 and 8 mW per 128x64). The
+flow and sign-off therefore read run-time copies of the kit's views with the
+power groups removed and the timing unchanged, made by a script of the
+project under the build folder, so that 3 mW and 2 mW are the whole macro
+power. The standard-cell power comes from the workload run on the final
+netlist (not yet run).
+
+15 Budgets
+==========
+
+15.1 Corners and clock
+----------------------
+
+Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, both with
+extracted parasitics. Cells and nets take a 5% derate early and late; the
+macros have a typical view only and take 10%. The clock uncertainty is 27 ps
+for setup and 8 ps for hold in every mode. The SDC is in ps and fF, and port
+delays count from the mean clock arrival (``at_mean_arrival mesh_clk``).
+
+15.2 Top-level ports
+--------------------
+
+The following table gives the budget of every top port in func and mbist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 14 20 26
+
+   * - Ports
+     - Input max/min (ps)
+     - Output max/min (ps)
+     - Driver / load
+     - Reason
+   * - ``req_*`` and ``ntc_*`` inputs
+     - 410 / 0
+     -
+     - ``BUFx4_ASAP7_75t_R``
+     - Specification's figure; 472 ps remain to the first register
+   * - ``mesh_rst_n``
+     - 410 / 0
+     -
+     - ``BUFx4_ASAP7_75t_R``
+     - Comes from the tile's reset controller beside the home node, so it
+       takes the home-node input budget
+   * - ``pred_*``, ``req_ready``, ``ntc_credit``
+     -
+     - 360 / 0
+     - 4 fF
+     - Specification's figure for the prediction port; the other two leave
+       from registers too and take the same budget; 522 ps remain from the
+       register
+   * - ``ahb_*``
+     - 500 / 0
+     - 500 / 0
+     - ``BUFx4_ASAP7_75t_R`` / 4 fF
+     - The crossbar stop is across the tile; 382 ps remain
+   * - ``tst_mbist_done``, ``tst_mbist_pass``
+     -
+     - 500 / 0
+     - 4 fF
+     - Registered levels read by the tile's test controller
+   * - ``tst_scan_mode``, ``tst_scan_en``, ``tst_mbist_mode``
+     - Case analysis
+     -
+     - ``BUFx4_ASAP7_75t_R``
+     - Static test nets, constant in every mode
+   * - ``tst_scan_in``, ``tst_scan_out``
+     - 2000 / 0 (shift)
+     - 2000 / 0 (shift)
+     - ``BUFx4_ASAP7_75t_R`` / 4 fF
+     - Shift at 10 ns; the tile's test access is across the tile
+
+``BUFx4_ASAP7_75t_R`` stands for the driving buffer of the neighbouring
+block's output register, and 4 fF for a short wire and the input of the
+receiving buffer. In shift mode the functional ports keep their func delays,
+and paths to and from them are timed at 10 ns.
+
+15.3 Partition ports
+--------------------
+
+Every functional bank port is registered on both sides. Each spine path runs
+from a top register over the spine wire to a bank register, or back, and the
+budget splits it: 500 ps outside the bank cover the top's clock-to-output and
+up to about 200 um of buffered spine wire, and the bank keeps 382 ps
+(909 - 500 - 27) to or from its own register. The following table gives the
+bank's port budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 16 28
+
+   * - Ports
+     - Input max/min (ps)
+     - Output max/min (ps)
+     - Driver / load
+   * - ``req_*``, ``ntc_*`` (in), ``cfg_*`` (in), ``bist_mode``, ``bist_start``
+     - 500 / 0
+     -
+     - ``BUFx4_ASAP7_75t_R``
+   * - ``prd_*``, ``ntc_credit``, ``cfg_*`` (out), ``bist_idle``,
+       ``bist_done``, ``bist_fail``
+     -
+     - 500 / 0
+     - 4 fF
+   * - ``tst_scan_in``, ``tst_scan_out``
+     - 2000 / 0 (shift)
+     - 2000 / 0 (shift)
+     -
+   * - ``tst_scan_mode``, ``tst_scan_en``, ``tst_mbist_mode``
+     - Case analysis
+     -
+     -
+
+16 Targets
+==========
+
+The following table lists every target of the specification, how it is
+measured, and the result. Checks named "sign-off" are groups of the installed
+sign-off command; the others are the project's own scripts or bench figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 24 36 16
+
+   * - Target
+     - Limit
+     - Measured by
+     - Result
+   * - Clock
+     - 909 ps (1.1 GHz), only clock; SS 0.63 V 100 C, hold also at FF; 5%
+       OCV; 27 ps setup, 8 ps hold uncertainty
+     - Sign-off timing (sdc, corners, slack) at both levels, modes func,
+       shift and mbist
+     - not yet run
+   * - Request and notice input delay
+     - 410 ps
+     - Sign-off timing (sdc) at the top
+     - not yet run
+   * - Prediction output delay
+     - 360 ps
+     - Sign-off timing (sdc) at the top
+     - not yet run
+   * - AHB-Lite input and output delay
+     - 500 ps
+     - Sign-off timing (sdc) at the top
+     - not yet run
+   * - Partition port budgets
+     - Section 15.3
+     - Sign-off timing (sdc, slack) at the bank
+     - not yet run
+   * - Prediction latency
+     - 10 cycles at most, unchanged by test logic
+     - Bench ``FIGURE pred_latency_cycles`` on RTL; sign-off gatesim on the
+       final netlists with scan
+     - not yet run
+   * - Throughput
+     - One request and one notice per cycle, spread over the banks
+     - Bench ``FIGURE req_per_kcycle`` and ``FIGURE ntc_per_kcycle`` in the
+       workload run, at least 1,000 each
+     - not yet run
+   * - Starvation guard under spread traffic
+     - ``GUARD_COUNT`` = 0
+     - Bench, workload run with the heavy evict-and-hit mix
+     - not yet run
+   * - Functional SRAM path group
+     - 25 ps setup slack at least, SS, func
+     - Project's script on the sign-off timing
+     - not yet run
+   * - Memory test
+     - All 20 macros at speed within 20,000 cycles; pass and fail per macro
+       over AHB-Lite
+     - Bench ``FIGURE mbist_cycles``, memory-test run; ``MBIST_FAIL`` read
+       by the bench
+     - not yet run
+   * - Scan chains
+     - 500 flops each at most
+     - Project's script tracing chains in the netlist; scan shift
+       simulation through every chain
+     - not yet run
+   * - Idle standard-cell power
+     - 15% of full load at most
+     - Project's script, two workload windows on the final netlist
+     - not yet run
+   * - Partition utilization
+     - 52%
+     - Project's script on the bank's placement
+     - not yet run
+   * - Plain channels between partitions
+     - 10 um at most
+     - Project's script on the top's floorplan
+     - not yet run
+   * - SLVT share
+     - 35% of cells at most
+     - Project's script on the final netlists
+     - not yet run
+   * - Static IR drop
+     - 3% per rail: 1% in the bank, 2% in the top; 3 mW per 256x64, 2 mW
+       per 128x64
+     - Sign-off ir at both levels
+     - not yet run
+   * - Cell count
+     - 22,000 per bank, 14,000 in the top (planned)
+     - Sign-off size; counts of the first synthesis and first placement
+     - not yet run
+   * - Flat timing across both levels
+     - No negative slack, extracted parasitics
+     - Project's script
+     - not yet run
+   * - Clock skew and insertion delay across levels
+     - Port registers near the mean arrival
+     - Sign-off clocks per level; project's script across levels
+     - not yet run
+   * - Known state after reset
+     - No control output unknown
+     - Project's four-state simulation (Poppy)
+     - not yet run
+   * - Flat sign-off of the assembled block
+     - SIGNOFF PASS at every level
+     - Sign-off at ``dbp_bank`` and ``lenham_dbp``
+     - not yet run
+
+17 Known risks
+==============
+
+The far pair of banks lies a bank's height from the south edge. Requests
+travel up to about 280 um of spine to reach it and predictions come back the
+same way. The latency plan keeps one spare edge, and a spine repeater stage
+on each way is its first use (9 of 10 cycles).
+
+The macro pins carry the collar, the read-modify-write data and the bypass
+at once. The functional SRAM path group is held to 25 ps of slack in func and
+timed in mbist too. Hold into the macros (50 ps, typical view) needs room for
+buffers at every pin edge, which the 16 um channel provides.
+
+Gating enables must settle early in the 909 ps cycle, so they come from flops
+and the gated-clock check is read in every run.
+
+Leaving memory test and reset both need the initialisation pass, credits are
+granted once per reset, and scan shift must not write the macros.
+
+Two read-modify-writes of one macro row in flight at once lose one unless
+the row is held from read to write (section 5).
+
+The reset input ``mesh_rst_n`` is timed as a synchronous data input in every
+mode. Its budget is not among the specification's figures and is set here
+(section 15.2).
