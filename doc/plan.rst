@@ -600,8 +600,8 @@ allows for the bank insertion delay that the bank's timing views give, so
 that the registers on either side of each spine path are clocked near the
 mean arrival from which the port budgets count.
 
-Clock gates are instantiated through the wrappers ``dbp_clock_gate`` (bank)
-and ``lenham_clock_gate`` (top) around the kit cell ``ICGx1_ASAP7_75t_R``
+Clock gates are instantiated through one wrapper, ``dbp_clock_gate``, at
+both levels, around the kit cell ``ICGx1_ASAP7_75t_R``
 (pins ``CLK``, ``ENA``, ``SE``, ``GCLK``), one for each register group with a
 common load enable. ``SE`` takes ``tst_scan_en``, so every gated register
 shifts. Each enable comes straight from a flop, so it settles early in the

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// dbp_clock_gate.sv  Integrated clock gate wrapper for the bank
+// dbp_clock_gate.sv  Integrated clock gate wrapper, both levels
 // ----------------------------------------------------------------------------
 module dbp_clock_gate (
   input  logic clk_in,

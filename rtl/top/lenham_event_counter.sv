@@ -34,7 +34,7 @@ module lenham_event_counter #(
     end
   end
 
-  lenham_clock_gate u_count_gate (
+  dbp_clock_gate u_count_gate (
     .clk_in      (mesh_clk),
     .enable      (gate_enable_q),
     .test_enable (tst_scan_en),

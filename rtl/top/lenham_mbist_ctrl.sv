@@ -273,7 +273,7 @@ module lenham_mbist_ctrl (
     end
   end
 
-  lenham_clock_gate u_cycles_gate (
+  dbp_clock_gate u_cycles_gate (
     .clk_in      (mesh_clk),
     .enable      (cycles_gate_q),
     .test_enable (tst_scan_en),

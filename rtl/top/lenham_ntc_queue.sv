@@ -59,7 +59,7 @@ module lenham_ntc_queue #(
   // ---------------------------------------------------------------------------
   // Entries
   // ---------------------------------------------------------------------------
-  lenham_clock_gate u_entry_gate (
+  dbp_clock_gate u_entry_gate (
     .clk_in      (mesh_clk),
     .enable      (push_valid),
     .test_enable (tst_scan_en),

@@ -392,7 +392,7 @@ module lenham_regs (
   for (genvar b = 0; b < 4; b++) begin : g_rd_data
     logic [63:0] data_q;
 
-    lenham_clock_gate u_rd_gate (
+    dbp_clock_gate u_rd_gate (
       .clk_in      (mesh_clk),
       .enable      (rd_wait_q[b]),
       .test_enable (tst_scan_en),
