@@ -122,6 +122,7 @@ module dbp_signature_engine (
   always_ff @(posedge mesh_clk) begin
     if (!mesh_rst_n) begin
       sr_read_q  <= '0;
+      sa_valid_q <= 1'b0;
       sm_valid_q <= 1'b0;
       dbg_pend_q <= 1'b0;
     end else begin
