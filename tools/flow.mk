@@ -1,0 +1,191 @@
+# ==============================================================================
+# flow.mk : synthesis and layout stages, make include
+# ==============================================================================
+#
+# Synthesis runs gatesyn, the stages run laypnr, pictures run openroad.
+# Every stage keeps a content stamp (NAME.sum) of its inputs, so a stage is
+# redone only when the content of a script, constraint or earlier database
+# changes, never for a date alone.
+
+PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
+FLOW_THREADS  ?= 6
+GATESYN       ?= gatesyn
+LAYPNR        ?= laypnr
+OPENROAD      ?= openroad
+
+export PLATFORM_DIR
+export FLOW_THREADS
+
+LIB_BUILD     := build/lib
+BANK_BUILD    := build/flow/bank
+TOP_BUILD     := build/flow/top
+
+.PHONY: macro-libs macro-lib-test bank-synth top-synth bank-ci bank-place \
+        bank-abstract bank-picture bank-check bank-early FORCE
+
+FORCE:
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+# $(call stamp_recipe,FILES): write the sums of FILES, and replace the stamp
+# only when they differ, so that its date moves with content alone.
+define stamp_recipe
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+endef
+
+# ------------------------------------------------------------------------------
+# Macro views without power groups
+# ------------------------------------------------------------------------------
+MACROS         := fakeram_256x64 fakeregfile_128x64
+KIT_MACRO_LIBS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+MACRO_LIBS     := $(foreach macro,$(MACROS),$(LIB_BUILD)/$(macro).lib)
+MACRO_LEFS     := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+export MACRO_LIBS
+export MACRO_LEFS
+
+macro-libs: $(MACRO_LIBS)
+
+$(LIB_BUILD)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib scripts/macro_lib.tcl
+	@mkdir -p $(@D)
+	tclsh scripts/macro_lib.tcl strip $< $@
+	tclsh scripts/macro_lib.tcl check $@ $<
+
+# The check must pass on each copy and fail on the kit's own view.
+macro-lib-test: $(MACRO_LIBS)
+	@for macro in $(MACROS); do \
+	    tclsh scripts/macro_lib.tcl check $(LIB_BUILD)/$$macro.lib $(PLATFORM_DIR)/lib/NLDM/$$macro.lib || exit 1; \
+	    if tclsh scripts/macro_lib.tcl check $(PLATFORM_DIR)/lib/NLDM/$$macro.lib $(PLATFORM_DIR)/lib/NLDM/$$macro.lib > /dev/null; then \
+	        echo "macro-lib-test: FAIL the check passed the kit view of $$macro, which carries power"; exit 1; \
+	    fi; \
+	    echo "macro-lib-test: the check refused the kit view of $$macro"; \
+	done
+
+# ------------------------------------------------------------------------------
+# Synthesis, both levels
+# ------------------------------------------------------------------------------
+BANK_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/bank/*.sv))
+TOP_RTL  := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+
+# The top sees each bank through the bank's slow timing view.
+TOP_BANK_LIB ?= $(BANK_BUILD)/abstract/dbp_bank_SS.lib
+
+bank-synth: $(BANK_BUILD)/synth.v
+top-synth:  $(TOP_BUILD)/synth/synth.v
+
+$(BANK_BUILD)/synth.sum: $(MACRO_LIBS) FORCE
+	$(call stamp_recipe,tools/synth.tcl scripts/cell_counts.tcl constraints/dbp_bank.sdc $(BANK_RTL) $(MACRO_LIBS))
+
+$(BANK_BUILD)/synth.v: $(BANK_BUILD)/synth.sum
+	SYNTH_FILES="$(BANK_RTL)" SYNTH_SDC=constraints/dbp_bank.sdc SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
+	SYNTH_THREADS=$(FLOW_THREADS) $(GATESYN) tools/synth.tcl dbp_bank $(BANK_BUILD) > $(BANK_BUILD)/synth.log 2>&1 \
+	    || { tail -30 $(BANK_BUILD)/synth.log; exit 1; }
+	tclsh scripts/cell_counts.tcl $@ | tee $(BANK_BUILD)/synth_counts.txt
+
+$(TOP_BUILD)/synth/synth.sum: $(TOP_BANK_LIB) FORCE
+	$(call stamp_recipe,tools/synth.tcl scripts/cell_counts.tcl constraints/lenham_dbp.sdc $(TOP_RTL) $(TOP_BANK_LIB))
+
+$(TOP_BUILD)/synth/synth.v: $(TOP_BUILD)/synth/synth.sum
+	SYNTH_FILES="$(TOP_RTL)" SYNTH_SDC=constraints/lenham_dbp.sdc SYNTH_MACRO_LIBS="$(TOP_BANK_LIB)" \
+	SYNTH_THREADS=$(FLOW_THREADS) $(GATESYN) tools/synth.tcl lenham_dbp $(TOP_BUILD)/synth > $(TOP_BUILD)/synth/synth.log 2>&1 \
+	    || { tail -30 $(TOP_BUILD)/synth/synth.log; exit 1; }
+	tclsh scripts/cell_counts.tcl $@ | tee $(TOP_BUILD)/synth/synth_counts.txt
+
+# ------------------------------------------------------------------------------
+# Bank stages
+# ------------------------------------------------------------------------------
+# Each stage reads the database of the one before and writes its own.
+BANK_ENV := FLOW_LEVEL=dbp_bank FLOW_BUILD=$(BANK_BUILD) FLOW_SDC=constraints/dbp_bank.sdc \
+            FLOW_LEFS="$(MACRO_LEFS)" FLOW_LIBS="$(MACRO_LIBS)"
+
+BANK_COMMON := flow/common/setup.tcl flow/bank/plan.tcl constraints/dbp_bank.sdc $(MACRO_LIBS)
+
+# $(call bank_stage,SCRIPT,LOG,ENV): run flow/bank/SCRIPT.tcl with ENV added,
+# logging to LOG.log beside the databases.
+define bank_stage
+	$(BANK_ENV) $(3) $(LAYPNR) -exit flow/bank/$(1).tcl > $(BANK_BUILD)/$(2).log 2>&1 \
+	    || { tail -40 $(BANK_BUILD)/$(2).log; exit 1; }
+	@grep -E "^(floorplan|scan|place|stage|abstract):" $(BANK_BUILD)/$(2).log || true
+	@! grep -E "\[WARNING STA-[0-9]+\] .* not found" $(BANK_BUILD)/$(2).log
+endef
+
+$(BANK_BUILD)/1_floorplan.sum: $(BANK_BUILD)/synth.v FORCE
+	$(call stamp_recipe,$(BANK_BUILD)/synth.v flow/bank/1_floorplan.tcl $(BANK_COMMON))
+
+$(BANK_BUILD)/1_floorplan.odb: $(BANK_BUILD)/1_floorplan.sum
+	$(call bank_stage,1_floorplan,1_floorplan)
+
+$(BANK_BUILD)/2_scan.sum: $(BANK_BUILD)/1_floorplan.odb FORCE
+	$(call stamp_recipe,$(BANK_BUILD)/1_floorplan.odb flow/bank/2_scan.tcl flow/common/scan.tcl $(BANK_COMMON))
+
+$(BANK_BUILD)/2_scan.odb: $(BANK_BUILD)/2_scan.sum
+	$(call bank_stage,2_scan,2_scan)
+
+$(BANK_BUILD)/3_global_place.sum: $(BANK_BUILD)/2_scan.odb FORCE
+	$(call stamp_recipe,$(BANK_BUILD)/2_scan.odb flow/bank/3_global_place.tcl flow/common/scan.tcl $(BANK_COMMON))
+
+$(BANK_BUILD)/3_global_place.odb: $(BANK_BUILD)/3_global_place.sum
+	$(call bank_stage,3_global_place,3_global_place)
+
+# CI: synthesis through global placement
+bank-ci: $(BANK_BUILD)/3_global_place.odb
+
+$(BANK_BUILD)/4_place.sum: $(BANK_BUILD)/3_global_place.odb FORCE
+	$(call stamp_recipe,$(BANK_BUILD)/3_global_place.odb flow/bank/4_place.tcl $(BANK_COMMON))
+
+$(BANK_BUILD)/4_place.odb: $(BANK_BUILD)/4_place.sum
+	$(call bank_stage,4_place,4_place)
+	tclsh scripts/cell_counts.tcl $(BANK_BUILD)/4_place.v | tee $(BANK_BUILD)/4_place_counts.txt
+
+BANK_VIEWS := $(BANK_BUILD)/abstract/dbp_bank.lef \
+              $(foreach corner,SS TT FF,$(BANK_BUILD)/abstract/dbp_bank_$(corner).lib)
+
+$(BANK_BUILD)/abstract.sum: $(BANK_BUILD)/4_place.odb FORCE
+	$(call stamp_recipe,$(BANK_BUILD)/4_place.odb flow/bank/5_abstract.tcl $(BANK_COMMON))
+
+$(BANK_BUILD)/abstract/dbp_bank.lef: $(BANK_BUILD)/abstract.sum
+	@mkdir -p $(@D)
+	$(call bank_stage,5_abstract,5_abstract_lef,ABSTRACT_VIEW=lef)
+
+$(BANK_BUILD)/abstract/dbp_bank_%.lib: $(BANK_BUILD)/abstract.sum
+	@mkdir -p $(@D)
+	$(call bank_stage,5_abstract,5_abstract_$*,ABSTRACT_VIEW=$*)
+
+bank-abstract: $(BANK_VIEWS)
+
+# Synthesis through placement and the abstract
+bank-place: $(BANK_BUILD)/4_place.odb $(BANK_VIEWS)
+
+# ------------------------------------------------------------------------------
+# Placement picture, plan check, early sign-off
+# ------------------------------------------------------------------------------
+PICTURE_ENV := QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(MACRO_LEFS)"
+CHECK_ENV   := FLOW_LEFS="$(MACRO_LEFS)"
+
+bank-picture: doc/figures/dbp_bank_placed.png
+
+doc/figures/dbp_bank_placed.png: $(BANK_BUILD)/4_place.odb flow/bank/picture.tcl
+	@mkdir -p $(@D)
+	$(PICTURE_ENV) PICTURE_DEF=$(BANK_BUILD)/4_place.def PICTURE_PNG=$@ \
+	    $(OPENROAD) -no_splash -exit flow/bank/picture.tcl > $(BANK_BUILD)/picture.log 2>&1 \
+	    || { tail -20 $(BANK_BUILD)/picture.log; exit 1; }
+
+# The check must pass on the placed bank and refuse a copy with one pin moved
+# to the outer edge.
+bank-check: $(BANK_BUILD)/4_place.odb
+	$(CHECK_ENV) CHECK_DEF=$(BANK_BUILD)/4_place.def $(OPENROAD) -no_splash -exit scripts/check_bank_plan.tcl \
+	    2>&1 | tee $(BANK_BUILD)/check.log | grep -E "^check"
+	@grep -q "^check_bank_plan: .* 0 failed" $(BANK_BUILD)/check.log
+	tclsh scripts/def_move_pin.tcl $(BANK_BUILD)/4_place.def $(BANK_BUILD)/check_moved_pin.def "req_valid"
+	@if $(CHECK_ENV) CHECK_DEF=$(BANK_BUILD)/check_moved_pin.def $(OPENROAD) -no_splash -exit scripts/check_bank_plan.tcl \
+	        > $(BANK_BUILD)/check_moved_pin.log 2>&1; then \
+	    echo "bank-check: FAIL the check passed a DEF with req_valid on the west edge"; exit 1; \
+	fi
+	@grep -E "^check: FAIL|^check_bank_plan" $(BANK_BUILD)/check_moved_pin.log
+	@echo "bank-check: the check refused the DEF with req_valid on the west edge"
+
+bank-early: $(BANK_BUILD)/4_place.odb
+	signoff run signoff/dbp_bank.toml --early $(BANK_BUILD)/4_place.def --out $(BANK_BUILD)/early
