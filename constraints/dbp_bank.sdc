@@ -1,0 +1,105 @@
+# ==============================================================================
+# dbp_bank.sdc : bank partition timing constraints, all three modes
+# ==============================================================================
+
+# Times in ps, loads in fF (the ASAP7 Liberty units).
+set_units -time ps -capacitance fF
+
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+if {![info exists ::env(SIGNOFF_MODE)]} {
+    error "dbp_bank.sdc: set SIGNOFF_MODE to func, shift or mbist"
+}
+set mode $::env(SIGNOFF_MODE)
+if {$mode ni {func shift mbist}} {
+    error "dbp_bank.sdc: SIGNOFF_MODE must be func, shift or mbist, not $mode"
+}
+
+# ------------------------------------------------------------------------------
+# Clock
+# ------------------------------------------------------------------------------
+set period_ps [dict get {func 909 shift 10000 mbist 909} $mode]
+
+create_clock -name mesh_clk -period $period_ps [get_ports mesh_clk]
+
+set_clock_uncertainty -setup 27 [get_clocks mesh_clk]
+set_clock_uncertainty -hold  8  [get_clocks mesh_clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM views are typical only, so they take twice the cells' derate at
+# every corner.
+set typical_only_macros [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
+
+set_timing_derate -early 0.90 -cell_delay $typical_only_macros
+set_timing_derate -late  1.10 -cell_delay $typical_only_macros
+
+# ------------------------------------------------------------------------------
+# Test mode pins
+# ------------------------------------------------------------------------------
+# The three mode pins are static test nets that the tile holds for the whole
+# mode, so each mode is timed with them constant.
+set scan_mode  [dict get {func 0 shift 1 mbist 0} $mode]
+set scan_en    [dict get {func 0 shift 1 mbist 0} $mode]
+set mbist_mode [dict get {func 0 shift 0 mbist 1} $mode]
+
+# Macro enable hold-off in the collars
+set_case_analysis $scan_mode  [get_ports tst_scan_mode]
+
+# Scan flop selects, ICG test enables and the macro enable hold-off
+set_case_analysis $scan_en    [get_ports tst_scan_en]
+
+# Memory test pin of the tile, held for the whole memory test
+set_case_analysis $mbist_mode [get_ports tst_mbist_mode]
+
+# ------------------------------------------------------------------------------
+# Drivers and loads
+# ------------------------------------------------------------------------------
+# The flow writes the block's timing views without drivers, since a view would
+# otherwise count the driver's delay into every arc that the top then adds again.
+if {![info exists ::env(SDC_WITHOUT_DRIVERS)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 4 [all_outputs]
+
+# ------------------------------------------------------------------------------
+# Port budgets, from the mean clock arrival at the registers
+# ------------------------------------------------------------------------------
+# Every spine path runs from a register to a register. The 500 ps outside the
+# bank cover the top's clock-to-output and about 200 um of buffered spine wire.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival mesh_clk]
+
+# Spine inputs: requests, notices, configuration, memory test and reset
+set spine_inputs [get_ports {mesh_rst_n
+                             req_valid req_sig[*] req_tag[*] req_key[*]
+                             ntc_valid ntc_evict ntc_sig[*] ntc_entry[*] ntc_key[*]
+                             cfg_enable cfg_dead_thr[*] cfg_live_thr[*] cfg_gen_size[*]
+                             cfg_init_start cfg_rd_valid cfg_rd_sel[*] cfg_rd_row[*]
+                             bist_mode bist_start}]
+
+set_input_delay  {*}$outside -max 500 $spine_inputs
+set_input_delay  {*}$outside -min 0   $spine_inputs
+
+# Spine outputs: predictions, credits, configuration and memory test results
+set spine_outputs [get_ports {prd_valid prd_tag[*] prd_code[*]
+                              ntc_credit
+                              cfg_rd_done cfg_rd_data[*] cfg_init_done cfg_starve
+                              bist_idle bist_done bist_fail[*]}]
+
+set_output_delay {*}$outside -max 500 $spine_outputs
+set_output_delay {*}$outside -min 0   $spine_outputs
+
+# Scan data run straight between the top's north edge and the bank. Shift takes
+# the tester's 2000 ps at 10 ns; the 909 ps modes keep the spine's 500 ps.
+set scan_budget_ps [dict get {func 500 shift 2000 mbist 500} $mode]
+
+set_input_delay  {*}$outside -max $scan_budget_ps [get_ports {tst_scan_in[*]}]
+set_input_delay  {*}$outside -min 0               [get_ports {tst_scan_in[*]}]
+set_output_delay {*}$outside -max $scan_budget_ps [get_ports {tst_scan_out[*]}]
+set_output_delay {*}$outside -min 0               [get_ports {tst_scan_out[*]}]

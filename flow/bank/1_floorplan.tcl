@@ -1,0 +1,329 @@
+# ==============================================================================
+# 1_floorplan.tcl : bank core, macro columns, pins, taps, grid
+# ==============================================================================
+#
+# In: synth.v   Out: 1_floorplan.odb, floorplan_report.txt
+#
+# Drawn in the unmirrored view: the outer edge is west, the spine is east. The
+# top mirrors the east pair (MY), so one abstract serves all four banks.
+
+source flow/common/setup.tcl
+source flow/bank/plan.tcl
+
+read_physical_views
+read_timing_views SS
+read_verilog $build/synth.v
+link_design $level
+
+read_constraints {func}
+bar_cells
+
+set site        [[lindex [[[ord::get_db] findLib asap7sc7p5t_28_R_1x_220121a] getSites] 0] getName]
+set site_width  0.054
+set row_height  0.270
+
+proc snap_up {value step} {
+    return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+
+# ------------------------------------------------------------------------------
+# Macros by instance name
+# ------------------------------------------------------------------------------
+proc macro_of {wrapper} {
+    set inst [[block] findInst $wrapper.u_macro]
+    if {$inst eq "NULL"} {
+        error "floorplan: no macro $wrapper.u_macro in the netlist"
+    }
+    return $inst
+}
+
+proc master_size {inst} {
+    set master [$inst getMaster]
+    return [list [microns [$master getWidth]] [microns [$master getHeight]]]
+}
+
+# ------------------------------------------------------------------------------
+# Core size from the cell area, with every flop counted as its scan twin
+# ------------------------------------------------------------------------------
+set cell_area  0.0
+set macro_area 0.0
+
+foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    lassign [master_size $inst] width height
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $width * $height}]
+        continue
+    }
+    set name [$master getName]
+    if {[regexp {^DFFHQN(x[0-9])_ASAP7_75t_(.*)$} $name -> drive vt]} {
+        set master [[ord::get_db] findMaster SDFH${drive}_ASAP7_75t_$vt]
+        set width [microns [$master getWidth]]
+    }
+    set cell_area [expr {$cell_area + $width * $height}]
+}
+
+set core_area [expr {($cell_area + $macro_area) / $plan(utilization)}]
+
+# The outer column sets the height: three 256x64 stacked on whole rows.
+set outer_height 0.0
+foreach wrapper $plan(outer_column) {
+    lassign [master_size [macro_of $wrapper]] width height
+    set outer_height [expr {$outer_height + [snap_up $height $row_height]}]
+}
+set core_height $outer_height
+set core_width  [snap_up [expr {$core_area / $core_height}] $site_width]
+
+initialize_floorplan -die_area [list 0 0 $core_width $core_height] \
+                     -core_area [list 0 0 $core_width $core_height] \
+                     -site $site
+source $platform/openRoad/make_tracks.tcl
+
+# ------------------------------------------------------------------------------
+# Macro columns
+# ------------------------------------------------------------------------------
+# Outer column: flush with the west core edge, south to north, counter in the
+# middle, each macro on whole rows.
+set y 0.0
+foreach wrapper $plan(outer_column) {
+    set inst [macro_of $wrapper]
+    lassign [master_size $inst] width height
+    place_macro -macro_name [$inst getName] -location [list 0 $y] -orientation $plan(macro_orient) -exact
+    set y [expr {$y + [snap_up $height $row_height]}]
+}
+lassign [master_size [macro_of [lindex $plan(outer_column) 0]]] outer_width
+
+# Inner column: one channel in front of the outer pin edge, centred on the
+# counter macro, which both sampler macros serve in the same request cycle.
+set inner_x [snap_up [expr {$outer_width + $plan(channel_um)}] $site_width]
+set inner_height 0.0
+foreach wrapper $plan(inner_column) {
+    lassign [master_size [macro_of $wrapper]] width height
+    set inner_height [expr {$inner_height + [snap_up $height $row_height]}]
+}
+set y [snap_up [expr {($core_height - $inner_height) / 2.0}] $row_height]
+foreach wrapper $plan(inner_column) {
+    set inst [macro_of $wrapper]
+    lassign [master_size $inst] inner_width height
+    place_macro -macro_name [$inst getName] -location [list $inner_x $y] -orientation $plan(macro_orient) -exact
+    set y [expr {$y + [snap_up $height $row_height]}]
+}
+
+foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
+set logic_width [expr {$core_width - $inner_x - $inner_width}]
+if {$logic_width < $plan(least_channel_um)} {
+    error "floorplan: only $logic_width um east of the inner column"
+}
+
+# ------------------------------------------------------------------------------
+# Gaps beside macros: a gap narrower than a channel gets no cells
+# ------------------------------------------------------------------------------
+proc macro_boxes {} {
+    set boxes {}
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend boxes [list [$inst getName] [microns [$box xMin]] [microns [$box yMin]] \
+                                                [microns [$box xMax]] [microns [$box yMax]]]
+        }
+    }
+    return $boxes
+}
+
+# Free space from each macro edge to the next macro or the core edge,
+# measured straight out along the macro's own span.
+proc edge_gaps {core_width core_height} {
+    set boxes [macro_boxes]
+    set gaps {}
+    foreach box $boxes {
+        lassign $box name x0 y0 x1 y1
+        set north [expr {$core_height - $y1}]
+        set south $y0
+        set east  [expr {$core_width - $x1}]
+        set west  $x0
+        foreach other $boxes {
+            lassign $other other_name u0 v0 u1 v1
+            if {$other_name eq $name} continue
+            set across_x [expr {$u0 < $x1 && $u1 > $x0}]
+            set across_y [expr {$v0 < $y1 && $v1 > $y0}]
+            if {$across_x && $v0 >= $y1} { set north [expr {min($north, $v0 - $y1)}] }
+            if {$across_x && $v1 <= $y0} { set south [expr {min($south, $y0 - $v1)}] }
+            if {$across_y && $u0 >= $x1} { set east  [expr {min($east,  $u0 - $x1)}] }
+            if {$across_y && $u1 <= $x0} { set west  [expr {min($west,  $x0 - $u1)}] }
+        }
+        lappend gaps [list $name $x0 $y0 $x1 $y1 $north $south $east $west]
+    }
+    return $gaps
+}
+
+set blocked {}
+foreach gap [edge_gaps $core_width $core_height] {
+    lassign $gap name x0 y0 x1 y1 north south east west
+    if {$north > 0.001 && $north < $plan(least_channel_um)} {
+        lappend blocked [list $x0 $y1 $x1 [expr {$y1 + $north}]]
+    }
+    if {$south > 0.001 && $south < $plan(least_channel_um)} {
+        lappend blocked [list $x0 [expr {$y0 - $south}] $x1 $y0]
+    }
+    if {$east > 0.001 && $east < $plan(least_channel_um)} {
+        lappend blocked [list $x1 $y0 [expr {$x1 + $east}] $y1]
+    }
+    if {$west > 0.001 && $west < $plan(least_channel_um)} {
+        lappend blocked [list [expr {$x0 - $west}] $y0 $x0 $y1]
+    }
+}
+# Two stacked macros see the same gap between them: block it once.
+set blocked [lsort -unique $blocked]
+foreach region $blocked {
+    create_blockage -region $region
+}
+
+# ------------------------------------------------------------------------------
+# Rows, taps, routing layers
+# ------------------------------------------------------------------------------
+tapcell -distance $plan(tap_distance_um) \
+        -tapcell_master $plan(tap_cell) \
+        -endcap_master $plan(tap_cell) \
+        -halo_width_x $plan(macro_halo_um) \
+        -halo_width_y $plan(macro_halo_um)
+
+set_routing_layers -signal $plan(signal_layers) -clock $plan(signal_layers)
+
+# ------------------------------------------------------------------------------
+# Pins: east edge, grouped by prefix south to north, clock in the middle
+# ------------------------------------------------------------------------------
+proc ports_with_prefix {prefix} {
+    set names {}
+    foreach bterm [[block] getBTerms] {
+        set name [$bterm getName]
+        if {[string match $prefix* $name] && [$bterm getSigType] ni {POWER GROUND}} {
+            lappend names $name
+        }
+    }
+    return [lsort -dictionary $names]
+}
+
+proc track_y {layer y} {
+    set grid [[block] findTrackGrid [[[ord::get_db] getTech] findLayer $layer]]
+    set origin [microns [lindex [$grid getGridPatternY 0] 0]]
+    set pitch  [microns [lindex [$grid getGridPatternY 0] 2]]
+    return [expr {$origin + round(($y - $origin) / $pitch) * $pitch}]
+}
+
+set south_groups {}
+set north_groups {}
+set placed_count 0
+set total_count  0
+foreach prefix $plan(pin_groups) {
+    incr total_count [llength [ports_with_prefix $prefix]]
+}
+
+# Groups go below the clock until half the pins are placed.
+foreach prefix $plan(pin_groups) {
+    set names [ports_with_prefix $prefix]
+    if {$placed_count + [llength $names] / 2.0 <= $total_count / 2.0} {
+        lappend south_groups $names
+    } else {
+        lappend north_groups $names
+    }
+    incr placed_count [llength $names]
+}
+
+set south_pins [concat {*}$south_groups mesh_rst_n]
+set north_pins [concat {*}$north_groups]
+set middle     [expr {$core_height / 2.0}]
+
+set pin_count 0
+proc place_edge_pin {name y} {
+    global plan core_width pin_count
+    set layer [lindex $plan(pin_layers) [expr {$pin_count % [llength $plan(pin_layers)]}]]
+    place_pin -pin_name $name -layer $layer -location [list $core_width [track_y $layer $y]] \
+              -force_to_die_boundary
+    incr pin_count
+}
+
+place_edge_pin mesh_clk $middle
+set y $middle
+foreach name [lreverse $south_pins] {
+    set y [expr {$y - $plan(pin_pitch_um)}]
+    place_edge_pin $name $y
+}
+set y $middle
+foreach name $north_pins {
+    set y [expr {$y + $plan(pin_pitch_um)}]
+    place_edge_pin $name $y
+}
+
+foreach bterm [[block] getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getFirstPinPlacementStatus] eq "NONE"} {
+        error "floorplan: port [$bterm getName] has no place"
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Power grid: rails on M1 and M2, straps on M5 and M6, pins on M6
+# ------------------------------------------------------------------------------
+# M5 straps run over the macros and drop onto their M4 rails; the top reaches
+# the M6 straps from M7.
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name bank -voltage_domains CORE -pins $plan(grid_pin_layer)
+add_pdn_stripe -grid bank -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid bank -layer M2 -width 0.018 -followpins
+# The M5 offset keeps every strap pair clear of the macro edges (16.72 and
+# 34.72 um), where a strap half over a macro gets no via to its rails.
+add_pdn_stripe -grid bank -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.900
+add_pdn_stripe -grid bank -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid bank -layers {M1 M2}
+add_pdn_connect -grid bank -layers {M2 M5}
+add_pdn_connect -grid bank -layers {M5 M6}
+
+define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {0 0 0 0}
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+# ------------------------------------------------------------------------------
+# Geometry report
+# ------------------------------------------------------------------------------
+set report [open $build/floorplan_report.txt w]
+proc say {channel text} {
+    puts $channel $text
+    puts $text
+}
+
+set placed_area 0.0
+foreach inst [[block] getInsts] {
+    lassign [master_size $inst] width height
+    set placed_area [expr {$placed_area + $width * $height}]
+}
+
+say $report "floorplan of $level"
+say $report [format "  core and die         %8.2f x %8.2f um  (%.0f um2)" $core_width $core_height [expr {$core_width * $core_height}]]
+say $report [format "  cell area, scan twins %9.1f um2" $cell_area]
+say $report [format "  macro area           %9.1f um2" $macro_area]
+say $report [format "  planned utilization  %9.1f %%" [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+say $report [format "  utilization now      %9.1f %%  (netlist cells, taps, macros)" [expr {100.0 * $placed_area / ($core_width * $core_height)}]]
+say $report "  macros (x0 y0 x1 y1 um, orientation; gaps north south east west um)"
+foreach gap [edge_gaps $core_width $core_height] {
+    lassign $gap name x0 y0 x1 y1 north south east west
+    set orient [[[block] findInst $name] getOrient]
+    say $report [format "    %-22s %7.2f %7.2f %7.2f %7.2f  %-3s  %6.2f %6.2f %6.2f %6.2f" \
+                    $name $x0 $y0 $x1 $y1 $orient $north $south $east $west]
+}
+say $report [format "  channel between columns %6.2f um, logic east of inner column %6.2f um" \
+                [expr {$inner_x - $outer_width}] $logic_width]
+say $report "  blocked gaps: [llength $blocked] [join $blocked {; }]"
+say $report "  pins: [llength $south_pins] south of mesh_clk, [llength $north_pins] north, on $plan(pin_layers) at the east edge"
+close $report
+
+save_stage 1_floorplan

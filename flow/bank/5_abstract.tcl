@@ -1,0 +1,37 @@
+# ==============================================================================
+# 5_abstract.tcl : block LEF or one corner's timing view of the placed bank
+# ==============================================================================
+#
+# In: 4_place.odb   Out: abstract/dbp_bank.lef or abstract/dbp_bank_CORNER.lib
+#
+# ABSTRACT_VIEW is lef, SS, TT or FF. Each corner is written in a session of
+# its own: with several corners loaded, every view would take the slow
+# clock-to-output and hide hold at the top.
+
+source flow/common/setup.tcl
+
+set view $::env(ABSTRACT_VIEW)
+file mkdir $build/abstract
+
+read_db $build/4_place.odb
+
+# ------------------------------------------------------------------------------
+# LEF: pins on the east edge, every layer from M1 to M6 blocked over the die
+# ------------------------------------------------------------------------------
+if {$view eq "lef"} {
+    write_abstract_lef -bloat_occupied_layers $build/abstract/$level.lef
+    puts "abstract: $build/abstract/$level.lef written"
+    exit
+}
+
+# ------------------------------------------------------------------------------
+# Timing view: functional mode, without input drivers
+# ------------------------------------------------------------------------------
+read_timing_views $view
+
+set ::env(SDC_WITHOUT_DRIVERS) 1
+read_constraints {func}
+estimate_parasitics -placement
+
+write_timing_model -library_name ${level}_$view -cell_name $level $build/abstract/${level}_$view.lib
+puts "abstract: $build/abstract/${level}_$view.lib written"

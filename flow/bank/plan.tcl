@@ -1,0 +1,39 @@
+# ==============================================================================
+# plan.tcl : bank floorplan and scan targets
+# ==============================================================================
+#
+# The stages build to these figures and scripts/check_bank_plan.tcl holds the
+# placed design to them.
+
+# ------------------------------------------------------------------------------
+# Core and macros
+# ------------------------------------------------------------------------------
+set plan(utilization)       0.52    ;# cells, taps and macros over the core
+set plan(utilization_band)  0.05    ;# placed result may differ by this much
+set plan(channel_um)        18.0    ;# macro column to macro column, edge to edge
+set plan(least_channel_um)  16.0    ;# narrower gaps beside macros hold no cells
+set plan(macro_halo_um)     1.0     ;# keeps cells off the macro pins, rows stay 16 um wide
+set plan(outer_column)      {u_sig_ram0 u_ctr_ram u_sig_ram1}   ;# south to north
+set plan(inner_column)      {u_blm_ram0 u_blm_ram1}             ;# south to north
+set plan(macro_orient)      MY      ;# kit pin edge (west, M4) turned east to the logic
+
+# ------------------------------------------------------------------------------
+# Pins and layers
+# ------------------------------------------------------------------------------
+set plan(pin_edge)          east
+set plan(pin_layers)        {M4 M6}
+set plan(pin_pitch_um)      0.384   ;# 8 M4 tracks, 6 M6 tracks
+set plan(pin_groups)        {req_ prd_ ntc_ cfg_ bist_ tst_}    ;# south to north
+set plan(signal_layers)     M2-M6   ;# M1 holds the cells' own pins and rails
+set plan(top_layer)         M6
+set plan(grid_pin_layer)    M6      ;# the top joins the bank grid from M7
+
+# ------------------------------------------------------------------------------
+# Taps and scan
+# ------------------------------------------------------------------------------
+set plan(tap_cell)          TAPCELL_ASAP7_75t_R
+set plan(tap_distance_um)   25      ;# sign-off allows 30 um from any cell
+set plan(scan_chains)       8
+set plan(chain_limit)       450     ;# planned; the specification allows 500
+set plan(chain_hard_limit)  500
+set plan(se_group_size)     24      ;# scan enable pins under one leaf buffer
