@@ -2,7 +2,7 @@
 // dbp_bank.sv  Bank partition: lookups, updates, sampler, memory test
 // ----------------------------------------------------------------------------
 module dbp_bank #(
-  parameter int UPD_DEPTH = 8
+  parameter int UPD_DEPTH = 16
 ) (
   input  logic        mesh_clk,
   input  logic        mesh_rst_n,

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 module lenham_ntc_path #(
   parameter int NTC_CREDITS = 8,
-  parameter int UPD_DEPTH   = 8
+  parameter int UPD_DEPTH   = 16
 ) (
   input  logic             mesh_clk,
   input  logic             mesh_rst_n,
