@@ -67,6 +67,17 @@ module dbp_bank #(
   assign tst_scan_out = '0;
 
   // --------------------------------------------------------------------------
+  // Reset register
+  // --------------------------------------------------------------------------
+  // The reset port is registered like every other partition port, so the bank's
+  // own fan-out tree starts at a register beside the port.
+  logic reset_n_q;
+
+  always_ff @(posedge mesh_clk) begin
+    reset_n_q <= mesh_rst_n;
+  end
+
+  // --------------------------------------------------------------------------
   // Bank input register
   // --------------------------------------------------------------------------
   logic        req_valid_q;
@@ -90,7 +101,7 @@ module dbp_bank #(
   logic        bist_start_q;
 
   always_ff @(posedge mesh_clk) begin
-    if (!mesh_rst_n) begin
+    if (!reset_n_q) begin
       req_valid_q      <= 1'b0;
       ntc_valid_q      <= 1'b0;
       cfg_init_start_q <= 1'b0;
@@ -131,7 +142,7 @@ module dbp_bank #(
   logic       init_done_q;
 
   always_ff @(posedge mesh_clk) begin
-    if (!mesh_rst_n) begin
+    if (!reset_n_q) begin
       init_active_q <= 1'b0;
       init_row_q    <= '0;
       init_done_q   <= 1'b0;
@@ -166,7 +177,7 @@ module dbp_bank #(
   logic        s3_clk;
 
   always_ff @(posedge mesh_clk) begin
-    if (!mesh_rst_n) begin
+    if (!reset_n_q) begin
       s2_valid_q <= 1'b0;
       s3_valid_q <= 1'b0;
     end else begin
@@ -217,7 +228,7 @@ module dbp_bank #(
     .WIDTH (NOTICE_W)
   ) u_notice_queue (
     .mesh_clk   (mesh_clk),
-    .mesh_rst_n (mesh_rst_n),
+    .mesh_rst_n (reset_n_q),
     .push       (ntc_valid_q),
     .push_data  ({ntc_evict_q, ntc_sig_q, ntc_entry_q, ntc_key_q}),
     .pop        (head_pop),
@@ -282,7 +293,7 @@ module dbp_bank #(
 
   dbp_signature_engine u_signature_engine (
     .mesh_clk      (mesh_clk),
-    .mesh_rst_n    (mesh_rst_n),
+    .mesh_rst_n    (reset_n_q),
     .head_valid    (head_valid),
     .head_evict    (head_evict),
     .head_sig      (head_sig),
@@ -312,7 +323,7 @@ module dbp_bank #(
 
   dbp_sampler u_sampler (
     .mesh_clk    (mesh_clk),
-    .mesh_rst_n  (mesh_rst_n),
+    .mesh_rst_n  (reset_n_q),
     .req_valid_q (req_valid_q),
     .req_key_q   (req_key_q),
     .probe_hit   (probe_hit),
@@ -344,7 +355,7 @@ module dbp_bank #(
 
   dbp_counter_engine u_counter_engine (
     .mesh_clk    (mesh_clk),
-    .mesh_rst_n  (mesh_rst_n),
+    .mesh_rst_n  (reset_n_q),
     .req_valid_q (req_valid_q),
     .req_row     (req_sig_q[11:4]),
     .look_valid  (s3_valid_q),
@@ -395,7 +406,7 @@ module dbp_bank #(
   end
 
   always_ff @(posedge mesh_clk) begin
-    if (!mesh_rst_n) begin
+    if (!reset_n_q) begin
       prd_valid_q <= 1'b0;
     end else begin
       prd_valid_q <= s3_valid_q;
@@ -423,7 +434,7 @@ module dbp_bank #(
 
   dbp_single_port_ram u_ctr_ram (
     .mesh_clk      (mesh_clk),
-    .mesh_rst_n    (mesh_rst_n),
+    .mesh_rst_n    (reset_n_q),
     .func_enable   (ctr_enable),
     .func_write    (ctr_write),
     .func_addr     (ctr_addr),
@@ -440,7 +451,7 @@ module dbp_bank #(
 
   dbp_single_port_ram u_sig_ram0 (
     .mesh_clk      (mesh_clk),
-    .mesh_rst_n    (mesh_rst_n),
+    .mesh_rst_n    (reset_n_q),
     .func_enable   (sig_enable[0]),
     .func_write    (sig_write[0]),
     .func_addr     (sig0_addr),
@@ -457,7 +468,7 @@ module dbp_bank #(
 
   dbp_single_port_ram u_sig_ram1 (
     .mesh_clk      (mesh_clk),
-    .mesh_rst_n    (mesh_rst_n),
+    .mesh_rst_n    (reset_n_q),
     .func_enable   (sig_enable[1]),
     .func_write    (sig_write[1]),
     .func_addr     (sig1_addr),
@@ -474,7 +485,7 @@ module dbp_bank #(
 
   dbp_two_port_ram u_blm_ram0 (
     .mesh_clk      (mesh_clk),
-    .mesh_rst_n    (mesh_rst_n),
+    .mesh_rst_n    (reset_n_q),
     .func_read     (blm_read[0]),
     .func_raddr    (blm_raddr),
     .func_write    (blm_write[0]),
@@ -494,7 +505,7 @@ module dbp_bank #(
 
   dbp_two_port_ram u_blm_ram1 (
     .mesh_clk      (mesh_clk),
-    .mesh_rst_n    (mesh_rst_n),
+    .mesh_rst_n    (reset_n_q),
     .func_read     (blm_read[1]),
     .func_raddr    (blm_raddr),
     .func_write    (blm_write[1]),
@@ -514,7 +525,7 @@ module dbp_bank #(
 
   dbp_mbist u_mbist (
     .mesh_clk     (mesh_clk),
-    .mesh_rst_n   (mesh_rst_n),
+    .mesh_rst_n   (reset_n_q),
     .bist_mode_q  (bist_mode_q),
     .bist_start_q (bist_start_q),
     .bist_done    (bist_done),
@@ -569,7 +580,7 @@ module dbp_bank #(
   assign rd_now_data   = rd_debug ? macro_rd_q : {32'd0, event_value};
 
   always_ff @(posedge mesh_clk) begin
-    if (!mesh_rst_n) begin
+    if (!reset_n_q) begin
       cfg_rd_done_q <= 1'b0;
     end else begin
       cfg_rd_done_q <= rd_now || ctr_dbg_done || sig_dbg_done || blm_dbg_done;
@@ -603,7 +614,7 @@ module dbp_bank #(
   logic [8:0] event_pulse;
 
   always_ff @(posedge mesh_clk) begin
-    if (!mesh_rst_n) begin
+    if (!reset_n_q) begin
       fill_pop_q      <= 1'b0;
       evict_pop_q     <= 1'b0;
       evict_invalid_q <= 1'b0;
@@ -630,7 +641,7 @@ module dbp_bank #(
     .COUNT (9)
   ) u_event_counters (
     .mesh_clk    (mesh_clk),
-    .mesh_rst_n  (mesh_rst_n),
+    .mesh_rst_n  (reset_n_q),
     .event_pulse (event_pulse),
     .read_sel    (cfg_rd_sel_q[3:0]),
     .read_value  (event_value)
@@ -644,7 +655,7 @@ module dbp_bank #(
   logic bist_idle_q;
 
   always_ff @(posedge mesh_clk) begin
-    if (!mesh_rst_n) begin
+    if (!reset_n_q) begin
       ntc_credit_q <= 1'b0;
       cfg_starve_q <= 1'b0;
       bist_idle_q  <= 1'b0;
