@@ -1,0 +1,110 @@
+# ==============================================================================
+# lenham_dbp.sdc : top-level timing constraints, all three modes
+# ==============================================================================
+
+# Times in ps, loads in fF (the ASAP7 Liberty units).
+set_units -time ps -capacitance fF
+
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {func shift mbist}} {
+    error "lenham_dbp.sdc: SIGNOFF_MODE must be func, shift or mbist, not $mode"
+}
+
+# ------------------------------------------------------------------------------
+# Clock
+# ------------------------------------------------------------------------------
+set period_ps [dict get {func 909 shift 10000 mbist 909} $mode]
+
+create_clock -name mesh_clk -period $period_ps [get_ports mesh_clk]
+
+set_clock_uncertainty -setup 27 [get_clocks mesh_clk]
+set_clock_uncertainty -hold  8  [get_clocks mesh_clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAMs sit inside the banks, whose views come per corner, so no
+# instance at this level takes the 10% derate of a typical-only view.
+
+# ------------------------------------------------------------------------------
+# Test mode pins
+# ------------------------------------------------------------------------------
+# The three mode pins are static test nets, held by the tile for the whole
+# mode, so each mode is timed with them constant.
+set scan_mode  [dict get {func 0 shift 1 mbist 0} $mode]
+set scan_en    [dict get {func 0 shift 1 mbist 0} $mode]
+set mbist_mode [dict get {func 0 shift 0 mbist 1} $mode]
+
+# Scan multiplexers, macro enable hold-off and ICG test enables
+set_case_analysis $scan_mode  [get_ports tst_scan_mode]
+set_case_analysis $scan_en    [get_ports tst_scan_en]
+
+# tst_mbist_mode only changes between modes; its one functional use goes
+# through the two-flop synchroniser, listed as a crossing in sign-off.
+set_case_analysis $mbist_mode [get_ports tst_mbist_mode]
+
+# ------------------------------------------------------------------------------
+# Drivers and loads
+# ------------------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# ------------------------------------------------------------------------------
+# Port budgets, from the mean clock arrival at the registers
+# ------------------------------------------------------------------------------
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival mesh_clk]
+
+# Home node, south edge
+set home_inputs [get_ports {req_valid req_addr[*] req_pc[*] req_tag[*]
+                            ntc_valid ntc_evict ntc_addr[*] ntc_pc[*] ntc_idx[*]}]
+set home_outputs [get_ports {req_ready pred_valid pred_tag[*] pred_code[*] ntc_credit}]
+
+set_input_delay  {*}$outside -max 410 $home_inputs
+set_input_delay  {*}$outside -min 0   $home_inputs
+set_output_delay {*}$outside -max 360 $home_outputs
+set_output_delay {*}$outside -min 0   $home_outputs
+
+# Reset, from the tile's reset controller beside the home node
+set_input_delay  {*}$outside -max 410 [get_ports mesh_rst_n]
+set_input_delay  {*}$outside -min 0   [get_ports mesh_rst_n]
+
+# AHB-Lite register port, north edge
+set ahb_inputs  [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*]
+                            ahb_hready ahb_hwdata[*]}]
+set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
+
+set_input_delay  {*}$outside -max 500 $ahb_inputs
+set_input_delay  {*}$outside -min 0   $ahb_inputs
+set_output_delay {*}$outside -max 500 $ahb_outputs
+set_output_delay {*}$outside -min 0   $ahb_outputs
+
+# Memory test status, north edge
+set mbist_outputs [get_ports {tst_mbist_done tst_mbist_pass}]
+
+set_output_delay {*}$outside -max 500 $mbist_outputs
+set_output_delay {*}$outside -min 0   $mbist_outputs
+
+# Scan data, north edge. Shift takes the tester's 2000 ps at 10 ns; in the
+# 909 ps modes the same pins keep the north edge's 500 ps.
+set scan_budget_ps [dict get {func 500 shift 2000 mbist 500} $mode]
+
+set_input_delay  {*}$outside -max $scan_budget_ps [get_ports {tst_scan_in[*]}]
+set_input_delay  {*}$outside -min 0               [get_ports {tst_scan_in[*]}]
+set_output_delay {*}$outside -max $scan_budget_ps [get_ports {tst_scan_out[*]}]
+set_output_delay {*}$outside -min 0               [get_ports {tst_scan_out[*]}]
+
+# The tester strobes the scan outputs in shift alone and ignores them in
+# capture, so at 909 ps the chain ends carry no data that anyone samples.
+if {$mode ne "shift"} {
+    set_false_path -setup -to [get_ports {tst_scan_out[*]}]
+}

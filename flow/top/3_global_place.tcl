@@ -1,0 +1,53 @@
+# ==============================================================================
+# 3_global_place.tcl : global placement, scan chains stitched by location
+# ==============================================================================
+
+source [file dirname [info script]]/setup.tcl
+source flow/common/scan.tcl
+
+read_db $::env(TOP_BUILD)/2_scan_swap.odb
+read_constraints func
+load_wire_values
+set_cell_rules
+
+# ------------------------------------------------------------------------------
+# Settings
+# ------------------------------------------------------------------------------
+set place_density 0.60                 ;# spine cells fill a quarter of their rows; keep them near their pins
+set chain_count   8                    ;# tst_scan_in[7:0] and tst_scan_out[7:0]
+set chain_most    450                  ;# planned bound, under the 500 of the limits
+set chain_strip   3.0                  ;# um between the turns of a chain within its band
+set enable_group  16                   ;# scan flip-flops on one scan enable leaf buffer
+set enable_trunk  BUFx4_ASAP7_75t_R    ;# one trunk buffer a chain
+set enable_leaf   BUFx2_ASAP7_75t_R
+
+# ------------------------------------------------------------------------------
+# First placement, for the chain order
+# ------------------------------------------------------------------------------
+global_placement -density $place_density
+
+# ------------------------------------------------------------------------------
+# Chains by location, scan enable tree
+# ------------------------------------------------------------------------------
+set chains [stitch_chains $chain_count tst_scan_in tst_scan_out $chain_strip]
+
+set report [open $::env(TOP_BUILD)/reports/scan_chains.txt w]
+set index 0
+foreach chain $chains {
+    if {[llength $chain] > $chain_most} {
+        error "3_global_place: chain $index holds [llength $chain] flip-flops, over $chain_most"
+    }
+    puts $report [format "chain %d  %4d flip-flops  %s .. %s" $index [llength $chain] \
+        [[lindex $chain 0] getName] [[lindex $chain end] getName]]
+    incr index
+}
+close $report
+
+build_enable_tree tst_scan_en $chains $enable_group $enable_trunk $enable_leaf
+
+# ------------------------------------------------------------------------------
+# Timing-driven placement with the chains in
+# ------------------------------------------------------------------------------
+global_placement -timing_driven -incremental -density $place_density
+
+save_stage 3_global_place

@@ -1,0 +1,72 @@
+# ==============================================================================
+# setup.tcl : libraries, wire values and helpers of the top stages
+# ==============================================================================
+
+set platform $::env(PLATFORM_DIR)
+
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $::env(BANK_LEF)
+
+# Slow corner alone: every stage up to placement repairs setup only.
+foreach lib $::env(TOP_SLOW_LIBS) {
+    read_liberty $lib
+}
+read_liberty $::env(BANK_LIB_SLOW)
+
+# ------------------------------------------------------------------------------
+# Wire values
+# ------------------------------------------------------------------------------
+proc load_wire_values {} {
+    source $::platform/setRC.tcl
+
+    # The platform gives M8 and M9 no values; these are the extraction rules'.
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+# ------------------------------------------------------------------------------
+# Helpers
+# ------------------------------------------------------------------------------
+proc block {} {
+    ord::get_db_block
+}
+
+proc microns {dbu_value} {
+    expr {$dbu_value / double([[block] getDbUnitsPerMicron])}
+}
+
+proc dbu {microns_value} {
+    expr {round($microns_value * [[block] getDbUnitsPerMicron])}
+}
+
+proc bank_instances {} {
+    set banks {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend banks $inst
+        }
+    }
+    return $banks
+}
+
+# Repairs add no thin or fractional cells, no scan flip-flop and no clock gate
+# of their own, and leave the kit's Q-output flip-flop without a scan twin alone.
+proc set_cell_rules {} {
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* TAPCELL* FILLER* DECAP*}
+}
+
+proc read_constraints {mode} {
+    set ::env(SIGNOFF_MODE) $mode
+    read_sdc $::env(TOP_SDC)
+}
+
+proc save_stage {name} {
+    write_db  $::env(TOP_BUILD)/$name.odb
+    write_def $::env(TOP_BUILD)/$name.def
+}
