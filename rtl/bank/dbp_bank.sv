@@ -69,8 +69,10 @@ module dbp_bank #(
   // --------------------------------------------------------------------------
   // Reset register
   // --------------------------------------------------------------------------
-  // The reset port is registered like every other partition port, so the bank's
-  // own fan-out tree starts at a register beside the port.
+  // The reset port is registered like every other partition port, so the path
+  // from the top's reset port ends at this register beside the bank's pin and
+  // the bank's own fan-out tree starts here. The bank's logic takes reset one
+  // cycle after the top's, well within the 4-cycle minimum.
   logic reset_n_q;
 
   always_ff @(posedge mesh_clk) begin

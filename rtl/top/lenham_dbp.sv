@@ -62,17 +62,6 @@ module lenham_dbp #(
   // the bank's own UPD_DEPTH, which the top does not override.
 
   // ---------------------------------------------------------------------------
-  // Reset register
-  // ---------------------------------------------------------------------------
-  // The reset port is registered once so that its 410 ps input budget does not
-  // meet the fan-out tree of the spine and the banks in one cycle.
-  logic reset_n_q;
-
-  always_ff @(posedge mesh_clk) begin
-    reset_n_q <= mesh_rst_n;
-  end
-
-  // ---------------------------------------------------------------------------
   // Declarations
   // ---------------------------------------------------------------------------
   logic [3:0]       bank_req_valid;
@@ -129,7 +118,7 @@ module lenham_dbp #(
   // ---------------------------------------------------------------------------
   lenham_req_path u_req_path (
     .mesh_clk       (mesh_clk),
-    .mesh_rst_n     (reset_n_q),
+    .mesh_rst_n     (mesh_rst_n),
     .req_valid      (req_valid),
     .req_ready      (req_ready),
     .req_addr       (req_addr[39:6]),
@@ -152,7 +141,7 @@ module lenham_dbp #(
     .UPD_DEPTH   (UPD_DEPTH)
   ) u_ntc_path (
     .mesh_clk        (mesh_clk),
-    .mesh_rst_n      (reset_n_q),
+    .mesh_rst_n      (mesh_rst_n),
     .tst_scan_en     (tst_scan_en),
     .ntc_valid       (ntc_valid),
     .ntc_evict       (ntc_evict),
@@ -178,7 +167,7 @@ module lenham_dbp #(
   // ---------------------------------------------------------------------------
   lenham_pred_merge u_pred_merge (
     .mesh_clk       (mesh_clk),
-    .mesh_rst_n     (reset_n_q),
+    .mesh_rst_n     (mesh_rst_n),
     .bank_prd_valid (bank_prd_valid),
     .bank_prd_tag   (bank_prd_tag),
     .bank_prd_code  (bank_prd_code),
@@ -192,7 +181,7 @@ module lenham_dbp #(
   // ---------------------------------------------------------------------------
   lenham_mbist_ctrl u_mbist_ctrl (
     .mesh_clk        (mesh_clk),
-    .mesh_rst_n      (reset_n_q),
+    .mesh_rst_n      (mesh_rst_n),
     .tst_scan_en     (tst_scan_en),
     .tst_mbist_mode  (tst_mbist_mode),
     .bank_init_start (bank_init_start),
@@ -218,7 +207,7 @@ module lenham_dbp #(
   // ---------------------------------------------------------------------------
   lenham_regs u_regs (
     .mesh_clk          (mesh_clk),
-    .mesh_rst_n        (reset_n_q),
+    .mesh_rst_n        (mesh_rst_n),
     .tst_scan_en       (tst_scan_en),
     .ahb_hsel          (ahb_hsel),
     .ahb_haddr         (ahb_haddr),
@@ -257,7 +246,7 @@ module lenham_dbp #(
   // ---------------------------------------------------------------------------
   dbp_bank u_bank0 (
     .mesh_clk       (mesh_clk),
-    .mesh_rst_n     (reset_n_q),
+    .mesh_rst_n     (mesh_rst_n),
     .req_valid      (bank_req_valid[0]),
     .req_sig        (bank_req_sig[0]),
     .req_tag        (bank_req_tag[0]),
@@ -297,7 +286,7 @@ module lenham_dbp #(
 
   dbp_bank u_bank1 (
     .mesh_clk       (mesh_clk),
-    .mesh_rst_n     (reset_n_q),
+    .mesh_rst_n     (mesh_rst_n),
     .req_valid      (bank_req_valid[1]),
     .req_sig        (bank_req_sig[1]),
     .req_tag        (bank_req_tag[1]),
@@ -337,7 +326,7 @@ module lenham_dbp #(
 
   dbp_bank u_bank2 (
     .mesh_clk       (mesh_clk),
-    .mesh_rst_n     (reset_n_q),
+    .mesh_rst_n     (mesh_rst_n),
     .req_valid      (bank_req_valid[2]),
     .req_sig        (bank_req_sig[2]),
     .req_tag        (bank_req_tag[2]),
@@ -377,7 +366,7 @@ module lenham_dbp #(
 
   dbp_bank u_bank3 (
     .mesh_clk       (mesh_clk),
-    .mesh_rst_n     (reset_n_q),
+    .mesh_rst_n     (mesh_rst_n),
     .req_valid      (bank_req_valid[3]),
     .req_sig        (bank_req_sig[3]),
     .req_tag        (bank_req_tag[3]),
