@@ -1,0 +1,1900 @@
+// ----------------------------------------------------------------------------
+// lenham_dbp_tb.sv  Self-checking top-level testbench against the model
+// ----------------------------------------------------------------------------
+module lenham_dbp_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import dbp_model_pkg::*;
+
+  // --------------------------------------------------------------------------
+  // Constants
+  // --------------------------------------------------------------------------
+  localparam int         PRED_LATENCY     = 7;
+  localparam int         NTC_CREDITS      = 8;
+  localparam logic [5:0] HOME             = 6'd5;
+  localparam int         HOT              = 64;
+  localparam int         AHB_LIMIT        = 512;
+  localparam int         CREDIT_GAP_LIMIT = 64;    // one guard window per retired update, with margin
+  localparam int         DEBUG_WAIT_LIMIT = 64;
+  localparam int         SETTLE_CYCLES    = 600;   // visibility bound of 512 plus margin
+  localparam int         INIT_CYCLES      = 250;   // req_ready stays low while the banks initialise
+  localparam int         READY_LIMIT      = 2000;
+  localparam int         MBIST_LIMIT      = 20000;
+  localparam int         ERROR_PRINTS     = 30;
+
+  localparam logic [11:0] REG_ID           = 12'h000;
+  localparam logic [11:0] REG_CTRL         = 12'h004;
+  localparam logic [11:0] REG_GEN_SIZE     = 12'h008;
+  localparam logic [11:0] REG_STATUS       = 12'h00C;
+  localparam logic [11:0] REG_ERR          = 12'h010;
+  localparam logic [11:0] REG_ERR_COUNT    = 12'h014;
+  localparam logic [11:0] REG_MBIST_FAIL   = 12'h018;
+  localparam logic [11:0] REG_MBIST_CYCLES = 12'h01C;
+  localparam logic [11:0] REG_DBG_SEL      = 12'h020;
+  localparam logic [11:0] REG_DBG_DATA_LO  = 12'h024;
+  localparam logic [11:0] REG_DBG_DATA_HI  = 12'h028;
+  localparam logic [11:0] REG_GUARD_COUNT  = 12'h030;
+  localparam logic [31:0] ID_VALUE         = 32'h4C44_4250;
+
+  localparam int MODE_OFF      = 0;
+  localparam int MODE_SPREAD   = 1;
+  localparam int MODE_ONE_BANK = 2;
+
+  // --------------------------------------------------------------------------
+  // Records
+  // --------------------------------------------------------------------------
+  typedef struct {
+    logic [39:0] addr;
+    logic [15:0] pc;
+    longint      at;
+    bit          want_exact;
+  } request_t;
+
+  typedef struct {
+    bit          evict;
+    logic [39:0] addr;
+    logic [15:0] pc;
+    logic [12:0] idx;
+    longint      at;
+    bit          forced;
+    bit          overflow;
+  } notice_in_t;
+
+  typedef struct {
+    longint      accept;
+    logic [5:0]  tag;
+    request_t    req;
+    bit          evaluated;
+    lookup_t     look;
+  } outstanding_t;
+
+  typedef struct {
+    logic [10:0] entry;
+    logic [39:0] addr;
+  } filled_t;
+
+  typedef struct {
+    logic [39:0] addr;
+    longint      t;
+  } history_t;
+
+  // --------------------------------------------------------------------------
+  // Design under test
+  // --------------------------------------------------------------------------
+  logic        mesh_clk;
+  logic        mesh_rst_n;
+
+  logic        req_valid;
+  logic        req_ready;
+  logic [39:0] req_addr;
+  logic [15:0] req_pc;
+  logic [5:0]  req_tag;
+  logic        pred_valid;
+  logic [5:0]  pred_tag;
+  logic [1:0]  pred_code;
+  logic        ntc_valid;
+  logic        ntc_evict;
+  logic [39:0] ntc_addr;
+  logic [15:0] ntc_pc;
+  logic [12:0] ntc_idx;
+  logic        ntc_credit;
+
+  logic        ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic [1:0]  ahb_htrans;
+  logic        ahb_hwrite;
+  logic [2:0]  ahb_hsize;
+  logic        ahb_hready;
+  logic [31:0] ahb_hwdata;
+  logic        ahb_hreadyout;
+  logic        ahb_hresp;
+  logic [31:0] ahb_hrdata;
+
+  logic        tst_scan_mode;
+  logic        tst_scan_en;
+  logic        tst_mbist_mode;
+  logic [39:0] tst_scan_in;
+  logic [39:0] tst_scan_out;
+  logic        tst_mbist_done;
+  logic        tst_mbist_pass;
+
+  assign ahb_hready = ahb_hreadyout;
+
+  lenham_dbp dut (
+    .mesh_clk       (mesh_clk),
+    .mesh_rst_n     (mesh_rst_n),
+    .req_valid      (req_valid),
+    .req_ready      (req_ready),
+    .req_addr       (req_addr),
+    .req_pc         (req_pc),
+    .req_tag        (req_tag),
+    .pred_valid     (pred_valid),
+    .pred_tag       (pred_tag),
+    .pred_code      (pred_code),
+    .ntc_valid      (ntc_valid),
+    .ntc_evict      (ntc_evict),
+    .ntc_addr       (ntc_addr),
+    .ntc_pc         (ntc_pc),
+    .ntc_idx        (ntc_idx),
+    .ntc_credit     (ntc_credit),
+    .ahb_hsel       (ahb_hsel),
+    .ahb_haddr      (ahb_haddr),
+    .ahb_htrans     (ahb_htrans),
+    .ahb_hwrite     (ahb_hwrite),
+    .ahb_hsize      (ahb_hsize),
+    .ahb_hready     (ahb_hready),
+    .ahb_hwdata     (ahb_hwdata),
+    .ahb_hreadyout  (ahb_hreadyout),
+    .ahb_hresp      (ahb_hresp),
+    .ahb_hrdata     (ahb_hrdata),
+    .tst_scan_mode  (tst_scan_mode),
+    .tst_scan_en    (tst_scan_en),
+    .tst_mbist_mode (tst_mbist_mode),
+    .tst_scan_in    (tst_scan_in),
+    .tst_scan_out   (tst_scan_out),
+    .tst_mbist_done (tst_mbist_done),
+    .tst_mbist_pass (tst_mbist_pass)
+  );
+
+  // --------------------------------------------------------------------------
+  // Bench state
+  // --------------------------------------------------------------------------
+  dbp_model     model;
+  string        test_name;
+  longint       cycle;
+  longint       watchdog_cycles;
+  int           errors;
+
+  // Reset
+  int           reset_left;
+  longint       reset_edges;
+  longint       assert_edges;
+  longint       release_cycle;
+
+  // Stimulus
+  request_t     req_queue[$];
+  notice_in_t   ntc_queue[$];
+  int           req_mode;
+  int           ntc_mode;
+  bit           offer_valid;
+  bit           offer_queued;
+  request_t     offer;
+  logic [5:0]   tag_next;
+  int           req_rr;
+  int           ntc_rr;
+  logic [11:0]  hot[BANKS][HOT];
+  filled_t      filled[BANKS][$];
+  history_t     history[BANKS][$];
+
+  // Predictions
+  outstanding_t preds[$];
+  int           max_latency;
+  longint       pred_checks;
+  longint       exact_wanted;
+  longint       code_seen[BANKS][4];
+
+  // Credits
+  int           credits;
+  longint       pulses;
+  longint       accepted_ntc;
+  longint       sends;
+  longint       last_pulse;
+  longint       wait_since;
+  bit           waiting_q;
+  longint       gap_max;
+  bit           credit_check_on;
+  bit           gap_check_on;
+  bit           credit_forbidden;
+  int           final_credits;
+
+  // Throughput window
+  bit           window_on;
+  longint       window_cycles;
+  longint       window_reqs;
+  longint       window_ntcs;
+
+  // Memory test
+  bit           req_ready_forbidden;
+  bit           done_q;
+  longint       done_cycle;
+  longint       returns_at_done;
+  bit           wipe_armed;
+
+  // AHB
+  longint       ahb_transfers;
+  bit           ahb_in_data;
+
+  // Check tallies
+  longint       event_checks;
+  longint       row_checks;
+  longint       register_checks;
+  longint       reset_checks;
+
+  // --------------------------------------------------------------------------
+  // Reporting
+  // --------------------------------------------------------------------------
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= ERROR_PRINTS) begin
+      $display("ERROR cycle %0d: %s", cycle, message);
+    end
+  endfunction
+
+  function automatic longint returns();
+    return (pulses > NTC_CREDITS) ? pulses - NTC_CREDITS : 0;
+  endfunction
+
+  task automatic finish_bench();
+    $display("CHECKED predictions %0d (exact %0d, of which trained away from 8 %0d; range %0d; exact wanted %0d)",
+             pred_checks, model.checks_exact, model.checks_trained, model.checks_range, exact_wanted);
+    $display("CHECKED credit pulses %0d, notices sent %0d, largest credit gap %0d cycles", pulses, sends, gap_max);
+    $display("CHECKED event counters %0d, debug rows %0d (lanes skipped %0d), registers %0d, reset cycles %0d",
+             event_checks, row_checks, model.lanes_skipped, register_checks, reset_checks);
+    $display("CHECKED AHB transfers %0d", ahb_transfers);
+    if (max_latency > 0) begin
+      $display("FIGURE pred_latency_cycles %0d", max_latency);
+    end
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("errors: %0d", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Clock and watchdog
+  // --------------------------------------------------------------------------
+  initial begin
+    real    period_ns;
+    realtime high_time;
+    realtime low_time;
+
+    period_ns = 0.909;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.909;
+    end
+    high_time = $rtoi(period_ns * 500.0) / 1000.0;
+    low_time  = period_ns - high_time;
+    mesh_clk  = 1'b0;
+    forever begin
+      #(low_time);
+      mesh_clk = 1'b1;
+      #(high_time);
+      mesh_clk = 1'b0;
+    end
+  end
+
+  always @(posedge mesh_clk) begin
+    cycle++;
+    if (!mesh_rst_n) begin
+      reset_edges++;
+    end
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
+      finish_bench();
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Addresses
+  // --------------------------------------------------------------------------
+  function automatic logic [39:0] line_at(int bank, logic [31:0] h);
+    return {h, 2'(bank), HOME};
+  endfunction
+
+  function automatic logic [12:0] index_of(int bank, logic [10:0] entry);
+    return {entry, 2'(bank)};
+  endfunction
+
+  // A line whose sampler key no fill has touched
+  function automatic logic [39:0] quiet_line(int bank);
+    logic [39:0] addr;
+    logic [24:0] key;
+    logic [63:0] sure;
+    logic [63:0] maybe;
+    logic [63:0] mask;
+    bit          clear;
+
+    for (int attempt = 0; attempt < 64; attempt++) begin
+      addr  = line_at(bank, $urandom());
+      key   = sampler_key(addr);
+      mask  = key_mask(key);
+      clear = 1'b1;
+      for (int g = 0; g < 2; g++) begin
+        model.sampler_bits(bank, g, int'(key[6:0]), cycle, sure, maybe);
+        if ((maybe & mask) == mask) begin
+          clear = 1'b0;
+        end
+      end
+      if (clear) begin
+        return addr;
+      end
+    end
+    return addr;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Generators
+  // --------------------------------------------------------------------------
+  function automatic logic [10:0] free_entry();
+    logic [10:0] entry;
+
+    entry = 11'($urandom());
+    if (entry >= 11'd12 && entry <= 11'd15) begin
+      entry = entry + 11'd4;
+    end
+    return entry;
+  endfunction
+
+  function automatic request_t generate_request();
+    request_t r;
+    int       b;
+    int       kind;
+    int       old;
+
+    if (req_mode == MODE_ONE_BANK) begin
+      b = 0;
+    end else begin
+      b      = req_rr;
+      req_rr = (req_rr + 1) % BANKS;
+    end
+    r.at         = 0;
+    r.want_exact = 1'b0;
+    kind         = int'($urandom() % 10);
+    old          = 0;
+    foreach (history[b][i]) begin
+      if (cycle - history[b][i].t > SETTLE_CYCLES) begin
+        old++;
+      end
+    end
+
+    if (req_mode == MODE_SPREAD && kind < 4 && old > 0) begin
+      r.addr = history[b][$urandom() % old].addr;
+      r.pc   = pc_for(r.addr, hot[b][HOT / 2 + $urandom() % (HOT / 2)], 4'($urandom()));
+    end else if (kind < 8) begin
+      r.addr = line_at(b, $urandom());
+      r.pc   = pc_for(r.addr, hot[b][$urandom() % (HOT / 2)], 4'($urandom()));
+    end else begin
+      r.addr = line_at(b, $urandom());
+      r.pc   = 16'($urandom());
+    end
+    return r;
+  endfunction
+
+  function automatic notice_in_t generate_notice();
+    notice_in_t n;
+    int         b;
+    int         kind;
+    filled_t    f;
+    history_t   h;
+
+    b          = ntc_rr;
+    ntc_rr     = (ntc_rr + 1) % BANKS;
+    n.at       = 0;
+    n.forced   = 1'b0;
+    n.overflow = 1'b0;
+    kind       = int'($urandom() % 16);
+
+    if (filled[b].size() >= 16 && kind < 8) begin
+      f       = filled[b].pop_front();
+      n.evict = 1'b1;
+      n.addr  = f.addr;
+      n.pc    = 16'($urandom());
+      n.idx   = index_of(b, f.entry);
+    end else if (kind == 8) begin
+      n.evict = 1'b1;
+      n.addr  = line_at(b, $urandom());
+      n.pc    = 16'($urandom());
+      n.idx   = index_of(b, free_entry());
+    end else begin
+      f.entry = free_entry();
+      f.addr  = line_at(b, $urandom());
+      n.evict = 1'b0;
+      n.addr  = f.addr;
+      n.pc    = pc_for(f.addr, hot[b][$urandom() % HOT], 4'($urandom()));
+      n.idx   = index_of(b, f.entry);
+      filled[b].push_back(f);
+      h.addr = f.addr;
+      h.t    = cycle + 1;
+      history[b].push_back(h);
+      if (history[b].size() > 256) begin
+        void'(history[b].pop_front());
+      end
+    end
+    return n;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Bench state after a reset
+  // --------------------------------------------------------------------------
+  function automatic void restart_bench();
+    model.reset();
+    preds.delete();
+    offer_valid      = 1'b0;
+    credits          = 0;
+    pulses           = 0;
+    accepted_ntc     = 0;
+    sends            = 0;
+    last_pulse       = cycle;
+    wait_since       = cycle;
+    waiting_q        = 1'b0;
+    final_credits    = NTC_CREDITS;
+    done_q           = 1'b0;
+    wipe_armed       = 1'b0;
+    for (int b = 0; b < BANKS; b++) begin
+      filled[b].delete();
+      history[b].delete();
+      for (int c = 0; c < 4; c++) begin
+        code_seen[b][c] = 0;
+      end
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Cycle process: outputs are sampled and inputs driven at the falling edge
+  // --------------------------------------------------------------------------
+  always @(negedge mesh_clk) begin
+    if (reset_left > 0) begin
+      if (mesh_rst_n) begin
+        assert_edges = reset_edges;
+      end
+      mesh_rst_n = 1'b0;
+      reset_left--;
+      restart_bench();
+      if (reset_left == 0) begin
+        release_cycle = cycle + 1;
+      end
+    end else begin
+      mesh_rst_n = 1'b1;
+    end
+
+    if (reset_edges > 0) begin
+      if (!mesh_rst_n && reset_edges > assert_edges) begin
+        check_reset_outputs();
+      end else if (mesh_rst_n) begin
+        monitor_outputs();
+      end
+    end
+
+    drive_notice();
+    drive_request();
+    evaluate_requests();
+    if (window_on) begin
+      window_cycles++;
+    end
+  end
+
+  function automatic void check_reset_outputs();
+    reset_checks++;
+    if (req_ready !== 1'b0 || pred_valid !== 1'b0 || ntc_credit !== 1'b0) begin
+      fail($sformatf("in reset: req_ready %b pred_valid %b ntc_credit %b", req_ready, pred_valid, ntc_credit));
+    end
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
+      fail($sformatf("in reset: ahb_hreadyout %b ahb_hresp %b", ahb_hreadyout, ahb_hresp));
+    end
+    if (tst_mbist_done !== 1'b0) begin
+      fail("in reset: tst_mbist_done high");
+    end
+  endfunction
+
+  function automatic void monitor_outputs();
+    outstanding_t p;
+    longint       latency;
+    bit           waiting;
+
+    // Predictions in acceptance order
+    if (pred_valid === 1'b1) begin
+      if (preds.size() == 0) begin
+        fail($sformatf("prediction tag %0d code %0d with no request outstanding", pred_tag, pred_code));
+      end else begin
+        if (!preds[0].evaluated) begin
+          preds[0].look      = model.request(preds[0].accept, preds[0].req.addr, preds[0].req.pc);
+          preds[0].evaluated = 1'b1;
+        end
+        p       = preds.pop_front();
+        latency = cycle - p.accept;
+        if (latency > max_latency) begin
+          max_latency = int'(latency);
+        end
+        if (latency != PRED_LATENCY) begin
+          fail($sformatf("prediction tag %0d after %0d cycles, expected %0d", p.tag, latency, PRED_LATENCY));
+        end
+        if (pred_tag !== p.tag) begin
+          fail($sformatf("prediction tag %0d, expected %0d", pred_tag, p.tag));
+        end
+        if (!p.look.codes[pred_code]) begin
+          fail($sformatf("bank %0d sig 0x%03h code %0d, counter %0d..%0d allows codes %b (accepted cycle %0d)",
+                         p.look.bank, p.look.sig, pred_code, p.look.lo, p.look.hi, p.look.codes, p.accept));
+        end
+        if (p.req.want_exact) begin
+          exact_wanted++;
+          if (!p.look.exact) begin
+            fail($sformatf("bank %0d sig 0x%03h: directed lookup not exact (%0d..%0d)", p.look.bank, p.look.sig,
+                           p.look.lo, p.look.hi));
+          end
+        end
+        model.count_code(p.look.bank, pred_code, cycle);
+        code_seen[p.look.bank][pred_code]++;
+        pred_checks++;
+      end
+    end else if (pred_valid !== 1'b0) begin
+      fail("pred_valid unknown");
+    end
+    if (preds.size() > 0 && cycle - preds[0].accept > PRED_LATENCY) begin
+      fail($sformatf("no prediction for tag %0d accepted at cycle %0d", preds[0].tag, preds[0].accept));
+      void'(preds.pop_front());
+    end
+
+    // Credits
+    if (ntc_credit === 1'b1) begin
+      pulses++;
+      credits++;
+      if (credit_forbidden) begin
+        fail("credit pulse while notices must be held");
+      end
+      if (credit_check_on && credits > NTC_CREDITS) begin
+        fail($sformatf("sender holds %0d credits", credits));
+      end
+      if (returns() > accepted_ntc) begin
+        fail($sformatf("%0d credits returned for %0d notices", returns(), accepted_ntc));
+      end
+      if (pulses > 1 && pulses <= NTC_CREDITS && cycle != last_pulse + 1) begin
+        fail($sformatf("initial credit %0d not in the cycle after the previous one", pulses));
+      end
+      last_pulse = cycle;
+    end else if (ntc_credit !== 1'b0) begin
+      fail("ntc_credit unknown");
+    end
+    waiting = pulses >= NTC_CREDITS && accepted_ntc > returns();
+    if (waiting && !waiting_q) begin
+      wait_since = cycle;
+    end
+    waiting_q = waiting;
+    if (waiting && gap_check_on) begin
+      longint gap;
+
+      gap = cycle - ((last_pulse > wait_since) ? last_pulse : wait_since);
+      if (gap > gap_max) begin
+        gap_max = gap;
+      end
+      if (gap == CREDIT_GAP_LIMIT + 1) begin
+        fail($sformatf("no credit pulse for %0d cycles while notices wait", gap));
+      end
+    end
+
+    // Request port
+    if (req_ready_forbidden && req_ready !== 1'b0) begin
+      fail("req_ready high during memory test");
+    end
+    if (cycle - release_cycle < INIT_CYCLES && req_ready !== 1'b0) begin
+      fail($sformatf("req_ready high %0d cycles after reset", cycle - release_cycle));
+    end
+
+    // Memory test completion
+    if (tst_mbist_done === 1'b1 && !done_q) begin
+      done_cycle      = cycle;
+      returns_at_done = returns();
+    end
+    done_q = tst_mbist_done === 1'b1;
+    if (wipe_armed && req_ready === 1'b1) begin
+      model.memory_test(int'(returns_at_done), cycle);
+      wipe_armed = 1'b0;
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Drivers
+  // --------------------------------------------------------------------------
+  function automatic void send_notice(notice_in_t n);
+    ntc_valid = 1'b1;
+    ntc_evict = n.evict;
+    ntc_addr  = n.addr;
+    ntc_pc    = n.pc;
+    ntc_idx   = n.idx;
+    credits--;
+    sends++;
+    if (window_on) begin
+      window_ntcs++;
+    end
+    if (n.overflow) begin
+      model.overflow();
+    end else begin
+      void'(model.notice(cycle + 1, n.evict, n.addr, n.pc, n.idx));
+      accepted_ntc++;
+    end
+  endfunction
+
+  function automatic void drive_notice();
+    ntc_valid = 1'b0;
+    if (reset_left > 0 || reset_edges == 0) begin
+      return;
+    end
+    if (ntc_queue.size() > 0) begin
+      if (ntc_queue[0].at <= cycle + 1 && (credits > 0 || ntc_queue[0].forced)) begin
+        send_notice(ntc_queue.pop_front());
+      end
+    end else if (ntc_mode != MODE_OFF && credits > 0) begin
+      send_notice(generate_notice());
+    end
+  endfunction
+
+  function automatic void drive_request();
+    outstanding_t p;
+
+    req_valid = 1'b0;
+    if (!offer_valid) begin
+      if (req_queue.size() > 0 && req_queue[0].at <= cycle + 1) begin
+        offer        = req_queue[0];
+        offer_valid  = 1'b1;
+        offer_queued = 1'b1;
+      end else if (req_queue.size() == 0 && req_mode != MODE_OFF) begin
+        offer        = generate_request();
+        offer_valid  = 1'b1;
+        offer_queued = 1'b0;
+      end
+    end
+    if (!offer_valid) begin
+      return;
+    end
+
+    req_valid = 1'b1;
+    req_addr  = offer.addr;
+    req_pc    = offer.pc;
+    req_tag   = tag_next;
+    if (req_ready === 1'b1 && reset_left == 0 && mesh_rst_n) begin
+      p.accept    = cycle + 1;
+      p.tag       = tag_next;
+      p.req       = offer;
+      p.evaluated = 1'b0;
+      preds.push_back(p);
+      tag_next++;
+      offer_valid = 1'b0;
+      if (offer_queued) begin
+        void'(req_queue.pop_front());
+      end
+      if (window_on) begin
+        window_reqs++;
+      end
+    end
+  endfunction
+
+  // Notices up to the next edge are in the model before a request is judged
+  function automatic void evaluate_requests();
+    foreach (preds[i]) begin
+      if (!preds[i].evaluated && preds[i].accept + ORDER_SLACK <= cycle + 1) begin
+        preds[i].look      = model.request(preds[i].accept, preds[i].req.addr, preds[i].req.pc);
+        preds[i].evaluated = 1'b1;
+      end
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Directed stimulus
+  // --------------------------------------------------------------------------
+  function automatic void queue_request(logic [39:0] addr, logic [15:0] pc, longint at, bit want_exact);
+    request_t r;
+
+    r.addr       = addr;
+    r.pc         = pc;
+    r.at         = at;
+    r.want_exact = want_exact;
+    req_queue.push_back(r);
+  endfunction
+
+  // Lookup of a counter from a line no fill has touched
+  function automatic void queue_lookup(int bank, logic [11:0] sig, bit want_exact);
+    logic [39:0] addr;
+
+    addr = quiet_line(bank);
+    queue_request(addr, pc_for(addr, sig, 4'($urandom())), 0, want_exact);
+  endfunction
+
+  function automatic void queue_notice(bit evict, logic [39:0] addr, logic [15:0] pc, logic [12:0] idx, longint at);
+    notice_in_t n;
+
+    n.evict    = evict;
+    n.addr     = addr;
+    n.pc       = pc;
+    n.idx      = idx;
+    n.at       = at;
+    n.forced   = 1'b0;
+    n.overflow = 1'b0;
+    ntc_queue.push_back(n);
+  endfunction
+
+  function automatic void queue_fill(int bank, logic [10:0] entry, logic [39:0] addr, logic [11:0] sig, longint at);
+    queue_notice(1'b0, addr, pc_for(addr, sig, 4'h0), index_of(bank, entry), at);
+  endfunction
+
+  function automatic void queue_evict(int bank, logic [10:0] entry, longint at);
+    queue_notice(1'b1, line_at(bank, 32'h00FF_0000 + 32'(entry)), 16'h0000, index_of(bank, entry), at);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Waiting
+  // --------------------------------------------------------------------------
+  task automatic wait_cycles(int n);
+    repeat (n) @(negedge mesh_clk);
+  endtask
+
+  task automatic wait_drained();
+    int guard;
+
+    guard = 0;
+    while (req_queue.size() > 0 || ntc_queue.size() > 0 || offer_valid || preds.size() > 0) begin
+      @(negedge mesh_clk);
+      guard++;
+      if (guard == 5000) begin
+        fail($sformatf("stimulus not drained: %0d requests, %0d notices queued, %0d predictions outstanding",
+                       req_queue.size(), ntc_queue.size(), preds.size()));
+      end
+    end
+    wait_cycles(16);
+  endtask
+
+  task automatic settle();
+    wait_drained();
+    wait_cycles(SETTLE_CYCLES);
+  endtask
+
+  task automatic stop_traffic();
+    req_mode = MODE_OFF;
+    ntc_mode = MODE_OFF;
+    wait_drained();
+  endtask
+
+  task automatic apply_reset(int length);
+    reset_left = length;
+    @(posedge mesh_rst_n);
+  endtask
+
+  task automatic wait_ready();
+    int guard;
+
+    guard = 0;
+    while (!(pulses >= NTC_CREDITS && req_ready === 1'b1)) begin
+      @(negedge mesh_clk);
+      guard++;
+      if (guard == READY_LIMIT) begin
+        fail($sformatf("no initial credits and req_ready within %0d cycles (credits %0d)", READY_LIMIT, pulses));
+        finish_bench();
+      end
+    end
+  endtask
+
+  task automatic start_run(int reset_length);
+    apply_reset(reset_length);
+    wait_ready();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // AHB-Lite master
+  // --------------------------------------------------------------------------
+  task automatic ahb_address(bit write, logic [11:0] addr, logic [2:0] size);
+    ahb_hsel   = 1'b1;
+    ahb_haddr  = addr;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = write;
+    ahb_hsize  = size;
+  endtask
+
+  task automatic ahb_idle();
+    ahb_hsel   = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+  endtask
+
+  // Data phase: hreadyout and hresp sampled in each cycle before the edge
+  task automatic ahb_data(logic [31:0] wdata, longint resets, output logic [31:0] rdata, output int waits,
+                          output bit error_wait, output bit error_end, output bit aborted);
+    ahb_in_data = 1'b1;
+    ahb_hwdata  = wdata;
+    waits       = 0;
+    error_wait  = 1'b0;
+    error_end   = 1'b0;
+    aborted     = 1'b0;
+    rdata       = '0;
+    forever begin
+      if (reset_edges != resets) begin
+        aborted = 1'b1;
+        break;
+      end
+      if (ahb_hreadyout === 1'b1) begin
+        rdata     = ahb_hrdata;
+        error_end = ahb_hresp === 1'b1;
+        break;
+      end
+      if (ahb_hresp === 1'b1) begin
+        error_wait = 1'b1;
+      end
+      waits++;
+      if (waits > AHB_LIMIT) begin
+        fail("AHB data phase never ends");
+        aborted = 1'b1;
+        break;
+      end
+      @(negedge mesh_clk);
+    end
+    ahb_in_data = 1'b0;
+    ahb_transfers++;
+  endtask
+
+  task automatic ahb_transfer(bit write, logic [11:0] addr, logic [31:0] wdata, logic [2:0] size,
+                              output logic [31:0] rdata, output int waits, output bit error_wait,
+                              output bit error_end, output bit aborted);
+    longint resets;
+
+    @(negedge mesh_clk);
+    resets = reset_edges;
+    ahb_address(write, addr, size);
+    @(negedge mesh_clk);
+    ahb_idle();
+    ahb_data(wdata, resets, rdata, waits, error_wait, error_end, aborted);
+  endtask
+
+  task automatic reg_read(logic [11:0] addr, output logic [31:0] data, output int waits);
+    bit error_wait;
+    bit error_end;
+    bit aborted;
+
+    ahb_transfer(1'b0, addr, 32'd0, 3'b010, data, waits, error_wait, error_end, aborted);
+    if (aborted || error_wait || error_end) begin
+      fail($sformatf("read of 0x%03h: response error %b%b, aborted %b", addr, error_wait, error_end, aborted));
+    end
+  endtask
+
+  task automatic reg_write(logic [11:0] addr, logic [31:0] data);
+    logic [31:0] unused;
+    int          waits;
+    bit          error_wait;
+    bit          error_end;
+    bit          aborted;
+
+    ahb_transfer(1'b1, addr, data, 3'b010, unused, waits, error_wait, error_end, aborted);
+    if (aborted || error_wait || error_end || waits != 0) begin
+      fail($sformatf("write of 0x%03h: response error %b%b, aborted %b, %0d wait states", addr, error_wait,
+                     error_end, aborted, waits));
+    end
+  endtask
+
+  task automatic reg_expect(logic [11:0] addr, logic [31:0] expected, logic [31:0] mask, string name);
+    logic [31:0] data;
+    int          waits;
+
+    reg_read(addr, data, waits);
+    register_checks++;
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("%s read 0x%08h, expected 0x%08h (mask 0x%08h)", name, data, expected, mask));
+    end
+  endtask
+
+  task automatic write_ctrl(logic [31:0] value);
+    reg_write(REG_CTRL, value);
+    model.write_ctrl(value);
+  endtask
+
+  task automatic read_event(int b, int k, output logic [31:0] value, output int waits);
+    reg_read(12'h100 + 12'(b * 64 + k * 4), value, waits);
+  endtask
+
+  task automatic debug_read(int b, int m, int row, output logic [63:0] value, output int waits);
+    logic [31:0] low;
+    logic [31:0] high;
+    int          high_waits;
+
+    reg_write(REG_DBG_SEL, {16'd0, 8'(row), 3'd0, 3'(m), 2'(b)});
+    reg_read(REG_DBG_DATA_LO, low, waits);
+    reg_read(REG_DBG_DATA_HI, high, high_waits);
+    value = {high, low};
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Comparisons against the model
+  // --------------------------------------------------------------------------
+  task automatic check_events(int b);
+    logic [31:0] value;
+    int          waits;
+    string       why;
+
+    for (int k = 0; k <= EV_DROPPED_DECS; k++) begin
+      read_event(b, k, value, waits);
+      event_checks++;
+      if (!model.event_ok(b, k, longint'(value), cycle, why)) begin
+        fail(why);
+      end
+    end
+  endtask
+
+  task automatic checkpoint(int b);
+    logic [31:0] hits;
+    logic [31:0] drops;
+    int          waits;
+    string       why;
+
+    read_event(b, EV_SAMPLER_HITS, hits, waits);
+    read_event(b, EV_DROPPED_DECS, drops, waits);
+    event_checks += 2;
+    $display("INFO checkpoint bank %0d: sampler hits %0d (model certain %0d, uncertain %0d), dropped %0d", b,
+             hits - model.hits_base[b], model.hits_certain[b], model.hits_uncertain[b], drops - model.drops_base[b]);
+    if (!model.checkpoint(b, longint'(hits), longint'(drops), cycle, why)) begin
+      fail(why);
+    end
+  endtask
+
+  task automatic checkpoint_all();
+    for (int b = 0; b < BANKS; b++) begin
+      checkpoint(b);
+    end
+  endtask
+
+  task automatic check_counter_row(int b, int row);
+    logic [63:0] value;
+    int          waits;
+    string       why;
+
+    debug_read(b, 0, row, value, waits);
+    row_checks++;
+    if (!model.check_counter_row(b, row, value, cycle, why)) begin
+      fail(why);
+    end
+  endtask
+
+  task automatic check_signature_row(int b, int macro, int row);
+    logic [63:0] value;
+    int          waits;
+    string       why;
+
+    debug_read(b, 1 + macro, row, value, waits);
+    row_checks++;
+    if (!model.check_signature_row(b, macro, row, value, cycle, why)) begin
+      fail(why);
+    end
+  endtask
+
+  task automatic check_sampler_row(int b, int row);
+    logic [63:0] value;
+    int          waits;
+    string       why;
+
+    for (int g = 0; g < 2; g++) begin
+      debug_read(b, 3 + g, row, value, waits);
+      row_checks++;
+      if (!model.check_sampler_row(b, g, row, value, cycle, why)) begin
+        fail(why);
+      end
+    end
+  endtask
+
+  // End of run: every notice applied, credits back, counters and rows as the model has them
+  task automatic final_checks(int rows_per_bank);
+    int          taken;
+    logic [31:0] value;
+    int          waits;
+
+    stop_traffic();
+    wait_cycles(SETTLE_CYCLES);
+    if (credits != final_credits) begin
+      fail($sformatf("sender holds %0d credits at the end, expected %0d", credits, final_credits));
+    end
+    if (returns() != accepted_ntc) begin
+      fail($sformatf("%0d credits returned for %0d notices: notices lost", returns(), accepted_ntc));
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      checkpoint(b);
+      check_events(b);
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      taken = 0;
+      for (int r = 0; r < 256 && taken < rows_per_bank; r++) begin
+        if (model.touched_ctr[b][r]) begin
+          check_counter_row(b, r);
+          taken++;
+        end
+      end
+      taken = 0;
+      for (int r = 0; r < 512 && taken < rows_per_bank; r++) begin
+        if (model.touched_sig[b][r]) begin
+          check_signature_row(b, r / 256, r % 256);
+          taken++;
+        end
+      end
+      taken = 0;
+      for (int r = 0; r < KEY_ROWS && taken < rows_per_bank / 2; r++) begin
+        if (model.touched_blm[b][r]) begin
+          check_sampler_row(b, r);
+          taken++;
+        end
+      end
+    end
+    reg_expect(REG_ERR, {30'd0, model.err_overflow, model.err_mismatch}, 32'h3, "ERR");
+    reg_expect(REG_ERR_COUNT, {16'(model.count_overflow), 16'(model.count_mismatch)}, 32'hFFFF_FFFF, "ERR_COUNT");
+    for (int b = 0; b < BANKS; b++) begin
+      read_event(b, 9, value, waits);
+      $display("INFO bank %0d codes dead %0d live %0d none %0d, credit withheld cycles %0d", b, code_seen[b][2],
+               code_seen[b][1], code_seen[b][0], value);
+    end
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  // --------------------------------------------------------------------------
+  // Sustained workload: one request and one notice a cycle, spread over banks
+  // --------------------------------------------------------------------------
+  task automatic test_workload();
+    logic [31:0] value;
+    int          waits;
+    longint      drops;
+    longint      start_cycle;
+
+    watchdog_cycles = 40000;
+    start_cycle     = cycle;
+    start_run(8);
+    write_ctrl(32'h0000_03C1);
+    req_mode = MODE_SPREAD;
+    ntc_mode = MODE_SPREAD;
+    wait_cycles(500);
+    window_on = 1'b1;
+    wait_cycles(16000);
+    window_on = 1'b0;
+    wait_cycles(500);
+    final_checks(12);
+
+    reg_expect(REG_GUARD_COUNT, 32'd0, 32'hFFFF_FFFF, "GUARD_COUNT under spread traffic");
+    drops = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      read_event(b, EV_DROPPED_DECS, value, waits);
+      drops += value;
+    end
+    $display("INFO dropped decrements %0d", drops);
+    $display("INFO window %0d cycles: %0d requests, %0d notices", window_cycles, window_reqs, window_ntcs);
+    $display("FIGURE req_per_kcycle %0d", window_reqs * 1000 / window_cycles);
+    $display("FIGURE ntc_per_kcycle %0d", window_ntcs * 1000 / window_cycles);
+    $display("FIGURE cycles %0d", cycle - start_cycle);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // One bank takes every request; notices go to all banks
+  // --------------------------------------------------------------------------
+  task automatic test_one_bank();
+    logic [63:0] row;
+    logic [31:0] value;
+    int          waits;
+
+    watchdog_cycles = 30000;
+    start_run(8);
+    write_ctrl(32'h0000_03C1);
+    gap_check_on = 1'b1;
+    req_mode     = MODE_ONE_BANK;
+    ntc_mode     = MODE_SPREAD;
+    wait_cycles(1500);
+
+    debug_read(0, 0, 5, row, waits);
+    $display("INFO debug read of bank 0 under the request stream: %0d wait states", waits);
+    if (waits > DEBUG_WAIT_LIMIT) begin
+      fail($sformatf("debug read of bank 0 waited %0d cycles", waits));
+    end
+    read_event(0, EV_EVICTS, value, waits);
+    if (waits > DEBUG_WAIT_LIMIT) begin
+      fail($sformatf("event read of bank 0 waited %0d cycles", waits));
+    end
+    wait_cycles(3000);
+    gap_check_on = 1'b0;
+    final_checks(12);
+
+    reg_read(REG_GUARD_COUNT, value, waits);
+    $display("INFO guard events %0d, largest credit gap %0d cycles", value, gap_max);
+    if (value == 0) begin
+      fail("GUARD_COUNT 0 although one bank took a request every cycle");
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Updates to lanes and counters of one row, back to back
+  // --------------------------------------------------------------------------
+  task automatic test_same_row();
+    logic [39:0] line_p;
+    logic [39:0] line_q;
+    longint      t;
+
+    watchdog_cycles = 30000;
+    start_run(8);
+    write_ctrl(32'h0000_0791);
+
+    // Fills to entries 8 and 9 (sig0 row 2, lanes 0 and 1), then evicts
+    queue_fill(0, 11'd8, line_at(0, 32'h0000_1008), 12'h0A1, 0);
+    queue_fill(0, 11'd9, line_at(0, 32'h0000_1009), 12'h0B2, 0);
+    settle();
+    check_signature_row(0, 0, 2);
+    queue_lookup(0, 12'h0A1, 1'b1);
+    queue_lookup(0, 12'h0B2, 1'b1);
+    wait_drained();
+    queue_evict(0, 11'd8, 0);
+    queue_evict(0, 11'd9, 0);
+    settle();
+    queue_lookup(0, 12'h0A1, 1'b1);
+    queue_lookup(0, 12'h0B2, 1'b1);
+    wait_drained();
+    check_signature_row(0, 0, 2);
+    check_counter_row(0, 12'h0A1 >> 4);
+    check_counter_row(0, 12'h0B2 >> 4);
+
+    // All four lanes of sig1 row 3 (entries 1036..1039), evicts in reverse order
+    for (int e = 1036; e < 1040; e++) begin
+      queue_fill(0, 11'(e), line_at(0, 32'h0000_2000 + 32'(e)), 12'h200 + 12'(e % 4), 0);
+    end
+    for (int e = 1039; e >= 1036; e--) begin
+      queue_evict(0, 11'(e), 0);
+    end
+    settle();
+    check_signature_row(0, 1, 3);
+    check_counter_row(0, 12'h20);
+
+    // Increment of 0x123 while sampler hits decrement 0x125 (counter row 0x12)
+    line_p = line_at(0, 32'h0000_3123);
+    line_q = quiet_line(0);
+    queue_fill(0, 11'd21, line_q, 12'h7FE, 0);
+    for (int round = 0; round < 3; round++) begin
+      queue_fill(0, 11'd20, line_p, 12'h123, 0);
+      settle();
+      t = cycle + 4;
+      queue_evict(0, 11'd20, t);
+      for (int i = 0; i < 6; i++) begin
+        queue_request(line_q, pc_for(line_q, 12'h125, 4'h0), t + round * 2 + i, 1'b0);
+      end
+      settle();
+      checkpoint_all();
+      queue_lookup(0, 12'h123, 1'b1);
+      queue_lookup(0, 12'h125, 1'b1);
+      wait_drained();
+      check_counter_row(0, 12'h12);
+    end
+
+    // Increments of 0x120 and 0x121 back to back
+    queue_fill(0, 11'd40, line_at(0, 32'h0000_4040), 12'h120, 0);
+    queue_fill(0, 11'd41, line_at(0, 32'h0000_4041), 12'h121, 0);
+    settle();
+    queue_evict(0, 11'd40, 0);
+    queue_evict(0, 11'd41, 0);
+    settle();
+    queue_lookup(0, 12'h120, 1'b1);
+    queue_lookup(0, 12'h121, 1'b1);
+    wait_drained();
+    check_counter_row(0, 12'h12);
+
+    // Fill then evict of one entry back to back
+    queue_fill(0, 11'd30, line_at(0, 32'h0000_5030), 12'h456, 0);
+    queue_evict(0, 11'd30, 0);
+    settle();
+    queue_lookup(0, 12'h456, 1'b1);
+    wait_drained();
+    check_counter_row(0, 12'h45);
+    check_signature_row(0, 0, 7);
+    final_checks(16);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Register file, AHB-Lite responses, notice errors
+  // --------------------------------------------------------------------------
+  task automatic expect_error(bit write, logic [11:0] addr, logic [2:0] size, string what);
+    logic [31:0] data;
+    int          waits;
+    bit          error_wait;
+    bit          error_end;
+    bit          aborted;
+
+    ahb_transfer(write, addr, 32'hFFFF_FFFF, size, data, waits, error_wait, error_end, aborted);
+    register_checks++;
+    if (aborted || waits != 1 || !error_wait || !error_end) begin
+      fail($sformatf("%s: expected a two-cycle ERROR, saw %0d wait states, hresp %b then %b", what, waits,
+                     error_wait, error_end));
+    end
+  endtask
+
+  task automatic expect_waits(logic [11:0] addr, bit bank_read, string name);
+    logic [31:0] data;
+    int          waits;
+
+    reg_read(addr, data, waits);
+    register_checks++;
+    if (bank_read && waits == 0) begin
+      fail($sformatf("%s answered with no wait state", name));
+    end
+    if (!bank_read && waits != 0) begin
+      fail($sformatf("%s answered with %0d wait states", name, waits));
+    end
+  endtask
+
+  task automatic test_protocol();
+    logic [31:0] data;
+    logic [31:0] data_before;
+    int          waits;
+    bit          error_wait;
+    bit          error_end;
+    bit          aborted;
+    logic [11:0] read_only[$];
+    logic [11:0] unmapped[$];
+    longint      resets;
+
+    watchdog_cycles = 30000;
+    start_run(8);
+
+    // Reset values
+    reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    reg_expect(REG_CTRL, 32'h0000_03C0, 32'h0000_0FF1, "CTRL reset");
+    reg_expect(REG_GEN_SIZE, 32'h0000_0400, 32'h0000_FFFF, "GEN_SIZE reset");
+    reg_expect(REG_STATUS, 32'h0000_0011, 32'h0000_001F, "STATUS after initialisation");
+    reg_expect(REG_ERR, 32'd0, 32'h3, "ERR reset");
+    reg_expect(REG_ERR_COUNT, 32'd0, 32'hFFFF_FFFF, "ERR_COUNT reset");
+    reg_expect(REG_MBIST_FAIL, 32'd0, 32'h000F_FFFF, "MBIST_FAIL reset");
+    reg_expect(REG_MBIST_CYCLES, 32'd0, 32'hFFFF_FFFF, "MBIST_CYCLES reset");
+    reg_expect(REG_DBG_SEL, 32'd0, 32'h0000_FF1F, "DBG_SEL reset");
+    reg_expect(REG_GUARD_COUNT, 32'd0, 32'hFFFF_FFFF, "GUARD_COUNT reset");
+    for (int b = 0; b < BANKS; b++) begin
+      for (int k = 0; k < EVENTS; k++) begin
+        reg_expect(12'h100 + 12'(b * 64 + k * 4), 32'd0, 32'hFFFF_FFFF, $sformatf("EVENT bank %0d k %0d reset", b, k));
+      end
+    end
+
+    // Wait states: none except per-bank reads
+    expect_waits(REG_ID, 1'b0, "ID");
+    expect_waits(REG_CTRL, 1'b0, "CTRL");
+    expect_waits(REG_STATUS, 1'b0, "STATUS");
+    expect_waits(REG_ERR_COUNT, 1'b0, "ERR_COUNT");
+    expect_waits(REG_DBG_DATA_HI, 1'b0, "DBG_DATA_HI");
+    expect_waits(REG_GUARD_COUNT, 1'b0, "GUARD_COUNT");
+    for (int b = 0; b < BANKS; b++) begin
+      expect_waits(12'h100 + 12'(b * 64 + EV_FILLS * 4), 1'b1, $sformatf("EVENT bank %0d FILLS", b));
+    end
+    reg_write(REG_DBG_SEL, 32'h0000_0300);
+    expect_waits(REG_DBG_DATA_LO, 1'b1, "DBG_DATA_LO");
+
+    // Read-write fields
+    reg_write(REG_CTRL, 32'hFFFF_FFFF);
+    reg_expect(REG_CTRL, 32'h0000_0FF1, 32'h0000_0FF1, "CTRL fields");
+    write_ctrl(32'h0000_03C0);
+    reg_write(REG_GEN_SIZE, 32'h0001_2345);
+    reg_expect(REG_GEN_SIZE, 32'h0000_2345, 32'h0000_FFFF, "GEN_SIZE field");
+    reg_write(REG_GEN_SIZE, 32'h0000_0400);
+    reg_write(REG_DBG_SEL, 32'h0000_7F0E);
+    reg_expect(REG_DBG_SEL, 32'h0000_7F0E, 32'h0000_FF1F, "DBG_SEL fields");
+
+    // Writes to read-only registers are ignored
+    read_only = {REG_ID, REG_STATUS, REG_ERR_COUNT, REG_MBIST_FAIL, REG_MBIST_CYCLES, REG_DBG_DATA_HI, REG_GUARD_COUNT,
+                 12'h100 + 12'(64 + EV_FILLS * 4)};
+    foreach (read_only[i]) begin
+      reg_read(read_only[i], data_before, waits);
+      reg_write(read_only[i], ~data_before);
+      reg_expect(read_only[i], data_before, 32'hFFFF_FFFF, $sformatf("read-only 0x%03h after a write", read_only[i]));
+    end
+
+    // ERROR on other sizes and unmapped addresses
+    expect_error(1'b1, REG_CTRL, 3'b000, "byte write of CTRL");
+    expect_error(1'b0, REG_CTRL, 3'b001, "halfword read of CTRL");
+    expect_error(1'b1, REG_GEN_SIZE, 3'b011, "doubleword write of GEN_SIZE");
+    reg_expect(REG_CTRL, 32'h0000_03C0, 32'h0000_0FF1, "CTRL after refused writes");
+    reg_expect(REG_GEN_SIZE, 32'h0000_0400, 32'h0000_FFFF, "GEN_SIZE after a refused write");
+    unmapped = {12'h02C, 12'h034, 12'h0FC, 12'h128, 12'h13C, 12'h1E8, 12'h200, 12'hFFC};
+    foreach (unmapped[i]) begin
+      expect_error(1'b0, unmapped[i], 3'b010, $sformatf("read of unmapped 0x%03h", unmapped[i]));
+      expect_error(1'b1, unmapped[i], 3'b010, $sformatf("write of unmapped 0x%03h", unmapped[i]));
+    end
+
+    // Pipelined transfers: the second address phase overlaps the first data phase
+    @(negedge mesh_clk);
+    resets = reset_edges;
+    ahb_address(1'b1, REG_CTRL, 3'b010);
+    @(negedge mesh_clk);
+    ahb_address(1'b0, REG_ID, 3'b010);
+    ahb_hwdata = 32'h0000_0791;
+    while (ahb_hreadyout !== 1'b1) begin
+      @(negedge mesh_clk);
+    end
+    @(negedge mesh_clk);
+    ahb_idle();
+    ahb_data(32'h0000_0791, resets, data, waits, error_wait, error_end, aborted);
+    register_checks++;
+    if (data !== ID_VALUE || error_end) begin
+      fail($sformatf("pipelined read of ID after a write: 0x%08h, hresp %b", data, error_end));
+    end
+    model.write_ctrl(32'h0000_0791);
+    reg_expect(REG_CTRL, 32'h0000_0791, 32'h0000_0FF1, "CTRL written in a pipelined transfer");
+
+    // Index mismatch: dropped, counted, flagged, credit returned
+    queue_notice(1'b0, line_at(2, 32'h0000_0050), 16'h1234, index_of(1, 11'd50), 0);
+    settle();
+    reg_expect(REG_ERR, 32'h1, 32'h3, "ERR after an index mismatch");
+    reg_expect(REG_ERR_COUNT, 32'h0000_0001, 32'hFFFF_FFFF, "ERR_COUNT after an index mismatch");
+    check_signature_row(1, 0, 12);
+    check_signature_row(2, 0, 12);
+    check_events(1);
+    check_events(2);
+
+    // Debug data high word: entry 1030 is lane 2 of sig1 row 1
+    queue_fill(0, 11'd1030, line_at(0, 32'h0000_6030), 12'hABC, 0);
+    settle();
+    check_signature_row(0, 1, 1);
+
+    // RW1C
+    reg_write(REG_ERR, 32'h0000_0002);
+    reg_expect(REG_ERR, 32'h1, 32'h3, "ERR after writing 1 to OVERFLOW only");
+    reg_write(REG_ERR, 32'h0000_0001);
+    model.clear_errors(32'h1);
+    reg_expect(REG_ERR, 32'h0, 32'h3, "ERR after writing 1 to MISMATCH");
+    reg_expect(REG_ERR_COUNT, 32'h0000_0001, 32'hFFFF_FFFF, "ERR_COUNT kept after clearing ERR");
+    final_checks(4);
+
+    // Nine notices without credit while the banks initialise: the ninth overflows
+    apply_reset(8);
+    credit_check_on = 1'b0;
+    wait_cycles(20);
+    for (int i = 0; i < 9; i++) begin
+      notice_in_t n;
+
+      n.evict    = 1'b0;
+      n.addr     = line_at(3, 32'h0000_7000 + 32'(i));
+      n.pc       = 16'h0000;
+      n.idx      = index_of(3, 11'(100 + i));
+      n.at       = 0;
+      n.forced   = 1'b1;
+      n.overflow = i == 8;
+      ntc_queue.push_back(n);
+    end
+    wait_cycles(READY_LIMIT);
+    if (pulses != 16) begin
+      fail($sformatf("%0d credit pulses after 9 notices sent during initialisation, expected 8 + 8", pulses));
+    end
+    final_credits   = 7;
+    credit_check_on = 1'b1;
+    reg_expect(REG_ERR, 32'h2, 32'h3, "ERR after an overflow");
+    reg_expect(REG_ERR_COUNT, 32'h0001_0000, 32'hFFFF_FFFF, "ERR_COUNT after an overflow");
+    reg_write(REG_ERR, 32'h0000_0003);
+    model.clear_errors(32'h3);
+    reg_expect(REG_ERR, 32'h0, 32'h3, "ERR cleared");
+    final_checks(4);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Generation swap at GEN_SIZE 8
+  // --------------------------------------------------------------------------
+  localparam int GEN_FILLS = 8;
+
+  logic [11:0] probe_sig;
+
+  function automatic logic [39:0] fill_line(int i);
+    return line_at(2, 32'h0002_0000 + 32'(i) * 32'h0000_0111);
+  endfunction
+
+  function automatic logic [39:0] line_in_row(int row);
+    logic [39:0] addr;
+    logic [24:0] key;
+
+    for (int h = 1; h < 100000; h++) begin
+      addr = line_at(2, 32'h0003_0000 + 32'(h));
+      key  = sampler_key(addr);
+      if (int'(key[6:0]) == row) begin
+        return addr;
+      end
+    end
+    return addr;
+  endfunction
+
+  task automatic gen_fill(int i, longint at);
+    queue_fill(2, 11'(100 + i), fill_line(i), 12'h300 + 12'(i), at);
+  endtask
+
+  // Each probe decrements a counter of its own, so each outcome shows later
+  task automatic probe_line(logic [39:0] addr, longint at);
+    queue_request(addr, pc_for(addr, probe_sig, 4'h0), at, 1'b0);
+    probe_sig++;
+  endtask
+
+  task automatic gen_probe(int i, longint at);
+    probe_line(fill_line(i), at);
+  endtask
+
+  task automatic test_gen_swap();
+    longint      t;
+    logic [39:0] first_row;
+    logic [39:0] last_row;
+    logic [39:0] late;
+    logic [63:0] value;
+    int          waits;
+    bit          seen;
+
+    watchdog_cycles = 40000;
+    start_run(8);
+    write_ctrl(32'h0000_0791);
+    reg_write(REG_GEN_SIZE, 32'(GEN_FILLS));
+    model.write_gen_size(32'(GEN_FILLS));
+    probe_sig = 12'h800;
+    first_row = line_in_row(0);
+    last_row  = line_in_row(KEY_ROWS - 1);
+
+    // Seven fills into generation 0, no swap yet
+    for (int i = 1; i <= 5; i++) begin
+      gen_fill(i, cycle + 2 * i);
+    end
+    queue_fill(2, 11'd150, first_row, 12'h3F0, 0);
+    queue_fill(2, 11'd151, last_row, 12'h3F1, 0);
+    settle();
+    gen_probe(1, 0);
+    gen_probe(2, 0);
+    gen_probe(3, 0);
+    gen_probe(40, 0);
+    settle();
+    checkpoint(2);
+
+    // Eighth fill starts the clear of the empty generation 1
+    t = cycle + 2;
+    gen_fill(6, t);
+    gen_probe(1, t + 10);
+    gen_probe(1, t + 60);
+    gen_probe(6, t + 150);
+    gen_probe(1, t + 300);
+    settle();
+    wait_cycles(200);
+    checkpoint(2);
+
+    // Eight fills into generation 1; the eighth clears generation 0
+    for (int i = 7; i <= 13; i++) begin
+      gen_fill(i, cycle + 2 * i);
+    end
+    settle();
+    gen_probe(1, 0);
+    gen_probe(7, 0);
+    wait_drained();
+    gen_fill(14, 0);
+    wait_drained();
+
+    // Poll both end rows of generation 0 until one has lost its bits; the
+    // other end is then probed while the clear still runs
+    seen = 1'b0;
+    late = last_row;
+    for (int poll = 0; poll < 40 && !seen; poll++) begin
+      debug_read(2, 3, 0, value, waits);
+      if ((value & key_mask(sampler_key(first_row))) != key_mask(sampler_key(first_row))) begin
+        seen = 1'b1;
+        late = last_row;
+      end else begin
+        debug_read(2, 3, KEY_ROWS - 1, value, waits);
+        if ((value & key_mask(sampler_key(last_row))) != key_mask(sampler_key(last_row))) begin
+          seen = 1'b1;
+          late = first_row;
+        end
+      end
+    end
+    if (!seen) begin
+      fail("clear of generation 0 not seen in 40 debug reads");
+    end
+    model.observe_clearing(2);
+    probe_line(late, 0);
+    probe_line(late, 0);
+    gen_probe(1, 0);
+    t = cycle;
+    for (int d = 20; d <= 620; d += 60) begin
+      gen_probe(1, t + d);
+    end
+    settle();
+    wait_cycles(200);
+    gen_probe(1, 0);
+    gen_probe(7, 0);
+    gen_probe(14, 0);
+    settle();
+    checkpoint(2);
+    check_sampler_row(2, int'(sampler_key(fill_line(1)) & 25'h7F));
+    check_sampler_row(2, int'(sampler_key(fill_line(7)) & 25'h7F));
+
+    // Eight fills into generation 0; the eighth clears generation 1
+    for (int i = 15; i <= 22; i++) begin
+      gen_fill(i, cycle + 2 * i);
+    end
+    settle();
+    wait_cycles(200);
+    gen_probe(7, 0);
+    gen_probe(15, 0);
+    gen_probe(1, 0);
+    settle();
+    checkpoint(2);
+
+    // Every probe counter read back: 8 for a miss, 7 for a hit
+    for (logic [11:0] s = 12'h800; s < probe_sig; s++) begin
+      queue_lookup(2, s, 1'b0);
+    end
+    wait_drained();
+    for (int r = 12'h80; r <= int'(probe_sig >> 4); r++) begin
+      check_counter_row(2, r);
+    end
+    final_checks(16);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Memory test raised in mid-traffic
+  // --------------------------------------------------------------------------
+  task automatic wait_mbist_done();
+    int guard;
+
+    guard = 0;
+    while (!done_q) begin
+      @(negedge mesh_clk);
+      guard++;
+      if (guard == MBIST_LIMIT) begin
+        fail($sformatf("tst_mbist_done not raised within %0d cycles", MBIST_LIMIT));
+        finish_bench();
+      end
+    end
+  endtask
+
+  task automatic test_mbist_traffic();
+    longint held;
+    longint pin_cycle;
+
+    watchdog_cycles = 40000;
+    start_run(8);
+    write_ctrl(32'h0000_03C1);
+    req_mode = MODE_SPREAD;
+    ntc_mode = MODE_SPREAD;
+    wait_cycles(1500);
+
+    tst_mbist_mode = 1'b1;
+    pin_cycle      = cycle;
+    wait_cycles(16);
+    req_ready_forbidden = 1'b1;
+    credit_forbidden    = 1'b1;
+    wait_mbist_done();
+    held = accepted_ntc - returns_at_done;
+    $display("INFO memory test done after %0d cycles, %0d notices held", done_cycle - pin_cycle, held);
+    if (tst_mbist_pass !== 1'b1) begin
+      fail("tst_mbist_pass low after a memory test of good macros");
+    end
+    reg_expect(REG_MBIST_FAIL, 32'd0, 32'h000F_FFFF, "MBIST_FAIL");
+    reg_expect(REG_STATUS, 32'h0000_001C, 32'h0000_001E, "STATUS after the memory test");
+
+    wipe_armed     = 1'b1;
+    tst_mbist_mode = 1'b0;
+    wait_cycles(8);
+    credit_forbidden    = 1'b0;
+    req_ready_forbidden = 1'b0;
+    if (tst_mbist_done !== 1'b0) begin
+      fail("tst_mbist_done still high 8 cycles after the pin fell");
+    end
+    while (wipe_armed) begin
+      @(negedge mesh_clk);
+      if (cycle - done_cycle > READY_LIMIT + MBIST_LIMIT) begin
+        fail("req_ready never rose after the memory test");
+        finish_bench();
+      end
+    end
+    wait_cycles(1500);
+    final_checks(12);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Memory test with the pin held high through reset
+  // --------------------------------------------------------------------------
+  task automatic test_mbist_boot(logic [19:0] expected_fail);
+    logic [31:0] cycles_register;
+    logic [31:0] value;
+    int          waits;
+    longint      mbist_cycles;
+    bit          pass_expected;
+
+    watchdog_cycles = 40000;
+    pass_expected   = expected_fail == 0;
+    tst_mbist_mode  = 1'b1;
+    credit_forbidden    = 1'b1;
+    req_ready_forbidden = 1'b1;
+    apply_reset(8);
+    wait_cycles(200);
+    reg_expect(REG_STATUS, 32'h0000_0002, 32'h0000_001F, "STATUS while the memory test runs");
+    wait_mbist_done();
+    mbist_cycles = done_cycle - release_cycle;
+    $display("FIGURE mbist_cycles %0d", mbist_cycles);
+    if (tst_mbist_pass !== pass_expected) begin
+      fail($sformatf("tst_mbist_pass %b, expected %b", tst_mbist_pass, pass_expected));
+    end
+    reg_expect(REG_MBIST_FAIL, {12'd0, expected_fail}, 32'h000F_FFFF, "MBIST_FAIL");
+    reg_expect(REG_STATUS, {28'd0, pass_expected, 3'b100}, 32'h0000_001F, "STATUS after the memory test");
+    reg_read(REG_MBIST_CYCLES, cycles_register, waits);
+    $display("INFO MBIST_CYCLES %0d, pin-to-done %0d cycles", cycles_register, mbist_cycles);
+    if (cycles_register == 0 || cycles_register > mbist_cycles) begin
+      fail($sformatf("MBIST_CYCLES %0d outside 1..%0d", cycles_register, mbist_cycles));
+    end
+
+    // The level stays high: the test does not run again
+    wait_cycles(400);
+    if (tst_mbist_done !== 1'b1) begin
+      fail("tst_mbist_done fell while the pin is high");
+    end
+    reg_expect(REG_MBIST_CYCLES, cycles_register, 32'hFFFF_FFFF, "MBIST_CYCLES unchanged while the pin stays high");
+    reg_expect(REG_STATUS, {28'd0, pass_expected, 3'b100}, 32'h0000_001F, "STATUS unchanged while the pin stays high");
+
+    tst_mbist_mode = 1'b0;
+    wait_cycles(8);
+    credit_forbidden    = 1'b0;
+    req_ready_forbidden = 1'b0;
+    if (tst_mbist_done !== 1'b0) begin
+      fail("tst_mbist_done still high 8 cycles after the pin fell");
+    end
+    wait_ready();
+    reg_expect(REG_STATUS, 32'h0000_0011, 32'h0000_0017, "STATUS after initialisation");
+    write_ctrl(32'h0000_03C1);
+    req_mode = MODE_SPREAD;
+    ntc_mode = MODE_SPREAD;
+    wait_cycles(1000);
+    final_checks(expected_fail == 0 ? 8 : 0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Minimum-length resets in mid-traffic
+  // --------------------------------------------------------------------------
+  task automatic first_access_after_reset(bit write, logic [31:0] wdata, logic [31:0] expected);
+    logic [31:0] data;
+    int          waits;
+    bit          error_wait;
+    bit          error_end;
+    bit          aborted;
+
+    @(posedge mesh_rst_n);
+    ahb_address(write, write ? REG_CTRL : REG_ID, 3'b010);
+    @(negedge mesh_clk);
+    ahb_idle();
+    ahb_data(wdata, reset_edges, data, waits, error_wait, error_end, aborted);
+    register_checks++;
+    if (aborted || error_end || waits != 0 || (!write && data !== expected)) begin
+      fail($sformatf("access in the first cycle after reset: 0x%08h, %0d wait states, hresp %b", data, waits,
+                     error_end));
+    end
+  endtask
+
+  task automatic test_resets();
+    int          waits;
+
+    watchdog_cycles = 40000;
+    start_run(4);
+    write_ctrl(32'h0000_03C1);
+    req_mode = MODE_SPREAD;
+    ntc_mode = MODE_SPREAD;
+
+    // 1: mid-traffic, with a debug read waiting on a bank
+    wait_cycles(800);
+    reg_write(REG_DBG_SEL, 32'h0000_0902);
+    fork
+      begin
+        logic [31:0] data;
+        bit          error_wait;
+        bit          error_end;
+        bit          aborted;
+
+        ahb_transfer(1'b0, REG_DBG_DATA_LO, 32'd0, 3'b010, data, waits, error_wait, error_end, aborted);
+        if (!aborted) begin
+          fail("debug read was meant to be cut by the reset");
+        end
+      end
+      begin
+        while (!ahb_in_data) begin
+          @(negedge mesh_clk);
+        end
+        reset_left = 4;
+      end
+    join
+    first_access_after_reset(1'b0, 32'd0, ID_VALUE);
+    wait_ready();
+    write_ctrl(32'h0000_03C1);
+    wait_cycles(600);
+
+    // 2: during initialisation, with a write in the first cycle after it
+    reset_left = 4;
+    @(posedge mesh_rst_n);
+    wait_cycles(100);
+    reset_left = 4;
+    first_access_after_reset(1'b1, 32'h0000_03C1, 32'd0);
+    model.write_ctrl(32'h0000_03C1);
+    reg_expect(REG_CTRL, 32'h0000_03C1, 32'h0000_0FF1, "CTRL written in the first cycle after reset");
+    wait_ready();
+    wait_cycles(400);
+
+    // 3: while the initial credits are pulsed
+    reset_left = 4;
+    @(posedge mesh_rst_n);
+    while (pulses < 3) begin
+      @(negedge mesh_clk);
+    end
+    reset_left = 4;
+    first_access_after_reset(1'b0, 32'd0, ID_VALUE);
+    wait_ready();
+    write_ctrl(32'h0000_03C1);
+    wait_cycles(700);
+
+    // 4: mid-traffic with full queues
+    reset_left = 4;
+    first_access_after_reset(1'b0, 32'd0, ID_VALUE);
+    wait_ready();
+    write_ctrl(32'h0000_03C1);
+    wait_cycles(1000);
+    final_checks(6);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Enable, thresholds and saturation
+  // --------------------------------------------------------------------------
+  task automatic train_up(logic [11:0] sig, int count, int first_entry);
+    for (int i = 0; i < count; i++) begin
+      queue_fill(1, 11'(first_entry + i), line_at(1, 32'h0001_0000 + 32'(first_entry + i)), sig, 0);
+      queue_evict(1, 11'(first_entry + i), 0);
+    end
+  endtask
+
+  task automatic train_down(logic [11:0] sig, logic [39:0] hit_line, int count);
+    for (int i = 0; i < count; i++) begin
+      queue_request(hit_line, pc_for(hit_line, sig, 4'h0), cycle + 4 * i, 1'b0);
+    end
+  endtask
+
+  task automatic lookup_all(logic [31:0] ctrl);
+    write_ctrl(ctrl);
+    for (int s = 12'h0F0; s <= 12'h0F4; s++) begin
+      queue_lookup(1, 12'(s), 1'b1);
+    end
+    wait_drained();
+  endtask
+
+  task automatic test_thresholds();
+    logic [39:0] hit_line;
+    logic [31:0] settings[$];
+
+    watchdog_cycles = 30000;
+    start_run(8);
+
+    hit_line = quiet_line(1);
+    queue_fill(1, 11'd900, hit_line, 12'h7FF, 0);
+    train_up(12'h0F0, 12, 100);
+    train_up(12'h0F4, 4, 200);
+    settle();
+    train_down(12'h0F1, hit_line, 10);
+    wait_drained();
+    train_down(12'h0F3, hit_line, 5);
+    for (int s = 12'h0F0; s <= 12'h0F4; s++) begin
+      queue_lookup(1, 12'(s), 1'b0);
+    end
+    settle();
+    checkpoint_all();
+
+    settings = {32'h0000_03C0, 32'h0000_03C1, 32'h0000_0881, 32'h0000_0C31, 32'h0000_0001, 32'h0000_0FF1,
+                32'h0000_00F1, 32'h0000_0F01, 32'h0000_02D1};
+    foreach (settings[i]) begin
+      lookup_all(settings[i]);
+    end
+    check_counter_row(1, 12'h0F);
+
+    // Saturation: more increments at 15 and more decrements at 0
+    train_up(12'h0F0, 2, 300);
+    train_down(12'h0F1, hit_line, 3);
+    settle();
+    checkpoint_all();
+    lookup_all(32'h0000_00F1);
+    check_counter_row(1, 12'h0F);
+    final_checks(8);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Main
+  // --------------------------------------------------------------------------
+  initial begin
+    int seed;
+
+    model               = new();
+    cycle               = 0;
+    watchdog_cycles     = 40000;
+    errors              = 0;
+    reset_left          = 0;
+    reset_edges         = 0;
+    assert_edges        = 0;
+    release_cycle       = 0;
+    req_mode            = MODE_OFF;
+    ntc_mode            = MODE_OFF;
+    offer_valid         = 1'b0;
+    offer_queued        = 1'b0;
+    tag_next            = '0;
+    req_rr              = 0;
+    ntc_rr              = 0;
+    max_latency         = 0;
+    pred_checks         = 0;
+    exact_wanted        = 0;
+    gap_max             = 0;
+    credit_check_on     = 1'b1;
+    gap_check_on        = 1'b0;
+    credit_forbidden    = 1'b0;
+    window_on           = 1'b0;
+    window_cycles       = 0;
+    window_reqs         = 0;
+    window_ntcs         = 0;
+    req_ready_forbidden = 1'b0;
+    done_cycle          = 0;
+    returns_at_done     = 0;
+    ahb_transfers       = 0;
+    ahb_in_data         = 1'b0;
+    event_checks        = 0;
+    row_checks          = 0;
+    register_checks     = 0;
+    reset_checks        = 0;
+    restart_bench();
+
+    mesh_rst_n     = 1'b0;
+    req_valid      = 1'b0;
+    req_addr       = '0;
+    req_pc         = '0;
+    req_tag        = '0;
+    ntc_valid      = 1'b0;
+    ntc_evict      = 1'b0;
+    ntc_addr       = '0;
+    ntc_pc         = '0;
+    ntc_idx        = '0;
+    ahb_hsel       = 1'b0;
+    ahb_haddr      = '0;
+    ahb_htrans     = 2'b00;
+    ahb_hwrite     = 1'b0;
+    ahb_hsize      = 3'b010;
+    ahb_hwdata     = '0;
+    tst_scan_mode  = 1'b0;
+    tst_scan_en    = 1'b0;
+    tst_mbist_mode = 1'b0;
+    tst_scan_in    = '0;
+
+    seed = 1;
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+    for (int b = 0; b < BANKS; b++) begin
+      for (int i = 0; i < HOT; i++) begin
+        hot[b][i] = 12'($urandom());
+      end
+    end
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    $display("RUN %s", test_name);
+    case (test_name)
+      "workload":      test_workload();
+      "one_bank":      test_one_bank();
+      "same_row":      test_same_row();
+      "protocol":      test_protocol();
+      "gen_swap":      test_gen_swap();
+      "mbist_traffic": test_mbist_traffic();
+      "mbist_boot":    test_mbist_boot(20'd0);
+      "mbist_stuck":   test_mbist_boot(20'h0_0040);
+      "resets":        test_resets();
+      "thresholds":    test_thresholds();
+      default:         fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_bench();
+  end
+
+endmodule
