@@ -45,9 +45,11 @@ module fakeregfile_128x64 (
           dot = i;
         end
       end
+      // A flattened netlist renames the instance (u_u_sig_ram0.u_macro), so
+      // both parts are matched as plain substrings of the path.
       if (dot > 0) begin
-        stuck = holds(path, {target.substr(0, dot - 1), "."}) &&
-                holds(path, {".", target.substr(dot + 1, target.len() - 1), "."});
+        stuck = holds(path, target.substr(0, dot - 1)) &&
+                holds(path, target.substr(dot + 1, target.len() - 1));
       end
     end
   end
