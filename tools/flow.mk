@@ -21,7 +21,8 @@ BANK_BUILD    := build/flow/bank
 TOP_BUILD     := build/flow/top
 
 .PHONY: macro-libs macro-lib-test bank-synth top-synth bank-ci bank-place \
-        bank-abstract bank-picture bank-check bank-early FORCE
+        bank-abstract bank-picture bank-check bank-early bank-route bank-gds \
+        bank-routed-picture bank-signoff FORCE
 
 FORCE:
 
@@ -108,7 +109,7 @@ BANK_COMMON := flow/common/setup.tcl flow/bank/plan.tcl constraints/dbp_bank.sdc
 define bank_stage
 	$(BANK_ENV) $(3) $(LAYPNR) -exit flow/bank/$(1).tcl > $(BANK_BUILD)/$(2).log 2>&1 \
 	    || { tail -40 $(BANK_BUILD)/$(2).log; exit 1; }
-	@grep -E "^(floorplan|scan|place|stage|abstract):" $(BANK_BUILD)/$(2).log || true
+	@grep -E "^(floorplan|scan|place|cts|stage|abstract):" $(BANK_BUILD)/$(2).log || true
 	@! grep -E "\[WARNING STA-[0-9]+\] .* not found" $(BANK_BUILD)/$(2).log
 endef
 
@@ -140,24 +141,103 @@ $(BANK_BUILD)/4_place.odb: $(BANK_BUILD)/4_place.sum
 	$(call bank_stage,4_place,4_place)
 	tclsh scripts/cell_counts.tcl $(BANK_BUILD)/4_place.v | tee $(BANK_BUILD)/4_place_counts.txt
 
+# Synthesis through placement
+bank-place: $(BANK_BUILD)/4_place.odb
+
+# ------------------------------------------------------------------------------
+# Bank route stages: clock tree, global route, detailed route, finish
+# ------------------------------------------------------------------------------
+BANK_ROUTE_COMMON := $(BANK_COMMON) flow/bank/route_setup.tcl
+
+$(BANK_BUILD)/5_cts.sum: $(BANK_BUILD)/4_place.odb FORCE
+	$(call stamp_recipe,$(BANK_BUILD)/4_place.odb flow/bank/5_cts.tcl $(BANK_ROUTE_COMMON))
+
+$(BANK_BUILD)/5_cts.odb: $(BANK_BUILD)/5_cts.sum
+	$(call bank_stage,5_cts,5_cts)
+
+$(BANK_BUILD)/6_global_route.sum: $(BANK_BUILD)/5_cts.odb FORCE
+	$(call stamp_recipe,$(BANK_BUILD)/5_cts.odb flow/bank/6_global_route.tcl $(BANK_ROUTE_COMMON))
+
+$(BANK_BUILD)/6_global_route.odb: $(BANK_BUILD)/6_global_route.sum
+	$(call bank_stage,6_global_route,6_global_route)
+
+$(BANK_BUILD)/7_detailed_route.sum: $(BANK_BUILD)/6_global_route.odb FORCE
+	$(call stamp_recipe,$(BANK_BUILD)/6_global_route.odb flow/bank/7_detailed_route.tcl $(BANK_ROUTE_COMMON))
+
+$(BANK_BUILD)/7_detailed_route.odb: $(BANK_BUILD)/7_detailed_route.sum
+	$(call bank_stage,7_detailed_route,7_detailed_route)
+
+$(BANK_BUILD)/8_final.sum: $(BANK_BUILD)/7_detailed_route.odb FORCE
+	$(call stamp_recipe,$(BANK_BUILD)/7_detailed_route.odb flow/bank/8_finish.tcl $(BANK_ROUTE_COMMON))
+
+# One stage writes the final database, DEF and netlist together.
+$(BANK_BUILD)/8_final.odb: $(BANK_BUILD)/8_final.sum
+	$(call bank_stage,8_finish,8_finish)
+	tclsh scripts/cell_counts.tcl $(BANK_BUILD)/8_final.v | tee $(BANK_BUILD)/8_final_counts.txt
+
+$(BANK_BUILD)/8_final.def $(BANK_BUILD)/8_final.v: $(BANK_BUILD)/8_final.odb
+
+# ------------------------------------------------------------------------------
+# Bank abstract from the routed database, one session a view
+# ------------------------------------------------------------------------------
 BANK_VIEWS := $(BANK_BUILD)/abstract/dbp_bank.lef \
               $(foreach corner,SS TT FF,$(BANK_BUILD)/abstract/dbp_bank_$(corner).lib)
 
-$(BANK_BUILD)/abstract.sum: $(BANK_BUILD)/4_place.odb FORCE
-	$(call stamp_recipe,$(BANK_BUILD)/4_place.odb flow/bank/5_abstract.tcl $(BANK_COMMON))
+$(BANK_BUILD)/abstract.sum: $(BANK_BUILD)/8_final.odb FORCE
+	$(call stamp_recipe,$(BANK_BUILD)/8_final.odb flow/bank/9_abstract.tcl $(BANK_COMMON))
 
 $(BANK_BUILD)/abstract/dbp_bank.lef: $(BANK_BUILD)/abstract.sum
 	@mkdir -p $(@D)
-	$(call bank_stage,5_abstract,5_abstract_lef,ABSTRACT_VIEW=lef)
+	$(call bank_stage,9_abstract,9_abstract_lef,ABSTRACT_VIEW=lef)
 
 $(BANK_BUILD)/abstract/dbp_bank_%.lib: $(BANK_BUILD)/abstract.sum
 	@mkdir -p $(@D)
-	$(call bank_stage,5_abstract,5_abstract_$*,ABSTRACT_VIEW=$*)
+	$(call bank_stage,9_abstract,9_abstract_$*,ABSTRACT_VIEW=$*)
 
 bank-abstract: $(BANK_VIEWS)
 
-# Synthesis through placement and the abstract
-bank-place: $(BANK_BUILD)/4_place.odb $(BANK_VIEWS)
+# Placement through the routed database, its netlist and the abstract
+bank-route: $(BANK_BUILD)/8_final.odb $(BANK_VIEWS)
+
+# ------------------------------------------------------------------------------
+# Bank GDS: the final DEF streamed with the kit's cell layouts
+# ------------------------------------------------------------------------------
+# The SRAM macros have no layout in the kit and stay empty: black boxes, held
+# to their LEF pins at sign-off.
+KIT_LYT       := $(PLATFORM_DIR)/KLayout/asap7.lyt
+KIT_LEFS      := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                 $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_GDS       := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+BANK_GDS      := $(BANK_BUILD)/dbp_bank.gds
+PYTHON_EXE    ?= python3
+
+$(BANK_BUILD)/gds.sum: $(BANK_BUILD)/8_final.odb FORCE
+	$(call stamp_recipe,$(BANK_BUILD)/8_final.def scripts/def_to_gds.py $(KIT_LYT) $(KIT_LEFS) $(MACRO_LEFS) $(KIT_GDS))
+
+$(BANK_GDS): $(BANK_BUILD)/gds.sum
+	$(PYTHON_EXE) scripts/def_to_gds.py --def $(BANK_BUILD)/8_final.def --top dbp_bank --lyt $(KIT_LYT) \
+	    $(foreach lef,$(KIT_LEFS) $(MACRO_LEFS),--lef $(lef)) $(foreach gds,$(KIT_GDS),--gds $(gds)) \
+	    --black-boxes 'fake(ram|regfile)_.*' --out $@ > $(BANK_BUILD)/gds.log 2>&1 \
+	    || { tail -20 $(BANK_BUILD)/gds.log; exit 1; }
+	@grep "^gds:" $(BANK_BUILD)/gds.log
+
+bank-gds: $(BANK_GDS) doc/figures/dbp_bank_routed.png
+
+# ------------------------------------------------------------------------------
+# Bank sign-off, whole, one run on the machine at a time
+# ------------------------------------------------------------------------------
+# build/signoff/LOCK marks a whole run in progress: wait for it to go, hold it
+# while this one runs, and on any exit drop it only if it is still this run's.
+SIGNOFF_LOCK     := build/signoff/LOCK
+BANK_SIGNOFF_OUT ?= build/signoff/dbp_bank_full
+
+bank-signoff: $(BANK_BUILD)/8_final.def $(BANK_GDS)
+	@mkdir -p $(dir $(SIGNOFF_LOCK))
+	@while [ -e $(SIGNOFF_LOCK) ]; do echo "bank-signoff: waiting for $(SIGNOFF_LOCK)"; sleep 60; done
+	tag="dbp_bank $$$$ $$(date -u +%FT%TZ)"; echo "$$tag" > $(SIGNOFF_LOCK); \
+	    trap '[ "$$(cat $(SIGNOFF_LOCK) 2>/dev/null)" = "$$tag" ] && rm -f $(SIGNOFF_LOCK)' EXIT; \
+	    signoff run signoff/dbp_bank.toml -j $(FLOW_THREADS) --out $(BANK_SIGNOFF_OUT) \
+	    2>&1 | tee $(BANK_SIGNOFF_OUT).log
 
 # ------------------------------------------------------------------------------
 # Placement picture, plan check, early sign-off
@@ -172,6 +252,17 @@ doc/figures/dbp_bank_placed.png: $(BANK_BUILD)/4_place.odb flow/bank/picture.tcl
 	$(PICTURE_ENV) PICTURE_DEF=$(BANK_BUILD)/4_place.def PICTURE_PNG=$@ \
 	    $(OPENROAD) -no_splash -exit flow/bank/picture.tcl > $(BANK_BUILD)/picture.log 2>&1 \
 	    || { tail -20 $(BANK_BUILD)/picture.log; exit 1; }
+
+bank-routed-picture: doc/figures/dbp_bank_routed.png
+
+$(BANK_BUILD)/picture_routed.sum: $(BANK_BUILD)/8_final.odb FORCE
+	$(call stamp_recipe,$(BANK_BUILD)/8_final.def flow/bank/picture_routed.tcl)
+
+doc/figures/dbp_bank_routed.png: $(BANK_BUILD)/picture_routed.sum
+	@mkdir -p $(@D)
+	$(PICTURE_ENV) PICTURE_DEF=$(BANK_BUILD)/8_final.def PICTURE_PNG=$@ \
+	    $(OPENROAD) -no_splash -exit flow/bank/picture_routed.tcl > $(BANK_BUILD)/picture_routed.log 2>&1 \
+	    || { tail -20 $(BANK_BUILD)/picture_routed.log; exit 1; }
 
 # The check must pass on the placed bank and refuse a copy with one pin moved
 # to the outer edge.

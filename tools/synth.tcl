@@ -9,6 +9,7 @@
 #   SYNTH_SDC         constraints, read in functional mode
 #   SYNTH_MACRO_LIBS  macro and partition views, read after the kit cells
 #   SYNTH_THREADS     thread count
+#   SYNTH_BLACKBOX    optional: modules kept as black boxes without views
 
 lassign $argv level out_dir
 
@@ -62,7 +63,14 @@ set_design_rules -same_polarity
 # ------------------------------------------------------------------------------
 # Design
 # ------------------------------------------------------------------------------
-read_rtl -top $level {*}$::env(SYNTH_FILES)
+# A level may be read with its partitions as black boxes (no views needed)
+set boxes {}
+if {[info exists ::env(SYNTH_BLACKBOX)]} {
+    foreach module $::env(SYNTH_BLACKBOX) {
+        lappend boxes -blackbox $module
+    }
+}
+read_rtl -top $level {*}$boxes {*}$::env(SYNTH_FILES)
 
 set ::env(SIGNOFF_MODE) func
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
