@@ -90,8 +90,11 @@ names  = ["tst_mbist_mode"]
 reason = "the bank's collars follow the registered bist_mode from the top; the tile's pin stays on the bank so that all three static test nets reach every partition alike"
 
 # ------------------------------------------------------------------------------
-# Files: synthesis and the placed bank (routing follows)
+# Files: synthesis, the routed and filled bank, its GDS (make bank-gds); the
+# final netlist is the one that sign-off writes from the DEF, as
+# build/flow/bank/8_final.v is for the flow
 # ------------------------------------------------------------------------------
 [files]
 synth = "build/flow/bank/synth.v"
-def   = "build/flow/bank/4_place.def"
+def   = "build/flow/bank/8_final.def"
+gds   = "build/flow/bank/dbp_bank.gds"

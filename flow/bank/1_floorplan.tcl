@@ -22,6 +22,11 @@ set site        [[lindex [[[ord::get_db] findLib asap7sc7p5t_28_R_1x_220121a] ge
 set site_width  0.054
 set row_height  0.270
 
+# M4 track pitch. The macro pins sit on M4 at offsets that fall on the M4
+# tracks only when the macro's own y is a whole multiple of this pitch; off
+# it, the router finds no access point on any pin.
+set pin_track_pitch 0.048
+
 proc snap_up {value step} {
     return [expr {ceil($value / $step - 1e-9) * $step}]
 }
@@ -83,12 +88,13 @@ source $platform/openRoad/make_tracks.tcl
 # Macro columns
 # ------------------------------------------------------------------------------
 # Outer column: flush with the west core edge, south to north, counter in the
-# middle, each macro on whole rows.
+# middle, each macro on whole rows, then raised onto the M4 track grid.
 set y 0.0
 foreach wrapper $plan(outer_column) {
     set inst [macro_of $wrapper]
     lassign [master_size $inst] width height
-    place_macro -macro_name [$inst getName] -location [list 0 $y] -orientation $plan(macro_orient) -exact
+    place_macro -macro_name [$inst getName] -location [list 0 [snap_up $y $pin_track_pitch]] \
+                -orientation $plan(macro_orient) -exact
     set y [expr {$y + [snap_up $height $row_height]}]
 }
 lassign [master_size [macro_of [lindex $plan(outer_column) 0]]] outer_width
@@ -105,7 +111,8 @@ set y [snap_up [expr {($core_height - $inner_height) / 2.0}] $row_height]
 foreach wrapper $plan(inner_column) {
     set inst [macro_of $wrapper]
     lassign [master_size $inst] inner_width height
-    place_macro -macro_name [$inst getName] -location [list $inner_x $y] -orientation $plan(macro_orient) -exact
+    place_macro -macro_name [$inst getName] -location [list $inner_x [snap_up $y $pin_track_pitch]] \
+                -orientation $plan(macro_orient) -exact
     set y [expr {$y + [snap_up $height $row_height]}]
 }
 
@@ -195,6 +202,34 @@ tapcell -distance $plan(tap_distance_um) \
 set_routing_layers -signal $plan(signal_layers) -clock $plan(signal_layers)
 
 # ------------------------------------------------------------------------------
+# Power grid: rails on M1 and M2, straps on M5 and M6, pins on M6
+# ------------------------------------------------------------------------------
+# Laid before the signal pins, which keep clear of the M6 straps.
+# M5 straps run over the macros and drop onto their M4 rails; the top reaches
+# the M6 straps from M7.
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name bank -voltage_domains CORE -pins $plan(grid_pin_layer)
+add_pdn_stripe -grid bank -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid bank -layer M2 -width 0.018 -followpins
+# The M5 offset keeps every strap pair clear of the macro edges (16.72 and
+# 34.72 um), where a strap half over a macro gets no via to its rails.
+add_pdn_stripe -grid bank -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.900
+add_pdn_stripe -grid bank -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid bank -layers {M1 M2}
+add_pdn_connect -grid bank -layers {M2 M5}
+add_pdn_connect -grid bank -layers {M5 M6}
+
+define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {0 0 0 0}
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+# ------------------------------------------------------------------------------
 # Pins: east edge, grouped by prefix south to north, clock in the middle
 # ------------------------------------------------------------------------------
 proc ports_with_prefix {prefix} {
@@ -238,10 +273,42 @@ set south_pins [concat {*}$south_groups mesh_rst_n]
 set north_pins [concat {*}$north_groups]
 set middle     [expr {$core_height / 2.0}]
 
+# Supply straps on a layer, as {y_low y_high} in microns, widened by the
+# keep-out that a pin needs from a wide wire.
+proc strap_bands {layer_name keep_out} {
+    set bands {}
+    foreach net_name {VDD VSS} {
+        foreach swire [[[block] findNet $net_name] getSWires] {
+            foreach wire [$swire getWires] {
+                if {[$wire isVia] || [[$wire getTechLayer] getName] ne $layer_name} continue
+                lappend bands [list [expr {[microns [$wire yMin]] - $keep_out}] [expr {[microns [$wire yMax]] + $keep_out}]]
+            }
+        }
+    }
+    return $bands
+}
+
+proc in_bands {y bands} {
+    foreach band $bands {
+        if {$y >= [lindex $band 0] && $y <= [lindex $band 1]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# A pin whose turn is on the strap layer but whose place lies on a strap
+# goes to the other pin layer.
+set strap_layer [lindex $plan(pin_layers) end]
+set straps [strap_bands $strap_layer $plan(pin_strap_keep_out_um)]
+
 set pin_count 0
 proc place_edge_pin {name y} {
-    global plan core_width pin_count
+    global plan core_width pin_count strap_layer straps
     set layer [lindex $plan(pin_layers) [expr {$pin_count % [llength $plan(pin_layers)]}]]
+    if {$layer eq $strap_layer && [in_bands [track_y $layer $y] $straps]} {
+        set layer [lindex $plan(pin_layers) 0]
+    }
     place_pin -pin_name $name -layer $layer -location [list $core_width [track_y $layer $y]] \
               -force_to_die_boundary
     incr pin_count
@@ -264,33 +331,6 @@ foreach bterm [[block] getBTerms] {
         error "floorplan: port [$bterm getName] has no place"
     }
 }
-
-# ------------------------------------------------------------------------------
-# Power grid: rails on M1 and M2, straps on M5 and M6, pins on M6
-# ------------------------------------------------------------------------------
-# M5 straps run over the macros and drop onto their M4 rails; the top reaches
-# the M6 straps from M7.
-add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
-global_connect
-
-set_voltage_domain -name CORE -power VDD -ground VSS
-
-define_pdn_grid -name bank -voltage_domains CORE -pins $plan(grid_pin_layer)
-add_pdn_stripe -grid bank -layer M1 -width 0.018 -followpins
-add_pdn_stripe -grid bank -layer M2 -width 0.018 -followpins
-# The M5 offset keeps every strap pair clear of the macro edges (16.72 and
-# 34.72 um), where a strap half over a macro gets no via to its rails.
-add_pdn_stripe -grid bank -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.900
-add_pdn_stripe -grid bank -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_connect -grid bank -layers {M1 M2}
-add_pdn_connect -grid bank -layers {M2 M5}
-add_pdn_connect -grid bank -layers {M5 M6}
-
-define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {0 0 0 0}
-add_pdn_connect -grid macros -layers {M4 M5}
-
-pdngen
 
 # ------------------------------------------------------------------------------
 # Geometry report

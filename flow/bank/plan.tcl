@@ -23,6 +23,7 @@ set plan(macro_orient)      MY      ;# kit pin edge (west, M4) turned east to th
 set plan(pin_edge)          east
 set plan(pin_layers)        {M4 M6}
 set plan(pin_pitch_um)      0.384   ;# 8 M4 tracks, 6 M6 tracks
+set plan(pin_strap_keep_out_um) 0.10 ;# an M6 pin this near a supply strap moves to M4
 set plan(pin_groups)        {req_ prd_ ntc_ cfg_ bist_ tst_}    ;# south to north
 set plan(signal_layers)     M2-M6   ;# M1 holds the cells' own pins and rails
 set plan(top_layer)         M6

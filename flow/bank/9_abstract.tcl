@@ -1,8 +1,8 @@
 # ==============================================================================
-# 5_abstract.tcl : block LEF or one corner's timing view of the placed bank
+# 9_abstract.tcl : block LEF or one corner's timing view of the routed bank
 # ==============================================================================
 #
-# In: 4_place.odb   Out: abstract/dbp_bank.lef or abstract/dbp_bank_CORNER.lib
+# In: 8_final.odb   Out: abstract/dbp_bank.lef or abstract/dbp_bank_CORNER.lib
 #
 # ABSTRACT_VIEW is lef, SS, TT or FF. Each corner is written in a session of
 # its own: with several corners loaded, every view would take the slow
@@ -13,7 +13,7 @@ source flow/common/setup.tcl
 set view $::env(ABSTRACT_VIEW)
 file mkdir $build/abstract
 
-read_db $build/4_place.odb
+read_db $build/8_final.odb
 
 # ------------------------------------------------------------------------------
 # LEF: pins on the east edge, every layer from M1 to M6 blocked over the die
@@ -25,13 +25,17 @@ if {$view eq "lef"} {
 }
 
 # ------------------------------------------------------------------------------
-# Timing view: functional mode, without input drivers
+# Timing view: functional mode, propagated tree, extracted wires, no drivers
 # ------------------------------------------------------------------------------
 read_timing_views $view
 
 set ::env(SDC_WITHOUT_DRIVERS) 1
+set ::clock_tree_built 1
 read_constraints {func}
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+
+set_extraction_rules_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing
 
 write_timing_model -library_name ${level}_$view -cell_name $level $build/abstract/${level}_$view.lib
 puts "abstract: $build/abstract/${level}_$view.lib written"

@@ -1,0 +1,134 @@
+# ==============================================================================
+# 5_cts.tcl : clock tree, SRAM clocks on the register tree, repair
+# ==============================================================================
+#
+# In: 4_place.odb   Out: 5_cts.odb, 5_cts_report.txt, 5_cts_tree.txt, paths
+#
+# The tree builder would put the five SRAM clock pins on a macro tree of
+# their own, clocked well before the flops. They leave the clock net for the
+# build, and after it each macro gets a buffer of its own beside its clock
+# pins, fed by the net that feeds the nearest register leaf: a leaf buffer's
+# sibling, so the macro is clocked with the registers and no register leaf
+# carries a macro's pin load.
+
+source flow/common/setup.tcl
+source flow/bank/plan.tcl
+source flow/bank/route_setup.tcl
+
+read_db $build/4_place.odb
+read_timing_views {SS FF}
+read_constraints {func mbist}
+bar_cells
+
+set_routing_layers -signal $plan(signal_layers) -clock $plan(clock_layers)
+
+# Clock wires are estimated as M5, the layer that the tree's trunks take.
+set_wire_rc -clock -layer M5
+
+# ------------------------------------------------------------------------------
+# Input port buffers
+# ------------------------------------------------------------------------------
+# An input that meets logic other than a register gets a buffer of its own
+# at the pin, so that no gate of the bank sees the spine's wire directly.
+set port_buffers 0
+foreach bterm [[block] getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getIoType] ne "INPUT" || $name in $plan(unbuffered_inputs)} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set meets_logic 0
+    foreach iterm [$net getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {![string match SDFH* $master] && ![string match BUF* $master]} {
+            set meets_logic 1
+        }
+    }
+    if {$meets_logic} {
+        lassign [bterm_point $bterm] x y
+        insert_buffer -buffer_cell $plan(port_buffer_cell) -net [$net getName] \
+                      -location [list [expr {$x - 2.0}] $y] \
+                      -buffer_name port_buffer_$name -net_name port_net_$name
+        incr port_buffers
+    }
+}
+puts "cts: $port_buffers input ports buffered"
+
+# ------------------------------------------------------------------------------
+# SRAM clock pins off the clock net
+# ------------------------------------------------------------------------------
+set sram_clock_pins {}
+foreach inst [[block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin {clk rclk wclk} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            lappend sram_clock_pins $iterm
+            $iterm disconnect
+        }
+    }
+}
+puts "cts: [llength $sram_clock_pins] SRAM clock pins taken off the clock net"
+
+# ------------------------------------------------------------------------------
+# Tree
+# ------------------------------------------------------------------------------
+# Buffers only (-no_inverters), so that every leaf carries the true clock
+# for the SRAMs; the skew bound keeps the builder from spending skew on
+# timing; no non-default rules (-apply_ndr none), which would take double
+# spacing in the 18 um channel and can stop repair after the tree (ODB-0445).
+clock_tree_synthesis -root_buf $plan(clock_root_cell) \
+                     -buf_list $plan(clock_cells) \
+                     -no_inverters \
+                     -max_skew $plan(clock_max_skew_ps) \
+                     -apply_ndr none
+
+# ------------------------------------------------------------------------------
+# SRAM clock pins onto a buffer beside the nearest register leaf
+# ------------------------------------------------------------------------------
+set leaves [ungated_leaf_nets [[block] findBTerm mesh_clk]]
+foreach inst [lsort -unique [lmap iterm $sram_clock_pins {$iterm getInst}]] {
+    set pins [lmap iterm $sram_clock_pins {expr {[$iterm getInst] eq $inst ? $iterm : [continue]}}]
+    set point [pin_centre [lindex $pins 0]]
+    set leaf_buffer [[[nearest_net $leaves $point] getFirstOutput] getInst]
+    set feed [[$leaf_buffer findITerm A] getNet]
+    foreach iterm $pins {
+        $iterm connect $feed
+    }
+
+    # Beside the pins, east of the macro halo
+    lassign $point x y
+    set location [list [expr {[microns $x] + $plan(macro_halo_um) + 1.0}] [microns $y]]
+    set names [lmap iterm $pins {string cat [$inst getName] / [[$iterm getMTerm] getName]}]
+    insert_buffer -buffer_cell $plan(sram_clock_cell) -load_pins [get_pins $names] -location $location \
+                  -buffer_name sram_clock_buffer -net_name sram_clock_net
+    puts "cts: [$inst getName] clocked by a buffer on [$feed getName], beside [$leaf_buffer getName]"
+}
+
+# ------------------------------------------------------------------------------
+# Constraints again, port budgets from the mean arrival
+# ------------------------------------------------------------------------------
+read_route_constraints
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Repair: setup at SS, hold at FF
+# ------------------------------------------------------------------------------
+repair_design
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $plan(setup_margin_ps)
+repair_timing -hold  -hold_margin  $plan(hold_margin_ps)
+detailed_placement
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+estimate_parasitics -placement
+report_stage 5_cts "clock tree" placement
+report_clock_skew -digits 1 > $build/5_cts_skew.txt
+report_tree $build/5_cts_tree.txt
+
+guard_design 5_cts
+save_stage 5_cts

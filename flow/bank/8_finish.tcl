@@ -1,0 +1,69 @@
+# ==============================================================================
+# 8_finish.tcl : fillers, final database, DEF and netlist
+# ==============================================================================
+#
+# In: 7_detailed_route.odb   Out: 8_final.odb, 8_final.def, 8_final.v,
+#                                 8_final_report.txt, paths
+#
+# Fillers close every row gap, so that the wells run unbroken from tap to
+# tap. They carry no pins but the rails and leave the routed wires alone.
+
+source flow/common/setup.tcl
+source flow/bank/plan.tcl
+source flow/bank/route_setup.tcl
+
+read_db $build/7_detailed_route.odb
+read_timing_views {SS FF}
+read_route_constraints
+
+# ------------------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------------------
+filler_placement $plan(filler_cells)
+global_connect
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Checks on the finished layout
+# ------------------------------------------------------------------------------
+# The router's checker counts afresh; its report lists one marker a
+# "violation type" line, and an empty report is a clean layout.
+file delete $build/8_final_drc.rpt
+detailed_route -check_only -output_drc $build/8_final_drc.rpt
+set channel [open $build/8_final_drc.rpt r]
+set markers [regexp -all -line {^violation type:} [read $channel]]
+close $channel
+puts "stage: router markers on the finished layout: $markers"
+if {$markers > 0} {
+    error "8_finish: $markers router markers after fill"
+}
+
+set antenna_count [check_antennas -report_file $build/8_final_antenna.txt]
+puts "stage: antenna violations: $antenna_count"
+if {$antenna_count > 0} {
+    error "8_finish: $antenna_count antenna violations"
+}
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# ------------------------------------------------------------------------------
+# Final database, DEF and netlist, before extraction
+# ------------------------------------------------------------------------------
+set outputs [list $build/8_final.odb $build/8_final.def $build/8_final.v]
+save_stage 8_final
+write_def     $build/8_final.def
+write_verilog $build/8_final.v
+
+# ------------------------------------------------------------------------------
+# Guards and reports on extracted wires
+# ------------------------------------------------------------------------------
+# The guards need parasitics, so they come after the files; a fault then
+# takes the files away again.
+extract_parasitics -for_timing
+if {[catch {guard_design 8_final} fault]} {
+    file delete {*}$outputs
+    error $fault
+}
+report_stage 8_final "final" extracted
+report_tree $build/8_final_tree.txt
