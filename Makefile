@@ -19,6 +19,7 @@ all: ci
 -include tools/flow.mk
 -include tools/top.mk
 -include tools/ci.mk
+-include tools/measure.mk
 -include tb/bench.mk
 -include formal/formal.mk
 
