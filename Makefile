@@ -20,6 +20,7 @@ all: ci
 -include tools/top.mk
 -include tools/ci.mk
 -include tools/measure.mk
+-include tools/poppy.mk
 -include tb/bench.mk
 -include formal/formal.mk
 
@@ -40,7 +41,7 @@ mutants:
 # ------------------------------------------------------------------------------
 ci: ci-function ci-flow
 
-ci-function: model-test macro-lib-test rtl-signoff mutants
+ci-function: model-test macro-lib-test reset-x reset-x-selftest rtl-signoff mutants
 
 # Bank through global placement, its equivalence to the RTL, the floorplan
 # and scan check on the placed bank, and the early sign-off of both levels

@@ -283,8 +283,11 @@ never writes a macro.
 
 The single-port macros have no write mask, so every update of a counter or a
 signature lane is a read-modify-write of a 64-bit row. Each bank holds
-``UPD_DEPTH`` pending updates (8; accepted values 4 to 16) and applies
-notices in arrival order.
+``UPD_DEPTH`` pending updates and applies notices in arrival order.
+``UPD_DEPTH`` is 16, the deepest of the accepted values 4 to 16: at 8 the bank
+placed at 14,719 cells against the estimate of 22,000, and the deeper queue
+comes nearest the estimate without adding logic that the function does not
+use.
 
 The rules are these:
 
@@ -538,7 +541,11 @@ one clock domain, at both levels. Registers are reset only where the function
 needs it; data registers have no reset.
 
 The minimum reset length is 4 rising edges of ``mesh_clk`` with
-``mesh_rst_n`` low. The longest chains that reset must clear take two edges.
+``mesh_rst_n`` low. Each bank registers its reset pin once, like every other
+partition port, so the bank's logic takes reset one edge after the top's and
+leaves it one edge later; the path from the top's reset port then ends at a
+register beside the bank's pin. The longest chains that reset must clear take
+two edges after that register.
 The ``tst_mbist_mode`` synchroniser has no reset and needs two edges to hold
 the pin's present level, which the first decision after reset reads. The
 prediction port's tag and code have no reset and are cleared through the
