@@ -1,10 +1,19 @@
 # ==============================================================================
-# top.mk : top level lenham_dbp, synthesis through placement
+# top.mk : top level lenham_dbp, synthesis through GDS and sign-off
 # ==============================================================================
 #
 #   make top-place      synthesis, floorplan, scan, placement
 #   make top-picture    doc/figures/lenham_dbp_placed.png from the placed DEF
 #   make top-early      early sign-off on the placed DEF
+#   make top-route      clock tree, global and detailed route, fill, final views
+#   make top-gds        GDS of the top with the kit cells and the banks' GDS,
+#                       and doc/figures/lenham_dbp_routed.png (top-routed-picture)
+#   make top-signoff    whole sign-off run, one on the machine at a time
+#   make top-flat       flat timing of both levels' sign-off netlists and SPEFs
+#
+# The bank's views may be a copy taken at a known state:
+#   make top-gds TOP_BANK_LEF=DIR/dbp_bank.lef TOP_BANK_LIB=DIR/dbp_bank_SS.lib
+#                TOP_BANK_GDS=DIR/dbp_bank.gds
 #
 # Included after flow.mk, whose top synthesis and content stamps it uses:
 # each stage runs again only when the content of its inputs changes.
@@ -14,21 +23,34 @@
 # ------------------------------------------------------------------------------
 TOP_THREADS  ?= 4
 
-# The bank as a hardened block, by its abstract from the bank's placed database
-TOP_BANK_LEF ?= $(BANK_BUILD)/abstract/dbp_bank.lef
+# The bank as a hardened block, by its abstract (LEF and one Liberty view a
+# corner) and its GDS
+TOP_BANK_LEF    ?= $(BANK_BUILD)/abstract/dbp_bank.lef
+TOP_BANK_LIB_TT ?= $(TOP_BANK_LIB:_SS.lib=_TT.lib)
+TOP_BANK_LIB_FF ?= $(TOP_BANK_LIB:_SS.lib=_FF.lib)
+TOP_BANK_GDS    ?= $(BANK_BUILD)/dbp_bank.gds
+TOP_BANK_LIBS   := $(TOP_BANK_LIB) $(TOP_BANK_LIB_TT) $(TOP_BANK_LIB_FF)
 
 TOP_SDC      := constraints/lenham_dbp.sdc
 TOP_SETUP    := flow/top/setup.tcl
+TOP_ROUTE     = $(TOP_SETUP) flow/top/route_setup.tcl $(TOP_SDC) $(TOP_BANK_LIBS) $(call top_libs,SS) $(call top_libs,FF)
 
-TOP_SLOW_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach family,AO INVBUF OA SIMPLE SEQ, \
-                   $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_SS_nldm_*.lib*)))
+# $(call top_libs,CORNER): the kit's cell views of one corner, all three Vt,
+# each family at the release that sign-off reads (FF also has a later SIMPLE)
+TOP_LIB_RELEASES := AO_211120.lib.gz INVBUF_220122.lib.gz OA_211120.lib.gz SIMPLE_211120.lib.gz SEQ_220123.lib
+top_libs = $(foreach vt,RVT LVT SLVT,$(foreach release,$(TOP_LIB_RELEASES), \
+             $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(subst _,_$(vt)_$(1)_nldm_,$(release))))
 
 TOP_ENV = TOP_BUILD=$(TOP_BUILD) \
           TOP_NETLIST=$(TOP_BUILD)/synth/synth.v \
           TOP_SDC=$(TOP_SDC) \
-          TOP_SLOW_LIBS="$(strip $(TOP_SLOW_LIBS))" \
+          TOP_LIBS_SS="$(strip $(call top_libs,SS))" \
+          TOP_LIBS_TT="$(strip $(call top_libs,TT))" \
+          TOP_LIBS_FF="$(strip $(call top_libs,FF))" \
           BANK_LEF=$(TOP_BANK_LEF) \
-          BANK_LIB_SLOW=$(TOP_BANK_LIB)
+          BANK_LIB_SS=$(TOP_BANK_LIB) \
+          BANK_LIB_TT=$(TOP_BANK_LIB_TT) \
+          BANK_LIB_FF=$(TOP_BANK_LIB_FF)
 
 # $(call top_stage,NAME): run flow/top/NAME.tcl, its log in logs/NAME.log
 define top_stage
@@ -38,7 +60,7 @@ define top_stage
 	    > $(TOP_BUILD)/logs/$(1).log 2>&1 || { tail -30 $(TOP_BUILD)/logs/$(1).log; exit 1; }
 endef
 
-.PHONY: top-place top-picture top-early
+.PHONY: top-place top-picture top-early top-route top-gds top-signoff top-flat top-routed-picture
 
 # Synthesis keeps to the top's thread share.
 $(TOP_BUILD)/synth/synth.v: FLOW_THREADS = $(TOP_THREADS)
@@ -83,3 +105,117 @@ top-picture: $(TOP_BUILD)/4_place.odb
 
 top-early: $(TOP_BUILD)/4_place.odb
 	signoff run -j $(TOP_THREADS) signoff/lenham_dbp.toml --early $(TOP_BUILD)/4_place.def --out $(TOP_BUILD)/early
+
+# ------------------------------------------------------------------------------
+# Route stages: clock tree, global route, detailed route, finish
+# ------------------------------------------------------------------------------
+$(TOP_BUILD)/5_cts.sum: $(TOP_BUILD)/4_place.odb FORCE
+	$(call stamp_recipe,$(TOP_BUILD)/4_place.odb flow/top/5_cts.tcl $(TOP_ROUTE))
+
+$(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/5_cts.sum
+	$(call top_stage,5_cts)
+
+$(TOP_BUILD)/6_global_route.sum: $(TOP_BUILD)/5_cts.odb FORCE
+	$(call stamp_recipe,$(TOP_BUILD)/5_cts.odb flow/top/6_global_route.tcl $(TOP_ROUTE))
+
+$(TOP_BUILD)/6_global_route.odb: $(TOP_BUILD)/6_global_route.sum
+	$(call top_stage,6_global_route)
+
+$(TOP_BUILD)/7_detailed_route.sum: $(TOP_BUILD)/6_global_route.odb FORCE
+	$(call stamp_recipe,$(TOP_BUILD)/6_global_route.odb flow/top/7_detailed_route.tcl $(TOP_ROUTE))
+
+$(TOP_BUILD)/7_detailed_route.odb: $(TOP_BUILD)/7_detailed_route.sum
+	$(call top_stage,7_detailed_route)
+
+$(TOP_BUILD)/8_final.sum: $(TOP_BUILD)/7_detailed_route.odb FORCE
+	$(call stamp_recipe,$(TOP_BUILD)/7_detailed_route.odb flow/top/8_finish.tcl $(TOP_ROUTE))
+
+# One stage writes the final database, DEF and netlist together.
+$(TOP_BUILD)/8_final.odb: $(TOP_BUILD)/8_final.sum
+	$(call top_stage,8_finish)
+
+$(TOP_BUILD)/8_final.def $(TOP_BUILD)/8_final.v: $(TOP_BUILD)/8_final.odb
+
+top-route: $(TOP_BUILD)/8_final.odb
+	@cat $(TOP_BUILD)/reports/5_cts_tree.txt | grep "^tree"
+	@cat $(TOP_BUILD)/reports/8_final.txt
+
+# ------------------------------------------------------------------------------
+# GDS: the final DEF with the kit's cell layouts and the banks' GDS
+# ------------------------------------------------------------------------------
+TOP_LYT     := $(PLATFORM_DIR)/KLayout/asap7.lyt
+TOP_KIT_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+               $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+TOP_KIT_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+TOP_GDS     := $(TOP_BUILD)/lenham_dbp.gds
+PYTHON_EXE  ?= python3
+
+$(TOP_BUILD)/gds.sum: $(TOP_BUILD)/8_final.odb FORCE
+	$(call stamp_recipe,$(TOP_BUILD)/8_final.def flow/top/9_gds.py $(TOP_LYT) $(TOP_KIT_LEF) $(TOP_BANK_LEF) $(TOP_KIT_GDS) $(TOP_BANK_GDS))
+
+$(TOP_GDS): $(TOP_BUILD)/gds.sum
+	$(PYTHON_EXE) flow/top/9_gds.py --def $(TOP_BUILD)/8_final.def --lyt $(TOP_LYT) \
+	    $(foreach lef,$(TOP_KIT_LEF) $(TOP_BANK_LEF),--lef $(lef)) \
+	    $(foreach gds,$(TOP_KIT_GDS),--gds $(gds)) --bank-gds $(TOP_BANK_GDS) \
+	    --out $@ > $(TOP_BUILD)/logs/9_gds.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/9_gds.log; exit 1; }
+	@grep "^gds:" $(TOP_BUILD)/logs/9_gds.log
+
+top-gds: $(TOP_GDS) doc/figures/lenham_dbp_routed.png
+
+# ------------------------------------------------------------------------------
+# Routed picture
+# ------------------------------------------------------------------------------
+top-routed-picture: doc/figures/lenham_dbp_routed.png
+
+$(TOP_BUILD)/picture_routed.sum: $(TOP_BUILD)/8_final.odb FORCE
+	$(call stamp_recipe,$(TOP_BUILD)/8_final.def flow/top/picture_routed.tcl $(TOP_BANK_LEF))
+
+doc/figures/lenham_dbp_routed.png: $(TOP_BUILD)/picture_routed.sum
+	QT_QPA_PLATFORM=offscreen BANK_LEF=$(TOP_BANK_LEF) \
+	PICTURE_DEF=$(TOP_BUILD)/8_final.def PICTURE_PNG=$@ \
+	$(OPENROAD) -no_splash -exit flow/top/picture_routed.tcl > $(TOP_BUILD)/logs/picture_routed.log 2>&1 \
+	    || { tail -20 $(TOP_BUILD)/logs/picture_routed.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Whole sign-off, one run on the machine at a time, after the bank's
+# ------------------------------------------------------------------------------
+# build/signoff/LOCK marks a whole run in progress: it is taken only when
+# absent (noclobber), held while this run lasts and dropped on any exit.
+TOP_SIGNOFF_OUT  ?= build/signoff/lenham_dbp_full
+TOP_SIGNOFF_JOBS ?= 4
+BANK_SIGNOFF_RUN ?= build/signoff/dbp_bank_full
+TOP_LOCK         := build/signoff/LOCK
+
+top-signoff: $(TOP_BUILD)/8_final.odb $(TOP_GDS)
+	@test -f $(BANK_SIGNOFF_RUN)/report.json || { echo "top-signoff: the bank's whole run $(BANK_SIGNOFF_RUN) has not finished"; exit 1; }
+	@mkdir -p $(dir $(TOP_LOCK))
+	@until ( set -C; echo "lenham_dbp $$$$ $$(date -u +%FT%TZ)" > $(TOP_LOCK) ) 2> /dev/null; do \
+	    echo "top-signoff: waiting for $(TOP_LOCK)"; sleep 60; done
+	trap 'rm -f $(TOP_LOCK)' EXIT; \
+	    signoff run signoff/lenham_dbp.toml --out $(TOP_SIGNOFF_OUT) -j $(TOP_SIGNOFF_JOBS) 2>&1 | tee $(TOP_SIGNOFF_OUT).log
+
+# ------------------------------------------------------------------------------
+# Flat timing of both levels, from the two whole sign-off runs
+# ------------------------------------------------------------------------------
+# One laypnr session a mode and corner; the summary gathers their lines.
+TOP_FLAT      := $(TOP_BUILD)/flat
+TOP_FLAT_RUNS := $(foreach mode,func shift mbist,$(foreach corner,SS FF,$(mode)_$(corner)))
+TOP_FLAT_IN    = flow/top/flat_timing.tcl $(TOP_SDC) $(MACRO_LIBS) \
+                 $(foreach run,$(TOP_SIGNOFF_OUT) $(BANK_SIGNOFF_RUN), \
+                   $(run)/report.json $(run)/layout/final.v $(run)/parasitics/SS.spef $(run)/parasitics/FF.spef)
+
+$(TOP_FLAT)/flat.sum: FORCE
+	$(call stamp_recipe,$(TOP_FLAT_IN))
+
+$(TOP_FLAT)/flat_%.txt: $(TOP_FLAT)/flat.sum
+	@echo "top: flat timing $*"
+	@$(TOP_ENV) FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
+	    FLAT_TOP_RUN=$(TOP_SIGNOFF_OUT) FLAT_BANK_RUN=$(BANK_SIGNOFF_RUN) FLAT_OUT=$(TOP_FLAT) \
+	    $(LAYPNR) -threads 1 -no_splash -exit flow/top/flat_timing.tcl > $(TOP_FLAT)/flat_$*.log 2>&1 \
+	    || { tail -20 $(TOP_FLAT)/flat_$*.log; exit 1; }
+
+$(TOP_FLAT)/flat_summary.txt: $(foreach run,$(TOP_FLAT_RUNS),$(TOP_FLAT)/flat_$(run).txt)
+	cat $^ > $@
+
+top-flat: $(TOP_FLAT)/flat_summary.txt
+	@cat $<
