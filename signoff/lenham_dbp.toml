@@ -23,10 +23,13 @@ sdc  = ["constraints/lenham_dbp.sdc"]
 # ------------------------------------------------------------------------------
 # Hardened bank and the SRAMs inside it
 # ------------------------------------------------------------------------------
+# The bank's routed abstract and GDS, and its own whole sign-off run
 [[macro]]
-name  = "dbp_bank"
-lef   = "build/flow/bank/abstract/dbp_bank.lef"
-lib   = { slow = "build/flow/bank/abstract/dbp_bank_SS.lib", typical = "build/flow/bank/abstract/dbp_bank_TT.lib", fast = "build/flow/bank/abstract/dbp_bank_FF.lib" }
+name   = "dbp_bank"
+lef    = "build/flow/bank/abstract/dbp_bank.lef"
+lib    = { slow = "build/flow/bank/abstract/dbp_bank_SS.lib", typical = "build/flow/bank/abstract/dbp_bank_TT.lib", fast = "build/flow/bank/abstract/dbp_bank_FF.lib" }
+gds    = "build/flow/bank/dbp_bank.gds"
+report = "build/signoff/dbp_bank_full/report.json"
 
 # Liberty copies without the kit's power groups, so that the limits' macro
 # power is each instance's whole power
@@ -99,6 +102,13 @@ driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 # ------------------------------------------------------------------------------
+# Registers clocked apart from the mean, for pin timing
+# ------------------------------------------------------------------------------
+[[timing.offset]]
+name   = ["u_regs.hrdata_q*"]
+reason = "the AHB read data register takes the register decode of ahb_haddr, which arrives 500 ps after the mean clock; one buffer on each of its leaf nets clocks it about 46 ps after the mean at SS, and its own output to ahb_hrdata keeps the rest of its budget"
+
+# ------------------------------------------------------------------------------
 # Scan, added in layout
 # ------------------------------------------------------------------------------
 [[inserted]]
@@ -108,12 +118,34 @@ stage  = "layout"
 reason = "flip-flops become scan flip-flops and chains are stitched by location after placement; the RTL ties the scan outputs low"
 
 # ------------------------------------------------------------------------------
+# Inputs that the function leaves unread
+# ------------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["req_addr[0]", "req_addr[1]", "req_addr[2]", "req_addr[3]", "req_addr[4]", "req_addr[5]",
+          "ntc_addr[0]", "ntc_addr[1]", "ntc_addr[2]", "ntc_addr[3]", "ntc_addr[4]", "ntc_addr[5]"]
+reason = "the processor interleaves lines over its 64 home nodes by addr[5:0], which is constant at one home; bank select and hashes use addr[39:6]"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "AHB-Lite: a transfer is valid on htrans[1] alone; sequential and non-sequential transfers are served alike"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]",
+          "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "every writable register field lies in bits 15:0 (CTRL, GEN_SIZE, ERR, DBG_SEL)"
+
+# ------------------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------------------
+# The SDC holds the pin by case analysis in every mode (0 in func and shift,
+# 1 in mbist), so the search finds no path from it for a synchroniser entry.
 [[crossing]]
-scheme = "synchroniser"
+scheme = "static"
 from   = ["tst_mbist_mode"]
-reason = "the tile's memory test pin is asynchronous to mesh_clk; u_mbist_ctrl.u_mbist_sync takes it through two flip-flops"
+reason = "the tile's memory test pin is a static test net that changes only between modes; its one functional use passes the two flip-flops of u_mbist_ctrl.u_mbist_sync"
 
 # ------------------------------------------------------------------------------
 # Supply: the tile's bumps on the M9 straps, 50 um apart in both axes,
@@ -134,7 +166,8 @@ sources.VSS = [
 # ------------------------------------------------------------------------------
 # Files
 # ------------------------------------------------------------------------------
-# The placed DEF stands until the clock tree and routing stages write theirs.
+# Synthesised netlist, and the final DEF and GDS of make top-route and top-gds
 [files]
 synth = "build/flow/top/synth/synth.v"
-def   = "build/flow/top/4_place.def"
+def   = "build/flow/top/8_final.def"
+gds   = "build/flow/top/lenham_dbp.gds"

@@ -4,6 +4,8 @@
 
 source [file dirname [info script]]/setup.tcl
 
+read_timing_views SS   ;# slow corner alone: stages up to placement repair setup only
+
 read_verilog $::env(TOP_NETLIST)
 link_design lenham_dbp
 read_constraints func
@@ -181,15 +183,25 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Bumps sit on the M9 straps at 50 um in both axes, each rail's 25 um from the
-# other's: one M9 pair every 50 um with the VDD strap centred on x = 25 um.
+# Bumps sit at 50 um in both axes, VDD's at (25 + 50i, 25 + 50j) um and VSS's
+# 25 um on in both axes. A stripe's offset places its centre line, from the
+# core's lower left corner. M9 runs up through every bump column, and an M8
+# strap of the bump's own net crosses under every bump row, so that each
+# bump's current goes down at the bump and not along the thin M9 first.
 set bump_pitch  50.0
+set bump_first  25.0                                        ;# first VDD bump, both axes
 set m9_width    1.6                                         ;# wide straps, as M9 is thin
-set m9_offset   [expr {$bump_pitch / 2 - $m9_width / 2}]
+set m9_offset   $bump_first
 set m9_spacing  [expr {$bump_pitch / 2 - $m9_width}]
 
 set m8_width    1.6                                         ;# spreads each bump's current sideways
-set m8_pitch    25.0                                        ;# two M8 pairs between bump rows
+set m8_spacing  [expr {$bump_pitch / 2 - $m8_width}]        ;# the pair's second strap 25 um above its first
+# Three M8 pairs every 50 um: VDD under its bump rows (25) with VSS under its
+# own (50), VDD at 12.5 with VSS at 37.5, and VSS at 6.25 with VDD at 31.25,
+# which feeds the cells along the south edge, 50 um from the first VSS row.
+set m8_rows     [list [list POWER  [expr {$bump_first - $core_y0}]] \
+                      [list POWER  [expr {$bump_first / 2 - $core_y0}]] \
+                      [list GROUND [expr {$bump_first / 4 - $core_y0}]]]
 set m7_width    0.544                                       ;# widest M7 strap that passed the deck
 set m7_pitch    10.8                                        ;# a V6 landing every 10.8 um on each bank M6 strap
 set m7_offset   2.0                                         ;# first pair clear of the die's west edge
@@ -207,8 +219,11 @@ add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing $m6_spacing -pitch 
 # Die-wide straps from the bumps down to the banks and the spine
 add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $m7_pitch \
                          -spacing [expr {$m7_pitch / 2 - $m7_width}] -offset $m7_offset
-add_pdn_stripe -grid top -layer M8 -width $m8_width -pitch $m8_pitch \
-                         -spacing [expr {$m8_pitch / 2 - $m8_width}] -offset [expr {$m8_pitch / 4}]
+foreach row $m8_rows {
+    lassign $row m8_first m8_offset
+    add_pdn_stripe -grid top -layer M8 -width $m8_width -pitch $bump_pitch \
+                             -spacing $m8_spacing -offset $m8_offset -starts_with $m8_first
+}
 add_pdn_stripe -grid top -layer M9 -width $m9_width -pitch $bump_pitch \
                          -spacing $m9_spacing -offset $m9_offset
 

@@ -5,6 +5,8 @@
 source [file dirname [info script]]/setup.tcl
 source flow/common/scan.tcl
 
+read_timing_views SS   ;# slow corner alone: stages up to placement repair setup only
+
 read_db $::env(TOP_BUILD)/2_scan_swap.odb
 read_constraints func
 load_wire_values

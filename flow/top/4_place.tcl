@@ -4,6 +4,8 @@
 
 source [file dirname [info script]]/setup.tcl
 
+read_timing_views SS   ;# slow corner alone: stages up to placement repair setup only
+
 read_db $::env(TOP_BUILD)/3_global_place.odb
 read_constraints func
 load_wire_values
@@ -25,7 +27,7 @@ proc worst_setup {args} {
 # ------------------------------------------------------------------------------
 set slew_margin   20   ;# percent of each slew limit kept for routed wires
 set cap_margin    20   ;# percent of each load limit kept for routed wires
-set setup_margin  10   ;# ps aimed past zero, for the wires still to come
+set setup_margin  45   ;# ps past zero: the tree's 400 ps insertion costs port paths about 35 ps of derate
 
 set repair_options [list -setup -setup_margin $setup_margin]
 
@@ -40,8 +42,18 @@ foreach port $test_ports {
     unset_case_analysis [get_ports $port]
 }
 
-# Each port drives or is driven by one buffer of its own.
+# Each port drives or is driven by one buffer of its own. Setup repair
+# would otherwise rebuild the logic behind a port onto the port net itself,
+# which sign-off refuses (a port that meets logic with no buffer): the
+# port nets are kept as they are from here on, the clock's aside.
 buffer_ports
+
+foreach bterm [[block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$net getSigType] eq "SIGNAL" && [$bterm getName] ne "mesh_clk"} {
+        $net setDoNotTouch 1
+    }
+}
 
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
@@ -82,13 +94,14 @@ estimate_parasitics -placement
 
 set runs [dict create]
 foreach bank {u_bank2 u_bank3} {
-    dict set runs "$bank request in"  [list -to   [get_pins $bank/req_*]]
-    dict set runs "$bank notice in"   [list -to   [get_pins $bank/ntc_*]]
-    dict set runs "$bank prediction"  [list -from [get_pins $bank/prd_*]]
+    dict set runs "$bank request in"      [list -to   [get_pins $bank/req_*]]
+    dict set runs "$bank notice in"       [list -to   [get_pins $bank/ntc_*]]
+    dict set runs "$bank prediction"      [list -from [get_pins $bank/prd_*]]
 }
-dict set runs "req_ ports to spine"    [list -from [get_ports {req_*}]]
-dict set runs "spine to pred_ ports"   [list -to   [get_ports {pred_*}]]
-dict set runs "mesh_rst_n to banks"    [list -from [get_ports mesh_rst_n] -to [get_pins u_bank*/mesh_rst_n]]
+dict set runs "req_ ports to spine"       [list -from [get_ports {req_*}]]
+dict set runs "spine to pred_ ports"      [list -to   [get_ports {pred_*}]]
+dict set runs "mesh_rst_n to spine"       [list -from [get_ports mesh_rst_n]]
+dict set runs "mesh_rst_n to bank pins"   [list -from [get_ports mesh_rst_n] -to [get_pins u_bank*/mesh_rst_n]]
 
 file delete $reports/place_runs.txt
 dict for {run options} $runs {

@@ -13,11 +13,16 @@ foreach vt {R L SL} {
 }
 read_lef $::env(BANK_LEF)
 
-# Slow corner alone: every stage up to placement repairs setup only.
-foreach lib $::env(TOP_SLOW_LIBS) {
-    read_liberty $lib
+# Kit cells and the bank's view of each corner (SS, TT or FF); TOP_LIBS_SS
+# and BANK_LIB_SS name the slow corner's files, and so on.
+proc read_timing_views {corners} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [concat $::env(TOP_LIBS_$corner) $::env(BANK_LIB_$corner)] {
+            read_liberty -corner $corner $lib
+        }
+    }
 }
-read_liberty $::env(BANK_LIB_SLOW)
 
 # ------------------------------------------------------------------------------
 # Wire values

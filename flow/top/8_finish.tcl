@@ -1,0 +1,58 @@
+# ==============================================================================
+# 8_finish.tcl : fillers, final database, DEF and netlist
+# ==============================================================================
+#
+# In: 7_detailed_route.odb   Out: 8_final.odb, 8_final.def, 8_final.v,
+#                                 reports/8_final*.txt
+#
+# Fillers close every row gap, so that the wells run unbroken from tap to
+# tap. They carry no pins but the rails and leave the routed wires alone.
+
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/route_setup.tcl
+
+read_timing_views {SS FF}
+
+read_db $::env(TOP_BUILD)/7_detailed_route.odb
+read_route_constraints
+
+# ------------------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------------------
+filler_placement $route(filler_cells)
+global_connect
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Checks on the finished layout
+# ------------------------------------------------------------------------------
+# The router's checker runs afresh on the filled layout and mends what it
+# finds; the count that it returns is what remains.
+set markers [finish_route]
+puts "stage: router markers on the finished layout: $markers"
+if {![string is integer -strict $markers] || $markers > 0} {
+    error "8_finish: router markers after fill: '$markers'"
+}
+
+set wiring_faults [check_wiring]
+puts "stage: wiring faults (opens, dead ends, rings): $wiring_faults"
+if {![string is integer -strict $wiring_faults] || $wiring_faults > 0} {
+    error "8_finish: wiring faults after fill: '$wiring_faults'"
+}
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# ------------------------------------------------------------------------------
+# Final database, DEF and netlist, before extraction
+# ------------------------------------------------------------------------------
+write_db      $::env(TOP_BUILD)/8_final.odb
+write_def     $::env(TOP_BUILD)/8_final.def
+write_verilog $::env(TOP_BUILD)/8_final.v
+
+# ------------------------------------------------------------------------------
+# Reports on extracted wires
+# ------------------------------------------------------------------------------
+extract_parasitics -for_timing
+report_stage 8_final "final" extracted
+report_tree $::env(TOP_BUILD)/reports/8_final_tree.txt
