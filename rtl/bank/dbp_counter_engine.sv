@@ -62,14 +62,19 @@ module dbp_counter_engine #(
   // --------------------------------------------------------------------------
   // Saturating nibble updates
   // --------------------------------------------------------------------------
+  // The nibble is written through constant slices. A write at a variable
+  // offset becomes a negative-offset part-select in the netlist that Yosys
+  // writes, and a build of that netlist in Verilator takes the offset as 0.
   function automatic logic [63:0] add_one(input logic [63:0] row, input logic [3:0] nibble);
     logic [63:0] result;
     logic [3:0]  value;
 
     result = row;
     value  = row[4*nibble +: 4];
-    if (value != 4'hF) begin
-      result[4*nibble +: 4] = value + 4'd1;
+    for (int i = 0; i < 16; i++) begin
+      if (nibble == 4'(i) && value != 4'hF) begin
+        result[4*i +: 4] = value + 4'd1;
+      end
     end
     return result;
   endfunction
@@ -80,8 +85,10 @@ module dbp_counter_engine #(
 
     result = row;
     value  = row[4*nibble +: 4];
-    if (value != 4'h0) begin
-      result[4*nibble +: 4] = value - 4'd1;
+    for (int i = 0; i < 16; i++) begin
+      if (nibble == 4'(i) && value != 4'h0) begin
+        result[4*i +: 4] = value - 4'd1;
+      end
     end
     return result;
   endfunction

@@ -188,12 +188,25 @@ module dbp_signature_engine (
     sm_lane_sig   = sm_base[16*sm_lane_q +: 12];
     sm_merged = sm_base;
     sm_write  = 1'b0;
+
+    // Constant lane slices. A write at a variable offset becomes a
+    // negative-offset part-select in the netlist that Yosys writes, and a
+    // build of that netlist in Verilator takes the offset as 0.
+    for (int i = 0; i < 4; i++) begin
+      if (sm_lane_q == 2'(i)) begin
+        if (sm_valid_q && sm_kind_q == KIND_FILL) begin
+          sm_merged[16*i +: 16] = {1'b1, 3'b000, sm_sig_q};
+        end
+        if (sm_valid_q && sm_kind_q == KIND_EVICT && sm_lane_valid) begin
+          sm_merged[16*i + 15] = 1'b0;
+        end
+      end
+    end
+
     if (sm_valid_q && sm_kind_q == KIND_FILL) begin
-      sm_merged[16*sm_lane_q +: 16] = {1'b1, 3'b000, sm_sig_q};
       sm_write = 1'b1;
     end
     if (sm_valid_q && sm_kind_q == KIND_EVICT && sm_lane_valid) begin
-      sm_merged[16*sm_lane_q + 15] = 1'b0;
       sm_write = 1'b1;
     end
   end
