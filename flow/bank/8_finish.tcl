@@ -26,16 +26,13 @@ check_placement -verbose
 # ------------------------------------------------------------------------------
 # Checks on the finished layout
 # ------------------------------------------------------------------------------
-# The router's checker counts afresh; its report lists one marker a
-# "violation type" line, and an empty report is a clean layout.
-file delete $build/8_final_drc.rpt
-detailed_route -check_only -output_drc $build/8_final_drc.rpt
-set channel [open $build/8_final_drc.rpt r]
-set markers [regexp -all -line {^violation type:} [read $channel]]
-close $channel
+# finish_route runs the router's checker afresh and returns the marker count;
+# detailed_route -check_only writes no report here, so an empty file would
+# pass a faulty layout.
+set markers [finish_route]
 puts "stage: router markers on the finished layout: $markers"
-if {$markers > 0} {
-    error "8_finish: $markers router markers after fill"
+if {![string is integer -strict $markers] || $markers > 0} {
+    error "8_finish: router markers after fill: '$markers'"
 }
 
 set antenna_count [check_antennas -report_file $build/8_final_antenna.txt]
