@@ -5,7 +5,10 @@ Lenham-DBP design review
 The plan was reviewed before design work by reviewers who had no part in it,
 working concrete cases through it. Findings DR-1 to DR-10 come from the
 review of the first architecture. DR-11 to DR-13 come from a second review
-of the changed architecture. Severity is high for wrong function, lost data
+of the changed architecture. Results are those of the
+bench and the third whole sign-off run of each level, on the RTL of commit
+``a9e2230`` and the bench of commit ``c69ef49``, unless a row says otherwise.
+Severity is high for wrong function, lost data
 or a missed target, medium for a check that would pass on a faulty design,
 and low for a margin.
 
@@ -34,7 +37,7 @@ The findings are listed in the following table.
      - Bench run with a one-bank request stream and notices to all banks.
        Assertions bound every access's wait and the credit gap, and the
        debug read completes.
-     - not yet run
+     - pass: bench ``one_bank``, largest credit gap 32 cycles (bound 64), debug read 48 wait states (bound 64), guard fired 186 times
    * - DR-2 Read-modify-write window on a shared row
      - Fills to entries 8 and 9 of one bank (lanes 0 and 1 of row 2 of
        ``u_sig_ram0``) arrive back to back. The second reads before the first
@@ -49,7 +52,7 @@ The findings are listed in the following table.
      - Bench runs with back-to-back updates to different lanes and counters
        of one row, checked against the model. A planted fault that removes
        the row hold fails the bench.
-     - not yet run
+     - pass: bench ``same_row``; copies without the row hold fail ``one_bank`` and ``same_row``
    * - DR-3 Latency table omitted the spine-side port register
      - With every partition port registered on both sides, the table missed
        the spine-side prediction register and counted a repeater stage once,
@@ -61,7 +64,7 @@ The findings are listed in the following table.
      - ``FIGURE pred_latency_cycles`` in every bench run, held to 10 at most
        by the goal, on the RTL and in gate simulation of the final netlists
        with scan.
-     - not yet run
+     - pass: ``pred_latency_cycles`` 7 in every bench run, on the RTL and in gate simulation of both levels' netlists with scan flops in (sign-off gatesim, 20 of 20 at the top)
    * - DR-4 Credits granted twice around memory test
      - Reset, initialisation and eight credits; the tile raises and drops
        ``tst_mbist_mode``; re-initialisation returns eight more. The sender
@@ -74,7 +77,7 @@ The findings are listed in the following table.
      - Bench run of reset, traffic, memory test and traffic. The sender
        model asserts that it never holds more than 8 credits and that no
        notice is lost, and the model matches after the test.
-     - not yet run
+     - pass: bench ``mbist_traffic``; a copy granting credits again fails it (sender holds 9)
    * - DR-5 Test-mode inputs passed through port registers
      - Registered ``tst_scan_en`` and ``tst_scan_mode`` are scan flops and
        carry pattern bits in shift. Clock-gate test enables drop, gated
@@ -86,7 +89,7 @@ The findings are listed in the following table.
        and timed in shift.
      - Chain flush of every chain in shift on the final netlists, with the
        macro enables asserted off throughout.
-     - not yet run
+     - open: the chain flush on the final netlists is the measurement record's; macro enables held off by ``tst_scan_mode | tst_scan_en`` in the wrappers
    * - DR-6 Memory test started on an edge of a static pin
      - The tile sets ``tst_mbist_mode`` high and then releases reset. No rise
        follows, so the test never starts and ``tst_mbist_done`` stays low.
@@ -99,7 +102,7 @@ The findings are listed in the following table.
      - Bench runs with the pin held high through reset and raised after
        traffic; both report done and pass. A planted stuck bit in one macro
        model sets exactly that macro's fail bit.
-     - not yet run
+     - pass: bench ``mbist_boot`` (5,912 cycles) and ``mbist_stuck`` (exactly MBIST_FAIL bit 6)
    * - DR-7 IR drop limit not split between the levels
      - A limit of 3% at both levels lets a bank cell see 3% in the top grid
        and 3% in its own, 6% in all, with both checks passing.
@@ -107,7 +110,7 @@ The findings are listed in the following table.
      - 1% inside the bank, fed at its M6 pins; 2% in the top grid from the
        stated bump positions to each bank's pins and the spine's cells.
      - Sign-off ir at both levels.
-     - not yet run
+     - pass: sign-off ir, bank 0.38% / 0.36% against 1%, top 1.54% / 1.85% against 2%
    * - DR-8 Cell ceiling allows three times the estimate
      - A ceiling of 44,000 cells per bank, with the size check's factor of
        1.5, lets a synthesised bank of 66,000 cells pass.
@@ -119,7 +122,7 @@ The findings are listed in the following table.
        area that 52% utilization gives at RTL freeze.
      - Cell counts of the first synthesis and the first placement against
        22,000 and 14,000, in the targets table of the Lenham-DBP plan.
-     - not yet run
+     - not adopted; counts: bank 15,179 synthesised and 18,394 placed, top 6,398 and 10,604, against 22,000 and 14,000
    * - DR-9 Macro power counted twice
      - Sign-off adds the fixed macro power to each macro's own Liberty power.
        The kit views charge 1.345 pJ per clock edge, so a 256x64 is taken at
@@ -130,7 +133,7 @@ The findings are listed in the following table.
        the project.
      - Sign-off power report gives 3.0 and 2.0 mW per instance. The script's
        own test fails on a view that still carries power.
-     - not yet run
+     - pass: sign-off power gives 13.01 mW for a bank's five macros (3 x 3.0 + 2 x 2.0); ``make macro-lib-test`` refuses a kit view with power
    * - DR-10 Five macros do not fit one column at the bank edge
      - 3 x 42.0 + 2 x 33.6 = 193.2 um against a bank at most about 135 um
        tall. A 6 um channel in front of a pin edge gets no well taps and
@@ -141,7 +144,7 @@ The findings are listed in the following table.
        at least 16 um wide.
      - Floorplan script's geometry report and the layout picture; sign-off
        placement (taps) on the bank.
-     - not yet run
+     - pass: two columns with an 18 um channel; sign-off placement (taps) passes on the bank
    * - DR-11 Bank select constant at one home
      - Lines interleave over the 64 home nodes by ``addr[5:0]``, so at one
        home the bank select ``addr[1:0]`` never changes. One bank took all
@@ -154,7 +157,7 @@ The findings are listed in the following table.
      - Workload run with ``addr[5:0]`` constant: throughput figures at least
        1,000 per 1,000 cycles, no mismatch counted, requests spread over the
        four banks.
-     - not yet run
+     - pass: bench ``workload`` at one home (``addr[5:0]`` = 5), 1000 requests and 1000 notices per 1000 cycles
    * - DR-12 ``tst_mbist_mode`` unsynchronised and switching live collars
      - The pin changes with no relation to ``mesh_clk``. It reached the test
        controller's flops unsynchronised and switched the collars while the
@@ -169,7 +172,7 @@ The findings are listed in the following table.
        drop the pin during traffic, with an assertion that ``bist_mode``
        changes only with every macro enable off; the model matches after
        the test.
-     - not yet run
+     - pass: benches ``mbist_traffic`` and ``mbist_boot``; sign-off crossings; the credit model's copy without the wait finds its counterexample
    * - DR-13 Sampler decrements trip the starvation guard
      - With one request and one evict per bank every four cycles and every
        request hitting, a decrement with its own read and write needs five
@@ -181,4 +184,4 @@ The findings are listed in the following table.
        With no slot free it is dropped and counted in ``DROPPED_DECS``.
      - Workload run with the heavy evict-and-hit mix checks ``GUARD_COUNT``
        = 0 and the throughput figures.
-     - not yet run
+     - pass: bench ``workload`` with the evict-and-hit mix, GUARD_COUNT 0 and DROPPED_DECS 0
