@@ -8,7 +8,7 @@ SHELL       := /bin/bash
 BUILD       ?= build
 SIGNOFF_OUT ?= $(BUILD)/signoff_runs
 
-.PHONY: all ci ci-function ci-flow rtl-signoff mutants clean
+.PHONY: all ci ci-function ci-flow rtl-signoff mutants signoff handoff clean
 
 all: ci
 
@@ -46,6 +46,31 @@ ci-function: model-test macro-lib-test reset-x reset-x-selftest rtl-signoff muta
 # Bank through global placement, its equivalence to the RTL, the floorplan
 # and scan check on the placed bank, and the early sign-off of both levels
 ci-flow: bank-ci bank-eqcheck bank-check bank-early top-ci-early
+
+# ------------------------------------------------------------------------------
+# Whole sign-off: every level from a clean checkout to GDS, then the command
+# and the project's own checks
+# ------------------------------------------------------------------------------
+signoff: bank-gds bank-signoff top-gds top-signoff top-flat reset-x measure
+
+# ------------------------------------------------------------------------------
+# Hand-off views for the tile integrator
+# ------------------------------------------------------------------------------
+HANDOFF := $(BUILD)/handoff
+
+handoff: bank-gds top-gds
+	@mkdir -p $(HANDOFF)/dbp_bank $(HANDOFF)/lenham_dbp
+	cp build/flow/bank/abstract/dbp_bank.lef build/flow/bank/abstract/dbp_bank_*.lib \
+	   build/flow/bank/dbp_bank.gds build/flow/bank/8_final.v constraints/dbp_bank.sdc $(HANDOFF)/dbp_bank/
+	cp build/flow/top/lenham_dbp.gds build/flow/top/8_final.v constraints/lenham_dbp.sdc $(HANDOFF)/lenham_dbp/
+	for level in dbp_bank lenham_dbp; do \
+	    for corner in SS TT FF; do \
+	        spef=build/signoff/$${level}_full/parasitics/$$corner.spef; \
+	        test -f $$spef || { echo "handoff: $$spef missing: run make signoff first"; exit 1; }; \
+	        cp $$spef $(HANDOFF)/$$level/$${level}_$$corner.spef; \
+	    done; \
+	done
+	@ls -l $(HANDOFF)/*
 
 clean:
 	rm -rf $(BUILD)/*

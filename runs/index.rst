@@ -1,0 +1,97 @@
+=================
+Lenham-DBP runs
+=================
+
+1 Run table
+===========
+
+Each row is one layout run that decided something. Slack is the worst at SS
+for setup and at FF for hold, in func and mbist; TNS is the total negative
+setup slack. Placement rows use ideal clocks and estimated wires; route rows
+give the whole sign-off run's figures. Area is the die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 9 7 9 9 7 9 22
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record and outcome
+   * - ``dbp_bank`` place 1
+     - placement
+     - +59.4
+     - 0
+     - -9.3 (not repaired)
+     - 0
+     - n/a
+     - 9,320
+     - RTL of ``5371ccf``; ``make bank-place``; 14,719 cells
+   * - ``dbp_bank`` route 1
+     - GDS, sign-off
+     - +60.4
+     - 0
+     - +13.9
+     - 0
+     - 0
+     - 9,785
+     - ``dbp_bank_route_1.rst``; FAIL: clock slew 96.8 ps at TT, port buffers
+   * - ``dbp_bank`` route 2, 3
+     - GDS, sign-off
+     - +50.5
+     - 0
+     - +13.5
+     - 0
+     - 0
+     - 9,785
+     - ``dbp_bank_route_1.rst``; OPEN: mutants, gatesim, record
+   * - ``lenham_dbp`` place 1
+     - placement
+     - -8.7
+     - not recorded
+     - n/a
+     - 0
+     - n/a
+     - 44,424
+     - RTL of ``5371ccf``; reset port path to the banks; fixed by the bank's
+       reset register (``a9e2230``)
+   * - ``lenham_dbp`` route 1
+     - GDS, sign-off
+     - +1.9
+     - 0
+     - +16.6
+     - 0
+     - 0
+     - 44,396
+     - ``lenham_dbp_route_1.rst``; FAIL: port buffers, unread inputs, crossing
+       entry, reset register in the bench
+   * - ``lenham_dbp`` route 2
+     - GDS, sign-off
+     - +18.7
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 44,396
+     - ``lenham_dbp_route_2.rst``; FAIL: static drop 3.79% / 8.41%
+   * - ``lenham_dbp`` route 3
+     - GDS, sign-off
+     - +17.5
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 44,396
+     - ``lenham_dbp_route_3.rst``; OPEN: mutants, levels, record
+
+2 Records
+=========
+
+The records of the runs above and of the measurements are the other files
+of this folder. ``signoff.csv`` holds the main figures of the last recorded
+whole sign-off run of each level.
