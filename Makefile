@@ -7,6 +7,7 @@ SHELL       := /bin/bash
 
 BUILD       ?= build
 SIGNOFF_OUT ?= $(BUILD)/signoff_runs
+SIGNOFF_JOBS ?= 8
 
 .PHONY: all ci ci-function ci-flow rtl-signoff mutants signoff handoff clean
 
@@ -29,12 +30,12 @@ all: ci
 # ------------------------------------------------------------------------------
 rtl-signoff:
 	signoff lock
-	signoff run signoff/dbp_bank.toml   --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/dbp_bank_rtl
-	signoff run signoff/lenham_dbp.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/lenham_dbp_rtl
+	signoff run -j $(SIGNOFF_JOBS) signoff/dbp_bank.toml   --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/dbp_bank_rtl
+	signoff run -j $(SIGNOFF_JOBS) signoff/lenham_dbp.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/lenham_dbp_rtl
 
 mutants:
-	signoff run signoff/dbp_bank.toml   --only mutants --out $(SIGNOFF_OUT)/dbp_bank_mutants
-	signoff run signoff/lenham_dbp.toml --only mutants --out $(SIGNOFF_OUT)/lenham_dbp_mutants
+	signoff run -j $(SIGNOFF_JOBS) signoff/dbp_bank.toml   --only mutants --out $(SIGNOFF_OUT)/dbp_bank_mutants
+	signoff run -j $(SIGNOFF_JOBS) signoff/lenham_dbp.toml --only mutants --out $(SIGNOFF_OUT)/lenham_dbp_mutants
 
 # ------------------------------------------------------------------------------
 # Continuous integration: the README's test command
