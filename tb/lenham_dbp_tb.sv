@@ -11,18 +11,20 @@ module lenham_dbp_tb;
   // --------------------------------------------------------------------------
   // Constants
   // --------------------------------------------------------------------------
-  localparam int         PRED_LATENCY     = 7;
-  localparam int         NTC_CREDITS      = 8;
-  localparam logic [5:0] HOME             = 6'd5;
-  localparam int         HOT              = 64;
-  localparam int         AHB_LIMIT        = 512;
-  localparam int         CREDIT_GAP_LIMIT = 64;    // one guard window per retired update, with margin
-  localparam int         DEBUG_WAIT_LIMIT = 64;
-  localparam int         SETTLE_CYCLES    = 600;   // visibility bound of 512 plus margin
-  localparam int         INIT_CYCLES      = 250;   // req_ready stays low while the banks initialise
-  localparam int         READY_LIMIT      = 2000;
-  localparam int         MBIST_LIMIT      = 20000;
-  localparam int         ERROR_PRINTS     = 30;
+  localparam int         PRED_LATENCY      = 7;
+  localparam int         NTC_CREDITS       = 8;
+  localparam logic [5:0] HOME              = 6'd5;
+  localparam int         HOT               = 64;
+  localparam int         AHB_LIMIT         = 512;
+  localparam int         CREDIT_GAP_LIMIT  = 64;      // one guard window per retired update, with margin
+  localparam int         DEBUG_WAIT_LIMIT  = 64;
+  localparam int         STARVE_CYCLES     = 16;
+  localparam int         GUARD_PATH_CYCLES = 8;       // starve register, ready register, request path, margin
+  localparam int         SETTLE_CYCLES     = 600;     // visibility bound of 512 plus margin
+  localparam int         INIT_CYCLES       = 250;     // req_ready stays low while the banks initialise
+  localparam int         READY_LIMIT       = 2000;
+  localparam int         MBIST_LIMIT       = 20000;
+  localparam int         ERROR_PRINTS      = 30;
 
   localparam logic [11:0] REG_ID           = 12'h000;
   localparam logic [11:0] REG_CTRL         = 12'h004;
@@ -1039,6 +1041,162 @@ module lenham_dbp_tb;
     end
   endtask
 
+  // --------------------------------------------------------------------------
+  // Write-buffer pressure
+  // --------------------------------------------------------------------------
+  // Sampler hits on twelve counter rows and misses, mostly back to back, while
+  // evicts train counters in the same rows and in rows of their own. Drops
+  // are allowed, so each decremented counter is only bounded, but their sum
+  // must fall by exactly the hits that were not dropped, and each trained
+  // counter must rise by exactly its evicts.
+  localparam int PRESS_ROWS     = 12;
+  localparam int PRESS_HITS     = 6;     // per decremented counter, below 8: none reaches 0
+  localparam int PRESS_EVICTS   = 6;     // per trained counter, 8 + 6 stays below 15
+  localparam int PRESS_REQUESTS = 300;
+  localparam int PRESS_EPISODES = 6;
+
+  // Per episode: percent of requests that hit, percent followed by a gap,
+  // longest gap (cycles), cycles between evicts
+  localparam int PRESS_HIT_PCT [PRESS_EPISODES] = '{40, 20, 40, 20, 40, 20};
+  localparam int PRESS_GAP_PCT [PRESS_EPISODES] = '{40, 40, 80, 80, 40, 40};
+  localparam int PRESS_GAP_MAX [PRESS_EPISODES] = '{8,  5,  5,  5,  5,  3};
+  localparam int PRESS_SPACING [PRESS_EPISODES] = '{2,  4,  2,  2,  4,  4};
+
+  function automatic logic [11:0] press_dec_sig(int episode, int j);
+    return {8'(32 * episode + 16 + j), 4'h3};
+  endfunction
+
+  // Even rows are shared with a decremented counter
+  function automatic logic [11:0] press_inc_sig(int episode, int j);
+    return (j % 2 == 0) ? {8'(32 * episode + 16 + j), 4'hC} : {8'(32 * episode + 28 + j / 2), 4'h5};
+  endfunction
+
+  function automatic int press_start(int b, logic [11:0] sig);
+    int lo;
+    int hi;
+
+    model.counter_range(b * SIGNATURES + int'(sig), cycle, lo, hi);
+    if (lo != hi) begin
+      fail($sformatf("pressure: bank %0d counter 0x%03h not settled (%0d..%0d)", b, sig, lo, hi));
+    end
+    return lo;
+  endfunction
+
+  task automatic pressure_value(int b, logic [11:0] sig, output int value);
+    logic [63:0] row;
+    int          waits;
+    string       why;
+
+    debug_read(b, 0, int'(sig[11:4]), row, waits);
+    row_checks++;
+    if (!model.check_counter_row(b, int'(sig[11:4]), row, cycle, why)) begin
+      fail(why);
+    end
+    value = int'(row[4 * int'(sig[3:0]) +: 4]);
+  endtask
+
+  task automatic pressure_episode(int b, int episode);
+    logic [39:0] hit_line;
+    logic [39:0] miss_line;
+    logic [31:0] hits_before;
+    logic [31:0] drops_before;
+    logic [31:0] hits_after;
+    logic [31:0] drops_after;
+    int          waits;
+    int          dec_start[PRESS_ROWS];
+    int          inc_start[PRESS_ROWS];
+    int          sent[PRESS_ROWS];
+    int          hits;
+    int          next;
+    int          value;
+    int          fallen;
+    int          applied;
+    longint      t;
+
+    settle();
+    for (int j = 0; j < PRESS_ROWS; j++) begin
+      dec_start[j] = press_start(b, press_dec_sig(episode, j));
+      inc_start[j] = press_start(b, press_inc_sig(episode, j));
+      sent[j]      = 0;
+    end
+
+    // A line that hits in the sampler, one that misses, lanes to evict
+    hit_line = quiet_line(b);
+    queue_fill(b, 11'(1900 + episode), hit_line, 12'hFF0, 0);
+    for (int j = 0; j < PRESS_ROWS; j++) begin
+      for (int k = 0; k < PRESS_EVICTS; k++) begin
+        queue_fill(b, 11'(1600 + j * PRESS_EVICTS + k), line_at(b, 32'h0005_0000 + 32'(j * 16 + k)),
+                   press_inc_sig(episode, j), 0);
+      end
+    end
+    settle();
+    miss_line = quiet_line(b);
+    read_event(b, EV_SAMPLER_HITS, hits_before, waits);
+    read_event(b, EV_DROPPED_DECS, drops_before, waits);
+
+    // Requests, hits taking the rows in turn
+    hits = 0;
+    next = 0;
+    t    = cycle + 8;
+    for (int r = 0; r < PRESS_REQUESTS; r++) begin
+      if ($urandom() % 100 < PRESS_HIT_PCT[episode] && sent[next] < PRESS_HITS) begin
+        queue_request(hit_line, pc_for(hit_line, press_dec_sig(episode, next), 4'($urandom())), t, 1'b0);
+        sent[next]++;
+        hits++;
+        next = (next + 1) % PRESS_ROWS;
+      end else begin
+        queue_request(miss_line, pc_for(miss_line, 12'hFF1, 4'($urandom())), t, 1'b0);
+      end
+      t += ($urandom() % 100 < PRESS_GAP_PCT[episode]) ? 1 + $urandom() % PRESS_GAP_MAX[episode] : 1;
+    end
+
+    // Evicts over the same window
+    t = cycle + 8;
+    for (int k = 0; k < PRESS_EVICTS; k++) begin
+      for (int j = 0; j < PRESS_ROWS; j++) begin
+        queue_evict(b, 11'(1600 + j * PRESS_EVICTS + k), t);
+        t += PRESS_SPACING[episode];
+      end
+    end
+    settle();
+    checkpoint_all();
+
+    read_event(b, EV_SAMPLER_HITS, hits_after, waits);
+    read_event(b, EV_DROPPED_DECS, drops_after, waits);
+    event_checks += 4;
+    if (hits_after - hits_before != 32'(hits)) begin
+      fail($sformatf("pressure: bank %0d sampler hits %0d, expected %0d", b, hits_after - hits_before, hits));
+    end
+    applied = int'(hits_after - hits_before) - int'(drops_after - drops_before);
+
+    fallen = 0;
+    for (int j = 0; j < PRESS_ROWS; j++) begin
+      pressure_value(b, press_dec_sig(episode, j), value);
+      fallen += dec_start[j] - value;
+      if (value > dec_start[j] || value < dec_start[j] - sent[j]) begin
+        fail($sformatf("pressure: bank %0d counter 0x%03h at %0d, expected %0d..%0d", b,
+                       press_dec_sig(episode, j), value, dec_start[j] - sent[j], dec_start[j]));
+      end
+      pressure_value(b, press_inc_sig(episode, j), value);
+      if (value != inc_start[j] + PRESS_EVICTS) begin
+        fail($sformatf("pressure: bank %0d counter 0x%03h at %0d after %0d evicts, expected %0d", b,
+                       press_inc_sig(episode, j), value, PRESS_EVICTS, inc_start[j] + PRESS_EVICTS));
+      end
+    end
+    $display("INFO pressure bank %0d episode %0d: %0d hits, %0d dropped, counters fell by %0d in all", b, episode,
+             hits, drops_after - drops_before, fallen);
+    if (fallen != applied) begin
+      fail($sformatf("pressure: bank %0d counters fell by %0d in all, %0d decrements not dropped", b, fallen,
+                     applied));
+    end
+  endtask
+
+  task automatic pressure_phase(int b, int episodes);
+    for (int e = 0; e < episodes; e++) begin
+      pressure_episode(b, e);
+    end
+  endtask
+
   // ==========================================================================
   // Runs
   // ==========================================================================
@@ -1085,10 +1243,13 @@ module lenham_dbp_tb;
     logic [63:0] row;
     logic [31:0] value;
     int          waits;
+    int          free_waits;
+    int          guarded[3] = '{0, 3, 4};
 
     watchdog_cycles = 30000;
     start_run(8);
     write_ctrl(32'h0000_03C1);
+    pressure_phase(0, PRESS_EPISODES);
     gap_check_on = 1'b1;
     req_mode     = MODE_ONE_BANK;
     ntc_mode     = MODE_SPREAD;
@@ -1105,6 +1266,22 @@ module lenham_dbp_tb;
     end
     wait_cycles(3000);
     gap_check_on = 1'b0;
+
+    // With notices stopped only the starvation guard frees a counter or
+    // sampler macro cycle; such a read takes what a signature read takes,
+    // plus the guard's 16 cycles and its path to the bank
+    ntc_mode = MODE_OFF;
+    wait_cycles(SETTLE_CYCLES);
+    debug_read(0, 1, 9, row, free_waits);
+    foreach (guarded[i]) begin
+      debug_read(0, guarded[i], 9, row, waits);
+      $display("INFO debug read of bank 0 macro %0d under requests alone: %0d wait states (signature macro %0d)",
+               guarded[i], waits, free_waits);
+      if (waits > free_waits + STARVE_CYCLES + GUARD_PATH_CYCLES) begin
+        fail($sformatf("debug read of bank 0 macro %0d under requests alone waited %0d cycles, limit %0d",
+                       guarded[i], waits, free_waits + STARVE_CYCLES + GUARD_PATH_CYCLES));
+      end
+    end
     final_checks(12);
 
     reg_read(REG_GUARD_COUNT, value, waits);
@@ -1550,17 +1727,37 @@ module lenham_dbp_tb;
     end
   endtask
 
-  task automatic test_mbist_traffic();
+  // The last March element reads every row of the 256-row macros over the
+  // checkerboard, and the mask test leaves the 128-row macros at 64'hAAAA..;
+  // until the pin falls, a debug read returns that last row read
+  localparam logic [63:0] MARCH_LAST_ROW = 64'h5555_5555_5555_5555;
+  localparam logic [63:0] MASK_LAST_ROW  = 64'hAAAA_AAAA_AAAA_AAAA;
+
+  task automatic check_test_rows();
+    logic [63:0] value;
+    logic [63:0] expected;
+    int          waits;
+
+    for (int b = 0; b < BANKS; b++) begin
+      for (int m = 0; m < 5; m++) begin
+        debug_read(b, m, m < 3 ? 255 : 127, value, waits);
+        expected = m < 3 ? MARCH_LAST_ROW : MASK_LAST_ROW;
+        row_checks++;
+        if (value !== expected) begin
+          fail($sformatf("bank %0d macro %0d after the memory test read 0x%016h, expected 0x%016h", b, m, value,
+                         expected));
+        end
+      end
+    end
+  endtask
+
+  // Pin raised in mid-traffic; returns once requests are accepted again
+  task automatic memory_test_in_traffic(logic [19:0] expected_fail);
     longint held;
     longint pin_cycle;
+    bit     pass_expected;
 
-    watchdog_cycles = 40000;
-    start_run(8);
-    write_ctrl(32'h0000_03C1);
-    req_mode = MODE_SPREAD;
-    ntc_mode = MODE_SPREAD;
-    wait_cycles(1500);
-
+    pass_expected  = expected_fail == 0;
     tst_mbist_mode = 1'b1;
     pin_cycle      = cycle;
     wait_cycles(16);
@@ -1569,11 +1766,12 @@ module lenham_dbp_tb;
     wait_mbist_done();
     held = accepted_ntc - returns_at_done;
     $display("INFO memory test done after %0d cycles, %0d notices held", done_cycle - pin_cycle, held);
-    if (tst_mbist_pass !== 1'b1) begin
-      fail("tst_mbist_pass low after a memory test of good macros");
+    if (tst_mbist_pass !== pass_expected) begin
+      fail($sformatf("tst_mbist_pass %b, expected %b", tst_mbist_pass, pass_expected));
     end
-    reg_expect(REG_MBIST_FAIL, 32'd0, 32'h000F_FFFF, "MBIST_FAIL");
-    reg_expect(REG_STATUS, 32'h0000_001C, 32'h0000_001E, "STATUS after the memory test");
+    reg_expect(REG_MBIST_FAIL, {12'd0, expected_fail}, 32'h000F_FFFF, "MBIST_FAIL");
+    reg_expect(REG_STATUS, {27'd0, 1'b1, pass_expected, 3'b100}, 32'h0000_001E, "STATUS after the memory test");
+    check_test_rows();
 
     wipe_armed     = 1'b1;
     tst_mbist_mode = 1'b0;
@@ -1590,6 +1788,19 @@ module lenham_dbp_tb;
         finish_bench();
       end
     end
+  endtask
+
+  // Write-buffer pressure first: a bank that keeps a slot reserved never
+  // reports idle, and the memory test never starts
+  task automatic test_mbist_traffic();
+    watchdog_cycles = 40000;
+    start_run(8);
+    write_ctrl(32'h0000_03C1);
+    pressure_phase(3, 2);
+    req_mode = MODE_SPREAD;
+    ntc_mode = MODE_SPREAD;
+    wait_cycles(1500);
+    memory_test_in_traffic(20'd0);
     wait_cycles(1500);
     final_checks(12);
   endtask
@@ -1633,6 +1844,7 @@ module lenham_dbp_tb;
     end
     reg_expect(REG_MBIST_CYCLES, cycles_register, 32'hFFFF_FFFF, "MBIST_CYCLES unchanged while the pin stays high");
     reg_expect(REG_STATUS, {28'd0, pass_expected, 3'b100}, 32'h0000_001F, "STATUS unchanged while the pin stays high");
+    check_test_rows();
 
     tst_mbist_mode = 1'b0;
     wait_cycles(8);
@@ -1646,6 +1858,10 @@ module lenham_dbp_tb;
     write_ctrl(32'h0000_03C1);
     req_mode = MODE_SPREAD;
     ntc_mode = MODE_SPREAD;
+    wait_cycles(1000);
+
+    // A second test starts from the state the first one left
+    memory_test_in_traffic(expected_fail);
     wait_cycles(1000);
     final_checks(expected_fail == 0 ? 8 : 0);
   endtask
