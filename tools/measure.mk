@@ -1,0 +1,182 @@
+# ==============================================================================
+# measure.mk : the project's own measurements on the routed levels
+# ==============================================================================
+#
+#   make measure            every measurement whose inputs exist; fails if any fails
+#   make measure-selftest   each script on a bad or truncated input, which it must refuse
+#
+# One target a measurement; each prints 'MEASURE name value unit limit
+# PASS|FAIL' and keeps its log in build/measure/NAME.log:
+#
+#   measure-chains-bank  measure-chains-top   scan chains traced in the final netlist
+#   measure-flush-bank   measure-flush-top    scan shift flush in Verilator
+#   measure-slvt-bank    measure-slvt-top     SLVT share of standard cells
+#   measure-utilization                       bank cells, taps and macros over its die
+#   measure-channels                          gaps between stacked banks at the top
+#   measure-power                             idle over full-load standard-cell power
+#   measure-skew-ss      measure-skew-ff      clock insertion and skew across the levels
+#
+# Inputs: the whole sign-off runs' netlists, DEFs and parasitics, or a copy
+# of them (make measure MEASURE_BANK_RUN=DIR MEASURE_TOP_RUN=DIR). Top
+# targets are left out of 'measure' while the top's run is missing.
+
+MEASURE_OUT      := build/measure
+MEASURE_THREADS  := 3
+MEASURE_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+
+# Netlist, DEF and parasitics of one layout: each level's whole sign-off run
+# (layout/final.v and final.def are written there from the flow's 8_final.def)
+MEASURE_BANK_RUN ?= build/signoff/dbp_bank_full
+MEASURE_TOP_RUN  ?= build/signoff/lenham_dbp_full
+MEASURE_BANK_V   ?= $(MEASURE_BANK_RUN)/layout/final.v
+MEASURE_BANK_DEF ?= $(MEASURE_BANK_RUN)/layout/final.def
+MEASURE_TOP_V    ?= $(MEASURE_TOP_RUN)/layout/final.v
+MEASURE_TOP_DEF  ?= $(MEASURE_TOP_RUN)/layout/final.def
+MEASURE_BANK_LEF ?= build/flow/top/bank_views/dbp_bank.lef
+
+MEASURE_MACROS   := fakeram_256x64 fakeregfile_128x64
+MEASURE_KIT_LEFS := $(MEASURE_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+                    $(foreach vt,R L SL,$(MEASURE_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MEASURE_RAM_LEFS := $(foreach macro,$(MEASURE_MACROS),$(MEASURE_PLATFORM)/lef/$(macro).lef)
+MEASURE_RAM_LIBS := $(foreach macro,$(MEASURE_MACROS),build/lib/$(macro).lib)
+
+# $(call measure_libs,CORNER): the kit's views that sign-off reads, all three Vt
+MEASURE_RELEASES := AO_211120.lib.gz INVBUF_220122.lib.gz OA_211120.lib.gz SIMPLE_211120.lib.gz SEQ_220123.lib
+measure_libs = $(foreach vt,RVT LVT SLVT,$(foreach release,$(MEASURE_RELEASES), \
+                 $(MEASURE_PLATFORM)/lib/NLDM/asap7sc7p5t_$(subst _,_$(vt)_$(1)_nldm_,$(release))))
+
+MEASURE_OPENROAD := openroad -no_init -exit -threads 1
+MEASURE_STA      := sta -no_init -exit -threads 1
+MEASURE_PYTHON   := python3
+
+# $(call measure_run,NAME,COMMAND): run, keep the log, pass the exit code on
+define measure_run
+	@mkdir -p $(MEASURE_OUT)
+	@echo "== $(1)"
+	@set -o pipefail; $(2) 2>&1 | tee $(MEASURE_OUT)/$(1).log | grep -E '^(MEASURE|INFO |Error)'
+endef
+
+.PHONY: measure measure-selftest measure-chains-bank measure-chains-top measure-flush-bank \
+        measure-flush-top measure-slvt-bank measure-slvt-top measure-utilization \
+        measure-channels measure-power measure-skew-ss measure-skew-ff
+
+# ------------------------------------------------------------------------------
+# Scan chains and flush
+# ------------------------------------------------------------------------------
+measure-chains-bank:
+	$(call measure_run,chains_bank,$(MEASURE_PYTHON) scripts/measure_scan_chains.py \
+	    $(MEASURE_BANK_V) dbp_bank $(MEASURE_OUT)/chains_dbp_bank.json)
+
+measure-chains-top:
+	$(call measure_run,chains_top,$(MEASURE_PYTHON) scripts/measure_scan_chains.py \
+	    $(MEASURE_TOP_V) lenham_dbp $(MEASURE_OUT)/chains_lenham_dbp.json --bank $(MEASURE_BANK_V))
+
+measure-flush-bank: measure-chains-bank
+	$(call measure_run,flush_bank,$(MEASURE_PYTHON) scripts/measure_scan_flush.py dbp_bank \
+	    $(MEASURE_OUT)/chains_dbp_bank.json $(MEASURE_OUT)/flush_dbp_bank $(MEASURE_BANK_V))
+
+measure-flush-top: measure-chains-top
+	$(call measure_run,flush_top,$(MEASURE_PYTHON) scripts/measure_scan_flush.py lenham_dbp \
+	    $(MEASURE_OUT)/chains_lenham_dbp.json $(MEASURE_OUT)/flush_lenham_dbp $(MEASURE_TOP_V) $(MEASURE_BANK_V))
+
+# ------------------------------------------------------------------------------
+# Netlist and floorplan figures
+# ------------------------------------------------------------------------------
+measure-slvt-bank:
+	$(call measure_run,slvt_bank,$(MEASURE_PYTHON) scripts/measure_slvt.py $(MEASURE_BANK_V) dbp_bank)
+
+measure-slvt-top:
+	$(call measure_run,slvt_top,$(MEASURE_PYTHON) scripts/measure_slvt.py $(MEASURE_TOP_V) lenham_dbp)
+
+measure-utilization:
+	$(call measure_run,utilization,MEASURE_LEFS="$(MEASURE_KIT_LEFS) $(MEASURE_RAM_LEFS)" \
+	    MEASURE_DEF=$(MEASURE_BANK_DEF) $(MEASURE_OPENROAD) scripts/measure_utilization.tcl)
+
+measure-channels:
+	$(call measure_run,channels,MEASURE_LEFS="$(MEASURE_KIT_LEFS) $(MEASURE_BANK_LEF)" \
+	    MEASURE_DEF=$(MEASURE_TOP_DEF) $(MEASURE_OPENROAD) scripts/measure_channels.tcl)
+
+# ------------------------------------------------------------------------------
+# Power and clocks
+# ------------------------------------------------------------------------------
+measure-power:
+	$(call measure_run,power,$(MEASURE_PYTHON) scripts/measure_power.py $(MEASURE_OUT)/power \
+	    $(MEASURE_BANK_V) $(MEASURE_BANK_DEF) $(MEASURE_BANK_RUN)/parasitics/TT.spef)
+
+# The top's run joins when it has a netlist; otherwise the bank alone
+measure_skew = MEASURE_CORNER=$(1) MEASURE_LIBS="$(strip $(call measure_libs,$(1)) $(MEASURE_RAM_LIBS))" \
+               MEASURE_BANK=$(MEASURE_BANK_RUN) \
+               $(if $(wildcard $(MEASURE_TOP_V)),MEASURE_TOP=$(MEASURE_TOP_RUN)) \
+               $(MEASURE_STA) scripts/measure_clock_skew.tcl
+
+measure-skew-ss:
+	$(call measure_run,skew_ss,$(call measure_skew,SS))
+
+measure-skew-ff:
+	$(call measure_run,skew_ff,$(call measure_skew,FF))
+
+# ------------------------------------------------------------------------------
+# All that apply
+# ------------------------------------------------------------------------------
+MEASURE_BANK_TARGETS := measure-chains-bank measure-flush-bank measure-slvt-bank measure-utilization \
+                        measure-power measure-skew-ss measure-skew-ff
+MEASURE_TOP_TARGETS  := $(if $(wildcard $(MEASURE_TOP_V)),measure-chains-top measure-flush-top measure-slvt-top) \
+                        $(if $(wildcard $(MEASURE_TOP_DEF)),measure-channels)
+
+measure:
+	@failed=""; \
+	for target in $(MEASURE_BANK_TARGETS) $(MEASURE_TOP_TARGETS); do \
+	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	echo "== results"; \
+	for target in $(MEASURE_BANK_TARGETS) $(MEASURE_TOP_TARGETS); do \
+	    log=$${target#measure-}; grep -h '^MEASURE' $(MEASURE_OUT)/$${log/-/_}.log || echo "MEASURE $$target: no result"; \
+	done; \
+	$(if $(MEASURE_TOP_TARGETS),,echo "not measured: top targets (no $(MEASURE_TOP_V))";) \
+	if [ -n "$$failed" ]; then echo "measure: failed:$$failed"; exit 1; fi
+
+# ------------------------------------------------------------------------------
+# Self-test: every script refuses a bad or truncated input
+# ------------------------------------------------------------------------------
+MEASURE_BAD := $(MEASURE_OUT)/selftest
+
+# $(call measure_half,FILE,COPY): the first half of FILE's bytes
+measure_half = head -c $$(( $$(stat -c %s $(1)) / 2 )) $(1) > $(2)
+
+measure-selftest:
+	@rm -rf $(MEASURE_BAD)
+	@mkdir -p $(MEASURE_BAD)/bank_run/layout $(MEASURE_BAD)/bank_run/parasitics
+	@$(call measure_half,$(MEASURE_BANK_V),$(MEASURE_BAD)/bank_truncated.v)
+	@$(call measure_half,$(MEASURE_BANK_DEF),$(MEASURE_BAD)/bank_truncated.def)
+	@$(call measure_half,$(MEASURE_TOP_DEF),$(MEASURE_BAD)/top_truncated.def)
+	@cp $(MEASURE_BANK_RUN)/layout/final.v $(MEASURE_BAD)/bank_run/layout/final.v
+	@$(call measure_half,$(MEASURE_BANK_RUN)/parasitics/SS.spef,$(MEASURE_BAD)/bank_run/parasitics/SS.spef)
+	@$(MEASURE_PYTHON) scripts/measure_scan_chains.py $(MEASURE_BANK_V) dbp_bank $(MEASURE_BAD)/chains_good.json > /dev/null
+	@$(MEASURE_PYTHON) -c "import json, sys; d = json.load(open(sys.argv[1])); d['chains'][0]['flops'].pop(); \
+	    json.dump(d, open(sys.argv[2], 'w'))" $(MEASURE_BAD)/chains_good.json $(MEASURE_BAD)/chains_short.json
+	@failed=""; \
+	expect_fail() { \
+	    name=$$1; shift; \
+	    if "$$@" > $(MEASURE_BAD)/$$name.log 2>&1; then \
+	        echo "SELFTEST $$name: accepted a bad input"; failed="$$failed $$name"; \
+	    elif ! grep -q '^MEASURE .* FAIL' $(MEASURE_BAD)/$$name.log; then \
+	        echo "SELFTEST $$name: no failing MEASURE line"; failed="$$failed $$name"; \
+	    else \
+	        echo "SELFTEST $$name: refused ($$(grep '^MEASURE' $(MEASURE_BAD)/$$name.log | cut -c1-150))"; \
+	    fi; \
+	}; \
+	expect_fail chains_truncated $(MEASURE_PYTHON) scripts/measure_scan_chains.py \
+	    $(MEASURE_BAD)/bank_truncated.v dbp_bank $(MEASURE_BAD)/chains_bad.json; \
+	expect_fail flush_short_chain $(MEASURE_PYTHON) scripts/measure_scan_flush.py dbp_bank \
+	    $(MEASURE_BAD)/chains_short.json $(MEASURE_BAD)/flush $(MEASURE_BANK_V); \
+	expect_fail slvt_truncated $(MEASURE_PYTHON) scripts/measure_slvt.py $(MEASURE_BAD)/bank_truncated.v dbp_bank; \
+	expect_fail utilization_truncated env MEASURE_LEFS="$(MEASURE_KIT_LEFS) $(MEASURE_RAM_LEFS)" \
+	    MEASURE_DEF=$(MEASURE_BAD)/bank_truncated.def $(MEASURE_OPENROAD) scripts/measure_utilization.tcl; \
+	expect_fail channels_truncated env MEASURE_LEFS="$(MEASURE_KIT_LEFS) $(MEASURE_BANK_LEF)" \
+	    MEASURE_DEF=$(MEASURE_BAD)/top_truncated.def $(MEASURE_OPENROAD) scripts/measure_channels.tcl; \
+	expect_fail power_truncated $(MEASURE_PYTHON) scripts/measure_power.py $(MEASURE_BAD)/power \
+	    $(MEASURE_BAD)/bank_truncated.v $(MEASURE_BANK_DEF) $(MEASURE_BANK_RUN)/parasitics/TT.spef; \
+	expect_fail skew_truncated env MEASURE_CORNER=SS MEASURE_LIBS="$(strip $(call measure_libs,SS) $(MEASURE_RAM_LIBS))" \
+	    MEASURE_BANK=$(MEASURE_BAD)/bank_run $(MEASURE_STA) scripts/measure_clock_skew.tcl; \
+	if [ -n "$$failed" ]; then echo "measure-selftest: FAIL:$$failed"; exit 1; fi; \
+	echo "measure-selftest: PASS (7 scripts refused their bad input)"
