@@ -89,7 +89,7 @@ The findings are listed in the following table.
        and timed in shift.
      - Chain flush of every chain in shift on the final netlists, with the
        macro enables asserted off throughout.
-     - open: the chain flush on the final netlists is the measurement record's; macro enables held off by ``tst_scan_mode | tst_scan_en`` in the wrappers
+     - pass: shift flush of all 40 chains on both levels' final netlists, 0 wrong bits, no macro enable ever high (``make measure-flush-bank measure-flush-top``, measurement record 1)
    * - DR-6 Memory test started on an edge of a static pin
      - The tile sets ``tst_mbist_mode`` high and then releases reset. No rise
        follows, so the test never starts and ``tst_mbist_done`` stays low.

@@ -377,7 +377,7 @@ bank one read and one write slot. A request stream to a single bank therefore
 runs slightly below one request a cycle, and ``UPD_DEPTH`` bounds how long the
 bank absorbs it before credits are withheld. ``GUARD_COUNT`` counts the guard
 events. The workload run with the heavy evict-and-hit mix must leave it at 0
-(measured: not yet run).
+(measured: 0, bench ``workload``).
 
 7 Notice credits
 ================
@@ -524,7 +524,8 @@ The following table works out the test length in cycles (computed here).
 The top collects the 20 fail bits, counts the cycles from ``bist_start`` to the
 last ``bist_done`` into ``MBIST_CYCLES``, raises ``tst_mbist_done`` (a level,
 until the pin falls) and drives ``tst_mbist_pass`` high if no fail bit is set.
-Measured length: ``FIGURE mbist_cycles`` of the memory-test run, not yet run.
+Measured length: 5,912 cycles from the pin (``FIGURE mbist_cycles``),
+5,897 in ``MBIST_CYCLES``, bench ``mbist_boot``.
 
 10.4 Exit
 ---------
@@ -593,7 +594,7 @@ A reset in mid-traffic has the following effect at each port.
 
 The bench applies the reset at its minimum length from a random start state,
 in mid-traffic, and accesses every port in the first cycle after reset ends
-(result: not yet run).
+(result: bench ``resets`` passes, also from a random start state).
 
 12 Clocking
 ===========
@@ -620,8 +621,10 @@ target (section 16) holds the gates to that.
 13 Floorplan
 ============
 
-Every size in this section is an estimate computed here. The first placement
-run replaces it (not yet run).
+Every size in this section is an estimate computed before layout. The routed
+layouts give a bank of 77.71 x 126.36 um and a die of 173.99 x 255.96 um
+(fourth whole sign-off run of each level); the README gives the outline that
+52% partition utilization gives from the routed cell areas.
 
 13.1 Arrangement
 ----------------
@@ -812,7 +815,8 @@ flow and sign-off therefore read run-time copies of the kit's views with the
 power groups removed and the timing unchanged, made by a script of the
 project under the build folder, so that 3 mW and 2 mW are the whole macro
 power. The standard-cell power comes from the workload run on the final
-netlist (not yet run).
+netlist: 19.76 mW per bank at TT, 13.01 mW of it in the macros, and
+83.46 mW for the die (fourth whole sign-off run of each level).
 
 15 Budgets
 ==========
@@ -926,6 +930,9 @@ bank's port budgets.
 The following table lists every target of the specification, how it is
 measured, and the result. Checks named "sign-off" are groups of the installed
 sign-off command; the others are the project's own scripts or bench figures.
+Results come from the fourth whole sign-off run of each level (RTL of commit
+``9922baf``), the bench of commit ``566f62b`` and the measurement record
+``runs/measure_1.rst`` (layouts of the third runs).
 
 .. list-table::
    :header-rows: 1
@@ -940,93 +947,93 @@ sign-off command; the others are the project's own scripts or bench figures.
        OCV; 27 ps setup, 8 ps hold uncertainty
      - Sign-off timing (sdc, corners, slack) at both levels, modes func,
        shift and mbist
-     - not yet run
+     - met: setup +41.3 ps (bank), +19.2 ps (top) at SS; hold +9.9 ps and +11.2 ps at FF; fourth whole run of each level
    * - Request and notice input delay
      - 410 ps
      - Sign-off timing (sdc) at the top
-     - not yet run
+     - met: sdc check passes
    * - Prediction output delay
      - 360 ps
      - Sign-off timing (sdc) at the top
-     - not yet run
+     - met: sdc check passes
    * - AHB-Lite input and output delay
      - 500 ps
      - Sign-off timing (sdc) at the top
-     - not yet run
+     - met: sdc check passes
    * - Partition port budgets
      - Section 15.3
      - Sign-off timing (sdc, slack) at the bank
-     - not yet run
+     - met: bank slack and sdc checks pass; flat timing across both levels +27.4 ps setup, +1.0 ps hold
    * - Prediction latency
      - 10 cycles at most, unchanged by test logic
      - Bench ``FIGURE pred_latency_cycles`` on RTL; sign-off gatesim on the
        final netlists with scan
-     - not yet run
+     - met: 7 cycles in every run, RTL and gate netlists
    * - Throughput
      - One request and one notice per cycle, spread over the banks
      - Bench ``FIGURE req_per_kcycle`` and ``FIGURE ntc_per_kcycle`` in the
        workload run, at least 1,000 each
-     - not yet run
+     - met: 1,000 and 1,000
    * - Starvation guard under spread traffic
      - ``GUARD_COUNT`` = 0
      - Bench, workload run with the heavy evict-and-hit mix
-     - not yet run
+     - met: 0
    * - Functional SRAM path group
      - 25 ps setup slack at least, SS, func
      - Project's script on the sign-off timing
-     - not yet run
+     - met: +152.0 ps at SS
    * - Memory test
      - All 20 macros at speed within 20,000 cycles; pass and fail per macro
        over AHB-Lite
      - Bench ``FIGURE mbist_cycles``, memory-test run; ``MBIST_FAIL`` read
        by the bench
-     - not yet run
+     - met: 5,912 cycles; exactly the planted macro's fail bit
    * - Scan chains
      - 500 flops each at most
      - Project's script tracing chains in the netlist; scan shift
        simulation through every chain
-     - not yet run
+     - met: bank 8 chains of 418 to 419 flops, top 8 of 230 to 231; flush of all 40 chains on the final netlists
    * - Idle standard-cell power
      - 15% of full load at most
      - Project's script, two workload windows on the final netlist
-     - not yet run
+     - missed: 84.5% (idle 5.97 mW over full load 7.06 mW in one bank); the register clock tree is not gated in idle
    * - Partition utilization
      - 52%
      - Project's script on the bank's placement
-     - not yet run
+     - missed: 55.5% routed; the core is sized at 52% of the synthesised cells
    * - Plain channels between partitions
      - 10 um at most
      - Project's script on the top's floorplan
-     - not yet run
+     - met: 3.24 um
    * - SLVT share
      - 35% of cells at most
      - Project's script on the final netlists
-     - not yet run
+     - met: bank 1.3%, top 13.0%
    * - Static IR drop
      - 3% per rail: 1% in the bank, 2% in the top; 3 mW per 256x64, 2 mW
        per 128x64
      - Sign-off ir at both levels
-     - not yet run
+     - met: bank 0.40% against 1%, top 1.54% / 1.85% against 2%
    * - Cell count
      - 22,000 per bank, 14,000 in the top (planned)
      - Sign-off size; counts of the first synthesis and first placement
-     - not yet run
+     - bank 15,271 synthesised and 17,913 placed; top 6,403 and 10,428
    * - Flat timing across both levels
      - No negative slack, extracted parasitics
      - Project's script
-     - not yet run
+     - met: +27.4 ps setup at SS, +1.0 ps hold
    * - Clock skew and insertion delay across levels
      - Port registers near the mean arrival
      - Sign-off clocks per level; project's script across levels
-     - not yet run
+     - 93.0 ps spread at SS, 49.1 ps at FF over top registers, bank registers and SRAM clock pins; per level the sign-off clocks check passes
    * - Known state after reset
      - No control output unknown
      - Project's four-state simulation (Poppy)
-     - not yet run
+     - met: no unknown control output in 600 cycles (``make reset-x``)
    * - Flat sign-off of the assembled block
      - SIGNOFF PASS at every level
      - Sign-off at ``dbp_bank`` and ``lenham_dbp``
-     - not yet run
+     - not met: SIGNOFF OPEN at both levels
 
 17 Known risks
 ==============
