@@ -89,6 +89,25 @@ give the whole sign-off run's figures. Area is the die.
      - 44,396
      - ``lenham_dbp_route_3.rst``; OPEN: mutants, levels, record
 
+   * - ``dbp_bank`` route 4, 5
+     - GDS, sign-off
+     - +41.3
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 9,819
+     - RTL of ``9922baf``; ``signoff_5.rst``; SIGNOFF PASS, recorded
+   * - ``lenham_dbp`` route 4, 5
+     - GDS, sign-off
+     - +19.2
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 44,534
+     - RTL of ``9922baf``; ``signoff_5.rst``; SIGNOFF PASS, recorded
+
 2 Records
 =========
 

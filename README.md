@@ -8,42 +8,46 @@ The plan and specification are in `doc/plan.rst`, the ports and registers in `do
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS at 909 ps. The last whole sign-off run of each level ends SIGNOFF OPEN: 25 of the bank's checks and 27 of the top's pass, and every failing item stands in `signoff/pending` with its reason. The figures below come from those runs (third whole run of each level, RTL of commit `a9e2230`, bench of commit `c69ef49`; records in `runs/`) unless a row names another run.
+Both levels are routed to GDS at 909 ps, and the installed sign-off command gives **SIGNOFF PASS** on `dbp_bank` and on `lenham_dbp` (whole runs with `--record`, tree of commit `0d0d1f2`, record `runs/signoff_5.rst`, figures in `runs/signoff.csv`). The block is **not done**: three targets of the specification that the project measures with its own scripts are missed (idle power, partition utilization, and the skew across levels against the project's own bound), and they stand in `signoff/pending` with their figures.
+
+The RTL is frozen at commit `9922baf`. From the routed cell areas, 52% partition utilization gives a bank core (and die) of 10,413 um2, 82.41 x 126.36 um at the routed height (cells, taps and macros 5,415 um2), and a top die of 183.40 x 255.96 um, 46,943 um2, with the spine and stack gaps as routed. The die area can be fixed as a goal from these figures.
 
 ## Targets and results
 
-The table gives each target of the specification against the measured result, with the run that gave it.
+The table gives each target of the specification against the measured result. Sign-off figures come from run 5 of each level; the project's own measurements from `runs/measure_1.rst` (layouts of run 3, same RTL function).
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | setup slack >= 0 | bank +50.5 ps, top +17.5 ps | whole sign-off, slack |
-| Hold at FF, 8 ps uncertainty | hold slack >= 0 | bank +13.5 ps, top +12.6 ps | whole sign-off, slack |
-| Flat timing across both levels, extracted parasitics | >= 0 | setup +27.4 ps at SS, hold +1.0 ps | `make top-flat` |
-| Request and notice input delay | 410 ps | constrained, sdc check passes | whole sign-off, sdc |
-| Prediction output delay | 360 ps | constrained, sdc check passes | whole sign-off, sdc |
-| AHB-Lite input and output delay | 500 ps | constrained, sdc check passes | whole sign-off, sdc |
-| Prediction latency | <= 10 cycles | 7 cycles in every bench run, RTL and gate netlists | bench, gatesim |
-| Throughput, spread traffic at one home | 1000 requests and 1000 notices per 1000 cycles | 1000 and 1000 | bench `workload` |
-| Functional SRAM path group setup slack | >= 25 ps | +152.0 ps at SS (hold +23.8 ps at FF) | `scripts/sram_paths.tcl` on the bank's run |
-| Memory BIST of 20 macros at speed | <= 20,000 cycles | 5,912 cycles (MBIST_CYCLES 5,897) | bench `mbist_boot` |
-| Scan chains | <= 500 flops each | bank 8 chains of 369 to 370, top 8 of 230 to 231 | flow scan stage |
-| Idle standard-cell power | <= 15% of full load | not yet measured | |
-| Partition utilization | 52% | core sized at 52.0% of the synthesised bank; 55.1% after routing | `make bank-route` |
-| Plain channels between partitions | <= 10 um | 3.24 um between stacked banks | top floorplan report |
-| SLVT share | <= 35% of cells | bank 5.6%, top 7.7% | cell counts of the flow |
-| Static IR drop per rail | 3% (1% bank, 2% top) | bank 0.38% / 0.36%, top 1.54% / 1.85% | whole sign-off, ir |
-| Size (plan) | 22,000 per bank, 14,000 top | bank 15,179 synthesised, 18,394 placed; top 6,398 and 10,604 | sign-off size, flow counts |
-| Flat sign-off of the assembled block | SIGNOFF PASS | OPEN at both levels | whole sign-off |
+| Clock, SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | setup slack >= 0 | bank +41.3 ps, top +19.2 ps | sign-off slack |
+| Hold at FF, 8 ps uncertainty | hold slack >= 0 | bank +9.9 ps, top +11.2 ps | sign-off slack |
+| Flat timing across both levels, extracted parasitics | >= 0 | setup +27.4 ps at SS, hold +1.0 ps | `make top-flat` (route 3) |
+| Request and notice input delay | 410 ps | constrained; sdc check passes | sign-off sdc |
+| Prediction output delay | 360 ps | constrained; sdc check passes | sign-off sdc |
+| AHB-Lite input and output delay | 500 ps | constrained; sdc check passes | sign-off sdc |
+| Prediction latency | <= 10 cycles | 7 cycles in every bench run, on the RTL and on both netlists with scan | bench, gatesim |
+| Throughput, spread traffic at one home | 1000 requests and 1000 notices per 1000 cycles | 1000 and 1000, guard never fires | bench `workload` |
+| Functional SRAM path group setup slack | >= 25 ps | +152.0 ps at SS (route 3) | `scripts/sram_paths.tcl` |
+| Memory BIST of 20 macros at speed | <= 20,000 cycles | 5,912 cycles; a planted fault sets exactly its macro's bit | bench `mbist_boot`, `mbist_stuck` |
+| Scan chains | <= 500 flops each | bank 8 of 418 to 419, top 8 of 230 to 231; all 40 flushed on the final netlists, macro enables off | `make measure-chains-* measure-flush-*` |
+| Idle standard-cell power | <= 15% of full load | **84.5%** (missed) | `make measure-power` |
+| Partition utilization | 52% | **55.5%** after routing (missed); core sized at 52% of the synthesised cells | `make measure-utilization` |
+| Plain channels between partitions | <= 10 um | 3.24 um | `make measure-channels` |
+| SLVT share | <= 35% of cells | bank 1.3%, top 13.0% | `make measure-slvt-*` |
+| Static IR drop per rail | 3% (1% bank, 2% top) | bank 0.40%, top 1.89% | sign-off ir |
+| Size (plan) | 22,000 per bank, 14,000 top | bank 15,271 synthesised, 17,913 placed; top 6,403 and 10,428 | sign-off size and placement |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | bank 100% lines and branches, 28 of 30, 20 of 20; top 99.5% and 98.7%, 26 of 30, 16 of 20 | sign-off |
+| No unknown control output after reset | none | none in 600 cycles | `make reset-x` |
+| Flat sign-off of the assembled block | SIGNOFF PASS, every target met | SIGNOFF PASS at both levels; three own targets missed | sign-off, own scripts |
 
 ## Open items
 
-- `dbp_bank:mutants`: the bench catches 23 of 30 drawn mutants (bar 26); survivors are in the counter write-buffer slot logic, a long event counter and a memory-test background bit.
-- `dbp_bank:gatesim`: `mbist_stuck` did not plant its fault in the flattened netlist's macro name; the SRAM models now match the name by substrings, not yet confirmed by a whole run.
-- `lenham_dbp:levels`: follows the bank's own verdict.
-- `record` at both levels: `runs/signoff.csv` is written by a whole run with `--record`.
-- The measured routed partition utilization is 55.1% against the 52% at which the core is sized; the clock tree, repair and hold buffers add 3 points.
-- Not yet measured by the project's own scripts: idle power over full load, the scan flush of every chain on the final netlists (DR-5), skew and insertion delay across the levels.
-- The design is smaller than the plan's estimate (bank 18,394 placed cells against 22,000, top 10,604 against 14,000) with `UPD_DEPTH` at 16, the deepest accepted value; no logic is added to reach the estimate.
+- `idle_power`: 84.5% of full load against 15%. Each bank has only 8 clock gates, so with no traffic the register clock tree and the flops' clock pins still toggle (145 clock-tree nets). Meeting it needs the idle register groups gated, an RTL change after the freeze.
+- `partition_utilization`: 55.5% of the bank die against 52%; the clock tree, repair and hold buffers add 3.5 points to the 52% at which the core is sized. The outline above gives the die at which it would be met.
+- `clock_skew_levels`: 93.0 ps at SS across top registers, bank registers and SRAM clock pins, against the project's own 45 ps (the specification states no bound); each level alone passes the sign-off clocks check.
+- The measurements in `runs/measure_1.rst` were taken on the layouts of run 3; the RTL change since (fixed-position nibble and lane writes) keeps the function, but the figures were not taken again on the run-5 layouts.
+- Two bank mutants survive: bit 30 of an event counter's increment (a long counter) and the write buffer's two-cycle age hold-off, which the design does not need for correctness, so no test can reach it.
+- The design is smaller than the plan's estimate with `UPD_DEPTH` at 16, the deepest accepted value; no logic is added to reach the estimate.
+- The 32 AHB read-data registers are clocked one buffer late for pin timing and are listed under `[[timing.offset]]` in `signoff/lenham_dbp.toml`.
 
 ## Build and test
 
