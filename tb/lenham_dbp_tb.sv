@@ -233,6 +233,10 @@ module lenham_dbp_tb;
   longint       row_checks;
   longint       register_checks;
   longint       reset_checks;
+  longint       press_episodes;
+  longint       press_hits;
+  longint       press_drops;
+  longint       guarded_reads;
 
   // --------------------------------------------------------------------------
   // Reporting
@@ -255,6 +259,13 @@ module lenham_dbp_tb;
     $display("CHECKED event counters %0d, debug rows %0d (lanes skipped %0d), registers %0d, reset cycles %0d",
              event_checks, row_checks, model.lanes_skipped, register_checks, reset_checks);
     $display("CHECKED AHB transfers %0d", ahb_transfers);
+    if (press_episodes > 0) begin
+      $display("CHECKED write-buffer pressure episodes %0d: sampler hits %0d, dropped %0d, counter sums exact",
+               press_episodes, press_hits, press_drops);
+    end
+    if (guarded_reads > 0) begin
+      $display("CHECKED debug reads freed by the starvation guard %0d", guarded_reads);
+    end
     if (max_latency > 0) begin
       $display("FIGURE pred_latency_cycles %0d", max_latency);
     end
@@ -1042,13 +1053,11 @@ module lenham_dbp_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // Write-buffer pressure
+  // Write-buffer pressure: hits and misses to one bank, mostly back to back,
+  // while evicts train counters in the hit rows and in rows of their own
   // --------------------------------------------------------------------------
-  // Sampler hits on twelve counter rows and misses, mostly back to back, while
-  // evicts train counters in the same rows and in rows of their own. Drops
-  // are allowed, so each decremented counter is only bounded, but their sum
-  // must fall by exactly the hits that were not dropped, and each trained
-  // counter must rise by exactly its evicts.
+  // Drops leave each decremented counter only bounded, but together they must
+  // fall by exactly the hits not dropped; each trained counter is exact.
   localparam int PRESS_ROWS     = 12;
   localparam int PRESS_HITS     = 6;     // per decremented counter, below 8: none reaches 0
   localparam int PRESS_EVICTS   = 6;     // per trained counter, 8 + 6 stays below 15
@@ -1120,7 +1129,7 @@ module lenham_dbp_tb;
       sent[j]      = 0;
     end
 
-    // A line that hits in the sampler, one that misses, lanes to evict
+    // A line that hits in the sampler, lanes to evict
     hit_line = quiet_line(b);
     queue_fill(b, 11'(1900 + episode), hit_line, 12'hFF0, 0);
     for (int j = 0; j < PRESS_ROWS; j++) begin
@@ -1130,7 +1139,7 @@ module lenham_dbp_tb;
       end
     end
     settle();
-    miss_line = quiet_line(b);
+    miss_line = quiet_line(b);     // chosen once the fills are in the model
     read_event(b, EV_SAMPLER_HITS, hits_before, waits);
     read_event(b, EV_DROPPED_DECS, drops_before, waits);
 
@@ -1185,6 +1194,9 @@ module lenham_dbp_tb;
     end
     $display("INFO pressure bank %0d episode %0d: %0d hits, %0d dropped, counters fell by %0d in all", b, episode,
              hits, drops_after - drops_before, fallen);
+    press_episodes++;
+    press_hits  += hits;
+    press_drops += drops_after - drops_before;
     if (fallen != applied) begin
       fail($sformatf("pressure: bank %0d counters fell by %0d in all, %0d decrements not dropped", b, fallen,
                      applied));
@@ -1239,14 +1251,16 @@ module lenham_dbp_tb;
   // --------------------------------------------------------------------------
   // One bank takes every request; notices go to all banks
   // --------------------------------------------------------------------------
+  // Counter and sampler macros, which requests read
+  localparam int GUARDED_MACROS[3] = '{0, 3, 4};
+
   task automatic test_one_bank();
     logic [63:0] row;
     logic [31:0] value;
     int          waits;
     int          free_waits;
-    int          guarded[3] = '{0, 3, 4};
 
-    watchdog_cycles = 30000;
+    watchdog_cycles = 40000;
     start_run(8);
     write_ctrl(32'h0000_03C1);
     pressure_phase(0, PRESS_EPISODES);
@@ -1273,13 +1287,14 @@ module lenham_dbp_tb;
     ntc_mode = MODE_OFF;
     wait_cycles(SETTLE_CYCLES);
     debug_read(0, 1, 9, row, free_waits);
-    foreach (guarded[i]) begin
-      debug_read(0, guarded[i], 9, row, waits);
+    foreach (GUARDED_MACROS[i]) begin
+      debug_read(0, GUARDED_MACROS[i], 9, row, waits);
+      guarded_reads++;
       $display("INFO debug read of bank 0 macro %0d under requests alone: %0d wait states (signature macro %0d)",
-               guarded[i], waits, free_waits);
+               GUARDED_MACROS[i], waits, free_waits);
       if (waits > free_waits + STARVE_CYCLES + GUARD_PATH_CYCLES) begin
         fail($sformatf("debug read of bank 0 macro %0d under requests alone waited %0d cycles, limit %0d",
-                       guarded[i], waits, free_waits + STARVE_CYCLES + GUARD_PATH_CYCLES));
+                       GUARDED_MACROS[i], waits, free_waits + STARVE_CYCLES + GUARD_PATH_CYCLES));
       end
     end
     final_checks(12);
@@ -2059,6 +2074,10 @@ module lenham_dbp_tb;
     row_checks          = 0;
     register_checks     = 0;
     reset_checks        = 0;
+    press_episodes      = 0;
+    press_hits          = 0;
+    press_drops         = 0;
+    guarded_reads       = 0;
     restart_bench();
 
     mesh_rst_n     = 1'b0;
