@@ -27,3 +27,9 @@ name = ["mesh_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline at RTL freeze: 52% partition utilization of the routed cells, taps and macros gives
+# 82.41 x 126.36 um (10,413 um2); the bound leaves room for a few hundred cells of clock gating.
+[[goal]]
+figure = "die_area_um2"
+max = 10470

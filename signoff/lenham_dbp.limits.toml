@@ -63,3 +63,9 @@ min = 1000
 [[goal]]
 figure = "bench_max_mbist_cycles"
 max = 20000
+
+# Outline at RTL freeze: two bank columns at the 52% bank outline beside the spine,
+# 183.40 x 255.96 um (46,943 um2); the bound follows the bank's.
+[[goal]]
+figure = "die_area_um2"
+max = 47180
