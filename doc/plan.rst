@@ -610,13 +610,167 @@ mean arrival from which the port budgets count.
 
 Clock gates are instantiated through one wrapper, ``dbp_clock_gate``, at
 both levels, around the kit cell ``ICGx1_ASAP7_75t_R``
-(pins ``CLK``, ``ENA``, ``SE``, ``GCLK``), one for each register group with a
-common load enable. ``SE`` takes ``tst_scan_en``, so every gated register
-shifts. Each enable comes straight from a flop, so it settles early in the
-909 ps cycle, and the gated-clock setup and hold checks (sign-off timing,
-gating slack) are read in every run. Idle means clock running, no request or
-notice, queues empty and tables initialised. The idle standard-cell power
-target (section 16) holds the gates to that.
+(pins ``CLK``, ``ENA``, ``SE``, ``GCLK``). ``SE`` takes ``tst_scan_en``, so
+every gated register shifts. Every enable comes straight from a flop, so it
+settles early in the 909 ps cycle. Idle means clock running, no request or
+notice, queues empty and tables initialised.
+
+12.1 Gate tree
+--------------
+
+Groups of flops gated by their own load enables leave the register tree
+running in idle: with 8 gates per bank, a bank drew 5.97 mW in idle against
+7.06 mW at full load (``make measure-power``, layouts of run 3), 145
+clock-tree nets toggling with no traffic. The plan therefore gates each bank
+at its clock root and gates the spine's large register groups.
+
+The gate tree of each level is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 30 22
+
+   * - Gate
+     - Clocks
+     - Enable (a flop)
+     - Off in idle
+   * - bank ``u_root_gate``
+     - every register and macro of the bank except ``root_en_q``; the
+       bank's own gates below it
+     - ``root_en_q`` (bank)
+     - yes
+   * - bank ``u_s2_gate``, ``u_s3_gate``, ``u_dec_gate``, macro read gates
+     - pipeline tag and signature, decrement queue, macro read-data
+       registers (below the root gate)
+     - ``req_valid_q``, ``s2_valid_q``, ``look_valid``, ``read_q``
+     - yes
+   * - top request data gate
+     - spine-side bank-port request data (4 x 43 flops)
+     - ``in_valid_q``
+     - yes
+   * - top notice data gate
+     - spine-side bank-port notice data (4 x 49 flops)
+     - ``ntc_wake_q``
+     - yes
+   * - top ingress entry gates
+     - ingress queue entries (8 x 52 flops)
+     - ``push_valid`` (``in_valid_q``)
+     - yes
+   * - top register gates
+     - writable registers and their bank copies, debug selection, bank read
+       selection
+     - write strobes registered from the address phase
+     - yes
+   * - top memory-test gate
+     - memory-test status capture and fail collection
+     - controller not in function state (a flop)
+     - yes
+   * - top counter and capture gates
+     - event counters, bank read capture, test cycle counter (as before)
+     - ``gate_enable_q``, ``rd_wait_q``, ``cycles_gate_q``
+     - yes
+
+Registers that stay clocked in idle: the top's port registers (request and
+notice address, PC, tag and index, about 120 flops), which take the pins on
+the edge of acceptance and so cannot be woken a cycle ahead; the spine's
+control state (credits, guard, ready, memory-test sequencer and pin
+synchroniser, wake registers, AHB response registers, prediction merge),
+about 250 flops; and one flop per bank, ``root_en_q``.
+
+12.2 Bank root gate and wake-up
+-------------------------------
+
+Each bank's root gate is enabled by ``root_en_q``, a flop on the bank's
+ungated clock. Its input is the OR of three terms:
+
+- reset: ``mesh_rst_n`` low at the bank pin, so the gated registers see every
+  reset edge but the first;
+- arrival: the bank's new port ``pwr_wake``, and every valid or control pin
+  of the bank's input register (``req_valid``, ``ntc_valid``,
+  ``cfg_rd_valid``, ``cfg_init_start``, ``bist_mode``, ``bist_start``);
+- busy: any valid, pulse or state flag of the bank (input register valids,
+  pipeline valids, prediction output, pending-update queue, engines not idle,
+  write buffers, decrement queue, initialisation, debug read, memory-test
+  mode, credit and read-done pulses, event pulses).
+
+A port pin that the spine raises at edge k is taken by the bank's input
+register at edge k+1, so that gated edge needs ``root_en_q`` set at edge k,
+which needs ``pwr_wake`` high before edge k. The spine therefore raises
+``pwr_wake`` of a bank at edge k-1, one edge ahead of anything that it sends
+to that bank:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Work
+     - Spine register for the bank port
+     - ``pwr_wake`` set one edge earlier from
+   * - Request
+     - bank-port register, edge 1 after acceptance
+     - the request pins at acceptance (edge 0): ``req_valid``, ``req_ready``
+       and ``req_addr[7:6]``
+   * - Notice
+     - bank-port register at dispatch from the ingress queue
+     - ingress port register valid or ingress queue not empty (all banks)
+   * - Register access
+     - bank read valid, one edge after the registered address phase
+     - any AHB-Lite transfer in its address phase (all banks)
+   * - Initialisation, memory test
+     - controller's bank control registers
+     - controller not in function state (all banks)
+
+``pwr_wake`` is one flop per bank in the spine. The busy term then holds the
+gate on until the bank's last pulse has been cleared: the clock runs one edge
+past the cycle in which the bank's state becomes idle, and that edge clears
+every one-cycle pulse (``ntc_credit``, ``cfg_rd_done``, ``prd_valid``, event
+pulses). Every flag whose effect reaches a second register edge is itself in
+the busy term. A gated-off bank holds ``cfg_enable``, thresholds and
+generation size from its last clocked edge; they are read only while the
+bank is busy, and the edge that takes a request also takes the current
+values, so a write to the control register is seen as before.
+
+In scan shift ``SE`` opens every gate. In capture the root gate follows
+``root_en_q``, which is a scan flop. In memory test ``bist_mode_q`` is part of
+the busy term, so the bank is clocked throughout; leaving memory test needs
+the edge that clears ``bist_mode_q``, which the busy term gives.
+
+12.3 Enable timing
+------------------
+
+``root_en_q`` sits beside the root gate and is clocked ahead of the bank's
+tree, so its path to ``ENA`` is a flop and a short wire against a capture at
+the gate's own clock pin. The inputs of ``root_en_q`` come from gated
+registers, late in the bank's tree, and from the bank pins, which the spine
+drives from flops; they are an OR of about 30 flags, set against the early
+clock of ``root_en_q``. Every run reports the gated-clock setup and hold slack
+of the four root gates at SS in func and mbist (``scripts/gate_slack.tcl``),
+and the slack of the paths into ``root_en_q``.
+
+12.4 Idle estimate
+------------------
+
+In run 3 a bank drew 5.97 mW in idle, almost all of it the clock tree and
+3,230 flop clock pins: 1.85 uW a clock pin including its share of the tree.
+With the root gate closed a bank keeps a few clock sinks running
+(``root_en_q``, the gate, the buffers ahead of it) and its leakage. The top
+keeps about 370 flops clocked, some 0.7 mW at the same rate. Full load was
+7.06 mW per bank; the top's full-load power was not measured in run 3 and is
+taken as 4 mW. The estimate for the whole block is then about 1 mW of 32 mW
+in idle, 3% against the limit of 15%. Full load changes little, because at
+one request and one notice a cycle spread over four banks every bank is busy
+in every cycle.
+
+12.5 Verification
+-----------------
+
+The bench runs traffic in bursts with idle windows between them, compares
+every prediction, credit, read and notice effect with the model and checks
+that the prediction latency stays 7. A bench assertion requires each bank's
+root gate to be open in every cycle in which work for that bank is in
+flight: a port valid high, a credit owed by the bank, a read outstanding, a
+request sent in the last 5 cycles or memory test. Mutants that remove a
+wake-up term must be caught.
 
 13 Floorplan
 ============
