@@ -17,8 +17,8 @@ export PLATFORM_DIR
 export FLOW_THREADS
 
 LIB_BUILD     := build/lib
-BANK_BUILD    := build/flow/bank
-TOP_BUILD     := build/flow/top
+BANK_BUILD    ?= build/flow/bank
+TOP_BUILD     ?= build/flow/top
 
 .PHONY: macro-libs macro-lib-test bank-synth top-synth bank-ci bank-place \
         bank-abstract bank-picture bank-check bank-early bank-route bank-gds \
