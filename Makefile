@@ -21,7 +21,7 @@ all: ci
 -include tools/top.mk
 -include tools/ci.mk
 -include tools/measure.mk
--include tools/poppy.mk
+-include tools/reset_check.mk
 -include tb/bench.mk
 -include formal/formal.mk
 
@@ -46,7 +46,7 @@ ci-function: model-test macro-lib-test reset-x reset-x-selftest rtl-signoff muta
 
 # Bank through global placement, its equivalence to the RTL, the floorplan
 # and scan check on the placed bank, and the early sign-off of both levels
-ci-flow: bank-ci bank-eqcheck bank-check bank-early top-ci-early
+ci-flow: bank-ci bank-equivalence bank-check bank-early top-ci-early
 
 # ------------------------------------------------------------------------------
 # Whole sign-off: every level from a clean checkout to GDS, then the command

@@ -1182,7 +1182,7 @@ Results come from the fourth whole sign-off run of each level (RTL of commit
      - 93.0 ps spread at SS, 49.1 ps at FF over top registers, bank registers and SRAM clock pins; per level the sign-off clocks check passes
    * - Known state after reset
      - No control output unknown
-     - Project's four-state simulation (Poppy)
+     - Project's four-state simulation
      - met: no unknown control output in 600 cycles (``make reset-x``)
    * - Flat sign-off of the assembled block
      - SIGNOFF PASS at every level

@@ -152,7 +152,7 @@ Flat timing
 ===========
 
 ``make -j 3 top-flat`` on this run and the bank's whole run of 00:09 (the
-same bank GDS), kept in ``build/flow/top/runs/route_2_flat/``. One laypnr
+same bank GDS), kept in ``build/flow/top/runs/route_2_flat/``. One timing
 session a mode and corner links both final netlists and reads each bank's
 SPEF with ``-path``. All figures in ps.
 

@@ -18,9 +18,9 @@ EQ_LIBS_SS     = $(foreach vt,RVT LVT SLVT, \
                    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 EQ_BANK_RTL    = rtl/common/dbp_clock_gate.sv rtl/common/dbp_sync.sv $(sort $(wildcard rtl/bank/*.sv))
 
-.PHONY: bank-eqcheck
+.PHONY: bank-equivalence
 
-bank-eqcheck: $(BANK_BUILD)/3_global_place.odb $(MACRO_LIBS)
+bank-equivalence: $(BANK_BUILD)/3_global_place.odb $(MACRO_LIBS)
 	@mkdir -p build/eq/bank/in
 	$(GATESYN) ref --top dbp_bank --remove-port tst_scan_out \
 	  $(foreach lib,$(EQ_LIBS_SS) $(MACRO_LIBS),--lib $(lib)) \

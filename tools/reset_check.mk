@@ -1,5 +1,5 @@
 # ==============================================================================
-# poppy.mk : four-state reset check in the simulator, make include
+# reset_check.mk : four-state reset check in the simulator, make include
 # ==============================================================================
 #
 # poppy runs the design from an all-unknown start with the kit's own cell
