@@ -5,7 +5,8 @@ Lenham-DBP design review
 The plan was reviewed before design work by reviewers who had no part in it,
 working concrete cases through it. Findings DR-1 to DR-10 come from the
 review of the first architecture. DR-11 to DR-13 come from a second review
-of the changed architecture. Results are those of the
+of the changed architecture. DR-14 to DR-23 come from the review of the
+clock-gating plan (plan section 12). Results are those of the
 bench and the third whole sign-off run of each level, on the RTL of commit
 ``a9e2230`` and the bench of commit ``c69ef49``, unless a row says otherwise.
 Severity is high for wrong function, lost data
@@ -185,3 +186,111 @@ The findings are listed in the following table.
      - Workload run with the heavy evict-and-hit mix checks ``GUARD_COUNT``
        = 0 and the throughput figures.
      - pass: bench ``workload`` with the evict-and-hit mix, GUARD_COUNT 0 and DROPPED_DECS 0
+   * - DR-14 Top register gates hold stale values through reset
+     - A write sets ``GEN_SIZE`` to 16. A reset follows. The register's gate
+       is enabled only by the write strobe, which reset holds at 0, so
+       ``GEN_SIZE`` and its bank copies keep 16 and the banks swap
+       generations after 16 fills against the model's 1,024.
+     - high
+     - Every gate whose group holds a register with a reset value takes the
+       reset into its enable flop, so it is open on every reset edge.
+     - Bench ``resets`` writes a value other than the reset value to every
+       writable register, resets at minimum length and reads every register
+       in the first cycle after; the four-state reset check from power-up.
+     - open
+   * - DR-15 Reset and wake pins captured early in the bank's tree
+     - ``root_en_q`` sits at the bank's clock root, ahead of the tree by the
+       bank's insertion delay. Fed from the reset pin and ``pwr_wake``, whose
+       budget counts from the mean arrival, the far banks lose that delay
+       from a 500 ps spine path, and ``root_en_q`` is a port register far
+       from the mean arrival.
+     - high
+     - ``reset_n_q`` and ``root_en_q`` stay on the ungated clock and are
+       clocked at the bank's mean arrival by delay cells on their clock pins
+       after the tree is built; the reset term comes from ``reset_n_q``, not
+       from the pin. ``pwr_wake`` joins the spine inputs at 500/0 ps.
+     - Sign-off timing and skew at port registers on the bank; the gate
+       slack report (setup at SS, hold at FF) in every run.
+     - open
+   * - DR-16 Work sent at the first edge after reset finds the gate closed
+     - With ``pwr_wake`` reset to 0, the bank's enable falls at the first edge
+       out of reset, and the ``cfg_init_start`` pulse of the next edge is not
+       taken. Initialisation never ends and ``req_ready`` stays low.
+     - high
+     - ``pwr_wake`` resets to 1 and stays 1 while the memory-test controller
+       is out of its function state, which covers boot, initialisation and
+       memory test.
+     - Bench ``resets`` from a state with every bank gate closed; the
+       four-state reset check.
+     - open
+   * - DR-17 A configuration write reaches a closed bank for one edge only
+     - A closed bank with 500 fills counted takes a ``GEN_SIZE`` of 10 on the
+       one edge that the write's wake gives. The swap condition then holds
+       but the bank gets no further edge, so the clear starts only at the
+       next fill, and that fill goes to the wrong generation.
+     - high
+     - The bank's busy term includes configuration pins that differ from the
+       bank's configuration register, and a pending swap counts as sampler
+       activity, so the bank runs until the clear has started and finished.
+     - Bench ``idle_bursts``: ``GEN_SIZE`` lowered below the fill count in an
+       idle window, 200 idle cycles, then probes of both generations checked
+       against the model.
+     - open
+   * - DR-18 One enable named for the request and the notice port
+     - The plan named ``in_valid_q`` for both the request data gate and the
+       ingress entry gates. A notice with no request in the same cycle would
+       leave its entry unwritten, and a request with no notice would carry
+       the previous request's data.
+     - high
+     - The request data gate takes the request port register's valid, and
+       the ingress entry gates take the notice port register's valid.
+     - Bench ``idle_bursts`` mixes cycles with a request alone and with a
+       notice alone.
+     - open
+   * - DR-19 A spine repeater stage would outrun the wake
+     - With one spine register added on the way up, the request reaches the
+       bank pin one edge after its wake has lapsed and is not taken.
+     - high
+     - The design has no repeater stage (latency 7). If one is added,
+       ``pwr_wake`` passes through the same stage; the plan says so.
+     - No test: the stage is not in the design.
+     - not applicable
+   * - DR-20 The wake assertion misses work that the busy term covers
+     - An assertion built from ports, credits, reads and a 5-cycle request
+       window passes when a sampler clear or a write-buffer drain is frozen
+       by a closed gate, so a mutant that removes engine activity from the
+       busy term survives. Terms that duplicate ``pwr_wake`` give mutants
+       that no test can kill.
+     - medium
+     - The bench takes the bank's pending work from the model as well
+       (pending updates, write buffer, clear, initialisation). The bank's
+       enable keeps only terms that ``pwr_wake`` does not cover.
+     - Directed sampler test: ``GEN_SIZE`` 4, four fills, 200 idle cycles,
+       probes of both generations. Sign-off mutants at both levels.
+     - open
+   * - DR-21 A gate enable not named as a flop
+     - ``u_dec_gate`` was listed with enable ``look_valid``, which reads as a
+       combinational hit signal from the macro read data.
+     - low
+     - ``look_valid`` is the bank's stage-3 valid flop ``s3_valid_q`` on the
+       counter engine's port; the plan names the flop.
+     - Gate slack report on every clock gate, not only the root gates.
+     - open
+   * - DR-22 Request and AHB-Lite pins meet at the wake flops
+     - Each ``pwr_wake`` flop took the request pins (410 ps) from the south
+       edge and the AHB-Lite address phase (500 ps) from the north edge,
+       which leaves a narrow window of placement in the middle of the spine.
+     - low
+     - The register-access wake comes from the registered address phase,
+       and the bank read valid leaves one edge later.
+     - Top sign-off timing at SS on the paths into the wake flops.
+     - open
+   * - DR-23 Idle estimate without leakage and for one bank
+     - The estimate of 3% counted clock power only, and the measurement
+       covered one bank. The top alone idles near 16% of its own full load.
+     - low
+     - Idle and full load are measured on the assembled block (top and four
+       banks, final netlists) with leakage, and the target is judged on the
+       whole block; per-level shares are reported beside it.
+     - ``make measure-power`` on the final layouts.
+     - open
