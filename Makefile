@@ -19,6 +19,7 @@ all: ci
 # ------------------------------------------------------------------------------
 -include tools/flow.mk
 -include tools/top.mk
+-include tools/handoff.mk
 -include tools/ci.mk
 -include tools/measure.mk
 -include tools/reset_check.mk
@@ -55,23 +56,9 @@ ci-flow: bank-ci bank-equivalence bank-check bank-early top-ci-early
 signoff: bank-gds bank-signoff top-gds top-signoff top-flat reset-x measure
 
 # ------------------------------------------------------------------------------
-# Hand-off views for the tile integrator
+# Hand-off views for the tile integrator (tools/handoff.mk)
 # ------------------------------------------------------------------------------
-HANDOFF := $(BUILD)/handoff
-
-handoff: bank-gds top-gds
-	@mkdir -p $(HANDOFF)/dbp_bank $(HANDOFF)/lenham_dbp
-	cp build/flow/bank/abstract/dbp_bank.lef build/flow/bank/abstract/dbp_bank_*.lib \
-	   build/flow/bank/dbp_bank.gds build/flow/bank/8_final.v constraints/dbp_bank.sdc $(HANDOFF)/dbp_bank/
-	cp build/flow/top/lenham_dbp.gds build/flow/top/8_final.v constraints/lenham_dbp.sdc $(HANDOFF)/lenham_dbp/
-	for level in dbp_bank lenham_dbp; do \
-	    for corner in SS TT FF; do \
-	        spef=build/signoff/$${level}_full/parasitics/$$corner.spef; \
-	        test -f $$spef || { echo "handoff: $$spef missing: run make signoff first"; exit 1; }; \
-	        cp $$spef $(HANDOFF)/$$level/$${level}_$$corner.spef; \
-	    done; \
-	done
-	@ls -l $(HANDOFF)/*
+handoff: handoff-views
 
 clean:
 	rm -rf $(BUILD)/*
