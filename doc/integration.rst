@@ -2,99 +2,932 @@
 Lenham-DBP integration notes
 =============================
 
-1 Hand-off views
-================
+1 Scope
+=======
 
-The tile integrator places ``lenham_dbp`` as one hard block, with its four
-banks already inside. The block is handed off with the views in the following
-table. None of the generated views has been built yet.
+This note tells the tile integrator how to place, supply, clock and time
+``lenham_dbp``, one hard block with its four ``dbp_bank`` partitions inside,
+from the views that ``make handoff`` writes (the Lenham-DBP implementation
+specification, section Hand-off). It covers the views, pins, port budgets,
+clock, supply, keep-outs, the bank abstract, and the figures that are
+estimates.
+
+Tables that follow a comment ``generated`` in the source hold figures of the
+release run. ``make handoff-note`` rewrites them from ``build/handoff`` and
+the two whole sign-off runs (``scripts/handoff_figures.py``), and stops
+without touching the note if a view, figure or report section is missing, or
+if a sign-off run judged another layout than the one handed off (by the
+SHA-256 of the final DEF in the manifest). Everything else in the note is
+written by hand. The generated tables come from the sources in the
+following table.
+
+.. generated: sources begin
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 46 26
+   :widths: 22 40 38
+
+   * - Source
+     - Folder or file
+     - Run
+   * - Hand-off views
+     - ``build/handoff_dev/out``
+     - ``make handoff`` at commit ``c3a7d52-dirty``
+   * - Layout, ``dbp_bank``
+     - ``build/handoff_dev/flow/bank/8_final.def``
+     - final DEF, SHA-256 ``b2bdded07152...``
+   * - Layout, ``lenham_dbp``
+     - ``build/handoff_dev/flow/top/8_final.def``
+     - final DEF, SHA-256 ``73a5192fe6b7...``
+   * - Sign-off, ``dbp_bank``
+     - ``build/signoff/dbp_bank_full``
+     - SIGNOFF PASS, signoff 1.6d, whole run of that layout
+   * - Sign-off, ``lenham_dbp``
+     - ``build/signoff/lenham_dbp_full``
+     - SIGNOFF PASS, signoff 1.6d, whole run of that layout
+
+These figures come from a trial hand-off: ``make handoff`` run on copies of
+the routed databases (``build/handoff_dev/flow``), not the release run from a
+clean checkout. The sign-off runs judged layouts of the same content.
+
+.. generated: sources end
+
+2 Hand-off views
+================
+
+2.1 Content
+-----------
+
+``make handoff`` writes one folder a level under ``build/handoff`` and the
+manifest ``build/handoff/MANIFEST.txt``. The views are given in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 34 42
 
    * - View
-     - Content
-     - Status
+     - File
+     - Made by
    * - Assembled GDS
-     - ``lenham_dbp`` with the four banks, routed
-     - not yet built
-   * - Block abstract (LEF)
-     - Outline, pins on the south and north edges, routing obstructions up
-       to M7, supply pins on M9 at the bump positions
-     - not yet built
-   * - Block timing model (Liberty)
-     - One view per corner (SS, FF, typical), each written alone
-     - not yet built
-   * - Netlist and parasitics
-     - Final Verilog netlist with scan; SPEF per corner, for each level
-     - not yet built
-   * - Constraints (SDC)
-     - One set per mode (func, shift, mbist), in ps and fF
-     - not yet written
+     - ``lenham_dbp/lenham_dbp.gds``
+     - ``make top-gds``: the top's final DEF with the kit's cell layouts and
+       the bank's GDS merged, four placements
+   * - Block abstract
+     - ``lenham_dbp/lenham_dbp.lef``
+     - ``flow/top/views_lef.tcl`` on the top's final database
+   * - Block timing model
+     - ``lenham_dbp/lenham_dbp_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - ``flow/top/views_timing_model.tcl``, one session a corner, mode func,
+       on the block's hand-off netlist, SPEF and constraints without the
+       driving cell
    * - Partition abstract and timing model
-     - LEF of ``dbp_bank`` and one Liberty view per corner
-     - not yet built
-   * - Partition budgets
-     - The bank's port budgets as the split of each spine path (Lenham-DBP
-       plan, section 15.3)
-     - stated; SDC not yet written
-   * - Test note
-     - Chains, memory test access and timing by mode (Lenham-DBP test note)
-     - in this set
-   * - Specification
-     - Lenham-DBP plan and Lenham-DBP interface specification
-     - in this set
+     - ``dbp_bank/dbp_bank.lef``, ``dbp_bank_SS.lib``, ``_TT.lib``,
+       ``_FF.lib``
+     - ``make bank-abstract`` (``flow/bank/9_abstract.tcl``), one session a
+       view
+   * - Partition GDS
+     - ``dbp_bank/dbp_bank.gds``
+     - ``make bank-gds``
+   * - Netlists
+     - ``LEVEL/LEVEL.v``
+     - the level's final DEF as sign-off writes it out, without fill and tap
+       cells; the SPEF files name its nets
+   * - Parasitics
+     - ``LEVEL/LEVEL_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - sign-off's extraction of the final DEF (its parasitics check, run
+       alone); ASAP7 has one set of extraction rules, so the three files hold
+       the same values
+   * - Constraints
+     - ``LEVEL/LEVEL_func.sdc``, ``_shift.sdc``, ``_mbist.sdc``
+     - ``scripts/handoff_sdc.tcl``: ``constraints/LEVEL.sdc`` with the mode
+       fixed and the port delays' reference pin named; each file read on the
+       level's netlist without a warning
+   * - Manifest
+     - ``MANIFEST.txt``
+     - size, SHA-256, stage and script commit of every view; what the
+       assembled GDS holds
 
-The partition views serve the tile's flat timing and its review of the
-assembled block. The tile instantiates only ``lenham_dbp``.
+The integrator reads every file without ``SIGNOFF_MODE`` and without the
+sign-off command's ``/opt/signoff/sdc.tcl``. The SRAMs are the kit's
+``fakeram_256x64`` and ``fakeregfile_128x64`` abstracts: a LEF and a
+typical-only Liberty view each, with no layout. Both GDS files hold them as empty cells where the bank's DEF
+places them; the manifest gives the count of each.
 
-2 Placement and supplies
-========================
+2.2 Build
+---------
 
-The home-node ports are on the south edge, and the AHB-Lite port and the test
-access on the north edge, all under the spine, with pins on M5 and M7. The
-block routes signals up to M7 and carries its power grid on M8 and M9 over
-the whole die, so the tile routes no wire over it. The die size is an
-estimate until the first placement (Lenham-DBP plan, section 13).
+``make handoff`` builds every view from a clean checkout through the make
+targets below, in this order of dependency:
 
-The block expects its supplies at the tile's bumps on its M9 straps, at the
-positions in the Lenham-DBP plan, section 14.1. Its static drop budget of 3%
-per rail covers the drop from those bumps to every cell, 2% in the top's grid
-and 1% in each bank's. The drop in the tile's own supply network up to the
-bumps is outside that budget.
+- ``bank-abstract`` and ``bank-gds`` (synthesis, bank stages, abstract, GDS);
+- ``top-gds`` (top synthesis on the bank's slow view, top stages, GDS);
+- for each level, one sign-off run of the parasitics check alone, with its
+  output in ``build/handoff_dev/work/LEVEL/extract``; the run is taken only
+  if its check passed and the DEF that it read has the content of the
+  level's final DEF;
+- for each level and mode, the register clock pin of the port delays, from
+  the final netlist and SPEF with all three corners loaded
+  (``scripts/handoff_reference.tcl``), then the resolved SDC and its check
+  (``scripts/handoff_sdc_check.tcl``);
+- the block's LEF, and one timing model a corner;
+- the manifest (``scripts/handoff_manifest.py``), which fails on a missing
+  view, an unexpected file, a bank view that differs from the one the top was
+  built with, or an assembled GDS without its four banks.
 
-3 Clock and reset
-=================
+A view that cannot be made fails the target. ``make handoff-sdc-test`` shows
+the constraints check refusing a copy of ``dbp_bank_func.sdc`` with the port
+``req_valid`` renamed. The sizes of the views are given in the following
+table.
 
-``mesh_clk`` is the block's only clock. The Liberty view of each corner gives
-the block's clock insertion delay, and the port budgets count from the mean
-clock arrival at the block's port registers. The tile clocks its own
-registers on the request, notice, prediction and AHB-Lite paths to that
-arrival, or accounts for the difference in its own budget.
+.. generated: views begin
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - View
+     - Size
+   * - ``dbp_bank/dbp_bank.gds``
+     - 35.7 MiB
+   * - ``dbp_bank/dbp_bank.lef``
+     - 84 KiB
+   * - ``dbp_bank/dbp_bank.v``
+     - 2.2 MiB
+   * - ``dbp_bank/dbp_bank_FF.lib``
+     - 645 KiB
+   * - ``dbp_bank/dbp_bank_FF.spef``
+     - 36.1 MiB
+   * - ``dbp_bank/dbp_bank_SS.lib``
+     - 628 KiB
+   * - ``dbp_bank/dbp_bank_SS.spef``
+     - 36.1 MiB
+   * - ``dbp_bank/dbp_bank_TT.lib``
+     - 633 KiB
+   * - ``dbp_bank/dbp_bank_TT.spef``
+     - 36.1 MiB
+   * - ``dbp_bank/dbp_bank_func.sdc``
+     - 5 KiB
+   * - ``dbp_bank/dbp_bank_mbist.sdc``
+     - 5 KiB
+   * - ``dbp_bank/dbp_bank_shift.sdc``
+     - 5 KiB
+   * - ``lenham_dbp/lenham_dbp.gds``
+     - 55.6 MiB
+   * - ``lenham_dbp/lenham_dbp.lef``
+     - 51 KiB
+   * - ``lenham_dbp/lenham_dbp.v``
+     - 1.2 MiB
+   * - ``lenham_dbp/lenham_dbp_FF.lib``
+     - 772 KiB
+   * - ``lenham_dbp/lenham_dbp_FF.spef``
+     - 15.4 MiB
+   * - ``lenham_dbp/lenham_dbp_SS.lib``
+     - 775 KiB
+   * - ``lenham_dbp/lenham_dbp_SS.spef``
+     - 15.4 MiB
+   * - ``lenham_dbp/lenham_dbp_TT.lib``
+     - 779 KiB
+   * - ``lenham_dbp/lenham_dbp_TT.spef``
+     - 15.4 MiB
+   * - ``lenham_dbp/lenham_dbp_func.sdc``
+     - 6 KiB
+   * - ``lenham_dbp/lenham_dbp_mbist.sdc``
+     - 6 KiB
+   * - ``lenham_dbp/lenham_dbp_shift.sdc``
+     - 5 KiB
+
+.. generated: views end
+
+3 Pins
+======
+
+Every signal pin of both levels lies on an edge, and each bank's pins on its
+spine-facing edge. The pins of each level by edge, with their layers from the
+hand-off LEF files, are given in the following table (groups by name prefix).
+
+.. generated: pins begin
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 8 54 14
+
+   * - Level
+     - Edge
+     - Pins
+     - Groups
+     - Layers
+   * - ``dbp_bank``
+     - east
+     - 241
+     - ``bist_*`` 9, ``cfg_*`` 107, ``mesh_*`` 2, ``ntc_*`` 51, ``prd_*`` 9, ``req_*`` 44, ``tst_*`` 19
+     - M4, M6
+   * - ``lenham_dbp``
+     - south
+     - 147
+     - ``mesh_*`` 2, ``ntc_*`` 72, ``pred_*`` 9, ``req_*`` 64
+     - M5
+   * - ``lenham_dbp``
+     - north
+     - 171
+     - ``ahb_*`` 86, ``tst_*`` 85
+     - M5
+
+.. generated: pins end
+
+The bank's table is of the abstract as drawn (``u_bank0`` and ``u_bank2``);
+the east pair is mirrored, so their pins face west (section 8). The block's
+home-node ports, ``mesh_clk`` and ``mesh_rst_n`` are on the south edge and
+the AHB-Lite port and test access on the north edge, all between the bank
+columns, under the spine.
+
+4 Port budgets
+==============
+
+4.1 Block ports
+---------------
+
+Port delays count from the mean clock arrival at the registers behind the
+ports (Lenham-DBP plan, section 15.1). The block's budgets in func, which
+keep the specification's 410 ps (request, notice), 360 ps (prediction) and
+500 ps (AHB-Lite), are given in the following table with the part of the
+909 ps cycle, less 27 ps of setup uncertainty, that they leave inside the
+block.
+
+.. generated: top-budgets begin
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 54 18 18
+
+   * - Side
+     - Block ports
+     - Outside the block (ps)
+     - Inside the block (ps)
+   * - input
+     - ``ntc_addr``, ``ntc_evict``, ``ntc_idx``, ``ntc_pc``, ``ntc_valid``, ``req_addr``, ``req_pc``, ``req_tag``, ``req_valid``
+     - 410
+     - 472
+   * - input
+     - ``mesh_rst_n``
+     - 410
+     - 472
+   * - input
+     - ``ahb_haddr``, ``ahb_hready``, ``ahb_hsel``, ``ahb_hsize``, ``ahb_htrans``, ``ahb_hwdata``, ``ahb_hwrite``
+     - 500
+     - 382
+   * - input
+     - ``tst_scan_in``
+     - 500
+     - 382
+   * - output
+     - ``ntc_credit``, ``pred_code``, ``pred_tag``, ``pred_valid``, ``req_ready``
+     - 360
+     - 522
+   * - output
+     - ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``
+     - 500
+     - 382
+   * - output
+     - ``tst_mbist_done``, ``tst_mbist_pass``
+     - 500
+     - 382
+   * - output
+     - ``tst_scan_out``
+     - 500
+     - 382
+
+.. generated: top-budgets end
+
+In shift, ``tst_scan_in`` and ``tst_scan_out`` take 2000 ps of the 10 ns
+cycle, and the functional ports keep their func delays. Outside shift the
+SDC takes ``tst_scan_out`` out of setup, since the tester ignores it in
+capture.
+
+4.2 Partition ports and the spine paths
+---------------------------------------
+
+Every functional bank port is registered on both sides. Each spine path runs
+from a top register over the spine wire to a bank register, or back, and the
+budget splits it: 500 ps outside the bank cover the top's clock-to-output and
+up to about 200 um of buffered spine wire, and the bank keeps the rest of the
+cycle, less the setup uncertainty, to or from its own register (Lenham-DBP
+plan, section 15.3). The split of every spine path by mode, with the bound
+that the bank's sign-off configuration (``signoff/dbp_bank.toml``) sets and
+the delay that its hand-off SDC gives, is in the following table.
+
+.. generated: bank-budgets begin
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 42 14 14 14
+
+   * - Mode
+     - Side
+     - Bank ports
+     - Sign-off bound outside (ps)
+     - SDC outside the bank (ps)
+     - Inside the bank (ps)
+   * - func
+     - input
+     - ``bist_mode``, ``bist_start``, ``cfg_dead_thr``, ``cfg_enable``, ``cfg_gen_size``, ``cfg_init_start``, ``cfg_live_thr``, ``cfg_rd_row``, ``cfg_rd_sel``, ``cfg_rd_valid``, ``mesh_rst_n``, ``ntc_entry``, ``ntc_evict``, ``ntc_key``, ``ntc_sig``, ``ntc_valid``, ``req_key``, ``req_sig``, ``req_tag``, ``req_valid``
+     - 500
+     - 500
+     - 382
+   * - func
+     - input
+     - ``tst_scan_in``
+     - 500
+     - 500
+     - 382
+   * - func
+     - output
+     - ``bist_done``, ``bist_fail``, ``bist_idle``, ``cfg_init_done``, ``cfg_rd_data``, ``cfg_rd_done``, ``cfg_starve``, ``ntc_credit``, ``prd_code``, ``prd_tag``, ``prd_valid``
+     - 500
+     - 500
+     - 382
+   * - func
+     - output
+     - ``tst_scan_out``
+     - 500
+     - 500
+     - 382
+   * - shift
+     - input
+     - ``bist_mode``, ``bist_start``, ``cfg_dead_thr``, ``cfg_enable``, ``cfg_gen_size``, ``cfg_init_start``, ``cfg_live_thr``, ``cfg_rd_row``, ``cfg_rd_sel``, ``cfg_rd_valid``, ``mesh_rst_n``, ``ntc_entry``, ``ntc_evict``, ``ntc_key``, ``ntc_sig``, ``ntc_valid``, ``req_key``, ``req_sig``, ``req_tag``, ``req_valid``
+     - 500
+     - 500
+     - 9473
+   * - shift
+     - input
+     - ``tst_scan_in``
+     - 2000
+     - 2000
+     - 7973
+   * - shift
+     - output
+     - ``bist_done``, ``bist_fail``, ``bist_idle``, ``cfg_init_done``, ``cfg_rd_data``, ``cfg_rd_done``, ``cfg_starve``, ``ntc_credit``, ``prd_code``, ``prd_tag``, ``prd_valid``
+     - 500
+     - 500
+     - 9473
+   * - shift
+     - output
+     - ``tst_scan_out``
+     - 2000
+     - 2000
+     - 7973
+   * - mbist
+     - input
+     - ``bist_mode``, ``bist_start``, ``cfg_dead_thr``, ``cfg_enable``, ``cfg_gen_size``, ``cfg_init_start``, ``cfg_live_thr``, ``cfg_rd_row``, ``cfg_rd_sel``, ``cfg_rd_valid``, ``mesh_rst_n``, ``ntc_entry``, ``ntc_evict``, ``ntc_key``, ``ntc_sig``, ``ntc_valid``, ``req_key``, ``req_sig``, ``req_tag``, ``req_valid``
+     - 500
+     - 500
+     - 382
+   * - mbist
+     - input
+     - ``tst_scan_in``
+     - 500
+     - 500
+     - 382
+   * - mbist
+     - output
+     - ``bist_done``, ``bist_fail``, ``bist_idle``, ``cfg_init_done``, ``cfg_rd_data``, ``cfg_rd_done``, ``cfg_starve``, ``ntc_credit``, ``prd_code``, ``prd_tag``, ``prd_valid``
+     - 500
+     - 500
+     - 382
+   * - mbist
+     - output
+     - ``tst_scan_out``
+     - 500
+     - 500
+     - 382
+
+.. generated: bank-budgets end
+
+The three static test pins are held by case analysis in each mode and carry
+no budget. The scan data pins keep the spine's 500 ps in func and mbist.
+
+4.3 Reference pins
+------------------
+
+Each hand-off SDC names, as ``-reference_pin`` of every port delay, the
+register clock pin nearest the mean clock arrival at SS, TT and FF, measured
+on the level's final netlist with its SPEF. The pins are given in the
+following table.
+
+.. generated: references begin
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 74
+
+   * - Level
+     - Mode
+     - Reference pin of the port delays
+   * - ``dbp_bank``
+     - func
+     - ``u_counter_engine.op_wdata_q[58]$_DFFE_PP_/CLK``
+   * - ``dbp_bank``
+     - shift
+     - ``u_counter_engine.op_wdata_q[58]$_DFFE_PP_/CLK``
+   * - ``dbp_bank``
+     - mbist
+     - ``u_counter_engine.op_wdata_q[58]$_DFFE_PP_/CLK``
+   * - ``lenham_dbp``
+     - func
+     - ``u_ntc_path.g_withheld[1].u_count.count_q[2]$_SDFFE_PP0P_/CLK``
+   * - ``lenham_dbp``
+     - shift
+     - ``u_ntc_path.g_withheld[1].u_count.count_q[2]$_SDFFE_PP0P_/CLK``
+   * - ``lenham_dbp``
+     - mbist
+     - ``u_ntc_path.g_withheld[1].u_count.count_q[2]$_SDFFE_PP0P_/CLK``
+
+.. generated: references end
+
+A tile that times the block by its Liberty model uses the model's clock arcs
+instead; the reference pins serve a flat run on the netlists.
+
+5 Clock
+=======
+
+5.1 Entry
+---------
+
+``mesh_clk`` is the block's only clock, at 909 ps in func and mbist and
+10 ns in shift. It enters each level at the pin in the following table.
+
+.. generated: clock-entry begin
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 10 30 30
+
+   * - Level
+     - Edge
+     - Layer
+     - Pin centre (um)
+     - Outline (um)
+   * - ``dbp_bank``
+     - east
+     - M4
+     - (77.664, 63.180)
+     - 77.706 x 126.360
+   * - ``lenham_dbp``
+     - south
+     - M5
+     - (90.732, 0.042)
+     - 173.988 x 255.960
+
+.. generated: clock-entry end
+
+5.2 Insertion delay
+-------------------
+
+The top's tree drives the spine's registers and the four banks'
+``mesh_clk`` pins; each bank has its own tree from its pin. The top's tree
+allows for the bank's insertion delay that the bank's timing views give, so
+that the registers on either side of each spine path are clocked near the
+mean arrival from which the budgets count (Lenham-DBP plan, section 12). The
+insertion delay of each level at each corner is given in the following table:
+the mean register clock arrival that sign-off measured, and the clock tree
+path of the level's Liberty model at a 20 ps clock slew.
+
+.. generated: insertion begin
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 28 26 22
+
+   * - Level
+     - Corner
+     - Mean register clock arrival, sign-off (ps)
+     - Model clock tree path min, 20 ps slew (ps)
+     - Model clock tree path max (ps)
+   * - ``dbp_bank``
+     - SS
+     - 185.3
+     - 160.7
+     - 227.3
+   * - ``dbp_bank``
+     - TT
+     - 130.0
+     - 115.4
+     - 160.4
+   * - ``dbp_bank``
+     - FF
+     - 99.9
+     - 89.8
+     - 122.6
+   * - ``lenham_dbp``
+     - SS
+     - 381.8
+     - 314.1
+     - 429.8
+   * - ``lenham_dbp``
+     - TT
+     - 273.1
+     - 228.6
+     - 308.8
+   * - ``lenham_dbp``
+     - FF
+     - 211.6
+     - 179.1
+     - 239.2
+
+.. generated: insertion end
+
+The top's sign-off arrival counts the top's own registers only; the bank
+registers' arrival at the top is the top's arrival at the bank pins plus the
+bank's own.
+
+5.3 Gate tree
+-------------
+
+Clock gates are the kit cell ``ICGx1_ASAP7_75t_R`` behind the wrapper
+``dbp_clock_gate``, with ``SE`` on ``tst_scan_en``, so every gated register
+shifts. The plan gates each bank at its clock root, enabled by the bank flop
+``root_en_q`` and woken one edge ahead by the spine's ``pwr_wake``, with the
+bank's pipeline, queue and macro read gates below it; the spine gates its
+bank-port data, ingress entries, registers, memory-test capture and counters
+(Lenham-DBP plan, sections 12.1 and 12.2). The clock gate cells and
+flip-flops in each level's hand-off netlist, and the register skew that
+sign-off measured, are given in the following table.
+
+.. generated: gates begin
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 28 24
+
+   * - Level
+     - Clock gate cells
+     - Flip-flops
+     - Bank root gate (``u_root_gate``) or ``pwr_wake`` to the banks
+     - Register clock skew, sign-off (ps)
+   * - ``dbp_bank``
+     - 8
+     - 3349
+     - no
+     - 22.2
+   * - ``lenham_dbp``
+     - 13
+     - 1847
+     - no
+     - 51.9
+
+.. generated: gates end
+
+The tile sees none of the gates: it drives ``mesh_clk`` free-running in every
+mode.
+
+6 Supply
+========
+
+6.1 Bumps
+---------
+
+The block takes its supplies from the tile's bumps on its M9 straps, 50 um
+apart in both axes. With the die's lower-left corner as origin, the VDD bumps
+are at (25 + 50i, 25 + 50j) um and the VSS bumps at (50 + 50i, 50 + 50j) um,
+each rail's bumps 25 um from the other's (Lenham-DBP plan, section 14.1). The
+bumps that the top's sign-off feeds the grid from are given in the following
+table.
+
+.. generated: bumps begin
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 10 30 40
+
+   * - Net
+     - Layer
+     - Bumps
+     - x (um)
+     - y (um)
+   * - VDD
+     - M9
+     - 15
+     - 25, 75, 125
+     - 25, 75, 125, 175, 225
+   * - VSS
+     - M9
+     - 15
+     - 50, 100, 150
+     - 50, 100, 150, 200, 250
+
+.. generated: bumps end
+
+6.2 Grid layers
+---------------
+
+Each bank has rails on M1 and M2 and straps on M5 and M6; its M5 straps run
+over the macros and reach their M4 rails, and its supply pins are its M6
+straps across the bank's width. The top has rails on M1 and M2, M7 straps
+that land on the banks' M6 grid, and M8 and M9 straps over the whole die.
+The supply pins of both abstracts are given in the following table.
+
+.. generated: supply begin
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 10 12 26 26
+
+   * - Level
+     - Net
+     - Layer
+     - Shapes
+     - Widest short side (um)
+     - Longest (um)
+   * - ``dbp_bank``
+     - VDD
+     - M1
+     - 234
+     - 0.018
+     - 0.02
+   * - ``dbp_bank``
+     - VDD
+     - M2
+     - 234
+     - 0.018
+     - 0.02
+   * - ``dbp_bank``
+     - VDD
+     - M6
+     - 72
+     - 0.288
+     - 77.71
+   * - ``dbp_bank``
+     - VSS
+     - M1
+     - 235
+     - 0.018
+     - 0.02
+   * - ``dbp_bank``
+     - VSS
+     - M2
+     - 235
+     - 0.018
+     - 0.02
+   * - ``dbp_bank``
+     - VSS
+     - M5
+     - 3
+     - 0.024
+     - 0.12
+   * - ``dbp_bank``
+     - VSS
+     - M6
+     - 72
+     - 0.288
+     - 77.71
+   * - ``lenham_dbp``
+     - VDD
+     - M8
+     - 30
+     - 0.040
+     - 1.60
+   * - ``lenham_dbp``
+     - VDD
+     - M9
+     - 3
+     - 1.600
+     - 255.44
+   * - ``lenham_dbp``
+     - VSS
+     - M8
+     - 30
+     - 0.040
+     - 1.60
+   * - ``lenham_dbp``
+     - VSS
+     - M9
+     - 3
+     - 1.600
+     - 255.44
+
+.. generated: supply end
+
+The block's supply pins are its M9 straps over the full height; the tile's
+bumps land on them. The short M8 shapes on the block's west and east edges,
+and the small M1, M2 and M5 shapes on the bank's edges, are the ends of
+rails and straps that the abstract writer lists with the pins; they need no
+connection.
+
+6.3 Static drop
+---------------
+
+The specification allows 3% of static drop per rail, split as 1% inside each
+bank's grid and 2% in the top's, from the bumps to each bank's pins and to
+the spine's cells, at 3 mW per 256x64 and 2 mW per 128x64 macro. The drop in
+the tile's own network up to the bumps is outside that budget. The drops of
+the release run are given in the following table.
+
+.. generated: ir begin
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 10 10 10 36 12
+
+   * - Level
+     - Net
+     - Drop (%)
+     - Limit (%)
+     - Drop (mV)
+     - Worst point
+     - Check
+   * - ``dbp_bank``
+     - VDD
+     - 0.40
+     - 1
+     - 2.82
+     - sram_clock_buffer1628 (19.008, 83.97)
+     - pass
+   * - ``dbp_bank``
+     - VSS
+     - 0.37
+     - 1
+     - 2.6
+     - sram_clock_buffer1628 (19.008, 83.7)
+     - pass
+   * - ``lenham_dbp``
+     - VDD
+     - 1.57
+     - 2
+     - 11
+     - u_bank3 (101.47, 192.755)
+     - pass
+   * - ``lenham_dbp``
+     - VSS
+     - 1.89
+     - 2
+     - 13.2
+     - _09333_ (85.104, 18.09)
+     - pass
+
+.. generated: ir end
+
+7 Keep-outs and blockages
+=========================
+
+The block's abstract blocks every layer that the block uses over its whole
+outline, so the tile routes no wire over it and reaches it only at its pins;
+the tile's bumps land on the M9 supply pins. The layers that each abstract
+blocks are given in the following table.
+
+.. generated: obstructions begin
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 30 20
+
+   * - Level
+     - Metals blocked over the whole outline
+     - Other layers, whole outline
+     - Layers blocked in part
+   * - ``dbp_bank``
+     - M1, M2, M3, M4, M5, M6
+     - LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP
+     - none
+   * - ``lenham_dbp``
+     - M1, M2, M3, M4, M5, M6, M7, M8, M9
+     - LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP
+     - none
+
+.. generated: obstructions end
+
+Inside the block, for the review of the assembled GDS: a cell-free strip of
+1.08 um runs along each bank edge that faces the spine, for pin access; the
+gap between the stacked banks on each side is a placement blockage with no
+rows; each bank keeps a 1.0 um halo around its macros and blocks placement
+in the channels between macros that are too narrow for tapped rows
+(``flow/top/1_floorplan.tcl``, ``flow/bank/1_floorplan.tcl``).
+
+8 Bank abstract and mirroring
+=============================
+
+One abstract, ``dbp_bank.lef``, and one GDS serve all four banks. The west
+pair stands as drawn; the east pair is mirrored about the vertical axis (MY),
+so that every bank's pin edge faces the spine and the pin order along that
+edge is the same for all four. The placements in the assembled GDS are given
+in the following table.
+
+.. generated: banks begin
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 18 22
+
+   * - Place
+     - Lower-left corner of the outline (um)
+     - Orientation
+     - Pin edge
+   * - south-west
+     - (0.000, 0.000)
+     - R0
+     - east
+   * - south-east
+     - (96.282, 0.000)
+     - MY
+     - west
+   * - north-west
+     - (0.000, 129.600)
+     - R0
+     - east
+   * - north-east
+     - (96.282, 129.600)
+     - MY
+     - west
+
+.. generated: banks end
+
+The south-west bank is ``u_bank0``, south-east ``u_bank1``, north-west
+``u_bank2`` and north-east ``u_bank3`` (Lenham-DBP plan, section 13.1). A
+mirrored bank has the same timing view; its pins keep their names.
+
+9 Timing at the tile
+====================
+
+The tile times its paths into and out of the block with the block's Liberty
+model of each corner, and gives each path the part of the cycle that the
+block's budgets leave outside (section 4.1). Each model was written in a
+session with its corner alone, so that the fast model carries the fast
+clock-to-output, and from constraints without the driving cell, so that no
+arc counts the tile's driver. The models are of mode func; shift and mbist
+are timed on the netlists with their SDC files. The models carry the SDC's
+derates (5% on cells and nets, 10% on the SRAMs) in their data arcs, and a
+tile that derates the block's arcs again counts them twice. A model holds no
+path exception: the func model keeps setup arcs to ``tst_scan_out``, which
+the func SDC takes out of setup, and the tile ignores them.
+
+The three test pins ``tst_scan_mode``, ``tst_scan_en`` and ``tst_mbist_mode``
+are static. The tile holds them by case analysis in each mode, as the
+hand-off SDC files do, and drives them from its test controller without
+registers between (Lenham-DBP test note, section 3). The worst slack of each
+level in func, from the whole sign-off runs, is given in the following table.
+
+.. generated: slack begin
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 32 32
+
+   * - Level
+     - Corner
+     - Setup slack, func (ps)
+     - Hold slack, func (ps)
+   * - ``dbp_bank``
+     - SS
+     - 41.3
+     - 28.6
+   * - ``dbp_bank``
+     - TT
+     - 224.7
+     - 18.5
+   * - ``dbp_bank``
+     - FF
+     - 267.8
+     - 9.9
+   * - ``lenham_dbp``
+     - SS
+     - 19.2
+     - 31.7
+   * - ``lenham_dbp``
+     - TT
+     - 117.8
+     - 18.8
+   * - ``lenham_dbp``
+     - FF
+     - 166.7
+     - 11.2
+
+.. generated: slack end
+
+10 Estimates
+============
+
+The following figures rest on an abstract or on the SRAMs' typical-only
+views, and are estimates.
+
+- Every timing figure of the top (its slack, the block's timing models, the
+  top's insertion delay and the top budgets' use) rests on the bank's Liberty
+  abstract: the top is timed with the bank as one cell, and paths inside the
+  bank are not timed there. ``make top-flat`` times both levels flat.
+- Every timing figure that crosses an SRAM (the bank's slack, the bank's
+  models and the block's models through them) rests on the kit's typical
+  Liberty view of the SRAM, derated by 10% at SS and FF.
+- The static drop and power rest on a fixed macro power of 3 mW per 256x64
+  and 2 mW per 128x64, not on a model of the SRAMs.
+- The assembled GDS holds no SRAM layout: DRC and LVS of the block take the
+  SRAMs as black boxes held to their LEF pins.
+
+11 Reset and function at the tile
+=================================
 
 ``mesh_rst_n`` is synchronous to ``mesh_clk`` and active low, and is held low
 for at least 4 cycles. A reset clears the block's state, including the
 sender's credits (Lenham-DBP plan, section 11). The home node and the block
 are reset together, since the home node must restart its credit count from
 zero.
-
-4 Timing
-========
-
-The tile times its paths into and out of the block with the block's Liberty
-view of each corner, and gives each path the part of the cycle that the
-block's port budgets leave outside the block (Lenham-DBP plan, section 15.2).
-Each corner's view is written in a session with that corner alone, so that
-the fast view carries the fast clock-to-output.
-
-The three test nets ``tst_scan_mode``, ``tst_scan_en`` and ``tst_mbist_mode``
-are static. The tile holds them by case analysis in each mode, as given in
-the Lenham-DBP test note, section 3, and drives them from its test
-controller without registers between.
-
-5 Function at the tile
-======================
 
 Each home node has one block. The block decodes the low 12 bits of the
 AHB-Lite address, and the crossbar decodes the rest. The address
