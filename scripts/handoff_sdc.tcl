@@ -51,11 +51,13 @@ set no_drivers [dict get $options --no-drivers]
 set recorded {
     set_units create_clock create_generated_clock set_clock_uncertainty
     set_clock_latency set_clock_transition set_propagated_clock
-    set_timing_derate set_case_analysis set_driving_cell set_load
-    set_input_delay set_output_delay set_input_transition
-    set_false_path set_multicycle_path set_max_delay set_min_delay
-    set_clock_groups set_disable_timing set_max_transition set_max_fanout
-    set_max_capacitance group_path
+    set_clock_gating_check set_clock_sense set_sense set_ideal_network
+    set_timing_derate set_case_analysis set_logic_zero set_logic_one
+    set_driving_cell set_drive set_load set_input_delay set_output_delay
+    set_input_transition set_false_path set_multicycle_path set_max_delay
+    set_min_delay set_clock_groups set_disable_timing set_min_pulse_width
+    set_max_time_borrow set_max_transition set_max_fanout set_max_capacitance
+    group_path
 }
 set queries {
     get_ports get_pins get_cells get_nets get_clocks get_lib_cells
@@ -81,8 +83,11 @@ if {[dict get $options --reference] ne ""} {
 # ------------------------------------------------------------------------------
 # A plain word needs no quoting in Tcl; anything else is braced.
 proc format_word {word} {
-    if {[regexp {^\x01(.*)\x02$} $word -> inner]} {
+    if {[regexp {^\x01([^\x01\x02]*)\x02$} $word -> inner]} {
         return "\[$inner\]"
+    }
+    if {[regexp {[\x01\x02]} $word]} {
+        error "handoff_sdc: an object query used as a list or string ('[string map {\x01 \[ \x02 \]} $word]')"
     }
     if {[regexp {^[-A-Za-z0-9_.:/*+=]+$} $word]} {
         return $word
