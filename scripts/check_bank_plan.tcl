@@ -66,6 +66,12 @@ set utilization [expr {$used / ($die_width * $die_height)}]
 verdict utilization [expr {abs($utilization - $plan(utilization)) <= $plan(utilization_band)}] \
     [format "%.1f %% against %.0f %% +- %.0f" [expr {100 * $utilization}] [expr {100 * $plan(utilization)}] [expr {100 * $plan(utilization_band)}]]
 
+# The outline is the plan's, within the die-area goal.
+set outline_ok [expr {abs($die_width - $plan(core_width_um)) < 0.001 && abs($die_height - $plan(core_height_um)) < 0.001
+                      && $die_width * $die_height <= $plan(die_area_limit_um2)}]
+verdict outline $outline_ok [format "%.3f x %.3f um (%.0f um2) against the plan's %.3f x %.3f um, at most %.0f um2" \
+    $die_width $die_height [expr {$die_width * $die_height}] $plan(core_width_um) $plan(core_height_um) $plan(die_area_limit_um2)]
+
 # ------------------------------------------------------------------------------
 # Macro columns and orientation
 # ------------------------------------------------------------------------------
@@ -204,6 +210,24 @@ foreach prefix $plan(pin_groups) {
 verdict pin_order $order_ok "groups south to north: $plan(pin_groups)"
 verdict clock_pin [expr {$clock_y ne "" && abs($clock_y - $die_height / 2.0) < 1.0}] \
     "mesh_clk at y = $clock_y um, edge middle [expr {$die_height / 2.0}] um"
+
+# Reset and wake pins, where the RTL has them, next to the clock pin
+set beside_ok [expr {$clock_y ne ""}]
+set beside_detail {}
+foreach name $plan(pins_beside_clock) {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        lappend beside_detail "$name not a port"
+        continue
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set distance [expr {abs([um [expr {([$box yMin] + [$box yMax]) / 2}]] - ($clock_y eq "" ? 0 : $clock_y))}]
+    if {$distance > 2 * $plan(pin_pitch_um) + 0.1} {
+        set beside_ok 0
+    }
+    lappend beside_detail [format "%s %.2f um from mesh_clk" $name $distance]
+}
+verdict clock_neighbours $beside_ok [join $beside_detail {; }]
 
 # ------------------------------------------------------------------------------
 # Scan chains, traced from each scan input through the netlist

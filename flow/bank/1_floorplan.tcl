@@ -48,8 +48,10 @@ proc master_size {inst} {
 }
 
 # ------------------------------------------------------------------------------
-# Core size from the cell area, with every flop counted as its scan twin
+# Cell area, with every flop counted as its scan twin
 # ------------------------------------------------------------------------------
+# The outline is fixed by the plan; the synthesized area only foretells the
+# utilization, which the report prints.
 set cell_area  0.0
 set macro_area 0.0
 
@@ -68,7 +70,12 @@ foreach inst [[block] getInsts] {
     set cell_area [expr {$cell_area + $width * $height}]
 }
 
-set core_area [expr {($cell_area + $macro_area) / $plan(utilization)}]
+# ------------------------------------------------------------------------------
+# Outline: the plan's width and height, held to the site and row grid
+# ------------------------------------------------------------------------------
+proc on_grid {value step} {
+    return [expr {abs($value / $step - round($value / $step)) < 1e-6}]
+}
 
 # The outer column sets the height: three 256x64 stacked on whole rows.
 set outer_height 0.0
@@ -76,8 +83,18 @@ foreach wrapper $plan(outer_column) {
     lassign [master_size [macro_of $wrapper]] width height
     set outer_height [expr {$outer_height + [snap_up $height $row_height]}]
 }
-set core_height $outer_height
-set core_width  [snap_up [expr {$core_area / $core_height}] $site_width]
+set core_height $plan(core_height_um)
+set core_width  $plan(core_width_um)
+
+if {abs($core_height - $outer_height) > 1e-6} {
+    error "floorplan: plan height $core_height um, outer macro column $outer_height um"
+}
+if {![on_grid $core_width $site_width] || ![on_grid $core_height $row_height]} {
+    error "floorplan: outline $core_width x $core_height um off the $site_width um site and $row_height um row grid"
+}
+if {$core_width * $core_height > $plan(die_area_limit_um2)} {
+    error "floorplan: outline [expr {$core_width * $core_height}] um2 over the goal of $plan(die_area_limit_um2) um2"
+}
 
 initialize_floorplan -die_area [list 0 0 $core_width $core_height] \
                      -core_area [list 0 0 $core_width $core_height] \
@@ -269,8 +286,11 @@ foreach prefix $plan(pin_groups) {
     incr placed_count [llength $names]
 }
 
-set south_pins [concat {*}$south_groups mesh_rst_n]
-set north_pins [concat {*}$north_groups]
+# The reset pin and the root gate's wake pin (where the RTL has it) stand
+# either side of the clock pin, beside the registers they feed.
+lassign $plan(pins_beside_clock) south_neighbour north_neighbour
+set south_pins [concat {*}$south_groups [ports_with_prefix $south_neighbour]]
+set north_pins [concat [ports_with_prefix $north_neighbour] {*}$north_groups]
 set middle     [expr {$core_height / 2.0}]
 
 # Supply straps on a layer, as {y_low y_high} in microns, widened by the
@@ -351,7 +371,7 @@ say $report "floorplan of $level"
 say $report [format "  core and die         %8.2f x %8.2f um  (%.0f um2)" $core_width $core_height [expr {$core_width * $core_height}]]
 say $report [format "  cell area, scan twins %9.1f um2" $cell_area]
 say $report [format "  macro area           %9.1f um2" $macro_area]
-say $report [format "  planned utilization  %9.1f %%" [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+say $report [format "  synthesized share    %9.1f %%  (scan-twin cells and macros; routed target %.0f %%)" [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] [expr {100.0 * $plan(utilization)}]]
 say $report [format "  utilization now      %9.1f %%  (netlist cells, taps, macros)" [expr {100.0 * $placed_area / ($core_width * $core_height)}]]
 say $report "  macros (x0 y0 x1 y1 um, orientation; gaps north south east west um)"
 foreach gap [edge_gaps $core_width $core_height] {

@@ -8,8 +8,11 @@
 # ------------------------------------------------------------------------------
 # Core and macros
 # ------------------------------------------------------------------------------
-set plan(utilization)       0.52    ;# cells, taps and macros over the core
+set plan(utilization)       0.52    ;# routed cells, taps and macros over the core
 set plan(utilization_band)  0.05    ;# placed result may differ by this much
+set plan(core_width_um)     82.404  ;# 1,526 sites: routed area at 52 % (plan section 13.2)
+set plan(core_height_um)    126.36  ;# 468 rows: the outer macro column on whole rows
+set plan(die_area_limit_um2) 10470  ;# the partition's die-area goal
 set plan(channel_um)        18.0    ;# macro column to macro column, edge to edge
 set plan(least_channel_um)  16.0    ;# narrower gaps beside macros hold no cells
 set plan(macro_halo_um)     1.0     ;# keeps cells off the macro pins, rows stay 16 um wide
@@ -25,6 +28,7 @@ set plan(pin_layers)        {M4 M6}
 set plan(pin_pitch_um)      0.384   ;# 8 M4 tracks, 6 M6 tracks
 set plan(pin_strap_keep_out_um) 0.10 ;# an M6 pin this near a supply strap moves to M4
 set plan(pin_groups)        {req_ prd_ ntc_ cfg_ bist_ tst_}    ;# south to north
+set plan(pins_beside_clock) {mesh_rst_n pwr_wake}   ;# south and north of mesh_clk: reset register, root gate enable
 set plan(signal_layers)     M2-M6   ;# M1 holds the cells' own pins and rails
 set plan(top_layer)         M6
 set plan(grid_pin_layer)    M6      ;# the top joins the bank grid from M7
