@@ -57,12 +57,15 @@ puts "cts: $port_buffers input ports buffered"
 # SRAM clock pins off the clock net
 # ------------------------------------------------------------------------------
 set sram_clock_pins {}
+# Each pin's own clock net is kept by name: behind the root gate it is the
+# gate's output, whose tree the macro must stay on.
 foreach inst [[block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach pin {clk rclk wclk} {
         set iterm [$inst findITerm $pin]
         if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
             lappend sram_clock_pins $iterm
+            set sram_clock_net($iterm) [[$iterm getNet] getName]
             $iterm disconnect
         }
     }
@@ -85,9 +88,17 @@ clock_tree_synthesis -root_buf $plan(clock_root_cell) \
 # ------------------------------------------------------------------------------
 # SRAM clock pins onto a buffer beside the nearest register leaf
 # ------------------------------------------------------------------------------
-set leaves [ungated_leaf_nets [[block] findBTerm mesh_clk]]
+# The leaf is one of the tree below the pin's own clock net.
 foreach inst [lsort -unique [lmap iterm $sram_clock_pins {$iterm getInst}]] {
     set pins [lmap iterm $sram_clock_pins {expr {[$iterm getInst] eq $inst ? $iterm : [continue]}}]
+    set roots [lsort -unique [lmap iterm $pins {set sram_clock_net($iterm)}]]
+    if {[llength $roots] != 1} {
+        error "cts: [$inst getName] has its clock pins on several nets: $roots"
+    }
+    set leaves [leaf_nets [[block] findNet [lindex $roots 0]]]
+    if {[llength $leaves] == 0} {
+        error "cts: no register leaf below [lindex $roots 0] for [$inst getName]"
+    }
     set point [pin_centre [lindex $pins 0]]
     set leaf_buffer [[[nearest_net $leaves $point] getFirstOutput] getInst]
     set feed [[$leaf_buffer findITerm A] getNet]
@@ -101,7 +112,7 @@ foreach inst [lsort -unique [lmap iterm $sram_clock_pins {$iterm getInst}]] {
     set names [lmap iterm $pins {string cat [$inst getName] / [[$iterm getMTerm] getName]}]
     insert_buffer -buffer_cell $plan(sram_clock_cell) -load_pins [get_pins $names] -location $location \
                   -buffer_name sram_clock_buffer -net_name sram_clock_net
-    puts "cts: [$inst getName] clocked by a buffer on [$feed getName], beside [$leaf_buffer getName]"
+    puts "cts: [$inst getName] clocked by a buffer on [$feed getName], beside [$leaf_buffer getName], in the tree of [lindex $roots 0]"
 }
 
 # ------------------------------------------------------------------------------
@@ -109,6 +120,79 @@ foreach inst [lsort -unique [lmap iterm $sram_clock_pins {$iterm getInst}]] {
 # ------------------------------------------------------------------------------
 read_route_constraints
 estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# SRAM clocks level with the registers
+# ------------------------------------------------------------------------------
+# A macro clock pin loads its buffer with 25 to 50 fF, so a buffer fed beside
+# a leaf clocked the macros 30 to 60 ps after the registers at SS, and every
+# macro input then needed that much hold padding on top of the macro's own
+# 50 ps. Each SRAM buffer therefore takes its input from the tree level, from
+# the leaf's feed upward, that brings its macro pins nearest the registers'
+# mean arrival at SS.
+proc scene_arrival {pin scene} {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
+    set head "(mesh_clk ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
+        error "cts: no rising clock arrival at [get_full_name $pin] in $scene"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+proc register_mean {scene macro_names} {
+    set times {}
+    dict for {pin time} [dict get [::clock_arrival::sinks mesh_clk] $scene] {
+        if {[get_full_name [$pin instance]] ni $macro_names} {
+            lappend times $time
+        }
+    }
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Nets from the buffer's own feed up to the root buffer's output.
+proc feed_levels {buffer} {
+    set levels {}
+    set net [[$buffer findITerm A] getNet]
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} break
+        lappend levels $net
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return $levels
+}
+
+proc move_input {buffer net} {
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
+}
+
+set macro_names [lmap inst [[block] getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getName] : [continue]}}]
+set mean [register_mean SS $macro_names]
+foreach iterm $sram_clock_pins {
+    set buffer [[[$iterm getNet] getFirstOutput] getInst]
+    if {[info exists balanced($buffer)]} continue
+    set balanced($buffer) 1
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+
+    set best ""
+    set tried {}
+    foreach net [feed_levels $buffer] {
+        move_input $buffer $net
+        set arrival [scene_arrival $pin SS]
+        lappend tried [format "%s %.1f" [$net getName] $arrival]
+        if {$best eq "" || abs($arrival - $mean) < abs($best_arrival - $mean)} {
+            set best $net
+            set best_arrival $arrival
+        }
+    }
+    move_input $buffer $best
+    puts [format "cts: %s clocked from %s, %.1f ps against the register mean %.1f ps at SS (tried: %s)" \
+              [$buffer getName] [$best getName] $best_arrival $mean [join $tried {, }]]
+}
 
 # ------------------------------------------------------------------------------
 # Repair: setup at SS, hold at FF

@@ -14,7 +14,7 @@ set plan(clock_cells)             {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_A
 set plan(clock_max_skew_ps)       30                   ;# sign-off holds port registers within 45 ps of the mean
 set plan(sram_clock_cell)         BUFx8_ASAP7_75t_R    ;# as the leaf buffers; keeps the SRAM clock edge under 60 ps
 set plan(port_buffer_cell)        BUFx2_ASAP7_75t_R    ;# one small buffer at each input that meets logic
-set plan(unbuffered_inputs)       {mesh_clk tst_scan_mode tst_scan_en tst_mbist_mode}   ;# the clock and the static test nets
+set plan(unbuffered_inputs)       {mesh_clk tst_scan_mode tst_scan_en}   ;# the clock and the static test nets
 set plan(route_adjustment)        0.25                 ;# a quarter of each layer kept for detours, as the kit flow does
 set plan(setup_margin_ps)         15                   ;# routes and extraction still cost some slack
 set plan(routed_setup_margin_ps)  5                    ;# extracted wires: only fill is still to come
@@ -56,10 +56,11 @@ proc is_buffer {inst} {
     return [string match BUF* [[$inst getMaster] getName]]
 }
 
-# Nets below the clock port, through buffers alone, that drive a register.
-proc ungated_leaf_nets {bterm} {
+# Nets below a clock net, through buffers alone, that drive a register: the
+# leaves of that net's tree, gated branches left out.
+proc leaf_nets {root} {
     set leaves {}
-    set queue [list [$bterm getNet]]
+    set queue [list $root]
     while {[llength $queue] > 0} {
         set net [lindex $queue 0]
         set queue [lrange $queue 1 end]
