@@ -31,9 +31,13 @@ detailed_route -output_drc $build/7_detailed_route_drc.rpt \
 # ------------------------------------------------------------------------------
 # Repair on extracted wires: setup at SS, hold at FF, each round routed again
 # ------------------------------------------------------------------------------
-# The routes of its rounds keep to the same layers as the first route.
+# The routes of its rounds keep to the same layers as the first route. Hold
+# repair pads only the ends under the margin (-hold_missed_only): padding
+# every end near it took 344 buffers (0.5 % of the area) for one end at
+# 8.9 ps, and the margin already holds the top's flat-timing loss.
 repair_routed_timing -setup_margin $plan(routed_setup_margin_ps) \
                      -hold_margin  $plan(hold_margin_ps) \
+                     -hold_args    {-hold_missed_only} \
                      -route_args [list -bottom_routing_layer M2 -top_routing_layer $plan(top_layer)]
 
 # ------------------------------------------------------------------------------
