@@ -18,7 +18,16 @@ export FLOW_THREADS
 
 LIB_BUILD     := build/lib
 BANK_BUILD    ?= build/flow/bank
+BANK_SDC      ?= constraints/dbp_bank.sdc
 TOP_BUILD     ?= build/flow/top
+
+# The bank's pictures go to doc/figures from the default build folder alone,
+# so that a trial build elsewhere leaves the committed figures alone.
+ifeq ($(BANK_BUILD),build/flow/bank)
+BANK_FIGURES  ?= doc/figures
+else
+BANK_FIGURES  ?= $(BANK_BUILD)/figures
+endif
 
 .PHONY: macro-libs macro-lib-test bank-synth top-synth bank-ci bank-place \
         bank-abstract bank-picture bank-check bank-early bank-route bank-gds \
@@ -78,10 +87,10 @@ bank-synth: $(BANK_BUILD)/synth.v
 top-synth:  $(TOP_BUILD)/synth/synth.v
 
 $(BANK_BUILD)/synth.sum: $(MACRO_LIBS) FORCE
-	$(call stamp_recipe,tools/synth.tcl scripts/cell_counts.tcl constraints/dbp_bank.sdc $(BANK_RTL) $(MACRO_LIBS))
+	$(call stamp_recipe,tools/synth.tcl scripts/cell_counts.tcl $(BANK_SDC) $(BANK_RTL) $(MACRO_LIBS))
 
 $(BANK_BUILD)/synth.v: $(BANK_BUILD)/synth.sum
-	SYNTH_FILES="$(BANK_RTL)" SYNTH_SDC=constraints/dbp_bank.sdc SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
+	SYNTH_FILES="$(BANK_RTL)" SYNTH_SDC=$(BANK_SDC) SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
 	SYNTH_THREADS=$(FLOW_THREADS) $(GATESYN) tools/synth.tcl dbp_bank $(BANK_BUILD) > $(BANK_BUILD)/synth.log 2>&1 \
 	    || { tail -30 $(BANK_BUILD)/synth.log; exit 1; }
 	tclsh scripts/cell_counts.tcl $@ | tee $(BANK_BUILD)/synth_counts.txt
@@ -99,17 +108,17 @@ $(TOP_BUILD)/synth/synth.v: $(TOP_BUILD)/synth/synth.sum
 # Bank stages
 # ------------------------------------------------------------------------------
 # Each stage reads the database of the one before and writes its own.
-BANK_ENV := FLOW_LEVEL=dbp_bank FLOW_BUILD=$(BANK_BUILD) FLOW_SDC=constraints/dbp_bank.sdc \
+BANK_ENV := FLOW_LEVEL=dbp_bank FLOW_BUILD=$(BANK_BUILD) FLOW_SDC=$(BANK_SDC) \
             FLOW_LEFS="$(MACRO_LEFS)" FLOW_LIBS="$(MACRO_LIBS)"
 
-BANK_COMMON := flow/common/setup.tcl flow/bank/plan.tcl constraints/dbp_bank.sdc $(MACRO_LIBS)
+BANK_COMMON := flow/common/setup.tcl flow/bank/plan.tcl $(BANK_SDC) $(MACRO_LIBS)
 
 # $(call bank_stage,SCRIPT,LOG,ENV): run flow/bank/SCRIPT.tcl with ENV added,
 # logging to LOG.log beside the databases.
 define bank_stage
 	$(BANK_ENV) $(3) $(LAYPNR) -exit flow/bank/$(1).tcl > $(BANK_BUILD)/$(2).log 2>&1 \
 	    || { tail -40 $(BANK_BUILD)/$(2).log; exit 1; }
-	@grep -E "^(floorplan|scan|place|cts|stage|abstract):" $(BANK_BUILD)/$(2).log || true
+	@grep -E "^(floorplan|scan|place|cts|stage|eco|abstract):" $(BANK_BUILD)/$(2).log || true
 	@! grep -E "\[WARNING STA-[0-9]+\] .* not found" $(BANK_BUILD)/$(2).log
 endef
 
@@ -167,8 +176,18 @@ $(BANK_BUILD)/7_detailed_route.sum: $(BANK_BUILD)/6_global_route.odb FORCE
 $(BANK_BUILD)/7_detailed_route.odb: $(BANK_BUILD)/7_detailed_route.sum
 	$(call bank_stage,7_detailed_route,7_detailed_route)
 
-$(BANK_BUILD)/8_final.sum: $(BANK_BUILD)/7_detailed_route.odb FORCE
-	$(call stamp_recipe,$(BANK_BUILD)/7_detailed_route.odb flow/bank/8_finish.tcl $(BANK_ROUTE_COMMON))
+# Post-route repair: one round on extracted wires, every run, even when it
+# changes nothing; it also writes the repaired netlist and SS parasitics.
+$(BANK_BUILD)/7_eco.sum: $(BANK_BUILD)/7_detailed_route.odb FORCE
+	$(call stamp_recipe,$(BANK_BUILD)/7_detailed_route.odb flow/bank/7_eco.tcl $(BANK_ROUTE_COMMON))
+
+$(BANK_BUILD)/7_eco.odb: $(BANK_BUILD)/7_eco.sum
+	$(call bank_stage,7_eco,7_eco)
+
+$(BANK_BUILD)/7_eco.v $(BANK_BUILD)/7_eco_SS.spef: $(BANK_BUILD)/7_eco.odb
+
+$(BANK_BUILD)/8_final.sum: $(BANK_BUILD)/7_eco.odb FORCE
+	$(call stamp_recipe,$(BANK_BUILD)/7_eco.odb flow/bank/8_finish.tcl $(BANK_ROUTE_COMMON))
 
 # One stage writes the final database, DEF and netlist together.
 $(BANK_BUILD)/8_final.odb: $(BANK_BUILD)/8_final.sum
@@ -221,7 +240,7 @@ $(BANK_GDS): $(BANK_BUILD)/gds.sum
 	    || { tail -20 $(BANK_BUILD)/gds.log; exit 1; }
 	@grep "^gds:" $(BANK_BUILD)/gds.log
 
-bank-gds: $(BANK_GDS) doc/figures/dbp_bank_routed.png
+bank-gds: $(BANK_GDS) $(BANK_FIGURES)/dbp_bank_routed.png
 
 # ------------------------------------------------------------------------------
 # Bank sign-off, whole, one run on the machine at a time
@@ -231,7 +250,12 @@ bank-gds: $(BANK_GDS) doc/figures/dbp_bank_routed.png
 SIGNOFF_LOCK     := build/signoff/LOCK
 BANK_SIGNOFF_OUT ?= build/signoff/dbp_bank_full
 
+# signoff/dbp_bank.toml reads build/flow/bank: a run on another folder would
+# judge the wrong layout, so it is refused.
 bank-signoff: $(BANK_BUILD)/8_final.def $(BANK_GDS)
+	@if [ "$(BANK_BUILD)" != build/flow/bank ]; then \
+	    echo "bank-signoff: signoff/dbp_bank.toml reads build/flow/bank, not $(BANK_BUILD)"; exit 1; \
+	fi
 	@mkdir -p $(dir $(SIGNOFF_LOCK))
 	@while [ -e $(SIGNOFF_LOCK) ]; do echo "bank-signoff: waiting for $(SIGNOFF_LOCK)"; sleep 60; done
 	tag="dbp_bank $$$$ $$(date -u +%FT%TZ)"; echo "$$tag" > $(SIGNOFF_LOCK); \
@@ -245,20 +269,20 @@ bank-signoff: $(BANK_BUILD)/8_final.def $(BANK_GDS)
 PICTURE_ENV := QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(MACRO_LEFS)"
 CHECK_ENV   := FLOW_LEFS="$(MACRO_LEFS)"
 
-bank-picture: doc/figures/dbp_bank_placed.png
+bank-picture: $(BANK_FIGURES)/dbp_bank_placed.png
 
-doc/figures/dbp_bank_placed.png: $(BANK_BUILD)/4_place.odb flow/bank/picture.tcl
+$(BANK_FIGURES)/dbp_bank_placed.png: $(BANK_BUILD)/4_place.odb flow/bank/picture.tcl
 	@mkdir -p $(@D)
 	$(PICTURE_ENV) PICTURE_DEF=$(BANK_BUILD)/4_place.def PICTURE_PNG=$@ \
 	    $(OPENROAD) -no_splash -exit flow/bank/picture.tcl > $(BANK_BUILD)/picture.log 2>&1 \
 	    || { tail -20 $(BANK_BUILD)/picture.log; exit 1; }
 
-bank-routed-picture: doc/figures/dbp_bank_routed.png
+bank-routed-picture: $(BANK_FIGURES)/dbp_bank_routed.png
 
 $(BANK_BUILD)/picture_routed.sum: $(BANK_BUILD)/8_final.odb FORCE
 	$(call stamp_recipe,$(BANK_BUILD)/8_final.def flow/bank/picture_routed.tcl)
 
-doc/figures/dbp_bank_routed.png: $(BANK_BUILD)/picture_routed.sum
+$(BANK_FIGURES)/dbp_bank_routed.png: $(BANK_BUILD)/picture_routed.sum
 	@mkdir -p $(@D)
 	$(PICTURE_ENV) PICTURE_DEF=$(BANK_BUILD)/8_final.def PICTURE_PNG=$@ \
 	    $(OPENROAD) -no_splash -exit flow/bank/picture_routed.tcl > $(BANK_BUILD)/picture_routed.log 2>&1 \

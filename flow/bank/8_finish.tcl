@@ -2,8 +2,8 @@
 # 8_finish.tcl : fillers, final database, DEF and netlist
 # ==============================================================================
 #
-# In: 7_detailed_route.odb   Out: 8_final.odb, 8_final.def, 8_final.v,
-#                                 8_final_report.txt, paths
+# In: 7_eco.odb   Out: 8_final.odb, 8_final.def, 8_final.v,
+#                     8_final_report.txt, paths
 #
 # Fillers close every row gap, so that the wells run unbroken from tap to
 # tap. They carry no pins but the rails and leave the routed wires alone.
@@ -12,7 +12,7 @@ source flow/common/setup.tcl
 source flow/bank/plan.tcl
 source flow/bank/route_setup.tcl
 
-read_db $build/7_detailed_route.odb
+read_db $build/7_eco.odb
 read_timing_views {SS FF}
 read_route_constraints
 
