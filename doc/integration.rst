@@ -32,7 +32,7 @@ following table.
      - Run
    * - Hand-off views
      - ``build/handoff_dev/out``
-     - ``make handoff`` at commit ``c3a7d52-dirty``
+     - ``make handoff`` at commit ``58af1fa-dirty``
    * - Layout, ``dbp_bank``
      - ``build/handoff_dev/flow/bank/8_final.def``
      - final DEF, SHA-256 ``b2bdded07152...``
@@ -622,8 +622,9 @@ table.
 
 Each bank has rails on M1 and M2 and straps on M5 and M6; its M5 straps run
 over the macros and reach their M4 rails, and its supply pins are its M6
-straps across the bank's width. The top has rails on M1 and M2, M7 straps
-that land on the banks' M6 grid, and M8 and M9 straps over the whole die.
+straps across the bank's width. The top has rails on M1 and M2 and straps on
+M5 and M6 in the spine, M7 straps that also land on the banks' M6 grid, and
+M8 and M9 straps over the whole die at the bump pitch.
 The supply pins of both abstracts are given in the following table.
 
 .. generated: supply begin
@@ -719,8 +720,8 @@ connection.
 The specification allows 3% of static drop per rail, split as 1% inside each
 bank's grid and 2% in the top's, from the bumps to each bank's pins and to
 the spine's cells, at 3 mW per 256x64 and 2 mW per 128x64 macro. The drop in
-the tile's own network up to the bumps is outside that budget. The drops of
-the release run are given in the following table.
+the tile's own network up to the bumps is outside that budget. The drops
+that the whole sign-off runs measured are given in the following table.
 
 .. generated: ir begin
 
@@ -908,13 +909,13 @@ level in func, from the whole sign-off runs, is given in the following table.
 The following figures rest on an abstract or on the SRAMs' typical-only
 views, and are estimates.
 
-- Every timing figure of the top (its slack, the block's timing models, the
-  top's insertion delay and the top budgets' use) rests on the bank's Liberty
-  abstract: the top is timed with the bank as one cell, and paths inside the
-  bank are not timed there. ``make top-flat`` times both levels flat.
+- Every timing figure of the top (its slack, the block's timing models and
+  the top's insertion delay) rests on the bank's Liberty abstract: the top is
+  timed with the bank as one cell, and paths inside the bank are not timed
+  there. ``make top-flat`` times both levels flat.
 - Every timing figure that crosses an SRAM (the bank's slack, the bank's
   models and the block's models through them) rests on the kit's typical
-  Liberty view of the SRAM, derated by 10% at SS and FF.
+  Liberty view of the SRAM, derated by 10% at every corner.
 - The static drop and power rest on a fixed macro power of 3 mW per 256x64
   and 2 mW per 128x64, not on a model of the SRAMs.
 - The assembled GDS holds no SRAM layout: DRC and LVS of the block take the
