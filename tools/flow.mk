@@ -30,7 +30,7 @@ BANK_FIGURES  ?= $(BANK_BUILD)/figures
 endif
 
 .PHONY: macro-libs macro-lib-test bank-synth top-synth bank-ci bank-place \
-        bank-abstract bank-picture bank-check bank-early bank-route bank-gds \
+        bank-abstract bank-picture bank-check bank-early bank-route bank-gds bank-gate-slack bank-gate-slack-test \
         bank-routed-picture bank-signoff FORCE
 
 FORCE:
@@ -177,7 +177,8 @@ $(BANK_BUILD)/7_detailed_route.odb: $(BANK_BUILD)/7_detailed_route.sum
 	$(call bank_stage,7_detailed_route,7_detailed_route)
 
 # Post-route repair: one round on extracted wires, every run, even when it
-# changes nothing; it also writes the repaired netlist and SS parasitics.
+# changes nothing; it writes the netlist and SS parasitics that the gate-slack
+# report reads.
 $(BANK_BUILD)/7_eco.sum: $(BANK_BUILD)/7_detailed_route.odb FORCE
 	$(call stamp_recipe,$(BANK_BUILD)/7_detailed_route.odb flow/bank/7_eco.tcl $(BANK_ROUTE_COMMON))
 
@@ -186,7 +187,47 @@ $(BANK_BUILD)/7_eco.odb: $(BANK_BUILD)/7_eco.sum
 
 $(BANK_BUILD)/7_eco.v $(BANK_BUILD)/7_eco_SS.spef: $(BANK_BUILD)/7_eco.odb
 
-$(BANK_BUILD)/8_final.sum: $(BANK_BUILD)/7_eco.odb FORCE
+# Gated-clock slack at SS in func and mbist, at every clock gate of the
+# repaired bank; it fails on a missing listed gate, a missing path or a
+# negative slack, and the finish waits for it.
+BANK_GATES ?= u_root_gate/u_icg
+GATE_ENV = GATE_NETLISTS=$(BANK_BUILD)/7_eco.v GATE_SPEFS=$(BANK_BUILD)/7_eco_SS.spef \
+           GATE_SDC=$(BANK_SDC) GATE_LIBS="$(MACRO_LIBS)" GATE_DESIGN=dbp_bank
+
+# The stamp holds the listed gates too.
+GATE_INPUTS = $(BANK_BUILD)/7_eco.v $(BANK_BUILD)/7_eco_SS.spef scripts/gate_slack.tcl $(BANK_SDC) $(MACRO_LIBS)
+
+$(BANK_BUILD)/7_eco_gate_slack.sum: $(BANK_BUILD)/7_eco.odb FORCE
+	@{ sha256sum $(GATE_INPUTS); echo "listed gates: $(BANK_GATES)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+
+$(BANK_BUILD)/7_eco_gate_slack.txt: $(BANK_BUILD)/7_eco_gate_slack.sum
+	$(GATE_ENV) GATE_GATES="$(BANK_GATES)" $(LAYPNR) -exit scripts/gate_slack.tcl > $@.log 2>&1 \
+	    || { grep "^gate_slack:" $@.log; tail -5 $@.log; exit 1; }
+	grep "^gate_slack:" $@.log > $@
+	@cat $@
+
+bank-gate-slack: $(BANK_BUILD)/7_eco_gate_slack.txt
+
+# The report must refuse the repaired netlist with the listed gates taken out.
+GATE_TEST := $(BANK_BUILD)/gate_slack_test
+
+bank-gate-slack-test: $(BANK_BUILD)/7_eco_gate_slack.txt
+	@mkdir -p $(GATE_TEST)
+	cp $(BANK_BUILD)/7_eco.v $(GATE_TEST)/no_gate.v
+	for gate in $(subst /,.,$(BANK_GATES)); do \
+	    awk -v name="\\$$gate " 'index($$0, name) {skip = 1} skip {if ($$0 ~ /\);[ \t]*$$/) skip = 0; next} {print}' \
+	        $(GATE_TEST)/no_gate.v > $(GATE_TEST)/next.v && mv $(GATE_TEST)/next.v $(GATE_TEST)/no_gate.v; \
+	done
+	@if $(GATE_ENV) GATE_NETLISTS=$(GATE_TEST)/no_gate.v GATE_GATES="$(BANK_GATES)" \
+	        $(LAYPNR) -exit scripts/gate_slack.tcl > $(GATE_TEST)/no_gate.log 2>&1; then \
+	    echo "bank-gate-slack-test: FAIL the report passed a netlist without $(BANK_GATES)"; exit 1; \
+	fi
+	@grep "^gate_slack: FAIL" $(GATE_TEST)/no_gate.log
+	@grep -q "^gate_slack: FAIL listed gate .* is not in" $(GATE_TEST)/no_gate.log
+	@echo "bank-gate-slack-test: the report refused the netlist without $(BANK_GATES)"
+
+$(BANK_BUILD)/8_final.sum: $(BANK_BUILD)/7_eco.odb $(BANK_BUILD)/7_eco_gate_slack.txt FORCE
 	$(call stamp_recipe,$(BANK_BUILD)/7_eco.odb flow/bank/8_finish.tcl $(BANK_ROUTE_COMMON))
 
 # One stage writes the final database, DEF and netlist together.
