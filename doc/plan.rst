@@ -795,11 +795,21 @@ needed, sits between the two pairs.
 13.2 Bank
 ---------
 
+The bank's outline is fixed at 82.404 x 126.36 um (10,412.6 um2), in
+``flow/bank/plan.tcl``. It is sized from the routed area, not from the
+synthesized one: placement, the clock tree, hold padding and repair add
+about 9% to the scan-swapped cell area. The figures come from one layout,
+the outline run: flow of commit ``37d9ef3`` on the RTL of commit
+``9922baf`` (before the root clock gate), ``make bank-gds bank-route
+BANK_BUILD=build/flow_dev/bank FLOW_THREADS=4 BANK_GATES=u_s2_gate/u_icg``
+with ``BANK_RTL`` naming a copy of that RTL, and the utilization read by
+``scripts/measure_utilization.tcl`` on that run's ``8_final.def``.
+
 The bank's area is derived in the following table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 20 30
+   :widths: 44 20 36
 
    * - Item
      - Area (um2)
@@ -810,27 +820,38 @@ The bank's area is derived in the following table.
    * - Two 128x64 macros
      - 561.8
      - 2 x 8.36 x 33.6
-   * - Standard cells
-     - 2,600
-     - 22,000 cells at about 0.118 um2
-   * - Core at 52% utilization
-     - 10,132
-     - (cells + macros) / 0.52
-   * - Core as drawn, 75.0 x 135.0 um
-     - 10,125
-     - 52.0% utilization; cells fill 35% of the area left by the macros
+   * - Well taps
+     - 52.3
+     - 1,795 taps, 25 um apart
+   * - Standard cells, routed
+     - 2,650.0
+     - 17,446 cells, outline run (15,271 synthesized)
+   * - Cells, taps and macros
+     - 5,370.8
+     - sum of the rows above
+   * - Core at 52%
+     - 10,328.5
+     - 5,370.8 / 0.52
+   * - Core as drawn, 82.404 x 126.36 um
+     - 10,412.6
+     - 51.58% routed in the outline run; goal at most 10,470
 
-The height is set by the outer macro column: 126.0 um of macros and 4.5 um at
-each end, 135.0 um in all, which is 500 cell rows of 0.270 um. The width
-follows from the area, 10,132 / 135.0 = 75.0 um.
+The height is set by the outer macro column: three 42.0 um macros, each on
+156 whole rows (42.12 um), 468 rows of 0.270 um, 126.36 um in all. The
+width at exactly 52% would be 10,328.5 / 126.36 = 81.74 um. The outline
+takes 82.404 um, 1,526 sites of 0.054 um, the RTL-freeze outline on the
+site grid. It leaves 43.8 um2 (0.8%) of routed area for the root clock
+gate's cells and for the spread of hold padding between layouts before the
+figure passes 52.0%. The utilization limit is read as a ceiling, so the
+routed figure is held between 51.5% and 52.0%.
 
 Five macros don't fit one column at the bank edge (3 x 42.0 + 2 x 33.6 =
-193.2 um against 135.0 um), so they stand in two columns. Rows under 14 um
+193.2 um against 126.36 um), so they stand in two columns. Rows under 14 um
 beside a macro get no well taps, so a channel that holds cells (collar
-multiplexers and about five hold buffers per macro input, against the
-macros' 50 ps hold) is at least 16 um wide, and a narrower gap holds no cells.
-The following table gives the columns across the bank of ``u_bank0``, from
-its outer (west) edge to its spine edge.
+multiplexers and hold buffers on the macro inputs) is at least 16 um wide,
+and a narrower gap holds no cells. The following table gives the columns
+across the bank of ``u_bank0``, from its outer (west) edge to its spine
+edge.
 
 .. list-table::
    :header-rows: 1
@@ -845,22 +866,24 @@ its outer (west) edge to its spine edge.
        pin edges toward the spine; the counter macro in the middle, nearest
        the request pins
    * - Channel
-     - 16.0
+     - 18.0
      - Collars and hold buffers of the outer column
    * - Sampler column
      - 8.36
      - ``u_blm_ram0``, ``u_blm_ram1``, 67.2 um together, centred beside
        ``u_ctr_ram``, pin edges toward the spine
    * - Logic
-     - 33.92
-     - Pipeline, queues, write buffers and memory-test engine; bank pins on
-       the spine edge
+     - 39.32
+     - Pipeline, queues, write buffers, memory-test engine and clock gates;
+       bank pins on the spine edge
    * - Total
-     - 75.0
+     - 82.404
      -
 
 The macro positions in the bank's own coordinates are these (um, lower-left
-corner; macros flipped so that their pin edge faces the spine).
+corner; macros flipped so that their pin edge faces the spine). Each macro
+stands on whole rows, raised onto the 0.048 um M4 track grid so that its M4
+pins lie on tracks.
 
 .. list-table::
    :header-rows: 1
@@ -872,28 +895,31 @@ corner; macros flipped so that their pin edge faces the spine).
      - Extent in y
    * - ``u_sig_ram0``
      - 0.0
-     - 4.5
-     - 4.5 to 46.5
+     - 0.0
+     - 0.0 to 42.0
    * - ``u_ctr_ram``
      - 0.0
-     - 46.5
-     - 46.5 to 88.5
+     - 42.144
+     - 42.144 to 84.144
    * - ``u_sig_ram1``
      - 0.0
-     - 88.5
-     - 88.5 to 130.5
+     - 84.24
+     - 84.24 to 126.24
    * - ``u_blm_ram0``
-     - 32.72
-     - 33.9
-     - 33.9 to 67.5
+     - 34.722
+     - 29.472
+     - 29.472 to 63.072
    * - ``u_blm_ram1``
-     - 32.72
-     - 67.5
-     - 67.5 to 101.1
+     - 34.722
+     - 63.216
+     - 63.216 to 96.816
 
-The bank has 241 pins (149 inputs, 92 outputs) on M4 and M6 along its
-135.0 um spine edge, with the ``req_`` and ``prd_`` pins at mid-height. The
-macros block M1 to M4, so the bank routes over them on M5 and M6.
+The bank has 241 pins on M4 and M6 along its 126.36 um spine edge, grouped
+from south to north as ``req_``, ``prd_``, ``ntc_``, ``cfg_``, ``bist_`` and
+``tst_``, with ``mesh_clk`` at mid-height (63.18 um), ``mesh_rst_n`` one pin
+pitch (0.384 um) south of it and the root gate's ``pwr_wake`` one pitch
+north of it. The macros block M1 to M4, so the bank routes over them on M5
+and M6.
 
 13.3 Die
 --------
