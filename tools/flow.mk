@@ -344,4 +344,4 @@ bank-check: $(BANK_BUILD)/4_place.odb
 	@echo "bank-check: the check refused the DEF with req_valid on the west edge"
 
 bank-early: $(BANK_BUILD)/4_place.odb
-	signoff run signoff/dbp_bank.toml --early $(BANK_BUILD)/4_place.def --out $(BANK_BUILD)/early
+	signoff run signoff/dbp_bank.toml -j $(FLOW_THREADS) --early $(BANK_BUILD)/4_place.def --out $(BANK_BUILD)/early
