@@ -207,12 +207,19 @@ dict for {name signature} $wires_after {
 }
 
 # The database is saved before the last extraction, which drops the router's
-# patches from the session.
+# patches from the session. The guards need parasitics, so they come after
+# the files; a fault then takes the files away again.
 save_stage 7_eco
-write_verilog $build/7_eco.v
-
-extract_parasitics -for_timing
-write_spef $build/7_eco_SS.spef
+set outputs [list $build/7_eco.odb $build/7_eco.v $build/7_eco_SS.spef]
+if {[catch {
+    write_verilog $build/7_eco.v
+    extract_parasitics -for_timing
+    write_spef $build/7_eco_SS.spef
+    guard_design 7_eco
+} fault]} {
+    file delete {*}$outputs
+    error $fault
+}
 set slack_after [slack_line]
 
 set changes [open $build/7_eco_changes.txt w]
@@ -234,4 +241,3 @@ puts "eco: after  $slack_after"
 
 report_stage 7_eco "post-route repair ($summary)" extracted
 report_tree $build/7_eco_tree.txt
-guard_design 7_eco
