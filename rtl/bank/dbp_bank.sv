@@ -47,11 +47,13 @@ module dbp_bank #(
   output logic        bist_done,
   output logic [4:0]  bist_fail,
 
+  // power
+  input  logic        pwr_wake,
+
   // test
   input  logic        tst_scan_mode,
   input  logic        tst_scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic        tst_mbist_mode,
   input  logic [7:0]  tst_scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [7:0]  tst_scan_out
@@ -67,15 +69,31 @@ module dbp_bank #(
   assign tst_scan_out = '0;
 
   // --------------------------------------------------------------------------
+  // Root clock gate
+  // --------------------------------------------------------------------------
+  // Every register and macro below runs on bank_clk; root_en_q alone sees
+  // mesh_clk. Its enable and wake terms are at the end of the module.
+  logic root_en_q;
+  logic bank_clk;
+
+  dbp_clock_gate u_root_gate (
+    .clk_in      (mesh_clk),
+    .enable      (root_en_q),
+    .test_enable (tst_scan_en),
+    .clk_out     (bank_clk)
+  );
+
+  // --------------------------------------------------------------------------
   // Reset register
   // --------------------------------------------------------------------------
   // The reset port is registered like every other partition port, so the path
   // from the top's reset port ends at this register beside the bank's pin and
   // the bank's own fan-out tree starts here. The bank's logic takes reset one
-  // cycle after the top's, well within the 4-cycle minimum.
+  // cycle after the top's, well within the 4-cycle minimum. A bank whose root
+  // gate was closed misses the first reset edge and sees the other three.
   logic reset_n_q;
 
-  always_ff @(posedge mesh_clk) begin
+  always_ff @(posedge bank_clk) begin
     reset_n_q <= mesh_rst_n;
   end
 
@@ -102,7 +120,7 @@ module dbp_bank #(
   logic        bist_mode_q;
   logic        bist_start_q;
 
-  always_ff @(posedge mesh_clk) begin
+  always_ff @(posedge bank_clk) begin
     if (!reset_n_q) begin
       req_valid_q      <= 1'b0;
       ntc_valid_q      <= 1'b0;
@@ -120,7 +138,7 @@ module dbp_bank #(
     end
   end
 
-  always_ff @(posedge mesh_clk) begin
+  always_ff @(posedge bank_clk) begin
     req_sig_q      <= req_sig;
     req_tag_q      <= req_tag;
     req_key_q      <= req_key;
@@ -143,7 +161,7 @@ module dbp_bank #(
   logic [7:0] init_row_q;
   logic       init_done_q;
 
-  always_ff @(posedge mesh_clk) begin
+  always_ff @(posedge bank_clk) begin
     if (!reset_n_q) begin
       init_active_q <= 1'b0;
       init_row_q    <= '0;
@@ -178,7 +196,7 @@ module dbp_bank #(
   logic        s2_clk;
   logic        s3_clk;
 
-  always_ff @(posedge mesh_clk) begin
+  always_ff @(posedge bank_clk) begin
     if (!reset_n_q) begin
       s2_valid_q <= 1'b0;
       s3_valid_q <= 1'b0;
@@ -189,14 +207,14 @@ module dbp_bank #(
   end
 
   dbp_clock_gate u_s2_gate (
-    .clk_in      (mesh_clk),
+    .clk_in      (bank_clk),
     .enable      (req_valid_q),
     .test_enable (tst_scan_en),
     .clk_out     (s2_clk)
   );
 
   dbp_clock_gate u_s3_gate (
-    .clk_in      (mesh_clk),
+    .clk_in      (bank_clk),
     .enable      (s2_valid_q),
     .test_enable (tst_scan_en),
     .clk_out     (s3_clk)
@@ -229,7 +247,7 @@ module dbp_bank #(
     .DEPTH (UPD_DEPTH),
     .WIDTH (NOTICE_W)
   ) u_notice_queue (
-    .mesh_clk   (mesh_clk),
+    .mesh_clk   (bank_clk),
     .mesh_rst_n (reset_n_q),
     .push       (ntc_valid_q),
     .push_data  ({ntc_evict_q, ntc_sig_q, ntc_entry_q, ntc_key_q}),
@@ -280,6 +298,7 @@ module dbp_bank #(
   logic        ctr_wait_long;
   logic        blm_wait_long;
   logic        ctr_idle;
+  logic        ctr_aging;
   logic        sig_idle;
   logic        blm_idle;
 
@@ -294,7 +313,7 @@ module dbp_bank #(
   logic [63:0] blm_dbg_data;
 
   dbp_signature_engine u_signature_engine (
-    .mesh_clk      (mesh_clk),
+    .mesh_clk      (bank_clk),
     .mesh_rst_n    (reset_n_q),
     .head_valid    (head_valid),
     .head_evict    (head_evict),
@@ -324,7 +343,7 @@ module dbp_bank #(
   );
 
   dbp_sampler u_sampler (
-    .mesh_clk    (mesh_clk),
+    .mesh_clk    (bank_clk),
     .mesh_rst_n  (reset_n_q),
     .req_valid_q (req_valid_q),
     .req_key_q   (req_key_q),
@@ -356,7 +375,7 @@ module dbp_bank #(
   );
 
   dbp_counter_engine u_counter_engine (
-    .mesh_clk    (mesh_clk),
+    .mesh_clk    (bank_clk),
     .mesh_rst_n  (reset_n_q),
     .req_valid_q (req_valid_q),
     .req_row     (req_sig_q[11:4]),
@@ -382,6 +401,7 @@ module dbp_bank #(
     .ram_rd_q    (ctr_rd_q),
     .wait_long   (ctr_wait_long),
     .idle        (ctr_idle),
+    .aging       (ctr_aging),
     .tst_scan_en (tst_scan_en)
   );
 
@@ -407,7 +427,7 @@ module dbp_bank #(
     end
   end
 
-  always_ff @(posedge mesh_clk) begin
+  always_ff @(posedge bank_clk) begin
     if (!reset_n_q) begin
       prd_valid_q <= 1'b0;
     end else begin
@@ -415,7 +435,7 @@ module dbp_bank #(
     end
   end
 
-  always_ff @(posedge mesh_clk) begin
+  always_ff @(posedge bank_clk) begin
     prd_tag_q  <= s3_tag_q;
     prd_code_q <= code;
   end
@@ -433,9 +453,10 @@ module dbp_bank #(
   logic [7:0]  mb_addr;
   logic [63:0] mb_wdata;
   logic [63:0] mb_wmask;
+  logic        mb_idle;
 
   dbp_single_port_ram u_ctr_ram (
-    .mesh_clk      (mesh_clk),
+    .mesh_clk      (bank_clk),
     .mesh_rst_n    (reset_n_q),
     .func_enable   (ctr_enable),
     .func_write    (ctr_write),
@@ -452,7 +473,7 @@ module dbp_bank #(
   );
 
   dbp_single_port_ram u_sig_ram0 (
-    .mesh_clk      (mesh_clk),
+    .mesh_clk      (bank_clk),
     .mesh_rst_n    (reset_n_q),
     .func_enable   (sig_enable[0]),
     .func_write    (sig_write[0]),
@@ -469,7 +490,7 @@ module dbp_bank #(
   );
 
   dbp_single_port_ram u_sig_ram1 (
-    .mesh_clk      (mesh_clk),
+    .mesh_clk      (bank_clk),
     .mesh_rst_n    (reset_n_q),
     .func_enable   (sig_enable[1]),
     .func_write    (sig_write[1]),
@@ -486,7 +507,7 @@ module dbp_bank #(
   );
 
   dbp_two_port_ram u_blm_ram0 (
-    .mesh_clk      (mesh_clk),
+    .mesh_clk      (bank_clk),
     .mesh_rst_n    (reset_n_q),
     .func_read     (blm_read[0]),
     .func_raddr    (blm_raddr),
@@ -506,7 +527,7 @@ module dbp_bank #(
   );
 
   dbp_two_port_ram u_blm_ram1 (
-    .mesh_clk      (mesh_clk),
+    .mesh_clk      (bank_clk),
     .mesh_rst_n    (reset_n_q),
     .func_read     (blm_read[1]),
     .func_raddr    (blm_raddr),
@@ -526,12 +547,13 @@ module dbp_bank #(
   );
 
   dbp_mbist u_mbist (
-    .mesh_clk     (mesh_clk),
+    .mesh_clk     (bank_clk),
     .mesh_rst_n   (reset_n_q),
     .bist_mode_q  (bist_mode_q),
     .bist_start_q (bist_start_q),
     .bist_done    (bist_done),
     .bist_fail    (bist_fail),
+    .idle         (mb_idle),
     .ram_enable   (mb_ram_enable),
     .rf_enable    (mb_rf_enable),
     .ram_write    (mb_write),
@@ -581,7 +603,7 @@ module dbp_bank #(
   assign rd_now        = cfg_rd_valid_q && !ctr_dbg_start && !sig_dbg_start && !blm_dbg_start;
   assign rd_now_data   = rd_debug ? macro_rd_q : {32'd0, event_value};
 
-  always_ff @(posedge mesh_clk) begin
+  always_ff @(posedge bank_clk) begin
     if (!reset_n_q) begin
       cfg_rd_done_q <= 1'b0;
     end else begin
@@ -589,7 +611,7 @@ module dbp_bank #(
     end
   end
 
-  always_ff @(posedge mesh_clk) begin
+  always_ff @(posedge bank_clk) begin
     if (ctr_dbg_done) begin
       cfg_rd_data_q <= ctr_dbg_data;
     end else if (sig_dbg_done) begin
@@ -615,7 +637,7 @@ module dbp_bank #(
   logic       dec_drop_q;
   logic [8:0] event_pulse;
 
-  always_ff @(posedge mesh_clk) begin
+  always_ff @(posedge bank_clk) begin
     if (!reset_n_q) begin
       fill_pop_q      <= 1'b0;
       evict_pop_q     <= 1'b0;
@@ -642,7 +664,7 @@ module dbp_bank #(
   dbp_event_counters #(
     .COUNT (9)
   ) u_event_counters (
-    .mesh_clk    (mesh_clk),
+    .mesh_clk    (bank_clk),
     .mesh_rst_n  (reset_n_q),
     .event_pulse (event_pulse),
     .read_sel    (cfg_rd_sel_q[3:0]),
@@ -656,7 +678,7 @@ module dbp_bank #(
   logic cfg_starve_q;
   logic bist_idle_q;
 
-  always_ff @(posedge mesh_clk) begin
+  always_ff @(posedge bank_clk) begin
     if (!reset_n_q) begin
       ntc_credit_q <= 1'b0;
       cfg_starve_q <= 1'b0;
@@ -673,5 +695,62 @@ module dbp_bank #(
   assign ntc_credit = ntc_credit_q;
   assign cfg_starve = cfg_starve_q;
   assign bist_idle  = bist_idle_q;
+
+  // --------------------------------------------------------------------------
+  // Root gate enable
+  // --------------------------------------------------------------------------
+  // A gated edge k needs root_en_q set at edge k-1, so a valid pin raised at
+  // edge k is taken at k+1 only if the spine raised pwr_wake at edge k-1.
+  // Busy holds the gate open while any control flag of the bank is away from
+  // its rest value, and the clock runs one edge past the cycle in which busy
+  // falls. That edge clears the one-cycle pulses, and every control register
+  // then keeps its value: with no flag set and no valid pin, D equals Q.
+  // Data registers may stop anywhere, since each is read only under a valid
+  // flag that is loaded at the same edge.
+  logic busy;
+  logic wake;
+
+  assign busy = req_valid_q
+             || ntc_valid_q
+             || cfg_init_start_q
+             || cfg_rd_valid_q
+             || bist_mode_q
+             || bist_start_q
+             || s2_valid_q
+             || s3_valid_q
+             || prd_valid_q
+             || head_valid
+             || init_active_q
+             || cfg_rd_done_q
+             || ntc_credit_q
+             || fill_pop_q
+             || evict_pop_q
+             || evict_invalid_q
+             || dec_drop_q
+             || !ctr_idle
+             || ctr_aging
+             || ctr_wait_long
+             || !sig_idle
+             || !blm_idle
+             || blm_wait_long
+             || cfg_starve_q
+             || !mb_idle
+             || !bist_idle_q;
+
+  assign wake = pwr_wake
+             || req_valid
+             || ntc_valid
+             || cfg_rd_valid
+             || cfg_init_start
+             || bist_mode
+             || bist_start;
+
+  always_ff @(posedge mesh_clk) begin
+    if (!mesh_rst_n) begin
+      root_en_q <= 1'b1;
+    end else begin
+      root_en_q <= wake || busy;
+    end
+  end
 
 endmodule

@@ -44,6 +44,7 @@ module dbp_counter_engine #(
   // status
   output logic        wait_long,
   output logic        idle,
+  output logic        aging,
 
   // test
   input  logic        tst_scan_en
@@ -567,5 +568,13 @@ module dbp_counter_engine #(
 
   assign idle = !op_valid_q && !rt1_valid_q && !rt2_valid_q && !dec_valid_q && !dbg_pend_q &&
                 incq_count_q == 3'd0 && !(|wb_dirty_q) && !(|wb_inop_q) && !(|wb_resv_q);
+
+  // ages still counting after a write-back
+  always_comb begin
+    aging = 1'b0;
+    for (int i = 0; i < WB_DEPTH; i++) begin
+      aging = aging | (wb_age_q[i] != 2'd3);
+    end
+  end
 
 endmodule

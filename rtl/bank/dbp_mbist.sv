@@ -10,6 +10,7 @@ module dbp_mbist (
   input  logic        bist_start_q,
   output logic        bist_done,
   output logic [4:0]  bist_fail,
+  output logic        idle,
 
   // access to all five collars
   output logic        ram_enable,
@@ -209,6 +210,9 @@ module dbp_mbist (
     mismatch[3] = exp2_rf_q  && blm0_rd_q != exp2_data_q;
     mismatch[4] = exp2_rf_q  && blm1_rd_q != exp2_data_q;
   end
+
+  // no access or comparison in flight
+  assign idle = state_q == ST_IDLE && !ram_enable && !rf_enable && !exp1_valid_q && !exp2_valid_q;
 
   always_ff @(posedge mesh_clk) begin
     if (!mesh_rst_n) begin

@@ -99,6 +99,7 @@ module lenham_dbp #(
   logic [3:0]       bank_bist_idle;
   logic [3:0]       bank_bist_done;
   logic [3:0][4:0]  bank_bist_fail;
+  logic [3:0]       bank_pwr_wake;
 
   logic             traffic_open;
   logic             credit_grant;
@@ -244,6 +245,9 @@ module lenham_dbp #(
   // ---------------------------------------------------------------------------
   // Banks
   // ---------------------------------------------------------------------------
+  // Root gates held open until the spine's wake registers drive them
+  assign bank_pwr_wake = 4'b1111;
+
   dbp_bank u_bank0 (
     .mesh_clk       (mesh_clk),
     .mesh_rst_n     (mesh_rst_n),
@@ -277,9 +281,9 @@ module lenham_dbp #(
     .bist_idle      (bank_bist_idle[0]),
     .bist_done      (bank_bist_done[0]),
     .bist_fail      (bank_bist_fail[0]),
+    .pwr_wake       (bank_pwr_wake[0]),
     .tst_scan_mode  (tst_scan_mode),
     .tst_scan_en    (tst_scan_en),
-    .tst_mbist_mode (tst_mbist_mode),
     .tst_scan_in    (tst_scan_in[15:8]),
     .tst_scan_out   (tst_scan_out[15:8])
   );
@@ -317,9 +321,9 @@ module lenham_dbp #(
     .bist_idle      (bank_bist_idle[1]),
     .bist_done      (bank_bist_done[1]),
     .bist_fail      (bank_bist_fail[1]),
+    .pwr_wake       (bank_pwr_wake[1]),
     .tst_scan_mode  (tst_scan_mode),
     .tst_scan_en    (tst_scan_en),
-    .tst_mbist_mode (tst_mbist_mode),
     .tst_scan_in    (tst_scan_in[23:16]),
     .tst_scan_out   (tst_scan_out[23:16])
   );
@@ -357,9 +361,9 @@ module lenham_dbp #(
     .bist_idle      (bank_bist_idle[2]),
     .bist_done      (bank_bist_done[2]),
     .bist_fail      (bank_bist_fail[2]),
+    .pwr_wake       (bank_pwr_wake[2]),
     .tst_scan_mode  (tst_scan_mode),
     .tst_scan_en    (tst_scan_en),
-    .tst_mbist_mode (tst_mbist_mode),
     .tst_scan_in    (tst_scan_in[31:24]),
     .tst_scan_out   (tst_scan_out[31:24])
   );
@@ -397,9 +401,9 @@ module lenham_dbp #(
     .bist_idle      (bank_bist_idle[3]),
     .bist_done      (bank_bist_done[3]),
     .bist_fail      (bank_bist_fail[3]),
+    .pwr_wake       (bank_pwr_wake[3]),
     .tst_scan_mode  (tst_scan_mode),
     .tst_scan_en    (tst_scan_en),
-    .tst_mbist_mode (tst_mbist_mode),
     .tst_scan_in    (tst_scan_in[39:32]),
     .tst_scan_out   (tst_scan_out[39:32])
   );
