@@ -42,20 +42,16 @@ set_timing_derate -late  1.10 -cell_delay $typical_only_macros
 # ------------------------------------------------------------------------------
 # Test mode pins
 # ------------------------------------------------------------------------------
-# The three mode pins are static test nets that the tile holds for the whole
+# The two scan pins are static test nets that the tile holds for the whole
 # mode, so each mode is timed with them constant.
 set scan_mode  [dict get {func 0 shift 1 mbist 0} $mode]
 set scan_en    [dict get {func 0 shift 1 mbist 0} $mode]
-set mbist_mode [dict get {func 0 shift 0 mbist 1} $mode]
 
 # Macro enable hold-off in the collars
 set_case_analysis $scan_mode  [get_ports tst_scan_mode]
 
 # Scan flop selects, ICG test enables and the macro enable hold-off
 set_case_analysis $scan_en    [get_ports tst_scan_en]
-
-# Memory test pin of the tile, held for the whole memory test
-set_case_analysis $mbist_mode [get_ports tst_mbist_mode]
 
 # ------------------------------------------------------------------------------
 # Drivers and loads
@@ -75,8 +71,8 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival mesh_clk]
 
-# Spine inputs: requests, notices, configuration, memory test and reset
-set spine_inputs [get_ports {mesh_rst_n
+# Spine inputs: requests, notices, configuration, memory test, wake and reset
+set spine_inputs [get_ports {mesh_rst_n pwr_wake
                              req_valid req_sig[*] req_tag[*] req_key[*]
                              ntc_valid ntc_evict ntc_sig[*] ntc_entry[*] ntc_key[*]
                              cfg_enable cfg_dead_thr[*] cfg_live_thr[*] cfg_gen_size[*]

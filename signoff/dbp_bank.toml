@@ -39,7 +39,7 @@ model = ["tb/macros/fakeregfile_128x64.sv"]
 # ------------------------------------------------------------------------------
 # Spine inputs, the reset with them
 [[timing.port]]
-name     = ["mesh_rst_n", "req_valid", "req_sig", "req_tag", "req_key",
+name     = ["mesh_rst_n", "pwr_wake", "req_valid", "req_sig", "req_tag", "req_key",
             "ntc_valid", "ntc_evict", "ntc_sig", "ntc_entry", "ntc_key",
             "cfg_enable", "cfg_dead_thr", "cfg_live_thr", "cfg_gen_size",
             "cfg_init_start", "cfg_rd_valid", "cfg_rd_sel", "cfg_rd_row",
@@ -80,14 +80,6 @@ hold   = { tst_scan_en = 0, tst_scan_mode = 0 }
 ports  = ["tst_scan_in", "tst_scan_out"]
 stage  = "layout"
 reason = "flip-flops become scan flip-flops and 8 chains are stitched by location after global placement; the RTL ties the scan outputs low"
-
-# ------------------------------------------------------------------------------
-# Netlist structure
-# ------------------------------------------------------------------------------
-[[allow]]
-what   = "unread_input"
-names  = ["tst_mbist_mode"]
-reason = "the bank's collars follow the registered bist_mode from the top; the tile's pin stays on the bank so that all three static test nets reach every partition alike"
 
 # ------------------------------------------------------------------------------
 # Files: synthesis, the routed and filled bank, its GDS (make bank-gds); the
