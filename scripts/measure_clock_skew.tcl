@@ -6,7 +6,7 @@
 #   MEASURE_LIBS     the corner's kit Liberty and the SRAM views
 #   MEASURE_BANK     whole sign-off run of dbp_bank (layout/final.v, parasitics/CORNER.spef)
 #   MEASURE_TOP      the same of lenham_dbp; unset: the bank alone
-#   sta -no_init -exit scripts/measure_clock_skew.tcl
+#   run by the timer (tools/measure.mk)
 #
 # Clock arrival (insertion delay, from the mesh_clk port, propagated, with
 # the level's SDC in func and its OCV derates taken off, so that the figure
@@ -14,6 +14,10 @@
 # by group: top registers, bank registers, SRAM clock pins. The skew is the
 # spread over all sinks of all groups. Limit 45 ps: 5 % of the 909 ps
 # period, sign-off's bound for ASAP7 registers.
+#
+# With the top, insertion is also given by level: the top's tree from the
+# port to each bank's clock pin (the first cell input behind it), and the
+# bank's own tree from there to its registers and SRAM clock pins.
 
 set limit_ps   45.0
 set corner     $::env(MEASURE_CORNER)
@@ -132,6 +136,40 @@ foreach group {top bank sram} {
     set all_low  [expr {min($all_low, $low($group))}]
     set all_high [expr {max($all_high, $high($group))}]
 }
+# ------------------------------------------------------------------------------
+# Insertion by level
+# ------------------------------------------------------------------------------
+# A bank's clock pin is hierarchical in the flat netlist: its arrival is that
+# at the cell inputs on the bank's own clock net.
+if {[info exists ::env(MEASURE_TOP)]} {
+    foreach bank $banks {
+        set pin_ps {}
+        foreach pin [get_pins -quiet -of_objects [get_nets -quiet $bank/mesh_clk]] {
+            if {[get_property $pin direction] ne "input"} continue
+            set ps [get_property $pin arrival_max_rise]
+            if {[string is double -strict $ps] && $ps > -1e9} { lappend pin_ps $ps }
+        }
+        if {![llength $pin_ps]} { fail "no clock arrival behind $bank/mesh_clk" }
+        set entry [tcl::mathfunc::min {*}$pin_ps]
+
+        set own [dict create bank {} sram {}]
+        dict for {name pin} $sinks {
+            if {![string match $bank/* $name]} continue
+            dict lappend own [group_of $pin] [expr {[get_property $pin arrival_max_rise] - $entry}]
+        }
+        set line [format "INFO %s level %s: top tree to the clock pin %.1f ps" $corner $bank $entry]
+        foreach group {bank sram} {
+            set times [dict get $own $group]
+            if {![llength $times]} { fail "no $group sink in $bank" }
+            append line [format ", bank tree to %s %.1f to %.1f ps (mean %.1f)" \
+                             [expr {$group eq "bank" ? "registers" : "SRAM clock pins"}] \
+                             [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+                             [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+        }
+        puts $line
+    }
+}
+
 set skew    [expr {$all_high - $all_low}]
 set verdict [expr {$skew <= $limit_ps ? "PASS" : "FAIL"}]
 puts [format "MEASURE clock_skew_%s %.1f ps %g %s" $corner $skew $limit_ps $verdict]

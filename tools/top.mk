@@ -31,6 +31,16 @@ TOP_BANK_LIB_FF ?= $(TOP_BANK_LIB:_SS.lib=_FF.lib)
 TOP_BANK_GDS    ?= $(BANK_BUILD)/dbp_bank.gds
 TOP_BANK_LIBS   := $(TOP_BANK_LIB) $(TOP_BANK_LIB_TT) $(TOP_BANK_LIB_FF)
 
+# The bank's routed database, timed alone for its clock insertion
+TOP_BANK_ODB    ?= $(BANK_BUILD)/8_final.odb
+TOP_BANK_SDC    := constraints/dbp_bank.sdc
+TOP_CLOCK       := $(TOP_BUILD)/bank_clock
+TOP_TREE_LIBS   := $(TOP_CLOCK)/dbp_bank_tree_SS.lib $(TOP_CLOCK)/dbp_bank_tree_FF.lib
+
+# Pictures: the committed figures; a trial run names its own
+TOP_PLACED_PNG ?= doc/figures/lenham_dbp_placed.png
+TOP_ROUTED_PNG ?= doc/figures/lenham_dbp_routed.png
+
 TOP_SDC      := constraints/lenham_dbp.sdc
 TOP_SETUP    := flow/top/setup.tcl
 TOP_ROUTE     = $(TOP_SETUP) flow/top/route_setup.tcl $(TOP_SDC) $(TOP_BANK_LIBS) $(call top_libs,SS) $(call top_libs,FF)
@@ -52,11 +62,12 @@ TOP_ENV = TOP_BUILD=$(TOP_BUILD) \
           BANK_LIB_TT=$(TOP_BANK_LIB_TT) \
           BANK_LIB_FF=$(TOP_BANK_LIB_FF)
 
-# $(call top_stage,NAME): run flow/top/NAME.tcl, its log in logs/NAME.log
+# $(call top_stage,NAME,ENV): run flow/top/NAME.tcl with ENV added, its log
+# in logs/NAME.log
 define top_stage
 	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
 	@echo "top: $(1)"
-	@$(TOP_ENV) $(LAYPNR) -threads $(TOP_THREADS) -no_splash -exit flow/top/$(1).tcl \
+	@$(TOP_ENV) $(2) $(LAYPNR) -threads $(TOP_THREADS) -no_splash -exit flow/top/$(1).tcl \
 	    > $(TOP_BUILD)/logs/$(1).log 2>&1 || { tail -30 $(TOP_BUILD)/logs/$(1).log; exit 1; }
 endef
 
@@ -100,20 +111,40 @@ top-place: $(TOP_BUILD)/4_place.odb
 # ------------------------------------------------------------------------------
 top-picture: $(TOP_BUILD)/4_place.odb
 	QT_QPA_PLATFORM=offscreen BANK_LEF=$(TOP_BANK_LEF) \
-	PICTURE_DEF=$(TOP_BUILD)/4_place.def PICTURE_PNG=doc/figures/lenham_dbp_placed.png \
+	PICTURE_DEF=$(TOP_BUILD)/4_place.def PICTURE_PNG=$(TOP_PLACED_PNG) \
 	$(OPENROAD) -no_splash -exit flow/top/picture.tcl > $(TOP_BUILD)/logs/picture.log 2>&1
 
 top-early: $(TOP_BUILD)/4_place.odb
 	signoff run -j $(TOP_THREADS) signoff/lenham_dbp.toml --early $(TOP_BUILD)/4_place.def --out $(TOP_BUILD)/early
 
 # ------------------------------------------------------------------------------
+# Bank clock: insertion on the bank's routed database, tree views
+# ------------------------------------------------------------------------------
+# One session a corner; the slow one also writes the bank's netlist and
+# parasitics for the flat clock measurement.
+TOP_CLOCK_IN = flow/top/bank_clock.tcl $(TOP_BANK_ODB) $(TOP_BANK_SDC) $(TOP_BANK_LIB) $(TOP_BANK_LIB_FF) \
+               $(MACRO_LIBS) $(call top_libs,SS) $(call top_libs,FF)
+
+$(TOP_CLOCK)/clock.sum: FORCE
+	$(call stamp_recipe,$(TOP_CLOCK_IN))
+
+$(TOP_CLOCK)/dbp_bank_tree_%.lib: $(TOP_CLOCK)/clock.sum
+	@mkdir -p $(TOP_BUILD)/logs
+	@echo "top: bank clock $*"
+	@$(TOP_ENV) CLOCK_CORNER=$* CLOCK_OUT=$(TOP_CLOCK) BANK_ODB=$(TOP_BANK_ODB) BANK_SDC=$(TOP_BANK_SDC) \
+	    $(LAYPNR) -threads $(TOP_THREADS) -no_splash -exit flow/top/bank_clock.tcl \
+	    > $(TOP_BUILD)/logs/bank_clock_$*.log 2>&1 || { tail -30 $(TOP_BUILD)/logs/bank_clock_$*.log; exit 1; }
+	@grep "^bank_clock:" $(TOP_BUILD)/logs/bank_clock_$*.log
+
+# ------------------------------------------------------------------------------
 # Route stages: clock tree, global route, detailed route, finish
 # ------------------------------------------------------------------------------
-$(TOP_BUILD)/5_cts.sum: $(TOP_BUILD)/4_place.odb FORCE
-	$(call stamp_recipe,$(TOP_BUILD)/4_place.odb flow/top/5_cts.tcl $(TOP_ROUTE))
+# The tree builder reads the bank's tree views, the later stages its views.
+$(TOP_BUILD)/5_cts.sum: $(TOP_BUILD)/4_place.odb $(TOP_TREE_LIBS) FORCE
+	$(call stamp_recipe,$(TOP_BUILD)/4_place.odb flow/top/5_cts.tcl $(TOP_TREE_LIBS) $(TOP_ROUTE))
 
 $(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/5_cts.sum
-	$(call top_stage,5_cts)
+	$(call top_stage,5_cts,BANK_LIB_SS=$(TOP_CLOCK)/dbp_bank_tree_SS.lib BANK_LIB_FF=$(TOP_CLOCK)/dbp_bank_tree_FF.lib)
 
 $(TOP_BUILD)/6_global_route.sum: $(TOP_BUILD)/5_cts.odb FORCE
 	$(call stamp_recipe,$(TOP_BUILD)/5_cts.odb flow/top/6_global_route.tcl $(TOP_ROUTE))
@@ -160,17 +191,17 @@ $(TOP_GDS): $(TOP_BUILD)/gds.sum
 	    --out $@ > $(TOP_BUILD)/logs/9_gds.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/9_gds.log; exit 1; }
 	@grep "^gds:" $(TOP_BUILD)/logs/9_gds.log
 
-top-gds: $(TOP_GDS) doc/figures/lenham_dbp_routed.png
+top-gds: $(TOP_GDS) $(TOP_ROUTED_PNG)
 
 # ------------------------------------------------------------------------------
 # Routed picture
 # ------------------------------------------------------------------------------
-top-routed-picture: doc/figures/lenham_dbp_routed.png
+top-routed-picture: $(TOP_ROUTED_PNG)
 
 $(TOP_BUILD)/picture_routed.sum: $(TOP_BUILD)/8_final.odb FORCE
 	$(call stamp_recipe,$(TOP_BUILD)/8_final.def flow/top/picture_routed.tcl $(TOP_BANK_LEF))
 
-doc/figures/lenham_dbp_routed.png: $(TOP_BUILD)/picture_routed.sum
+$(TOP_ROUTED_PNG): $(TOP_BUILD)/picture_routed.sum
 	QT_QPA_PLATFORM=offscreen BANK_LEF=$(TOP_BANK_LEF) \
 	PICTURE_DEF=$(TOP_BUILD)/8_final.def PICTURE_PNG=$@ \
 	$(OPENROAD) -no_splash -exit flow/top/picture_routed.tcl > $(TOP_BUILD)/logs/picture_routed.log 2>&1 \

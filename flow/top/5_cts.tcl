@@ -2,12 +2,17 @@
 # 5_cts.tcl : clock tree to the top's registers and the banks, repair
 # ==============================================================================
 #
-# In: 4_place.odb   Out: 5_cts.odb, reports/5_cts*.txt
+# In: 4_place.odb, bank_clock/dbp_bank_tree_{SS,FF}.lib
+# Out: 5_cts.odb, reports/5_cts*.txt
 #
-# The banks' clock pins are sinks of the tree. Each bank's view gives its own
-# tree's insertion delay (max_clock_tree_path), and the tree balances the
-# bank pins against it, so that the bank's registers and the spine's switch
-# together.
+# The banks' clock pins are sinks of the tree, balanced by the insertion
+# that the bank's timing view gives at its clock pin (max_clock_tree_path).
+# The bank's own view gives there its latest sink, an SRAM clock pin; this
+# stage reads instead the tree views of bank_clock.tcl, which give the mean
+# insertion at the bank's registers and SRAM clock pins, measured on the
+# bank's routed database. The spine's registers then switch with the bank's
+# on average. The tree views differ from the bank's views in those two
+# tables alone.
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/route_setup.tcl
@@ -32,37 +37,6 @@ clock_tree_synthesis -root_buf $route(clock_root_cell) \
                      -no_inverters \
                      -max_skew $route(clock_max_skew_ps) \
                      -apply_ndr none
-
-# ------------------------------------------------------------------------------
-# Useful skew: a later clock for the AHB read data register
-# ------------------------------------------------------------------------------
-# Its D input is the register decode of ahb_haddr, which arrives 500 ps after
-# the mean clock and, behind its port buffer, misses setup at SS by about
-# 10 ps; its Q output to ahb_hrdata keeps 100 ps. One buffer on each leaf
-# net clocks those registers about 46 ps after the mean at SS, past the 45 ps
-# that sign-off allows a port register, so sign-off lists them under
-# [[timing.offset]]. The buffers keep their size.
-set late_pins [dict create]
-foreach inst [[block] getInsts] {
-    foreach pattern $route(late_registers) {
-        if {[string match $pattern [$inst getName]]} {
-            set clock_pin [$inst findITerm CLK]
-            dict lappend late_pins [[$clock_pin getNet] getName] [$inst getName]/CLK
-        }
-    }
-}
-if {[dict size $late_pins] == 0} {
-    error "5_cts: no register matches $route(late_registers)"
-}
-set index 0
-dict for {net pins} $late_pins {
-    set buffer [insert_buffer -buffer_cell $route(late_clock_cell) -load_pins [get_pins $pins] \
-                              -buffer_name late_clock_$index -net_name late_clock_net_$index]
-    set_dont_touch $buffer
-    puts "cts: [llength $pins] pins of $net behind [get_full_name $buffer]"
-    incr index
-}
-detailed_placement
 
 # ------------------------------------------------------------------------------
 # Constraints again: port budgets from the mean arrival of the tree

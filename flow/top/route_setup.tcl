@@ -20,8 +20,6 @@ set route(hold_margin_ps)    10                    ;# flat timing reads hold acr
 set route(slew_margin)       20                    ;# percent of each slew limit kept for routed wires
 set route(cap_margin)        20                    ;# percent of each load limit kept for routed wires
 set route(adjustment)        0.25                  ;# a quarter of each layer kept for detours, as the kit flow does
-set route(late_registers)    {u_regs.hrdata_q*}    ;# AHB read data: decoded from the 500 ps address in its cycle; its output keeps 100 ps at SS
-set route(late_clock_cell)   BUFx4_ASAP7_75t_R     ;# 46 ps at SS on the route, with its leaf wire (BUFx2 gave 44)
 set route(filler_cells)      {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}   ;# each Vt's rows take their own; no decaps, which may touch routed M1
 
 # ------------------------------------------------------------------------------
