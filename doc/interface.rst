@@ -486,24 +486,61 @@ zero-wait OKAY. A valid transfer gets a two-cycle ERROR response when
 address whose ``ahb_haddr[1:0]`` is not 0 is not in the map. A write to a
 read-only register is ignored with OKAY.
 
-Every transfer has zero wait states, except reads of the ``EVENT`` registers
-and of ``DBG_DATA_LO``, which hold ``ahb_hreadyout`` low until the bank
-answers. A debug read waits for a free macro cycle of its bank, and the
-starvation guard bounds that wait.
+A read is decoded from its address registered at the end of the address
+phase, so every read has at least one wait state, and ``ahb_hrdata`` is
+loaded from registers alone. Writes have none. The map check (word size,
+mapped address) takes the address phase itself, so its ERROR response starts
+in the first data-phase cycle. The wait states of each transfer class are
+listed in the following table.
 
-The following diagrams show a zero-wait write W then read R, a read with
-wait states, and an ERROR response.
+.. list-table::
+   :header-rows: 1
+   :widths: 52 22 26
 
-=============  =======  =======  =====
-Cycle          0        1        2
-=============  =======  =======  =====
-ahb_htrans     NONSEQ   NONSEQ   IDLE
-ahb_haddr      W        R        x
-ahb_hwrite     1        0        x
-ahb_hwdata     x        dW       x
-ahb_hreadyout  1        1        1
-ahb_hrdata     x        x        dR
-=============  =======  =======  =====
+   * - Transfer
+     - Wait states
+     - Response
+   * - Write to a mapped address with ``ahb_hsize`` 3'b010
+     - 0
+     - OKAY
+   * - Read of ``ID``, ``CTRL``, ``GEN_SIZE``, ``STATUS``, ``ERR``,
+       ``ERR_COUNT``, ``MBIST_FAIL``, ``MBIST_CYCLES``, ``DBG_SEL``,
+       ``DBG_DATA_HI``, ``GUARD_COUNT``, and ``EVENT`` k = 9 (held in the
+       top)
+     - 1
+     - OKAY
+   * - Read of ``EVENT`` k = 0 to 8
+     - 5
+     - OKAY
+   * - Read of ``DBG_DATA_LO``, ``DBG_SEL.m`` = 0 to 4
+     - 9 on an idle bank, more while the bank's macro is busy
+     - OKAY
+   * - Read of ``DBG_DATA_LO``, ``DBG_SEL.m`` = 5 to 7
+     - 1 before the two-cycle ERROR
+     - ERROR
+   * - Any transfer with ``ahb_hsize`` other than 3'b010, or to an address
+       not in the map
+     - none before the two-cycle ERROR
+     - ERROR
+
+A debug read waits for a free macro cycle of its bank, and the starvation
+guard bounds that wait. A read whose address phase overlaps the data phase
+of a write returns the value that the write leaves.
+
+The following diagrams show a zero-wait write W followed by a read R of a
+register-file word, a read of a bank register whose data phase ends in cycle
+k, and an ERROR response.
+
+=============  =======  =======  =====  =====
+Cycle          0        1        2      3
+=============  =======  =======  =====  =====
+ahb_htrans     NONSEQ   NONSEQ   IDLE   IDLE
+ahb_haddr      W        R        x      x
+ahb_hwrite     1        0        x      x
+ahb_hwdata     x        dW       x      x
+ahb_hreadyout  1        1        0      1
+ahb_hrdata     x        x        x      dR
+=============  =======  =======  =====  =====
 
 =============  =======  =====  =====  =====  =====
 Cycle          0        1      ...    k      k+1

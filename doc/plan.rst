@@ -657,9 +657,10 @@ The gate tree of each level is given in the following table.
      - ``push_valid`` (``in_valid_q``)
      - yes
    * - top register gates
-     - writable registers and their bank copies, debug selection, bank read
-       selection
-     - write strobes registered from the address phase
+     - writable registers (``CTRL``, ``GEN_SIZE``, ``DBG_SEL``); their bank
+       copies; bank read selection
+     - write strobes registered from the address phase; the same strobes one
+       edge later; the read flag registered from the address phase
      - yes
    * - top memory-test gate
      - memory-test status capture and fail collection
@@ -674,7 +675,8 @@ Registers that stay clocked in idle: the top's port registers (request and
 notice address, PC, tag and index, about 120 flops), which take the pins on
 the edge of acceptance and so cannot be woken a cycle ahead; the spine's
 control state (credits, guard, ready, memory-test sequencer and pin
-synchroniser, wake registers, AHB response registers, prediction merge),
+synchroniser, wake registers, AHB address-phase and response registers,
+prediction merge),
 about 250 flops; and one flop per bank, ``root_en_q``.
 
 12.2 Bank root gate and wake-up

@@ -68,7 +68,6 @@ module lenham_regs (
   localparam logic [5:0]  WORD_DBG_HI     = 6'h0A;
   localparam logic [5:0]  WORD_GUARD      = 6'h0C;
 
-  localparam logic [3:0]  EVENT_LAST_BANK = 4'd8;
   localparam logic [3:0]  EVENT_WITHHELD  = 4'd9;
   localparam logic [2:0]  MACRO_LAST      = 3'd4;
   localparam logic [4:0]  SEL_DEBUG       = 5'd16;
@@ -86,19 +85,25 @@ module lenham_regs (
   logic [7:0]       dbg_row_q;
   logic [31:0]      dbg_hi_q;
 
-  logic             ctrl_enable_next;
-  logic [3:0]       ctrl_dead_thr_next;
-  logic [3:0]       ctrl_live_thr_next;
-  logic [15:0]      gen_size_next;
-  logic [1:0]       err_read_next;
-  logic [1:0]       dbg_bank_next;
-  logic [2:0]       dbg_macro_next;
-  logic [7:0]       dbg_row_next;
+  logic             xfer;
+  logic             xfer_error;
+  logic             map_hit;
+  logic             wr_ok;
+  logic             read_q;
+  logic [8:2]       addr_q;
 
+  logic             wr_ctrl_d;
+  logic             wr_gen_size_d;
+  logic             wr_err_d;
+  logic             wr_dbg_sel_d;
   logic             wr_ctrl_q;
   logic             wr_gen_size_q;
   logic             wr_err_q;
   logic             wr_dbg_sel_q;
+  logic             wr_gate_q;
+  logic             copy_gate_q;
+  logic             wr_clk;
+  logic             copy_clk;
 
   logic             mismatch_q;
   logic             overflow_q;
@@ -106,15 +111,13 @@ module lenham_regs (
   logic [15:0]      overflow_count;
   logic [31:0]      guard_count;
 
-  logic             xfer;
-  logic             xfer_error;
-  logic             dec_mapped;
-  logic             dec_bank_read;
-  logic [1:0]       dec_bank;
-  logic [4:0]       dec_sel;
-  logic [7:0]       dec_row;
-  logic [31:0]      dec_word;
-  logic [3:0]       dec_event;
+  logic             rd_local;
+  logic             rd_fault;
+  logic             rd_start;
+  logic [1:0]       rd_bank;
+  logic [4:0]       rd_sel;
+  logic [7:0]       rd_row;
+  logic [31:0]      rd_word;
 
   logic             hreadyout_q;
   logic             hresp_q;
@@ -128,6 +131,7 @@ module lenham_regs (
   logic [3:0]       rd_done_q;
   logic [3:0][63:0] rd_data;
   logic [3:0]       rd_data_clk;
+  logic             sel_clk;
   logic             rd_finish;
   logic [63:0]      rd_result;
 
@@ -141,98 +145,126 @@ module lenham_regs (
   logic [3:0][15:0] cfg_gen_size_q;
 
   // ---------------------------------------------------------------------------
-  // Register values after a write in the current data phase
+  // Address phase
   // ---------------------------------------------------------------------------
-  // A read in the address phase that overlaps a write's data phase sees the
-  // written value, so that back-to-back write and read need no wait state.
-  assign ctrl_enable_next   = wr_ctrl_q     ? ahb_hwdata[0]     : ctrl_enable_q;
-  assign ctrl_dead_thr_next = wr_ctrl_q     ? ahb_hwdata[7:4]   : ctrl_dead_thr_q;
-  assign ctrl_live_thr_next = wr_ctrl_q     ? ahb_hwdata[11:8]  : ctrl_live_thr_q;
-  assign gen_size_next      = wr_gen_size_q ? ahb_hwdata[15:0]  : gen_size_q;
-  assign err_read_next      = wr_err_q      ? (err_q & ~ahb_hwdata[1:0]) : err_q;
-  assign dbg_bank_next      = wr_dbg_sel_q  ? ahb_hwdata[1:0]   : dbg_bank_q;
-  assign dbg_macro_next     = wr_dbg_sel_q  ? ahb_hwdata[4:2]   : dbg_macro_q;
-  assign dbg_row_next       = wr_dbg_sel_q  ? ahb_hwdata[15:8]  : dbg_row_q;
-
-  // ---------------------------------------------------------------------------
-  // Address decode
-  // ---------------------------------------------------------------------------
-  assign dec_event = ahb_haddr[5:2];
+  // The map check takes the address pins alone, so that an ERROR can start
+  // in the first data-phase cycle. Reads are decoded one edge later from the
+  // registered address.
+  assign xfer = ahb_hsel && ahb_hready && ahb_htrans[1];
 
   always_comb begin
-    dec_mapped    = 1'b0;
-    dec_bank_read = 1'b0;
-    dec_bank      = ahb_haddr[7:6];
-    dec_sel       = {1'b0, dec_event};
-    dec_row       = 8'd0;
-    dec_word      = 32'd0;
-
+    map_hit = 1'b0;
     if (ahb_haddr[1:0] != 2'b00) begin
-      dec_mapped = 1'b0;
+      map_hit = 1'b0;
     end else if (ahb_haddr[11:8] == 4'h1) begin
-      if (dec_event <= EVENT_LAST_BANK) begin
-        dec_mapped    = 1'b1;
-        dec_bank_read = 1'b1;
-      end else if (dec_event == EVENT_WITHHELD) begin
-        dec_mapped = 1'b1;
-        dec_word   = withheld_count[dec_bank];
-      end
+      map_hit = ahb_haddr[5:2] <= EVENT_WITHHELD;
     end else if (ahb_haddr[11:8] == 4'h0) begin
-      dec_mapped = 1'b1;
       case (ahb_haddr[7:2])
-        WORD_ID: begin
-          dec_word = ID_VALUE;
-        end
-        WORD_CTRL: begin
-          dec_word = {20'd0, ctrl_live_thr_next, ctrl_dead_thr_next, 3'd0, ctrl_enable_next};
-        end
-        WORD_GEN_SIZE: begin
-          dec_word = {16'd0, gen_size_next};
-        end
-        WORD_STATUS: begin
-          dec_word = {27'd0, credits_granted, mbist_pass, mbist_done, mbist_running, init_done_all};
-        end
-        WORD_ERR: begin
-          dec_word = {30'd0, err_read_next};
-        end
-        WORD_ERR_COUNT: begin
-          dec_word = {overflow_count, mismatch_count};
-        end
-        WORD_MBIST_FAIL: begin
-          dec_word = {12'd0, mbist_fail};
-        end
-        WORD_MBIST_CYC: begin
-          dec_word = {16'd0, mbist_cycles};
-        end
-        WORD_DBG_SEL: begin
-          dec_word = {16'd0, dbg_row_next, 3'd0, dbg_macro_next, dbg_bank_next};
-        end
-        WORD_DBG_LO: begin
-          dec_mapped    = ahb_hwrite || (dbg_macro_next <= MACRO_LAST);
-          dec_bank_read = 1'b1;
-          dec_bank      = dbg_bank_next;
-          dec_sel       = SEL_DEBUG + {2'd0, dbg_macro_next};
-          dec_row       = dbg_row_next;
-        end
-        WORD_DBG_HI: begin
-          dec_word = dbg_hi_q;
-        end
+        WORD_ID, WORD_CTRL, WORD_GEN_SIZE, WORD_STATUS, WORD_ERR, WORD_ERR_COUNT,
+        WORD_MBIST_FAIL, WORD_MBIST_CYC, WORD_DBG_SEL, WORD_DBG_LO, WORD_DBG_HI,
         WORD_GUARD: begin
-          dec_word = guard_count;
+          map_hit = 1'b1;
         end
         default: begin
-          dec_mapped = 1'b0;
+          map_hit = 1'b0;
         end
       endcase
     end
   end
 
+  assign xfer_error = (ahb_hsize != 3'b010) || !map_hit;
+  assign wr_ok      = xfer && !xfer_error && ahb_hwrite;
+
+  always_ff @(posedge mesh_clk) begin
+    if (!mesh_rst_n) begin
+      read_q <= 1'b0;
+    end else begin
+      read_q <= xfer && !xfer_error && !ahb_hwrite;
+    end
+  end
+
+  // Bits 11:9 are 0 in every mapped address.
+  always_ff @(posedge mesh_clk) begin
+    if (xfer) begin
+      addr_q <= ahb_haddr[8:2];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Read decode, first data-phase cycle
+  // ---------------------------------------------------------------------------
+  always_comb begin
+    rd_local = 1'b1;
+    rd_fault = 1'b0;
+    rd_bank  = addr_q[7:6];
+    rd_sel   = {1'b0, addr_q[5:2]};
+    rd_row   = 8'd0;
+    rd_word  = 32'd0;
+
+    if (addr_q[8]) begin
+      if (addr_q[5:2] == EVENT_WITHHELD) begin
+        rd_word = withheld_count[addr_q[7:6]];
+      end else begin
+        rd_local = 1'b0;
+      end
+    end else begin
+      case (addr_q[7:2])
+        WORD_ID: begin
+          rd_word = ID_VALUE;
+        end
+        WORD_CTRL: begin
+          rd_word = {20'd0, ctrl_live_thr_q, ctrl_dead_thr_q, 3'd0, ctrl_enable_q};
+        end
+        WORD_GEN_SIZE: begin
+          rd_word = {16'd0, gen_size_q};
+        end
+        WORD_STATUS: begin
+          rd_word = {27'd0, credits_granted, mbist_pass, mbist_done, mbist_running, init_done_all};
+        end
+        WORD_ERR: begin
+          rd_word = {30'd0, err_q};
+        end
+        WORD_ERR_COUNT: begin
+          rd_word = {overflow_count, mismatch_count};
+        end
+        WORD_MBIST_FAIL: begin
+          rd_word = {12'd0, mbist_fail};
+        end
+        WORD_MBIST_CYC: begin
+          rd_word = {16'd0, mbist_cycles};
+        end
+        WORD_DBG_SEL: begin
+          rd_word = {16'd0, dbg_row_q, 3'd0, dbg_macro_q, dbg_bank_q};
+        end
+        WORD_DBG_LO: begin
+          rd_local = 1'b0;
+          rd_fault = dbg_macro_q > MACRO_LAST;
+          rd_bank  = dbg_bank_q;
+          rd_sel   = SEL_DEBUG + {2'd0, dbg_macro_q};
+          rd_row   = dbg_row_q;
+        end
+        WORD_DBG_HI: begin
+          rd_word = dbg_hi_q;
+        end
+        WORD_GUARD: begin
+          rd_word = guard_count;
+        end
+        default: begin
+          rd_word = 32'd0;
+        end
+      endcase
+    end
+  end
+
+  assign rd_start = read_q && !rd_local && !rd_fault;
+
   // ---------------------------------------------------------------------------
   // Transfer response
   // ---------------------------------------------------------------------------
+  // Every read waits one cycle for its decode. A local word is then returned,
+  // a bank read holds the wait until the bank answers, and a debug read of a
+  // reserved macro number ends with the two-cycle ERROR.
   assign error_first = !hreadyout_q && hresp_q;
-  assign xfer        = ahb_hsel && ahb_hready && ahb_htrans[1];
-  assign xfer_error  = (ahb_hsize != 3'b010) || !dec_mapped;
   assign rd_result   = rd_data[rd_bank_q];
   assign rd_finish   = rd_busy_q && rd_done_q[rd_bank_q];
 
@@ -246,10 +278,13 @@ module lenham_regs (
     end else if (rd_busy_q) begin
       hreadyout_q <= rd_finish;
       hresp_q     <= 1'b0;
+    end else if (read_q) begin
+      hreadyout_q <= rd_local;
+      hresp_q     <= rd_fault;
     end else if (xfer && xfer_error) begin
       hreadyout_q <= 1'b0;
       hresp_q     <= 1'b1;
-    end else if (xfer && dec_bank_read && !ahb_hwrite) begin
+    end else if (xfer && !ahb_hwrite) begin
       hreadyout_q <= 1'b0;
       hresp_q     <= 1'b0;
     end else begin
@@ -259,8 +294,8 @@ module lenham_regs (
   end
 
   always_ff @(posedge mesh_clk) begin
-    if (xfer && !xfer_error && !ahb_hwrite && !dec_bank_read) begin
-      hrdata_q <= dec_word;
+    if (read_q && rd_local) begin
+      hrdata_q <= rd_word;
     end else if (rd_finish) begin
       hrdata_q <= rd_result[31:0];
     end
@@ -273,21 +308,40 @@ module lenham_regs (
   // ---------------------------------------------------------------------------
   // Register writes
   // ---------------------------------------------------------------------------
+  assign wr_ctrl_d     = wr_ok && (ahb_haddr == 12'h004);
+  assign wr_gen_size_d = wr_ok && (ahb_haddr == 12'h008);
+  assign wr_err_d      = wr_ok && (ahb_haddr == 12'h010);
+  assign wr_dbg_sel_d  = wr_ok && (ahb_haddr == 12'h020);
+
+  // The gate enables are open through reset, so that the gated registers
+  // take their reset values.
   always_ff @(posedge mesh_clk) begin
     if (!mesh_rst_n) begin
       wr_ctrl_q     <= 1'b0;
       wr_gen_size_q <= 1'b0;
       wr_err_q      <= 1'b0;
       wr_dbg_sel_q  <= 1'b0;
+      wr_gate_q     <= 1'b1;
+      copy_gate_q   <= 1'b1;
     end else begin
-      wr_ctrl_q     <= xfer && !xfer_error && ahb_hwrite && (ahb_haddr == 12'h004);
-      wr_gen_size_q <= xfer && !xfer_error && ahb_hwrite && (ahb_haddr == 12'h008);
-      wr_err_q      <= xfer && !xfer_error && ahb_hwrite && (ahb_haddr == 12'h010);
-      wr_dbg_sel_q  <= xfer && !xfer_error && ahb_hwrite && (ahb_haddr == 12'h020);
+      wr_ctrl_q     <= wr_ctrl_d;
+      wr_gen_size_q <= wr_gen_size_d;
+      wr_err_q      <= wr_err_d;
+      wr_dbg_sel_q  <= wr_dbg_sel_d;
+      wr_gate_q     <= wr_ctrl_d || wr_gen_size_d || wr_dbg_sel_d;
+      copy_gate_q   <= wr_ctrl_q || wr_gen_size_q;
     end
   end
 
-  always_ff @(posedge mesh_clk) begin
+  // writable registers, in the write's data phase
+  dbp_clock_gate u_wr_gate (
+    .clk_in      (mesh_clk),
+    .enable      (wr_gate_q),
+    .test_enable (tst_scan_en),
+    .clk_out     (wr_clk)
+  );
+
+  always_ff @(posedge wr_clk) begin
     if (!mesh_rst_n) begin
       ctrl_enable_q   <= 1'b0;
       ctrl_dead_thr_q <= 4'd12;
@@ -297,13 +351,19 @@ module lenham_regs (
       dbg_macro_q     <= 3'd0;
       dbg_row_q       <= 8'd0;
     end else begin
-      ctrl_enable_q   <= ctrl_enable_next;
-      ctrl_dead_thr_q <= ctrl_dead_thr_next;
-      ctrl_live_thr_q <= ctrl_live_thr_next;
-      gen_size_q      <= gen_size_next;
-      dbg_bank_q      <= dbg_bank_next;
-      dbg_macro_q     <= dbg_macro_next;
-      dbg_row_q       <= dbg_row_next;
+      if (wr_ctrl_q) begin
+        ctrl_enable_q   <= ahb_hwdata[0];
+        ctrl_dead_thr_q <= ahb_hwdata[7:4];
+        ctrl_live_thr_q <= ahb_hwdata[11:8];
+      end
+      if (wr_gen_size_q) begin
+        gen_size_q <= ahb_hwdata[15:0];
+      end
+      if (wr_dbg_sel_q) begin
+        dbg_bank_q  <= ahb_hwdata[1:0];
+        dbg_macro_q <= ahb_hwdata[4:2];
+        dbg_row_q   <= ahb_hwdata[15:8];
+      end
     end
   end
 
@@ -318,7 +378,7 @@ module lenham_regs (
     end else begin
       mismatch_q <= mismatch_event;
       overflow_q <= overflow_event;
-      err_q      <= err_read_next | {overflow_q, mismatch_q};
+      err_q      <= (wr_err_q ? (err_q & ~ahb_hwdata[1:0]) : err_q) | {overflow_q, mismatch_q};
     end
   end
 
@@ -367,10 +427,10 @@ module lenham_regs (
     end else begin
       rd_done_q  <= bank_rd_done;
       rd_valid_q <= '0;
-      if (xfer && !xfer_error && !ahb_hwrite && dec_bank_read) begin
-        rd_busy_q            <= 1'b1;
-        rd_wait_q[dec_bank]  <= 1'b1;
-        rd_valid_q[dec_bank] <= 1'b1;
+      if (rd_start) begin
+        rd_busy_q           <= 1'b1;
+        rd_wait_q[rd_bank]  <= 1'b1;
+        rd_valid_q[rd_bank] <= 1'b1;
       end else if (rd_finish) begin
         rd_busy_q <= 1'b0;
         rd_wait_q <= '0;
@@ -378,12 +438,20 @@ module lenham_regs (
     end
   end
 
-  always_ff @(posedge mesh_clk) begin
-    if (xfer && !xfer_error && !ahb_hwrite && dec_bank_read) begin
-      rd_bank_q          <= dec_bank;
-      rd_debug_q         <= (ahb_haddr[11:8] == 4'h0);
-      rd_sel_q[dec_bank] <= dec_sel;
-      rd_row_q[dec_bank] <= dec_row;
+  // selection registers, clocked in the first data-phase cycle of a read
+  dbp_clock_gate u_sel_gate (
+    .clk_in      (mesh_clk),
+    .enable      (read_q),
+    .test_enable (tst_scan_en),
+    .clk_out     (sel_clk)
+  );
+
+  always_ff @(posedge sel_clk) begin
+    if (rd_start) begin
+      rd_bank_q         <= rd_bank;
+      rd_debug_q        <= !addr_q[8];
+      rd_sel_q[rd_bank] <= rd_sel;
+      rd_row_q[rd_bank] <= rd_row;
     end
   end
 
@@ -423,7 +491,15 @@ module lenham_regs (
   // ---------------------------------------------------------------------------
   // Bank configuration registers
   // ---------------------------------------------------------------------------
-  always_ff @(posedge mesh_clk) begin
+  // Copies taken at the edge after a write of CTRL or GEN_SIZE
+  dbp_clock_gate u_copy_gate (
+    .clk_in      (mesh_clk),
+    .enable      (copy_gate_q),
+    .test_enable (tst_scan_en),
+    .clk_out     (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
     if (!mesh_rst_n) begin
       cfg_enable_q <= '0;
       for (int b = 0; b < 4; b++) begin
