@@ -801,10 +801,9 @@ The bank's outline is fixed at 82.404 x 126.36 um (10,412.6 um2), in
 ``flow/bank/plan.tcl``. It is sized from the routed area, not from the
 synthesized one: placement, the clock tree, hold padding and repair add
 about 9% to the scan-swapped cell area. The figures come from one layout,
-the outline run: flow of commit ``37d9ef3`` on the RTL of commit
-``9922baf`` (before the root clock gate), ``make bank-gds bank-route
-BANK_BUILD=build/flow_dev/bank FLOW_THREADS=4 BANK_GATES=u_s2_gate/u_icg``
-with ``BANK_RTL`` naming a copy of that RTL, and the utilization read by
+the outline run: commit ``48d6c0e`` (RTL with the root clock gate),
+``make bank-gds bank-route bank-check bank-picture bank-gate-slack-test
+BANK_BUILD=build/flow_dev/bank FLOW_THREADS=4``, and the utilization read by
 ``scripts/measure_utilization.tcl`` on that run's ``8_final.def``.
 
 The bank's area is derived in the following table.
@@ -826,26 +825,28 @@ The bank's area is derived in the following table.
      - 52.3
      - 1,795 taps, 25 um apart
    * - Standard cells, routed
-     - 2,650.0
-     - 17,446 cells, outline run (15,271 synthesized)
+     - 2,666.7
+     - 17,956 cells, outline run (15,476 synthesized, 2,437.7 um2 with
+       scan flops)
    * - Cells, taps and macros
-     - 5,370.8
+     - 5,387.5
      - sum of the rows above
    * - Core at 52%
-     - 10,328.5
-     - 5,370.8 / 0.52
+     - 10,360.6
+     - 5,387.5 / 0.52
    * - Core as drawn, 82.404 x 126.36 um
      - 10,412.6
-     - 51.58% routed in the outline run; goal at most 10,470
+     - 51.74% routed in the outline run; goal at most 10,470
 
 The height is set by the outer macro column: three 42.0 um macros, each on
 156 whole rows (42.12 um), 468 rows of 0.270 um, 126.36 um in all. The
-width at exactly 52% would be 10,328.5 / 126.36 = 81.74 um. The outline
+width at exactly 52% would be 10,360.6 / 126.36 = 81.99 um. The outline
 takes 82.404 um, 1,526 sites of 0.054 um, the RTL-freeze outline on the
-site grid. It leaves 43.8 um2 (0.8%) of routed area for the root clock
-gate's cells and for the spread of hold padding between layouts before the
-figure passes 52.0%. The utilization limit is read as a ceiling, so the
-routed figure is held between 51.5% and 52.0%.
+site grid. It leaves 27.1 um2 (0.5%) of routed area for the spread of hold
+padding between layouts before the figure passes 52.0%; the utilization
+limit is read as a ceiling, so the routed figure is held between 51.5% and
+52.0%. The RTL before the root gate (commit ``9922baf``, flow of commit
+``37d9ef3``) read 51.58% on the same outline.
 
 Five macros don't fit one column at the bank edge (3 x 42.0 + 2 x 33.6 =
 193.2 um against 126.36 um), so they stand in two columns. Rows under 14 um
