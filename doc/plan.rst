@@ -690,10 +690,12 @@ ungated clock. Its input is the OR of three terms:
 - arrival: the bank's new port ``pwr_wake``, and every valid or control pin
   of the bank's input register (``req_valid``, ``ntc_valid``,
   ``cfg_rd_valid``, ``cfg_init_start``, ``bist_mode``, ``bist_start``);
-- busy: any valid, pulse or state flag of the bank (input register valids,
-  pipeline valids, prediction output, pending-update queue, engines not idle,
-  write buffers, decrement queue, initialisation, debug read, memory-test
-  mode, credit and read-done pulses, event pulses).
+- busy: any valid, pulse or state flag of the bank away from its rest value
+  (input register valids, pipeline valids, prediction output,
+  pending-update queue, engines not idle, write buffers and their ages after
+  a write-back, decrement queue, initialisation, debug read, starvation
+  counts, memory-test mode and the engine's accesses in flight, credit and
+  read-done pulses, event pulses, ``bist_idle`` below its idle value).
 
 A port pin that the spine raises at edge k is taken by the bank's input
 register at edge k+1, so that gated edge needs ``root_en_q`` set at edge k,
@@ -720,7 +722,7 @@ to that bank:
      - any AHB-Lite transfer in its address phase (all banks)
    * - Initialisation, memory test
      - controller's bank control registers
-     - controller not in function state (all banks)
+     - controller's next state not the function state (all banks)
 
 ``pwr_wake`` is one flop per bank in the spine. The busy term then holds the
 gate on until the bank's last pulse has been cleared: the clock runs one edge

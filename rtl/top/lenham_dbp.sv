@@ -99,7 +99,10 @@ module lenham_dbp #(
   logic [3:0]       bank_bist_idle;
   logic [3:0]       bank_bist_done;
   logic [3:0][4:0]  bank_bist_fail;
-  logic [3:0]       bank_pwr_wake;
+  logic [3:0]       pwr_wake_q;
+  logic             ahb_xfer;
+  logic             ingress_busy;
+  logic             seq_active;
 
   logic             traffic_open;
   logic             credit_grant;
@@ -120,6 +123,7 @@ module lenham_dbp #(
   lenham_req_path u_req_path (
     .mesh_clk       (mesh_clk),
     .mesh_rst_n     (mesh_rst_n),
+    .tst_scan_en    (tst_scan_en),
     .req_valid      (req_valid),
     .req_ready      (req_ready),
     .req_addr       (req_addr[39:6]),
@@ -158,6 +162,7 @@ module lenham_dbp #(
     .bank_ntc_credit (bank_ntc_credit),
     .traffic_open    (traffic_open),
     .credit_grant    (credit_grant),
+    .ingress_busy    (ingress_busy),
     .mismatch_event  (mismatch_event),
     .overflow_event  (overflow_event),
     .withheld_count  (withheld_count)
@@ -195,6 +200,7 @@ module lenham_dbp #(
     .traffic_open    (traffic_open),
     .credit_grant    (credit_grant),
     .credits_granted (credits_granted),
+    .seq_active      (seq_active),
     .init_done_all   (init_done_all),
     .mbist_running   (mbist_running),
     .mbist_fail      (mbist_fail),
@@ -243,11 +249,31 @@ module lenham_dbp #(
   );
 
   // ---------------------------------------------------------------------------
+  // Bank wake registers
+  // ---------------------------------------------------------------------------
+  // A bank port register that rises at edge k is taken by the bank at edge
+  // k+1, whose gated edge needs pwr_wake set at edge k-1. Each term below is
+  // high in the cycle before that edge: a request accepted for the bank, a
+  // notice in the port register or the ingress queue, a register transfer in
+  // its address phase, and the sequencer outside the function state.
+  assign ahb_xfer = ahb_hsel && ahb_hready && ahb_htrans[1];
+
+  always_ff @(posedge mesh_clk) begin
+    if (!mesh_rst_n) begin
+      pwr_wake_q <= '1;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        pwr_wake_q[b] <= (req_valid && req_ready && req_addr[7:6] == 2'(b))
+                      || ingress_busy
+                      || ahb_xfer
+                      || seq_active;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Banks
   // ---------------------------------------------------------------------------
-  // Root gates held open until the spine's wake registers drive them
-  assign bank_pwr_wake = 4'b1111;
-
   dbp_bank u_bank0 (
     .mesh_clk       (mesh_clk),
     .mesh_rst_n     (mesh_rst_n),
@@ -281,7 +307,7 @@ module lenham_dbp #(
     .bist_idle      (bank_bist_idle[0]),
     .bist_done      (bank_bist_done[0]),
     .bist_fail      (bank_bist_fail[0]),
-    .pwr_wake       (bank_pwr_wake[0]),
+    .pwr_wake       (pwr_wake_q[0]),
     .tst_scan_mode  (tst_scan_mode),
     .tst_scan_en    (tst_scan_en),
     .tst_scan_in    (tst_scan_in[15:8]),
@@ -321,7 +347,7 @@ module lenham_dbp #(
     .bist_idle      (bank_bist_idle[1]),
     .bist_done      (bank_bist_done[1]),
     .bist_fail      (bank_bist_fail[1]),
-    .pwr_wake       (bank_pwr_wake[1]),
+    .pwr_wake       (pwr_wake_q[1]),
     .tst_scan_mode  (tst_scan_mode),
     .tst_scan_en    (tst_scan_en),
     .tst_scan_in    (tst_scan_in[23:16]),
@@ -361,7 +387,7 @@ module lenham_dbp #(
     .bist_idle      (bank_bist_idle[2]),
     .bist_done      (bank_bist_done[2]),
     .bist_fail      (bank_bist_fail[2]),
-    .pwr_wake       (bank_pwr_wake[2]),
+    .pwr_wake       (pwr_wake_q[2]),
     .tst_scan_mode  (tst_scan_mode),
     .tst_scan_en    (tst_scan_en),
     .tst_scan_in    (tst_scan_in[31:24]),
@@ -401,7 +427,7 @@ module lenham_dbp #(
     .bist_idle      (bank_bist_idle[3]),
     .bist_done      (bank_bist_done[3]),
     .bist_fail      (bank_bist_fail[3]),
-    .pwr_wake       (bank_pwr_wake[3]),
+    .pwr_wake       (pwr_wake_q[3]),
     .tst_scan_mode  (tst_scan_mode),
     .tst_scan_en    (tst_scan_en),
     .tst_scan_in    (tst_scan_in[39:32]),

@@ -22,6 +22,7 @@ module lenham_mbist_ctrl (
   output logic            traffic_open,
   output logic            credit_grant,
   output logic            credits_granted,
+  output logic            seq_active,
 
   // Status for the register file
   output logic            init_done_all,
@@ -70,6 +71,8 @@ module lenham_mbist_ctrl (
   logic [3:0]      done_seen_q;
   logic [3:0][4:0] fail_q;
   logic            all_done_seen;
+  logic            status_gate_q;
+  logic            status_clk;
 
   logic [3:0]      init_start_q;
   logic [3:0]      bist_mode_q;
@@ -108,7 +111,25 @@ module lenham_mbist_ctrl (
   // ---------------------------------------------------------------------------
   // Bank status registers
   // ---------------------------------------------------------------------------
+  // The status and result registers are clocked outside the function state
+  // alone, and through reset. In function the banks' status stays as it was
+  // when the state was entered: initialised, no test result changing.
   always_ff @(posedge mesh_clk) begin
+    if (!mesh_rst_n) begin
+      status_gate_q <= 1'b1;
+    end else begin
+      status_gate_q <= seq_active;
+    end
+  end
+
+  dbp_clock_gate u_status_gate (
+    .clk_in      (mesh_clk),
+    .enable      (status_gate_q),
+    .test_enable (tst_scan_en),
+    .clk_out     (status_clk)
+  );
+
+  always_ff @(posedge status_clk) begin
     if (!mesh_rst_n) begin
       init_done_q <= '0;
       idle_q      <= '0;
@@ -120,7 +141,7 @@ module lenham_mbist_ctrl (
     end
   end
 
-  always_ff @(posedge mesh_clk) begin
+  always_ff @(posedge status_clk) begin
     fail_in_q <= bank_bist_fail;
   end
 
@@ -242,7 +263,7 @@ module lenham_mbist_ctrl (
   // ---------------------------------------------------------------------------
   // Done flags are read only after the settle cycles of RUN, so that a done
   // left high from an earlier test is not taken for this one.
-  always_ff @(posedge mesh_clk) begin
+  always_ff @(posedge status_clk) begin
     if (!mesh_rst_n) begin
       done_seen_q <= '0;
       fail_q      <= '0;
@@ -307,6 +328,7 @@ module lenham_mbist_ctrl (
   assign tst_mbist_pass = mbist_pass_q;
 
   assign traffic_open  = (state_q == S_FUNC);
+  assign seq_active    = (state_d != S_FUNC);
   assign init_done_all = &init_done_q;
   assign mbist_running = (state_q == S_STOP)
                       || (state_q == S_MODE)

@@ -28,6 +28,7 @@ module lenham_ntc_path #(
   // Control and events
   input  logic             traffic_open,
   input  logic             credit_grant,
+  output logic             ingress_busy,
   output logic             mismatch_event,
   output logic             overflow_event,
   output logic [3:0][31:0] withheld_count
@@ -69,6 +70,8 @@ module lenham_ntc_path #(
   logic [3:0][11:0]             out_sig_q;
   logic [3:0][10:0]             out_entry_q;
   logic [3:0][24:0]             out_key_q;
+  logic                         ntc_wake_q;
+  logic                         bank_data_clk;
 
   logic [OWED_WIDTH-1:0]        owed_q;
   logic                         credit_out_d;
@@ -179,7 +182,26 @@ module lenham_ntc_path #(
     end
   end
 
+  // A dispatch needs a head, which the port register or the queue held in the
+  // cycle before, so the registered OR of the two opens the data gate.
+  assign ingress_busy = in_valid_q || head_valid;
+
   always_ff @(posedge mesh_clk) begin
+    if (!mesh_rst_n) begin
+      ntc_wake_q <= 1'b0;
+    end else begin
+      ntc_wake_q <= ingress_busy;
+    end
+  end
+
+  dbp_clock_gate u_data_gate (
+    .clk_in      (mesh_clk),
+    .enable      (ntc_wake_q),
+    .test_enable (tst_scan_en),
+    .clk_out     (bank_data_clk)
+  );
+
+  always_ff @(posedge bank_data_clk) begin
     for (int b = 0; b < 4; b++) begin
       if (dispatch[b]) begin
         out_evict_q[b] <= head_evict;

@@ -4,6 +4,7 @@
 module lenham_req_path (
   input  logic             mesh_clk,
   input  logic             mesh_rst_n,
+  input  logic             tst_scan_en,
 
   // Home-node request port
   input  logic             req_valid,
@@ -48,6 +49,7 @@ module lenham_req_path (
   logic [3:0][11:0] bank_sig_q;
   logic [3:0][5:0]  bank_tag_q;
   logic [3:0][24:0] bank_key_q;
+  logic             bank_data_clk;
 
   logic [3:0]       starve_q;
   logic [2:0]       guard_phase_q;
@@ -100,7 +102,16 @@ module lenham_req_path (
     end
   end
 
-  always_ff @(posedge mesh_clk) begin
+  // The bank-port data registers are clocked only in the cycle after an
+  // acceptance.
+  dbp_clock_gate u_data_gate (
+    .clk_in      (mesh_clk),
+    .enable      (in_valid_q),
+    .test_enable (tst_scan_en),
+    .clk_out     (bank_data_clk)
+  );
+
+  always_ff @(posedge bank_data_clk) begin
     for (int b = 0; b < 4; b++) begin
       if (steer[b]) begin
         bank_sig_q[b] <= in_sig;
