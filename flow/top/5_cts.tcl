@@ -39,6 +39,52 @@ clock_tree_synthesis -root_buf $route(clock_root_cell) \
                      -apply_ndr none
 
 # ------------------------------------------------------------------------------
+# One leaf buffer a bank
+# ------------------------------------------------------------------------------
+# The tree may hang two bank clock pins on one leaf buffer: those banks then
+# take a slower edge and switch later than the others. Each further bank pin
+# of a leaf gets a copy of that buffer on the same input net, beside it.
+proc split_bank_leaves {} {
+    set copies 0
+    foreach bank [bank_instances] {
+        set pin [$bank findITerm mesh_clk]
+        set net [$pin getNet]
+        set driver {}
+        set banks_on_net {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[[[$iterm getInst] getMaster] isBlock]} {
+                lappend banks_on_net $iterm
+            }
+        }
+        if {[llength $banks_on_net] < 2 || [lindex $banks_on_net 0] eq $pin} continue
+        if {$driver eq ""} {
+            error "5_cts: no driver on [$net getName]"
+        }
+        set leaf   [$driver getInst]
+        set input  [lindex [lmap iterm [$leaf getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+        set name   "clkbuf_bank_[$bank getName]"
+        set copy   [odb::dbInst_create [block] [$leaf getMaster] $name]
+        set output [odb::dbNet_create [block] "clknet_bank_[$bank getName]"]
+        $output setSigType CLOCK
+        lassign [$leaf getLocation] x y
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
+        [$copy findITerm [[$driver getMTerm] getName]] connect $output
+        $pin disconnect
+        $pin connect $output
+        puts "cts: [$bank getName]/mesh_clk moved from [$net getName] to its own copy of [$leaf getName]"
+        incr copies
+    }
+    return $copies
+}
+split_bank_leaves
+global_connect
+detailed_placement
+
+# ------------------------------------------------------------------------------
 # Constraints again: port budgets from the mean arrival of the tree
 # ------------------------------------------------------------------------------
 read_route_constraints
