@@ -331,11 +331,16 @@ is registered on both sides, and its budget is the split of the spine path
      - out
      - 5
      - {blm1, blm0, sig1, sig0, ctr}; 1 means a mismatch was seen
-   * - ``tst_scan_mode``, ``tst_scan_en``, ``tst_mbist_mode``
+   * - ``pwr_wake``
+     - in
+     - 1
+     - From a spine flop; high one edge before any change of another input
+       of this bank, and in every cycle of boot, initialisation and memory
+       test. Opens the bank's root clock gate for the next edge
+   * - ``tst_scan_mode``, ``tst_scan_en``
      - in
      - 1 each
-     - Static test nets, never registered; ``tst_mbist_mode`` has no function
-       in the bank
+     - Static test nets, never registered
    * - ``tst_scan_in``
      - in
      - 8

@@ -125,14 +125,15 @@ Section 5 gives how the decrement is applied.
 2.7 Sampler generations
 -----------------------
 
-Fills go to the current generation and are counted. When the count reaches
-``GEN_SIZE`` (count at least ``GEN_SIZE``, with ``GEN_SIZE`` not 0), the older
+Fills go to the current generation and are counted. When a counted fill
+brings the count to ``GEN_SIZE`` or more (``GEN_SIZE`` not 0), the older
 generation is cleared over 128 consecutive write cycles on its own write port,
 while fills still go to the current one. Fills during the clear are not
 counted. The roles then swap and the count restarts at 0. While the older
 generation is being cleared, its probe result is ignored. ``GEN_SIZE`` = 0
-never swaps. Initialisation clears both generations and makes generation 0
-current.
+never swaps. The condition is evaluated only at a counted fill, so a write
+that lowers ``GEN_SIZE`` below the count starts the clear at the next fill.
+Initialisation clears both generations and makes generation 0 current.
 
 At the reset value ``GEN_SIZE`` = 1024, a full generation holds 8 fills a row
 on average. With at most 3 bits set per fill, at most 31% of a row's 64 bits
@@ -453,9 +454,8 @@ would be a scan flop itself and carry pattern bits during shift. They are
 buffered from the north edge to every scan multiplexer, clock-gate test
 enable and macro enable gate, and timed as data in shift. ``tst_mbist_mode``
 is the one exception at the top, where a two-flop synchroniser samples it
-once, since the memory test starts from its level. Inside the banks
-``tst_mbist_mode`` has no function; the registered ``bist_mode`` selects the
-collars.
+once, since the memory test starts from its level. It does not reach the
+banks, whose collars follow the registered ``bist_mode``.
 
 Scan is full scan with mux-D flops, eight chains per bank and eight in the
 top's own logic, none over 500 flops. The test note gives the chains and
@@ -545,14 +545,19 @@ The minimum reset length is 4 rising edges of ``mesh_clk`` with
 ``mesh_rst_n`` low. Each bank registers its reset pin once, like every other
 partition port, so the bank's logic takes reset one edge after the top's and
 leaves it one edge later; the path from the top's reset port then ends at a
-register beside the bank's pin. The longest chains that reset must clear take
+register beside the bank's pin. The pin also sets the bank's root gate
+enable (section 12.2). A bank whose root gate is closed at the first reset
+edge misses that edge, so its logic sees three of the four edges of a
+minimum reset; an open bank sees four. The spine's gated register groups
+with a reset value open their gates at the first reset edge and see three. The longest chains that reset must clear take
 two edges after that register.
 The ``tst_mbist_mode`` synchroniser has no reset and needs two edges to hold
 the pin's present level, which the first decision after reset reads. The
 prediction port's tag and code have no reset and are cleared through the
 valid-qualified merge in two edges. A macro access launched at the last edge
 before reset completes at the first edge in reset, and the macro enables
-are reset at that edge. Four edges are twice the longest of these chains.
+are reset at that edge. Three edges, the fewest that any register sees,
+still exceed the longest of these chains.
 
 A reset in mid-traffic has the following effect at each port.
 
@@ -582,8 +587,8 @@ A reset in mid-traffic has the following effect at each port.
        transfer in flight is abandoned: a write in its data phase is not
        performed and a read in wait states ends without its data. No
        transfer is accepted in reset. A transfer whose address phase is in
-       the first cycle after reset is served normally, during
-       initialisation too. Every register takes its reset value.
+       the first cycle after reset is served with its normal wait states,
+       during initialisation too. Every register takes its reset value.
    * - Memory test (``tst_mbist_``)
      - ``tst_mbist_done`` and ``tst_mbist_pass`` are low. A test in progress
        is abandoned. With the pin high when reset ends, a new test runs and
@@ -1091,7 +1096,8 @@ bank's port budgets.
      - Input max/min (ps)
      - Output max/min (ps)
      - Driver / load
-   * - ``req_*``, ``ntc_*`` (in), ``cfg_*`` (in), ``bist_mode``, ``bist_start``
+   * - ``req_*``, ``ntc_*`` (in), ``cfg_*`` (in), ``bist_mode``, ``bist_start``,
+       ``pwr_wake``, ``mesh_rst_n``
      - 500 / 0
      -
      - ``BUFx4_ASAP7_75t_R``
@@ -1104,7 +1110,7 @@ bank's port budgets.
      - 2000 / 0 (shift)
      - 2000 / 0 (shift)
      -
-   * - ``tst_scan_mode``, ``tst_scan_en``, ``tst_mbist_mode``
+   * - ``tst_scan_mode``, ``tst_scan_en``
      - Case analysis
      -
      -
