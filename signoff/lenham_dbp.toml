@@ -102,13 +102,6 @@ driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 # ------------------------------------------------------------------------------
-# Registers clocked apart from the mean, for pin timing
-# ------------------------------------------------------------------------------
-[[timing.offset]]
-name   = ["u_regs.hrdata_q*"]
-reason = "the AHB read data register takes the register decode of ahb_haddr, which arrives 500 ps after the mean clock; one buffer on each of its leaf nets clocks it about 46 ps after the mean at SS, and its own output to ahb_hrdata keeps the rest of its budget"
-
-# ------------------------------------------------------------------------------
 # Scan, added in layout
 # ------------------------------------------------------------------------------
 [[inserted]]
