@@ -5,7 +5,10 @@
 #   make top-place      synthesis, floorplan, scan, placement
 #   make top-picture    doc/figures/lenham_dbp_placed.png from the placed DEF
 #   make top-early      early sign-off on the placed DEF
-#   make top-route      clock tree, global and detailed route, fill, final views
+#   make top-route      bank clock insertion, clock tree, global and detailed
+#                       route, post-route repair, fill, final views
+#   make top-skew       clock insertion and skew across the levels, flat, on
+#                       the final layout (SS and FF)
 #   make top-gds        GDS of the top with the kit cells and the banks' GDS,
 #                       and doc/figures/lenham_dbp_routed.png (top-routed-picture)
 #   make top-signoff    whole sign-off run, one on the machine at a time
@@ -71,7 +74,8 @@ define top_stage
 	    > $(TOP_BUILD)/logs/$(1).log 2>&1 || { tail -30 $(TOP_BUILD)/logs/$(1).log; exit 1; }
 endef
 
-.PHONY: top-place top-picture top-early top-route top-gds top-signoff top-flat top-routed-picture
+.PHONY: top-place top-picture top-early top-route top-gds top-signoff top-flat top-routed-picture \
+        top-gate-slack top-skew
 
 # Synthesis keeps to the top's thread share.
 $(TOP_BUILD)/synth/synth.v: FLOW_THREADS = $(TOP_THREADS)
@@ -158,18 +162,81 @@ $(TOP_BUILD)/7_detailed_route.sum: $(TOP_BUILD)/6_global_route.odb FORCE
 $(TOP_BUILD)/7_detailed_route.odb: $(TOP_BUILD)/7_detailed_route.sum
 	$(call top_stage,7_detailed_route)
 
-$(TOP_BUILD)/8_final.sum: $(TOP_BUILD)/7_detailed_route.odb FORCE
-	$(call stamp_recipe,$(TOP_BUILD)/7_detailed_route.odb flow/top/8_finish.tcl $(TOP_ROUTE))
+# Post-route repair, every run; its line "eco:" tells what it changed.
+$(TOP_BUILD)/7_eco.sum: $(TOP_BUILD)/7_detailed_route.odb FORCE
+	$(call stamp_recipe,$(TOP_BUILD)/7_detailed_route.odb flow/top/7_eco.tcl $(TOP_ROUTE))
 
-# One stage writes the final database, DEF and netlist together.
+$(TOP_BUILD)/7_eco.odb: $(TOP_BUILD)/7_eco.sum
+	$(call top_stage,7_eco)
+	@grep "^eco:" $(TOP_BUILD)/logs/7_eco.log
+
+$(TOP_BUILD)/7_eco.v $(TOP_BUILD)/7_eco_SS.spef: $(TOP_BUILD)/7_eco.odb
+
+# Gated-clock slack at SS in func and mbist at the top's own clock gates,
+# the banks seen through their views; it fails on a missing listed gate, a
+# missing path or a negative slack, and the finish waits for it.
+TOP_GATES ?= u_req_path/u_data_gate/u_icg u_ntc_path/u_data_gate/u_icg u_ntc_path/u_queue/u_entry_gate/u_icg \
+             u_regs/u_wr_gate/u_icg u_regs/u_sel_gate/u_icg u_regs/u_copy_gate/u_icg \
+             u_mbist_ctrl/u_status_gate/u_icg u_mbist_ctrl/u_cycles_gate/u_icg
+TOP_GATE_IN  = $(TOP_BUILD)/7_eco.v $(TOP_BUILD)/7_eco_SS.spef scripts/gate_slack.tcl $(TOP_SDC) $(MACRO_LIBS) $(TOP_BANK_LIB)
+
+$(TOP_BUILD)/7_eco_gate_slack.sum: $(TOP_BUILD)/7_eco.odb FORCE
+	@{ sha256sum $(TOP_GATE_IN); echo "listed gates: $(TOP_GATES)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+
+$(TOP_BUILD)/reports/7_eco_gate_slack.txt: $(TOP_BUILD)/7_eco_gate_slack.sum
+	@echo "top: gated-clock slack"
+	@GATE_DESIGN=lenham_dbp GATE_NETLISTS=$(TOP_BUILD)/7_eco.v GATE_SPEFS=$(TOP_BUILD)/7_eco_SS.spef \
+	    GATE_SDC=$(TOP_SDC) GATE_LIBS="$(MACRO_LIBS) $(TOP_BANK_LIB)" GATE_GATES="$(TOP_GATES)" \
+	    $(LAYPNR) -threads $(TOP_THREADS) -no_splash -exit scripts/gate_slack.tcl > $(TOP_BUILD)/logs/7_eco_gate_slack.log 2>&1 \
+	    || { grep "^gate_slack:" $(TOP_BUILD)/logs/7_eco_gate_slack.log; tail -5 $(TOP_BUILD)/logs/7_eco_gate_slack.log; exit 1; }
+	@grep "^gate_slack:" $(TOP_BUILD)/logs/7_eco_gate_slack.log > $@
+
+top-gate-slack: $(TOP_BUILD)/reports/7_eco_gate_slack.txt
+	@cat $<
+
+$(TOP_BUILD)/8_final.sum: $(TOP_BUILD)/7_eco.odb $(TOP_BUILD)/reports/7_eco_gate_slack.txt FORCE
+	$(call stamp_recipe,$(TOP_BUILD)/7_eco.odb flow/top/8_finish.tcl $(TOP_ROUTE))
+
+# One stage writes the final database, DEF, netlist and parasitics together.
 $(TOP_BUILD)/8_final.odb: $(TOP_BUILD)/8_final.sum
 	$(call top_stage,8_finish)
 
-$(TOP_BUILD)/8_final.def $(TOP_BUILD)/8_final.v: $(TOP_BUILD)/8_final.odb
+$(TOP_BUILD)/8_final.def $(TOP_BUILD)/8_final.v $(TOP_BUILD)/8_final.spef: $(TOP_BUILD)/8_final.odb
 
 top-route: $(TOP_BUILD)/8_final.odb
 	@cat $(TOP_BUILD)/reports/5_cts_tree.txt | grep "^tree"
+	@grep "^eco:" $(TOP_BUILD)/logs/7_eco.log
 	@cat $(TOP_BUILD)/reports/8_final.txt
+
+# ------------------------------------------------------------------------------
+# Clock skew across the levels on the final layout
+# ------------------------------------------------------------------------------
+# Both levels' routed netlists, flat in the timer, each with its extracted
+# parasitics (the kit has one set of extraction rules, so one file serves
+# both corners), laid out as a sign-off run for scripts/measure_clock_skew.tcl.
+TOP_SKEW := $(TOP_BUILD)/skew
+
+$(TOP_SKEW)/skew.sum: $(TOP_BUILD)/8_final.odb $(TOP_TREE_LIBS) FORCE
+	$(call stamp_recipe,$(TOP_BUILD)/8_final.v $(TOP_BUILD)/8_final.spef $(TOP_CLOCK)/bank.v $(TOP_CLOCK)/bank.spef \
+	                    scripts/measure_clock_skew.tcl $(TOP_SDC) $(MACRO_LIBS))
+
+$(TOP_SKEW)/skew_%.txt: $(TOP_SKEW)/skew.sum
+	@for level in top bank; do mkdir -p $(TOP_SKEW)/$$level/layout $(TOP_SKEW)/$$level/parasitics; done
+	@ln -sf $(abspath $(TOP_BUILD)/8_final.v) $(TOP_SKEW)/top/layout/final.v
+	@ln -sf $(abspath $(TOP_CLOCK)/bank.v)    $(TOP_SKEW)/bank/layout/final.v
+	@for corner in SS FF; do \
+	    ln -sf $(abspath $(TOP_BUILD)/8_final.spef) $(TOP_SKEW)/top/parasitics/$$corner.spef; \
+	    ln -sf $(abspath $(TOP_CLOCK)/bank.spef)    $(TOP_SKEW)/bank/parasitics/$$corner.spef; \
+	done
+	@status=0; MEASURE_CORNER=$* MEASURE_LIBS="$(strip $(call top_libs,$*) $(MACRO_LIBS))" \
+	    MEASURE_BANK=$(TOP_SKEW)/bank MEASURE_TOP=$(TOP_SKEW)/top \
+	    sta -no_init -exit -threads 1 scripts/measure_clock_skew.tcl > $(TOP_SKEW)/skew_$*.log 2>&1 || status=$$?; \
+	    grep -E "^(INFO|MEASURE)" $(TOP_SKEW)/skew_$*.log | tee $@.new || true; \
+	    if [ $$status -eq 0 ] && grep -q "^MEASURE .* PASS" $@.new; then mv $@.new $@; \
+	    else rm -f $@.new; tail -3 $(TOP_SKEW)/skew_$*.log; exit 1; fi
+
+top-skew: $(TOP_SKEW)/skew_SS.txt $(TOP_SKEW)/skew_FF.txt
 
 # ------------------------------------------------------------------------------
 # GDS: the final DEF with the kit's cell layouts and the banks' GDS

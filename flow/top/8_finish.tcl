@@ -2,8 +2,8 @@
 # 8_finish.tcl : fillers, final database, DEF and netlist
 # ==============================================================================
 #
-# In: 7_detailed_route.odb   Out: 8_final.odb, 8_final.def, 8_final.v,
-#                                 reports/8_final*.txt
+# In: 7_eco.odb   Out: 8_final.odb, 8_final.def, 8_final.v, 8_final.spef,
+#                      reports/8_final*.txt
 #
 # Fillers close every row gap, so that the wells run unbroken from tap to
 # tap. They carry no pins but the rails and leave the routed wires alone.
@@ -13,7 +13,7 @@ source [file dirname [info script]]/route_setup.tcl
 
 read_timing_views {SS FF}
 
-read_db $::env(TOP_BUILD)/7_detailed_route.odb
+read_db $::env(TOP_BUILD)/7_eco.odb
 read_route_constraints
 
 # ------------------------------------------------------------------------------
@@ -51,8 +51,17 @@ write_def     $::env(TOP_BUILD)/8_final.def
 write_verilog $::env(TOP_BUILD)/8_final.v
 
 # ------------------------------------------------------------------------------
-# Reports on extracted wires
+# Parasitics and reports on extracted wires
 # ------------------------------------------------------------------------------
-extract_parasitics -for_timing
+# Extracted with couplings and read back, as sign-off reads them; the file
+# serves the flat clock measurement (make top-skew).
+if {[catch {
+    extract_parasitics
+    write_spef $::env(TOP_BUILD)/8_final.spef
+    read_spef  $::env(TOP_BUILD)/8_final.spef
+} fault]} {
+    file delete $::env(TOP_BUILD)/8_final.odb $::env(TOP_BUILD)/8_final.spef
+    error $fault
+}
 report_stage 8_final "final" extracted
 report_tree $::env(TOP_BUILD)/reports/8_final_tree.txt
