@@ -13,6 +13,8 @@
 #                       and doc/figures/lenham_dbp_routed.png (top-routed-picture)
 #   make top-signoff    whole sign-off run, one on the machine at a time
 #   make top-flat       flat timing of both levels' sign-off netlists and SPEFs
+#   make top-flat-layout  the same on this build's final layout and the bank's
+#                       routed database
 #
 # The bank's views may be a copy taken at a known state:
 #   make top-gds TOP_BANK_LEF=DIR/dbp_bank.lef TOP_BANK_LIB=DIR/dbp_bank_SS.lib
@@ -75,7 +77,7 @@ define top_stage
 endef
 
 .PHONY: top-place top-picture top-early top-route top-gds top-signoff top-flat top-routed-picture \
-        top-gate-slack top-skew
+        top-gate-slack top-skew top-flat-layout
 
 # Synthesis keeps to the top's thread share.
 $(TOP_BUILD)/synth/synth.v: FLOW_THREADS = $(TOP_THREADS)
@@ -293,27 +295,63 @@ top-signoff: $(TOP_BUILD)/8_final.odb $(TOP_GDS)
 	    signoff run signoff/lenham_dbp.toml --out $(TOP_SIGNOFF_OUT) -j $(TOP_SIGNOFF_JOBS) 2>&1 | tee $(TOP_SIGNOFF_OUT).log
 
 # ------------------------------------------------------------------------------
-# Flat timing of both levels, from the two whole sign-off runs
+# Flat timing of both levels
 # ------------------------------------------------------------------------------
-# One laypnr session a mode and corner; the summary gathers their lines.
-TOP_FLAT      := $(TOP_BUILD)/flat
+# One timer session a mode and corner; the summary gathers their lines.
+# top-flat reads the two whole sign-off runs and sets their figures beside
+# the flat ones; top-flat-layout reads this build's final layout and the
+# bank's routed database, as extracted here (one file serves both corners).
 TOP_FLAT_RUNS := $(foreach mode,func shift mbist,$(foreach corner,SS FF,$(mode)_$(corner)))
-TOP_FLAT_IN    = flow/top/flat_timing.tcl $(TOP_SDC) $(MACRO_LIBS) \
-                 $(foreach run,$(TOP_SIGNOFF_OUT) $(BANK_SIGNOFF_RUN), \
-                   $(run)/report.json $(run)/layout/final.v $(run)/parasitics/SS.spef $(run)/parasitics/FF.spef)
+
+# $(call flat_session,OUT,MODE_CORNER,FILES): one session, FILES its inputs
+define flat_session
+	@mkdir -p $(1)
+	@echo "top: flat timing $(2)"
+	@$(TOP_ENV) MACRO_LIBS="$(MACRO_LIBS)" FLAT_MODE=$(word 1,$(subst _, ,$(2))) \
+	    FLAT_CORNER=$(word 2,$(subst _, ,$(2))) FLAT_OUT=$(1) $(3) \
+	    $(LAYPNR) -threads 1 -no_splash -exit flow/top/flat_timing.tcl > $(1)/flat_$(2).log 2>&1 \
+	    || { tail -20 $(1)/flat_$(2).log; exit 1; }
+endef
+
+# From the whole sign-off runs
+TOP_FLAT    := $(TOP_BUILD)/flat
+TOP_FLAT_IN  = flow/top/flat_timing.tcl $(TOP_SDC) $(MACRO_LIBS) \
+               $(foreach run,$(TOP_SIGNOFF_OUT) $(BANK_SIGNOFF_RUN), \
+                 $(run)/report.json $(run)/layout/final.v $(run)/parasitics/SS.spef $(run)/parasitics/FF.spef)
+flat_run_files = FLAT_TOP_NETLIST=$(TOP_SIGNOFF_OUT)/layout/final.v \
+                 FLAT_TOP_SPEF=$(TOP_SIGNOFF_OUT)/parasitics/$(1).spef \
+                 FLAT_TOP_REPORT=$(TOP_SIGNOFF_OUT)/report.json \
+                 FLAT_BANK_NETLIST=$(BANK_SIGNOFF_RUN)/layout/final.v \
+                 FLAT_BANK_SPEF=$(BANK_SIGNOFF_RUN)/parasitics/$(1).spef \
+                 FLAT_BANK_REPORT=$(BANK_SIGNOFF_RUN)/report.json
 
 $(TOP_FLAT)/flat.sum: FORCE
 	$(call stamp_recipe,$(TOP_FLAT_IN))
 
 $(TOP_FLAT)/flat_%.txt: $(TOP_FLAT)/flat.sum
-	@echo "top: flat timing $*"
-	@$(TOP_ENV) FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
-	    FLAT_TOP_RUN=$(TOP_SIGNOFF_OUT) FLAT_BANK_RUN=$(BANK_SIGNOFF_RUN) FLAT_OUT=$(TOP_FLAT) \
-	    $(LAYPNR) -threads 1 -no_splash -exit flow/top/flat_timing.tcl > $(TOP_FLAT)/flat_$*.log 2>&1 \
-	    || { tail -20 $(TOP_FLAT)/flat_$*.log; exit 1; }
+	$(call flat_session,$(TOP_FLAT),$*,$(call flat_run_files,$(word 2,$(subst _, ,$*))))
 
 $(TOP_FLAT)/flat_summary.txt: $(foreach run,$(TOP_FLAT_RUNS),$(TOP_FLAT)/flat_$(run).txt)
 	cat $^ > $@
 
 top-flat: $(TOP_FLAT)/flat_summary.txt
+	@cat $<
+
+# From this build's final layout
+TOP_FLAT_LAYOUT    := $(TOP_BUILD)/flat_layout
+TOP_FLAT_LAYOUT_IN  = flow/top/flat_timing.tcl $(TOP_SDC) $(MACRO_LIBS) $(TOP_BUILD)/8_final.v $(TOP_BUILD)/8_final.spef \
+                      $(TOP_CLOCK)/bank.v $(TOP_CLOCK)/bank.spef
+TOP_FLAT_LAYOUT_FILES = FLAT_TOP_NETLIST=$(TOP_BUILD)/8_final.v FLAT_TOP_SPEF=$(TOP_BUILD)/8_final.spef \
+                        FLAT_BANK_NETLIST=$(TOP_CLOCK)/bank.v FLAT_BANK_SPEF=$(TOP_CLOCK)/bank.spef
+
+$(TOP_FLAT_LAYOUT)/flat.sum: $(TOP_BUILD)/8_final.odb $(TOP_TREE_LIBS) FORCE
+	$(call stamp_recipe,$(TOP_FLAT_LAYOUT_IN))
+
+$(TOP_FLAT_LAYOUT)/flat_%.txt: $(TOP_FLAT_LAYOUT)/flat.sum
+	$(call flat_session,$(TOP_FLAT_LAYOUT),$*,$(TOP_FLAT_LAYOUT_FILES))
+
+$(TOP_FLAT_LAYOUT)/flat_summary.txt: $(foreach run,$(TOP_FLAT_RUNS),$(TOP_FLAT_LAYOUT)/flat_$(run).txt)
+	cat $^ > $@
+
+top-flat-layout: $(TOP_FLAT_LAYOUT)/flat_summary.txt
 	@cat $<

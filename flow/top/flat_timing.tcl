@@ -3,29 +3,30 @@
 # ==============================================================================
 #
 # Environment:
-#   FLAT_MODE       func, shift or mbist
-#   FLAT_CORNER     SS or FF
-#   FLAT_TOP_RUN    whole sign-off run of lenham_dbp (layout/final.v, parasitics/CORNER.spef)
-#   FLAT_BANK_RUN   whole sign-off run of dbp_bank, the same files
-#   FLAT_OUT        folder of the reports
-#   TOP_LIBS_SS, TOP_LIBS_FF, TOP_SDC as for the stages
+#   FLAT_MODE          func, shift or mbist
+#   FLAT_CORNER        SS or FF
+#   FLAT_TOP_NETLIST   routed netlist of lenham_dbp
+#   FLAT_TOP_SPEF      its extracted parasitics at the corner
+#   FLAT_BANK_NETLIST  routed netlist of dbp_bank
+#   FLAT_BANK_SPEF     its extracted parasitics at the corner
+#   FLAT_TOP_REPORT    optional: lenham_dbp's sign-off report, whose figures
+#   FLAT_BANK_REPORT   and dbp_bank's are set beside the flat ones
+#   FLAT_OUT           folder of the reports
+#   TOP_LIBS_SS, TOP_LIBS_FF, TOP_SDC, MACRO_LIBS as for the stages
 #
-# One session a mode and corner, as sign-off times them. Both final
-# netlists are linked, the bank's for each of u_bank0..u_bank3, and each
-# instance reads the bank's SPEF with -path. The worst setup and hold, over
-# all paths, register to register, and across a bank's edge, are set beside
-# the two hierarchical runs' figures. Any missing file, figure or timed path stops
-# the script with an error.
+# One session a mode and corner, as sign-off times them. Both netlists are
+# linked, the bank's for each of u_bank0..u_bank3, and each instance reads
+# the bank's parasitics with -path. The worst setup and hold are read over
+# all paths, register to register, across a bank's edge, and on the port
+# paths (from the top's inputs, to its outputs). Any missing file, figure or
+# timed path stops the script with an error.
 
-set mode     $::env(FLAT_MODE)
-set corner   $::env(FLAT_CORNER)
-set top_run  $::env(FLAT_TOP_RUN)
-set bank_run $::env(FLAT_BANK_RUN)
-set out      $::env(FLAT_OUT)
-set banks    {u_bank0 u_bank1 u_bank2 u_bank3}
+set mode   $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set out    $::env(FLAT_OUT)
+set banks  {u_bank0 u_bank1 u_bank2 u_bank3}
 
 # The SRAMs' typical-only views, derated as the bank's own constraints do
-set sram_libs  {build/lib/fakeram_256x64.lib build/lib/fakeregfile_128x64.lib}
 set sram_cells {*/fakeram_256x64 */fakeregfile_128x64}
 
 # ------------------------------------------------------------------------------
@@ -38,20 +39,35 @@ proc require {path} {
     return $path
 }
 
-set files [dict create]
-foreach {level run} [list top $top_run bank $bank_run] {
-    dict set files $level netlist [require $run/layout/final.v]
-    dict set files $level report  [require $run/report.json]
-    dict set files $level spef    [require $run/parasitics/$corner.spef]
+proc required_env {name} {
+    if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
+        error "flat_timing: $name is not set"
+    }
+    return $::env($name)
 }
-foreach lib $sram_libs {
+
+set files [dict create]
+foreach level {top bank} {
+    set name [string toupper $level]
+    dict set files $level netlist [require [required_env FLAT_${name}_NETLIST]]
+    dict set files $level spef    [require [required_env FLAT_${name}_SPEF]]
+    if {[info exists ::env(FLAT_${name}_REPORT)]} {
+        dict set files $level report [require $::env(FLAT_${name}_REPORT)]
+    }
+}
+if {[dict exists $files top report] != [dict exists $files bank report]} {
+    error "flat_timing: FLAT_TOP_REPORT and FLAT_BANK_REPORT go together"
+}
+set libs [concat [required_env TOP_LIBS_$corner] [required_env MACRO_LIBS]]
+foreach lib $libs {
     require $lib
 }
+require [required_env TOP_SDC]
 
 # ------------------------------------------------------------------------------
 # Design: both netlists, kit cells and SRAMs, parasitics of every level
 # ------------------------------------------------------------------------------
-foreach lib [concat $::env(TOP_LIBS_$corner) $sram_libs] {
+foreach lib $libs {
     read_liberty $lib
 }
 
@@ -76,9 +92,10 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells $sram_cells]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells $sram_cells]
 
 # ------------------------------------------------------------------------------
-# Hierarchical figures of the two runs, in ps
+# Hierarchical figures of the two sign-off runs, in ps
 # ------------------------------------------------------------------------------
-# laypnr has no JSON package; the figures are plain "name": number pairs.
+# The timer's Tcl has no JSON package; the figures are plain "name": number
+# pairs.
 proc run_figure {report name} {
     set channel [open $report r]
     set text [read $channel]
@@ -90,7 +107,7 @@ proc run_figure {report name} {
 }
 
 # ------------------------------------------------------------------------------
-# Worst slack, all paths and across the bank edges
+# Worst slack: all paths, register to register, bank edges, ports
 # ------------------------------------------------------------------------------
 proc worst_path_slack {side args} {
     set paths [find_timing_paths -path_delay $side -sort_by_slack {*}$args]
@@ -101,28 +118,41 @@ proc worst_path_slack {side args} {
 }
 
 set edge_pins [get_pins -of_objects [get_cells $banks]]
+set registers [all_registers]
+set inputs    [all_inputs -no_clocks]
+set outputs   [all_outputs]
 
 # Port budgets count from the register nearest the mean arrival. Flat, the
-# banks' 13,416 registers join the mean, and the reference moves from the
-# top's own registers to a bank's: port paths read against another clock
-# than in either run. Register to register paths carry no such shift.
-set registers [all_registers]
+# banks' registers join the mean, and the reference moves from the top's own
+# registers to a bank's: port paths read against another clock than in the
+# top's own run. Register to register paths carry no such shift.
+proc port_slack {side} {
+    expr {min([worst_path_slack $side -from $::inputs], [worst_path_slack $side -to $::outputs])}
+}
 
-set setup      [worst_path_slack max]
-set hold       [worst_path_slack min]
-set setup_reg  [worst_path_slack max -from $registers -to $registers]
-set hold_reg   [worst_path_slack min -from $registers -to $registers]
-set setup_edge [worst_path_slack max -through $edge_pins]
-set hold_edge  [worst_path_slack min -through $edge_pins]
+set figures [dict create]
+foreach side {max min} {
+    dict set figures $side all  [worst_path_slack $side]
+    dict set figures $side reg  [worst_path_slack $side -from $registers -to $registers]
+    dict set figures $side edge [worst_path_slack $side -through $edge_pins]
+    dict set figures $side port [port_slack $side]
+}
 
-set top_setup  [run_figure [dict get $files top report]  setup_slack_${mode}_${corner}_ns]
-set bank_setup [run_figure [dict get $files bank report] setup_slack_${mode}_${corner}_ns]
-set top_hold   [run_figure [dict get $files top report]  hold_slack_${mode}_${corner}_ns]
-set bank_hold  [run_figure [dict get $files bank report] hold_slack_${mode}_${corner}_ns]
+proc line_of {side} {
+    set title [expr {$side eq "max" ? "setup" : "hold"}]
+    set line [format "%s all %7.1f reg %7.1f edge %7.1f port %7.1f" $title \
+                  [dict get $::figures $side all] [dict get $::figures $side reg] \
+                  [dict get $::figures $side edge] [dict get $::figures $side port]]
+    if {[dict exists $::files top report]} {
+        set name ${title}_slack_${::mode}_${::corner}_ns
+        append line [format " | top %7.1f bank %7.1f" \
+                         [run_figure [dict get $::files top report] $name] \
+                         [run_figure [dict get $::files bank report] $name]]
+    }
+    return $line
+}
 
-set line [format "%-6s %-3s setup all %7.1f reg %7.1f edge %7.1f | top %7.1f bank %7.1f   hold all %6.1f reg %6.1f edge %6.1f | top %6.1f bank %6.1f  (ps)" \
-              $mode $corner $setup $setup_reg $setup_edge $top_setup $bank_setup \
-              $hold $hold_reg $hold_edge $top_hold $bank_hold]
+set line [format "%-6s %-3s %s   %s  (ps)" $mode $corner [line_of max] [line_of min]]
 set channel [open $out/flat_${mode}_$corner.txt w]
 puts $channel $line
 close $channel
@@ -134,3 +164,7 @@ report_checks -path_delay min -from $registers -to $registers -group_path_count 
               -digits 1 > $out/hold_reg_${mode}_$corner.txt
 report_checks -path_delay min -through $edge_pins -group_path_count 5 -format full_clock_expanded \
               -digits 1 > $out/hold_edge_${mode}_$corner.txt
+report_checks -path_delay min -from $inputs -group_path_count 5 -format full_clock_expanded \
+              -digits 1 > $out/hold_port_in_${mode}_$corner.txt
+report_checks -path_delay min -to $outputs -group_path_count 5 -format full_clock_expanded \
+              -digits 1 > $out/hold_port_out_${mode}_$corner.txt
