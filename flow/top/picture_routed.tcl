@@ -42,5 +42,5 @@ foreach inst [$block getInsts] {
     }
 }
 
-# 0.125 um a pixel: the die's 173 x 256 um in about 1390 x 2050 pixels
+# 0.125 um a pixel: a die of 183 x 256 um in about 1470 x 2050 pixels
 save_image -resolution 0.125 -display_option {Misc/Instances/Pins false} $::env(PICTURE_PNG)
