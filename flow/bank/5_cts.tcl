@@ -44,10 +44,13 @@ foreach bterm [[block] getBTerms] {
         }
     }
     if {$meets_logic} {
+        # A bus bit's brackets in an instance name would read as a bus in the
+        # extracted parasitics, so the names take underscores.
+        set safe [string map {[ _ ] _} $name]
         lassign [bterm_point $bterm] x y
         insert_buffer -buffer_cell $plan(port_buffer_cell) -net [$net getName] \
                       -location [list [expr {$x - 2.0}] $y] \
-                      -buffer_name port_buffer_$name -net_name port_net_$name
+                      -buffer_name port_buffer_$safe -net_name port_net_$safe
         incr port_buffers
     }
 }
