@@ -781,6 +781,77 @@ flight: a port valid high, a credit owed by the bank, a read outstanding, a
 request sent in the last 5 cycles or memory test. Mutants that remove a
 wake-up term must be caught.
 
+12.6 Clock balance across the levels
+------------------------------------
+
+The spine's registers are clocked by the top's tree. Each bank's registers
+and SRAM clock pins are clocked through the top's tree to the bank's
+``mesh_clk`` pin and then through the bank's own tree. The spread of arrival
+over these three groups is held to 45 ps, 5% of the period, at SS and at FF.
+It is measured with both levels' routed netlists linked flat, each with its
+extracted parasitics, clocks propagated and derates set aside (``make
+top-skew``, ``scripts/measure_clock_skew.tcl``).
+
+The tree builder balances a bank pin by the insertion that the bank's timing
+view gives at that pin. The view gives its earliest and its latest clock sink
+(``min_clock_tree_path``, ``max_clock_tree_path``), and the builder takes the
+latest, which is an SRAM clock pin. On the layouts of the third runs that
+sink lay 43 ps after the mean of the bank's registers at SS, so the spine's
+registers were clocked 43 ps late on average. The spread was 93.0 ps at SS and
+49.1 ps at FF (``runs/measure_1.rst``).
+
+The top's flow therefore times the bank's routed database alone, as its view
+is written (func, no driver at the clock port), at each input slew of the
+view's table. A copy of the view whose two tables hold the mean arrival at
+the bank's register and SRAM clock pins is given to the tree builder
+(``flow/top/bank_clock.tcl``). The insertion is read again whenever the
+bank's database changes, so the root clock gate of the bank and any later
+change of its tree are followed. After the tree each bank pin is driven by a
+leaf buffer of its own: a leaf shared by ``u_bank2`` and ``u_bank3`` gave
+those two pins a 31 ps edge against 20 ps and a 3.5 ps later arrival, and the
+slower edge cost another 4 ps inside the banks. The AHB read-data registers
+are clocked by the tree like every other register, since the read data is
+taken from registers alone.
+
+The insertion of each level on the trial layout of section 13.3 is given in
+the following table (rising edge, no derate, ps from the ``mesh_clk`` port
+unless stated).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Figure
+     - SS
+     - FF
+   * - Bank insertion read by the tree builder at 20 ps slew (mean / latest
+       sink in the bank's view)
+     - 261.7 / 281.5
+     - 139.0 / 152.9
+   * - Top's registers, min to max (mean)
+     - 416.6 to 431.9 (423.6)
+     - 221.9 to 231.5 (227.9)
+   * - Bank clock pins (top's tree)
+     - 155.5 to 157.6
+     - 91.3 to 93.4
+   * - Bank's tree, pin to its registers (mean)
+     - 249.7 to 273.1 (258.9)
+     - 128.8 to 148.8 (134.7)
+   * - Bank's tree, pin to its SRAM clock pins
+     - 236.2 to 279.0
+     - 120.0 to 146.6
+   * - Banks' registers, min to max (mean)
+     - 405.1 to 430.3 (415.6)
+     - 220.2 to 242.0 (227.1)
+   * - Spread over all sinks
+     - 44.6
+     - 30.7
+
+At SS the spread is the bank's own spread from its pin, 42.5 ps between an
+early and a late SRAM clock pin, and the 2.1 ps between the bank pins; the
+spine's registers lie inside it. The margin to the limit at SS is 0.4 ps,
+so any growth of the bank's own spread shows at the top as it stands.
+
 13 Floorplan
 ============
 
@@ -934,38 +1005,59 @@ and M6.
 13.3 Die
 --------
 
-The die is derived in the following table.
+The die follows from the bank's outline, which the top's floorplan reads from
+the bank's abstract (``flow/top/1_floorplan.tcl``). Two bank columns stand
+beside the spine, flush with the die's edges, and the north pair stands on
+the first 43.2 um step above the south pair: rows (0.27 um), the bank's pin
+tracks on M4 and M6 (0.048 and 0.064 um) and its M6 supply straps (5.4 um),
+which the spine's straps continue, all repeat on that step. At the 82.404 x
+126.36 um bank of section 13.2 the die is derived in the following table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 24 20 56
 
    * - Item
      - Size (um)
      - Basis
+   * - Spine
+     - 18.576
+     - 171 north-edge pins at 0.096 um (two M5 tracks), 16.42 um, above the
+       16 um that rows beside a macro need for well taps and the 7.60 um
+       that the spine's cells need at 50%; a 1.08 um strip for pin access
+       along each bank edge; rounded up to 8 sites (0.432 um)
    * - Width
-     - 180.0
-     - 75.0 + 30.0 (spine) + 75.0
+     - 183.384
+     - 82.404 + 18.576 + 82.404
+   * - Stack gap
+     - 3.24
+     - north pair at 129.6 um, three steps of 43.2 um, above a bank of
+       126.36 um; a plain channel that holds no cells
    * - Height
-     - 280.0
-     - 135.0 + 10.0 (gap) + 135.0
+     - 255.96
+     - 126.36 + 3.24 + 126.36
    * - Area
-     - 50,400 um2
-     - 180.0 x 280.0
+     - 46,939 um2
+     - goal at most 47,180 um2
 
-The spine is 30.0 um wide. Its 14,000 cells (about 1,650 um2) would need only
-11.4 um over the die's height at 52%. The width is set instead by the
-north-south wires: about 470 signals to and from the far pair pass the near
-pair, and 30.0 um offers 625 M5 tracks (0.048 um pitch) and 468 M7 tracks
-(0.064 um pitch), of which about half are used. The spine holds cells and is
-wider than 16 um. The gap between the stacked banks on each side is 10.0 um,
-a plain channel that holds no cells. The bank origins are (0.0, 0.0) for
-``u_bank0``, (0.0, 145.0) for ``u_bank2``, (105.0, 0.0) for ``u_bank1`` and
-(105.0, 145.0) for ``u_bank3``, the east pair mirrored.
+The stack gap is the only plain channel, within the 10 um that the
+Lenham-DBP implementation specification allows (Targets). The spine holds
+the top's cells and is no plain channel. The bank origins are (0.0, 0.0) for
+``u_bank0``, (0.0, 129.6) for ``u_bank2``, (100.98, 0.0) for ``u_bank1`` and
+(100.98, 129.6) for ``u_bank3``, the east pair mirrored. The south edge
+carries the 145 home-node pins, ``mesh_clk`` and ``mesh_rst_n``, and the north
+edge carries 171 pins, all on M5 under the spine.
 
-The south edge carries the 145 home-node pins, ``mesh_clk`` and
-``mesh_rst_n``, and the north edge carries 171 pins, on M5 and M7 under the
-spine.
+The supply bumps of section 14.1 at a 50 um pitch fall on this die as 20 VDD
+bumps (x = 25 to 175 um, y = 25 to 225 um) and 15 VSS bumps (x = 50 to
+150 um, y = 50 to 250 um), each on an M9 strap of its own net.
+
+The figures come from the trial run ``make top-gds top-gate-slack top-skew
+top-flat-layout TOP_BUILD=build/flow_dev/top`` with ``TOP_BANK_LEF``,
+``TOP_BANK_LIB``, ``TOP_BANK_GDS`` and ``TOP_BANK_ODB`` set to a copy of the
+outline run's views and routed database (section 13.2), RTL of commit
+``81c3bb1``, flow of commit ``78c165d``. Its layout holds 10,598 standard
+cells, taps and fill aside.
 
 13.4 Layers
 -----------
