@@ -56,7 +56,8 @@
       "+test=mbist_boot",
       "+test=mbist_stuck +mbist_stuck=u_bank1.u_sig_ram0",
       "+test=resets",
-      "+test=thresholds"
+      "+test=thresholds",
+      "+test=idle_bursts"
     ]
   },
   "spec": "doc/plan.rst",

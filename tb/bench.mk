@@ -6,7 +6,7 @@ VERILATOR     ?= verilator
 BENCH_THREADS ?= 4
 PERIOD_NS     ?= 0.909
 
-# The clock gate cell model comes from outside the repository
+# The clock gate cell model is written into the build folder (see below)
 CELL_MODELS   ?= $(BENCH_DIR)/cells/ICGx1_ASAP7_75t_R.sv
 
 # ----------------------------------------------------------------------------
@@ -20,11 +20,16 @@ RTL_FILES     = $(filter %_pkg.sv,$(RTL_ALL)) $(filter-out %_pkg.sv,$(RTL_ALL))
 MODEL_FILES   = tb/dbp_model_pkg.sv
 BENCH_FILES   = $(MODEL_FILES) tb/lenham_dbp_tb.sv
 
+# The probe names registers inside dut: bound in here for the RTL runs, left
+# out of the sign-off configuration's bench, which also runs on netlists
+PROBE_FILES   = tb/lenham_dbp_probe.sv
+
 VERILATOR_FLAGS = --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
                   --timescale 1ns/1ps --x-initial unique --x-assign unique
 
 # ----------------------------------------------------------------------------
-# Runs, as the sign-off configuration lists them
+# Runs: the sign-off configuration's list (designs/*.json), then the runs
+# that need the probe
 # ----------------------------------------------------------------------------
 BENCH_RUNS = \
   "+test=workload" \
@@ -36,9 +41,16 @@ BENCH_RUNS = \
   "+test=mbist_boot" \
   "+test=mbist_stuck +mbist_stuck=u_bank1.u_sig_ram0" \
   "+test=resets" \
-  "+test=thresholds"
+  "+test=thresholds" \
+  "+test=idle_bursts"
 
-.PHONY: model-test bench bench-build
+PROBE_RUNS = \
+  "+test=counter_carry"
+
+# Bad input: one lost wake-up of bank 2 must end in BENCH FAIL
+GATE_BREAK_RUN = +test=idle_bursts +gate_break=2
+
+.PHONY: model-test bench bench-build bench-runs-check bench-gate-selftest
 
 # ----------------------------------------------------------------------------
 # Model self-test
@@ -52,19 +64,46 @@ model-test:
 	@grep -qx "MODEL PASS" $(BENCH_DIR)/model/run.log
 
 # ----------------------------------------------------------------------------
-# Top-level bench
+# Clock gate cell: a behavioural model of the kit cell's function (latch open
+# while CLK is low on ENA or SE, gated clock the AND of CLK and the latch)
 # ----------------------------------------------------------------------------
-bench-build:
-	@test -f $(CELL_MODELS) || { echo "missing clock gate cell model $(CELL_MODELS)"; exit 1; }
+$(CELL_MODELS):
+	@mkdir -p $(dir $@)
+	@printf '%s\n' \
+	  '// ICGx1_ASAP7_75t_R behavioural model, written by tb/bench.mk' \
+	  'module ICGx1_ASAP7_75t_R (input logic CLK, input logic ENA, input logic SE, output logic GCLK);' \
+	  '  logic enable_latched;' \
+	  '  always_latch if (!CLK) enable_latched = ENA | SE;' \
+	  '  assign GCLK = CLK & enable_latched;' \
+	  'endmodule' > $@
+
+# ----------------------------------------------------------------------------
+# Top-level bench with the probe
+# ----------------------------------------------------------------------------
+bench-build: $(BENCH_DIR)/obj/Vlenham_dbp_tb
+
+$(BENCH_DIR)/obj/Vlenham_dbp_tb: $(CELL_MODELS) $(RTL_FILES) $(BENCH_FILES) $(PROBE_FILES) tb/bench.mk
 	@mkdir -p $(BENCH_DIR)/obj $(BENCH_DIR)/logs
 	$(VERILATOR) $(VERILATOR_FLAGS) --Mdir $(BENCH_DIR)/obj --top-module lenham_dbp_tb \
-	  $(CELL_MODELS) $(RTL_FILES) $(BENCH_FILES) > $(BENCH_DIR)/obj/build.log 2>&1 || \
-	  { tail -n 30 $(BENCH_DIR)/obj/build.log; exit 1; }
+	  $(CELL_MODELS) $(RTL_FILES) $(BENCH_FILES) $(PROBE_FILES) > $(BENCH_DIR)/obj/build.log 2>&1 || \
+	  { tail -n 30 $(BENCH_DIR)/obj/build.log; rm -f $@; exit 1; }
+
+# The run list here must equal the one in each design's json
+bench-runs-check:
+	@for json in designs/dbp_bank.json designs/lenham_dbp.json; do \
+	  listed=$$(python3 -c "import json,sys; print('|'.join(json.load(open(sys.argv[1]))['bench']['plusargs']))" $$json) || exit 1; \
+	  here=$$(for run in $(BENCH_RUNS); do echo "$$run"; done | paste -sd'|'); \
+	  if [ "$$listed" != "$$here" ]; then \
+	    echo "bench-runs-check: $$json lists $$listed"; echo "bench-runs-check: tb/bench.mk lists $$here"; exit 1; \
+	  fi; \
+	done; \
+	count=$$(for run in $(BENCH_RUNS); do echo "$$run"; done | wc -l); \
+	echo "bench-runs-check: both designs list the $$count runs of tb/bench.mk"
 
 # One line per run, then the count; a run passes only on a last line of BENCH PASS
-bench: bench-build
+bench: bench-runs-check bench-build
 	@passed=0; failed=0; \
-	for run in $(BENCH_RUNS); do \
+	for run in $(BENCH_RUNS) $(PROBE_RUNS); do \
 	  name=$$(echo $$run | sed 's/^+//; s/ +/,/g'); \
 	  log=$(BENCH_DIR)/logs/$$(echo $$name | tr '=,.' '___').log; \
 	  start=$$(date +%s.%N); \
@@ -81,3 +120,13 @@ bench: bench-build
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# The root-gate assertion must fire on a lost wake-up
+bench-gate-selftest: bench-build
+	@log=$(BENCH_DIR)/logs/gate_break.log; \
+	timeout 60 $(BENCH_DIR)/obj/Vlenham_dbp_tb +verilator+seed+1 $(GATE_BREAK_RUN) +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	grep -q "^INFO gate_break" $$log || { echo "bench-gate-selftest: the wake-up was not forced low"; exit 1; }; \
+	grep -q "root gate closed with" $$log || { echo "bench-gate-selftest: FAIL the assertion did not fire"; exit 1; }; \
+	grep -qx "BENCH FAIL" $$log || { echo "bench-gate-selftest: FAIL the run did not end in BENCH FAIL"; exit 1; }; \
+	grep "^INFO gate_break\|root gate closed with" $$log | head -n 3; \
+	echo "bench-gate-selftest: the assertion refused the lost wake-up (BENCH FAIL)"

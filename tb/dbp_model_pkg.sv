@@ -357,10 +357,40 @@ package dbp_model_pkg;
       endcase
     endfunction
 
+    // The counters are 32 bits wide and wrap: compared modulo 2**32
     function bit event_ok(int b, int k, longint value, longint now, output string why);
+      logic [31:0] above;
+
       settle_events(now);
-      why = $sformatf("bank %0d event %0d read %0d, expected %0d..%0d", b, k, value, ev_lo[b][k], ev_hi[b][k]);
-      return value >= ev_lo[b][k] && value <= ev_hi[b][k];
+      above = 32'(value - ev_lo[b][k]);
+      why   = $sformatf("bank %0d event %0d read 0x%08h, expected 0x%08h..0x%08h", b, k, 32'(value), 32'(ev_lo[b][k]),
+                        32'(ev_hi[b][k]));
+      return longint'(above) <= ev_hi[b][k] - ev_lo[b][k];
+    endfunction
+
+    // A value written into a quiet counter; the checkpoint bases move with it
+    function bit deposit_event(int b, int k, logic [31:0] value, longint now, output string why);
+      settle_events(now);
+      why = "";
+      if (ev_lo[b][k] != ev_hi[b][k]) begin
+        why = $sformatf("bank %0d event %0d not settled before a deposit", b, k);
+        return 1'b0;
+      end
+      if (k == EV_SAMPLER_HITS) begin
+        hits_base[b] = longint'(32'(longint'(value) - (ev_lo[b][k] - hits_base[b])));
+      end
+      if (k == EV_DROPPED_DECS) begin
+        drops_base[b] = longint'(32'(longint'(value) - (ev_lo[b][k] - drops_base[b])));
+      end
+      ev_lo[b][k] = longint'(value);
+      ev_hi[b][k] = longint'(value);
+      return 1'b1;
+    endfunction
+
+    // Values written into the saturating ERR_COUNT halves
+    function void deposit_err_counts(int mismatches, int overflows);
+      count_mismatch = mismatches;
+      count_overflow = overflows;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -697,8 +727,8 @@ package dbp_model_pkg;
       bit     all_drop;
       bit     seen[int];
 
-      hit_delta  = hits_read - hits_base[b];
-      drop_delta = drops_read - drops_base[b];
+      hit_delta  = longint'(32'(hits_read - hits_base[b]));
+      drop_delta = longint'(32'(drops_read - drops_base[b]));
       why        = "";
       foreach (dec_counters[b][j]) begin
         foreach (ctr_ops[dec_counters[b][j]][i]) begin

@@ -255,6 +255,24 @@ module dbp_model_test;
     check(model.check_signature_row(0, 0, 2, 64'h0000_0000_82AB_0000, 600, why), "entry 9 is lane 1 of sig0 row 2");
     check(!model.check_signature_row(0, 0, 2, 64'h0000_0000_02AB_0000, 600, why), "lane without valid bit is refused");
 
+    // ------------------------------------------------------------------------
+    // Event counter deposits and the 32-bit wrap
+    // ------------------------------------------------------------------------
+    model = new();
+    check(model.deposit_event(1, EV_FILLS, 32'hFFFF_FFFE, 0, why), "deposit into a quiet counter");
+    addr = line_at(1, 32'h41);
+    void'(model.notice(10, 1'b0, addr, 16'h0, {11'd30, 2'd1}));
+    void'(model.notice(11, 1'b0, addr, 16'h0, {11'd31, 2'd1}));
+    void'(model.notice(12, 1'b0, addr, 16'h0, {11'd32, 2'd1}));
+    check(model.event_ok(1, EV_FILLS, 64'h0000_0001, 600, why), "three fills over 32'hFFFF_FFFE wrap to 1");
+    check(!model.event_ok(1, EV_FILLS, 64'h0000_0000, 600, why), "a wrap that lost a count is refused");
+    check(!model.event_ok(1, EV_FILLS, 64'h4000_0001, 600, why), "a stray bit 30 is refused");
+    void'(model.notice(700, 1'b0, addr, 16'h0, {11'd33, 2'd1}));
+    check(!model.deposit_event(1, EV_FILLS, 32'h0, 701, why), "deposit refused while a count is in flight");
+    check(model.deposit_event(1, EV_SAMPLER_HITS, 32'h3FFF_FFFF, 701, why), "deposit into the sampler-hit count");
+    check(!model.checkpoint(1, 64'h4000_0000, 64'h0000_0000, 2000, why), "a hit over bit 30 with no request is refused");
+    check(model.checkpoint(1, 64'h3FFF_FFFF, 64'h0000_0000, 2000, why), "checkpoint at the deposited count");
+
     $display("MODEL checks %0d, failed %0d", checks, failures);
     if (failures == 0) begin
       $display("MODEL PASS");

@@ -18,6 +18,7 @@ module lenham_dbp_tb;
   localparam int         AHB_LIMIT         = 512;
   localparam int         CREDIT_GAP_LIMIT  = 64;      // one guard window per retired update, with margin
   localparam int         DEBUG_WAIT_LIMIT  = 64;
+  localparam int         CREDIT_DELAY      = 2;       // port register, ingress queue, credit register
   localparam int         STARVE_CYCLES     = 16;
   localparam int         GUARD_PATH_CYCLES = 8;       // starve register, ready register, request path, margin
   localparam int         SETTLE_CYCLES     = 600;     // visibility bound of 512 plus margin
@@ -39,6 +40,19 @@ module lenham_dbp_tb;
   localparam logic [11:0] REG_DBG_DATA_HI  = 12'h028;
   localparam logic [11:0] REG_GUARD_COUNT  = 12'h030;
   localparam logic [31:0] ID_VALUE         = 32'h4C44_4250;
+
+  // AHB-Lite wait states by transfer class (interface, section 6.1)
+  localparam int CLASS_LOCAL          = 0;     // registers held in the top
+  localparam int CLASS_EVENT          = 1;     // EVENT k = 0 to 8, read from the bank
+  localparam int CLASS_DEBUG          = 2;     // DBG_DATA_LO, a macro row of the bank
+  localparam int CLASSES              = 3;
+  localparam int WRITE_WAITS          = 0;
+  localparam int LOCAL_READ_WAITS     = 1;
+  localparam int EVENT_READ_WAITS     = 5;
+  localparam int DEBUG_READ_WAITS_MIN = 9;     // idle bank; more while its macro is busy
+  localparam int DEBUG_TEST_WAITS_MIN = 5;     // memory test: the row as the macro holds it, no macro cycle
+  localparam int DEBUG_ERROR_WAITS    = 1;     // DBG_DATA_LO with a reserved macro number
+  localparam int MAP_ERROR_WAITS      = 0;     // size or address outside the map
 
   localparam int MODE_OFF      = 0;
   localparam int MODE_SPREAD   = 1;
@@ -210,6 +224,11 @@ module lenham_dbp_tb;
   bit           gap_check_on;
   bit           credit_forbidden;
   int           final_credits;
+  longint       ntc_sent_at[$];
+  bit           delay_check_on;
+  longint       delay_checks;
+  longint       delay_min;
+  longint       delay_max;
 
   // Throughput window
   bit           window_on;
@@ -227,6 +246,35 @@ module lenham_dbp_tb;
   // AHB
   longint       ahb_transfers;
   bit           ahb_in_data;
+  longint       read_count[3];
+  int           read_waits_min[3];
+  int           read_waits_max[3];
+  longint       write_count;
+  logic [31:0]  dbg_sel_shadow;
+  longint       error_count;
+
+  // Idle windows between stimulus edges
+  localparam int WINDOW_BINS = 42;
+  bit           ahb_pending;
+  longint       last_stim_edge;
+  longint       last_ntc_edge;
+  bit           windows_on;
+  bit           windows_checked;
+  longint       windows_seen[WINDOW_BINS];
+  int           window_longest;
+
+  // Filled in by the RTL probe where tb/bench.mk binds it (tb/lenham_dbp_probe.sv)
+  bit           probe_attached;
+  longint       gate_cycles;
+  longint       gate_open;
+  longint       gate_faults;
+  longint       gate_windows;
+  longint       gate_split;
+  longint       gate_close_latest;
+  bit           deposit_go;
+  int           deposit_target;
+  int           deposit_k;
+  logic [31:0]  deposit_value;
 
   // Check tallies
   longint       event_checks;
@@ -258,13 +306,25 @@ module lenham_dbp_tb;
     $display("CHECKED credit pulses %0d, notices sent %0d, largest credit gap %0d cycles", pulses, sends, gap_max);
     $display("CHECKED event counters %0d, debug rows %0d (lanes skipped %0d), registers %0d, reset cycles %0d",
              event_checks, row_checks, model.lanes_skipped, register_checks, reset_checks);
-    $display("CHECKED AHB transfers %0d", ahb_transfers);
+    $display("CHECKED AHB transfers %0d: writes %0d, errors %0d; reads local %0d (%0d..%0d wait states), event %0d (%0d..%0d), debug %0d (%0d..%0d)",
+             ahb_transfers, write_count, error_count, read_count[CLASS_LOCAL], read_waits_min[CLASS_LOCAL],
+             read_waits_max[CLASS_LOCAL], read_count[CLASS_EVENT], read_waits_min[CLASS_EVENT],
+             read_waits_max[CLASS_EVENT], read_count[CLASS_DEBUG], read_waits_min[CLASS_DEBUG],
+             read_waits_max[CLASS_DEBUG]);
     if (press_episodes > 0) begin
       $display("CHECKED write-buffer pressure episodes %0d: sampler hits %0d, dropped %0d, counter sums exact",
                press_episodes, press_hits, press_drops);
     end
     if (guarded_reads > 0) begin
       $display("CHECKED debug reads freed by the starvation guard %0d", guarded_reads);
+    end
+    if (probe_attached) begin
+      $display("CHECKED root gates over %0d cycles: open %0d bank-cycles, closed with work in flight %0d, cycles with some banks asleep beside working ones %0d",
+               gate_cycles, gate_open, gate_faults, gate_split);
+      if (windows_checked) begin
+        $display("CHECKED idle windows over 10 cycles with no notice in the last 32: %0d, every gate closed at their end; every gate closed by %0d cycles after the last stimulus",
+                 gate_windows, gate_close_latest);
+      end
     end
     if (max_latency > 0) begin
       $display("FIGURE pred_latency_cycles %0d", max_latency);
@@ -306,11 +366,43 @@ module lenham_dbp_tb;
     if (!mesh_rst_n) begin
       reset_edges++;
     end
+    track_stimulus();
     if (cycle > watchdog_cycles) begin
       fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
       finish_bench();
     end
   end
+
+  // Stimulus edge: a request or notice valid, an AHB-Lite address phase, or
+  // the end of a data-phase cycle; the idle window is the run of edges between
+  function automatic void track_stimulus();
+    bit address;
+    bit data;
+    int length;
+
+    address = ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1 && ahb_hready === 1'b1;
+    data    = ahb_pending;
+    if (ahb_pending && ahb_hreadyout === 1'b1) begin
+      ahb_pending = 1'b0;
+    end
+    if (address) begin
+      ahb_pending = 1'b1;
+    end
+    if (ntc_valid === 1'b1) begin
+      last_ntc_edge = cycle;
+    end
+    if (!(req_valid === 1'b1 || ntc_valid === 1'b1 || address || data)) begin
+      return;
+    end
+    length = int'(cycle - last_stim_edge - 1);
+    if (windows_on && length > 0) begin
+      windows_seen[(length < WINDOW_BINS) ? length : WINDOW_BINS - 1]++;
+      if (length > window_longest) begin
+        window_longest = length;
+      end
+    end
+    last_stim_edge = cycle;
+  endfunction
 
   // --------------------------------------------------------------------------
   // Addresses
@@ -364,10 +456,7 @@ module lenham_dbp_tb;
   endfunction
 
   function automatic request_t generate_request();
-    request_t r;
-    int       b;
-    int       kind;
-    int       old;
+    int b;
 
     if (req_mode == MODE_ONE_BANK) begin
       b = 0;
@@ -375,6 +464,14 @@ module lenham_dbp_tb;
       b      = req_rr;
       req_rr = (req_rr + 1) % BANKS;
     end
+    return request_for_bank(b, req_mode == MODE_SPREAD);
+  endfunction
+
+  function automatic request_t request_for_bank(int b, bit reuse);
+    request_t r;
+    int       kind;
+    int       old;
+
     r.at         = 0;
     r.want_exact = 1'b0;
     kind         = int'($urandom() % 10);
@@ -385,7 +482,7 @@ module lenham_dbp_tb;
       end
     end
 
-    if (req_mode == MODE_SPREAD && kind < 4 && old > 0) begin
+    if (reuse && kind < 4 && old > 0) begin
       r.addr = history[b][$urandom() % old].addr;
       r.pc   = pc_for(r.addr, hot[b][HOT / 2 + $urandom() % (HOT / 2)], 4'($urandom()));
     end else if (kind < 8) begin
@@ -399,14 +496,19 @@ module lenham_dbp_tb;
   endfunction
 
   function automatic notice_in_t generate_notice();
+    int b;
+
+    b      = ntc_rr;
+    ntc_rr = (ntc_rr + 1) % BANKS;
+    return notice_for_bank(b);
+  endfunction
+
+  function automatic notice_in_t notice_for_bank(int b);
     notice_in_t n;
-    int         b;
     int         kind;
     filled_t    f;
     history_t   h;
 
-    b          = ntc_rr;
-    ntc_rr     = (ntc_rr + 1) % BANKS;
     n.at       = 0;
     n.forced   = 1'b0;
     n.overflow = 1'b0;
@@ -452,12 +554,14 @@ module lenham_dbp_tb;
     pulses           = 0;
     accepted_ntc     = 0;
     sends            = 0;
+    ntc_sent_at.delete();
     last_pulse       = cycle;
     wait_since       = cycle;
     waiting_q        = 1'b0;
     final_credits    = NTC_CREDITS;
     done_q           = 1'b0;
     wipe_armed       = 1'b0;
+    dbg_sel_shadow   = '0;
     for (int b = 0; b < BANKS; b++) begin
       filled[b].delete();
       history[b].delete();
@@ -514,6 +618,24 @@ module lenham_dbp_tb;
     end
   endfunction
 
+  // Credit delay of one notice, from its acceptance edge to its pulse
+  function automatic void check_credit_delay(longint delay);
+    if (!delay_check_on) begin
+      return;
+    end
+    if (delay_checks == 0 || delay < delay_min) begin
+      delay_min = delay;
+    end
+    if (delay > delay_max) begin
+      delay_max = delay;
+    end
+    delay_checks++;
+    if (delay != CREDIT_DELAY) begin
+      fail($sformatf("credit returned %0d cycles after its notice, expected %0d with bank credit free", delay,
+                     CREDIT_DELAY));
+    end
+  endfunction
+
   function automatic void monitor_outputs();
     outstanding_t p;
     longint       latency;
@@ -566,6 +688,9 @@ module lenham_dbp_tb;
     if (ntc_credit === 1'b1) begin
       pulses++;
       credits++;
+      if (pulses > NTC_CREDITS && ntc_sent_at.size() > 0) begin
+        check_credit_delay(cycle - ntc_sent_at.pop_front());
+      end
       if (credit_forbidden) begin
         fail("credit pulse while notices must be held");
       end
@@ -638,6 +763,7 @@ module lenham_dbp_tb;
     end else begin
       void'(model.notice(cycle + 1, n.evict, n.addr, n.pc, n.idx));
       accepted_ntc++;
+      ntc_sent_at.push_back(cycle + 1);
     end
   endfunction
 
@@ -821,15 +947,31 @@ module lenham_dbp_tb;
     ahb_hwrite = 1'b0;
   endtask
 
-  // Data phase: hreadyout and hresp sampled in each cycle before the edge
+  // Transfer class of a word read
+  function automatic int read_class(logic [11:0] addr);
+    if (addr == REG_DBG_DATA_LO) begin
+      return CLASS_DEBUG;
+    end
+    if (addr[11:8] == 4'h1 && addr[5:2] <= 4'(EV_DROPPED_DECS)) begin
+      return CLASS_EVENT;
+    end
+    return CLASS_LOCAL;
+  endfunction
+
+  // Data phase: hreadyout and hresp sampled in each cycle before the edge.
+  // Any number of OKAY wait states; an ERROR is hresp high in the last wait
+  // state and in the cycle that ends the transfer.
   task automatic ahb_data(logic [31:0] wdata, longint resets, output logic [31:0] rdata, output int waits,
                           output bit error_wait, output bit error_end, output bit aborted);
+    bit resp_before;
+
     ahb_in_data = 1'b1;
     ahb_hwdata  = wdata;
     waits       = 0;
     error_wait  = 1'b0;
     error_end   = 1'b0;
     aborted     = 1'b0;
+    resp_before = 1'b0;
     rdata       = '0;
     forever begin
       if (reset_edges != resets) begin
@@ -841,8 +983,15 @@ module lenham_dbp_tb;
         error_end = ahb_hresp === 1'b1;
         break;
       end
+      if (ahb_hreadyout !== 1'b0 || ahb_hresp === 1'bx || ahb_hresp === 1'bz) begin
+        fail($sformatf("AHB data phase: hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
+      end
+      if (resp_before) begin
+        fail("AHB ERROR response: hresp high in two wait states");
+      end
       if (ahb_hresp === 1'b1) begin
-        error_wait = 1'b1;
+        error_wait  = 1'b1;
+        resp_before = 1'b1;
       end
       waits++;
       if (waits > AHB_LIMIT) begin
@@ -852,21 +1001,117 @@ module lenham_dbp_tb;
       end
       @(negedge mesh_clk);
     end
+    if (!aborted && error_end != resp_before) begin
+      fail($sformatf("AHB response: hresp %b in the last wait state, %b at the end", resp_before, error_end));
+    end
     ahb_in_data = 1'b0;
     ahb_transfers++;
   endtask
 
+  // Bookkeeping of a finished transfer: counts, wait states by class, DBG_SEL copy
+  function automatic void account_transfer(bit write, logic [11:0] addr, logic [2:0] size, logic [31:0] wdata,
+                                           int waits, bit error_end, bit aborted);
+    int lead;
+
+    if (aborted) begin
+      return;
+    end
+    if (error_end) begin
+      error_count++;
+      lead = (!write && size == 3'b010 && addr == REG_DBG_DATA_LO) ? DEBUG_ERROR_WAITS : MAP_ERROR_WAITS;
+      if (waits != lead + 1) begin
+        fail($sformatf("ERROR response to 0x%03h after %0d wait states, expected %0d then the two-cycle ERROR", addr,
+                       waits - 1, lead));
+      end
+    end else if (write) begin
+      write_count++;
+      if (waits != WRITE_WAITS) begin
+        fail($sformatf("write of 0x%03h took %0d wait states, expected %0d", addr, waits, WRITE_WAITS));
+      end
+      if (addr == REG_DBG_SEL) begin
+        dbg_sel_shadow = wdata & 32'h0000_FF1F;
+      end
+    end else begin
+      check_read_waits(addr, waits);
+    end
+  endfunction
+
+  // Wait states of an OKAY read against those of its class
+  function automatic void check_read_waits(logic [11:0] addr, int waits);
+    int class_id;
+    int low;
+    int high;
+
+    class_id = read_class(addr);
+    case (class_id)
+      CLASS_LOCAL: begin
+        low  = LOCAL_READ_WAITS;
+        high = LOCAL_READ_WAITS;
+      end
+      CLASS_EVENT: begin
+        low  = EVENT_READ_WAITS;
+        high = EVENT_READ_WAITS;
+      end
+      default: begin
+        low  = (tst_mbist_mode === 1'b1) ? DEBUG_TEST_WAITS_MIN : DEBUG_READ_WAITS_MIN;
+        high = AHB_LIMIT;
+      end
+    endcase
+    read_count[class_id]++;
+    if (waits < read_waits_min[class_id]) begin
+      read_waits_min[class_id] = waits;
+    end
+    if (waits > read_waits_max[class_id]) begin
+      read_waits_max[class_id] = waits;
+    end
+    if (waits < low || waits > high) begin
+      fail($sformatf("read of 0x%03h took %0d wait states, expected %0d..%0d", addr, waits, low, high));
+    end
+  endfunction
+
+  // One process drives the bus: a transfer is handed to it and waited for
+  bit          xfer_go;
+  bit          xfer_write;
+  logic [11:0] xfer_addr;
+  logic [31:0] xfer_wdata;
+  logic [2:0]  xfer_size;
+  logic [31:0] xfer_rdata;
+  int          xfer_waits;
+  bit          xfer_error_wait;
+  bit          xfer_error_end;
+  bit          xfer_aborted;
+
+  initial begin : bus_master
+    longint resets;
+
+    xfer_go = 1'b0;
+    forever begin
+      wait (xfer_go);
+      @(negedge mesh_clk);
+      resets = reset_edges;
+      ahb_address(xfer_write, xfer_addr, xfer_size);
+      @(negedge mesh_clk);
+      ahb_idle();
+      ahb_data(xfer_wdata, resets, xfer_rdata, xfer_waits, xfer_error_wait, xfer_error_end, xfer_aborted);
+      account_transfer(xfer_write, xfer_addr, xfer_size, xfer_wdata, xfer_waits, xfer_error_end, xfer_aborted);
+      xfer_go = 1'b0;
+    end
+  end
+
   task automatic ahb_transfer(bit write, logic [11:0] addr, logic [31:0] wdata, logic [2:0] size,
                               output logic [31:0] rdata, output int waits, output bit error_wait,
                               output bit error_end, output bit aborted);
-    longint resets;
-
-    @(negedge mesh_clk);
-    resets = reset_edges;
-    ahb_address(write, addr, size);
-    @(negedge mesh_clk);
-    ahb_idle();
-    ahb_data(wdata, resets, rdata, waits, error_wait, error_end, aborted);
+    xfer_write = write;
+    xfer_addr  = addr;
+    xfer_wdata = wdata;
+    xfer_size  = size;
+    xfer_go    = 1'b1;
+    wait (!xfer_go);
+    rdata      = xfer_rdata;
+    waits      = xfer_waits;
+    error_wait = xfer_error_wait;
+    error_end  = xfer_error_end;
+    aborted    = xfer_aborted;
   endtask
 
   task automatic reg_read(logic [11:0] addr, output logic [31:0] data, output int waits);
@@ -888,9 +1133,8 @@ module lenham_dbp_tb;
     bit          aborted;
 
     ahb_transfer(1'b1, addr, data, 3'b010, unused, waits, error_wait, error_end, aborted);
-    if (aborted || error_wait || error_end || waits != 0) begin
-      fail($sformatf("write of 0x%03h: response error %b%b, aborted %b, %0d wait states", addr, error_wait,
-                     error_end, aborted, waits));
+    if (aborted || error_wait || error_end) begin
+      fail($sformatf("write of 0x%03h: response error %b%b, aborted %b", addr, error_wait, error_end, aborted));
     end
   endtask
 
@@ -1393,6 +1637,59 @@ module lenham_dbp_tb;
   // --------------------------------------------------------------------------
   // Register file, AHB-Lite responses, notice errors
   // --------------------------------------------------------------------------
+  // Write, then a read whose address phase is the write's data phase
+  task automatic pipelined_write_read(logic [11:0] write_addr, logic [31:0] wdata, logic [11:0] read_addr,
+                                      output logic [31:0] rdata);
+    longint resets;
+    int     write_waits;
+    int     waits;
+    bit     error_wait;
+    bit     error_end;
+    bit     aborted;
+
+    wait (!xfer_go);
+    @(negedge mesh_clk);
+    resets = reset_edges;
+    ahb_address(1'b1, write_addr, 3'b010);
+    @(negedge mesh_clk);
+    ahb_address(1'b0, read_addr, 3'b010);
+    ahb_hwdata  = wdata;
+    write_waits = 0;
+    while (ahb_hreadyout !== 1'b1) begin
+      write_waits++;
+      @(negedge mesh_clk);
+    end
+    account_transfer(1'b1, write_addr, 3'b010, wdata, write_waits, ahb_hresp === 1'b1, 1'b0);
+    ahb_transfers++;
+    if (ahb_hresp !== 1'b0) begin
+      fail($sformatf("pipelined write of 0x%03h: ERROR", write_addr));
+    end
+    @(negedge mesh_clk);
+    ahb_idle();
+    ahb_data(wdata, resets, rdata, waits, error_wait, error_end, aborted);
+    account_transfer(1'b0, read_addr, 3'b010, 32'd0, waits, error_end, aborted);
+    if (aborted || error_wait || error_end) begin
+      fail($sformatf("pipelined read of 0x%03h: response error %b%b, aborted %b", read_addr, error_wait, error_end,
+                     aborted));
+    end
+  endtask
+
+  // DBG_SEL written and DBG_DATA_LO read in overlapping phases; the row is a signature row
+  task automatic pipelined_debug_row(int b, int macro, int row);
+    logic [31:0] low;
+    logic [31:0] high;
+    int          waits;
+    string       why;
+
+    pipelined_write_read(REG_DBG_SEL, {16'd0, 8'(row), 3'd0, 3'(1 + macro), 2'(b)}, REG_DBG_DATA_LO, low);
+    reg_read(REG_DBG_DATA_HI, high, waits);
+    row_checks++;
+    if (!model.check_signature_row(b, macro, row, {high, low}, cycle, why)) begin
+      fail({"pipelined debug read: ", why});
+    end
+  endtask
+
+  // ERROR: the two-cycle response, after at most ERROR_LEAD_WAITS_MAX OKAY wait states
   task automatic expect_error(bit write, logic [11:0] addr, logic [2:0] size, string what);
     logic [31:0] data;
     int          waits;
@@ -1402,24 +1699,22 @@ module lenham_dbp_tb;
 
     ahb_transfer(write, addr, 32'hFFFF_FFFF, size, data, waits, error_wait, error_end, aborted);
     register_checks++;
-    if (aborted || waits != 1 || !error_wait || !error_end) begin
-      fail($sformatf("%s: expected a two-cycle ERROR, saw %0d wait states, hresp %b then %b", what, waits,
-                     error_wait, error_end));
+    if (aborted || !error_wait || !error_end) begin
+      fail($sformatf("%s: expected a two-cycle ERROR, saw %0d wait states, hresp %b then %b", what, waits, error_wait,
+                     error_end));
     end
   endtask
 
-  task automatic expect_waits(logic [11:0] addr, bit bank_read, string name);
+  // A read of the stated class; reg_read holds it to the class's wait states
+  task automatic expect_waits(logic [11:0] addr, int class_id, string name);
     logic [31:0] data;
     int          waits;
 
+    if (read_class(addr) != class_id) begin
+      fail($sformatf("%s: transfer class of 0x%03h", name, addr));
+    end
     reg_read(addr, data, waits);
     register_checks++;
-    if (bank_read && waits == 0) begin
-      fail($sformatf("%s answered with no wait state", name));
-    end
-    if (!bank_read && waits != 0) begin
-      fail($sformatf("%s answered with %0d wait states", name, waits));
-    end
   endtask
 
   task automatic test_protocol();
@@ -1453,18 +1748,27 @@ module lenham_dbp_tb;
       end
     end
 
-    // Wait states: none except per-bank reads
-    expect_waits(REG_ID, 1'b0, "ID");
-    expect_waits(REG_CTRL, 1'b0, "CTRL");
-    expect_waits(REG_STATUS, 1'b0, "STATUS");
-    expect_waits(REG_ERR_COUNT, 1'b0, "ERR_COUNT");
-    expect_waits(REG_DBG_DATA_HI, 1'b0, "DBG_DATA_HI");
-    expect_waits(REG_GUARD_COUNT, 1'b0, "GUARD_COUNT");
+    // Wait states of each transfer class
+    expect_waits(REG_ID, CLASS_LOCAL, "ID");
+    expect_waits(REG_CTRL, CLASS_LOCAL, "CTRL");
+    expect_waits(REG_STATUS, CLASS_LOCAL, "STATUS");
+    expect_waits(REG_ERR_COUNT, CLASS_LOCAL, "ERR_COUNT");
+    expect_waits(REG_DBG_DATA_HI, CLASS_LOCAL, "DBG_DATA_HI");
+    expect_waits(REG_GUARD_COUNT, CLASS_LOCAL, "GUARD_COUNT");
     for (int b = 0; b < BANKS; b++) begin
-      expect_waits(12'h100 + 12'(b * 64 + EV_FILLS * 4), 1'b1, $sformatf("EVENT bank %0d FILLS", b));
+      expect_waits(12'h100 + 12'(b * 64 + EV_FILLS * 4), CLASS_EVENT, $sformatf("EVENT bank %0d FILLS", b));
     end
     reg_write(REG_DBG_SEL, 32'h0000_0300);
-    expect_waits(REG_DBG_DATA_LO, 1'b1, "DBG_DATA_LO");
+    expect_waits(REG_DBG_DATA_LO, CLASS_DEBUG, "DBG_DATA_LO");
+    for (int b = 0; b < BANKS; b++) begin
+      expect_waits(12'h100 + 12'(b * 64 + 9 * 4), CLASS_LOCAL, $sformatf("EVENT bank %0d CREDIT_WITHHELD_CYCLES", b));
+    end
+
+    // A debug read of a reserved macro number: one wait state, then ERROR
+    for (int m = 5; m < 8; m++) begin
+      reg_write(REG_DBG_SEL, {16'd0, 8'd3, 3'd0, 3'(m), 2'd1});
+      expect_error(1'b0, REG_DBG_DATA_LO, 3'b010, $sformatf("debug read of reserved macro %0d", m));
+    end
 
     // Read-write fields
     reg_write(REG_CTRL, 32'hFFFF_FFFF);
@@ -1497,25 +1801,25 @@ module lenham_dbp_tb;
       expect_error(1'b1, unmapped[i], 3'b010, $sformatf("write of unmapped 0x%03h", unmapped[i]));
     end
 
-    // Pipelined transfers: the second address phase overlaps the first data phase
-    @(negedge mesh_clk);
-    resets = reset_edges;
-    ahb_address(1'b1, REG_CTRL, 3'b010);
-    @(negedge mesh_clk);
-    ahb_address(1'b0, REG_ID, 3'b010);
-    ahb_hwdata = 32'h0000_0791;
-    while (ahb_hreadyout !== 1'b1) begin
-      @(negedge mesh_clk);
-    end
-    @(negedge mesh_clk);
-    ahb_idle();
-    ahb_data(32'h0000_0791, resets, data, waits, error_wait, error_end, aborted);
+    // Pipelined transfers: the read's address phase overlaps the write's data phase
+    pipelined_write_read(REG_CTRL, 32'h0000_0791, REG_ID, data);
     register_checks++;
-    if (data !== ID_VALUE || error_end) begin
-      fail($sformatf("pipelined read of ID after a write: 0x%08h, hresp %b", data, error_end));
+    if (data !== ID_VALUE) begin
+      fail($sformatf("pipelined read of ID after a write: 0x%08h", data));
     end
     model.write_ctrl(32'h0000_0791);
     reg_expect(REG_CTRL, 32'h0000_0791, 32'h0000_0FF1, "CTRL written in a pipelined transfer");
+    pipelined_write_read(REG_CTRL, 32'h0000_0C31, REG_CTRL, data);
+    register_checks++;
+    if ((data & 32'h0000_0FF1) !== 32'h0000_0C31) begin
+      fail($sformatf("pipelined read of CTRL after its write: 0x%08h, expected 0x00000c31", data));
+    end
+    write_ctrl(32'h0000_0791);
+    pipelined_write_read(REG_DBG_SEL, 32'h0000_0C05, REG_DBG_SEL, data);
+    register_checks++;
+    if ((data & 32'h0000_FF1F) !== 32'h0000_0C05) begin
+      fail($sformatf("pipelined read of DBG_SEL after its write: 0x%08h, expected 0x00000c05", data));
+    end
 
     // Index mismatch: dropped, counted, flagged, credit returned
     queue_notice(1'b0, line_at(2, 32'h0000_0050), 16'h1234, index_of(1, 11'd50), 0);
@@ -1524,6 +1828,7 @@ module lenham_dbp_tb;
     reg_expect(REG_ERR_COUNT, 32'h0000_0001, 32'hFFFF_FFFF, "ERR_COUNT after an index mismatch");
     check_signature_row(1, 0, 12);
     check_signature_row(2, 0, 12);
+    pipelined_debug_row(1, 0, 12);
     check_events(1);
     check_events(2);
 
@@ -1896,8 +2201,9 @@ module lenham_dbp_tb;
     @(negedge mesh_clk);
     ahb_idle();
     ahb_data(wdata, reset_edges, data, waits, error_wait, error_end, aborted);
+    account_transfer(write, write ? REG_CTRL : REG_ID, 3'b010, wdata, waits, error_end, aborted);
     register_checks++;
-    if (aborted || error_end || waits != 0 || (!write && data !== expected)) begin
+    if (aborted || error_wait || error_end || (!write && data !== expected)) begin
       fail($sformatf("access in the first cycle after reset: 0x%08h, %0d wait states, hresp %b", data, waits,
                      error_end));
     end
@@ -1969,6 +2275,400 @@ module lenham_dbp_tb;
     write_ctrl(32'h0000_03C1);
     wait_cycles(1000);
     final_checks(6);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Bursts with idle windows between them: wake-ups on every phase of a
+  // closing bank root gate, and bursts to one bank while the others sleep
+  // --------------------------------------------------------------------------
+  localparam int BURST_SPREAD   = 0;     // requests and notices to every bank
+  localparam int BURST_ONE      = 1;     // requests and notices to one bank
+  localparam int BURST_SINGLE   = 2;     // one request or one notice
+  localparam int BURST_REGISTER = 3;     // local read, event read, write
+  localparam int BURST_DEBUG    = 4;     // debug row read, requests to the next bank
+  localparam int BURST_KINDS    = 5;
+  localparam int SWEEP_GAPS     = 16;    // every kind and bank after every gap of 1 to 16 cycles
+  localparam int RANDOM_BURSTS  = 40;
+  localparam int GAP_MAX        = 40;
+  localparam int BURST_LONGEST  = 16;
+  localparam int SHORT_WINDOWS  = 20;    // least count of windows of 1, 2 and 3 cycles
+  localparam int FINAL_WINDOW   = 64;
+  localparam int GATE_WINDOWS_MIN = 20;  // idle windows judged by the probe for closed gates
+
+  longint burst_end;
+  longint bursts_run[BURST_KINDS];
+  longint burst_requests;
+  longint burst_notices;
+  int     single_flip;
+
+  task automatic wait_until(longint target);
+    while (cycle < target) begin
+      @(negedge mesh_clk);
+    end
+  endtask
+
+  // First stimulus edge after an idle window of gap cycles
+  function automatic longint burst_start(int gap);
+    longint start;
+
+    start = burst_end + gap + 1;
+    return (start < cycle + 3) ? cycle + 3 : start;
+  endfunction
+
+  function automatic void burst_request(int b, longint at);
+    request_t r;
+
+    r    = request_for_bank(b, 1'b1);
+    r.at = at;
+    req_queue.push_back(r);
+    burst_requests++;
+  endfunction
+
+  function automatic void burst_notice(int b, longint at);
+    notice_in_t n;
+
+    n    = notice_for_bank(b);
+    n.at = at;
+    ntc_queue.push_back(n);
+    burst_notices++;
+  endfunction
+
+  // Requests and notices from edge start on; a request on the last edge
+  function automatic void queue_burst(int kind, int bank, longint start, int length, int req_pct, int ntc_pct);
+    int budget;
+    int b;
+
+    budget = credits - ntc_queue.size();
+    for (int i = 0; i < length; i++) begin
+      b = (kind == BURST_SPREAD) ? int'($urandom() % BANKS) : bank;
+      if (i == length - 1 || $urandom() % 100 < req_pct) begin
+        burst_request(b, start + i);
+      end
+      b = (kind == BURST_SPREAD) ? int'($urandom() % BANKS) : bank;
+      if (i < length - 1 && budget > 0 && $urandom() % 100 < ntc_pct) begin
+        burst_notice(b, start + i);
+        budget--;
+      end
+    end
+    burst_end = start + length - 1;
+  endfunction
+
+  task automatic check_local_register(int pick);
+    case (pick)
+      0:       reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID in a burst");
+      1:       reg_expect(REG_CTRL, model.ctrl_word(), 32'h0000_0FF1, "CTRL in a burst");
+      2:       reg_expect(REG_GEN_SIZE, 32'(model.gen_size), 32'h0000_FFFF, "GEN_SIZE in a burst");
+      3:       reg_expect(REG_STATUS, 32'h0000_0011, 32'h0000_001F, "STATUS in a burst");
+      4:       reg_expect(REG_ERR_COUNT, {16'(model.count_overflow), 16'(model.count_mismatch)}, 32'hFFFF_FFFF,
+                          "ERR_COUNT in a burst");
+      5:       reg_expect(REG_DBG_SEL, dbg_sel_shadow, 32'h0000_FF1F, "DBG_SEL in a burst");
+      default: reg_expect(12'h100 + 12'(pick % BANKS * 64 + 9 * 4), 32'd0, 32'hFFFF_FFFF,
+                          "CREDIT_WITHHELD_CYCLES in a burst");
+    endcase
+  endtask
+
+  task automatic check_event(int b, int k);
+    logic [31:0] value;
+    int          waits;
+    string       why;
+
+    read_event(b, k, value, waits);
+    event_checks++;
+    if (!model.event_ok(b, k, longint'(value), cycle, why)) begin
+      fail(why);
+    end
+  endtask
+
+  task automatic check_debug_row(int b, int m);
+    int row;
+
+    case (m)
+      0:       check_counter_row(b, int'($urandom() % 256));
+      1, 2:    check_signature_row(b, m - 1, int'($urandom() % 256));
+      default: check_sampler_row(b, int'($urandom() % KEY_ROWS));
+    endcase
+  endtask
+
+  task automatic run_burst(int kind, int bank, int gap);
+    longint start;
+    int     length;
+
+    start = burst_start(gap);
+    bursts_run[kind]++;
+    case (kind)
+      BURST_SPREAD: begin
+        queue_burst(kind, bank, start, 1 + int'($urandom() % BURST_LONGEST), 80, 40);
+      end
+      BURST_ONE: begin
+        queue_burst(kind, bank, start, 1 + int'($urandom() % BURST_LONGEST), 60, 40);
+      end
+      BURST_SINGLE: begin
+        single_flip++;
+        if (single_flip % 2 == 0 && credits - ntc_queue.size() > 0) begin
+          burst_notice(bank, start);
+          burst_end = start;
+        end else begin
+          burst_request(bank, start);
+          burst_end = start;
+        end
+      end
+      BURST_REGISTER: begin
+        wait_until(start - 2);
+        check_local_register(int'($urandom() % 8));
+        check_event(bank, int'($urandom() % (EV_DROPPED_DECS + 1)));
+        if ($urandom() % 2 == 0) begin
+          write_ctrl(model.ctrl_word());
+        end else begin
+          reg_write(REG_DBG_SEL, {16'd0, 8'($urandom()), 3'd0, 3'($urandom() % 5), 2'($urandom())});
+        end
+        burst_end = cycle + 1;
+      end
+      default: begin
+        length = 2 + int'($urandom() % BURST_LONGEST);
+        queue_burst(BURST_ONE, (bank + 1) % BANKS, start, length, 50, 0);
+        wait_until(start - 2);
+        check_debug_row(bank, int'($urandom() % 5));
+        burst_end = (cycle + 1 > start + length - 1) ? cycle + 1 : start + length - 1;
+      end
+    endcase
+    wait_until(burst_end - 3);
+  endtask
+
+  task automatic test_idle_bursts();
+    longint short_windows;
+
+    watchdog_cycles = 30000;
+    start_run(8);
+    write_ctrl(32'h0000_03C1);
+    burst_requests = 0;
+    burst_notices  = 0;
+    single_flip    = 0;
+    foreach (bursts_run[i]) begin
+      bursts_run[i] = 0;
+    end
+
+    // Fills to wake the sampler and counters, then the sweep and random bursts
+    wait_cycles(4);
+    burst_end      = cycle + 1;
+    windows_on     = 1'b1;
+    delay_check_on = 1'b1;
+    for (int gap = 1; gap <= SWEEP_GAPS; gap++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        for (int kind = 0; kind < BURST_KINDS; kind++) begin
+          run_burst(kind, b, gap);
+        end
+      end
+    end
+    for (int i = 0; i < RANDOM_BURSTS; i++) begin
+      run_burst(int'($urandom() % BURST_KINDS), int'($urandom() % BANKS), 1 + int'($urandom() % GAP_MAX));
+    end
+    wait_until(burst_end + FINAL_WINDOW);
+    run_burst(BURST_SINGLE, 0, 1);
+    wait_until(burst_end + 2);
+    windows_on      = 1'b0;
+    delay_check_on  = 1'b0;
+    windows_checked = 1'b1;
+    if (probe_attached && gate_windows < GATE_WINDOWS_MIN) begin
+      fail($sformatf("only %0d idle windows judged for closed gates, at least %0d wanted", gate_windows,
+                     GATE_WINDOWS_MIN));
+    end
+
+    $display("CHECKED idle bursts: spread %0d, one bank %0d, single %0d, register %0d, debug %0d; %0d requests, %0d notices",
+             bursts_run[BURST_SPREAD], bursts_run[BURST_ONE], bursts_run[BURST_SINGLE], bursts_run[BURST_REGISTER],
+             bursts_run[BURST_DEBUG], burst_requests, burst_notices);
+    short_windows = 0;
+    for (int g = 4; g <= 10; g++) begin
+      short_windows += windows_seen[g];
+    end
+    $display("CHECKED idle windows: 1 cycle %0d, 2 cycles %0d, 3 cycles %0d, 4 to 10 cycles %0d, over 10 cycles %0d, longest %0d",
+             windows_seen[1], windows_seen[2], windows_seen[3], short_windows, long_windows(), window_longest);
+    $display("CHECKED credit delays %0d, each %0d cycles (%0d..%0d)", delay_checks, CREDIT_DELAY, delay_min, delay_max);
+    for (int g = 1; g <= 3; g++) begin
+      if (windows_seen[g] < SHORT_WINDOWS) begin
+        fail($sformatf("only %0d idle windows of %0d cycles, at least %0d wanted", windows_seen[g], g, SHORT_WINDOWS));
+      end
+    end
+    final_checks(12);
+    for (int b = 0; b < BANKS; b++) begin
+      reg_expect(12'h100 + 12'(b * 64 + 9 * 4), 32'd0, 32'hFFFF_FFFF, "CREDIT_WITHHELD_CYCLES after the bursts");
+    end
+  endtask
+
+  function automatic longint long_windows();
+    longint count;
+
+    count = 0;
+    for (int g = 11; g < WINDOW_BINS; g++) begin
+      count += windows_seen[g];
+    end
+    return count;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Counter carry: every bank event counter preset below bit 30, bit 31 and
+  // the wrap, then counted over; ERR_COUNT halves preset below saturation.
+  // The presets go through the RTL probe, which the sign-off runs lack.
+  // --------------------------------------------------------------------------
+  localparam int CARRY_PHASES    = 3;
+  localparam int TARGET_MISMATCH = 4;
+  localparam int TARGET_OVERFLOW = 5;
+
+  longint carry_crossings;
+  longint carry_kept;
+
+  task automatic deposit(int target, int k, logic [31:0] value);
+    int guard;
+
+    if (!probe_attached) begin
+      fail("counter_carry presets counters through tb/lenham_dbp_probe.sv, which this build lacks");
+      finish_bench();
+    end
+    deposit_target = target;
+    deposit_k      = k;
+    deposit_value  = value;
+    deposit_go     = 1'b1;
+    guard          = 0;
+    while (deposit_go) begin
+      @(negedge mesh_clk);
+      guard++;
+      if (guard == 4) begin
+        fail("deposit not taken by the probe");
+        finish_bench();
+      end
+    end
+  endtask
+
+  // Requests of one code in every bank: counters at 8 against the thresholds
+  task automatic carry_lookups(logic [31:0] ctrl, logic [11:0] sig);
+    write_ctrl(ctrl);
+    wait_cycles(10);
+    for (int b = 0; b < BANKS; b++) begin
+      queue_lookup(b, sig + 12'(b), 1'b1);
+      queue_lookup(b, sig + 12'(b) + 12'h010, 1'b1);
+    end
+    wait_drained();
+  endtask
+
+  task automatic carry_phase(int phase);
+    longint      boundary;
+    logic [31:0] preset[BANKS][EVENTS];
+    logic [39:0] hit_line[BANKS];
+    logic [31:0] value;
+    int          waits;
+    string       why;
+
+    boundary = 64'd1 << (30 + phase);
+
+    // Sampler lines that will hit, visible before the presets
+    for (int b = 0; b < BANKS; b++) begin
+      hit_line[b] = quiet_line(b);
+      queue_fill(b, 11'(600 + phase), hit_line[b], 12'h7F0, 0);
+    end
+    settle();
+    checkpoint_all();
+    for (int b = 0; b < BANKS; b++) begin
+      check_events(b);
+      for (int k = 0; k <= EV_DROPPED_DECS; k++) begin
+        preset[b][k] = 32'(boundary - ((k == EV_DROPPED_DECS) ? 1 : 2));
+        deposit(b, k, preset[b][k]);
+        if (!model.deposit_event(b, k, preset[b][k], cycle, why)) begin
+          fail(why);
+        end
+      end
+    end
+
+    // Fills, evicts of two of them, evicts of two empty entries, sampler hits
+    for (int b = 0; b < BANKS; b++) begin
+      for (int i = 0; i < 4; i++) begin
+        queue_fill(b, 11'(400 + phase * 16 + i), line_at(b, 32'h0007_0000 + 32'(phase * 256 + i)), 12'h500 + 12'(i), 0);
+      end
+      queue_evict(b, 11'(400 + phase * 16), 0);
+      queue_evict(b, 11'(400 + phase * 16 + 1), 0);
+      queue_evict(b, 11'(1500 + phase * 8), 0);
+      queue_evict(b, 11'(1500 + phase * 8 + 1), 0);
+      for (int i = 0; i < 2; i++) begin
+        queue_request(hit_line[b], pc_for(hit_line[b], 12'hA00 + 12'(phase * 16 + b * 2 + i), 4'h0), 0, 1'b0);
+      end
+    end
+    wait_drained();
+
+    // Dead, live and no-prediction codes
+    carry_lookups(32'h0000_0381, 12'hB00 + 12'(phase * 64));
+    carry_lookups(32'h0000_08F1, 12'hB20 + 12'(phase * 64));
+    carry_lookups(32'h0000_03F1, 12'hB40 + 12'(phase * 64));
+    write_ctrl(32'h0000_03C1);
+
+    // Every counter read back against the model; the crossings counted
+    settle();
+    checkpoint_all();
+    for (int b = 0; b < BANKS; b++) begin
+      for (int k = 0; k <= EV_DROPPED_DECS; k++) begin
+        read_event(b, k, value, waits);
+        event_checks++;
+        if (!model.event_ok(b, k, longint'(value), cycle, why)) begin
+          fail(why);
+        end
+        if (32'(value - preset[b][k]) >= 32'(boundary - preset[b][k])) begin
+          carry_crossings++;
+        end else if (k == EV_DROPPED_DECS) begin
+          carry_kept++;
+        end else begin
+          fail($sformatf("bank %0d event %0d did not cross 0x%09h: 0x%08h", b, k, boundary, value));
+        end
+      end
+    end
+    $display("INFO carry into bit %0d: every bank, counters 0 to %0d read 0x%08h and up", 30 + phase,
+             EV_DROPPED_DECS - 1, 32'(boundary));
+  endtask
+
+  task automatic test_counter_carry();
+    watchdog_cycles = 40000;
+    carry_crossings = 0;
+    carry_kept      = 0;
+    start_run(8);
+    write_ctrl(32'h0000_03C1);
+    for (int phase = 0; phase < CARRY_PHASES; phase++) begin
+      carry_phase(phase);
+    end
+
+    // ERR_COUNT mismatches saturate at 16'hFFFF
+    deposit(TARGET_MISMATCH, 0, 32'h0000_FFFD);
+    model.deposit_err_counts(65533, model.count_overflow);
+    for (int i = 0; i < 3; i++) begin
+      queue_notice(1'b0, line_at(2, 32'h0000_0060 + 32'(i)), 16'h1234, index_of(1, 11'(60 + i)), 0);
+    end
+    settle();
+    reg_expect(REG_ERR_COUNT, {16'(model.count_overflow), 16'hFFFF}, 32'hFFFF_FFFF, "ERR_COUNT mismatches saturated");
+    final_checks(4);
+
+    // ERR_COUNT overflows saturate: eleven notices without credit while the banks initialise
+    apply_reset(8);
+    credit_check_on = 1'b0;
+    wait_cycles(20);
+    deposit(TARGET_OVERFLOW, 0, 32'h0000_FFFE);
+    model.deposit_err_counts(0, 65534);
+    for (int i = 0; i < 11; i++) begin
+      notice_in_t n;
+
+      n.evict    = 1'b0;
+      n.addr     = line_at(3, 32'h0000_7100 + 32'(i));
+      n.pc       = 16'h0000;
+      n.idx      = index_of(3, 11'(140 + i));
+      n.at       = 0;
+      n.forced   = 1'b1;
+      n.overflow = i >= NTC_CREDITS;
+      ntc_queue.push_back(n);
+    end
+    wait_cycles(READY_LIMIT);
+    if (pulses != 2 * NTC_CREDITS) begin
+      fail($sformatf("%0d credit pulses after 11 notices sent during initialisation, expected 8 + 8", pulses));
+    end
+    final_credits   = 2 * NTC_CREDITS - 11;
+    credit_check_on = 1'b1;
+    reg_expect(REG_ERR_COUNT, 32'hFFFF_0000, 32'hFFFF_FFFF, "ERR_COUNT overflows saturated");
+    final_checks(4);
+    $display("CHECKED counter carry: %0d crossings of bit 30, bit 31 and the wrap, %0d dropped-decrement counters short of theirs; ERR_COUNT halves saturated",
+             carry_crossings, carry_kept);
   endtask
 
   // --------------------------------------------------------------------------
@@ -2059,6 +2759,10 @@ module lenham_dbp_tb;
     exact_wanted        = 0;
     gap_max             = 0;
     credit_check_on     = 1'b1;
+    delay_check_on      = 1'b0;
+    delay_checks        = 0;
+    delay_min           = 0;
+    delay_max           = 0;
     gap_check_on        = 1'b0;
     credit_forbidden    = 1'b0;
     window_on           = 1'b0;
@@ -2070,6 +2774,22 @@ module lenham_dbp_tb;
     returns_at_done     = 0;
     ahb_transfers       = 0;
     ahb_in_data         = 1'b0;
+    ahb_pending         = 1'b0;
+    last_stim_edge      = 0;
+    last_ntc_edge       = 0;
+    windows_on          = 1'b0;
+    window_longest      = 0;
+    foreach (windows_seen[i]) begin
+      windows_seen[i] = 0;
+    end
+    write_count         = 0;
+    dbg_sel_shadow      = '0;
+    error_count         = 0;
+    for (int c = 0; c < CLASSES; c++) begin
+      read_count[c]     = 0;
+      read_waits_min[c] = AHB_LIMIT;
+      read_waits_max[c] = 0;
+    end
     event_checks        = 0;
     row_checks          = 0;
     register_checks     = 0;
@@ -2127,6 +2847,8 @@ module lenham_dbp_tb;
       "mbist_stuck":   test_mbist_boot(20'h0_0040);
       "resets":        test_resets();
       "thresholds":    test_thresholds();
+      "idle_bursts":   test_idle_bursts();
+      "counter_carry": test_counter_carry();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

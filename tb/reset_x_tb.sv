@@ -82,11 +82,18 @@ module reset_x_tb;
   // Reset at its minimum length from an unknown start, then watch
   // --------------------------------------------------------------------------
   logic [6:0] controls;
+  logic [3:0] bank_wakes;
+  logic [3:0] bank_gates;
   int         unknown_cycles;
   int         checked_cycles;
 
   assign controls = {req_ready, pred_valid, ntc_credit, ahb_hreadyout, ahb_hresp,
                      tst_mbist_done, tst_mbist_pass};
+
+  // Each bank's wake port and root gate enable: an unknown one leaves the
+  // whole bank's clock unknown
+  assign bank_wakes = {dut.u_bank3.pwr_wake, dut.u_bank2.pwr_wake, dut.u_bank1.pwr_wake, dut.u_bank0.pwr_wake};
+  assign bank_gates = {dut.u_bank3.root_en_q, dut.u_bank2.root_en_q, dut.u_bank1.root_en_q, dut.u_bank0.root_en_q};
 
   initial begin
     unknown_cycles = 0;
@@ -98,15 +105,16 @@ module reset_x_tb;
     repeat (CHECK_CYCLES) begin
       @(negedge mesh_clk);
       checked_cycles++;
-      if ($isunknown(controls)) begin
+      if ($isunknown(controls) || $isunknown(bank_wakes) || $isunknown(bank_gates)) begin
         unknown_cycles++;
         if (unknown_cycles <= 5) begin
-          $display("ERROR cycle %0d after reset: unknown control output %b", checked_cycles, controls);
+          $display("ERROR cycle %0d after reset: unknown control output %b, bank pwr_wake %b, bank root_en_q %b",
+                   checked_cycles, controls, bank_wakes, bank_gates);
         end
       end
     end
 
-    $display("CHECKED %0d cycles after a %0d-cycle reset: req_ready, pred_valid, ntc_credit, ahb_hreadyout, ahb_hresp, tst_mbist_done, tst_mbist_pass",
+    $display("CHECKED %0d cycles after a %0d-cycle reset: req_ready, pred_valid, ntc_credit, ahb_hreadyout, ahb_hresp, tst_mbist_done, tst_mbist_pass, and each bank's pwr_wake and root_en_q",
              checked_cycles, RESET_CYCLES);
     if (unknown_cycles == 0) begin
       $display("RESET X PASS");
