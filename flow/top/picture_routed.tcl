@@ -2,9 +2,9 @@
 # picture_routed.tcl : route picture of the top
 # ==============================================================================
 #
-# Run by openroad (the router's own binary draws no picture) on the final DEF.
-# Supply nets, fillers and taps are left out, so that the spine's signal and
-# clock wires and the wires over the banks stay readable.
+# Drawn from the final DEF by the picture program of tools/top.mk, since the
+# router draws none. Supply nets, fillers and taps are left out, so that the
+# spine's signal and clock wires and the wires over the banks stay readable.
 
 set platform $::env(PLATFORM_DIR)
 
