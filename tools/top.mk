@@ -131,7 +131,8 @@ top-early: $(TOP_BUILD)/4_place.odb
 TOP_CLOCK_IN = flow/top/bank_clock.tcl $(TOP_BANK_ODB) $(TOP_BANK_SDC) $(TOP_BANK_LIB) $(TOP_BANK_LIB_FF) \
                $(MACRO_LIBS) $(call top_libs,SS) $(call top_libs,FF)
 
-$(TOP_CLOCK)/clock.sum: FORCE
+# The bank's database and views come first, when make builds them too.
+$(TOP_CLOCK)/clock.sum: $(TOP_BANK_ODB) $(TOP_BANK_LIB) $(TOP_BANK_LIB_FF) FORCE
 	$(call stamp_recipe,$(TOP_CLOCK_IN))
 
 $(TOP_CLOCK)/dbp_bank_tree_%.lib: $(TOP_CLOCK)/clock.sum
