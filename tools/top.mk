@@ -147,7 +147,7 @@ $(TOP_CLOCK)/dbp_bank_tree_%.lib: $(TOP_CLOCK)/clock.sum
 # Route stages: clock tree, global route, detailed route, finish
 # ------------------------------------------------------------------------------
 # The tree builder reads the bank's tree views, the later stages its views.
-$(TOP_BUILD)/5_cts.sum: $(TOP_BUILD)/4_place.odb $(TOP_TREE_LIBS) FORCE
+$(TOP_BUILD)/5_cts.sum: $(TOP_BUILD)/4_place.odb $(TOP_TREE_LIBS) $(TOP_BANK_LIBS) FORCE
 	$(call stamp_recipe,$(TOP_BUILD)/4_place.odb flow/top/5_cts.tcl $(TOP_TREE_LIBS) $(TOP_ROUTE))
 
 $(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/5_cts.sum
