@@ -53,6 +53,11 @@ ci-flow: bank-ci bank-equivalence bank-check bank-early top-ci-early
 # Whole sign-off: every level from a clean checkout to GDS, then the command
 # and the project's own checks
 # ------------------------------------------------------------------------------
+# The release run records its figures in runs/signoff.csv (--record).
+SIGNOFF_FLAGS ?=
+export SIGNOFF_FLAGS
+
+signoff: SIGNOFF_FLAGS = --record
 signoff: bank-gds bank-signoff top-gds top-signoff top-flat reset-x measure
 
 # ------------------------------------------------------------------------------

@@ -301,7 +301,7 @@ bank-signoff: $(BANK_BUILD)/8_final.def $(BANK_GDS)
 	@while [ -e $(SIGNOFF_LOCK) ]; do echo "bank-signoff: waiting for $(SIGNOFF_LOCK)"; sleep 60; done
 	tag="dbp_bank $$$$ $$(date -u +%FT%TZ)"; echo "$$tag" > $(SIGNOFF_LOCK); \
 	    trap '[ "$$(cat $(SIGNOFF_LOCK) 2>/dev/null)" = "$$tag" ] && rm -f $(SIGNOFF_LOCK)' EXIT; \
-	    signoff run signoff/dbp_bank.toml -j $(FLOW_THREADS) --out $(BANK_SIGNOFF_OUT) \
+	    signoff run signoff/dbp_bank.toml $(SIGNOFF_FLAGS) -j $(FLOW_THREADS) --out $(BANK_SIGNOFF_OUT) \
 	    2>&1 | tee $(BANK_SIGNOFF_OUT).log
 
 # ------------------------------------------------------------------------------

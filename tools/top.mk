@@ -293,7 +293,7 @@ top-signoff: $(TOP_BUILD)/8_final.odb $(TOP_GDS)
 	@until ( set -C; echo "lenham_dbp $$$$ $$(date -u +%FT%TZ)" > $(TOP_LOCK) ) 2> /dev/null; do \
 	    echo "top-signoff: waiting for $(TOP_LOCK)"; sleep 60; done
 	trap 'rm -f $(TOP_LOCK)' EXIT; \
-	    signoff run signoff/lenham_dbp.toml --out $(TOP_SIGNOFF_OUT) -j $(TOP_SIGNOFF_JOBS) 2>&1 | tee $(TOP_SIGNOFF_OUT).log
+	    signoff run signoff/lenham_dbp.toml $(SIGNOFF_FLAGS) --out $(TOP_SIGNOFF_OUT) -j $(TOP_SIGNOFF_JOBS) 2>&1 | tee $(TOP_SIGNOFF_OUT).log
 
 # ------------------------------------------------------------------------------
 # Flat timing of both levels
