@@ -682,7 +682,8 @@ the edge of acceptance and so cannot be woken a cycle ahead; the spine's
 control state (credits, guard, ready, memory-test sequencer and pin
 synchroniser, wake registers, AHB address-phase and response registers,
 prediction merge),
-about 250 flops; and one flop per bank, ``root_en_q``.
+about 250 flops; and one flop per bank, ``root_en_q``, with the buffers of the bank's tree
+ahead of the root gate.
 
 12.2 Bank root gate and wake-up
 -------------------------------
@@ -747,14 +748,19 @@ the edge that clears ``bist_mode_q``, which the busy term gives.
 12.3 Enable timing
 ------------------
 
-``root_en_q`` sits beside the root gate and is clocked ahead of the bank's
-tree, so its path to ``ENA`` is a flop and a short wire against a capture at
-the gate's own clock pin. The inputs of ``root_en_q`` come from gated
-registers, late in the bank's tree, and from the bank pins, which the spine
-drives from flops; they are an OR of about 30 flags, set against the early
-clock of ``root_en_q``. Every run reports the gated-clock setup and hold slack
-of the four root gates at SS in func and mbist (``scripts/gate_slack.tcl``),
-and the slack of the paths into ``root_en_q``.
+``root_en_q`` is a port register of the bank: it takes ``pwr_wake``, the
+valid pins and the reset pin, whose budgets count from the mean clock arrival
+at the bank's registers (section 15.3). The bank's tree builder therefore
+clocks it with the gated registers, not at the root: 282 ps against a
+register mean of 270 ps at SS on the bank's outline run. Its path to ``ENA``
+of the root gate then launches late in the tree and is captured at the
+gate's own clock pin, which leads the tree by the bank's insertion delay, so
+the gate's setup check sees the cycle less that delay: +384.4 ps at SS, with
++392.8 ps of hold (``scripts/gate_slack.tcl`` on the same run). Clocked at the
+root, the port paths into ``root_en_q`` would have missed setup by about
+150 ps. Every run reports the gated-clock setup and hold slack of every clock
+gate at SS in func and mbist (``scripts/gate_slack.tcl``, the flows' post-route
+repair stages), and the slack of the paths into each gate's enable flop.
 
 12.4 Idle estimate
 ------------------
