@@ -1,5 +1,5 @@
 # ==============================================================================
-# def_move_pin.tcl : copy of a DEF with one pin moved to the west edge
+# def_move_pin.tcl : DEF copy with one pin on the west edge
 # ==============================================================================
 #
 #   tclsh scripts/def_move_pin.tcl IN.def OUT.def PORT

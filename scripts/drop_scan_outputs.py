@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
-# ------------------------------------------------------------------------------
+# ==============================================================================
 # drop_scan_outputs.py : netlist copy without its scan-out ports
-# ------------------------------------------------------------------------------
+# ==============================================================================
 """Copy a flat netlist with the scan-out port turned into an internal wire.
 
 The reference for the equivalence proof is written without the scan outputs,

@@ -1,5 +1,5 @@
 # ==============================================================================
-# ci.mk : equivalence proof and early top synthesis for CI, make include
+# ci.mk : CI equivalence proof and early top synthesis, make include
 # ==============================================================================
 #
 # gatesyn writes the RTL as a word-level reference; laypnr writes the netlist

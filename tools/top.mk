@@ -2,23 +2,11 @@
 # top.mk : top level lenham_dbp, synthesis through GDS and sign-off
 # ==============================================================================
 #
-#   make top-place      synthesis, floorplan, scan, placement
-#   make top-picture    doc/figures/lenham_dbp_placed.png from the placed DEF
-#   make top-early      early sign-off on the placed DEF
-#   make top-route      bank clock insertion, clock tree, global and detailed
-#                       route, post-route repair, fill, final views
-#   make top-skew       clock insertion and skew across the levels, flat, on
-#                       the final layout (SS and FF)
-#   make top-gds        GDS of the top with the kit cells and the banks' GDS,
-#                       and doc/figures/lenham_dbp_routed.png (top-routed-picture)
-#   make top-signoff    whole sign-off run, one on the machine at a time
-#   make top-flat       flat timing of both levels' sign-off netlists and SPEFs
-#   make top-flat-layout  the same on this build's final layout and the bank's
-#                       routed database
-#
-# The bank's views may be a copy taken at a known state:
-#   make top-gds TOP_BANK_LEF=DIR/dbp_bank.lef TOP_BANK_LIB=DIR/dbp_bank_SS.lib
-#                TOP_BANK_GDS=DIR/dbp_bank.gds
+#   make top-place      synthesis through placement
+#   make top-route      bank clock insertion through the final views
+#   make top-gds        GDS and the routed picture
+#   make top-signoff    whole sign-off run
+#   make top-flat       flat timing of both levels
 #
 # Included after flow.mk, whose top synthesis and content stamps it uses:
 # each stage runs again only when the content of its inputs changes.
@@ -29,7 +17,9 @@
 TOP_THREADS  ?= 4
 
 # The bank as a hardened block, by its abstract (LEF and one Liberty view a
-# corner) and its GDS
+# corner) and its GDS. A copy taken at a known state may stand in for them:
+# TOP_BANK_LEF=DIR/dbp_bank.lef TOP_BANK_LIB=DIR/dbp_bank_SS.lib
+# TOP_BANK_GDS=DIR/dbp_bank.gds on the make command line.
 TOP_BANK_LEF    ?= $(BANK_BUILD)/abstract/dbp_bank.lef
 TOP_BANK_LIB_TT ?= $(TOP_BANK_LIB:_SS.lib=_TT.lib)
 TOP_BANK_LIB_FF ?= $(TOP_BANK_LIB:_SS.lib=_FF.lib)

@@ -14,12 +14,8 @@
 #   FLAT_OUT           folder of the reports
 #   TOP_LIBS_SS, TOP_LIBS_FF, TOP_SDC, MACRO_LIBS as for the stages
 #
-# One session a mode and corner, as sign-off times them. Both netlists are
-# linked, the bank's for each of u_bank0..u_bank3, and each instance reads
-# the bank's parasitics with -path. The worst setup and hold are read over
-# all paths, register to register, across a bank's edge, and on the port
-# paths (from the top's inputs, to its outputs). Any missing file, figure or
-# timed path stops the script with an error.
+# One session a mode and corner, as sign-off times them. Any missing file,
+# figure or timed path stops the script with an error.
 
 set mode   $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
