@@ -57,7 +57,8 @@
       "+test=mbist_stuck +mbist_stuck=u_bank1.u_sig_ram0",
       "+test=resets",
       "+test=thresholds",
-      "+test=idle_bursts"
+      "+test=idle_bursts",
+      "+test=mbist_stuck +mbist_stuck=u_bank.u_sig_ram0"
     ]
   },
   "spec": "doc/plan.rst",

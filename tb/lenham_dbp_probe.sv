@@ -62,6 +62,29 @@ module lenham_dbp_probe;
     assign owed[b] = lenham_dbp_tb.dut.u_ntc_path.credit_q[b] != UPD_DEPTH;
   end
 
+  // Busy flags of the plan (section 12.2) read at their registers: a
+  // signature write pending, a write-buffer age still counting. The gate
+  // must be open in the cycle after one is set.
+  function automatic bit ages_counting(logic [1:0] ages [8]);
+    foreach (ages[i]) begin
+      if (ages[i] != 2'd3) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  logic [3:0] pending;
+
+  assign pending[0] = (|lenham_dbp_tb.dut.u_bank0.u_signature_engine.sw_write_q) ||
+                      ages_counting(lenham_dbp_tb.dut.u_bank0.u_counter_engine.wb_age_q);
+  assign pending[1] = (|lenham_dbp_tb.dut.u_bank1.u_signature_engine.sw_write_q) ||
+                      ages_counting(lenham_dbp_tb.dut.u_bank1.u_counter_engine.wb_age_q);
+  assign pending[2] = (|lenham_dbp_tb.dut.u_bank2.u_signature_engine.sw_write_q) ||
+                      ages_counting(lenham_dbp_tb.dut.u_bank2.u_counter_engine.wb_age_q);
+  assign pending[3] = (|lenham_dbp_tb.dut.u_bank3.u_signature_engine.sw_write_q) ||
+                      ages_counting(lenham_dbp_tb.dut.u_bank3.u_counter_engine.wb_age_q);
+
   // --------------------------------------------------------------------------
   // Work in flight and the gate-open assertion, sampled mid-cycle
   // --------------------------------------------------------------------------
@@ -70,6 +93,7 @@ module lenham_dbp_probe;
   bit     init_run[4];
   bit     rst_q[4];
   bit     closed_q[4];
+  bit     pending_q[4];
   longint stim_q;
   bit     all_closed_seen;
 
@@ -120,6 +144,8 @@ module lenham_dbp_probe;
             gate_fault(b, "initialisation running");
           end else if (rst_n[b] === 1'b0 && rst_q[b]) begin
             gate_fault(b, "reset held");
+          end else if (pending_q[b] && rst_n[b] !== 1'b0) begin
+            gate_fault(b, "a macro write or write-buffer age pending in the cycle before");
           end
         end
         if (rd_done_pin[b] === 1'b1) begin
@@ -131,7 +157,8 @@ module lenham_dbp_probe;
         if (recent[b] > 0) begin
           recent[b]--;
         end
-        rst_q[b] = rst_n[b] === 1'b0;
+        rst_q[b]     = rst_n[b] === 1'b0;
+        pending_q[b] = pending[b] === 1'b1 && root_en[b] === 1'b1;
         if (rst_n[b] === 1'b0) begin
           recent[b]   = 0;
           rd_out[b]   = 1'b0;

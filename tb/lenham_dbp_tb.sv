@@ -25,6 +25,8 @@ module lenham_dbp_tb;
   localparam int         INIT_CYCLES       = 250;     // req_ready stays low while the banks initialise
   localparam int         READY_LIMIT       = 2000;
   localparam int         MBIST_LIMIT       = 20000;
+  localparam int         MBIST_PLAN_MIN    = 5200;    // test length planned in cycles (plan, section 10.3)
+  localparam int         MBIST_PLAN_MAX    = 6000;
   localparam int         ERROR_PRINTS      = 30;
 
   localparam logic [11:0] REG_ID           = 12'h000;
@@ -199,6 +201,7 @@ module lenham_dbp_tb;
   request_t     offer;
   logic [5:0]   tag_next;
   int           req_rr;
+  int           one_bank_target;
   int           ntc_rr;
   logic [11:0]  hot[BANKS][HOT];
   filled_t      filled[BANKS][$];
@@ -459,7 +462,7 @@ module lenham_dbp_tb;
     int b;
 
     if (req_mode == MODE_ONE_BANK) begin
-      b = 0;
+      b = one_bank_target;
     end else begin
       b      = req_rr;
       req_rr = (req_rr + 1) % BANKS;
@@ -1315,12 +1318,25 @@ module lenham_dbp_tb;
   localparam int PRESS_GAP_MAX [PRESS_EPISODES] = '{8,  5,  5,  5,  5,  3};
   localparam int PRESS_SPACING [PRESS_EPISODES] = '{2,  4,  2,  2,  4,  4};
 
+  // Episodes from PRESS_EPISODES on put the counters four to a row, three
+  // rows in all, and take them in random order: hits then meet rows whose
+  // write-back has just been issued
+  function automatic bit press_shared(int episode);
+    return episode >= PRESS_EPISODES;
+  endfunction
+
   function automatic logic [11:0] press_dec_sig(int episode, int j);
+    if (press_shared(episode)) begin
+      return {8'(32 * episode + 16 + j / 4), 4'(j % 4)};
+    end
     return {8'(32 * episode + 16 + j), 4'h3};
   endfunction
 
   // Even rows are shared with a decremented counter
   function automatic logic [11:0] press_inc_sig(int episode, int j);
+    if (press_shared(episode)) begin
+      return {8'(32 * episode + 16 + j / 4), 4'(8 + j % 4)};
+    end
     return (j % 2 == 0) ? {8'(32 * episode + 16 + j), 4'hC} : {8'(32 * episode + 28 + j / 2), 4'h5};
   endfunction
 
@@ -1392,7 +1408,10 @@ module lenham_dbp_tb;
     next = 0;
     t    = cycle + 8;
     for (int r = 0; r < PRESS_REQUESTS; r++) begin
-      if ($urandom() % 100 < PRESS_HIT_PCT[episode] && sent[next] < PRESS_HITS) begin
+      if (press_shared(episode)) begin
+        next = int'($urandom() % PRESS_ROWS);
+      end
+      if ($urandom() % 100 < PRESS_HIT_PCT[episode % PRESS_EPISODES] && sent[next] < PRESS_HITS) begin
         queue_request(hit_line, pc_for(hit_line, press_dec_sig(episode, next), 4'($urandom())), t, 1'b0);
         sent[next]++;
         hits++;
@@ -1400,7 +1419,8 @@ module lenham_dbp_tb;
       end else begin
         queue_request(miss_line, pc_for(miss_line, 12'hFF1, 4'($urandom())), t, 1'b0);
       end
-      t += ($urandom() % 100 < PRESS_GAP_PCT[episode]) ? 1 + $urandom() % PRESS_GAP_MAX[episode] : 1;
+      t += ($urandom() % 100 < PRESS_GAP_PCT[episode % PRESS_EPISODES]) ?
+           1 + $urandom() % PRESS_GAP_MAX[episode % PRESS_EPISODES] : 1;
     end
 
     // Evicts over the same window
@@ -1408,7 +1428,7 @@ module lenham_dbp_tb;
     for (int k = 0; k < PRESS_EVICTS; k++) begin
       for (int j = 0; j < PRESS_ROWS; j++) begin
         queue_evict(b, 11'(1600 + j * PRESS_EVICTS + k), t);
-        t += PRESS_SPACING[episode];
+        t += PRESS_SPACING[episode % PRESS_EPISODES];
       end
     end
     settle();
@@ -1497,17 +1517,43 @@ module lenham_dbp_tb;
   // --------------------------------------------------------------------------
   // Counter and sampler macros, which requests read
   localparam int GUARDED_MACROS[3] = '{0, 3, 4};
+  localparam int GUARD_SWITCH_CYCLES = 40;   // request stream moved to the next bank
+
+  // Debug reads of the macros that requests read, under a request every cycle
+  task automatic guarded_debug_reads(int b);
+    logic [63:0] row;
+    int          waits;
+    int          free_waits;
+
+    debug_read(b, 1, 9, row, free_waits);
+    foreach (GUARDED_MACROS[i]) begin
+      debug_read(b, GUARDED_MACROS[i], 9, row, waits);
+      guarded_reads++;
+      $display("INFO debug read of bank %0d macro %0d under requests alone: %0d wait states (signature macro %0d)", b,
+               GUARDED_MACROS[i], waits, free_waits);
+      if (waits > free_waits + STARVE_CYCLES + GUARD_PATH_CYCLES || waits < free_waits + STARVE_CYCLES) begin
+        fail($sformatf("debug read of bank %0d macro %0d under requests alone waited %0d cycles, expected %0d..%0d", b,
+                       GUARDED_MACROS[i], waits, free_waits + STARVE_CYCLES,
+                       free_waits + STARVE_CYCLES + GUARD_PATH_CYCLES));
+      end
+    end
+  endtask
 
   task automatic test_one_bank();
     logic [63:0] row;
     logic [31:0] value;
     int          waits;
-    int          free_waits;
 
-    watchdog_cycles = 40000;
+    watchdog_cycles = 60000;
     start_run(8);
     write_ctrl(32'h0000_03C1);
     pressure_phase(0, PRESS_EPISODES);
+    for (int b = 0; b < 3; b++) begin
+      if (b > 0) begin
+        pressure_episode(b, 4);
+      end
+      pressure_episode(b, PRESS_EPISODES + b % 2);
+    end
     gap_check_on = 1'b1;
     req_mode     = MODE_ONE_BANK;
     ntc_mode     = MODE_SPREAD;
@@ -1527,20 +1573,15 @@ module lenham_dbp_tb;
 
     // With notices stopped only the starvation guard frees a counter or
     // sampler macro cycle; such a read takes what a signature read takes,
-    // plus the guard's 16 cycles and its path to the bank
+    // plus the guard's 16 cycles and its path to the bank. Each bank in turn.
     ntc_mode = MODE_OFF;
     wait_cycles(SETTLE_CYCLES);
-    debug_read(0, 1, 9, row, free_waits);
-    foreach (GUARDED_MACROS[i]) begin
-      debug_read(0, GUARDED_MACROS[i], 9, row, waits);
-      guarded_reads++;
-      $display("INFO debug read of bank 0 macro %0d under requests alone: %0d wait states (signature macro %0d)",
-               GUARDED_MACROS[i], waits, free_waits);
-      if (waits > free_waits + STARVE_CYCLES + GUARD_PATH_CYCLES) begin
-        fail($sformatf("debug read of bank 0 macro %0d under requests alone waited %0d cycles, limit %0d",
-                       GUARDED_MACROS[i], waits, free_waits + STARVE_CYCLES + GUARD_PATH_CYCLES));
-      end
+    for (int b = 0; b < BANKS; b++) begin
+      one_bank_target = b;
+      wait_cycles(GUARD_SWITCH_CYCLES);
+      guarded_debug_reads(b);
     end
+    one_bank_target = 0;
     final_checks(12);
 
     reg_read(REG_GUARD_COUNT, value, waits);
@@ -2071,6 +2112,19 @@ module lenham_dbp_tb;
     end
   endtask
 
+  // The test's length in MBIST_CYCLES against the plan's 5,200 to 6,000
+  // cycles: a March element or mask pass run twice or skipped falls outside
+  task automatic check_test_length();
+    logic [31:0] value;
+    int          waits;
+
+    reg_read(REG_MBIST_CYCLES, value, waits);
+    register_checks++;
+    if (value < MBIST_PLAN_MIN || value > MBIST_PLAN_MAX) begin
+      fail($sformatf("MBIST_CYCLES %0d outside the planned %0d..%0d", value, MBIST_PLAN_MIN, MBIST_PLAN_MAX));
+    end
+  endtask
+
   // Pin raised in mid-traffic; returns once requests are accepted again
   task automatic memory_test_in_traffic(logic [19:0] expected_fail);
     longint held;
@@ -2091,6 +2145,7 @@ module lenham_dbp_tb;
     end
     reg_expect(REG_MBIST_FAIL, {12'd0, expected_fail}, 32'h000F_FFFF, "MBIST_FAIL");
     reg_expect(REG_STATUS, {27'd0, 1'b1, pass_expected, 3'b100}, 32'h0000_001E, "STATUS after the memory test");
+    check_test_length();
     check_test_rows();
 
     wipe_armed     = 1'b1;
@@ -2128,6 +2183,33 @@ module lenham_dbp_tb;
   // --------------------------------------------------------------------------
   // Memory test with the pin held high through reset
   // --------------------------------------------------------------------------
+  // While the pin stays high no notice is dispatched: eight notices sent with
+  // no credit fill the ingress queue and every later one overflows, until the
+  // overflow half of ERR_COUNT has saturated at 16'hFFFF
+  localparam int OVERFLOW_FLOOD = 65535 + 64;
+
+  task automatic overflow_flood();
+    notice_in_t n;
+
+    for (int i = 0; i < NTC_CREDITS + OVERFLOW_FLOOD; i++) begin
+      n.evict    = 1'b0;
+      n.addr     = line_at(2, 32'h0000_7200 + 32'(i % 64));
+      n.pc       = 16'h0000;
+      n.idx      = index_of(2, 11'(160 + i % 64));
+      n.at       = 0;
+      n.forced   = 1'b1;
+      n.overflow = i >= NTC_CREDITS;
+      ntc_queue.push_back(n);
+      @(negedge mesh_clk);
+    end
+    wait_drained();
+    credits += OVERFLOW_FLOOD;
+    reg_expect(REG_ERR, {30'd0, model.err_overflow, model.err_mismatch}, 32'h3, "ERR after the overflows");
+    reg_expect(REG_ERR_COUNT, 32'hFFFF_0000, 32'hFFFF_FFFF, "ERR_COUNT overflows saturated");
+    $display("CHECKED %0d notices over a full ingress queue while the pin stays high: ERR_COUNT overflows at 0xffff",
+             OVERFLOW_FLOOD);
+  endtask
+
   task automatic test_mbist_boot(logic [19:0] expected_fail);
     logic [31:0] cycles_register;
     logic [31:0] value;
@@ -2135,7 +2217,7 @@ module lenham_dbp_tb;
     longint      mbist_cycles;
     bit          pass_expected;
 
-    watchdog_cycles = 40000;
+    watchdog_cycles = (expected_fail == 0) ? 40000 + OVERFLOW_FLOOD : 40000;
     pass_expected   = expected_fail == 0;
     tst_mbist_mode  = 1'b1;
     credit_forbidden    = 1'b1;
@@ -2156,6 +2238,7 @@ module lenham_dbp_tb;
     if (cycles_register == 0 || cycles_register > mbist_cycles) begin
       fail($sformatf("MBIST_CYCLES %0d outside 1..%0d", cycles_register, mbist_cycles));
     end
+    check_test_length();
 
     // The level stays high: the test does not run again
     wait_cycles(400);
@@ -2165,7 +2248,11 @@ module lenham_dbp_tb;
     reg_expect(REG_MBIST_CYCLES, cycles_register, 32'hFFFF_FFFF, "MBIST_CYCLES unchanged while the pin stays high");
     reg_expect(REG_STATUS, {28'd0, pass_expected, 3'b100}, 32'h0000_001F, "STATUS unchanged while the pin stays high");
     check_test_rows();
+    if (expected_fail == 0) begin
+      overflow_flood();
+    end
 
+    wipe_armed     = 1'b1;
     tst_mbist_mode = 1'b0;
     wait_cycles(8);
     credit_forbidden    = 1'b0;
@@ -2185,6 +2272,45 @@ module lenham_dbp_tb;
     wait_cycles(1000);
     final_checks(expected_fail == 0 ? 8 : 0);
   endtask
+
+  // MBIST_FAIL bits of +mbist_stuck=u_bankN.INSTANCE, or of u_bank.INSTANCE
+  // for the instance in every bank (as the macro models match it)
+  function automatic logic [19:0] stuck_fail_bits();
+    string       target;
+    string       macros[5];
+    logic [19:0] bits;
+    int          dot;
+    int          m;
+
+    macros = '{"u_ctr_ram", "u_sig_ram0", "u_sig_ram1", "u_blm_ram0", "u_blm_ram1"};
+    bits   = '0;
+    if (!$value$plusargs("mbist_stuck=%s", target)) begin
+      fail("mbist_stuck needs +mbist_stuck=u_bankN.INSTANCE");
+      return bits;
+    end
+    dot = -1;
+    for (int i = 0; i < target.len(); i++) begin
+      if (target[i] == ".") begin
+        dot = i;
+      end
+    end
+    m = -1;
+    foreach (macros[i]) begin
+      if (dot > 0 && target.substr(dot + 1, target.len() - 1) == macros[i]) begin
+        m = i;
+      end
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      if (m >= 0 && (target.substr(0, dot - 1) == "u_bank" || target.substr(0, dot - 1) == $sformatf("u_bank%0d", b)))
+      begin
+        bits[5 * b + m] = 1'b1;
+      end
+    end
+    if (bits == 0) begin
+      fail($sformatf("+mbist_stuck=%s names no macro", target));
+    end
+    return bits;
+  endfunction
 
   // --------------------------------------------------------------------------
   // Minimum-length resets in mid-traffic
@@ -2753,6 +2879,7 @@ module lenham_dbp_tb;
     offer_queued        = 1'b0;
     tag_next            = '0;
     req_rr              = 0;
+    one_bank_target     = 0;
     ntc_rr              = 0;
     max_latency         = 0;
     pred_checks         = 0;
@@ -2844,7 +2971,7 @@ module lenham_dbp_tb;
       "gen_swap":      test_gen_swap();
       "mbist_traffic": test_mbist_traffic();
       "mbist_boot":    test_mbist_boot(20'd0);
-      "mbist_stuck":   test_mbist_boot(20'h0_0040);
+      "mbist_stuck":   test_mbist_boot(stuck_fail_bits());
       "resets":        test_resets();
       "thresholds":    test_thresholds();
       "idle_bursts":   test_idle_bursts();

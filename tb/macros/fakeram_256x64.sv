@@ -11,7 +11,8 @@ module fakeram_256x64 (
 );
 
   // --------------------------------------------------------------------------
-  // Planted fault: +mbist_stuck=u_bankN.INSTANCE holds row 3 bit 5 at 1
+  // Planted fault: +mbist_stuck=u_bankN.INSTANCE holds row 3 bit 5 at 1,
+  // +mbist_stuck=u_bank.INSTANCE in every bank
   // --------------------------------------------------------------------------
   localparam logic [7:0]  STUCK_ROW  = 8'd3;
   localparam logic [63:0] STUCK_BITS = 64'h0000_0000_0000_0020;

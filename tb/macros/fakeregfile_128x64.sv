@@ -14,7 +14,8 @@ module fakeregfile_128x64 (
 );
 
   // --------------------------------------------------------------------------
-  // Planted fault: +mbist_stuck=u_bankN.INSTANCE holds row 3 bit 5 at 1
+  // Planted fault: +mbist_stuck=u_bankN.INSTANCE holds row 3 bit 5 at 1,
+  // +mbist_stuck=u_bank.INSTANCE in every bank
   // --------------------------------------------------------------------------
   localparam logic [6:0]  STUCK_ROW  = 7'd3;
   localparam logic [63:0] STUCK_BITS = 64'h0000_0000_0000_0020;
