@@ -12,6 +12,8 @@ delays, drivers and loads are the budgets of the Lenham-DBP plan, section 15.
 1.1 Clock and reset
 -------------------
 
+The clock and reset ports are listed in the following table.
+
 .. list-table::
    :header-rows: 1
    :widths: 20 10 10 60
@@ -532,9 +534,8 @@ A debug read waits for a free macro cycle of its bank, and the starvation
 guard bounds that wait. A read whose address phase overlaps the data phase
 of a write returns the value that the write leaves.
 
-The following diagrams show a zero-wait write W followed by a read R of a
-register-file word, a read of a bank register whose data phase ends in cycle
-k, and an ERROR response.
+The following diagram shows a zero-wait write W followed by a read R of a
+register-file word.
 
 =============  =======  =======  =====  =====
 Cycle          0        1        2      3
@@ -547,6 +548,9 @@ ahb_hreadyout  1        1        0      1
 ahb_hrdata     x        x        x      dR
 =============  =======  =======  =====  =====
 
+The following diagram shows a read of a bank register whose data phase ends
+in cycle k.
+
 =============  =======  =====  =====  =====  =====
 Cycle          0        1      ...    k      k+1
 =============  =======  =====  =====  =====  =====
@@ -555,6 +559,8 @@ ahb_haddr      EVENT    x      x      x      x
 ahb_hreadyout  1        0      0      1      1
 ahb_hrdata     x        x      x      d      x
 =============  =======  =====  =====  =====  =====
+
+The following diagram shows an ERROR response.
 
 =============  =======  =====  =====
 Cycle          0        1      2

@@ -6,8 +6,8 @@
 Lenham-DBP protocol and pipeline models
 =======================================
 
-1. Scope
-========
+1 Scope
+=======
 
 Two Murphi models check the rules that the RTL must keep for notice
 credits and for the counter read-modify-write pipeline. The credit model
@@ -26,8 +26,8 @@ stream, sampler hits, engine completion, ``tst_mbist_mode``), so every
 interleaving of the environment is explored. Idle fields are undefined to
 keep the state count down.
 
-2. Credit model
-===============
+2 Credit model
+==============
 
 2.1 Function
 ------------
@@ -141,8 +141,8 @@ sends without a credit. Control levels (``cfg_init_done``, ``bist_idle``,
 ``bist_done``) cross from bank to top through one register, and notices
 and credits through two.
 
-3. Pipeline model
-=================
+3 Pipeline model
+================
 
 3.1 Function
 ------------
@@ -225,8 +225,8 @@ debug reads, initialisation, the starvation guard (requests may take every
 cycle) and the prediction thresholds (the counter value itself is
 checked).
 
-4. Decisions
-============
+4 Decisions
+===========
 
 The following rules were fixed while the models were written. They belong
 in the specification.
@@ -275,8 +275,8 @@ Counter pipeline:
 15. A prediction uses the counter value at its merge edge, so it reflects
     every update merged before that edge.
 
-5. Results
-==========
+5 Results
+=========
 
 All runs were made with ``make -f formal/formal.mk model`` from the
 repository root, 2 threads, rumur 2025.02.02 and GCC 12.4, on the
@@ -341,8 +341,8 @@ with the pin high through reset, two reads of one row in flight, a drain
 held by a read in flight, a full write buffer and a decrement that finds
 no slot.
 
-6. Counterexamples
-==================
+6 Counterexamples
+=================
 
 6.1 Lost decrement without the row hold
 ---------------------------------------
@@ -422,8 +422,8 @@ bench covers it with a run (``+test=mbist_entry``) that raises
 checks that each notice is applied after the test and that the counters
 and signatures match the reference model.
 
-7. Risks
-========
+7 Risks
+=======
 
 The starvation guard gives each bank two cycles without a request read.
 With the row hold, an entry whose row was read in the two cycles before

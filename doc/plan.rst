@@ -1216,12 +1216,12 @@ bank's port budgets.
 16 Targets
 ==========
 
-The following table lists every target of the specification, how it is
-measured, and the result. Checks named "sign-off" are groups of the installed
-sign-off command; the others are the project's own scripts or bench figures.
-Results come from the fourth whole sign-off run of each level (RTL of commit
-``9922baf``), the bench of commit ``566f62b`` and the measurement record
-``runs/measure_1.rst`` (layouts of the third runs).
+Checks named "sign-off" are groups of the installed sign-off command; the
+others are the project's own scripts or bench figures. Results come from the
+fourth whole sign-off run of each level (RTL of commit ``9922baf``), the bench
+of commit ``566f62b`` and the measurement record ``runs/measure_1.rst``
+(layouts of the third runs). The following table lists every target of the
+specification, how it is measured, and the result.
 
 .. list-table::
    :header-rows: 1

@@ -2,8 +2,8 @@
 dbp_bank route run 1: first whole sign-off of the routed bank
 ================================================================
 
-Scope
-=====
+1 Scope
+=======
 
 First layout of ``dbp_bank`` from placement to GDS with the new stages
 (``5_cts``, ``6_global_route``, ``7_detailed_route``, ``8_finish``,
@@ -11,8 +11,10 @@ First layout of ``dbp_bank`` from placement to GDS with the new stages
 that of 22:42 (``UPD_DEPTH`` 16). Run 1 found two layout faults; the flow
 mended both, and runs 2 and 3 read the mended layout of 23:14.
 
-Commands
-========
+2 Commands
+==========
+
+The commands of the runs are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -32,8 +34,11 @@ Commands
        openroad -no_splash -exit scripts/sram_paths.tcl`` (and TT, FF), on the
        sign-off run's own database and SPEF
 
-Faults met before the first run
-===============================
+3 Faults met before the first run
+=================================
+
+The faults met before the first run are listed with their causes and fixes
+in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -55,8 +60,8 @@ Faults met before the first run
      - fillers of the RVT row only
      - fillers of all three Vt
 
-Figures
-=======
+4 Figures
+=========
 
 Sign-off figures come from ``build/signoff/dbp_bank_full/report.json`` of
 each run (run 2's copy in ``build/flow/bank/signoff_run_2.json``); flow
@@ -115,10 +120,10 @@ figures from ``build/flow/bank/8_final_report.txt`` and ``8_final_tree.txt``.
      - no bench
      - 0.377 % (2.64 mV) / 0.360 % (2.52 mV)
 
-Failing items and diagnosis
-===========================
+5 Failing items and diagnosis
+=============================
 
-Run 1: SIGNOFF FAIL.
+Run 1: SIGNOFF FAIL. Its failing items are diagnosed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -181,8 +186,8 @@ Run 3, with the pending rows brought up to date and the same layout:
 SIGNOFF OPEN, 25 checks passed, ``mutants``, ``gatesim`` and ``record``
 open, the same figures as run 2.
 
-Open
-====
+6 Open
+======
 
 - The three open items above; none is a layout fault.
 - Utilisation reads 72.0 % over the rows east of the outer macro column

@@ -2,8 +2,8 @@
 lenham_dbp route run 1: first whole sign-off of the top
 =========================================================
 
-Scope
-=====
+1 Scope
+=======
 
 First layout of ``lenham_dbp`` from placement to GDS with the new stages
 (clock tree, global route, detailed route, finish, GDS), and its first whole
@@ -12,8 +12,10 @@ the sign-off run read the bank's views of 23:14 through ``[[macro]]``, whose
 LEF is the same file content and whose Liberty views differ by the bank's
 second tree.
 
-Commands
-========
+2 Commands
+==========
+
+The commands of the run are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -31,8 +33,8 @@ Commands
        ``signoff run signoff/lenham_dbp.toml --out build/signoff/lenham_dbp_full -j 4``
        under ``build/signoff/LOCK``, 23:12 to 23:33
 
-Figures
-=======
+3 Figures
+=========
 
 Flow figures come from ``build/flow/top/reports/`` of the layout run;
 sign-off figures from ``build/signoff/lenham_dbp_full/report.json``.
@@ -87,8 +89,10 @@ sign-off figures from ``build/signoff/lenham_dbp_full/report.json``.
      -
      - 1.23 % (8.6 mV), limit 2 %
 
-Failing items
-=============
+4 Failing items
+===============
+
+The failing items are listed with their findings in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -120,8 +124,8 @@ Failing items
        exceptions, power, ir, drc and lvs stood with nothing failing under
        them.
 
-Fix
-===
+5 Fix
+=====
 
 - ``flow/top/4_place.tcl`` marks every port net but the clock's do-not-touch
   right after ``buffer_ports``, so no later repair connects logic to a port.

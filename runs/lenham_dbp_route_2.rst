@@ -2,16 +2,18 @@
 lenham_dbp route run 2: port buffers, useful skew, banks
 =========================================================
 
-Scope
-=====
+1 Scope
+=======
 
 Second whole sign-off of ``lenham_dbp``, on a layout made again from
 synthesis: the RTL now takes the top's reset port directly (the bank keeps
 its reset register), the banks are the routed ``dbp_bank`` views and GDS of
 23:14, and the fixes of run 1 are in.
 
-Commands
-========
+2 Commands
+==========
+
+The commands of the run are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -29,8 +31,10 @@ Commands
        --out build/signoff/lenham_dbp_full -j 4``, 23:48 to 00:09; report kept as
        ``build/flow/top/runs/route_2_report.json``
 
-Changes before the run
-======================
+3 Changes before the run
+========================
+
+The changes made before the run are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -50,8 +54,8 @@ Changes before the run
      - ``[[allow]]`` for the 29 unread inputs; ``tst_mbist_mode`` as a static
        crossing; ``[[timing.offset]]`` for ``u_regs.hrdata_q*``.
 
-Diagnosis of the AHB read path
-==============================
+4 Diagnosis of the AHB read path
+================================
 
 With the port buffers kept, the route of the same RTL ended at -6.9 ps
 (SS, extracted, ``8_final``) on ``ahb_haddr`` to ``u_regs.hrdata_q``: the
@@ -65,8 +69,10 @@ was moved later. One ``BUFx2`` gave 44 ps and one ``BUFx4`` 46 ps at SS
 (``8_final_tree.txt``), beside the 45 ps bar of the clocks check, so the
 register is listed under ``[[timing.offset]]``.
 
-Figures
-=======
+5 Figures
+=========
+
+The flow and sign-off figures of the run are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -109,8 +115,10 @@ Figures
      -
      - 3.79 % (26.5 mV) / 8.41 % (58.8 mV), limit 2 %
 
-Failing items
-=============
+6 Failing items
+===============
+
+The failing items are listed with their findings in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -137,8 +145,8 @@ Failing items
    * - record
      - No row in ``runs/signoff.csv``.
 
-Fix
-===
+7 Fix
+=====
 
 ``flow/top/1_floorplan.tcl`` places the M9 straps on the bump columns and
 lays three M8 pairs every 50 um: VDD under its bump rows (25 um) with VSS
@@ -148,8 +156,8 @@ The sign-off drop scripts of this run, pointed at that layout (exported from
 ``8_final.def``), read 1.54 % (VDD) and 1.76 % (VSS); a first try with two M8
 pairs read 1.96 % and 2.17 %.
 
-Flat timing
-===========
+8 Flat timing
+=============
 
 ``make -j 3 top-flat`` on this run and the bank's whole run of 00:09 (the
 same bank GDS), kept in ``build/flow/top/runs/route_2_flat/``. One timing

@@ -2,16 +2,18 @@
 lenham_dbp route run 3: supply grid under the bumps
 =====================================================
 
-Scope
-=====
+1 Scope
+=======
 
 Third whole sign-off of ``lenham_dbp``, on the layout with the M9 straps on
 the bump columns and an M8 strap of each bump's own net under every bump row
 (``runs/lenham_dbp_route_2.rst``, Fix). RTL a9e2230, banks as in run 2 (the
 routed ``dbp_bank`` views and GDS of 23:14).
 
-Commands
-========
+2 Commands
+==========
+
+The commands of the run are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -33,8 +35,10 @@ Commands
      - ``make -j 3 top-flat`` (same settings), on this run and the bank's run
        of 00:09
 
-Figures
-=======
+3 Figures
+=========
+
+The figures of runs 2 and 3 are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -74,11 +78,12 @@ Figures
      - 0
      - 0 (49,330 stock)
 
-Verdict
-=======
+4 Verdict
+=========
 
 SIGNOFF OPEN: 27 checks pass; mutants, levels and record stand open on
 their pending rows; frozen, antenna, rebuilt and faults are not applicable.
+The open items are listed with their findings in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -98,8 +103,8 @@ their pending rows; frozen, antenna, rebuilt and faults are not applicable.
    * - record
      - No row in ``runs/signoff.csv`` yet.
 
-Flat timing
-===========
+5 Flat timing
+=============
 
 All figures in ps, from ``build/flow/top/flat/flat_summary.txt``; mbist
 reads as func.

@@ -2,8 +2,8 @@
 Measurements 1: the project's own figures on the routed levels
 ==============================================================
 
-Scope
-=====
+1 Scope
+=======
 
 The figures that the sign-off command does not measure, on the routed bank
 and the routed top: scan chains, scan shift flush, SLVT share, partition
@@ -33,8 +33,8 @@ runs before any later run emptied them:
 The bank was laid out again at 00:54 and its next sign-off run started at
 01:03. That layout is not measured here.
 
-Commands
-========
+2 Commands
+==========
 
 Every figure below comes from one make target of ``tools/measure.mk``, run
 one by one between 01:40 and 01:59 with
@@ -42,7 +42,8 @@ one by one between 01:40 and 01:59 with
 MEASURE_TOP_RUN=build/measure/runs/lenham_dbp_full``; ``make measure``,
 which runs the same targets in turn, was not run as a whole. Each target
 prints one line ``MEASURE name value unit limit PASS|FAIL`` and keeps its
-log as ``build/measure/NAME.log``.
+log as ``build/measure/NAME.log``. The targets are listed in the following
+table.
 
 .. list-table::
    :header-rows: 1
@@ -80,8 +81,10 @@ log as ``build/measure/NAME.log``.
 fails. ``make measure-selftest`` passes only when every script refuses its
 bad input.
 
-Results
-=======
+3 Results
+=========
+
+The results are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -148,13 +151,14 @@ Results
      - FAIL
      - ``measure-skew-ff``
 
-Scan chains
-===========
+4 Scan chains
+=============
 
 The tracer follows each chain from ``tst_scan_in[i]`` over SI pins and QN
 outputs, through buffers, hold buffers and inverters, to
 ``tst_scan_out[i]``. It fails on a fork, a loop, a wrong end, a scan flop on
-no chain or on two, or a chain over 500 flops.
+no chain or on two, or a chain over 500 flops. The chains of each level are
+given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -177,8 +181,8 @@ no chain or on two, or a chain over 500 flops.
 
 The plan of 450 flops a chain holds on both levels.
 
-Scan shift flush
-================
+5 Scan shift flush
+==================
 
 What was simulated: the final netlists in Verilator 5.046 (the top's
 netlist with the bank's netlist in all four places, not its RTL), kit
@@ -191,7 +195,8 @@ cycles; each output is compared, for 256 cycles from the chain's traced
 length on, against the input delayed by that length and inverted where the
 chain inverts (SDFH has QN only). A watcher bound into every SRAM model
 counts each clock edge and each change of ``ce_in``, ``we_in``, ``ren_in``
-and ``wen_in`` with an enable at 1.
+and ``wen_in`` with an enable at 1. The flush of each level is given in the
+following table.
 
 .. list-table::
    :header-rows: 1
@@ -219,10 +224,11 @@ same edge, and the first flush with them failed 1,060 of 2,048 bits on a
 correct chain. The Liberty-derived models replace them for flops, latches
 and clock gates.
 
-SLVT share
-==========
+6 SLVT share
+============
 
-Standard cells of each final netlist by Vt, fill and taps left out.
+The following table counts the standard cells of each final netlist by Vt,
+fill and taps left out.
 
 .. list-table::
    :header-rows: 1
@@ -247,12 +253,13 @@ Standard cells of each final netlist by Vt, fill and taps left out.
      - 1,382
      - 13.03 %
 
-Floorplan
-=========
+7 Floorplan
+===========
 
 Partition utilization counts standard cells, taps and macros over the die,
 which is the partition's core; fill and decap are left out. The 52 % target
-is read as a ceiling.
+is read as a ceiling. The bank's utilization is worked out in the following
+table.
 
 .. list-table::
    :header-rows: 1
@@ -307,8 +314,8 @@ Channels at the top, from the top's final DEF:
      - 6,111
      - no: the spine holds the top's logic
 
-Idle and full-load power
-========================
+8 Idle and full-load power
+==========================
 
 What was simulated: the top's RTL with the bank's final netlist in all four
 places, in Verilator 5.046 with SAIF output, cells and SRAMs as for the
@@ -329,7 +336,8 @@ pins, and Verilator inlines most cell models, so each net record of the
 bank's scope is put on the cell pins of that net. The timer gives clock pins
 the clock's own activity over any file; those pins take their net's
 simulated activity instead, so gated clocks count as gated. Power at TT with
-the run's TT SPEF and ``constraints/dbp_bank.sdc`` in func.
+the run's TT SPEF and ``constraints/dbp_bank.sdc`` in func. The two windows
+are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -361,8 +369,8 @@ full-load figure too. The 15 % budget needs the main tree gated in idle.
 The bench ``tb/lenham_dbp_tb.sv`` changed at about 01:27; the full-load
 window is from the bench as of 01:40.
 
-Clock insertion and skew
-========================
+9 Clock insertion and skew
+==========================
 
 Arrival of ``mesh_clk`` at every register clock pin and SRAM clock pin (clock
 gates left out), propagated, from both final netlists linked flat in sta
@@ -370,7 +378,8 @@ with each level's SPEF (the bank's at ``u_bank0`` to ``u_bank3``), the
 top's SDC in func, the OCV derates taken off so that the figure is the
 tree's own. Skew is the spread over all sinks of all groups. The 45 ps
 limit is 5 % of the 909 ps period, sign-off's bound for ASAP7 registers;
-the specification states no skew target.
+the specification states no skew target. The arrival at each group is given
+in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -435,13 +444,15 @@ SS. Inside each level the spread is 19 ps (bank) and 47 ps (top) at SS. The
 SRAM clocks arrive 31 ps after the bank registers on average, the offset of
 the SRAM clock buffers.
 
-Self-test
-=========
+10 Self-test
+============
 
 ``make measure-selftest`` runs each script on a bad or truncated input (the
 first half of the file's bytes, or a chain list with one flop too few) and
 passes only when each prints a failing ``MEASURE`` line and exits non-zero.
 Run at 01:55: ``measure-selftest: PASS (7 scripts refused their bad input)``.
+The bad input of each script and its refusal are listed in the following
+table.
 
 .. list-table::
    :header-rows: 1
@@ -472,8 +483,8 @@ Run at 01:55: ``measure-selftest: PASS (7 scripts refused their bad input)``.
      - bank SS SPEF cut in half
      - ``read_spef``: syntax error
 
-Not measured
-============
+11 Not measured
+===============
 
 - The bank's layout of 00:54 and its sign-off run of 01:03: every bank
   figure here is of the layout of 23:14, on which the top is built.

@@ -2,8 +2,8 @@
 Sign-off run 5: both levels recorded, SIGNOFF PASS
 ==========================================================
 
-Scope
-=====
+1 Scope
+=======
 
 The whole sign-off of ``dbp_bank`` and then of ``lenham_dbp`` on the tree of
 commit ``0d0d1f2`` (RTL of ``9922baf``, bench of ``566f62b``), each with
@@ -16,15 +16,15 @@ commit ``0d0d1f2`` (RTL of ``9922baf``, bench of ``566f62b``), each with
 
 The figures of both runs stand in ``runs/signoff.csv``.
 
-Change since run 4
-==================
+2 Change since run 4
+====================
 
 Run 4 of the bank failed only on two pending rows with nothing left under
 them: the extended bench caught 28 of 30 drawn mutants (bar 26) and the
 record was written by that run. The rows were removed; nothing else changed.
 
-Bank report (excerpt)
-=====================
+3 Bank report (excerpt)
+=======================
 
 ::
 
@@ -65,8 +65,8 @@ Bank report (excerpt)
   figures: bench_req_per_kcycle=1000 bench_ntc_per_kcycle=1000 bench_cycles=20226 bench_pred_latency_cycles=7 bench_mbist_cycles=5912 synth_cells=15271 die_area
   SIGNOFF PASS dbp_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
-Top report (excerpt)
-====================
+4 Top report (excerpt)
+======================
 
 ::
 
@@ -107,8 +107,8 @@ Top report (excerpt)
   figures: bench_req_per_kcycle=1000 bench_ntc_per_kcycle=1000 bench_cycles=20226 bench_pred_latency_cycles=7 bench_mbist_cycles=5912 synth_cells=6403 die_area_
   SIGNOFF PASS lenham_dbp: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-Figures
-=======
+5 Figures
+=========
 
 The main figures of the two runs are given in the following table.
 
@@ -144,8 +144,8 @@ The main figures of the two runs are given in the following table.
      - 100% / 100%
      - 99.5% / 98.7%
 
-Not covered by these runs
-=========================
+6 Not covered by these runs
+===========================
 
 The project's own measurements (``runs/measure_1.rst``) were taken on the
 layouts of run 3; idle power (84.5% against 15%), partition utilization
