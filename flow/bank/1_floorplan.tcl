@@ -2,8 +2,6 @@
 # 1_floorplan.tcl : bank core, macro columns, pins, taps, grid
 # ==============================================================================
 #
-# In: synth.v   Out: 1_floorplan.odb, floorplan_report.txt
-#
 # Drawn in the unmirrored view: the outer edge is west, the spine is east. The
 # top mirrors the east pair (MY), so one abstract serves all four banks.
 

@@ -2,8 +2,6 @@
 # 2_scan.tcl : swap every flop for its scan twin
 # ==============================================================================
 #
-# In: 1_floorplan.odb   Out: 2_scan.odb
-#
 # The swap comes before placement, so that the placer sees the scan flops'
 # size; the chains are stitched after the first global placement.
 

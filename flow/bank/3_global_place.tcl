@@ -1,8 +1,6 @@
 # ==============================================================================
 # 3_global_place.tcl : timing-driven global placement and scan stitching
 # ==============================================================================
-#
-# In: 2_scan.odb   Out: 3_global_place.odb
 
 source flow/common/setup.tcl
 source flow/common/scan.tcl

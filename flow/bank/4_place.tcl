@@ -2,8 +2,6 @@
 # 4_place.tcl : repair, detailed placement and setup repair at SS
 # ==============================================================================
 #
-# In: 3_global_place.odb   Out: 4_place.odb, 4_place.def, 4_place.v, reports
-#
 # No clock tree yet: clocks are ideal, and port budgets count from the clock
 # source. Setup is repaired at SS in func and mbist; FF is loaded for the
 # electrical limits and for a first look at hold.

@@ -2,8 +2,6 @@
 # 5_cts.tcl : clock tree, SRAM clocks on the register tree, repair
 # ==============================================================================
 #
-# In: 4_place.odb   Out: 5_cts.odb, 5_cts_report.txt, 5_cts_tree.txt, paths
-#
 # The tree builder would put the five SRAM clock pins on a macro tree of
 # their own, clocked well before the flops. They leave the clock net for the
 # build, and after it each macro gets a buffer of its own beside its clock

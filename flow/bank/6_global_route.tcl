@@ -2,8 +2,6 @@
 # 6_global_route.tcl : global route, repair on its wires, antenna check
 # ==============================================================================
 #
-# In: 5_cts.odb   Out: 6_global_route.odb, 6_global_route_report.txt, paths
-#
 # The route must end without overflow: global_route stops with an error on
 # any, since -allow_congestion is not given.
 

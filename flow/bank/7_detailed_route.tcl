@@ -2,9 +2,6 @@
 # 7_detailed_route.tcl : detailed route, repair on extracted wires
 # ==============================================================================
 #
-# In: 6_global_route.odb   Out: 7_detailed_route.odb, 7_detailed_route_drc.rpt,
-#                               7_detailed_route_report.txt, paths
-#
 # The stage fails on any router marker or antenna violation left at its end.
 
 source flow/common/setup.tcl

@@ -2,15 +2,9 @@
 # 7_eco.tcl : post-route timing repair on the routed bank
 # ==============================================================================
 #
-# In: 7_detailed_route.odb   Out: 7_eco.odb, 7_eco.v, 7_eco_SS.spef,
-#                                 7_eco_report.txt, 7_eco_changes.txt, paths
-#
-# One round on extracted wires: setup at SS and hold at FF with the flow's
-# routed margins, the changed cells legalized with every other cell locked,
-# the changed nets routed again, then the router's markers, antennas and
-# wiring checked. The line "eco:" tells what the round changed, also when it
-# changed nothing. The netlist and the SS parasitics feed the gate-slack
-# report of tools/flow.mk.
+# The line "eco:" tells what the round changed, also when it changed
+# nothing. The netlist and the SS parasitics feed the gate-slack report of
+# tools/flow.mk.
 
 source flow/common/setup.tcl
 source flow/bank/plan.tcl

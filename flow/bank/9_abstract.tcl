@@ -1,8 +1,6 @@
 # ==============================================================================
-# 9_abstract.tcl : block LEF or one corner's timing view of the routed bank
+# 9_abstract.tcl : LEF or one corner's timing view of the bank
 # ==============================================================================
-#
-# In: 8_final.odb   Out: abstract/dbp_bank.lef or abstract/dbp_bank_CORNER.lib
 #
 # ABSTRACT_VIEW is lef, SS, TT or FF. Each corner is written in a session of
 # its own: with several corners loaded, every view would take the slow

@@ -1,5 +1,5 @@
 # ==============================================================================
-# route_setup.tcl : settings and helpers of the stages from the tree on
+# route_setup.tcl : settings and helpers of stages 5 to 8
 # ==============================================================================
 #
 # Sourced after flow/common/setup.tcl and flow/bank/plan.tcl. Kept apart from

@@ -1,9 +1,6 @@
 # ==============================================================================
-# 5_cts.tcl : clock tree to the top's registers and the banks, repair
+# 5_cts.tcl : clock tree to the top's registers and banks, repair
 # ==============================================================================
-#
-# In: 4_place.odb, bank_clock/dbp_bank_tree_{SS,FF}.lib
-# Out: 5_cts.odb, reports/5_cts*.txt
 #
 # The banks' clock pins are sinks of the tree, balanced by the insertion
 # that the bank's timing view gives at its clock pin (max_clock_tree_path).

@@ -2,8 +2,6 @@
 # 6_global_route.tcl : global route, repair on its wires
 # ==============================================================================
 #
-# In: 5_cts.odb   Out: 6_global_route.odb, reports/6_global_route*.txt
-#
 # The route must end without overflow: global_route stops with an error on
 # any, since -allow_congestion is not given.
 

@@ -2,8 +2,6 @@
 # 7_detailed_route.tcl : detailed route, repair on extracted wires
 # ==============================================================================
 #
-# In: 6_global_route.odb   Out: 7_detailed_route.odb, reports/7_detailed_route*
-#
 # The stage fails on any router marker left at its end.
 
 source [file dirname [info script]]/setup.tcl

@@ -2,17 +2,9 @@
 # 7_eco.tcl : post-route timing repair on the routed top
 # ==============================================================================
 #
-# In: 7_detailed_route.odb
-# Out: 7_eco.odb, 7_eco.def, 7_eco.v, 7_eco_SS.spef, reports/7_eco*.txt
-#
-# One round on the routed wires, extracted with couplings as sign-off reads
-# them: setup at SS and hold at SS and FF, every mode, with the flow's routed
-# margins. New and resized cells are legalized with every other cell locked,
-# the nets on them lose their wires and are routed again, incrementally in
-# global and detailed route. Router markers, antennas, wiring, unrouted nets
-# and placement are then checked. The line "eco:" tells what the round
-# changed, also when it changed nothing. The netlist and the SS parasitics
-# feed the gated-clock slack report of tools/top.mk.
+# The line "eco:" tells what the round changed, also when it changed
+# nothing. The netlist and the SS parasitics feed the gated-clock slack
+# report of tools/top.mk.
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/route_setup.tcl

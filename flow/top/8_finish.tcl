@@ -2,9 +2,6 @@
 # 8_finish.tcl : fillers, final database, DEF and netlist
 # ==============================================================================
 #
-# In: 7_eco.odb   Out: 8_final.odb, 8_final.def, 8_final.v, 8_final.spef,
-#                      reports/8_final*.txt
-#
 # Fillers close every row gap, so that the wells run unbroken from tap to
 # tap. They carry no pins but the rails and leave the routed wires alone.
 

@@ -1,12 +1,10 @@
 # ==============================================================================
-# 9_gds.py : top GDS with the kit cells and the banks' layout
+# 9_gds.py : top GDS with kit cells and the banks' layout
 # ==============================================================================
 #
 #   $PYTHON_EXE flow/top/9_gds.py --def 8_final.def --lyt KIT.lyt
 #       --lef TECH.lef --lef CELLS.lef ... --lef dbp_bank.lef
 #       --gds CELLS.gds ... --bank-gds dbp_bank.gds --out lenham_dbp.gds
-#
-# In: 8_final.def   Out: lenham_dbp.gds
 #
 # The DEF is read with the kit's layer map; the LEF paths are given in full,
 # since the .lyt's own count from the DEF's folder and lose the vias

@@ -1,5 +1,5 @@
 # ==============================================================================
-# route_setup.tcl : settings and helpers of the top stages from the tree on
+# route_setup.tcl : settings and helpers of top stages 5 to 8
 # ==============================================================================
 #
 # Sourced after setup.tcl. Kept apart from it, so that these settings rerun

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// dbp_mbist.sv  March C- and mask test of the bank's five macros
+// dbp_mbist.sv  March C- and mask test of five bank macros
 // ----------------------------------------------------------------------------
 module dbp_mbist (
   input  logic        mesh_clk,
