@@ -43,8 +43,13 @@ SEQUENTIAL = [
 ]
 
 
-def write(path):
+def write(path, given=()):
     lines = ["// ASAP7 cell models for netlist simulation (generated)"]
+
+    defined = set()
+    for name in given:
+        with open(name) as handle:
+            defined |= set(re.findall(r"^\s*module\s+(\w+)", handle.read(), re.M))
 
     combinational = {}
     for name in KIT_MODELS:
@@ -72,10 +77,15 @@ def write(path):
             continue
         _, ports, decls, body = family
         for vt in VTS:
-            lines += [f"module {base}_ASAP7_75t_{vt} ({ports});", f"  {decls}", f"  {body}", "endmodule"]
+            cell = f"{base}_ASAP7_75t_{vt}"
+            if cell in defined:
+                continue
+            if f"{base}_ASAP7_75t_R" in defined:
+                body = f"{base}_ASAP7_75t_R u_cell (.*);"
+            lines += [f"module {cell} ({ports});", f"  {decls}", f"  {body}", "endmodule"]
 
     text = "\n".join(lines) + "\n"
     if not os.path.exists(path) or open(path).read() != text:
         with open(path, "w") as handle:
             handle.write(text)
-    return [os.path.join(STDCELL_DIR, name) for name in KIT_MODELS] + [path]
+    return [os.path.join(STDCELL_DIR, name) for name in KIT_MODELS] + list(given) + [path]

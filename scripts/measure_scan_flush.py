@@ -21,7 +21,7 @@ import sys
 import measure_cells
 import measure_netlist
 
-THREADS      = 3
+THREADS      = int(os.environ.get("MEASURE_THREADS", "3"))
 CHECK_CYCLES = 256
 HALF_PERIOD  = 5
 MACROS_BANK  = 5

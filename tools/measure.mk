@@ -13,16 +13,21 @@
 #   measure-slvt-bank    measure-slvt-top     SLVT share of standard cells
 #   measure-utilization                       bank cells, taps and macros over its die
 #   measure-channels                          gaps between stacked banks at the top
-#   measure-power                             idle over full-load standard-cell power
+#   measure-power                             idle over full-load standard-cell power, whole block
 #   measure-skew-ss      measure-skew-ff      clock insertion and skew across the levels
 #
 # Inputs: the whole sign-off runs' netlists, DEFs and parasitics, or a copy
 # of them (make measure MEASURE_BANK_RUN=DIR MEASURE_TOP_RUN=DIR). Top
 # targets are left out of 'measure' while the top's run is missing.
 
-MEASURE_OUT      := build/measure
-MEASURE_THREADS  := 3
+MEASURE_OUT      ?= build/measure
+MEASURE_THREADS  ?= 3
 MEASURE_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+
+ifneq ($(filter-out 1 2 3 4,$(MEASURE_THREADS)),)
+$(error MEASURE_THREADS is $(MEASURE_THREADS): 1 to 4 on this shared machine)
+endif
+export MEASURE_THREADS
 
 # Netlist, DEF and parasitics of one layout: each level's whole sign-off run
 # (layout/final.v and final.def are written there from the flow's 8_final.def)
@@ -33,6 +38,9 @@ MEASURE_BANK_DEF ?= $(MEASURE_BANK_RUN)/layout/final.def
 MEASURE_TOP_V    ?= $(MEASURE_TOP_RUN)/layout/final.v
 MEASURE_TOP_DEF  ?= $(MEASURE_TOP_RUN)/layout/final.def
 MEASURE_BANK_LEF ?= build/flow/top/bank_views/dbp_bank.lef
+
+# The bench's clock gate cell model (tb/bench.mk)
+MEASURE_CLOCK_GATE ?= $(CELL_MODELS)
 
 MEASURE_MACROS   := fakeram_256x64 fakeregfile_128x64
 MEASURE_KIT_LEFS := $(MEASURE_PLATFORM)/lef/asap7_tech_1x_201209.lef \
@@ -101,7 +109,7 @@ measure-channels:
 # ------------------------------------------------------------------------------
 measure-power:
 	$(call measure_run,power,$(MEASURE_PYTHON) scripts/measure_power.py $(MEASURE_OUT)/power \
-	    $(MEASURE_BANK_V) $(MEASURE_BANK_DEF) $(MEASURE_BANK_RUN)/parasitics/TT.spef)
+	    $(MEASURE_BANK_RUN) $(MEASURE_TOP_RUN) $(MEASURE_CLOCK_GATE))
 
 # The top's run joins when it has a netlist; otherwise the bank alone
 measure_skew = MEASURE_CORNER=$(1) MEASURE_LIBS="$(strip $(call measure_libs,$(1)) $(MEASURE_RAM_LIBS))" \
@@ -145,12 +153,15 @@ measure_half = head -c $$(( $$(stat -c %s $(1)) / 2 )) $(1) > $(2)
 
 measure-selftest:
 	@rm -rf $(MEASURE_BAD)
-	@mkdir -p $(MEASURE_BAD)/bank_run/layout $(MEASURE_BAD)/bank_run/parasitics
+	@mkdir -p $(MEASURE_BAD)/bank_run/layout $(MEASURE_BAD)/bank_run/parasitics \
+	          $(MEASURE_BAD)/top_run/layout $(MEASURE_BAD)/top_run/parasitics
 	@$(call measure_half,$(MEASURE_BANK_V),$(MEASURE_BAD)/bank_truncated.v)
 	@$(call measure_half,$(MEASURE_BANK_DEF),$(MEASURE_BAD)/bank_truncated.def)
 	@$(call measure_half,$(MEASURE_TOP_DEF),$(MEASURE_BAD)/top_truncated.def)
 	@cp $(MEASURE_BANK_RUN)/layout/final.v $(MEASURE_BAD)/bank_run/layout/final.v
 	@$(call measure_half,$(MEASURE_BANK_RUN)/parasitics/SS.spef,$(MEASURE_BAD)/bank_run/parasitics/SS.spef)
+	@$(call measure_half,$(MEASURE_TOP_V),$(MEASURE_BAD)/top_run/layout/final.v)
+	@ln -s $(abspath $(MEASURE_TOP_RUN))/parasitics/TT.spef $(MEASURE_BAD)/top_run/parasitics/TT.spef
 	@$(MEASURE_PYTHON) scripts/measure_scan_chains.py $(MEASURE_BANK_V) dbp_bank $(MEASURE_BAD)/chains_good.json > /dev/null
 	@$(MEASURE_PYTHON) -c "import json, sys; d = json.load(open(sys.argv[1])); d['chains'][0]['flops'].pop(); \
 	    json.dump(d, open(sys.argv[2], 'w'))" $(MEASURE_BAD)/chains_good.json $(MEASURE_BAD)/chains_short.json
@@ -174,9 +185,11 @@ measure-selftest:
 	    MEASURE_DEF=$(MEASURE_BAD)/bank_truncated.def $(MEASURE_OPENROAD) scripts/measure_utilization.tcl; \
 	expect_fail channels_truncated env MEASURE_LEFS="$(MEASURE_KIT_LEFS) $(MEASURE_BANK_LEF)" \
 	    MEASURE_DEF=$(MEASURE_BAD)/top_truncated.def $(MEASURE_OPENROAD) scripts/measure_channels.tcl; \
-	expect_fail power_truncated $(MEASURE_PYTHON) scripts/measure_power.py $(MEASURE_BAD)/power \
-	    $(MEASURE_BAD)/bank_truncated.v $(MEASURE_BANK_DEF) $(MEASURE_BANK_RUN)/parasitics/TT.spef; \
+	expect_fail power_top_truncated $(MEASURE_PYTHON) scripts/measure_power.py $(MEASURE_BAD)/power \
+	    $(MEASURE_BANK_RUN) $(MEASURE_BAD)/top_run $(MEASURE_CLOCK_GATE); \
+	expect_fail power_no_bank_spef $(MEASURE_PYTHON) scripts/measure_power.py $(MEASURE_BAD)/power \
+	    $(MEASURE_BAD)/bank_run $(MEASURE_TOP_RUN) $(MEASURE_CLOCK_GATE); \
 	expect_fail skew_truncated env MEASURE_CORNER=SS MEASURE_LIBS="$(strip $(call measure_libs,SS) $(MEASURE_RAM_LIBS))" \
 	    MEASURE_BANK=$(MEASURE_BAD)/bank_run $(MEASURE_STA) scripts/measure_clock_skew.tcl; \
 	if [ -n "$$failed" ]; then echo "measure-selftest: FAIL:$$failed"; exit 1; fi; \
-	echo "measure-selftest: PASS (7 scripts refused their bad input)"
+	echo "measure-selftest: PASS (8 bad inputs refused)"
