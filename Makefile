@@ -25,6 +25,7 @@ all: ci
 -include tools/reset_check.mk
 -include tb/bench.mk
 -include formal/formal.mk
+-include doc/doc.mk
 
 # ------------------------------------------------------------------------------
 # Function checks by the sign-off command
