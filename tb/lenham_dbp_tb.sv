@@ -1836,7 +1836,7 @@ module lenham_dbp_tb;
     expect_error(1'b1, REG_GEN_SIZE, 3'b011, "doubleword write of GEN_SIZE");
     reg_expect(REG_CTRL, 32'h0000_03C0, 32'h0000_0FF1, "CTRL after refused writes");
     reg_expect(REG_GEN_SIZE, 32'h0000_0400, 32'h0000_FFFF, "GEN_SIZE after a refused write");
-    unmapped = {12'h02C, 12'h034, 12'h0FC, 12'h128, 12'h13C, 12'h1E8, 12'h200, 12'hFFC};
+    unmapped = {12'h02C, 12'h034, 12'h0FC, 12'h128, 12'h13C, 12'h1E8, 12'h200, 12'hFFC, 12'h006, 12'h101, 12'h00B};
     foreach (unmapped[i]) begin
       expect_error(1'b0, unmapped[i], 3'b010, $sformatf("read of unmapped 0x%03h", unmapped[i]));
       expect_error(1'b1, unmapped[i], 3'b010, $sformatf("write of unmapped 0x%03h", unmapped[i]));
@@ -2743,8 +2743,8 @@ module lenham_dbp_tb;
         end
       end
     end
-    $display("INFO carry into bit %0d: every bank, counters 0 to %0d read 0x%08h and up", 30 + phase,
-             EV_DROPPED_DECS - 1, 32'(boundary));
+    $display("INFO %s: every bank, counters 0 to %0d read 0x%08h and up",
+             (phase < 2) ? $sformatf("carry into bit %0d", 30 + phase) : "wrap", EV_DROPPED_DECS - 1, 32'(boundary));
   endtask
 
   task automatic test_counter_carry();
