@@ -1,13 +1,20 @@
 # ==============================================================================
-# measure.mk : the project's own measurements on the routed levels
+# measure.mk : the project's own measurements on the final layouts
 # ==============================================================================
 #
-#   make measure            every measurement whose inputs exist; fails if any fails
+#   make measure            every measurement on one pair of runs, then the summary
 #   make measure-selftest   each script on a bad or truncated input, which it must refuse
 #
-# One target a measurement; each prints 'MEASURE name value unit limit
-# PASS|FAIL' and keeps its log in build/measure/NAME.log:
+# Inputs: the bank's and the top's whole sign-off runs, or a copy of them:
+#   make measure MEASURE_BANK_RUN=DIR MEASURE_TOP_RUN=DIR MEASURE_OUT=DIR
+# measure-pair takes the two runs only when the top's run read the bank GDS
+# that the bank's run read (sha256 in each report.json), and writes the bank
+# LEF that the top's run read; 'measure' stops there on a mismatch.
 #
+# One target a measurement; each prints 'MEASURE name value unit limit
+# PASS|FAIL' and keeps its log in MEASURE_OUT/NAME.log:
+#
+#   measure-pair                              the two runs share one bank layout
 #   measure-chains-bank  measure-chains-top   scan chains traced in the final netlist
 #   measure-flush-bank   measure-flush-top    scan shift flush in Verilator
 #   measure-slvt-bank    measure-slvt-top     SLVT share of standard cells
@@ -16,9 +23,8 @@
 #   measure-power                             idle over full-load standard-cell power, whole block
 #   measure-skew-ss      measure-skew-ff      clock insertion and skew across the levels
 #
-# Inputs: the whole sign-off runs' netlists, DEFs and parasitics, or a copy
-# of them (make measure MEASURE_BANK_RUN=DIR MEASURE_TOP_RUN=DIR). Top
-# targets are left out of 'measure' while the top's run is missing.
+# 'measure' writes MEASURE_OUT/summary.txt: the commit, both run folders and
+# every MEASURE line.
 
 MEASURE_OUT      ?= build/measure
 MEASURE_THREADS  ?= 3
@@ -29,15 +35,15 @@ $(error MEASURE_THREADS is $(MEASURE_THREADS): 1 to 4 on this shared machine)
 endif
 export MEASURE_THREADS
 
-# Netlist, DEF and parasitics of one layout: each level's whole sign-off run
-# (layout/final.v and final.def are written there from the flow's 8_final.def)
+# One layout of each level: its whole sign-off run (layout/final.v and
+# final.def are written there from the flow's 8_final.def)
 MEASURE_BANK_RUN ?= build/signoff/dbp_bank_full
 MEASURE_TOP_RUN  ?= build/signoff/lenham_dbp_full
-MEASURE_BANK_V   ?= $(MEASURE_BANK_RUN)/layout/final.v
-MEASURE_BANK_DEF ?= $(MEASURE_BANK_RUN)/layout/final.def
-MEASURE_TOP_V    ?= $(MEASURE_TOP_RUN)/layout/final.v
-MEASURE_TOP_DEF  ?= $(MEASURE_TOP_RUN)/layout/final.def
-MEASURE_BANK_LEF ?= build/flow/top/bank_views/dbp_bank.lef
+MEASURE_BANK_V   := $(MEASURE_BANK_RUN)/layout/final.v
+MEASURE_BANK_DEF := $(MEASURE_BANK_RUN)/layout/final.def
+MEASURE_TOP_V    := $(MEASURE_TOP_RUN)/layout/final.v
+MEASURE_TOP_DEF  := $(MEASURE_TOP_RUN)/layout/final.def
+MEASURE_BANK_LEF := $(MEASURE_OUT)/runs/dbp_bank.lef
 
 # The bench's clock gate cell model (tb/bench.mk)
 MEASURE_CLOCK_GATE ?= $(CELL_MODELS)
@@ -64,9 +70,16 @@ define measure_run
 	@set -o pipefail; $(2) 2>&1 | tee $(MEASURE_OUT)/$(1).log | grep -E '^(MEASURE|INFO |Error)'
 endef
 
-.PHONY: measure measure-selftest measure-chains-bank measure-chains-top measure-flush-bank \
+.PHONY: measure measure-selftest measure-pair measure-chains-bank measure-chains-top measure-flush-bank \
         measure-flush-top measure-slvt-bank measure-slvt-top measure-utilization \
         measure-channels measure-power measure-skew-ss measure-skew-ff
+
+# ------------------------------------------------------------------------------
+# The pair of runs
+# ------------------------------------------------------------------------------
+measure-pair:
+	$(call measure_run,pair,$(MEASURE_PYTHON) scripts/measure_runs.py \
+	    $(MEASURE_BANK_RUN) $(MEASURE_TOP_RUN) $(MEASURE_OUT)/runs)
 
 # ------------------------------------------------------------------------------
 # Scan chains and flush
@@ -100,7 +113,8 @@ measure-utilization:
 	$(call measure_run,utilization,MEASURE_LEFS="$(MEASURE_KIT_LEFS) $(MEASURE_RAM_LEFS)" \
 	    MEASURE_DEF=$(MEASURE_BANK_DEF) $(MEASURE_OPENROAD) scripts/measure_utilization.tcl)
 
-measure-channels:
+# The bank's LEF as the top's run read it, written by measure-pair
+measure-channels: measure-pair
 	$(call measure_run,channels,MEASURE_LEFS="$(MEASURE_KIT_LEFS) $(MEASURE_BANK_LEF)" \
 	    MEASURE_DEF=$(MEASURE_TOP_DEF) $(MEASURE_OPENROAD) scripts/measure_channels.tcl)
 
@@ -124,23 +138,33 @@ measure-skew-ff:
 	$(call measure_run,skew_ff,$(call measure_skew,FF))
 
 # ------------------------------------------------------------------------------
-# All that apply
+# Every measurement on one pair of runs, and the summary
 # ------------------------------------------------------------------------------
-MEASURE_BANK_TARGETS := measure-chains-bank measure-flush-bank measure-slvt-bank measure-utilization \
-                        measure-power measure-skew-ss measure-skew-ff
-MEASURE_TOP_TARGETS  := $(if $(wildcard $(MEASURE_TOP_V)),measure-chains-top measure-flush-top measure-slvt-top) \
-                        $(if $(wildcard $(MEASURE_TOP_DEF)),measure-channels)
+MEASURE_TARGETS := measure-chains-bank measure-chains-top measure-flush-bank measure-flush-top \
+                   measure-slvt-bank measure-slvt-top measure-utilization measure-channels \
+                   measure-power measure-skew-ss measure-skew-ff
+
+# target=log for the summary, in the order above
+MEASURE_LOGS := pair=$(MEASURE_OUT)/pair.log \
+                $(foreach target,$(MEASURE_TARGETS),$(target:measure-%=%)=$(MEASURE_OUT)/$(subst -,_,$(target:measure-%=%)).log)
+
+MEASURE_COMMAND := make measure MEASURE_BANK_RUN=$(MEASURE_BANK_RUN) MEASURE_TOP_RUN=$(MEASURE_TOP_RUN) \
+                   MEASURE_OUT=$(MEASURE_OUT) MEASURE_THREADS=$(MEASURE_THREADS)
 
 measure:
-	@failed=""; \
-	for target in $(MEASURE_BANK_TARGETS) $(MEASURE_TOP_TARGETS); do \
+	@mkdir -p $(MEASURE_OUT)
+	@rm -f $(MEASURE_OUT)/summary.txt $(MEASURE_OUT)/*.log
+	@start=$$(date +%s); \
+	if ! $(MAKE) --no-print-directory measure-pair; then \
+	    echo "measure: $(MEASURE_BANK_RUN) and $(MEASURE_TOP_RUN) are not one pair; nothing measured"; exit 1; \
+	fi; \
+	failed=""; \
+	for target in $(MEASURE_TARGETS); do \
 	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
-	echo "== results"; \
-	for target in $(MEASURE_BANK_TARGETS) $(MEASURE_TOP_TARGETS); do \
-	    log=$${target#measure-}; grep -h '^MEASURE' $(MEASURE_OUT)/$${log/-/_}.log || echo "MEASURE $$target: no result"; \
-	done; \
-	$(if $(MEASURE_TOP_TARGETS),,echo "not measured: top targets (no $(MEASURE_TOP_V))";) \
+	echo "== summary"; \
+	$(MEASURE_PYTHON) scripts/measure_summary.py $(MEASURE_OUT)/summary.txt $(MEASURE_BANK_RUN) $(MEASURE_TOP_RUN) \
+	    "$(MEASURE_COMMAND)" $$(( $$(date +%s) - start )) $(MEASURE_LOGS) || failed="$$failed summary"; \
 	if [ -n "$$failed" ]; then echo "measure: failed:$$failed"; exit 1; fi
 
 # ------------------------------------------------------------------------------
@@ -154,28 +178,34 @@ measure_half = head -c $$(( $$(stat -c %s $(1)) / 2 )) $(1) > $(2)
 measure-selftest:
 	@rm -rf $(MEASURE_BAD)
 	@mkdir -p $(MEASURE_BAD)/bank_run/layout $(MEASURE_BAD)/bank_run/parasitics \
-	          $(MEASURE_BAD)/top_run/layout $(MEASURE_BAD)/top_run/parasitics
+	          $(MEASURE_BAD)/top_run/layout $(MEASURE_BAD)/top_run/parasitics $(MEASURE_BAD)/other_bank
 	@$(call measure_half,$(MEASURE_BANK_V),$(MEASURE_BAD)/bank_truncated.v)
 	@$(call measure_half,$(MEASURE_BANK_DEF),$(MEASURE_BAD)/bank_truncated.def)
 	@$(call measure_half,$(MEASURE_TOP_DEF),$(MEASURE_BAD)/top_truncated.def)
-	@cp $(MEASURE_BANK_RUN)/layout/final.v $(MEASURE_BAD)/bank_run/layout/final.v
+	@cp $(MEASURE_BANK_V) $(MEASURE_BAD)/bank_run/layout/final.v
 	@$(call measure_half,$(MEASURE_BANK_RUN)/parasitics/SS.spef,$(MEASURE_BAD)/bank_run/parasitics/SS.spef)
 	@$(call measure_half,$(MEASURE_TOP_V),$(MEASURE_BAD)/top_run/layout/final.v)
 	@ln -s $(abspath $(MEASURE_TOP_RUN))/parasitics/TT.spef $(MEASURE_BAD)/top_run/parasitics/TT.spef
+	@for part in layout parasitics; do ln -s $(abspath $(MEASURE_BANK_RUN))/$$part $(MEASURE_BAD)/other_bank/$$part; done
+	@sed 's/"\(build\/[^"]*dbp_bank\.gds\)": "\(.\)/"\1": "x/' $(MEASURE_BANK_RUN)/report.json \
+	    > $(MEASURE_BAD)/other_bank/report.json
 	@$(MEASURE_PYTHON) scripts/measure_scan_chains.py $(MEASURE_BANK_V) dbp_bank $(MEASURE_BAD)/chains_good.json > /dev/null
 	@$(MEASURE_PYTHON) -c "import json, sys; d = json.load(open(sys.argv[1])); d['chains'][0]['flops'].pop(); \
 	    json.dump(d, open(sys.argv[2], 'w'))" $(MEASURE_BAD)/chains_good.json $(MEASURE_BAD)/chains_short.json
-	@failed=""; \
+	@printf 'INFO a log with no result\n' > $(MEASURE_BAD)/empty.log
+	@failed=""; count=0; \
 	expect_fail() { \
-	    name=$$1; shift; \
+	    name=$$1; shift; count=$$((count + 1)); \
 	    if "$$@" > $(MEASURE_BAD)/$$name.log 2>&1; then \
 	        echo "SELFTEST $$name: accepted a bad input"; failed="$$failed $$name"; \
-	    elif ! grep -q '^MEASURE .* FAIL' $(MEASURE_BAD)/$$name.log; then \
+	    elif ! grep -q 'MEASURE .* FAIL' $(MEASURE_BAD)/$$name.log; then \
 	        echo "SELFTEST $$name: no failing MEASURE line"; failed="$$failed $$name"; \
 	    else \
-	        echo "SELFTEST $$name: refused ($$(grep '^MEASURE' $(MEASURE_BAD)/$$name.log | cut -c1-150))"; \
+	        echo "SELFTEST $$name: refused ($$(grep -o 'MEASURE .* FAIL.*' $(MEASURE_BAD)/$$name.log | head -n 1 | cut -c1-150))"; \
 	    fi; \
 	}; \
+	expect_fail pair_other_bank $(MEASURE_PYTHON) scripts/measure_runs.py \
+	    $(MEASURE_BAD)/other_bank $(MEASURE_TOP_RUN) $(MEASURE_BAD)/runs; \
 	expect_fail chains_truncated $(MEASURE_PYTHON) scripts/measure_scan_chains.py \
 	    $(MEASURE_BAD)/bank_truncated.v dbp_bank $(MEASURE_BAD)/chains_bad.json; \
 	expect_fail flush_short_chain $(MEASURE_PYTHON) scripts/measure_scan_flush.py dbp_bank \
@@ -183,7 +213,7 @@ measure-selftest:
 	expect_fail slvt_truncated $(MEASURE_PYTHON) scripts/measure_slvt.py $(MEASURE_BAD)/bank_truncated.v dbp_bank; \
 	expect_fail utilization_truncated env MEASURE_LEFS="$(MEASURE_KIT_LEFS) $(MEASURE_RAM_LEFS)" \
 	    MEASURE_DEF=$(MEASURE_BAD)/bank_truncated.def $(MEASURE_OPENROAD) scripts/measure_utilization.tcl; \
-	expect_fail channels_truncated env MEASURE_LEFS="$(MEASURE_KIT_LEFS) $(MEASURE_BANK_LEF)" \
+	expect_fail channels_truncated env MEASURE_LEFS="$(MEASURE_KIT_LEFS) $(MEASURE_RAM_LEFS)" \
 	    MEASURE_DEF=$(MEASURE_BAD)/top_truncated.def $(MEASURE_OPENROAD) scripts/measure_channels.tcl; \
 	expect_fail power_top_truncated $(MEASURE_PYTHON) scripts/measure_power.py $(MEASURE_BAD)/power \
 	    $(MEASURE_BANK_RUN) $(MEASURE_BAD)/top_run $(MEASURE_CLOCK_GATE); \
@@ -191,5 +221,7 @@ measure-selftest:
 	    $(MEASURE_BAD)/bank_run $(MEASURE_TOP_RUN) $(MEASURE_CLOCK_GATE); \
 	expect_fail skew_truncated env MEASURE_CORNER=SS MEASURE_LIBS="$(strip $(call measure_libs,SS) $(MEASURE_RAM_LIBS))" \
 	    MEASURE_BANK=$(MEASURE_BAD)/bank_run $(MEASURE_STA) scripts/measure_clock_skew.tcl; \
+	expect_fail summary_no_result $(MEASURE_PYTHON) scripts/measure_summary.py $(MEASURE_BAD)/summary.txt \
+	    $(MEASURE_BANK_RUN) $(MEASURE_TOP_RUN) "measure-selftest" 0 empty=$(MEASURE_BAD)/empty.log; \
 	if [ -n "$$failed" ]; then echo "measure-selftest: FAIL:$$failed"; exit 1; fi; \
-	echo "measure-selftest: PASS (8 bad inputs refused)"
+	echo "measure-selftest: PASS ($$count bad inputs refused)"
