@@ -522,6 +522,10 @@ listed in the following table.
    * - Read of ``DBG_DATA_LO``, ``DBG_SEL.m`` = 0 to 4
      - 9 on an idle bank, more while the bank's macro is busy
      - OKAY
+   * - Read of ``DBG_DATA_LO`` during a memory test (the macro's read-data
+       register is returned with no macro access)
+     - 5
+     - OKAY
    * - Read of ``DBG_DATA_LO``, ``DBG_SEL.m`` = 5 to 7
      - 1 before the two-cycle ERROR
      - ERROR
