@@ -130,7 +130,9 @@ estimate_parasitics -placement
 # macro input then needed that much hold padding on top of the macro's own
 # 50 ps. Each SRAM buffer therefore takes its input from the tree level, from
 # the leaf's feed upward, that brings its macro pins nearest the registers'
-# mean arrival at SS.
+# mean arrival at SS. The buffer's size then trims the arrival within a level,
+# since one level of the tree moves it by 20 to 50 ps and the SRAM pins set
+# the spread of the whole block's clock.
 proc scene_arrival {pin scene} {
     with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
     set head "(mesh_clk ^) r "
@@ -183,16 +185,23 @@ foreach iterm $sram_clock_pins {
     set tried {}
     foreach net [feed_levels $buffer] {
         move_input $buffer $net
-        set arrival [scene_arrival $pin SS]
-        lappend tried [format "%s %.1f" [$net getName] $arrival]
-        if {$best eq "" || abs($arrival - $mean) < abs($best_arrival - $mean)} {
-            set best $net
-            set best_arrival $arrival
+        foreach cell $plan(sram_clock_cells) {
+            $buffer swapMaster [[ord::get_db] findMaster $cell]
+            estimate_parasitics -placement
+            set arrival [scene_arrival $pin SS]
+            lappend tried [format "%s %s %.1f" [$net getName] $cell $arrival]
+            if {$best eq "" || abs($arrival - $mean) < abs($best_arrival - $mean)} {
+                set best $net
+                set best_cell $cell
+                set best_arrival $arrival
+            }
         }
     }
     move_input $buffer $best
-    puts [format "cts: %s clocked from %s, %.1f ps against the register mean %.1f ps at SS (tried: %s)" \
-              [$buffer getName] [$best getName] $best_arrival $mean [join $tried {, }]]
+    $buffer swapMaster [[ord::get_db] findMaster $best_cell]
+    estimate_parasitics -placement
+    puts [format "cts: %s clocked from %s by %s, %.1f ps against the register mean %.1f ps at SS (tried: %s)" \
+              [$buffer getName] [$best getName] $best_cell $best_arrival $mean [join $tried {, }]]
 }
 
 # ------------------------------------------------------------------------------

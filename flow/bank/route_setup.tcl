@@ -13,6 +13,7 @@ set plan(clock_root_cell)         BUFx12f_ASAP7_75t_R  ;# one strong root at the
 set plan(clock_cells)             {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set plan(clock_max_skew_ps)       30                   ;# sign-off holds port registers within 45 ps of the mean
 set plan(sram_clock_cell)         BUFx8_ASAP7_75t_R    ;# as the leaf buffers; keeps the SRAM clock edge under 60 ps
+set plan(sram_clock_cells)        {BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R} ;# sizes that trim the SRAM clock arrival
 set plan(port_buffer_cell)        BUFx2_ASAP7_75t_R    ;# one small buffer at each input that meets logic
 set plan(unbuffered_inputs)       {mesh_clk tst_scan_mode tst_scan_en}   ;# the clock and the static test nets
 set plan(route_adjustment)        0.25                 ;# a quarter of each layer kept for detours, as the kit flow does
