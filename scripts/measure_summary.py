@@ -1,10 +1,13 @@
 # ==============================================================================
 # measure_summary.py : one summary file of every measurement
 # ==============================================================================
-"""python3 scripts/measure_summary.py SUMMARY BANK_RUN TOP_RUN COMMAND SECONDS TARGET=LOG ...
+"""python3 scripts/measure_summary.py --start STATE
+python3 scripts/measure_summary.py SUMMARY BANK_RUN TOP_RUN COMMAND SECONDS STATE TARGET=LOG ...
 
-Writes SUMMARY: the commit, the two sign-off run folders that every target
-read, the command and its run time, then each target's MEASURE line in the order given, and
+--start writes STATE: the commit and the measurement inputs changed
+against it, as the measurements begin. The second form writes SUMMARY: that
+commit, the two sign-off run folders that every target read, the command
+and its run time, then each target's MEASURE line in the order given, and
 the power figures by level (the INFO idle_power_share lines). A target whose
 log is missing or holds no MEASURE line gets a failing line of its own.
 Prints the file and exits 1 when any line is not PASS."""
@@ -37,14 +40,30 @@ def run_line(run, level):
     return f"{level:<10} {os.path.abspath(run)} (sign-off {verdict})"
 
 
-def main():
-    summary, bank_run, top_run, command, seconds = sys.argv[1:6]
-    targets = [argument.split("=", 1) for argument in sys.argv[6:]]
+def start(path):
     changed = git("status", "--porcelain", "--", *INPUTS).splitlines()
+    with open(path, "w") as handle:
+        handle.write(f"commit     {git('rev-parse', 'HEAD')}\n")
+        handle.write(f"changed    {', '.join(line[3:] for line in changed) or 'none'}\n")
+    return 0
+
+
+def main():
+    if sys.argv[1] == "--start":
+        return start(sys.argv[2])
+    summary, bank_run, top_run, command, seconds, state = sys.argv[1:7]
+    targets = [argument.split("=", 1) for argument in sys.argv[7:]]
+    try:
+        with open(state) as handle:
+            recorded = handle.read().splitlines()
+    except OSError as error:
+        raise SystemExit(f"measure_summary: no start state: {error}") from error
+    if len(recorded) != 2 or not recorded[0].startswith("commit ") or not recorded[1].startswith("changed "):
+        raise SystemExit(f"measure_summary: {state} is not a start state")
 
     lines = ["# Lenham-DBP measurements (scripts/measure_summary.py)",
-             f"commit     {git('rev-parse', 'HEAD')}",
-             f"changed    {', '.join(line[3:] for line in changed) or 'none'} (measurement inputs against the commit)",
+             recorded[0],
+             recorded[1],
              run_line(bank_run, "dbp_bank"),
              run_line(top_run, "lenham_dbp"),
              f"command    {command}",

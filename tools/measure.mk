@@ -155,6 +155,7 @@ measure:
 	@mkdir -p $(MEASURE_OUT)
 	@rm -f $(MEASURE_OUT)/summary.txt $(MEASURE_OUT)/*.log
 	@start=$$(date +%s); \
+	$(MEASURE_PYTHON) scripts/measure_summary.py --start $(MEASURE_OUT)/start.txt; \
 	if ! $(MAKE) --no-print-directory measure-pair; then \
 	    echo "measure: $(MEASURE_BANK_RUN) and $(MEASURE_TOP_RUN) are not one pair; nothing measured"; exit 1; \
 	fi; \
@@ -164,7 +165,8 @@ measure:
 	done; \
 	echo "== summary"; \
 	$(MEASURE_PYTHON) scripts/measure_summary.py $(MEASURE_OUT)/summary.txt $(MEASURE_BANK_RUN) $(MEASURE_TOP_RUN) \
-	    "$(MEASURE_COMMAND)" $$(( $$(date +%s) - start )) $(MEASURE_LOGS) || failed="$$failed summary"; \
+	    "$(MEASURE_COMMAND)" $$(( $$(date +%s) - start )) $(MEASURE_OUT)/start.txt $(MEASURE_LOGS) \
+	    || failed="$$failed summary"; \
 	if [ -n "$$failed" ]; then echo "measure: failed:$$failed"; exit 1; fi
 
 # ------------------------------------------------------------------------------
@@ -221,7 +223,20 @@ measure-selftest:
 	    $(MEASURE_BAD)/bank_run $(MEASURE_TOP_RUN) $(MEASURE_CLOCK_GATE); \
 	expect_fail skew_truncated env MEASURE_CORNER=SS MEASURE_LIBS="$(strip $(call measure_libs,SS) $(MEASURE_RAM_LIBS))" \
 	    MEASURE_BANK=$(MEASURE_BAD)/bank_run $(MEASURE_STA) scripts/measure_clock_skew.tcl; \
+	$(MEASURE_PYTHON) scripts/measure_summary.py --start $(MEASURE_BAD)/start.txt; \
 	expect_fail summary_no_result $(MEASURE_PYTHON) scripts/measure_summary.py $(MEASURE_BAD)/summary.txt \
-	    $(MEASURE_BANK_RUN) $(MEASURE_TOP_RUN) "measure-selftest" 0 empty=$(MEASURE_BAD)/empty.log; \
+	    $(MEASURE_BANK_RUN) $(MEASURE_TOP_RUN) "measure-selftest" 0 $(MEASURE_BAD)/start.txt empty=$(MEASURE_BAD)/empty.log; \
 	if [ -n "$$failed" ]; then echo "measure-selftest: FAIL:$$failed"; exit 1; fi; \
 	echo "measure-selftest: PASS ($$count bad inputs refused)"
+
+# ------------------------------------------------------------------------------
+# Run record: its figures tables from the summary
+# ------------------------------------------------------------------------------
+# make measure-record MEASURE_EARLIER=OTHER/summary.txt adds its power figures
+MEASURE_RECORD  ?= runs/measure_2.rst
+MEASURE_EARLIER ?=
+
+.PHONY: measure-record
+
+measure-record:
+	$(MEASURE_PYTHON) scripts/measure_record.py $(MEASURE_OUT)/summary.txt $(MEASURE_RECORD) $(MEASURE_EARLIER)
