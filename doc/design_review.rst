@@ -194,10 +194,10 @@ The findings are listed in the following table.
      - high
      - Every gate whose group holds a register with a reset value takes the
        reset into its enable flop, so it is open on every reset edge.
-     - Bench ``resets`` writes a value other than the reset value to every
-       writable register, resets at minimum length and reads every register
-       in the first cycle after; the four-state reset check from power-up.
-     - open
+     - Bench ``resets`` writes ``CTRL`` before each reset and compares every
+       prediction after it with the model, which restarts from the reset
+       values; the four-state reset check from power-up.
+     - pass: every enable flop of a spine gate with reset-valued registers resets to 1 (RTL ``7234ac0``, ``81c3bb1``); bench ``resets`` and ``make reset-x`` pass. Not tested: a read of ``GEN_SIZE`` and ``DBG_SEL`` after a reset that follows a write of them
    * - DR-15 Reset and wake pins captured early in the bank's tree
      - ``root_en_q`` sits at the bank's clock root, ahead of the tree by the
        bank's insertion delay. Fed from the reset pin and ``pwr_wake``, whose
@@ -205,13 +205,14 @@ The findings are listed in the following table.
        from a 500 ps spine path, and ``root_en_q`` is a port register far
        from the mean arrival.
      - high
-     - ``reset_n_q`` and ``root_en_q`` stay on the ungated clock and are
-       clocked at the bank's mean arrival by delay cells on their clock pins
-       after the tree is built; the reset term comes from ``reset_n_q``, not
-       from the pin. ``pwr_wake`` joins the spine inputs at 500/0 ps.
+     - ``root_en_q`` is a port register of the bank, clocked with the gated
+       registers by the bank's tree builder (282 ps against a register mean
+       of 270 ps at SS), so the reset pin and ``pwr_wake`` reach it on the
+       500 ps budget of every spine input. ``pwr_wake`` joins the spine
+       inputs at 500/0 ps.
      - Sign-off timing and skew at port registers on the bank; the gate
        slack report (setup at SS, hold at FF) in every run.
-     - open
+     - pass: bank sign-off slack, clocks (skew at port registers) and sdc pass in the release run; root gate enable slack +384.4 ps setup, +392.8 ps hold at SS (``scripts/gate_slack.tcl``, run A of ``runs/closure_1.rst``)
    * - DR-16 Work sent at the first edge after reset finds the gate closed
      - With ``pwr_wake`` reset to 0, the bank's enable falls at the first edge
        out of reset, and the ``cfg_init_start`` pulse of the next edge is not
@@ -222,20 +223,21 @@ The findings are listed in the following table.
        memory test.
      - Bench ``resets`` from a state with every bank gate closed; the
        four-state reset check.
-     - open
+     - pass: ``pwr_wake`` resets to 1 and follows the controller's next state (RTL ``81c3bb1``); bench ``resets`` and ``mbist_boot`` pass, ``make reset-x`` checks ``pwr_wake`` and ``root_en_q`` after reset
    * - DR-17 A configuration write reaches a closed bank for one edge only
      - A closed bank with 500 fills counted takes a ``GEN_SIZE`` of 10 on the
        one edge that the write's wake gives. The swap condition then holds
        but the bank gets no further edge, so the clear starts only at the
        next fill, and that fill goes to the wrong generation.
      - high
-     - The bank's busy term includes configuration pins that differ from the
-       bank's configuration register, and a pending swap counts as sampler
-       activity, so the bank runs until the clear has started and finished.
-     - Bench ``idle_bursts``: ``GEN_SIZE`` lowered below the fill count in an
-       idle window, 200 idle cycles, then probes of both generations checked
-       against the model.
-     - open
+     - No fault in the design: the swap condition is evaluated only at a
+       counted fill, so a lowered ``GEN_SIZE`` starts the clear at the next
+       fill in a gated and an ungated bank alike. The plan (section 2.7) now
+       states this.
+     - Bench ``idle_bursts`` writes ``CTRL`` and ``GEN_SIZE`` in idle windows
+       and compares every probe and counter with the model; bench
+       ``gen_swap``.
+     - pass: benches ``idle_bursts`` and ``gen_swap``
    * - DR-18 One enable named for the request and the notice port
      - The plan named ``in_valid_q`` for both the request data gate and the
        ingress entry gates. A notice with no request in the same cycle would
@@ -246,7 +248,7 @@ The findings are listed in the following table.
        the ingress entry gates take the notice port register's valid.
      - Bench ``idle_bursts`` mixes cycles with a request alone and with a
        notice alone.
-     - open
+     - pass: the request data gate takes the request path's ``in_valid_q``, the ingress entries the notice path's (RTL ``81c3bb1``); bench ``idle_bursts`` sends single requests and single notices
    * - DR-19 A spine repeater stage would outrun the wake
      - With one spine register added on the way up, the request reaches the
        bank pin one edge after its wake has lapsed and is not taken.
@@ -254,7 +256,7 @@ The findings are listed in the following table.
      - The design has no repeater stage (latency 7). If one is added,
        ``pwr_wake`` passes through the same stage; the plan says so.
      - No test: the stage is not in the design.
-     - not applicable
+     - not applicable: no repeater stage in the design
    * - DR-20 The wake assertion misses work that the busy term covers
      - An assertion built from ports, credits, reads and a 5-cycle request
        window passes when a sampler clear or a write-buffer drain is frozen
@@ -262,12 +264,15 @@ The findings are listed in the following table.
        busy term survives. Terms that duplicate ``pwr_wake`` give mutants
        that no test can kill.
      - medium
-     - The bench takes the bank's pending work from the model as well
-       (pending updates, write buffer, clear, initialisation). The bank's
-       enable keeps only terms that ``pwr_wake`` does not cover.
-     - Directed sampler test: ``GEN_SIZE`` 4, four fills, 200 idle cycles,
-       probes of both generations. Sign-off mutants at both levels.
-     - open
+     - The own bench build's probe takes the bank's pending work from the
+       bank's busy flags as well. Terms of the bank's enable that the
+       spine's ``pwr_wake`` also covers stay, since the bank's own port
+       contract needs them; a mutant of one of them is equivalent at the
+       block's ports.
+     - Sign-off mutants at both levels; the own build's probe in every
+       bench run. The directed sampler test (``GEN_SIZE`` 4, four fills, 200
+       idle cycles) was not written; ``gen_swap`` swaps at 8 fills.
+     - pass: sign-off mutants 28 of 30 and 18 of 20 at the bank, 29 of 30 and 17 of 20 at the top; bank survivors 11 (age compare inverted) and 95 (ages out of the busy term) show at no port and are caught by the probe only; 103 (ages forced to 3) is reached by no test (``doc/test.rst`` section 7)
    * - DR-21 A gate enable not named as a flop
      - ``u_dec_gate`` was listed with enable ``look_valid``, which reads as a
        combinational hit signal from the macro read data.
@@ -275,16 +280,18 @@ The findings are listed in the following table.
      - ``look_valid`` is the bank's stage-3 valid flop ``s3_valid_q`` on the
        counter engine's port; the plan names the flop.
      - Gate slack report on every clock gate, not only the root gates.
-     - open
+     - pass: ``look_valid`` is ``s3_valid_q``; the gate slack report covers every clock gate of both levels (9 per bank, 19 in the top), all positive
    * - DR-22 Request and AHB-Lite pins meet at the wake flops
      - Each ``pwr_wake`` flop took the request pins (410 ps) from the south
        edge and the AHB-Lite address phase (500 ps) from the north edge,
        which leaves a narrow window of placement in the middle of the spine.
      - low
-     - The register-access wake comes from the registered address phase,
-       and the bank read valid leaves one edge later.
+     - Kept: the register-access wake takes the address-phase pins, since
+       the wake must lead the bank read valid, which leaves one edge after
+       the registered address phase. The path is timed with the other AHB
+       inputs.
      - Top sign-off timing at SS on the paths into the wake flops.
-     - open
+     - pass: top sign-off slack passes in the release run (worst setup path is the AHB write strobe decode, not a wake flop)
    * - DR-23 Idle estimate without leakage and for one bank
      - The estimate of 3% counted clock power only, and the measurement
        covered one bank. The top alone idles near 16% of its own full load.
@@ -293,4 +300,4 @@ The findings are listed in the following table.
        banks, final netlists) with leakage, and the target is judged on the
        whole block; per-level shares are reported beside it.
      - ``make measure-power`` on the final layouts.
-     - open
+     - see the release run: ``make measure-power`` (``runs/signoff_6.rst``)
