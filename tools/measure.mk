@@ -4,6 +4,7 @@
 #
 #   make measure            every measurement on one pair of runs, then the summary
 #   make measure-selftest   each script on a bad or truncated input, which it must refuse
+#   make measure-record     a run record's figures from the summary
 #
 # Inputs: the bank's and the top's whole sign-off runs, or a copy of them:
 #   make measure MEASURE_BANK_RUN=DIR MEASURE_TOP_RUN=DIR MEASURE_OUT=DIR
@@ -23,8 +24,8 @@
 #   measure-power                             idle over full-load standard-cell power, whole block
 #   measure-skew-ss      measure-skew-ff      clock insertion and skew across the levels
 #
-# 'measure' writes MEASURE_OUT/summary.txt: the commit, both run folders and
-# every MEASURE line.
+# 'measure' writes MEASURE_OUT/summary.txt: the commit at its start, both
+# run folders and every MEASURE line.
 
 MEASURE_OUT      ?= build/measure
 MEASURE_THREADS  ?= 3
