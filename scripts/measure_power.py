@@ -507,8 +507,11 @@ def report(results):
 
 
 def main():
-    out, bank_run, top_run, clock_gate = sys.argv[1:5]
     name = "idle_power_share_lenham_dbp"
+    if len(sys.argv) != 5 or not all(sys.argv[1:]):
+        print(f"MEASURE {name} - % {LIMIT_PCT:g} FAIL (usage: OUT_DIR BANK_RUN TOP_RUN CLOCK_GATE_MODEL)")
+        return 1
+    out, bank_run, top_run, clock_gate = sys.argv[1:5]
     try:
         share = report(measure(out, bank_run, top_run, clock_gate))
     except (OSError, ValueError, KeyError, subprocess.TimeoutExpired, measure_netlist.NetlistError,
