@@ -388,8 +388,9 @@ while the top fell by 0.38 mW.
 
 ``make measure-selftest`` runs each script on a bad or truncated input and
 passes only when each prints a failing ``MEASURE`` line and exits non-zero.
-Run at 06:09 on the first pair and at 06:54 on the second, both
-``measure-selftest: PASS (10 bad inputs refused)``. The cases are listed in
+Run at 06:09 on the first pair with the first ten cases, and at 07:12 on
+the second with all twelve:
+``measure-selftest: PASS (12 bad inputs refused)``. The cases are listed in
 the following table.
 
 .. list-table::
@@ -423,6 +424,12 @@ the following table.
    * - ``measure_power.py``
      - bank run without ``parasitics/TT.spef``
      - no file
+   * - ``measure_power.py --window``
+     - an idle SAIF given as both ends of the window
+     - empty window
+   * - ``measure_power.py --window``
+     - two idle SAIF files with records of the top and ``u_bank0`` alone
+     - no net record for ``u_bank1``, ``u_bank2``, ``u_bank3``
    * - ``measure_clock_skew.tcl``
      - bank SS SPEF cut in half
      - ``read_spef``: syntax error
@@ -439,6 +446,6 @@ the following table.
   registers in other states than those the idle harness leaves.
 - The bench's other runs as activity: full load is the workload's steady
   window alone.
-- Self-test cases that need a whole simulation, such as a window without
-  traffic or a level without annotation: those checks exist in the script
-  but were not run on a bad input.
+- Self-test cases that need a whole simulation or timer session: the
+  full-load window's traffic check (90% of cycles) and the 95% pin
+  annotation check exist in the script but were not run on a bad input.

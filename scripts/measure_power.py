@@ -2,6 +2,10 @@
 # measure_power.py : idle over full-load standard-cell power, whole block
 # ==============================================================================
 """python3 scripts/measure_power.py OUT_DIR BANK_RUN TOP_RUN CLOCK_GATE_MODEL
+python3 scripts/measure_power.py --window OUT_DIR BANK_RUN TOP_RUN EARLY.saif LATE.saif
+
+The second form runs the window step alone on two SAIF files of the idle
+harness, for the self-test.
 
 Two gate-level windows on the top's final netlist with the bank's final
 netlist in all four places (BANK_RUN and TOP_RUN are the levels' whole
@@ -320,8 +324,10 @@ def saif_window(early, late, scope):
             nets.setdefault("/".join(path[len(want):]), {})[name] = delta
         elif a != b:
             raise PowerError(f"SAIF lines differ: {a!r} / {b!r}")
-    if start is None or end <= start:
+    if start is None:
         raise PowerError("no DURATION in the SAIF files")
+    if end <= start:
+        raise PowerError(f"empty window: {early} ends at {start} ps, {late} at {end} ps")
     if not nets:
         raise PowerError(f"no record under {scope} in the SAIF files")
     return end - start, nets
@@ -359,7 +365,8 @@ def saif_on_pins(duration, nets, modules, scope, path):
     top, bank = modules["lenham_dbp"], modules["dbp_bank"]
     found = [level for level in [""] + BANKS if nets.get(level)]
     if found != [""] + BANKS:
-        raise PowerError(f"no net record for {', '.join(set([''] + BANKS) - set(found)) or 'the top'} under {scope}")
+        missing = sorted(set([""] + BANKS) - set(found))
+        raise PowerError(f"no net record for {', '.join(name or 'the top' for name in missing)} under {scope}")
 
     names = scope.split("/")
     out = ["(SAIFILE", '(SAIFVERSION "2.0")', '(DIRECTION "backward")', '(DIVIDER / )', "(TIMESCALE 1ps)",
@@ -380,6 +387,18 @@ def saif_on_pins(duration, nets, modules, scope, path):
         handle.write("\n".join(out) + "\n")
 
     return annotated
+
+
+def window(out, tag, early, late, modules):
+    """The pin SAIF of one window, which every level must have toggles in."""
+    scope = f"{BENCHES[tag]}/dut"
+    duration, nets = saif_window(early, late, scope)
+    toggles = sum(counts[5] for records in nets.values() for counts in records.values())
+    if toggles == 0:
+        raise PowerError(f"{tag}: no net toggles in the window")
+    pins = os.path.join(out, f"{tag}_pins.saif")
+    saif_on_pins(duration, nets, modules, scope, pins)
+    return pins
 
 
 # ------------------------------------------------------------------------------
@@ -479,14 +498,7 @@ def measure(out, bank_run, top_run, clock_gate):
               f"{requests} requests and {notices} notices")
         if tag == "full" and min(requests, notices) < MIN_TRAFFIC * WINDOW:
             raise PowerError(f"full-load window carries {requests} requests and {notices} notices in {WINDOW} cycles")
-        scope = f"{BENCHES[tag]}/dut"
-        duration, nets = saif_window(early, late, scope)
-        toggles = sum(counts[5] for records in nets.values() for counts in records.values())
-        if toggles == 0:
-            raise PowerError(f"{tag}: no net toggles in the window")
-        pins = os.path.join(out, f"{tag}_pins.saif")
-        saif_on_pins(duration, nets, modules, scope, pins)
-        results[tag] = pins
+        results[tag] = window(out, tag, early, late, modules)
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=min(2, THREADS)) as pool:
         futures = {tag: pool.submit(power, out, tag, pins, runs) for tag, pins in results.items()}
@@ -506,8 +518,22 @@ def report(results):
     return 100.0 * results["idle"]["lenham_dbp"] / results["full"]["lenham_dbp"]
 
 
+def window_only(out, bank_run, top_run, early, late):
+    os.makedirs(out, exist_ok=True)
+    runs = inputs(bank_run, top_run)
+    modules = measure_netlist.read([runs["bank_v"], runs["top_v"]])
+    print(f"INFO window written to {window(out, 'idle', early, late, modules)}")
+
+
 def main():
     name = "idle_power_share_lenham_dbp"
+    if len(sys.argv) == 7 and sys.argv[1] == "--window":
+        try:
+            window_only(*sys.argv[2:7])
+        except (OSError, ValueError, KeyError, measure_netlist.NetlistError, PowerError) as error:
+            print(f"MEASURE {name} - % {LIMIT_PCT:g} FAIL ({error})")
+            return 1
+        return 0
     if len(sys.argv) != 5 or not all(sys.argv[1:]):
         print(f"MEASURE {name} - % {LIMIT_PCT:g} FAIL (usage: OUT_DIR BANK_RUN TOP_RUN CLOCK_GATE_MODEL)")
         return 1

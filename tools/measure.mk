@@ -178,6 +178,13 @@ MEASURE_BAD := $(MEASURE_OUT)/selftest
 # $(call measure_half,FILE,COPY): the first half of FILE's bytes
 measure_half = head -c $$(( $$(stat -c %s $(1)) / 2 )) $(1) > $(2)
 
+# $(call measure_saif,DURATION,HALF,TOGGLES,COPY): an idle SAIF of the top and u_bank0 alone
+measure_saif = printf '%s\n' '(SAIFILE' '(SAIFVERSION "2.0")' '(DIVIDER / )' '(TIMESCALE 1ps)' '(DURATION $(1))' \
+                   ' (INSTANCE power_idle_tb' '  (INSTANCE dut' '   (NET' \
+                   '    (mesh_clk (T0 $(2)) (T1 $(2)) (TZ 0) (TX 0) (TB 0) (TC $(3)))' '   )' \
+                   '   (INSTANCE u_bank0' '    (NET' '     (mesh_clk (T0 $(2)) (T1 $(2)) (TZ 0) (TX 0) (TB 0) (TC $(3)))' \
+                   '    )' '   )' '  )' ' )' ')' > $(4)
+
 measure-selftest:
 	@rm -rf $(MEASURE_BAD)
 	@mkdir -p $(MEASURE_BAD)/bank_run/layout $(MEASURE_BAD)/bank_run/parasitics \
@@ -196,6 +203,8 @@ measure-selftest:
 	@$(MEASURE_PYTHON) -c "import json, sys; d = json.load(open(sys.argv[1])); d['chains'][0]['flops'].pop(); \
 	    json.dump(d, open(sys.argv[2], 'w'))" $(MEASURE_BAD)/chains_good.json $(MEASURE_BAD)/chains_short.json
 	@printf 'INFO a log with no result\n' > $(MEASURE_BAD)/empty.log
+	@$(call measure_saif,1000,500,2,$(MEASURE_BAD)/idle_early.saif)
+	@$(call measure_saif,2000,1000,4,$(MEASURE_BAD)/idle_late.saif)
 	@failed=""; count=0; \
 	expect_fail() { \
 	    name=$$1; shift; count=$$((count + 1)); \
@@ -222,6 +231,10 @@ measure-selftest:
 	    $(MEASURE_BANK_RUN) $(MEASURE_BAD)/top_run $(MEASURE_CLOCK_GATE); \
 	expect_fail power_no_bank_spef $(MEASURE_PYTHON) scripts/measure_power.py $(MEASURE_BAD)/power \
 	    $(MEASURE_BAD)/bank_run $(MEASURE_TOP_RUN) $(MEASURE_CLOCK_GATE); \
+	expect_fail power_empty_window $(MEASURE_PYTHON) scripts/measure_power.py --window $(MEASURE_BAD)/power \
+	    $(MEASURE_BANK_RUN) $(MEASURE_TOP_RUN) $(MEASURE_BAD)/idle_early.saif $(MEASURE_BAD)/idle_early.saif; \
+	expect_fail power_banks_unannotated $(MEASURE_PYTHON) scripts/measure_power.py --window $(MEASURE_BAD)/power \
+	    $(MEASURE_BANK_RUN) $(MEASURE_TOP_RUN) $(MEASURE_BAD)/idle_early.saif $(MEASURE_BAD)/idle_late.saif; \
 	expect_fail skew_truncated env MEASURE_CORNER=SS MEASURE_LIBS="$(strip $(call measure_libs,SS) $(MEASURE_RAM_LIBS))" \
 	    MEASURE_BANK=$(MEASURE_BAD)/bank_run $(MEASURE_STA) scripts/measure_clock_skew.tcl; \
 	$(MEASURE_PYTHON) scripts/measure_summary.py --start $(MEASURE_BAD)/start.txt; \
