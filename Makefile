@@ -21,9 +21,9 @@ all: ci
 -include tools/top.mk
 -include tools/handoff.mk
 -include tools/ci.mk
+-include tb/bench.mk
 -include tools/measure.mk
 -include tools/reset_check.mk
--include tb/bench.mk
 -include formal/formal.mk
 -include doc/doc.mk
 

@@ -122,7 +122,7 @@ measure-channels: measure-pair
 # ------------------------------------------------------------------------------
 # Power and clocks
 # ------------------------------------------------------------------------------
-measure-power:
+measure-power: $(MEASURE_CLOCK_GATE)
 	$(call measure_run,power,$(MEASURE_PYTHON) scripts/measure_power.py $(MEASURE_OUT)/power \
 	    $(MEASURE_BANK_RUN) $(MEASURE_TOP_RUN) $(MEASURE_CLOCK_GATE))
 
