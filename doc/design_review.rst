@@ -6,7 +6,8 @@ The plan was reviewed before design work by reviewers who had no part in it,
 working concrete cases through it. Findings DR-1 to DR-10 come from the
 review of the first architecture. DR-11 to DR-13 come from a second review
 of the changed architecture. DR-14 to DR-23 come from the review of the
-clock-gating plan (plan section 12). Results are those of the
+clock-gating plan (plan section 12). DR-24 comes from the analysis of a
+surviving mutant. Results are those of the
 bench and the third whole sign-off run of each level, on the RTL of commit
 ``a9e2230`` and the bench of commit ``c69ef49``, unless a row says otherwise.
 Severity is high for wrong function, lost data
@@ -301,3 +302,19 @@ The findings are listed in the following table.
        whole block; per-level shares are reported beside it.
      - ``make measure-power`` on the final layouts.
      - see the release run: ``make measure-power`` (``runs/signoff_6.rst``)
+   * - DR-24 The write buffer's age hold-off serves no function
+     - A written entry is held for two cycles so that an earlier read finds
+       it, but every such read has compared against the buffer before the
+       slot could be reused. The hold-off only withholds a slot, which can
+       drop a decrement and delays credits. The mutants that invert or
+       remove the age compare survive at the block's ports (bank 11, 95,
+       103).
+     - low
+     - None in release 1.0. Removing the hold-off changes the read-return
+       bypass window, which no bench run can observe, so the change could
+       not be verified by test before the release; it is listed as open.
+     - Plan section 5 states what the hold-off changes; a lockstep run of
+       the bank with and without it (400,000 cycles, a harness outside the
+       repository) differed only in
+       ``ntc_credit`` timing and ``bist_idle``.
+     - open

@@ -314,6 +314,24 @@ The rules are these:
 The time bound within which notices and decrements become visible is part of
 the interface (Lenham-DBP interface specification, section 8).
 
+A write-buffer entry of the counter engine stays in place for two cycles
+after its row is written to the macro (the age hold-off), so that a read
+issued before the write still finds the entry when its data returns. The
+pipeline already gives that margin: a write lands at edge w+1, every read
+sampled at or before edge w compares against the buffer by cycle w+1, and a
+freed slot is reused at edge w+2 at the earliest. What the hold-off changes
+that can be observed is therefore only its slot use: for two cycles after each
+write-back one slot is withheld, which can drop a decrement (``DROPPED_DECS``
+and later counter values) and delay an increment's reservation (the timing of
+``ntc_credit``), and keeps the bank's root gate open for up to three more
+edges. It changes neither the order of updates, the bypassed data nor the
+macro port use. A lockstep simulation of the bank with and without the
+hold-off (400,000 cycles of random traffic; the harness is not part of the
+repository) differed only in ``ntc_credit``
+timing and ``bist_idle``. The hold-off serves no function (design review
+DR-24); it stays in release 1.0, since its removal changes the read-return
+bypass window, which no bench run can observe.
+
 6 Throughput and the starvation guard
 =====================================
 
