@@ -10,3 +10,4 @@ Lenham-DBP documents
    design_review
    test
    integration
+   release

@@ -31,24 +31,20 @@ following table.
      - Folder or file
      - Run
    * - Hand-off views
-     - ``build/handoff_dev/out``
-     - ``make handoff`` at commit ``58af1fa-dirty``
+     - ``build/handoff``
+     - ``make handoff`` at commit ``1558a35-dirty``
    * - Layout, ``dbp_bank``
-     - ``build/handoff_dev/flow/bank/8_final.def``
-     - final DEF, SHA-256 ``b2bdded07152...``
+     - ``build/flow/bank/8_final.def``
+     - final DEF, SHA-256 ``8d2ba121d1e7...``
    * - Layout, ``lenham_dbp``
-     - ``build/handoff_dev/flow/top/8_final.def``
-     - final DEF, SHA-256 ``73a5192fe6b7...``
+     - ``build/flow/top/8_final.def``
+     - final DEF, SHA-256 ``c78800ff9010...``
    * - Sign-off, ``dbp_bank``
      - ``build/signoff/dbp_bank_full``
      - SIGNOFF PASS, signoff 1.6d, whole run of that layout
    * - Sign-off, ``lenham_dbp``
      - ``build/signoff/lenham_dbp_full``
      - SIGNOFF PASS, signoff 1.6d, whole run of that layout
-
-These figures come from a trial hand-off: ``make handoff`` run on copies of
-the routed databases (``build/handoff_dev/flow``), not the release run from a
-clean checkout. The sign-off runs judged layouts of the same content.
 
 .. generated: sources end
 
@@ -149,51 +145,51 @@ table.
    * - View
      - Size
    * - ``dbp_bank/dbp_bank.gds``
-     - 35.7 MiB
+     - 37.0 MiB
    * - ``dbp_bank/dbp_bank.lef``
      - 84 KiB
    * - ``dbp_bank/dbp_bank.v``
      - 2.2 MiB
    * - ``dbp_bank/dbp_bank_FF.lib``
-     - 645 KiB
+     - 637 KiB
    * - ``dbp_bank/dbp_bank_FF.spef``
-     - 36.1 MiB
+     - 36.6 MiB
    * - ``dbp_bank/dbp_bank_SS.lib``
-     - 628 KiB
+     - 641 KiB
    * - ``dbp_bank/dbp_bank_SS.spef``
-     - 36.1 MiB
+     - 36.6 MiB
    * - ``dbp_bank/dbp_bank_TT.lib``
-     - 633 KiB
+     - 650 KiB
    * - ``dbp_bank/dbp_bank_TT.spef``
-     - 36.1 MiB
+     - 36.6 MiB
    * - ``dbp_bank/dbp_bank_func.sdc``
-     - 5 KiB
+     - 4 KiB
    * - ``dbp_bank/dbp_bank_mbist.sdc``
-     - 5 KiB
+     - 4 KiB
    * - ``dbp_bank/dbp_bank_shift.sdc``
-     - 5 KiB
+     - 4 KiB
    * - ``lenham_dbp/lenham_dbp.gds``
-     - 55.6 MiB
+     - 56.6 MiB
    * - ``lenham_dbp/lenham_dbp.lef``
-     - 51 KiB
+     - 52 KiB
    * - ``lenham_dbp/lenham_dbp.v``
      - 1.2 MiB
    * - ``lenham_dbp/lenham_dbp_FF.lib``
-     - 772 KiB
+     - 762 KiB
    * - ``lenham_dbp/lenham_dbp_FF.spef``
      - 15.4 MiB
    * - ``lenham_dbp/lenham_dbp_SS.lib``
-     - 775 KiB
+     - 788 KiB
    * - ``lenham_dbp/lenham_dbp_SS.spef``
      - 15.4 MiB
    * - ``lenham_dbp/lenham_dbp_TT.lib``
-     - 779 KiB
+     - 778 KiB
    * - ``lenham_dbp/lenham_dbp_TT.spef``
      - 15.4 MiB
    * - ``lenham_dbp/lenham_dbp_func.sdc``
-     - 6 KiB
+     - 5 KiB
    * - ``lenham_dbp/lenham_dbp_mbist.sdc``
-     - 6 KiB
+     - 5 KiB
    * - ``lenham_dbp/lenham_dbp_shift.sdc``
      - 5 KiB
 
@@ -220,7 +216,7 @@ hand-off LEF files, are given in the following table (groups by name prefix).
    * - ``dbp_bank``
      - east
      - 241
-     - ``bist_*`` 9, ``cfg_*`` 107, ``mesh_*`` 2, ``ntc_*`` 51, ``prd_*`` 9, ``req_*`` 44, ``tst_*`` 19
+     - ``bist_*`` 9, ``cfg_*`` 107, ``mesh_*`` 2, ``ntc_*`` 51, ``prd_*`` 9, ``pwr_*`` 1, ``req_*`` 44, ``tst_*`` 18
      - M4, M6
    * - ``lenham_dbp``
      - south
@@ -330,7 +326,7 @@ the delay that its hand-off SDC gives, is in the following table.
      - Inside the bank (ps)
    * - func
      - input
-     - ``bist_mode``, ``bist_start``, ``cfg_dead_thr``, ``cfg_enable``, ``cfg_gen_size``, ``cfg_init_start``, ``cfg_live_thr``, ``cfg_rd_row``, ``cfg_rd_sel``, ``cfg_rd_valid``, ``mesh_rst_n``, ``ntc_entry``, ``ntc_evict``, ``ntc_key``, ``ntc_sig``, ``ntc_valid``, ``req_key``, ``req_sig``, ``req_tag``, ``req_valid``
+     - ``bist_mode``, ``bist_start``, ``cfg_dead_thr``, ``cfg_enable``, ``cfg_gen_size``, ``cfg_init_start``, ``cfg_live_thr``, ``cfg_rd_row``, ``cfg_rd_sel``, ``cfg_rd_valid``, ``mesh_rst_n``, ``ntc_entry``, ``ntc_evict``, ``ntc_key``, ``ntc_sig``, ``ntc_valid``, ``pwr_wake``, ``req_key``, ``req_sig``, ``req_tag``, ``req_valid``
      - 500
      - 500
      - 382
@@ -354,7 +350,7 @@ the delay that its hand-off SDC gives, is in the following table.
      - 382
    * - shift
      - input
-     - ``bist_mode``, ``bist_start``, ``cfg_dead_thr``, ``cfg_enable``, ``cfg_gen_size``, ``cfg_init_start``, ``cfg_live_thr``, ``cfg_rd_row``, ``cfg_rd_sel``, ``cfg_rd_valid``, ``mesh_rst_n``, ``ntc_entry``, ``ntc_evict``, ``ntc_key``, ``ntc_sig``, ``ntc_valid``, ``req_key``, ``req_sig``, ``req_tag``, ``req_valid``
+     - ``bist_mode``, ``bist_start``, ``cfg_dead_thr``, ``cfg_enable``, ``cfg_gen_size``, ``cfg_init_start``, ``cfg_live_thr``, ``cfg_rd_row``, ``cfg_rd_sel``, ``cfg_rd_valid``, ``mesh_rst_n``, ``ntc_entry``, ``ntc_evict``, ``ntc_key``, ``ntc_sig``, ``ntc_valid``, ``pwr_wake``, ``req_key``, ``req_sig``, ``req_tag``, ``req_valid``
      - 500
      - 500
      - 9473
@@ -378,7 +374,7 @@ the delay that its hand-off SDC gives, is in the following table.
      - 7973
    * - mbist
      - input
-     - ``bist_mode``, ``bist_start``, ``cfg_dead_thr``, ``cfg_enable``, ``cfg_gen_size``, ``cfg_init_start``, ``cfg_live_thr``, ``cfg_rd_row``, ``cfg_rd_sel``, ``cfg_rd_valid``, ``mesh_rst_n``, ``ntc_entry``, ``ntc_evict``, ``ntc_key``, ``ntc_sig``, ``ntc_valid``, ``req_key``, ``req_sig``, ``req_tag``, ``req_valid``
+     - ``bist_mode``, ``bist_start``, ``cfg_dead_thr``, ``cfg_enable``, ``cfg_gen_size``, ``cfg_init_start``, ``cfg_live_thr``, ``cfg_rd_row``, ``cfg_rd_sel``, ``cfg_rd_valid``, ``mesh_rst_n``, ``ntc_entry``, ``ntc_evict``, ``ntc_key``, ``ntc_sig``, ``ntc_valid``, ``pwr_wake``, ``req_key``, ``req_sig``, ``req_tag``, ``req_valid``
      - 500
      - 500
      - 382
@@ -425,22 +421,22 @@ following table.
      - Reference pin of the port delays
    * - ``dbp_bank``
      - func
-     - ``u_counter_engine.op_wdata_q[58]$_DFFE_PP_/CLK``
+     - ``u_sampler.p2_set_q[0][0]$_DFF_P_/CLK``
    * - ``dbp_bank``
      - shift
-     - ``u_counter_engine.op_wdata_q[58]$_DFFE_PP_/CLK``
+     - ``u_sampler.p2_set_q[0][0]$_DFF_P_/CLK``
    * - ``dbp_bank``
      - mbist
-     - ``u_counter_engine.op_wdata_q[58]$_DFFE_PP_/CLK``
+     - ``u_sampler.p2_set_q[0][0]$_DFF_P_/CLK``
    * - ``lenham_dbp``
      - func
-     - ``u_ntc_path.g_withheld[1].u_count.count_q[2]$_SDFFE_PP0P_/CLK``
+     - ``u_mbist_ctrl.cycles_q[10]$_SDFFE_PP0P_/CLK``
    * - ``lenham_dbp``
      - shift
-     - ``u_ntc_path.g_withheld[1].u_count.count_q[2]$_SDFFE_PP0P_/CLK``
+     - ``u_mbist_ctrl.cycles_q[10]$_SDFFE_PP0P_/CLK``
    * - ``lenham_dbp``
      - mbist
-     - ``u_ntc_path.g_withheld[1].u_count.count_q[2]$_SDFFE_PP0P_/CLK``
+     - ``u_mbist_ctrl.cycles_q[10]$_SDFFE_PP0P_/CLK``
 
 .. generated: references end
 
@@ -470,13 +466,13 @@ instead; the reference pins serve a flat run on the netlists.
    * - ``dbp_bank``
      - east
      - M4
-     - (77.664, 63.180)
-     - 77.706 x 126.360
+     - (82.362, 63.180)
+     - 82.404 x 126.360
    * - ``lenham_dbp``
      - south
      - M5
-     - (90.732, 0.042)
-     - 173.988 x 255.960
+     - (88.140, 0.042)
+     - 183.384 x 255.960
 
 .. generated: clock-entry end
 
@@ -505,34 +501,34 @@ path of the level's Liberty model at a 20 ps clock slew.
      - Model clock tree path max (ps)
    * - ``dbp_bank``
      - SS
-     - 185.3
-     - 160.7
-     - 227.3
+     - 268.0
+     - 233.0
+     - 274.9
    * - ``dbp_bank``
      - TT
-     - 130.0
-     - 115.4
-     - 160.4
+     - 185.0
+     - 164.3
+     - 196.0
    * - ``dbp_bank``
      - FF
-     - 99.9
-     - 89.8
-     - 122.6
+     - 139.3
+     - 124.1
+     - 151.6
    * - ``lenham_dbp``
      - SS
-     - 381.8
-     - 314.1
-     - 429.8
+     - 403.4
+     - 340.2
+     - 391.6
    * - ``lenham_dbp``
      - TT
-     - 273.1
-     - 228.6
-     - 308.8
+     - 278.9
+     - 243.3
+     - 282.5
    * - ``lenham_dbp``
      - FF
-     - 211.6
-     - 179.1
-     - 239.2
+     - 209.4
+     - 184.2
+     - 222.6
 
 .. generated: insertion end
 
@@ -565,15 +561,15 @@ sign-off measured, are given in the following table.
      - Bank root gate (``u_root_gate``) or ``pwr_wake`` to the banks
      - Register clock skew, sign-off (ps)
    * - ``dbp_bank``
-     - 8
-     - 3349
-     - no
-     - 22.2
+     - 9
+     - 3350
+     - yes
+     - 21.0
    * - ``lenham_dbp``
-     - 13
-     - 1847
-     - no
-     - 51.9
+     - 19
+     - 1863
+     - yes
+     - 19.4
 
 .. generated: gates end
 
@@ -606,8 +602,8 @@ table.
      - y (um)
    * - VDD
      - M9
-     - 15
-     - 25, 75, 125
+     - 20
+     - 25, 75, 125, 175
      - 25, 75, 125, 175, 225
    * - VSS
      - M9
@@ -656,7 +652,7 @@ The supply pins of both abstracts are given in the following table.
      - M6
      - 72
      - 0.288
-     - 77.71
+     - 82.40
    * - ``dbp_bank``
      - VSS
      - M1
@@ -680,7 +676,7 @@ The supply pins of both abstracts are given in the following table.
      - M6
      - 72
      - 0.288
-     - 77.71
+     - 82.40
    * - ``lenham_dbp``
      - VDD
      - M8
@@ -690,7 +686,7 @@ The supply pins of both abstracts are given in the following table.
    * - ``lenham_dbp``
      - VDD
      - M9
-     - 3
+     - 4
      - 1.600
      - 255.44
    * - ``lenham_dbp``
@@ -738,31 +734,31 @@ that the whole sign-off runs measured are given in the following table.
      - Check
    * - ``dbp_bank``
      - VDD
-     - 0.40
+     - 0.35
      - 1
-     - 2.82
-     - sram_clock_buffer1628 (19.008, 83.97)
+     - 2.48
+     - sram_clock_buffer2231 (19.17, 126.09)
      - pass
    * - ``dbp_bank``
      - VSS
-     - 0.37
+     - 0.34
      - 1
-     - 2.6
-     - sram_clock_buffer1628 (19.008, 83.7)
+     - 2.36
+     - sram_clock_buffer2231 (19.17, 125.82)
      - pass
    * - ``lenham_dbp``
      - VDD
-     - 1.57
+     - 1.09
      - 2
-     - 11
-     - u_bank3 (101.47, 192.755)
+     - 7.63
+     - _06913_ (90.477, 49.14)
      - pass
    * - ``lenham_dbp``
      - VSS
-     - 1.89
+     - 1.70
      - 2
-     - 13.2
-     - _09333_ (85.104, 18.09)
+     - 11.9
+     - u_bank0 (76.534, 62.757)
      - pass
 
 .. generated: ir end
@@ -827,7 +823,7 @@ in the following table.
      - R0
      - east
    * - south-east
-     - (96.282, 0.000)
+     - (100.980, 0.000)
      - MY
      - west
    * - north-west
@@ -835,7 +831,7 @@ in the following table.
      - R0
      - east
    * - north-east
-     - (96.282, 129.600)
+     - (100.980, 129.600)
      - MY
      - west
 
@@ -878,28 +874,28 @@ level in func, from the whole sign-off runs, is given in the following table.
      - Hold slack, func (ps)
    * - ``dbp_bank``
      - SS
-     - 41.3
-     - 28.6
+     - 36.0
+     - 28.9
    * - ``dbp_bank``
      - TT
-     - 224.7
-     - 18.5
+     - 208.1
+     - 16.8
    * - ``dbp_bank``
      - FF
-     - 267.8
-     - 9.9
+     - 257.4
+     - 8.3
    * - ``lenham_dbp``
      - SS
-     - 19.2
-     - 31.7
+     - 30.4
+     - 36.6
    * - ``lenham_dbp``
      - TT
-     - 117.8
-     - 18.8
+     - 139.1
+     - 23.5
    * - ``lenham_dbp``
      - FF
-     - 166.7
-     - 11.2
+     - 195.1
+     - 11.8
 
 .. generated: slack end
 

@@ -794,6 +794,13 @@ in idle, 3% against the limit of 15%. Full load changes little, because at
 one request and one notice a cycle spread over four banks every bank is busy
 in every cycle.
 
+Measured on the final netlists of the release run (``make signoff`` on commit ``1558a35``, ``runs/signoff_6.rst``) at TT with the workload's
+activity (``make measure-power``), the whole block draws 1.288 mW of standard
+cells in idle against 33.289 mW at full load, 3.87%. A bank draws 0.054 mW in
+idle against 7.22 mW (0.75%); the top alone draws 1.070 mW against 4.365 mW
+(24.5%), its port registers and control state being clocked in idle as
+planned. The target is the whole block's.
+
 12.5 Verification
 -----------------
 
@@ -879,10 +886,10 @@ so any growth of the bank's own spread shows at the top as it stands.
 13 Floorplan
 ============
 
-Every size in this section is an estimate computed before layout. The routed
-layouts give a bank of 77.71 x 126.36 um and a die of 173.99 x 255.96 um
-(fourth whole sign-off run of each level); the README gives the outline that
-52% partition utilization gives from the routed cell areas.
+Sections 13.1 and 13.2 give the arrangement and the estimates made before
+layout; the outline of sections 13.2 and 13.3 is that of the RTL freeze. The
+release run (``make signoff`` on commit ``1558a35``, ``runs/signoff_6.rst``) has a bank of 82.404 x 126.36 um at 51.80% partition utilization and a
+die of 183.384 x 255.96 um.
 
 13.1 Arrangement
 ----------------
@@ -1107,8 +1114,8 @@ The top's supply sources are the tile's bumps, not the whole strap set. They
 sit on the M9 straps at a 50 um pitch in both axes. Taking the die's
 lower-left corner as origin, the VDD bumps are at (25 + 50i, 25 + 50j) um and
 the VSS bumps at (50 + 50i, 50 + 50j) um, each rail's bumps offset by 25 um in
-both axes from the other's. On the estimated die this gives 24 VDD and 15 VSS
-bumps.
+both axes from the other's. On the 183.384 x 255.96 um die this gives 20 VDD
+and 15 VSS bumps, each on a strap of its own rail.
 
 14.2 Macro power
 ----------------
@@ -1121,8 +1128,8 @@ flow and sign-off therefore read run-time copies of the kit's views with the
 power groups removed and the timing unchanged, made by a script of the
 project under the build folder, so that 3 mW and 2 mW are the whole macro
 power. The standard-cell power comes from the workload run on the final
-netlist: 19.76 mW per bank at TT, 13.01 mW of it in the macros, and
-83.46 mW for the die (fourth whole sign-off run of each level).
+netlist: 19.31 mW per bank at TT, 13.01 mW of it in the macros, and
+81.04 mW for the die, 77.23 mW of it in the banks (sign-off power, release run (``make signoff`` on commit ``1558a35``, ``runs/signoff_6.rst``)).
 
 15 Budgets
 ==========
@@ -1236,10 +1243,10 @@ bank's port budgets.
 
 Checks named "sign-off" are groups of the installed sign-off command; the
 others are the project's own scripts or bench figures. Results come from the
-fourth whole sign-off run of each level (RTL of commit ``9922baf``), the bench
-of commit ``566f62b`` and the measurement record ``runs/measure_1.rst``
-(layouts of the third runs). The following table lists every target of the
-specification, how it is measured, and the result.
+release run: one ``make signoff`` from a clean checkout of commit ``1558a35``
+(``runs/signoff_6.rst``, measurements in ``runs/measure_3.rst``). The
+following table lists every target of the specification, how it is
+measured, and the result.
 
 .. list-table::
    :header-rows: 1
@@ -1254,7 +1261,7 @@ specification, how it is measured, and the result.
        OCV; 27 ps setup, 8 ps hold uncertainty
      - Sign-off timing (sdc, corners, slack) at both levels, modes func,
        shift and mbist
-     - met: setup +41.3 ps (bank), +19.2 ps (top) at SS; hold +9.9 ps and +11.2 ps at FF; fourth whole run of each level
+     - met: setup +36.0 ps (bank), +30.4 ps (top) at SS; hold +8.3 ps and +11.8 ps at FF
    * - Request and notice input delay
      - 410 ps
      - Sign-off timing (sdc) at the top
@@ -1270,7 +1277,7 @@ specification, how it is measured, and the result.
    * - Partition port budgets
      - Section 15.3
      - Sign-off timing (sdc, slack) at the bank
-     - met: bank slack and sdc checks pass; flat timing across both levels +27.4 ps setup, +1.0 ps hold
+     - met: bank slack and sdc checks pass; flat timing across both levels +36.4 ps setup and +35.0 ps hold at SS, +11.1 ps hold at FF on the port paths
    * - Prediction latency
      - 10 cycles at most, unchanged by test logic
      - Bench ``FIGURE pred_latency_cycles`` on RTL; sign-off gatesim on the
@@ -1288,7 +1295,7 @@ specification, how it is measured, and the result.
    * - Functional SRAM path group
      - 25 ps setup slack at least, SS, func
      - Project's script on the sign-off timing
-     - met: +152.0 ps at SS
+     - met: +136.6 ps at SS (flow's final report)
    * - Memory test
      - All 20 macros at speed within 20,000 cycles; pass and fail per macro
        over AHB-Lite
@@ -1299,15 +1306,15 @@ specification, how it is measured, and the result.
      - 500 flops each at most
      - Project's script tracing chains in the netlist; scan shift
        simulation through every chain
-     - met: bank 8 chains of 418 to 419 flops, top 8 of 230 to 231; flush of all 40 chains on the final netlists
+     - met: at most 419 flops a chain at either level, 8 chains per bank and 8 in the top; flush of all 40 chains on the final netlists with 0 faults
    * - Idle standard-cell power
      - 15% of full load at most
      - Project's script, two workload windows on the final netlist
-     - missed: 84.5% (idle 5.97 mW over full load 7.06 mW in one bank); the register clock tree is not gated in idle
+     - met: 3.87% for the whole block (1.288 mW over 33.289 mW at TT); each bank 0.75%, top alone 24.5%
    * - Partition utilization
      - 52%
-     - Project's script on the bank's placement
-     - missed: 55.5% routed; the core is sized at 52% of the synthesised cells
+     - Project's script on the bank's routed layout
+     - met: 51.80% routed (82.404 x 126.36 um)
    * - Plain channels between partitions
      - 10 um at most
      - Project's script on the top's floorplan
@@ -1315,24 +1322,24 @@ specification, how it is measured, and the result.
    * - SLVT share
      - 35% of cells at most
      - Project's script on the final netlists
-     - met: bank 1.3%, top 13.0%
+     - met: bank 2.58%, top 5.89%
    * - Static IR drop
      - 3% per rail: 1% in the bank, 2% in the top; 3 mW per 256x64, 2 mW
        per 128x64
      - Sign-off ir at both levels
-     - met: bank 0.40% against 1%, top 1.54% / 1.85% against 2%
+     - met: bank 0.35% against 1%, top 1.70% against 2%
    * - Cell count
      - 22,000 per bank, 14,000 in the top (planned)
      - Sign-off size; counts of the first synthesis and first placement
-     - bank 15,271 synthesised and 17,913 placed; top 6,403 and 10,428
+     - bank 15,476 synthesised and 18,048 placed; top 6,453 and 10,407
    * - Flat timing across both levels
      - No negative slack, extracted parasitics
      - Project's script
-     - met: +27.4 ps setup at SS, +1.0 ps hold
+     - met: +36.0 ps setup at SS, +11.1 ps hold at FF
    * - Clock skew and insertion delay across levels
-     - Port registers near the mean arrival
+     - Port registers near the mean arrival; 45 ps across the levels (section 12.6)
      - Sign-off clocks per level; project's script across levels
-     - 93.0 ps spread at SS, 49.1 ps at FF over top registers, bank registers and SRAM clock pins; per level the sign-off clocks check passes
+     - met: 27.2 ps spread at SS, 28.4 ps at FF over top registers, bank registers and SRAM clock pins; per level the sign-off clocks check passes
    * - Known state after reset
      - No control output unknown
      - Project's four-state simulation
@@ -1340,7 +1347,7 @@ specification, how it is measured, and the result.
    * - Flat sign-off of the assembled block
      - SIGNOFF PASS at every level
      - Sign-off at ``dbp_bank`` and ``lenham_dbp``
-     - not met: SIGNOFF OPEN at both levels
+     - met: SIGNOFF PASS at both levels
 
 17 Known risks
 ==============

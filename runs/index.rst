@@ -107,6 +107,51 @@ give the whole sign-off run's figures. Area is the die.
      - 0
      - 44,534
      - RTL of ``9922baf``; ``signoff_5.rst``; SIGNOFF PASS, recorded
+   * - ``dbp_bank`` route 6 (trial A)
+     - GDS
+     - +34.3
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 10,413
+     - RTL of ``f814c5a``, outline run; ``closure_1.rst``; not signed off
+   * - ``dbp_bank`` route 7
+     - GDS, sign-off
+     - +39.2
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 10,413
+     - RTL of ``81c3bb1``; ``closure_1.rst`` runs C to E; FAIL parasitics, then SIGNOFF PASS
+   * - ``lenham_dbp`` route 6
+     - GDS, sign-off
+     - +6.3
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 46,939
+     - RTL of ``81c3bb1``; ``closure_1.rst`` runs F and G; FAIL mutants, levels, record; skew 45.4 ps
+   * - ``dbp_bank`` release
+     - GDS, sign-off
+     - +36.0
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 10,413
+     - ``make signoff`` on ``1558a35``; ``signoff_6.rst``; SIGNOFF PASS, recorded
+   * - ``lenham_dbp`` release
+     - GDS, sign-off
+     - +30.4
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 46,939
+     - ``make signoff`` on ``1558a35``; ``signoff_6.rst``; SIGNOFF PASS, recorded
 
 2 Records
 =========

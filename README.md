@@ -1,73 +1,76 @@
 # Lenham-DBP
 
-Lenham-DBP is the dead-block predictor of one home node of a server LLC. For every read request it answers dead, live or no-prediction seven cycles after acceptance, so the home node can start a speculative memory read before its 12-cycle directory lookup resolves. Fill and last-copy eviction notices train it. The design is SystemVerilog in ASAP7 at 1.1 GHz: the top level `lenham_dbp` (spine, AHB-Lite registers, memory-test controller, test access) and the partition `dbp_bank`, hardened once and placed four times, with five SRAM macros in each bank, memory BIST and full scan.
+Lenham-DBP is the dead-block predictor of one home node of a server LLC. For every read request it answers dead, live or no-prediction seven cycles after acceptance, so the home node can start a speculative memory read before its 12-cycle directory lookup resolves. Fill and last-copy eviction notices train it. The design is SystemVerilog in ASAP7 at 1.1 GHz: the top level `lenham_dbp` (spine, AHB-Lite registers, memory-test controller, test access) and the partition `dbp_bank`, hardened once and placed four times, with five SRAM macros in each bank, a root clock gate per bank, memory BIST and full scan.
 
 <img src="doc/figures/lenham_dbp_routed.png" alt="Routed lenham_dbp: four banks beside the north-south spine" width="260">
 
-The plan and specification are in `doc/plan.rst`, the ports and registers in `doc/interface.rst`, the review table in `doc/design_review.rst`, the test note in `doc/test.rst` and the integration notes in `doc/integration.rst`.
+The plan and specification are in `doc/plan.rst`, the ports and registers in `doc/interface.rst`, the review table in `doc/design_review.rst`, the test note in `doc/test.rst`, the integration note in `doc/integration.rst` and the release note in `doc/release.rst`.
 
 ## Status
 
-Both levels are routed to GDS at 909 ps, and the installed sign-off command gives **SIGNOFF PASS** on `dbp_bank` and on `lenham_dbp` (whole runs with `--record`, tree of commit `0d0d1f2`, record `runs/signoff_5.rst`, figures in `runs/signoff.csv`). The block is **not done**: three targets of the specification that the project measures with its own scripts are missed (idle power, partition utilization, and the skew across levels against the project's own bound), and they stand in `signoff/pending` with their figures.
+Release 1.0. One `make signoff` from a clean checkout of commit `1558a35` built both levels to GDS through the post-route ECO stage and gave **SIGNOFF PASS** at `dbp_bank` (28 checks) and at `lenham_dbp` (29 checks), both recorded with `--record` (`runs/signoff_6.rst`, `runs/signoff.csv`). Flat timing across the levels is met, and every target that the project measures itself passes on the same layouts (`runs/measure_3.rst`). `signoff/pending` is empty.
 
-The RTL is frozen at commit `9922baf`. From the routed cell areas, 52% partition utilization gives a bank core (and die) of 10,413 um2, 82.41 x 126.36 um at the routed height (cells, taps and macros 5,415 um2), and a top die of 183.40 x 255.96 um, 46,943 um2, with the spine and stack gaps as routed. The die area can be fixed as a goal from these figures.
+Open weaknesses, none of them a missed target:
+
+- Mutants: the bank keeps two survivors (bit 30 of an event counter's increment, which only a preset reaches; the write buffer's age compare inverted, which shows at no port and is caught by the own bench build's gate probe), the top one (bank 1's reset register stuck at 1 in one stage valid, with no effect at the ports). Both levels are above their bars.
+- The own bench build's gate assertions and the `counter_carry` run read registers inside the design, so the sign-off bench and its mutant check do not see them.
+- Not tested by a bench run: a read of `GEN_SIZE` and `DBG_SEL` after a reset that follows a write of them (DR-14); the directed sampler test of DR-20.
+- The top's setup slack at SS is +30.4 ps and the bank's hold slack at FF +8.3 ps, the smallest margins of the release run.
+- The SRAM timing views are typical only; every figure on an SRAM path is an estimate with a 10% derate.
 
 ## Targets and results
 
-The table gives each target of the specification against the measured result. Sign-off figures come from run 5 of each level; the project's own measurements from `runs/measure_1.rst` (layouts of run 3, same RTL function).
+The table gives each target of the specification against the release run (commit `1558a35`, `make signoff`; sign-off figures from `build/signoff/*_full/report.json`, own figures from `build/measure/summary.txt`).
 
-| target (specification) | limit | measured | run |
+| target (specification) | limit | measured | by |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | setup slack >= 0 | bank +41.3 ps, top +19.2 ps | sign-off slack |
-| Hold at FF, 8 ps uncertainty | hold slack >= 0 | bank +9.9 ps, top +11.2 ps | sign-off slack |
-| Flat timing across both levels, extracted parasitics | >= 0 | setup +27.4 ps at SS, hold +1.0 ps | `make top-flat` (route 3) |
+| Clock, SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | setup slack >= 0 | bank +36.0 ps, top +30.4 ps | sign-off slack |
+| Hold at FF, 8 ps uncertainty | hold slack >= 0 | bank +8.3 ps, top +11.8 ps | sign-off slack |
+| Flat timing across both levels, extracted parasitics | >= 0 | setup +36.0 ps at SS, hold +11.1 ps at FF, port paths +35.0 ps hold at SS | `make top-flat` |
 | Request and notice input delay | 410 ps | constrained; sdc check passes | sign-off sdc |
 | Prediction output delay | 360 ps | constrained; sdc check passes | sign-off sdc |
-| AHB-Lite input and output delay | 500 ps | constrained; sdc check passes | sign-off sdc |
-| Prediction latency | <= 10 cycles | 7 cycles in every bench run, on the RTL and on both netlists with scan | bench, gatesim |
-| Throughput, spread traffic at one home | 1000 requests and 1000 notices per 1000 cycles | 1000 and 1000, guard never fires | bench `workload` |
-| Functional SRAM path group setup slack | >= 25 ps | +152.0 ps at SS (route 3) | `scripts/sram_paths.tcl` |
+| AHB-Lite input and output delay | 500 ps | constrained; sdc check passes; no register clocked apart | sign-off sdc |
+| Prediction latency | <= 10 cycles | 7 cycles in every bench run, RTL and netlists | bench, gatesim |
+| Throughput, spread traffic at one home | 1000 requests and 1000 notices per 1000 cycles | 1000 and 1000 | bench `workload` |
+| Functional SRAM path group setup slack | >= 25 ps | +136.6 ps at SS | flow's final report |
 | Memory BIST of 20 macros at speed | <= 20,000 cycles | 5,912 cycles; a planted fault sets exactly its macro's bit | bench `mbist_boot`, `mbist_stuck` |
-| Scan chains | <= 500 flops each | bank 8 of 418 to 419, top 8 of 230 to 231; all 40 flushed on the final netlists, macro enables off | `make measure-chains-* measure-flush-*` |
-| Idle standard-cell power | <= 15% of full load | **84.5%** (missed) | `make measure-power` |
-| Partition utilization | 52% | **55.5%** after routing (missed); core sized at 52% of the synthesised cells | `make measure-utilization` |
+| Scan chains | <= 500 flops each | bank 8 of at most 419, top 8 of at most 233; all 40 flushed with 0 faults | `make measure-chains-* measure-flush-*` |
+| Idle standard-cell power | <= 15% of full load | 3.87% for the whole block (1.288 mW of 33.289 mW at TT, workload activity); top alone 24.5%, each bank 0.75% | `make measure-power` |
+| Partition utilization | 52% | 51.80% routed | `make measure-utilization` |
+| Outline (RTL-freeze goal) | bank <= 10,470 um2, die <= 47,180 um2 | bank 82.404 x 126.36 um (10,413 um2), die 183.384 x 255.96 um (46,939 um2) | sign-off goals |
 | Plain channels between partitions | <= 10 um | 3.24 um | `make measure-channels` |
-| SLVT share | <= 35% of cells | bank 1.3%, top 13.0% | `make measure-slvt-*` |
-| Static IR drop per rail | 3% (1% bank, 2% top) | bank 0.40%, top 1.89% | sign-off ir |
-| Size (plan) | 22,000 per bank, 14,000 top | bank 15,271 synthesised, 17,913 placed; top 6,403 and 10,428 | sign-off size and placement |
-| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | bank 100% lines and branches, 28 of 30, 20 of 20; top 99.5% and 98.7%, 26 of 30, 16 of 20 | sign-off |
+| Clock skew across top registers, bank registers and SRAM clock pins | <= 45 ps (plan) | 27.2 ps at SS, 28.4 ps at FF | `make measure-skew-ss measure-skew-ff` |
+| SLVT share | <= 35% of cells | bank 2.58%, top 5.89% | `make measure-slvt-*` |
+| Static IR drop per rail | 3% (1% bank, 2% top) | bank 0.35%, top 1.70% | sign-off ir |
+| Size (plan) | 22,000 per bank, 14,000 top | bank 15,476 synthesised, 18,048 placed; top 6,453 and 10,407 | sign-off size and placement |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | bank 100% lines and branches, 28 of 30, 18 of 20; top 99.66% and 98.94%, 29 of 30, 17 of 20 | sign-off |
 | No unknown control output after reset | none | none in 600 cycles | `make reset-x` |
-| Flat sign-off of the assembled block | SIGNOFF PASS, every target met | SIGNOFF PASS at both levels; three own targets missed | sign-off, own scripts |
+| Flat sign-off of the assembled block | SIGNOFF PASS, every target met | SIGNOFF PASS at both levels, every target met | sign-off, own scripts |
 
-## Open items
-
-- `idle_power`: 84.5% of full load against 15%. Each bank has only 8 clock gates, so with no traffic the register clock tree and the flops' clock pins still toggle (145 clock-tree nets). Meeting it needs the idle register groups gated, an RTL change after the freeze.
-- `partition_utilization`: 55.5% of the bank die against 52%; the clock tree, repair and hold buffers add 3.5 points to the 52% at which the core is sized. The outline above gives the die at which it would be met.
-- `clock_skew_levels`: 93.0 ps at SS across top registers, bank registers and SRAM clock pins, against the project's own 45 ps (the specification states no bound); each level alone passes the sign-off clocks check.
-- The measurements in `runs/measure_1.rst` were taken on the layouts of run 3; the RTL change since (fixed-position nibble and lane writes) keeps the function, but the figures were not taken again on the run-5 layouts.
-- Two bank mutants survive: bit 30 of an event counter's increment (a long counter) and the write buffer's two-cycle age hold-off, which the design does not need for correctness, so no test can reach it.
-- The design is smaller than the plan's estimate with `UPD_DEPTH` at 16, the deepest accepted value; no logic is added to reach the estimate.
-- The 32 AHB read-data registers are clocked one buffer late for pin timing and are listed under `[[timing.offset]]` in `signoff/lenham_dbp.toml`.
-
-## Build and test
+## Build, test, sign off and hand off
 
 The test command, run by CI, is:
 
     make ci
 
-It runs the reference model's self-test, the four-state reset check, the sign-off command's design, bench, coverage and mutant checks at both levels, the bank's flow through global placement with its equivalence proof and floorplan check, and the early sign-off of both levels. `make signoff` rebuilds both levels from a clean checkout to GDS and runs the whole sign-off, flat timing and the project's own measurements; `make handoff` collects the GDS, LEF, Liberty, netlists, SPEF and SDC; `make model` runs the protocol models (outside CI).
+It runs the reference model's self-test, the four-state reset check, the sign-off command's design, bench, coverage and mutant checks at both levels, the bank's flow through global placement with its equivalence proof and floorplan check, and the early sign-off of both levels.
+
+    make signoff     # both levels from a clean checkout to GDS, whole sign-off with --record, flat timing, reset check, own measurements
+    make handoff     # GDS, LEF, Liberty per corner, netlists, SPEF per corner, resolved SDC per mode and a manifest, in build/handoff
+    make model       # the protocol models (outside CI)
+    make test-note   # refresh the test note's figures from the runs
 
 The project needs the installed sign-off command `signoff`, which judges every level; only its SIGNOFF PASS counts as signed off. Synthesis, layout, simulation and equivalence tools, their versions and the step each runs are listed in `tools/README.rst`. `build/` is a link to a folder outside the checkout.
 
 | folder | contents |
 |---|---|
 | `rtl/` | RTL: `common/` (clock gate, synchroniser), `bank/` (partition), `top/` (spine) |
-| `tb/` | top-level bench, reference model and its self-test, SRAM models, reset harness |
+| `tb/` | top-level bench, reference model and its self-test, gate probe, SRAM models, reset harness |
 | `constraints/` | one SDC per level, mode from `SIGNOFF_MODE` |
-| `flow/` | layout stages, one Tcl file a stage |
+| `flow/` | layout stages, one Tcl file a stage, ECO stage after detailed route |
 | `tools/` | synthesis script and make includes that name the tools |
-| `scripts/` | the project's own checks and measurements |
+| `scripts/` | the project's own checks, measurements and document generators |
 | `signoff/` | sign-off configurations, locked limits, pending items |
 | `formal/` | Murphi models of the credit protocol and the counter read-modify-write |
 | `runs/` | run table and run records |
-| `doc/` | plan, interface, review, test note, integration notes, figures |
+| `doc/` | plan, interface, review, test note, integration note, release note, figures |
