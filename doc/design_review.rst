@@ -9,7 +9,9 @@ of the changed architecture. DR-14 to DR-23 come from the review of the
 clock-gating plan (plan section 12). DR-24 comes from the analysis of a
 surviving mutant. Results are those of the
 bench and the third whole sign-off run of each level, on the RTL of commit
-``a9e2230`` and the bench of commit ``c69ef49``, unless a row says otherwise.
+``a9e2230`` and the bench of commit ``c69ef49``, unless a row says otherwise;
+the results of DR-14 to DR-24 are those of the release run of commit
+``1558a35`` (``runs/signoff_6.rst``) and the runs that each row names.
 Severity is high for wrong function, lost data
 or a missed target, medium for a check that would pass on a faulty design,
 and low for a margin.
@@ -213,7 +215,7 @@ The findings are listed in the following table.
        inputs at 500/0 ps.
      - Sign-off timing and skew at port registers on the bank; the gate
        slack report (setup at SS, hold at FF) in every run.
-     - pass: bank sign-off slack, clocks (skew at port registers) and sdc pass in the release run; root gate enable slack +384.4 ps setup, +392.8 ps hold at SS (``scripts/gate_slack.tcl``, run A of ``runs/closure_1.rst``)
+     - pass: bank sign-off slack, clocks (skew at port registers) and sdc pass in the release run (``runs/signoff_6.rst``); root gate enable slack +384.4 ps setup, +392.8 ps hold at SS (``scripts/gate_slack.tcl``, run A of ``runs/closure_1.rst``)
    * - DR-16 Work sent at the first edge after reset finds the gate closed
      - With ``pwr_wake`` reset to 0, the bank's enable falls at the first edge
        out of reset, and the ``cfg_init_start`` pulse of the next edge is not
@@ -301,7 +303,7 @@ The findings are listed in the following table.
        banks, final netlists) with leakage, and the target is judged on the
        whole block; per-level shares are reported beside it.
      - ``make measure-power`` on the final layouts.
-     - see the release run: ``make measure-power`` (``runs/signoff_6.rst``)
+     - pass: 3.87% for the whole block (1.288 mW idle over 33.289 mW at TT), each bank 0.75%, the top alone 24.5% (``make measure-power`` in the release run, ``runs/measure_3.rst``)
    * - DR-24 The write buffer's age hold-off serves no function
      - A written entry is held for two cycles so that an earlier read finds
        it, but every such read has compared against the buffer before the
