@@ -12,7 +12,7 @@ Release 1.0. One `make signoff` from a clean checkout of commit `1558a35` built 
 
 Open weaknesses, none of them a missed target:
 
-- Mutants: the bank keeps two survivors (bit 30 of an event counter's increment, which only a preset reaches; the write buffer's age compare inverted, which shows at no port and is caught by the own bench build's gate probe), the top one (bank 1's reset register stuck at 1 in one stage valid, with no effect at the ports). Both levels are above their bars.
+- Mutants: both levels are above their bars. The bank's survivors are bit 30 of an event counter's increment (reached only by the own bench build's preset) and three on the write buffer's age hold-off, which serves no function and stays in this release (DR-24). The top's are bank 1's reset register stuck at 1 in one stage valid, a sampler wait count that still reaches its bound, bank 0's request data loaded every cycle, and a signature write left out of an engine's idle; none shows at the ports.
 - The own bench build's gate assertions and the `counter_carry` run read registers inside the design, so the sign-off bench and its mutant check do not see them.
 - Not tested by a bench run: a read of `GEN_SIZE` and `DBG_SEL` after a reset that follows a write of them (DR-14); the directed sampler test of DR-20.
 - The top's setup slack at SS is +30.4 ps and the bank's hold slack at FF +8.3 ps, the smallest margins of the release run.
