@@ -44,7 +44,9 @@ mutants:
 # ------------------------------------------------------------------------------
 ci: ci-function ci-flow
 
-ci-function: model-test macro-lib-test reset-x reset-x-selftest rtl-signoff mutants
+# The own bench runs with their probes, and each probe's bad input
+ci-function: model-test macro-lib-test reset-x reset-x-selftest bench bench-gate-selftest bench-bypass-selftest \
+             rtl-signoff mutants
 
 # Bank through global placement, its equivalence to the RTL, the floorplan
 # and scan check on the placed bank, and the early sign-off of both levels

@@ -22,7 +22,7 @@ BENCH_FILES   = $(MODEL_FILES) tb/lenham_dbp_tb.sv
 
 # The probe names registers inside dut: bound in here for the RTL runs, left
 # out of the sign-off configuration's bench, which also runs on netlists
-PROBE_FILES   = tb/lenham_dbp_probe.sv
+PROBE_FILES   = tb/lenham_dbp_probe.sv tb/dbp_bypass_probe.sv
 
 VERILATOR_FLAGS = --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
                   --timescale 1ns/1ps --x-initial unique --x-assign unique
@@ -51,7 +51,14 @@ PROBE_RUNS = \
 # Bad input: one lost wake-up of bank 2 must end in BENCH FAIL
 GATE_BREAK_RUN = +test=idle_bursts +gate_break=2
 
-.PHONY: model-test bench bench-build bench-runs-check bench-gate-selftest
+# Bad input: a counter engine that drops a clean write-buffer entry in the
+# cycle its write lands, before the reads sampled ahead of that write have
+# compared against the buffer. The bypass probe must find a stale row.
+BYPASS_BREAK_DIR  = $(BENCH_DIR)/bypass_break
+BYPASS_BREAK_EDIT = s/wb_inop_d\[i\] = 1'b0;/wb_inop_d[i] = 1'b0; wb_valid_d[i] = wb_dirty_q[i];/
+BYPASS_BREAK_RUN  = +test=workload
+
+.PHONY: model-test bench bench-build bench-runs-check bench-gate-selftest bench-bypass-selftest
 
 # ----------------------------------------------------------------------------
 # Model self-test
@@ -131,3 +138,21 @@ bench-gate-selftest: bench-build
 	grep -qx "BENCH FAIL" $$log || { echo "bench-gate-selftest: FAIL the run did not end in BENCH FAIL"; exit 1; }; \
 	grep "^INFO gate_break\|root gate closed with" $$log | head -n 3; \
 	echo "bench-gate-selftest: the assertion refused the lost wake-up (BENCH FAIL)"
+
+# The bypass probe must fire on a buffer entry dropped as its write lands
+bench-bypass-selftest: $(CELL_MODELS)
+	@mkdir -p $(BYPASS_BREAK_DIR)/rtl $(BYPASS_BREAK_DIR)/obj
+	@sed "$(BYPASS_BREAK_EDIT)" rtl/bank/dbp_counter_engine.sv \
+	  > $(BYPASS_BREAK_DIR)/rtl/dbp_counter_engine.sv
+	@changed=$$(diff rtl/bank/dbp_counter_engine.sv $(BYPASS_BREAK_DIR)/rtl/dbp_counter_engine.sv | grep -c '^>' || true); \
+	test "$$changed" = 1 || { echo "bench-bypass-selftest: FAIL the edit changed $$changed lines, not 1"; exit 1; }
+	$(VERILATOR) $(VERILATOR_FLAGS) --Mdir $(BYPASS_BREAK_DIR)/obj --top-module lenham_dbp_tb \
+	  $(CELL_MODELS) $(patsubst rtl/bank/dbp_counter_engine.sv,$(BYPASS_BREAK_DIR)/rtl/dbp_counter_engine.sv,$(RTL_FILES)) \
+	  $(BENCH_FILES) $(PROBE_FILES) > $(BYPASS_BREAK_DIR)/obj/build.log 2>&1 || \
+	  { tail -n 30 $(BYPASS_BREAK_DIR)/obj/build.log; exit 1; }
+	@log=$(BYPASS_BREAK_DIR)/run.log; \
+	timeout 60 $(BYPASS_BREAK_DIR)/obj/Vlenham_dbp_tb +verilator+seed+1 $(BYPASS_BREAK_RUN) +period_ns=$(PERIOD_NS) > $$log 2>&1 || true; \
+	grep -q "(stale bypass)" $$log || { echo "bench-bypass-selftest: FAIL the probe found no stale row"; exit 1; }; \
+	grep -qx "BENCH FAIL" $$log || { echo "bench-bypass-selftest: FAIL the run did not end in BENCH FAIL"; exit 1; }; \
+	grep "(stale bypass)" $$log | head -n 2; \
+	echo "bench-bypass-selftest: the probe refused the dropped entry (BENCH FAIL)"

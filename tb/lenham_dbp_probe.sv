@@ -62,28 +62,14 @@ module lenham_dbp_probe;
     assign owed[b] = lenham_dbp_tb.dut.u_ntc_path.credit_q[b] != UPD_DEPTH;
   end
 
-  // Busy flags of the plan (section 12.2) read at their registers: a
-  // signature write pending, a write-buffer age still counting. The gate
-  // must be open in the cycle after one is set.
-  function automatic bit ages_counting(logic [1:0] ages [8]);
-    foreach (ages[i]) begin
-      if (ages[i] != 2'd3) begin
-        return 1'b1;
-      end
-    end
-    return 1'b0;
-  endfunction
-
+  // Busy flag of the plan (section 12.2) read at its register: a signature
+  // write pending. The gate must be open in the cycle after it is set.
   logic [3:0] pending;
 
-  assign pending[0] = (|lenham_dbp_tb.dut.u_bank0.u_signature_engine.sw_write_q) ||
-                      ages_counting(lenham_dbp_tb.dut.u_bank0.u_counter_engine.wb_age_q);
-  assign pending[1] = (|lenham_dbp_tb.dut.u_bank1.u_signature_engine.sw_write_q) ||
-                      ages_counting(lenham_dbp_tb.dut.u_bank1.u_counter_engine.wb_age_q);
-  assign pending[2] = (|lenham_dbp_tb.dut.u_bank2.u_signature_engine.sw_write_q) ||
-                      ages_counting(lenham_dbp_tb.dut.u_bank2.u_counter_engine.wb_age_q);
-  assign pending[3] = (|lenham_dbp_tb.dut.u_bank3.u_signature_engine.sw_write_q) ||
-                      ages_counting(lenham_dbp_tb.dut.u_bank3.u_counter_engine.wb_age_q);
+  assign pending[0] = |lenham_dbp_tb.dut.u_bank0.u_signature_engine.sw_write_q;
+  assign pending[1] = |lenham_dbp_tb.dut.u_bank1.u_signature_engine.sw_write_q;
+  assign pending[2] = |lenham_dbp_tb.dut.u_bank2.u_signature_engine.sw_write_q;
+  assign pending[3] = |lenham_dbp_tb.dut.u_bank3.u_signature_engine.sw_write_q;
 
   // --------------------------------------------------------------------------
   // Work in flight and the gate-open assertion, sampled mid-cycle
@@ -145,7 +131,7 @@ module lenham_dbp_probe;
           end else if (rst_n[b] === 1'b0 && rst_q[b]) begin
             gate_fault(b, "reset held");
           end else if (pending_q[b] && rst_n[b] !== 1'b0) begin
-            gate_fault(b, "a macro write or write-buffer age pending in the cycle before");
+            gate_fault(b, "a macro write pending in the cycle before");
           end
         end
         if (rd_done_pin[b] === 1'b1) begin

@@ -266,8 +266,13 @@ module lenham_dbp_tb;
   longint       windows_seen[WINDOW_BINS];
   int           window_longest;
 
-  // Filled in by the RTL probe where tb/bench.mk binds it (tb/lenham_dbp_probe.sv)
+  // Filled in by the RTL probes where tb/bench.mk binds them
+  // (tb/lenham_dbp_probe.sv, tb/dbp_bypass_probe.sv)
   bit           probe_attached;
+  longint       bypass_checks;
+  longint       bypass_faults;
+  longint       bypass_stale_macro;
+  longint       bypass_clean_saves;
   longint       gate_cycles;
   longint       gate_open;
   longint       gate_faults;
@@ -324,6 +329,8 @@ module lenham_dbp_tb;
     if (probe_attached) begin
       $display("CHECKED root gates over %0d cycles: open %0d bank-cycles, closed with work in flight %0d, cycles with some banks asleep beside working ones %0d",
                gate_cycles, gate_open, gate_faults, gate_split);
+      $display("CHECKED counter rows used by the four counter engines (read returns, lookups, decrements) against the probe's row shadow: %0d, stale %0d; macro row stale and corrected by the buffer %0d, by an entry already written back %0d",
+               bypass_checks, bypass_faults, bypass_stale_macro, bypass_clean_saves);
       if (windows_checked) begin
         $display("CHECKED idle windows over 10 cycles with no notice in the last 32: %0d, every gate closed at their end; every gate closed by %0d cycles after the last stimulus",
                  gate_windows, gate_close_latest);

@@ -298,7 +298,6 @@ module dbp_bank #(
   logic        ctr_wait_long;
   logic        blm_wait_long;
   logic        ctr_idle;
-  logic        ctr_aging;
   logic        sig_idle;
   logic        blm_idle;
 
@@ -401,7 +400,6 @@ module dbp_bank #(
     .ram_rd_q    (ctr_rd_q),
     .wait_long   (ctr_wait_long),
     .idle        (ctr_idle),
-    .aging       (ctr_aging),
     .tst_scan_en (tst_scan_en)
   );
 
@@ -728,7 +726,6 @@ module dbp_bank #(
              || evict_invalid_q
              || dec_drop_q
              || !ctr_idle
-             || ctr_aging
              || ctr_wait_long
              || !sig_idle
              || !blm_idle

@@ -44,7 +44,6 @@ module dbp_counter_engine #(
   // status
   output logic        wait_long,
   output logic        idle,
-  output logic        aging,
 
   // test
   input  logic        tst_scan_en
@@ -102,7 +101,6 @@ module dbp_counter_engine #(
   logic [WB_DEPTH-1:0] wb_dirty_q;
   logic [WB_DEPTH-1:0] wb_inop_q;
   logic [WB_DEPTH-1:0] wb_resv_q;
-  logic [1:0]          wb_age_q  [WB_DEPTH];
   logic [7:0]          wb_row_q  [WB_DEPTH];
   logic [63:0]         wb_data_q [WB_DEPTH];
 
@@ -200,14 +198,15 @@ module dbp_counter_engine #(
   // --------------------------------------------------------------------------
   // Free slots
   // --------------------------------------------------------------------------
-  // A clean entry stays in place for two cycles after its write, so that a
-  // read issued before that write still finds it when its data returns.
+  // A clean entry is free from the cycle after its write lands. A read of its
+  // row sampled before that write compares against the buffer no later than
+  // that cycle, while the entry still holds the row (plan, section 5).
   logic [WB_DEPTH-1:0] wb_free;
 
   always_comb begin
     for (int i = 0; i < WB_DEPTH; i++) begin
       wb_free[i] = !wb_resv_q[i] &&
-                   (!wb_valid_q[i] || (!wb_dirty_q[i] && !wb_inop_q[i] && wb_age_q[i][1]));
+                   (!wb_valid_q[i] || (!wb_dirty_q[i] && !wb_inop_q[i]));
     end
   end
 
@@ -322,7 +321,6 @@ module dbp_counter_engine #(
   logic [WB_DEPTH-1:0] wb_dirty_d;
   logic [WB_DEPTH-1:0] wb_inop_d;
   logic [WB_DEPTH-1:0] wb_resv_d;
-  logic [1:0]          wb_age_d  [WB_DEPTH];
   logic [WB_DEPTH-1:0] wb_load;
   logic [7:0]          wb_row_d  [WB_DEPTH];
   logic [63:0]         wb_data_d [WB_DEPTH];
@@ -333,7 +331,6 @@ module dbp_counter_engine #(
       wb_dirty_d[i] = wb_dirty_q[i];
       wb_inop_d[i]  = wb_inop_q[i];
       wb_resv_d[i]  = wb_resv_q[i];
-      wb_age_d[i]   = wb_age_q[i] == 2'd3 ? 2'd3 : wb_age_q[i] + 2'd1;
       wb_load[i]    = inc_target[i] || dec_target[i];
       wb_row_d[i]   = inc_target[i] ? rt2_row_q : dec_row_q;
       wb_data_d[i]  = dec_row;
@@ -359,7 +356,6 @@ module dbp_counter_engine #(
       end
       if (op_fire && op_kind_q == OP_WRITE && op_slot_q == SLOT_W'(i)) begin
         wb_inop_d[i] = 1'b0;
-        wb_age_d[i]  = 2'd0;
       end
 
       // a merge after the write-back snapshot leaves the entry dirty
@@ -383,17 +379,11 @@ module dbp_counter_engine #(
       wb_dirty_q <= '0;
       wb_inop_q  <= '0;
       wb_resv_q  <= '0;
-      for (int i = 0; i < WB_DEPTH; i++) begin
-        wb_age_q[i] <= 2'd3;
-      end
     end else begin
       wb_valid_q <= wb_valid_d;
       wb_dirty_q <= wb_dirty_d;
       wb_inop_q  <= wb_inop_d;
       wb_resv_q  <= wb_resv_d;
-      for (int i = 0; i < WB_DEPTH; i++) begin
-        wb_age_q[i] <= wb_age_d[i];
-      end
     end
   end
 
@@ -568,13 +558,5 @@ module dbp_counter_engine #(
 
   assign idle = !op_valid_q && !rt1_valid_q && !rt2_valid_q && !dec_valid_q && !dbg_pend_q &&
                 incq_count_q == 3'd0 && !(|wb_dirty_q) && !(|wb_inop_q) && !(|wb_resv_q);
-
-  // ages still counting after a write-back
-  always_comb begin
-    aging = 1'b0;
-    for (int i = 0; i < WB_DEPTH; i++) begin
-      aging = aging | (wb_age_q[i] != 2'd3);
-    end
-  end
 
 endmodule
