@@ -275,6 +275,15 @@ Counter pipeline:
 15. A prediction uses the counter value at its merge edge, so it reflects
     every update merged before that edge.
 
+In the RTL, a drain is two events one edge apart: the row's macro write at
+edge w+1, and the reuse of its write-buffer slot at edge w+2 at the earliest.
+A read that is sampled or in ``rd_q`` at edge w+1 was sampled at edge w or
+before, and merges at edge w+2 or before against the buffer as it was before
+that edge, in which the entry still holds its row. The RTL therefore keeps
+rule 11 without a hold of its own (Lenham-DBP plan, section 5), and the
+project's own bench build checks it on every use of a counter row
+(Lenham-DBP test note, section 7.4).
+
 5 Results
 =========
 

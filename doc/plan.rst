@@ -314,23 +314,24 @@ The rules are these:
 The time bound within which notices and decrements become visible is part of
 the interface (Lenham-DBP interface specification, section 8).
 
-A write-buffer entry of the counter engine stays in place for two cycles
-after its row is written to the macro (the age hold-off), so that a read
-issued before the write still finds the entry when its data returns. The
-pipeline already gives that margin: a write lands at edge w+1, every read
-sampled at or before edge w compares against the buffer by cycle w+1, and a
-freed slot is reused at edge w+2 at the earliest. What the hold-off changes
-that can be observed is therefore only its slot use: for two cycles after each
-write-back one slot is withheld, which can drop a decrement (``DROPPED_DECS``
-and later counter values) and delay an increment's reservation (the timing of
-``ntc_credit``), and keeps the bank's root gate open for up to three more
-edges. It changes neither the order of updates, the bypassed data nor the
-macro port use. A lockstep simulation of the bank with and without the
-hold-off (400,000 cycles of random traffic; the harness is not part of the
-repository) differed only in ``ntc_credit``
-timing and ``bist_idle``. The hold-off serves no function (design review
-DR-24); it stays in release 1.0, since its removal changes the read-return
-bypass window, which no bench run can observe.
+A write-buffer entry of the counter engine is free from the cycle after its
+row is written to the macro. The pipeline gives the margin that a read in
+flight needs: a write lands at edge w+1, every read sampled at or before edge
+w compares against the buffer in the cycle after edge w+1, and the freed slot
+is reused at edge w+2 at the earliest, so the entry still holds its row when
+such a read's data returns. A read sampled at edge w+2 or later finds the
+written row in the macro.
+
+Release 1.0 held a written entry for two more cycles (the age hold-off). That
+hold changed only slot use: it withheld one slot for two cycles after each
+write-back, which could drop a decrement (``DROPPED_DECS`` and later counter
+values) and delay an increment's reservation (the timing of ``ntc_credit``),
+and it kept the bank's root gate open for up to three more edges. It changed
+neither the order of updates, the bypassed data nor the macro port use. It
+served no function (design review DR-24) and is removed. The project's own
+bench build checks the margin on every use of a counter row against a shadow
+of the rows (Lenham-DBP test note, section 7.4); an engine that drops an entry
+one cycle earlier, at the edge at which its write lands, fails that check.
 
 6 Throughput and the starvation guard
 =====================================
@@ -715,11 +716,11 @@ ungated clock. Its input is the OR of three terms:
   of the bank's input register (``req_valid``, ``ntc_valid``,
   ``cfg_rd_valid``, ``cfg_init_start``, ``bist_mode``, ``bist_start``);
 - busy: any valid, pulse or state flag of the bank away from its rest value
-  (input register valids, pipeline valids, prediction output,
-  pending-update queue, engines not idle, write buffers and their ages after
-  a write-back, decrement queue, initialisation, debug read, starvation
-  counts, memory-test mode and the engine's accesses in flight, credit and
-  read-done pulses, event pulses, ``bist_idle`` below its idle value).
+  (input register valids, pipeline valids, prediction output, pending-update
+  queue, engines not idle, write buffers, decrement queue, initialisation,
+  debug read, starvation counts, memory-test mode and the engine's accesses
+  in flight, credit and read-done pulses, event pulses, ``bist_idle`` below
+  its idle value).
 
 A port pin that the spine raises at edge k is taken by the bank's input
 register at edge k+1, so that gated edge needs ``root_en_q`` set at edge k,

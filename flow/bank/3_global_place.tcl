@@ -18,6 +18,7 @@ set_routing_layers -signal $plan(signal_layers) -clock $plan(signal_layers)
 # ------------------------------------------------------------------------------
 # Cells take about a third of the free rows; 0.6 keeps them near their
 # macros and pins and leaves the channel room for hold buffers later.
+hold_enable_net tst_scan_en
 global_placement -timing_driven -routability_driven -density 0.60
 
 # ------------------------------------------------------------------------------

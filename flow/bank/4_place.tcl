@@ -96,7 +96,7 @@ report_design_area
 guard_design 4_place
 check_power_grid -net VDD
 check_power_grid -net VSS
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/4_place_electrical.txt
+report_electrical $build/4_place_electrical.txt {tst_scan_en tst_scan_mode}
 
 save_stage 4_place
 write_def     $build/4_place.def

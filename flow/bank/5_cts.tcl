@@ -132,7 +132,12 @@ estimate_parasitics -placement
 # the leaf's feed upward, that brings its macro pins nearest the registers'
 # mean arrival at SS. The buffer's size then trims the arrival within a level,
 # since one level of the tree moves it by 20 to 50 ps and the SRAM pins set
-# the spread of the whole block's clock.
+# the spread of the whole block's clock. A buffer fed from a higher level
+# also loads that net and delays every register below it: two buffers on one
+# level-3 net put 190 registers 30 ps behind the rest (skew 43.8 ps against
+# 26 ps). Each candidate is therefore judged by the spread of the arrivals at
+# SS over every register and the SRAM pins balanced so far, its own
+# included, and the nearest arrival to the mean only breaks a tie.
 proc scene_arrival {pin scene} {
     with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
     set head "(mesh_clk ^) r "
@@ -151,6 +156,18 @@ proc register_mean {scene macro_names} {
         }
     }
     return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Spread of the arrivals in a scene over the registers and the named macros.
+proc sink_spread {scene macro_names counted} {
+    set times {}
+    dict for {pin time} [dict get [::clock_arrival::sinks mesh_clk] $scene] {
+        set owner [get_full_name [$pin instance]]
+        if {$owner ni $macro_names || $owner in $counted} {
+            lappend times $time
+        }
+    }
+    return [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
 }
 
 # Nets from the buffer's own feed up to the root buffer's output.
@@ -175,11 +192,13 @@ proc move_input {buffer net} {
 
 set macro_names [lmap inst [[block] getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getName] : [continue]}}]
 set mean [register_mean SS $macro_names]
+set counted {}
 foreach iterm $sram_clock_pins {
     set buffer [[[$iterm getNet] getFirstOutput] getInst]
     if {[info exists balanced($buffer)]} continue
     set balanced($buffer) 1
     set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    lappend counted [[$iterm getInst] getName]
 
     set best ""
     set tried {}
@@ -189,19 +208,22 @@ foreach iterm $sram_clock_pins {
             $buffer swapMaster [[ord::get_db] findMaster $cell]
             estimate_parasitics -placement
             set arrival [scene_arrival $pin SS]
-            lappend tried [format "%s %s %.1f" [$net getName] $cell $arrival]
-            if {$best eq "" || abs($arrival - $mean) < abs($best_arrival - $mean)} {
+            set spread  [sink_spread SS $macro_names $counted]
+            lappend tried [format "%s %s %.1f/%.1f" [$net getName] $cell $arrival $spread]
+            if {$best eq "" || $spread < $best_spread - 1.0 ||
+                ($spread < $best_spread + 1.0 && abs($arrival - $mean) < abs($best_arrival - $mean))} {
                 set best $net
                 set best_cell $cell
                 set best_arrival $arrival
+                set best_spread $spread
             }
         }
     }
     move_input $buffer $best
     $buffer swapMaster [[ord::get_db] findMaster $best_cell]
     estimate_parasitics -placement
-    puts [format "cts: %s clocked from %s by %s, %.1f ps against the register mean %.1f ps at SS (tried: %s)" \
-              [$buffer getName] [$best getName] $best_cell $best_arrival $mean [join $tried {, }]]
+    puts [format "cts: %s clocked from %s by %s, %.1f ps against the register mean %.1f ps, spread %.1f ps at SS (tried, arrival/spread: %s)" \
+              [$buffer getName] [$best getName] $best_cell $best_arrival $mean $best_spread [join $tried {, }]]
 }
 
 # ------------------------------------------------------------------------------

@@ -10,7 +10,7 @@
 # ------------------------------------------------------------------------------
 set plan(utilization)       0.52    ;# routed cells, taps and macros over the core
 set plan(utilization_band)  0.05    ;# placed result may differ by this much
-set plan(core_width_um)     82.404  ;# 1,526 sites: routed area at 52 % (plan section 13.2)
+set plan(core_width_um)     82.296  ;# 1,524 sites: routed area at 52 % (plan section 13.2)
 set plan(core_height_um)    126.36  ;# 468 rows: the outer macro column on whole rows
 set plan(die_area_limit_um2) 10470  ;# the partition's die-area goal
 set plan(channel_um)        18.0    ;# macro column to macro column, edge to edge

@@ -192,7 +192,7 @@ proc report_stage {stage title parasitics} {
         report_checks -path_delay min -scenes $scene -group_path_count 5 -format full_clock_expanded \
                       -digits 1 > $::build/${stage}_hold_$scene.txt
     }
-    report_check_types -max_slew -max_capacitance -max_fanout -violators > $::build/${stage}_electrical.txt
+    report_electrical $::build/${stage}_electrical.txt {tst_scan_en tst_scan_mode}
 }
 
 # Insertion delay and skew at the registers, and arrival at the SRAM clock pins.

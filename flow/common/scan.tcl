@@ -184,7 +184,10 @@ proc stitch_chains {count in_prefix out_prefix strip_um} {
 # ------------------------------------------------------------------------------
 # The port is under case analysis in every mode, so repair leaves its net
 # unbuffered: each chain gets a trunk buffer and a leaf buffer for every
-# group of neighbouring flops along the chain.
+# group of neighbouring flops along the chain. The timer computes no slew on
+# a constant net, so area recovery in later repairs would shrink or remove
+# these buffers unseen, while sign-off judges the slew on every net: the
+# tree's buffers and nets are marked do-not-touch.
 proc place_at {inst points} {
     set xs [lmap point $points {lindex $point 0}]
     set ys [lmap point $points {lindex $point 1}]
@@ -195,11 +198,21 @@ proc place_at {inst points} {
     return [list $x $y]
 }
 
+# Until the tree is built, the port's net holds every scan enable pin. A
+# timing-driven placement ahead of the tree would buffer that net for its
+# fanout, and the buffers would be left driving nothing once the flops move
+# to the leaves: the net is held from the start.
+proc hold_enable_net {scan_enable_port} {
+    [port_net $scan_enable_port] setDoNotTouch 1
+}
+
 proc build_enable_tree {scan_enable_port chains group_size trunk_cell leaf_cell} {
     set port_net [port_net $scan_enable_port]
+    $port_net setDoNotTouch 0
     set trunk_master [master_named $trunk_cell]
     set leaf_master  [master_named $leaf_cell]
     set buffers 0
+    set tree {}
 
     set chain_index 0
     foreach chain $chains {
@@ -207,6 +220,7 @@ proc build_enable_tree {scan_enable_port chains group_size trunk_cell leaf_cell}
         set trunk [odb::dbInst_create [block] $trunk_master "scan_enable_trunk_buffer_$chain_index"]
         [$trunk findITerm A] connect $port_net
         [$trunk findITerm Y] connect $trunk_net
+        lappend tree $trunk $trunk_net
         incr buffers
 
         set leaf_points {}
@@ -217,6 +231,7 @@ proc build_enable_tree {scan_enable_port chains group_size trunk_cell leaf_cell}
             set leaf [odb::dbInst_create [block] $leaf_master "scan_enable_leaf_buffer_${chain_index}_$leaf_index"]
             [$leaf findITerm A] connect $trunk_net
             [$leaf findITerm Y] connect $leaf_net
+            lappend tree $leaf $leaf_net
             foreach inst $group {
                 [$inst findITerm SE] connect $leaf_net
             }
@@ -227,6 +242,10 @@ proc build_enable_tree {scan_enable_port chains group_size trunk_cell leaf_cell}
         incr chain_index
     }
 
+    # marked once every pin is connected: a marked net takes no new pin
+    foreach object [concat $port_net $tree] {
+        $object setDoNotTouch 1
+    }
     global_connect
     puts "scan: scan enable tree of $buffers buffers, [$port_net getITermCount] loads left on $scan_enable_port"
 }

@@ -5,6 +5,8 @@
 # Sourced after setup.tcl. Kept apart from it, so that these settings rerun
 # only the stages that read them.
 
+source flow/common/electrical.tcl
+
 # ------------------------------------------------------------------------------
 # Settings
 # ------------------------------------------------------------------------------
@@ -131,5 +133,5 @@ proc report_stage {stage title parasitics} {
         report_checks -path_delay min -scenes $scene -group_path_count 5 -format full_clock_expanded \
                       -digits 1 > $::env(TOP_BUILD)/reports/${stage}_hold_$scene.txt
     }
-    report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(TOP_BUILD)/reports/${stage}_electrical.txt
+    report_electrical $::env(TOP_BUILD)/reports/${stage}_electrical.txt {tst_scan_en tst_scan_mode tst_mbist_mode}
 }
