@@ -275,7 +275,7 @@ The findings are listed in the following table.
      - Sign-off mutants at both levels; the own build's probe in every
        bench run. The directed sampler test (``GEN_SIZE`` 4, four fills, 200
        idle cycles) was not written; ``gen_swap`` swaps at 8 fills.
-     - pass: sign-off mutants 28 of 30 and 18 of 20 at the bank, 29 of 30 and 17 of 20 at the top; bank survivors 11 (age compare inverted) and 95 (ages out of the busy term) show at no port and are caught by the probe only; 103 (ages forced to 3) is reached by no test (``doc/test.rst`` section 7)
+     - pass: sign-off mutants 28 of 30 and 18 of 20 at the bank, 29 of 30 and 17 of 20 at the top; bank survivors 11 (age compare inverted) and 95 (ages out of the busy term) show at no port and are caught by the probe only; 103 (ages forced to 3) is reached by no test (test note, section 7)
    * - DR-21 A gate enable not named as a flop
      - ``u_dec_gate`` was listed with enable ``look_valid``, which reads as a
        combinational hit signal from the macro read data.
@@ -312,11 +312,17 @@ The findings are listed in the following table.
        remove the age compare survive at the block's ports (bank 11, 95,
        103).
      - low
-     - None in release 1.0. Removing the hold-off changes the read-return
-       bypass window, which no bench run can observe, so the change could
-       not be verified by test before the release; it is listed as open.
-     - Plan section 5 states what the hold-off changes; a lockstep run of
+     - The hold-off is removed (commit ``704252f``): a clean entry is free
+       from the cycle after its write lands, and the engine's ``aging``
+       busy term of the root gate goes with it. Plan section 5 gives the
+       margin that reads in flight keep without it.
+     - Plan section 5 states what the hold-off changed; a lockstep run of
        the bank with and without it (400,000 cycles, a harness outside the
-       repository) differed only in
-       ``ntc_credit`` timing and ``bist_idle``.
-     - open
+       repository) differed only in ``ntc_credit`` timing and
+       ``bist_idle``. The own bench build's bypass probe checks every read
+       return, lookup and decrement base against a shadow of the counter
+       rows (test note, section 7.4), and its self-test drops an entry one
+       cycle early, as its write lands.
+     - pass: 65,479 row uses and no stale row in the 13 own runs of commit
+       ``704252f``, 210 of them corrected by an entry already written back;
+       the self-test's engine gives 29 stale rows and BENCH FAIL

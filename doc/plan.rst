@@ -907,14 +907,16 @@ needed, sits between the two pairs.
 13.2 Bank
 ---------
 
-The bank's outline is fixed at 82.404 x 126.36 um (10,412.6 um2), in
+The bank's outline is fixed at 82.296 x 126.36 um (10,398.9 um2), in
 ``flow/bank/plan.tcl``. It is sized from the routed area, not from the
 synthesized one: placement, the clock tree, hold padding and repair add
 about 9% to the scan-swapped cell area. The figures come from one layout,
-the outline run: commit ``48d6c0e`` (RTL with the root clock gate),
-``make bank-gds bank-route bank-check bank-picture bank-gate-slack-test
-BANK_BUILD=build/flow_dev/bank FLOW_THREADS=4``, and the utilization read by
-``scripts/measure_utilization.tcl`` on that run's ``8_final.def``.
+the outline run: commit ``83a8cdf``, ``make bank-gds FLOW_THREADS=8``, and
+the utilization read by ``scripts/measure_utilization.tcl`` on that run's
+``8_final.def``. Release 1.0 had 82.404 um (1,526 sites), the RTL-freeze
+outline; without the write buffer's age hold-off and the scan enable
+buffers that placement used to leave behind, the same tree with 82.404 um
+routed 17,741 cells in 2,633.3 um2 and read 51.42%.
 
 The bank's area is derived in the following table.
 
@@ -935,28 +937,29 @@ The bank's area is derived in the following table.
      - 52.3
      - 1,795 taps, 25 um apart
    * - Standard cells, routed
-     - 2,666.7
-     - 17,956 cells, outline run (15,476 synthesized, 2,437.7 um2 with
-       scan flops)
+     - 2,667.7
+     - 17,962 cells, outline run
    * - Cells, taps and macros
-     - 5,387.5
+     - 5,388.5
      - sum of the rows above
    * - Core at 52%
-     - 10,360.6
-     - 5,387.5 / 0.52
-   * - Core as drawn, 82.404 x 126.36 um
-     - 10,412.6
-     - 51.74% routed in the outline run; goal at most 10,470
+     - 10,362.5
+     - 5,388.5 / 0.52
+   * - Core as drawn, 82.296 x 126.36 um
+     - 10,398.9
+     - 51.82% routed in the outline run; goal at most 10,470
 
 The height is set by the outer macro column: three 42.0 um macros, each on
 156 whole rows (42.12 um), 468 rows of 0.270 um, 126.36 um in all. The
-width at exactly 52% would be 10,360.6 / 126.36 = 81.99 um. The outline
-takes 82.404 um, 1,526 sites of 0.054 um, the RTL-freeze outline on the
-site grid. It leaves 27.1 um2 (0.5%) of routed area for the spread of hold
-padding between layouts before the figure passes 52.0%; the utilization
-limit is read as a ceiling, so the routed figure is held between 51.5% and
-52.0%. The RTL before the root gate (commit ``9922baf``, flow of commit
-``37d9ef3``) read 51.58% on the same outline.
+width at exactly 52% would be 10,362.5 / 126.36 = 82.01 um. The outline
+takes 82.296 um, 1,524 sites of 0.054 um. It leaves 18.9 um2 (0.18%) of
+routed area before the figure passes 52.0% and 33.1 um2 (0.32%) before it
+falls under 51.5%; the utilization limit is read as a ceiling, so the
+routed figure is held between 51.5% and 52.0%. The routed cell area moves
+with the outline by more than that: 2,633.3 um2 at 82.404 um, 2,667.7 at
+82.296 um and 2,681.1 at 81.648 um on one tree (commit ``83a8cdf``, the
+width changed by hand for the two trials). Every outline change therefore
+needs its routed figure read again.
 
 Five macros don't fit one column at the bank edge (3 x 42.0 + 2 x 33.6 =
 193.2 um against 126.36 um), so they stand in two columns. Rows under 14 um
@@ -986,11 +989,11 @@ edge.
      - ``u_blm_ram0``, ``u_blm_ram1``, 67.2 um together, centred beside
        ``u_ctr_ram``, pin edges toward the spine
    * - Logic
-     - 39.32
+     - 39.216
      - Pipeline, queues, write buffers, memory-test engine and clock gates;
        bank pins on the spine edge
    * - Total
-     - 82.404
+     - 82.296
      -
 
 The macro positions in the bank's own coordinates are these (um, lower-left

@@ -208,6 +208,7 @@ proc hold_enable_net {scan_enable_port} {
 
 proc build_enable_tree {scan_enable_port chains group_size trunk_cell leaf_cell} {
     set port_net [port_net $scan_enable_port]
+    set port_held [$port_net isDoNotTouch]
     $port_net setDoNotTouch 0
     set trunk_master [master_named $trunk_cell]
     set leaf_master  [master_named $leaf_cell]
@@ -242,10 +243,13 @@ proc build_enable_tree {scan_enable_port chains group_size trunk_cell leaf_cell}
         incr chain_index
     }
 
-    # marked once every pin is connected: a marked net takes no new pin
-    foreach object [concat $port_net $tree] {
+    # Marked once every pin is connected: a marked net takes no new pin. The
+    # port's net keeps the hold it had: held in the bank, free at the top,
+    # where it also drives the four banks' pins and needs repair's buffers.
+    foreach object $tree {
         $object setDoNotTouch 1
     }
+    $port_net setDoNotTouch $port_held
     global_connect
     puts "scan: scan enable tree of $buffers buffers, [$port_net getITermCount] loads left on $scan_enable_port"
 }
