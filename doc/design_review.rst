@@ -10,8 +10,10 @@ clock-gating plan (plan section 12). DR-24 comes from the analysis of a
 surviving mutant. Results are those of the
 bench and the third whole sign-off run of each level, on the RTL of commit
 ``a9e2230`` and the bench of commit ``c69ef49``, unless a row says otherwise;
-the results of DR-14 to DR-24 are those of the release run of commit
-``1558a35`` (``runs/signoff_6.rst``) and the runs that each row names.
+the results of DR-14 to DR-23 are those of the release run of commit
+``1558a35`` (``runs/signoff_6.rst``) and the runs that each row names, and
+the result of DR-24 and the mutant figures of DR-20 those of the release run
+of commit ``dfea657`` (``runs/signoff_7.rst``).
 Severity is high for wrong function, lost data
 or a missed target, medium for a check that would pass on a faulty design,
 and low for a margin.
@@ -275,7 +277,7 @@ The findings are listed in the following table.
      - Sign-off mutants at both levels; the own build's probe in every
        bench run. The directed sampler test (``GEN_SIZE`` 4, four fills, 200
        idle cycles) was not written; ``gen_swap`` swaps at 8 fills.
-     - pass: sign-off mutants 28 of 30 and 18 of 20 at the bank, 29 of 30 and 17 of 20 at the top; bank survivors 11 (age compare inverted) and 95 (ages out of the busy term) show at no port and are caught by the probe only; 103 (ages forced to 3) is reached by no test (test note, section 7)
+     - pass: sign-off mutants 28 of 30 and 20 of 20 at the bank, 28 of 30 and 17 of 20 at the top; no survivor removes a term of a gate's busy state (the age hold-off's mutants went with it, DR-24); the survivors are listed in ``runs/signoff_7.rst``, section 6
    * - DR-21 A gate enable not named as a flop
      - ``u_dec_gate`` was listed with enable ``look_valid``, which reads as a
        combinational hit signal from the macro read data.

@@ -32,13 +32,13 @@ following table.
      - Run
    * - Hand-off views
      - ``build/handoff``
-     - ``make handoff`` at commit ``1558a35-dirty``
+     - ``make handoff`` at commit ``v1.0-3-gdfea657-dirty``
    * - Layout, ``dbp_bank``
      - ``build/flow/bank/8_final.def``
-     - final DEF, SHA-256 ``8d2ba121d1e7...``
+     - final DEF, SHA-256 ``3660d259904c...``
    * - Layout, ``lenham_dbp``
      - ``build/flow/top/8_final.def``
-     - final DEF, SHA-256 ``c78800ff9010...``
+     - final DEF, SHA-256 ``28f53aeb7fbb...``
    * - Sign-off, ``dbp_bank``
      - ``build/signoff/dbp_bank_full``
      - SIGNOFF PASS, signoff 1.6d, whole run of that layout
@@ -145,23 +145,23 @@ table.
    * - View
      - Size
    * - ``dbp_bank/dbp_bank.gds``
-     - 37.0 MiB
+     - 36.3 MiB
    * - ``dbp_bank/dbp_bank.lef``
      - 84 KiB
    * - ``dbp_bank/dbp_bank.v``
-     - 2.2 MiB
+     - 2.3 MiB
    * - ``dbp_bank/dbp_bank_FF.lib``
-     - 637 KiB
+     - 642 KiB
    * - ``dbp_bank/dbp_bank_FF.spef``
-     - 36.6 MiB
+     - 35.7 MiB
    * - ``dbp_bank/dbp_bank_SS.lib``
-     - 641 KiB
+     - 642 KiB
    * - ``dbp_bank/dbp_bank_SS.spef``
-     - 36.6 MiB
+     - 35.7 MiB
    * - ``dbp_bank/dbp_bank_TT.lib``
-     - 650 KiB
+     - 637 KiB
    * - ``dbp_bank/dbp_bank_TT.spef``
-     - 36.6 MiB
+     - 35.7 MiB
    * - ``dbp_bank/dbp_bank_func.sdc``
      - 4 KiB
    * - ``dbp_bank/dbp_bank_mbist.sdc``
@@ -169,23 +169,23 @@ table.
    * - ``dbp_bank/dbp_bank_shift.sdc``
      - 4 KiB
    * - ``lenham_dbp/lenham_dbp.gds``
-     - 56.6 MiB
+     - 56.1 MiB
    * - ``lenham_dbp/lenham_dbp.lef``
      - 52 KiB
    * - ``lenham_dbp/lenham_dbp.v``
      - 1.2 MiB
    * - ``lenham_dbp/lenham_dbp_FF.lib``
-     - 762 KiB
+     - 775 KiB
    * - ``lenham_dbp/lenham_dbp_FF.spef``
-     - 15.4 MiB
+     - 15.8 MiB
    * - ``lenham_dbp/lenham_dbp_SS.lib``
-     - 788 KiB
-   * - ``lenham_dbp/lenham_dbp_SS.spef``
-     - 15.4 MiB
-   * - ``lenham_dbp/lenham_dbp_TT.lib``
      - 778 KiB
+   * - ``lenham_dbp/lenham_dbp_SS.spef``
+     - 15.8 MiB
+   * - ``lenham_dbp/lenham_dbp_TT.lib``
+     - 779 KiB
    * - ``lenham_dbp/lenham_dbp_TT.spef``
-     - 15.4 MiB
+     - 15.8 MiB
    * - ``lenham_dbp/lenham_dbp_func.sdc``
      - 5 KiB
    * - ``lenham_dbp/lenham_dbp_mbist.sdc``
@@ -421,22 +421,22 @@ following table.
      - Reference pin of the port delays
    * - ``dbp_bank``
      - func
-     - ``u_sampler.p2_set_q[0][0]$_DFF_P_/CLK``
+     - ``u_counter_engine.wb_data_q[1][12]$_DFFE_PP_/CLK``
    * - ``dbp_bank``
      - shift
-     - ``u_sampler.p2_set_q[0][0]$_DFF_P_/CLK``
+     - ``u_counter_engine.wb_data_q[1][12]$_DFFE_PP_/CLK``
    * - ``dbp_bank``
      - mbist
-     - ``u_sampler.p2_set_q[0][0]$_DFF_P_/CLK``
+     - ``u_counter_engine.wb_data_q[1][12]$_DFFE_PP_/CLK``
    * - ``lenham_dbp``
      - func
-     - ``u_mbist_ctrl.cycles_q[10]$_SDFFE_PP0P_/CLK``
+     - ``u_req_path.bank_sig_q[30]$_DFFE_PP_/CLK``
    * - ``lenham_dbp``
      - shift
-     - ``u_mbist_ctrl.cycles_q[10]$_SDFFE_PP0P_/CLK``
+     - ``u_req_path.bank_sig_q[30]$_DFFE_PP_/CLK``
    * - ``lenham_dbp``
      - mbist
-     - ``u_mbist_ctrl.cycles_q[10]$_SDFFE_PP0P_/CLK``
+     - ``u_req_path.bank_sig_q[30]$_DFFE_PP_/CLK``
 
 .. generated: references end
 
@@ -466,13 +466,13 @@ instead; the reference pins serve a flat run on the netlists.
    * - ``dbp_bank``
      - east
      - M4
-     - (82.362, 63.180)
-     - 82.404 x 126.360
+     - (82.254, 63.180)
+     - 82.296 x 126.360
    * - ``lenham_dbp``
      - south
      - M5
-     - (88.140, 0.042)
-     - 183.384 x 255.960
+     - (96.300, 0.042)
+     - 183.168 x 255.960
 
 .. generated: clock-entry end
 
@@ -501,34 +501,34 @@ path of the level's Liberty model at a 20 ps clock slew.
      - Model clock tree path max (ps)
    * - ``dbp_bank``
      - SS
-     - 268.0
-     - 233.0
-     - 274.9
+     - 304.7
+     - 269.1
+     - 308.2
    * - ``dbp_bank``
      - TT
-     - 185.0
-     - 164.3
-     - 196.0
+     - 210.9
+     - 188.6
+     - 216.3
    * - ``dbp_bank``
      - FF
-     - 139.3
-     - 124.1
-     - 151.6
+     - 158.6
+     - 141.8
+     - 163.3
    * - ``lenham_dbp``
      - SS
-     - 403.4
-     - 340.2
-     - 391.6
+     - 459.5
+     - 416.0
+     - 472.7
    * - ``lenham_dbp``
      - TT
-     - 278.9
-     - 243.3
-     - 282.5
+     - 328.4
+     - 299.4
+     - 340.4
    * - ``lenham_dbp``
      - FF
-     - 209.4
-     - 184.2
-     - 222.6
+     - 254.1
+     - 231.6
+     - 264.8
 
 .. generated: insertion end
 
@@ -562,14 +562,14 @@ sign-off measured, are given in the following table.
      - Register clock skew, sign-off (ps)
    * - ``dbp_bank``
      - 9
-     - 3350
+     - 3334
      - yes
-     - 21.0
+     - 21.8
    * - ``lenham_dbp``
      - 19
      - 1863
      - yes
-     - 19.4
+     - 15.3
 
 .. generated: gates end
 
@@ -652,7 +652,7 @@ The supply pins of both abstracts are given in the following table.
      - M6
      - 72
      - 0.288
-     - 82.40
+     - 82.30
    * - ``dbp_bank``
      - VSS
      - M1
@@ -676,7 +676,7 @@ The supply pins of both abstracts are given in the following table.
      - M6
      - 72
      - 0.288
-     - 82.40
+     - 82.30
    * - ``lenham_dbp``
      - VDD
      - M8
@@ -734,31 +734,31 @@ that the whole sign-off runs measured are given in the following table.
      - Check
    * - ``dbp_bank``
      - VDD
-     - 0.35
+     - 0.25
      - 1
-     - 2.48
-     - sram_clock_buffer2231 (19.17, 126.09)
+     - 1.76
+     - sram_clock_buffer2290 (45.36, 95.31)
      - pass
    * - ``dbp_bank``
      - VSS
-     - 0.34
+     - 0.24
      - 1
-     - 2.36
-     - sram_clock_buffer2231 (19.17, 125.82)
+     - 1.69
+     - sram_clock_buffer2290 (45.36, 95.58)
      - pass
    * - ``lenham_dbp``
      - VDD
      - 1.09
      - 2
-     - 7.63
-     - _06913_ (90.477, 49.14)
+     - 7.6
+     - u_bank3 (106.366, 192.755)
      - pass
    * - ``lenham_dbp``
      - VSS
-     - 1.70
+     - 1.74
      - 2
-     - 11.9
-     - u_bank0 (76.534, 62.757)
+     - 12.2
+     - hold2920 (83.673, 19.71)
      - pass
 
 .. generated: ir end
@@ -823,7 +823,7 @@ in the following table.
      - R0
      - east
    * - south-east
-     - (100.980, 0.000)
+     - (100.872, 0.000)
      - MY
      - west
    * - north-west
@@ -831,7 +831,7 @@ in the following table.
      - R0
      - east
    * - north-east
-     - (100.980, 129.600)
+     - (100.872, 129.600)
      - MY
      - west
 
@@ -874,28 +874,28 @@ level in func, from the whole sign-off runs, is given in the following table.
      - Hold slack, func (ps)
    * - ``dbp_bank``
      - SS
-     - 36.0
-     - 28.9
+     - 38.0
+     - 33.1
    * - ``dbp_bank``
      - TT
-     - 208.1
-     - 16.8
+     - 191.6
+     - 20.5
    * - ``dbp_bank``
      - FF
-     - 257.4
-     - 8.3
+     - 245.7
+     - 10.9
    * - ``lenham_dbp``
      - SS
-     - 30.4
-     - 36.6
+     - 29.8
+     - 32.6
    * - ``lenham_dbp``
      - TT
-     - 139.1
-     - 23.5
+     - 142.0
+     - 21.2
    * - ``lenham_dbp``
      - FF
-     - 195.1
-     - 11.8
+     - 193.3
+     - 10.6
 
 .. generated: slack end
 

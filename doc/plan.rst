@@ -889,8 +889,9 @@ so any growth of the bank's own spread shows at the top as it stands.
 
 Sections 13.1 and 13.2 give the arrangement and the estimates made before
 layout; the outline of sections 13.2 and 13.3 is that of the RTL freeze. The
-release run (``make signoff`` on commit ``1558a35``, ``runs/signoff_6.rst``) has a bank of 82.404 x 126.36 um at 51.80% partition utilization and a
-die of 183.384 x 255.96 um.
+release run of release 1.1 (``make signoff`` on commit ``dfea657``,
+``runs/signoff_7.rst``) has a bank of 82.296 x 126.36 um at 51.82% partition
+utilization and a die of 183.168 x 255.96 um.
 
 13.1 Arrangement
 ----------------
@@ -1045,7 +1046,7 @@ the bank's abstract (``flow/top/1_floorplan.tcl``). Two bank columns stand
 beside the spine, flush with the die's edges, and the north pair stands on
 the first 43.2 um step above the south pair: rows (0.27 um), the bank's pin
 tracks on M4 and M6 (0.048 and 0.064 um) and its M6 supply straps (5.4 um),
-which the spine's straps continue, all repeat on that step. At the 82.404 x
+which the spine's straps continue, all repeat on that step. At the 82.296 x
 126.36 um bank of section 13.2 the die is derived in the following table.
 
 .. list-table::
@@ -1062,8 +1063,8 @@ which the spine's straps continue, all repeat on that step. At the 82.404 x
        that the spine's cells need at 50%; a 1.08 um strip for pin access
        along each bank edge; rounded up to 8 sites (0.432 um)
    * - Width
-     - 183.384
-     - 82.404 + 18.576 + 82.404
+     - 183.168
+     - 82.296 + 18.576 + 82.296
    * - Stack gap
      - 3.24
      - north pair at 129.6 um, three steps of 43.2 um, above a bank of
@@ -1072,14 +1073,14 @@ which the spine's straps continue, all repeat on that step. At the 82.404 x
      - 255.96
      - 126.36 + 3.24 + 126.36
    * - Area
-     - 46,939 um2
+     - 46,884 um2
      - goal at most 47,180 um2
 
 The stack gap is the only plain channel, within the 10 um that the
 Lenham-DBP implementation specification allows (Targets). The spine holds
 the top's cells and is no plain channel. The bank origins are (0.0, 0.0) for
-``u_bank0``, (0.0, 129.6) for ``u_bank2``, (100.98, 0.0) for ``u_bank1`` and
-(100.98, 129.6) for ``u_bank3``, the east pair mirrored. The south edge
+``u_bank0``, (0.0, 129.6) for ``u_bank2``, (100.872, 0.0) for ``u_bank1`` and
+(100.872, 129.6) for ``u_bank3``, the east pair mirrored. The south edge
 carries the 145 home-node pins, ``mesh_clk`` and ``mesh_rst_n``, and the north
 edge carries 171 pins, all on M5 under the spine.
 
@@ -1087,12 +1088,12 @@ The supply bumps of section 14.1 at a 50 um pitch fall on this die as 20 VDD
 bumps (x = 25 to 175 um, y = 25 to 225 um) and 15 VSS bumps (x = 50 to
 150 um, y = 50 to 250 um), each on an M9 strap of its own net.
 
-The figures come from the trial run ``make top-gds top-gate-slack top-skew
-top-flat-layout TOP_BUILD=build/flow_dev/top`` with ``TOP_BANK_LEF``,
-``TOP_BANK_LIB``, ``TOP_BANK_GDS`` and ``TOP_BANK_ODB`` set to a copy of the
-outline run's views and routed database (section 13.2), RTL of commit
-``81c3bb1``, flow of commit ``78c165d``. Its layout holds 10,598 standard
-cells, taps and fill aside.
+The figures come from the release run of release 1.1 (``make signoff`` on
+commit ``dfea657``, ``runs/signoff_7.rst``), whose top places 10,688
+standard cells, taps and fill aside. The derivation was first made on the
+trial run of the RTL of commit ``81c3bb1`` at the 82.404 um bank of release
+1.0 (die 183.384 um wide); only the bank width and what follows from it
+have changed.
 
 13.4 Layers
 -----------
@@ -1118,7 +1119,7 @@ The top's supply sources are the tile's bumps, not the whole strap set. They
 sit on the M9 straps at a 50 um pitch in both axes. Taking the die's
 lower-left corner as origin, the VDD bumps are at (25 + 50i, 25 + 50j) um and
 the VSS bumps at (50 + 50i, 50 + 50j) um, each rail's bumps offset by 25 um in
-both axes from the other's. On the 183.384 x 255.96 um die this gives 20 VDD
+both axes from the other's. On the 183.168 x 255.96 um die this gives 20 VDD
 and 15 VSS bumps, each on a strap of its own rail.
 
 14.2 Macro power
@@ -1318,7 +1319,7 @@ measured, and the result.
    * - Partition utilization
      - 52%
      - Project's script on the bank's routed layout
-     - met: 51.80% routed (82.404 x 126.36 um)
+     - met: 51.82% routed (82.296 x 126.36 um)
    * - Plain channels between partitions
      - 10 um at most
      - Project's script on the top's floorplan

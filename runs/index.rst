@@ -152,6 +152,42 @@ give the whole sign-off run's figures. Area is the die.
      - 0
      - 46,939
      - ``make signoff`` on ``1558a35``; ``signoff_6.rst``; SIGNOFF PASS, recorded
+   * - ``dbp_bank`` release 1.1, attempt 1
+     - GDS, sign-off
+     - +32.0
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 10,413
+     - ``make signoff`` on ``704252f``; ``signoff_7.rst`` section 2; FAIL electrical (8 pins, 361 ps slew on the scan enable)
+   * - ``lenham_dbp`` release 1.1, attempt 2
+     - GDS, sign-off
+     - +40.2
+     - 0
+     - +16.1
+     - 0
+     - 0
+     - 46,884
+     - ``make signoff`` on ``83a8cdf``; ``signoff_7.rst`` section 3; bank SIGNOFF PASS, top FAIL electrical (32 bank scan enable pins)
+   * - ``dbp_bank`` release 1.1
+     - GDS, sign-off
+     - +38.0
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 10,399
+     - ``make signoff`` on ``dfea657``; ``signoff_7.rst``; SIGNOFF PASS, recorded
+   * - ``lenham_dbp`` release 1.1
+     - GDS, sign-off
+     - +29.8
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 46,884
+     - ``make signoff`` on ``dfea657``; ``signoff_7.rst``; SIGNOFF PASS, recorded
 
 2 Records
 =========

@@ -8,42 +8,44 @@ The plan and specification are in `doc/plan.rst`, the ports and registers in `do
 
 ## Status
 
-Release 1.0. One `make signoff` from a clean checkout of commit `1558a35` built both levels to GDS through the post-route ECO stage and gave **SIGNOFF PASS** at `dbp_bank` (28 checks) and at `lenham_dbp` (29 checks), both recorded with `--record` (`runs/signoff_6.rst`, `runs/signoff.csv`). Flat timing across the levels is met, and every target that the project measures itself passes on the same layouts (`runs/measure_3.rst`). `signoff/pending` is empty.
+Release 1.1. One `make signoff` from a clean checkout of commit `dfea657` built both levels to GDS through the post-route ECO stage and gave **SIGNOFF PASS** at `dbp_bank` (28 checks) and at `lenham_dbp` (29 checks), both recorded with `--record` (`runs/signoff_7.rst`, `runs/signoff.csv`). Flat timing across the levels is met, and every target that the project measures itself passes on the same layouts (`runs/measure_4.rst`). `signoff/pending` is empty. Release 1.1 removes the write buffer's age hold-off, which served no function (DR-24), and holds the scan enable net so that no buffer on it escapes the slew limit; two clean runs before the release run failed on that net and are recorded with their causes in `runs/signoff_7.rst`.
 
 Open weaknesses, none of them a missed target:
 
-- Mutants: both levels are above their bars. The bank's survivors are bit 30 of an event counter's increment (reached only by the own bench build's preset) and three on the write buffer's age hold-off, which serves no function and stays in this release (DR-24). The top's are bank 1's reset register stuck at 1 in one stage valid, a sampler wait count that still reaches its bound, bank 0's request data loaded every cycle, and a signature write left out of an engine's idle; none shows at the ports.
-- The own bench build's gate assertions and the `counter_carry` run read registers inside the design, so the sign-off bench and its mutant check do not see them.
+- Mutants: both levels are above their bars. The bank's survivors are bit 30 of an event counter's increment (reached only by the own bench build's preset) and the write buffer's in-operation flag cleared before the write lands (mutant 29); built by hand into the own bench, mutant 29 fails the bypass probe in `idle_bursts`, but no sign-off bench run sees it at the ports. The top's are the same in-operation flag, bank 1's reset register stuck at 1 in one stage valid, a sampler wait count that still reaches its bound, bank 0's request data loaded every cycle, and a signature write left out of an engine's idle; none shows at the ports.
+- The own bench build's gate and bypass assertions and the `counter_carry` run read registers inside the design, so the sign-off bench and its mutant check do not see them; they run in the CI target.
 - Not tested by a bench run: a read of `GEN_SIZE` and `DBG_SEL` after a reset that follows a write of them (DR-14); the directed sampler test of DR-20.
-- The top's setup slack at SS is +30.4 ps and the bank's hold slack at FF +8.3 ps, the smallest margins of the release run.
+- The bank's routed utilization moves with the outline by more than its margin to the 52% ceiling (18.9 um2 of routed area; plan section 13.2), so any outline or cell change needs it read again.
+- The flow reports slew on the static test nets at every stage but does not stop on it; the sign-off command is the check.
+- The top's hold slack at FF is +10.6 ps and its setup slack at SS +29.8 ps, the smallest margins of the release run.
 - The SRAM timing views are typical only; every figure on an SRAM path is an estimate with a 10% derate.
 
 ## Targets and results
 
-The table gives each target of the specification against the release run (commit `1558a35`, `make signoff`; sign-off figures from `build/signoff/*_full/report.json`, own figures from `build/measure/summary.txt`).
+The table gives each target of the specification against the release run (commit `dfea657`, `make signoff`; sign-off figures from `build/signoff/*_full/report.json`, own figures from `build/measure/summary.txt`).
 
 | target (specification) | limit | measured | by |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | setup slack >= 0 | bank +36.0 ps, top +30.4 ps | sign-off slack |
-| Hold at FF, 8 ps uncertainty | hold slack >= 0 | bank +8.3 ps, top +11.8 ps | sign-off slack |
-| Flat timing across both levels, extracted parasitics | >= 0 | setup +36.0 ps at SS, hold +11.1 ps at FF, port paths +35.0 ps hold at SS | `make top-flat` |
+| Clock, SS 0.63 V 100 C, 5% OCV, 27 ps setup uncertainty | setup slack >= 0 | bank +38.0 ps, top +29.8 ps | sign-off slack |
+| Hold at FF, 8 ps uncertainty | hold slack >= 0 | bank +10.9 ps, top +10.6 ps | sign-off slack |
+| Flat timing across both levels, extracted parasitics | >= 0 | setup +37.9 ps at SS, hold +10.6 ps at FF, port paths +22.6 ps hold at SS | `make top-flat` |
 | Request and notice input delay | 410 ps | constrained; sdc check passes | sign-off sdc |
 | Prediction output delay | 360 ps | constrained; sdc check passes | sign-off sdc |
 | AHB-Lite input and output delay | 500 ps | constrained; sdc check passes; no register clocked apart | sign-off sdc |
 | Prediction latency | <= 10 cycles | 7 cycles in every bench run, RTL and netlists | bench, gatesim |
 | Throughput, spread traffic at one home | 1000 requests and 1000 notices per 1000 cycles | 1000 and 1000 | bench `workload` |
-| Functional SRAM path group setup slack | >= 25 ps | +136.6 ps at SS | flow's final report |
+| Functional SRAM path group setup slack | >= 25 ps | +168.8 ps at SS | flow's final report |
 | Memory BIST of 20 macros at speed | <= 20,000 cycles | 5,912 cycles; a planted fault sets exactly its macro's bit | bench `mbist_boot`, `mbist_stuck` |
-| Scan chains | <= 500 flops each | bank 8 of at most 419, top 8 of at most 233; all 40 flushed with 0 faults | `make measure-chains-* measure-flush-*` |
-| Idle standard-cell power | <= 15% of full load | 3.87% for the whole block (1.288 mW of 33.289 mW at TT, workload activity); top alone 24.5%, each bank 0.75% | `make measure-power` |
-| Partition utilization | 52% | 51.80% routed | `make measure-utilization` |
-| Outline (RTL-freeze goal) | bank <= 10,470 um2, die <= 47,180 um2 | bank 82.404 x 126.36 um (10,413 um2), die 183.384 x 255.96 um (46,939 um2) | sign-off goals |
+| Scan chains | <= 500 flops each | bank 8 of at most 417, top 8 of at most 417; all 40 flushed with 0 faults | `make measure-chains-* measure-flush-*` |
+| Idle standard-cell power | <= 15% of full load | 4.00% for the whole block (1.324 mW of 33.145 mW at TT, workload activity); top alone 25.2%, each bank 0.69% | `make measure-power` |
+| Partition utilization | 52% | 51.82% routed | `make measure-utilization` |
+| Outline (RTL-freeze goal) | bank <= 10,470 um2, die <= 47,180 um2 | bank 82.296 x 126.36 um (10,399 um2), die 183.168 x 255.96 um (46,884 um2) | sign-off goals |
 | Plain channels between partitions | <= 10 um | 3.24 um | `make measure-channels` |
-| Clock skew across top registers, bank registers and SRAM clock pins | <= 45 ps (plan) | 27.2 ps at SS, 28.4 ps at FF | `make measure-skew-ss measure-skew-ff` |
-| SLVT share | <= 35% of cells | bank 2.58%, top 5.89% | `make measure-slvt-*` |
-| Static IR drop per rail | 3% (1% bank, 2% top) | bank 0.35%, top 1.70% | sign-off ir |
-| Size (plan) | 22,000 per bank, 14,000 top | bank 15,476 synthesised, 18,048 placed; top 6,453 and 10,407 | sign-off size and placement |
-| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | bank 100% lines and branches, 28 of 30, 18 of 20; top 99.66% and 98.94%, 29 of 30, 17 of 20 | sign-off |
+| Clock skew across top registers, bank registers and SRAM clock pins | <= 45 ps (plan) | 35.4 ps at SS, 24.4 ps at FF | `make measure-skew-ss measure-skew-ff` |
+| SLVT share | <= 35% of cells | bank 1.25%, top 5.12% | `make measure-slvt-*` |
+| Static IR drop per rail | 3% (1% bank, 2% top) | bank 0.25%, top 1.74% | sign-off ir |
+| Size (plan) | 22,000 per bank, 14,000 top | bank 15,552 synthesised, 17,962 placed; top 6,463 and 10,688 | sign-off size and placement |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | bank 100% lines and branches, 28 of 30, 20 of 20; top 99.66% and 98.94%, 28 of 30, 17 of 20 | sign-off |
 | No unknown control output after reset | none | none in 600 cycles | `make reset-x` |
 | Flat sign-off of the assembled block | SIGNOFF PASS, every target met | SIGNOFF PASS at both levels, every target met | sign-off, own scripts |
 
@@ -53,7 +55,7 @@ The test command, run by CI, is:
 
     make ci
 
-It runs the reference model's self-test, the four-state reset check, the sign-off command's design, bench, coverage and mutant checks at both levels, the bank's flow through global placement with its equivalence proof and floorplan check, and the early sign-off of both levels.
+It runs the reference model's self-test, the four-state reset check, the own bench build with its gate and bypass probes and both probes' self-tests, the sign-off command's design, bench, coverage and mutant checks at both levels, the bank's flow through global placement with its equivalence proof and floorplan check, and the early sign-off of both levels.
 
     make signoff     # both levels from a clean checkout to GDS, whole sign-off with --record, flat timing, reset check, own measurements
     make handoff     # GDS, LEF, Liberty per corner, netlists, SPEF per corner, resolved SDC per mode and a manifest, in build/handoff
