@@ -67,7 +67,7 @@ The project needs the installed sign-off command `signoff`, which judges every l
 | folder | contents |
 |---|---|
 | `rtl/` | RTL: `common/` (clock gate, synchroniser), `bank/` (partition), `top/` (spine) |
-| `tb/` | top-level bench, reference model and its self-test, gate probe, SRAM models, reset harness |
+| `tb/` | top-level bench, reference model and its self-test, gate and bypass probes, SRAM models, reset harness |
 | `constraints/` | one SDC per level, mode from `SIGNOFF_MODE` |
 | `flow/` | layout stages, one Tcl file a stage, ECO stage after detailed route |
 | `tools/` | synthesis script and make includes that name the tools |
