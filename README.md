@@ -8,7 +8,7 @@ The plan and specification are in `doc/plan.rst`, the ports and registers in `do
 
 ## Status
 
-Release 1.1. One `make signoff` from a clean checkout of commit `dfea657` built both levels to GDS through the post-route ECO stage and gave **SIGNOFF PASS** at `dbp_bank` (28 checks) and at `lenham_dbp` (29 checks), both recorded with `--record` (`runs/signoff_7.rst`, `runs/signoff.csv`). Flat timing across the levels is met, and every target that the project measures itself passes on the same layouts (`runs/measure_4.rst`). `signoff/pending` is empty. Release 1.1 removes the write buffer's age hold-off, which served no function (DR-24), and holds the scan enable net so that no buffer on it escapes the slew limit; two clean runs before the release run failed on that net and are recorded with their causes in `runs/signoff_7.rst`.
+Release 1.1. One `make signoff` from a clean checkout of commit `dfea657` built both levels to GDS through the post-route ECO stage and gave **SIGNOFF PASS** at `dbp_bank` (28 checks) and at `lenham_dbp` (29 checks), both recorded with `--record` (`runs/signoff_7.rst`, `runs/signoff.csv`). Flat timing across the levels is met, and every target that the project measures itself passes on the same layouts (`runs/measure_4.rst`). `signoff/pending` is empty. Release 1.1 removes the write buffer's age hold-off, which served no function (DR-24), and holds the scan enable net so that no buffer on it escapes the slew limit; two clean runs before the release run failed on that net and are recorded with their causes in `runs/signoff_7.rst`. `make ci` (`.ci/run`, empty HOME) passed in a clean clone of commit `dfea657` in 13 min 50 s; the commits after it change documents only.
 
 Open weaknesses, none of them a missed target:
 
