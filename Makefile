@@ -5,6 +5,10 @@
 SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
+# A failed recipe leaves no target behind: a stage that wrote its database
+# and then failed a check is run again.
+.DELETE_ON_ERROR:
+
 BUILD       ?= build
 SIGNOFF_OUT ?= $(BUILD)/signoff_runs
 SIGNOFF_JOBS ?= 8

@@ -31,6 +31,7 @@ endif
 
 .PHONY: macro-libs macro-lib-test bank-synth top-synth bank-ci bank-place \
         bank-abstract bank-picture bank-check bank-early bank-route bank-gds bank-gate-slack bank-gate-slack-test \
+        bank-electrical-selftest \
         bank-routed-picture bank-signoff FORCE
 
 FORCE:
@@ -226,6 +227,15 @@ bank-gate-slack-test: $(BANK_BUILD)/7_eco_gate_slack.txt
 	@grep "^gate_slack: FAIL" $(GATE_TEST)/no_gate.log
 	@grep -q "^gate_slack: FAIL listed gate .* is not in" $(GATE_TEST)/no_gate.log
 	@echo "bank-gate-slack-test: the report refused the netlist without $(BANK_GATES)"
+
+# The stages' electrical check must stop on a bank whose scan enable leaves
+# are bypassed (flow/bank/electrical_selftest.tcl).
+bank-electrical-selftest: $(BANK_BUILD)/5_cts.odb
+	@$(BANK_ENV) $(LAYPNR) -exit flow/bank/electrical_selftest.tcl > $(BANK_BUILD)/electrical_selftest.log 2>&1 \
+	    || { tail -5 $(BANK_BUILD)/electrical_selftest.log; echo "bank-electrical-selftest: FAIL"; exit 1; }
+	@grep "^selftest:" $(BANK_BUILD)/electrical_selftest.log
+	@grep -q "^selftest: the stage check stopped: electrical: [0-9]* violators" $(BANK_BUILD)/electrical_selftest.log
+	@echo "bank-electrical-selftest: the stage check stopped on the bad input"
 
 $(BANK_BUILD)/8_final.sum: $(BANK_BUILD)/7_eco.odb $(BANK_BUILD)/7_eco_gate_slack.txt FORCE
 	$(call stamp_recipe,$(BANK_BUILD)/7_eco.odb flow/bank/8_finish.tcl $(BANK_ROUTE_COMMON))

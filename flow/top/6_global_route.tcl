@@ -35,6 +35,10 @@ global_route -start_incremental
 repair_design -slew_margin $route(slew_margin) -cap_margin $route(cap_margin)
 repair_timing -setup -setup_margin $route(setup_margin_ps)
 repair_timing -hold  -hold_margin  $route(hold_margin_ps)
+# The scan enable's port net, with its nine loads, reads above its slew
+# limit on global-route wires, though not once extracted. It gets its own
+# buffer last, so as to leave the rest as it was.
+buffer_test_port tst_scan_en BUFx12f_ASAP7_75t_R
 detailed_placement
 global_route -end_incremental \
              -congestion_report_file $::env(TOP_BUILD)/reports/6_global_route_congestion_after_repair.rpt
