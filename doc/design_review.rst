@@ -318,13 +318,12 @@ The findings are listed in the following table.
        from the cycle after its write lands, and the engine's ``aging``
        busy term of the root gate goes with it. Plan section 5 gives the
        margin that reads in flight keep without it.
-     - Plan section 5 states what the hold-off changed; a lockstep run of
-       the bank with and without it (400,000 cycles, a harness outside the
-       repository) differed only in ``ntc_credit`` timing and
-       ``bist_idle``. The own bench build's bypass probe checks every read
-       return, lookup and decrement base against a shadow of the counter
-       rows (test note, section 7.4), and its self-test drops an entry one
-       cycle early, as its write lands.
+     - Plan section 5 states what the hold-off changed. The own bench
+       build's bypass probe checks every read return, lookup and decrement
+       base against a shadow of the counter rows (test note, section 7.4),
+       in every run of ``make bench``. Its self-test, ``make
+       bench-bypass-selftest``, drops an entry one cycle early, as its
+       write lands, and must end in BENCH FAIL. Both run in CI.
      - pass: 65,479 row uses and no stale row in the 13 own runs of commit
        ``704252f``, 210 of them corrected by an entry already written back;
        the self-test's engine gives 29 stale rows and BENCH FAIL

@@ -189,9 +189,9 @@ Both levels were read from these runs:
    * - Measurement inputs changed against it
      - none
    * - ``dbp_bank`` run
-     - ``/work/main/build/measure_dev/runs_0601/dbp_bank_full``, sign-off PASS
+     - ``build/measure_dev/runs_0601/dbp_bank_full``, sign-off PASS
    * - ``lenham_dbp`` run
-     - ``/work/main/build/measure_dev/runs_0601/lenham_dbp_full``, sign-off FAIL
+     - ``build/measure_dev/runs_0601/lenham_dbp_full``, sign-off FAIL
    * - Command
      - ``make measure MEASURE_BANK_RUN=build/measure_dev/runs_0601/dbp_bank_full MEASURE_TOP_RUN=build/measure_dev/runs_0601/lenham_dbp_full MEASURE_OUT=build/measure_dev/out_0601 MEASURE_THREADS=4``
    * - Run time
@@ -271,7 +271,7 @@ Each make target gave the following line:
      - PASS
      - ``measure-skew-ff``
 
-Standard-cell power at TT by level, from ``measure-power``, beside the same figure on the earlier runs (``/work/main/build/measure_dev/runs/dbp_bank_full`` and ``/work/main/build/measure_dev/runs/lenham_dbp_full``, commit ``1d187b9``):
+Standard-cell power at TT by level, from ``measure-power``, beside the same figure on the earlier runs (``build/measure_dev/runs/dbp_bank_full`` and ``build/measure_dev/runs/lenham_dbp_full``, commit ``1d187b9``):
 
 .. list-table::
    :header-rows: 1

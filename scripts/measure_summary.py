@@ -37,7 +37,8 @@ def run_line(run, level):
         verdict = report.get("verdict")
     except (OSError, ValueError):
         verdict = "no report.json"
-    return f"{level:<10} {os.path.abspath(run)} (sign-off {verdict})"
+    # Relative to the checkout, so that a record names no machine's folders
+    return f"{level:<10} {os.path.relpath(run)} (sign-off {verdict})"
 
 
 def start(path):
