@@ -1683,6 +1683,177 @@ module lenham_dbp_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Write-buffer entry held until its write lands (in-operation flag)
+  // --------------------------------------------------------------------------
+  // The counter engine frees a clean entry only once its write has landed
+  // (plan, section 5). A request read takes the counter macro in every cycle
+  // that has one, so under a request every cycle a picked write-back waits
+  // with its entry marked in operation. Each episode puts row R, with an
+  // increment of counter {R, 5} merged in, in slot s, lets the port go only
+  // for the s-1 write-backs before it (one bank-0 gap each, a request to
+  // bank 1), then picks slot s and holds its write with requests to bank 0.
+  // s+1 sampler hits to new rows then take slots 0..s-1 and the next free
+  // one (slot s+1; at s = 7 none, and the decrement is dropped). An engine
+  // that frees slot s before the write lands hands it to the last hit, and a
+  // lookup of counter {R, 5} then reads the macro's old row.
+  //
+  // Cycles at the bank, from the port cycle P of a request (its read on the
+  // macro; edges as in plan, section 3): the macro samples at edge P+1, rd_q
+  // at P+2, the lookup compares against the buffer in cycle P+2 and the
+  // decrement allocates in cycle P+3. The episode closes with one gap cycle W:
+  // the held write fires in W and lands at edge W+1. A lookup with P <= W-1
+  // reads the row of before the write, so only the entry still holding row R
+  // in cycle P+2 <= W+1 corrects it; with P >= W+1 the macro has the row.
+  // The lookups sweep P from W-4 to W+4: the model's value (9, dead) is
+  // expected at every offset, the stale one (8, live) would show at W-4..W-1.
+  //
+  // The increment needs the port too: its evict waits in the increment queue
+  // until the starvation guard lowers req_ready for two cycles. In the first
+  // the write-back of slot 0 fires and the increment reserves the lowest free
+  // slot, s (0 in operation, 1..s-1 dirty); in the second its read fires.
+  //
+  // Counters start at 8 and the increment makes 9: with DEAD_THR 9 and
+  // LIVE_THR 8 one step decides dead against live. The increment is older
+  // than the model's visibility bound at every lookup, so each is exact.
+  localparam int          INOP_WB_DEPTH = 8;              // counter engine write buffer
+  localparam int          INOP_AHEAD    = 3;              // requests queued ahead of the port
+  localparam int          INOP_SPACE    = 3;              // bank-0 requests after each gap
+  localparam int          INOP_SWEEP    = 4;              // lookups each side of the closing gap
+  localparam int          INOP_GUARD_LIMIT = 200;
+  localparam logic [31:0] INOP_CTRL     = 32'h0000_0891;  // dead at 9 and over, live at 8 and under
+  localparam logic [11:0] INOP_FILLER   = 12'hFF1;        // counter of the bank-0 misses
+
+  logic [39:0] inop_hit_line;
+  logic [39:0] inop_miss_line;
+  logic [39:0] inop_gap_line;
+  longint      inop_lookups;
+  longint      inop_errors_before;
+  bit          inop_guard_seen;
+
+  // Rows 0x10 + 16*s on: X (s rows), R, Y (s+1 rows); none is in the buffer
+  function automatic logic [7:0] inop_row(int s, int j);
+    return 8'(16 + 16 * s + j);
+  endfunction
+
+  // One request in the stream, queued once fewer than INOP_AHEAD wait
+  task automatic inop_put(logic [39:0] addr, logic [11:0] sig, bit want_exact);
+    while (req_queue.size() >= INOP_AHEAD) begin
+      @(negedge mesh_clk);
+      if (req_ready === 1'b0) begin
+        inop_guard_seen = 1'b1;
+      end
+    end
+    queue_request(addr, pc_for(addr, sig, 4'($urandom())), 0, want_exact);
+  endtask
+
+  task automatic inop_miss(int n);
+    repeat (n) inop_put(inop_miss_line, INOP_FILLER, 1'b0);
+  endtask
+
+  // A cycle without a bank-0 request: a miss in bank 1
+  task automatic inop_gap();
+    inop_put(inop_gap_line, INOP_FILLER, 1'b0);
+  endtask
+
+  task automatic inop_episode(int s);
+    logic [7:0]  r;
+    logic [11:0] ctr;
+    logic [10:0] entry;
+    longint      evict_t;
+    longint      guard_at;
+    int          waited;
+
+    r     = inop_row(s, s);
+    ctr   = {r, 4'h5};
+    entry = 11'(1700 + s);
+    queue_fill(0, entry, line_at(0, 32'h0006_1000 + 32'(s)), ctr, 0);
+    settle();
+    checkpoint_all();
+    inop_errors_before = errors;
+
+    // X hits take slots 0..s-1; slot 0's write-back is picked and held
+    inop_miss(4);
+    for (int j = 0; j < s; j++) begin
+      inop_put(inop_hit_line, {inop_row(s, j), 4'h3}, 1'b0);
+    end
+    inop_miss(2);
+
+    // The evict's increment waits for the guard, then reserves slot s
+    queue_evict(0, entry, 0);
+    inop_guard_seen = 1'b0;
+    waited          = 0;
+    while (!inop_guard_seen && waited < INOP_GUARD_LIMIT) begin
+      inop_miss(1);
+      waited++;
+    end
+    if (!inop_guard_seen) begin
+      fail($sformatf("inop slot %0d: no starvation guard within %0d requests of the evict", s, INOP_GUARD_LIMIT));
+    end
+    guard_at = cycle;
+    if (ntc_queue.size() != 0) begin
+      fail($sformatf("inop slot %0d: evict not sent by the guard", s));
+    end
+    evict_t = model.notices[model.notices.size() - 1].t;
+    inop_miss(8);
+
+    // Write-backs of slots 1..s-1, one gap each; the last gap picks slot s
+    for (int k = 1; k < s; k++) begin
+      inop_gap();
+      inop_miss(INOP_SPACE);
+    end
+    inop_miss(4);
+
+    // Y hits: slots 0..s-1, then a new row that must not take slot s
+    for (int j = 0; j <= s; j++) begin
+      inop_put(inop_hit_line, {inop_row(s, s + 1 + j), 4'h3}, 1'b0);
+    end
+
+    // Requests hold the write until the increment is visible in the model
+    while (cycle < evict_t + VISIBLE_CYCLES + 16) begin
+      inop_miss(1);
+    end
+
+    // Lookups of the counter each side of the closing gap W
+    inop_guard_seen = 1'b0;
+    for (int k = -INOP_SWEEP; k <= INOP_SWEEP; k++) begin
+      if (k == 0) begin
+        inop_gap();
+      end else begin
+        inop_put(inop_miss_line, ctr, 1'b1);
+        inop_lookups++;
+      end
+    end
+    wait_drained();
+    if (inop_guard_seen) begin
+      fail($sformatf("inop slot %0d: req_ready fell during the lookups, offsets not as planned", s));
+    end
+    settle();
+    checkpoint_all();
+    check_counter_row(0, int'(r));
+    $display("INFO inop slot %0d: rows 0x%02h..0x%02h, counter 0x%03h looked up at W-%0d..W+%0d (guard at cycle %0d, evict at %0d), %0s",
+             s, inop_row(s, 0), inop_row(s, 2 * s + 1), ctr, INOP_SWEEP, INOP_SWEEP, guard_at, evict_t,
+             (errors == inop_errors_before) ? "as the model" : "MISMATCH");
+  endtask
+
+  task automatic test_inop_window();
+    watchdog_cycles = cycle + 40000;
+    inop_lookups    = 0;
+    start_run(8);
+    write_ctrl(INOP_CTRL);
+    inop_hit_line = quiet_line(0);
+    queue_fill(0, 11'd1690, inop_hit_line, 12'hFF0, 0);
+    settle();
+    inop_miss_line = quiet_line(0);   // chosen once the fill is in the model
+    inop_gap_line  = quiet_line(1);
+    for (int s = 1; s < INOP_WB_DEPTH; s++) begin
+      inop_episode(s);
+    end
+    final_checks(16);
+    $display("CHECKED write-buffer slots held until their writes land: slots 1..%0d, %0d exact lookups at W-%0d..W+%0d",
+             INOP_WB_DEPTH - 1, inop_lookups, INOP_SWEEP, INOP_SWEEP);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Register file, AHB-Lite responses, notice errors
   // --------------------------------------------------------------------------
   // Write, then a read whose address phase is the write's data phase
@@ -2974,6 +3145,7 @@ module lenham_dbp_tb;
       "workload":      test_workload();
       "one_bank":      test_one_bank();
       "same_row":      test_same_row();
+      "inop_window":   test_inop_window();
       "protocol":      test_protocol();
       "gen_swap":      test_gen_swap();
       "mbist_traffic": test_mbist_traffic();
@@ -2985,6 +3157,10 @@ module lenham_dbp_tb;
       "counter_carry": test_counter_carry();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
+    // A second test in one run: the sign-off bench takes at most twelve runs
+    if ($test$plusargs("inop_window") && test_name != "inop_window") begin
+      test_inop_window();
+    end
     finish_bench();
   end
 
