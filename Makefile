@@ -45,7 +45,7 @@ mutants:
 ci: ci-function ci-flow
 
 # The own bench runs with their probes, and each probe's bad input
-ci-function: model-test macro-lib-test reset-x reset-x-selftest bench bench-gate-selftest bench-bypass-selftest \
+ci-function: model-test macro-lib-test reset-x reset-x-selftest bench bench-gate-selftest bench-bypass-selftest bench-inop-selftest \
              rtl-signoff mutants
 
 # Bank through global placement, its equivalence to the RTL, the floorplan

@@ -49,7 +49,7 @@
     "plusargs": [
       "+test=workload",
       "+test=one_bank",
-      "+test=same_row",
+      "+test=same_row +inop_window",
       "+test=protocol",
       "+test=gen_swap",
       "+test=mbist_traffic",

@@ -29,12 +29,13 @@ VERILATOR_FLAGS = --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wn
 
 # ----------------------------------------------------------------------------
 # Runs: the sign-off configuration's list (designs/*.json), then the runs
-# that need the probe
+# that need the probe. The sign-off bench takes at most twelve runs, so
+# +inop_window adds the inop_window test to the same_row run.
 # ----------------------------------------------------------------------------
 BENCH_RUNS = \
   "+test=workload" \
   "+test=one_bank" \
-  "+test=same_row" \
+  "+test=same_row +inop_window" \
   "+test=protocol" \
   "+test=gen_swap" \
   "+test=mbist_traffic" \
@@ -58,7 +59,16 @@ BYPASS_BREAK_DIR  = $(BENCH_DIR)/bypass_break
 BYPASS_BREAK_EDIT = s/wb_inop_d\[i\] = 1'b0;/wb_inop_d[i] = 1'b0; wb_valid_d[i] = wb_dirty_q[i];/
 BYPASS_BREAK_RUN  = +test=workload
 
-.PHONY: model-test bench bench-build bench-runs-check bench-gate-selftest bench-bypass-selftest
+# Bad input: sign-off mutant 29 of dbp_bank, built by hand. Line 357's
+# condition 'op_fire && op_kind_q == OP_WRITE' stuck at 1 in slot 4's copy:
+# slot 4's in-operation flag falls while its write-back still waits. Built
+# without the probes, as the sign-off bench is: the inop_window run must see
+# it at the ports (predictions against the model) and end in BENCH FAIL.
+INOP_BREAK_DIR  = $(BENCH_DIR)/inop_break
+INOP_BREAK_EDIT = 357s/if (op_fire \&\& op_kind_q == OP_WRITE \&\&/if ((i == 4 || (op_fire \&\& op_kind_q == OP_WRITE)) \&\&/
+INOP_BREAK_RUN  = +test=inop_window
+
+.PHONY: model-test bench bench-build bench-runs-check bench-gate-selftest bench-bypass-selftest bench-inop-selftest
 
 # ----------------------------------------------------------------------------
 # Model self-test
@@ -156,3 +166,22 @@ bench-bypass-selftest: $(CELL_MODELS)
 	grep -qx "BENCH FAIL" $$log || { echo "bench-bypass-selftest: FAIL the run did not end in BENCH FAIL"; exit 1; }; \
 	grep "(stale bypass)" $$log | head -n 2; \
 	echo "bench-bypass-selftest: the probe refused the dropped entry (BENCH FAIL)"
+
+# The inop_window run must fail, at the ports alone, on sign-off mutant 29
+bench-inop-selftest: $(CELL_MODELS)
+	@mkdir -p $(INOP_BREAK_DIR)/rtl $(INOP_BREAK_DIR)/obj
+	@sed "$(INOP_BREAK_EDIT)" rtl/bank/dbp_counter_engine.sv \
+	  > $(INOP_BREAK_DIR)/rtl/dbp_counter_engine.sv
+	@changed=$$(diff rtl/bank/dbp_counter_engine.sv $(INOP_BREAK_DIR)/rtl/dbp_counter_engine.sv | grep -c '^>' || true); \
+	test "$$changed" = 1 || { echo "bench-inop-selftest: FAIL the edit changed $$changed lines, not 1"; exit 1; }
+	$(VERILATOR) $(VERILATOR_FLAGS) --Mdir $(INOP_BREAK_DIR)/obj --top-module lenham_dbp_tb \
+	  $(CELL_MODELS) $(patsubst rtl/bank/dbp_counter_engine.sv,$(INOP_BREAK_DIR)/rtl/dbp_counter_engine.sv,$(RTL_FILES)) \
+	  $(BENCH_FILES) > $(INOP_BREAK_DIR)/obj/build.log 2>&1 || \
+	  { tail -n 30 $(INOP_BREAK_DIR)/obj/build.log; exit 1; }
+	@log=$(INOP_BREAK_DIR)/run.log; \
+	timeout 60 $(INOP_BREAK_DIR)/obj/Vlenham_dbp_tb +verilator+seed+1 $(INOP_BREAK_RUN) +period_ns=$(PERIOD_NS) > $$log 2>&1 || true; \
+	grep -q "^INFO inop slot 4: .*MISMATCH" $$log || { echo "bench-inop-selftest: FAIL slot 4's lookups matched the model"; exit 1; }; \
+	grep -q "code 1, counter 9..9 allows codes" $$log || { echo "bench-inop-selftest: FAIL no stale prediction against the model"; exit 1; }; \
+	grep -qx "BENCH FAIL" $$log || { echo "bench-inop-selftest: FAIL the run did not end in BENCH FAIL"; exit 1; }; \
+	grep "code 1, counter 9..9 allows codes" $$log | head -n 2; grep "^INFO inop slot 4" $$log; \
+	echo "bench-inop-selftest: the predictions showed the freed slot at the ports (BENCH FAIL)"
