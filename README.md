@@ -12,7 +12,7 @@ Release 1.1. One `make signoff` from a clean checkout of commit `dfea657` built 
 
 Open weaknesses, none of them a missed target:
 
-- Mutants: both levels are above their bars. The bank's survivors are bit 30 of an event counter's increment (reached only by the own bench build's preset) and the write buffer's in-operation flag cleared before the write lands (mutant 29); built by hand into the own bench, mutant 29 fails the bypass probe in `idle_bursts`, but no sign-off bench run sees it at the ports. The top's are the same in-operation flag, bank 1's reset register stuck at 1 in one stage valid, a sampler wait count that still reaches its bound, bank 0's request data loaded every cycle, and a signature write left out of an engine's idle; none shows at the ports.
+- Mutants: both levels are above their bars. The release run's bank survivors are bit 30 of an event counter's increment (reached only by the own bench build's preset) and the write buffer's in-operation flag cleared before the write lands (mutant 29). The top's are the same in-operation flag (mutant 3), bank 1's reset register stuck at 1 in one stage valid, a sampler wait count that still reaches its bound, bank 0's request data loaded every cycle, and a signature write left out of an engine's idle; none of these showed at the ports. Since commit `93fafc0` the `inop_window` test (in the `same_row` run; test note, section 7.5) shows the in-operation flag at the ports: the bank's mutant check catches 29 (29 of 30), and the release run's mutated top netlist fails the run with mutant 3; the top's mutant check has not been run again.
 - The own bench build's gate and bypass assertions and the `counter_carry` run read registers inside the design, so the sign-off bench and its mutant check do not see them; they run in the CI target.
 - Not tested by a bench run: a read of `GEN_SIZE` and `DBG_SEL` after a reset that follows a write of them (DR-14); the directed sampler test of DR-20.
 - The bank's routed utilization moves with the outline by more than its margin to the 52% ceiling (18.9 um2 of routed area; plan section 13.2), so any outline or cell change needs it read again.
