@@ -51,13 +51,13 @@
       "+test=one_bank",
       "+test=same_row",
       "+test=protocol",
-      "+test=gen_swap",
+      "+test=gen_swap +then=gen_sampler",
       "+test=mbist_traffic",
       "+test=mbist_boot",
       "+test=mbist_stuck +mbist_stuck=u_bank1.u_sig_ram0",
-      "+test=resets",
+      "+test=resets +then=reg_reset,pipe_reset",
       "+test=thresholds",
-      "+test=idle_bursts",
+      "+test=idle_bursts +then=drain_sig",
       "+test=mbist_stuck +mbist_stuck=u_bank.u_sig_ram0"
     ]
   },

@@ -29,20 +29,22 @@ VERILATOR_FLAGS = --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wn
 
 # ----------------------------------------------------------------------------
 # Runs: the sign-off configuration's list (designs/*.json), then the runs
-# that need the probe
+# that need the probe. The sign-off command takes twelve runs at most, so the
+# directed tests of DR-14, DR-20 and the mutant analysis run after a related
+# test in one run (+then=NAME,...; tb/lenham_dbp_tb.sv, run_then_tests).
 # ----------------------------------------------------------------------------
 BENCH_RUNS = \
   "+test=workload" \
   "+test=one_bank" \
   "+test=same_row" \
   "+test=protocol" \
-  "+test=gen_swap" \
+  "+test=gen_swap +then=gen_sampler" \
   "+test=mbist_traffic" \
   "+test=mbist_boot" \
   "+test=mbist_stuck +mbist_stuck=u_bank1.u_sig_ram0" \
-  "+test=resets" \
+  "+test=resets +then=reg_reset,pipe_reset" \
   "+test=thresholds" \
-  "+test=idle_bursts" \
+  "+test=idle_bursts +then=drain_sig" \
   "+test=mbist_stuck +mbist_stuck=u_bank.u_sig_ram0"
 
 PROBE_RUNS = \

@@ -2867,6 +2867,298 @@ module lenham_dbp_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // DR-14: registers written, then reset, then read back over AHB-Lite
+  // --------------------------------------------------------------------------
+  // CTRL, GEN_SIZE and DBG_SEL are written away from their reset values, a
+  // minimum-length reset follows, and all three must read their reset values.
+  // Predictions after the reset must follow the model, which restarts from
+  // the reset values: ENABLE 0 gives code 0 where the written CTRL (counter 8
+  // at DEAD_THR 8) gave code 2, and with GEN_SIZE at 1,024 eight fills stay in
+  // one generation where a GEN_SIZE of 4 kept through reset would swap twice
+  // and clear the first four.
+  localparam logic [31:0] CTRL_RESET     = 32'h0000_03C0;
+  localparam logic [31:0] GEN_SIZE_RESET = 32'd1024;
+  localparam logic [31:0] DR14_CTRL      = 32'h0000_0781;
+  localparam logic [31:0] DR14_GEN_SIZE  = 32'd4;
+  localparam logic [31:0] DR14_DBG_SEL   = 32'h0000_7F0E;   // bank 2, macro 3, row 0x7F
+
+  task automatic test_reg_reset();
+    logic [31:0] low;
+    logic [31:0] high;
+    int          waits;
+    string       why;
+
+    watchdog_cycles = cycle + 20000;
+    start_run(4);
+    write_ctrl(DR14_CTRL);
+    reg_write(REG_GEN_SIZE, DR14_GEN_SIZE);
+    model.write_gen_size(DR14_GEN_SIZE);
+    reg_write(REG_DBG_SEL, DR14_DBG_SEL);
+    reg_expect(REG_CTRL, DR14_CTRL, 32'hFFFF_FFFF, "CTRL as written");
+    reg_expect(REG_GEN_SIZE, DR14_GEN_SIZE, 32'hFFFF_FFFF, "GEN_SIZE as written");
+    reg_expect(REG_DBG_SEL, DR14_DBG_SEL, 32'hFFFF_FFFF, "DBG_SEL as written");
+    wait_cycles(8);
+    for (int b = 0; b < BANKS; b++) begin
+      queue_lookup(b, 12'h0A0 + 12'(b), 1'b1);     // counter 8 at DEAD_THR 8: code 2
+    end
+    wait_drained();
+
+    apply_reset(4);
+    wait_ready();
+    reg_expect(REG_CTRL, CTRL_RESET, 32'hFFFF_FFFF, "CTRL after a reset that follows a write");
+    reg_expect(REG_GEN_SIZE, GEN_SIZE_RESET, 32'hFFFF_FFFF, "GEN_SIZE after a reset that follows a write");
+    reg_expect(REG_DBG_SEL, 32'd0, 32'hFFFF_FFFF, "DBG_SEL after a reset that follows a write");
+
+    // DBG_SEL at 0 selects row 0 of bank 0's counter macro: initialised to 8s
+    reg_read(REG_DBG_DATA_LO, low, waits);
+    reg_read(REG_DBG_DATA_HI, high, waits);
+    row_checks++;
+    if (!model.check_counter_row(0, 0, {high, low}, cycle, why)) begin
+      fail({"debug read with DBG_SEL at its reset value: ", why});
+    end
+
+    // Predictions with ENABLE at its reset value 0
+    for (int b = 0; b < BANKS; b++) begin
+      queue_lookup(b, 12'h0A0 + 12'(b), 1'b1);
+    end
+    wait_drained();
+
+    // Eight fills with GEN_SIZE at its reset value: every one still answers
+    probe_sig = 12'h800;
+    for (int i = 1; i <= 8; i++) begin
+      gen_fill(i, cycle + 2 * i);
+    end
+    settle();
+    for (int i = 1; i <= 8; i++) begin
+      gen_probe(i, 0);
+    end
+    settle();
+    checkpoint(2);
+    for (logic [11:0] s = 12'h800; s < probe_sig; s++) begin
+      queue_lookup(2, s, 1'b1);
+    end
+    wait_drained();
+    check_counter_row(2, 12'h80);
+    $display("CHECKED DR-14: CTRL, GEN_SIZE and DBG_SEL written, reset, read back at 0x%08h, %0d, 0x%08h",
+             CTRL_RESET, GEN_SIZE_RESET, 32'd0);
+    final_checks(8);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // DR-20: directed sampler test at GEN_SIZE 4
+  // --------------------------------------------------------------------------
+  // The fourth fill of a generation swaps the generations; 200 idle cycles
+  // follow, in which bank 2's root gate may close (the own build's probe
+  // judges every cycle of them). The first three fills of each generation go
+  // in 600 cycles before the fourth, so that the model knows their bits. The
+  // requests after the idle cycles then have answers that the swap decides:
+  // after the first swap the older generation still hits; after the second
+  // its clear must have emptied its rows (128 rows at one a cycle, plan
+  // section 5), which a debug read shows, and its lines miss.
+  localparam int DR20_GEN_SIZE = 4;
+  localparam int DR20_IDLE     = 200;
+
+  task automatic gen_idle_window();
+    longint start;
+
+    wait_drained();
+    start = last_stim_edge;
+    wait_cycles(DR20_IDLE);
+    if (last_stim_edge != start) begin
+      fail("stimulus inside the idle window of the sampler test");
+    end
+  endtask
+
+  task automatic test_gen_sampler();
+    logic [39:0] fresh;
+    logic [63:0] value;
+    logic [63:0] mask;
+    int          waits;
+    int          row;
+
+    watchdog_cycles = cycle + 30000;
+    start_run(4);
+    write_ctrl(32'h0000_0791);
+    reg_write(REG_GEN_SIZE, 32'(DR20_GEN_SIZE));
+    model.write_gen_size(32'(DR20_GEN_SIZE));
+    probe_sig = 12'h800;
+    wait_cycles(8);
+
+    // Generation 0: three fills, then the fourth, which clears the empty
+    // generation 1 and swaps
+    for (int i = 1; i < DR20_GEN_SIZE; i++) begin
+      gen_fill(i, cycle + 2 * i);
+    end
+    settle();
+    gen_fill(DR20_GEN_SIZE, 0);
+    gen_idle_window();
+    fresh = quiet_line(2);
+    for (int i = 1; i <= DR20_GEN_SIZE; i++) begin
+      gen_probe(i, 0);                              // older generation, not cleared: 1 to 3 hit
+    end
+    probe_line(fresh, 0);                           // miss
+    settle();
+    checkpoint(2);
+
+    // Generation 1: three fills, then the fourth, which clears generation 0
+    // and swaps
+    for (int i = DR20_GEN_SIZE + 1; i < 2 * DR20_GEN_SIZE; i++) begin
+      gen_fill(i, cycle + 2 * i);
+    end
+    settle();
+    gen_fill(2 * DR20_GEN_SIZE, 0);
+    gen_idle_window();
+    row  = int'(sampler_key(fill_line(1)) & 25'h7F);
+    mask = key_mask(sampler_key(fill_line(1)));
+    debug_read(2, 3, row, value, waits);
+    row_checks++;
+    if ((value & mask) == mask) begin
+      fail($sformatf("generation 0 row %0d still holds the first fill %0d cycles after the swap", row, DR20_IDLE));
+    end
+    model.observe_clearing(2);
+    for (int i = 1; i <= 2 * DR20_GEN_SIZE; i++) begin
+      gen_probe(i, 0);                              // 1 to 4 cleared: miss; 5 to 7 current: hit
+    end
+    probe_line(fresh, 0);
+    settle();
+    checkpoint(2);
+    check_sampler_row(2, row);
+    check_sampler_row(2, int'(sampler_key(fill_line(DR20_GEN_SIZE + 1)) & 25'h7F));
+
+    // Every probe counter read back: 8 for a miss, 7 for a hit
+    for (logic [11:0] s = 12'h800; s < probe_sig; s++) begin
+      queue_lookup(2, s, 1'b0);
+    end
+    wait_drained();
+    check_counter_row(2, 12'h80);
+    $display("CHECKED DR-20: GEN_SIZE %0d, %0d fills, %0d idle cycles after each swap, %0d probes against the model",
+             DR20_GEN_SIZE, 2 * DR20_GEN_SIZE, DR20_IDLE, int'(probe_sig - 12'h800));
+    final_checks(8);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Minimum-length reset at every stage of a request to bank 1
+  // --------------------------------------------------------------------------
+  // A request to bank 1 is accepted and a reset of PIPE_RESET_CYCLES (the
+  // interface minimum of 4 unless +pipe_reset_cycles says otherwise) starts
+  // 0 to 9 cycles later: at the spine, in each bank stage and at the output.
+  // No prediction may leave for it after the reset, and the first request
+  // after the reset gets exactly one prediction, from the reset values.
+  task automatic test_pipe_reset();
+    int     length;
+    longint accept;
+
+    watchdog_cycles = cycle + 40000;
+    if (!$value$plusargs("pipe_reset_cycles=%d", length)) begin
+      length = 4;
+    end
+    start_run(4);
+    for (int d = 0; d <= PRED_LATENCY + 2; d++) begin
+      write_ctrl(32'h0000_0781);
+      wait_cycles(8);
+      queue_lookup(1, 12'h0C0 + 12'(d), 1'b1);
+      while (req_queue.size() > 0 || offer_valid) begin
+        @(negedge mesh_clk);
+      end
+      accept = (preds.size() > 0) ? preds[preds.size() - 1].accept : cycle;
+      while (cycle < accept + d) begin
+        @(negedge mesh_clk);
+      end
+      reset_left = length;
+      @(posedge mesh_rst_n);
+      wait_ready();
+      queue_lookup(1, 12'h0C0 + 12'(d), 1'b1);
+      queue_lookup(1, 12'h0D0 + 12'(d), 1'b1);
+      wait_drained();
+      wait_cycles(16);
+    end
+    $display("CHECKED resets of %0d cycles at %0d stages of a request to bank 1", length, PRED_LATENCY + 3);
+    final_checks(4);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Memory-test drain on a bank's last signature write
+  // --------------------------------------------------------------------------
+  // The top waits for every bank's bist_idle before it starts the engines. A
+  // test entered with the banks idle gives the reference length; a test
+  // entered while bank 1 works through a run of fills ends its drain with the
+  // last fill's signature write, and must take DRAIN_EXTRA cycles more: a
+  // bank that reported idle with that write pending would start the test a
+  // cycle early.
+  localparam int DRAIN_FILLS  = 8;
+  localparam int DRAIN_OFFSET = 0;
+  localparam int DRAIN_EXTRA  = 6;        // measured on the RTL of release 1.1, offset 0
+
+  task automatic test_drain_sig();
+    longint start;
+    longint idle_length;
+    longint busy_length;
+    int     offset;
+    int     extra;
+
+    watchdog_cycles = cycle + 60000;
+    if (!$value$plusargs("drain_offset=%d", offset)) begin
+      offset = DRAIN_OFFSET;
+    end
+    if (!$value$plusargs("drain_extra=%d", extra)) begin
+      extra = DRAIN_EXTRA;
+    end
+    start_run(4);
+    write_ctrl(32'h0000_03C1);
+    wait_cycles(32);
+    start = cycle;
+    memory_test_in_traffic(20'd0);
+    idle_length = done_cycle - start;
+    wait_cycles(32);
+
+    for (int i = 0; i < DRAIN_FILLS; i++) begin
+      queue_fill(1, 11'(200 + i), line_at(1, 32'h0001_1000 + 32'(i)), 12'h500 + 12'(i), cycle + 2);
+    end
+    while (ntc_queue.size() > 0) begin
+      @(negedge mesh_clk);
+    end
+    wait_cycles(offset);
+    start = cycle;
+    memory_test_in_traffic(20'd0);
+    busy_length = done_cycle - start;
+    $display("INFO drain: pin to done %0d cycles from idle banks, %0d with bank 1 filling (offset %0d), extra %0d",
+             idle_length, busy_length, offset, busy_length - idle_length);
+    if (busy_length - idle_length != extra) begin
+      fail($sformatf("memory test entered with bank 1 filling took %0d cycles more than from idle banks, expected %0d",
+                     busy_length - idle_length, extra));
+    end
+    final_checks(4);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Further tests of one run: +then=NAME[,NAME...] after the test of +test
+  // --------------------------------------------------------------------------
+  task automatic run_then_tests();
+    string list;
+    string name;
+    int    start;
+
+    if (!$value$plusargs("then=%s", list)) begin
+      return;
+    end
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        name = list.substr(start, i - 1);
+        start = i + 1;
+        $display("RUN %s (then)", name);
+        case (name)
+          "reg_reset":   test_reg_reset();
+          "gen_sampler": test_gen_sampler();
+          "pipe_reset":  test_pipe_reset();
+          "drain_sig":   test_drain_sig();
+          default:       fail($sformatf("unknown test %s in +then", name));
+        endcase
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // Main
   // --------------------------------------------------------------------------
   initial begin
@@ -2983,8 +3275,13 @@ module lenham_dbp_tb;
       "thresholds":    test_thresholds();
       "idle_bursts":   test_idle_bursts();
       "counter_carry": test_counter_carry();
+      "reg_reset":     test_reg_reset();
+      "gen_sampler":   test_gen_sampler();
+      "pipe_reset":    test_pipe_reset();
+      "drain_sig":     test_drain_sig();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
+    run_then_tests();
     finish_bench();
   end
 
