@@ -201,8 +201,12 @@ The findings are listed in the following table.
        reset into its enable flop, so it is open on every reset edge.
      - Bench ``resets`` writes ``CTRL`` before each reset and compares every
        prediction after it with the model, which restarts from the reset
-       values; the four-state reset check from power-up.
-     - pass: every enable flop of a spine gate with reset-valued registers resets to 1 (RTL ``7234ac0``, ``81c3bb1``); bench ``resets`` and ``make reset-x`` pass. Not tested: a read of ``GEN_SIZE`` and ``DBG_SEL`` after a reset that follows a write of them
+       values; the four-state reset check from power-up. Bench ``reg_reset``
+       (run ``+test=resets +then=reg_reset,pipe_reset``) writes ``CTRL``
+       0x781, ``GEN_SIZE`` 4 and ``DBG_SEL`` 0x7F0E, applies a 4-cycle
+       reset, reads all three over AHB-Lite against their reset values, and
+       compares the predictions and eight fills after it with the model.
+     - pass: every enable flop of a spine gate with reset-valued registers resets to 1 (RTL ``7234ac0``, ``81c3bb1``); bench ``resets`` and ``make reset-x`` pass. ``reg_reset`` reads 0x3C0, 1,024 and 0, all predictions after the reset match the model (code 0), and the eight fills all hit in one generation: BENCH PASS in ``make -f tb/bench.mk bench`` (13 of 13 runs) and in ``signoff run -j 4 signoff/lenham_dbp.toml --only lock,design,bench`` and the same for ``dbp_bank`` (bench 15 of 15 items at each level), RTL of ``dfea657`` with the bench of ``dev-bench`` commit ``72f7098``
    * - DR-15 Reset and wake pins captured early in the bank's tree
      - ``root_en_q`` sits at the bank's clock root, ahead of the tree by the
        bank's insertion delay. Fed from the reset pin and ``pwr_wake``, whose
@@ -275,9 +279,15 @@ The findings are listed in the following table.
        contract needs them; a mutant of one of them is equivalent at the
        block's ports.
      - Sign-off mutants at both levels; the own build's probe in every
-       bench run. The directed sampler test (``GEN_SIZE`` 4, four fills, 200
-       idle cycles) was not written; ``gen_swap`` swaps at 8 fills.
-     - pass: sign-off mutants 28 of 30 and 20 of 20 at the bank, 28 of 30 and 17 of 20 at the top; no survivor removes a term of a gate's busy state (the age hold-off's mutants went with it, DR-24); the survivors are listed in ``runs/signoff_7.rst``, section 6
+       bench run. The directed sampler test ``gen_sampler`` (run
+       ``+test=gen_swap +then=gen_sampler``): ``GEN_SIZE`` 4, four fills in
+       bank 2, 200 idle cycles, probes whose answer the swap decides, then
+       four more fills, 200 idle cycles, a debug read of the cleared row and
+       the probes again, all against the model; with the probe in the own
+       build, without it in sign-off. ``drain_sig`` (run ``+test=idle_bursts
+       +then=drain_sig``) times a memory test's drain on a bank's last
+       signature write.
+     - pass: sign-off mutants 28 of 30 and 20 of 20 at the bank, 28 of 30 and 17 of 20 at the top; no survivor removes a term of a gate's busy state (the age hold-off's mutants went with it, DR-24); the survivors are listed in ``runs/signoff_7.rst``, section 6. ``gen_sampler``: 14 probes, 4 sampler hits after each swap, the cleared row empty 200 cycles after the swap, root gates closed with work in flight 0 over 13,008 cycles (own build). With ``drain_sig``, ``signoff run -j 4 signoff/lenham_dbp.toml --only mutants`` gives 28 of 30 and 18 of 20 at the top (mutant 110, a signature write left out of the engine's idle, caught) and ``signoff/dbp_bank.toml`` 28 of 30 and 20 of 20, bench of ``dev-bench`` commit ``72f7098``, RTL unchanged; the survivors left are in the test note, section 7.5
    * - DR-21 A gate enable not named as a flop
      - ``u_dec_gate`` was listed with enable ``look_valid``, which reads as a
        combinational hit signal from the macro read data.
