@@ -23,6 +23,7 @@ all: ci
 -include tools/ci.mk
 -include tb/bench.mk
 -include tools/measure.mk
+-include tools/eco_flow.mk
 -include tools/reset_check.mk
 -include formal/formal.mk
 -include doc/doc.mk
