@@ -112,9 +112,10 @@ proc port_branches {port} {
     return [lsort -unique $branches]
 }
 
+# Cell and net names stay apart: a netlist cannot hold both under one name.
 proc new_net {name} {
-    if {[[block] findNet $name] ne "NULL"} {
-        error "eco: net $name already exists"
+    if {[[block] findNet $name] ne "NULL" || [[block] findInst $name] ne "NULL"} {
+        error "eco: a net or cell $name already exists"
     }
     odb::dbNet_create [block] $name
 }
@@ -122,8 +123,8 @@ proc new_net {name} {
 # A new cell at the place of an existing one, left to the legalizer
 set new_cells {}
 proc new_cell {master name near pins} {
-    if {[[block] findInst $name] ne "NULL"} {
-        error "eco: cell $name already exists"
+    if {[[block] findInst $name] ne "NULL" || [[block] findNet $name] ne "NULL"} {
+        error "eco: a cell or net $name already exists"
     }
     set inst [odb::dbInst_create [block] [master_named $master] $name]
     foreach {pin net} $pins {
@@ -343,7 +344,7 @@ for {set bank 0} {$bank < $eco(banks)} {incr bank} {
     set hrdata_in   [pin_net $hrdata_flop D]
     set read_bit    [new_net bank_off_read_$bank]
     set hrdata_d    [new_net bank_off_hrdata_d_$bank]
-    new_cell NOR2x1_ASAP7_75t_R bank_off_read_$bank $hrdata_flop \
+    new_cell NOR2x1_ASAP7_75t_R bank_off_readback_$bank $hrdata_flop \
         [list A $ctrl_read_n B $qn Y $read_bit]
     [$hrdata_flop findITerm D] disconnect
     [$hrdata_flop findITerm D] connect $hrdata_d

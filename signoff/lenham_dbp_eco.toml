@@ -185,12 +185,10 @@ gds   = "build/eco/flow/lenham_dbp.gds"
 #   base_layers new cells stand in the base layers, and fill is placed anew
 #   layers      the nets that the ECO touched are routed again on M2 to M7
 # Fill is taken out to free sites for the new cells and placed again in the
-# gaps left: fill cells are removed, added or changed in size around them.
+# gaps left; the placement kind does not count fill, so nothing is excepted.
 [frozen]
-start  = "build/flow/top/8_final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER*"]
-reason = "fill cells carry no logic; they are removed where new cells take their sites and placed again in the gaps left"
+start = "build/flow/top/8_final.def"
+keep  = ["ports", "pins", "pin_order", "outline", "placement"]
 
 # ------------------------------------------------------------------------------
 # Goals of the ECO

@@ -26,7 +26,7 @@ ECO_JOBS       ?= 6
 ECO_START      ?= $(TOP_BUILD)/8_final.odb
 ECO_START_SPEF ?= $(TOP_BUILD)/8_final.spef
 ECO_ROUTED_PNG ?= doc/figures/lenham_dbp_eco_routed.png
-ECO_CONFIG     := signoff/lenham_dbp_eco.toml
+ECO_CONFIG     ?= signoff/lenham_dbp_eco.toml
 ECO_SIGNOFF_LAYOUT ?= build/eco_so_layout
 ECO_SIGNOFF_LOGIC  ?= build/eco_so_logic
 
