@@ -26,6 +26,7 @@ all: ci
 -include tools/reset_check.mk
 -include formal/formal.mk
 -include doc/doc.mk
+-include tools/eco.mk
 
 # ------------------------------------------------------------------------------
 # Function checks by the sign-off command
