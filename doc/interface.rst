@@ -386,6 +386,8 @@ the acceptance edge 0, so the home node samples it at edge 8. The latency is
 stage (Lenham-DBP plan, section 3). Predictions leave in acceptance order and
 cannot be stalled. ``pred_tag`` returns the
 request's ``req_tag``. With ``ENABLE`` at 0 every prediction carries code 0.
+From release 1.2, every prediction of a bank whose ``CTRL.BANK_OFF`` bit is
+set carries code 0 (section 6.4).
 
 The following diagram shows two requests, A and B, accepted at edges 0 and 1.
 
@@ -598,8 +600,9 @@ ignore writes.
    * - 0x004
      - ``CTRL``
      - RW
-     - [0] ``ENABLE``, [7:4] ``DEAD_THR``, [11:8] ``LIVE_THR``
-     - 0, 12, 3
+     - [0] ``ENABLE``, [7:4] ``DEAD_THR``, [11:8] ``LIVE_THR``,
+       [15:12] ``BANK_OFF`` (from release 1.2)
+     - 0, 12, 3, 0
    * - 0x008
      - ``GEN_SIZE``
      - RW
@@ -682,6 +685,8 @@ A new value of ``CTRL`` or ``GEN_SIZE`` applies to every request accepted 8
 or more cycles after the end of the write's data phase. Requests in flight
 at the write may see the old or the new value.
 
+``BANK_OFF`` applies under the same rule (section 6.4).
+
 A read of ``DBG_DATA_LO`` reads row ``DBG_SEL.row`` of macro
 ``DBG_SEL.m`` in bank ``DBG_SEL.b``, waits for the bank's answer and returns
 bits 31:0. ``DBG_DATA_HI`` then returns bits 63:32 of that row with no wait.
@@ -728,6 +733,65 @@ The event counters of bank b are listed in the following table.
      - ``CREDIT_WITHHELD_CYCLES``
      - Cycles in which the ingress head waits for a credit of bank b (held
        in the top)
+
+6.4 Per-bank prediction disable
+-------------------------------
+
+``CTRL.BANK_OFF`` exists from release 1.2. Bit b is bank b, the bank that
+``addr[7:6]`` = b selects. While bit b is 1, every prediction for a request
+to bank b carries code 0 (no-prediction). Its tag, its order and its latency
+of 7 cycles are unchanged, and ``req_ready`` does not depend on the field.
+With ``ENABLE`` at 0 every bank answers code 0 whatever ``BANK_OFF`` holds.
+A reset sets the field to 0.
+
+Bank b goes on working while its bit is set. Its notices are accepted,
+applied and credited as before, its sampler and counters train, and its
+event counters, debug reads and memory test work as before. Event counters
+k = 1 to 3 (``DEAD``, ``LIVE``, ``NOPRED``) count the bank's own prediction,
+before the mask, and not the code at the port. When the bit is cleared, the
+bank predicts from the counters that it kept training.
+
+A new value applies to every request accepted 8 or more cycles after the
+end of the write's data phase. A request in flight at that edge, or accepted
+fewer than 8 cycles after it, may see the old or the new value. A request
+whose prediction has left by that edge sees the old value. The field is
+applied at the spine's prediction register of each bank, so in the RTL of
+release 1.2 the new value reaches every request accepted from 5 cycles before
+that edge on (bench run ``bank_off_window``, every bank, both directions).
+
+Firmware takes a bank whose macros failed the memory test out of prediction
+as follows:
+
+1. Run the boot memory test (Lenham-DBP test note, section 2) and read
+   ``MBIST_FAIL`` when it has finished.
+2. For each bank b, set ``BANK_OFF`` bit b when any of ``MBIST_FAIL`` bits
+   5*b to 5*b + 4 is 1.
+3. Write ``CTRL`` with ``ENABLE``, the thresholds and ``BANK_OFF`` in one
+   word; a later change of the field is a read, modify and write of ``CTRL``.
+
+The ``MBIST_FAIL`` bits of each bank are listed in the following table. Bit
+5*b + m is macro m of bank b, in the macro order of section 6.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Bank
+     - ``MBIST_FAIL`` bits
+     - Macros, bit 5*b + m
+   * - 0
+     - 4:0
+     - 0 ``u_ctr_ram``, 1 ``u_sig_ram0``, 2 ``u_sig_ram1``, 3 ``u_blm_ram0``,
+       4 ``u_blm_ram1``
+   * - 1
+     - 9:5
+     - 5 ``u_ctr_ram`` to 9 ``u_blm_ram1``, same order
+   * - 2
+     - 14:10
+     - 10 ``u_ctr_ram`` to 14 ``u_blm_ram1``, same order
+   * - 3
+     - 19:15
+     - 15 ``u_ctr_ram`` to 19 ``u_blm_ram1``, same order
 
 7 Memory test at the ports
 ==========================
