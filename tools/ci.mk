@@ -56,3 +56,14 @@ $(TOP_CI_BUILD)/synth.v: $(TOP_CI_FILES) tools/synth.tcl constraints/lenham_dbp.
 
 top-ci-early: $(TOP_CI_BUILD)/synth.v
 	signoff run signoff/lenham_dbp.toml --early $(TOP_CI_BUILD)/synth.v --out $(TOP_CI_BUILD)/early
+
+# ------------------------------------------------------------------------------
+# Release 1.2 ECO: the patched copy (tools/eco.mk) judged by the sign-off
+# command's design and bench checks, beside the release 1.1 sources
+# ------------------------------------------------------------------------------
+.PHONY: eco-rtl-signoff
+
+ci-function: eco-rtl-signoff
+
+eco-rtl-signoff: eco-tree
+	signoff run -j $(SIGNOFF_JOBS) signoff/lenham_dbp_eco.toml --only lock,design,bench --out $(SIGNOFF_OUT)/lenham_dbp_eco_rtl
