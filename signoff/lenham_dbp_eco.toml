@@ -164,6 +164,17 @@ sources.VSS = [
 ]
 
 # ------------------------------------------------------------------------------
+# The patch's own bench runs
+# ------------------------------------------------------------------------------
+# The design file holds the release's twelve runs, its most; the four runs of
+# BANK_OFF go on the same bench of the patched copy here.
+[[extra_bench]]
+top      = "lenham_dbp_tb"
+files    = ["build/eco/tree/tb/macros/fakeram_256x64.sv", "build/eco/tree/tb/macros/fakeregfile_128x64.sv",
+            "build/eco/tree/tb/dbp_model_pkg.sv", "build/eco/tree/tb/lenham_dbp_tb.sv"]
+plusargs = ["+test=bank_off_traffic", "+test=bank_off_window", "+test=bank_off_regs", "+test=bank_off_training"]
+
+# ------------------------------------------------------------------------------
 # Files
 # ------------------------------------------------------------------------------
 # The patched RTL resynthesised, and the final DEF and GDS of make eco-layout
@@ -202,8 +213,11 @@ max = 0
 figure = "cells_removed"
 max = 0
 
-# At most twice the cells that the patch adds to the synthesised netlist.
-# Working bound until the patched synthesis exists: 2 x 30.
+# At most twice the cells that the patch adds to the synthesised netlist
+# (make eco-synth, build/eco/synth/cell_diff.txt): 4 flops and 23 logic
+# cells, 27 in all. The netlist's total moves by +2 only, since the new RTL
+# also turns 25 of the release's inverters into other choices elsewhere; the
+# inverters and buffers that synthesis places anew are not the patch's cells.
 [[goal]]
 figure = "cells_added"
-max = 60
+max = 54
