@@ -27,9 +27,11 @@ all: ci
 -include tools/ci.mk
 -include tb/bench.mk
 -include tools/measure.mk
+-include tools/eco_flow.mk
 -include tools/reset_check.mk
 -include formal/formal.mk
 -include doc/doc.mk
+-include tools/eco.mk
 
 # ------------------------------------------------------------------------------
 # Function checks by the sign-off command
