@@ -48,16 +48,16 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=one_bank",
-      "+test=same_row",
-      "+test=protocol",
-      "+test=gen_swap",
+      "+test=one_bank +then=bank_off_traffic",
+      "+test=same_row +then=inop_window",
+      "+test=protocol +then=bank_off_regs",
+      "+test=gen_swap +then=gen_sampler,bank_off_training",
       "+test=mbist_traffic",
       "+test=mbist_boot",
       "+test=mbist_stuck +mbist_stuck=u_bank1.u_sig_ram0",
-      "+test=resets",
-      "+test=thresholds",
-      "+test=idle_bursts",
+      "+test=resets +then=reg_reset,pipe_reset",
+      "+test=thresholds +then=bank_off_window",
+      "+test=idle_bursts +then=drain_sig",
       "+test=mbist_stuck +mbist_stuck=u_bank.u_sig_ram0"
     ]
   },

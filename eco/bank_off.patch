@@ -275,7 +275,7 @@ index cec3076..1683a8d 100644
  
      // A new size with fills already counted leaves the swap point unknown
 diff --git a/tb/lenham_dbp_tb.sv b/tb/lenham_dbp_tb.sv
-index dd1dc12..29c8a0a 100644
+index d00b335..7d694b8 100644
 --- a/tb/lenham_dbp_tb.sv
 +++ b/tb/lenham_dbp_tb.sv
 @@ -650,6 +650,7 @@ module lenham_dbp_tb;
@@ -321,8 +321,18 @@ index dd1dc12..29c8a0a 100644
    endtask
  
    task automatic read_event(int b, int k, output logic [31:0] value, output int waits);
-@@ -2866,6 +2869,276 @@ module lenham_dbp_tb;
-     final_checks(8);
+@@ -3324,12 +3327,286 @@ module lenham_dbp_tb;
+           "pipe_reset":  test_pipe_reset();
+           "drain_sig":   test_drain_sig();
+           "inop_window": test_inop_window();
++          "bank_off_traffic":  test_bank_off_traffic();
++          "bank_off_window":   test_bank_off_window();
++          "bank_off_regs":     test_bank_off_regs();
++          "bank_off_training": test_bank_off_training();
+           default:       fail($sformatf("unknown test %s in +then", name));
+         endcase
+       end
+     end
    endtask
  
 +  // --------------------------------------------------------------------------
@@ -367,7 +377,7 @@ index dd1dc12..29c8a0a 100644
 +  task automatic test_bank_off_traffic();
 +    longint masked;
 +
-+    watchdog_cycles = 30000;
++    watchdog_cycles = cycle + 30000;
 +    start_run(8);
 +    write_ctrl(CTRL_DEAD_AT_8);
 +    req_mode = MODE_SPREAD;
@@ -454,7 +464,7 @@ index dd1dc12..29c8a0a 100644
 +    string seen;
 +    bit    saw_new;
 +
-+    watchdog_cycles = 30000;
++    watchdog_cycles = cycle + 30000;
 +    start_run(8);
 +    write_ctrl(CTRL_DEAD_AT_8);
 +    for (int b = 0; b < BANKS; b++) begin
@@ -480,7 +490,7 @@ index dd1dc12..29c8a0a 100644
 +    logic [31:0] data;
 +    longint      masked;
 +
-+    watchdog_cycles = 20000;
++    watchdog_cycles = cycle + 20000;
 +    off_lookups     = 0;
 +    start_run(8);
 +    reg_expect(REG_CTRL, 32'h0000_03C0, 32'hFFFF_FFFF, "CTRL after reset (BANK_OFF 0)");
@@ -550,7 +560,7 @@ index dd1dc12..29c8a0a 100644
 +    logic [39:0] hit_line[BANKS];
 +    longint      masked;
 +
-+    watchdog_cycles = 30000;
++    watchdog_cycles = cycle + 30000;
 +    start_run(8);
 +    write_ctrl(32'h0000_A3C1);
 +    for (int b = 0; b < BANKS; b++) begin
@@ -598,14 +608,14 @@ index dd1dc12..29c8a0a 100644
    // --------------------------------------------------------------------------
    // Main
    // --------------------------------------------------------------------------
-@@ -2983,6 +3256,10 @@ module lenham_dbp_tb;
-       "thresholds":    test_thresholds();
-       "idle_bursts":   test_idle_bursts();
-       "counter_carry": test_counter_carry();
+@@ -3452,6 +3729,10 @@ module lenham_dbp_tb;
+       "gen_sampler":   test_gen_sampler();
+       "pipe_reset":    test_pipe_reset();
+       "drain_sig":     test_drain_sig();
 +      "bank_off_traffic":  test_bank_off_traffic();
 +      "bank_off_window":   test_bank_off_window();
 +      "bank_off_regs":     test_bank_off_regs();
 +      "bank_off_training": test_bank_off_training();
        default:         fail($sformatf("unknown test %s", test_name));
      endcase
-     finish_bench();
+     run_then_tests();

@@ -164,17 +164,6 @@ sources.VSS = [
 ]
 
 # ------------------------------------------------------------------------------
-# The patch's own bench runs
-# ------------------------------------------------------------------------------
-# The design file holds the release's twelve runs, its most; the four runs of
-# BANK_OFF go on the same bench of the patched copy here.
-[[extra_bench]]
-top      = "lenham_dbp_tb"
-files    = ["build/eco/tree/tb/macros/fakeram_256x64.sv", "build/eco/tree/tb/macros/fakeregfile_128x64.sv",
-            "build/eco/tree/tb/dbp_model_pkg.sv", "build/eco/tree/tb/lenham_dbp_tb.sv"]
-plusargs = ["+test=bank_off_traffic", "+test=bank_off_window", "+test=bank_off_regs", "+test=bank_off_training"]
-
-# ------------------------------------------------------------------------------
 # Files
 # ------------------------------------------------------------------------------
 # The patched RTL resynthesised, and the final DEF and GDS of make eco-layout
