@@ -23,15 +23,16 @@ all: ci
 # ------------------------------------------------------------------------------
 -include tools/flow.mk
 -include tools/top.mk
+-include tools/eco_flow.mk
+-include tools/eco.mk
 -include tools/handoff.mk
 -include tools/ci.mk
 -include tb/bench.mk
 -include tools/measure.mk
--include tools/eco_flow.mk
 -include tools/reset_check.mk
+-include tools/eco_release.mk
 -include formal/formal.mk
 -include doc/doc.mk
--include tools/eco.mk
 
 # ------------------------------------------------------------------------------
 # Function checks by the sign-off command
@@ -66,8 +67,12 @@ ci-flow: bank-ci bank-equivalence bank-check bank-early top-ci-early
 SIGNOFF_FLAGS ?=
 export SIGNOFF_FLAGS
 
+# Release 1.1 is the frozen design: both levels to GDS and their whole runs.
+# Release 1.2 is its ECO on the top's routed database: the whole run of the
+# ECO configuration, flat timing and every own measurement on its layout.
 signoff: SIGNOFF_FLAGS = --record
-signoff: bank-gds bank-signoff top-gds top-signoff top-flat reset-x measure
+signoff: bank-gds bank-signoff top-gds top-signoff reset-x \
+         eco-gds eco-signoff eco-flat eco-reset-x eco-measure
 
 # ------------------------------------------------------------------------------
 # Hand-off views for the tile integrator (tools/handoff.mk)

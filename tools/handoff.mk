@@ -9,9 +9,10 @@
 #   make handoff-sdc-test  the constraints check refusing a file with an
 #                          unknown port
 #
-# Included after flow.mk and top.mk. The views are taken from their make
-# targets' outputs: the bank's abstract (bank-abstract) and GDS (bank-gds),
-# both levels' final DEF and database, and the top's GDS (top-gds). The
+# Included after flow.mk, top.mk and eco_flow.mk. The views are taken from
+# their make targets' outputs: the bank's abstract (bank-abstract) and GDS
+# (bank-gds), the bank's final DEF, and the ECO'd top's final DEF, database
+# and GDS (eco-layout, eco-gds). The
 # netlists and SPEF files come from a sign-off run of the parasitics check
 # alone, run here for each level; the whole block's abstract and timing
 # models are written here from the top's final database and netlist.
@@ -25,6 +26,13 @@ HANDOFF_MODES   := func shift mbist
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_BANK    := $(HANDOFF)/dbp_bank
 HANDOFF_TOP     := $(HANDOFF)/lenham_dbp
+
+# The top of release 1.2 is the ECO'd one (tools/eco_flow.mk); the bank is
+# release 1.1's, unchanged.
+HANDOFF_TOP_ODB    ?= $(ECO_BUILD)/4_final.odb
+HANDOFF_TOP_DEF    ?= $(ECO_BUILD)/4_final.def
+HANDOFF_TOP_GDS    ?= $(ECO_GDS)
+HANDOFF_TOP_CONFIG ?= signoff/lenham_dbp_eco.toml
 
 .PHONY: handoff-views handoff-note handoff-sdc-test
 
@@ -75,11 +83,11 @@ $(HANDOFF_BANK)/dbp_bank.gds: $(BANK_GDS)
 # ------------------------------------------------------------------------------
 # Top: assembled GDS, abstract and one timing model a corner
 # ------------------------------------------------------------------------------
-$(HANDOFF_TOP)/lenham_dbp.gds: $(TOP_GDS)
+$(HANDOFF_TOP)/lenham_dbp.gds: $(HANDOFF_TOP_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_TOP)/lenham_dbp.lef: $(TOP_BUILD)/8_final.odb flow/top/views_lef.tcl
+$(HANDOFF_TOP)/lenham_dbp.lef: $(HANDOFF_TOP_ODB) flow/top/views_lef.tcl
 	@mkdir -p $(@D) $(HANDOFF_WORK)/lenham_dbp
 	VIEW_DB=$< VIEW_OUT=$@ \
 	    $(LAYPNR) -threads $(HANDOFF_THREADS) -no_splash -exit flow/top/views_lef.tcl \
@@ -114,10 +122,10 @@ $(HANDOFF_TOP)/lenham_dbp_%.lib: $(HANDOFF_WORK)/lenham_dbp/func_model.sdc $(HAN
 # Its final.v, written from that DEF without the fill and tap cells, is the
 # netlist that the SPEF files describe.
 define handoff_level_rules
-$(HANDOFF_WORK)/$(1)/extract.done: $(2) $(3) signoff/$(1).toml scripts/handoff_extraction.py
+$(HANDOFF_WORK)/$(1)/extract.done: $(2) $(3) $(4) scripts/handoff_extraction.py
 	@mkdir -p $$(@D)
 	@echo "handoff: $(1) parasitics, sign-off run $$(@D)/extract"
-	signoff run signoff/$(1).toml --only parasitics -j $(HANDOFF_THREADS) --out $$(@D)/extract \
+	signoff run $(4) --only parasitics -j $(HANDOFF_THREADS) --out $$(@D)/extract \
 	    > $$(@D)/extract.log 2>&1 || { tail -20 $$(@D)/extract.log; exit 1; }
 	python3 scripts/handoff_extraction.py --run $$(@D)/extract --def $(2)
 	@touch $$@
@@ -153,8 +161,8 @@ $(HANDOFF_WORK)/$(1)/%.checked: $(HANDOFF)/$(1)/$(1)_%.sdc $(HANDOFF)/$(1)/$(1).
 	@touch $$@
 endef
 
-$(eval $(call handoff_level_rules,dbp_bank,$(BANK_BUILD)/8_final.def,$(MACRO_LIBS)))
-$(eval $(call handoff_level_rules,lenham_dbp,$(TOP_BUILD)/8_final.def,$(BANK_VIEWS) $(BANK_GDS)))
+$(eval $(call handoff_level_rules,dbp_bank,$(BANK_BUILD)/8_final.def,$(MACRO_LIBS),signoff/dbp_bank.toml))
+$(eval $(call handoff_level_rules,lenham_dbp,$(HANDOFF_TOP_DEF),$(BANK_VIEWS) $(BANK_GDS),$(HANDOFF_TOP_CONFIG)))
 
 # $(call handoff_sdc_check,LEVEL,SDC,LOG): read SDC on the level's hand-off
 # netlist at SS; any warning or error after the marker line fails
@@ -180,7 +188,7 @@ HANDOFF_SAME := dbp_bank/dbp_bank.lef=$(TOP_BANK_LEF) dbp_bank/dbp_bank.gds=$(TO
 $(HANDOFF)/MANIFEST.txt: $(HANDOFF_BANK_VIEWS) $(HANDOFF_TOP_VIEWS) $(HANDOFF_CHECKS) scripts/handoff_manifest.py FORCE
 	$(PYTHON_EXE) scripts/handoff_manifest.py --handoff $(HANDOFF) --commit $(HANDOFF_COMMIT) \
 	    $(foreach view,$(HANDOFF_BANK_VIEWS) $(HANDOFF_TOP_VIEWS),--view $(view:$(HANDOFF)/%=%)) $(foreach pair,$(HANDOFF_SAME),--same $(pair)) \
-	    --layout dbp_bank=$(BANK_BUILD)/8_final.def --layout lenham_dbp=$(TOP_BUILD)/8_final.def \
+	    --layout dbp_bank=$(BANK_BUILD)/8_final.def --layout lenham_dbp=$(HANDOFF_TOP_DEF) \
 	    --gds lenham_dbp/lenham_dbp.gds --out $@
 
 handoff-views: $(HANDOFF)/MANIFEST.txt
@@ -191,7 +199,7 @@ handoff-views: $(HANDOFF)/MANIFEST.txt
 # ------------------------------------------------------------------------------
 handoff-note:
 	$(PYTHON_EXE) scripts/handoff_figures.py --handoff $(HANDOFF) \
-	    --bank-run $(BANK_SIGNOFF_OUT) --top-run $(TOP_SIGNOFF_OUT) --doc doc/integration.rst
+	    --bank-run $(BANK_SIGNOFF_OUT) --top-run $(ECO_SIGNOFF_OUT) --doc doc/integration.rst
 
 # ------------------------------------------------------------------------------
 # The constraints check must refuse a copy with one port renamed.
