@@ -188,6 +188,15 @@ give the whole sign-off run's figures. Area is the die.
      - 0
      - 46,884
      - ``make signoff`` on ``dfea657``; ``signoff_7.rst``; SIGNOFF PASS, recorded
+   * - ``lenham_dbp`` ECO 1, release 1.2 BANK_OFF
+     - GDS, sign-off by groups
+     - +29.9
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 46,884
+     - ``lenham_dbp_eco_1.rst``; every check run passes; 36 cells added, none moved; no whole run
 
 2 Records
 =========
