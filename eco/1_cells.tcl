@@ -25,15 +25,15 @@ set_route_layers
 # ------------------------------------------------------------------------------
 # Settings
 # ------------------------------------------------------------------------------
-set eco(banks)       4
+set eco(banks)       4                          ;# one BANK_OFF bit a bank
 set eco(code_bits)   2                          ;# prediction code bits a bank
 set eco(flop_cell)   SDFHx1_ASAP7_75t_R         ;# the master of the other CTRL flops
 set eco(anchor)      {u_regs.ctrl_enable_q$_SDFFE_PP0P_}   ;# CTRL.ENABLE: clock, reset and write strobe
 set eco(flop_name)   {u_regs.ctrl_bank_off_q\[%d\]$_SDFFE_PP0P_}  ;# the patched synthesis' names
 set eco(code_flop)   {u_pred_merge.prd_code_q\[%d\]$_DFF_P_}       ;# bank b's bits are 2b and 2b+1
-set eco(hrdata_flop) {u_regs.hrdata_q\[%d\]$_DFFE_PP_}
-set eco(read_flop)   {u_regs.read_q$_SDFF_PP0_}
-set eco(addr_flop)   {u_regs.addr_q\[%d\]$_DFFE_PP_}
+set eco(hrdata_flop) {u_regs.hrdata_q\[%d\]$_DFFE_PP_}           ;# AHB read data, bits 15:12 take the field
+set eco(read_flop)   {u_regs.read_q$_SDFF_PP0_}              ;# a read in its first data-phase cycle
+set eco(addr_flop)   {u_regs.addr_q\[%d\]$_DFFE_PP_}            ;# the registered word address, bits 8:2
 set eco(field_lsb)   12                         ;# CTRL[15:12], one bit a bank
 set eco(far_buffer)  BUFx4_ASAP7_75t_R          ;# drives the 160 um to the prediction registers
 set eco(scan_leaf)   scan_enable_leaf_*         ;# leaf nets of the scan enable tree
