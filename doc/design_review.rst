@@ -7,7 +7,9 @@ working concrete cases through it. Findings DR-1 to DR-10 come from the
 review of the first architecture. DR-11 to DR-13 come from a second review
 of the changed architecture. DR-14 to DR-23 come from the review of the
 clock-gating plan (plan section 12). DR-24 comes from the analysis of a
-surviving mutant. Results are those of the
+surviving mutant. DR-25 to DR-27 come from the review of the release 1.2
+change (``CTRL.BANK_OFF``, plan section 18), given the specification and the
+change and worked by cases on a patched copy. Results are those of the
 bench and the third whole sign-off run of each level, on the RTL of commit
 ``a9e2230`` and the bench of commit ``c69ef49``, unless a row says otherwise;
 the results of DR-14 to DR-23 are those of the release run of commit
@@ -337,3 +339,48 @@ The findings are listed in the following table.
      - pass: 65,479 row uses and no stale row in the 13 own runs of commit
        ``704252f``, 210 of them corrected by an entry already written back;
        the self-test's engine gives 29 stale rows and BENCH FAIL
+   * - DR-25 One CTRL write mixes old and new fields for three requests
+     - ``BANK_OFF`` acts at the spine's prediction register (edge A+6 of a
+       request accepted at A), ``ENABLE`` and the thresholds in the bank
+       through its configuration copy (edge A+4). With ``CTRL`` = 0x2381
+       (bank 1 off, bank 1's own code 2) a write of 0x0380 ending at edge E
+       gives the request to bank 1 accepted at E-4 code 2, which neither
+       the old word (0) nor the new word (``ENABLE`` 0, so 0) gives; the
+       same at E-5 and E-3, and for 0x2381 to 0x0391.
+     - high
+     - Not changed in the RTL of release 1.2. The interface specification
+       (section 6.4) states that the fields of one write take effect one
+       at a time within the window, and that firmware must not clear a
+       ``BANK_OFF`` bit in the same write as a change of ``ENABLE`` or a
+       threshold; its boot procedure sets bits only. The fix that aligns
+       the field with ``ENABLE`` (the field taken through the bank
+       configuration copy and two spine registers, 12 flops) is open.
+     - A directed case on a patched copy (``CTRL`` 0x2381 to 0x0380, k
+       from -8 to +8) gave codes ``00022200000000000``.
+     - open: documented as a rule of use, listed in the README
+   * - DR-26 The model allows a mix of fields that no word gives
+     - The reference model judges a request in the window by the union of
+       the bank's possible codes and the possible ``BANK_OFF`` states, and
+       takes ``ENABLE`` and the thresholds at the time of the call. A design
+       with DR-25's mix, or a worse one, passes ``bank_off_window``, and no
+       test changes ``ENABLE`` or a threshold with ``BANK_OFF`` while a
+       request is in flight.
+     - medium
+     - With DR-25 stated as field by field, the union is the rule of the
+       interface specification, so the model stays. A whole-word window in
+       the model and mixed-write cases in ``bank_off_window`` go with the
+       RTL fix of DR-25.
+     - ``bank_off_window`` and the directed case of DR-25.
+     - open: goes with DR-25
+   * - DR-27 A boundary in the specification that no test checks
+     - Section 6.4 gave the boundary of 5 cycles before the end of the
+       write's data phase as a result of ``bank_off_window``, which prints
+       the pattern but fails only for a request 8 or more cycles after with
+       the old value or 8 or more before with the new one; a delay of 0 to
+       13 cycles would pass.
+     - low
+     - Section 6.4 now gives the boundary as the RTL's and says that the
+       run prints it and checks only the rule.
+     - ``bank_off_window`` log: the first new value at k = -5 in every bank
+       and both directions.
+     - pass: documented

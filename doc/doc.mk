@@ -12,8 +12,9 @@
 # Works alone or included by the Makefile; it names no tool.
 
 TEST_NOTE_BANK_RUN ?= build/signoff/dbp_bank_full
-TEST_NOTE_TOP_RUN  ?= build/signoff/lenham_dbp_full
-TEST_NOTE_MEASURE  ?= build/measure
+# Release 1.2: the ECO'd top's whole run and the measurement of its layout
+TEST_NOTE_TOP_RUN  ?= build/signoff/lenham_dbp_eco_full
+TEST_NOTE_MEASURE  ?= build/measure_eco
 TEST_NOTE          ?= doc/test.rst
 TEST_NOTE_DEV      ?= build/test_note_dev
 TEST_NOTE_PYTHON   ?= python3

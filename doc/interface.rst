@@ -757,7 +757,20 @@ fewer than 8 cycles after it, may see the old or the new value. A request
 whose prediction has left by that edge sees the old value. The field is
 applied at the spine's prediction register of each bank, so in the RTL of
 release 1.2 the new value reaches every request accepted from 5 cycles before
-that edge on (bench run ``bank_off_window``, every bank, both directions).
+that edge on; ``ENABLE`` and the thresholds reach the banks later and apply
+from 2 cycles before that edge on. The bench run ``bank_off_window`` prints
+this boundary for every bank and both directions but checks only the rule
+above.
+
+The fields of one ``CTRL`` write therefore take effect one field at a time
+inside the window: a request accepted 5 to 3 cycles before the end of the
+write's data phase sees the new ``BANK_OFF`` with the old ``ENABLE`` and
+thresholds. A write that clears a ``BANK_OFF`` bit and in the same word
+clears ``ENABLE`` or changes a threshold can so give such a request the
+bank's own code, which neither the old nor the new word gives. Firmware
+must not combine a write that clears a ``BANK_OFF`` bit with a change of
+``ENABLE`` or of a threshold: it writes the two changes as two ``CTRL``
+writes, the second 8 or more cycles after the first.
 
 Firmware takes a bank whose macros failed the memory test out of prediction
 as follows:
@@ -767,7 +780,9 @@ as follows:
 2. For each bank b, set ``BANK_OFF`` bit b when any of ``MBIST_FAIL`` bits
    5*b to 5*b + 4 is 1.
 3. Write ``CTRL`` with ``ENABLE``, the thresholds and ``BANK_OFF`` in one
-   word; a later change of the field is a read, modify and write of ``CTRL``.
+   word. This first write sets bits only, which the field-by-field window
+   allows. A later change of the field is a read, modify and write of
+   ``CTRL`` that changes no other field when it clears a bit.
 
 The ``MBIST_FAIL`` bits of each bank are listed in the following table. Bit
 5*b + m is macro m of bank b, in the macro order of section 6.2.

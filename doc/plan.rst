@@ -1379,3 +1379,96 @@ the row is held from read to write (section 5).
 The reset input ``mesh_rst_n`` is timed as a synchronous data input in every
 mode. Its budget is not among the specification's figures and is set here
 (section 15.2).
+
+18 Release 1.2: per-bank prediction disable
+===========================================
+
+18.1 Function
+-------------
+
+Release 1.2 adds ``CTRL[15:12]`` ``BANK_OFF``, one bit for each bank
+(interface specification, section 6.4). While bit b is 1, every prediction
+of a request steered to bank b carries code 0. The bank itself runs as
+before: notices train it, credits return, and its sampler, counters, event
+counters, debug reads and memory test work unchanged. Firmware sets the bit
+of a bank whose macros failed the boot self-test (``MBIST_FAIL`` bits 5b to
+5b+4) and may clear it later without losing the training done meanwhile.
+
+18.2 Design
+-----------
+
+The change is asked for as an ECO of release 1.1. The frozen design's RTL
+and scripts stay as they are, and the change is kept as a patch
+(``eco/bank_off.patch``) that make applies to a copy of the sources. It
+touches the top level alone.
+
+The design elements of the change are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Element
+     - Design
+   * - ``ctrl_bank_off_q[3:0]``
+     - Four registers of the write-gated register group of
+       ``lenham_regs``, reset to 0 and loaded from ``HWDATA[15:12]`` in the
+       data phase of a ``CTRL`` write, beside ``ENABLE`` and the thresholds
+   * - Code mask
+     - The spine-side code register of each bank in ``lenham_pred_merge``
+       takes the bank's code ANDed with the inverted bit, one edge before
+       the port register; valid and tag are unchanged
+   * - Read-back
+     - The ``CTRL`` read word returns the four bits at [15:12]
+   * - Window
+     - The mask acts 6 edges after a request is accepted, so a request
+       accepted 8 or more cycles after the write's data phase always sees
+       the new value; earlier ones may see either, as ``CTRL`` allows
+   * - Event counters
+     - The banks count their own codes, before the mask, so a bank taken
+       out of prediction still reports what it would have predicted
+
+18.3 Layout ECO
+---------------
+
+The ECO is a script on the top's routed, filled release database
+(``eco/1_cells.tcl`` to ``eco/4_finish.tcl``). The bank's database, GDS,
+abstract and views are read and never written. The script adds the new
+registers and the mask as placed cells in free sites, moves no existing
+cell, and routes only the nets that it touched.
+
+The ECO's cells are given in the following table (``runs/lenham_dbp_eco_1.rst``
+has the run).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Function
+     - Cells
+     - Cells and place
+   * - ``BANK_OFF`` registers
+     - 4
+     - SDFHx1 scan flops, leaves of the register group's gated clock
+       beside ``CTRL.ENABLE``, each stitched into the nearest scan chain
+       ahead of a flop of the same clock
+   * - Next state
+     - 8
+     - AO32 and NOR2 a bit, from the nets of ``ENABLE``'s own next state
+   * - Code mask
+     - 12
+     - AND2 a code bit beside its register, one BUFx4 a bank for the run
+       down the spine
+   * - Read decode and read-back
+     - 12
+     - decode of a ``CTRL`` read beside ``read_q``, NOR2 and OR2 a bit into
+       ``hrdata_q[15:12]``
+   * - All
+     - 36
+     - within twice the patch's 27 synthesized cells (4 flops, 23 logic)
+
+Its own sign-off configuration (``signoff/lenham_dbp_eco.toml``) includes
+the same locked limits and keeps, in its ``[frozen]`` table, the release
+database's ports, pin shapes, pin order, outline and the placement of
+every release cell. Equivalence is proved against the patched RTL
+resynthesized.
