@@ -25,6 +25,10 @@ import sys
 
 BANK_LEF_VIEW = "macros/dbp_bank/signoff_view.lef"
 
+# The sign-off configurations of each level: the top of release 1.2 is the
+# ECO configuration of the same level
+CONFIGURATIONS = {"dbp_bank": ("dbp_bank",), "lenham_dbp": ("lenham_dbp", "lenham_dbp_eco")}
+
 
 class PairError(Exception):
     pass
@@ -42,7 +46,7 @@ def report(run, level):
         content = json.loads(data)
     except ValueError as error:
         raise PairError(f"{path} is not JSON: {error}") from error
-    if content.get("name") != level or not isinstance(content.get("inputs"), dict):
+    if content.get("name") not in CONFIGURATIONS[level] or not isinstance(content.get("inputs"), dict):
         raise PairError(f"{path} is not a sign-off report of {level}")
     return content, sha256(data)
 

@@ -40,6 +40,11 @@ GENERATOR = "``scripts/test_note_figures.py``"
 SEARCH    = 200   # commits searched for the run's sources
 
 
+# The sign-off configurations of each level: the top of release 1.2 is the
+# ECO configuration of the same level
+CONFIGURATIONS = {"dbp_bank": ("dbp_bank",), "lenham_dbp": ("lenham_dbp", "lenham_dbp_eco")}
+
+
 class Fault(Exception):
     pass
 
@@ -78,7 +83,7 @@ class Run:
             self.report = json.loads(path.read_text())
         except ValueError as error:
             raise Fault(f"{path} is not JSON: {error}") from error
-        if self.report.get("name") != level:
+        if self.report.get("name") not in CONFIGURATIONS.get(level, (level,)):
             raise Fault(f"{path} is a report of {self.report.get('name')}, not of {level}")
         if self.report.get("not_run"):
             raise Fault(f"{path} is not a whole run: {', '.join(self.report['not_run'])} not run")
