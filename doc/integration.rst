@@ -32,18 +32,18 @@ following table.
      - Run
    * - Hand-off views
      - ``build/handoff``
-     - ``make handoff`` at commit ``v1.0-3-gdfea657-dirty``
+     - ``make handoff`` at commit ``3fb4d39-dirty``
    * - Layout, ``dbp_bank``
      - ``build/flow/bank/8_final.def``
      - final DEF, SHA-256 ``3660d259904c...``
    * - Layout, ``lenham_dbp``
-     - ``build/flow/top/8_final.def``
-     - final DEF, SHA-256 ``28f53aeb7fbb...``
+     - ``build/eco/flow/4_final.def``
+     - final DEF, SHA-256 ``92746c81b46b...``
    * - Sign-off, ``dbp_bank``
      - ``build/signoff/dbp_bank_full``
      - SIGNOFF PASS, signoff 1.6d, whole run of that layout
    * - Sign-off, ``lenham_dbp``
-     - ``build/signoff/lenham_dbp_full``
+     - ``build/signoff/lenham_dbp_eco_full``
      - SIGNOFF PASS, signoff 1.6d, whole run of that layout
 
 .. generated: sources end
@@ -169,23 +169,23 @@ table.
    * - ``dbp_bank/dbp_bank_shift.sdc``
      - 4 KiB
    * - ``lenham_dbp/lenham_dbp.gds``
-     - 56.1 MiB
+     - 56.2 MiB
    * - ``lenham_dbp/lenham_dbp.lef``
      - 52 KiB
    * - ``lenham_dbp/lenham_dbp.v``
      - 1.2 MiB
    * - ``lenham_dbp/lenham_dbp_FF.lib``
-     - 775 KiB
+     - 774 KiB
    * - ``lenham_dbp/lenham_dbp_FF.spef``
-     - 15.8 MiB
+     - 16.1 MiB
    * - ``lenham_dbp/lenham_dbp_SS.lib``
      - 778 KiB
    * - ``lenham_dbp/lenham_dbp_SS.spef``
-     - 15.8 MiB
+     - 16.1 MiB
    * - ``lenham_dbp/lenham_dbp_TT.lib``
      - 779 KiB
    * - ``lenham_dbp/lenham_dbp_TT.spef``
-     - 15.8 MiB
+     - 16.1 MiB
    * - ``lenham_dbp/lenham_dbp_func.sdc``
      - 5 KiB
    * - ``lenham_dbp/lenham_dbp_mbist.sdc``
@@ -516,19 +516,19 @@ path of the level's Liberty model at a 20 ps clock slew.
      - 163.3
    * - ``lenham_dbp``
      - SS
-     - 459.5
-     - 416.0
-     - 472.7
+     - 459.8
+     - 416.1
+     - 474.8
    * - ``lenham_dbp``
      - TT
-     - 328.4
-     - 299.4
-     - 340.4
+     - 328.6
+     - 299.5
+     - 341.9
    * - ``lenham_dbp``
      - FF
-     - 254.1
-     - 231.6
-     - 264.8
+     - 254.2
+     - 231.7
+     - 265.9
 
 .. generated: insertion end
 
@@ -567,9 +567,9 @@ sign-off measured, are given in the following table.
      - 21.8
    * - ``lenham_dbp``
      - 19
-     - 1863
+     - 1867
      - yes
-     - 15.3
+     - 17.0
 
 .. generated: gates end
 
@@ -755,7 +755,7 @@ that the whole sign-off runs measured are given in the following table.
      - pass
    * - ``lenham_dbp``
      - VSS
-     - 1.74
+     - 1.75
      - 2
      - 12.2
      - hold2920 (83.673, 19.71)
@@ -886,16 +886,16 @@ level in func, from the whole sign-off runs, is given in the following table.
      - 10.9
    * - ``lenham_dbp``
      - SS
-     - 29.8
-     - 32.6
+     - 32.7
+     - 34.7
    * - ``lenham_dbp``
      - TT
-     - 142.0
-     - 21.2
+     - 141.1
+     - 21.8
    * - ``lenham_dbp``
      - FF
-     - 193.3
-     - 10.6
+     - 193.1
+     - 13.8
 
 .. generated: slack end
 

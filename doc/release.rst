@@ -1,66 +1,85 @@
 ===========================
-Lenham-DBP release note 1.1
+Lenham-DBP release note 1.2
 ===========================
 
 1 Release
 =========
 
-Release 1.1 of Lenham-DBP is the tree of commit ``dfea657``, as built and
-judged by one ``make signoff`` from a clean checkout (``runs/signoff_7.rst``).
-The tag ``v1.1`` stands on the commit that adds this note and the run's
-records; it differs from ``dfea657`` only in ``doc/``, ``runs/``, the README
-and the routed pictures, which no build step reads but the sign-off record
-check, which reads ``runs/signoff.csv`` as that run wrote it. Release 1.0
-(tag ``v1.0``, commit ``1558a35``) is replaced.
+Release 1.2 of Lenham-DBP is release 1.1 with one functional change made as
+an ECO: the per-bank prediction disable ``CTRL.BANK_OFF`` (interface
+specification, section 6.4; plan section 18). It is the tree of commit
+``3fb4d39``, as built and judged by one ``make signoff`` from a clean
+checkout (``runs/signoff_8.rst``). The tag ``v1.2`` stands on the commit
+that adds this note and the run's records; it differs from ``3fb4d39`` only
+in ``doc/``, ``runs/``, the README and the routed pictures, which no build
+step reads but the sign-off record check, which reads ``runs/signoff.csv``
+as that run wrote it.
 
-2 Changes against release 1.0
+The frozen design is release 1.1's RTL and scripts. ``make`` rebuilds its
+bank and top to GDS and signs both off; the ECO then runs on the top's
+routed database. The RTL, model and bench change is the patch
+``eco/bank_off.patch``, applied by make to a copy under ``build/eco``.
+
+2 Changes against release 1.1
 =============================
 
-- RTL: the write buffer's two-cycle age hold-off is removed (design review
-  DR-24): it served no function. A clean entry is free from the cycle after
-  its write lands, and the counter engine's ``aging`` term of the bank's
-  root-gate busy state goes with it. No port, register or timing figure of
-  the interface specification changes.
-- Bench: a bypass probe in the own bench build checks every counter row
-  that the engines use against a shadow of the rows; its self-test drops an
-  entry one cycle early and ends in BENCH FAIL. The own bench build and the
-  self-tests of both probes run in the CI target.
-- Flow: the bank's scan enable net is held from the first placement and the
-  enable tree's buffers and nets once built, so that no repair rebuilds them
-  unseen on a net under case analysis; each stage's electrical report is
-  repeated with the static test pins free. The SRAM clock buffers' feeds are
-  chosen by the spread over all registers and balanced SRAM pins.
-- Outline: the bank is 82.296 x 126.36 um (1,524 sites, 10,398.9 um2),
-  routed at 51.82%; the die follows at 183.168 x 255.96 um (46,883.7 um2).
+- Function: ``CTRL[15:12]`` ``BANK_OFF``, one bit a bank. A bank whose bit
+  is set answers code 0 at the port and goes on training; the event
+  counters count its own code. The fields of one ``CTRL`` write apply one
+  at a time within the interface's window (design review DR-25): firmware
+  must not clear a ``BANK_OFF`` bit in the write that changes ``ENABLE``
+  or a threshold.
+- Layout ECO on the top only: 36 cells added in free sites (4 scan flops,
+  their next state, the code mask and the read-back), 74 nets routed again,
+  no release cell moved, removed or resized. The bank's views are
+  release 1.1's.
+- Bench: directed runs for DR-14 (register reset values after writes),
+  DR-20 (sampler swap at ``GEN_SIZE`` 4), the write buffer's in-operation
+  window (``inop_window``), resets at every stage of a request
+  (``pipe_reset``) and the memory-test drain (``drain_sig``); four
+  ``BANK_OFF`` runs in the patched bench.
+- Flow: every stage fails when its electrical report with the static test
+  pins free lists a violator; the top's global-route stage buffers the
+  ``tst_scan_en`` port net, which read 336 ps against 320 ps there.
+- CI starts from an empty build folder in every run, and runs the ECO
+  configuration's lock, design and bench checks on the patched copy.
 
 3 Signed off
 ============
 
-The installed sign-off command gave SIGNOFF PASS at both levels in the
-release run, each whole run with ``--record``, as the following table shows.
+The installed sign-off command gave SIGNOFF PASS at every configuration in
+the release run, each whole run with ``--record``, as the following table
+shows.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 16 64
 
-   * - Level
+   * - Configuration
      - Verdict
      - Main figures
    * - ``dbp_bank``
      - SIGNOFF PASS, 28 checks
      - setup +38.0 ps at SS, hold +10.9 ps at FF, static drop 0.25%,
        19.25 mW at TT, 82.296 x 126.36 um, 17,962 placed cells
-   * - ``lenham_dbp``
+   * - ``lenham_dbp`` (release 1.1's top, rebuilt)
      - SIGNOFF PASS, 29 checks
-     - setup +29.8 ps at SS, hold +10.6 ps at FF, static drop 1.74%,
-       80.92 mW at TT, 183.168 x 255.96 um, 10,688 placed cells in the top
+     - setup +32.8 ps at SS, hold +13.8 ps at FF, static drop 1.74%,
+       80.93 mW at TT, 183.168 x 255.96 um, 10,846 placed cells in the top
+   * - ``lenham_dbp_eco`` (release 1.2's top)
+     - SIGNOFF PASS, 30 checks
+     - setup +32.7 ps at SS, hold +13.8 ps at FF, static drop 1.75%,
+       80.93 mW at TT, 10,882 placed cells in the top; ``[frozen]`` 5 of 5,
+       36 cells added, none moved, removed or resized, 74 nets routed again;
+       equivalence with the patched RTL resynthesised
 
-The project's own checks passed on the same layouts: flat timing across the
-levels (+37.9 ps setup at SS, +10.6 ps hold at FF), the four-state reset
-check, and every measurement of ``runs/measure_4.rst`` (scan chains and
-flush, SLVT share, partition utilization 51.82%, channels 3.24 um, idle
-power 4.00% of full load, skew across the levels 35.4 ps at SS and 24.4 ps
-at FF).
+The project's own checks passed on the ECO layout: flat timing across the
+levels (+37.9 ps setup at SS, +12.9 ps hold at FF), the four-state reset
+check of the frozen and of the patched RTL, and every measurement of
+``runs/measure_5.rst`` (scan chains of at most 417 flops and their flush,
+SLVT share 1.25% and 5.02%, partition utilization 51.82%, channels 3.24 um,
+idle power 4.00% of full load, skew across the levels 37.3 ps at SS and
+25.4 ps at FF).
 
 4 Pending
 =========
@@ -73,19 +92,21 @@ of the specification is open.
 
 The following items are not targets and stay open in this release:
 
-- Bit 30 of a bank event counter's increment is reached only by the own
-  bench build's preset (``counter_carry``), which the sign-off bench does not
-  include.
-- The write buffer's in-operation flag cleared before its write lands
-  (bank mutant 29, top mutant 3) shows at no port in the sign-off bench;
-  the own build's bypass probe finds it in ``idle_bursts`` when the mutant
-  is built into it by hand.
-- No bench run reads ``GEN_SIZE`` and ``DBG_SEL`` after a reset that follows a
-  write of them (DR-14), and the directed sampler test of DR-20 was not
-  written.
+- A ``CTRL`` write that clears a ``BANK_OFF`` bit and also clears ``ENABLE``
+  or changes a threshold gives up to three requests in its window the
+  bank's own code (DR-25). The interface specification bars that write in
+  firmware; the RTL fix that aligns the field with ``ENABLE`` is open, and
+  with it a whole-word window in the model (DR-26).
+- Mutant survivors: bit 30 of a bank event counter's increment (own preset
+  only), bank 1's reset register in one stage valid (needs a reset shorter
+  than 4 cycles), a sampler wait count that still reaches its bound, and
+  bank 0's request data loaded every cycle (equivalent at the ports by
+  argument, no formal proof). Test note, section 7.6.
 - The bank's routed utilization has 18.9 um2 of routed area to the 52%
   ceiling, less than it moves between outlines (Lenham-DBP plan, section
   13.2).
+- CI took 32 min 21 s beside the release run on the same cores, against an
+  aim of 20 minutes (README).
 - Every SRAM path figure rests on typical-only SRAM views with a 10% derate.
 
 6 Hand-off views
@@ -93,7 +114,8 @@ The following items are not targets and stay open in this release:
 
 ``make handoff`` builds the views into ``build/handoff``, one folder a level,
 with ``MANIFEST.txt`` listing each view, the stage and commit that made it and
-its SHA-256. The views are given in the following table.
+its SHA-256. The top's views are the ECO'd top's; the bank's are release
+1.1's, unchanged. The views are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -105,17 +127,17 @@ its SHA-256. The views are given in the following table.
      - LEF abstract; Liberty at SS, TT and FF; final netlist; SPEF at SS, TT
        and FF; GDS; SDC for func, shift and mbist with the mode resolved
    * - ``lenham_dbp``
-     - assembled GDS with the four banks merged; LEF abstract and Liberty
-       timing model of the whole block at SS, TT and FF; final netlist; SPEF
-       at SS, TT and FF; SDC for func, shift and mbist with the mode resolved
+     - assembled GDS of the ECO layout with the four banks merged; LEF
+       abstract and Liberty timing model of the whole block at SS, TT and
+       FF; final netlist; SPEF at SS, TT and FF; SDC for func, shift and
+       mbist with the mode resolved
 
 The three SPEF files of a level are equal, since one set of RC rules serves
 every corner in the kit's extraction. The manifest names the commit as
-``v1.0-3-gdfea657-dirty``: the release run had rewritten ``runs/signoff.csv`` and the
-routed picture of the top in its checkout, which the tag commit holds. The
-integration note (``doc/integration.rst``) and the test note
-(``doc/test.rst``) give their figures from the release run and its
-hand-off.
+``3fb4d39-dirty``: the release run had rewritten ``runs/signoff.csv`` and the
+routed pictures in its checkout, which the tag commit holds. The integration note
+(``doc/integration.rst``) and the test note (``doc/test.rst``) give their
+figures from the release run and its hand-off.
 
 7 Reproducing the release
 =========================
@@ -125,6 +147,7 @@ From a clean checkout with ``build/`` linked to an empty folder::
     make signoff
     make handoff
 
-The release run took 40.8 minutes on 8 threads (both flows, both whole
-sign-off runs, flat timing, the reset check and the measurements), and
-``make handoff`` after it about 5 minutes.
+The release run took 69.4 minutes on 8 threads (both levels' flows
+and whole runs, the ECO and its whole run, flat timing, the reset checks and
+the measurements). Release 1.1 alone is rebuilt by ``make bank-gds
+bank-signoff top-gds top-signoff``.

@@ -188,7 +188,7 @@ give the whole sign-off run's figures. Area is the die.
      - 0
      - 46,884
      - ``make signoff`` on ``dfea657``; ``signoff_7.rst``; SIGNOFF PASS, recorded
-   * - ``lenham_dbp`` ECO 1, release 1.2 BANK_OFF
+   * - ``lenham_dbp`` ECO 1, development
      - GDS, sign-off by groups
      - +29.9
      - 0
@@ -196,7 +196,34 @@ give the whole sign-off run's figures. Area is the die.
      - 0
      - 0
      - 46,884
-     - ``lenham_dbp_eco_1.rst``; every check run passes; 36 cells added, none moved; no whole run
+     - ECO on the release 1.1 database of ``dfea657``; ``lenham_dbp_eco_1.rst``; every check run passes; 36 cells added, none moved; no whole run
+   * - ``dbp_bank`` route, release 1.2 run
+     - GDS, sign-off
+     - +38.0
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 10,399
+     - ``make signoff`` on ``bce0e59``, then ``3fb4d39``; ``signoff_8.rst``; SIGNOFF PASS, recorded; the first run stopped at the measurements
+   * - ``lenham_dbp`` route, release 1.2 run
+     - GDS, sign-off
+     - +32.8
+     - 0
+     - +13.8
+     - 0
+     - 0
+     - 46,884
+     - ``make signoff`` on ``3fb4d39``; ``signoff_8.rst``; SIGNOFF PASS, recorded; scan enable port buffered at global route
+   * - ``lenham_dbp_eco``, release 1.2 run
+     - GDS, sign-off
+     - +32.7
+     - 0
+     - +13.8
+     - 0
+     - 0
+     - 46,884
+     - ``make signoff`` on ``3fb4d39``; ``signoff_8.rst``, ``lenham_dbp_eco_1.rst``; SIGNOFF PASS, recorded; 36 cells added, 0 moved
 
 2 Records
 =========

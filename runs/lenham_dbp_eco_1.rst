@@ -1,20 +1,25 @@
-===================================================================
-lenham_dbp ECO run 1: CTRL.BANK_OFF on the routed release 1.1 top
-===================================================================
+=====================================================
+lenham_dbp ECO run 1: CTRL.BANK_OFF on the routed top
+=====================================================
 
 1 Scope
 =======
 
-Release 1.2 adds the field ``CTRL[15:12]`` BANK_OFF (Lenham-DBP interface
-specification). The change is made as a layout ECO at the top level on the
-routed, filled release database of release 1.1 (``build/flow/top/8_final.odb``,
-the layout of the release run of commit ``dfea657``; Sign-off run 7: release
-1.1 run from a clean checkout).
+Release 1.2 adds the field ``CTRL[15:12]`` ``BANK_OFF`` (Lenham-DBP interface
+specification, section 6.4). The change is made as a layout ECO at the top
+level on the routed, filled release database (``build/flow/top/8_final.odb``)
+that ``make signoff`` rebuilds from the frozen design's RTL and scripts.
 The bank's database, GDS, abstract and views are read and not written. The
 stages are ``eco/1_cells.tcl`` to ``eco/4_finish.tcl``, run by
 ``tools/eco_flow.mk``; the sign-off configuration is
 ``signoff/lenham_dbp_eco.toml``. The patched RTL and its synthesis come from
 ``eco/bank_off.patch`` and ``tools/eco.mk``.
+
+Section 9 gives the figures of the release run (``make signoff`` from a
+clean checkout of commit ``3fb4d39``, Sign-off run 8: release 1.2 run from a
+clean checkout), in which the stages ran on that run's release database.
+Sections 2 to 8 record the development run on the release 1.1 database of
+commit ``dfea657``, by the same stages.
 
 2 Commands
 ==========
@@ -212,9 +217,61 @@ The bound on cells added is twice the patch's own 27 cells.
 8 Not checked here
 ==================
 
-No whole sign-off run was made, so coverage, mutants, levels and record
-were not judged, and flat timing across the levels (``make top-flat``), the
-clock skew across the levels and the idle power were not measured on the
-ECO's layout. The four bench runs of BANK_OFF stand in the configuration's
-extra bench, which counts for coverage and mutants; the bench check runs the
-design file's twelve.
+The development run made no whole sign-off run, so coverage, mutants,
+levels and record were not judged there, and flat timing, skew across the
+levels and idle power were not measured on its layout; section 9 and
+Sign-off run 8 give them for the release run. In the development run the
+four ``BANK_OFF`` tests stood in an extra bench of the configuration, which
+counts for coverage and mutants only. Since commit ``27ef718`` they run in
+the design file's twelve runs, after related release runs (``+then``), so
+the bench check runs them too.
+
+One fault was found and mended on the way: a read-back cell took the name
+of its net, which every netlist reader refused (commit ``8daf39f``). The
+cell and net names are now kept apart.
+
+9 Release run
+=============
+
+In the release run the stages ran on the release database of commit
+``3fb4d39``. That database differs from release 1.1's by one buffer after
+the ``tst_scan_en`` port, which the top's global-route stage adds since
+commit ``653ec83`` (Sign-off run 8, section 4), and by the repair that
+followed it. The ECO's log lines of that run are these::
+
+    eco: cells added 36 (9 NOR2x1, 1 AND4x1, 1 AND3x1, 1 NAND2x1, 4 SDFHx1, 4 AO32x1, 4 BUFx4, 8 AND2x2, 4 OR2x2), moved 0; nets touched 73
+    eco: nets routed 74 (1 beside the touched ones, 0 freed after DRT-1231)
+    eco: cells added 0, removed 0, resized 0, moved 0; nets touched 0, rerouted 0
+    eco: against the release: cells added 36, removed 0, resized 0, moved 0; fill removed 195, placed 46; nets rerouted 74
+
+The timing before and after the ECO in that run is given in the following
+table, in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Figure
+     - Setup SS, flow
+     - Hold FF, flow
+     - Setup SS, sign-off
+     - Hold FF, sign-off
+   * - Release database of ``3fb4d39``
+     - +27.1
+     - +14.1
+     - +32.8
+     - +13.8
+   * - After the ECO
+     - +27.2
+     - +14.1
+     - +32.7
+     - +13.8
+
+The whole sign-off run of ``signoff/lenham_dbp_eco.toml`` gave SIGNOFF PASS
+with 30 checks: ``frozen`` 5 of 5 (ports, pins, pin order, outline,
+placement), goals 8 of 8 (cells added 36 of at most 54, moved 0, removed 0),
+``equiv`` against the patched RTL resynthesised (6,465 cells), ``rtl``,
+bench 15 of 15 items with the four ``BANK_OFF`` tests in the design file's
+runs, mutants 29 of 30 and 18 of 20, ``levels`` on the bank's whole run.
+Flat timing on the ECO layout, the reset check of the patched RTL and every
+own measurement are in Sign-off run 8.

@@ -21,15 +21,32 @@ lenham_dbp,bench_mbist_cycles,5912
 lenham_dbp,bench_ntc_per_kcycle,1000
 lenham_dbp,bench_pred_latency_cycles,7
 lenham_dbp,bench_req_per_kcycle,1000
-lenham_dbp,cell_area_um2,1486.3
+lenham_dbp,cell_area_um2,1499
 lenham_dbp,core_area_um2,4192.97
 lenham_dbp,die_area_um2,46883.7
 lenham_dbp,excepted_endpoints,80
 lenham_dbp,exceptions,4
-lenham_dbp,hold_slack_ns,0.010617
+lenham_dbp,hold_slack_ns,0.013843
 lenham_dbp,period_ns,0.909
-lenham_dbp,power_mw,80.9216
-lenham_dbp,setup_slack_ns,0.029838
+lenham_dbp,power_mw,80.9315
+lenham_dbp,setup_slack_ns,0.032783
 lenham_dbp,synth_cells,6463
 lenham_dbp,timed_endpoints,13166
-lenham_dbp,wire_length_um,95932.2
+lenham_dbp,wire_length_um,96052.8
+lenham_dbp_eco,bench_cycles,20569
+lenham_dbp_eco,bench_mbist_cycles,5912
+lenham_dbp_eco,bench_ntc_per_kcycle,1000
+lenham_dbp_eco,bench_pred_latency_cycles,7
+lenham_dbp_eco,bench_req_per_kcycle,1000
+lenham_dbp_eco,cell_area_um2,1503.45
+lenham_dbp_eco,core_area_um2,4192.97
+lenham_dbp_eco,die_area_um2,46883.7
+lenham_dbp_eco,excepted_endpoints,80
+lenham_dbp_eco,exceptions,4
+lenham_dbp_eco,hold_slack_ns,0.013843
+lenham_dbp_eco,period_ns,0.909
+lenham_dbp_eco,power_mw,80.9335
+lenham_dbp_eco,setup_slack_ns,0.032696
+lenham_dbp_eco,synth_cells,6465
+lenham_dbp_eco,timed_endpoints,13190
+lenham_dbp_eco,wire_length_um,96945.6

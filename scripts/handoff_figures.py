@@ -216,7 +216,8 @@ def table_sources(context):
         rows.append([f"Sign-off, ``{level}``", f"``{context.run_folders[level]}``",
                      f"SIGNOFF {report['verdict']}, signoff {report['version']}, whole run of that layout"])
     lines = list_table(["Source", "Folder or file", "Run"], rows, [22, 40, 38])
-    trial = [path for _, path, _ in layouts if not path.startswith("build/flow/")]
+    # The flows' and the ECO's own build folders; any other is a copy
+    trial = [path for _, path, _ in layouts if not path.startswith(("build/flow/", "build/eco/flow/"))]
     if trial:
         lines += ["", "These figures come from a trial hand-off: ``make handoff`` run on copies of",
                   f"the routed databases (``{trial[0].rsplit('/', 2)[0]}``), not the release run from a",
@@ -482,7 +483,7 @@ class Context:
         self.sdcs = {(level, mode): read_sdc_delays(self.handoff / level / f"{level}_{mode}.sdc")
                      for level in LEVELS for mode in MODES}
         self.config = tomllib.loads(need("signoff/dbp_bank.toml").read_text())
-        self.top_config = tomllib.loads(need("signoff/lenham_dbp.toml").read_text())
+        self.top_config = tomllib.loads(need("signoff/lenham_dbp_eco.toml").read_text())
         self.top_gds = db.Layout()
         self.top_gds.read(str(need(self.handoff / "lenham_dbp" / "lenham_dbp.gds")))
 
@@ -492,11 +493,13 @@ class Context:
             report = self.runs[level]
             if report.get("not_run"):
                 raise Fault(f"sign-off run {self.run_folders[level]} is not a whole run")
-            layout = re.search(rf"^  {level}: final DEF \S+, sha256 (\w+)$", manifest, re.M)
+            layout = re.search(rf"^  {level}: final DEF (\S+), sha256 (\w+)$", manifest, re.M)
             if not layout:
                 raise Fault(f"MANIFEST.txt: no final DEF of {level}")
-            judged = [digest for path, digest in report.get("inputs", {}).items() if path.endswith("8_final.def")]
-            if judged != [layout.group(1)]:
+            # The DEF that the manifest names, as the run read it; the ECO's
+            # run also reads the release DEF, its [frozen] start.
+            judged = report.get("inputs", {}).get(layout.group(1))
+            if judged != layout.group(2):
                 raise Fault(f"sign-off run {self.run_folders[level]} judged another layout than the hand-off's {level}")
 
 
