@@ -60,6 +60,44 @@ The three whole runs ended as follows:
     SIGNOFF PASS lenham_dbp: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
     SIGNOFF PASS lenham_dbp_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
 
+The ECO configuration's whole run (``build/signoff/lenham_dbp_eco_full``)
+gave these lines:
+
+::
+
+    signoff 1.6d: lenham_dbp_eco (block, asap7); logs in build/signoff/lenham_dbp_eco_full
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  placement    4 of 4 items passed, 38 s
+    PASS  size         2 of 2 items passed, 40 s
+    PASS  parasitics   3 of 3 items passed, 41 s
+    PASS  electrical   19 of 19 items passed, 41 s
+    PASS  slack        54 of 54 items passed, 42 s
+    PASS  corners      14 of 14 items passed, 43 s
+    PASS  structure    7 of 7 items passed, 44 s
+    PASS  grid         7 of 7 items passed, 45 s
+    PASS  frozen       5 of 5 items passed, 62 s
+    PASS  equiv        6 of 6 items passed, 79 s
+    PASS  macros       7 of 7 items passed, 79 s
+    PASS  crossings    5 of 5 items passed, 80 s
+    PASS  design       14 of 14 items passed, 103 s
+    PASS  exceptions   3 of 3 items passed, 104 s
+    PASS  clocks       15 of 15 items passed, 104 s
+    PASS  constrained  26 of 26 items passed, 104 s
+    PASS  sdc          29 of 29 items passed, 106 s
+    PASS  rtl          6 of 6 items passed, 112 s
+    PASS  bench        15 of 15 items passed, 213 s
+    PASS  routing      6 of 6 items passed, 227 s
+    PASS  gatesim      24 of 24 items passed, 238 s
+    PASS  power        3 of 3 items passed, 254 s
+    PASS  coverage     3 of 3 items passed, 283 s
+    PASS  ir           2 of 2 items passed, 285 s
+    PASS  lvs          7 of 7 items passed, 326 s
+    PASS  mutants      2 of 2 items passed, 712 s
+    PASS  drc          3 of 3 items passed, 846 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        8 of 8 items passed, 0 s
+    SIGNOFF PASS lenham_dbp_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
 4 Flow change against release 1.1
 =================================
 
