@@ -105,8 +105,9 @@ The following items are not targets and stay open in this release:
 - The bank's routed utilization has 18.9 um2 of routed area to the 52%
   ceiling, less than it moves between outlines (Lenham-DBP plan, section
   13.2).
-- CI took 32 min 21 s beside the release run on the same cores, against an
-  aim of 20 minutes (README).
+- CI takes 29 min 12 s from an empty build folder on the idle machine,
+  against an aim of 20 minutes; most of it is the mutant checks of both
+  levels and the bank's flow through global placement.
 - Every SRAM path figure rests on typical-only SRAM views with a 10% derate.
 
 6 Hand-off views

@@ -8,7 +8,7 @@ The plan and specification are in `doc/plan.rst`, the ports and registers in `do
 
 ## Status
 
-Release 1.2: release 1.1 with the per-bank prediction disable `CTRL.BANK_OFF` added as an ECO on the top's routed database (plan section 18). One `make signoff` from a clean checkout of commit `3fb4d39` rebuilt the frozen design's bank and top to GDS and gave **SIGNOFF PASS** at `dbp_bank` (28 checks) and `lenham_dbp` (29 checks), then ran the ECO on the top's routed database and gave **SIGNOFF PASS** at its configuration `lenham_dbp_eco` (30 checks, with `[frozen]`: ports, pins, pin order, outline and every release cell's place kept; 36 cells added, none moved, removed or resized). All three whole runs are recorded with `--record` (`runs/signoff_8.rst`, `runs/signoff.csv`). Flat timing across the levels is met on the ECO layout, the reset check passes on the patched RTL, and every target that the project measures itself passes on the ECO layout. `signoff/pending` is empty. The first clean run, on commit `bce0e59`, stopped at the measurements' pairing of runs, which took only a report named `lenham_dbp`; `runs/signoff_8.rst` gives the cause and fix. `.ci/run` (empty HOME, empty build folder) passed on commit `3fb4d39` in a clean clone in 32 min 21 s, run at low priority beside the release run on the same 15 cores; the commits after it change documents only.
+Release 1.2: release 1.1 with the per-bank prediction disable `CTRL.BANK_OFF` added as an ECO on the top's routed database (plan section 18). One `make signoff` from a clean checkout of commit `3fb4d39` rebuilt the frozen design's bank and top to GDS and gave **SIGNOFF PASS** at `dbp_bank` (28 checks) and `lenham_dbp` (29 checks), then ran the ECO on the top's routed database and gave **SIGNOFF PASS** at its configuration `lenham_dbp_eco` (30 checks, with `[frozen]`: ports, pins, pin order, outline and every release cell's place kept; 36 cells added, none moved, removed or resized). All three whole runs are recorded with `--record` (`runs/signoff_8.rst`, `runs/signoff.csv`). Flat timing across the levels is met on the ECO layout, the reset check passes on the patched RTL, and every target that the project measures itself passes on the ECO layout. `signoff/pending` is empty. The first clean run, on commit `bce0e59`, stopped at the measurements' pairing of runs, which took only a report named `lenham_dbp`; `runs/signoff_8.rst` gives the cause and fix. `.ci/run` (empty HOME, empty build folder) passed on commit `3fb4d39` in a clean clone in 29 min 12 s on the idle machine (32 min 21 s beside the release run); the commits after it change documents and the integration note's generator only.
 
 The frozen design stays release 1.1's RTL and scripts, and the ECO's RTL, model and bench change is the patch `eco/bank_off.patch`, which make applies to a copy under `build/eco`. Since release 1.1 the flow stops any stage whose electrical report with the static test pins free lists a violator, and the top's global-route stage buffers the scan enable port net; the rebuilt release layouts therefore differ from release 1.1's by that buffer and the repair after it.
 
@@ -18,7 +18,7 @@ Open weaknesses, none of them a missed target:
 - Mutants: the top's survivors are bank 1's reset register stuck at 1 in one stage valid (shows only with a reset shorter than the interface's 4 cycles), a sampler wait count that still reaches its bound, and bank 0's request data loaded every cycle (equivalent at the ports by argument from the RTL, not by a formal proof); the bank's is bit 30 of an event counter's increment, reached only by the own build's preset. Test note, section 7.6, gives the reasons.
 - The own bench build's gate and bypass assertions and the `counter_carry` run read registers inside the design, so the sign-off bench and its mutant check do not see them; they run in the CI target.
 - The bank's routed utilization has 18.9 um2 of routed area to the 52% ceiling, less than it moves between outlines (plan section 13.2).
-- CI took 32 min 21 s beside a release run, against the specification's aim of 20 minutes; it was not timed on an idle machine.
+- CI takes 29 min 12 s from an empty build folder on the idle machine, against the specification's aim of 20 minutes. Most of it is the sign-off mutant checks of both levels, run one after the other, and the bank's flow through global placement; CI no longer reuses an earlier run's outputs, which the 13 min 50 s of release 1.1 did.
 - The SRAM timing views are typical only; every figure on an SRAM path is an estimate with a 10% derate.
 
 ## Targets and results
