@@ -31,6 +31,7 @@ all: ci
 -include tools/measure.mk
 -include tools/reset_check.mk
 -include tools/eco_release.mk
+-include tools/grade.mk
 -include formal/formal.mk
 -include doc/doc.mk
 

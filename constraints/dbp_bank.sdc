@@ -17,9 +17,28 @@ if {$mode ni {func shift mbist}} {
 }
 
 # ------------------------------------------------------------------------------
+# Speed grade
+# ------------------------------------------------------------------------------
+# DBP_GRADE names the grade: 1g1 (1.1 GHz, release 1.2 and earlier, the
+# default) or 1g2 (1.2 GHz). The sign-off configuration sets it under
+# [[mode]] vars and the flow in the stages' environment.
+set grade 1g1
+if {[info exists ::env(DBP_GRADE)]} {
+    set grade $::env(DBP_GRADE)
+}
+if {$grade ni {1g1 1g2}} {
+    error "dbp_bank.sdc: DBP_GRADE must be 1g1 or 1g2, not $grade"
+}
+
+# Period of func and mbist, and the part of each spine path outside the bank
+# (plan sections 15.3 and 19.3): the bank keeps period - outside - 27 ps.
+set fast_period_ps [dict get {1g1 909 1g2 833} $grade]
+set spine_ps       [dict get {1g1 500 1g2 460} $grade]
+
+# ------------------------------------------------------------------------------
 # Clock
 # ------------------------------------------------------------------------------
-set period_ps [dict get {func 909 shift 10000 mbist 909} $mode]
+set period_ps [dict get [list func $fast_period_ps shift 10000 mbist $fast_period_ps] $mode]
 
 create_clock -name mesh_clk -period $period_ps [get_ports mesh_clk]
 
@@ -66,8 +85,9 @@ set_load 4 [all_outputs]
 # ------------------------------------------------------------------------------
 # Port budgets, from the mean clock arrival at the registers
 # ------------------------------------------------------------------------------
-# Every spine path runs from a register to a register. The 500 ps outside the
-# bank cover the top's clock-to-output and about 200 um of buffered spine wire.
+# Every spine path runs from a register to a register. The spine_ps outside
+# the bank cover the top's clock-to-output and about 200 um of buffered spine
+# wire.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival mesh_clk]
 
@@ -79,7 +99,7 @@ set spine_inputs [get_ports {mesh_rst_n pwr_wake
                              cfg_init_start cfg_rd_valid cfg_rd_sel[*] cfg_rd_row[*]
                              bist_mode bist_start}]
 
-set_input_delay  {*}$outside -max 500 $spine_inputs
+set_input_delay  {*}$outside -max $spine_ps $spine_inputs
 set_input_delay  {*}$outside -min 0   $spine_inputs
 
 # Spine outputs: predictions, credits, configuration and memory test results
@@ -88,12 +108,12 @@ set spine_outputs [get_ports {prd_valid prd_tag[*] prd_code[*]
                               cfg_rd_done cfg_rd_data[*] cfg_init_done cfg_starve
                               bist_idle bist_done bist_fail[*]}]
 
-set_output_delay {*}$outside -max 500 $spine_outputs
+set_output_delay {*}$outside -max $spine_ps $spine_outputs
 set_output_delay {*}$outside -min 0   $spine_outputs
 
 # Scan data run straight between the top's north edge and the bank. Shift takes
-# the tester's 2000 ps at 10 ns; the 909 ps modes keep the spine's 500 ps.
-set scan_budget_ps [dict get {func 500 shift 2000 mbist 500} $mode]
+# the tester's 2000 ps at 10 ns; func and mbist keep the spine's budget.
+set scan_budget_ps [dict get [list func $spine_ps shift 2000 mbist $spine_ps] $mode]
 
 set_input_delay  {*}$outside -max $scan_budget_ps [get_ports {tst_scan_in[*]}]
 set_input_delay  {*}$outside -min 0               [get_ports {tst_scan_in[*]}]

@@ -17,9 +17,25 @@ if {$mode ni {func shift mbist}} {
 }
 
 # ------------------------------------------------------------------------------
+# Speed grade
+# ------------------------------------------------------------------------------
+# DBP_GRADE names the grade: 1g1 (1.1 GHz, release 1.2 and earlier, the
+# default) or 1g2 (1.2 GHz). The sign-off configuration sets it under
+# [[mode]] vars and the flow in the stages' environment. Port budgets stay in
+# picoseconds in both grades.
+set grade 1g1
+if {[info exists ::env(DBP_GRADE)]} {
+    set grade $::env(DBP_GRADE)
+}
+if {$grade ni {1g1 1g2}} {
+    error "lenham_dbp.sdc: DBP_GRADE must be 1g1 or 1g2, not $grade"
+}
+set fast_period_ps [dict get {1g1 909 1g2 833} $grade]
+
+# ------------------------------------------------------------------------------
 # Clock
 # ------------------------------------------------------------------------------
-set period_ps [dict get {func 909 shift 10000 mbist 909} $mode]
+set period_ps [dict get [list func $fast_period_ps shift 10000 mbist $fast_period_ps] $mode]
 
 create_clock -name mesh_clk -period $period_ps [get_ports mesh_clk]
 
@@ -94,8 +110,8 @@ set mbist_outputs [get_ports {tst_mbist_done tst_mbist_pass}]
 set_output_delay {*}$outside -max 500 $mbist_outputs
 set_output_delay {*}$outside -min 0   $mbist_outputs
 
-# Scan data, north edge. Shift takes the tester's 2000 ps at 10 ns; in the
-# 909 ps modes the same pins keep the north edge's 500 ps.
+# Scan data, north edge. Shift takes the tester's 2000 ps at 10 ns; in func
+# and mbist the same pins keep the north edge's 500 ps.
 set scan_budget_ps [dict get {func 500 shift 2000 mbist 500} $mode]
 
 set_input_delay  {*}$outside -max $scan_budget_ps [get_ports {tst_scan_in[*]}]
@@ -104,7 +120,8 @@ set_output_delay {*}$outside -max $scan_budget_ps [get_ports {tst_scan_out[*]}]
 set_output_delay {*}$outside -min 0               [get_ports {tst_scan_out[*]}]
 
 # The tester strobes the scan outputs in shift alone and ignores them in
-# capture, so at 909 ps the chain ends carry no data that anyone samples.
+# capture, so in func and mbist the chain ends carry no data that anyone
+# samples.
 if {$mode ne "shift"} {
     set_false_path -setup -to [get_ports {tst_scan_out[*]}]
 }

@@ -16,6 +16,12 @@ OPENROAD      ?= openroad
 export PLATFORM_DIR
 export FLOW_THREADS
 
+# Speed grade of the constraints (constraints/*.sdc) and of the stage
+# settings (flow/common/grade.tcl); unset, both are release 1.2's 1.1 GHz.
+ifdef DBP_GRADE
+export DBP_GRADE
+endif
+
 LIB_BUILD     := build/lib
 BANK_BUILD    ?= build/flow/bank
 BANK_SDC      ?= constraints/dbp_bank.sdc

@@ -1,0 +1,86 @@
+{
+  "top": "dbp_bank",
+  "files": [
+    "rtl/common/dbp_clock_gate.sv",
+    "rtl/common/dbp_sync.sv",
+    "rtl/bank/dbp_single_port_ram.sv",
+    "rtl/bank/dbp_two_port_ram.sv",
+    "rtl/bank/dbp_notice_queue.sv",
+    "rtl/bank/dbp_event_counters.sv",
+    "rtl/bank/dbp_counter_engine.sv",
+    "rtl/bank/dbp_signature_engine.sv",
+    "rtl/bank/dbp_sampler.sv",
+    "rtl/bank/dbp_mbist.sv",
+    "rtl/bank/dbp_bank.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "mesh_clk",
+      "period_ns": 0.833,
+      "target_ns": 0.833
+    }
+  ],
+  "reset": {
+    "port": "mesh_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "lenham_dbp_tb",
+    "files": [
+      "rtl/top/lenham_hash.sv",
+      "rtl/top/lenham_event_counter.sv",
+      "rtl/top/lenham_ntc_queue.sv",
+      "rtl/top/lenham_req_path.sv",
+      "rtl/top/lenham_ntc_path.sv",
+      "rtl/top/lenham_pred_merge.sv",
+      "rtl/top/lenham_regs.sv",
+      "rtl/top/lenham_mbist_ctrl.sv",
+      "rtl/top/lenham_dbp.sv",
+      "tb/macros/fakeram_256x64.sv",
+      "tb/macros/fakeregfile_128x64.sv",
+      "tb/dbp_model_pkg.sv",
+      "tb/lenham_dbp_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=one_bank",
+      "+test=same_row +then=inop_window",
+      "+test=protocol",
+      "+test=gen_swap +then=gen_sampler",
+      "+test=mbist_traffic",
+      "+test=mbist_boot",
+      "+test=mbist_stuck +mbist_stuck=u_bank1.u_sig_ram0",
+      "+test=resets +then=reg_reset,pipe_reset",
+      "+test=thresholds",
+      "+test=idle_bursts +then=drain_sig",
+      "+test=mbist_stuck +mbist_stuck=u_bank.u_sig_ram0"
+    ],
+    "instance": "dut.u_bank0"
+  },
+  "spec": "doc/plan.rst",
+  "model": "tb/dbp_model_pkg.sv",
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "tools/flow.mk",
+    "sdc": [
+      "constraints/dbp_bank.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,185 @@
+# ==============================================================================
+# lenham_dbp_1g2.toml : sign-off of the top level, 1.2 GHz speed grade
+# ==============================================================================
+#
+# Release 1.2's function (release 1.1's top RTL with eco/bank_off.patch, make
+# eco-tree) laid out anew at 0.833 ns (DBP_GRADE=1g2, make grade-top-gds) with
+# four dbp_bank_1g2 banks, in the same tile slot as release 1.2's top.
+
+include = "signoff/lenham_dbp_1g2.limits.toml"
+design  = "designs/lenham_dbp_1g2.json"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/lenham_dbp.sdc"]
+vars = { DBP_GRADE = "1g2" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/lenham_dbp.sdc"]
+vars = { DBP_GRADE = "1g2" }
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/lenham_dbp.sdc"]
+vars = { DBP_GRADE = "1g2" }
+
+# ------------------------------------------------------------------------------
+# Hardened bank and the SRAMs inside it
+# ------------------------------------------------------------------------------
+# The bank's routed abstract and GDS, and its own whole sign-off run
+[[macro]]
+name   = "dbp_bank"
+lef    = "build/flow/bank_1g2/abstract/dbp_bank.lef"
+lib    = { slow = "build/flow/bank_1g2/abstract/dbp_bank_SS.lib", typical = "build/flow/bank_1g2/abstract/dbp_bank_TT.lib", fast = "build/flow/bank_1g2/abstract/dbp_bank_FF.lib" }
+gds    = "build/flow/bank_1g2/dbp_bank.gds"
+report = "build/signoff/dbp_bank_1g2_full/report.json"
+
+# Liberty copies without the kit's power groups, so that the limits' macro
+# power is each instance's whole power
+[[macro]]
+name  = "fakeram_256x64"
+lib   = { typical = "build/lib/fakeram_256x64.lib" }
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+lib   = { typical = "build/lib/fakeregfile_128x64.lib" }
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+# ------------------------------------------------------------------------------
+# Ports the limits leave out, and every port's driver and load
+# ------------------------------------------------------------------------------
+# Registered handshake outputs beside the prediction port, south edge
+[[timing.port]]
+name      = ["req_ready", "ntc_credit"]
+modes     = ["func", "mbist"]
+output_ns = [0.0, 0.360]
+
+# Reset from the tile's reset controller beside the home node, south edge
+[[timing.port]]
+name     = ["mesh_rst_n"]
+modes    = ["func", "mbist"]
+input_ns = [0.0, 0.410]
+
+# Memory test status, north edge
+[[timing.port]]
+name      = ["tst_mbist_done", "tst_mbist_pass"]
+modes     = ["func", "mbist"]
+output_ns = [0.0, 0.500]
+
+# In shift the functional ports keep their budgets, timed at 10 ns
+[[timing.port]]
+name     = ["req_valid", "req_addr", "req_pc", "req_tag", "ntc_valid", "ntc_evict", "ntc_addr", "ntc_pc", "ntc_idx", "mesh_rst_n"]
+modes    = ["shift"]
+input_ns = [0.0, 0.410]
+
+[[timing.port]]
+name      = ["pred_valid", "pred_tag", "pred_code", "req_ready", "ntc_credit"]
+modes     = ["shift"]
+output_ns = [0.0, 0.360]
+
+[[timing.port]]
+name      = ["ahb_*", "tst_mbist_done", "tst_mbist_pass"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+# Scan data: the tester's budget in shift, the north edge's in func and mbist, where
+# the SDC takes the scan outputs out of setup as nobody samples them
+[[timing.port]]
+name      = ["tst_scan_in", "tst_scan_out"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name      = ["tst_scan_in", "tst_scan_out"]
+modes     = ["func", "mbist"]
+input_ns  = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+# Drivers and loads of every port, the mode pins and the clock too
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# ------------------------------------------------------------------------------
+# Scan, added in layout
+# ------------------------------------------------------------------------------
+[[inserted]]
+hold   = { tst_scan_en = 0, tst_scan_mode = 0 }
+ports  = ["tst_scan_in", "tst_scan_out"]
+stage  = "layout"
+reason = "flip-flops become scan flip-flops and chains are stitched by location after placement; the RTL ties the scan outputs low"
+
+# ------------------------------------------------------------------------------
+# Inputs that the function leaves unread
+# ------------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["req_addr[0]", "req_addr[1]", "req_addr[2]", "req_addr[3]", "req_addr[4]", "req_addr[5]",
+          "ntc_addr[0]", "ntc_addr[1]", "ntc_addr[2]", "ntc_addr[3]", "ntc_addr[4]", "ntc_addr[5]"]
+reason = "the processor interleaves lines over its 64 home nodes by addr[5:0], which is constant at one home; bank select and hashes use addr[39:6]"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "AHB-Lite: a transfer is valid on htrans[1] alone; sequential and non-sequential transfers are served alike"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]",
+          "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "every writable register field lies in bits 15:0 (CTRL, GEN_SIZE, ERR, DBG_SEL)"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+# The SDC holds the pin by case analysis in every mode (0 in func and shift,
+# 1 in mbist), so the search finds no path from it for a synchroniser entry.
+[[crossing]]
+scheme = "static"
+from   = ["tst_mbist_mode"]
+reason = "the tile's memory test pin is a static test net that changes only between modes; its one functional use passes the two flip-flops of u_mbist_ctrl.u_mbist_sync"
+
+# ------------------------------------------------------------------------------
+# Supply: the tile's bumps on the M9 straps, 50 um apart in both axes,
+# each rail's bumps 25 um from the other's
+# ------------------------------------------------------------------------------
+[power]
+sources.VDD = [
+  ["M9", 25.0, 25.0], ["M9", 25.0, 75.0], ["M9", 25.0, 125.0], ["M9", 25.0, 175.0], ["M9", 25.0, 225.0],
+  ["M9", 75.0, 25.0], ["M9", 75.0, 75.0], ["M9", 75.0, 125.0], ["M9", 75.0, 175.0], ["M9", 75.0, 225.0],
+  ["M9", 125.0, 25.0], ["M9", 125.0, 75.0], ["M9", 125.0, 125.0], ["M9", 125.0, 175.0], ["M9", 125.0, 225.0],
+  ["M9", 175.0, 25.0], ["M9", 175.0, 75.0], ["M9", 175.0, 125.0], ["M9", 175.0, 175.0], ["M9", 175.0, 225.0],
+]
+sources.VSS = [
+  ["M9", 50.0, 50.0], ["M9", 50.0, 100.0], ["M9", 50.0, 150.0], ["M9", 50.0, 200.0], ["M9", 50.0, 250.0],
+  ["M9", 100.0, 50.0], ["M9", 100.0, 100.0], ["M9", 100.0, 150.0], ["M9", 100.0, 200.0], ["M9", 100.0, 250.0],
+  ["M9", 150.0, 50.0], ["M9", 150.0, 100.0], ["M9", 150.0, 150.0], ["M9", 150.0, 200.0], ["M9", 150.0, 250.0],
+]
+
+# ------------------------------------------------------------------------------
+# Files
+# ------------------------------------------------------------------------------
+# The patched RTL synthesised at 0.833 ns, and the final DEF and GDS of make
+# grade-top-route and grade-top-gds
+[files]
+synth = "build/flow/top_1g2/synth/synth.v"
+def   = "build/flow/top_1g2/8_final.def"
+gds   = "build/flow/top_1g2/lenham_dbp.gds"
+
+# ------------------------------------------------------------------------------
+# Same tile slot as release 1.2's top (make eco-gds)
+# ------------------------------------------------------------------------------
+# Kept: the ports, their pin shapes, edge and order, and the die and core.
+# Everything inside is the grade's own layout.
+[frozen]
+start  = "build/eco/flow/4_final.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "the grade drops into release 1.2's tile slot: same ports, pins, pin order and outline, a new layout inside"

@@ -1,0 +1,66 @@
+# ==============================================================================
+# grade.mk : the 1.2 GHz speed grade (release 1.3), both levels
+# ==============================================================================
+#
+#   make grade-bank-ci       grade bank through global placement
+#   make grade-bank-place    grade bank through placement
+#   make grade-bank-route    grade bank through its routed views
+#   make grade-bank-gds      grade bank GDS and routed picture
+#   make grade-top-place     grade top through placement
+#   make grade-top-route     grade top through its final database
+#   make grade-top-gds       grade top GDS and routed picture
+#   make grade-bank-signoff  whole sign-off of dbp_bank_1g2
+#   make grade-top-signoff   whole sign-off of lenham_dbp_1g2
+#
+# The grade runs the release's make recipes, stage scripts and constraints in
+# a make of its own with DBP_GRADE=1g2 and build folders of its own; the
+# stage scripts take the grade's settings from flow/common/grade.tcl. The
+# bank's RTL is the release's; the top's is release 1.2's patched copy
+# (make eco-tree).
+
+GRADE_NAME        := 1g2
+GRADE_BANK_BUILD  := build/flow/bank_1g2
+GRADE_TOP_BUILD   := build/flow/top_1g2
+GRADE_THREADS     ?= $(FLOW_THREADS)
+GRADE_TOP_THREADS ?= $(TOP_THREADS)
+GRADE_SIGNOFF_JOBS ?= $(TOP_SIGNOFF_JOBS)
+
+GRADE_BANK_SIGNOFF_OUT ?= build/signoff/dbp_bank_1g2_full
+GRADE_TOP_SIGNOFF_OUT  ?= build/signoff/lenham_dbp_1g2_full
+
+# The make of the grade: the release's recipes on the grade's folders
+GRADE_MAKE = $(MAKE) --no-print-directory DBP_GRADE=$(GRADE_NAME) \
+             BANK_BUILD=$(GRADE_BANK_BUILD) TOP_BUILD=$(GRADE_TOP_BUILD) \
+             FLOW_THREADS=$(GRADE_THREADS) TOP_THREADS=$(GRADE_TOP_THREADS) \
+             TOP_RTL="$(patsubst %,$(ECO_TREE)/%,$(TOP_RTL))" \
+             BANK_FIGURES=$(GRADE_BANK_BUILD)/figures \
+             TOP_PLACED_PNG=$(GRADE_TOP_BUILD)/lenham_dbp_1g2_placed.png \
+             TOP_ROUTED_PNG=$(GRADE_TOP_BUILD)/lenham_dbp_1g2_routed.png \
+             BANK_SIGNOFF_RUN=$(GRADE_BANK_SIGNOFF_OUT) TOP_SIGNOFF_OUT=$(GRADE_TOP_SIGNOFF_OUT)
+
+.PHONY: grade-bank-ci grade-bank-place grade-bank-route grade-bank-gds grade-top-place grade-top-route \
+        grade-top-gds grade-bank-signoff grade-top-signoff
+
+grade-bank-ci:
+	$(GRADE_MAKE) bank-ci
+
+grade-bank-place:
+	$(GRADE_MAKE) bank-place
+
+grade-bank-route:
+	$(GRADE_MAKE) bank-route bank-gate-slack
+
+grade-bank-gds:
+	$(GRADE_MAKE) bank-gds bank-gate-slack
+	@mkdir -p doc/figures
+	cp $(GRADE_BANK_BUILD)/figures/dbp_bank_routed.png doc/figures/dbp_bank_1g2_routed.png
+
+grade-top-place: eco-tree
+	$(GRADE_MAKE) top-place
+
+grade-top-route: eco-tree
+	$(GRADE_MAKE) top-route
+
+grade-top-gds: eco-tree
+	$(GRADE_MAKE) top-gds
+	cp $(GRADE_TOP_BUILD)/lenham_dbp_1g2_routed.png doc/figures/lenham_dbp_1g2_routed.png
