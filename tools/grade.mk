@@ -64,3 +64,29 @@ grade-top-route: eco-tree
 grade-top-gds: eco-tree
 	$(GRADE_MAKE) top-gds
 	cp $(GRADE_TOP_BUILD)/lenham_dbp_1g2_routed.png doc/figures/lenham_dbp_1g2_routed.png
+
+# ------------------------------------------------------------------------------
+# Whole sign-off runs of the grade, under the lock of every whole run
+# ------------------------------------------------------------------------------
+# A grade level is judged against release 1.2's slot ([frozen] in its
+# configuration): the release bank's and the ECO'd top's final DEFs come
+# first (make bank-gds and eco-gds).
+GRADE_BANK_CONFIG := signoff/dbp_bank_1g2.toml
+GRADE_TOP_CONFIG  := signoff/lenham_dbp_1g2.toml
+
+# $(call grade_signoff,NAME,CONFIG,OUT): one whole run, the lock held
+define grade_signoff
+	@mkdir -p $(dir $(TOP_LOCK))
+	@until ( set -C; echo "$(1) $$$$ $$(date -u +%FT%TZ)" > $(TOP_LOCK) ) 2> /dev/null; do \
+	    echo "$(1): waiting for $(TOP_LOCK)"; sleep 60; done
+	trap 'rm -f $(TOP_LOCK)' EXIT; \
+	    signoff run $(2) $(SIGNOFF_FLAGS) --out $(3) -j $(GRADE_SIGNOFF_JOBS) 2>&1 | tee $(3).log
+endef
+
+grade-bank-signoff: grade-bank-gds bank-gds
+	$(call grade_signoff,dbp_bank_1g2,$(GRADE_BANK_CONFIG),$(GRADE_BANK_SIGNOFF_OUT))
+
+grade-top-signoff: grade-top-gds eco-gds
+	@test -f $(GRADE_BANK_SIGNOFF_OUT)/report.json || \
+	    { echo "grade-top-signoff: the grade bank's whole run $(GRADE_BANK_SIGNOFF_OUT) has not finished"; exit 1; }
+	$(call grade_signoff,lenham_dbp_1g2,$(GRADE_TOP_CONFIG),$(GRADE_TOP_SIGNOFF_OUT))

@@ -78,6 +78,19 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $plan(routed_setup_margin_ps) -skip_cell_moves -skip_placing_again
 repair_timing -hold  -hold_margin  $plan(hold_margin_ps) -skip_cell_moves -skip_placing_again -hold_missed_only
 
+# Nets whose wires the repair took away while their cells stayed as they
+# were: a step that it tried and took back leaves its nets unwired. The
+# router lays them again with the edited ones.
+set unwired {}
+foreach net [[block] getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    set name [$net getName]
+    if {[dict exists $wires_before $name] && [dict get $wires_before $name] ne "none"} {
+        lappend unwired $name
+    }
+}
+puts "stage: nets unwired by the repair: [llength $unwired]"
+
 # ------------------------------------------------------------------------------
 # Edits: added, removed, resized cells, and the nets that they touch
 # ------------------------------------------------------------------------------
@@ -147,7 +160,7 @@ global_route -end_incremental -congestion_report_file $build/7_eco_congestion.rp
 # ------------------------------------------------------------------------------
 # The router keeps every sound wire and lays the nets that have none; with no
 # edit it has nothing to lay and is not called.
-if {[llength $touched] > 0 || [llength $removed] > 0} {
+if {[llength $touched] > 0 || [llength $removed] > 0 || [llength $unwired] > 0} {
     detailed_route -output_drc $build/7_eco_drc.rpt \
                    -bottom_routing_layer M2 \
                    -top_routing_layer $plan(top_layer) \

@@ -17,6 +17,9 @@ set build    $::env(FLOW_BUILD)
 
 set_thread_count $::env(FLOW_THREADS)
 
+# The speed grade's own settings
+source flow/common/grade.tcl
+
 # ------------------------------------------------------------------------------
 # Views
 # ------------------------------------------------------------------------------

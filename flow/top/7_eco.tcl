@@ -91,6 +91,19 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $route(routed_margin_ps) -skip_cell_moves -skip_placing_again
 repair_timing -hold  -hold_margin  $route(hold_margin_ps) -skip_cell_moves -skip_placing_again -hold_missed_only
 
+# Nets whose wires the repair took away while their cells stayed as they
+# were: a step that it tried and took back leaves its nets unwired. The
+# router lays them again with the edited ones.
+set unwired {}
+foreach net [[block] getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    set name [$net getName]
+    if {[dict exists $wires_before $name] && [dict get $wires_before $name] ne "none"} {
+        lappend unwired $name
+    }
+}
+puts "stage: nets unwired by the repair: [llength $unwired]"
+
 # ------------------------------------------------------------------------------
 # Edits: added, removed and resized cells, and the nets on them
 # ------------------------------------------------------------------------------
@@ -160,8 +173,8 @@ global_route -end_incremental -congestion_report_file $build/reports/7_eco_conge
 # Route the changed nets
 # ------------------------------------------------------------------------------
 # The router keeps every sound wire and lays the nets that have none; with
-# no edit it has nothing to lay and is not called.
-if {[llength $touched] > 0 || [llength $removed] > 0} {
+# no edit and no unwired net it has nothing to lay and is not called.
+if {[llength $touched] > 0 || [llength $removed] > 0 || [llength $unwired] > 0} {
     detailed_route -output_drc $build/reports/7_eco_drc.rpt \
                    -bottom_routing_layer M2 \
                    -top_routing_layer $route(top_layer) \

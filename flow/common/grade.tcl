@@ -1,0 +1,37 @@
+# ==============================================================================
+# grade.tcl : the settings in which the speed grades differ, by stage
+# ==============================================================================
+#
+# DBP_GRADE names the grade: 1g1 (1.1 GHz, release 1.2, the default) or 1g2
+# (1.2 GHz, release 1.3). The stages read each setting by [grade NAME]; the
+# 1g1 column is what release 1.2 was built with, so that it rebuilds as it
+# was. Plan section 19.4 gives the reasons at length.
+
+set ::grade_name 1g1
+if {[info exists ::env(DBP_GRADE)]} {
+    set ::grade_name $::env(DBP_GRADE)
+}
+if {$::grade_name ni {1g1 1g2}} {
+    error "grade.tcl: DBP_GRADE must be 1g1 or 1g2, not $::grade_name"
+}
+
+# Each row: setting, value at 1g1, value at 1g2, reason.
+set ::grade_rows {
+    bank_scan_en_port_buffer  {}  BUFx12f_ASAP7_75t_R
+        "bank, 6_global_route: at 1g2 the scan enable's port net, with its 18 loads left after the enable tree, reads 326 to 373 ps against the 320 ps slew limit on global-route wires; a strong buffer at the pin, after repair, as at the top"
+}
+
+set ::grade_settings [dict create]
+foreach {name release grade reason} $::grade_rows {
+    dict set ::grade_settings $name [dict create 1g1 $release 1g2 $grade reason $reason]
+}
+
+# The value of one setting in this run's grade; an unknown name stops the stage.
+proc grade {name} {
+    if {![dict exists $::grade_settings $name]} {
+        error "grade.tcl: no setting $name"
+    }
+    return [dict get $::grade_settings $name $::grade_name]
+}
+
+puts "grade: $::grade_name"
