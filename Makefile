@@ -13,7 +13,8 @@ BUILD       ?= build
 SIGNOFF_OUT ?= $(BUILD)/signoff_runs
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all ci ci-function ci-flow rtl-signoff mutants signoff handoff clean
+.PHONY: all ci ci-function ci-flow rtl-signoff mutants signoff handoff clean \
+        release-layouts release-checks grade-layouts grade-checks
 
 all: ci
 
@@ -32,6 +33,7 @@ all: ci
 -include tools/reset_check.mk
 -include tools/eco_release.mk
 -include tools/grade.mk
+-include tools/grade_release.mk
 -include formal/formal.mk
 -include doc/doc.mk
 
@@ -71,9 +73,44 @@ export SIGNOFF_FLAGS
 # Release 1.1 is the frozen design: both levels to GDS and their whole runs.
 # Release 1.2 is its ECO on the top's routed database: the whole run of the
 # ECO configuration, flat timing and every own measurement on its layout.
+release-layouts: bank-gds top-gds eco-synth eco-gds
+release-checks: bank-signoff top-signoff reset-x eco-signoff eco-flat eco-reset-x eco-measure
+
+# Release 1.3 is the 1.2 GHz speed grade (tools/grade.mk): both levels to
+# GDS, their whole runs, flat timing and every own measurement on its layouts.
+# Its whole runs hold the grade to release 1.2's slot, so they read release
+# 1.2's final DEFs.
+grade-layouts: grade-bank-gds grade-top-gds
+grade-checks: grade-bank-signoff-run grade-top-signoff-run grade-flat grade-measure
+
+# make signoff runs the two side by side, each in a make of its own with its
+# log in build/logs: first what both read (the macro views, the patched copy,
+# the bench's clock gate model), then the layouts of both, then the checks of
+# both. Whole sign-off runs wait for each other by build/signoff/LOCK, so one
+# runs at a time; flows and measurements run beside them. Thread counts are
+# the make variables of each side (FLOW_THREADS, TOP_THREADS, GRADE_THREADS,
+# GRADE_TOP_THREADS, ECO_THREADS, MEASURE_THREADS and the *_SIGNOFF_JOBS).
+SIGNOFF_LOGS ?= $(BUILD)/logs
+
+# $(call side_by_side,RELEASE_TARGET,GRADE_TARGET): both makes, each logged,
+# and the failure of either fails the step
+define side_by_side
+	@mkdir -p $(SIGNOFF_LOGS)
+	@echo "signoff: $(1) and $(2), logs $(SIGNOFF_LOGS)/$(1).log and $(SIGNOFF_LOGS)/$(2).log"
+	@$(MAKE) --no-print-directory -k $(1) SIGNOFF_FLAGS=--record > $(SIGNOFF_LOGS)/$(1).log 2>&1 & release=$$!; \
+	    $(MAKE) --no-print-directory -k $(2) SIGNOFF_FLAGS=--record > $(SIGNOFF_LOGS)/$(2).log 2>&1 & grade=$$!; \
+	    status=0; \
+	    wait $$release || { status=1; echo "signoff: $(1) FAILED"; tail -n 20 $(SIGNOFF_LOGS)/$(1).log; }; \
+	    wait $$grade   || { status=1; echo "signoff: $(2) FAILED"; tail -n 20 $(SIGNOFF_LOGS)/$(2).log; }; \
+	    grep -h "^SIGNOFF " $(SIGNOFF_LOGS)/$(1).log $(SIGNOFF_LOGS)/$(2).log || true; \
+	    exit $$status
+endef
+
 signoff: SIGNOFF_FLAGS = --record
-signoff: bank-gds bank-signoff top-gds top-signoff reset-x \
-         eco-gds eco-signoff eco-flat eco-reset-x eco-measure
+signoff:
+	$(MAKE) --no-print-directory macro-libs eco-tree $(CELL_MODELS)
+	$(call side_by_side,release-layouts,grade-layouts)
+	$(call side_by_side,release-checks,grade-checks)
 
 # ------------------------------------------------------------------------------
 # Hand-off views for the tile integrator (tools/handoff.mk)

@@ -35,6 +35,12 @@ if {$grade ni {1g1 1g2}} {
 set fast_period_ps [dict get {1g1 909 1g2 833} $grade]
 set spine_ps       [dict get {1g1 500 1g2 460} $grade]
 
+# Least delay from the top's scan input port to the bank's scan input pin,
+# which every copy sees at least (plan section 19.3): at 1g2 the top's
+# shortest such run takes 15.5 ps at FF, so the bank pads its scan inputs
+# for hold from 15 ps and no longer from 0 ps.
+set scan_in_min_ps [dict get {1g1 0 1g2 15} $grade]
+
 # ------------------------------------------------------------------------------
 # Clock
 # ------------------------------------------------------------------------------
@@ -116,6 +122,6 @@ set_output_delay {*}$outside -min 0   $spine_outputs
 set scan_budget_ps [dict get [list func $spine_ps shift 2000 mbist $spine_ps] $mode]
 
 set_input_delay  {*}$outside -max $scan_budget_ps [get_ports {tst_scan_in[*]}]
-set_input_delay  {*}$outside -min 0               [get_ports {tst_scan_in[*]}]
+set_input_delay  {*}$outside -min $scan_in_min_ps [get_ports {tst_scan_in[*]}]
 set_output_delay {*}$outside -max $scan_budget_ps [get_ports {tst_scan_out[*]}]
 set_output_delay {*}$outside -min 0               [get_ports {tst_scan_out[*]}]

@@ -60,17 +60,29 @@ name      = ["prd_valid", "prd_tag", "prd_code", "ntc_credit",
              "bist_idle", "bist_done", "bist_fail"]
 output_ns = [0.0, 0.460]
 
-# Scan data: the tester's budget in shift, the spine's in func and mbist
+# Scan data: the tester's budget in shift, the spine's in func and mbist.
+# A scan input arrives at least 15 ps after the top's port in every copy
+# (the top's shortest run to a bank's scan pin, plan section 19.3), so the
+# bank's SDC may set its -min up to 15 ps; the top's own hold check of the
+# bank's view and the flat timing hold the top to it.
 [[timing.port]]
-name      = ["tst_scan_in", "tst_scan_out"]
+name      = ["tst_scan_in"]
 modes     = ["shift"]
-input_ns  = [0.0, 2.0]
+input_ns  = [0.015, 2.0]
+
+[[timing.port]]
+name      = ["tst_scan_out"]
+modes     = ["shift"]
 output_ns = [0.0, 2.0]
 
 [[timing.port]]
-name      = ["tst_scan_in", "tst_scan_out"]
+name      = ["tst_scan_in"]
 modes     = ["func", "mbist"]
-input_ns  = [0.0, 0.460]
+input_ns  = [0.015, 0.460]
+
+[[timing.port]]
+name      = ["tst_scan_out"]
+modes     = ["func", "mbist"]
 output_ns = [0.0, 0.460]
 
 # Drivers and loads of every port, the mode pins and the clock too

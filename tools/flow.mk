@@ -46,11 +46,14 @@ FORCE:
 # Content stamps
 # ------------------------------------------------------------------------------
 # $(call stamp_recipe,FILES): write the sums of FILES, and replace the stamp
-# only when they differ, so that its date moves with content alone.
+# only when they differ, so that its date moves with content alone. The new
+# sums go to a file of this shell's own, so that two makes that check one
+# stamp at once (make signoff runs release 1.2 and the grade side by side)
+# never read each other's half-written file.
 define stamp_recipe
 	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+	@new=$@.$$$$.new; sha256sum $(1) > $$new; \
+	    if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "stamp: $@ changed"; fi
 endef
 
 # ------------------------------------------------------------------------------

@@ -11,6 +11,8 @@
 #   make grade-top-gds       grade top GDS and routed picture
 #   make grade-bank-signoff  whole sign-off of dbp_bank_1g2
 #   make grade-top-signoff   whole sign-off of lenham_dbp_1g2
+#   make grade-bank-signoff-run, grade-top-signoff-run: the same runs on what
+#                            is built, building nothing
 #
 # The grade runs the release's make recipes, stage scripts and constraints in
 # a make of its own with DBP_GRADE=1g2 and build folders of its own; the
@@ -39,7 +41,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory DBP_GRADE=$(GRADE_NAME) \
              BANK_SIGNOFF_RUN=$(GRADE_BANK_SIGNOFF_OUT) TOP_SIGNOFF_OUT=$(GRADE_TOP_SIGNOFF_OUT)
 
 .PHONY: grade-bank-ci grade-bank-place grade-bank-route grade-bank-gds grade-top-place grade-top-route \
-        grade-top-gds grade-bank-signoff grade-top-signoff
+        grade-top-gds grade-bank-signoff grade-top-signoff grade-bank-signoff-run grade-top-signoff-run
 
 grade-bank-ci:
 	$(GRADE_MAKE) bank-ci
@@ -83,10 +85,26 @@ define grade_signoff
 	    signoff run $(2) $(SIGNOFF_FLAGS) --out $(3) -j $(GRADE_SIGNOFF_JOBS) 2>&1 | tee $(3).log
 endef
 
-grade-bank-signoff: grade-bank-gds bank-gds
+# The -run targets judge what is built and build nothing, so that make
+# signoff can run them beside release 1.2's checks; the plain targets build
+# the grade's layout first.
+GRADE_BANK_START := build/flow/bank/8_final.def
+GRADE_TOP_START  := build/eco/flow/4_final.def
+
+grade-bank-signoff: grade-bank-gds
+	$(MAKE) --no-print-directory grade-bank-signoff-run
+
+grade-top-signoff: grade-top-gds
+	$(MAKE) --no-print-directory grade-top-signoff-run
+
+grade-bank-signoff-run:
+	@test -f $(GRADE_BANK_START) || { echo "grade-bank-signoff: release 1.2's bank $(GRADE_BANK_START) is missing (make bank-gds)"; exit 1; }
+	@test -f $(GRADE_BANK_BUILD)/dbp_bank.gds || { echo "grade-bank-signoff: the grade bank's GDS is missing (make grade-bank-gds)"; exit 1; }
 	$(call grade_signoff,dbp_bank_1g2,$(GRADE_BANK_CONFIG),$(GRADE_BANK_SIGNOFF_OUT))
 
-grade-top-signoff: grade-top-gds eco-gds
+grade-top-signoff-run:
+	@test -f $(GRADE_TOP_START) || { echo "grade-top-signoff: release 1.2's top $(GRADE_TOP_START) is missing (make eco-gds)"; exit 1; }
+	@test -f $(GRADE_TOP_BUILD)/lenham_dbp.gds || { echo "grade-top-signoff: the grade top's GDS is missing (make grade-top-gds)"; exit 1; }
 	@test -f $(GRADE_BANK_SIGNOFF_OUT)/report.json || \
 	    { echo "grade-top-signoff: the grade bank's whole run $(GRADE_BANK_SIGNOFF_OUT) has not finished"; exit 1; }
 	$(call grade_signoff,lenham_dbp_1g2,$(GRADE_TOP_CONFIG),$(GRADE_TOP_SIGNOFF_OUT))

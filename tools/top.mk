@@ -76,7 +76,7 @@ $(TOP_BUILD)/synth/synth.v: FLOW_THREADS = $(TOP_THREADS)
 # Layout stages
 # ------------------------------------------------------------------------------
 $(TOP_BUILD)/1_floorplan.sum: $(TOP_BUILD)/synth/synth.v $(TOP_BANK_LEF) FORCE
-	$(call stamp_recipe,$(TOP_BUILD)/synth/synth.v $(TOP_SDC) $(TOP_SETUP) flow/top/1_floorplan.tcl $(TOP_BANK_LEF) $(TOP_BANK_LIB))
+	$(call stamp_recipe,$(TOP_BUILD)/synth/synth.v $(TOP_SDC) $(TOP_SETUP) flow/top/1_floorplan.tcl flow/top/pins_release_1_2.txt $(TOP_BANK_LEF) $(TOP_BANK_LIB))
 
 $(TOP_BUILD)/1_floorplan.odb: $(TOP_BUILD)/1_floorplan.sum
 	$(call top_stage,1_floorplan)

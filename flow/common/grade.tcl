@@ -19,6 +19,8 @@ if {$::grade_name ni {1g1 1g2}} {
 set ::grade_rows {
     bank_scan_en_port_buffer  {}  BUFx12f_ASAP7_75t_R
         "bank, 6_global_route: at 1g2 the scan enable's port net, with its 18 loads left after the enable tree, reads 326 to 373 ps against the 320 ps slew limit on global-route wires; a strong buffer at the pin, after repair, as at the top"
+    top_pin_table  {}  flow/top/pins_release_1_2.txt
+        "top, 1_floorplan: the grade drops into release 1.2's slot, so its pins stand where release 1.2's do; the tool's own pin placement follows the netlist and moved 244 of 318 pins"
 }
 
 set ::grade_settings [dict create]

@@ -145,9 +145,41 @@ tapcell -distance $tap_distance_um \
 set spine_x0 [expr {$bank_w + $bank_halo_um}]
 set spine_x1 [expr {$east_x - $bank_halo_um}]
 
-set_io_pin_constraint -pin_names $south_ports -region bottom:$spine_x0-$spine_x1
-set_io_pin_constraint -pin_names $north_ports -region top:$spine_x0-$spine_x1
-place_pins -hor_layers M4 -ver_layers M5
+# Release 1.2 placed its pins by the tool along the spine's two die edges.
+# A grade that must drop into release 1.2's slot places each pin as that
+# layout has it, from a table taken from its final DEF (flow/common/grade.tcl).
+proc place_pins_from_table {path} {
+    set table [open $path r]
+    set count 0
+    while {[gets $table line] >= 0} {
+        if {[string match #* $line] || [string trim $line] eq ""} continue
+        if {[llength $line] != 6} {
+            error "1_floorplan: $path: cannot read the line '$line'"
+        }
+        lassign $line name layer x0 y0 x1 y1
+        if {[[block] findBTerm $name] eq "NULL"} {
+            error "1_floorplan: $path names $name, which is no port of the design"
+        }
+        place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
+                  -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+        incr count
+    }
+    close $table
+    puts "floorplan: $count pins placed from $path"
+    return $count
+}
+
+if {[grade top_pin_table] eq ""} {
+    set_io_pin_constraint -pin_names $south_ports -region bottom:$spine_x0-$spine_x1
+    set_io_pin_constraint -pin_names $north_ports -region top:$spine_x0-$spine_x1
+    place_pins -hor_layers M4 -ver_layers M5
+} else {
+    set placed [place_pins_from_table [grade top_pin_table]]
+    set signal_ports [llength [lmap bterm [[block] getBTerms] {expr {[[$bterm getNet] getSigType] in {POWER GROUND} ? [continue] : 1}}]]
+    if {$placed != $signal_ports} {
+        error "1_floorplan: [grade top_pin_table] places $placed pins, the design has $signal_ports signal ports"
+    }
+}
 
 # ------------------------------------------------------------------------------
 # Power grid
