@@ -19,6 +19,14 @@ if {$::grade_name ni {1g1 1g2}} {
 set ::grade_rows {
     bank_scan_en_port_buffer  {}  BUFx12f_ASAP7_75t_R
         "bank, 6_global_route: at 1g2 the scan enable's port net, with its 18 loads left after the enable tree, reads 326 to 373 ps against the 320 ps slew limit on global-route wires; a strong buffer at the pin, after repair, as at the top"
+    top_area_per_period  {}  20
+        "top, every repair stage: the spine rows have room (2,614 um2 free, 168 % of the top's cells) and at 1g2 setup repair stopped on its area price (RSZ-9933) with ends at 0 to 7 ps; 20 % of area for 1 % of period, the tool's figure for a core with room"
+    top_wide_late_nets  {}  2
+        "top, global-route repair: the reset's run from the south edge to the north banks and the scan inputs' runs from the north edge to the south banks cross the die (110 and 95 ps at SS at 1g2); late long nets may take twice the least width from the third layer up"
+    top_setup_margin_ps  15  25
+        "top, 5_cts and 6_global_route: setup repair's margin on estimated and global-route wires; at 1g2 the ends that repair leaves near its margin are the port paths, which sign-off's extraction reads about 6 ps worse than the flow"
+    top_routed_margin_ps  5  15
+        "top, 7_detailed_route and 7_eco: at 1g2 the flow read +7.1 ps on extracted wires where sign-off read +1.1 ps (run 3, AHB-Lite and scan inputs), so the routed repair aims 10 ps further"
     top_pin_table  {}  flow/top/pins_release_1_2.txt
         "top, 1_floorplan: the grade drops into release 1.2's slot, so its pins stand where release 1.2's do; the tool's own pin placement follows the netlist and moved 244 of 318 pins"
 }

@@ -16,8 +16,8 @@ set route(top_layer)         M7                    ;# the limits' top signal lay
 set route(clock_root_cell)   BUFx12f_ASAP7_75t_R   ;# one strong root at the south clock pin
 set route(clock_cells)       {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set route(clock_max_skew_ps) 30                    ;# sign-off holds port registers within 45 ps of the mean
-set route(setup_margin_ps)   15                    ;# routes and extraction still cost some slack
-set route(routed_margin_ps)  5                     ;# extracted wires: only fill is still to come
+set route(setup_margin_ps)   [grade top_setup_margin_ps]    ;# routes and extraction still cost some slack (15 ps at 1g1)
+set route(routed_margin_ps)  [grade top_routed_margin_ps]   ;# extracted wires: only fill is still to come (5 ps at 1g1)
 set route(hold_margin_ps)    10                    ;# flat timing reads hold across the bank edge worse than its view
 set route(slew_margin)       20                    ;# percent of each slew limit kept for routed wires
 set route(cap_margin)        20                    ;# percent of each load limit kept for routed wires

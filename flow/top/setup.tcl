@@ -67,6 +67,14 @@ proc bank_instances {} {
 # of their own, and leave the kit's Q-output flip-flop without a scan twin alone.
 proc set_cell_rules {} {
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* TAPCELL* FILLER* DECAP*}
+
+    # The grade's repair prices (flow/common/grade.tcl); release 1.2 sets none.
+    if {[grade top_area_per_period] ne ""} {
+        set_opt_config -area_per_period [grade top_area_per_period]
+    }
+    if {[grade top_wide_late_nets] ne ""} {
+        set_opt_config -wide_late_nets [grade top_wide_late_nets]
+    }
 }
 
 proc read_constraints {mode} {
