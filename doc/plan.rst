@@ -1472,3 +1472,248 @@ the same locked limits and keeps, in its ``[frozen]`` table, the release
 database's ports, pin shapes, pin order, outline and the placement of
 every release cell. Equivalence is proved against the patched RTL
 resynthesized.
+
+19 Speed grade 1.2 GHz: release 1.3
+===================================
+
+19.1 Scope
+----------
+
+Release 1.3 is release 1.2's function built anew for the mesh's next speed
+bin: ``mesh_clk`` at 1.2 GHz (833 ps) in func and mbist, 10 ns in shift. It
+drops into release 1.2's tile slot. The levels are ``dbp_bank_1g2``, placed
+four times with the east pair mirrored, and ``lenham_dbp_1g2``, with the
+sign-off configurations ``signoff/dbp_bank_1g2.toml`` and
+``signoff/lenham_dbp_1g2.toml``. The instance, port, clock and mode names are
+release 1.2's. Release 1.2 stays buildable and signed off beside the grade
+with unchanged results; one ``make signoff`` builds both (section 19.6).
+
+19.2 Function and slot
+----------------------
+
+The bank's RTL is release 1.1's and the top's is release 1.2's patched copy
+(release 1.1's sources with ``eco/bank_off.patch``). The bench, the reference
+model and the patch are those of release 1.2, unchanged, so every bench run
+is cycle for cycle the release's: latency 7 cycles, memory test in 5,912
+cycles. The grade's design files name the same bench runs with the same
+plusargs as ``designs/dbp_bank.json`` and ``designs/lenham_dbp_eco.json``.
+
+The slot is fixed by dimensions, not by area alone (DR-SG-1). The following
+table gives what the grade keeps of release 1.2's layouts; the sign-off
+configurations hold it by ``[frozen]`` against release 1.2's final DEFs and by
+goals on die width and height.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Bank (``dbp_bank_1g2``)
+     - Top (``lenham_dbp_1g2``)
+   * - Outline
+     - 82.296 x 126.36 um, at most 82.30 x 126.37 um
+     - 183.168 x 255.96 um, at most 183.17 x 255.97 um
+   * - Ports, pin shapes, pin order
+     - release 1.2's bank (the floorplan places them from ``flow/bank/plan.tcl``)
+     - release 1.2's top (``flow/top/pins_release_1_2.txt``, taken from its final DEF by ``scripts/pin_table.py``)
+   * - Layers
+     - signals M2 to M6, pins and grid on M6
+     - signals M2 to M7, supply straps on M8 and M9
+   * - Supply bumps
+     - none (fed from the top at its M6 pins)
+     - release 1.2's 20 VDD and 15 VSS points on M9 (section 14.1)
+   * - Inside
+     - the grade's own synthesis, placement, tree and routes
+     - the grade's own synthesis, placement, tree and routes
+
+19.3 Budgets at 833 ps
+----------------------
+
+Uncertainty stays 27 ps for setup and 8 ps for hold, and the derates 5% (10%
+on the typical-only SRAM views). Port budgets stay in picoseconds, since
+flight across the tile does not shrink with the clock. One SDC per level
+serves both grades: ``DBP_GRADE`` (1g1 or 1g2) selects the period and the
+bank's split, set by the sign-off configurations under ``[[mode]] vars`` and by
+the flow in every stage's environment.
+
+The following table gives the top's port budgets in func and mbist and what
+remains inside the top after uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - Ports
+     - Input max (ps)
+     - Output max (ps)
+     - Inside at 833 ps (at 909 ps)
+   * - ``req_*``, ``ntc_*``, ``mesh_rst_n``
+     - 410
+     -
+     - 396 ps to the first register (472)
+   * - ``pred_*``, ``req_ready``, ``ntc_credit``
+     -
+     - 360
+     - 446 ps from the register (522)
+   * - ``ahb_*``
+     - 500
+     - 500
+     - 306 ps (382)
+   * - ``tst_mbist_done``, ``tst_mbist_pass``
+     -
+     - 500
+     - 306 ps (382)
+   * - ``tst_scan_in``, ``tst_scan_out``
+     - 2000 (shift), 500 (func, mbist)
+     - 2000 (shift), 500 (func, mbist)
+     - shift at 10 ns; in func and mbist the outputs carry no sampled data
+
+Each spine path runs from a register of one level to a register of the
+other, 806 ps after setup uncertainty. Release 1.2 gave 500 ps of 909 ps to
+the top's side; the grade keeps that share, 460 ps of 833 ps, and leaves the
+bank 346 ps (833 - 460 - 27). The bank uses at most 261 ps of its 346 ps on a
+port path (the worst port slack is +85.5 ps, at ``root_en_q``, in the grade's
+run 4), and the top's own check of each spine path through the bank's views,
+with the flat timing of both levels, holds the sum. The scan data ports of
+the bank take the same 460 ps in func and mbist.
+
+A scan input of the bank is reached from a top scan port on the north edge.
+The shortest such run, to a north bank, took 15.5 ps at FF in the grade's
+first run and the south banks' runs took 41.6 ps. The bank's SDC therefore
+sets the least input delay of its scan inputs at 15 ps in the grade (0 ps in
+release 1.2), in every mode; the bank pads them for hold from there and no
+longer carries about 120 ps of hold buffers at SS on each scan input, which
+had the south banks' scan runs miss setup by 4.0 ps at sign-off. The top's
+hold check of the bank's FF view and the flat timing hold the top to the
+15 ps.
+
+Clock-gate enables come from flops. The bank's root gate is checked against
+its own clock pin, which leads the tree by the bank's insertion: +292.2 ps
+setup at SS in run 4 (+293.4 ps in run 1). The top's gates have at least
++321.9 ps (run 2) at SS.
+
+Macro power for the static drop scales with the clock: 3.3 mW per 256x64 and
+2.2 mW per 128x64 macro (3 and 2 mW times 1.2/1.1, rounded up), 14.3 mW per
+bank and 57.2 mW for the die. At the first run the bank dropped 0.39% of its
+1% and the top 1.93% of its 2% (1.75% at 1.1 GHz). The grade changes no strap,
+so the top's drop stays near its limit: any power added at the top shows in
+it (section 19.7).
+
+Idle standard-cell power is measured as in section 12.4, at 833 ps and the
+workload's activity; the limit stays 15% of full load. Skew across the
+levels is held to 41 ps, 5% of 833 ps (DR-SG-3), by the same measurement as
+section 12.6 with the grade's limit.
+
+19.4 Implementation
+-------------------
+
+One set of stage scripts serves both grades. The settings in which they
+differ stand in ``flow/common/grade.tcl``, by stage and each with its reason;
+the 1g1 column is release 1.2's. The following table lists them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 12 52
+
+   * - Setting (stage)
+     - 1g1
+     - 1g2
+     - Reason
+   * - Scan enable pin buffer (bank, 6_global_route)
+     - none
+     - ``BUFx12f``
+     - At 1g2 the scan enable's port net, with the 18 loads that the enable
+       tree leaves on it, read 326 to 373 ps against the 320 ps slew limit on
+       global-route wires (run 1); a strong buffer at the pin, after repair,
+       as at the top
+   * - Pin table (top, 1_floorplan)
+     - none
+     - release 1.2's pins
+     - The tool's own pin placement follows the netlist and moved 244 of 318
+       pins (run 1); the grade's pins stand where release 1.2's do
+   * - Area price of repair (top, every repair)
+     - default
+     - 20
+     - The spine rows have room (2,614 um2 free, 168% of the top's cells) and
+       setup repair stopped on its area price with ends at 0 to 7 ps (run 2)
+   * - Wide late nets (top, global route)
+     - 0
+     - 2
+     - The reset's run from the south edge to the north banks and the scan
+       inputs' runs to the south banks cross the die (110 and 95 ps at SS)
+   * - Setup repair margin (top, 5_cts and 6_global_route)
+     - 15 ps
+     - 25 ps
+     - Sign-off's extraction read the port paths about 6 ps worse than the
+       flow (run 3)
+   * - Routed repair margin (top, 7_detailed_route and 7_eco)
+     - 5 ps
+     - 15 ps
+     - The flow read +7.1 ps where sign-off read +1.1 ps (run 3)
+
+Two changes serve both grades. The post-route repair stages route again any
+net whose wires a taken-back repair step removed (84 router markers at the
+grade top's first run; no such net in release 1.2's runs). The content stamps
+write their new sums to a file of the shell's own, so that the two makes of
+``make signoff`` can check one stamp at once.
+
+The grade needs no threshold-voltage setting beyond what repair chooses by
+slack, no useful skew and no macro or port-register move: every class of
+path closed with the release's floorplans and the settings above (section
+19.5). The repair tools choose LVT and SLVT cells of the same footprints by
+slack, as in release 1.2, and the SLVT share is measured at both levels.
+
+19.5 Closure
+------------
+
+The runs are recorded in ``runs/lenham_dbp_1g2_closure_1.rst``, with the
+worst paths of each level by class (bank internal, bank ports, spine,
+AHB-Lite ports, SRAM pins and collars, clock-gate enables, scan and test nets)
+from ``make grade-classes`` (``scripts/path_classes.tcl``). In short:
+
+- Run 1, the release's scripts and settings at 833 ps: the bank met timing
+  at its first route (+35.3 ps setup at SS, +10.9 ps hold at FF at sign-off)
+  once its scan enable pin was buffered. The plan's estimate of a 38 ps
+  miss came from release 1.2's layouts at the shorter period; synthesis and
+  repair at 833 ps recover it. The top missed setup by 4.0 ps on 4 scan
+  input runs to the south banks, and failed ``[frozen]`` on its pins.
+- Run 2: pins from release 1.2 and the bank's scan input minimum. Scan runs
+  met; the reset's run into the banks became the worst, at -0.1 ps in the
+  flow.
+- Runs 3 and 4: the top's repair prices and margins. Sign-off read +0.9 ps
+  of setup at SS on the reset's run into the south banks and +11.4 ps of hold
+  at FF.
+
+Hold at FF (DR-SG-2): the grade swaps no flop by setting. Repair picks a
+flop's threshold voltage by slack, as it did in release 1.2, and hold is
+repaired and read at FF after it in every stage. In run 4 the bank has 101
+LVT and 11 SLVT scan flops of 3,334 (release 1.2's rebuilt bank: 92 LVT, no
+SLVT) and the top 43 LVT and 2 SLVT of 1,867 (7 and 3). One bank endpoint,
+the scan input SI of a flop at +11.3 ps, and no functional endpoint lies
+under 12 ps of hold at FF; at the top the least is +12.0 ps, at a bank's scan
+input. The bank holds 1,102 hold buffers (release 1.2's rebuilt bank: 1,056)
+and the top 1,239.
+
+19.6 Make
+---------
+
+``make signoff`` first builds what both grades read (the macro views, the
+patched copy, the bench's clock-gate model), then runs two makes side by
+side, one for release 1.2 and one for the grade, first to GDS and then
+through their whole sign-off runs, flat timing and measurements. Whole
+sign-off runs take ``build/signoff/LOCK`` in turn. ``make handoff`` builds
+both grades' views, each in its own folder with its manifest.
+
+19.7 Risks
+----------
+
+The top's worst setup path at SS is the reset's run from the south edge into
+the banks, at +0.9 ps at sign-off. Launch counts from the mean arrival of the
+top's registers, about 444 ps with the late derate, and capture from the
+bank's clock pin, about 131 ps with the early derate; the 5% derates on both
+trees cost this run about 30 ps that a shorter tree would not. Any change to
+the top's tree or to the bank's insertion moves it first.
+
+The top's static drop is 1.93% of its 2% with release 1.2's straps. Power
+added at the top, such as more hold or repair buffers, moves it towards the
+limit.

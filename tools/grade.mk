@@ -108,3 +108,39 @@ grade-top-signoff-run:
 	@test -f $(GRADE_BANK_SIGNOFF_OUT)/report.json || \
 	    { echo "grade-top-signoff: the grade bank's whole run $(GRADE_BANK_SIGNOFF_OUT) has not finished"; exit 1; }
 	$(call grade_signoff,lenham_dbp_1g2,$(GRADE_TOP_CONFIG),$(GRADE_TOP_SIGNOFF_OUT))
+
+# ------------------------------------------------------------------------------
+# Path classes of the grade's routed levels, for the run records
+# ------------------------------------------------------------------------------
+# scripts/path_classes.tcl on each level's post-route netlist and parasitics,
+# setup at SS and hold at FF, every mode; the top reads the grade bank's views.
+GRADE_CLASSES := build/flow/classes_1g2
+
+# $(call grade_classes,DESIGN,BUILD,SDC,LIBS_OF_CORNER,CORNER,CHECK)
+define grade_classes
+	@mkdir -p $(GRADE_CLASSES)
+	DBP_GRADE=$(GRADE_NAME) CLASS_DESIGN=$(1) CLASS_NETLIST=$(2)/7_eco.v CLASS_SPEF=$(2)/7_eco_SS.spef \
+	    CLASS_SDC=$(3) CLASS_LIBS="$(4)" CLASS_CORNER=$(5) CLASS_CHECK=$(6) \
+	    $(LAYPNR) -threads 4 -exit scripts/path_classes.tcl > $(GRADE_CLASSES)/$(1)_$(6)_$(5).log 2>&1 \
+	    || { tail -5 $(GRADE_CLASSES)/$(1)_$(6)_$(5).log; exit 1; }
+	@grep "^classes:" $(GRADE_CLASSES)/$(1)_$(6)_$(5).log | tee $(GRADE_CLASSES)/$(1)_$(6)_$(5).txt
+endef
+
+.PHONY: grade-classes grade-classes-selftest
+
+grade-classes:
+	$(call grade_classes,dbp_bank,$(GRADE_BANK_BUILD),constraints/dbp_bank.sdc,$(MACRO_LIBS),SS,setup)
+	$(call grade_classes,dbp_bank,$(GRADE_BANK_BUILD),constraints/dbp_bank.sdc,$(MACRO_LIBS),FF,hold)
+	$(call grade_classes,lenham_dbp,$(GRADE_TOP_BUILD),constraints/lenham_dbp.sdc,$(GRADE_BANK_BUILD)/abstract/dbp_bank_SS.lib,SS,setup)
+	$(call grade_classes,lenham_dbp,$(GRADE_TOP_BUILD),constraints/lenham_dbp.sdc,$(GRADE_BANK_BUILD)/abstract/dbp_bank_FF.lib,FF,hold)
+
+# Bad input: the bank's netlist with no parasitics file; the report must stop.
+grade-classes-selftest:
+	@mkdir -p $(GRADE_CLASSES)
+	@if DBP_GRADE=$(GRADE_NAME) CLASS_DESIGN=dbp_bank CLASS_NETLIST=$(GRADE_BANK_BUILD)/7_eco.v \
+	        CLASS_SPEF=$(GRADE_CLASSES)/no_such.spef CLASS_SDC=constraints/dbp_bank.sdc CLASS_LIBS="$(MACRO_LIBS)" \
+	        CLASS_CORNER=SS CLASS_CHECK=setup $(LAYPNR) -threads 1 -exit scripts/path_classes.tcl \
+	        > $(GRADE_CLASSES)/selftest.log 2>&1; then \
+	    echo "grade-classes-selftest: FAIL the report ran without parasitics"; exit 1; fi
+	@grep "^classes: FAIL no file" $(GRADE_CLASSES)/selftest.log
+	@echo "grade-classes-selftest: the report stopped on the missing parasitics"
