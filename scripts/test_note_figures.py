@@ -3,23 +3,36 @@
 # ==============================================================================
 #
 #   python3 scripts/test_note_figures.py --bank-run build/signoff/dbp_bank_full
-#       --top-run build/signoff/lenham_dbp_full --measure build/measure
-#       --note doc/test.rst
+#       --top-run build/signoff/lenham_dbp_eco_full --measure build/measure_eco
+#       --grade-bank-run build/signoff/dbp_bank_1g2_full
+#       --grade-top-run build/signoff/lenham_dbp_1g2_full
+#       --grade-measure build/measure_1g2 --grade-title TITLE --note doc/test.rst
+#
+#   ... --release-only instead of the four --grade options keeps the grade's
+#   block of the note as it stands
 #
 # Reads both levels' whole sign-off runs (report.json, the bench run logs,
-# layout/final.v) and one measurement run of those two runs
-# (MEASURE/summary.txt and the chain and flush logs beside it), and rewrites
-# every table of the note that stands between a pair of comment lines
+# layout/final.v, the design check's command line) and one measurement run
+# of those two runs (MEASURE/summary.txt and the chain and flush logs beside
+# it), once for the release and once for the speed grade, and rewrites every
+# table of the note that stands between a pair of comment lines
 #
 #     .. generated: NAME begin
 #     .. generated: NAME end
 #
+# The block 'grade' is a whole section: the grade's tables, each under a
+# heading of its own.
+#
 # Each block opens with a sentence naming the run that gave its figures:
-# folder, commit and command. A missing file, figure, bench line or log
-# line, a run that is not whole, two runs of different bank layouts, or a
-# measurement that failed measure-pair, names other runs or is older than
-# either run stops it before the note is touched, and every such fault is
-# printed.
+# folder, commit and command. The command is read from the run: the
+# configuration is the file in signoff/ whose name (its 'name' key, or the
+# file's name) report.json gives, and --out is the folder named in the
+# design check's command line. A missing file, figure, bench line or log
+# line, a run that is not whole, a configuration that the run does not name
+# or that no file or more than one has, two runs of different bank layouts,
+# or a measurement that failed measure-pair, names other runs or is older
+# than either run stops it before the note is touched, and every such fault
+# is printed.
 
 import argparse
 import hashlib
@@ -28,6 +41,7 @@ import os
 import re
 import subprocess
 import sys
+import tomllib
 from pathlib import Path
 
 LEVELS    = ("dbp_bank", "lenham_dbp")
@@ -40,9 +54,8 @@ GENERATOR = "``scripts/test_note_figures.py``"
 SEARCH    = 200   # commits searched for the run's sources
 
 
-# The sign-off configurations of each level: the top of release 1.2 is the
-# ECO configuration of the same level
-CONFIGURATIONS = {"dbp_bank": ("dbp_bank",), "lenham_dbp": ("lenham_dbp", "lenham_dbp_eco")}
+CONFIGURATION_DIR = Path("signoff")             # the sign-off configurations, from the project's root
+COMMAND_LINE      = Path("design/build.log.cmd")  # the design check's command line, kept by every whole run
 
 
 class Fault(Exception):
@@ -68,12 +81,54 @@ def git(*arguments, binary=False):
 
 
 # ------------------------------------------------------------------------------
+# Sign-off configurations
+# ------------------------------------------------------------------------------
+def read_configurations():
+    """Each sign-off configuration by the name that signoff gives its runs.
+
+    A configuration is a file of signoff/ with a 'design' key (a limits file
+    has none and is only included); its name is its 'name' key, else the
+    file's name. Returns {name: [(path, design), ...]}."""
+    found = {}
+    paths = sorted(CONFIGURATION_DIR.glob("*.toml"))
+    if not paths:
+        raise Fault(f"no configuration in {CONFIGURATION_DIR}/ (the generator runs from the project's root)")
+    for path in paths:
+        try:
+            settings = tomllib.loads(path.read_text())
+        except (OSError, ValueError) as error:
+            raise Fault(f"{path} is not TOML: {error}") from error
+        if "design" not in settings:
+            continue
+        name = settings.get("name", path.stem)
+        if "$" in name:
+            raise Fault(f"{path}: its name '{name}' takes variables, which a run does not record")
+        found.setdefault(name, []).append((path, settings["design"]))
+    return found
+
+
+def as_given(root, folder):
+    """A folder that a tool's command line names, as the project names it.
+
+    signoff writes resolved paths: a folder under a link of the project's
+    root (build/ links outside the checkout) is given through that link."""
+    root, folder = Path(root), Path(folder)
+    if folder.is_relative_to(root):
+        return folder.relative_to(root)
+    if root.is_dir():
+        for entry in sorted(root.iterdir()):
+            if entry.is_symlink() and folder.is_relative_to(entry.resolve()):
+                return entry.relative_to(root) / folder.relative_to(entry.resolve())
+    return folder
+
+
+# ------------------------------------------------------------------------------
 # Sign-off runs
 # ------------------------------------------------------------------------------
 class Run:
-    """One whole sign-off run: its report, its folder and its sources' commit."""
+    """One whole sign-off run: its report, its folder, its configuration and its sources' commit."""
 
-    def __init__(self, level, folder):
+    def __init__(self, level, folder, configurations):
         self.level = level
         self.folder = Path(folder)
         path = self.folder / "report.json"
@@ -83,12 +138,40 @@ class Run:
             self.report = json.loads(path.read_text())
         except ValueError as error:
             raise Fault(f"{path} is not JSON: {error}") from error
-        if self.report.get("name") not in CONFIGURATIONS.get(level, (level,)):
-            raise Fault(f"{path} is a report of {self.report.get('name')}, not of {level}")
+        if self.report.get("top") != level:
+            raise Fault(f"{path} is a run of the top {self.report.get('top')}, not of {level}")
         if self.report.get("not_run"):
             raise Fault(f"{path} is not a whole run: {', '.join(self.report['not_run'])} not run")
+        self.name, self.configuration = self.read_configuration(path, configurations)
+        self.root, self.out = self.read_out()
         self.mtime = path.stat().st_mtime
         self.commit, self.changed = source_commit(self.report.get("inputs", {}))
+
+    def read_configuration(self, path, configurations):
+        """The configuration named by the report: one file of signoff/, whose design the run read."""
+        name = self.report.get("name")
+        if not isinstance(name, str) or not name:
+            raise Fault(f"{path} names no configuration (no 'name'), so the command that made the run is not known")
+        matches = configurations.get(name, [])
+        if len(matches) != 1:
+            held = "no file" if not matches else ", ".join(str(match[0]) for match in matches)
+            raise Fault(f"{path} is a run of the configuration '{name}', which {held} in "
+                        f"{CONFIGURATION_DIR}/ has as its name")
+        configuration, design = matches[0]
+        if design not in self.report.get("inputs", {}):
+            raise Fault(f"{path}: {configuration} names the design {design}, which the run did not read")
+        return name, configuration
+
+    def read_out(self):
+        """The project's root and the --out folder of the run, from the design check's command line."""
+        path = self.folder / COMMAND_LINE
+        if not path.is_file():
+            raise Fault(f"no file {path}, so the run's --out is not known")
+        found = re.match(r"cd (\S+) && \S*verilator .*? --Mdir (\S+)/design/obj\s", path.read_text())
+        if not found:
+            raise Fault(f"{path} is not 'cd ROOT && verilator ... --Mdir OUT/design/obj', "
+                        "so the run's --out is not known")
+        return found.group(1), as_given(found.group(1), found.group(2))
 
     def figure(self, name):
         figures = self.report.get("figures", {})
@@ -109,17 +192,23 @@ class Run:
         return items[name]
 
     def command(self):
+        """The command as far as the run records it; the thread count (-j) is not recorded."""
         flags = " --release" if self.report.get("release") else ""
         notes = self.report.get("checks", {}).get("record", {}).get("notes", [])
         if any("written to runs/signoff.csv" in note for note in notes):
             flags += " --record"
-        return f"signoff run signoff/{self.level}.toml{flags} --out {self.folder}"
+        return f"signoff run {self.configuration}{flags} --out {self.out}"
+
+    def title(self):
+        if self.name == self.level:
+            return f"``{self.name}``"
+        return f"``{self.name}`` (level ``{self.level}``)"
 
     def source(self):
         changed = ""
         if self.changed:
             changed = ", with " + ", ".join(f"``{path}``" for path in self.changed) + " not as committed"
-        return (f"the whole sign-off run of ``{self.level}`` in ``{self.folder}`` "
+        return (f"the whole sign-off run of {self.title()} in ``{self.folder}`` "
                 f"(``{self.command()}``, SIGNOFF {self.report.get('verdict')}, "
                 f"sources as last changed in commit ``{self.commit}``{changed})")
 
@@ -195,10 +284,11 @@ class Measure:
             raise Fault(f"{path}: no passing measure-pair line, so the two runs are not known to be one pair")
 
         # The measurement read these two runs, and neither was run again since
+        root = self.root()
         for level, run in runs.items():
             named = self.fields[level].split()[0]
-            if os.path.realpath(named) != os.path.realpath(run.folder):
-                raise Fault(f"{path} measured {named}, not {run.folder}")
+            if os.path.realpath(root / named) != os.path.realpath(run.folder):
+                raise Fault(f"{path} measured {named} in {root}, not {run.folder}")
             if run.mtime > self.mtime:
                 raise Fault(f"{run.folder}/report.json is newer than {path}: the run was made again "
                             "after the measurement")
@@ -217,6 +307,17 @@ class Measure:
             newest = max(runs.values(), key=lambda run: run.mtime)
             if log_path.stat().st_mtime < newest.mtime:
                 raise Fault(f"{log_path} is older than {newest.folder}/report.json: it measured an earlier layout")
+
+    def root(self):
+        """The project's root that the measurement ran in, which its relative
+        run folders start from: the folder read less the command's
+        MEASURE_OUT, when it ends in it; else the current folder."""
+        found = re.search(r"\bMEASURE_OUT=(\S+)", self.fields["command"])
+        if found and not Path(found.group(1)).is_absolute():
+            out = Path(found.group(1)).parts
+            if self.folder.parts[-len(out):] == out:
+                return Path(*self.folder.parts[:-len(out)]) if len(self.folder.parts) > len(out) else Path(".")
+        return Path(".")
 
     def log(self, target):
         return need(self.folder / self.TARGETS[target]).read_text()
@@ -365,7 +466,7 @@ def table_sources(context):
     for level in LEVELS:
         run = context.runs[level]
         changed = ", ".join(f"``{path}``" for path in run.changed) or "none"
-        rows.append([f"Sign-off, ``{level}``", f"``{run.folder}``",
+        rows.append([f"Sign-off, {run.title()}", f"``{run.folder}``",
                      f"SIGNOFF {run.report.get('verdict')}, signoff {run.report.get('version')}"
                      + (", release run" if run.report.get("release") else ""),
                      f"``{run.commit}``; not as committed: {changed}", f"``{run.command()}``"])
@@ -376,8 +477,11 @@ def table_sources(context):
     lines = wrap(f"Generated by {GENERATOR}. The sign-off reports record no commit. The commit named for a "
                  "run is the one on this branch that last changed the files whose SHA-256 the report lists "
                  "for its inputs (RTL, bench, constraints and design file); files that the run read as no "
-                 "commit holds them are listed. The measurement names the commit checked out when it ran, "
-                 "with the files that differed from it.") + [""]
+                 "commit holds them are listed. A run's command is read from the run: the configuration "
+                 "is the file whose name the report gives, ``--release`` and ``--record`` are the report's, "
+                 "and ``--out`` is the folder of the design check's command line; the thread count is not "
+                 "recorded. The measurement names the commit checked out when it ran, with the files that "
+                 "differed from it.") + [""]
     return lines + list_table(["Source", "Folder", "Verdict", "Commit", "Command"], rows, [16, 20, 18, 20, 26])
 
 
@@ -586,58 +690,142 @@ TABLES = {
 
 
 # ------------------------------------------------------------------------------
-# Context: everything read once, and the runs held to one bank layout
+# Context: one pair of runs and its measurement, read once, held to one bank
+# layout
 # ------------------------------------------------------------------------------
 class Context:
-    def __init__(self, arguments, faults):
+    def __init__(self, folders, measure, configurations, faults):
         self.runs = {}
-        for level, folder in zip(LEVELS, (arguments.bank_run, arguments.top_run)):
+        for level, folder in zip(LEVELS, folders):
             try:
-                self.runs[level] = Run(level, folder)
+                self.runs[level] = Run(level, folder, configurations)
             except Fault as fault:
                 faults.append(str(fault))
         self.measure = None
         if len(self.runs) == len(LEVELS):
             try:
                 if bank_gds(self.runs["dbp_bank"]) != bank_gds(self.runs["lenham_dbp"]):
-                    faults.append(f"{arguments.top_run} judged another bank GDS than {arguments.bank_run}")
-                self.measure = Measure(arguments.measure, self.runs)
+                    faults.append(f"{folders[1]} judged another bank GDS than {folders[0]}")
+                self.measure = Measure(measure, self.runs)
             except Fault as fault:
                 faults.append(str(fault))
+
+    def tables(self, faults):
+        """Every table that this pair gives, by block name."""
+        tables = {}
+        needs_measure = ("sources", "chains", "flush")
+        for name, make in TABLES.items():
+            if len(self.runs) != len(LEVELS) or (name in needs_measure and self.measure is None):
+                continue
+            try:
+                tables[name] = make(self)
+            except Fault as fault:
+                faults.append(f"table {name}: {fault}")
+        return tables
+
+
+# ------------------------------------------------------------------------------
+# Speed grade: one section, its tables in the order of the release's
+# ------------------------------------------------------------------------------
+GRADE = "grade"
+GRADE_HEADINGS = {
+    "sources": "Runs", "chains": "Chains", "shift-timing": "Shift timing", "flush": "Flush",
+    "mbist-bench": "Memory test length and bench results", "slack": "Slack by mode",
+    "gates": "Clock gates in test",
+}
+
+
+def underline(title, mark):
+    return [title, mark * len(title), ""]
+
+
+def grade_section(title, names, tables, number, places):
+    """The grade's section: its heading, and each table under the heading
+    that names the section where the release's table stands."""
+    configurations = " and ".join(f"``{name}``" for name in names)
+    lines = underline(f"{number} {title}", "=")
+    lines += wrap(f"Generated by {GENERATOR} as a whole, from the whole sign-off runs of {configurations} "
+                  "and their measurement. Each table is the one of the release in the section named "
+                  "beside it, from the grade's runs.") + [""]
+    for index, name in enumerate(places, 1):
+        lines += underline(f"{number}.{index} {GRADE_HEADINGS[name]} (as section {places[name]})", "-")
+        lines += tables[name] + [""]
+    return lines[:-1]
 
 
 # ------------------------------------------------------------------------------
 # Note
 # ------------------------------------------------------------------------------
-MARK = re.compile(r"^\.\. generated: (\S+) (begin|end)$")
+MARK    = re.compile(r"^\.\. generated: (\S+) (begin|end)$")
+HEADING = re.compile(r"^(\d+)(\.\d+)* \S")
 
 
-def rewrite(text, blocks):
-    out = []
-    seen = []
+def read_blocks(lines):
+    """Each block's begin and end line, and the section numbers before it."""
+    blocks = {}
+    sections = []
     inside = None
-    for line in text.splitlines():
+    for index, line in enumerate(lines):
         found = MARK.match(line)
-        if found and found.group(2) == "begin":
+        below = lines[index + 1] if index + 1 < len(lines) else ""
+        if not inside and HEADING.match(line) and re.fullmatch(r"([=-])\1{2,}", below):
+            sections.append((line.split()[0], below[0]))
+        elif found and found.group(2) == "begin":
             if inside:
                 raise Fault(f"note: {found.group(1)} begins inside {inside}")
             inside = found.group(1)
-            if inside not in blocks:
-                raise Fault(f"note: no table {inside} in this script")
-            seen.append(inside)
-            out += [line, ""] + blocks[inside] + [""]
+            if inside in blocks:
+                raise Fault(f"note: {inside} stands twice")
+            blocks[inside] = {"begin": index, "sections": list(sections)}
         elif found:
             if found.group(1) != inside:
                 raise Fault(f"note: {found.group(1)} ends outside its block")
+            blocks[inside]["end"] = index
             inside = None
-            out.append(line)
-        elif not inside:
-            out.append(line)
     if inside:
         raise Fault(f"note: {inside} never ends")
-    missing = sorted(set(blocks) - set(seen))
+    return blocks, sections
+
+
+def rewrite(text, blocks, grade):
+    """The note with each block's lines replaced.
+
+    grade is None to keep the grade's block as it stands, or (title,
+    configuration names, tables) to write it as the section after the last
+    one before it."""
+    lines = text.splitlines()
+    found, sections = read_blocks(lines)
+    for name in found:
+        if name not in blocks and name != GRADE:
+            raise Fault(f"note: no table {name} in this script")
+    missing = sorted(set(blocks) - set(found))
+    if grade and GRADE not in found:
+        missing.append(GRADE)
     if missing:
         raise Fault(f"note: no place for the tables {missing}")
+    new = {name: blocks[name] for name in blocks}
+    if grade:
+        title, names, tables = grade
+        chapters = [number for number, mark in found[GRADE]["sections"] if mark == "="]
+        number = int(chapters[-1]) + 1 if chapters else 1
+        later = [section for section, mark in sections[len(found[GRADE]["sections"]):] if mark == "="]
+        if later:
+            raise Fault(f"note: the {GRADE} block stands before section {later[0]}; "
+                        "it is a section of its own and goes after the last one")
+        places = {}
+        for name in sorted(blocks, key=lambda name: found[name]["begin"]):
+            places[name] = found[name]["sections"][-1][0] if found[name]["sections"] else "none"
+        new[GRADE] = grade_section(title, names, tables, number, places)
+    out = []
+    index = 0
+    for name, block in sorted(found.items(), key=lambda item: item[1]["begin"]):
+        out += lines[index:block["begin"] + 1]
+        if name in new:
+            out += [""] + new[name] + [""]
+        else:
+            out += lines[block["begin"] + 1:block["end"]]
+        index = block["end"]
+    out += lines[index:]
     return "\n".join(out) + "\n"
 
 
@@ -646,23 +834,45 @@ def main():
     parser.add_argument("--bank-run", required=True, type=Path)
     parser.add_argument("--top-run", required=True, type=Path)
     parser.add_argument("--measure", required=True, type=Path)
+    parser.add_argument("--grade-bank-run", type=Path)
+    parser.add_argument("--grade-top-run", type=Path)
+    parser.add_argument("--grade-measure", type=Path)
+    parser.add_argument("--grade-title")
+    parser.add_argument("--release-only", action="store_true",
+                        help="keep the grade's block as it stands; no --grade option")
     parser.add_argument("--note", required=True, type=Path)
     arguments = parser.parse_args()
+    grade_options = (arguments.grade_bank_run, arguments.grade_top_run, arguments.grade_measure,
+                     arguments.grade_title)
+    if arguments.release_only and any(option is not None for option in grade_options):
+        parser.error("--release-only takes no --grade option")
+    if not arguments.release_only and any(option is None for option in grade_options):
+        parser.error("the grade's --grade-bank-run, --grade-top-run, --grade-measure and --grade-title "
+                     "are all needed, or --release-only")
 
     faults = []
-    context = Context(arguments, faults)
-    blocks = {}
-    needs_measure = ("sources", "chains", "flush")
-    for name, make in TABLES.items():
-        if len(context.runs) != len(LEVELS) or (name in needs_measure and context.measure is None):
-            continue
-        try:
-            blocks[name] = make(context)
-        except Fault as fault:
-            faults.append(f"table {name}: {fault}")
+    try:
+        configurations = read_configurations()
+    except Fault as fault:
+        faults.append(str(fault))
+        configurations = {}
+    release = Context((arguments.bank_run, arguments.top_run), arguments.measure, configurations, faults)
+    blocks = release.tables(faults)
+    grade = None
+    if not arguments.release_only:
+        grade_faults = []
+        pair = Context((arguments.grade_bank_run, arguments.grade_top_run), arguments.grade_measure,
+                       configurations, grade_faults)
+        for level, run in pair.runs.items():
+            released = release.runs.get(level)
+            if released and os.path.realpath(run.folder) == os.path.realpath(released.folder):
+                grade_faults.append(f"{run.folder} is the release's run of {level}, not the grade's")
+        tables = pair.tables(grade_faults)
+        faults += [f"grade: {fault}" for fault in grade_faults]
+        grade = (arguments.grade_title, [run.name for run in pair.runs.values()], tables)
     if not faults:
         try:
-            text = rewrite(need(arguments.note).read_text(), blocks)
+            text = rewrite(need(arguments.note).read_text(), blocks, grade)
         except Fault as fault:
             faults.append(str(fault))
     if faults:
@@ -673,6 +883,11 @@ def main():
     arguments.note.write_text(text)
     print(f"test_note_figures: {arguments.note}: {len(blocks)} tables from {arguments.bank_run}, "
           f"{arguments.top_run} and {arguments.measure}")
+    if grade:
+        print(f"test_note_figures: {arguments.note}: section {GRADE} with {len(grade[2])} tables from "
+              f"{arguments.grade_bank_run}, {arguments.grade_top_run} and {arguments.grade_measure}")
+    else:
+        print(f"test_note_figures: {arguments.note}: block {GRADE} kept as it stood (--release-only)")
     return 0
 
 
