@@ -38,25 +38,25 @@ all: ci
 -include doc/doc.mk
 
 # ------------------------------------------------------------------------------
-# Function checks by the sign-off command
+# Function checks by the sign-off command, one target a level (tools/ci.mk)
 # ------------------------------------------------------------------------------
-rtl-signoff:
-	signoff lock
-	signoff run -j $(SIGNOFF_JOBS) signoff/dbp_bank.toml   --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/dbp_bank_rtl
-	signoff run -j $(SIGNOFF_JOBS) signoff/lenham_dbp.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/lenham_dbp_rtl
+rtl-signoff: signoff-lock bank-rtl-signoff top-rtl-signoff
 
-mutants:
-	signoff run -j $(SIGNOFF_JOBS) signoff/dbp_bank.toml   --only mutants --out $(SIGNOFF_OUT)/dbp_bank_mutants
-	signoff run -j $(SIGNOFF_JOBS) signoff/lenham_dbp.toml --only mutants --out $(SIGNOFF_OUT)/lenham_dbp_mutants
+mutants: top-mutants bank-mutants
 
 # ------------------------------------------------------------------------------
 # Continuous integration: the README's test command
 # ------------------------------------------------------------------------------
-ci: ci-function ci-flow
+# Every check below runs side by side in two lanes, at pinned thread counts
+# within the machine's cores (tools/ci.mk, schedule).
+ci:
+	$(MAKE) $(CI_FLAGS) --jobs=$(CI_JOBS) $(CI_SHARED)
+	$(MAKE) $(CI_FLAGS) --jobs ci-lanes
 
-# The own bench runs with their probes, and each probe's bad input
-ci-function: model-test macro-lib-test reset-x reset-x-selftest bench bench-gate-selftest bench-bypass-selftest bench-inop-selftest \
-             rtl-signoff mutants
+# The sign-off command's function checks at both levels and on the ECO's
+# patched copy (CI_SIGNOFF), and the model's self-test, the reset check, the
+# own bench runs with their probes and each probe's bad input (CI_BENCH)
+ci-function: $(CI_SIGNOFF) $(CI_BENCH)
 
 # Bank through global placement, its equivalence to the RTL, the floorplan
 # and scan check on the placed bank, and the early sign-off of both levels

@@ -1,15 +1,84 @@
 # ==============================================================================
-# ci.mk : CI equivalence proof and early top synthesis, make include
+# ci.mk : continuous integration, make include
 # ==============================================================================
 #
+#   make ci                       the README's test command (Makefile): every
+#                                 check below, side by side (see Schedule)
+#   make ci-grade                 the 1.2 GHz grade's flow, proof and early runs
+#   make bank-equivalence         release bank, global placement, against its RTL
+#   make grade-bank-equivalence   grade bank, placement, against its RTL
+#   make top-ci-early             early sign-off of a top with black-box banks
+#   make grade-top-ci-early       the same for the grade, from the patched RTL
+
+# ------------------------------------------------------------------------------
+# Schedule of make ci
+# ------------------------------------------------------------------------------
+# make ci first makes what several jobs read (CI_SHARED), then runs two
+# makes side by side, each with its jobs' threads pinned:
+#   the bench lane: the model's self-test, the reset check and the own bench
+#     builds and runs (CI_BENCH), CI_BENCH_JOBS jobs at one thread each. Each
+#     bench build spends most of its time on one large C++ file, on one core,
+#     and the C++ compiles of a build take their slots from the lane's jobs.
+#   the checks lane: the chains of the flows first (CI_FLOWS), then every
+#     other check, CI_JOBS jobs at CI_THREADS threads each (sign-off runs,
+#     synthesis, layout stages, proofs).
+# So at most CI_BENCH_JOBS + CI_JOBS x CI_THREADS = 3 + 4 x 3 = 15 cores are
+# busy. Each make prints a target's output whole when it ends
+# (--output-sync) and goes on after a failure (--keep-going); make ci fails
+# when either lane fails.
+CI_BENCH_JOBS ?= 3
+CI_JOBS       ?= 4
+CI_THREADS    ?= 3
+CI_FLAGS       = --no-print-directory --output-sync=target --keep-going \
+                 SIGNOFF_JOBS=$(CI_THREADS) FLOW_THREADS=$(CI_THREADS) EQ_THREADS=$(CI_THREADS) \
+                 GRADE_THREADS=$(CI_THREADS) BENCH_THREADS=1
+
+# What several jobs read: the SRAM views, the patched copy, the bench's
+# clock gate model
+CI_SHARED      = macro-libs eco-tree $(CELL_MODELS)
+
+# The function checks by the sign-off command (Makefile, ci-function)
+CI_SIGNOFF     = mutants rtl-signoff eco-rtl-signoff
+
+# The bench lane, the three bench builds first
+CI_BENCH       = bench bench-bypass-selftest bench-inop-selftest bench-gate-selftest \
+                 model-test macro-lib-test reset-x reset-x-selftest
+
+# The checks lane's chains: each bank through placement and the top's
+# synthesis with black-box banks. A make starts the next step of a chain only
+# when its walk over the goals comes back to it, so a first make runs them;
+# the second takes them as made (-o), and the jobs that read them start at
+# once.
+CI_FLOWS       = $(BANK_BUILD)/3_global_place.odb $(BANK_BUILD)/4_place.odb grade-bank-place \
+                 $(TOP_CI_BUILD)/synth.v
+
+# Started first in the checks lane, as make takes its goals in order: the
+# longest jobs (the top's mutants, each bank's early run)
+CI_FIRST       = top-mutants bank-early grade-bank-early
+
+.PHONY: ci-lanes ci-bench-lane ci-checks-lane
+
+ci-lanes: ci-bench-lane ci-checks-lane
+
+ci-bench-lane:
+	$(MAKE) $(CI_FLAGS) --jobs=$(CI_BENCH_JOBS) $(CI_BENCH)
+
+ci-checks-lane:
+	$(MAKE) $(CI_FLAGS) --jobs=$(CI_JOBS) $(CI_FLOWS)
+	$(MAKE) $(CI_FLAGS) --jobs=$(CI_JOBS) $(addprefix -o ,$(CI_FLOWS)) $(CI_FIRST) $(CI_SIGNOFF) ci-flow ci-grade
+
+# ------------------------------------------------------------------------------
+# Equivalence proof of a placed bank
+# ------------------------------------------------------------------------------
 # gatesyn writes the RTL as a word-level reference; laypnr writes the netlist
-# of the last CI stage (global placement, scan flops swapped and stitched);
-# eqcheck proves them equal in functional mode. Paths are made real because
-# eqcheck refuses a path through a symbolic link.
+# of the bank's database (scan flops swapped and stitched); eqcheck proves
+# them equal in functional mode. eqcheck refuses a path through a symbolic
+# link, so EQ_ROOT is the real path of build/eq; each proof has a folder of
+# its own below it.
 
 EQCHECK       ?= eqcheck
 EQ_THREADS    ?= 4
-EQ_DIR         = $(realpath build)/eq/bank
+EQ_ROOT        = $(realpath build)/eq
 EQ_LIBS_SS     = $(foreach vt,RVT LVT SLVT, \
                    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
                    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
@@ -18,30 +87,43 @@ EQ_LIBS_SS     = $(foreach vt,RVT LVT SLVT, \
                    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 EQ_BANK_RTL    = rtl/common/dbp_clock_gate.sv rtl/common/dbp_sync.sv $(sort $(wildcard rtl/bank/*.sv))
 
-.PHONY: bank-equivalence
-
-bank-equivalence: $(BANK_BUILD)/3_global_place.odb $(MACRO_LIBS)
-	@mkdir -p build/eq/bank/in
+# $(call bank_equivalence,DATABASE,NAME): prove the netlist of DATABASE equal
+# to the bank's RTL in build/eq/NAME, with the hints of synthesis beside
+# DATABASE (its folder's stages/).
+define bank_equivalence
+	@mkdir -p build/eq/$(2)/in
 	$(GATESYN) ref --top dbp_bank --remove-port tst_scan_out \
 	  $(foreach lib,$(EQ_LIBS_SS) $(MACRO_LIBS),--lib $(lib)) \
-	  --findings build/eq/bank/in/ref.findings -o build/eq/bank/in/ref.v $(EQ_BANK_RTL) \
-	  > build/eq/bank/ref.log 2>&1
-	echo "read_db $(BANK_BUILD)/3_global_place.odb; write_verilog build/eq/bank/placed.v" \
-	  > build/eq/bank/write_netlist.tcl
-	$(LAYPNR) -exit build/eq/bank/write_netlist.tcl > build/eq/bank/write_netlist.log 2>&1
-	python3 scripts/drop_scan_outputs.py dbp_bank build/eq/bank/placed.v build/eq/bank/in/net.v
-	tclsh tools/eqcheck_job.tcl $(EQ_DIR) $(realpath $(BANK_BUILD))/stages $(EQ_THREADS) \
-	  $(foreach lib,$(EQ_LIBS_SS) $(MACRO_LIBS),$(realpath $(lib))) > build/eq/bank/job.yaml
-	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || \
-	  { tail -n 20 eqcheck.log; echo "equivalence: FAIL"; exit 1; }
-	@tail -n 1 build/eq/bank/eqcheck.log
+	  --findings build/eq/$(2)/in/ref.findings -o build/eq/$(2)/in/ref.v $(EQ_BANK_RTL) \
+	  > build/eq/$(2)/ref.log 2>&1
+	echo "read_db $(1); write_verilog build/eq/$(2)/placed.v" > build/eq/$(2)/write_netlist.tcl
+	$(LAYPNR) -exit build/eq/$(2)/write_netlist.tcl > build/eq/$(2)/write_netlist.log 2>&1
+	python3 scripts/drop_scan_outputs.py dbp_bank build/eq/$(2)/placed.v build/eq/$(2)/in/net.v
+	tclsh tools/eqcheck_job.tcl $(EQ_ROOT)/$(2) $(realpath $(dir $(1)))/stages $(EQ_THREADS) \
+	  $(foreach lib,$(EQ_LIBS_SS) $(MACRO_LIBS),$(realpath $(lib))) > build/eq/$(2)/job.yaml
+	cd $(EQ_ROOT)/$(2) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || \
+	  { tail -n 20 eqcheck.log; echo "equivalence: FAIL $(1)"; exit 1; }
+	@tail -n 1 build/eq/$(2)/eqcheck.log
+endef
+
+.PHONY: bank-equivalence grade-bank-equivalence
+
+# Release bank: the last stage of bank-ci
+bank-equivalence: $(BANK_BUILD)/3_global_place.odb $(MACRO_LIBS)
+	$(call bank_equivalence,$(BANK_BUILD)/3_global_place.odb,bank)
 	@echo "equivalence: PASS (placed dbp_bank netlist against its RTL, functional mode)"
+
+# Grade bank: its last CI stage, placement
+grade-bank-equivalence: grade-bank-place $(MACRO_LIBS)
+	$(call bank_equivalence,$(GRADE_BANK_BUILD)/4_place.odb,bank_1g2)
+	@echo "equivalence: PASS (placed dbp_bank_1g2 netlist against its RTL, functional mode)"
 
 # ------------------------------------------------------------------------------
 # Top level for CI: synthesised with the banks as black boxes, no views needed
 # ------------------------------------------------------------------------------
 TOP_CI_BUILD  := build/flow/top_ci
 TOP_CI_FILES   = $(TOP_RTL) rtl/bank/dbp_bank.sv
+TOP_CI_CONFIG := signoff/lenham_dbp.toml
 
 .PHONY: top-ci-synth top-ci-early
 
@@ -55,15 +137,78 @@ $(TOP_CI_BUILD)/synth.v: $(TOP_CI_FILES) tools/synth.tcl constraints/lenham_dbp.
 	    || { tail -30 $(TOP_CI_BUILD)/synth.log; exit 1; }
 
 top-ci-early: $(TOP_CI_BUILD)/synth.v
-	signoff run signoff/lenham_dbp.toml --early $(TOP_CI_BUILD)/synth.v --out $(TOP_CI_BUILD)/early
+	signoff run $(TOP_CI_CONFIG) -j $(FLOW_THREADS) --early $(TOP_CI_BUILD)/synth.v --out $(TOP_CI_BUILD)/early
 
 # ------------------------------------------------------------------------------
+# Function checks by the sign-off command, one make target a level, so that
+# the levels run side by side (Makefile: rtl-signoff, mutants)
+# ------------------------------------------------------------------------------
+.PHONY: signoff-lock bank-rtl-signoff top-rtl-signoff bank-mutants top-mutants eco-rtl-signoff
+
+signoff-lock:
+	signoff lock
+
+bank-rtl-signoff:
+	signoff run -j $(SIGNOFF_JOBS) signoff/dbp_bank.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/dbp_bank_rtl
+
+top-rtl-signoff:
+	signoff run -j $(SIGNOFF_JOBS) signoff/lenham_dbp.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/lenham_dbp_rtl
+
+bank-mutants:
+	signoff run -j $(SIGNOFF_JOBS) signoff/dbp_bank.toml --only mutants --out $(SIGNOFF_OUT)/dbp_bank_mutants
+
+top-mutants:
+	signoff run -j $(SIGNOFF_JOBS) signoff/lenham_dbp.toml --only mutants --out $(SIGNOFF_OUT)/lenham_dbp_mutants
+
 # Release 1.2 ECO: the patched copy (tools/eco.mk) judged by the sign-off
 # command's design and bench checks, beside the release 1.1 sources
-# ------------------------------------------------------------------------------
-.PHONY: eco-rtl-signoff
-
-ci-function: eco-rtl-signoff
-
 eco-rtl-signoff: eco-tree
 	signoff run -j $(SIGNOFF_JOBS) signoff/lenham_dbp_eco.toml --only lock,design,bench --out $(SIGNOFF_OUT)/lenham_dbp_eco_rtl
+
+# ------------------------------------------------------------------------------
+# 1.2 GHz speed grade (tools/grade.mk)
+# ------------------------------------------------------------------------------
+# The grade's bank through placement, its proof, its floorplan check and its
+# early run; the grade's top from the patched RTL with black-box banks and its
+# early run; the design check of both grade levels. An early run reads no
+# [frozen] start (release 1.2's final DEFs), so CI builds no release layout.
+#
+# Not run again for the grade, as their inputs are those of runs above:
+#   dbp_bank_1g2 bench, coverage and mutants: the release bank's RTL, bench
+#     and plusargs (bank-rtl-signoff, bank-mutants);
+#   lenham_dbp_1g2 bench: the patched RTL, bench and plusargs of
+#     lenham_dbp_eco (eco-rtl-signoff);
+#   lenham_dbp_1g2 coverage and mutants: those of lenham_dbp_eco, which the
+#     whole sign-off runs and CI does not.
+# The grade's runs differ only in +period_ns, 0.833 against 0.909: the
+# bench's clock is the one delay in the bench, RTL and SRAM models, and every
+# watchdog and wait counts cycles, so each run is the release's cycle for
+# cycle.
+
+GRADE_TOP_CI_BUILD := build/flow/top_ci_1g2
+
+.PHONY: ci-grade grade-bank-check grade-bank-early grade-top-ci-early grade-design
+
+ci-grade: grade-bank-place grade-bank-equivalence grade-bank-check grade-bank-early \
+          grade-top-ci-early grade-design
+
+# The grade's make reads the SRAM views that this make builds.
+grade-bank-place: $(MACRO_LIBS)
+
+# The release's floorplan check on the grade's 4_place.def; -o keeps the
+# grade's make from taking the stages up again.
+grade-bank-check: grade-bank-place
+	$(GRADE_MAKE) bank-check -o $(GRADE_BANK_BUILD)/4_place.odb
+
+grade-bank-early: grade-bank-place
+	signoff run signoff/dbp_bank_1g2.toml -j $(FLOW_THREADS) --early $(GRADE_BANK_BUILD)/4_place.def \
+	    --out $(GRADE_BANK_BUILD)/early
+
+# top-ci-early in the grade's make: the patched top RTL (TOP_RTL), DBP_GRADE
+# for the SDC, the grade's configuration and a folder of its own
+grade-top-ci-early: eco-tree
+	$(GRADE_MAKE) top-ci-early TOP_CI_BUILD=$(GRADE_TOP_CI_BUILD) TOP_CI_CONFIG=signoff/lenham_dbp_1g2.toml
+
+grade-design: eco-tree
+	signoff run -j 1 signoff/dbp_bank_1g2.toml --only design --out $(SIGNOFF_OUT)/dbp_bank_1g2_design
+	signoff run -j 1 signoff/lenham_dbp_1g2.toml --only design --out $(SIGNOFF_OUT)/lenham_dbp_1g2_design
