@@ -27,6 +27,10 @@ set ::grade_rows {
         "top, 5_cts and 6_global_route: setup repair's margin on estimated and global-route wires; at 1g2 the ends that repair leaves near its margin are the port paths, which sign-off's extraction reads about 6 ps worse than the flow"
     top_routed_margin_ps  5  15
         "top, 7_detailed_route and 7_eco: at 1g2 the flow read +7.1 ps on extracted wires where sign-off read +1.1 ps (run 3, AHB-Lite and scan inputs), so the routed repair aims 10 ps further"
+    top_m8_extra_pair  {}  {GROUND 18.75}
+        "top, 1_floorplan: at 1g2 the top's static drop on VSS read 2.051 % against 2 % (run 4), at the spine's south end (83.7, 19.2 um), 31 um from the nearest VSS bump row; a fourth M8 pair every 50 um, VSS at 18.75 um with VDD 25 um above it, puts a VSS strap over that row of cells and ties every M7 strap to M8 there"
+    top_m9_width_um  1.6  1.6
+        "top, 1_floorplan: M9 straps under the bumps; the same in both grades"
     top_pin_table  {}  flow/top/pins_release_1_2.txt
         "top, 1_floorplan: the grade drops into release 1.2's slot, so its pins stand where release 1.2's do; the tool's own pin placement follows the netlist and moved 244 of 318 pins"
 }

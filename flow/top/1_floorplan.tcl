@@ -222,7 +222,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # bump's current goes down at the bump and not along the thin M9 first.
 set bump_pitch  50.0
 set bump_first  25.0                                        ;# first VDD bump, both axes
-set m9_width    1.6                                         ;# wide straps, as M9 is thin
+set m9_width    [grade top_m9_width_um]                     ;# wide straps, as M9 is thin (1.6 um)
 set m9_offset   $bump_first
 set m9_spacing  [expr {$bump_pitch / 2 - $m9_width}]
 
@@ -234,6 +234,12 @@ set m8_spacing  [expr {$bump_pitch / 2 - $m8_width}]        ;# the pair's second
 set m8_rows     [list [list POWER  [expr {$bump_first - $core_y0}]] \
                       [list POWER  [expr {$bump_first / 2 - $core_y0}]] \
                       [list GROUND [expr {$bump_first / 4 - $core_y0}]]]
+# The grade's fourth pair (flow/common/grade.tcl): first net and its offset
+# from the die's south edge, um.
+if {[grade top_m8_extra_pair] ne ""} {
+    lassign [grade top_m8_extra_pair] extra_net extra_y
+    lappend m8_rows [list $extra_net [expr {$extra_y - $core_y0}]]
+}
 set m7_width    0.544                                       ;# widest M7 strap that passed the deck
 set m7_pitch    10.8                                        ;# a V6 landing every 10.8 um on each bank M6 strap
 set m7_offset   2.0                                         ;# first pair clear of the die's west edge
