@@ -41,6 +41,12 @@ set spine_ps       [dict get {1g1 500 1g2 460} $grade]
 # for hold from 15 ps and no longer from 0 ps.
 set scan_in_min_ps [dict get {1g1 0 1g2 15} $grade]
 
+# The reset has no spine register: it runs from the top's port, 410 ps after
+# the top's clock, over the spine to each bank (plan section 19.3). At 1g2
+# that run takes up to 110 ps at SS, so the reset's outside part is 530 ps;
+# release 1.2 kept it with the spine's.
+set reset_ps [dict get {1g1 500 1g2 530} $grade]
+
 # ------------------------------------------------------------------------------
 # Clock
 # ------------------------------------------------------------------------------
@@ -98,7 +104,7 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival mesh_clk]
 
 # Spine inputs: requests, notices, configuration, memory test, wake and reset
-set spine_inputs [get_ports {mesh_rst_n pwr_wake
+set spine_inputs [get_ports {pwr_wake
                              req_valid req_sig[*] req_tag[*] req_key[*]
                              ntc_valid ntc_evict ntc_sig[*] ntc_entry[*] ntc_key[*]
                              cfg_enable cfg_dead_thr[*] cfg_live_thr[*] cfg_gen_size[*]
@@ -107,6 +113,10 @@ set spine_inputs [get_ports {mesh_rst_n pwr_wake
 
 set_input_delay  {*}$outside -max $spine_ps $spine_inputs
 set_input_delay  {*}$outside -min 0   $spine_inputs
+
+# Reset, from the top's port
+set_input_delay  {*}$outside -max $reset_ps [get_ports mesh_rst_n]
+set_input_delay  {*}$outside -min 0         [get_ports mesh_rst_n]
 
 # Spine outputs: predictions, credits, configuration and memory test results
 set spine_outputs [get_ports {prd_valid prd_tag[*] prd_code[*]

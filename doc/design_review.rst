@@ -9,7 +9,11 @@ of the changed architecture. DR-14 to DR-23 come from the review of the
 clock-gating plan (plan section 12). DR-24 comes from the analysis of a
 surviving mutant. DR-25 to DR-27 come from the review of the release 1.2
 change (``CTRL.BANK_OFF``, plan section 18), given the specification and the
-change and worked by cases on a patched copy. Results are those of the
+change and worked by cases on a patched copy. DR-SG-1 to DR-SG-3 come from
+the review of the 1.2 GHz grade's plan and limits (plan section 19), and
+DR-SG-4 to DR-SG-7 from a review of the grade's constraints, settings and
+run-4 layouts, worked by cases with single timer sessions on them; their
+results are those of the release run named in each row. Results are those of the
 bench and the third whole sign-off run of each level, on the RTL of commit
 ``a9e2230`` and the bench of commit ``c69ef49``, unless a row says otherwise;
 the results of DR-14 to DR-23 are those of the release run of commit
@@ -384,3 +388,95 @@ The findings are listed in the following table.
      - ``bank_off_window`` log: the first new value at k = -5 in every bank
        and both directions.
      - pass: documented
+   * - DR-SG-1 Outline bounded by area alone
+     - A bank widened by 10 sites to 82.836 x 126.36 um is 10,467 um2 and
+       passes the 10,470 um2 goal; the die then grows to 184.248 x 255.96 um,
+       47,160 um2, under 47,180 um2, yet 1.08 um wider than the tile slot.
+     - high
+     - The grade's limits bound width and height (bank 82.30 x 126.37 um, die
+       183.17 x 255.97 um) and the plan states the outline as dimensions
+       (section 19.2); both grade configurations hold the ports, pin shapes,
+       pin order and outline of release 1.2's layouts by ``[frozen]``.
+     - Sign-off goals ``die_width_um`` and ``die_height_um`` and ``frozen``
+       at both grade levels, release run
+     - RESULT_SG1
+   * - DR-SG-2 Threshold-voltage swap taken as area-neutral
+     - An SLVT ``SDFHx1`` launches about 12 ps earlier at FF than RVT (LVT
+       about 8 ps) against the bank's +10.9 ps of hold; each repair costs a
+       hold buffer (0.058 um2) of the bank's 18.9 um2 margin.
+     - medium
+     - The grade sets no threshold voltage of its own: repair chooses by
+       slack as in release 1.2 and hold is repaired and read at FF after it.
+       Hold endpoints under 12 ps at FF are counted in every run
+       (``make grade-classes``), as are hold buffers and the flops by
+       threshold voltage (plan section 19.5).
+     - Hold at FF in every grade run (func and shift), the grade bank's
+       utilization by the own script, the run record's count of hold buffers
+     - RESULT_SG2
+   * - DR-SG-3 Skew bound kept at 45 ps
+     - The plan's bound on skew across the levels is 5% of the period, which
+       is 41.65 ps at 833 ps; a spread of 44.6 ps would pass 45 ps at 5.35%.
+     - medium
+     - 41 ps in the plan (section 19.3) and as the skew script's limit for
+       the grade levels (``DBP_GRADE=1g2``); the release keeps 45 ps.
+     - Own skew measurement at SS and FF on the grade's layouts against
+       41 ps; ``measure-selftest`` refuses 42 ps for the grade
+     - RESULT_SG3
+   * - DR-SG-4 The reset's budget at the bank edge does not add up at 833 ps
+     - ``mesh_rst_n`` is the one bank input that comes from a top port, not a
+       spine register. It reached ``u_bank0`` 520 ps after the top's
+       reference register (410 ps outside the die and 110 ps of spine at SS,
+       run 4), while the bank's SDC granted 460 ps: the bank alone read
+       +97.4 ps on it and the top's sign-off +0.9 ps, so a bank change of a
+       few ps would fail the top while the bank still read +90 ps.
+     - medium
+     - At 1g2 the bank's SDC gives the reset its own outside part, 530 ps
+       (410 ps and the spine's run), in ``dbp_bank.sdc`` and
+       ``dbp_bank_1g2.toml``; plan section 19.3 gives the derivation. A
+       spine register for the reset would change the reset's edge count
+       (section 11), an RTL change that the grade does not make.
+     - Bank alone at SS on ``mesh_rst_n``, against the top's sign-off slack
+       on the same run, release run
+     - RESULT_SG4
+   * - DR-SG-5 The bank pads its scan inputs against 31.5 ps where the top
+       delivers 16.5 ps
+     - The bank's SDC at 1g2 sets -min 15 ps on ``tst_scan_in`` and a
+       ``BUFx4_ASAP7_75t_R`` driver on every input, which adds 16.5 ps at FF,
+       so the bank pads against 31.5 ps; the top's run to
+       ``u_bank3/tst_scan_in[1]`` took 16.5 ps at FF with its drivers. Hold at
+       ``u_bank3/req_tag_q[0]$_DFF_P_/SI`` at FF: bank alone +25.7 ps, top
+       view +11.7 ps, flat +8.5 ps (run 4). The bank's own check is 17 ps
+       optimistic there; only the top's check and flat timing hold it.
+     - medium
+     - None in release 1.3: the top's hold check of the bank's FF view and
+       the flat timing judge these pins, and both pass. The fix, taking setup
+       off ``tst_scan_in`` in func and mbist (the scan enable is 0 there) and
+       setting the minimum back to 0 ps, is a new exception that needs its
+       own proof and a rebuild of both levels; it is left open.
+     - Flat hold at FF and the top's sign-off hold, release run
+     - RESULT_SG5
+   * - DR-SG-6 Flat timing in shift times no gated register, and the scan
+       enable is timed in no mode
+     - Both SDCs hold ``tst_scan_en`` at 1 in shift, so every ICG passes only
+       the falling edge in the timer: in a flat shift session at FF 370 of
+       15,223 register clock pins have a rising arrival, and no path through
+       a bank's scan pin is found. The flat summary still counts shift as
+       judged. The levels' own sign-off times gated registers in shift, and
+       the kit's ``SI`` hold arc does not depend on ``SE``, so no miss is
+       hidden on these layouts; a shift-only fault would pass the flat check.
+     - medium
+     - None in release 1.3; listed as a weakness. The fix is the tester's
+       budget on ``tst_scan_en`` in shift in place of its case analysis, and a
+       flat session that stops when a register has no rising clock.
+     - The levels' whole sign-off runs (shift mode, slack and clocks),
+       release run
+     - open
+   * - DR-SG-7 Section 19 quoted figures of early runs
+     - Plan section 19.3 gave the top's static drop of 1.93% from run 1,
+       0.5 mV under the limit, after runs 3 and 4 had changed the top's
+       repair; the drop of run 4 was 2.051%.
+     - low
+     - The grade's grid gained a fourth M8 pair (run 5: 1.82%), and section 19
+       gives the release run's figures.
+     - Sign-off ir at ``lenham_dbp_1g2``, release run
+     - RESULT_SG7

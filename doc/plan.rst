@@ -1577,6 +1577,12 @@ run 4), and the top's own check of each spine path through the bank's views,
 with the flat timing of both levels, holds the sum. The scan data ports of
 the bank take the same 460 ps in func and mbist.
 
+The reset is the one bank input with no spine register: it runs from the
+top's ``mesh_rst_n`` port, 410 ps after the top's clock, over the spine to
+each bank, which took up to 110 ps at SS in run 4. Its outside part is
+therefore 530 ps at 1g2, and the bank keeps 276 ps for it (DR-SG-4);
+release 1.2 keeps the reset with the spine's 500 ps.
+
 A scan input of the bank is reached from a top scan port on the north edge.
 The shortest such run, to a north bank, took 15.5 ps at FF in the grade's
 first run and the south banks' runs took 41.6 ps. The bank's SDC therefore
@@ -1595,9 +1601,9 @@ setup at SS in run 4 (+293.4 ps in run 1). The top's gates have at least
 Macro power for the static drop scales with the clock: 3.3 mW per 256x64 and
 2.2 mW per 128x64 macro (3 and 2 mW times 1.2/1.1, rounded up), 14.3 mW per
 bank and 57.2 mW for the die. At the first run the bank dropped 0.39% of its
-1% and the top 1.93% of its 2% (1.75% at 1.1 GHz). The grade changes no strap,
-so the top's drop stays near its limit: any power added at the top shows in
-it (section 19.7).
+1% and the top 1.93% of its 2% (1.75% at 1.1 GHz). With release 1.2's straps,
+so the top's drop stayed near its limit and passed it in run 4 (2.051%);
+a fourth M8 pair brought it to 1.82% in run 5 (section 19.4).
 
 Idle standard-cell power is measured as in section 12.4, at 833 ps and the
 workload's activity; the limit stays 15% of full load. Skew across the
@@ -1650,6 +1656,17 @@ the 1g1 column is release 1.2's. The following table lists them.
      - 5 ps
      - 15 ps
      - The flow read +7.1 ps where sign-off read +1.1 ps (run 3)
+   * - Fourth M8 pair (top, 1_floorplan)
+     - none
+     - VSS at 18.75 um
+     - The top's drop on VSS read 2.051% against 2% at the spine's south end
+       (run 4), 31 um from the nearest VSS bump row; a VSS strap every 50 um
+       at 18.75 um, with a VDD strap 25 um above it, read 1.82% (run 5).
+       Supply pins and bump positions are unchanged
+   * - Reset budget at the bank edge (bank SDC)
+     - 500 ps
+     - 530 ps
+     - The reset runs from the top's port with no spine register (DR-SG-4)
 
 Two changes serve both grades. The post-route repair stages route again any
 net whose wires a taken-back repair step removed (84 router markers at the

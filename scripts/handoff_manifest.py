@@ -4,7 +4,11 @@
 #
 #   $PYTHON_EXE scripts/handoff_manifest.py --handoff build/handoff --commit ID
 #       --view LEVEL/FILE ... --same LEVEL/FILE=SOURCE ... --layout LEVEL=DEF ...
-#       --gds lenham_dbp/lenham_dbp.gds --out build/handoff/MANIFEST.txt
+#       --gds lenham_dbp/lenham_dbp.gds [--grade GRADE] --out build/handoff/MANIFEST.txt
+#
+# --grade names the speed grade of the views: without it (or 1g1) they are
+# release 1.2's, with 1g2 the 1.2 GHz grade's (release 1.3, make
+# grade-handoff), whose stages the table GRADE_STAGES gives.
 #
 # Each --view names one view; the table STAGES below gives the stage that
 # made it and that stage's script, and a view that it lacks fails. Each --same names a view that must equal the file another stage read (the
@@ -48,9 +52,33 @@ STAGES = [
                                            "scripts/handoff_sdc.tcl"),
 ]
 
+# The 1.2 GHz grade: both levels laid out anew by the release's stages
+# (tools/grade.mk), the top from release 1.2's patched RTL
+GRADE_STAGES = [
+    (r"dbp_bank/dbp_bank\.lef",            "grade bank abstract (make grade-bank-route)", "flow/bank/9_abstract.tcl"),
+    (r"dbp_bank/dbp_bank_(SS|TT|FF)\.lib", "grade bank timing view \\1 (make grade-bank-route)",
+                                           "flow/bank/9_abstract.tcl"),
+    (r"dbp_bank/dbp_bank\.gds",            "grade bank GDS (make grade-bank-gds)", "scripts/def_to_gds.py"),
+    (r"dbp_bank/dbp_bank\.v",              "grade bank final DEF (make grade-bank-route), written out by sign-off",
+                                           "flow/bank/8_finish.tcl"),
+    (r"dbp_bank/dbp_bank_(SS|TT|FF)\.spef", "grade bank final DEF extracted by sign-off, \\1", "flow/bank/8_finish.tcl"),
+    (r"lenham_dbp/lenham_dbp\.gds",         "grade top GDS, banks merged (make grade-top-gds)", "flow/top/9_gds.py"),
+    (r"lenham_dbp/lenham_dbp\.lef",         "block abstract of the grade top's final database", "flow/top/views_lef.tcl"),
+    (r"lenham_dbp/lenham_dbp_(SS|TT|FF)\.lib", "block timing model \\1, func", "flow/top/views_timing_model.tcl"),
+    (r"lenham_dbp/lenham_dbp\.v",           "grade top final DEF (make grade-top-route), written out by sign-off",
+                                           "flow/top/8_finish.tcl"),
+    (r"lenham_dbp/lenham_dbp_(SS|TT|FF)\.spef", "grade top final DEF extracted by sign-off, \\1", "flow/top/8_finish.tcl"),
+    (r"(dbp_bank|lenham_dbp)/\w+_(func|shift|mbist)\.sdc", "constraints/\\1.sdc resolved for \\2 at 1g2, checked",
+                                           "scripts/handoff_sdc.tcl"),
+]
 
-def stage_of(name):
-    for pattern, stage, script in STAGES:
+# Title of the manifest and stage table by grade
+GRADES = {"1g1": ("Lenham-DBP hand-off manifest", STAGES),
+          "1g2": ("Lenham-DBP hand-off manifest, 1.2 GHz speed grade (1g2)", GRADE_STAGES)}
+
+
+def stage_of(name, stages=STAGES):
+    for pattern, stage, script in stages:
         match = re.fullmatch(pattern, name)
         if match:
             return match.expand(stage), script
@@ -74,10 +102,10 @@ def script_commit(script):
 # ------------------------------------------------------------------------------
 # Views
 # ------------------------------------------------------------------------------
-def view_rows(handoff, views, faults):
+def view_rows(handoff, views, faults, stages=STAGES):
     rows = []
     for name in views:
-        stage, script = stage_of(name)
+        stage, script = stage_of(name, stages)
         if stage is None:
             faults.append(f"view {name} has no stage in STAGES")
             continue
@@ -175,11 +203,13 @@ def main():
     parser.add_argument("--same", action="append", default=[])
     parser.add_argument("--layout", action="append", default=[])
     parser.add_argument("--gds", required=True)
+    parser.add_argument("--grade", default="1g1", choices=sorted(GRADES))
     parser.add_argument("--out", required=True, type=Path)
     arguments = parser.parse_args()
 
     faults = []
-    rows = view_rows(arguments.handoff, arguments.view, faults)
+    title, stages = GRADES[arguments.grade]
+    rows = view_rows(arguments.handoff, arguments.view, faults, stages)
     same = same_lines(arguments.handoff, arguments.same, faults)
     gds = gds_lines(arguments.handoff / arguments.gds, faults)
     layouts = []
@@ -198,8 +228,8 @@ def main():
     now = datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC")
     width = max(len(row[0]) for row in rows)
     text = [
-        "Lenham-DBP hand-off manifest",
-        "============================",
+        title,
+        "=" * len(title),
         "",
         f"Written by scripts/handoff_manifest.py for make handoff, {now},",
         f"at commit {arguments.commit}. Make rebuilds a view only when the content",

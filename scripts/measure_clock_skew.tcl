@@ -6,21 +6,33 @@
 #   MEASURE_LIBS     the corner's kit Liberty and the SRAM views
 #   MEASURE_BANK     whole sign-off run of dbp_bank (layout/final.v, parasitics/CORNER.spef)
 #   MEASURE_TOP      the same of lenham_dbp; unset: the bank alone
+#   DBP_GRADE        speed grade, 1g1 (release 1.2, the default) or 1g2
+#   MEASURE_CONSTRAINTS optional: folder of the levels' SDC files (constraints)
+#   MEASURE_JUDGE_PS optional: judge this skew alone, read nothing (self-test)
 #   run by the timer (tools/measure.mk)
 #
 # Clock arrival (insertion delay, from the mesh_clk port, propagated, with
 # the level's SDC in func and its OCV derates taken off, so that the figure
 # is the tree's own) at every register clock pin and SRAM clock pin,
 # by group: top registers, bank registers, SRAM clock pins. The skew is the
-# spread over all sinks of all groups. Limit 45 ps: 5 % of the 909 ps
-# period, sign-off's bound for ASAP7 registers.
+# spread over all sinks of all groups. Limit 5 % of the grade's period,
+# sign-off's bound for ASAP7 registers, in whole picoseconds: 45 ps at 1g1
+# (909 ps, plan), 41 ps at 1g2 (833 ps). The period of the level's SDC in
+# func must be the grade's.
 #
 # With the top, insertion is also given by level: the top's tree from the
 # port to each bank's clock pin (the first cell input behind it), and the
 # bank's own tree from there to its registers and SRAM clock pins.
 
-set limit_ps   45.0
+# Grade: period of func in ps, skew limit in ps. The names differ from the
+# SDC's own globals (grade, period_ps), which read_sdc sets in this scope.
+set skew_grades {1g1 {909 45.0} 1g2 {833 41.0}}
+set skew_grade  1g1
+if {[info exists ::env(DBP_GRADE)]} { set skew_grade $::env(DBP_GRADE) }
 set corner     $::env(MEASURE_CORNER)
+set limit_ps   -
+set sdc_dir    constraints
+if {[info exists ::env(MEASURE_CONSTRAINTS)]} { set sdc_dir $::env(MEASURE_CONSTRAINTS) }
 set banks      {u_bank0 u_bank1 u_bank2 u_bank3}
 set sram_cells {fakeram_256x64 fakeregfile_128x64}
 set sram_pins  {clk rclk wclk}
@@ -28,6 +40,25 @@ set sram_pins  {clk rclk wclk}
 proc fail {reason} {
     puts "MEASURE clock_skew_$::corner - ps $::limit_ps FAIL ($reason)"
     exit 1
+}
+
+if {![dict exists $skew_grades $skew_grade]} {
+    fail "DBP_GRADE is $skew_grade, not one of [dict keys $skew_grades]"
+}
+lassign [dict get $skew_grades $skew_grade] skew_period_ps limit_ps
+puts [format "INFO grade %s: func period %d ps, skew limit %g ps" $skew_grade $skew_period_ps $limit_ps]
+
+proc verdict {skew} {
+    set verdict [expr {$skew <= $::limit_ps ? "PASS" : "FAIL"}]
+    puts [format "MEASURE clock_skew_%s %.1f ps %g %s" $::corner $skew $::limit_ps $verdict]
+    exit [expr {$verdict eq "PASS" ? 0 : 1}]
+}
+
+# Self-test: the verdict on a given figure, nothing read
+if {[info exists ::env(MEASURE_JUDGE_PS)]} {
+    if {![string is double -strict $::env(MEASURE_JUDGE_PS)]} { fail "MEASURE_JUDGE_PS is not a number" }
+    puts "INFO judged alone: $::env(MEASURE_JUDGE_PS) ps given, no timing read"
+    verdict $::env(MEASURE_JUDGE_PS)
 }
 
 # ------------------------------------------------------------------------------
@@ -64,17 +95,21 @@ if {[catch {
         foreach bank $banks {
             read_spef -path $bank $::env(MEASURE_BANK)/parasitics/$corner.spef
         }
-        read_sdc constraints/lenham_dbp.sdc
+        read_sdc $sdc_dir/lenham_dbp.sdc
     } else {
         link_design dbp_bank
         read_spef $::env(MEASURE_BANK)/parasitics/$corner.spef
-        read_sdc constraints/dbp_bank.sdc
+        read_sdc $sdc_dir/dbp_bank.sdc
     }
     set_propagated_clock [all_clocks]
     unset_timing_derate
     set_cmd_units -time ps
 } error]} {
     fail $error
+}
+set sdc_period_ps [get_property [get_clocks mesh_clk] period]
+if {![string is double -strict $sdc_period_ps] || abs($sdc_period_ps - $skew_period_ps) > 0.01} {
+    fail "the SDC's func period is $sdc_period_ps ps, not grade $skew_grade's $skew_period_ps ps"
 }
 
 # ------------------------------------------------------------------------------
@@ -170,7 +205,4 @@ if {[info exists ::env(MEASURE_TOP)]} {
     }
 }
 
-set skew    [expr {$all_high - $all_low}]
-set verdict [expr {$skew <= $limit_ps ? "PASS" : "FAIL"}]
-puts [format "MEASURE clock_skew_%s %.1f ps %g %s" $corner $skew $limit_ps $verdict]
-exit [expr {$verdict eq "PASS" ? 0 : 1}]
+verdict [expr {$all_high - $all_low}]

@@ -7,6 +7,10 @@ python3 scripts/measure_power.py --window OUT_DIR BANK_RUN TOP_RUN EARLY.saif LA
 The second form runs the window step alone on two SAIF files of the idle
 harness, for the self-test.
 
+DBP_GRADE (1g1, release 1.2, the default; or 1g2) gives the clock period of
+both benches and of the constraints that sta reads: 909 ps or 833 ps. Each
+window must last its cycles at that period.
+
 Two gate-level windows on the top's final netlist with the bank's final
 netlist in all four places (BANK_RUN and TOP_RUN are the levels' whole
 sign-off runs, or copies of them):
@@ -41,7 +45,7 @@ import measure_netlist
 LIMIT_PCT     = 15.0
 MIN_ANNOTATED = 95.0
 MIN_TRAFFIC   = 0.9
-PERIOD_NS     = 0.909
+PERIODS_PS    = {"1g1": 909, "1g2": 833}
 SETTLE        = 1000
 WINDOW        = 10000
 IDLE_SETTLE   = 200
@@ -61,6 +65,14 @@ THREADS       = int(os.environ.get("MEASURE_THREADS", "3"))
 
 class PowerError(Exception):
     pass
+
+
+def period_ps():
+    """The clock period of the grade named by DBP_GRADE, in ps."""
+    grade = os.environ.get("DBP_GRADE", "1g1")
+    if grade not in PERIODS_PS:
+        raise PowerError(f"DBP_GRADE is {grade}, not one of {', '.join(PERIODS_PS)}")
+    return PERIODS_PS[grade]
 
 
 # ------------------------------------------------------------------------------
@@ -125,10 +137,10 @@ IDLE_BODY = """\
 
   assign ahb_hready = ahb_hreadyout;
 
-  // 909 ps in whole picoseconds
+  // PERIOD_PS ps in whole picoseconds
   always begin
-    #0.454 mesh_clk = 1'b1;
-    #0.455 mesh_clk = 1'b0;
+    #HIGH_NS mesh_clk = 1'b1;
+    #LOW_NS mesh_clk = 1'b0;
   end
 
   // Address phase, then the data phase until hreadyout
@@ -224,8 +236,13 @@ def idle_harness(top):
             connections.append(f"    .{name} ()")
     lines += ["", "  lenham_dbp dut (", ",\n".join(connections), "  );", ""]
 
+    # The bench's split of the period: the high phase in whole ps, rounded down
+    period = period_ps()
+    high = period // 2
     body = IDLE_BODY
-    for key, value in (("IDLE_SETTLE", str(IDLE_SETTLE)), ("CREDITS", str(CREDITS)),
+    for key, value in (("PERIOD_PS", str(period)), ("HIGH_NS", f"{high / 1000:.3f}"),
+                       ("LOW_NS", f"{(period - high) / 1000:.3f}"),
+                       ("IDLE_SETTLE", str(IDLE_SETTLE)), ("CREDITS", str(CREDITS)),
                        ("CTRL_ADDR", f"12'h{CTRL_ADDR:03X}"), ("CTRL_VALUE", f"32'h{CTRL_VALUE:08X}"),
                        ("STATUS_ADDR", f"12'h{STATUS_ADDR:03X}")):
         body = body.replace(key, value)
@@ -299,9 +316,15 @@ def saif_window(early, late, scope):
     stack  = []
     nets   = {}
     start  = end = None
+    unit   = None
     for a, b in zip(first, second):
         text = a.strip()
-        if text.startswith("(DURATION"):
+        if text.startswith("(TIMESCALE"):
+            match = re.fullmatch(r"\(TIMESCALE\s*(1|10|100)\s*(fs|ps|ns|us)\)", text)
+            if not match or a != b:
+                raise PowerError(f"SAIF timescale not read: {a!r} / {b!r}")
+            unit = int(match[1]) * {"fs": 1e-3, "ps": 1.0, "ns": 1e3, "us": 1e6}[match[2]]
+        elif text.startswith("(DURATION"):
             start = int(re.search(r"\d+", a).group())
             end   = int(re.search(r"\d+", b).group())
         elif text.startswith("(INSTANCE"):
@@ -326,11 +349,13 @@ def saif_window(early, late, scope):
             raise PowerError(f"SAIF lines differ: {a!r} / {b!r}")
     if start is None:
         raise PowerError("no DURATION in the SAIF files")
+    if unit is None:
+        raise PowerError("no TIMESCALE in the SAIF files")
     if end <= start:
         raise PowerError(f"empty window: {early} ends at {start} ps, {late} at {end} ps")
     if not nets:
         raise PowerError(f"no record under {scope} in the SAIF files")
-    return end - start, nets
+    return end - start, unit, nets
 
 
 # ------------------------------------------------------------------------------
@@ -392,12 +417,18 @@ def saif_on_pins(duration, nets, modules, scope, path):
 def window(out, tag, early, late, modules):
     """The pin SAIF of one window, which every level must have toggles in."""
     scope = f"{BENCHES[tag]}/dut"
-    duration, nets = saif_window(early, late, scope)
+    duration, unit, nets = saif_window(early, late, scope)
     toggles = sum(counts[5] for records in nets.values() for counts in records.values())
     if toggles == 0:
         raise PowerError(f"{tag}: no net toggles in the window")
     pins = os.path.join(out, f"{tag}_pins.saif")
     saif_on_pins(duration, nets, modules, scope, pins)
+
+    # The window is WINDOW cycles of the grade's period, to 0.1%
+    lasts_ps, wanted_ps = duration * unit, WINDOW * period_ps()
+    if abs(lasts_ps - wanted_ps) > 1e-3 * wanted_ps:
+        raise PowerError(f"{tag}: the window lasts {lasts_ps:.0f} ps, not {WINDOW} cycles of {period_ps()} ps "
+                         f"(DBP_GRADE {os.environ.get('DBP_GRADE', '1g1')})")
     return pins
 
 
@@ -452,6 +483,8 @@ def inputs(bank_run, top_run):
 def measure(out, bank_run, top_run, clock_gate):
     if not 1 <= THREADS <= 4:
         raise PowerError(f"MEASURE_THREADS is {THREADS}, not 1 to 4")
+    period_ns = period_ps() / 1000
+    print(f"INFO grade {os.environ.get('DBP_GRADE', '1g1')}: clock period {period_ns:.3f} ns in both benches and in sta")
     os.makedirs(out, exist_ok=True)
     runs = inputs(bank_run, top_run)
     if not os.path.isfile(clock_gate):
@@ -473,7 +506,7 @@ def measure(out, bank_run, top_run, clock_gate):
     common = [os.path.join(out, "power.vlt")] + models + [runs["bank_v"], runs["top_v"]]
     sources = {"full": common + ["tb/dbp_model_pkg.sv", "tb/lenham_dbp_tb.sv", os.path.join(out, "power_probe.sv")],
                "idle": common + [os.path.join(out, "power_idle_tb.sv")]}
-    plusargs = {"full": ["+test=workload", f"+period_ns={PERIOD_NS}"], "idle": []}
+    plusargs = {"full": ["+test=workload", f"+period_ns={period_ns:.3f}"], "idle": []}
 
     # Each bench builds, then runs its two stops, beside the other bench
     jobs = max(1, THREADS // 2)
@@ -494,7 +527,7 @@ def measure(out, bank_run, top_run, clock_gate):
         early, t0, requests0, notices0 = runs_done[tag]["start"]
         late,  t1, requests1, notices1 = runs_done[tag]["end"]
         requests, notices = requests1 - requests0, notices1 - notices0
-        print(f"INFO {tag}: window {t0:.3f} to {t1:.3f} ns ({WINDOW} cycles at {PERIOD_NS} ns), "
+        print(f"INFO {tag}: window {t0:.3f} to {t1:.3f} ns ({WINDOW} cycles at {period_ns:.3f} ns), "
               f"{requests} requests and {notices} notices")
         if tag == "full" and min(requests, notices) < MIN_TRAFFIC * WINDOW:
             raise PowerError(f"full-load window carries {requests} requests and {notices} notices in {WINDOW} cycles")

@@ -15,6 +15,8 @@ read. The pair is taken only when:
   channel measurement.
 
 The top's record of the bank run's report.json is compared too and printed.
+DBP_GRADE (1g1, the default, or 1g2) names the speed grade whose sign-off
+configurations the two runs must be.
 Prints 'MEASURE layout_pair N mismatches 0 PASS|FAIL'."""
 
 import hashlib
@@ -25,9 +27,13 @@ import sys
 
 BANK_LEF_VIEW = "macros/dbp_bank/signoff_view.lef"
 
-# The sign-off configurations of each level: the top of release 1.2 is the
-# ECO configuration of the same level
-CONFIGURATIONS = {"dbp_bank": ("dbp_bank",), "lenham_dbp": ("lenham_dbp", "lenham_dbp_eco")}
+# The sign-off configurations of each level by speed grade: the top of
+# release 1.2 (1g1) is the ECO configuration of the same level; the 1.2 GHz
+# grade (1g2) has one configuration a level
+CONFIGURATIONS = {
+    "1g1": {"dbp_bank": ("dbp_bank",), "lenham_dbp": ("lenham_dbp", "lenham_dbp_eco")},
+    "1g2": {"dbp_bank": ("dbp_bank_1g2",), "lenham_dbp": ("lenham_dbp_1g2",)},
+}
 
 
 class PairError(Exception):
@@ -38,7 +44,15 @@ def sha256(data):
     return hashlib.sha256(data).hexdigest()
 
 
+def configurations(level):
+    grade = os.environ.get("DBP_GRADE", "1g1")
+    if grade not in CONFIGURATIONS:
+        raise PairError(f"DBP_GRADE is {grade}, not one of {', '.join(CONFIGURATIONS)}")
+    return grade, CONFIGURATIONS[grade][level]
+
+
 def report(run, level):
+    grade, names = configurations(level)
     path = os.path.join(run, "report.json")
     with open(path, "rb") as handle:
         data = handle.read()
@@ -46,8 +60,9 @@ def report(run, level):
         content = json.loads(data)
     except ValueError as error:
         raise PairError(f"{path} is not JSON: {error}") from error
-    if content.get("name") not in CONFIGURATIONS[level] or not isinstance(content.get("inputs"), dict):
-        raise PairError(f"{path} is not a sign-off report of {level}")
+    if content.get("name") not in names or not isinstance(content.get("inputs"), dict):
+        raise PairError(f"{path} is not a sign-off report of {level} at grade {grade} "
+                        f"({' or '.join(names)}), but of {content.get('name')}")
     return content, sha256(data)
 
 

@@ -21,7 +21,7 @@ import sys
 
 MEASURE = re.compile(r"^MEASURE \S+ \S+ \S+ \S+ (PASS|FAIL)\b.*$", re.M)
 LEVELS  = re.compile(r"^INFO idle_power_share .*$", re.M)
-INPUTS  = ["scripts", "tools/measure.mk", "tb", "constraints"]
+INPUTS  = ["scripts", "tools/measure.mk", "tools/grade_release.mk", "tb", "constraints"]
 
 
 def git(*args):

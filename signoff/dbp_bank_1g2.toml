@@ -46,12 +46,18 @@ model = ["tb/macros/fakeregfile_128x64.sv"]
 # ------------------------------------------------------------------------------
 # Spine inputs, the reset with them
 [[timing.port]]
-name     = ["mesh_rst_n", "pwr_wake", "req_valid", "req_sig", "req_tag", "req_key",
+name     = ["pwr_wake", "req_valid", "req_sig", "req_tag", "req_key",
             "ntc_valid", "ntc_evict", "ntc_sig", "ntc_entry", "ntc_key",
             "cfg_enable", "cfg_dead_thr", "cfg_live_thr", "cfg_gen_size",
             "cfg_init_start", "cfg_rd_valid", "cfg_rd_sel", "cfg_rd_row",
             "bist_mode", "bist_start"]
 input_ns = [0.0, 0.460]
+
+# The reset runs from the top's port with no spine register: 410 ps outside
+# the die and up to 110 ps of spine at SS (plan section 19.3)
+[[timing.port]]
+name     = ["mesh_rst_n"]
+input_ns = [0.0, 0.530]
 
 # Spine outputs
 [[timing.port]]

@@ -8,6 +8,8 @@
 #                          build/handoff and both whole sign-off runs
 #   make handoff-sdc-test  the constraints check refusing a file with an
 #                          unknown port
+#   make handoff-corners-test  the corner check refusing a level whose fast
+#                          view carries the slow delays
 #
 # Included after flow.mk, top.mk and eco_flow.mk. The views are taken from
 # their make targets' outputs: the bank's abstract (bank-abstract) and GDS
@@ -16,6 +18,13 @@
 # netlists and SPEF files come from a sign-off run of the parasitics check
 # alone, run here for each level; the whole block's abstract and timing
 # models are written here from the top's final database and netlist.
+#
+# The 1.2 GHz speed grade (release 1.3) runs these rules again in a make of
+# its own (tools/grade_release.mk, grade-handoff) with HANDOFF_GRADE=1g2,
+# its folders, final layouts and sign-off configurations, into
+# build/handoff_1g2. HANDOFF_GRADE names the grade in the manifest and the
+# resolved constraints; unset, the views are release 1.2's, and the manifest
+# refuses to be written when DBP_GRADE names another grade than the folder's.
 
 HANDOFF         ?= build/handoff
 HANDOFF_WORK    ?= build/handoff_dev/work
@@ -33,8 +42,13 @@ HANDOFF_TOP_ODB    ?= $(ECO_BUILD)/4_final.odb
 HANDOFF_TOP_DEF    ?= $(ECO_BUILD)/4_final.def
 HANDOFF_TOP_GDS    ?= $(ECO_GDS)
 HANDOFF_TOP_CONFIG ?= signoff/lenham_dbp_eco.toml
+HANDOFF_BANK_CONFIG ?= signoff/dbp_bank.toml
 
-.PHONY: handoff-views handoff-note handoff-sdc-test
+# Speed grade of the views: unset for release 1.2 (1g1), 1g2 for the grade
+HANDOFF_GRADE      ?=
+HANDOFF_GRADE_ARG   = $(if $(HANDOFF_GRADE),--grade $(HANDOFF_GRADE))
+
+.PHONY: handoff-views handoff-note handoff-sdc-test handoff-corners-test
 
 # ------------------------------------------------------------------------------
 # Views of each level
@@ -98,7 +112,7 @@ $(HANDOFF_TOP)/lenham_dbp.lef: $(HANDOFF_TOP_ODB) flow/top/views_lef.tcl
 $(HANDOFF_WORK)/lenham_dbp/func_model.sdc: $(HANDOFF_WORK)/lenham_dbp/func.ref constraints/lenham_dbp.sdc \
                                            scripts/handoff_sdc.tcl
 	tclsh scripts/handoff_sdc.tcl --sdc constraints/lenham_dbp.sdc --mode func --no-drivers \
-	    --reference $< --commit $(HANDOFF_COMMIT) --out $@
+	    --reference $< --commit $(HANDOFF_COMMIT) $(HANDOFF_GRADE_ARG) --out $@
 
 # One session a corner
 $(HANDOFF_TOP)/lenham_dbp_%.lib: $(HANDOFF_WORK)/lenham_dbp/func_model.sdc $(HANDOFF_TOP)/lenham_dbp.v \
@@ -154,14 +168,14 @@ $(HANDOFF_WORK)/$(1)/%.ref: $(HANDOFF)/$(1)/$(1).v \
 $(HANDOFF)/$(1)/$(1)_%.sdc: $(HANDOFF_WORK)/$(1)/%.ref constraints/$(1).sdc scripts/handoff_sdc.tcl
 	@mkdir -p $$(@D)
 	tclsh scripts/handoff_sdc.tcl --sdc constraints/$(1).sdc --mode $$* --reference $$< \
-	    --commit $$(HANDOFF_COMMIT) --out $$@
+	    --commit $$(HANDOFF_COMMIT) $$(HANDOFF_GRADE_ARG) --out $$@
 
 $(HANDOFF_WORK)/$(1)/%.checked: $(HANDOFF)/$(1)/$(1)_%.sdc $(HANDOFF)/$(1)/$(1).v scripts/handoff_sdc_check.tcl
 	$$(call handoff_sdc_check,$(1),$$<,$$(@D)/$$*.check.log)
 	@touch $$@
 endef
 
-$(eval $(call handoff_level_rules,dbp_bank,$(BANK_BUILD)/8_final.def,$(MACRO_LIBS),signoff/dbp_bank.toml))
+$(eval $(call handoff_level_rules,dbp_bank,$(BANK_BUILD)/8_final.def,$(MACRO_LIBS),$(HANDOFF_BANK_CONFIG)))
 $(eval $(call handoff_level_rules,lenham_dbp,$(HANDOFF_TOP_DEF),$(BANK_VIEWS) $(BANK_GDS),$(HANDOFF_TOP_CONFIG)))
 
 # $(call handoff_sdc_check,LEVEL,SDC,LOG): read SDC on the level's hand-off
@@ -178,6 +192,25 @@ define handoff_sdc_check
 endef
 
 # ------------------------------------------------------------------------------
+# Timing views: each corner's own delays
+# ------------------------------------------------------------------------------
+# Each view is written in a session of its own corner (flow/bank/9_abstract.tcl,
+# flow/top/views_timing_model.tcl); the clock-to-output arcs must fall from
+# SS to TT to FF.
+HANDOFF_CORNER_CHECKS := $(foreach level,dbp_bank lenham_dbp,$(HANDOFF_WORK)/$(level)/corners.checked)
+
+# $(call handoff_corner_rule,LEVEL)
+define handoff_corner_rule
+$(HANDOFF_WORK)/$(1)/corners.checked: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib) \
+                                      scripts/handoff_corners.py
+	@mkdir -p $$(@D)
+	python3 scripts/handoff_corners.py $(1) mesh_clk $$(filter %.lib,$$^) | tee $$(@D)/corners.log
+	@touch $$@
+endef
+
+$(foreach level,dbp_bank lenham_dbp,$(eval $(call handoff_corner_rule,$(level))))
+
+# ------------------------------------------------------------------------------
 # Manifest and the target
 # ------------------------------------------------------------------------------
 # The bank views that the top was built with must be the ones handed off.
@@ -185,8 +218,18 @@ HANDOFF_SAME := dbp_bank/dbp_bank.lef=$(TOP_BANK_LEF) dbp_bank/dbp_bank.gds=$(TO
                 dbp_bank/dbp_bank_SS.lib=$(TOP_BANK_LIB) dbp_bank/dbp_bank_TT.lib=$(TOP_BANK_LIB_TT) \
                 dbp_bank/dbp_bank_FF.lib=$(TOP_BANK_LIB_FF)
 
-$(HANDOFF)/MANIFEST.txt: $(HANDOFF_BANK_VIEWS) $(HANDOFF_TOP_VIEWS) $(HANDOFF_CHECKS) scripts/handoff_manifest.py FORCE
-	$(PYTHON_EXE) scripts/handoff_manifest.py --handoff $(HANDOFF) --commit $(HANDOFF_COMMIT) \
+# The grade of the session's constraints (DBP_GRADE) must be the folder's;
+# make checks it before the first view, as the first prerequisite.
+.PHONY: handoff-grade-check
+
+handoff-grade-check:
+	@if [ "$(or $(DBP_GRADE),1g1)" != "$(or $(HANDOFF_GRADE),1g1)" ]; then \
+	    echo "handoff: DBP_GRADE is $(or $(DBP_GRADE),1g1), but $(HANDOFF) holds grade $(or $(HANDOFF_GRADE),1g1)"; exit 1; \
+	fi
+
+$(HANDOFF)/MANIFEST.txt: handoff-grade-check $(HANDOFF_BANK_VIEWS) $(HANDOFF_TOP_VIEWS) $(HANDOFF_CHECKS) \
+                         $(HANDOFF_CORNER_CHECKS) scripts/handoff_manifest.py FORCE
+	$(PYTHON_EXE) scripts/handoff_manifest.py --handoff $(HANDOFF) --commit $(HANDOFF_COMMIT) $(HANDOFF_GRADE_ARG) \
 	    $(foreach view,$(HANDOFF_BANK_VIEWS) $(HANDOFF_TOP_VIEWS),--view $(view:$(HANDOFF)/%=%)) $(foreach pair,$(HANDOFF_SAME),--same $(pair)) \
 	    --layout dbp_bank=$(BANK_BUILD)/8_final.def --layout lenham_dbp=$(HANDOFF_TOP_DEF) \
 	    --gds lenham_dbp/lenham_dbp.gds --out $@
@@ -216,3 +259,16 @@ handoff-sdc-test: $(HANDOFF_BANK)/dbp_bank_func.sdc $(HANDOFF_BANK)/dbp_bank.v
 
 $(HANDOFF_WORK)/sdc_test/%.refused: FORCE
 	$(call handoff_sdc_check,dbp_bank,$(HANDOFF_WORK)/sdc_test/$*.sdc,$(HANDOFF_WORK)/sdc_test/$*.log)
+
+# ------------------------------------------------------------------------------
+# The corner check must refuse the bank with its SS view given as the FF view.
+# ------------------------------------------------------------------------------
+handoff-corners-test: $(foreach corner,SS TT,$(HANDOFF_BANK)/dbp_bank_$(corner).lib)
+	@mkdir -p $(HANDOFF_WORK)/corners_test
+	@if python3 scripts/handoff_corners.py dbp_bank mesh_clk $(HANDOFF_BANK)/dbp_bank_SS.lib \
+	        $(HANDOFF_BANK)/dbp_bank_TT.lib $(HANDOFF_BANK)/dbp_bank_SS.lib > $(HANDOFF_WORK)/corners_test/slow_as_fast.log; then \
+	    echo "handoff-corners-test: FAIL the check passed a fast view with the slow delays"; exit 1; \
+	fi
+	@cat $(HANDOFF_WORK)/corners_test/slow_as_fast.log
+	@grep -q "^corners: dbp_bank FAIL .*FF is not" $(HANDOFF_WORK)/corners_test/slow_as_fast.log
+	@echo "handoff-corners-test: the check refused the bank with its SS view as the FF view"

@@ -5,6 +5,9 @@
 #   make measure            every measurement on one pair of runs, then the summary
 #   make measure-selftest   each script on a bad or truncated input, which it must refuse
 #   make measure-record     a run record's figures from the summary
+#   make measure-flat-selftest MEASURE_FLAT=DIR
+#                           the flat timing verdict (scripts/measure_flat.py)
+#                           on a flat timing folder and on bad copies of it
 #
 # Inputs: the bank's and the top's whole sign-off runs, or a copy of them:
 #   make measure MEASURE_BANK_RUN=DIR MEASURE_TOP_RUN=DIR MEASURE_OUT=DIR
@@ -26,6 +29,12 @@
 #
 # 'measure' writes MEASURE_OUT/summary.txt: the commit at its start, both
 # run folders and every MEASURE line.
+#
+# DBP_GRADE names the speed grade of the two runs, as for the constraints:
+# unset or 1g1, release 1.2 (909 ps); 1g2, the 1.2 GHz grade (833 ps,
+# make grade-measure). The pairing takes only that grade's sign-off
+# configurations, the power benches run at its period, and the skew limit is
+# its own (45 ps or 41 ps); the other limits are the same in both grades.
 
 MEASURE_OUT      ?= build/measure
 MEASURE_THREADS  ?= 3
@@ -149,8 +158,8 @@ MEASURE_TARGETS := measure-chains-bank measure-chains-top measure-flush-bank mea
 MEASURE_LOGS := pair=$(MEASURE_OUT)/pair.log \
                 $(foreach target,$(MEASURE_TARGETS),$(target:measure-%=%)=$(MEASURE_OUT)/$(subst -,_,$(target:measure-%=%)).log)
 
-MEASURE_COMMAND := make measure MEASURE_BANK_RUN=$(MEASURE_BANK_RUN) MEASURE_TOP_RUN=$(MEASURE_TOP_RUN) \
-                   MEASURE_OUT=$(MEASURE_OUT) MEASURE_THREADS=$(MEASURE_THREADS)
+MEASURE_COMMAND := make measure $(if $(DBP_GRADE),DBP_GRADE=$(DBP_GRADE) )MEASURE_BANK_RUN=$(MEASURE_BANK_RUN) \
+                   MEASURE_TOP_RUN=$(MEASURE_TOP_RUN) MEASURE_OUT=$(MEASURE_OUT) MEASURE_THREADS=$(MEASURE_THREADS)
 
 measure:
 	@mkdir -p $(MEASURE_OUT)
@@ -178,12 +187,23 @@ MEASURE_BAD := $(MEASURE_OUT)/selftest
 # $(call measure_half,FILE,COPY): the first half of FILE's bytes
 measure_half = head -c $$(( $$(stat -c %s $(1)) / 2 )) $(1) > $(2)
 
+# The grade that the runs are not of, for the pairing's bad input
+MEASURE_OTHER_GRADE := $(if $(filter 1g2,$(DBP_GRADE)),1g1,1g2)
+
 # $(call measure_saif,DURATION,HALF,TOGGLES,COPY): an idle SAIF of the top and u_bank0 alone
 measure_saif = printf '%s\n' '(SAIFILE' '(SAIFVERSION "2.0")' '(DIVIDER / )' '(TIMESCALE 1ps)' '(DURATION $(1))' \
                    ' (INSTANCE power_idle_tb' '  (INSTANCE dut' '   (NET' \
                    '    (mesh_clk (T0 $(2)) (T1 $(2)) (TZ 0) (TX 0) (TB 0) (TC $(3)))' '   )' \
                    '   (INSTANCE u_bank0' '    (NET' '     (mesh_clk (T0 $(2)) (T1 $(2)) (TZ 0) (TX 0) (TB 0) (TC $(3)))' \
                    '    )' '   )' '  )' ' )' ')' > $(4)
+
+# $(call measure_saif_all,DURATION,HALF,TOGGLES,COPY): the same with all four banks
+measure_saif_all = printf '%s\n' '(SAIFILE' '(SAIFVERSION "2.0")' '(DIVIDER / )' '(TIMESCALE 1ps)' '(DURATION $(1))' \
+                       ' (INSTANCE power_idle_tb' '  (INSTANCE dut' '   (NET' \
+                       '    (mesh_clk (T0 $(2)) (T1 $(2)) (TZ 0) (TX 0) (TB 0) (TC $(3)))' '   )' \
+                       $(foreach bank,0 1 2 3,'   (INSTANCE u_bank$(bank)' '    (NET' \
+                       '     (mesh_clk (T0 $(2)) (T1 $(2)) (TZ 0) (TX 0) (TB 0) (TC $(3)))' '    )' '   )') \
+                       '  )' ' )' ')' > $(4)
 
 measure-selftest:
 	@rm -rf $(MEASURE_BAD)
@@ -205,6 +225,12 @@ measure-selftest:
 	@printf 'INFO a log with no result\n' > $(MEASURE_BAD)/empty.log
 	@$(call measure_saif,1000,500,2,$(MEASURE_BAD)/idle_early.saif)
 	@$(call measure_saif,2000,1000,4,$(MEASURE_BAD)/idle_late.saif)
+	@$(call measure_saif_all,1000,500,2,$(MEASURE_BAD)/idle_all_early.saif)
+	@$(call measure_saif_all,9091000,4545500,20002,$(MEASURE_BAD)/idle_all_909.saif)
+	@mkdir -p $(MEASURE_BAD)/constraints
+	@sed 's/1g2 833/1g2 909/' constraints/dbp_bank.sdc > $(MEASURE_BAD)/constraints/dbp_bank.sdc
+	@! cmp -s constraints/dbp_bank.sdc $(MEASURE_BAD)/constraints/dbp_bank.sdc || \
+	    { echo "measure-selftest: the 909 ps edit of the 1g2 period did not apply"; exit 1; }
 	@failed=""; count=0; \
 	expect_fail() { \
 	    name=$$1; shift; count=$$((count + 1)); \
@@ -216,8 +242,18 @@ measure-selftest:
 	        echo "SELFTEST $$name: refused ($$(grep -o 'MEASURE .* FAIL.*' $(MEASURE_BAD)/$$name.log | head -n 1 | cut -c1-150))"; \
 	    fi; \
 	}; \
+	expect_pass() { \
+	    name=$$1; shift; count=$$((count + 1)); \
+	    if ! "$$@" > $(MEASURE_BAD)/$$name.log 2>&1 || grep -q 'MEASURE .* FAIL' $(MEASURE_BAD)/$$name.log; then \
+	        echo "SELFTEST $$name: refused a good input"; failed="$$failed $$name"; \
+	    else \
+	        echo "SELFTEST $$name: accepted ($$(grep -E '^(MEASURE|INFO)' $(MEASURE_BAD)/$$name.log | tail -n 1 | cut -c1-150))"; \
+	    fi; \
+	}; \
 	expect_fail pair_other_bank $(MEASURE_PYTHON) scripts/measure_runs.py \
 	    $(MEASURE_BAD)/other_bank $(MEASURE_TOP_RUN) $(MEASURE_BAD)/runs; \
+	expect_fail pair_other_grade env DBP_GRADE=$(MEASURE_OTHER_GRADE) $(MEASURE_PYTHON) scripts/measure_runs.py \
+	    $(MEASURE_BANK_RUN) $(MEASURE_TOP_RUN) $(MEASURE_BAD)/runs; \
 	expect_fail chains_truncated $(MEASURE_PYTHON) scripts/measure_scan_chains.py \
 	    $(MEASURE_BAD)/bank_truncated.v dbp_bank $(MEASURE_BAD)/chains_bad.json; \
 	expect_fail flush_short_chain $(MEASURE_PYTHON) scripts/measure_scan_flush.py dbp_bank \
@@ -235,13 +271,65 @@ measure-selftest:
 	    $(MEASURE_BANK_RUN) $(MEASURE_TOP_RUN) $(MEASURE_BAD)/idle_early.saif $(MEASURE_BAD)/idle_early.saif; \
 	expect_fail power_banks_unannotated $(MEASURE_PYTHON) scripts/measure_power.py --window $(MEASURE_BAD)/power \
 	    $(MEASURE_BANK_RUN) $(MEASURE_TOP_RUN) $(MEASURE_BAD)/idle_early.saif $(MEASURE_BAD)/idle_late.saif; \
+	expect_fail power_909_window_1g2 env DBP_GRADE=1g2 $(MEASURE_PYTHON) scripts/measure_power.py --window \
+	    $(MEASURE_BAD)/power $(MEASURE_BANK_RUN) $(MEASURE_TOP_RUN) \
+	    $(MEASURE_BAD)/idle_all_early.saif $(MEASURE_BAD)/idle_all_909.saif; \
+	expect_pass power_909_window_1g1 env DBP_GRADE=1g1 $(MEASURE_PYTHON) scripts/measure_power.py --window \
+	    $(MEASURE_BAD)/power $(MEASURE_BANK_RUN) $(MEASURE_TOP_RUN) \
+	    $(MEASURE_BAD)/idle_all_early.saif $(MEASURE_BAD)/idle_all_909.saif; \
 	expect_fail skew_truncated env MEASURE_CORNER=SS MEASURE_LIBS="$(strip $(call measure_libs,SS) $(MEASURE_RAM_LIBS))" \
 	    MEASURE_BANK=$(MEASURE_BAD)/bank_run $(MEASURE_STA) scripts/measure_clock_skew.tcl; \
+	expect_fail skew_42ps_1g2 env DBP_GRADE=1g2 MEASURE_CORNER=SS MEASURE_JUDGE_PS=42 \
+	    $(MEASURE_STA) scripts/measure_clock_skew.tcl; \
+	expect_pass skew_42ps_1g1 env DBP_GRADE=1g1 MEASURE_CORNER=SS MEASURE_JUDGE_PS=42 \
+	    $(MEASURE_STA) scripts/measure_clock_skew.tcl; \
+	expect_fail skew_sdc_909_1g2 env DBP_GRADE=1g2 MEASURE_CONSTRAINTS=$(MEASURE_BAD)/constraints MEASURE_CORNER=SS \
+	    MEASURE_LIBS="$(strip $(call measure_libs,SS) $(MEASURE_RAM_LIBS))" MEASURE_BANK=$(MEASURE_BANK_RUN) \
+	    $(MEASURE_STA) scripts/measure_clock_skew.tcl; \
 	$(MEASURE_PYTHON) scripts/measure_summary.py --start $(MEASURE_BAD)/start.txt; \
 	expect_fail summary_no_result $(MEASURE_PYTHON) scripts/measure_summary.py $(MEASURE_BAD)/summary.txt \
 	    $(MEASURE_BANK_RUN) $(MEASURE_TOP_RUN) "measure-selftest" 0 $(MEASURE_BAD)/start.txt empty=$(MEASURE_BAD)/empty.log; \
 	if [ -n "$$failed" ]; then echo "measure-selftest: FAIL:$$failed"; exit 1; fi; \
-	echo "measure-selftest: PASS ($$count bad inputs refused)"
+	echo "measure-selftest: PASS ($$count inputs judged: each bad one refused, each good one accepted)"
+
+# ------------------------------------------------------------------------------
+# Self-test of the flat timing verdict, on a folder of make eco-flat (grade
+# 1g1) or grade-flat (DBP_GRADE=1g2): the folder itself passes at its grade,
+# and fails at the other grade, with one hold figure below 0, without one
+# session's line, and with a line cut short.
+# ------------------------------------------------------------------------------
+MEASURE_FLAT     ?= build/eco/flat
+MEASURE_FLAT_BAD := $(MEASURE_OUT)/flat_selftest
+
+.PHONY: measure-flat-selftest
+
+measure-flat-selftest:
+	@test -f $(MEASURE_FLAT)/flat_func_SS.txt || { echo "measure-flat-selftest: no flat timing in $(MEASURE_FLAT)"; exit 1; }
+	@rm -rf $(MEASURE_FLAT_BAD)
+	@for copy in negative_hold no_session short_line; do \
+	    mkdir -p $(MEASURE_FLAT_BAD)/$$copy; cp $(MEASURE_FLAT)/flat_*_*.txt $(MEASURE_FLAT)/setup_*_SS.txt $(MEASURE_FLAT_BAD)/$$copy/; \
+	done
+	@sed -E -i 's/hold all +-?[0-9.]+/hold all    -0.1/' $(MEASURE_FLAT_BAD)/negative_hold/flat_func_FF.txt
+	@grep -q "hold all    -0.1" $(MEASURE_FLAT_BAD)/negative_hold/flat_func_FF.txt || \
+	    { echo "measure-flat-selftest: the negative hold edit did not apply"; exit 1; }
+	@rm $(MEASURE_FLAT_BAD)/no_session/flat_mbist_FF.txt
+	@$(call measure_half,$(MEASURE_FLAT)/flat_func_SS.txt,$(MEASURE_FLAT_BAD)/short_line/flat_func_SS.txt)
+	@failed=""; \
+	judge() { \
+	    name=$$1; want=$$2; grade=$$3; folder=$$4; \
+	    if DBP_GRADE=$$grade $(MEASURE_PYTHON) scripts/measure_flat.py $$folder > $(MEASURE_FLAT_BAD)/$$name.log 2>&1; then got=PASS; else got=FAIL; fi; \
+	    line=$$(grep -E '^MEASURE .* FAIL' $(MEASURE_FLAT_BAD)/$$name.log | head -n 1 || true); \
+	    [ -n "$$line" ] || line=$$(grep '^MEASURE' $(MEASURE_FLAT_BAD)/$$name.log | tail -n 1 || true); \
+	    echo "SELFTEST flat $$name at $$grade: $$got, $$want wanted ($$(echo $$line | cut -c1-120))"; \
+	    [ "$$got" = "$$want" ] || failed="$$failed $$name"; \
+	}; \
+	judge own_grade     PASS $(or $(DBP_GRADE),1g1) $(MEASURE_FLAT); \
+	judge other_grade   FAIL $(MEASURE_OTHER_GRADE) $(MEASURE_FLAT); \
+	judge negative_hold FAIL $(or $(DBP_GRADE),1g1) $(MEASURE_FLAT_BAD)/negative_hold; \
+	judge no_session    FAIL $(or $(DBP_GRADE),1g1) $(MEASURE_FLAT_BAD)/no_session; \
+	judge short_line    FAIL $(or $(DBP_GRADE),1g1) $(MEASURE_FLAT_BAD)/short_line; \
+	if [ -n "$$failed" ]; then echo "measure-flat-selftest: FAIL:$$failed"; exit 1; fi; \
+	echo "measure-flat-selftest: PASS (the folder passed at its grade, 4 bad inputs refused)"
 
 # ------------------------------------------------------------------------------
 # Run record: its figures tables from the summary
