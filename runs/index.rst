@@ -224,6 +224,69 @@ give the whole sign-off run's figures. Area is the die.
      - 0
      - 46,884
      - ``make signoff`` on ``3fb4d39``; ``signoff_8.rst``, ``lenham_dbp_eco_1.rst``; SIGNOFF PASS, recorded; 36 cells added, 0 moved
+   * - ``dbp_bank_1g2`` run 1
+     - global route
+     - +28.5
+     - 0
+     - +10.3
+     - 0
+     - n/a
+     - 10,399
+     - ``bb2c4eb``; ``lenham_dbp_1g2_closure_1.rst``; stopped: scan enable pin net at 373 ps slew
+   * - ``dbp_bank_1g2`` run 1 (cont.)
+     - GDS, sign-off
+     - +35.3
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 10,399
+     - ``0fb2a76``; ``lenham_dbp_1g2_closure_1.rst``; every check but record passed
+   * - ``lenham_dbp_1g2`` run 1
+     - GDS, sign-off
+     - -4.0
+     - -8.1
+     - +13.3
+     - 0
+     - 0
+     - 46,884
+     - ``0fb2a76``; ``lenham_dbp_1g2_closure_1.rst``; FAIL: slack (scan inputs), frozen pins
+   * - ``lenham_dbp_1g2`` run 3
+     - GDS, timing
+     - +1.1
+     - 0
+     - +9.9
+     - 0
+     - n/a
+     - 46,884
+     - ``lenham_dbp_1g2_closure_1.rst``; repair prices and wide late nets
+   * - ``lenham_dbp_1g2`` run 4
+     - GDS, sign-off
+     - +0.9
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 46,884
+     - ``1f20531``; ``lenham_dbp_1g2_closure_1.rst``; FAIL: ir 2.051% on VSS
+   * - ``lenham_dbp_1g2`` run 5
+     - GDS, timing and ir
+     - +0.35
+     - 0
+     - +8.5
+     - 0
+     - n/a
+     - 46,884
+     - ``300cf41``; ``lenham_dbp_1g2_closure_1.rst``; fourth M8 pair, drop 1.82%
+   * - ``lenham_dbp_1g2`` run 7
+     - GDS, timing and ir
+     - +5.2
+     - 0
+     - +14.9
+     - 0
+     - n/a
+     - 46,884
+     - ``f1e32d4``; ``lenham_dbp_1g2_closure_1.rst``; the reset's bank budget (DR-SG-4)
 
 2 Records
 =========

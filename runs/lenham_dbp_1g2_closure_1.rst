@@ -1,6 +1,6 @@
-=================================================================
-Speed grade 1.2 GHz, closure runs 1 to 4: dbp_bank_1g2, lenham_dbp_1g2
-=================================================================
+=======================================================================
+Speed grade 1.2 GHz, closure runs 1 to 7: dbp_bank_1g2, lenham_dbp_1g2
+=======================================================================
 
 1 Scope
 =======
@@ -72,6 +72,34 @@ arrival of the extracted tree.
      - Top repair margins 25 and 15 ps: +10.1 ps setup and +9.3 ps hold in
        the flow; sign-off timing: setup +0.9 ps at SS (``mesh_rst_n`` into
        ``u_bank0``), hold +11.4 ps at FF, ``[frozen]`` 4 of 4.
+   * - 4 (sign-off)
+     - ``1f20531``
+     - ``make grade-bank-signoff-run grade-top-signoff-run``
+     - Bank: every check but ``record`` passed (+34.8 ps, +11.4 ps). Top:
+       ``ir`` failed, 2.051% on VSS against 2% at (83.7, 19.2) um, the
+       spine's south end, 31 um from the nearest VSS bump row, with the same
+       88.07 mW as run 1; ``levels`` failed as the bank's run had no
+       recorded row; the rest passed.
+   * - 5
+     - ``300cf41``
+     - ``make grade-top-gds``; ``signoff run ... --only slack,frozen,ir``
+     - A fourth M8 pair every 50 um, VSS at 18.75 um: drop 1.82%; setup
+       +0.35 ps at SS (``mesh_rst_n`` into the south banks), hold +8.5 ps.
+   * - 6
+     - run 5 with the DR-SG-4 reset budget and top margins 35 and 25 ps
+     - ``make grade-bank-gds grade-top-gds``
+     - +2.8 ps setup in the flow, below run 5's +8.7 ps; a trial of the
+       margins alone on run 5's bank gave -1.9 ps. The margins went back to
+       25 and 15 ps.
+   * - 7
+     - ``f1e32d4``
+     - ``make grade-bank-gds grade-top-gds``; ``signoff run ... --only
+       slack,frozen,ir,electrical``
+     - The bank's reset budget of 530 ps (DR-SG-4) with run 5's grid and
+       run 4's margins: +12.5 ps setup and +11.2 ps hold in the flow;
+       sign-off +5.2 ps setup at SS (scan input into ``u_bank0``), +14.9 ps
+       hold at FF, ``[frozen]`` 4 of 4, ``ir`` and ``electrical`` pass.
+       These are the release run's settings.
 
 3 Path classes, run 1
 =====================
@@ -248,11 +276,12 @@ Hold buffers: bank 1,102 (release 1.2's rebuilt bank 1,056), top 1,239.
 Scan flops by threshold voltage: bank 3,222 RVT, 101 LVT, 11 SLVT; top 1,822
 RVT, 43 LVT, 2 SLVT.
 
-5 What stays open after run 4
+5 What stays open after run 7
 =============================
 
-The top's worst setup path at sign-off is the reset's run from the south
-edge into the south banks, +0.9 ps. It is met, with no room: the launch
-counts from the mean arrival of the top's registers (about 444 ps, late
-derate) and the capture from the bank's pin (about 131 ps, early derate).
+The top's worst setup paths at sign-off are the scan inputs and the reset's
+run into the south banks, +5.2 and +8.1 ps in run 7. The launch counts from
+the mean arrival of the top's registers (about 444 ps, late derate) and the
+capture from the bank's pin (about 131 ps, early derate), so the derates on
+two trees of about 400 ps cost these runs about 30 ps.
 The release run's figures are in the release record (``runs/signoff_9.rst``).
