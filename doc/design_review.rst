@@ -476,7 +476,7 @@ The findings are listed in the following table.
        0.5 mV under the limit, after runs 3 and 4 had changed the top's
        repair; the drop of run 4 was 2.051%.
      - low
-     - The grade's grid gained a fourth M8 pair (run 5: 1.82%), and section 19
-       gives the release run's figures.
+     - The grade's grid gained a fourth M8 pair, and section 19 gives the
+       release run's figures.
      - Sign-off ir at ``lenham_dbp_1g2``, release run
      - RESULT_SG7

@@ -1602,8 +1602,12 @@ Macro power for the static drop scales with the clock: 3.3 mW per 256x64 and
 2.2 mW per 128x64 macro (3 and 2 mW times 1.2/1.1, rounded up), 14.3 mW per
 bank and 57.2 mW for the die. At the first run the bank dropped 0.39% of its
 1% and the top 1.93% of its 2% (1.75% at 1.1 GHz). With release 1.2's straps,
-so the top's drop stayed near its limit and passed it in run 4 (2.051%);
-a fourth M8 pair brought it to 1.82% in run 5 (section 19.4).
+so the top's drop stayed near its limit and passed it in run 4's whole run
+(2.051% on VSS). With a fourth M8 pair (section 19.4) the release run's whole
+run reads 1.94% on VSS, at the clock root buffer by the south pin. Runs 5
+and 7 read 1.82% and 0.76% in sign-off runs of the ``ir`` group alone, whose
+activity differs from a whole run's; they are not compared with the whole
+runs' figures.
 
 Idle standard-cell power is measured as in section 12.4, at 833 ps and the
 workload's activity; the limit stays 15% of full load. Skew across the
@@ -1661,8 +1665,8 @@ the 1g1 column is release 1.2's. The following table lists them.
      - VSS at 18.75 um
      - The top's drop on VSS read 2.051% against 2% at the spine's south end
        (run 4), 31 um from the nearest VSS bump row; a VSS strap every 50 um
-       at 18.75 um, with a VDD strap 25 um above it, read 1.82% (run 5).
-       Supply pins and bump positions are unchanged
+       at 18.75 um, with a VDD strap 25 um above it; the release run reads
+       1.94%. Supply pins and bump positions are unchanged
    * - Reset budget at the bank edge (bank SDC)
      - 500 ps
      - 530 ps
@@ -1731,6 +1735,8 @@ bank's clock pin, about 131 ps with the early derate; the 5% derates on both
 trees cost this run about 30 ps that a shorter tree would not. Any change to
 the top's tree or to the bank's insertion moves it first.
 
-The top's static drop is 1.93% of its 2% with release 1.2's straps. Power
-added at the top, such as more hold or repair buffers, moves it towards the
-limit.
+The top's static drop is 1.94% of its 2% on VSS in the release run, with
+0.4 mV to the limit. Power added at the top, such as more hold or repair
+buffers, moves it towards the limit; the next lever is the M9 straps' width
+under the same bumps, which the slot allows (supply pins are not held by
+``[frozen]``).

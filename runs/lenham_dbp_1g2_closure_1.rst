@@ -83,8 +83,10 @@ arrival of the extracted tree.
    * - 5
      - ``300cf41``
      - ``make grade-top-gds``; ``signoff run ... --only slack,frozen,ir``
-     - A fourth M8 pair every 50 um, VSS at 18.75 um: drop 1.82%; setup
-       +0.35 ps at SS (``mesh_rst_n`` into the south banks), hold +8.5 ps.
+     - A fourth M8 pair every 50 um, VSS at 18.75 um: the ``ir`` group
+       alone read 1.82% (its activity is not a whole run's, so the figure is
+       not compared with run 4's 2.051%); setup +0.35 ps at SS
+       (``mesh_rst_n`` into the south banks), hold +8.5 ps.
    * - 6
      - run 5 with the DR-SG-4 reset budget and top margins 35 and 25 ps
      - ``make grade-bank-gds grade-top-gds``
@@ -98,7 +100,8 @@ arrival of the extracted tree.
      - The bank's reset budget of 530 ps (DR-SG-4) with run 5's grid and
        run 4's margins: +12.5 ps setup and +11.2 ps hold in the flow;
        sign-off +5.2 ps setup at SS (scan input into ``u_bank0``), +14.9 ps
-       hold at FF, ``[frozen]`` 4 of 4, ``ir`` and ``electrical`` pass.
+       hold at FF, ``[frozen]`` 4 of 4, ``ir`` (0.76% in the group alone)
+       and ``electrical`` pass. The release run's whole run reads 1.94%.
        These are the release run's settings.
 
 3 Path classes, run 1
