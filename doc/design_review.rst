@@ -399,7 +399,7 @@ The findings are listed in the following table.
        pin order and outline of release 1.2's layouts by ``[frozen]``.
      - Sign-off goals ``die_width_um`` and ``die_height_um`` and ``frozen``
        at both grade levels, release run
-     - RESULT_SG1
+     - pass: width 82.296 and 183.168 um, height 126.36 and 255.96 um; ``[frozen]`` 4 of 4 at both levels (``runs/signoff_9.rst``)
    * - DR-SG-2 Threshold-voltage swap taken as area-neutral
      - An SLVT ``SDFHx1`` launches about 12 ps earlier at FF than RVT (LVT
        about 8 ps) against the bank's +10.9 ps of hold; each repair costs a
@@ -412,7 +412,7 @@ The findings are listed in the following table.
        threshold voltage (plan section 19.5).
      - Hold at FF in every grade run (func and shift), the grade bank's
        utilization by the own script, the run record's count of hold buffers
-     - RESULT_SG2
+     - pass: hold +10.7 ps (bank) and +14.9 ps (top) at FF, flat +7.7 ps; utilization 51.77%; 1,102 and 1,239 hold buffers in run 4 (``runs/lenham_dbp_1g2_closure_1.rst``)
    * - DR-SG-3 Skew bound kept at 45 ps
      - The plan's bound on skew across the levels is 5% of the period, which
        is 41.65 ps at 833 ps; a spread of 44.6 ps would pass 45 ps at 5.35%.
@@ -421,7 +421,7 @@ The findings are listed in the following table.
        the grade levels (``DBP_GRADE=1g2``); the release keeps 45 ps.
      - Own skew measurement at SS and FF on the grade's layouts against
        41 ps; ``measure-selftest`` refuses 42 ps for the grade
-     - RESULT_SG3
+     - pass: 38.2 ps at SS and 22.1 ps at FF against 41 ps (``runs/measure_6.rst``)
    * - DR-SG-4 The reset's budget at the bank edge does not add up at 833 ps
      - ``mesh_rst_n`` is the one bank input that comes from a top port, not a
        spine register. It reached ``u_bank0`` 520 ps after the top's
@@ -437,7 +437,7 @@ The findings are listed in the following table.
        (section 11), an RTL change that the grade does not make.
      - Bank alone at SS on ``mesh_rst_n``, against the top's sign-off slack
        on the same run, release run
-     - RESULT_SG4
+     - fixed: the bank reads the reset against 530 ps; the top +5.2 ps at SS (``runs/signoff_9.rst``)
    * - DR-SG-5 The bank pads its scan inputs against 31.5 ps where the top
        delivers 16.5 ps
      - The bank's SDC at 1g2 sets -min 15 ps on ``tst_scan_in`` and a
@@ -454,7 +454,7 @@ The findings are listed in the following table.
        setting the minimum back to 0 ps, is a new exception that needs its
        own proof and a rebuild of both levels; it is left open.
      - Flat hold at FF and the top's sign-off hold, release run
-     - RESULT_SG5
+     - open: flat hold +7.7 ps at FF, top +14.9 ps (``runs/signoff_9.rst``)
    * - DR-SG-6 Flat timing in shift times no gated register, and the scan
        enable is timed in no mode
      - Both SDCs hold ``tst_scan_en`` at 1 in shift, so every ICG passes only
@@ -479,4 +479,4 @@ The findings are listed in the following table.
      - The grade's grid gained a fourth M8 pair, and section 19 gives the
        release run's figures.
      - Sign-off ir at ``lenham_dbp_1g2``, release run
-     - RESULT_SG7
+     - fixed: 1.94% at the release run; section 19 gives its figures

@@ -932,3 +932,21 @@ interleaving across homes must keep ``addr[5:0]`` as the home select, since
 the block selects its bank by ``addr[7:6]`` (Lenham-DBP interface
 specification, section 3). After reset the block grants eight notice credits
 once its tables are initialised, and accepts requests from then on.
+
+10 Speed grade 1.2 GHz (release 1.3)
+====================================
+
+Release 1.3 is the same block for the mesh's next speed bin: ``mesh_clk``
+at 833 ps in func and mbist and 10 ns in shift (Lenham-DBP plan, section
+19). It drops into the same slot: the outline, ports, pin shapes, pin order,
+layers and supply bumps of sections 3 and 6 hold unchanged, and the sign-off
+configurations ``signoff/dbp_bank_1g2.toml`` and ``signoff/lenham_dbp_1g2.toml``
+hold the ports, pins, pin order and outline against release 1.2's layouts.
+The port budgets of section 4.1 stay in picoseconds, so the part of each
+cycle left inside the block is 76 ps shorter (plan section 19.3). The
+macro power of the static drop is 3.3 and 2.2 mW per macro.
+
+``make handoff`` writes the grade's views into ``build/handoff_1g2``, in the
+layout of section 2, with their own ``MANIFEST.txt``; the resolved SDCs give
+833 ps. The figure tables of this note are release 1.2's; the grade's
+figures are in the test note (section 9) and the release note.

@@ -1596,7 +1596,7 @@ hold check of the bank's FF view and the flat timing hold the top to the
 Clock-gate enables come from flops. The bank's root gate is checked against
 its own clock pin, which leads the tree by the bank's insertion: +292.2 ps
 setup at SS in run 4 (+293.4 ps in run 1). The top's gates have at least
-+321.9 ps (run 2) at SS.
++349.8 ps (run 4) at SS.
 
 Macro power for the static drop scales with the clock: 3.3 mW per 256x64 and
 2.2 mW per 128x64 macro (3 and 2 mW times 1.2/1.1, rounded up), 14.3 mW per
@@ -1703,7 +1703,14 @@ from ``make grade-classes`` (``scripts/path_classes.tcl``). In short:
   flow.
 - Runs 3 and 4: the top's repair prices and margins. Sign-off read +0.9 ps
   of setup at SS on the reset's run into the south banks and +11.4 ps of hold
-  at FF.
+  at FF; the static drop failed at 2.051% on VSS.
+- Run 5: a fourth M8 pair. Runs 6 and 7: the reset's own budget at the bank
+  edge (DR-SG-4), and higher top margins, which made the top worse and were
+  taken back.
+- Release run (``runs/signoff_9.rst``, commit ``f1e32d4``): SIGNOFF PASS at
+  both grade levels; bank +33.8 ps setup at SS and +10.7 ps hold at FF, top
+  +5.2 ps and +14.9 ps, static drop 0.43% and 1.94%; flat +22.2 ps setup and
+  +7.7 ps hold.
 
 Hold at FF (DR-SG-2): the grade swaps no flop by setting. Repair picks a
 flop's threshold voltage by slack, as it did in release 1.2, and hold is
@@ -1728,8 +1735,8 @@ both grades' views, each in its own folder with its manifest.
 19.7 Risks
 ----------
 
-The top's worst setup path at SS is the reset's run from the south edge into
-the banks, at +0.9 ps at sign-off. Launch counts from the mean arrival of the
+The top's worst setup paths at SS are its scan inputs and the reset's run
+into the south banks, +5.2 ps at sign-off in the release run. Launch counts from the mean arrival of the
 top's registers, about 444 ps with the late derate, and capture from the
 bank's clock pin, about 131 ps with the early derate; the 5% derates on both
 trees cost this run about 30 ps that a shorter tree would not. Any change to

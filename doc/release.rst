@@ -1,9 +1,123 @@
-===========================
-Lenham-DBP release note 1.2
-===========================
+=============================
+Lenham-DBP release notes
+=============================
 
-1 Release
-=========
+1 Release 1.3: the 1.2 GHz grade
+================================
+
+1.1 Release
+-----------
+
+Release 1.3 of Lenham-DBP is release 1.2's function built anew for the
+mesh's next speed bin: ``mesh_clk`` at 1.2 GHz (833 ps) in func and mbist,
+10 ns in shift, in release 1.2's tile slot (plan section 19). Its levels are
+``dbp_bank_1g2``, placed four times with the east pair mirrored, and
+``lenham_dbp_1g2``. It is the tree of commit ``RELCOMMIT``, as built and
+judged by one ``make signoff`` from a clean checkout (``runs/signoff_9.rst``),
+which also rebuilt and signed off release 1.2 with its results unchanged.
+The tag ``v1.3`` stands on the commit that adds this note and the run's
+records; it differs from ``RELCOMMIT`` only in ``doc/``, ``runs/``, the README
+and the routed pictures, which no build step reads but the sign-off record
+check, which reads ``runs/signoff.csv`` as that run wrote it.
+
+1.2 Changes against release 1.2
+-------------------------------
+
+- No RTL, bench, model or patch change: the bank's RTL is release 1.1's and
+  the top's release 1.2's patched copy; every bench run is the release's.
+- Constraints: one SDC per level for both grades, ``DBP_GRADE`` selecting
+  the period and, at the bank, the spine split (460 ps outside at 833 ps),
+  the reset's own 530 ps outside part (DR-SG-4) and a 15 ps least delay on
+  the scan inputs. Port budgets stay in picoseconds.
+- Flow: the grade's settings by stage in ``flow/common/grade.tcl``, each with
+  its reason (plan section 19.4): the bank's scan enable pin buffer, release
+  1.2's pin table at the top, the top's repair prices and margins and a
+  fourth M8 supply pair. Release 1.2's column is its own settings.
+- Flow, both grades: post-route repair routes again the nets that a
+  taken-back repair step left unwired; content stamps are safe for two makes
+  at once.
+- Make: ``make signoff`` runs release 1.2 and the grade side by side;
+  ``make handoff`` builds both grades' views. CI runs in two lanes and adds
+  the grade's bank flow, equivalence proof, floorplan check and early runs.
+- Checks: the test note takes each run's configuration from the run; the
+  measurements take the grade's period and skew limit (41 ps).
+
+1.3 Signed off
+--------------
+
+The installed sign-off command gave SIGNOFF PASS at every configuration in
+the release run, each whole run with ``--record``, as the following table
+shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 64
+
+   * - Configuration
+     - Verdict
+     - Main figures
+   * - ``dbp_bank_1g2``
+     - SIGNOFF PASS, 29 checks
+     - setup +33.8 ps at SS, hold +10.7 ps at FF, static drop 0.43%,
+       21.04 mW at TT, 82.296 x 126.36 um, 17,753 placed cells;
+       ``[frozen]`` 4 of 4 against release 1.2's bank
+   * - ``lenham_dbp_1g2``
+     - SIGNOFF PASS, 30 checks
+     - setup +5.2 ps at SS, hold +14.9 ps at FF, static drop 1.94%,
+       88.65 mW at TT, 183.168 x 255.96 um, 11,098 placed cells in the top;
+       ``[frozen]`` 4 of 4 against release 1.2's top
+   * - ``dbp_bank``, ``lenham_dbp``, ``lenham_dbp_eco`` (release 1.2)
+     - SIGNOFF PASS, 28, 29 and 30 checks
+     - release 1.2's figures unchanged: setup +38.0, +32.8 and +32.7 ps at
+       SS, hold +10.9, +13.8 and +13.8 ps at FF; the ECO's 36 cells added and
+       none moved; flat +37.9 ps and +12.9 ps; measurements as
+       ``runs/measure_5.rst`` (skew 37.3 ps at SS, idle power 4.00%)
+
+The project's own checks passed on the grade's layouts: flat timing across
+the levels (+22.2 ps setup at SS, +7.7 ps hold at FF, capture at 833 ps) and
+every measurement of ``runs/measure_6.rst`` (scan chains of at most 417 flops
+and their flush, SLVT share 2.55% and 11.81%, partition utilization 51.77%,
+channels 3.24 um, idle power 4.47% of full load, skew across the levels
+38.2 ps at SS and 22.1 ps at FF against 41 ps). The reset check is release
+1.2's: the grade's RTL and harness are the same.
+
+1.4 Pending and open weaknesses
+-------------------------------
+
+``signoff/pending`` is empty. The open weaknesses, none a missed target,
+are those of the README: the grade top's +5.2 ps setup on its port runs into
+the south banks, its static drop 0.4 mV under the limit, DR-SG-5 (the bank's
+scan inputs padded against 31.5 ps), DR-SG-6 (flat timing in shift times
+almost no gated register), and release 1.2's DR-25, mutant survivors and
+typical-only SRAM views.
+
+1.5 Hand-off views
+------------------
+
+``make handoff`` builds the grade's views into ``build/handoff_1g2`` beside
+release 1.2's in ``build/handoff``: for each level the GDS (the top's
+assembled with the four banks), LEF, Liberty at SS, TT and FF (each written
+in a session of its own), the final netlist, SPEF at SS, TT and FF and the SDC
+of each mode resolved at 833 ps, with ``MANIFEST.txt`` naming the stage and
+commit of each view.
+
+1.6 Reproducing the release
+---------------------------
+
+From a clean checkout with ``build/`` linked to an empty folder::
+
+    make signoff
+    make handoff
+
+The release run took 104.0 minutes (release 1.2 and the grade side by side, 6
+threads a flow, whole sign-off runs one at a time with ``-j 8``).
+
+2 Release 1.2
+=============
+
+
+2.1 Release
+-----------
 
 Release 1.2 of Lenham-DBP is release 1.1 with one functional change made as
 an ECO: the per-bank prediction disable ``CTRL.BANK_OFF`` (interface
@@ -20,8 +134,8 @@ bank and top to GDS and signs both off; the ECO then runs on the top's
 routed database. The RTL, model and bench change is the patch
 ``eco/bank_off.patch``, applied by make to a copy under ``build/eco``.
 
-2 Changes against release 1.1
-=============================
+2.2 Changes against release 1.1
+-------------------------------
 
 - Function: ``CTRL[15:12]`` ``BANK_OFF``, one bit a bank. A bank whose bit
   is set answers code 0 at the port and goes on training; the event
@@ -44,8 +158,8 @@ routed database. The RTL, model and bench change is the patch
 - CI starts from an empty build folder in every run, and runs the ECO
   configuration's lock, design and bench checks on the patched copy.
 
-3 Signed off
-============
+2.3 Signed off
+--------------
 
 The installed sign-off command gave SIGNOFF PASS at every configuration in
 the release run, each whole run with ``--record``, as the following table
@@ -81,14 +195,14 @@ SLVT share 1.25% and 5.02%, partition utilization 51.82%, channels 3.24 um,
 idle power 4.00% of full load, skew across the levels 37.3 ps at SS and
 25.4 ps at FF).
 
-4 Pending
-=========
+2.4 Pending
+-----------
 
 ``signoff/pending`` is empty: no check of the sign-off command and no target
 of the specification is open.
 
-5 Open weaknesses
-=================
+2.5 Open weaknesses
+-------------------
 
 The following items are not targets and stay open in this release:
 
@@ -110,8 +224,8 @@ The following items are not targets and stay open in this release:
   levels and the bank's flow through global placement.
 - Every SRAM path figure rests on typical-only SRAM views with a 10% derate.
 
-6 Hand-off views
-================
+2.6 Hand-off views
+------------------
 
 ``make handoff`` builds the views into ``build/handoff``, one folder a level,
 with ``MANIFEST.txt`` listing each view, the stage and commit that made it and
@@ -140,8 +254,8 @@ routed pictures in its checkout, which the tag commit holds. The integration not
 (``doc/integration.rst``) and the test note (``doc/test.rst``) give their
 figures from the release run and its hand-off.
 
-7 Reproducing the release
-=========================
+2.7 Reproducing the release
+---------------------------
 
 From a clean checkout with ``build/`` linked to an empty folder::
 
