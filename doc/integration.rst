@@ -32,7 +32,7 @@ following table.
      - Run
    * - Hand-off views
      - ``build/handoff``
-     - ``make handoff`` at commit ``3fb4d39-dirty``
+     - ``make handoff`` at commit ``f1e32d4-dirty``
    * - Layout, ``dbp_bank``
      - ``build/flow/bank/8_final.def``
      - final DEF, SHA-256 ``3660d259904c...``
@@ -163,11 +163,11 @@ table.
    * - ``dbp_bank/dbp_bank_TT.spef``
      - 35.7 MiB
    * - ``dbp_bank/dbp_bank_func.sdc``
-     - 4 KiB
+     - 5 KiB
    * - ``dbp_bank/dbp_bank_mbist.sdc``
-     - 4 KiB
+     - 5 KiB
    * - ``dbp_bank/dbp_bank_shift.sdc``
-     - 4 KiB
+     - 5 KiB
    * - ``lenham_dbp/lenham_dbp.gds``
      - 56.2 MiB
    * - ``lenham_dbp/lenham_dbp.lef``
@@ -326,7 +326,13 @@ the delay that its hand-off SDC gives, is in the following table.
      - Inside the bank (ps)
    * - func
      - input
-     - ``bist_mode``, ``bist_start``, ``cfg_dead_thr``, ``cfg_enable``, ``cfg_gen_size``, ``cfg_init_start``, ``cfg_live_thr``, ``cfg_rd_row``, ``cfg_rd_sel``, ``cfg_rd_valid``, ``mesh_rst_n``, ``ntc_entry``, ``ntc_evict``, ``ntc_key``, ``ntc_sig``, ``ntc_valid``, ``pwr_wake``, ``req_key``, ``req_sig``, ``req_tag``, ``req_valid``
+     - ``bist_mode``, ``bist_start``, ``cfg_dead_thr``, ``cfg_enable``, ``cfg_gen_size``, ``cfg_init_start``, ``cfg_live_thr``, ``cfg_rd_row``, ``cfg_rd_sel``, ``cfg_rd_valid``, ``ntc_entry``, ``ntc_evict``, ``ntc_key``, ``ntc_sig``, ``ntc_valid``, ``pwr_wake``, ``req_key``, ``req_sig``, ``req_tag``, ``req_valid``
+     - 500
+     - 500
+     - 382
+   * - func
+     - input
+     - ``mesh_rst_n``
      - 500
      - 500
      - 382
@@ -350,7 +356,13 @@ the delay that its hand-off SDC gives, is in the following table.
      - 382
    * - shift
      - input
-     - ``bist_mode``, ``bist_start``, ``cfg_dead_thr``, ``cfg_enable``, ``cfg_gen_size``, ``cfg_init_start``, ``cfg_live_thr``, ``cfg_rd_row``, ``cfg_rd_sel``, ``cfg_rd_valid``, ``mesh_rst_n``, ``ntc_entry``, ``ntc_evict``, ``ntc_key``, ``ntc_sig``, ``ntc_valid``, ``pwr_wake``, ``req_key``, ``req_sig``, ``req_tag``, ``req_valid``
+     - ``bist_mode``, ``bist_start``, ``cfg_dead_thr``, ``cfg_enable``, ``cfg_gen_size``, ``cfg_init_start``, ``cfg_live_thr``, ``cfg_rd_row``, ``cfg_rd_sel``, ``cfg_rd_valid``, ``ntc_entry``, ``ntc_evict``, ``ntc_key``, ``ntc_sig``, ``ntc_valid``, ``pwr_wake``, ``req_key``, ``req_sig``, ``req_tag``, ``req_valid``
+     - 500
+     - 500
+     - 9473
+   * - shift
+     - input
+     - ``mesh_rst_n``
      - 500
      - 500
      - 9473
@@ -374,7 +386,13 @@ the delay that its hand-off SDC gives, is in the following table.
      - 7973
    * - mbist
      - input
-     - ``bist_mode``, ``bist_start``, ``cfg_dead_thr``, ``cfg_enable``, ``cfg_gen_size``, ``cfg_init_start``, ``cfg_live_thr``, ``cfg_rd_row``, ``cfg_rd_sel``, ``cfg_rd_valid``, ``mesh_rst_n``, ``ntc_entry``, ``ntc_evict``, ``ntc_key``, ``ntc_sig``, ``ntc_valid``, ``pwr_wake``, ``req_key``, ``req_sig``, ``req_tag``, ``req_valid``
+     - ``bist_mode``, ``bist_start``, ``cfg_dead_thr``, ``cfg_enable``, ``cfg_gen_size``, ``cfg_init_start``, ``cfg_live_thr``, ``cfg_rd_row``, ``cfg_rd_sel``, ``cfg_rd_valid``, ``ntc_entry``, ``ntc_evict``, ``ntc_key``, ``ntc_sig``, ``ntc_valid``, ``pwr_wake``, ``req_key``, ``req_sig``, ``req_tag``, ``req_valid``
+     - 500
+     - 500
+     - 382
+   * - mbist
+     - input
+     - ``mesh_rst_n``
      - 500
      - 500
      - 382
