@@ -10,7 +10,7 @@ The plan and specification are in `doc/plan.rst` (section 19 for the 1.2 GHz gra
 
 ## Status
 
-Release 1.3, the 1.2 GHz grade: release 1.2's function laid out anew at 833 ps as the levels `dbp_bank_1g2` and `lenham_dbp_1g2` (plan section 19). One `make signoff` from a clean checkout of commit `f1e32d4` rebuilt release 1.2 as it stands and the grade's two levels to GDS, and gave **SIGNOFF PASS** at all five configurations, each whole run with `--record` (`runs/signoff_9.rst`, `runs/signoff.csv`): `dbp_bank` (28 checks), `lenham_dbp` (29), `lenham_dbp_eco` (30), `dbp_bank_1g2` (29) and `lenham_dbp_1g2` (30). Both grade configurations hold release 1.2's ports, pin shapes, pin order and outline by `[frozen]` against release 1.2's final DEFs, and the die width and height by goals. Flat timing across the levels and every target that the project measures itself pass on the grade's layouts (`runs/measure_6.rst`) and on release 1.2's (`runs/measure_5.rst` gives the same figures). `signoff/pending` is empty. `make handoff` builds both grades' views, release 1.2's in `build/handoff` and the grade's in `build/handoff_1g2`, each with a manifest. The release run took 104.0 minutes. `.ci/run` (empty HOME, empty build folder) passed in a clean clone of commit `1096342` in 7 min 34 s beside the release run (load 14), against the specification's aim of 20 minutes; the commits after it change documents, run records and the grade's plan text only. The tag `v1.3` stands on the commit that adds the release run's records.
+Release 1.3, the 1.2 GHz grade: release 1.2's function laid out anew at 833 ps as the levels `dbp_bank_1g2` and `lenham_dbp_1g2` (plan section 19). One `make signoff` from a clean checkout of commit `f1e32d4` rebuilt release 1.2 as it stands and the grade's two levels to GDS, and gave **SIGNOFF PASS** at all five configurations, each whole run with `--record` (`runs/signoff_9.rst`, `runs/signoff.csv`): `dbp_bank` (28 checks), `lenham_dbp` (29), `lenham_dbp_eco` (30), `dbp_bank_1g2` (29) and `lenham_dbp_1g2` (30). Both grade configurations hold release 1.2's ports, pin shapes, pin order and outline by `[frozen]` against release 1.2's final DEFs, and the die width and height by goals. Flat timing across the levels and every target that the project measures itself pass on the grade's layouts (`runs/measure_6.rst`) and on release 1.2's (`runs/measure_5.rst` gives the same figures). `signoff/pending` is empty. `make handoff` builds both grades' views, release 1.2's in `build/handoff` and the grade's in `build/handoff_1g2`, each with a manifest. The release run took 104.0 minutes. `.ci/run` (empty HOME, empty build folder) passed in a clean clone of commit `7b40c2e` in 6 min 10 s (load 6 to 7) and of commit `1096342` in 7 min 34 s beside the release run (load 14), against the specification's aim of 20 minutes; the commits after it change documents, run records and the grade's plan text only. The tag `v1.3` stands on the commit that adds the release run's records.
 
 The grade changes no RTL and no bench: the bank's RTL is release 1.1's, the top's is release 1.2's patched copy (`eco/bank_off.patch`, applied by make under `build/eco`), and the bench, model and patch are locked. One SDC per level serves both grades (`DBP_GRADE`), and the grade's own settings stand by stage in `flow/common/grade.tcl`, each with its reason: a buffer at the bank's scan enable pin, release 1.2's pin table at the top, the top's repair prices and margins, a fourth M8 supply pair, the reset's own 530 ps budget at the bank edge and a 15 ps least delay on the bank's scan inputs (plan sections 19.3 and 19.4). The closure runs are in `runs/lenham_dbp_1g2_closure_1.rst`.
 
