@@ -35,11 +35,20 @@ if {$grade ni {1g1 1g2}} {
 set fast_period_ps [dict get {1g1 909 1g2 833} $grade]
 set spine_ps       [dict get {1g1 500 1g2 460} $grade]
 
-# Least delay from the top's scan input port to the bank's scan input pin,
-# which every copy sees at least (plan section 19.3): at 1g2 the top's
-# shortest such run takes 15.5 ps at FF, so the bank pads its scan inputs
-# for hold from 15 ps and no longer from 0 ps.
-set scan_in_min_ps [dict get {1g1 0 1g2 15} $grade]
+# Least delays at the bank's scan pins, derived (plan section 20.3): the
+# top's shortest run from its port to a copy's pin, less the bank's own
+# driving cell and wire to the same load, less the largest lag of a copy's
+# mean register clock behind the top's, so that the bank's hold check is
+# never kinder than the top's run. The lag is bounded by the skew across the
+# levels, which the own skew measurement holds to 41 ps. On release 1.4's
+# first layouts (scripts/scan_least_delay.tcl, FF) the runs less driver and
+# wire were 10.9 ps on tst_scan_in and 43.8 ps on tst_scan_en, and the lags
+# -2.8 to +11.4 ps; less 41 ps, and rounded down, -31 ps and 2 ps. Every
+# release run checks them against that layout's own runs and lags (make
+# grade-least). Release 1.2 keeps 0 ps on the scan inputs and its constant
+# scan enable.
+set scan_in_min_ps [dict get {1g1 0 1g2 -31} $grade]
+set scan_en_min_ps 2
 
 # The reset has no spine register: it runs from the top's port, 410 ps after
 # the top's clock, over the spine to each bank (plan section 19.3). At 1g2
@@ -73,16 +82,26 @@ set_timing_derate -late  1.10 -cell_delay $typical_only_macros
 # ------------------------------------------------------------------------------
 # Test mode pins
 # ------------------------------------------------------------------------------
-# The two scan pins are static test nets that the tile holds for the whole
-# mode, so each mode is timed with them constant.
+# tst_scan_mode is a static test net that the tile holds for the whole mode.
+# tst_scan_en is 0 in func and mbist. In shift release 1.2 holds it at 1;
+# the grade times it as data from the tester (port budgets below), so that
+# its tree to every scan flop and clock-gate test enable is timed.
 set scan_mode  [dict get {func 0 shift 1 mbist 0} $mode]
 set scan_en    [dict get {func 0 shift 1 mbist 0} $mode]
+set scan_en_is_data [expr {$grade eq "1g2" && $mode eq "shift"}]
 
 # Macro enable hold-off in the collars
 set_case_analysis $scan_mode  [get_ports tst_scan_mode]
 
+# The grade's timing views (flow/bank/9_abstract.tcl sets SDC_VIEW) leave
+# the scan enable free in func too, so that they carry its checks at the
+# bank's pin, which the top times in shift.
+set scan_en_free [expr {$grade eq "1g2" && [info exists ::env(SDC_VIEW)]}]
+
 # Scan flop selects, ICG test enables and the macro enable hold-off
-set_case_analysis $scan_en    [get_ports tst_scan_en]
+if {!$scan_en_is_data && !$scan_en_free} {
+    set_case_analysis $scan_en [get_ports tst_scan_en]
+}
 
 # ------------------------------------------------------------------------------
 # Drivers and loads
@@ -135,3 +154,18 @@ set_input_delay  {*}$outside -max $scan_budget_ps [get_ports {tst_scan_in[*]}]
 set_input_delay  {*}$outside -min $scan_in_min_ps [get_ports {tst_scan_in[*]}]
 set_output_delay {*}$outside -max $scan_budget_ps [get_ports {tst_scan_out[*]}]
 set_output_delay {*}$outside -min 0               [get_ports {tst_scan_out[*]}]
+
+# At the grade no register or output depends on tst_scan_in in func and
+# mbist: the scan enable is 0 there, and the sign-off equivalence check,
+# which holds tst_scan_en and tst_scan_mode at 0, proves the netlist equal to
+# RTL that reads no scan input (plan section 20.3). Hold stays timed.
+if {$grade eq "1g2" && $mode ne "shift"} {
+    set_false_path -setup -from [get_ports {tst_scan_in[*]}]
+}
+
+# Scan enable in shift at the grade: the tester's 2000 ps, and the least
+# delay derived above
+if {$scan_en_is_data} {
+    set_input_delay {*}$outside -max 2000            [get_ports tst_scan_en]
+    set_input_delay {*}$outside -min $scan_en_min_ps [get_ports tst_scan_en]
+}

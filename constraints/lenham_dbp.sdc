@@ -54,15 +54,30 @@ set_timing_derate -late  1.05 -net_delay
 # ------------------------------------------------------------------------------
 # Test mode pins
 # ------------------------------------------------------------------------------
-# The three mode pins are static test nets, held by the tile for the whole
-# mode, so each mode is timed with them constant.
+# tst_scan_mode and tst_mbist_mode are static test nets, held by the tile
+# for the whole mode. tst_scan_en is 0 in func and mbist. In shift release
+# 1.2 holds it at 1; the grade times it as data from the tester (port budgets
+# below), so that its tree to every scan flop and clock-gate test enable is
+# timed. DBP_SHIFT_SCAN_EN=data asks the same of release 1.2 for analysis
+# alone (the flat shift session); its flow keeps the constant.
 set scan_mode  [dict get {func 0 shift 1 mbist 0} $mode]
 set scan_en    [dict get {func 0 shift 1 mbist 0} $mode]
 set mbist_mode [dict get {func 0 shift 0 mbist 1} $mode]
 
+set shift_scan_en [dict get {1g1 constant 1g2 data} $grade]
+if {[info exists ::env(DBP_SHIFT_SCAN_EN)]} {
+    set shift_scan_en $::env(DBP_SHIFT_SCAN_EN)
+}
+if {$shift_scan_en ni {constant data}} {
+    error "lenham_dbp.sdc: DBP_SHIFT_SCAN_EN must be constant or data, not $shift_scan_en"
+}
+set scan_en_is_data [expr {$shift_scan_en eq "data" && $mode eq "shift"}]
+
 # Scan multiplexers, macro enable hold-off and ICG test enables
 set_case_analysis $scan_mode  [get_ports tst_scan_mode]
-set_case_analysis $scan_en    [get_ports tst_scan_en]
+if {!$scan_en_is_data} {
+    set_case_analysis $scan_en [get_ports tst_scan_en]
+}
 
 # tst_mbist_mode only changes between modes; its one functional use goes
 # through the two-flop synchroniser, listed as a crossing in sign-off.
@@ -124,4 +139,18 @@ set_output_delay {*}$outside -min 0               [get_ports {tst_scan_out[*]}]
 # samples.
 if {$mode ne "shift"} {
     set_false_path -setup -to [get_ports {tst_scan_out[*]}]
+}
+
+# At the grade no register or output depends on tst_scan_in in func and
+# mbist: the scan enable is 0 there, and the sign-off equivalence check,
+# which holds tst_scan_en and tst_scan_mode at 0, proves the netlist equal to
+# RTL that reads no scan input (plan section 20.3). Hold stays timed.
+if {$grade eq "1g2" && $mode ne "shift"} {
+    set_false_path -setup -from [get_ports {tst_scan_in[*]}]
+}
+
+# Scan enable in shift where it is data: the tester's 2000 ps and 0 ps least
+if {$scan_en_is_data} {
+    set_input_delay  {*}$outside -max 2000 [get_ports tst_scan_en]
+    set_input_delay  {*}$outside -min 0    [get_ports tst_scan_en]
 }

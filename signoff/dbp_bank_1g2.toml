@@ -67,14 +67,15 @@ name      = ["prd_valid", "prd_tag", "prd_code", "ntc_credit",
 output_ns = [0.0, 0.460]
 
 # Scan data: the tester's budget in shift, the spine's in func and mbist.
-# A scan input arrives at least 15 ps after the top's port in every copy
-# (the top's shortest run to a bank's scan pin, plan section 19.3), so the
-# bank's SDC may set its -min up to 15 ps; the top's own hold check of the
-# bank's view and the flat timing hold the top to it.
+# The least delays at the scan pins are derived from the top's runs to each
+# copy's pins (plan section 20.3): the bank's SDC sets -min -31 ps on
+# tst_scan_in and 2 ps on tst_scan_en, and the release run checks both on
+# the layouts (make grade-least). In func and mbist the SDC takes setup off tst_scan_in, on
+# the proof of the equivalence check with the scan enable at 0.
 [[timing.port]]
 name      = ["tst_scan_in"]
 modes     = ["shift"]
-input_ns  = [0.015, 2.0]
+input_ns  = [-0.031, 2.0]
 
 [[timing.port]]
 name      = ["tst_scan_out"]
@@ -84,12 +85,18 @@ output_ns = [0.0, 2.0]
 [[timing.port]]
 name      = ["tst_scan_in"]
 modes     = ["func", "mbist"]
-input_ns  = [0.015, 0.460]
+input_ns  = [-0.031, 0.460]
 
 [[timing.port]]
 name      = ["tst_scan_out"]
 modes     = ["func", "mbist"]
 output_ns = [0.0, 0.460]
+
+# Scan enable: data from the tester in shift (0 in func and mbist)
+[[timing.port]]
+name      = ["tst_scan_en"]
+modes     = ["shift"]
+input_ns  = [0.002, 2.0]
 
 # Drivers and loads of every port, the mode pins and the clock too
 [[timing.port]]

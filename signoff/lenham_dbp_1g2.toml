@@ -89,7 +89,9 @@ input_ns  = [0.0, 0.500]
 output_ns = [0.0, 0.500]
 
 # Scan data: the tester's budget in shift, the north edge's in func and mbist, where
-# the SDC takes the scan outputs out of setup as nobody samples them
+# the SDC takes the scan outputs out of setup as nobody samples them, and the
+# scan inputs too, on the proof of the equivalence check with the scan enable
+# at 0 (plan section 20.3)
 [[timing.port]]
 name      = ["tst_scan_in", "tst_scan_out"]
 modes     = ["shift"]
@@ -101,6 +103,13 @@ name      = ["tst_scan_in", "tst_scan_out"]
 modes     = ["func", "mbist"]
 input_ns  = [0.0, 0.500]
 output_ns = [0.0, 0.500]
+
+# Scan enable: data from the tester in shift, timed to every scan flop and
+# clock-gate test enable (0 in func and mbist, where it is held)
+[[timing.port]]
+name      = ["tst_scan_en"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
 
 # Drivers and loads of every port, the mode pins and the clock too
 [[timing.port]]

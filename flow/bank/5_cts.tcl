@@ -229,6 +229,11 @@ foreach iterm $sram_clock_pins {
 # ------------------------------------------------------------------------------
 # Repair: setup at SS, hold at FF
 # ------------------------------------------------------------------------------
+# The grade's buffer at the scan enable pin (flow/common/grade.tcl), ahead of
+# repair, so that the electrical check with the test pins free passes here.
+if {[grade bank_scan_en_port_buffer] ne ""} {
+    buffer_test_port tst_scan_en [grade bank_scan_en_port_buffer]
+}
 repair_design
 detailed_placement
 

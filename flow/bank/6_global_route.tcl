@@ -41,11 +41,6 @@ repair_design
 repair_timing -setup -setup_margin $plan(setup_margin_ps)
 repair_timing -hold  -hold_margin  $plan(hold_margin_ps)
 
-# The grade's buffer at the scan enable pin (flow/common/grade.tcl), last,
-# so as to leave the rest of the repair as it was.
-if {[grade bank_scan_en_port_buffer] ne ""} {
-    buffer_test_port tst_scan_en [grade bank_scan_en_port_buffer]
-}
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/6_global_route_congestion_after_repair.rpt
 check_placement -verbose

@@ -28,6 +28,7 @@ if {$view eq "lef"} {
 read_timing_views $view
 
 set ::env(SDC_WITHOUT_DRIVERS) 1
+set ::env(SDC_VIEW) 1               ;# at the grade the view carries the scan enable's checks
 set ::clock_tree_built 1
 read_constraints {func}
 set_propagated_clock [all_clocks]

@@ -3,7 +3,7 @@
 # ==============================================================================
 #
 # DBP_GRADE names the grade: 1g1 (1.1 GHz, release 1.2, the default) or 1g2
-# (1.2 GHz, release 1.3). The stages read each setting by [grade NAME]; the
+# (1.2 GHz, releases 1.3 and 1.4). The stages read each setting by [grade NAME]; the
 # 1g1 column is what release 1.2 was built with, so that it rebuilds as it
 # was. Plan section 19.4 gives the reasons at length.
 
@@ -18,7 +18,7 @@ if {$::grade_name ni {1g1 1g2}} {
 # Each row: setting, value at 1g1, value at 1g2, reason.
 set ::grade_rows {
     bank_scan_en_port_buffer  {}  BUFx12f_ASAP7_75t_R
-        "bank, 6_global_route: at 1g2 the scan enable's port net, with its 18 loads left after the enable tree, reads 326 to 373 ps against the 320 ps slew limit on global-route wires; a strong buffer at the pin, after repair, as at the top"
+        "bank, 5_cts: at 1g2 the scan enable's port net, with its 18 loads left after the enable tree, read 326 to 373 ps against the 320 ps slew limit on global-route wires (release 1.3, where the buffer went in at 6_global_route after repair), and 330 to 386 ps on placement estimates at 5_cts in release 1.4's first run; a strong buffer at the pin ahead of the tree stage's repair, as at the top"
     top_area_per_period  {}  20
         "top, every repair stage: the spine rows have room (2,614 um2 free, 168 % of the top's cells) and at 1g2 setup repair stopped on its area price (RSZ-9933) with ends at 0 to 7 ps; 20 % of area for 1 % of period, the tool's figure for a core with room"
     top_wide_late_nets  {}  2
