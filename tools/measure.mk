@@ -296,7 +296,9 @@ measure-selftest:
 # Self-test of the flat timing verdict, on a folder of make eco-flat (grade
 # 1g1) or grade-flat (DBP_GRADE=1g2): the folder itself passes at its grade,
 # and fails at the other grade, with one hold figure below 0, without one
-# session's line, and with a line cut short.
+# session's line, with a line cut short, without one session's clock line,
+# with one register clock pin fewer rising than counted, and with the scan
+# enable constant in one session.
 # ------------------------------------------------------------------------------
 MEASURE_FLAT     ?= build/eco/flat
 MEASURE_FLAT_BAD := $(MEASURE_OUT)/flat_selftest
@@ -306,7 +308,7 @@ MEASURE_FLAT_BAD := $(MEASURE_OUT)/flat_selftest
 measure-flat-selftest:
 	@test -f $(MEASURE_FLAT)/flat_func_SS.txt || { echo "measure-flat-selftest: no flat timing in $(MEASURE_FLAT)"; exit 1; }
 	@rm -rf $(MEASURE_FLAT_BAD)
-	@for copy in negative_hold no_session short_line; do \
+	@for copy in negative_hold no_session short_line no_clock_line clock_missing scan_en_constant; do \
 	    mkdir -p $(MEASURE_FLAT_BAD)/$$copy; cp $(MEASURE_FLAT)/flat_*_*.txt $(MEASURE_FLAT)/setup_*_SS.txt $(MEASURE_FLAT_BAD)/$$copy/; \
 	done
 	@sed -E -i 's/hold all +-?[0-9.]+/hold all    -0.1/' $(MEASURE_FLAT_BAD)/negative_hold/flat_func_FF.txt
@@ -314,6 +316,14 @@ measure-flat-selftest:
 	    { echo "measure-flat-selftest: the negative hold edit did not apply"; exit 1; }
 	@rm $(MEASURE_FLAT_BAD)/no_session/flat_mbist_FF.txt
 	@$(call measure_half,$(MEASURE_FLAT)/flat_func_SS.txt,$(MEASURE_FLAT_BAD)/short_line/flat_func_SS.txt)
+	@sed -i '/ clock pins /d' $(MEASURE_FLAT_BAD)/no_clock_line/flat_shift_FF.txt
+	@pins=$$(sed -nE 's/.* clock pins ([0-9]+) rising .*/\1/p' $(MEASURE_FLAT)/flat_shift_FF.txt); \
+	    sed -E -i "s/ rising [0-9]+,/ rising $$(( pins - 1 )),/" $(MEASURE_FLAT_BAD)/clock_missing/flat_shift_FF.txt; \
+	    grep -q " rising $$(( pins - 1 ))," $(MEASURE_FLAT_BAD)/clock_missing/flat_shift_FF.txt || \
+	    { echo "measure-flat-selftest: the clock count edit did not apply"; exit 1; }
+	@sed -i 's/scan enable data in shift/scan enable constant in shift/' $(MEASURE_FLAT_BAD)/scan_en_constant/flat_shift_SS.txt
+	@grep -q "scan enable constant" $(MEASURE_FLAT_BAD)/scan_en_constant/flat_shift_SS.txt || \
+	    { echo "measure-flat-selftest: the scan enable edit did not apply"; exit 1; }
 	@failed=""; \
 	judge() { \
 	    name=$$1; want=$$2; grade=$$3; folder=$$4; \
@@ -328,8 +338,11 @@ measure-flat-selftest:
 	judge negative_hold FAIL $(or $(DBP_GRADE),1g1) $(MEASURE_FLAT_BAD)/negative_hold; \
 	judge no_session    FAIL $(or $(DBP_GRADE),1g1) $(MEASURE_FLAT_BAD)/no_session; \
 	judge short_line    FAIL $(or $(DBP_GRADE),1g1) $(MEASURE_FLAT_BAD)/short_line; \
+	judge no_clock_line FAIL $(or $(DBP_GRADE),1g1) $(MEASURE_FLAT_BAD)/no_clock_line; \
+	judge clock_missing FAIL $(or $(DBP_GRADE),1g1) $(MEASURE_FLAT_BAD)/clock_missing; \
+	judge scan_en_constant FAIL $(or $(DBP_GRADE),1g1) $(MEASURE_FLAT_BAD)/scan_en_constant; \
 	if [ -n "$$failed" ]; then echo "measure-flat-selftest: FAIL:$$failed"; exit 1; fi; \
-	echo "measure-flat-selftest: PASS (the folder passed at its grade, 4 bad inputs refused)"
+	echo "measure-flat-selftest: PASS (the folder passed at its grade, 7 bad inputs refused)"
 
 # ------------------------------------------------------------------------------
 # Run record: its figures tables from the summary

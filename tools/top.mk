@@ -7,6 +7,9 @@
 #   make top-gds        GDS and the routed picture
 #   make top-signoff    whole sign-off run
 #   make top-flat       flat timing of both levels
+#   make flat-clock-selftest  the flat clock check on two bad inputs
+#   make scan-hold      hold at the banks' scan pins: bank alone, top view, flat
+#   make scan-hold-selftest   its readings and table on three bad inputs
 #
 # Included after flow.mk, whose top synthesis and content stamps it uses:
 # each stage runs again only when the content of its inputs changes.
@@ -346,3 +349,111 @@ $(TOP_FLAT_LAYOUT)/flat_summary.txt: $(foreach run,$(TOP_FLAT_RUNS),$(TOP_FLAT_L
 
 top-flat-layout: $(TOP_FLAT_LAYOUT)/flat_summary.txt
 	@cat $<
+
+# ------------------------------------------------------------------------------
+# Self-test of the flat clock check
+# ------------------------------------------------------------------------------
+# One shift session at FF on top-flat's inputs for each bad input below; each
+# must stop on register clock pins without a rising clock arrival, naming
+# them, and leave no line:
+#   scan_en_constant  the scan enable held at 1 (FLAT_SCAN_EN=constant), timed
+#                     by OpenSTA, which then passes no rising edge through a
+#                     clock gate; laypnr passes it with that input
+#   root_gate_shut    laypnr, with a copy of the top's constraints that also
+#                     holds u_bank1's root clock gate shut (both enables at 0)
+TOP_FLAT_SELFTEST := $(TOP_FLAT)/clock_selftest
+STA               ?= sta
+
+.PHONY: flat-clock-selftest
+
+flat-clock-selftest:
+	@rm -rf $(TOP_FLAT_SELFTEST)
+	@for case in scan_en_constant root_gate_shut; do mkdir -p $(TOP_FLAT_SELFTEST)/$$case; done
+	@cp $(TOP_SDC) $(TOP_FLAT_SELFTEST)/root_gate_shut.sdc
+	@printf '%s\n' '' '# Self-test of the flat clock check: u_bank1 clocked by no edge' \
+	    'set_case_analysis 0 [get_pins {u_bank1/u_root_gate.u_icg/ENA u_bank1/u_root_gate.u_icg/SE}]' \
+	    >> $(TOP_FLAT_SELFTEST)/root_gate_shut.sdc
+	@failed=""; \
+	session() { \
+	    name=$$1; shift; \
+	    echo "top: flat clock self-test $$name"; \
+	    status=0; env $(TOP_ENV) MACRO_LIBS="$(MACRO_LIBS)" FLAT_MODE=shift FLAT_CORNER=FF \
+	        FLAT_OUT=$(TOP_FLAT_SELFTEST)/$$name $(call flat_run_files,FF) "$$@" \
+	        > $(TOP_FLAT_SELFTEST)/$$name.log 2>&1 || status=$$?; \
+	    message=$$(grep -o "[0-9]* of [0-9]* register clock pins have no rising clock arrival.*" \
+	                   $(TOP_FLAT_SELFTEST)/$$name.log | head -n 1 | cut -c1-240); \
+	    if [ -n "$$message" ] && [ ! -e $(TOP_FLAT_SELFTEST)/$$name/flat_shift_FF.txt ]; then got=FAIL; else got=PASS; fi; \
+	    echo "SELFTEST flat clock $$name: $$got (exit $$status), FAIL wanted ($${message:-no clock message})"; \
+	    [ "$$got" = FAIL ] || failed="$$failed $$name"; \
+	}; \
+	session scan_en_constant FLAT_SCAN_EN=constant \
+	    $(STA) -no_init -exit -threads 1 flow/top/flat_timing.tcl; \
+	session root_gate_shut TOP_SDC=$(TOP_FLAT_SELFTEST)/root_gate_shut.sdc \
+	    $(LAYPNR) -threads 1 -no_splash -exit flow/top/flat_timing.tcl; \
+	if [ -n "$$failed" ]; then echo "flat-clock-selftest: FAIL:$$failed"; exit 1; fi; \
+	echo "flat-clock-selftest: PASS (2 bad inputs refused)"
+
+# ------------------------------------------------------------------------------
+# Hold at the banks' scan pins, three readings
+# ------------------------------------------------------------------------------
+# scripts/scan_pin_hold.tcl at FF, in shift and func: the bank alone, the top
+# with the bank's FF view (TOP_BANK_LIB_FF) and flat, on the two whole
+# sign-off runs that top-flat reads; scripts/scan_pin_hold.py sets them side
+# by side in table.txt and fails on any missing figure.
+TOP_SCAN_HOLD      := $(TOP_BUILD)/scan_hold
+TOP_SCAN_HOLD_RUNS := $(foreach view,bank top flat,$(foreach mode,shift func,$(view)_$(mode)))
+TOP_SCAN_HOLD_IN    = scripts/scan_pin_hold.tcl $(TOP_SDC) $(TOP_BANK_SDC) $(MACRO_LIBS) $(TOP_BANK_LIB_FF) \
+                      $(foreach run,$(TOP_SIGNOFF_OUT) $(BANK_SIGNOFF_RUN),$(run)/layout/final.v $(run)/parasitics/FF.spef)
+TOP_SCAN_HOLD_ENV   = HOLD_CORNER=FF HOLD_LIBS="$(strip $(call top_libs,FF) $(MACRO_LIBS))" \
+                      HOLD_BANK_NETLIST=$(BANK_SIGNOFF_RUN)/layout/final.v \
+                      HOLD_BANK_SPEF=$(BANK_SIGNOFF_RUN)/parasitics/FF.spef \
+                      HOLD_TOP_NETLIST=$(TOP_SIGNOFF_OUT)/layout/final.v \
+                      HOLD_TOP_SPEF=$(TOP_SIGNOFF_OUT)/parasitics/FF.spef \
+                      HOLD_BANK_VIEW=$(TOP_BANK_LIB_FF) HOLD_BANK_SDC=$(TOP_BANK_SDC) HOLD_TOP_SDC=$(TOP_SDC)
+
+.PHONY: scan-hold scan-hold-selftest
+
+$(TOP_SCAN_HOLD)/scan_hold.sum: FORCE
+	$(call stamp_recipe,$(TOP_SCAN_HOLD_IN))
+
+$(TOP_SCAN_HOLD)/%.txt: $(TOP_SCAN_HOLD)/scan_hold.sum
+	@echo "top: scan pin hold $*"
+	@$(TOP_SCAN_HOLD_ENV) HOLD_VIEW=$(word 1,$(subst _, ,$*)) HOLD_MODE=$(word 2,$(subst _, ,$*)) HOLD_OUT=$@ \
+	    $(LAYPNR) -threads 1 -no_splash -exit scripts/scan_pin_hold.tcl > $(TOP_SCAN_HOLD)/$*.log 2>&1 \
+	    || { tail -20 $(TOP_SCAN_HOLD)/$*.log; exit 1; }
+
+scan-hold: $(foreach run,$(TOP_SCAN_HOLD_RUNS),$(TOP_SCAN_HOLD)/$(run).txt)
+	python3 scripts/scan_pin_hold.py $(TOP_SCAN_HOLD) | tee $(TOP_SCAN_HOLD)/table.txt
+
+# Self-test on the readings of scan-hold: the bank's session with its
+# parasitics missing must stop and write no file; the table must fail on a
+# copy without one flat line and on one with a line cut short, naming each.
+TOP_SCAN_HOLD_BAD := $(TOP_SCAN_HOLD)/selftest
+
+scan-hold-selftest:
+	@for run in $(TOP_SCAN_HOLD_RUNS); do test -f $(TOP_SCAN_HOLD)/$$run.txt || \
+	    { echo "scan-hold-selftest: no reading $(TOP_SCAN_HOLD)/$$run.txt"; exit 1; }; done
+	@rm -rf $(TOP_SCAN_HOLD_BAD)
+	@for copy in no_line short_line; do mkdir -p $(TOP_SCAN_HOLD_BAD)/$$copy; \
+	    cp $(foreach run,$(TOP_SCAN_HOLD_RUNS),$(TOP_SCAN_HOLD)/$(run).txt) $(TOP_SCAN_HOLD_BAD)/$$copy/; done
+	@sed -i '/^hold flat shift u_bank3 tst_scan_in\[1\] /d' $(TOP_SCAN_HOLD_BAD)/no_line/flat_shift.txt
+	@sed -i -E 's/^(hold top func u_bank2 tst_scan_in\[0\]) .*/\1/' $(TOP_SCAN_HOLD_BAD)/short_line/top_func.txt
+	@failed=""; \
+	judge() { \
+	    name=$$1; wanted=$$2; shift 2; \
+	    if "$$@" > $(TOP_SCAN_HOLD_BAD)/$$name.log 2>&1; then got=PASS; else got=FAIL; fi; \
+	    if [ "$$got" = FAIL ] && grep -qF -- "$$wanted" $(TOP_SCAN_HOLD_BAD)/$$name.log; then seen=yes; else seen=no; fi; \
+	    echo "SELFTEST scan hold $$name: $$got, FAIL wanted, '$$wanted' $$([ $$seen = yes ] && echo seen || echo not seen)"; \
+	    [ $$seen = yes ] || failed="$$failed $$name"; \
+	}; \
+	judge no_spef "no file $(TOP_SCAN_HOLD_BAD)/missing.spef" env $(TOP_SCAN_HOLD_ENV) \
+	    HOLD_BANK_SPEF=$(TOP_SCAN_HOLD_BAD)/missing.spef HOLD_VIEW=bank HOLD_MODE=shift \
+	    HOLD_OUT=$(TOP_SCAN_HOLD_BAD)/bank_shift.txt \
+	    $(LAYPNR) -threads 1 -no_splash -exit scripts/scan_pin_hold.tcl; \
+	if [ -e $(TOP_SCAN_HOLD_BAD)/bank_shift.txt ]; then echo "SELFTEST scan hold no_spef: a file was written"; failed="$$failed no_spef"; fi; \
+	judge no_line "missing flat shift u_bank3 tst_scan_in[1]: no line" \
+	    python3 scripts/scan_pin_hold.py $(TOP_SCAN_HOLD_BAD)/no_line; \
+	judge short_line "line not read: 'hold top func u_bank2 tst_scan_in[0]'" \
+	    python3 scripts/scan_pin_hold.py $(TOP_SCAN_HOLD_BAD)/short_line; \
+	if [ -n "$$failed" ]; then echo "scan-hold-selftest: FAIL:$$failed"; exit 1; fi; \
+	echo "scan-hold-selftest: PASS (3 bad inputs refused)"
