@@ -1,26 +1,26 @@
 {
   "top": "lenham_dbp",
   "files": [
-    "build/eco/tree/rtl/common/dbp_clock_gate.sv",
-    "build/eco/tree/rtl/common/dbp_sync.sv",
-    "build/eco/tree/rtl/bank/dbp_single_port_ram.sv",
-    "build/eco/tree/rtl/bank/dbp_two_port_ram.sv",
-    "build/eco/tree/rtl/bank/dbp_notice_queue.sv",
-    "build/eco/tree/rtl/bank/dbp_event_counters.sv",
-    "build/eco/tree/rtl/bank/dbp_counter_engine.sv",
-    "build/eco/tree/rtl/bank/dbp_signature_engine.sv",
-    "build/eco/tree/rtl/bank/dbp_sampler.sv",
-    "build/eco/tree/rtl/bank/dbp_mbist.sv",
-    "build/eco/tree/rtl/bank/dbp_bank.sv",
-    "build/eco/tree/rtl/top/lenham_hash.sv",
-    "build/eco/tree/rtl/top/lenham_event_counter.sv",
-    "build/eco/tree/rtl/top/lenham_ntc_queue.sv",
-    "build/eco/tree/rtl/top/lenham_req_path.sv",
-    "build/eco/tree/rtl/top/lenham_ntc_path.sv",
-    "build/eco/tree/rtl/top/lenham_pred_merge.sv",
-    "build/eco/tree/rtl/top/lenham_regs.sv",
-    "build/eco/tree/rtl/top/lenham_mbist_ctrl.sv",
-    "build/eco/tree/rtl/top/lenham_dbp.sv"
+    "build/grade/tree/rtl/common/dbp_clock_gate.sv",
+    "build/grade/tree/rtl/common/dbp_sync.sv",
+    "build/grade/tree/rtl/bank/dbp_single_port_ram.sv",
+    "build/grade/tree/rtl/bank/dbp_two_port_ram.sv",
+    "build/grade/tree/rtl/bank/dbp_notice_queue.sv",
+    "build/grade/tree/rtl/bank/dbp_event_counters.sv",
+    "build/grade/tree/rtl/bank/dbp_counter_engine.sv",
+    "build/grade/tree/rtl/bank/dbp_signature_engine.sv",
+    "build/grade/tree/rtl/bank/dbp_sampler.sv",
+    "build/grade/tree/rtl/bank/dbp_mbist.sv",
+    "build/grade/tree/rtl/bank/dbp_bank.sv",
+    "build/grade/tree/rtl/top/lenham_hash.sv",
+    "build/grade/tree/rtl/top/lenham_event_counter.sv",
+    "build/grade/tree/rtl/top/lenham_ntc_queue.sv",
+    "build/grade/tree/rtl/top/lenham_req_path.sv",
+    "build/grade/tree/rtl/top/lenham_ntc_path.sv",
+    "build/grade/tree/rtl/top/lenham_pred_merge.sv",
+    "build/grade/tree/rtl/top/lenham_regs.sv",
+    "build/grade/tree/rtl/top/lenham_mbist_ctrl.sv",
+    "build/grade/tree/rtl/top/lenham_dbp.sv"
   ],
   "inc": [],
   "clocks": [
@@ -38,10 +38,10 @@
   "bench": {
     "top": "lenham_dbp_tb",
     "files": [
-      "build/eco/tree/tb/macros/fakeram_256x64.sv",
-      "build/eco/tree/tb/macros/fakeregfile_128x64.sv",
-      "build/eco/tree/tb/dbp_model_pkg.sv",
-      "build/eco/tree/tb/lenham_dbp_tb.sv"
+      "build/grade/tree/tb/macros/fakeram_256x64.sv",
+      "build/grade/tree/tb/macros/fakeregfile_128x64.sv",
+      "build/grade/tree/tb/dbp_model_pkg.sv",
+      "build/grade/tree/tb/lenham_dbp_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -62,7 +62,7 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "build/eco/tree/tb/dbp_model_pkg.sv",
+  "model": "build/grade/tree/tb/dbp_model_pkg.sv",
   "macros": [
     "dbp_bank",
     "fakeram_256x64",

@@ -752,25 +752,55 @@ before the mask, and not the code at the port. When the bit is cleared, the
 bank predicts from the counters that it kept training.
 
 A new value applies to every request accepted 8 or more cycles after the
-end of the write's data phase. A request in flight at that edge, or accepted
-fewer than 8 cycles after it, may see the old or the new value. A request
-whose prediction has left by that edge sees the old value. The field is
-applied at the spine's prediction register of each bank, so in the RTL of
-release 1.2 the new value reaches every request accepted from 5 cycles before
-that edge on; ``ENABLE`` and the thresholds reach the banks later and apply
-from 2 cycles before that edge on. The bench run ``bank_off_window`` prints
-this boundary for every bank and both directions but checks only the rule
-above.
+end of the write's data phase, in every release. A request in flight at that
+edge, or accepted fewer than 8 cycles after it, may see the old or the new
+value. A request whose prediction has left by that edge sees the old value.
+Within that window the releases differ in how the fields of one ``CTRL``
+write take effect. Release 1.3, the first 1.2 GHz grade, carries release
+1.2's RTL and rule; release 1.4 is the 1.2 GHz grade's revision. The window
+of each release is given in the following table.
 
-The fields of one ``CTRL`` write therefore take effect one field at a time
-inside the window: a request accepted 5 to 3 cycles before the end of the
-write's data phase sees the new ``BANK_OFF`` with the old ``ENABLE`` and
-thresholds. A write that clears a ``BANK_OFF`` bit and in the same word
-clears ``ENABLE`` or changes a threshold can so give such a request the
-bank's own code, which neither the old nor the new word gives. Firmware
-must not combine a write that clears a ``BANK_OFF`` bit with a change of
-``ENABLE`` or of a threshold: it writes the two changes as two ``CTRL``
-writes, the second 8 or more cycles after the first.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Release
+     - Window
+     - A request accepted within it
+   * - 1.2, 1.3
+     - Field by field
+     - Sees each field old or new on its own. ``BANK_OFF`` reaches it from
+       5 cycles before the end of the data phase, ``ENABLE`` and the
+       thresholds from 2 cycles before, so a request accepted 5 to 3
+       cycles before sees the new ``BANK_OFF`` with the old ``ENABLE`` and
+       thresholds. Firmware keeps the rule below.
+   * - 1.4
+     - Whole word
+     - Sees the old word or the new word as a whole: ``BANK_OFF``,
+       ``ENABLE``, ``DEAD_THR`` and ``LIVE_THR`` together. Its code is one
+       that the old word gives or one that the new word gives, never one
+       that only a mix of their fields gives. All four fields reach it from
+       2 cycles before the end of the data phase.
+
+Release 1.2 applies the field at the spine's prediction register of each
+bank, while ``ENABLE`` and the thresholds reach the banks through the top's
+and the bank's configuration registers. A write that clears a ``BANK_OFF``
+bit and in the same word clears ``ENABLE`` or changes a threshold can so give
+a request the bank's own code, which neither the old nor the new word gives.
+In releases 1.2 and 1.3, firmware must not combine a write that clears a
+``BANK_OFF`` bit with a change of ``ENABLE`` or of a threshold: it writes the
+two changes as two ``CTRL`` writes, the second 8 or more cycles after the
+first.
+
+Release 1.4 takes the field through three more spine registers per bank bit
+before the prediction register, so that it meets a request in the cycle in
+which ``ENABLE`` and the thresholds meet it in the bank. The latency of 7
+cycles and ``req_ready`` are unchanged, and so is the rule for requests
+accepted 8 or more cycles after the write. Any ``CTRL`` write may change any
+fields together; firmware written for release 1.2's rule works unchanged.
+The bench run ``bank_off_window`` prints the boundary for every bank and both
+directions; in release 1.4 it also checks every request of its mixed writes
+against the two whole words (Lenham-DBP test note, section 7.8).
 
 Firmware takes a bank whose macros failed the memory test out of prediction
 as follows:
@@ -781,8 +811,9 @@ as follows:
    5*b to 5*b + 4 is 1.
 3. Write ``CTRL`` with ``ENABLE``, the thresholds and ``BANK_OFF`` in one
    word. This first write sets bits only, which the field-by-field window
-   allows. A later change of the field is a read, modify and write of
-   ``CTRL`` that changes no other field when it clears a bit.
+   allows. In releases 1.2 and 1.3 a later change of the field is a read,
+   modify and write of ``CTRL`` that changes no other field when it clears a
+   bit; in release 1.4 a later write may change any fields together.
 
 The ``MBIST_FAIL`` bits of each bank are listed in the following table. Bit
 5*b + m is macro m of bank b, in the macro order of section 6.2.
