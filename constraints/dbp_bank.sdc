@@ -36,19 +36,22 @@ set fast_period_ps [dict get {1g1 909 1g2 833} $grade]
 set spine_ps       [dict get {1g1 500 1g2 460} $grade]
 
 # Least delays at the bank's scan pins, derived (plan section 20.3): the
-# top's shortest run from its port to a copy's pin, less the bank's own
-# driving cell and wire to the same load, less the largest lag of a copy's
-# mean register clock behind the top's, so that the bank's hold check is
-# never kinder than the top's run. The lag is bounded by the skew across the
-# levels, which the own skew measurement holds to 41 ps. On release 1.4's
-# first layouts (scripts/scan_least_delay.tcl, FF) the runs less driver and
-# wire were 10.9 ps on tst_scan_in and 43.8 ps on tst_scan_en, and the lags
-# -2.8 to +11.4 ps; less 41 ps, and rounded down, -31 ps and 2 ps. Every
-# release run checks them against that layout's own runs and lags (make
-# grade-least). Release 1.2 keeps 0 ps on the scan inputs and its constant
-# scan enable.
-set scan_in_min_ps [dict get {1g1 0 1g2 -31} $grade]
-set scan_en_min_ps 2
+# top's shortest run from its port to a load behind a copy's pin, less the
+# bank's own driving cell and wire to the same load, less the copy's lag in a
+# hold check's frame (the top's clock to the copy's pin and the bank's
+# reference, early, against the top's reference, early), so that the bank's
+# hold check is never kinder than the top's run. The lag is bounded by the
+# skew across the levels, which the own skew measurement holds to 41 ps,
+# plus the derates' share of the frame, 8.8 ps at FF on release 1.4's third
+# layouts (scripts/scan_least_delay.tcl and .py). The runs less driver and
+# wire were 10.9 and 16.0 ps on tst_scan_in and 43.8 and 40.8 ps on
+# tst_scan_en on the first and third layouts; the lower of each less
+# 49.8 ps, rounded down, gives -39 ps and -9 ps (SS allows more). Every
+# release run checks them at FF and SS against that layout's own runs and
+# lags (make grade-least). Release 1.2 keeps 0 ps on the scan inputs and its
+# constant scan enable.
+set scan_in_min_ps [dict get {1g1 0 1g2 -39} $grade]
+set scan_en_min_ps -9
 
 # The reset has no spine register: it runs from the top's port, 410 ps after
 # the top's clock, over the spine to each bank (plan section 19.3). At 1g2
@@ -159,7 +162,9 @@ set_output_delay {*}$outside -min 0               [get_ports {tst_scan_out[*]}]
 # mbist: the scan enable is 0 there, and the sign-off equivalence check,
 # which holds tst_scan_en and tst_scan_mode at 0, proves the netlist equal to
 # RTL that reads no scan input (plan section 20.3). Hold stays timed.
-if {$grade eq "1g2" && $mode ne "shift"} {
+# The grade's timing views keep the setup checks at the scan pins, which the
+# top times in shift; the top's own exception covers func and mbist.
+if {$grade eq "1g2" && $mode ne "shift" && !$scan_en_free} {
     set_false_path -setup -from [get_ports {tst_scan_in[*]}]
 }
 

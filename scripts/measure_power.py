@@ -34,8 +34,10 @@ beside it. A level under 95% of pins annotated, an empty window or a line
 that is not read fails."""
 
 import concurrent.futures
+import hashlib
 import os
 import re
+import shutil
 import subprocess
 import sys
 
@@ -267,14 +269,23 @@ def config(models):
     return "\n".join(lines) + "\n"
 
 
+# A build is redone when a source's content changes, and from an empty
+# folder: the compiler's own make judges by dates and kept a stale archive of
+# an earlier netlist (release 1.4's third run simulated release 1.3's top).
+def content_sum(path):
+    with open(path, "rb") as handle:
+        return hashlib.sha256(handle.read()).hexdigest()
+
+
 def build(out, name, top, sources, jobs):
     binary = os.path.join(out, name, name)
     stamp  = os.path.join(out, f"{name}_sources.txt")
-    listed = "\n".join(f"{os.path.abspath(source)} {os.path.getmtime(source)}" for source in sources)
+    listed = "\n".join(f"{os.path.abspath(source)} {content_sum(source)}" for source in sources)
     if os.path.exists(binary) and os.path.exists(stamp) and open(stamp).read() == listed:
         return binary
     if os.path.exists(stamp):
         os.remove(stamp)
+    shutil.rmtree(os.path.join(out, name), ignore_errors=True)
     run(["verilator", "--binary", "--timing", "--trace-saif", "--trace-underscore", "--timescale", "1ns/1ps",
          "-j", str(jobs), "--build-jobs", str(jobs), "-Wno-fatal", "-Wno-lint", "-Wno-style",
          "-Wno-MULTITOP", "-Wno-TIMESCALEMOD", "--x-assign", "unique", "--x-initial", "unique",

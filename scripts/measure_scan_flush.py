@@ -15,6 +15,7 @@ The harness, the cell models and the build stay in OUT_DIR."""
 import json
 import os
 import re
+import shutil
 import subprocess
 import sys
 
@@ -158,7 +159,10 @@ def flush(level, chains_path, out, netlists):
     models = measure_cells.write(os.path.join(out, "cells.v"))
     harness(bench, level, modules[level], chains)
 
+    # From an empty folder: the compiler's own make judges by dates and can
+    # keep an archive of an earlier netlist.
     sources = models + MACRO_MODELS + netlists + [bench]
+    shutil.rmtree(os.path.join(out, "obj"), ignore_errors=True)
     run(["verilator", "--binary", "--timing", "-j", str(THREADS), "--build-jobs", str(THREADS),
          "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTITOP", "--x-assign", "unique", "--x-initial", "unique",
          "--top-module", "flush_tb", "--Mdir", os.path.join(out, "obj"), "-o", "flush"] + sources,

@@ -1,31 +1,41 @@
 """Least delay of the bank's scan inputs, from the two sessions of
-scripts/scan_least_delay.tcl (plan section 20.3).
+scripts/scan_least_delay.tcl at one corner (plan section 20.3).
 
     python3 scripts/scan_least_delay.py TOP_LOG BANK_LOG [SCAN_IN_PS SCAN_EN_PS]
 
-For every copy b and every leaf load L behind a scan port p of the bank:
+A hold check counts a port from the early clock arrival of its reference
+register and captures with the late clock. The copy's lag in that frame is
 
-    margin(b, L) = run(b, L) - lag(b) - drv(L)
+    lag(b) = late(b) - late(bank) + early(bank) - early(top)
 
-run is the load's earliest arrival in the top (from the port at 0 ps), lag the
-copy's mean register clock less the top's, drv the load's earliest arrival in
-the bank alone (from its port at 0 ps, through the driving cell). The bank's
-SDC may set -min on a port class up to the least margin over that class.
-The bank's log gives the -min values that the bank's SDC sets (SCAN_IN_PS
-and SCAN_EN_PS on the command line replace them, for the self-test); a
-class whose least margin lies below its value fails, since the bank's own
-hold check would then be kinder than the top's run. Prints one line a class
-and exits 1 on a failed class or a missing or unparsed line.
+late(b) the copy's late register clock mean in the top, late(bank) and
+early(bank) the bank alone's, early(top) the top's own registers' early
+mean: the top's clock to the copy's pin, plus the bank's reference, less the
+top's reference. For every copy b and every leaf load L behind a scan port:
+
+    margin(b, L) = run(b, L) - drv(L) - lag(b)
+
+run is the load's earliest arrival in the top (from the port at 0 ps), drv
+its earliest arrival in the bank alone (from its port at 0 ps, through the
+driving cell). The bank's SDC may set -min on a port class up to the least
+margin over that class. The bank's log gives the -min values that the
+bank's SDC sets (SCAN_IN_PS and SCAN_EN_PS on the command line replace
+them, for the self-test); a class whose least margin lies below its value
+fails, since the bank's own hold check would then be kinder than the top's
+run. Prints one line a class and exits 1 on a failed class or a missing or
+unparsed line.
 """
 import re
 import sys
 
 CLASSES = ("tst_scan_in", "tst_scan_en")
 
-# A copy's mean register clock can lag the top's by no more than the skew
-# across the levels, which the own skew measurement holds to 41 ps at the
-# grade at SS and FF (plan section 19.3). The bound gives the value that the
-# bank's SDC sets; the measured lags give this layout's check.
+# A copy's late register clock mean can lag the top's by no more than the
+# skew across the levels, which the own skew measurement holds to 41 ps at
+# the grade at SS and FF (plan section 19.3). A hold check's frame adds the
+# spread between early and late clocks of the top's reference less the
+# bank's (the derates' share). The bound line gives the least delay that
+# this bound allows on this layout's runs; the measured lags give its check.
 LAG_BOUND_PS = 41.0
 
 
@@ -56,14 +66,22 @@ def main(top_log, bank_log, given):
         if not match:
             fail(f"unparsed line in {bank_log}: {line}")
         drv[(match[1], match[2])] = float(match[3])
+    means = {}
+    for log in (top_log, bank_log):
+        for line in lines(log, "least: clock "):
+            match = re.fullmatch(r"least: clock (top|bank|u_bank[0-3]) early (-?[0-9.]+) late (-?[0-9.]+) ps \([0-9]+ registers\)", line)
+            if not match:
+                fail(f"unparsed line in {log}: {line}")
+            means[match[1]] = (float(match[2]), float(match[3]))
+    for group in ("top", "bank", "u_bank0", "u_bank1", "u_bank2", "u_bank3"):
+        if group not in means:
+            fail(f"no clock means of {group}")
+    share = (means["top"][1] - means["top"][0]) - (means["bank"][1] - means["bank"][0])
     lag = {}
-    for line in lines(top_log, "least: u_bank"):
-        match = re.fullmatch(r"least: (u_bank[0-3]) mean register clock (-?[0-9.]+) ps, lag ([-+][0-9.]+) ps", line)
-        if not match:
-            fail(f"unparsed line in {top_log}: {line}")
-        lag[match[1]] = float(match[3])
-    if len(lag) != 4:
-        fail(f"{top_log} gives the lag of {len(lag)} copies, not 4")
+    for bank in ("u_bank0", "u_bank1", "u_bank2", "u_bank3"):
+        lag[bank] = means[bank][1] - means["bank"][1] + means["bank"][0] - means["top"][0]
+        print(f"least: {bank} lag {lag[bank]:+.1f} ps (its late mean {means[bank][1]:.1f}, the bank's "
+              f"{means['bank'][1]:.1f} late and {means['bank'][0]:.1f} early, the top's early {means['top'][0]:.1f} ps)")
     least = {}
     shortest = {}
     for line in lines(top_log, "least: run "):
@@ -91,8 +109,10 @@ def main(top_log, bank_log, given):
               f"(run {run:.1f} ps, lag {copy_lag:+.1f} ps, bank driver and wire {own:.1f} ps), "
               f"SDC {sdc_ps[klass]:g} ps {verdict}")
         reach, bank, port, leaf = shortest[klass]
-        print(f"least: {klass} bound {reach - LAG_BOUND_PS:.1f} ps: shortest run less the bank's driver and wire "
-              f"{reach:.1f} ps at {bank}/{port} -> {leaf}, less the {LAG_BOUND_PS:g} ps skew bound")
+        bound = LAG_BOUND_PS + share
+        print(f"least: {klass} bound {reach - bound:.1f} ps: shortest run less the bank's driver and wire "
+              f"{reach:.1f} ps at {bank}/{port} -> {leaf}, less the {LAG_BOUND_PS:g} ps skew bound and "
+              f"the derates' share {share:.1f} ps")
     sys.exit(1 if failed else 0)
 
 

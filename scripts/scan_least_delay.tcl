@@ -4,18 +4,18 @@
 #
 # The bank's own hold check on tst_scan_in and tst_scan_en must never be
 # kinder than what the top delivers (plan section 20.3). For each copy b and
-# pin p, the top delivers the pin's earliest data at run(b,p) after the top's
-# mean register clock; the copy's mean register clock lags the top's by
-# lag(b); the bank's own session adds its driving cell's delay drv(p) to the
-# SDC's -min. The least delay that the bank's SDC may give a pin class is
+# load L behind a scan pin, the top delivers the earliest data at run(b,L)
+# after its port; the bank's own session adds its driving cell and wire
+# drv(L) to the SDC's -min. Both levels count the port from a register's
+# clock as a hold check does: the early arrival of the reference, against
+# the late clock at the capturing flop. Each session prints the early and
+# late means of its register clocks; scripts/scan_least_delay.py forms the
+# copy's lag in that frame and the margins. Run once a level:
+#   LEAST_LEVEL=top   both netlists and parasitics flat: run(b,L), the top's
+#                     early mean and each copy's late mean
+#   LEAST_LEVEL=bank  the bank alone: drv(L), its early and late means
 #
-#     least = min over b, p of (run(b,p) - drv(p)) - max over b of lag(b)
-#
-# negative if need be. Run once a level:
-#   LEAST_LEVEL=top   both netlists and parasitics flat: run(b,p) and lag(b)
-#   LEAST_LEVEL=bank  the bank alone: drv(p)
-#
-# Environment: LEAST_LEVEL, LEAST_CORNER (FF), LEAST_LIBS (the corner's kit
+# Environment: LEAST_LEVEL, LEAST_CORNER (SS or FF), LEAST_LIBS (the corner's kit
 # views and the SRAM views), LEAST_BANK_NETLIST, LEAST_BANK_SPEF, and at the
 # top LEAST_TOP_NETLIST, LEAST_TOP_SPEF; DBP_GRADE as for the SDCs.
 # Delays are the timer's at the corner with the SDC's derates (early data,
@@ -121,10 +121,39 @@ proc bank_ports {} {
     return $names
 }
 
+# Early and late means of the register clock pins in each group: the top's
+# own registers ("top") and each copy's, or the bank's alone ("bank")
+proc clock_means {} {
+    set sums [dict create]
+    foreach pin [get_pins -quiet [all_registers -edge_triggered -clock_pins]] {
+        set name [get_full_name $pin]
+        if {[string match "ICG*" [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        set group [expr {$::level eq "bank" ? "bank" : "top"}]
+        regexp {^(u_bank[0-3])/} $name -> group
+        foreach side {min max} {
+            set ps [get_property $pin arrival_${side}_rise]
+            if {![string is double -strict $ps] || abs($ps) >= 1e9} {
+                fail "no clock arrival at $name"
+            }
+            set before [expr {[dict exists $sums $group $side] ? [dict get $sums $group $side] : 0.0}]
+            dict set sums $group $side [expr {$before + $ps}]
+        }
+        set before [expr {[dict exists $sums $group count] ? [dict get $sums $group count] : 0}]
+        dict set sums $group count [expr {$before + 1}]
+    }
+    dict for {group entry} $sums {
+        set n [dict get $entry count]
+        puts [format "least: clock %s early %.1f late %.1f ps (%d registers)" $group \
+                  [expr {[dict get $entry min] / $n}] [expr {[dict get $entry max] / $n}] $n]
+    }
+    return [dict keys $sums]
+}
+
 # ------------------------------------------------------------------------------
 # Bank alone: each load's arrival with the port at 0 ps, driving cell and wire
 # ------------------------------------------------------------------------------
 if {$level eq "bank"} {
+    clock_means
     foreach name {scan_in_min_ps scan_en_min_ps} {
         if {![info exists ::$name]} {
             fail "the bank's SDC sets no $name"
@@ -140,36 +169,15 @@ if {$level eq "bank"} {
 }
 
 # ------------------------------------------------------------------------------
-# Top: mean register clock of the top and of each copy, runs to the pins
+# Top: clock means of the top and of each copy, runs to the pins
 # ------------------------------------------------------------------------------
-set sum [dict create]
-set count [dict create]
-foreach pin [get_pins -quiet [all_registers -edge_triggered -clock_pins]] {
-    set name [get_full_name $pin]
-    if {[string match "ICG*" [get_property [get_cells -of_objects $pin] ref_name]]} continue
-    set group top
-    regexp {^(u_bank[0-3])/} $name -> group
-    set ps [get_property $pin arrival_max_rise]
-    if {![string is double -strict $ps] || abs($ps) >= 1e9} {
-        fail "no clock arrival at $name"
-    }
-    dict incr count $group
-    dict set sum $group [expr {[expr {[dict exists $sum $group] ? [dict get $sum $group] : 0.0}] + $ps}]
-}
+set groups [clock_means]
 foreach group [concat top $banks] {
-    if {![dict exists $count $group]} {
+    if {$group ni $groups} {
         fail "no register clock pin in $group"
     }
-    set mean($group) [expr {[dict get $sum $group] / [dict get $count $group]}]
 }
-puts [format "least: top mean register clock %.1f ps (%d registers)" $mean(top) [dict get $count top]]
 
-set max_lag -1e9
-foreach bank $banks {
-    set lag($bank) [expr {$mean($bank) - $mean(top)}]
-    set max_lag [expr {max($max_lag, $lag($bank))}]
-    puts [format "least: %s mean register clock %.1f ps, lag %+.1f ps" $bank $mean($bank) $lag($bank)]
-}
 foreach bank $banks {
     set bank_ports [list]
     foreach class $classes {
@@ -184,5 +192,4 @@ foreach bank $banks {
         }
     }
 }
-puts [format "least: largest lag %+.1f ps" $max_lag]
 exit 0

@@ -68,14 +68,14 @@ output_ns = [0.0, 0.460]
 
 # Scan data: the tester's budget in shift, the spine's in func and mbist.
 # The least delays at the scan pins are derived from the top's runs to each
-# copy's pins (plan section 20.3): the bank's SDC sets -min -31 ps on
-# tst_scan_in and 2 ps on tst_scan_en, and the release run checks both on
+# copy's pins (plan section 20.3): the bank's SDC sets -min -39 ps on
+# tst_scan_in and -9 ps on tst_scan_en, and the release run checks both on
 # the layouts (make grade-least). In func and mbist the SDC takes setup off tst_scan_in, on
 # the proof of the equivalence check with the scan enable at 0.
 [[timing.port]]
 name      = ["tst_scan_in"]
 modes     = ["shift"]
-input_ns  = [-0.031, 2.0]
+input_ns  = [-0.039, 2.0]
 
 [[timing.port]]
 name      = ["tst_scan_out"]
@@ -85,7 +85,7 @@ output_ns = [0.0, 2.0]
 [[timing.port]]
 name      = ["tst_scan_in"]
 modes     = ["func", "mbist"]
-input_ns  = [-0.031, 0.460]
+input_ns  = [-0.039, 0.460]
 
 [[timing.port]]
 name      = ["tst_scan_out"]
@@ -96,7 +96,7 @@ output_ns = [0.0, 0.460]
 [[timing.port]]
 name      = ["tst_scan_en"]
 modes     = ["shift"]
-input_ns  = [0.002, 2.0]
+input_ns  = [-0.009, 2.0]
 
 # Drivers and loads of every port, the mode pins and the clock too
 [[timing.port]]

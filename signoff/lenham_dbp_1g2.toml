@@ -149,6 +149,16 @@ reason = "every writable register field lies in bits 15:0 (CTRL, GEN_SIZE, ERR, 
 # ------------------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------------------
+# In func and mbist the SDC takes setup off tst_scan_in (plan section 20.3),
+# so the search takes the pins as asynchronous inputs and ends at the banks'
+# scan pins, where the banks' views stand for their netlists.
+[[crossing]]
+scheme = "other"
+from   = ["tst_scan_in"]
+to     = ["u_bank*.tst_scan_in"]
+modes  = ["func", "mbist"]
+reason = "the scan enable is 0 in func and mbist, so no scan multiplexer selects a scan input and no register samples it: the bank's own crossing search, with the multiplexers held by case analysis, finds no crossing from tst_scan_in, and each level's equivalence check, which holds tst_scan_en and tst_scan_mode at 0, proves its netlist equal to RTL that reads no scan input"
+
 # The SDC holds the pin by case analysis in every mode (0 in func and shift,
 # 1 in mbist), so the search finds no path from it for a synchroniser entry.
 [[crossing]]
