@@ -9,6 +9,8 @@
 #   make grade-bank-equivalence   grade bank, placement, against its RTL
 #   make top-ci-early             early sign-off of a top with black-box banks
 #   make grade-top-ci-early       the same for the grade, from the patched RTL
+#   make grade-top-rtl-signoff    lock, design, bench and coverage of lenham_dbp_1g2
+#   make grade-top-mutants        mutants of lenham_dbp_1g2
 
 # ------------------------------------------------------------------------------
 # Schedule of make ci
@@ -31,18 +33,19 @@ CI_JOBS       ?= 4
 CI_THREADS    ?= 3
 CI_FLAGS       = --no-print-directory --output-sync=target --keep-going \
                  SIGNOFF_JOBS=$(CI_THREADS) FLOW_THREADS=$(CI_THREADS) EQ_THREADS=$(CI_THREADS) \
-                 GRADE_THREADS=$(CI_THREADS) BENCH_THREADS=1
+                 GRADE_THREADS=$(CI_THREADS) BENCH_THREADS=1 GRADE_FN_JOBS=$(CI_THREADS)
 
-# What several jobs read: the SRAM views, the patched copy, the bench's
+# What several jobs read: the SRAM views, the patched copies, the bench's
 # clock gate model
-CI_SHARED      = macro-libs eco-tree $(CELL_MODELS)
+CI_SHARED      = macro-libs eco-tree grade-tree $(CELL_MODELS)
 
 # The function checks by the sign-off command (Makefile, ci-function)
-CI_SIGNOFF     = mutants rtl-signoff eco-rtl-signoff
+CI_SIGNOFF     = mutants rtl-signoff eco-rtl-signoff grade-top-rtl-signoff
 
 # The bench lane, the three bench builds first
 CI_BENCH       = bench bench-bypass-selftest bench-inop-selftest bench-gate-selftest \
-                 model-test macro-lib-test reset-x reset-x-selftest
+                 model-test macro-lib-test reset-x reset-x-selftest \
+                 grade-bench grade-bench-selftest grade-reset-x
 
 # The checks lane's chains: each bank through placement and the top's
 # synthesis with black-box banks. A make starts the next step of a chain only
@@ -53,8 +56,9 @@ CI_FLOWS       = $(BANK_BUILD)/3_global_place.odb $(BANK_BUILD)/4_place.odb grad
                  $(TOP_CI_BUILD)/synth.v
 
 # Started first in the checks lane, as make takes its goals in order: the
-# longest jobs (the top's mutants, each bank's early run)
-CI_FIRST       = top-mutants bank-early grade-bank-early
+# longest jobs (the tops' mutants, the own mutants of the grade's BANK_OFF
+# delay, each bank's early run)
+CI_FIRST       = top-mutants grade-top-mutants grade-mutants bank-early grade-bank-early
 
 .PHONY: ci-lanes ci-bench-lane ci-checks-lane
 
@@ -173,21 +177,23 @@ eco-rtl-signoff: eco-tree
 # early run; the design check of both grade levels. An early run reads no
 # [frozen] start (release 1.2's final DEFs), so CI builds no release layout.
 #
+# The grade top's RTL, bench and model are release 1.4's patched copy
+# (build/grade/tree, tools/grade_fn.mk), so its lock, design, bench and
+# coverage (grade-top-rtl-signoff) and its mutants (grade-top-mutants) run
+# here with the own mutants of the BANK_OFF delay (grade-mutants); its own
+# bench, the bench cases on release 1.2's top and its reset check run in the
+# bench lane.
 # Not run again for the grade, as their inputs are those of runs above:
 #   dbp_bank_1g2 bench, coverage and mutants: the release bank's RTL, bench
-#     and plusargs (bank-rtl-signoff, bank-mutants);
-#   lenham_dbp_1g2 bench: the patched RTL, bench and plusargs of
-#     lenham_dbp_eco (eco-rtl-signoff);
-#   lenham_dbp_1g2 coverage and mutants: those of lenham_dbp_eco, which the
-#     whole sign-off runs and CI does not.
-# The grade's runs differ only in +period_ns, 0.833 against 0.909: the
-# bench's clock is the one delay in the bench, RTL and SRAM models, and every
-# watchdog and wait counts cycles, so each run is the release's cycle for
-# cycle.
+#     and plusargs (bank-rtl-signoff, bank-mutants). The grade's runs differ
+#     only in +period_ns, 0.833 against 0.909: the bench's clock is the one
+#     delay in the bench, RTL and SRAM models, and every watchdog and wait
+#     counts cycles, so each run is the release's cycle for cycle.
 
 GRADE_TOP_CI_BUILD := build/flow/top_ci_1g2
 
-.PHONY: ci-grade grade-bank-check grade-bank-early grade-top-ci-early grade-design
+.PHONY: ci-grade grade-bank-check grade-bank-early grade-top-ci-early grade-design \
+        grade-top-rtl-signoff grade-top-mutants
 
 ci-grade: grade-bank-place grade-bank-equivalence grade-bank-check grade-bank-early \
           grade-top-ci-early grade-design
@@ -206,9 +212,17 @@ grade-bank-early: grade-bank-place
 
 # top-ci-early in the grade's make: the patched top RTL (TOP_RTL), DBP_GRADE
 # for the SDC, the grade's configuration and a folder of its own
-grade-top-ci-early: eco-tree
+grade-top-ci-early: grade-tree
 	$(GRADE_MAKE) top-ci-early TOP_CI_BUILD=$(GRADE_TOP_CI_BUILD) TOP_CI_CONFIG=signoff/lenham_dbp_1g2.toml
 
-grade-design: eco-tree
+grade-design: grade-tree
 	signoff run -j 1 signoff/dbp_bank_1g2.toml --only design --out $(SIGNOFF_OUT)/dbp_bank_1g2_design
 	signoff run -j 1 signoff/lenham_dbp_1g2.toml --only design --out $(SIGNOFF_OUT)/lenham_dbp_1g2_design
+
+# The grade top's function checks by the sign-off command, on its patched copy
+grade-top-rtl-signoff: grade-tree
+	signoff run -j $(SIGNOFF_JOBS) signoff/lenham_dbp_1g2.toml --only lock,design,bench,coverage \
+	    --out $(SIGNOFF_OUT)/lenham_dbp_1g2_rtl
+
+grade-top-mutants: grade-tree
+	signoff run -j $(SIGNOFF_JOBS) signoff/lenham_dbp_1g2.toml --only mutants --out $(SIGNOFF_OUT)/lenham_dbp_1g2_mutants

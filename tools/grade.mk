@@ -1,5 +1,5 @@
 # ==============================================================================
-# grade.mk : the 1.2 GHz speed grade (release 1.3), both levels
+# grade.mk : the 1.2 GHz speed grade (release 1.4), both levels
 # ==============================================================================
 #
 #   make grade-bank-ci       grade bank through global placement
@@ -17,10 +17,12 @@
 # The grade runs the release's make recipes, stage scripts and constraints in
 # a make of its own with DBP_GRADE=1g2 and build folders of its own; the
 # stage scripts take the grade's settings from flow/common/grade.tcl. The
-# bank's RTL is the release's; the top's is release 1.2's patched copy
-# (make eco-tree).
+# bank's RTL is the release's; the top's is release 1.4's copy, release
+# 1.2's patched copy with eco/ctrl_word.patch (make grade-tree,
+# tools/grade_fn.mk).
 
 GRADE_NAME        := 1g2
+GRADE_TREE        ?= build/grade/tree
 GRADE_BANK_BUILD  := build/flow/bank_1g2
 GRADE_TOP_BUILD   := build/flow/top_1g2
 GRADE_THREADS     ?= $(FLOW_THREADS)
@@ -34,7 +36,7 @@ GRADE_TOP_SIGNOFF_OUT  ?= build/signoff/lenham_dbp_1g2_full
 GRADE_MAKE = $(MAKE) --no-print-directory DBP_GRADE=$(GRADE_NAME) \
              BANK_BUILD=$(GRADE_BANK_BUILD) TOP_BUILD=$(GRADE_TOP_BUILD) \
              FLOW_THREADS=$(GRADE_THREADS) TOP_THREADS=$(GRADE_TOP_THREADS) \
-             TOP_RTL="$(patsubst %,$(ECO_TREE)/%,$(TOP_RTL))" \
+             TOP_RTL="$(patsubst %,$(GRADE_TREE)/%,$(TOP_RTL))" \
              BANK_FIGURES=$(GRADE_BANK_BUILD)/figures \
              TOP_PLACED_PNG=$(GRADE_TOP_BUILD)/lenham_dbp_1g2_placed.png \
              TOP_ROUTED_PNG=$(GRADE_TOP_BUILD)/lenham_dbp_1g2_routed.png \
@@ -57,13 +59,13 @@ grade-bank-gds:
 	@mkdir -p doc/figures
 	cp $(GRADE_BANK_BUILD)/figures/dbp_bank_routed.png doc/figures/dbp_bank_1g2_routed.png
 
-grade-top-place: eco-tree
+grade-top-place: grade-tree
 	$(GRADE_MAKE) top-place
 
-grade-top-route: eco-tree
+grade-top-route: grade-tree
 	$(GRADE_MAKE) top-route
 
-grade-top-gds: eco-tree
+grade-top-gds: grade-tree
 	$(GRADE_MAKE) top-gds
 	cp $(GRADE_TOP_BUILD)/lenham_dbp_1g2_routed.png doc/figures/lenham_dbp_1g2_routed.png
 

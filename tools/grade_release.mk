@@ -1,5 +1,5 @@
 # ==============================================================================
-# grade_release.mk : 1.2 GHz speed grade (release 1.3), flat timing,
+# grade_release.mk : 1.2 GHz speed grade (release 1.4), flat timing,
 #                    own measurements and hand-off views
 # ==============================================================================
 #
@@ -15,18 +15,24 @@
 # grade's build and sign-off folders. Release 1.2's targets (eco-flat,
 # eco-measure, handoff-views) and their folders are left as they are.
 #
-# Reset check: not run for the grade. Its inputs are those of eco-reset-x:
-# the top's RTL is release 1.2's patched copy (build/eco/tree/rtl), the
-# bank's RTL is the release's, the bench is tb/reset_x_tb.sv, and nothing of
-# them reads DBP_GRADE; the check simulates the RTL with no delays, so the
-# period does not enter it. eco-reset-x in make signoff is its run.
+#   make grade-reset-x   four-state reset check of the grade's RTL
+#   make grade-least     the bank's scan least delays derived again on the
+#                        grade's whole runs, against the bank's SDC
+#   make grade-least-selftest  the same verdict refuses values above them
+#   make grade-scan-hold the banks' scan pins' hold at FF, bank alone, top
+#                        view and flat, on the grade's whole runs (DR-R14-2)
+#
+# Reset check: the grade's top RTL (build/grade/tree/rtl) adds the BANK_OFF
+# delay flops to release 1.2's, so the check runs on it as eco-reset-x runs
+# on release 1.2's copy; it simulates the RTL with no delays, so the period
+# does not enter it.
 
 GRADE_FLAT         := $(GRADE_TOP_BUILD)/flat
 GRADE_MEASURE_OUT  ?= build/measure_1g2
 GRADE_HANDOFF      ?= build/handoff_1g2
 GRADE_HANDOFF_WORK ?= build/handoff_dev/work_1g2
 
-.PHONY: grade-flat grade-measure grade-handoff
+.PHONY: grade-flat grade-measure grade-handoff grade-reset-x grade-least grade-least-selftest grade-scan-hold
 
 # $(call grade_runs,TARGET): stop unless both whole runs have finished
 define grade_runs
@@ -46,6 +52,67 @@ grade-flat:
 	@set -o pipefail; DBP_GRADE=$(GRADE_NAME) python3 scripts/measure_flat.py $(GRADE_FLAT) | tee $(GRADE_FLAT)/judged.txt
 
 # ------------------------------------------------------------------------------
+# Reset check of the grade's RTL, by the release's own target
+# ------------------------------------------------------------------------------
+GRADE_RESET_X := build/grade/reset_x
+
+grade-reset-x: grade-tree
+	$(MAKE) --no-print-directory reset-x RESET_X_BUILD=$(GRADE_RESET_X) \
+	    POPPY_RTL="$(patsubst %,$(GRADE_TREE)/%,$(POPPY_RTL))"
+
+# ------------------------------------------------------------------------------
+# Least delays of the bank's scan pins (plan section 20.3), at FF and SS:
+# the top flat and the bank alone, one timer session each, then the verdict
+# ------------------------------------------------------------------------------
+GRADE_LEAST := build/flow/least_1g2
+
+# $(call grade_least_session,LEVEL,CORNER)
+define grade_least_session
+	DBP_GRADE=$(GRADE_NAME) LEAST_LEVEL=$(1) LEAST_CORNER=$(2) \
+	    LEAST_LIBS="$(strip $(call top_libs,$(2))) $(MACRO_LIBS)" \
+	    LEAST_BANK_NETLIST=$(GRADE_BANK_SIGNOFF_OUT)/layout/final.v \
+	    LEAST_BANK_SPEF=$(GRADE_BANK_SIGNOFF_OUT)/parasitics/$(2).spef \
+	    LEAST_TOP_NETLIST=$(GRADE_TOP_SIGNOFF_OUT)/layout/final.v \
+	    LEAST_TOP_SPEF=$(GRADE_TOP_SIGNOFF_OUT)/parasitics/$(2).spef \
+	    $(LAYPNR) -threads 1 -exit scripts/scan_least_delay.tcl \
+	    > $(GRADE_LEAST)/$(1)_$(2).log 2>&1 || { tail -n 5 $(GRADE_LEAST)/$(1)_$(2).log; exit 1; }
+endef
+
+grade-least: macro-libs
+	$(call grade_runs,grade-least)
+	@mkdir -p $(GRADE_LEAST)
+	$(call grade_least_session,top,FF)
+	$(call grade_least_session,bank,FF)
+	$(call grade_least_session,top,SS)
+	$(call grade_least_session,bank,SS)
+	@set -o pipefail; ( status=0; for corner in FF SS; do \
+	    echo "least: corner $$corner"; \
+	    python3 scripts/scan_least_delay.py $(GRADE_LEAST)/top_$$corner.log $(GRADE_LEAST)/bank_$$corner.log || status=1; \
+	done; exit $$status ) | tee $(GRADE_LEAST)/least.txt
+
+# Bad input: FF's sessions against least delays 1 ps above the ones derived
+# there; the verdict must fail both classes.
+grade-least-selftest:
+	@test -f $(GRADE_LEAST)/least.txt || { echo "grade-least-selftest: run make grade-least first"; exit 1; }
+	@in=$$(sed -n '2,$$s/^least: tst_scan_in \([-0-9.]*\) ps at.*/\1/p' $(GRADE_LEAST)/least.txt | head -n 1); \
+	    en=$$(sed -n '2,$$s/^least: tst_scan_en \([-0-9.]*\) ps at.*/\1/p' $(GRADE_LEAST)/least.txt | head -n 1); \
+	    test -n "$$in" -a -n "$$en" || { echo "grade-least-selftest: no derived values in $(GRADE_LEAST)/least.txt"; exit 1; }; \
+	    bad_in=$$(python3 -c "print($$in + 1)"); bad_en=$$(python3 -c "print($$en + 1)"); \
+	    if python3 scripts/scan_least_delay.py $(GRADE_LEAST)/top_FF.log $(GRADE_LEAST)/bank_FF.log $$bad_in $$bad_en \
+	        > $(GRADE_LEAST)/selftest.txt; then \
+	        echo "grade-least-selftest: FAIL the verdict passed $$bad_in and $$bad_en ps"; exit 1; fi; \
+	    test $$(grep -c " FAIL$$" $(GRADE_LEAST)/selftest.txt) -eq 2 || \
+	        { echo "grade-least-selftest: FAIL not both classes refused"; cat $(GRADE_LEAST)/selftest.txt; exit 1; }; \
+	    echo "grade-least-selftest: PASS ($$bad_in and $$bad_en ps refused at FF)"
+
+# ------------------------------------------------------------------------------
+# Hold at the banks' scan pins: the top's recipe on the grade's whole runs
+# ------------------------------------------------------------------------------
+grade-scan-hold:
+	$(call grade_runs,grade-scan-hold)
+	$(GRADE_MAKE) scan-hold TOP_SCAN_HOLD=$(GRADE_TOP_BUILD)/scan_hold
+
+# ------------------------------------------------------------------------------
 # Own measurements: the release's 'measure' on the grade's pair of runs
 # ------------------------------------------------------------------------------
 grade-measure:
@@ -57,8 +124,8 @@ grade-measure:
 # Hand-off: the release's rules (tools/handoff.mk) on the grade's final
 # layouts and sign-off configurations, in a folder of its own
 # ------------------------------------------------------------------------------
-# The top's RTL is the patched copy, which the grade's make reads.
-grade-handoff: eco-tree
+# The top's RTL is the grade's patched copy, which the grade's make reads.
+grade-handoff: grade-tree
 	$(GRADE_MAKE) handoff-views HANDOFF=$(GRADE_HANDOFF) HANDOFF_WORK=$(GRADE_HANDOFF_WORK) \
 	    HANDOFF_GRADE=$(GRADE_NAME) HANDOFF_BANK_CONFIG=signoff/dbp_bank_1g2.toml \
 	    HANDOFF_TOP_CONFIG=signoff/lenham_dbp_1g2.toml HANDOFF_TOP_ODB=$(GRADE_TOP_BUILD)/8_final.odb \

@@ -1,0 +1,220 @@
+# ==============================================================================
+# grade_fn.mk : release 1.4, the 1.2 GHz grade's function: patched copy, bench,
+#               bench self-test and own mutants of the BANK_OFF delay
+# ==============================================================================
+#
+#   make grade-tree              copy of build/eco/tree with eco/ctrl_word.patch
+#   make grade-bench             own bench build with probes on the grade's copy
+#   make grade-bench-selftest    the new cases on release 1.2's top RTL
+#   make grade-mutants           own mutants of the 12 BANK_OFF delay flops and
+#                                of a line loaded on the write pulse
+#
+# eco/ctrl_word.patch is applied after eco/bank_off.patch: to a copy of the
+# ECO's patched copy (tools/eco.mk), never to the committed sources or to
+# build/eco/tree. The new cases run in bank_off_window (tb/lenham_dbp_tb.sv of
+# the copy, ctrl_word_cases); the sign-off configuration runs that test after
+# thresholds (designs/lenham_dbp_1g2.json).
+
+GRADE_FN_PATCH := eco/ctrl_word.patch
+GRADE_FN_DIR   := build/grade
+GRADE_TREE     ?= $(GRADE_FN_DIR)/tree
+GRADE_FN_JOBS  ?= 4
+GRADE_PERIOD   := 0.833
+
+# The runs that the patches add to the bench; the new cases are part of
+# bank_off_window
+GRADE_FN_RUNS = $(ECO_RUNS)
+
+# The sign-off run that holds the new cases (designs/lenham_dbp_1g2.json)
+GRADE_FN_WINDOW_RUN = +test=thresholds +then=bank_off_window
+
+.PHONY: grade-tree grade-bench grade-bench-selftest grade-mutants
+
+# ------------------------------------------------------------------------------
+# Patched copy, redone when either patch or a source changes in content
+# ------------------------------------------------------------------------------
+$(GRADE_FN_DIR)/tree.sum: FORCE
+	$(call stamp_recipe,$(ECO_PATCH) $(GRADE_FN_PATCH) $(ECO_SOURCES))
+
+$(GRADE_TREE)/patched: $(GRADE_FN_DIR)/tree.sum $(ECO_TREE)/patched
+	rm -rf $(GRADE_TREE)
+	mkdir -p $(GRADE_TREE)
+	cp -r $(ECO_TREE)/rtl $(ECO_TREE)/tb $(ECO_TREE)/designs $(ECO_TREE)/constraints $(GRADE_TREE)/
+	patch -p1 -s -d $(GRADE_TREE) < $(GRADE_FN_PATCH)
+	cp $(GRADE_FN_PATCH) $@
+
+grade-tree: $(GRADE_TREE)/patched
+
+# ------------------------------------------------------------------------------
+# Own bench build with the probes on the grade's copy: the release runs, the
+# probe runs and the new runs, by tb/bench.mk run inside the copy, at the
+# grade's period
+# ------------------------------------------------------------------------------
+GRADE_FN_BENCH_MAKE = $(MAKE) --no-print-directory -C $(GRADE_TREE) -f tb/bench.mk
+
+grade-bench: $(GRADE_TREE)/patched
+	$(GRADE_FN_BENCH_MAKE) model-test bench BENCH_DIR=$(abspath $(GRADE_FN_DIR)/bench) \
+	    PROBE_RUNS='$(PROBE_RUNS) $(GRADE_FN_RUNS)' PERIOD_NS=$(GRADE_PERIOD)
+
+# ------------------------------------------------------------------------------
+# Bench build without the probes, as the sign-off bench is, of a folder that
+# holds rtl/ and tb/: $(call grade_fn_build,FOLDER,THREADS)
+# ------------------------------------------------------------------------------
+# The C++ is compiled at -O0: each build is judged by its verdicts alone, and
+# its C++ took 31 s where the default -Os took 369 s (build logs of two
+# builds with the probes on release 1.2's RTL: the grade's bench at -O0,
+# release 1.2's at -Os).
+GRADE_FN_VFLAGS = $(subst -j $(BENCH_THREADS),-j 1,$(VERILATOR_FLAGS)) -MAKEFLAGS OPT_FAST=-O0
+
+# $(call grade_fn_build,FOLDER,THREADS,PROBES): PROBES empty, or the copy's
+# probe files for a build with the probes
+define grade_fn_build
+	@mkdir -p $(1)/obj
+	$(VERILATOR) $(subst -j 1,-j $(2),$(GRADE_FN_VFLAGS)) --Mdir $(1)/obj --top-module lenham_dbp_tb \
+	  $(CELL_MODELS) $(patsubst %,$(1)/%,$(RTL_FILES)) $(patsubst %,$(1)/%,$(BENCH_FILES)) \
+	  $(patsubst %,$(1)/%,$(3)) \
+	  > $(1)/obj/build.log 2>&1 || { tail -n 30 $(1)/obj/build.log; exit 1; }
+endef
+
+# $(call grade_fn_run,FOLDER,PLUSARGS,LOG): one run, its last verdict in $$verdict
+define grade_fn_run
+timeout 60 $(1)/obj/Vlenham_dbp_tb +verilator+seed+1 $(2) +period_ns=$(GRADE_PERIOD) > $(3) 2>&1 || true; \
+verdict=$$(grep -x "BENCH PASS\|BENCH FAIL" $(3) | tail -n 1)
+endef
+
+# ------------------------------------------------------------------------------
+# Bad input: release 1.2's top RTL (the grade's copy with the RTL part of
+# eco/ctrl_word.patch taken back) under the grade's bench and model. BANK_OFF
+# there reaches a request 3 cycles before ENABLE and the thresholds: the cases
+# that turn a bank on must see the mix and end in BENCH FAIL; the outcome of
+# the cases that turn a bank off is printed.
+# ------------------------------------------------------------------------------
+GRADE_FN_BREAK_DIR = $(GRADE_FN_DIR)/release_rtl
+GRADE_FN_RTL_FILES = $(shell sed -n 's|^+++ b/\(rtl/.*\)|\1|p' $(GRADE_FN_PATCH))
+
+grade-bench-selftest: $(GRADE_TREE)/patched $(CELL_MODELS)
+	rm -rf $(GRADE_FN_BREAK_DIR)
+	mkdir -p $(GRADE_FN_BREAK_DIR)
+	cp -r $(ECO_TREE)/rtl $(GRADE_TREE)/tb $(GRADE_FN_BREAK_DIR)/
+	@changed=$$({ diff -rq $(GRADE_TREE)/rtl $(GRADE_FN_BREAK_DIR)/rtl || true; } | awk '{print $$2}' | sed 's|^$(GRADE_TREE)/||' | sort | paste -sd' '); \
+	patched=$$(echo $(GRADE_FN_RTL_FILES) | tr ' ' '\n' | sort | paste -sd' '); \
+	echo "grade-bench-selftest: RTL taken back to release 1.2's: $$changed"; \
+	test -n "$$patched" && test "$$changed" = "$$patched" || \
+	  { echo "grade-bench-selftest: FAIL the copy differs in '$$changed', the patch's RTL is '$$patched'"; exit 1; }
+	$(call grade_fn_build,$(GRADE_FN_BREAK_DIR),$(GRADE_FN_JOBS))
+	@for turn in on off; do \
+	  log=$(GRADE_FN_BREAK_DIR)/bank_off_window_$$turn.log; \
+	  $(call grade_fn_run,$(GRADE_FN_BREAK_DIR),+test=bank_off_window +word_turn=$$turn,$$log); \
+	  cases=$$(grep -c "^CHECKED CTRL word bank . turned $$turn," $$log || true); \
+	  mixed=$$(grep "^CHECKED CTRL word bank . turned $$turn," $$log | grep -vc ": 0 mixed," || true); \
+	  echo "grade-bench-selftest: cases turning a bank $$turn on release 1.2's RTL: $${verdict:-no verdict}, $$mixed of $$cases cases saw a mix"; \
+	  grep "^CHECKED CTRL word bank . turned $$turn," $$log | sed 's/ (o old word.*): / /; s/^CHECKED CTRL word /  /'; \
+	  echo "  errors: $$(sed -n 's/^errors: //p' $$log)"; grep "^ERROR" $$log | head -n 3 | sed 's/^/  /'; \
+	  if [ $$turn = on ]; then \
+	    test "$$verdict" = "BENCH FAIL" && test "$$cases" = 10 && test "$$mixed" = 10 || \
+	      { echo "grade-bench-selftest: FAIL every case turning a bank on must see a mix and end in BENCH FAIL"; exit 1; }; \
+	  fi; \
+	done
+	@echo "grade-bench-selftest: the cases turning a bank on refused release 1.2's RTL (BENCH FAIL)"
+
+# ------------------------------------------------------------------------------
+# Own mutants of the BANK_OFF delay line (rtl/top/lenham_regs.sv of the copy):
+# each must make its run end in BENCH FAIL. Every mutant but lost_reset is
+# built without the probes, as the sign-off bench is, and runs the sign-off
+# run that holds bank_off_window.
+#
+# lost_reset is built with the probes and runs the sign-off run that holds
+# bank_off_regs, which resets the top with BANK_OFF 1111. The probe checks
+# the 12 flops at 0 from the first reset edge to the first edge after the
+# release. No port-level run can see that mutant: CTRL.BANK_OFF takes its
+# reset value 0 at the first reset edge, so the unreset line shifts in 0 and
+# holds 0 from the fourth reset edge on; the interface's shortest reset is 4
+# cycles, and during a reset and the banks' initialisation after it no
+# request reaches the prediction merge (req_ready low, the spine's valid
+# flags reset). Its outputs equal the design's under every legal input.
+# ------------------------------------------------------------------------------
+GRADE_FN_MUT_DIR = $(GRADE_FN_DIR)/mutants
+GRADE_FN_MUT_RTL = rtl/top/lenham_regs.sv
+GRADE_FN_MUTANTS = stages_2 stages_4 bank2_stage1 bank3_from_bank2 stuck_bit load_on_pulse lost_reset
+
+GRADE_FN_SHIFT = bank_off_dly_q <= {bank_off_dly_q\[1:0\], ctrl_bank_off_q};
+GRADE_FN_TAKE  = assign bank_off = bank_off_dly_q\[2\];
+
+# Per mutant: the change, its sed edit and the lines it changes
+MUT_WHAT_stages_2          = BANK_OFF from stage 2 of 3: a 2-stage line
+MUT_EDIT_stages_2          = s/$(GRADE_FN_TAKE)/assign bank_off = bank_off_dly_q[1];/
+MUT_LINES_stages_2         = 1
+MUT_WHAT_stages_4          = a fourth stage: a 4-stage line
+MUT_EDIT_stages_4          = s/logic \[2:0\]\[3:0\]  bank_off_dly_q;/logic [3:0][3:0]  bank_off_dly_q;/; \
+                             s/$(GRADE_FN_SHIFT)/bank_off_dly_q <= {bank_off_dly_q[2:0], ctrl_bank_off_q};/; \
+                             s/$(GRADE_FN_TAKE)/assign bank_off = bank_off_dly_q[3];/
+MUT_LINES_stages_4         = 3
+MUT_WHAT_bank2_stage1      = bank 2's bit from stage 2 of 3, the others from stage 3
+MUT_EDIT_bank2_stage1      = s/$(GRADE_FN_TAKE)/assign bank_off = {bank_off_dly_q[2][3], bank_off_dly_q[1][2], bank_off_dly_q[2][1:0]};/
+MUT_LINES_bank2_stage1     = 1
+MUT_WHAT_bank3_from_bank2  = bank 3's bit from bank 2's stage 3
+MUT_EDIT_bank3_from_bank2  = s/$(GRADE_FN_TAKE)/assign bank_off = {bank_off_dly_q[2][2], bank_off_dly_q[2][2:0]};/
+MUT_LINES_bank3_from_bank2 = 1
+MUT_WHAT_stuck_bit         = stage 2 of bank 0 stuck at 0
+MUT_EDIT_stuck_bit         = s/$(GRADE_FN_SHIFT)/bank_off_dly_q <= {bank_off_dly_q[1], bank_off_dly_q[0][3:1], 1'b0, ctrl_bank_off_q};/
+MUT_LINES_stuck_bit        = 1
+MUT_WHAT_load_on_pulse     = CTRL.BANK_OFF loaded 3 edges after each write pulse
+MUT_EDIT_load_on_pulse     = s/logic \[2:0\]\[3:0\]  bank_off_dly_q;/logic [2:0]       bank_off_dly_q; logic [3:0] bank_off_ld_q;/; \
+                             s/bank_off_dly_q <= '0;/bank_off_dly_q <= '0; bank_off_ld_q <= '0;/; \
+                             s/$(GRADE_FN_SHIFT)/bank_off_dly_q <= {bank_off_dly_q[1:0], wr_ctrl_q}; if (bank_off_dly_q[2]) bank_off_ld_q <= ctrl_bank_off_q;/; \
+                             s/$(GRADE_FN_TAKE)/assign bank_off = bank_off_ld_q;/
+MUT_LINES_load_on_pulse    = 4
+MUT_WHAT_lost_reset        = the 12 delay flops without their reset
+MUT_EDIT_lost_reset        = s/bank_off_dly_q <= '0;/bank_off_dly_q <= {bank_off_dly_q[1:0], ctrl_bank_off_q};/
+MUT_LINES_lost_reset       = 1
+MUT_PROBE_lost_reset       = $(PROBE_FILES)
+MUT_RUN_lost_reset         = +test=protocol +then=bank_off_regs
+
+# load_on_pulse: the 12 flops give way to 7, a 3-stage line of the CTRL write
+# pulse and a 4-bit register that takes CTRL.BANK_OFF when the pulse leaves
+# it. After one write it equals the design; after writes in consecutive
+# cycles it skips the earlier words' BANK_OFF.
+
+# The run of a mutant, and its build's probes (none unless named)
+grade_fn_mut_run = $(or $(MUT_RUN_$(1)),$(GRADE_FN_WINDOW_RUN))
+
+GRADE_FN_MUT_BINS = $(foreach m,$(GRADE_FN_MUTANTS),$(GRADE_FN_MUT_DIR)/$(m)/obj/Vlenham_dbp_tb)
+
+# One mutant's copy and build; the edit must change its lines alone
+$(GRADE_FN_MUT_DIR)/%/obj/Vlenham_dbp_tb: $(GRADE_TREE)/patched $(CELL_MODELS) tools/grade_fn.mk
+	rm -rf $(GRADE_FN_MUT_DIR)/$*
+	mkdir -p $(GRADE_FN_MUT_DIR)/$*
+	cp -r $(GRADE_TREE)/rtl $(GRADE_TREE)/tb $(GRADE_FN_MUT_DIR)/$*/
+	sed -i "$(MUT_EDIT_$*)" $(GRADE_FN_MUT_DIR)/$*/$(GRADE_FN_MUT_RTL)
+	@changed=$$(diff $(GRADE_TREE)/$(GRADE_FN_MUT_RTL) $(GRADE_FN_MUT_DIR)/$*/$(GRADE_FN_MUT_RTL) | grep -c '^>' || true); \
+	test "$$changed" = "$(MUT_LINES_$*)" || { echo "grade-mutants: FAIL mutant $* changed $$changed lines, not $(MUT_LINES_$*)"; exit 1; }
+	$(call grade_fn_build,$(GRADE_FN_MUT_DIR)/$*,1,$(MUT_PROBE_$*))
+
+# $(call grade_fn_judge,MUTANT): its run, one row of the table
+define grade_fn_judge
+log=$(GRADE_FN_MUT_DIR)/$(1)/run.log; \
+$(call grade_fn_run,$(GRADE_FN_MUT_DIR)/$(1),$(call grade_fn_mut_run,$(1)),$$log); \
+errors=$$(sed -n 's/^errors: //p' $$log); \
+on=$$(grep "^CHECKED CTRL word bank . turned on," $$log | grep -vc ": 0 mixed," || true); \
+off=$$(grep "^CHECKED CTRL word bank . turned off," $$log | grep -vc ": 0 mixed," || true); \
+b2b=$$(grep "^CHECKED CTRL burst bank " $$log | grep -vc ": 0 mixed$$" || true); \
+flops=$$(grep -c "BANK_OFF delay flops 0x" $$log || true); \
+if [ "$$verdict" = "BENCH FAIL" ]; then result=caught; else result=SURVIVED; survivors=$$((survivors + 1)); fi; \
+printf '%-17s %-52s %-6s %-11s %6s %6s %6s %6s %6s  %s\n' $(1) "$(MUT_WHAT_$(1))" $(if $(MUT_PROBE_$(1)),probe,port) \
+  "$${verdict:-none}" "$${errors:-0}" "$$on/10" "$$off/10" "$$b2b/8" "$$flops" $$result;
+endef
+
+# Builds side by side, one compile thread each; then each mutant's run and
+# the table. A mutant is caught when its run ends in BENCH FAIL. The columns
+# "on" and "off" count the single-write cases turning a bank on, or off, that
+# saw a mix at the port; "b2b" the cases of writes back to back that saw one;
+# "flops" the probe's errors on the delay flops after a reset edge. The
+# build is "port" without the probes, "probe" with them.
+grade-mutants: $(GRADE_TREE)/patched $(CELL_MODELS)
+	$(MAKE) --no-print-directory -j $(GRADE_FN_JOBS) $(GRADE_FN_MUT_BINS)
+	@survivors=0; \
+	printf '%-17s %-52s %-6s %-11s %6s %6s %6s %6s %6s  %s\n' mutant change build verdict errors on off b2b flops result; \
+	$(foreach m,$(GRADE_FN_MUTANTS),$(call grade_fn_judge,$(m))) \
+	echo "grade-mutants: runs '$(GRADE_FN_WINDOW_RUN)', lost_reset '$(MUT_RUN_lost_reset)' with the probes"; \
+	echo "grade-mutants: $$survivors of $(words $(GRADE_FN_MUTANTS)) mutants survived"; \
+	test $$survivors -eq 0
