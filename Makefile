@@ -34,6 +34,7 @@ all: ci
 -include tools/eco_release.mk
 -include tools/grade.mk
 -include tools/grade_release.mk
+-include tools/grade_fn.mk
 -include formal/formal.mk
 -include doc/doc.mk
 
@@ -76,16 +77,18 @@ export SIGNOFF_FLAGS
 release-layouts: bank-gds top-gds eco-synth eco-gds
 release-checks: bank-signoff top-signoff reset-x eco-signoff eco-flat eco-reset-x eco-measure
 
-# Release 1.3 is the 1.2 GHz speed grade (tools/grade.mk): both levels to
-# GDS, their whole runs, flat timing and every own measurement on its layouts.
-# Its whole runs hold the grade to release 1.2's slot, so they read release
-# 1.2's final DEFs.
+# Release 1.4 is the 1.2 GHz speed grade's revision (tools/grade.mk,
+# tools/grade_fn.mk): both levels to GDS, their whole runs, flat timing, the
+# scan least delays and pin hold, the reset check, the bench cases on release
+# 1.2's top and every own measurement on its layouts. Its whole runs hold the
+# grade to release 1.2's slot, so they read release 1.2's final DEFs.
 grade-layouts: grade-bank-gds grade-top-gds
-grade-checks: grade-bank-signoff-run grade-top-signoff-run grade-flat grade-measure
+grade-checks: grade-bank-signoff-run grade-top-signoff-run grade-flat grade-least grade-least-selftest \
+              grade-scan-hold grade-reset-x grade-bench-selftest grade-measure
 
 # make signoff runs the two side by side, each in a make of its own with its
-# log in build/logs: first what both read (the macro views, the patched copy,
-# the bench's clock gate model), then the layouts of both, then the checks of
+# log in build/logs: first what both read (the macro views, the patched
+# copies, the bench's clock gate model), then the layouts of both, then the checks of
 # both. Whole sign-off runs wait for each other by build/signoff/LOCK, so one
 # runs at a time; flows and measurements run beside them. Thread counts are
 # the make variables of each side (FLOW_THREADS, TOP_THREADS, GRADE_THREADS,
@@ -108,7 +111,7 @@ endef
 
 signoff: SIGNOFF_FLAGS = --record
 signoff:
-	$(MAKE) --no-print-directory macro-libs eco-tree $(CELL_MODELS)
+	$(MAKE) --no-print-directory macro-libs eco-tree grade-tree $(CELL_MODELS)
 	$(call side_by_side,release-layouts,grade-layouts)
 	$(call side_by_side,release-checks,grade-checks)
 
