@@ -13,7 +13,13 @@ change and worked by cases on a patched copy. DR-SG-1 to DR-SG-3 come from
 the review of the 1.2 GHz grade's plan and limits (plan section 19), and
 DR-SG-4 to DR-SG-7 from a review of the grade's constraints, settings and
 run-4 layouts, worked by cases with single timer sessions on them; their
-results are those of the release run named in each row. Results are those of the
+results are those of the release run named in each row. DR-R14-1 to DR-R14-3
+come from the review of release 1.4's plan (plan section 20), and DR-R14-4
+to DR-R14-10 from a fresh review of its constraints, patch and settings on
+the run-3 layouts, worked by cases on a copy of the patched sources, a
+variant delay line and single timer sessions; their results are those of
+release 1.4's release run (``runs/signoff_10.rst``) unless a row says
+otherwise. Results are those of the
 bench and the third whole sign-off run of each level, on the RTL of commit
 ``a9e2230`` and the bench of commit ``c69ef49``, unless a row says otherwise;
 the results of DR-14 to DR-23 are those of the release run of commit
@@ -352,16 +358,18 @@ The findings are listed in the following table.
        the old word (0) nor the new word (``ENABLE`` 0, so 0) gives; the
        same at E-5 and E-3, and for 0x2381 to 0x0391.
      - high
-     - Not changed in the RTL of release 1.2. The interface specification
-       (section 6.4) states that the fields of one write take effect one
-       at a time within the window, and that firmware must not clear a
-       ``BANK_OFF`` bit in the same write as a change of ``ENABLE`` or a
-       threshold; its boot procedure sets bits only. The fix that aligns
-       the field with ``ENABLE`` (the field taken through the bank
-       configuration copy and two spine registers, 12 flops) is open.
-     - A directed case on a patched copy (``CTRL`` 0x2381 to 0x0380, k
-       from -8 to +8) gave codes ``00022200000000000``.
-     - open: documented as a rule of use, listed in the README
+     - Release 1.2 (and 1.3) keep the RTL and the firmware rule of the
+       interface specification (section 6.4). Release 1.4 delays
+       ``BANK_OFF`` by three more spine stages per bank bit
+       (``eco/ctrl_word.patch``, 12 flops), so all four fields reach a
+       request from E-2 (plan section 20.2).
+     - ``bank_off_window`` with the cases of DR-R14-1 and DR-R14-4 on the
+       grade's copy and, by ``make grade-bench-selftest``, on release 1.2's
+       top RTL
+     - fixed in release 1.4: every case passes on the grade's copy (sign-off
+       bench, release run); on release 1.2's top the bank-on cases see the
+       mix at E-5 to E-3 in 10 of 10 and end in BENCH FAIL. Release 1.2
+       keeps its rule.
    * - DR-26 The model allows a mix of fields that no word gives
      - The reference model judges a request in the window by the union of
        the bank's possible codes and the possible ``BANK_OFF`` states, and
@@ -370,12 +378,14 @@ The findings are listed in the following table.
        test changes ``ENABLE`` or a threshold with ``BANK_OFF`` while a
        request is in flight.
      - medium
-     - With DR-25 stated as field by field, the union is the rule of the
-       interface specification, so the model stays. A whole-word window in
-       the model and mixed-write cases in ``bank_off_window`` go with the
-       RTL fix of DR-25.
-     - ``bank_off_window`` and the directed case of DR-25.
-     - open: goes with DR-25
+     - Release 1.2's model stays with its rule. Release 1.4's model (in
+       ``eco/ctrl_word.patch``) judges a request in the window by the union
+       of the old and the new whole word's codes, never a mix of fields;
+       its self-test adds checks of writes at consecutive edges.
+     - The model's self-test (292 checks) and ``bank_off_window`` on the
+       grade's copy; the same cases on release 1.2's top
+     - fixed in release 1.4: the self-test and every bench run pass on the
+       grade's copy, and the whole-word model refuses release 1.2's top
    * - DR-27 A boundary in the specification that no test checks
      - Section 6.4 gave the boundary of 5 cycles before the end of the
        write's data phase as a result of ``bank_off_window``, which prints
@@ -448,13 +458,18 @@ The findings are listed in the following table.
        view +11.7 ps, flat +8.5 ps (run 4). The bank's own check is 17 ps
        optimistic there; only the top's check and flat timing hold it.
      - medium
-     - None in release 1.3: the top's hold check of the bank's FF view and
-       the flat timing judge these pins, and both pass. The fix, taking setup
-       off ``tst_scan_in`` in func and mbist (the scan enable is 0 there) and
-       setting the minimum back to 0 ps, is a new exception that needs its
-       own proof and a rebuild of both levels; it is left open.
-     - Flat hold at FF and the top's sign-off hold, release run
-     - open: flat hold +7.7 ps at FF, top +14.9 ps (``runs/signoff_9.rst``)
+     - Release 1.4: setup comes off the paths from ``tst_scan_in`` in func
+       and mbist at both grade levels, on the proof of each level's
+       equivalence check with the scan enable at 0 (plan section 20.3), and
+       the bank's least delays are derived from the top's runs and the
+       copies' lags in a hold check's frame, bounded by the 41 ps skew limit
+       and the derates' share: -39 ps on ``tst_scan_in``, -9 ps on
+       ``tst_scan_en``. The derivation compares the same load behind each
+       pin in both levels, so the bank's driver and internal wire count on
+       both sides.
+     - ``make grade-least`` (SS and FF) and ``make grade-scan-hold`` (bank
+       alone, top view and flat on every copy's scan pins), release run
+     - fixed: see DR-R14-2 for the figures
    * - DR-SG-6 Flat timing in shift times no gated register, and the scan
        enable is timed in no mode
      - Both SDCs hold ``tst_scan_en`` at 1 in shift, so every ICG passes only
@@ -465,12 +480,18 @@ The findings are listed in the following table.
        the kit's ``SI`` hold arc does not depend on ``SE``, so no miss is
        hidden on these layouts; a shift-only fault would pass the flat check.
      - medium
-     - None in release 1.3; listed as a weakness. The fix is the tester's
-       budget on ``tst_scan_en`` in shift in place of its case analysis, and a
-       flat session that stops when a register has no rising clock.
-     - The levels' whole sign-off runs (shift mode, slack and clocks),
-       release run
-     - open
+     - Release 1.4 times ``tst_scan_en`` as data in shift at both grade
+       levels (2,000 ps, least 0 ps at the top and -9 ps at the bank), and
+       every flat session times it as data on both products, counts the
+       register clock pins with a rising arrival and stops on any without
+       one. The count of 370 came from the stand-alone timer; the
+       flow's timer passes the rising edge through a gate whose test enable
+       is held at 1, so flat timing in release 1.3 did time the gated
+       registers, and only the scan enable's own paths were untimed.
+     - ``make flat-clock-selftest`` (two bad inputs refused), the flat
+       sessions of both products and the levels' whole runs, release run
+     - fixed: 15,235 of 15,235 clock pins rising in every grade session and
+       15,223 of 15,223 on release 1.2's layouts; no miss on either
    * - DR-SG-7 Section 19 quoted figures of early runs
      - Plan section 19.3 gave the top's static drop of 1.93% from run 1,
        0.5 mV under the limit, after runs 3 and 4 had changed the top's
@@ -480,3 +501,130 @@ The findings are listed in the following table.
        release run's figures.
      - Sign-off ir at ``lenham_dbp_1g2``, release run
      - fixed: 1.94% at the release run; section 19 gives its figures
+   * - DR-R14-1 Mixed-write cases on one bank and one direction
+     - The planned DR-25 cases (0x2381 to 0x0380 or 0x0391) change only
+       ``BANK_OFF`` bit 1, so the other banks' delay flops are never
+       exercised: a fix that delays only bank 1's bit, or takes bank 0 from
+       the wrong stage, passes; only the bank-on direction can fail on
+       release 1.2, and only with counters trained between the thresholds.
+     - medium
+     - ``bank_off_window`` on the grade's copy: per bank, words that change
+       only ``BANK_OFF[b]`` with ``ENABLE`` and with ``DEAD_THR``, both
+       directions, and one word flipping all four bits with ``DEAD_THR``;
+       requests at every edge from E-8 to E+8 on counters trained to 10,
+       between the thresholds 10 and 12. Turning a bank on catches too
+       little delay, turning it off too much (test note, section 7.8).
+     - ``make grade-bench-selftest`` (release 1.2's top), ``make
+       grade-mutants``, the grade top's sign-off bench, release run
+     - pass: on release 1.2's top the bank-on cases see the mix in 10 of 10
+       (BENCH FAIL); on the fix 340 requests, none mixed; mutants of the new
+       flops 7 of 7 caught (2 and 4 stages, one bank's stage, another bank's
+       bit, a stuck bit, ``load_on_pulse``, ``lost_reset``)
+   * - DR-R14-2 The bank's least scan delay from its own mean clock
+     - Each level times ports from its own mean register clock. A copy
+       clocked later than the top's mean sees a 0 ps least scan input (or
+       scan enable) delay later than the top delivers it, so the bank's own
+       hold check stays kinder than the top's run.
+     - medium
+     - Least delays derived from the top's runs to each load behind each
+       copy's scan pins, less the bank's own driver and wire, less the
+       copy's lag in a hold check's frame, bounded by the 41 ps skew limit
+       and the derates' share: -39 ps and -9 ps (plan section 20.3).
+     - ``make grade-least`` at FF and SS with its self-test, ``make
+       grade-scan-hold``, release run
+     - pass: margins -4.1 ps on ``tst_scan_in`` and 28.7 ps on
+       ``tst_scan_en`` at FF (4.1 and 73.9 ps at SS) against -39 and -9 ps,
+       lags +5.1 to +16.9 ps at FF; the self-test refuses -3.1 and 29.7 ps.
+       Hold at FF through the scan pins: bank alone 16.6 to 38.3 ps on
+       ``tst_scan_in`` and 54.4 ps on ``tst_scan_en``, the harshest reading
+       on every one of the 36 pins of the four copies (top view and flat
+       57.2 ps and more)
+   * - DR-R14-3 Release 1.2's scan enable tree never hold-checked
+     - Release 1.2 keeps the scan enable constant in shift, so its tree to
+       every scan flop and clock-gate test enable was never hold-checked at
+       FF.
+     - low
+     - The flat shift session times ``tst_scan_en`` as data on release
+       1.2's layouts too (analysis only, its flow unchanged); a miss would
+       be listed in ``signoff/pending``.
+     - ``make eco-flat``, release run
+     - pass: shift +6,922.6 ps setup at SS and +12.9 ps hold at FF, the
+       worst hold unchanged from release 1.2's recorded session; the scan
+       enable's own flat hold at least +138.6 ps; 15,223 of 15,223 clock
+       pins rising; ``signoff/pending`` stays empty
+   * - DR-R14-4 No test writes CTRL twice in a row
+     - A delay line that loads ``CTRL.BANK_OFF`` three edges after each
+       write pulse (7 flops) equals the design after a single write and
+       passed every sign-off run; with 0x2381 and 0x0380 written in
+       consecutive cycles it gives a request at E-2 code 2, which no word
+       gives.
+     - medium
+     - Cases of two and three pipelined ``CTRL`` writes in every bank, with a
+       request at every edge from E1-8 to E_last+8, judged by the
+       whole-word model; the variant is a mutant of ``grade-mutants``.
+     - ``bank_off_window``, ``make grade-mutants``
+     - pass: 148 requests, none mixed; ``load_on_pulse`` caught in 8 of 8
+       back-to-back cases and in none of the single writes
+   * - DR-R14-5 The lost reset of the delay flops survives
+     - Under a legal reset of 4 or more cycles the unreset line holds 0 by
+       the time any request reaches the merge, so no port run sees it, and
+       ``grade-mutants`` failed.
+     - medium
+     - The own probe build checks the delay flops at 0 from the first
+       reset edge to the first edge after the release, in every run that
+       resets; ``lost_reset`` runs in that build. The design is unchanged.
+     - ``make grade-mutants``, ``make grade-bench``
+     - pass: ``lost_reset`` caught (the flops read 0xFFF, 0xFFF, 0xFF0 and
+       0xF00 after the first four reset edges of ``bank_off_regs``)
+   * - DR-R14-6 The bank's views carry no setup check on the scan inputs
+     - Written in func, where the grade's SDC takes setup off
+       ``tst_scan_in``, the views held only hold arcs there, so the top's
+       shift mode timed no setup at the 32 scan pins of the banks.
+     - low
+     - The views are written with ``SDC_VIEW``, under which the bank's
+       exception does not apply; the top's own exception covers func and
+       mbist.
+     - The grade bank's SS view (``setup_rising`` and ``hold_rising`` on
+       every ``tst_scan_in`` pin), release run
+     - fixed
+   * - DR-R14-7 The lag of the least-delay check is not the hold check's
+     - The script took the lag from late clock means; a hold check launches
+       from the reference's early clock, 5 to 9 ps more lag at FF, and the
+       41 ps bound held no derate share. It ran at FF only, and its
+       self-test tried values 10 ps too high.
+     - medium
+     - The lag in the hold check's frame, the derates' share added to the
+       bound, both corners, a self-test at 1 ps above the margins; the SDC
+       values moved from -31 and -1 ps to -39 and -9 ps.
+     - ``make grade-least`` and its self-test, release run
+     - fixed: see DR-R14-2
+   * - DR-R14-8 The top's view reads the scan pins kinder than flat
+     - On run 3 the top's check read 5.3 to 10.3 ps more hold than flat on
+       every scan input: about 6 ps from flat timing's reference (the mean
+       of all registers) and 0.9 to 4.3 ps of view optimism.
+     - medium
+     - None in the flat reference; the bank's own reading is kept the
+       harshest of the three by its least delays, and the scan pin table
+       shows all three.
+     - ``make grade-scan-hold``, release run
+     - open: bank alone the harshest on every pin; the view's optimism
+       against flat stays a listed weakness
+   * - DR-R14-9 The documented least delays differ from the runs
+     - Plan section 20.3 and a commit gave 2 ps on the scan enable where the
+       tree had -1 ps.
+     - low
+     - Section 20.3 and the run record give the release run's values and
+       derivation.
+     - Plan section 20.3, ``runs/lenham_dbp_1g2_closure_2.rst``
+     - fixed
+   * - DR-R14-10 A crossing reason claims a check not made; untimed model
+       writes
+     - The top's crossing entry said the bank's own search finds no crossing
+       from ``tst_scan_in``, where both levels' searches take the pin as 0;
+       two bench writes gave the model no edge, and one pipelined write was
+       not given to it.
+     - low
+     - The entry's reason cites the equivalence proof alone; the bench
+       passes every write's edge to the model.
+     - ``signoff/lenham_dbp_1g2.toml``; ``make grade-bench``
+     - fixed

@@ -1591,7 +1591,7 @@ release 1.2), in every mode; the bank pads them for hold from there and no
 longer carries about 120 ps of hold buffers at SS on each scan input, which
 had the south banks' scan runs miss setup by 4.0 ps at sign-off. The top's
 hold check of the bank's FF view and the flat timing hold the top to the
-15 ps.
+15 ps. Release 1.4 derives these least delays instead (section 20.3).
 
 Clock-gate enables come from flops. The bank's root gate is checked against
 its own clock pin, which leads the tree by the bank's insertion: +292.2 ps
@@ -1747,3 +1747,185 @@ The top's static drop is 1.94% of its 2% on VSS in the release run, with
 buffers, moves it towards the limit; the next lever is the M9 straps' width
 under the same bumps, which the slot allows (supply pins are not held by
 ``[frozen]``).
+
+20 Release 1.4: the 1.2 GHz grade's revision
+============================================
+
+20.1 Scope
+----------
+
+Release 1.4 is the 1.2 GHz grade (section 19) with four review findings
+fixed at their cause: the ``CTRL`` field mix (DR-25, DR-26), the bank's
+optimistic scan input hold (DR-SG-5) and the untimed scan enable with a flat
+shift session that was not shown to time every register (DR-SG-6). The
+levels, configurations, limits and tile slot are release 1.3's:
+``dbp_bank_1g2`` and ``lenham_dbp_1g2``, 833 ps in func and mbist, 10 ns in
+shift, release 1.2's outline, ports, pins and pin order. Release 1.2
+(1.1 GHz) is unchanged: its RTL, constraints, layouts, results and firmware
+rule. Release 1.3 stays buildable from its tag.
+
+20.2 Function: one whole CTRL word per request
+----------------------------------------------
+
+In release 1.2 ``BANK_OFF`` acts at the spine's prediction register of each
+bank and reaches requests accepted from 5 cycles before the end E of the
+write's data phase; ``ENABLE`` and the thresholds reach a request through the
+top's and the bank's configuration registers, from E-2. Release 1.4 delays
+``BANK_OFF`` by three more spine register stages per bank bit
+(``bank_off_dly_q``, 12 flops with synchronous reset, in ``lenham_regs``), so
+that all four fields reach a request from E-2 and every request sees the old
+word or the new word, never a mix (interface specification, section 6.4).
+The latency stays 7 cycles, ``req_ready`` does not depend on ``CTRL``, and a
+request accepted 8 or more cycles after E sees the new word, as before. The
+bank's RTL is release 1.1's.
+
+The change ships as a second patch, ``eco/ctrl_word.patch``, that make
+applies after ``eco/bank_off.patch`` to a copy of the sources
+(``build/grade/tree``, ``make grade-tree``). It holds the RTL, the reference
+model's whole-word window (DR-26), the bench cases of DR-R14-1 and DR-R14-4
+and a probe check of the delay flops after reset; the locked bench, model
+and first patch in the tree do not change. The grade's sign-off design file
+names the copy's RTL, bench and model. The test note (sections 7.8 and 7.9)
+gives the cases and their results.
+
+20.3 Constraints at the grade
+-----------------------------
+
+Scan inputs. In func and mbist the tile holds ``tst_scan_en`` at 0, so no
+scan multiplexer selects its scan input and no register or output depends on
+``tst_scan_in``. The proof is the sign-off equivalence check of each level,
+which compares the netlist with ``tst_scan_en`` and ``tst_scan_mode`` at 0
+against RTL that reads no scan input (its report: "compared only with
+tst_scan_en = 0, tst_scan_mode = 0"), in every run. On that proof both SDCs
+at ``DBP_GRADE=1g2`` take setup, not hold, off every path from
+``tst_scan_in`` in func and mbist. Hold stays timed from ``tst_scan_in`` in
+every mode. The bank's timing views are written with the scan enable free
+and keep the setup checks at the scan pins, which the top times in shift;
+the top's own exception covers func and mbist. The top's crossing search
+takes the pins as asynchronous inputs in func and mbist and ends at the
+banks' pins: ``signoff/lenham_dbp_1g2.toml`` lists these crossings with the
+same proof as reason.
+
+Least delays at the bank's scan pins (DR-R14-2). Each level counts its port
+budgets from a reference register near its mean clock arrival, and a hold
+check launches from that register's early clock and captures with the late
+clock. For a copy b and a leaf load L behind a scan pin, the top delivers
+the earliest data run(b, L) after its port; the bank's own session adds its
+driving cell and wire drv(L) to its SDC's -min; and the copy's lag in the
+hold check's frame is
+
+    lag(b) = late(b) - late(bank) + early(bank) - early(top),
+
+the copy's late register clock mean in the top less the bank's own, plus the
+bank's early mean, less the top's early mean. The bank's check is never
+kinder than the top's run when
+
+    -min <= run(b, L) - drv(L) - lag(b)   for every copy and load.
+
+The lag moves with every top layout: -8.4 to -6.3 ps (late means) in
+release 1.3's, -2.8 to +11.4 ps in release 1.4's first, and up to +16.9 ps
+in the frame above on run 5. A copy's late mean cannot lag the top's by more
+than the skew across the levels, which the own measurement holds to 41 ps;
+the frame adds the derates' share, the difference of the early-to-late
+spread of the top's and the bank's clocks, 8.8 ps at FF on run 3. The
+bank's SDC therefore sets
+
+    -min = min over b, L of (run - drv) - 41 ps - 8.8 ps, rounded down,
+
+from the lower of runs 1 and 3 at FF (``scripts/scan_least_delay.tcl`` and
+``.py``): 10.9 ps on ``tst_scan_in`` and 40.8 ps on ``tst_scan_en``, giving
+-39 ps and -9 ps. Release 1.3's 15 ps would have failed on release 1.4's
+first top layout by 15.5 ps. Every release run checks the values at FF and
+SS against that layout's own runs and lags (``make grade-least``) and fails
+when a margin lies below them; ``make grade-least-selftest`` refuses values
+1 ps above the derived margins. The run record gives the figures
+(``runs/lenham_dbp_1g2_closure_2.rst`` section 4 and the release run's
+``runs/signoff_10.rst``). ``make grade-scan-hold`` reads the hold at every
+copy's scan pins three ways, bank alone, top with the bank's view and flat;
+the bank alone is to be the harshest.
+
+Scan enable (DR-SG-6). At the grade ``tst_scan_en`` is data in shift: the
+tester's 2,000 ps from the mean clock arrival, as for the other ports, and
+the least delays above (0 ps at the top, -9 ps at the bank). Its trees to
+every scan flop's ``SE`` and every clock gate's test enable are so timed for
+setup at SS and hold at FF. It stays 0 by case analysis in func and mbist;
+``tst_scan_mode`` stays constant in every mode, so the macro enable hold-off
+stays constant in shift. Release 1.2's flow keeps its constants; the top's
+SDC times the enable as data at 1g1 only when the flat session asks for it
+(``DBP_SHIFT_SCAN_EN=data``).
+
+Flat timing (DR-SG-6, DR-R14-3). Every flat session times the scan enable as
+data in shift, on both products, counts the register clock pins and those
+with a rising clock arrival, and stops when any register has none; the
+verdict requires the count line (``make flat-clock-selftest`` shows the
+session stopping on two bad inputs). Release 1.2's layouts are analysed so;
+a miss would be listed in ``signoff/pending``, not fixed by layout.
+
+20.4 Layout
+-----------
+
+Both grade levels are laid out again from synthesis with the patched top and
+the new constraints, with release 1.3's stage scripts and the settings of
+section 19.4. The following table gives what changed and why.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Reason
+   * - The bank's scan enable pin buffer at 5_cts, ahead of that stage's
+       repair (was 6_global_route)
+     - With the enable timed, the first run stopped at 5_cts with 16 slew
+       violators on the pin's net, 330 to 386 ps against 320 ps
+   * - The bank pads its eight scan inputs for hold from -39 ps (was 15 ps)
+       and the enable's tree from -9 ps
+     - The derived least delays above
+   * - The bank's timing views are written with the scan enable free
+     - So that they carry the enable's hold and the scan inputs' setup
+       checks at the pins for the top's shift mode
+   * - The 12 delay flops at the top
+     - The function of section 20.2; chains, SLVT and idle power are read
+       again (section 20.5)
+
+Every release 1.3 setting of ``flow/common/grade.tcl`` stands. The top's
+repair margins, area price and wide late nets were set for the scan inputs'
+and the reset's runs across the die; the scan inputs no longer bind, but the
+reset's run and the AHB-Lite and request inputs do (run 2's classes), so
+they stay. The fourth M8 pair stays for the static drop.
+
+20.5 Closure
+------------
+
+The runs are recorded in ``runs/lenham_dbp_1g2_closure_2.rst``. In short:
+run 1 found the bank's pin buffer at 5_cts and showed that a least delay
+taken from one top layout failed on the next; run 2 set the bounded least
+delays and moved the top's setup worst from the scan inputs (+5.2 ps in
+release 1.3) to the reset's run into the top's registers (+14.2 ps at
+sign-off); run 3 added the enable's checks to the bank's views and read
+every check and measurement; the fresh review of run 3 (DR-R14-4 to
+DR-R14-10) gave the hold check's frame, the views' setup checks and the
+listed crossings of run 5. No threshold-voltage setting, flop swap, useful
+skew or macro move was needed. The release run's figures are given in the
+README and ``runs/signoff_10.rst``.
+
+20.6 Make and CI
+----------------
+
+``make signoff`` builds the grade tree with the other shared inputs and runs,
+beside release 1.2's checks, the grade's whole runs, flat timing, the least
+delays at SS and FF with their self-test, the scan pin hold, the reset check
+of the grade's RTL, the bench cases on release 1.2's top and every own
+measurement. CI adds the grade top's lock, design, bench and coverage
+checks, its mutants, the own mutants of the delay line, its own bench with
+the probes, the bench cases on release 1.2's top and its reset check.
+
+20.7 Risks
+----------
+
+The top's view of the bank reads hold at the scan pins 0.9 to 4.3 ps kinder
+than flat timing on the same reference, and flat timing counts port budgets
+from the mean of all registers, most of them in the banks (DR-R14-8). The
+bank's own check stays the harshest of the three, by construction of its
+least delays, and flat timing holds the rest. The grade bank's utilization
+stands within a few um2 of the 52% ceiling after the new hold buffers.

@@ -2,25 +2,171 @@
 Lenham-DBP release notes
 =============================
 
-1 Release 1.3: the 1.2 GHz grade
-================================
+1 Release 1.4: the 1.2 GHz grade's revision
+===========================================
 
 1.1 Release
+-----------
+
+Release 1.4 of Lenham-DBP is the 1.2 GHz grade (levels ``dbp_bank_1g2`` and
+``lenham_dbp_1g2``, 833 ps in func and mbist, release 1.2's tile slot) with
+the open findings of its reviews fixed at their cause (plan section 20): one
+whole ``CTRL`` word per request (DR-25, DR-26), setup taken off the scan
+inputs in func and mbist on the proof of the equivalence check and least
+delays at the bank's scan pins derived from the top's runs (DR-SG-5,
+DR-R14-2), and the scan enable timed as data in shift with a flat shift
+session that times every register's clock on both products (DR-SG-6,
+DR-R14-3). It is the tree of commit ``e4b9fe5``, as built and judged by one
+``make signoff`` from a clean checkout (``runs/signoff_10.rst``), which also
+rebuilt and signed off release 1.2 with its results unchanged. The tag
+``v1.4`` stands on the commit that adds this note and the run's records; it
+differs from ``e4b9fe5`` in ``doc/``, ``runs/``, the README and the routed
+pictures, in the reason text and header comment of
+``signoff/lenham_dbp_1g2.toml``, in the rounding of one self-test's printed
+figures (``tools/grade_release.mk``) and in the test note's grade title
+(``doc/doc.mk``); no build step reads these but the sign-off record check,
+which reads ``runs/signoff.csv`` as that run wrote it.
+
+1.2 Products
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Release
+     - Clock
+     - CTRL window (interface specification, section 6.4)
+   * - 1.2
+     - 1.1 GHz
+     - Field by field, with the firmware rule: no write clears a
+       ``BANK_OFF`` bit together with a change of ``ENABLE`` or a threshold
+   * - 1.3
+     - 1.2 GHz
+     - As release 1.2 (its top RTL is release 1.2's)
+   * - 1.4
+     - 1.2 GHz
+     - Whole word: every request sees the old or the new ``CTRL`` word; any
+       write may change any fields together
+
+1.3 Changes against release 1.3
+-------------------------------
+
+- Function (top only): ``eco/ctrl_word.patch``, applied by make after
+  ``eco/bank_off.patch`` to ``build/grade/tree``: 12 delay flops on
+  ``BANK_OFF``, the model's whole-word window, the bench cases of DR-R14-1
+  and DR-R14-4 in ``bank_off_window``, and a probe check of the delay flops
+  after reset. The locked bench, model and first patch are unchanged.
+- Constraints at 1g2: setup off ``tst_scan_in`` in func and mbist at both
+  levels; the bank's least delays -39 ps on ``tst_scan_in`` and -9 ps on
+  ``tst_scan_en`` (release 1.3: 15 ps and a constant); ``tst_scan_en`` data
+  in shift (2,000 ps); the bank's views written with the scan enable free;
+  the top's crossings from ``tst_scan_in`` into the banks listed.
+- Flow: the bank's scan enable pin buffer at 5_cts. Every other release 1.3
+  setting stands.
+- Checks: flat sessions time the scan enable as data and stop on a register
+  without a rising clock (both products); ``make grade-least`` (SS and FF),
+  ``make grade-scan-hold``, ``make grade-reset-x``, ``make
+  grade-bench-selftest`` and ``make grade-mutants``; the power and flush
+  measurements build their simulations from an empty folder.
+- CI runs the grade top's lock, design, bench, coverage and mutant checks,
+  the own mutants of the delay line, its own bench with probes, the bench
+  cases on release 1.2's top and its reset check.
+
+1.4 Signed off
+--------------
+
+The installed sign-off command gave SIGNOFF PASS at every configuration in
+the release run, each whole run with ``--record``, as the following table
+shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 64
+
+   * - Configuration
+     - Verdict
+     - Main figures
+   * - ``dbp_bank_1g2``
+     - SIGNOFF PASS, 29 checks
+     - setup +32.1 ps at SS, hold +10.8 ps at FF, static drop 0.43%,
+       20.99 mW at TT, 82.296 x 126.36 um; ``[frozen]`` 4 of 4 against
+       release 1.2's bank
+   * - ``lenham_dbp_1g2``
+     - SIGNOFF PASS, 30 checks
+     - setup +21.8 ps at SS (release 1.3: +5.2 ps), hold +13.3 ps at FF,
+       static drop 1.84%, 88.29 mW at TT, 183.168 x 255.96 um; ``[frozen]``
+       4 of 4 against release 1.2's top
+   * - ``dbp_bank``, ``lenham_dbp``, ``lenham_dbp_eco`` (release 1.2)
+     - SIGNOFF PASS, 28, 29 and 30 checks
+     - release 1.2's figures unchanged: setup +38.0, +32.8 and +32.7 ps at
+       SS, hold +10.9, +13.8 and +13.8 ps at FF; the ECO's 36 cells added and
+       none moved; flat +37.9 ps and +12.9 ps; idle power 4.00%. Its flat
+       shift session with the scan enable as data: +6,922.6 ps setup at SS,
+       +12.9 ps hold at FF, 15,223 of 15,223 clock pins rising, no miss
+
+The project's own checks passed on the grade's layouts (``runs/measure_7.rst``):
+flat timing across the levels (+20.1 ps setup at SS, +10.8 ps hold at FF,
+capture at 833 ps, 15,235 of 15,235 clock pins rising in every session),
+scan chains of at most 417 flops and their flush, SLVT share 1.84% and
+10.07%, partition utilization 51.93%, channels 3.24 um, idle power 4.11% of
+full load, skew across the levels 33.6 ps at SS and 30.1 ps at FF against
+41 ps; the least delays at FF and SS and their self-test; the scan pin hold
+(the bank alone the harshest on all 36 pins); the reset check of the grade's
+RTL; and the bench cases on release 1.2's top (bank-on cases BENCH FAIL, 10
+of 10 mixed). Coverage of the grade top 99.66% of lines and 98.94% of
+branches, mutants 29 of 30 and 18 of 20 (survivors 22, 100 and 108, test
+note section 7.6); the own mutants of the delay line 7 of 7 caught.
+
+1.5 Pending and open weaknesses
+-------------------------------
+
+``signoff/pending`` is empty. The open weaknesses, none a missed target,
+are those of the README: DR-R14-8 (the top's view reads the scan pins kinder
+than flat), the grade bank's utilization near the ceiling, the firmware rule
+that releases 1.2 and 1.3 keep, the mutant survivors, and the typical-only
+SRAM views.
+
+1.6 Hand-off views
+------------------
+
+``make handoff`` builds release 1.4's views into ``build/handoff_1g2``
+beside release 1.2's in ``build/handoff``, as for release 1.3 (section 2.5),
+from the grade tree's RTL.
+
+1.7 Reproducing the release
+---------------------------
+
+From a clean checkout with ``build/`` linked to an empty folder::
+
+    make signoff
+    make handoff
+
+The release run took 106.5 minutes (release 1.2 and the grade side by
+side, 6 threads a flow, whole sign-off runs one at a time with ``-j 8``).
+The same run rebuilds release 1.2 from this tree. Release 1.3 is rebuilt the
+same way from a checkout of its tag ``v1.3``, and earlier releases from
+theirs (``v1.0`` to ``v1.2``).
+
+2 Release 1.3: the 1.2 GHz grade
+================================
+
+2.1 Release
 -----------
 
 Release 1.3 of Lenham-DBP is release 1.2's function built anew for the
 mesh's next speed bin: ``mesh_clk`` at 1.2 GHz (833 ps) in func and mbist,
 10 ns in shift, in release 1.2's tile slot (plan section 19). Its levels are
 ``dbp_bank_1g2``, placed four times with the east pair mirrored, and
-``lenham_dbp_1g2``. It is the tree of commit ``RELCOMMIT``, as built and
+``lenham_dbp_1g2``. It is the tree of commit ``f1e32d4``, as built and
 judged by one ``make signoff`` from a clean checkout (``runs/signoff_9.rst``),
 which also rebuilt and signed off release 1.2 with its results unchanged.
 The tag ``v1.3`` stands on the commit that adds this note and the run's
-records; it differs from ``RELCOMMIT`` only in ``doc/``, ``runs/``, the README
+records; it differs from ``f1e32d4`` only in ``doc/``, ``runs/``, the README
 and the routed pictures, which no build step reads but the sign-off record
 check, which reads ``runs/signoff.csv`` as that run wrote it.
 
-1.2 Changes against release 1.2
+2.2 Changes against release 1.2
 -------------------------------
 
 - No RTL, bench, model or patch change: the bank's RTL is release 1.1's and
@@ -42,7 +188,7 @@ check, which reads ``runs/signoff.csv`` as that run wrote it.
 - Checks: the test note takes each run's configuration from the run; the
   measurements take the grade's period and skew limit (41 ps).
 
-1.3 Signed off
+2.3 Signed off
 --------------
 
 The installed sign-off command gave SIGNOFF PASS at every configuration in
@@ -81,7 +227,7 @@ channels 3.24 um, idle power 4.47% of full load, skew across the levels
 38.2 ps at SS and 22.1 ps at FF against 41 ps). The reset check is release
 1.2's: the grade's RTL and harness are the same.
 
-1.4 Pending and open weaknesses
+2.4 Pending and open weaknesses
 -------------------------------
 
 ``signoff/pending`` is empty. The open weaknesses, none a missed target,
@@ -91,7 +237,7 @@ scan inputs padded against 31.5 ps), DR-SG-6 (flat timing in shift times
 almost no gated register), and release 1.2's DR-25, mutant survivors and
 typical-only SRAM views.
 
-1.5 Hand-off views
+2.5 Hand-off views
 ------------------
 
 ``make handoff`` builds the grade's views into ``build/handoff_1g2`` beside
@@ -101,7 +247,7 @@ in a session of its own), the final netlist, SPEF at SS, TT and FF and the SDC
 of each mode resolved at 833 ps, with ``MANIFEST.txt`` naming the stage and
 commit of each view.
 
-1.6 Reproducing the release
+2.6 Reproducing the release
 ---------------------------
 
 From a clean checkout with ``build/`` linked to an empty folder::
@@ -112,11 +258,11 @@ From a clean checkout with ``build/`` linked to an empty folder::
 The release run took 104.0 minutes (release 1.2 and the grade side by side, 6
 threads a flow, whole sign-off runs one at a time with ``-j 8``).
 
-2 Release 1.2
+3 Release 1.2
 =============
 
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.2 of Lenham-DBP is release 1.1 with one functional change made as
@@ -134,7 +280,7 @@ bank and top to GDS and signs both off; the ECO then runs on the top's
 routed database. The RTL, model and bench change is the patch
 ``eco/bank_off.patch``, applied by make to a copy under ``build/eco``.
 
-2.2 Changes against release 1.1
+3.2 Changes against release 1.1
 -------------------------------
 
 - Function: ``CTRL[15:12]`` ``BANK_OFF``, one bit a bank. A bank whose bit
@@ -158,7 +304,7 @@ routed database. The RTL, model and bench change is the patch
 - CI starts from an empty build folder in every run, and runs the ECO
   configuration's lock, design and bench checks on the patched copy.
 
-2.3 Signed off
+3.3 Signed off
 --------------
 
 The installed sign-off command gave SIGNOFF PASS at every configuration in
@@ -195,13 +341,13 @@ SLVT share 1.25% and 5.02%, partition utilization 51.82%, channels 3.24 um,
 idle power 4.00% of full load, skew across the levels 37.3 ps at SS and
 25.4 ps at FF).
 
-2.4 Pending
+3.4 Pending
 -----------
 
 ``signoff/pending`` is empty: no check of the sign-off command and no target
 of the specification is open.
 
-2.5 Open weaknesses
+3.5 Open weaknesses
 -------------------
 
 The following items are not targets and stay open in this release:
@@ -224,7 +370,7 @@ The following items are not targets and stay open in this release:
   levels and the bank's flow through global placement.
 - Every SRAM path figure rests on typical-only SRAM views with a 10% derate.
 
-2.6 Hand-off views
+3.6 Hand-off views
 ------------------
 
 ``make handoff`` builds the views into ``build/handoff``, one folder a level,
@@ -254,7 +400,7 @@ routed pictures in its checkout, which the tag commit holds. The integration not
 (``doc/integration.rst``) and the test note (``doc/test.rst``) give their
 figures from the release run and its hand-off.
 
-2.7 Reproducing the release
+3.7 Reproducing the release
 ---------------------------
 
 From a clean checkout with ``build/`` linked to an empty folder::

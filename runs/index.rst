@@ -287,6 +287,42 @@ give the whole sign-off run's figures. Area is the die.
      - n/a
      - 46,884
      - ``f1e32d4``; ``lenham_dbp_1g2_closure_1.rst``; the reset's bank budget (DR-SG-4)
+   * - release 1.4 ``lenham_dbp_1g2`` run 1
+     - routed, timing
+     - +20.6
+     - 0
+     - +2.4
+     - 0
+     - n/a
+     - 46,884
+     - working tree on ``ab1c63f``; ``lenham_dbp_1g2_closure_2.rst``; least delays from one layout fail on the next
+   * - release 1.4 ``lenham_dbp_1g2`` run 2
+     - routed, timing
+     - +14.2
+     - 0
+     - +15.1
+     - 0
+     - n/a
+     - 46,884
+     - ``5cf0f39``; ``lenham_dbp_1g2_closure_2.rst``; bounded least delays; setup worst off the scan inputs
+   * - release 1.4 ``lenham_dbp_1g2`` run 3
+     - GDS, sign-off
+     - +14.2
+     - 0
+     - +15.1
+     - 0
+     - 0
+     - 46,884
+     - ``lenham_dbp_1g2_closure_2.rst``; FAIL: crossings (32 unlisted from ``tst_scan_in``)
+   * - release 1.4 ``lenham_dbp_1g2`` run 5
+     - GDS, sign-off
+     - +21.8
+     - 0
+     - +13.3
+     - 0
+     - 0
+     - 46,884
+     - ``91f0e79``; ``lenham_dbp_1g2_closure_2.rst``; hold-frame least delays, views with scan setup; every check but ``levels`` and ``record`` (no ``--record``)
 
 2 Records
 =========

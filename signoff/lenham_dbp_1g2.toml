@@ -2,8 +2,9 @@
 # lenham_dbp_1g2.toml : sign-off of the top level, 1.2 GHz speed grade
 # ==============================================================================
 #
-# Release 1.2's function (release 1.1's top RTL with eco/bank_off.patch, make
-# eco-tree) laid out anew at 0.833 ns (DBP_GRADE=1g2, make grade-top-gds) with
+# Release 1.4: release 1.2's function with one whole CTRL word per request
+# (release 1.1's top RTL with eco/bank_off.patch and eco/ctrl_word.patch, make
+# grade-tree) laid out at 0.833 ns (DBP_GRADE=1g2, make grade-top-gds) with
 # four dbp_bank_1g2 banks, in the same tile slot as release 1.2's top.
 
 include = "signoff/lenham_dbp_1g2.limits.toml"
@@ -157,7 +158,7 @@ scheme = "other"
 from   = ["tst_scan_in"]
 to     = ["u_bank*.tst_scan_in"]
 modes  = ["func", "mbist"]
-reason = "the scan enable is 0 in func and mbist, so no scan multiplexer selects a scan input and no register samples it: the bank's own crossing search, with the multiplexers held by case analysis, finds no crossing from tst_scan_in, and each level's equivalence check, which holds tst_scan_en and tst_scan_mode at 0, proves its netlist equal to RTL that reads no scan input"
+reason = "the scan enable is 0 in func and mbist, so no scan multiplexer selects a scan input and no register samples it: each level's equivalence check, which holds tst_scan_en and tst_scan_mode at 0, proves its netlist equal to RTL that reads no scan input"
 
 # The SDC holds the pin by case analysis in every mode (0 in func and shift,
 # 1 in mbist), so the search finds no path from it for a synchroniser entry.
