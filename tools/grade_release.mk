@@ -97,7 +97,7 @@ grade-least-selftest:
 	@in=$$(sed -n '2,$$s/^least: tst_scan_in \([-0-9.]*\) ps at.*/\1/p' $(GRADE_LEAST)/least.txt | head -n 1); \
 	    en=$$(sed -n '2,$$s/^least: tst_scan_en \([-0-9.]*\) ps at.*/\1/p' $(GRADE_LEAST)/least.txt | head -n 1); \
 	    test -n "$$in" -a -n "$$en" || { echo "grade-least-selftest: no derived values in $(GRADE_LEAST)/least.txt"; exit 1; }; \
-	    bad_in=$$(python3 -c "print($$in + 1)"); bad_en=$$(python3 -c "print($$en + 1)"); \
+	    bad_in=$$(python3 -c "print(round($$in + 1, 1))"); bad_en=$$(python3 -c "print(round($$en + 1, 1))"); \
 	    if python3 scripts/scan_least_delay.py $(GRADE_LEAST)/top_FF.log $(GRADE_LEAST)/bank_FF.log $$bad_in $$bad_en \
 	        > $(GRADE_LEAST)/selftest.txt; then \
 	        echo "grade-least-selftest: FAIL the verdict passed $$bad_in and $$bad_en ps"; exit 1; fi; \
