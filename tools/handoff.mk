@@ -179,13 +179,19 @@ $(eval $(call handoff_level_rules,dbp_bank,$(BANK_BUILD)/8_final.def,$(MACRO_LIB
 $(eval $(call handoff_level_rules,lenham_dbp,$(HANDOFF_TOP_DEF),$(BANK_VIEWS) $(BANK_GDS),$(HANDOFF_TOP_CONFIG)))
 
 # $(call handoff_sdc_check,LEVEL,SDC,LOG): read SDC on the level's hand-off
-# netlist at SS; any warning or error after the marker line fails
+# netlist at SS; any warning or error after the marker line fails, but for
+# one: in func and mbist the mode holds tst_scan_en at 0, and release 1.4's
+# bank views carry its checks for shift (plan section 20.3), so the timer
+# warns that the tied pin may switch gates inside the model (STA-3793). A
+# warning that names any other pin still fails.
+HANDOFF_TIED_SCAN_EN := WARNING STA-3793\] tied pins may make gates within a model switch as one, unseen here: u_bank[0-3]/tst_scan_en(, u_bank[0-3]/tst_scan_en)*\.$$
+
 define handoff_sdc_check
 	HANDOFF_LEVEL=$(1) HANDOFF_NETLIST=$(HANDOFF)/$(1)/$(1).v HANDOFF_SDC_FILE=$(2) \
 	HANDOFF_LIBS_SS="$(strip $(call handoff_libs,$(1),SS))" \
 	    $(LAYPNR) -threads $(HANDOFF_THREADS) -no_splash -exit scripts/handoff_sdc_check.tcl > $(3) 2>&1 \
 	    || { awk 'seen; /^check: reading/ {seen = 1}' $(3) | head -20; echo "handoff: $(2) refused"; exit 1; }
-	@if awk 'seen; /^check: reading/ {seen = 1}' $(3) | grep -E "WARNING|ERROR|Error"; then \
+	@if awk 'seen; /^check: reading/ {seen = 1}' $(3) | grep -Ev '$(HANDOFF_TIED_SCAN_EN)' | grep -E "WARNING|ERROR|Error"; then \
 	    echo "handoff: $(2) refused: warnings on the netlist of $(1)"; exit 1; \
 	fi
 	@grep "^check: .* clock" $(3)
