@@ -132,7 +132,11 @@ SRAM views.
 
 ``make handoff`` builds release 1.4's views into ``build/handoff_1g2``
 beside release 1.2's in ``build/handoff``, as for release 1.3 (section 2.5),
-from the grade tree's RTL.
+from the grade tree's RTL. Its first run in the release run's tree refused
+the top's func SDC on the tied-pin warning at the banks' ``tst_scan_en``
+pins, which release 1.4's views carry; with that warning accepted by name
+(``tools/handoff.mk``, commit after ``e4b9fe5``) both products' views and
+manifests were built.
 
 1.7 Reproducing the release
 ---------------------------

@@ -10,7 +10,7 @@ The plan and specification are in `doc/plan.rst` (section 19 for the 1.2 GHz gra
 
 ## Status
 
-Release 1.4, the 1.2 GHz grade's revision (plan section 20): one whole `CTRL` word per request (DR-25, DR-26, `eco/ctrl_word.patch`), setup taken off the scan inputs in func and mbist on the proof of the equivalence check, least delays at the bank's scan pins derived from the top's runs (DR-SG-5, DR-R14-2), and the scan enable timed as data in shift with a flat shift session that times every register's clock (DR-SG-6, DR-R14-3). One `make signoff` from a clean checkout of commit `e4b9fe5` rebuilt release 1.2 as it stands and release 1.4's two levels to GDS, and gave **SIGNOFF PASS** at all five configurations, each whole run with `--record` (`runs/signoff_10.rst`, `runs/signoff.csv`): `dbp_bank` (28 checks), `lenham_dbp` (29), `lenham_dbp_eco` (30), `dbp_bank_1g2` (29) and `lenham_dbp_1g2` (30). Both grade configurations hold release 1.2's ports, pin shapes, pin order and outline by `[frozen]` against release 1.2's final DEFs, and the die width and height by goals. Flat timing across the levels and every target that the project measures itself pass on the grade's layouts (`runs/measure_7.rst`) and on release 1.2's. `signoff/pending` is empty. `make handoff` builds both products' views, release 1.2's in `build/handoff` and release 1.4's in `build/handoff_1g2`, each with a manifest. The release run took 106.5 minutes. CI_TEXT The tag `v1.4` stands on the commit that adds the release run's records.
+Release 1.4, the 1.2 GHz grade's revision (plan section 20): one whole `CTRL` word per request (DR-25, DR-26, `eco/ctrl_word.patch`), setup taken off the scan inputs in func and mbist on the proof of the equivalence check, least delays at the bank's scan pins derived from the top's runs (DR-SG-5, DR-R14-2), and the scan enable timed as data in shift with a flat shift session that times every register's clock (DR-SG-6, DR-R14-3). One `make signoff` from a clean checkout of commit `e4b9fe5` rebuilt release 1.2 as it stands and release 1.4's two levels to GDS, and gave **SIGNOFF PASS** at all five configurations, each whole run with `--record` (`runs/signoff_10.rst`, `runs/signoff.csv`): `dbp_bank` (28 checks), `lenham_dbp` (29), `lenham_dbp_eco` (30), `dbp_bank_1g2` (29) and `lenham_dbp_1g2` (30). Both grade configurations hold release 1.2's ports, pin shapes, pin order and outline by `[frozen]` against release 1.2's final DEFs, and the die width and height by goals. Flat timing across the levels and every target that the project measures itself pass on the grade's layouts (`runs/measure_7.rst`) and on release 1.2's. `signoff/pending` is empty. `make handoff` builds both products' views, release 1.2's in `build/handoff` and release 1.4's in `build/handoff_1g2`, each with a manifest. The release run took 106.5 minutes. `.ci/run` (empty HOME, empty build folder) passed in a clean clone of commit `7c67622` in 20 min 24 s, with `make handoff` running beside it for its first 15 minutes, against the specification's aim of 20 minutes; the longest new jobs are the grade top's mutants (7.4 min) and the own mutants of the delay line (about 8 min at 3 jobs). The commits after it change the hand-off check's tied-pin allowance (`tools/handoff.mk`, which `make handoff` then passed in the release run's tree) and documents only. The tag `v1.4` stands on the commit that adds the release run's records.
 
 Closed in release 1.4, each by a run of the release run (design review, rows DR-25, DR-26, DR-SG-5, DR-SG-6, DR-R14-1 to DR-R14-10):
 
@@ -28,6 +28,8 @@ Open weaknesses, none of them a missed target:
 - The own bench build's gate, bypass and delay-flop reset assertions and the `counter_carry` run read registers inside the design, so the sign-off bench and its mutant check do not see them; they run in CI.
 - The bench cases of writes back to back are not run on release 1.2's RTL by the self-test; the three-write cases give code 0 under every word, so they show a mix but not which word a request saw.
 - The stand-alone timer passes no rising edge through a clock gate whose test enable is held at 1; the flat sessions run in the flow's timer, which does, and the clock check's self-test uses the stand-alone timer for that bad input.
+- The hand-off SDC check accepts one warning by name: the tied `tst_scan_en` pins of the banks' views in func and mbist (release run's first `make handoff` refused it; `tools/handoff.mk`).
+- CI took 20 min 24 s, 24 s over the aim.
 - The SRAM timing views are typical only; every figure on an SRAM path is an estimate with a 10% derate.
 
 ## Targets and results
