@@ -23,7 +23,8 @@ rebuilt and signed off release 1.2 with its results unchanged. The tag
 differs from ``e4b9fe5`` in ``doc/``, ``runs/``, the README and the routed
 pictures, in the reason text and header comment of
 ``signoff/lenham_dbp_1g2.toml``, in the rounding of one self-test's printed
-figures (``tools/grade_release.mk``) and in the test note's grade title
+figures (``tools/grade_release.mk``), in the hand-off check's tied-pin allowance
+(``tools/handoff.mk``, section 1.6) and in the test note's grade title
 (``doc/doc.mk``); no build step reads these but the sign-off record check,
 which reads ``runs/signoff.csv`` as that run wrote it.
 
