@@ -25,8 +25,9 @@ pictures, in the reason text and header comment of
 ``signoff/lenham_dbp_1g2.toml``, in the rounding of one self-test's printed
 figures (``tools/grade_release.mk``), in the hand-off check's tied-pin allowance
 (``tools/handoff.mk``, section 1.6) and in the test note's grade title
-(``doc/doc.mk``); no build step reads these but the sign-off record check,
-which reads ``runs/signoff.csv`` as that run wrote it.
+(``doc/doc.mk``). Of these, ``make handoff`` reads the allowance and the
+sign-off record check reads ``runs/signoff.csv`` as that run wrote it; no
+layout or sign-off step reads the rest.
 
 1.2 Products
 ------------
