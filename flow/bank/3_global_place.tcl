@@ -34,6 +34,18 @@ foreach chain $chains {
 
 build_enable_tree tst_scan_en $chains $plan(se_group_size) BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R
 
+# ------------------------------------------------------------------------------
+# Spare clusters (the grade's base), after the chains: spare flops stay out
+# of them; their clock is the root gate's output, which every bank register
+# group's clock passes
+# ------------------------------------------------------------------------------
+if {[grade spares]} {
+    source flow/common/spares.tcl
+    set root_net [[[[block] findInst u_root_gate.u_icg] findITerm GCLK] getNet]
+    insert_spares $plan(spare_reach_um) $plan(spare_allowance_um) $plan(spare_groups) \
+                  [$root_net getName] $build/3_global_place_spares.txt
+}
+
 estimate_parasitics -placement
 report_setup "global placement" SS $build/3_global_place_paths.txt
 guard_design 3_global_place

@@ -80,11 +80,21 @@ puts "cts: [llength $sram_clock_pins] SRAM clock pins taken off the clock net"
 # for the SRAMs; the skew bound keeps the builder from spending skew on
 # timing; no non-default rules (-apply_ndr none), which would take double
 # spacing in the 18 um channel and can stop repair after the tree (ODB-0445).
-clock_tree_synthesis -root_buf $plan(clock_root_cell) \
-                     -buf_list $plan(clock_cells) \
-                     -no_inverters \
-                     -max_skew $plan(clock_max_skew_ps) \
-                     -apply_ndr none
+# Spare flops (the grade's base) are sinks of the tree: free for the build,
+# held as dont_touch once the tree stands (flow/common/spares.tcl).
+source flow/common/spares.tcl
+spare_flops_free
+set tree_options [list -root_buf $plan(clock_root_cell) \
+                       -buf_list $plan(clock_cells) \
+                       -no_inverters \
+                       -max_skew $plan(clock_max_skew_ps) \
+                       -apply_ndr none]
+if {[grade bank_clock_leaf_size] ne ""} {
+    # The grade's leaf loading (flow/common/grade.tcl)
+    lappend tree_options -sink_clustering_size [grade bank_clock_leaf_size]
+}
+clock_tree_synthesis {*}$tree_options
+spare_flops_hold
 
 # ------------------------------------------------------------------------------
 # SRAM clock pins onto a buffer beside the nearest register leaf
@@ -239,7 +249,7 @@ detailed_placement
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $plan(setup_margin_ps)
-repair_timing -hold  -hold_margin  $plan(hold_margin_ps)
+repair_hold $plan(hold_margin_ps)
 detailed_placement
 check_placement -verbose
 

@@ -39,7 +39,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $plan(setup_margin_ps)
-repair_timing -hold  -hold_margin  $plan(hold_margin_ps)
+repair_hold $plan(hold_margin_ps)
 
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/6_global_route_congestion_after_repair.rpt

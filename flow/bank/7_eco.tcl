@@ -76,7 +76,7 @@ puts "stage: before the round, $slack_before"
 # flat-timing loss, and padding the ends above it cost 155 buffers a round.
 global_route -start_incremental
 repair_timing -setup -setup_margin $plan(routed_setup_margin_ps) -skip_cell_moves -skip_placing_again
-repair_timing -hold  -hold_margin  $plan(hold_margin_ps) -skip_cell_moves -skip_placing_again -hold_missed_only
+repair_hold $plan(hold_margin_ps) -skip_cell_moves -skip_placing_again -hold_missed_only
 
 # Nets whose wires the repair took away while their cells stayed as they
 # were: a step that it tried and took back leaves its nets unwired. The

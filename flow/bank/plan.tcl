@@ -42,3 +42,10 @@ set plan(scan_chains)       8
 set plan(chain_limit)       450     ;# planned; the specification allows 500
 set plan(chain_hard_limit)  500
 set plan(se_group_size)     24      ;# scan enable pins under one leaf buffer
+
+# ------------------------------------------------------------------------------
+# Spare clusters (the grade's base, flow/common/spares.tcl)
+# ------------------------------------------------------------------------------
+set plan(spare_reach_um)     15      ;# every cell within this of each kind of spare
+set plan(spare_allowance_um) 2.0     ;# cluster spread and legalisation: a 12 um cover read 12.4 um on global routes
+set plan(spare_groups)       {u_counter_engine u_signature_engine u_notice_queue}   ;# read-modify-write and pending updates

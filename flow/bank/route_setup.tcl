@@ -26,6 +26,20 @@ set plan(hold_margin_ps)          10                   ;# the top reads block ho
 set plan(filler_cells)            {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # ------------------------------------------------------------------------------
+# Hold repair, with the grade's delay cells freed for it alone
+# ------------------------------------------------------------------------------
+proc repair_hold {margin args} {
+    set cells [grade bank_hold_cells]
+    if {$cells ne ""} {
+        unset_dont_use $cells
+    }
+    repair_timing -hold -hold_margin $margin {*}$args
+    if {$cells ne ""} {
+        set_dont_use $cells
+    }
+}
+
+# ------------------------------------------------------------------------------
 # Constraints after the tree
 # ------------------------------------------------------------------------------
 # All three modes: func takes SS and FF, mbist and shift take SS, and shift

@@ -31,6 +31,14 @@ set ::grade_rows {
         "top, 1_floorplan: at 1g2 the top's static drop on VSS read 2.051 % against 2 % (run 4), at the spine's south end (83.7, 19.2 um), 31 um from the nearest VSS bump row; a fourth M8 pair every 50 um, VSS at 18.75 um with VDD 25 um above it, puts a VSS strap over that row of cells and ties every M7 strap to M8 there"
     top_m9_width_um  1.6  1.6
         "top, 1_floorplan: M9 straps under the bumps; the same in both grades"
+    spares  0  1
+        "both levels, 3_global_place and 5_cts: release 1.5 builds the grade as a base for metal-only fixes, with spare clusters inserted after global placement (flow/common/spares.tcl, plan section 21); release 1.2 has none"
+    bank_hold_cells  {}  {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+        "bank, 5_cts, 6_global_route and 7_eco: hold repair may take the kit's delay cells, which bar_cells bars with the other thin cells; with buffers alone the grade bank's hold padding took 987 cells and 83.6 um2 at global route (587 BUFx2, 400 BUFx4; 50.3 um2 before register D pins, 19.7 um2 before scan inputs), and a delay cell gives the delay of two or three buffers in the area of one, so the spares' area comes from repair's buffers (plan section 21); setup repair, repair_design and the routed repair of 7_detailed_route keep the bar"
+    bank_clock_leaf_size  {}  40
+        "bank, 5_cts: with the 68 spare flops as sinks of the root gate's net the tree builder made 242 leaf buffers of 12 to 15 sinks (282 clock cells, 41.5 um2 at global route, latency 293 to 304 ps at SS) where release 1.4's bank had 107 leaves of 30 to 47 sinks (149 cells, 36.4 um2, 283 to 291 ps); sink clusters of up to 40 ask for release 1.4's leaf loading"
+    top_scan_en_port_buffer  {}  BUFx12f_ASAP7_75t_R
+        "top, 5_cts and 6_global_route: with the spine's spare clusters the scan enable's port net, 31 loads left after the enable tree, read 320.9 and 321.1 ps at two trunk buffers against the 320 ps slew limit on placement estimates at 5_cts (release 1.5's first top run), where release 1.4 met it there and buffered the port at 6_global_route; the same strong buffer at the pin goes in ahead of the tree stage's repair, as at the grade bank"
     top_pin_table  {}  flow/top/pins_release_1_2.txt
         "top, 1_floorplan: the grade drops into release 1.2's slot, so its pins stand where release 1.2's do; the tool's own pin placement follows the netlist and moved 244 of 318 pins"
 }

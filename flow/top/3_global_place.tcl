@@ -52,4 +52,17 @@ build_enable_tree tst_scan_en $chains $enable_group $enable_trunk $enable_leaf
 # ------------------------------------------------------------------------------
 global_placement -timing_driven -incremental -density $place_density
 
+# ------------------------------------------------------------------------------
+# Spare clusters (the grade's base), after the chains: spare flops stay out
+# of them and take the spine's ungated clock, mesh_clk
+# ------------------------------------------------------------------------------
+set spare_reach     25                 ;# um: every spine cell within this of each kind of spare
+set spare_allowance 4.0                ;# um: cluster spread and the moves of the top's repairs
+set spare_groups    {u_regs u_req_path u_ntc_path u_pred_merge}   ;# AHB-Lite registers, request, notice and prediction pipelines
+if {[grade spares]} {
+    source flow/common/spares.tcl
+    insert_spares $spare_reach $spare_allowance $spare_groups mesh_clk \
+                  $::env(TOP_BUILD)/reports/spares.txt
+}
+
 save_stage 3_global_place

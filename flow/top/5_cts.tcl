@@ -29,11 +29,16 @@ set_wire_rc -clock -layer M5
 # ------------------------------------------------------------------------------
 # Buffers only, so that every leaf carries the true clock; no rule on the
 # root nets, as repair after the tree stops on ruled clock nets (ODB-0445).
+# Spare flops (the grade's base) are sinks of the tree: free for the build,
+# held as dont_touch once the tree stands (flow/common/spares.tcl).
+source flow/common/spares.tcl
+spare_flops_free
 clock_tree_synthesis -root_buf $route(clock_root_cell) \
                      -buf_list $route(clock_cells) \
                      -no_inverters \
                      -max_skew $route(clock_max_skew_ps) \
                      -apply_ndr none
+spare_flops_hold
 
 # ------------------------------------------------------------------------------
 # One leaf buffer a bank
@@ -90,6 +95,11 @@ estimate_parasitics -placement
 # ------------------------------------------------------------------------------
 # Repair: limits, setup at SS, hold at FF
 # ------------------------------------------------------------------------------
+# The grade's buffer at the scan enable pin (flow/common/grade.tcl), ahead of
+# repair, so that the electrical check with the test pins free passes here.
+if {[grade top_scan_en_port_buffer] ne ""} {
+    buffer_test_port tst_scan_en [grade top_scan_en_port_buffer]
+}
 repair_design -slew_margin $route(slew_margin) -cap_margin $route(cap_margin)
 detailed_placement
 

@@ -37,8 +37,11 @@ repair_timing -setup -setup_margin $route(setup_margin_ps)
 repair_timing -hold  -hold_margin  $route(hold_margin_ps)
 # The scan enable's port net, with its nine loads, reads above its slew
 # limit on global-route wires, though not once extracted. It gets its own
-# buffer last, so as to leave the rest as it was.
-buffer_test_port tst_scan_en BUFx12f_ASAP7_75t_R
+# buffer last, so as to leave the rest as it was. At the grade it has it
+# from 5_cts on (flow/common/grade.tcl).
+if {[grade top_scan_en_port_buffer] eq ""} {
+    buffer_test_port tst_scan_en BUFx12f_ASAP7_75t_R
+}
 detailed_placement
 global_route -end_incremental \
              -congestion_report_file $::env(TOP_BUILD)/reports/6_global_route_congestion_after_repair.rpt
