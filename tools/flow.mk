@@ -121,7 +121,7 @@ $(TOP_BUILD)/synth/synth.v: $(TOP_BUILD)/synth/synth.sum
 BANK_ENV := FLOW_LEVEL=dbp_bank FLOW_BUILD=$(BANK_BUILD) FLOW_SDC=$(BANK_SDC) \
             FLOW_LEFS="$(MACRO_LEFS)" FLOW_LIBS="$(MACRO_LIBS)"
 
-BANK_COMMON := flow/common/setup.tcl flow/common/grade.tcl flow/common/electrical.tcl flow/bank/plan.tcl $(BANK_SDC) $(MACRO_LIBS)
+BANK_COMMON := flow/common/setup.tcl flow/common/grade.tcl flow/common/spares.tcl flow/common/electrical.tcl flow/bank/plan.tcl $(BANK_SDC) $(MACRO_LIBS)
 
 # $(call bank_stage,SCRIPT,LOG,ENV): run flow/bank/SCRIPT.tcl with ENV added,
 # logging to LOG.log beside the databases.

@@ -22,6 +22,16 @@
 #   make grade-scan-hold the banks' scan pins' hold at FF, bank alone, top
 #                        view and flat, on the grade's whole runs (DR-R14-2)
 #
+#   make grade-spare-map the map of every spare cell of both grade levels
+#                        (release 1.5's base for metal-only fixes), in
+#                        build/measure_1g2/spare_map_bank.txt and
+#                        spare_map_top.txt, and its checks
+#   make grade-spare-reach  distance from every standard cell to each kind
+#                        of spare, 15 um at the bank and 25 um at the top
+#   make grade-spare-reach-selftest  the reach check refuses the bank
+#                        without the cluster whose loss leaves the farthest
+#                        cell, and passes the bank as it is
+#
 # Reset check: the grade's top RTL (build/grade/tree/rtl) adds the BANK_OFF
 # delay flops to release 1.2's, so the check runs on it as eco-reset-x runs
 # on release 1.2's copy; it simulates the RTL with no delays, so the period
@@ -119,6 +129,81 @@ grade-measure:
 	$(call grade_runs,grade-measure)
 	$(GRADE_MAKE) measure MEASURE_BANK_RUN=$(GRADE_BANK_SIGNOFF_OUT) MEASURE_TOP_RUN=$(GRADE_TOP_SIGNOFF_OUT) \
 	    MEASURE_OUT=$(GRADE_MEASURE_OUT)
+
+# ------------------------------------------------------------------------------
+# Spare clusters (plan section 21) on the grade's final layouts: the map and
+# its checks from each level's final database (laypnr), the reach from each
+# level's final DEF with the kit's cell LEFs where they lie. Logs and the
+# self-test's copy in GRADE_SPARES; the maps beside the measurements.
+# ------------------------------------------------------------------------------
+GRADE_SPARES      := $(GRADE_MEASURE_OUT)/spares
+GRADE_SPARE_LEFS  := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+GRADE_SPARE_REACH := python3 scripts/spare_reach.py $(foreach lef,$(GRADE_SPARE_LEFS),--lef $(lef))
+
+.PHONY: grade-spare-map grade-spare-reach grade-spare-reach-selftest
+
+# $(call grade_finals,TARGET,FILES): stop unless the grade's final layouts
+# exist; these targets judge what is built and build nothing
+define grade_finals
+	@for file in $(2); do \
+	    test -f $$file || { echo "$(1): the grade's final layout $$file is missing (make grade-layouts)"; exit 1; }; \
+	done
+endef
+
+# $(call grade_spare_map,LEVEL,DATABASE): one level's map; its summary,
+# FAIL lines and verdict from the log, and the level's status in 'status'
+define grade_spare_map
+echo "== spare map $(1): $(2)"; \
+SPARE_DB=$(2) SPARE_LEVEL=$(1) SPARE_MAP=$(GRADE_MEASURE_OUT)/spare_map_$(1).txt \
+    $(LAYPNR) -threads 1 -exit scripts/spare_map.tcl > $(GRADE_SPARES)/map_$(1).log 2>&1 || status=1; \
+grep -E '^(summary: [^c]|FAIL|MEASURE)' $(GRADE_SPARES)/map_$(1).log || \
+    { echo "grade-spare-map: no verdict in $(GRADE_SPARES)/map_$(1).log"; tail -n 5 $(GRADE_SPARES)/map_$(1).log; status=1; }
+endef
+
+grade-spare-map:
+	$(call grade_finals,grade-spare-map,$(GRADE_BANK_BUILD)/8_final.odb $(GRADE_TOP_BUILD)/8_final.odb)
+	@mkdir -p $(GRADE_SPARES)
+	@status=0; \
+	    $(call grade_spare_map,bank,$(GRADE_BANK_BUILD)/8_final.odb); \
+	    $(call grade_spare_map,top,$(GRADE_TOP_BUILD)/8_final.odb); \
+	    exit $$status
+
+grade-spare-reach:
+	$(call grade_finals,grade-spare-reach,$(GRADE_BANK_BUILD)/8_final.def $(GRADE_TOP_BUILD)/8_final.def)
+	@mkdir -p $(GRADE_SPARES)
+	@status=0; \
+	    $(GRADE_SPARE_REACH) --level bank --def $(GRADE_BANK_BUILD)/8_final.def > $(GRADE_SPARES)/reach_bank.log 2>&1 || status=1; \
+	    $(GRADE_SPARE_REACH) --level top --def $(GRADE_TOP_BUILD)/8_final.def > $(GRADE_SPARES)/reach_top.log 2>&1 || status=1; \
+	    cat $(GRADE_SPARES)/reach_bank.log $(GRADE_SPARES)/reach_top.log; \
+	    exit $$status
+
+# Bad input: a copy of the bank's final DEF without the cluster whose removal
+# leaves the farthest cell, picked by the reach script itself; the check must
+# pass the bank as it is and refuse the copy by its reach verdict.
+GRADE_SPARE_BAD := $(GRADE_SPARES)/selftest
+
+grade-spare-reach-selftest:
+	$(call grade_finals,grade-spare-reach-selftest,$(GRADE_BANK_BUILD)/8_final.def)
+	@rm -rf $(GRADE_SPARE_BAD)
+	@mkdir -p $(GRADE_SPARE_BAD)
+	@$(GRADE_SPARE_REACH) --level bank --def $(GRADE_BANK_BUILD)/8_final.def > $(GRADE_SPARE_BAD)/real.log 2>&1 || \
+	    { echo "grade-spare-reach-selftest: FAIL the bank as it is did not pass"; tail -n 3 $(GRADE_SPARE_BAD)/real.log; exit 1; }
+	@$(GRADE_SPARE_REACH) --level bank --def $(GRADE_BANK_BUILD)/8_final.def \
+	    --drop-worst-cluster $(GRADE_SPARE_BAD)/bank_less_cluster.def > $(GRADE_SPARE_BAD)/copy.log 2>&1 || \
+	    { echo "grade-spare-reach-selftest: FAIL no copy written"; tail -n 3 $(GRADE_SPARE_BAD)/copy.log; exit 1; }
+	@grep "^INFO w" $(GRADE_SPARE_BAD)/copy.log
+	@cluster=$$(sed -n 's/^INFO wrote .*: \(spare_c[0-9]*\) removed .*/\1/p' $(GRADE_SPARE_BAD)/copy.log); \
+	    test -n "$$cluster" || { echo "grade-spare-reach-selftest: FAIL no cluster named in the copy's log"; exit 1; }; \
+	    ! grep -q "( *$${cluster}_\|^ *- $${cluster}_" $(GRADE_SPARE_BAD)/bank_less_cluster.def || \
+	        { echo "grade-spare-reach-selftest: FAIL the copy still holds $$cluster"; exit 1; }; \
+	    if $(GRADE_SPARE_REACH) --level bank --def $(GRADE_SPARE_BAD)/bank_less_cluster.def > $(GRADE_SPARE_BAD)/bad.log 2>&1; then \
+	        echo "grade-spare-reach-selftest: FAIL the check passed the bank without $$cluster"; exit 1; fi; \
+	    grep -q '^MEASURE spare_reach_bank [0-9.]* um 15 FAIL$$' $(GRADE_SPARE_BAD)/bad.log || \
+	        { echo "grade-spare-reach-selftest: FAIL no failing reach verdict"; tail -n 3 $(GRADE_SPARE_BAD)/bad.log; exit 1; }; \
+	    echo "as it is:      $$(grep '^MEASURE' $(GRADE_SPARE_BAD)/real.log)"; \
+	    echo "without $$cluster: $$(grep '^INFO worst cell' $(GRADE_SPARE_BAD)/bad.log)"; \
+	    echo "without $$cluster: $$(grep '^MEASURE' $(GRADE_SPARE_BAD)/bad.log)"; \
+	    echo "grade-spare-reach-selftest: PASS (the bank passed as it is and failed without $$cluster)"
 
 # ------------------------------------------------------------------------------
 # Hand-off: the release's rules (tools/handoff.mk) on the grade's final

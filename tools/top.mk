@@ -40,7 +40,7 @@ TOP_PLACED_PNG ?= doc/figures/lenham_dbp_placed.png
 TOP_ROUTED_PNG ?= doc/figures/lenham_dbp_routed.png
 
 TOP_SDC      := constraints/lenham_dbp.sdc
-TOP_SETUP    := flow/top/setup.tcl flow/common/grade.tcl
+TOP_SETUP    := flow/top/setup.tcl flow/common/grade.tcl flow/common/spares.tcl
 TOP_ROUTE     = $(TOP_SETUP) flow/top/route_setup.tcl flow/common/electrical.tcl $(TOP_SDC) $(TOP_BANK_LIBS) $(call top_libs,SS) $(call top_libs,FF)
 
 # $(call top_libs,CORNER): the kit's cell views of one corner, all three Vt,
