@@ -11,6 +11,11 @@ read_timing_views {SS FF}
 read_constraints {func mbist}
 bar_cells
 
+# The grade's slack for area (flow/common/grade.tcl)
+if {[grade bank_spend_slack] ne ""} {
+    set_opt_config -spend_slack [grade bank_spend_slack]
+}
+
 set_routing_layers -signal $plan(signal_layers) -clock $plan(signal_layers)
 
 # ------------------------------------------------------------------------------
@@ -43,7 +48,8 @@ if {[grade spares]} {
     source flow/common/spares.tcl
     set root_net [[[[block] findInst u_root_gate.u_icg] findITerm GCLK] getNet]
     insert_spares $plan(spare_reach_um) $plan(spare_allowance_um) $plan(spare_groups) \
-                  [$root_net getName] $build/3_global_place_spares.txt
+                  [$root_net getName] $build/3_global_place_spares.txt \
+                  [spare_macro_clock_points {clk rclk wclk}]
 }
 
 estimate_parasitics -placement

@@ -14,6 +14,11 @@ read_timing_views {SS FF}
 read_constraints {func mbist}
 bar_cells
 
+# The grade's slack for area (flow/common/grade.tcl)
+if {[grade bank_spend_slack] ne ""} {
+    set_opt_config -spend_slack [grade bank_spend_slack]
+}
+
 set_routing_layers -signal $plan(signal_layers) -clock $plan(signal_layers)
 
 # ------------------------------------------------------------------------------

@@ -14,6 +14,11 @@ read_timing_views {SS FF}
 read_route_constraints
 bar_cells
 
+# The grade's slack for area (flow/common/grade.tcl)
+if {[grade bank_spend_slack] ne ""} {
+    set_opt_config -spend_slack [grade bank_spend_slack]
+}
+
 set_routing_layers -signal $plan(signal_layers) -clock $plan(clock_layers)
 
 # Clock wires are estimated as M5, the layer that the tree's trunks take.

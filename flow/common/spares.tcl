@@ -210,17 +210,36 @@ proc spare_cluster {index x y clock_net} {
     return $cells
 }
 
-# Inserts the clusters; returns the number of clusters.
-proc insert_spares {reach allowance groups clock_net_name report} {
+# Points where the clock tree stage adds cells that global placement does
+# not hold yet: a macro's clock buffer stands beside its clock pins (bank,
+# 5_cts), so each macro's clock pin centres join the cover.
+proc spare_macro_clock_points {pins} {
+    set points {}
+    foreach inst [[block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach pin $pins {
+            set iterm [$inst findITerm $pin]
+            if {$iterm eq "NULL"} continue
+            set box [$iterm getBBox]
+            lappend points [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                                 [microns [expr {([$box yMin] + [$box yMax]) / 2}]] ""]
+        }
+    }
+    return $points
+}
+
+# Inserts the clusters; returns the number of clusters. Extra points (x y
+# in um, as spare_macro_clock_points gives) are covered as cells are.
+proc insert_spares {reach allowance groups clock_net_name report {extra_points {}}} {
     set clock_net [[block] findNet $clock_net_name]
     if {$clock_net eq "NULL"} { error "spares: no clock net $clock_net_name" }
     set cells [spare_cover_cells]
     set radius [expr {$reach - $allowance}]
-    set cover [spare_cover_places $cells $radius]
+    set cover [spare_cover_places [concat $cells $extra_points] $radius]
     set extra [spare_group_places $cells $groups]
     set index 0
     set channel [open $report w]
-    puts $channel "# spare clusters: reach $reach um, cover radius $radius um, [llength $cells] cells, clock $clock_net_name"
+    puts $channel "# spare clusters: reach $reach um, cover radius $radius um, [llength $cells] cells and [llength $extra_points] more points, clock $clock_net_name"
     foreach place [concat $cover $extra] {
         lassign $place x y
         spare_cluster $index $x $y $clock_net

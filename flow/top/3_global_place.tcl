@@ -26,6 +26,75 @@ set enable_leaf   BUFx2_ASAP7_75t_R
 # ------------------------------------------------------------------------------
 # First placement, for the chain order
 # ------------------------------------------------------------------------------
+# ------------------------------------------------------------------------------
+# REVISION's bit wrappers (release 1.5): each bit's tie pair is held as it
+# stands, with the bit's net, before any step that may buffer, merge or
+# remove ties, and placed beside the AHB-Lite register block, north of the
+# box of its cells, in bit order, once the cells stand. A metal-only change
+# may then move a bit's net to the other tie of its pair.
+# ------------------------------------------------------------------------------
+proc revision_ties {} {
+    set ties {}
+    foreach inst [[block] getInsts] {
+        set name [string map {\\ ""} [$inst getName]]
+        if {[regexp {rev_bit.*u_tie_(hi|lo)$} $name]} {
+            lappend ties [list $name $inst]
+        }
+    }
+    if {[llength $ties] != 0 && [llength $ties] != 16} {
+        error "3_global_place: [llength $ties] REVISION tie cells, not 16"
+    }
+    return [lsort -dictionary -index 0 $ties]
+}
+
+proc hold_revision_ties {} {
+    foreach tie [revision_ties] {
+        set inst [lindex $tie 1]
+        $inst setDoNotTouch 1
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                [$iterm getNet] setDoNotTouch 1
+            }
+        }
+    }
+}
+
+proc place_revision_ties {group report} {
+    set ties [revision_ties]
+    if {[llength $ties] == 0} {
+        return 0
+    }
+    set xs {}
+    set ys {}
+    foreach inst [[block] getInsts] {
+        set name [string map {\\ ""} [$inst getName]]
+        if {[string match "${group}.*" $name] && ![regexp {rev_bit} $name]} {
+            lassign [$inst getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    set north [expr {[tcl::mathfunc::max {*}$ys] + [dbu 0.54]}]
+    set width 0
+    foreach tie $ties {
+        incr width [[[lindex $tie 1] getMaster] getWidth]
+    }
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs] - $width) / 2}]
+    set channel [open $report w]
+    puts $channel "# REVISION tie cells, north of the cells of $group (3_global_place)"
+    foreach tie $ties {
+        lassign $tie name inst
+        $inst setLocation $x $north
+        $inst setPlacementStatus PLACED
+        puts $channel [format "%-48s %8.2f %8.2f um" $name [microns $x] [microns $north]]
+        incr x [[$inst getMaster] getWidth]
+    }
+    close $channel
+    puts [format "place: REVISION ties: %d cells north of %s at %.2f um" [llength $ties] $group [microns $north]]
+    return [llength $ties]
+}
+hold_revision_ties
+
 global_placement -density $place_density
 
 # ------------------------------------------------------------------------------
@@ -64,5 +133,10 @@ if {[grade spares]} {
     insert_spares $spare_reach $spare_allowance $spare_groups mesh_clk \
                   $::env(TOP_BUILD)/reports/spares.txt
 }
+
+# ------------------------------------------------------------------------------
+# REVISION's bit wrappers north of the AHB-Lite register block (release 1.5)
+# ------------------------------------------------------------------------------
+place_revision_ties u_regs $::env(TOP_BUILD)/reports/revision_ties.txt
 
 save_stage 3_global_place
