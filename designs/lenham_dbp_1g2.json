@@ -18,6 +18,7 @@
     "build/grade/tree/rtl/top/lenham_req_path.sv",
     "build/grade/tree/rtl/top/lenham_ntc_path.sv",
     "build/grade/tree/rtl/top/lenham_pred_merge.sv",
+    "build/grade/tree/rtl/top/lenham_rev_bit.sv",
     "build/grade/tree/rtl/top/lenham_regs.sv",
     "build/grade/tree/rtl/top/lenham_mbist_ctrl.sv",
     "build/grade/tree/rtl/top/lenham_dbp.sv"

@@ -514,8 +514,8 @@ listed in the following table.
      - OKAY
    * - Read of ``ID``, ``CTRL``, ``GEN_SIZE``, ``STATUS``, ``ERR``,
        ``ERR_COUNT``, ``MBIST_FAIL``, ``MBIST_CYCLES``, ``DBG_SEL``,
-       ``DBG_DATA_HI``, ``GUARD_COUNT``, and ``EVENT`` k = 9 (held in the
-       top)
+       ``DBG_DATA_HI``, ``GUARD_COUNT``, ``REVISION`` (from release 1.5)
+       and ``EVENT`` k = 9 (held in the top)
      - 1
      - OKAY
    * - Read of ``EVENT`` k = 0 to 8
@@ -654,6 +654,12 @@ ignore writes.
      - RO
      - [31:0] guard windows; wraps
      - 0
+   * - 0x034
+     - ``REVISION``
+     - RO
+     - [7:0] metal revision, set by the wiring of one tie cell pair per bit
+       (from release 1.5)
+     - 0 in release 1.5
    * - 0x100 + 0x40*b + 4*k
      - ``EVENT``
      - RO
