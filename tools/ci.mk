@@ -36,8 +36,8 @@ CI_FLAGS       = --no-print-directory --output-sync=target --keep-going \
                  GRADE_THREADS=$(CI_THREADS) BENCH_THREADS=1 GRADE_FN_JOBS=$(CI_THREADS)
 
 # What several jobs read: the SRAM views, the patched copies, the bench's
-# clock gate model
-CI_SHARED      = macro-libs eco-tree grade-tree $(CELL_MODELS)
+# clock gate and tie cell models
+CI_SHARED      = macro-libs eco-tree grade-tree $(CELL_MODELS) $(GRADE_TIE_MODELS)
 
 # The function checks by the sign-off command (Makefile, ci-function)
 CI_SIGNOFF     = mutants rtl-signoff eco-rtl-signoff grade-top-rtl-signoff
@@ -57,7 +57,7 @@ CI_FLOWS       = $(BANK_BUILD)/3_global_place.odb $(BANK_BUILD)/4_place.odb grad
 
 # Started first in the checks lane, as make takes its goals in order: the
 # longest jobs (the tops' mutants, the own mutants of the grade's BANK_OFF
-# delay, each bank's early run)
+# delay and REVISION, each bank's early run)
 CI_FIRST       = top-mutants grade-top-mutants grade-mutants bank-early grade-bank-early
 
 .PHONY: ci-lanes ci-bench-lane ci-checks-lane
@@ -177,12 +177,13 @@ eco-rtl-signoff: eco-tree
 # early run; the design check of both grade levels. An early run reads no
 # [frozen] start (release 1.2's final DEFs), so CI builds no release layout.
 #
-# The grade top's RTL, bench and model are release 1.4's patched copy
-# (build/grade/tree, tools/grade_fn.mk), so its lock, design, bench and
-# coverage (grade-top-rtl-signoff) and its mutants (grade-top-mutants) run
-# here with the own mutants of the BANK_OFF delay (grade-mutants); its own
-# bench, the bench cases on release 1.2's top and its reset check run in the
-# bench lane.
+# The grade top's RTL, bench and model are the grade's patched copy
+# (build/grade/tree, tools/grade_fn.mk: release 1.4's, with release 1.5's
+# REVISION), so its lock, design, bench and coverage (grade-top-rtl-signoff)
+# and its mutants (grade-top-mutants) run here with the own mutants of the
+# BANK_OFF delay and of REVISION (grade-mutants); its own bench, the bench
+# cases on release 1.2's top and its reset check run in the bench lane. The
+# check of REVISION's tie cells runs on the synthesis of grade-top-ci-early.
 # Not run again for the grade, as their inputs are those of runs above:
 #   dbp_bank_1g2 bench, coverage and mutants: the release bank's RTL, bench
 #     and plusargs (bank-rtl-signoff, bank-mutants). The grade's runs differ
@@ -211,9 +212,11 @@ grade-bank-early: grade-bank-place
 	    --out $(GRADE_BANK_BUILD)/early
 
 # top-ci-early in the grade's make: the patched top RTL (TOP_RTL), DBP_GRADE
-# for the SDC, the grade's configuration and a folder of its own
+# for the SDC, the grade's configuration and a folder of its own; then the
+# check of REVISION's tie cells on that synthesis (tools/grade_fn.mk)
 grade-top-ci-early: grade-tree
 	$(GRADE_MAKE) top-ci-early TOP_CI_BUILD=$(GRADE_TOP_CI_BUILD) TOP_CI_CONFIG=signoff/lenham_dbp_1g2.toml
+	$(MAKE) --no-print-directory grade-rev-ties GRADE_REV_NETLIST=$(GRADE_TOP_CI_BUILD)/synth.v
 
 grade-design: grade-tree
 	signoff run -j 1 signoff/dbp_bank_1g2.toml --only design --out $(SIGNOFF_OUT)/dbp_bank_1g2_design

@@ -1,5 +1,5 @@
 # ==============================================================================
-# grade.mk : the 1.2 GHz speed grade (release 1.4), both levels
+# grade.mk : the 1.2 GHz speed grade (releases 1.4 and 1.5), both levels
 # ==============================================================================
 #
 #   make grade-bank-ci       grade bank through global placement
@@ -17,9 +17,9 @@
 # The grade runs the release's make recipes, stage scripts and constraints in
 # a make of its own with DBP_GRADE=1g2 and build folders of its own; the
 # stage scripts take the grade's settings from flow/common/grade.tcl. The
-# bank's RTL is the release's; the top's is release 1.4's copy, release
-# 1.2's patched copy with eco/ctrl_word.patch (make grade-tree,
-# tools/grade_fn.mk).
+# bank's RTL is the release's; the top's is release 1.5's copy, release
+# 1.2's patched copy with eco/ctrl_word.patch and eco/revision.patch (make
+# grade-tree, tools/grade_fn.mk), which adds rtl/top/lenham_rev_bit.sv.
 
 GRADE_NAME        := 1g2
 GRADE_TREE        ?= build/grade/tree
@@ -36,7 +36,7 @@ GRADE_TOP_SIGNOFF_OUT  ?= build/signoff/lenham_dbp_1g2_full
 GRADE_MAKE = $(MAKE) --no-print-directory DBP_GRADE=$(GRADE_NAME) \
              BANK_BUILD=$(GRADE_BANK_BUILD) TOP_BUILD=$(GRADE_TOP_BUILD) \
              FLOW_THREADS=$(GRADE_THREADS) TOP_THREADS=$(GRADE_TOP_THREADS) \
-             TOP_RTL="$(patsubst %,$(GRADE_TREE)/%,$(TOP_RTL))" \
+             TOP_RTL="$(patsubst %,$(GRADE_TREE)/%,$(TOP_RTL)) $(GRADE_TREE)/$(GRADE_REV_RTL)" \
              BANK_FIGURES=$(GRADE_BANK_BUILD)/figures \
              TOP_PLACED_PNG=$(GRADE_TOP_BUILD)/lenham_dbp_1g2_placed.png \
              TOP_ROUTED_PNG=$(GRADE_TOP_BUILD)/lenham_dbp_1g2_routed.png \

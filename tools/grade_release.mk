@@ -35,7 +35,8 @@
 # Reset check: the grade's top RTL (build/grade/tree/rtl) adds the BANK_OFF
 # delay flops to release 1.2's, so the check runs on it as eco-reset-x runs
 # on release 1.2's copy; it simulates the RTL with no delays, so the period
-# does not enter it.
+# does not enter it. The copy's REVISION bits (release 1.5) take the kit's
+# models of their tie cells, beside the clock gates' and flops'.
 
 GRADE_FLAT         := $(GRADE_TOP_BUILD)/flat
 GRADE_MEASURE_OUT  ?= build/measure_1g2
@@ -66,9 +67,14 @@ grade-flat:
 # ------------------------------------------------------------------------------
 GRADE_RESET_X := build/grade/reset_x
 
+# The kit's tie cell models lead the file list: a POPPY_CELLS given to the
+# make would reach poppy's environment, where poppy reads a setting of that
+# name and refuses a file list.
+GRADE_RESET_X_TIES = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
+
 grade-reset-x: grade-tree
 	$(MAKE) --no-print-directory reset-x RESET_X_BUILD=$(GRADE_RESET_X) \
-	    POPPY_RTL="$(patsubst %,$(GRADE_TREE)/%,$(POPPY_RTL))"
+	    POPPY_RTL="$(GRADE_RESET_X_TIES) $(patsubst %,$(GRADE_TREE)/%,$(POPPY_RTL) $(GRADE_REV_RTL))"
 
 # ------------------------------------------------------------------------------
 # Least delays of the bank's scan pins (plan section 20.3), at FF and SS:

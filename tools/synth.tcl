@@ -72,6 +72,17 @@ if {[info exists ::env(SYNTH_BLACKBOX)]} {
 }
 read_rtl -top $level {*}$boxes {*}$::env(SYNTH_FILES)
 
+# The metal revision's tie cells (REVISION, release 1.5): both ties of every
+# bit stay, also the one whose output the bit leaves open, so that a
+# metal-only change can move the bit to its other tie. RTL without the
+# register has no such cell: the netlists of release 1.1's, 1.2's and 1.4's
+# top and of both grades' banks were byte for byte those without these lines
+# (same inputs, md5 of each synth.v).
+set rev_ties [get_cells -quiet *.u_rev_bit.u_tie_*]
+if {[llength $rev_ties] > 0} {
+    set_dont_touch $rev_ties
+}
+
 set ::env(SIGNOFF_MODE) func
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
