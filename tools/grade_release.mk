@@ -223,3 +223,15 @@ grade-handoff: grade-tree
 	    HANDOFF_TOP_DEF=$(GRADE_TOP_BUILD)/8_final.def HANDOFF_TOP_GDS=$(GRADE_TOP_BUILD)/lenham_dbp.gds
 
 handoff: handoff-views grade-handoff
+
+# ------------------------------------------------------------------------------
+# REVISION's tie cells in the grade top's final netlist (release 1.5): the
+# check of tools/grade_fn.mk (grade-rev-ties) on the routed top, in a folder
+# of its own, after the layout steps that might have merged or removed a tie
+# ------------------------------------------------------------------------------
+.PHONY: grade-rev-ties-routed
+
+grade-rev-ties-routed:
+	$(call grade_finals,grade-rev-ties-routed,$(GRADE_TOP_BUILD)/8_final.v)
+	$(MAKE) --no-print-directory grade-rev-ties GRADE_REV_NETLIST=$(GRADE_TOP_BUILD)/8_final.v \
+	    GRADE_REV_DIR=$(GRADE_FN_DIR)/rev_ties_routed
