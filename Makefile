@@ -84,7 +84,8 @@ release-checks: bank-signoff top-signoff reset-x eco-signoff eco-flat eco-reset-
 # grade to release 1.2's slot, so they read release 1.2's final DEFs.
 grade-layouts: grade-bank-gds grade-top-gds
 grade-checks: grade-bank-signoff-run grade-top-signoff-run grade-flat grade-least grade-least-selftest \
-              grade-scan-hold grade-reset-x grade-bench-selftest grade-measure grade-spare-map grade-spare-reach grade-spare-reach-selftest
+              grade-scan-hold grade-reset-x grade-bench-selftest grade-measure grade-spare-map grade-spare-reach grade-spare-reach-selftest \
+              grade-rev-ties-routed
 
 # make signoff runs the two side by side, each in a make of its own with its
 # log in build/logs: first what both read (the macro views, the patched
