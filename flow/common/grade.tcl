@@ -25,12 +25,14 @@ set ::grade_rows {
         "top, global-route repair: the reset's run from the south edge to the north banks and the scan inputs' runs from the north edge to the south banks cross the die (110 and 95 ps at SS at 1g2); late long nets may take twice the least width from the third layer up"
     top_setup_margin_ps  15  25
         "top, 5_cts and 6_global_route: setup repair's margin on estimated and global-route wires; at 1g2 the ends that repair leaves near its margin are the port paths, which sign-off's extraction reads about 6 ps worse than the flow"
-    top_routed_margin_ps  5  15
-        "top, 7_detailed_route and 7_eco: at 1g2 the flow read +7.1 ps on extracted wires where sign-off read +1.1 ps (run 3, AHB-Lite and scan inputs), so the routed repair aims 10 ps further"
+    top_routed_margin_ps  5  25
+        "top, 7_detailed_route and 7_eco: at 1g2 the flow read +7.1 ps on extracted wires where sign-off read +1.1 ps (release 1.3's run 3, AHB-Lite and scan inputs), so the routed repair aimed 10 ps further (15 ps); in release 1.5's first top run the flow read +15.1 ps and sign-off +4.2 ps on the reset's run into the banks, under the +10 ps that a metal fix needs: the flow's session of two corners takes its port reference register 12.0 ps earlier at SS than sign-off's session of one (u_ntc_path.u_queue.entry_q[172] at 497.8 ps, u_ntc_path.out_key_q[44] at 509.8 ps), so the routed repair aims at 25 ps"
     top_m8_extra_pair  {}  {GROUND 18.75}
         "top, 1_floorplan: at 1g2 the top's static drop on VSS read 2.051 % against 2 % (run 4), at the spine's south end (83.7, 19.2 um), 31 um from the nearest VSS bump row; a fourth M8 pair every 50 um, VSS at 18.75 um with VDD 25 um above it, puts a VSS strap over that row of cells and ties every M7 strap to M8 there"
-    top_m9_width_um  1.6  1.6
-        "top, 1_floorplan: M9 straps under the bumps; the same in both grades"
+    top_hold_recovery  {}  3
+        "top, 7_eco: in release 1.5's second top run the worst setup at sign-off was +8.1 ps at SS (ahb_htrans[1] into pwr_wake_q[0]), under the +10 ps that a metal fix needs, with a hold buffer on the path (hold8164, 28 ps at SS) whose endpoint kept 40.8 ps of hold at FF; 17 hold buffers on the setup paths under the routed margin kept 18.5 to 40.8 ps of hold at FF against their own 11.5 to 22.3 ps. Those padded at 5_cts and 6_global_route on estimated wires; the routed repair removes such a buffer when the hold slack through it less its delay keeps the hold margin and this guard, ps"
+    top_m9_width_um  1.6  2.4
+        "top, 1_floorplan: M9 straps under the bumps, 1.6 um in release 1.2 and up to release 1.4; release 1.5's first top run read 1.902 % static drop against the 2 % share, above the 1.9 % at which the plan widens the M9 straps under the same bumps (plan section 21.5): 2.4 um, with 22.6 um between straps, clear of the deck's wide-metal spacing"
     spares  0  1
         "both levels, 3_global_place and 5_cts: release 1.5 builds the grade as a base for metal-only fixes, with spare clusters inserted after global placement (flow/common/spares.tcl, plan section 21); release 1.2 has none"
     bank_hold_cells  {}  {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}

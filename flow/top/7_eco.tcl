@@ -88,6 +88,63 @@ puts "stage: before the round, $slack_before"
 # stands: new buffers and resized cells are the only edits. -hold_missed_only
 # pads only the ends under the hold margin.
 global_route -start_incremental
+
+# The grade's hold buffers that setup pays for (flow/common/grade.tcl): a
+# hold buffer on a setup path under the routed margin goes when the hold
+# slack through it at FF, less its own delay there, keeps the hold margin
+# and a guard. One buffer at a time, each judged after the ones before it
+# have gone, on the worst paths first; the net that a buffer leaves behind
+# is routed again with the other edits.
+proc path_pin_arrival {path name} {
+    foreach point [get_property $path points] {
+        if {[get_property [get_property $point pin] full_name] eq $name} {
+            return [get_property $point arrival]
+        }
+    }
+    error "7_eco: $name is not on the path"
+}
+
+proc recover_hold_buffers {setup_margin hold_margin guard} {
+    set paths [find_timing_paths -path_delay max -scenes SS -group_path_count 300 \
+                                 -endpoint_path_count 1 -sort_by_slack]
+    set buffers {}
+    foreach path $paths {
+        if {[get_property $path slack] >= $setup_margin} break
+        foreach point [get_property $path points] {
+            set name [get_property [get_property $point pin] full_name]
+            if {[regexp {^(hold[0-9]+)/Y$} $name -> buffer] && $buffer ni $buffers} {
+                lappend buffers $buffer
+            }
+        }
+    }
+    set merged {}
+    foreach buffer $buffers {
+        set inst [[block] findInst $buffer]
+        if {$inst eq "NULL"} continue
+        set hold_path [find_timing_paths -through [get_pins $buffer/Y] -path_delay min -scenes FF]
+        set hold [get_property $hold_path slack]
+        set delay [expr {[path_pin_arrival $hold_path $buffer/Y] - [path_pin_arrival $hold_path $buffer/A]}]
+        set setup [get_property [find_timing_paths -through [get_pins $buffer/Y] -path_delay max -scenes SS] slack]
+        if {$hold - $delay < $hold_margin + $guard} {
+            puts [format "stage:   %s kept: hold %.1f ps at FF, its delay %.1f ps" $buffer $hold $delay]
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+                lappend merged [[$iterm getNet] getName]
+            }
+        }
+        remove_buffers $buffer
+        puts [format "stage:   %s removed: setup %.1f ps at SS, hold %.1f ps at FF, its delay %.1f ps" \
+                  $buffer $setup $hold $delay]
+    }
+    return [lsort -unique $merged]
+}
+set hold_merged {}
+if {[grade top_hold_recovery] ne ""} {
+    set hold_merged [recover_hold_buffers $route(routed_margin_ps) $route(hold_margin_ps) [grade top_hold_recovery]]
+}
+
 repair_timing -setup -setup_margin $route(routed_margin_ps) -skip_cell_moves -skip_placing_again
 repair_timing -hold  -hold_margin  $route(hold_margin_ps) -skip_cell_moves -skip_placing_again -hold_missed_only
 
@@ -157,6 +214,12 @@ foreach name $edited {
         if {$net ne "NULL" && ![$net isSpecial]} {
             lappend touched [$net getName]
         }
+    }
+}
+# The nets that a removed hold buffer joined, as far as they stand
+foreach name $hold_merged {
+    if {[[block] findNet $name] ne "NULL"} {
+        lappend touched $name
     }
 }
 set touched [lsort -unique $touched]
