@@ -309,13 +309,21 @@ verdict chain_length [expr {$longest > 0 && $longest <= $plan(chain_limit) && $l
 verdict chain_cover [expr {$chained == $scan_flops && $scan_flops > 0}] \
     "$chained of $scan_flops scan flops in a chain"
 
+# Spare flops (the grade's base) stay out of the chains by plan: a flop named
+# spare_cNN_dffK with its D on its own cluster's tie net
 set plain_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[string match DFF* [[$inst getMaster] getName]]} {
+    if {![string match DFF* [[$inst getMaster] getName]]} continue
+    set data [$inst findITerm D]
+    set data_net [expr {$data eq "NULL" || [$data getNet] eq "NULL" ? "" : [[$data getNet] getName]}]
+    if {[regexp {^(spare_c[0-9]+)_dff[0-9]+$} [$inst getName] -> cluster] && $data_net eq "${cluster}_tie"} {
+        incr spare_flops
+    } else {
         incr plain_flops
     }
 }
-verdict scan_swap [expr {$plain_flops == 0}] "$plain_flops flops without scan"
+verdict scan_swap [expr {$plain_flops == 0}] "$plain_flops flops without scan, besides $spare_flops spare flops on their ties"
 
 # ------------------------------------------------------------------------------
 # Routing layers: nothing above the top layer, settings as planned
