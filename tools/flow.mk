@@ -361,6 +361,19 @@ bank-check: $(BANK_BUILD)/4_place.odb
 	fi
 	@grep -E "^check: FAIL|^check_bank_plan" $(BANK_BUILD)/check_moved_pin.log
 	@echo "bank-check: the check refused the DEF with req_valid on the west edge"
+	@# With spare clusters (the grade's base) the check must also refuse a copy
+	@# with one spare flop renamed as a plain flop; a bank without spares (the
+	@# 1.1 GHz release) has no such flop and this copy is not made.
+	@if grep -q " spare_c00_dff0 " $(BANK_BUILD)/4_place.def; then \
+	    sed 's/spare_c00_dff0/unscanned_dff0/g' $(BANK_BUILD)/4_place.def > $(BANK_BUILD)/check_plain_flop.def; \
+	    if $(CHECK_ENV) CHECK_DEF=$(BANK_BUILD)/check_plain_flop.def $(OPENROAD) -no_splash -exit scripts/check_bank_plan.tcl \
+	            > $(BANK_BUILD)/check_plain_flop.log 2>&1; then \
+	        echo "bank-check: FAIL the check passed a DEF with a spare flop renamed as a plain one"; exit 1; \
+	    fi; \
+	    grep -q "^check: FAIL scan_swap: 1 flops without scan" $(BANK_BUILD)/check_plain_flop.log || \
+	        { echo "bank-check: FAIL the renamed flop was not refused by scan_swap"; exit 1; }; \
+	    echo "bank-check: the check refused the DEF with spare_c00_dff0 renamed as a plain flop"; \
+	fi
 
 bank-early: $(BANK_BUILD)/4_place.odb
 	signoff run signoff/dbp_bank.toml -j $(FLOW_THREADS) --early $(BANK_BUILD)/4_place.def --out $(BANK_BUILD)/early
