@@ -25,7 +25,7 @@ TEST_NOTE_MEASURE  ?= build/measure_eco
 TEST_NOTE_GRADE_BANK_RUN ?= build/signoff/dbp_bank_1g2_full
 TEST_NOTE_GRADE_TOP_RUN  ?= build/signoff/lenham_dbp_1g2_full
 TEST_NOTE_GRADE_MEASURE  ?= build/measure_1g2
-TEST_NOTE_GRADE_TITLE    ?= Speed grade 1.2 GHz (release 1.4)
+TEST_NOTE_GRADE_TITLE    ?= Speed grade 1.2 GHz (release 1.5)
 
 TEST_NOTE          ?= doc/test.rst
 TEST_NOTE_DEV      ?= build/test_note_dev
