@@ -1929,3 +1929,266 @@ from the mean of all registers, most of them in the banks (DR-R14-8). The
 bank's own check stays the harshest of the three, by construction of its
 least delays, and flat timing holds the rest. The grade bank's utilization
 stands within a few um2 of the 52% ceiling after the new hold buffers.
+
+21 Release 1.5: spare cells and a metal-programmable revision in the grade's base
+==================================================================================
+
+21.1 Scope
+----------
+
+Release 1.5 rebuilds the 1.2 GHz grade (``dbp_bank_1g2``,
+``lenham_dbp_1g2``) as a base that a late fix can reach by metal alone: spare
+cell clusters at both levels and a read-only ``REVISION`` register whose
+bits a metal change can move from one tie to the other. The function is
+release 1.4's plus that register. The levels, configurations, limits and
+tile slot are release 1.4's: 833 ps in func and mbist, release 1.2's outline,
+ports, pins and pin order held by ``[frozen]`` against release 1.2's final
+DEFs. Release 1.2 (1.1 GHz) is unchanged. Release 1.5 ships the base alone:
+its spare map and reach are measured, not tried by a fix. The first
+metal-only fix on it is release 1.6 (section 21.7).
+
+21.2 Function: the REVISION register
+------------------------------------
+
+``REVISION`` is a read-only word at 0x034 of the AHB-Lite register block:
+bits [7:0] are the metal revision, 0 in release 1.5, and bits [31:8] read 0
+(interface specification, section 6.2). Each bit is the output of a wrapper
+module, ``lenham_rev_bit``, that holds one ``TIEHIx1_ASAP7_75t_R`` and one
+``TIELOx1_ASAP7_75t_R`` side by side; its parameter wires the bit to one of
+them and leaves the other's output open. Synthesis keeps both cells
+(``set_dont_touch`` in the synthesis script), so no constant reaches the
+read multiplexer: each bit's tie output net enters the read logic as a
+signal. The top's global placement stage holds the 16 cells and their nets
+as ``dont_touch`` before any step that buffers, merges or removes ties, and
+places them in bit order just north of the box of the register block's
+cells. A metal-only change of a bit moves its net from one tie's output to
+the other's, in the metal and via layers above the cells.
+
+The change ships as a third patch, ``eco/revision.patch``, applied by make
+after ``eco/bank_off.patch`` and ``eco/ctrl_word.patch`` to the grade's copy
+(``build/grade/tree``). It holds the RTL (the new wrapper and the register
+block's decode and read), the reference model's register and a bench read
+of ``REVISION`` after reset against the model. The locked bench, model and
+earlier patches in the tree do not change. The test note gives the bench
+read, the own mutants that flip a tie and the reset check.
+
+21.3 Spare plan
+---------------
+
+Mix. Each cluster holds the cells that a small fix needs without new base
+layers; every master is one that the flow may choose (no thin ``xp``
+cells), in the threshold flavour that synthesis gives nine cells in ten and
+the flops (RVT):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 12 46
+
+   * - Kind
+     - Cell
+     - Area (um2)
+     - Use
+   * - nand2, nor2
+     - ``NAND2x1``, ``NOR2x1``
+     - 0.087 each
+     - a gate added to a next-state or enable term
+   * - xor2
+     - ``XOR2x2``
+     - 0.160
+     - a compare or parity bit (smaller than ``XOR2x1``)
+   * - aoi21
+     - ``AOI21x1``
+     - 0.117
+     - an and-or term with its inversion
+   * - sel (``sel_ao22``, ``sel_inv``)
+     - ``AO22x1`` and ``INVx1``
+     - 0.175
+     - a 2:1 select: the kit's libraries have no mux cell outside the barred
+       thin cells (DR-R15-6)
+   * - inv1, inv3
+     - ``INVx1``, ``INVx3``
+     - 0.044, 0.073
+     - inversion at two drive strengths
+   * - buf2, buf4
+     - ``BUFx2``, ``BUFx4``
+     - 0.073, 0.102
+     - repeaters at two drive strengths
+   * - tiehi, tielo
+     - ``TIEHIx1``, ``TIELOx1``
+     - 0.044 each
+     - the tie pair; the tie-low cell holds the cluster's inputs
+   * - dff0, dff1
+     - ``DFFHQNx1``
+     - 0.292 each
+     - state bits
+
+A cluster takes 1.589 um2. Electrically every input is tied to the
+cluster's tie-low cell (net ``spare_cNN_tie``), every output is open, and
+the combinational cells and the ties are ``dont_touch``. The flops take the
+tie on ``D`` and stay free for the clock tree builder, since a
+``dont_touch`` flop stops it; the tree stage marks them ``dont_touch`` once
+the tree stands. Names: ``spare_cNN_KIND``.
+
+Area. The spares count in the partition utilization. The plan's 2% of the
+bank's standard-cell area (2,679 um2 in release 1.4) is 53.6 um2, 34
+clusters; the 52% ceiling left 7.3 um2 (51.93%), so the bank recovers its
+own area first (section 21.4) and the clusters are sized to what that gave
+back: 32 clusters, 50.9 um2 (1.9%). The spine takes 22 clusters, 35.0 um2
+(2.3% of its 1,522 um2); the top has room.
+
+Grid. ``flow/common/spares.tcl`` places the clusters once global placement
+has placed the level's cells, from the placed design and no typed
+coordinate:
+
+- a cover: the core is cut into squares of side r times the square root of
+  2, with r the reach less an allowance for the cluster's own spread
+  (about 1.1 um) and the moves of later stages (bank: 15 less 2 = 13 um;
+  spine: 25 less 4 = 21 um, since the top's repair moves more); each square
+  that holds cells gets a cluster at its cell nearest the square's centre,
+  so that no cluster stands on a macro, and any cell then still farther
+  than r from every cluster gets one more, at the cell nearest the mean of
+  the uncovered cells within r of it;
+- the points where the tree stage adds cells that global placement does not
+  hold: each macro's clock pin centres, beside which 5_cts puts the macro's
+  clock buffer (bank run 2 missed the reach by 0.68 um at such a buffer,
+  ``runs/lenham_dbp_1g2_base_1.rst``);
+- one more cluster at each module group most likely to be fixed, at the
+  group's cell nearest the centre of the box of its cells: at the bank the
+  read-modify-write logic (``u_counter_engine``, ``u_signature_engine``)
+  and the pending-update queue (``u_notice_queue``); at the top the
+  AHB-Lite register block (``u_regs``) and the request, notice and
+  prediction pipelines (``u_req_path``, ``u_ntc_path``, ``u_pred_merge``).
+
+The bank takes 29 cover clusters and 3 group clusters; the spine 18 and 4.
+The own reach check (``make grade-spare-reach``) holds every standard cell
+of the routed level within 15 um (bank) or 25 um (spine) of the nearest
+spare of each kind, cell centre to cell centre; ``make
+grade-spare-reach-selftest`` refuses a copy of the bank without the cluster
+whose loss leaves the farthest cell.
+
+Clocking (DR-R15-3). A spare flop takes its clock just below its bank's root
+gate (the net of ``u_root_gate.u_icg/GCLK``) or, at the top, from the
+spine's ungated clock (``mesh_clk``), never behind a register group's own
+gate: a flop that a fix uses then needs only its data wired, and it runs
+whenever its level's logic runs. Each bank's root gate stops it in idle with
+the rest of the bank. The spare flops are sinks of the tree, so the skew
+across the levels (41 ps) counts them. The spare map (``make
+grade-spare-map``) records each flop's clock net and the chain of clock
+cells up to the root gate or the port, and fails on any clock gate on the
+way.
+
+Scan. The spares go in after the chains are stitched: spare flops are not
+in any chain, and a flop that a metal fix uses stays unscanned unless that
+fix stitches it (test note, section 7.10). The chains keep release 1.4's
+length (417 at the bank).
+
+21.4 Area recovery at the bank
+------------------------------
+
+The recovery is read from the layout by source (``scripts/area_sources.tcl``
+on each routed bank, standard cells without fill and taps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - Source
+     - Release 1.4 (um2)
+     - Release 1.5 (um2)
+     - What changed
+   * - hold buffers
+     - 82.7
+     - 45.7
+     - hold repair may take the kit's delay cells ``HB1xp67`` to
+       ``HB4xp67`` (5_cts, 6_global_route, 7_eco): 964 cells, 587 of them
+       ``BUFx2`` and 400 ``BUFx4`` at global route, became 669, most of
+       them ``HB1xp67``
+   * - placement's repair buffers (``rebuffer``)
+     - 82.1
+     - 70.8
+     - timing-driven placement and setup repair give the slack beyond
+       their margins for area (``set_opt_config -spend_slack 1``)
+   * - clock tree
+     - 36.4
+     - 38.7
+     - sink clusters of 40 (with 68 spare flops as sinks the builder made
+       242 leaves of 12 to 15 sinks, 41.5 um2, in trial A)
+   * - other repair and test cells
+     - 29.2
+     - 22.2
+     - the same
+   * - sizing and logic rebuilt
+     - 10.7
+     - 5.4
+     - the same
+   * - synthesised cells and scan multiplexers
+     - 2,438.1
+     - 2,439.3
+     - none
+   * - spares
+     - 0
+     - 50.9
+     - 32 clusters
+   * - total
+     - 2,679.1
+     - 2,673.0
+     - utilization 51.93% and 51.87% of 52%
+
+The figures of release 1.5 are those of run 3 (``runs/lenham_dbp_1g2_base_1.rst``);
+the release run's are in the README. The scan inputs' hold padding stays
+(DR-R15-2): it meets the derived -39 ps least delay. No target was relaxed.
+
+21.5 Margins for the fixes to come
+----------------------------------
+
+Each grade level keeps at least +10 ps setup at SS and +5 ps hold at FF at
+sign-off, so that a metal fix can add wire without a new base. The top's
+static drop stays within its 2% share; were a layout to read above 1.9%,
+the M9 straps under the same bumps would be widened in the base (DR-R15-4).
+Every run reads the worst paths by class, hold at FF, the top's drop, the
+bank's utilization, the chains, SLVT, idle power and the skew across levels
+with the spare flops as sinks.
+
+21.6 Make and CI
+----------------
+
+``make signoff`` builds the three patches' copy with the other shared
+inputs and runs, beside release 1.2's checks, the grade's whole runs, flat
+timing, the least delays with their self-test, the scan pin hold, the reset
+check, the bench cases on release 1.2's top, every own measurement and the
+spare map, reach and reach self-test. CI adds the grade's function checks on
+the new copy, among them the bench read of ``REVISION`` and the own mutants
+that flip a tie; the README gives its measured time.
+
+21.7 A metal-only fix on this base
+----------------------------------
+
+A fix on release 1.5's base ships as release 1.2's ECO did: a patch in
+``eco/`` against the grade's copy, a script on the routed database that
+rewires spares and moves ties, and a configuration of its own with the
+locked limits. It is judged so (DR-R15-1):
+
+- ``[frozen]`` keeps ports, pin shapes, pin order, outline and the base
+  layers against the base's final DEFs, with ``layers`` naming only metal
+  and via layers (M1 to M7 at the top, M1 to M6 at the bank); logic is not
+  kept, since the fix changes it;
+- the sign-off equivalence check (equiv, rtl) proves the fixed netlist equal
+  to the resynthesised patched RTL, as release 1.2's ECO configuration
+  does, so a net on the wrong ``REVISION`` bit or a miswired spare fails;
+- routing, DRC, LVS and every other check of the whole run as for the base,
+  and the margins of section 21.5 from the fix's own run;
+- the first such fix, release 1.6, also shows the same fix wired to the
+  wrong bit failing equivalence.
+
+A fix uses the nearest cluster's cells, a spare flop without new clock
+wiring, and a tie pair of ``REVISION`` for the revision; a fix that needs a
+scanned flop stitches it in the same metal change.
+
+21.8 Risks
+----------
+
+A fix that needs more than one cluster's cells of a kind reaches the next
+cluster, up to about twice the reach away. The spare flops sit in the bank's
+root gate tree, so a fix that adds state to a register group behind its own
+gate changes that group's enable cone instead. The bank's utilization stands
+0.13 points under the ceiling with the spares.
