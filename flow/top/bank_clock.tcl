@@ -28,6 +28,13 @@ set corner $::env(CLOCK_CORNER)
 set out    $::env(CLOCK_OUT)
 set view   $::env(BANK_LIB_$corner)
 
+# The grade's trim of the bank's insertion, ps by corner (flow/common/grade.tcl)
+source flow/common/grade.tcl
+set trim 0.0
+if {[dict exists [grade top_bank_insertion_trim_ps] $corner]} {
+    set trim [dict get [grade top_bank_insertion_trim_ps] $corner]
+}
+
 proc require {path} {
     if {![file isfile $path]} {
         error "bank_clock: no file $path"
@@ -153,12 +160,13 @@ foreach slew $slews view_time $view_max {
     set row [format "%8.2f " $slew]
     foreach edge {rise fall} {
         lassign [arrivals $sinks $edge] mean low high
-        dict lappend means $edge [format %.2f $mean]
+        dict lappend means $edge [format %.2f [expr {$mean - $trim}]]
         append row [format " %7.1f (%6.1f..%6.1f)" $mean $low $high]
     }
     puts $report "$row   $view_time"
 }
 puts $report [format "sinks: %d register and SRAM clock pins" [llength $sinks]]
+puts $report [format "the tree view gives each mean less %.1f ps (the grade's trim)" $trim]
 close $report
 
 # Later tables first, so that earlier indices stay valid
@@ -181,4 +189,4 @@ set channel [open $out/dbp_bank_tree_$corner.lib w]
 puts -nonewline $channel $text
 close $channel
 
-puts "bank_clock: $corner [llength $sinks] sinks, insertion at slew [lindex $slews 0]: [lindex [dict get $means rise] 0] ps (view's latest sink [lindex $view_max 0] ps)"
+puts "bank_clock: $corner [llength $sinks] sinks, insertion at slew [lindex $slews 0]: [lindex [dict get $means rise] 0] ps after a trim of $trim ps (view's latest sink [lindex $view_max 0] ps)"
