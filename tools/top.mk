@@ -121,7 +121,7 @@ top-early: $(TOP_BUILD)/4_place.odb
 # ------------------------------------------------------------------------------
 # One session a corner; the slow one also writes the bank's netlist and
 # parasitics for the flat clock measurement.
-TOP_CLOCK_IN = flow/top/bank_clock.tcl $(TOP_BANK_ODB) $(TOP_BANK_SDC) $(TOP_BANK_LIB) $(TOP_BANK_LIB_FF) \
+TOP_CLOCK_IN = flow/top/bank_clock.tcl flow/common/grade.tcl $(TOP_BANK_ODB) $(TOP_BANK_SDC) $(TOP_BANK_LIB) $(TOP_BANK_LIB_FF) \
                $(MACRO_LIBS) $(call top_libs,SS) $(call top_libs,FF)
 
 # The bank's database and views come first, when make builds them too.
