@@ -175,7 +175,7 @@ grade-bench-selftest: $(GRADE_TREE)/patched $(GRADE_CELL_MODELS)
 	  mixed=$$(grep "^CHECKED CTRL word bank . turned $$turn," $$log | grep -vc ": 0 mixed," || true); \
 	  echo "grade-bench-selftest: cases turning a bank $$turn on release 1.2's RTL: $${verdict:-no verdict}, $$mixed of $$cases cases saw a mix"; \
 	  grep "^CHECKED CTRL word bank . turned $$turn," $$log | sed 's/ (o old word.*): / /; s/^CHECKED CTRL word /  /'; \
-	  echo "  errors: $$(sed -n 's/^errors: //p' $$log)"; grep "^ERROR" $$log | head -n 3 | sed 's/^/  /'; \
+	  echo "  errors: $$(sed -n 's/^errors: //p' $$log)"; grep -m 3 "^ERROR" $$log | sed 's/^/  /'; \
 	  if [ $$turn = on ]; then \
 	    test "$$verdict" = "BENCH FAIL" && test "$$cases" = 10 && test "$$mixed" = 10 || \
 	      { echo "grade-bench-selftest: FAIL every case turning a bank on must see a mix and end in BENCH FAIL"; exit 1; }; \
