@@ -9,6 +9,12 @@ SHELL       := /bin/bash
 # and then failed a check is run again.
 .DELETE_ON_ERROR:
 
+# The bench's self-tests (tb/bench.mk) print their first log lines through
+# "| head", which ends grep by SIGPIPE when the log holds many such lines
+# (CI of commit 19269d4: bench-bypass-selftest, Error 141); their verdicts
+# come from grep -q and exit statuses, so their recipes run without pipefail.
+bench-gate-selftest bench-bypass-selftest bench-inop-selftest: .SHELLFLAGS := -e -c
+
 BUILD       ?= build
 SIGNOFF_OUT ?= $(BUILD)/signoff_runs
 SIGNOFF_JOBS ?= 8
