@@ -19,7 +19,9 @@ to DR-R14-10 from a fresh review of its constraints, patch and settings on
 the run-3 layouts, worked by cases on a copy of the patched sources, a
 variant delay line and single timer sessions; their results are those of
 release 1.4's release run (``runs/signoff_10.rst``) unless a row says
-otherwise. Results are those of the
+otherwise. DR-R15-1 to DR-R15-7 come from the review of release 1.5's plan
+(plan section 21); their results are those of release 1.5's release run
+(``runs/signoff_11.rst``) unless a row says otherwise. Results are those of the
 bench and the third whole sign-off run of each level, on the RTL of commit
 ``a9e2230`` and the bench of commit ``c69ef49``, unless a row says otherwise;
 the results of DR-14 to DR-23 are those of the release run of commit
@@ -628,3 +630,88 @@ The findings are listed in the following table.
        passes every write's edge to the model.
      - ``signoff/lenham_dbp_1g2.toml``; ``make grade-bench``
      - fixed
+   * - DR-R15-1 Metal fixes judged by a keep that refuses them
+     - The plan's trial metal fixes were to be judged by ``[frozen]``
+       keeping logic against the base DEF; a flipped ``REVISION`` bit or a
+       rewired next-state gate is a logic change that this keep refuses,
+       and without it routing, DRC and LVS never compare the layout with the
+       patched RTL, so a wire on bit 1 instead of bit 0, or a miswired
+       spare, would pass.
+     - high
+     - A fix's configuration keeps ports, pins, pin order, outline and base
+       layers with ``layers`` limited to metal and vias (M1 to M7 at the
+       top, M1 to M6 at the bank); equivalence (equiv, rtl) proves the fixed
+       netlist equal to the resynthesised patched RTL, as release 1.2's ECO
+       configuration does (plan section 21.7).
+     - The first metal fix's configuration (release 1.6): its whole run
+       passing, and the same fix wired to the wrong bit failing equivalence
+     - fixed in the plan; the run belongs to release 1.6, open until then
+   * - DR-R15-2 Spare area taken from the scan inputs' hold padding
+     - The bank's area for about 2% spares is 53.6 um2 against 7.3 um2 left
+       under 52% (46 um2 to recover); the plan's first source, the scan
+       inputs' hold padding (about 16.6 um2), exists only to meet the
+       derived -39 ps least delay, so removing it breaks that hold check or
+       relaxes the derived value.
+     - medium
+     - The padding stays; the area comes from repair's buffers (hold repair
+       with the kit's delay cells, slack given for area), the tree's leaf
+       loading, and the spares are sized to what that gave back (32
+       clusters, 50.9 um2).
+     - Grade bank's utilization by the own script with spares; least delays
+       check (``make grade-least``) in the release run
+     - pass: utilization 51.87% with 50.9 um2 of spares; cells without spares 2,622.1 um2 against release 1.4's 2,679.1 um2; least delays -1.4 ps at FF and +0.4 ps at SS against -39 ps on ``tst_scan_in``
+   * - DR-R15-3 Spare flops behind a register group's own gate
+     - A spare flop on a register group's gated leaf clocks only when that
+       group is enabled, so a fix that adds a state bit to the pending-update
+       logic misses updates, and moving its clock pin changes the tree, skew
+       and hold.
+     - medium
+     - Spare flops hang just below each bank's root gate and on the spine's
+       ungated branch at the top; the spare map records each spare flop's
+       clock chain and fails on any clock gate on it other than the bank's
+       root gate.
+     - ``make grade-spare-map`` on the routed databases; skew across the
+       levels with the spares as sinks (41 ps)
+     - pass: 64 spare flops on 33 leaf nets below ``u_root_gate.u_icg/GCLK`` in the bank, 44 on 13 leaf nets of ``mesh_clk`` in the spine, no clock gate on the way; skew 38.9 ps at SS and 22.7 ps at FF with them as sinks
+   * - DR-R15-4 No lever named for the top's static drop
+     - The planned 1.9% margin lies 0.06 points above release 1.4's
+       1.844%; a new placement with 2% more cells can miss it.
+     - medium
+     - Drop within the 2% share; above 1.9% the M9 straps under the same
+       bumps are widened in the base. Top run 1 read 1.902%; the straps went
+       from 1.6 to 2.4 um (1.663% on run 2, ``runs/lenham_dbp_1g2_base_1.rst``).
+     - Sign-off ``ir`` at the top in every run of the release
+     - pass: top 1.61% (run 1: 1.902% with 1.6 um straps), bank 0.39%
+   * - DR-R15-5 Release 1.4 cannot be rebuilt with its views from its commit
+     - ``e4b9fe5`` fails ``make handoff`` on the tied scan-enable warning
+       that ``1e412ba`` later accepted, and a clone of main holds no tags.
+     - medium
+     - The README's release table names, for each release, the commit of its
+       release run and the first commit that also builds its hand-off
+       views.
+     - A clean clone checked out at ``1e412ba``, with the layouts of release
+       1.4's release run (the clean checkout of ``e4b9fe5``): ``make
+       handoff``
+     - fixed: ``make handoff`` at ``1e412ba`` built both products' views
+       with their manifests (24 and 24 views, 16 min, without building a
+       layout); the same command at ``e4b9fe5`` had refused the grade top's
+       func SDC (STA-3793)
+   * - DR-R15-6 The spare mix names a mux the kit lacks
+     - The plan's mix names a 2:1 mux; the kit's libraries have none, and the
+       flow bars the remaining candidates.
+     - low
+     - A 2:1 select from ``AO22x1`` and ``INVx1`` (``sel_ao22``,
+       ``sel_inv``) in every cluster.
+     - Spare map
+     - pass: 32 and 22 selects, each ``AO22x1`` with its ``INVx1``
+   * - DR-R15-7 CI over its aim with more checks to come
+     - CI took 20 min 24 s against its 20-minute aim, and the release adds a
+       patch, bench cases and mutants.
+     - low
+     - The grade's bench and mutant builds compile their C++ at -O0 and
+       Verilator's own optimisation off for the bench cases on release
+       1.2's top: the grade's function targets took 913.1 s before and
+       451.7 s after, each alone at CI's flags.
+     - ``.ci/run`` in a clean clone, timed
+     - pass: ``.ci/run`` in a clean clone of commit ``5666ada`` passed in 10 min 37 s on the idle machine; its first run on ``19269d4`` failed a locked self-test recipe on a SIGPIPE, fixed in the Makefile
+

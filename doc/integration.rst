@@ -968,3 +968,50 @@ macro power of the static drop is 3.3 and 2.2 mW per macro.
 layout of section 2, with their own ``MANIFEST.txt``; the resolved SDCs give
 833 ps. The figure tables of this note are release 1.2's; the grade's
 figures are in the test note (section 9) and the release note.
+
+11 Release 1.5: spare cells and REVISION
+========================================
+
+Release 1.5 is the 1.2 GHz grade rebuilt as a base for metal-only fixes
+(Lenham-DBP plan, section 21). The tile sees no change: the outline, ports,
+pin shapes, pin order, layers and bumps of release 1.2 hold, and the
+integrator's views are built as in section 10. Each level holds spare cell
+clusters inside its own outline, and the top holds ``REVISION`` (0x034),
+whose eight bits a metal change can set. The spare cells are not in the
+views' timing arcs: every input is tied and every output open.
+
+The spare map is written from each level's routed database by
+``scripts/spare_map.tcl`` (``make grade-spare-map``) and kept, generated, in
+``doc/spares/spare_map_bank.txt`` and ``doc/spares/spare_map_top.txt``. Each row gives a spare's cluster, kind, cell, place and
+orientation, and for a flop its clock net and the chain of clock cells up to
+the bank's root gate or the port ``mesh_clk``. The following table
+summarises the maps of release 1.5's layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - ``dbp_bank_1g2`` (each bank)
+     - ``lenham_dbp_1g2`` (spine)
+   * - Clusters (cover and module groups)
+     - 32 (29 and 3)
+     - 22 (18 and 4)
+   * - Cells, area
+     - 448, 50.86 um2
+     - 308, 34.96 um2
+   * - Spare flops, their clock
+     - 64, on 33 leaf nets below ``u_root_gate.u_icg/GCLK``
+     - 44, on 13 leaf nets of ``mesh_clk``'s ungated branch
+   * - Farthest spare of any kind from a cell, worst cell (limit)
+     - 13.29 um (15 um)
+     - 17.37 um (25 um)
+   * - Median and 99th percentile of that distance
+     - 6.65 and 11.88 um
+     - 8.68 and 16.52 um
+
+``REVISION``'s 16 tie cells (``u_regs.g_rev[i].u_rev_bit.u_tie_hi`` and
+``u_tie_lo``) stand in one row in bit order just north of the AHB-Lite
+register block's cells; in release 1.5 every bit is wired to its tie-low
+cell. A metal fix that sets a bit moves that bit's net from the tie-low
+output to the tie-high output beside it.

@@ -1,11 +1,130 @@
 =============================
 Lenham-DBP release notes
 =============================
-
-1 Release 1.4: the 1.2 GHz grade's revision
-===========================================
+1 Release 1.5: the 1.2 GHz grade's base for metal-only fixes
+============================================================
 
 1.1 Release
+-----------
+
+Release 1.5 of Lenham-DBP is the 1.2 GHz grade (levels ``dbp_bank_1g2`` and
+``lenham_dbp_1g2``, 833 ps in func and mbist, release 1.2's tile slot)
+rebuilt as a base that a late fix can reach by metal alone (plan section
+21): spare cell clusters at both levels and the read-only ``REVISION``
+register, whose bits a metal change can move from one tie to the other. Its
+function is release 1.4's plus that register. It is the tree of commit
+``19269d4``, as built and judged by one ``make signoff`` from a clean
+checkout (``runs/signoff_11.rst``), which also rebuilt and signed off
+release 1.2 with its results unchanged. ``make handoff`` in the same tree
+built both products' views (section 1.6). The commits after ``19269d4``
+change documents, records and the routed pictures, and two recipes that
+no layout or sign-off step reads: the bench self-tests run without pipefail
+(Makefile) and one self-test prints with ``grep -m`` (``tools/grade_fn.mk``),
+after CI of ``19269d4`` failed on a SIGPIPE.
+
+1.2 Changes against release 1.4
+-------------------------------
+
+- Function (top only): ``eco/revision.patch``, applied by make after the two
+  earlier patches to ``build/grade/tree``: ``REVISION`` at 0x034 (bits 7:0,
+  0 in release 1.5), one ``lenham_rev_bit`` wrapper of a tie-high and a
+  tie-low cell per bit, the model's register and a bench read after reset
+  and after a write. Synthesis keeps all 16 tie cells; the top's placement
+  stage holds them and places them north of the AHB-Lite register block.
+- Spares: 32 clusters in each bank (50.9 um2) and 22 in the spine (35.0
+  um2), inserted after global placement from the placed design; inputs tied,
+  outputs open, combinational spares ``dont_touch``, spare flops clocked
+  below each bank's root gate or on the spine's ungated branch and out of
+  the scan chains.
+- Bank area recovery: hold repair may take the kit's delay cells, timing-
+  driven placement and setup repair give slack for area, and the tree asks
+  for sink clusters of 40; 2,679.1 to 2,622.1 um2 of cells without spares,
+  utilization 51.87% with them.
+- Top: routed repair margin 25 ps; M9 straps 2.4 um (was 1.6 um); the
+  routed repair removes hold buffers that setup pays for; the banks' tree
+  views give their mean insertion less 17 ps at SS and 8 ps at FF.
+- Checks: ``make grade-spare-map``, ``grade-spare-reach`` and its self-test,
+  ``grade-rev-ties`` (CI) and ``grade-rev-ties-routed`` (release run), four
+  own mutants that flip a tie, and the floorplan check's spare flop rule.
+- CI: the grade's bench and mutant builds compile their C++ at -O0.
+
+1.3 Signed off
+--------------
+
+The installed sign-off command gave SIGNOFF PASS at every configuration in
+the release run, each whole run with ``--record``, as the following table
+shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 64
+
+   * - Configuration
+     - Verdict
+     - Main figures
+   * - ``dbp_bank_1g2``
+     - SIGNOFF PASS, 29 checks
+     - setup +42.8 ps at SS, hold +11.2 ps at FF, static drop 0.39%,
+       21.06 mW at TT, 18,042 cells placed, 32 spare clusters;
+       ``[frozen]`` 4 of 4 against release 1.2's bank
+   * - ``lenham_dbp_1g2``
+     - SIGNOFF PASS, 30 checks
+     - setup +11.9 ps at SS, hold +13.5 ps at FF, static drop 1.61%,
+       88.77 mW at TT, 11,328 cells placed, 22 spare clusters;
+       ``[frozen]`` 4 of 4 against release 1.2's top
+   * - ``dbp_bank``, ``lenham_dbp``, ``lenham_dbp_eco`` (release 1.2)
+     - SIGNOFF PASS, 28, 29 and 30 checks
+     - release 1.2's figures unchanged: setup +38.0, +32.8 and +32.7 ps at
+       SS, hold +10.9, +13.8 and +13.8 ps at FF; flat +37.9 and +12.9 ps;
+       idle power 4.00%
+
+The project's own checks passed on the grade's layouts (``runs/measure_8.rst``,
+``runs/signoff_11.rst``): flat timing (+11.4 ps setup at SS, +11.2 ps hold
+at FF, 15,535 of 15,535 clock pins rising), chains of at most 417 flops and
+their flush, SLVT 7.43% and 11.98%, utilization 51.87% with the spares,
+channels 3.24 um, idle power 4.79%, skew 38.9 ps at SS and 22.7 ps at FF
+against 41 ps, the least delays and their self-test, the scan pin hold, the
+reset check, the bench cases on release 1.2's top, the spare map (no fault),
+the spare reach (13.29 and 17.37 um against 15 and 25 um) and its self-test,
+and ``REVISION``'s 16 tie cells in the routed top.
+
+1.4 Pending and open weaknesses
+-------------------------------
+
+``signoff/pending`` is empty. The open items, none a missed target, are
+those of the README: the rules for a metal fix are fixed in the plan and
+tried by release 1.6 (DR-R15-1); the skew across the levels rests on a tree
+target trimmed by one layout's routed offset; the top's setup at sign-off
+(+11.9 ps) sits near the +10 ps that a fix needs, behind a port reference
+that the flow reads 12 to 14 ps earlier; spare flops are unscanned; and the
+release 1.4 weaknesses that stand.
+
+1.5 Hand-off views
+------------------
+
+``make handoff`` in the release run's tree built release 1.5's views into
+``build/handoff_1g2`` and release 1.2's into ``build/handoff``, each with
+its manifest, in 11 min 20 s at 4 threads, with no layout stage run again.
+The spares and ``REVISION``'s ties are inside each level's views; they add
+no port and no timing arc.
+
+1.6 Reproducing the release
+---------------------------
+
+From a clean checkout of ``19269d4`` with ``build/`` linked to an empty
+folder::
+
+    make signoff
+    make handoff
+
+The release run took 105.4 minutes. The README's release table names the
+commit of every earlier release's run and of the first commit that builds
+its views.
+
+2 Release 1.4: the 1.2 GHz grade's revision
+===========================================
+
+2.1 Release
 -----------
 
 Release 1.4 of Lenham-DBP is the 1.2 GHz grade (levels ``dbp_bank_1g2`` and
@@ -24,12 +143,12 @@ differs from ``e4b9fe5`` in ``doc/``, ``runs/``, the README and the routed
 pictures, in the reason text and header comment of
 ``signoff/lenham_dbp_1g2.toml``, in the rounding of one self-test's printed
 figures (``tools/grade_release.mk``), in the hand-off check's tied-pin allowance
-(``tools/handoff.mk``, section 1.6) and in the test note's grade title
+(``tools/handoff.mk``, section 2.6) and in the test note's grade title
 (``doc/doc.mk``). Of these, ``make handoff`` reads the allowance and the
 sign-off record check reads ``runs/signoff.csv`` as that run wrote it; no
 layout or sign-off step reads the rest.
 
-1.2 Products
+2.2 Products
 ------------
 
 .. list-table::
@@ -51,7 +170,7 @@ layout or sign-off step reads the rest.
      - Whole word: every request sees the old or the new ``CTRL`` word; any
        write may change any fields together
 
-1.3 Changes against release 1.3
+2.3 Changes against release 1.3
 -------------------------------
 
 - Function (top only): ``eco/ctrl_word.patch``, applied by make after
@@ -75,7 +194,7 @@ layout or sign-off step reads the rest.
   the own mutants of the delay line, its own bench with probes, the bench
   cases on release 1.2's top and its reset check.
 
-1.4 Signed off
+2.4 Signed off
 --------------
 
 The installed sign-off command gave SIGNOFF PASS at every configuration in
@@ -120,7 +239,7 @@ of 10 mixed). Coverage of the grade top 99.66% of lines and 98.94% of
 branches, mutants 29 of 30 and 18 of 20 (survivors 22, 100 and 108, test
 note section 7.6); the own mutants of the delay line 7 of 7 caught.
 
-1.5 Pending and open weaknesses
+2.5 Pending and open weaknesses
 -------------------------------
 
 ``signoff/pending`` is empty. The open weaknesses, none a missed target,
@@ -129,18 +248,18 @@ than flat), the grade bank's utilization near the ceiling, the firmware rule
 that releases 1.2 and 1.3 keep, the mutant survivors, and the typical-only
 SRAM views.
 
-1.6 Hand-off views
+2.6 Hand-off views
 ------------------
 
 ``make handoff`` builds release 1.4's views into ``build/handoff_1g2``
-beside release 1.2's in ``build/handoff``, as for release 1.3 (section 2.5),
+beside release 1.2's in ``build/handoff``, as for release 1.3 (section 3.5),
 from the grade tree's RTL. Its first run in the release run's tree refused
 the top's func SDC on the tied-pin warning at the banks' ``tst_scan_en``
 pins, which release 1.4's views carry; with that warning accepted by name
 (``tools/handoff.mk``, commit after ``e4b9fe5``) both products' views and
 manifests were built.
 
-1.7 Reproducing the release
+2.7 Reproducing the release
 ---------------------------
 
 From a clean checkout with ``build/`` linked to an empty folder::
@@ -154,10 +273,10 @@ The same run rebuilds release 1.2 from this tree. Release 1.3 is rebuilt the
 same way from a checkout of its tag ``v1.3``, and earlier releases from
 theirs (``v1.0`` to ``v1.2``).
 
-2 Release 1.3: the 1.2 GHz grade
+3 Release 1.3: the 1.2 GHz grade
 ================================
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.3 of Lenham-DBP is release 1.2's function built anew for the
@@ -172,7 +291,7 @@ records; it differs from ``f1e32d4`` only in ``doc/``, ``runs/``, the README
 and the routed pictures, which no build step reads but the sign-off record
 check, which reads ``runs/signoff.csv`` as that run wrote it.
 
-2.2 Changes against release 1.2
+3.2 Changes against release 1.2
 -------------------------------
 
 - No RTL, bench, model or patch change: the bank's RTL is release 1.1's and
@@ -194,7 +313,7 @@ check, which reads ``runs/signoff.csv`` as that run wrote it.
 - Checks: the test note takes each run's configuration from the run; the
   measurements take the grade's period and skew limit (41 ps).
 
-2.3 Signed off
+3.3 Signed off
 --------------
 
 The installed sign-off command gave SIGNOFF PASS at every configuration in
@@ -233,7 +352,7 @@ channels 3.24 um, idle power 4.47% of full load, skew across the levels
 38.2 ps at SS and 22.1 ps at FF against 41 ps). The reset check is release
 1.2's: the grade's RTL and harness are the same.
 
-2.4 Pending and open weaknesses
+3.4 Pending and open weaknesses
 -------------------------------
 
 ``signoff/pending`` is empty. The open weaknesses, none a missed target,
@@ -243,7 +362,7 @@ scan inputs padded against 31.5 ps), DR-SG-6 (flat timing in shift times
 almost no gated register), and release 1.2's DR-25, mutant survivors and
 typical-only SRAM views.
 
-2.5 Hand-off views
+3.5 Hand-off views
 ------------------
 
 ``make handoff`` builds the grade's views into ``build/handoff_1g2`` beside
@@ -253,7 +372,7 @@ in a session of its own), the final netlist, SPEF at SS, TT and FF and the SDC
 of each mode resolved at 833 ps, with ``MANIFEST.txt`` naming the stage and
 commit of each view.
 
-2.6 Reproducing the release
+3.6 Reproducing the release
 ---------------------------
 
 From a clean checkout with ``build/`` linked to an empty folder::
@@ -264,11 +383,11 @@ From a clean checkout with ``build/`` linked to an empty folder::
 The release run took 104.0 minutes (release 1.2 and the grade side by side, 6
 threads a flow, whole sign-off runs one at a time with ``-j 8``).
 
-3 Release 1.2
+4 Release 1.2
 =============
 
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.2 of Lenham-DBP is release 1.1 with one functional change made as
@@ -286,7 +405,7 @@ bank and top to GDS and signs both off; the ECO then runs on the top's
 routed database. The RTL, model and bench change is the patch
 ``eco/bank_off.patch``, applied by make to a copy under ``build/eco``.
 
-3.2 Changes against release 1.1
+4.2 Changes against release 1.1
 -------------------------------
 
 - Function: ``CTRL[15:12]`` ``BANK_OFF``, one bit a bank. A bank whose bit
@@ -310,7 +429,7 @@ routed database. The RTL, model and bench change is the patch
 - CI starts from an empty build folder in every run, and runs the ECO
   configuration's lock, design and bench checks on the patched copy.
 
-3.3 Signed off
+4.3 Signed off
 --------------
 
 The installed sign-off command gave SIGNOFF PASS at every configuration in
@@ -347,13 +466,13 @@ SLVT share 1.25% and 5.02%, partition utilization 51.82%, channels 3.24 um,
 idle power 4.00% of full load, skew across the levels 37.3 ps at SS and
 25.4 ps at FF).
 
-3.4 Pending
+4.4 Pending
 -----------
 
 ``signoff/pending`` is empty: no check of the sign-off command and no target
 of the specification is open.
 
-3.5 Open weaknesses
+4.5 Open weaknesses
 -------------------
 
 The following items are not targets and stay open in this release:
@@ -376,7 +495,7 @@ The following items are not targets and stay open in this release:
   levels and the bank's flow through global placement.
 - Every SRAM path figure rests on typical-only SRAM views with a 10% derate.
 
-3.6 Hand-off views
+4.6 Hand-off views
 ------------------
 
 ``make handoff`` builds the views into ``build/handoff``, one folder a level,
@@ -406,7 +525,7 @@ routed pictures in its checkout, which the tag commit holds. The integration not
 (``doc/integration.rst``) and the test note (``doc/test.rst``) give their
 figures from the release run and its hand-off.
 
-3.7 Reproducing the release
+4.7 Reproducing the release
 ---------------------------
 
 From a clean checkout with ``build/`` linked to an empty folder::

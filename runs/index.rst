@@ -323,6 +323,87 @@ give the whole sign-off run's figures. Area is the die.
      - 0
      - 46,884
      - ``91f0e79``; ``lenham_dbp_1g2_closure_2.rst``; hold-frame least delays, views with scan setup; every check but ``levels`` and ``record`` (no ``--record``)
+   * - release 1.5 ``dbp_bank_1g2`` trial C
+     - global route
+     - +29.2
+     - 0
+     - +11.4
+     - 0
+     - n/a
+     - 10,399
+     - by hand on trial A's placement; ``lenham_dbp_1g2_base_1.rst``; hold delay cells and leaf size 40: 2,683.6 um2 of cells with spares
+   * - release 1.5 ``dbp_bank_1g2`` run 1
+     - routed
+     - +37.4 (flow)
+     - 0
+     - +11.7 (flow)
+     - 0
+     - n/a
+     - 10,399
+     - ``3da887b``; ``lenham_dbp_1g2_base_1.rst``; utilization 51.99%, too near 52%
+   * - release 1.5 ``dbp_bank_1g2`` run 2
+     - routed
+     - +36.0 (flow)
+     - 0
+     - +10.5 (flow)
+     - 0
+     - n/a
+     - 10,399
+     - ``lenham_dbp_1g2_base_1.rst``; slack for area, 51.83%; FAIL spare reach 15.68 um at an SRAM clock buffer
+   * - release 1.5 ``dbp_bank_1g2`` run 3
+     - GDS, sign-off
+     - +42.8
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 10,399
+     - ``efd57cc``; ``lenham_dbp_1g2_base_1.rst``; 51.87%, reach 13.29 um; every check but ``record`` (no ``--record``)
+   * - release 1.5 ``lenham_dbp_1g2`` run 1
+     - GDS, sign-off
+     - +4.2
+     - 0
+     - +15.5
+     - 0
+     - 0
+     - 46,884
+     - ``3f58344``; ``lenham_dbp_1g2_base_1.rst``; setup under the +10 ps margin (port reference), drop 1.902%
+   * - release 1.5 ``lenham_dbp_1g2`` run 2 with ECO
+     - routed, timing
+     - +16.8
+     - 0
+     - +13.3
+     - 0
+     - n/a
+     - 46,884
+     - ``023abac``; ``lenham_dbp_1g2_base_1.rst``; margin 25 ps, M9 2.4 um, hold buffers that setup pays for removed; skew 45.4 ps at SS over 41
+   * - release 1.5 ``lenham_dbp_1g2`` run 3
+     - routed, timing
+     - +11.9
+     - 0
+     - +13.5
+     - 0
+     - n/a
+     - 46,884
+     - ``8b65c59``; ``lenham_dbp_1g2_base_1.rst``; banks' tree target trimmed: skew 38.9 and 22.7 ps
+   * - release 1.5 ``dbp_bank_1g2`` release run
+     - GDS, sign-off
+     - +42.8
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 10,399
+     - ``make signoff`` on ``19269d4``; ``signoff_11.rst``; SIGNOFF PASS, recorded; 51.87%, reach 13.29 um
+   * - release 1.5 ``lenham_dbp_1g2`` release run
+     - GDS, sign-off
+     - +11.9
+     - 0
+     - +13.5
+     - 0
+     - 0
+     - 46,884
+     - ``make signoff`` on ``19269d4``; ``signoff_11.rst``; SIGNOFF PASS, recorded; drop 1.61%, skew 38.9 ps
 
 2 Records
 =========

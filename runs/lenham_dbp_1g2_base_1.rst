@@ -150,3 +150,32 @@ cells and scan multiplexers 2,438.1 to 2,439.3, spares 0 to 50.9; total
      - 17 candidates, 5 removed (``hold8164``, ``hold8839``, ``hold5249``,
        ``hold8877``, ``hold5647``), 3 cells resized; flow +23.4 and +12.2
        ps; sign-off setup +16.8 ps at SS, hold +13.3 ps at FF, drop 1.663%.
+   * - 3
+     - ``8b65c59``, 5_cts onward on run 2's placement
+     - the banks' tree views give their mean insertion less 17 ps at SS and
+       8 ps at FF
+     - Run 2's routed top read the skew across the levels at 45.4 ps at SS
+       (top registers 488.8 ps mean, banks' 471.9 ps) and 28.0 ps at FF.
+       Run 3: skew 38.9 ps at SS and 22.7 ps at FF (banks' registers 487.4
+       and 265.3 ps mean, the top's 483.2 and 257.9 ps); the routed repair
+       found 185 hold buffers on setup paths under the margin and removed
+       74 (flow +13.4 to +18.1 ps setup, hold +13.5 to +13.2 ps); sign-off (``--only slack,ir,parasitics``)
+       setup +11.9 ps at SS, hold +13.5 ps at FF, drop 1.607%.
+
+Runs 1 to 3 of the top ran their stages after 4_place by hand where a grade
+row changed, since every grade row is a stamp input of every bank stage;
+the release run builds every stage from a clean checkout.
+
+5 Release 1.4's hand-off from its commit
+========================================
+
+A clean clone checked out at ``1e412ba``, with its ``build/`` linked to the
+build folder of release 1.4's release run (the clean checkout of
+``e4b9fe5``, both its products' layouts and whole runs), ran ``make
+handoff`` with 4 threads. No layout stage ran again, since every stage's
+inputs were equal in content. It wrote 24 views and a manifest for each
+product (``build/handoff/MANIFEST.txt``, ``build/handoff_1g2/MANIFEST.txt``)
+in 16 minutes. The same command at ``e4b9fe5`` had stopped on the grade
+top's func SDC (``[WARNING STA-3793] tied pins may make gates within a model
+switch as one, unseen here: u_bank0/tst_scan_en, ...``). The README's
+release table names both commits.

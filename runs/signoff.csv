@@ -21,18 +21,18 @@ dbp_bank_1g2,bench_mbist_cycles,5912
 dbp_bank_1g2,bench_ntc_per_kcycle,1000
 dbp_bank_1g2,bench_pred_latency_cycles,7
 dbp_bank_1g2,bench_req_per_kcycle,1000
-dbp_bank_1g2,cell_area_um2,2679.15
+dbp_bank_1g2,cell_area_um2,2673.02
 dbp_bank_1g2,core_area_um2,8154.01
 dbp_bank_1g2,die_area_um2,10398.9
 dbp_bank_1g2,excepted_endpoints,16
 dbp_bank_1g2,exceptions,3
-dbp_bank_1g2,hold_slack_ns,0.010831
+dbp_bank_1g2,hold_slack_ns,0.011222
 dbp_bank_1g2,period_ns,0.833
-dbp_bank_1g2,power_mw,20.9892
-dbp_bank_1g2,setup_slack_ns,0.032064
+dbp_bank_1g2,power_mw,21.0615
+dbp_bank_1g2,setup_slack_ns,0.042762
 dbp_bank_1g2,synth_cells,15670
 dbp_bank_1g2,timed_endpoints,25149
-dbp_bank_1g2,wire_length_um,145841
+dbp_bank_1g2,wire_length_um,143298
 lenham_dbp,bench_cycles,20569
 lenham_dbp,bench_mbist_cycles,5912
 lenham_dbp,bench_ntc_per_kcycle,1000
@@ -55,18 +55,18 @@ lenham_dbp_1g2,bench_mbist_cycles,5912
 lenham_dbp_1g2,bench_ntc_per_kcycle,1000
 lenham_dbp_1g2,bench_pred_latency_cycles,7
 lenham_dbp_1g2,bench_req_per_kcycle,1000
-lenham_dbp_1g2,cell_area_um2,1522.15
+lenham_dbp_1g2,cell_area_um2,1557.48
 lenham_dbp_1g2,core_area_um2,4192.97
 lenham_dbp_1g2,die_area_um2,46883.7
 lenham_dbp_1g2,excepted_endpoints,160
 lenham_dbp_1g2,exceptions,5
-lenham_dbp_1g2,hold_slack_ns,0.013316
+lenham_dbp_1g2,hold_slack_ns,0.013509
 lenham_dbp_1g2,period_ns,0.833
-lenham_dbp_1g2,power_mw,88.2934
-lenham_dbp_1g2,setup_slack_ns,0.021763
-lenham_dbp_1g2,synth_cells,6474
+lenham_dbp_1g2,power_mw,88.7716
+lenham_dbp_1g2,setup_slack_ns,0.011887
+lenham_dbp_1g2,synth_cells,6576
 lenham_dbp_1g2,timed_endpoints,15084
-lenham_dbp_1g2,wire_length_um,96036.9
+lenham_dbp_1g2,wire_length_um,95799.2
 lenham_dbp_eco,bench_cycles,20569
 lenham_dbp_eco,bench_mbist_cycles,5912
 lenham_dbp_eco,bench_ntc_per_kcycle,1000
