@@ -1,0 +1,240 @@
+# ==============================================================================
+# lenham_dbp_1g2_r1.toml : sign-off of the top level, 1.2 GHz grade, metal
+#                          revision 1
+# ==============================================================================
+#
+# Release 1.6: release 1.5's routed top with REVISION bit 0 moved from its
+# wrapper's tie-low to its tie-high by metal alone (flow/fix/top_*.tcl, make
+# fix-top-gds), with four banks of metal revision 1 (dbp_bank_1g2_r1). The
+# grade's locked limits and every setting of the grade's configuration that
+# still applies, with the four-patch RTL's design, its resynthesis as the
+# equivalence reference, the fixed layout, and what the fix must leave as
+# release 1.5 has it.
+
+include = "signoff/lenham_dbp_1g2.limits.toml"
+name    = "lenham_dbp_1g2_r1"
+design  = "designs/lenham_dbp_1g2_r1.json"
+
+# The final DEF judged; a scripted wrong variant of the fix names its own
+# (make fix-variants, -D top_def=...)
+[vars]
+top_def = "build/flow/top_1g2_r1/8_final.def"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/lenham_dbp.sdc"]
+vars = { DBP_GRADE = "1g2" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/lenham_dbp.sdc"]
+vars = { DBP_GRADE = "1g2" }
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/lenham_dbp.sdc"]
+vars = { DBP_GRADE = "1g2" }
+
+# ------------------------------------------------------------------------------
+# Hardened bank and the SRAMs inside it
+# ------------------------------------------------------------------------------
+# The fixed bank's routed abstract and GDS, and its own whole sign-off run
+[[macro]]
+name   = "dbp_bank"
+lef    = "build/flow/bank_1g2_r1/abstract/dbp_bank.lef"
+lib    = { slow = "build/flow/bank_1g2_r1/abstract/dbp_bank_SS.lib", typical = "build/flow/bank_1g2_r1/abstract/dbp_bank_TT.lib", fast = "build/flow/bank_1g2_r1/abstract/dbp_bank_FF.lib" }
+gds    = "build/flow/bank_1g2_r1/dbp_bank.gds"
+report = "build/signoff/dbp_bank_1g2_r1_full/report.json"
+
+# Liberty copies without the kit's power groups, so that the limits' macro
+# power is each instance's whole power
+[[macro]]
+name  = "fakeram_256x64"
+lib   = { typical = "build/lib/fakeram_256x64.lib" }
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+lib   = { typical = "build/lib/fakeregfile_128x64.lib" }
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+# ------------------------------------------------------------------------------
+# Ports the limits leave out, and every port's driver and load
+# ------------------------------------------------------------------------------
+# Registered handshake outputs beside the prediction port, south edge
+[[timing.port]]
+name      = ["req_ready", "ntc_credit"]
+modes     = ["func", "mbist"]
+output_ns = [0.0, 0.360]
+
+# Reset from the tile's reset controller beside the home node, south edge
+[[timing.port]]
+name     = ["mesh_rst_n"]
+modes    = ["func", "mbist"]
+input_ns = [0.0, 0.410]
+
+# Memory test status, north edge
+[[timing.port]]
+name      = ["tst_mbist_done", "tst_mbist_pass"]
+modes     = ["func", "mbist"]
+output_ns = [0.0, 0.500]
+
+# In shift the functional ports keep their budgets, timed at 10 ns
+[[timing.port]]
+name     = ["req_valid", "req_addr", "req_pc", "req_tag", "ntc_valid", "ntc_evict", "ntc_addr", "ntc_pc", "ntc_idx", "mesh_rst_n"]
+modes    = ["shift"]
+input_ns = [0.0, 0.410]
+
+[[timing.port]]
+name      = ["pred_valid", "pred_tag", "pred_code", "req_ready", "ntc_credit"]
+modes     = ["shift"]
+output_ns = [0.0, 0.360]
+
+[[timing.port]]
+name      = ["ahb_*", "tst_mbist_done", "tst_mbist_pass"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+# Scan data: the tester's budget in shift, the north edge's in func and mbist, where
+# the SDC takes the scan outputs out of setup as nobody samples them, and the
+# scan inputs too, on the proof of the equivalence check with the scan enable
+# at 0 (plan section 20.3)
+[[timing.port]]
+name      = ["tst_scan_in", "tst_scan_out"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name      = ["tst_scan_in", "tst_scan_out"]
+modes     = ["func", "mbist"]
+input_ns  = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+# Scan enable: data from the tester in shift, timed to every scan flop and
+# clock-gate test enable (0 in func and mbist, where it is held)
+[[timing.port]]
+name      = ["tst_scan_en"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+
+# Drivers and loads of every port, the mode pins and the clock too
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# ------------------------------------------------------------------------------
+# Scan, added in layout
+# ------------------------------------------------------------------------------
+[[inserted]]
+hold   = { tst_scan_en = 0, tst_scan_mode = 0 }
+ports  = ["tst_scan_in", "tst_scan_out"]
+stage  = "layout"
+reason = "flip-flops become scan flip-flops and chains are stitched by location after placement; the RTL ties the scan outputs low"
+
+# ------------------------------------------------------------------------------
+# Inputs that the function leaves unread
+# ------------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["req_addr[0]", "req_addr[1]", "req_addr[2]", "req_addr[3]", "req_addr[4]", "req_addr[5]",
+          "ntc_addr[0]", "ntc_addr[1]", "ntc_addr[2]", "ntc_addr[3]", "ntc_addr[4]", "ntc_addr[5]"]
+reason = "the processor interleaves lines over its 64 home nodes by addr[5:0], which is constant at one home; bank select and hashes use addr[39:6]"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "AHB-Lite: a transfer is valid on htrans[1] alone; sequential and non-sequential transfers are served alike"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]",
+          "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "every writable register field lies in bits 15:0 (CTRL, GEN_SIZE, ERR, DBG_SEL)"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+# In func and mbist the SDC takes setup off tst_scan_in (plan section 20.3),
+# so the search takes the pins as asynchronous inputs and ends at the banks'
+# scan pins, where the banks' views stand for their netlists.
+[[crossing]]
+scheme = "other"
+from   = ["tst_scan_in"]
+to     = ["u_bank*.tst_scan_in"]
+modes  = ["func", "mbist"]
+reason = "the scan enable is 0 in func and mbist, so no scan multiplexer selects a scan input and no register samples it: each level's equivalence check, which holds tst_scan_en and tst_scan_mode at 0, proves its netlist equal to RTL that reads no scan input"
+
+# The SDC holds the pin by case analysis in every mode (0 in func and shift,
+# 1 in mbist), so the search finds no path from it for a synchroniser entry.
+[[crossing]]
+scheme = "static"
+from   = ["tst_mbist_mode"]
+reason = "the tile's memory test pin is a static test net that changes only between modes; its one functional use passes the two flip-flops of u_mbist_ctrl.u_mbist_sync"
+
+# ------------------------------------------------------------------------------
+# Supply: the tile's bumps on the M9 straps, 50 um apart in both axes,
+# each rail's bumps 25 um from the other's
+# ------------------------------------------------------------------------------
+[power]
+sources.VDD = [
+  ["M9", 25.0, 25.0], ["M9", 25.0, 75.0], ["M9", 25.0, 125.0], ["M9", 25.0, 175.0], ["M9", 25.0, 225.0],
+  ["M9", 75.0, 25.0], ["M9", 75.0, 75.0], ["M9", 75.0, 125.0], ["M9", 75.0, 175.0], ["M9", 75.0, 225.0],
+  ["M9", 125.0, 25.0], ["M9", 125.0, 75.0], ["M9", 125.0, 125.0], ["M9", 125.0, 175.0], ["M9", 125.0, 225.0],
+  ["M9", 175.0, 25.0], ["M9", 175.0, 75.0], ["M9", 175.0, 125.0], ["M9", 175.0, 175.0], ["M9", 175.0, 225.0],
+]
+sources.VSS = [
+  ["M9", 50.0, 50.0], ["M9", 50.0, 100.0], ["M9", 50.0, 150.0], ["M9", 50.0, 200.0], ["M9", 50.0, 250.0],
+  ["M9", 100.0, 50.0], ["M9", 100.0, 100.0], ["M9", 100.0, 150.0], ["M9", 100.0, 200.0], ["M9", 100.0, 250.0],
+  ["M9", 150.0, 50.0], ["M9", 150.0, 100.0], ["M9", 150.0, 150.0], ["M9", 150.0, 200.0], ["M9", 150.0, 250.0],
+]
+
+# ------------------------------------------------------------------------------
+# Files: the four-patch top RTL resynthesised (make fix-top-synth), the fixed
+# top's final DEF and GDS (make fix-top-gds)
+# ------------------------------------------------------------------------------
+[files]
+synth = "build/flow/top_1g2_r1/synth/synth.v"
+def   = "$top_def"
+gds   = "build/flow/top_1g2_r1/lenham_dbp.gds"
+
+# ------------------------------------------------------------------------------
+# What the fix leaves as release 1.5 has it
+# ------------------------------------------------------------------------------
+# Kept: the ports, their pin shapes, edge and order, the die and core, every
+# base layer (the same cells in the same places, fill too), the clock tree
+# (its cells, places and sinks), and every layer
+# above the top's signal metal: [frozen] layers names the layers whose wires,
+# vias and fill stay as they are, here the grid's M8 and M9. The fix may
+# change only the wires and vias of M1 to M7 (V1 to V6). Not kept: logic,
+# which the fix changes; equiv proves the final netlist against the
+# four-patch RTL resynthesised instead.
+[frozen]
+start  = "build/flow/top_1g2/8_final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+layers = ["V7", "M8", "V8", "M9", "V9"]
+reason = "metal revision 1 of release 1.5's top: REVISION bit 0 moved to its tie-high in M1 to M7, every base layer unchanged"
+
+# ------------------------------------------------------------------------------
+# Goals of the fix: no cell added, removed, resized or moved
+# ------------------------------------------------------------------------------
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
