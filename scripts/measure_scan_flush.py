@@ -7,8 +7,13 @@ Builds the netlists in Verilator with the kit's cell models, holds
 tst_scan_mode = tst_scan_en = 1 and tst_mbist_mode = 0, shifts a
 pseudo-random pattern into every chain at 10 ns and checks each output
 against the input delayed by the traced chain length, inverted where the
-chain inverts (ASAP7's SDFH has QN only). A watcher bound into every macro
-model counts edges and changes at which ce_in, we_in, ren_in or wen_in is 1.
+chain inverts (ASAP7's SDFH has QN only). A spare flop that a metal fix
+stitched into a chain (a plain DFFHQN behind a spare 2:1 select, listed by
+the trace under spare_flops) is shifted through like any other flop: the
+select passes its scan input unchanged while tst_scan_en is 1, and the
+flop's QN inverts as the SDFH's does, so the trace's length and inversion
+hold for it too. A watcher bound into every macro model counts edges and
+changes at which ce_in, we_in, ren_in or wen_in is 1.
 
 The harness, the cell models and the build stay in OUT_DIR."""
 
@@ -188,6 +193,10 @@ def flush(level, chains_path, out, netlists):
           f"{checks} output bits checked, {errors} wrong")
     print(f"INFO {len(watches)} macros watched at every clock edge and enable change, "
           f"{violations} times an enable was 1")
+    spares = [(index, flop) for index, chain in enumerate(chains) for flop in chain.get("spare_flops", [])]
+    if spares:
+        print(f"INFO {len(spares)} stitched spare flops shifted through: "
+              + ", ".join(f"{flop} (chain {index})" for index, flop in spares))
     return errors + violations
 
 

@@ -3,22 +3,38 @@
 # ==============================================================================
 #
 #   SPARE_DB=8_final.odb SPARE_LEVEL=bank|top SPARE_MAP=spare_map.txt \
-#       laypnr -threads 1 -exit scripts/spare_map.tcl
+#       [SPARE_USED=none|report] laypnr -threads 1 -exit scripts/spare_map.tcl
 #
 # Writes SPARE_MAP: one row a spare instance (cluster, kind, master, place,
-# orientation, dont_touch; for a flop its clock net and the chain of clock
-# cells from it up to the root), then a summary. Spare names follow the
+# orientation, dont_touch, use; for a flop its clock net and the chain of
+# clock cells from it up to the root), then a summary. Spare names follow the
 # insertion (spare_cNN_KIND, nets spare_cNN_tie and spare_cNN_hi).
+#
+# Use: a spare is 'used' when any input other than a flop's clock is off its
+# cluster's tie net, or its output drives a load: for the tie-low, a pin
+# other than its own cluster's spare inputs on spare_cNN_tie, or an output on
+# another net; for the tie-high, an output off spare_cNN_hi or any pin on it;
+# for every other spare, any pin or port on its output's net. Otherwise it
+# is 'unused'. The summary lists each used spare with the nets of its pins.
+#
+# SPARE_USED says what a used spare is:
+#   none (the default): a fault; every spare of the base layout must be
+#        unused, and each reason of use is a FAIL line;
+#   report: a metal fix's layout; used spares are marked and listed, and the
+#        checks below hold the unused ones (a used spare need not be
+#        dont_touch), with the masters, clusters and flop clocks of all.
 #
 # Each of these is a FAIL line, and the run exits 1:
 #   - a database that can't be read, or one with no spare;
 #   - a spare of an unknown kind, or of a master other than its kind's;
 #   - a cluster that lacks a kind;
-#   - a spare input that is not on its cluster's tie net, or a tie net that
-#     reaches anything but its cluster's tie-low output and spare inputs;
-#   - a spare output connected to anything (the tie pair's outputs: only to
-#     their own cluster's tie net, or to nothing else on the tie-high net);
-#   - a spare that is not dont_touch;
+#   - with SPARE_USED=none, a used spare: a spare input that is not on its
+#     cluster's tie net, a tie net that reaches anything but its cluster's
+#     tie-low output and spare inputs, or a spare output connected to
+#     anything (the tie pair's outputs: only to their own cluster's tie net,
+#     or to nothing else on the tie-high net);
+#   - an unused spare that is not dont_touch (with SPARE_USED=none, any
+#     spare that is not);
 #   - a flop whose clock does not reach the root through buffers alone:
 #     at the bank, the root clock gate's output u_root_gate.u_icg/GCLK,
 #     with no other clock gate on the way; at the top, the port mesh_clk,
@@ -54,6 +70,13 @@ proc fault {text} {
     lappend ::faults $text
 }
 
+# A reason why a spare is used; with SPARE_USED=none also a fault
+set uses [dict create]
+proc mark_use {inst_name text} {
+    dict lappend ::uses $inst_name $text
+    if {$::used_mode eq "none"} { fault $text }
+}
+
 # A read error ends the run at once.
 proc stop {text} {
     puts "FAIL $text"
@@ -69,6 +92,8 @@ foreach var {SPARE_DB SPARE_LEVEL SPARE_MAP} {
 }
 set level $::env(SPARE_LEVEL)
 set name "spare_map_$level"
+set used_mode [expr {[info exists ::env(SPARE_USED)] ? $::env(SPARE_USED) : "none"}]
+if {$used_mode ni {none report}} { stop "SPARE_USED is $used_mode, not none or report" }
 switch $level {
     bank { set root "u_root_gate.u_icg/GCLK" }
     top  { set root "port mesh_clk" }
@@ -179,7 +204,6 @@ foreach spare $spares {
     set want [dict get $kinds $kind]
     if {$master_name ne $want} { fault "$inst_name: master $master_name, not $want" }
     if {![$inst isPlaced]} { fault "$inst_name: not placed" }
-    if {![$inst isDoNotTouch]} { fault "$inst_name: not dont_touch" }
     dict incr count_by_kind $kind
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
 
@@ -206,25 +230,25 @@ foreach spare $spares {
             dict lappend flops_by_clock $clock_net $inst_name
         } elseif {$io eq "INPUT"} {
             if {[net_name $net] ne "${tag}_tie"} {
-                fault "$inst_name/$pin: on net [net_name $net], not ${tag}_tie"
+                mark_use $inst_name "$inst_name/$pin: on net [net_name $net], not ${tag}_tie"
             }
         } elseif {$kind eq "tielo"} {
             if {[net_name $net] ne "${tag}_tie"} {
-                fault "$inst_name/$pin: drives [net_name $net], not ${tag}_tie"
+                mark_use $inst_name "$inst_name/$pin: drives [net_name $net], not ${tag}_tie"
             }
         } elseif {$net ne "NULL"} {
             # An open output, or the tie-high's on its own net with no other pin
             set others [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
             if {$kind eq "tiehi" && [$net getName] ne "${tag}_hi"} {
-                fault "$inst_name/$pin: drives [$net getName], not ${tag}_hi"
+                mark_use $inst_name "$inst_name/$pin: drives [$net getName], not ${tag}_hi"
             }
             if {$others > 0} {
-                fault "$inst_name/$pin: output connected to $others more pins on [$net getName]"
+                mark_use $inst_name "$inst_name/$pin: output connected to $others more pins on [$net getName]"
             }
         }
     }
     lappend rows [list $tag $kind $inst_name $master_name $x $y $cx $cy $orient \
-                       [expr {[$inst isDoNotTouch] ? "yes" : "no"}] $clock_net $chain_text]
+                       [expr {[$inst isDoNotTouch] ? "yes" : "no"}] $clock_net $chain_text $inst]
 }
 
 # ------------------------------------------------------------------------------
@@ -237,11 +261,40 @@ foreach cluster $clusters {
     foreach iterm [$tie getITerms] {
         set inst_name [[$iterm getInst] getName]
         if {![string match ${tag}_* $inst_name]} {
-            fault "${tag}_tie: reaches $inst_name/[[$iterm getMTerm] getName], not a spare of $tag"
+            mark_use ${tag}_tielo "${tag}_tie: reaches $inst_name/[[$iterm getMTerm] getName], not a spare of $tag"
         }
     }
     foreach bterm [$tie getBTerms] {
-        fault "${tag}_tie: reaches port [$bterm getName]"
+        mark_use ${tag}_tielo "${tag}_tie: reaches port [$bterm getName]"
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Use and dont_touch of each spare; the pins of a used one
+# ------------------------------------------------------------------------------
+set used_rows {}
+set used_by_kind [dict create]
+foreach row $rows {
+    lassign $row tag kind inst_name master_name x y cx cy orient touch clock_net chain_text inst
+    set used [dict exists $uses $inst_name]
+    if {$touch ne "yes" && ($used_mode eq "none" || !$used)} {
+        fault "$inst_name: not dont_touch"
+    }
+    if {$used} {
+        dict incr used_by_kind $kind
+        set pins {}
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] in {POWER GROUND}} continue
+            set net [$iterm getNet]
+            set text "[$mterm getName]=[net_name $net]"
+            if {[$mterm getIoType] eq "OUTPUT" && $net ne "NULL"} {
+                set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+                append text " ($loads pins)"
+            }
+            lappend pins $text
+        }
+        lappend used_rows [format "summary: used %-20s %-22s %s" $inst_name $master_name [join $pins ", "]]
     }
 }
 
@@ -253,22 +306,28 @@ puts $channel "# Spare cell map of [$block getName] ($level level)"
 puts $channel "# Generated by scripts/spare_map.tcl from $db_path (sha256 $db_sum); do not edit."
 puts $channel "# origin: the placement point as DEF gives it (lower-left corner of the placed cell), um"
 puts $channel "# centre: centre of the placed cell, um; orient: DEF orientation; dont_touch: as the database holds it"
+puts $channel "# use: used when an input (a flop's clock aside) is off the cluster's tie net or the output drives a load, else unused (SPARE_USED=$used_mode)"
 puts $channel "# clock chain, for a flop: its clock net, then each driving pin up to $root"
 puts $channel "#"
-set format "%-10s %-9s %-20s %-22s %9s %9s %9s %9s %-6s %-10s %-24s %s"
-puts $channel [format $format cluster kind instance master origin_x origin_y centre_x centre_y orient dont_touch clock_net "clock chain"]
+set format "%-10s %-9s %-20s %-22s %9s %9s %9s %9s %-6s %-10s %-6s %-24s %s"
+puts $channel [format $format cluster kind instance master origin_x origin_y centre_x centre_y orient dont_touch use clock_net "clock chain"]
 foreach row $rows {
     lassign $row tag kind inst_name master_name x y cx cy orient touch clock_net chain_text
+    set use [expr {[dict exists $uses $inst_name] ? "used" : "unused"}]
     puts $channel [format $format $tag $kind $inst_name $master_name \
                        [format %.3f $x] [format %.3f $y] [format %.3f $cx] [format %.3f $cy] \
-                       $orient $touch $clock_net $chain_text]
+                       $orient $touch $use $clock_net $chain_text]
 }
 
 set summary {}
 lappend summary [format "summary: %d clusters, %d cells, %.2f um2" [llength $clusters] [llength $rows] $area]
+lappend summary [format "summary: %d used, %d unused (SPARE_USED=%s)" [llength $used_rows] \
+                     [expr {[llength $rows] - [llength $used_rows]}] $used_mode]
+lappend summary {*}$used_rows
 foreach kind $kind_names {
     set n [expr {[dict exists $count_by_kind $kind] ? [dict get $count_by_kind $kind] : 0}]
-    lappend summary [format "summary: kind %-9s %4d cells, %s" $kind $n [dict get $kinds $kind]]
+    set u [expr {[dict exists $used_by_kind $kind] ? [dict get $used_by_kind $kind] : 0}]
+    lappend summary [format "summary: kind %-9s %4d cells, %s, %d used" $kind $n [dict get $kinds $kind] $u]
 }
 if {[info exists flops_by_clock]} {
     lappend summary "summary: [dict size $flops_by_clock] clock nets feed the spare flops"

@@ -2,7 +2,7 @@
 # spare_reach.py : distance from every standard cell to each kind of spare
 # ==============================================================================
 """python3 scripts/spare_reach.py --level bank|top --def FINAL.def --lef CELLS.lef ...
-       [--drop-worst-cluster COPY.def]
+       [--drop-worst-cluster COPY.def] [--unused-only] [--report]
 
 Reads the COMPONENTS of a routed DEF and the cell sizes of the LEFs, and
 measures, for every standard cell, the distance from its centre to the
@@ -26,7 +26,23 @@ or a kind that has no spare.
 removal leaves the farthest cell (all its components, its nets spare_cNN_tie
 and spare_cNN_hi, and its pins in every other net), for the self-test; it
 then prints the cluster and the worst reach expected without it, and no
-verdict."""
+verdict.
+
+--unused-only reads the DEF's NETS too and counts only the spares that a
+metal fix has left unused; a used spare becomes a standard cell whose reach
+is measured. A spare is used when any input (a flop's clock aside, inputs
+by the LEFs' pin directions) is off its cluster's tie net spare_cNN_tie, or
+its output drives a load: the tie-low, a pin other than its own cluster's
+spares' on spare_cNN_tie or an output on another net; the tie-high, an
+output off spare_cNN_hi or any other pin on it; any other spare, any other
+pin or port on its output's net (the rule of scripts/spare_map.tcl). It
+prints the used spares, and the verdict line names the measure
+spare_reach_LEVEL_unused.
+
+--report prints the figures and, in place of the verdict, 'REPORT
+spare_reach_LEVEL[_unused] WORST um LIMIT (within|beyond the limit; not
+judged)', and exits 0; a DEF or LEF it cannot read still fails. Without
+--unused-only and --report the measure is release 1.5's."""
 
 import argparse
 import math
@@ -69,10 +85,11 @@ class ReadError(Exception):
 # ------------------------------------------------------------------------------
 # LEF: cell sizes in um
 # ------------------------------------------------------------------------------
-def read_sizes(paths):
+def read_sizes(paths, directions=None):
+    """{macro: (width, height)}; fills DIRECTIONS, when given, with {macro: {pin: INPUT|OUTPUT|...}}"""
     sizes = {}
     for path in paths:
-        macro = None
+        macro, pin = None, None
         with open(path) as handle:
             for line in handle:
                 words = line.split()
@@ -86,6 +103,10 @@ def read_sizes(paths):
                     if len(words) < 4 or words[2] != "BY":
                         raise ReadError(f"{path}: SIZE of {macro} not read: {line.strip()}")
                     sizes[macro] = (float(words[1]), float(words[3].rstrip(";")))
+                elif words[0] == "PIN" and macro is not None and len(words) >= 2:
+                    pin = words[1]
+                elif words[0] == "DIRECTION" and macro is not None and pin is not None and directions is not None:
+                    directions.setdefault(macro, {})[pin] = words[1].rstrip(";")
     if not sizes:
         raise ReadError("no cell size in the LEFs")
     return sizes
@@ -206,11 +227,14 @@ def centre(component, sizes, units):
     return component.x / units + width / 2.0, component.y / units + height / 2.0
 
 
-def split(components, sizes, units):
+def split(components, sizes, units, used=()):
+    """Standard cells and unused spares by cluster; a spare in USED counts as a standard cell"""
     cells, clusters = [], {}
     for component in components:
         match = SPARE.match(component.name)
-        if match:
+        if match and component.name in used:
+            cells.append((component.name, centre(component, sizes, units)))
+        elif match:
             cluster, kind = match.group(1), match.group(2)
             if kind not in SPARE_KINDS:
                 raise ReadError(f"{component.name}: spare of an unknown kind")
@@ -222,6 +246,89 @@ def split(components, sizes, units):
     if not cells:
         raise ReadError("no standard cell in the DEF")
     return cells, clusters
+
+
+# ------------------------------------------------------------------------------
+# Use of each spare, from the DEF's NETS (the rule of scripts/spare_map.tcl)
+# ------------------------------------------------------------------------------
+CLOCK_PINS = ("CLK",)
+
+
+def read_nets(lines, path):
+    """{net: [(instance or 'PIN', pin)]}, the connections before each net's first '+'"""
+    nets = {}
+    section, name, pins, connecting = False, None, None, False
+    for number, line in enumerate(lines, 1):
+        tokens = line.split()
+        if not section:
+            if tokens[:1] == ["NETS"]:
+                section = True
+            continue
+        if tokens[:2] == ["END", "NETS"]:
+            if name is not None:
+                raise ReadError(f"{path}:{number}: net {name} without ';'")
+            return nets
+        if not tokens:
+            continue
+        if name is None:
+            if tokens[0] != "-" or len(tokens) < 2:
+                raise ReadError(f"{path}:{number}: unparsed NETS statement: {line.strip()}")
+            name, pins, connecting = tokens[1], [], True
+            nets[name] = pins
+            tokens = tokens[2:]
+        i = 0
+        while i < len(tokens):
+            token = tokens[i]
+            if token == ";" or token.endswith(";"):
+                name = None
+                break
+            if connecting and token == "(":
+                if i + 3 >= len(tokens) or tokens[i + 3] != ")":
+                    raise ReadError(f"{path}:{number}: unparsed connection of net {name}: {line.strip()}")
+                pins.append((tokens[i + 1], tokens[i + 2]))
+                i += 4
+                continue
+            if token == "+":
+                connecting = False
+            i += 1
+    raise ReadError(f"{path}: no END NETS" if section else f"{path}: no NETS section")
+
+
+def spare_use(components, nets, directions):
+    """{spare instance: [reasons]} for every used spare"""
+    masters = {c.name: c.master for c in components if SPARE.match(c.name)}
+    on = {}
+    for net, pins in nets.items():
+        for inst, pin in pins:
+            if inst in masters:
+                on[(inst, pin)] = net
+    uses = {}
+    for inst, master in masters.items():
+        cluster, kind = SPARE.match(inst).groups()
+        tag = f"spare_c{cluster}"
+        if master not in directions:
+            raise ReadError(f"no LEF pins of {master} ({inst})")
+        reasons = []
+        for pin, direction in sorted(directions[master].items()):
+            net = on.get((inst, pin))
+            if direction == "INPUT":
+                if kind.startswith("dff") and pin in CLOCK_PINS:
+                    continue
+                if net != f"{tag}_tie":
+                    reasons.append(f"{inst}/{pin}: on net {net or '-'}, not {tag}_tie")
+            elif direction == "OUTPUT" and net is not None:
+                others = [(i, p) for i, p in nets[net] if (i, p) != (inst, pin)]
+                if kind == "tielo":
+                    if net != f"{tag}_tie":
+                        reasons.append(f"{inst}/{pin}: drives {net}, not {tag}_tie")
+                    others = [(i, p) for i, p in others if not i.startswith(f"{tag}_")]
+                elif kind == "tiehi" and net != f"{tag}_hi":
+                    reasons.append(f"{inst}/{pin}: drives {net}, not {tag}_hi")
+                if others:
+                    reasons.append(f"{inst}/{pin}: output connected to {len(others)} more pins on {net}")
+        if reasons:
+            uses[inst] = reasons
+    return uses
 
 
 # ------------------------------------------------------------------------------
@@ -335,16 +442,20 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--drop-worst-cluster")
+    parser.add_argument("--unused-only", action="store_true")
+    parser.add_argument("--report", action="store_true")
     args = parser.parse_args()
     limit = LIMITS[args.level]
-    name = f"spare_reach_{args.level}"
+    name = f"spare_reach_{args.level}" + ("_unused" if args.unused_only else "")
 
     try:
-        sizes = read_sizes(args.lef)
+        directions = {}
+        sizes = read_sizes(args.lef, directions)
         design, units, components, lines = read_def(args.def_path)
         if design != DESIGNS[args.level]:
             raise ReadError(f"{args.def_path} is of {design}, not {DESIGNS[args.level]}")
-        cells, clusters = split(components, sizes, units)
+        uses = spare_use(components, read_nets(lines, args.def_path), directions) if args.unused_only else {}
+        cells, clusters = split(components, sizes, units, uses)
         table = reach(cells, clusters)
     except (OSError, ValueError, ReadError) as error:
         print(f"MEASURE {name} - um {limit:g} FAIL ({error})")
@@ -352,6 +463,11 @@ def main():
 
     print(f"INFO {args.def_path}: {design}, {len(cells)} standard cells, {len(clusters)} spare clusters, "
           f"reach limit {limit:g} um")
+    if args.unused_only:
+        spares = sum(1 for c in components if SPARE.match(c.name))
+        print(f"INFO unused spares only: {len(uses)} of {spares} spares used, counted as standard cells")
+        for inst in sorted(uses):
+            print(f"INFO used {inst}: {'; '.join(uses[inst])}")
 
     if args.drop_worst_cluster:
         ranked = sorted(((worst_without(table, c), c) for c in clusters), key=lambda r: (-r[0][0], int(r[1])))
@@ -390,6 +506,10 @@ def main():
     over = sum(1 for d in farthest if d > limit)
     print(f"INFO {over} of {len(cells)} cells beyond {limit:g} um of some kind")
 
+    if args.report:
+        where = "within" if distance <= limit else "beyond"
+        print(f"REPORT {name} {distance:.2f} um {limit:g} ({where} the limit; not judged)")
+        return 0
     verdict = "PASS" if distance <= limit else "FAIL"
     print(f"MEASURE {name} {distance:.2f} um {limit:g} {verdict}")
     return 0 if verdict == "PASS" else 1
