@@ -11,6 +11,10 @@
 #   make grade-top-ci-early       the same for the grade, from the patched RTL
 #   make grade-top-rtl-signoff    lock, design, bench and coverage of lenham_dbp_1g2
 #   make grade-top-mutants        mutants of lenham_dbp_1g2
+#   make fix-rtl-signoff          lock, design, bench and coverage of both levels
+#                                 of release 1.6 (dbp_bank_1g2_r1, lenham_dbp_1g2_r1)
+#   make fix-top-mutants          mutants of lenham_dbp_1g2_r1 (fix-bank-mutants:
+#                                 of dbp_bank_1g2_r1)
 
 # ------------------------------------------------------------------------------
 # Schedule of make ci
@@ -37,15 +41,16 @@ CI_FLAGS       = --no-print-directory --output-sync=target --keep-going \
 
 # What several jobs read: the SRAM views, the patched copies, the bench's
 # clock gate and tie cell models
-CI_SHARED      = macro-libs eco-tree grade-tree $(CELL_MODELS) $(GRADE_TIE_MODELS)
+CI_SHARED      = macro-libs eco-tree grade-tree fix-tree $(CELL_MODELS) $(GRADE_TIE_MODELS)
 
 # The function checks by the sign-off command (Makefile, ci-function)
-CI_SIGNOFF     = mutants rtl-signoff eco-rtl-signoff grade-top-rtl-signoff
+CI_SIGNOFF     = mutants rtl-signoff eco-rtl-signoff grade-top-rtl-signoff fix-rtl-signoff
 
 # The bench lane, the three bench builds first
 CI_BENCH       = bench bench-bypass-selftest bench-inop-selftest bench-gate-selftest \
                  model-test macro-lib-test reset-x reset-x-selftest \
-                 grade-bench grade-bench-selftest grade-reset-x
+                 grade-bench grade-bench-selftest grade-reset-x \
+                 fix-bench fix-bench-selftest fix-reset-x
 
 # The checks lane's chains: each bank through placement and the top's
 # synthesis with black-box banks. A make starts the next step of a chain only
@@ -56,9 +61,11 @@ CI_FLOWS       = $(BANK_BUILD)/3_global_place.odb $(BANK_BUILD)/4_place.odb grad
                  $(TOP_CI_BUILD)/synth.v
 
 # Started first in the checks lane, as make takes its goals in order: the
-# longest jobs (the tops' mutants, the own mutants of the grade's BANK_OFF
-# delay and REVISION, each bank's early run)
-CI_FIRST       = top-mutants grade-top-mutants grade-mutants bank-early grade-bank-early
+# longest jobs (the tops' mutants, release 1.6's bank mutants, the own
+# mutants of the grade's BANK_OFF delay and REVISION and of release 1.6's fix,
+# each bank's early run)
+CI_FIRST       = top-mutants grade-top-mutants fix-top-mutants fix-bank-mutants grade-mutants fix-mutants \
+                 bank-early grade-bank-early
 
 .PHONY: ci-lanes ci-bench-lane ci-checks-lane
 
@@ -229,3 +236,34 @@ grade-top-rtl-signoff: grade-tree
 
 grade-top-mutants: grade-tree
 	signoff run -j $(SIGNOFF_JOBS) signoff/lenham_dbp_1g2.toml --only mutants --out $(SIGNOFF_OUT)/lenham_dbp_1g2_mutants
+
+# ------------------------------------------------------------------------------
+# Release 1.6, the first metal-only fix of release 1.5 (tools/fix_fn.mk)
+# ------------------------------------------------------------------------------
+# Both levels' RTL, bench and model are the fix's patched copy
+# (build/grade/tree_r1), since the fix changes the bank's RTL too; so, unlike
+# the grade's bank, the bank of release 1.6 has its own lock, design, bench
+# and coverage (fix-rtl-signoff) and mutants (fix-bank-mutants), beside the
+# top's (fix-top-mutants). The own mutants of the fix (fix-mutants) run in
+# this lane, its own bench and the bench cases on release 1.5's RTL in the
+# bench lane. Every check here needs the sources alone: the configurations'
+# synthesis, layout, GDS and bank report files, which CI does not build, are
+# read only by checks left out by --only (gatesim, the layout and timing
+# checks, levels and [frozen]).
+.PHONY: fix-rtl-signoff fix-bank-rtl-signoff fix-top-rtl-signoff fix-bank-mutants fix-top-mutants
+
+fix-rtl-signoff: fix-bank-rtl-signoff fix-top-rtl-signoff
+
+fix-bank-rtl-signoff: fix-tree
+	signoff run -j $(SIGNOFF_JOBS) signoff/dbp_bank_1g2_r1.toml --only lock,design,bench,coverage \
+	    --out $(SIGNOFF_OUT)/dbp_bank_1g2_r1_rtl
+
+fix-top-rtl-signoff: fix-tree
+	signoff run -j $(SIGNOFF_JOBS) signoff/lenham_dbp_1g2_r1.toml --only lock,design,bench,coverage \
+	    --out $(SIGNOFF_OUT)/lenham_dbp_1g2_r1_rtl
+
+fix-bank-mutants: fix-tree
+	signoff run -j $(SIGNOFF_JOBS) signoff/dbp_bank_1g2_r1.toml --only mutants --out $(SIGNOFF_OUT)/dbp_bank_1g2_r1_mutants
+
+fix-top-mutants: fix-tree
+	signoff run -j $(SIGNOFF_JOBS) signoff/lenham_dbp_1g2_r1.toml --only mutants --out $(SIGNOFF_OUT)/lenham_dbp_1g2_r1_mutants

@@ -132,6 +132,12 @@ define bank_stage
 	@! grep -E "\[WARNING STA-[0-9]+\] .* not found" $(BANK_BUILD)/$(2).log
 endef
 
+# BANK_FIX names a folder whose final database a metal-only fix's stages
+# write (tools/fix.mk): there these stage rules are left out, so that the
+# views, GDS and picture below are made from that database and never from a
+# placement of the folder's own.
+ifeq ($(BANK_FIX),)
+
 $(BANK_BUILD)/1_floorplan.sum: $(BANK_BUILD)/synth.v FORCE
 	$(call stamp_recipe,$(BANK_BUILD)/synth.v flow/bank/1_floorplan.tcl $(BANK_COMMON))
 
@@ -255,6 +261,8 @@ $(BANK_BUILD)/8_final.odb: $(BANK_BUILD)/8_final.sum
 	tclsh scripts/cell_counts.tcl $(BANK_BUILD)/8_final.v | tee $(BANK_BUILD)/8_final_counts.txt
 
 $(BANK_BUILD)/8_final.def $(BANK_BUILD)/8_final.v: $(BANK_BUILD)/8_final.odb
+
+endif
 
 # ------------------------------------------------------------------------------
 # Bank abstract from the routed database, one session a view

@@ -222,7 +222,8 @@ grade-handoff: grade-tree
 	    HANDOFF_TOP_CONFIG=signoff/lenham_dbp_1g2.toml HANDOFF_TOP_ODB=$(GRADE_TOP_BUILD)/8_final.odb \
 	    HANDOFF_TOP_DEF=$(GRADE_TOP_BUILD)/8_final.def HANDOFF_TOP_GDS=$(GRADE_TOP_BUILD)/lenham_dbp.gds
 
-handoff: handoff-views grade-handoff
+# make handoff takes release 1.6's views of the grade (tools/fix.mk), not
+# these; make grade-handoff still builds release 1.5's.
 
 # ------------------------------------------------------------------------------
 # REVISION's tie cells in the grade top's final netlist (release 1.5): the

@@ -78,6 +78,11 @@ $(TOP_BUILD)/synth/synth.v: FLOW_THREADS = $(TOP_THREADS)
 # ------------------------------------------------------------------------------
 # Layout stages
 # ------------------------------------------------------------------------------
+# TOP_FIX names a folder whose final database a metal-only fix's stages
+# write (tools/fix.mk): there the stage rules are left out, so that the GDS,
+# picture and checks below are made from that database alone.
+ifeq ($(TOP_FIX),)
+
 $(TOP_BUILD)/1_floorplan.sum: $(TOP_BUILD)/synth/synth.v $(TOP_BANK_LEF) FORCE
 	$(call stamp_recipe,$(TOP_BUILD)/synth/synth.v $(TOP_SDC) $(TOP_SETUP) flow/top/1_floorplan.tcl flow/top/pins_release_1_2.txt $(TOP_BANK_LEF) $(TOP_BANK_LIB))
 
@@ -199,6 +204,8 @@ $(TOP_BUILD)/8_final.odb: $(TOP_BUILD)/8_final.sum
 	$(call top_stage,8_finish)
 
 $(TOP_BUILD)/8_final.def $(TOP_BUILD)/8_final.v $(TOP_BUILD)/8_final.spef: $(TOP_BUILD)/8_final.odb
+
+endif
 
 top-route: $(TOP_BUILD)/8_final.odb
 	@cat $(TOP_BUILD)/reports/5_cts_tree.txt | grep "^tree"
