@@ -20,7 +20,7 @@ SIGNOFF_OUT ?= $(BUILD)/signoff_runs
 SIGNOFF_JOBS ?= 8
 
 .PHONY: all ci ci-function ci-flow rtl-signoff mutants signoff handoff clean \
-        release-layouts release-checks grade-layouts grade-checks
+        release-layouts release-checks grade-layouts grade-checks grade-fix-layouts
 
 all: ci
 
@@ -41,6 +41,9 @@ all: ci
 -include tools/grade.mk
 -include tools/grade_release.mk
 -include tools/grade_fn.mk
+-include tools/fix_fn.mk
+-include tools/fix.mk
+-include tools/fix_measure.mk
 -include formal/formal.mk
 -include doc/doc.mk
 
@@ -93,34 +96,48 @@ grade-checks: grade-bank-signoff-run grade-top-signoff-run grade-flat grade-leas
               grade-scan-hold grade-reset-x grade-bench-selftest grade-measure grade-spare-map grade-spare-reach grade-spare-reach-selftest \
               grade-rev-ties-routed
 
-# make signoff runs the two side by side, each in a make of its own with its
-# log in build/logs: first what both read (the macro views, the patched
-# copies, the bench's clock gate model), then the layouts of both, then the checks of
-# both. Whole sign-off runs wait for each other by build/signoff/LOCK, so one
-# runs at a time; flows and measurements run beside them. Thread counts are
-# the make variables of each side (FLOW_THREADS, TOP_THREADS, GRADE_THREADS,
-# GRADE_TOP_THREADS, ECO_THREADS, MEASURE_THREADS and the *_SIGNOFF_JOBS).
+# Release 1.5 rebuilds the grade as the base of metal-only fixes, spares and
+# REVISION's ties in it (same targets). Release 1.6 is the first such fix, on
+# release 1.5's routed databases (tools/fix.mk, tools/fix_fn.mk,
+# tools/fix_measure.mk): its layouts after the grade's, its checks beside
+# the others.
+grade-fix-layouts: grade-layouts fix-layouts
+
+# make signoff runs the releases side by side, each in a make of its own with
+# its log in build/logs: first what all read (the macro views, the patched
+# copies, the bench's clock gate model), then the layouts (release 1.2; the
+# grade, then its fix), then the checks of the three. Whole sign-off runs
+# wait for each other by build/signoff/LOCK, so one runs at a time; flows
+# and measurements run beside them. Thread counts are the make variables of
+# each side (FLOW_THREADS, TOP_THREADS, GRADE_THREADS, GRADE_TOP_THREADS,
+# FIX_THREADS, FIX_TOP_THREADS, ECO_THREADS, MEASURE_THREADS and the
+# *_SIGNOFF_JOBS).
 SIGNOFF_LOGS ?= $(BUILD)/logs
 
-# $(call side_by_side,RELEASE_TARGET,GRADE_TARGET): both makes, each logged,
-# and the failure of either fails the step
+# $(call side_by_side,TARGETS): one make a target, all at once, each logged;
+# the failure of any fails the step
 define side_by_side
 	@mkdir -p $(SIGNOFF_LOGS)
-	@echo "signoff: $(1) and $(2), logs $(SIGNOFF_LOGS)/$(1).log and $(SIGNOFF_LOGS)/$(2).log"
-	@$(MAKE) --no-print-directory -k $(1) SIGNOFF_FLAGS=--record > $(SIGNOFF_LOGS)/$(1).log 2>&1 & release=$$!; \
-	    $(MAKE) --no-print-directory -k $(2) SIGNOFF_FLAGS=--record > $(SIGNOFF_LOGS)/$(2).log 2>&1 & grade=$$!; \
-	    status=0; \
-	    wait $$release || { status=1; echo "signoff: $(1) FAILED"; tail -n 20 $(SIGNOFF_LOGS)/$(1).log; }; \
-	    wait $$grade   || { status=1; echo "signoff: $(2) FAILED"; tail -n 20 $(SIGNOFF_LOGS)/$(2).log; }; \
-	    grep -h "^SIGNOFF " $(SIGNOFF_LOGS)/$(1).log $(SIGNOFF_LOGS)/$(2).log || true; \
+	@echo "signoff: $(1) side by side, logs $(foreach target,$(1),$(SIGNOFF_LOGS)/$(target).log)"
+	@pids=""; \
+	    for target in $(1); do \
+	        $(MAKE) --no-print-directory -k $$target SIGNOFF_FLAGS=--record > $(SIGNOFF_LOGS)/$$target.log 2>&1 & \
+	        pids="$$pids $$!"; \
+	    done; \
+	    status=0; set -- $(1); \
+	    for pid in $$pids; do \
+	        wait $$pid || { status=1; echo "signoff: $$1 FAILED"; tail -n 20 $(SIGNOFF_LOGS)/$$1.log; }; \
+	        shift; \
+	    done; \
+	    for target in $(1); do grep -h "^SIGNOFF " $(SIGNOFF_LOGS)/$$target.log || true; done; \
 	    exit $$status
 endef
 
 signoff: SIGNOFF_FLAGS = --record
 signoff:
-	$(MAKE) --no-print-directory macro-libs eco-tree grade-tree $(CELL_MODELS)
-	$(call side_by_side,release-layouts,grade-layouts)
-	$(call side_by_side,release-checks,grade-checks)
+	$(MAKE) --no-print-directory macro-libs eco-tree grade-tree fix-tree $(CELL_MODELS)
+	$(call side_by_side,release-layouts grade-fix-layouts)
+	$(call side_by_side,release-checks grade-checks fix-checks)
 
 # ------------------------------------------------------------------------------
 # Hand-off views for the tile integrator (tools/handoff.mk)
