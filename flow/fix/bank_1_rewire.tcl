@@ -18,7 +18,8 @@
 #     scan input.
 # Before any wire is laid it reads, on estimated wires, setup of the
 # prediction path and of the flag's input path, and hold at FF in shift of
-# the two new scan links; a link under the hold margin gets a spare buffer.
+# the two new scan links. A link under the hold margin would need a spare
+# buffer, which the stage does not wire: it stops there instead.
 # Writes 1_rewire.odb, 1_rewire_changes.txt, the base's cells
 # (1_rewire_base_cells.txt) and the timing read (1_rewire_timing.txt,
 # 1_rewire_paths.txt).
@@ -298,7 +299,7 @@ fix_connect $nand_any Y $nonzero
 fix_connect $drive A $nonzero
 fix_connect $drive Y $flag_d
 
-# The flag's select in cluster C: D = scan_en ? chain : zero detect
+# The flag's select in cluster A: D = scan_en ? chain : zero detect
 set scan_en_n [fix_net fix_scan_en_n]
 set flag_mux  [fix_net fix_dead_off_mux]
 set flag_q_n  [fix_net fix_dead_off_q_n]
