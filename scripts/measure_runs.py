@@ -29,10 +29,11 @@ BANK_LEF_VIEW = "macros/dbp_bank/signoff_view.lef"
 
 # The sign-off configurations of each level by speed grade: the top of
 # release 1.2 (1g1) is the ECO configuration of the same level; the 1.2 GHz
-# grade (1g2) has one configuration a level
+# grade (1g2) has its base (release 1.5) and its metal revision 1 (release
+# 1.6), a configuration a level each; the pair must still share one bank GDS
 CONFIGURATIONS = {
     "1g1": {"dbp_bank": ("dbp_bank",), "lenham_dbp": ("lenham_dbp", "lenham_dbp_eco")},
-    "1g2": {"dbp_bank": ("dbp_bank_1g2",), "lenham_dbp": ("lenham_dbp_1g2",)},
+    "1g2": {"dbp_bank": ("dbp_bank_1g2", "dbp_bank_1g2_r1"), "lenham_dbp": ("lenham_dbp_1g2", "lenham_dbp_1g2_r1")},
 }
 
 
