@@ -6,9 +6,12 @@
 # eco/revision_1.patch from spare cells, found by query:
 #   - the flag cfg_dead_off_q is a spare flop of the cluster nearest the
 #     prediction register (cluster A); its data is a zero detect of the four
-#     threshold input nets (the data nets of cfg_dead_thr_q), built in the
-#     cluster nearest those registers (cluster B) from its NOR2, AOI21 (as a
-#     NOR2, A2 on the cluster's tie-high), NAND2 and INVx3;
+#     threshold input nets, built in the cluster nearest those registers
+#     (cluster B) from its NOR2, AOI21 (as a NOR2, A2 on the cluster's
+#     tie-high), NAND2 and INVx3; each input is tapped on its way from the
+#     port through the bank's hold padding to cfg_dead_thr_q, first at the
+#     register, then nearer the port while the flag's setup falls short and
+#     its hold keeps its margin;
 #   - the dead compare's net, common to both code bits of the prediction
 #     register, is gated with the flag by cluster A's INVx1 and NAND2 (or
 #     NAND2 and INVx1 where the net has the compare's own polarity);
@@ -29,7 +32,7 @@ source flow/bank/plan.tcl
 source flow/bank/route_setup.tcl
 source flow/fix/common.tcl
 
-set fix(hold_margin_ps)  5                ;# a new scan link under it gets a spare buffer (DR-R16-5)
+set fix(hold_margin_ps)  5                ;# a new scan link under it stops the stage (DR-R16-5)
 set fix(setup_margin_ps) 10                ;# the grade's setup margin at SS for metal-only fixes, stated
 set fix(flag_hold_ps)   10                ;# the flag's input keeps the bank's hold margin (flat timing reads 4 to 6 ps worse)
 set fix(flag_setup_ps)  30                ;# taps move toward the ports until the flag's input has this much
