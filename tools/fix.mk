@@ -336,6 +336,7 @@ fix-checks: fix-base-identity fix-base-identity-selftest fix-reset-x fix-variant
 
 # Bad input: the fixed bank's database in place of release 1.5's must fail.
 fix-base-identity-selftest:
+	@mkdir -p $(FIX_VARIANTS)
 	@if $(MAKE) --no-print-directory fix-base-identity FIX_BANK_START=$(FIX_BANK_BUILD)/8_final.odb > $(FIX_VARIANTS)/identity_selftest.log 2>&1; then \
 	    echo "fix-base-identity-selftest: FAIL the check passed the fixed bank as release 1.5's"; exit 1; fi
 	@grep "FAIL" $(FIX_VARIANTS)/identity_selftest.log | head -n 1
