@@ -404,6 +404,42 @@ give the whole sign-off run's figures. Area is the die.
      - 0
      - 46,884
      - ``make signoff`` on ``19269d4``; ``signoff_11.rst``; SIGNOFF PASS, recorded; drop 1.61%, skew 38.9 ps
+   * - release 1.6 ``dbp_bank_1g2_r1`` fix 1
+     - metal fix, GDS, sign-off
+     - +22.3
+     - 0
+     - +11.2
+     - n/a
+     - 0
+     - 10,399
+     - development run on release 1.5's bank; ``lenham_dbp_1g2_r1_fix_1.rst``; 37 connections, 10 spares, 0 cells added or moved; every check but ``record`` (no ``--record``)
+   * - release 1.6 ``lenham_dbp_1g2_r1`` fix 1
+     - metal fix, GDS, sign-off
+     - +12.3
+     - 0
+     - +13.5
+     - n/a
+     - 0
+     - 46,884
+     - development run on release 1.5's top; ``lenham_dbp_1g2_r1_fix_1.rst``; ``REVISION`` bit 0 to its tie-high, 2 connections; every check but ``levels`` and ``record``
+   * - release 1.6 ``dbp_bank_1g2_r1`` release run
+     - metal fix, GDS, sign-off
+     - +22.3
+     - 0
+     - +11.2
+     - n/a
+     - 0
+     - 10,399
+     - ``make signoff`` on ``d7103d4``, the first attempt on ``094080b`` stopped at a self-test; ``signoff_12.rst``, ``measure_9.rst``; SIGNOFF PASS, recorded; 0 cells added or moved, masks V1 to V5 and M2 to M6, reach 17.01 um (reported)
+   * - release 1.6 ``lenham_dbp_1g2_r1`` release run
+     - metal fix, GDS, sign-off
+     - +12.3
+     - 0
+     - +13.5
+     - n/a
+     - 0
+     - 46,884
+     - ``make signoff`` on ``d7103d4``; ``signoff_12.rst``, ``measure_9.rst``; SIGNOFF PASS, recorded; drop 1.61%, skew 38.9 ps
 
 2 Records
 =========

@@ -33,6 +33,23 @@ dbp_bank_1g2,setup_slack_ns,0.042762
 dbp_bank_1g2,synth_cells,15670
 dbp_bank_1g2,timed_endpoints,25149
 dbp_bank_1g2,wire_length_um,143298
+dbp_bank_1g2_r1,bench_cycles,20569
+dbp_bank_1g2_r1,bench_mbist_cycles,5912
+dbp_bank_1g2_r1,bench_ntc_per_kcycle,1000
+dbp_bank_1g2_r1,bench_pred_latency_cycles,7
+dbp_bank_1g2_r1,bench_req_per_kcycle,1000
+dbp_bank_1g2_r1,cell_area_um2,2673.02
+dbp_bank_1g2_r1,core_area_um2,8154.01
+dbp_bank_1g2_r1,die_area_um2,10398.9
+dbp_bank_1g2_r1,excepted_endpoints,16
+dbp_bank_1g2_r1,exceptions,3
+dbp_bank_1g2_r1,hold_slack_ns,0.011223
+dbp_bank_1g2_r1,period_ns,0.833
+dbp_bank_1g2_r1,power_mw,21.0618
+dbp_bank_1g2_r1,setup_slack_ns,0.022301
+dbp_bank_1g2_r1,synth_cells,15579
+dbp_bank_1g2_r1,timed_endpoints,25152
+dbp_bank_1g2_r1,wire_length_um,143377
 lenham_dbp,bench_cycles,20569
 lenham_dbp,bench_mbist_cycles,5912
 lenham_dbp,bench_ntc_per_kcycle,1000
@@ -67,6 +84,23 @@ lenham_dbp_1g2,setup_slack_ns,0.011887
 lenham_dbp_1g2,synth_cells,6576
 lenham_dbp_1g2,timed_endpoints,15084
 lenham_dbp_1g2,wire_length_um,95799.2
+lenham_dbp_1g2_r1,bench_cycles,20569
+lenham_dbp_1g2_r1,bench_mbist_cycles,5912
+lenham_dbp_1g2_r1,bench_ntc_per_kcycle,1000
+lenham_dbp_1g2_r1,bench_pred_latency_cycles,7
+lenham_dbp_1g2_r1,bench_req_per_kcycle,1000
+lenham_dbp_1g2_r1,cell_area_um2,1557.48
+lenham_dbp_1g2_r1,core_area_um2,4192.97
+lenham_dbp_1g2_r1,die_area_um2,46883.7
+lenham_dbp_1g2_r1,excepted_endpoints,160
+lenham_dbp_1g2_r1,exceptions,5
+lenham_dbp_1g2_r1,hold_slack_ns,0.01351
+lenham_dbp_1g2_r1,period_ns,0.833
+lenham_dbp_1g2_r1,power_mw,88.7726
+lenham_dbp_1g2_r1,setup_slack_ns,0.01229
+lenham_dbp_1g2_r1,synth_cells,6496
+lenham_dbp_1g2_r1,timed_endpoints,15084
+lenham_dbp_1g2_r1,wire_length_um,95797.5
 lenham_dbp_eco,bench_cycles,20569
 lenham_dbp_eco,bench_mbist_cycles,5912
 lenham_dbp_eco,bench_ntc_per_kcycle,1000
