@@ -21,7 +21,15 @@ variant delay line and single timer sessions; their results are those of
 release 1.4's release run (``runs/signoff_10.rst``) unless a row says
 otherwise. DR-R15-1 to DR-R15-7 come from the review of release 1.5's plan
 (plan section 21); their results are those of release 1.5's release run
-(``runs/signoff_11.rst``) unless a row says otherwise. Results are those of the
+(``runs/signoff_11.rst``) unless a row says otherwise. DR-R16-1 to DR-R16-5
+are the failing cases of release 1.6's fix that its plan answers (plan
+section 22), and DR-R16-6 to DR-R16-15 come from a fresh review of its
+stages, checks and development runs; their results are those of release
+run 12 (commit ``d7103d4``, ``make signoff``, ``runs/signoff_12.rst``)
+unless a row says otherwise. The function checks that ``make signoff``
+does not run (the own bench, its self-test on release 1.5's RTL and the own
+mutants, test note section 7.11) give the results of development runs,
+which CI repeats. Results are those of the
 bench and the third whole sign-off run of each level, on the RTL of commit
 ``a9e2230`` and the bench of commit ``c69ef49``, unless a row says otherwise;
 the results of DR-14 to DR-23 are those of the release run of commit
@@ -642,10 +650,22 @@ The findings are listed in the following table.
        layers with ``layers`` limited to metal and vias (M1 to M7 at the
        top, M1 to M6 at the bank); equivalence (equiv, rtl) proves the fixed
        netlist equal to the resynthesised patched RTL, as release 1.2's ECO
-       configuration does (plan section 21.7).
-     - The first metal fix's configuration (release 1.6): its whole run
+       configuration does (plan section 21.7). The sign-off command's
+       ``[frozen]`` layers are the layers kept, so release 1.6's
+       configurations name those above the fix's metal, V6 to V9 and M7 to
+       M9 at the bank, V7 to V9 and M8 and M9 at the top (plan section 22.6,
+       DR-R16-13).
+     - The first metal fix's configurations (release 1.6): their whole runs
        passing, and the same fix wired to the wrong bit failing equivalence
-     - fixed in the plan; the run belongs to release 1.6, open until then
+     - pass: ``dbp_bank_1g2_r1`` and ``lenham_dbp_1g2_r1`` SIGNOFF PASS
+       in release run 12 (commit ``d7103d4``, ``runs/signoff_12.rst``),
+       recorded; ``equiv`` and ``rtl`` 6 of 6 at both levels,
+       ``[frozen]`` 13 of 13 and 11 of 11 with base layers and clock tree
+       kept, 0 cells added, removed, resized or moved. ``rev_bit1`` (bit 1
+       moved instead of bit 0) and ``wrong_bit`` fail equivalence (``make
+       fix-variants``). The development whole runs had passed every check
+       but ``record`` and, at the top, ``levels``, for want of a row
+       before ``--record``
    * - DR-R15-2 Spare area taken from the scan inputs' hold padding
      - The bank's area for about 2% spares is 53.6 um2 against 7.3 um2 left
        under 52% (46 um2 to recover); the plan's first source, the scan
@@ -714,4 +734,202 @@ The findings are listed in the following table.
        451.7 s after, each alone at CI's flags.
      - ``.ci/run`` in a clean clone, timed
      - pass: ``.ci/run`` in a clean clone of commit ``5666ada`` passed in 10 min 37 s on the idle machine; its first run on ``19269d4`` failed a locked self-test recipe on a SIGPIPE, fixed in the Makefile
-
+   * - DR-R16-1 REVISION can disagree with the masks
+     - The fix's RTL, model and layout can disagree on ``REVISION``: a
+       metal change that moves bit 1 instead of bit 0, or an RTL or model
+       left at 0, gives a read that the masks do not carry, and a read of 0
+       cannot tell a missed move from release 1.5.
+     - high
+     - ``METAL_REVISION`` 8'h01 in the top's RTL and in the model; the top's
+       stage reads the value from the copy's RTL and moves each bit's net
+       to its tie by query; equivalence against the resynthesised
+       four-patch RTL.
+     - Bench ``protocol`` read, own mutant ``rev_zero``, ``make
+       fix-rev-ties-routed``, variant ``rev_bit1`` (``make fix-variants``)
+     - pass: ``REVISION`` 0x00000001 after reset and after a write;
+       release 1.5's RTL refused (2 of 2 reads); ``rev_zero`` caught; 16 of
+       16 tie cells in the routed top, bit 0 on its tie-high; ``rev_bit1``
+       refused by equivalence ("2 of 1879 registers' next states differ
+       from the synthesised netlist: u_regs.hrdata_q[0],
+       u_regs.hrdata_q[1]")
+   * - DR-R16-2 A gate on the dead bit alone blocks the live test
+     - The dead compare's net ``_05881_`` feeds both code bits, one level
+       before each. A gate on the dead bit alone answers no-prediction
+       where ``DEAD_THR`` 0 must give live, since the compare still keeps
+       every counter out of the live test; and any gate on this path adds
+       cells to a path that reads +62.8 ps at sign-off on release 1.5.
+     - high
+     - The gate sits on the common net, found by query with its polarity:
+       not-dead' = ``NAND2``(``INV``(``_05881_``), flag ``QN``), both code
+       bits' pins moved. The stage reads the prediction path on
+       global-route estimates before any wire is laid and fails on a
+       negative reading of the extracted base plus the change.
+     - Own mutant ``dead_off_dead_only``; ``equiv`` of the fixed bank; the
+       stage's timing read (``1_rewire_timing.txt``); sign-off slack
+     - pass: ``dead_off_dead_only`` caught (209 errors, 6 of 6 ``dead_off``
+       cases, 16 of 16 words); ``equiv`` 6 of 6; prediction path -3.4 ps
+       on estimates, +3.2 ps extracted base plus change, +4.4 ps routed on
+       the flow's extraction, +22.3 and +25.5 ps at sign-off (see DR-R16-9)
+   * - DR-R16-3 A used spare flop that no chain reaches
+     - The flag is a spare ``DFFHQNx1`` without a scan input. Left out of
+       the chains it is unscanned, and release 1.5's chain trace, which
+       follows scan flops' scan inputs and counts scan flops alone, passes
+       the bank and its flush all the same.
+     - medium
+     - The stage stitches the flag through its cluster's 2:1 select on a
+       scan enable leaf. The chain trace follows a spare select's scan
+       input into its flop only where the select's enable and its
+       inverter's input are nets of the ``tst_scan_en`` tree, and fails on
+       a spare flop whose ``D`` is off its tie and which no chain reaches.
+     - Chain trace and flush on the fixed levels; variant ``unstitched``;
+       ``make metal-chains-selftest``
+     - pass: ``spare_c29_dff0`` on chain 4 at place 236, chains of at most
+       417 flops, flush 0 faults through the flag in the bank and the four
+       banks of the top; ``unstitched`` refused ("1 spare flops with data
+       off their tie on no chain: spare_c29_dff0 (D on fix_dead_off_mux)")
+   * - DR-R16-4 A flag a cycle behind its threshold mixes two words
+     - A flag loaded from ``cfg_dead_thr_q`` follows the threshold by one
+       cycle. At counter 8 and ``LIVE_THR`` 10, a write from ``DEAD_THR``
+       10 to 0 gives the request that meets the new threshold with the old
+       flag code 2, which neither word gives (interface specification,
+       section 6.4).
+     - high
+     - The flag loads from the bank's threshold input at the edge that
+       loads ``cfg_dead_thr_q``, in the same unreset ``always_ff``. Window
+       cases between ``DEAD_THR`` 10 and 0 at counters 10 and 8, in every
+       bank and both directions; own mutant ``dead_off_late``.
+     - ``bank_off_window``; ``make fix-mutants``
+     - pass: 16 words, 272 requests, none mixed (the old word up to E-3,
+       the new from E-2); ``dead_off_late`` caught (4 errors, 4 of 16
+       words, each at E-2 of 10 to 0 at counter 8)
+   * - DR-R16-5 The new scan links' hold in shift
+     - The links into and out of the flag are shift paths at FF with no
+       cell that a metal-only fix could add; a next flop on another clock
+       leaf adds the skew between leaves against 8 ps of hold uncertainty.
+     - medium
+     - The next chain flop is a scan flop on the flag's own leaf
+       (``u_counter_engine.wb_data_q[5][15]`` on ``clknet_leaf_19__03655_``,
+       1.0 um away); the stage reads both links at FF in shift on
+       estimated wires before wiring and stops where one holds under
+       +5 ps, where a spare buffer would be due.
+     - The stage's timing read (``1_rewire_timing.txt``); sign-off hold;
+       scan pin hold; flat timing
+     - pass: +33.6 ps into the flag and +22.3 ps out of it (+24.4 ps on
+       the base's link), no buffer needed; bank hold +11.2 ps at FF at
+       sign-off, flat +11.2 ps
+   * - DR-R16-6 The fix's checks had no recipe
+     - ``make signoff``'s third make ran ``fix-checks``, which had no
+       recipe: the make could pass with none of release 1.6's checks run.
+     - medium
+     - ``fix-checks`` lists every check of release 1.6: the base identity
+       and its self-test, the reset check, the variants, the four-patch
+       bench on release 1.5's layouts, ``REVISION``'s ties, both whole runs,
+       flat timing, the least delays, the scan pin hold, the own
+       measurements, the spare checks and mask list and their self-tests.
+     - ``tools/fix.mk``; release run 12
+     - pass: release run 12 ran every check that ``fix-checks`` lists and
+       each passed (``build/logs/fix-checks.log``); its first attempt, on
+       commit ``094080b``, stopped at the base identity self-test, whose
+       recipe wrote into a folder that a clean build lacks (fixed in
+       ``d7103d4``)
+   * - DR-R16-7 The unstitched variant named no check
+     - The variant that leaves the flag out of its chain had no command
+       that must refuse it.
+     - medium
+     - The chain trace on the variant's netlist, with the line that it
+       must print.
+     - ``make fix-variants``
+     - pass: ``unstitched`` refused by the chain trace, its expected line
+       found
+   * - DR-R16-8 Any failure taken as a refusal
+     - The harness took any failure of a variant's check, a crash or a
+       missing file among them, as the variant's refusal; so did the
+       four-patch bench on release 1.5's layouts.
+     - medium
+     - Each variant's log must hold its expected line (equivalence: the
+       registers named; chain trace: a spare flop with data off its tie on
+       no chain), and the bench's log the failing run named for each level.
+     - ``make fix-variants``, ``make fix-base-gatesim``
+     - pass: 3 of 3 variants refused by their expected lines; release
+       1.5's bank failed in ``final/test=thresholds,then=dead_off,...`` and
+       its top in ``final/test=protocol,then=bank_off_regs``, 23 of 24
+       items each
+   * - DR-R16-9 The gate takes about 40 ps from the prediction path
+     - Setup into ``prd_code_q[0]`` and ``[1]`` reads +62.8 and +70.0 ps at
+       sign-off on release 1.5's layout, +22.3 and +25.5 ps after the fix;
+       the flow's extraction reads the bank's worst at +4.4 ps (release
+       1.5: +35.0 ps), under the grade's +10 ps for fixes.
+     - low
+     - Stated in the plan (section 22.8) and the run record; the stage
+       prints a note where the prediction path reads under +10 ps on the
+       flow's extraction, and sign-off judges the margin.
+     - Sign-off slack; the stage's note
+     - open: +22.3 ps at sign-off keeps the +10 ps margin by 12.3 ps; the
+       flow's reading stays under it
+   * - DR-R16-10 The spare mix cannot make a full register from one cluster
+     - A cluster holds one 2:1 select (``AO22x1``) and plain ``DFFHQNx1``
+       flops without enable, reset or scan, clocked on the root gate's
+       leaves only, all RVT. A fix that needs a flop with an enable, a
+       reset or a gated-stage clock as well as a scan select takes cells
+       from more than one cluster, or cannot be made from spares.
+     - low
+     - None in release 1.6, which needs one plain flop; the mix is for the
+       next base.
+     - Plan section 22.10
+     - open, for the next base
+   * - DR-R16-11 Nothing tied the start databases to release 1.5's base
+     - The stages read whatever the grade's final databases hold; a
+       rebuilt base that differs by a byte gives masks that fit no released
+       die.
+     - medium
+     - ``make fix-base-identity`` compares each start database's SHA-256
+       with the one that release 1.5's committed spare map records; its
+       self-test gives it the fixed bank's database.
+     - ``make fix-base-identity``, ``fix-base-identity-selftest``
+     - pass: bank ``5119cccc...`` and top ``6f0265a8...`` equal release
+       1.5's; the self-test refused the fixed bank's database
+   * - DR-R16-12 No reset check of the four-patch RTL
+     - The flag has no reset and the grade's reset check ran on release
+       1.5's RTL alone.
+     - medium
+     - ``make fix-reset-x``: the four-state reset check on the four-patch
+       RTL, in CI and in the release run.
+     - ``make fix-reset-x``
+     - pass: RESET X PASS
+   * - DR-R16-13 The fix's layers checked by nothing that runs
+     - The route stage's layer check called a script that was not in the
+       tree; ``[frozen]`` did not keep the clock tree; and plan section
+       21.7's wording, ``layers`` naming only M1 to M6, reads against the
+       sign-off command, whose ``[frozen]`` layers are the layers kept.
+     - medium
+     - The route stages fail on a net rerouted beside the touched ones and
+       route in M2 to M6 (bank) and M2 to M7 (top); ``[frozen]`` keeps
+       ``clock_tree``; the configurations name the layers above the fix's
+       metal (plan section 22.6); the mask list compares the GDS with
+       release 1.5's by layer.
+     - The route stages; sign-off ``frozen``; ``make fix-metal-measure``
+     - pass: 0 nets rerouted beside the touched ones at both levels; only
+       V1 to V5 and M2 to M6 differ at both levels; ``[frozen]`` 11 of 11
+       at the top and 13 of 13 at the bank, ``clock_tree`` among them (the
+       bank's development whole run had judged 12 of 12, before
+       ``clock_tree`` was kept there)
+   * - DR-R16-14 Reach after the fix beyond the base's cover
+     - With ``spare_c25``'s ``INVx3`` used, ``cfg_dead_thr_q[1]`` stands
+       17.01 um from the nearest unused ``INVx3`` (``spare_c26``), beyond
+       the 15 um that the base's cover holds.
+     - low
+     - None: the reach over the unused spares is reported, not judged,
+       after a fix.
+     - ``make fix-metal-measure``
+     - open: bank 17.01 um (reported), spine 17.37 um of 25 um
+   * - DR-R16-15 The fix's logic in test
+     - The flush holds the scan enable at 1, so no project check simulates
+       capture through the zero detect and the gate; chain 4 of each bank
+       grows from 416 to 417 flops and inverts, so release 1.5's test
+       patterns do not fit revision 1.
+     - medium
+     - Stated in the test note (section 7.11) and the integration note
+       (section 12.5) with the new chain lengths; no pattern set is made
+       here (test note, section 8).
+     - Test note section 7.11
+     - open

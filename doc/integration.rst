@@ -977,8 +977,10 @@ Release 1.5 is the 1.2 GHz grade rebuilt as a base for metal-only fixes
 pin shapes, pin order, layers and bumps of release 1.2 hold, and the
 integrator's views are built as in section 10. Each level holds spare cell
 clusters inside its own outline, and the top holds ``REVISION`` (0x034),
-whose eight bits a metal change can set. The spare cells are not in the
-views' timing arcs: every input is tied and every output open.
+whose eight bits a metal change can set. In release 1.5 the spare cells are
+not in the views' timing arcs: every input is tied and every output open.
+Release 1.6 uses ten of them in each bank, one of them a scanned flop
+(section 12).
 
 The spare map is written from each level's routed database by
 ``scripts/spare_map.tcl`` (``make grade-spare-map``) and kept, generated, in
@@ -1015,3 +1017,231 @@ summarises the maps of release 1.5's layouts.
 register block's cells; in release 1.5 every bit is wired to its tie-low
 cell. A metal fix that sets a bit moves that bit's net from the tie-low
 output to the tie-high output beside it.
+
+12 Metal revision 1 (release 1.6)
+=================================
+
+Release 1.6 is metal revision 1 of release 1.5 (Lenham-DBP plan, section
+22): ``CTRL.DEAD_THR`` = 0 turns dead predictions off, and ``REVISION``
+reads 1, both made by rewiring cells of release 1.5's layouts in metal and
+via layers alone. The tile sees no change: the outline, ports, pin shapes,
+pin order, base layers, clock tree and bumps are release 1.5's, held by
+``[frozen]`` against release 1.5's final DEFs in the configurations
+``signoff/dbp_bank_1g2_r1.toml`` and ``signoff/lenham_dbp_1g2_r1.toml``.
+``make handoff`` writes release 1.6's views of the grade into
+``build/handoff_1g2_r1`` with their own manifest, in the layout of section
+2; in the tree of release run 12 it built them from the fixed levels' final
+DEFs. The figures of this section come from release run 12 (commit
+``d7103d4``, ``make signoff``, ``runs/signoff_12.rst`` and
+``runs/measure_9.rst``).
+
+12.1 Masks of the revision
+--------------------------
+
+The mask list (``scripts/mask_list.py``, ``make fix-metal-measure``)
+compares each level's GDS with release 1.5's, layer by layer, and allows
+M1 to M6 and V1 to V5 at the bank, M1 to M7 and V1 to V6 at the top. Ten
+layers differ at both levels: V1, M2, V2, M3, V3, M4, V4, M5, V5 and M6.
+M1 differs in its hierarchy only; its flattened geometry and texts are
+equal. Every other layer, the base layers and M7 to M9 and V6 to V9 among
+them, is equal. Revision 1 therefore needs the ten masks V1, M2, V2, M3, V3,
+M4, V4, M5, V5 and M6. The shapes that differ are given in the following
+table (``make fix-metal-measure`` in release run 12,
+``build/measure_1g2_r1/metal/mask_list_bank.txt`` and
+``mask_list_top.txt``); the top's GDS holds
+the four banks, so its figures take in their changes as well as the
+``REVISION`` net's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Layer
+     - Bank, shapes removed
+     - Bank, shapes added
+     - Top, shapes removed
+     - Top, shapes added
+   * - V1
+     - 28
+     - 40
+     - 113
+     - 163
+   * - M2
+     - 35
+     - 55
+     - 147
+     - 227
+   * - V2
+     - 49
+     - 76
+     - 209
+     - 313
+   * - M3
+     - 22
+     - 45
+     - 102
+     - 191
+   * - V3
+     - 11
+     - 15
+     - 60
+     - 71
+   * - M4
+     - 8
+     - 10
+     - 49
+     - 59
+   * - V4
+     - 6
+     - 4
+     - 37
+     - 29
+   * - M5
+     - 6
+     - 17
+     - 36
+     - 67
+   * - V5
+     - 9
+     - 22
+     - 40
+     - 89
+   * - M6
+     - 3
+     - 14
+     - 21
+     - 56
+
+12.2 Registers for firmware
+---------------------------
+
+``REVISION`` (0x034) reads 0x0000_0001: bits 7:0 are the metal revision, 1,
+and bits 31:8 read 0. A write is ignored with OKAY. Release 1.5 reads
+0x0000_0000. Bit 0's wrapper now drives its tie-high cell's net; the other
+seven bits stay on their tie-low cells.
+
+``CTRL.DEAD_THR`` = 0 turns dead predictions off while live predictions go
+on: a request answers live (code 1) when its counter is at or under
+``LIVE_THR`` and no-prediction (code 0) otherwise. ``ENABLE`` 0 still gives
+code 0 to every request, and ``BANK_OFF`` masks a bank as before. Every
+other value of ``DEAD_THR`` behaves as in release 1.5, and ``CTRL``'s reset
+value is unchanged (``DEAD_THR`` 12). A write that changes ``DEAD_THR`` to
+or from 0 applies as a whole ``CTRL`` word, as every ``CTRL`` write from
+release 1.4: a request in the write's window answers a code that the old or
+the new word gives, and a request accepted 8 or more cycles after the
+write's data phase the new word's. The interface specification as release
+1.6's patch changes it gives the rows and the rule (sections 6.2 and 6.3).
+
+On release 1.5 (``REVISION`` 0) ``DEAD_THR`` = 0 makes every prediction
+dead. Firmware that runs on both revisions reads ``REVISION`` before it
+writes ``DEAD_THR`` 0.
+
+12.3 Spares used and left
+-------------------------
+
+The fix uses ten spares in each bank, all of clusters ``spare_c25`` (by the
+threshold registers) and ``spare_c29`` (by the prediction register), and
+none in the spine, as the following table shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 54
+
+   * - Spare
+     - Cell
+     - Use
+   * - ``spare_c25_nor2``
+     - ``NOR2x1``
+     - zero detect of threshold bits 0 and 1
+   * - ``spare_c25_aoi21``
+     - ``AOI21x1``
+     - zero detect of threshold bits 2 and 3, as a ``NOR2`` with A2 high
+   * - ``spare_c25_tiehi``
+     - ``TIEHIx1``
+     - holds the ``AOI21``'s A2 high
+   * - ``spare_c25_nand2``
+     - ``NAND2x1``
+     - any threshold bit set
+   * - ``spare_c25_inv3``
+     - ``INVx3``
+     - threshold zero, driven about 45 um to ``spare_c29``
+   * - ``spare_c29_sel_ao22``
+     - ``AO22x1``
+     - the flag's 2:1 select: scan data when ``tst_scan_en`` is 1, the
+       zero detect when it is 0
+   * - ``spare_c29_sel_inv``
+     - ``INVx1``
+     - the select's inverted scan enable
+   * - ``spare_c29_dff0``
+     - ``DFFHQNx1``
+     - the flag ``cfg_dead_off_q``, clocked on ``clknet_leaf_19__03655_``
+       below the bank's root gate; on scan chain 4
+   * - ``spare_c29_inv1``
+     - ``INVx1``
+     - the dead compare (net ``_05881_``) inverted
+   * - ``spare_c29_nand2``
+     - ``NAND2x1``
+     - the gate: not dead, or the flag set, to both code bits
+
+Left unused: 438 of 448 spares in each bank and 308 of 308 in the spine.
+The reach over the unused spares, cell centre to cell centre
+(``scripts/spare_reach.py``, unused spares only), is 17.01 um in the bank,
+at ``cfg_dead_thr_q[1]`` to an ``INVx3`` in ``spare_c26``, since
+``spare_c25``'s is used; that is beyond the 15 um that the base's cover
+holds, and it is reported, not judged. In the spine it is 17.37 um of 25 um,
+as in release 1.5. The spare map finds no fault at either level, and the map
+and the DEF name the same used spares.
+
+The maps of the fixed levels are generated by ``scripts/spare_map.tcl``
+(``make fix-metal-measure``, ``SPARE_USED=report``) and kept in
+``doc/spares/revision_1/spare_map_bank.txt`` and ``spare_map_top.txt``.
+Each row gives what release 1.5's maps give (section 11) and a use column:
+used when an input other than a flop's clock is off the cluster's tie net
+or the output drives a load, else unused. The pictures with the spares
+marked are ``doc/figures/dbp_bank_1g2_r1_spares.png`` and
+``lenham_dbp_1g2_r1_spares.png``.
+
+12.4 Timing at the tile
+-----------------------
+
+The fix adds two cells to the bank's prediction path, which becomes the
+bank's worst at SS: +22.3 ps at sign-off, where release 1.5 read +62.8 ps
+on that path and +42.8 ps as the bank's worst. The top's worst setup reads
++12.3 ps (release 1.5: +11.9 ps). Hold stays +11.2 ps at the bank and
++13.5 ps at the top at FF; flat timing across the levels reads +11.6 ps
+setup at SS and +11.2 ps hold at FF. The port budgets of section 4 do not
+change.
+
+12.5 Scan chains for the tester
+-------------------------------
+
+The flag is stitched into chain 4 of each bank, at place 236 after
+``u_counter_engine.dec_data_q[15]``. The chains of revision 1 are given in
+the following table; the rest of section 3 of the test note holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Chains
+     - Release 1.5
+     - Release 1.6
+   * - ``dbp_bank`` chain 4; top chains 12, 20, 28 and 36
+     - 416 flops, not inverting
+     - 417 flops, inverting
+   * - ``dbp_bank`` chain 0; top chains 8, 16, 24 and 32
+     - 416 flops, not inverting
+     - unchanged
+   * - ``dbp_bank`` chains 1 to 3 and 5 to 7; the top's other bank chains
+     - 417 flops, inverting
+     - unchanged
+   * - Top's own chains 0 to 7
+     - 234 (chain 0, not inverting) and 235 flops (inverting)
+     - unchanged
+
+The longest chain stays 417 flops and loads in 4.17 us at 10 ns. Release
+1.5's test patterns do not fit revision 1: patterns for revision 1 take the
+chain lengths and inversions of the table. The flag's select passes the
+scan data while ``tst_scan_en`` is 1 and the zero detect while it is 0, so
+the capture procedure of the test note, section 3.3, holds; capture through
+the zero detect and the gate is not simulated (test note, section 7.11).

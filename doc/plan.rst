@@ -2192,3 +2192,356 @@ cluster, up to about twice the reach away. The spare flops sit in the bank's
 root gate tree, so a fix that adds state to a register group behind its own
 gate changes that group's enable cone instead. The bank's utilization stands
 0.13 points under the ceiling with the spares.
+
+22 Release 1.6: the first metal-only fix on the grade's base
+============================================================
+
+22.1 Scope
+----------
+
+Release 1.6 is metal revision 1 of release 1.5's 1.2 GHz grade (section
+21): one change of function, made by rewiring cells that release 1.5's
+routed layouts already hold, in metal and via layers alone. ``CTRL.DEAD_THR``
+= 0 turns dead predictions off, and ``REVISION`` reads 1. No cell is added,
+removed, resized or moved, and no base layer changes; the masks that differ
+from release 1.5's are V1 to V5 and M2 to M6 at both levels (integration
+note, section 12.1). The levels are ``dbp_bank_1g2_r1`` and
+``lenham_dbp_1g2_r1``: the grade's locked limits, 833 ps in func and mbist,
+release 1.2's tile slot. The fix's stages start from release 1.5's final
+databases of the grade and write the fixed levels in folders of their own
+(``build/flow/bank_1g2_r1``, ``build/flow/top_1g2_r1``), so release 1.5
+stays built and judged as it is. Release 1.2 (1.1 GHz) is unchanged. The
+fix is the first run of the rules of section 21.7 (DR-R15-1).
+
+22.2 Function
+-------------
+
+Bank. Up to release 1.5 a request answers dead when its counter is at or
+over ``DEAD_THR`` (section 2.5), so ``DEAD_THR`` = 0 makes every prediction
+dead. From release 1.6 ``DEAD_THR`` = 0 turns dead predictions off while
+live predictions go on: a counter at or under ``LIVE_THR`` answers live, one
+over it no-prediction. Every other value of ``DEAD_THR`` behaves as in
+release 1.5. The bank holds a flag, ``cfg_dead_off_q``, loaded with
+``cfg_dead_thr == 0`` from the bank's threshold input in the same unreset
+``always_ff`` and at the same edge as ``cfg_dead_thr_q``, and the dead test
+reads ``!cfg_dead_off_q && (ctr_value >= cfg_dead_thr_q)``, so that a
+counter that the compare calls dead reaches the live test. The flag and the
+threshold take one input at one edge, so a request sees both from one
+``CTRL`` word: the whole-word rule of release 1.4 (section 20.2) holds for
+the new value, and a write that changes ``DEAD_THR`` to or from 0 reaches
+requests from E-2, as any threshold does (DR-R16-4).
+
+Top. ``METAL_REVISION`` is 8'h01: ``REVISION`` reads 0x0000_0001. Bit 0's
+net moves from its wrapper's tie-low cell to its tie-high cell (section
+21.2).
+
+The change ships as a fourth patch, ``eco/revision_1.patch``, applied by
+make (``make fix-tree``) after the three patches of release 1.5 to a copy of
+the grade's copy, ``build/grade/tree_r1``, which also holds a copy of the
+interface specification. It holds the RTL (the bank's flag and dead test,
+the top's revision constant), the reference model (no dead code at
+``DEAD_THR`` 0, judged by the whole ``CTRL`` word that a request sees;
+``REVISION`` 1) and its self-test, the interface specification's ``CTRL``
+and ``REVISION`` rows and field behaviour (section 6.3 of the copy), and the
+bench cases of the test note, section 7.11. The committed sources, the
+grade's copy and the locked bench and model do not change. Unlike release
+1.5, the fix changes the bank's RTL, so both levels' design files
+(``designs/dbp_bank_1g2_r1.json``, ``designs/lenham_dbp_1g2_r1.json``) name
+the copy, and the bank's sign-off runs the copy's bench.
+
+22.3 The bank's metal change
+----------------------------
+
+Three stages, ``flow/fix/bank_1_rewire.tcl``, ``bank_2_route.tcl`` and
+``bank_3_finish.tcl`` (``make fix-bank-route``), run on release 1.5's
+routed, filled bank. The first stage finds by query, from the database and
+the cells' Liberty functions; it names only the RTL registers that it starts
+from, and types no cell instance, net or coordinate of the layout:
+
+- the prediction register ``prd_code_q[1:0]`` (bit 0 live, bit 1 dead) and
+  the threshold registers ``cfg_dead_thr_q[3:0]`` by their names, and the
+  threshold input nets as those registers' ``D`` nets;
+- the dead compare: of the nets that both code bits' backward cones share
+  and whose fan-in holds all four threshold registers, the one nearest the
+  ``D`` pins. On release 1.5's bank it is ``_05881_``, the output of
+  ``AO32x1`` ``_18206_``, one level before both bits (pin B of the live
+  bit's ``AND3`` ``_18208_`` and of the dead bit's ``NOR2`` ``_18209_``);
+- its polarity: the stage evaluates the dead bit's cone with the lookup
+  enabled, for every value of the other nets at the cone's boundary, with
+  the compare net at 0 and at 1. ``_05881_`` high means not dead;
+- two spare clusters: A, the nearest to the compare's cells with a free
+  flop, 2:1 select, ``INVx1`` and ``NAND2`` (``spare_c29``, 3.9 um); B, the
+  nearest to the threshold registers, A aside, with a free ``NOR2``,
+  ``AOI21``, ``NAND2`` and ``INVx3`` (``spare_c25``, 0.2 um). A spare is
+  free while every input but a flop's clock is on its cluster's tie net and
+  no output reaches a load.
+
+It then wires, by changing pins' nets:
+
+- the zero detect in cluster B: ``NOR2`` of threshold bits 0 and 1, the
+  ``AOI21`` as a ``NOR2`` of bits 2 and 3 (A1 bit 2, A2 on the cluster's
+  tie-high net ``spare_c25_hi``, B bit 3; so its ``TIEHIx1`` comes into
+  use), a ``NAND2`` of the two and the ``INVx3``, whose output
+  ``fix_dead_off_d`` runs about 45 um to cluster A;
+- the flag: ``spare_c29_dff0`` (``DFFHQNx1``) takes ``fix_dead_off_d``
+  through the cluster's 2:1 select (section 22.5) and gives its inverted
+  output ``fix_dead_off_q_n``;
+- the gate, in cluster A on the common net: not-dead' = ``NAND2``(``INV``
+  (``_05881_``), flag ``QN``), and both code bits' pins that read
+  ``_05881_`` move to the gated net. A set flag holds the net at not dead
+  for both bits, so the dead bit falls and the live test decides
+  (DR-R16-2). For the other polarity the stage builds ``INV``(``NAND2``).
+
+Each threshold input runs from its port through three hold buffers to its
+register. A zero detect on the registers' ``D`` nets starts behind that
+padding, 187 ps of it at SS, and reads -39.7 ps of setup at SS into the flag
+(trial A: development trials of the bank stage before commit ``f70cb83``,
+same base database, global-route estimates;
+``runs/lenham_dbp_1g2_r1_fix_1.rst``, section 6). The stage therefore moves
+the tap of the worst setup path's bit one net toward its port at a time,
+reads again, takes a move back where the flag's hold at FF falls under
+10 ps, and stops at +30 ps. On release 1.5's bank nine rounds read the
+flag's setup at -39.7, -35.2, -28.0, -26.6, -6.7, -0.2, +4.5, +5.2 and
++48.2 ps and its hold from +67.8 to +35.8 ps; every tap ends after the first
+hold buffer of its input (release run 12, commit ``d7103d4``, ``make
+signoff``, ``build/flow/bank_1g2_r1/1_rewire.log``; the development runs of
+``runs/lenham_dbp_1g2_r1_fix_1.rst`` read the same).
+
+Timing is read before any wire is laid, on global-route estimates, with
+each reading of the base taken also on the routed wires' extraction so
+that a path's reading after the change is the extracted base plus the
+estimate's change. The stage fails where the prediction path (extracted
+base plus change), the flag's setup or hold or the threshold registers'
+setup reads negative, and where a new scan link holds under +5 ps (a spare
+buffer would then be due, which the stage does not script). It prints a
+note where the prediction path reads under the grade's +10 ps on the flow's
+extraction (DR-R16-9); sign-off judges it.
+
+The second stage lays the touched nets in M2 to M6 with their pins on M1,
+the layers of release 1.5's routing, keeps every other wire, cures antenna
+faults by metal bridges alone, and fails on a router marker, a wiring
+fault, an unrouted net or a net rerouted beside the touched ones
+(DR-R16-13). The third checks every cell against the cells that the first
+recorded, none added, removed, moved or resized, and writes the final
+database, DEF and netlist; views, GDS and pictures follow by the release's
+own rules (``make fix-bank-gds``), with the flow's placement and routing
+rules left out of the fixed level's folder.
+
+22.4 The top's metal change
+---------------------------
+
+``flow/fix/top_1_rewire.tcl`` to ``top_3_finish.tcl`` (``make
+fix-top-route``) read the metal revision from the copy's
+``METAL_REVISION`` and, for each ``REVISION`` bit, find the wrapper's tie
+whose net has loads. A bit whose value differs has its net moved to the
+other tie; the tie that it leaves takes the other tie's former net, which
+has no load, so no tie output is left without a net. Revision 1 moves bit
+0's net ``_04956_`` from ``u_regs.g_rev[0].u_rev_bit.u_tie_lo/L`` to
+``u_tie_hi/H``; the tie-low takes ``_06921_``. Two connections change and
+one net is routed again, in M2 to M7. The top reads the fixed bank's views.
+
+22.5 Scan stitch
+----------------
+
+The flag is a plain ``DFFHQNx1`` with no scan input. Section 21.3 leaves a
+spare flop that a fix uses unscanned unless the fix stitches it; release
+1.6 stitches it in the same metal change (DR-R16-3). The stage takes as the
+next chain flop the nearest scan flop on the flag's own clock leaf whose
+scan enable is a net of the ``tst_scan_en`` tree:
+``u_counter_engine.wb_data_q[5][15]`` on ``clknet_leaf_19__03655_``, 1.0 um
+away. The net that fed its scan input (from
+``u_counter_engine.dec_data_q[15]`` through hold buffer ``hold2181``) goes
+to B1 of cluster A's select (``sel_ao22``), its scan enable net
+``scan_enable_leaf_4_9`` to B2 and to the select's inverter (``sel_inv``),
+whose output is A2; A1 takes the zero detect. The select drives the flag's
+``D`` (the chain when the scan enable is 1, the zero detect when it is 0),
+and the flag's ``QN`` drives the next flop's scan input. Chain 4 of each
+bank grows from 416 to 417 flops and now inverts; the longest chain stays
+417.
+
+Hold reading. A metal-only fix can add no delay cell to a new link, so each
+must hold as wired. With the next flop on the flag's own leaf, the stage reads
+both links at FF in shift on estimated wires before wiring: into the flag
++33.6 ps, out of it +22.3 ps, against +24.4 ps on the base's link between
+the same two flops (DR-R16-5). Neither is under the +5 ps under which a
+spare buffer would be due. In func and mbist ``tst_scan_en`` is 0 and the
+select passes the zero detect; the equivalence check compares at that value
+and pairs ``cfg_dead_off_q`` with ``spare_c29_dff0``.
+
+22.6 Judgement
+--------------
+
+The configurations ``signoff/dbp_bank_1g2_r1.toml`` and
+``signoff/lenham_dbp_1g2_r1.toml`` include the grade's locked limits and
+every setting of the grade's configurations that still applies, with:
+
+- the four-patch RTL of the copy as the design, that RTL resynthesised by
+  the release's recipe (``make fix-synth``) as the equivalence reference,
+  and the fixed layout's final DEF and GDS;
+- ``[frozen]`` against release 1.5's final DEF of the level, keeping
+  ``ports``, ``pins``, ``pin_order``, ``outline``, ``base_layers`` and
+  ``clock_tree``, with ``layers`` naming V6, M7, V7, M8, V8, M9 and V9 at
+  the bank and V7, M8, V8, M9 and V9 at the top. The sign-off command's
+  ``[frozen]`` layers are the layers kept unchanged, so the configurations
+  name the layers above the fix's metal, and the fix's own M1 to M6 (V1 to
+  V5) at the bank and M1 to M7 (V1 to V6) at the top are the ones left free.
+  Section 21.7's wording, ``layers`` naming only M1 to M6 or M1 to M7, reads
+  against the command; this section replaces it (DR-R16-13). Logic is not
+  kept, since the fix changes it;
+- goals of the fix: cells added, removed, resized and moved, 0 each;
+- ``equiv`` and ``rtl``, which prove the fixed netlist equal to the
+  resynthesised four-patch RTL and to that RTL, so that a wire on the wrong
+  ``REVISION`` bit or a miswired spare fails (section 22.7);
+- every other check of the whole run as for the base, the top's ``levels``
+  reading the fixed bank's whole run, and the margins of section 21.5 from
+  the fix's own runs.
+
+The project's own checks run on the fixed levels as on the base: flat
+timing, the least delays (their self-test runs on the base's layouts in
+the same ``make signoff``), the scan pin hold, the chain
+trace and flush through the flag, the spare map with each spare marked used
+or unused, the reach over the unused spares (reported, not judged), the
+agreement of the map and the DEF on the used spares, the mask list against
+release 1.5's GDS, and ``REVISION``'s ties in the routed top. The test note
+(section 7.11) gives the function checks.
+
+22.7 Wrong variants and the base identity
+-----------------------------------------
+
+Three wrong variants, each a copy of a fixed layout rewired as a faulty fix
+would be (``flow/fix/variant.tcl``, ``make fix-variants``), must each be
+refused by the check that it is built for, whose log must hold the
+expected line; a crash, a missing file or another failure is not that
+refusal (DR-R16-8):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 44 42
+
+   * - Variant
+     - Change
+     - Refused by
+   * - ``rev_bit1``
+     - Top: ``REVISION`` bit 1 moved to its tie-high instead of bit 0
+     - equivalence: ``u_regs.hrdata_q[0]`` and ``[1]`` differ
+   * - ``wrong_bit``
+     - Bank: the zero detect's bit-0 input on bit 1's tap
+     - equivalence: ``prd_code_q[0]`` and ``[1]`` differ
+   * - ``unstitched``
+     - Bank: the flag left out of its chain, the chain closed round it and
+       the select's scan input back on its tie
+     - the chain trace: a spare flop with data off its tie on no chain
+
+``make fix-base-gatesim`` runs the four-patch bench by the sign-off
+command's gate-level runs on release 1.5's final netlists of both levels and
+requires each to fail in the run that holds the new cases (the bank's
+``DEAD_THR`` cases, the top's ``REVISION`` read).
+
+Base identity. A fix's metal fits the masks of one base. ``make
+fix-base-identity`` compares the SHA-256 of each start database with the one
+that release 1.5's committed spare map records (``doc/spares/``, generated
+from release 1.5's release run) and fails on any difference, so that a
+rebuilt base that differs by a byte is not taken for release 1.5's
+(DR-R16-11); its self-test gives it the fixed bank's database in place of
+release 1.5's and must see it fail.
+
+22.8 Budgets that moved
+-----------------------
+
+The budgets that the fix moves are given in the following table. Release
+1.5's figures are those of its release run (``runs/signoff_11.rst``,
+``runs/lenham_dbp_1g2_base_1.rst``), which release run 12 read again;
+release 1.6's are those of release run 12 (commit ``d7103d4``, ``make
+signoff``, ``runs/signoff_12.rst``, ``runs/measure_9.rst``); the readings
+on estimates are the first stage's (``1_rewire_timing.txt``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Budget
+     - Release 1.5
+     - Release 1.6
+     - Limit or margin
+   * - Chain 4 of each bank (top chains 12, 20, 28, 36)
+     - 416 flops, not inverting
+     - 417 flops, inverting
+     - 500 flops; longest chain 417 at both
+   * - Setup into ``prd_code_q[0]``, ``[1]`` at SS, sign-off
+     - +62.8 and +70.0 ps
+     - +22.3 and +25.5 ps
+     - +10 ps for fixes (section 21.5)
+   * - Bank's worst setup at SS, sign-off / flow's extraction
+     - +42.8 / +35.0 ps
+     - +22.3 / +4.4 ps
+     - +10 ps at sign-off
+   * - Setup into ``cfg_dead_thr_q`` at SS, estimates
+     - +96.0 ps
+     - +75.7 ps
+     - 0
+   * - Hold into ``cfg_dead_thr_q`` at FF, estimates
+     - +24.2 ps
+     - +32.1 ps
+     - +5 ps
+   * - Flag ``cfg_dead_off_q``, estimates
+     - none
+     - setup +48.2 ps at SS, hold +35.8 ps at FF
+     - 0; +10 ps hold held by the stage
+   * - Top's worst setup at SS, sign-off
+     - +11.9 ps
+     - +12.3 ps
+     - +10 ps
+   * - Spares used, bank / spine
+     - 0 of 448 / 0 of 308
+     - 10 of 448 / 0 of 308
+     - none
+   * - Reach over the unused spares, bank / spine
+     - 13.29 / 17.37 um
+     - 17.01 / 17.37 um (reported)
+     - 15 / 25 um for the base's cover
+
+The gate adds two cells to the bank's prediction path and takes about
+40 ps from it at sign-off; the grade's +10 ps for fixes holds there, and
+the flow's extraction reads the bank at +4.4 ps (DR-R16-9). The reach over
+the unused spares passes 15 um at the threshold registers, whose nearest
+unused ``INVx3`` is now in ``spare_c26`` (DR-R16-14).
+
+22.9 Make and CI
+----------------
+
+``make signoff`` builds release 1.6 after the grade's layouts (``make
+grade-fix-layouts``: ``fix-layouts`` after ``grade-layouts``) and runs
+``make fix-checks`` in a third make beside the checks of releases 1.2 and
+1.5: the base identity and its self-test, the reset check of the
+four-patch RTL, the wrong variants, the four-patch bench on release 1.5's
+layouts, ``REVISION``'s ties in the routed top, the two whole runs with
+``--record``, flat timing, the least delays, the scan pin hold, the own
+measurements, and the fix's spare checks and mask list with their
+self-tests (``tools/fix.mk``, ``tools/fix_measure.mk``). ``make handoff``
+builds release 1.6's views of the grade; ``make grade-handoff`` still builds
+release 1.5's. CI adds the copy (``fix-tree``), its own bench
+(``fix-bench``), the bench cases on release 1.5's RTL
+(``fix-bench-selftest``), the reset check (``fix-reset-x``), the own mutants
+(``fix-mutants``), the lock, design, bench and coverage checks of both
+levels (``fix-rtl-signoff``) and the sign-off mutants of both levels
+(``fix-bank-mutants``, ``fix-top-mutants``).
+
+22.10 Risks
+-----------
+
+- The prediction path keeps +22.3 ps at sign-off and +4.4 ps on the flow's
+  extraction after the fix. A later fix that adds a cell there needs the
+  margin that sign-off gives, not the flow's reading.
+- The spare mix holds one 2:1 select a cluster and plain ``DFFHQNx1`` flops
+  without enable, reset or scan, clocked on the bank root gate's leaves
+  only, all RVT. A fix that needs a flop with an enable, a reset or a
+  gated-stage clock as well as a scan select takes cells from more than one
+  cluster, or cannot be made from spares (DR-R16-10). Cluster A's select is
+  now used, so a second stitched flop near the prediction register takes
+  another cluster's.
+- After the fix the bank's reach over unused spares is 17.01 um at the
+  threshold registers, beyond the 15 um of the base's cover; a second fix
+  there reaches farther.
+- Release 1.5's test patterns do not fit revision 1: chain 4 of each bank
+  holds 417 flops and inverts. Capture through the zero detect and the gate
+  is not simulated by the project's checks (DR-R16-15).

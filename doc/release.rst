@@ -1,10 +1,196 @@
 =============================
 Lenham-DBP release notes
 =============================
-1 Release 1.5: the 1.2 GHz grade's base for metal-only fixes
-============================================================
+1 Release 1.6: the first metal-only fix on the grade's base
+===========================================================
 
 1.1 Release
+-----------
+
+Release 1.6 of Lenham-DBP is metal revision 1 of release 1.5 (levels
+``dbp_bank_1g2_r1`` and ``lenham_dbp_1g2_r1``, 833 ps in func and mbist,
+release 1.2's tile slot; plan section 22): ``CTRL.DEAD_THR`` = 0 turns dead
+predictions off while live predictions go on, and ``REVISION`` reads 1,
+both wired from cells of release 1.5's routed layouts in metal and via
+layers alone. No cell is added, removed, resized or moved, and the masks
+V1, M2, V2, M3, V3, M4, V4, M5, V5 and M6 are the only ones that differ
+from release 1.5's. It is the tree of commit ``d7103d4``, as built and
+judged by one ``make signoff`` from a clean checkout, release run 12
+(``runs/signoff_12.rst``), which also rebuilt and signed off releases 1.2
+and 1.5 with their results unchanged. ``make handoff`` in the same tree
+built release 1.6's views (section 1.6). The figures of this section are
+those of release run 12 unless a sentence names another run; the runs that
+made and chose the fix are in ``runs/lenham_dbp_1g2_r1_fix_1.rst``.
+
+1.2 Products
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 40 30
+
+   * - Release
+     - Clock
+     - ``CTRL.DEAD_THR`` = 0 (interface specification, section 6.3)
+     - ``REVISION``
+   * - 1.5
+     - 1.2 GHz
+     - Every prediction of an enabled bank dead
+     - 0x0000_0000
+   * - 1.6
+     - 1.2 GHz
+     - Dead predictions off; live at or under ``LIVE_THR``, else
+       no-prediction
+     - 0x0000_0001
+
+Release 1.6 is the same die as release 1.5 but for the ten masks; the
+grade's two releases are told apart by ``REVISION`` (integration note,
+section 12.2).
+
+1.3 Changes against release 1.5
+-------------------------------
+
+- Function (bank and top): ``eco/revision_1.patch``, applied by make after
+  the three patches of release 1.5 to ``build/grade/tree_r1``: the bank's
+  flag ``cfg_dead_off_q``, loaded beside ``cfg_dead_thr_q`` from the
+  threshold input, and its dead test; ``METAL_REVISION`` 8'h01; the model;
+  the interface specification's ``CTRL`` and ``REVISION`` rows; the bench
+  test ``dead_off``, 16 ``DEAD_THR`` words in ``bank_off_window`` and the
+  ``REVISION`` read of 1. Both levels' design files name the copy.
+- Layout: the fix's stages (``flow/fix/``) on release 1.5's final databases.
+  Bank: the flag, its 2:1 select and the gate from ``spare_c29``, the zero
+  detect from ``spare_c25``, found by query; the taps on the threshold
+  inputs moved along their hold padding until the flag's input meets
+  setup; the flag stitched into chain 4; 37 connections, 27 nets routed
+  again in M2 to M6. Top: ``REVISION`` bit 0 moved to its tie-high, 2
+  connections, 1 net routed again. Views, GDS and pictures by the
+  release's rules in the fixed levels' own folders.
+- Configurations ``dbp_bank_1g2_r1`` and ``lenham_dbp_1g2_r1``: the grade's
+  limits; ``[frozen]`` against release 1.5's final DEFs with ports, pins,
+  pin order, outline, base layers and clock tree kept and the layers above
+  the fix's metal named; goals of 0 cells added, removed, resized and
+  moved; equivalence with the four-patch RTL resynthesised.
+- Checks: three wrong variants refused by the expected check; the
+  four-patch bench on release 1.5's layouts; the base identity against
+  release 1.5's recorded SHA-256 and its self-test; the reset check of the
+  four-patch RTL; the chain trace through spare selects on a scan enable
+  net; the spare map with used spares, the reach over unused spares
+  (reported), the map's agreement with the DEF, pictures with the spares
+  marked and the mask list, with their self-tests; three own mutants of the
+  fix.
+- Make and CI: ``make signoff`` runs release 1.6's layouts after the
+  grade's and its checks in a third make; ``make handoff`` builds release
+  1.6's views of the grade; CI adds ``fix-tree``, ``fix-bench``,
+  ``fix-bench-selftest``, ``fix-reset-x``, ``fix-mutants``,
+  ``fix-rtl-signoff``, ``fix-bank-mutants`` and ``fix-top-mutants``.
+
+1.4 Signed off
+--------------
+
+The installed sign-off command gave SIGNOFF PASS at every configuration in
+release run 12, each whole run with ``--record``, as the following table
+shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 24 56
+
+   * - Configuration
+     - Verdict
+     - Main figures
+   * - ``dbp_bank_1g2_r1``
+     - SIGNOFF PASS, 29 checks
+     - setup +22.3 ps at SS (release 1.5: +42.8 ps; the prediction
+       register, +62.8 ps before the fix), hold +11.2 ps at FF, drop 0.39%,
+       21.06 mW at TT, 15,579 synthesised and 18,042 placed cells; 0 cells
+       added, removed, resized or moved; 24 nets rerouted by sign-off's
+       ``frozen`` count (27 laid by the route stage); ``equiv`` and
+       ``rtl`` 6 of 6, 3,336 of 3,336 registers' next states proved equal;
+       ``[frozen]`` 13 of 13 against release 1.5's bank, base layers and
+       clock tree among them
+   * - ``lenham_dbp_1g2_r1``
+     - SIGNOFF PASS, 30 checks
+     - setup +12.3 ps at SS, hold +13.5 ps at FF, drop 1.61%, 88.77 mW at
+       TT, 6,496 synthesised and 11,328 placed cells; 0 cells added,
+       removed, resized or moved, 1 net routed again; ``[frozen]`` 11 of 11
+       against release 1.5's top; ``levels`` reads the fixed bank's PASS
+   * - releases 1.2 and 1.5
+     - SIGNOFF PASS at ``dbp_bank`` (28), ``lenham_dbp`` (29),
+       ``lenham_dbp_eco`` (30), ``dbp_bank_1g2`` (29) and
+       ``lenham_dbp_1g2`` (30)
+     - as in their own release runs (``runs/signoff_8.rst``,
+       ``runs/signoff_11.rst``) to the tenth of a picosecond
+
+The project's own checks passed on the fixed levels in the same run: flat
+timing (+11.6 ps setup at SS, +11.2 ps hold at FF, 15,535 of 15,535 clock
+pins rising), the least delays (``tst_scan_in`` -1.5 ps and
+``tst_scan_en`` 29.5 ps at FF against the SDC's -39 and -9 ps; 0.3 and
+61.2 ps at SS), the scan pin hold (worst 19.2 ps bank, 60.7 ps top,
+63.4 ps flat, 204 of 204 figures), chains of at most 417 flops and their
+flush through the flag (0 faults), the spare map (no fault; 10 of 448
+spares used in the bank, 0 of 308 in the spine) and its agreement
+with the DEF, the reach over the unused spares (17.01 um in the bank,
+beyond the 15 um of the base's cover, reported; 17.37 um of 25 in the
+spine), the mask list (ten masks, V1 to V5 and M2 to M6, at both
+levels), ``REVISION``'s 16 tie cells in the routed top with bit 0 on its
+tie-high, the base identity of both start
+databases and its self-test, the reset check of the four-patch RTL, the
+wrong variants (3 of 3 refused by their expected lines) and the four-patch
+bench on release 1.5's layouts (refused at both levels). The measurements
+read utilization 51.87%, SLVT share 7.43% (bank) and 11.98% (top),
+channels 3.24 um, idle power 4.79% of full load and skew across the
+levels 38.9 ps at SS and 22.8 ps at FF against 41 ps
+(``runs/measure_9.rst``). Coverage and mutants in the whole runs: bank
+100% of lines and branches, 29 of 30 and 20 of 20; top 99.66% and 98.94%,
+29 of 30 and 18 of 20. The own bench (18 of 18 runs), its self-test on
+release 1.5's RTL and the fix's own mutants (3 of 3 caught) ran in
+development runs and in CI (test note, section 7.11); ``make signoff``
+does not run them.
+
+1.5 Pending and open weaknesses
+-------------------------------
+
+``signoff/pending`` is empty. The open items, none a missed target, are
+those of the README: the gate takes about 40 ps from the bank's prediction
+path, which keeps +22.3 ps at sign-off and reads +4.4 ps on the flow's
+extraction (DR-R16-9); the spare mix cannot make a flop with an enable, a
+reset or a gated-stage clock and a scan select from one cluster
+(DR-R16-10); the bank's reach over unused spares is 17.01 um after the fix
+(DR-R16-14); capture through the used spares is not simulated, and release
+1.5's test patterns do not fit revision 1 (DR-R16-15); and the release 1.5
+weaknesses that stand.
+
+1.6 Hand-off views
+------------------
+
+``make handoff`` in the release run's tree built release 1.6's views of
+the grade into ``build/handoff_1g2_r1`` with their manifest, beside release
+1.2's in ``build/handoff``, in 19 min 30 s at 2 threads, from the fixed
+levels' final DEFs; ``make grade-handoff`` builds release 1.5's. The used
+spares are inside the bank's views; the flag adds no port.
+
+1.7 Reproducing the release
+---------------------------
+
+From a clean checkout of ``d7103d4`` with ``build/`` linked to an empty
+folder::
+
+    make signoff
+    make handoff
+
+``make signoff`` builds release 1.5's grade before release 1.6's fix, whose
+stages start from release 1.5's final databases; ``make fix-base-identity``
+checks that those are the databases of release 1.5's release run. The
+release run took 143.2 minutes. Its first attempt, on commit ``094080b``,
+was stopped after ``make fix-base-identity-selftest`` failed with Error 2:
+the recipe wrote its log into ``build/fix_variants``, which a clean build
+does not have yet; commit ``d7103d4`` makes the folder
+(``runs/signoff_12.rst``, section 2).
+
+2 Release 1.5: the 1.2 GHz grade's base for metal-only fixes
+============================================================
+
+2.1 Release
 -----------
 
 Release 1.5 of Lenham-DBP is the 1.2 GHz grade (levels ``dbp_bank_1g2`` and
@@ -16,13 +202,13 @@ function is release 1.4's plus that register. It is the tree of commit
 ``19269d4``, as built and judged by one ``make signoff`` from a clean
 checkout (``runs/signoff_11.rst``), which also rebuilt and signed off
 release 1.2 with its results unchanged. ``make handoff`` in the same tree
-built both products' views (section 1.6). The commits after ``19269d4``
+built both products' views (section 2.5). The commits after ``19269d4``
 change documents, records and the routed pictures, and two recipes that
 no layout or sign-off step reads: the bench self-tests run without pipefail
 (Makefile) and one self-test prints with ``grep -m`` (``tools/grade_fn.mk``),
 after CI of ``19269d4`` failed on a SIGPIPE.
 
-1.2 Changes against release 1.4
+2.2 Changes against release 1.4
 -------------------------------
 
 - Function (top only): ``eco/revision.patch``, applied by make after the two
@@ -48,7 +234,7 @@ after CI of ``19269d4`` failed on a SIGPIPE.
   own mutants that flip a tie, and the floorplan check's spare flop rule.
 - CI: the grade's bench and mutant builds compile their C++ at -O0.
 
-1.3 Signed off
+2.3 Signed off
 --------------
 
 The installed sign-off command gave SIGNOFF PASS at every configuration in
@@ -88,7 +274,7 @@ reset check, the bench cases on release 1.2's top, the spare map (no fault),
 the spare reach (13.29 and 17.37 um against 15 and 25 um) and its self-test,
 and ``REVISION``'s 16 tie cells in the routed top.
 
-1.4 Pending and open weaknesses
+2.4 Pending and open weaknesses
 -------------------------------
 
 ``signoff/pending`` is empty. The open items, none a missed target, are
@@ -99,7 +285,7 @@ target trimmed by one layout's routed offset; the top's setup at sign-off
 that the flow reads 12 to 14 ps earlier; spare flops are unscanned; and the
 release 1.4 weaknesses that stand.
 
-1.5 Hand-off views
+2.5 Hand-off views
 ------------------
 
 ``make handoff`` in the release run's tree built release 1.5's views into
@@ -108,7 +294,7 @@ its manifest, in 11 min 20 s at 4 threads, with no layout stage run again.
 The spares and ``REVISION``'s ties are inside each level's views; they add
 no port and no timing arc.
 
-1.6 Reproducing the release
+2.6 Reproducing the release
 ---------------------------
 
 From a clean checkout of ``19269d4`` with ``build/`` linked to an empty
@@ -121,10 +307,10 @@ The release run took 105.4 minutes. The README's release table names the
 commit of every earlier release's run and of the first commit that builds
 its views.
 
-2 Release 1.4: the 1.2 GHz grade's revision
+3 Release 1.4: the 1.2 GHz grade's revision
 ===========================================
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.4 of Lenham-DBP is the 1.2 GHz grade (levels ``dbp_bank_1g2`` and
@@ -143,12 +329,12 @@ differs from ``e4b9fe5`` in ``doc/``, ``runs/``, the README and the routed
 pictures, in the reason text and header comment of
 ``signoff/lenham_dbp_1g2.toml``, in the rounding of one self-test's printed
 figures (``tools/grade_release.mk``), in the hand-off check's tied-pin allowance
-(``tools/handoff.mk``, section 2.6) and in the test note's grade title
+(``tools/handoff.mk``, section 3.6) and in the test note's grade title
 (``doc/doc.mk``). Of these, ``make handoff`` reads the allowance and the
 sign-off record check reads ``runs/signoff.csv`` as that run wrote it; no
 layout or sign-off step reads the rest.
 
-2.2 Products
+3.2 Products
 ------------
 
 .. list-table::
@@ -170,7 +356,7 @@ layout or sign-off step reads the rest.
      - Whole word: every request sees the old or the new ``CTRL`` word; any
        write may change any fields together
 
-2.3 Changes against release 1.3
+3.3 Changes against release 1.3
 -------------------------------
 
 - Function (top only): ``eco/ctrl_word.patch``, applied by make after
@@ -194,7 +380,7 @@ layout or sign-off step reads the rest.
   the own mutants of the delay line, its own bench with probes, the bench
   cases on release 1.2's top and its reset check.
 
-2.4 Signed off
+3.4 Signed off
 --------------
 
 The installed sign-off command gave SIGNOFF PASS at every configuration in
@@ -239,7 +425,7 @@ of 10 mixed). Coverage of the grade top 99.66% of lines and 98.94% of
 branches, mutants 29 of 30 and 18 of 20 (survivors 22, 100 and 108, test
 note section 7.6); the own mutants of the delay line 7 of 7 caught.
 
-2.5 Pending and open weaknesses
+3.5 Pending and open weaknesses
 -------------------------------
 
 ``signoff/pending`` is empty. The open weaknesses, none a missed target,
@@ -248,18 +434,18 @@ than flat), the grade bank's utilization near the ceiling, the firmware rule
 that releases 1.2 and 1.3 keep, the mutant survivors, and the typical-only
 SRAM views.
 
-2.6 Hand-off views
+3.6 Hand-off views
 ------------------
 
 ``make handoff`` builds release 1.4's views into ``build/handoff_1g2``
-beside release 1.2's in ``build/handoff``, as for release 1.3 (section 3.5),
+beside release 1.2's in ``build/handoff``, as for release 1.3 (section 4.5),
 from the grade tree's RTL. Its first run in the release run's tree refused
 the top's func SDC on the tied-pin warning at the banks' ``tst_scan_en``
 pins, which release 1.4's views carry; with that warning accepted by name
 (``tools/handoff.mk``, commit after ``e4b9fe5``) both products' views and
 manifests were built.
 
-2.7 Reproducing the release
+3.7 Reproducing the release
 ---------------------------
 
 From a clean checkout with ``build/`` linked to an empty folder::
@@ -273,10 +459,10 @@ The same run rebuilds release 1.2 from this tree. Release 1.3 is rebuilt the
 same way from a checkout of its tag ``v1.3``, and earlier releases from
 theirs (``v1.0`` to ``v1.2``).
 
-3 Release 1.3: the 1.2 GHz grade
+4 Release 1.3: the 1.2 GHz grade
 ================================
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.3 of Lenham-DBP is release 1.2's function built anew for the
@@ -291,7 +477,7 @@ records; it differs from ``f1e32d4`` only in ``doc/``, ``runs/``, the README
 and the routed pictures, which no build step reads but the sign-off record
 check, which reads ``runs/signoff.csv`` as that run wrote it.
 
-3.2 Changes against release 1.2
+4.2 Changes against release 1.2
 -------------------------------
 
 - No RTL, bench, model or patch change: the bank's RTL is release 1.1's and
@@ -313,7 +499,7 @@ check, which reads ``runs/signoff.csv`` as that run wrote it.
 - Checks: the test note takes each run's configuration from the run; the
   measurements take the grade's period and skew limit (41 ps).
 
-3.3 Signed off
+4.3 Signed off
 --------------
 
 The installed sign-off command gave SIGNOFF PASS at every configuration in
@@ -352,7 +538,7 @@ channels 3.24 um, idle power 4.47% of full load, skew across the levels
 38.2 ps at SS and 22.1 ps at FF against 41 ps). The reset check is release
 1.2's: the grade's RTL and harness are the same.
 
-3.4 Pending and open weaknesses
+4.4 Pending and open weaknesses
 -------------------------------
 
 ``signoff/pending`` is empty. The open weaknesses, none a missed target,
@@ -362,7 +548,7 @@ scan inputs padded against 31.5 ps), DR-SG-6 (flat timing in shift times
 almost no gated register), and release 1.2's DR-25, mutant survivors and
 typical-only SRAM views.
 
-3.5 Hand-off views
+4.5 Hand-off views
 ------------------
 
 ``make handoff`` builds the grade's views into ``build/handoff_1g2`` beside
@@ -372,7 +558,7 @@ in a session of its own), the final netlist, SPEF at SS, TT and FF and the SDC
 of each mode resolved at 833 ps, with ``MANIFEST.txt`` naming the stage and
 commit of each view.
 
-3.6 Reproducing the release
+4.6 Reproducing the release
 ---------------------------
 
 From a clean checkout with ``build/`` linked to an empty folder::
@@ -383,11 +569,11 @@ From a clean checkout with ``build/`` linked to an empty folder::
 The release run took 104.0 minutes (release 1.2 and the grade side by side, 6
 threads a flow, whole sign-off runs one at a time with ``-j 8``).
 
-4 Release 1.2
+5 Release 1.2
 =============
 
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.2 of Lenham-DBP is release 1.1 with one functional change made as
@@ -405,7 +591,7 @@ bank and top to GDS and signs both off; the ECO then runs on the top's
 routed database. The RTL, model and bench change is the patch
 ``eco/bank_off.patch``, applied by make to a copy under ``build/eco``.
 
-4.2 Changes against release 1.1
+5.2 Changes against release 1.1
 -------------------------------
 
 - Function: ``CTRL[15:12]`` ``BANK_OFF``, one bit a bank. A bank whose bit
@@ -429,7 +615,7 @@ routed database. The RTL, model and bench change is the patch
 - CI starts from an empty build folder in every run, and runs the ECO
   configuration's lock, design and bench checks on the patched copy.
 
-4.3 Signed off
+5.3 Signed off
 --------------
 
 The installed sign-off command gave SIGNOFF PASS at every configuration in
@@ -466,13 +652,13 @@ SLVT share 1.25% and 5.02%, partition utilization 51.82%, channels 3.24 um,
 idle power 4.00% of full load, skew across the levels 37.3 ps at SS and
 25.4 ps at FF).
 
-4.4 Pending
+5.4 Pending
 -----------
 
 ``signoff/pending`` is empty: no check of the sign-off command and no target
 of the specification is open.
 
-4.5 Open weaknesses
+5.5 Open weaknesses
 -------------------
 
 The following items are not targets and stay open in this release:
@@ -495,7 +681,7 @@ The following items are not targets and stay open in this release:
   levels and the bank's flow through global placement.
 - Every SRAM path figure rests on typical-only SRAM views with a 10% derate.
 
-4.6 Hand-off views
+5.6 Hand-off views
 ------------------
 
 ``make handoff`` builds the views into ``build/handoff``, one folder a level,
@@ -525,7 +711,7 @@ routed pictures in its checkout, which the tag commit holds. The integration not
 (``doc/integration.rst``) and the test note (``doc/test.rst``) give their
 figures from the release run and its hand-off.
 
-4.7 Reproducing the release
+5.7 Reproducing the release
 ---------------------------
 
 From a clean checkout with ``build/`` linked to an empty folder::
