@@ -288,8 +288,6 @@ note's section 7.11 (``make fix-bench``, ``fix-bench-selftest``,
 ``fix-mutants``, ``fix-rtl-signoff``, ``fix-bank-mutants``,
 ``fix-top-mutants``): they ran in development runs and in CI. ``.ci/run``
 passed in a clean clone of commit ``fa31ecc`` with an empty HOME in 14 min
-37 s, with the machine loaded at 5.5 to 9.9 by other runs; the commits
-after it (``3ebac03``, ``164c1f9``, ``094080b``, ``d7103d4``) change
-comments of the bank's fix stage, the measurements' pair check and the
-base identity self-test's recipe, none of which CI runs, and CI was not run
-on them.
+37 s, with the machine loaded at 5.5 to 9.9 by other runs, and in a clean
+clone of commit ``c179839`` (this run's commit with its records and
+documents) in 13 min 49 s on an otherwise idle machine.

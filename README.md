@@ -10,7 +10,7 @@ The plan and specification are in `doc/plan.rst` (section 19 for the 1.2 GHz gra
 
 ## Status
 
-Release 1.6 (plan section 22): metal revision 1 of release 1.5, the first metal-only fix on the grade's base. `CTRL.DEAD_THR` = 0 turns dead predictions off while live predictions go on, and `REVISION` reads 0x00000001 (`eco/revision_1.patch`, applied fourth to the grade's copy). The fix's stages (`flow/fix/`) rewire cells of release 1.5's routed layouts: in each bank ten spares of two clusters, found by query, make a flag beside the threshold register, its zero detect and a gate on the dead compare's net, and the flag is stitched into scan chain 4; at the top `REVISION` bit 0 moves to its tie-high cell. No cell is added, removed, resized or moved, and ten masks differ from release 1.5's (V1 to V5 and M2 to M6). One `make signoff FLOW_THREADS=6 TOP_THREADS=6 TOP_SIGNOFF_JOBS=8 GRADE_THREADS=6 GRADE_TOP_THREADS=6 GRADE_SIGNOFF_JOBS=8 MEASURE_THREADS=3 ECO_THREADS=6 ECO_SIGNOFF_JOBS=8 FIX_THREADS=6 FIX_TOP_THREADS=6 FIX_VARIANT_JOBS=4` from a clean checkout of commit `d7103d4` (release run 12, `runs/signoff_12.rst`) rebuilt releases 1.2 and 1.5 as they stand and release 1.6 on release 1.5's final databases, and gave **SIGNOFF PASS** at all seven configurations, each whole run with `--record`: `dbp_bank` (28 checks), `lenham_dbp` (29), `lenham_dbp_eco` (30), `dbp_bank_1g2` (29), `lenham_dbp_1g2` (30), `dbp_bank_1g2_r1` (29) and `lenham_dbp_1g2_r1` (30). It took 143.2 minutes; its first attempt, on commit `094080b`, was stopped when a self-test's recipe wrote into a folder that a clean build lacks. Releases 1.2 and 1.5 read as in their own release runs. The fixed levels' `[frozen]` keeps ports, pins, pin order, outline, base layers and clock tree against release 1.5's final DEFs (13 items at the bank, 11 at the top). Flat timing across the levels and every target that the project measures itself pass on release 1.6's layouts (`runs/measure_9.rst`). `signoff/pending` is empty. `make handoff` in the release run's tree built release 1.2's views in `build/handoff` and release 1.6's in `build/handoff_1g2_r1`, each with a manifest, in 19 min 30 s. `.ci/run` (empty HOME, empty build folder) passed in a clean clone of commit `fa31ecc` in 14 min 37 s, with the machine loaded at 5.5 to 9.9 by other runs, against the specification's aim of 20 minutes; the commits after it change comments of the bank's fix stage, the measurements' pair check and the base identity self-test's recipe, none of which CI runs. Release 1.5's closed and open items stand unless this section says otherwise.
+Release 1.6 (plan section 22): metal revision 1 of release 1.5, the first metal-only fix on the grade's base. `CTRL.DEAD_THR` = 0 turns dead predictions off while live predictions go on, and `REVISION` reads 0x00000001 (`eco/revision_1.patch`, applied fourth to the grade's copy). The fix's stages (`flow/fix/`) rewire cells of release 1.5's routed layouts: in each bank ten spares of two clusters, found by query, make a flag beside the threshold register, its zero detect and a gate on the dead compare's net, and the flag is stitched into scan chain 4; at the top `REVISION` bit 0 moves to its tie-high cell. No cell is added, removed, resized or moved, and ten masks differ from release 1.5's (V1 to V5 and M2 to M6). One `make signoff FLOW_THREADS=6 TOP_THREADS=6 TOP_SIGNOFF_JOBS=8 GRADE_THREADS=6 GRADE_TOP_THREADS=6 GRADE_SIGNOFF_JOBS=8 MEASURE_THREADS=3 ECO_THREADS=6 ECO_SIGNOFF_JOBS=8 FIX_THREADS=6 FIX_TOP_THREADS=6 FIX_VARIANT_JOBS=4` from a clean checkout of commit `d7103d4` (release run 12, `runs/signoff_12.rst`) rebuilt releases 1.2 and 1.5 as they stand and release 1.6 on release 1.5's final databases, and gave **SIGNOFF PASS** at all seven configurations, each whole run with `--record`: `dbp_bank` (28 checks), `lenham_dbp` (29), `lenham_dbp_eco` (30), `dbp_bank_1g2` (29), `lenham_dbp_1g2` (30), `dbp_bank_1g2_r1` (29) and `lenham_dbp_1g2_r1` (30). It took 143.2 minutes; its first attempt, on commit `094080b`, was stopped when a self-test's recipe wrote into a folder that a clean build lacks. Releases 1.2 and 1.5 read as in their own release runs. The fixed levels' `[frozen]` keeps ports, pins, pin order, outline, base layers and clock tree against release 1.5's final DEFs (13 items at the bank, 11 at the top). Flat timing across the levels and every target that the project measures itself pass on release 1.6's layouts (`runs/measure_9.rst`). `signoff/pending` is empty. `make handoff` in the release run's tree built release 1.2's views in `build/handoff` and release 1.6's in `build/handoff_1g2_r1`, each with a manifest, in 19 min 30 s. `.ci/run` (empty HOME, empty build folder) passed in a clean clone of commit `c179839` in 13 min 49 s on an otherwise idle machine, against the specification's aim of 20 minutes (14 min 37 s at commit `fa31ecc` with other runs loading the machine). Release 1.5's closed and open items stand unless this section says otherwise.
 
 Closed in release 1.6 (design review, rows DR-R15-1, DR-R16-1 to DR-R16-8 and DR-R16-11 to DR-R16-13; release run 12 unless named):
 
