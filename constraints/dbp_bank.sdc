@@ -20,20 +20,28 @@ if {$mode ni {func shift mbist}} {
 # Speed grade
 # ------------------------------------------------------------------------------
 # DBP_GRADE names the grade: 1g1 (1.1 GHz, release 1.2 and earlier, the
-# default) or 1g2 (1.2 GHz). The sign-off configuration sets it under
-# [[mode]] vars and the flow in the stages' environment.
+# default), 1g2 (1.2 GHz) or wide (release 1.7, the 1.1 GHz product in the
+# wide tile slot, under the grade's constraint set at 909 ps, plan section
+# 23.5). The sign-off configuration sets it under [[mode]] vars and the flow
+# in the stages' environment.
 set grade 1g1
 if {[info exists ::env(DBP_GRADE)]} {
     set grade $::env(DBP_GRADE)
 }
-if {$grade ni {1g1 1g2}} {
-    error "dbp_bank.sdc: DBP_GRADE must be 1g1 or 1g2, not $grade"
+if {$grade ni {1g1 1g2 wide}} {
+    error "dbp_bank.sdc: DBP_GRADE must be 1g1, 1g2 or wide, not $grade"
 }
+# The grade's constraint set: the scan enable timed as data in shift, the
+# scan inputs' derived least delays and setup taken off them in func and mbist
+set grade_set [expr {$grade in {1g2 wide}}]
 
 # Period of func and mbist, and the part of each spine path outside the bank
-# (plan sections 15.3 and 19.3): the bank keeps period - outside - 27 ps.
-set fast_period_ps [dict get {1g1 909 1g2 833} $grade]
-set spine_ps       [dict get {1g1 500 1g2 460} $grade]
+# (plan sections 15.3, 19.3 and 23.5): the bank keeps period - outside - 27 ps.
+# At wide the spine is 83 um shorter and the bank 40 um wider than release
+# 1.2's, so 40 ps move from the top's part to the bank's: 460 ps outside,
+# 422 ps inside.
+set fast_period_ps [dict get {1g1 909 1g2 833 wide 909} $grade]
+set spine_ps       [dict get {1g1 500 1g2 460 wide 460} $grade]
 
 # Least delays at the bank's scan pins, derived (plan section 20.3): the
 # top's shortest run from its port to a load behind a copy's pin, less the
@@ -50,14 +58,15 @@ set spine_ps       [dict get {1g1 500 1g2 460} $grade]
 # release run checks them at FF and SS against that layout's own runs and
 # lags (make grade-least). Release 1.2 keeps 0 ps on the scan inputs and its
 # constant scan enable.
-set scan_in_min_ps [dict get {1g1 0 1g2 -39} $grade]
+set scan_in_min_ps [dict get {1g1 0 1g2 -39 wide -39} $grade]
 set scan_en_min_ps -9
 
 # The reset has no spine register: it runs from the top's port, 410 ps after
 # the top's clock, over the spine to each bank (plan section 19.3). At 1g2
 # that run takes up to 110 ps at SS, so the reset's outside part is 530 ps;
-# release 1.2 kept it with the spine's.
-set reset_ps [dict get {1g1 500 1g2 530} $grade]
+# release 1.2 kept it with the spine's. At wide the run to the north banks
+# is about 130 um against the grade's 250 um: 500 ps (plan section 23.5).
+set reset_ps [dict get {1g1 500 1g2 530 wide 500} $grade]
 
 # ------------------------------------------------------------------------------
 # Clock
@@ -91,7 +100,7 @@ set_timing_derate -late  1.10 -cell_delay $typical_only_macros
 # its tree to every scan flop and clock-gate test enable is timed.
 set scan_mode  [dict get {func 0 shift 1 mbist 0} $mode]
 set scan_en    [dict get {func 0 shift 1 mbist 0} $mode]
-set scan_en_is_data [expr {$grade eq "1g2" && $mode eq "shift"}]
+set scan_en_is_data [expr {$grade_set && $mode eq "shift"}]
 
 # Macro enable hold-off in the collars
 set_case_analysis $scan_mode  [get_ports tst_scan_mode]
@@ -99,7 +108,7 @@ set_case_analysis $scan_mode  [get_ports tst_scan_mode]
 # The grade's timing views (flow/bank/9_abstract.tcl sets SDC_VIEW) leave
 # the scan enable free in func too, so that they carry its checks at the
 # bank's pin, which the top times in shift.
-set scan_en_free [expr {$grade eq "1g2" && [info exists ::env(SDC_VIEW)]}]
+set scan_en_free [expr {$grade_set && [info exists ::env(SDC_VIEW)]}]
 
 # Scan flop selects, ICG test enables and the macro enable hold-off
 if {!$scan_en_is_data && !$scan_en_free} {
@@ -164,7 +173,7 @@ set_output_delay {*}$outside -min 0               [get_ports {tst_scan_out[*]}]
 # RTL that reads no scan input (plan section 20.3). Hold stays timed.
 # The grade's timing views keep the setup checks at the scan pins, which the
 # top times in shift; the top's own exception covers func and mbist.
-if {$grade eq "1g2" && $mode ne "shift" && !$scan_en_free} {
+if {$grade_set && $mode ne "shift" && !$scan_en_free} {
     set_false_path -setup -from [get_ports {tst_scan_in[*]}]
 }
 

@@ -20,17 +20,20 @@ if {$mode ni {func shift mbist}} {
 # Speed grade
 # ------------------------------------------------------------------------------
 # DBP_GRADE names the grade: 1g1 (1.1 GHz, release 1.2 and earlier, the
-# default) or 1g2 (1.2 GHz). The sign-off configuration sets it under
+# default), 1g2 (1.2 GHz) or wide (release 1.7, the 1.1 GHz product in the
+# wide tile slot, under the grade's constraint set at 909 ps, plan section
+# 23.5). The sign-off configuration sets it under
 # [[mode]] vars and the flow in the stages' environment. Port budgets stay in
 # picoseconds in both grades.
 set grade 1g1
 if {[info exists ::env(DBP_GRADE)]} {
     set grade $::env(DBP_GRADE)
 }
-if {$grade ni {1g1 1g2}} {
-    error "lenham_dbp.sdc: DBP_GRADE must be 1g1 or 1g2, not $grade"
+if {$grade ni {1g1 1g2 wide}} {
+    error "lenham_dbp.sdc: DBP_GRADE must be 1g1, 1g2 or wide, not $grade"
 }
-set fast_period_ps [dict get {1g1 909 1g2 833} $grade]
+set grade_set [expr {$grade in {1g2 wide}}]   ;# the grade's constraint set
+set fast_period_ps [dict get {1g1 909 1g2 833 wide 909} $grade]
 
 # ------------------------------------------------------------------------------
 # Clock
@@ -64,7 +67,7 @@ set scan_mode  [dict get {func 0 shift 1 mbist 0} $mode]
 set scan_en    [dict get {func 0 shift 1 mbist 0} $mode]
 set mbist_mode [dict get {func 0 shift 0 mbist 1} $mode]
 
-set shift_scan_en [dict get {1g1 constant 1g2 data} $grade]
+set shift_scan_en [dict get {1g1 constant 1g2 data wide data} $grade]
 if {[info exists ::env(DBP_SHIFT_SCAN_EN)]} {
     set shift_scan_en $::env(DBP_SHIFT_SCAN_EN)
 }
@@ -145,7 +148,7 @@ if {$mode ne "shift"} {
 # mbist: the scan enable is 0 there, and the sign-off equivalence check,
 # which holds tst_scan_en and tst_scan_mode at 0, proves the netlist equal to
 # RTL that reads no scan input (plan section 20.3). Hold stays timed.
-if {$grade eq "1g2" && $mode ne "shift"} {
+if {$grade_set && $mode ne "shift"} {
     set_false_path -setup -from [get_ports {tst_scan_in[*]}]
 }
 

@@ -75,7 +75,8 @@ proc on_grid {value step} {
     return [expr {abs($value / $step - round($value / $step)) < 1e-6}]
 }
 
-# The outer column sets the height: three 256x64 stacked on whole rows.
+# The outer column must fit the plan's height: three 256x64 stacked on whole
+# rows set it at release 1.2; at wide two of them stand under it.
 set outer_height 0.0
 foreach wrapper $plan(outer_column) {
     lassign [master_size [macro_of $wrapper]] width height
@@ -84,7 +85,7 @@ foreach wrapper $plan(outer_column) {
 set core_height $plan(core_height_um)
 set core_width  $plan(core_width_um)
 
-if {abs($core_height - $outer_height) > 1e-6} {
+if {$outer_height > $core_height + 1e-6} {
     error "floorplan: plan height $core_height um, outer macro column $outer_height um"
 }
 if {![on_grid $core_width $site_width] || ![on_grid $core_height $row_height]} {
@@ -102,33 +103,55 @@ source $platform/openRoad/make_tracks.tcl
 # ------------------------------------------------------------------------------
 # Macro columns
 # ------------------------------------------------------------------------------
-# Outer column: flush with the west core edge, south to north, counter in the
-# middle, each macro on whole rows, then raised onto the M4 track grid.
-set y 0.0
-foreach wrapper $plan(outer_column) {
-    set inst [macro_of $wrapper]
-    lassign [master_size $inst] width height
-    place_macro -macro_name [$inst getName] -location [list 0 [snap_up $y $pin_track_pitch]] \
-                -orientation $plan(macro_orient) -exact
-    set y [expr {$y + [snap_up $height $row_height]}]
+# West to east (flow/bank/plan.tcl). The outer column stands flush with the
+# west core edge, each macro on whole rows, then raised onto the M4 track
+# grid. Each next column stands one channel in front of the pin edge of the
+# one before. Every macro keeps the plan's orientation, R0 or MY, whose pins
+# fall on M4 tracks at a y on the track grid.
+if {$plan(macro_orient) ni {R0 MY}} {
+    error "floorplan: macro orientation $plan(macro_orient); a macro flipped in y has its pins off the M4 tracks"
 }
-lassign [master_size [macro_of [lindex $plan(outer_column) 0]]] outer_width
+# A gap between a column and the core edge either holds no row once the tap
+# halo is cut away, or is a channel of the least width: between the two its
+# rows would hold cells in a narrow gap. A column stands centred on the
+# core's height where both gaps pass, else flush with the south edge.
+proc gap_ok {gap} {
+    global plan row_height
+    return [expr {$gap < $plan(macro_halo_um) + $row_height - 1e-6 || $gap >= $plan(least_channel_um) - 1e-6}]
+}
 
-# Inner column: one channel in front of the outer pin edge, centred on the
-# counter macro, which both sampler macros serve in the same request cycle.
-set inner_x [snap_up [expr {$outer_width + $plan(channel_um)}] $site_width]
-set inner_height 0.0
-foreach wrapper $plan(inner_column) {
-    lassign [master_size [macro_of $wrapper]] width height
-    set inner_height [expr {$inner_height + [snap_up $height $row_height]}]
+proc column_y {column_height core_height} {
+    global row_height
+    set centred [snap_up [expr {($core_height - $column_height) / 2.0}] $row_height]
+    if {[gap_ok $centred] && [gap_ok [expr {$core_height - $column_height - $centred}]]} {
+        return $centred
+    }
+    if {[gap_ok [expr {$core_height - $column_height}]]} {
+        return 0.0
+    }
+    error "floorplan: a column of $column_height um leaves a narrow gap at either place"
 }
-set y [snap_up [expr {($core_height - $inner_height) / 2.0}] $row_height]
-foreach wrapper $plan(inner_column) {
-    set inst [macro_of $wrapper]
-    lassign [master_size $inst] inner_width height
-    place_macro -macro_name [$inst getName] -location [list $inner_x [snap_up $y $pin_track_pitch]] \
-                -orientation $plan(macro_orient) -exact
-    set y [expr {$y + [snap_up $height $row_height]}]
+
+set column_x     0.0
+set column_edges {}
+foreach column $plan(columns) {
+    set column_height 0.0
+    set column_width  0.0
+    foreach wrapper $column {
+        lassign [master_size [macro_of $wrapper]] width height
+        set column_height [expr {$column_height + [snap_up $height $row_height]}]
+        set column_width  [expr {max($column_width, $width)}]
+    }
+    set y [column_y $column_height $core_height]
+    foreach wrapper $column {
+        set inst [macro_of $wrapper]
+        lassign [master_size $inst] width height
+        place_macro -macro_name [$inst getName] -location [list $column_x [snap_up $y $pin_track_pitch]] \
+                    -orientation $plan(macro_orient) -exact
+        set y [expr {$y + [snap_up $height $row_height]}]
+    }
+    lappend column_edges [list $column_x [expr {$column_x + $column_width}]]
+    set column_x [snap_up [expr {$column_x + $column_width + $plan(channel_um)}] $site_width]
 }
 
 foreach inst [[block] getInsts] {
@@ -137,7 +160,7 @@ foreach inst [[block] getInsts] {
     }
 }
 
-set logic_width [expr {$core_width - $inner_x - $inner_width}]
+set logic_width [expr {$core_width - [lindex $column_edges end 1]}]
 if {$logic_width < $plan(least_channel_um)} {
     error "floorplan: only $logic_width um east of the inner column"
 }
@@ -232,7 +255,8 @@ define_pdn_grid -name bank -voltage_domains CORE -pins $plan(grid_pin_layer)
 add_pdn_stripe -grid bank -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid bank -layer M2 -width 0.018 -followpins
 # The M5 offset keeps every strap pair clear of the macro edges (16.72 and
-# 34.72 um), where a strap half over a macro gets no via to its rails.
+# 34.72 um at release 1.2; 16.72, 34.72, 51.44, 69.44 and 77.80 um at wide),
+# where a strap half over a macro gets no via to its rails.
 add_pdn_stripe -grid bank -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.900
 add_pdn_stripe -grid bank -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid bank -layers {M1 M2}
@@ -378,8 +402,13 @@ foreach gap [edge_gaps $core_width $core_height] {
     say $report [format "    %-22s %7.2f %7.2f %7.2f %7.2f  %-3s  %6.2f %6.2f %6.2f %6.2f" \
                     $name $x0 $y0 $x1 $y1 $orient $north $south $east $west]
 }
-say $report [format "  channel between columns %6.2f um, logic east of inner column %6.2f um" \
-                [expr {$inner_x - $outer_width}] $logic_width]
+set channels {}
+foreach west [lrange $column_edges 0 end-1] east [lrange $column_edges 1 end] {
+    lappend channels [format %.2f [expr {[lindex $east 0] - [lindex $west 1]}]]
+}
+say $report "  arrangement $plan(arrangement): columns west to east $plan(columns)"
+say $report [format "  channels between columns %s um, logic east of inner column %6.2f um" \
+                [join $channels {, }] $logic_width]
 say $report "  blocked gaps: [llength $blocked] [join $blocked {; }]"
 say $report "  pins: [llength $south_pins] south of mesh_clk, [llength $north_pins] north, on $plan(pin_layers) at the east edge"
 close $report

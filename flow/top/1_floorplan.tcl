@@ -148,7 +148,23 @@ set spine_x1 [expr {$east_x - $bank_halo_um}]
 # Release 1.2 placed its pins by the tool along the spine's two die edges.
 # A grade that must drop into release 1.2's slot places each pin as that
 # layout has it, from a table taken from its final DEF (flow/common/grade.tcl).
-proc place_pins_from_table {path} {
+# A table taken on another die (flow/common/grade.tcl, top_pin_table_frame:
+# that die's bank width and height) keeps each pin's distance from the west
+# bank's spine edge, moved by the whole number of M5 track pitches nearest
+# the change of bank width, and from its own die edge, south or north.
+proc pin_table_shift {bank_w die_h} {
+    set frame [grade top_pin_table_frame]
+    if {$frame eq ""} {
+        return {0.0 0.0}
+    }
+    lassign $frame table_bank_w table_die_h
+    set pitch 0.048                                 ;# M5 track pitch, the pins' layer
+    set dx [expr {round(($bank_w - $table_bank_w) / $pitch) * $pitch}]
+    set dy [expr {$die_h - $table_die_h}]
+    return [list $dx $dy]
+}
+
+proc place_pins_from_table {path dx north_dy} {
     set table [open $path r]
     set count 0
     while {[gets $table line] >= 0} {
@@ -157,6 +173,11 @@ proc place_pins_from_table {path} {
             error "1_floorplan: $path: cannot read the line '$line'"
         }
         lassign $line name layer x0 y0 x1 y1
+        set dy [expr {$y0 > 1.0 ? $north_dy : 0.0}]   ;# north-edge pins follow the die's north edge
+        set x0 [expr {$x0 + $dx}]
+        set x1 [expr {$x1 + $dx}]
+        set y0 [expr {$y0 + $dy}]
+        set y1 [expr {$y1 + $dy}]
         if {[[block] findBTerm $name] eq "NULL"} {
             error "1_floorplan: $path names $name, which is no port of the design"
         }
@@ -165,7 +186,7 @@ proc place_pins_from_table {path} {
         incr count
     }
     close $table
-    puts "floorplan: $count pins placed from $path"
+    puts "floorplan: $count pins placed from $path, moved by $dx um in x and $north_dy um in y at the north edge"
     return $count
 }
 
@@ -174,7 +195,8 @@ if {[grade top_pin_table] eq ""} {
     set_io_pin_constraint -pin_names $north_ports -region top:$spine_x0-$spine_x1
     place_pins -hor_layers M4 -ver_layers M5
 } else {
-    set placed [place_pins_from_table [grade top_pin_table]]
+    lassign [pin_table_shift $bank_w $die_h] pin_dx pin_dy
+    set placed [place_pins_from_table [grade top_pin_table] $pin_dx $pin_dy]
     set signal_ports [llength [lmap bterm [[block] getBTerms] {expr {[[$bterm getNet] getSigType] in {POWER GROUND} ? [continue] : 1}}]]
     if {$placed != $signal_ports} {
         error "1_floorplan: [grade top_pin_table] places $placed pins, the design has $signal_ports signal ports"
