@@ -44,6 +44,8 @@ all: ci
 -include tools/fix_fn.mk
 -include tools/fix.mk
 -include tools/fix_measure.mk
+-include tools/wide.mk
+-include tools/wide_fn.mk
 -include formal/formal.mk
 -include doc/doc.mk
 
