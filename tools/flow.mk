@@ -357,7 +357,8 @@ $(BANK_FIGURES)/dbp_bank_routed.png: $(BANK_BUILD)/picture_routed.sum
 	    || { tail -20 $(BANK_BUILD)/picture_routed.log; exit 1; }
 
 # The check must pass on the placed bank and refuse a copy with one pin moved
-# to the outer edge.
+# to the outer edge, and a copy with the counter macro raised 0.024 um off the
+# M4 track grid, by its pin-on-track verdict.
 bank-check: $(BANK_BUILD)/4_place.odb
 	$(CHECK_ENV) CHECK_DEF=$(BANK_BUILD)/4_place.def $(OPENROAD) -no_splash -exit scripts/check_bank_plan.tcl \
 	    2>&1 | tee $(BANK_BUILD)/check.log | grep -E "^check"
@@ -369,6 +370,15 @@ bank-check: $(BANK_BUILD)/4_place.odb
 	fi
 	@grep -E "^check: FAIL|^check_bank_plan" $(BANK_BUILD)/check_moved_pin.log
 	@echo "bank-check: the check refused the DEF with req_valid on the west edge"
+	tclsh scripts/def_raise_macro.tcl $(BANK_BUILD)/4_place.def $(BANK_BUILD)/check_raised_macro.def u_ctr_ram.u_macro 0.024
+	@if $(CHECK_ENV) CHECK_DEF=$(BANK_BUILD)/check_raised_macro.def $(OPENROAD) -no_splash -exit scripts/check_bank_plan.tcl \
+	        > $(BANK_BUILD)/check_raised_macro.log 2>&1; then \
+	    echo "bank-check: FAIL the check passed a DEF with u_ctr_ram.u_macro off the M4 track grid"; exit 1; \
+	fi
+	@grep -E "^check: FAIL|^check_bank_plan" $(BANK_BUILD)/check_raised_macro.log
+	@grep -q "^check: FAIL macro_pin_tracks: " $(BANK_BUILD)/check_raised_macro.log || \
+	    { echo "bank-check: FAIL the raised macro was not refused by macro_pin_tracks"; exit 1; }
+	@echo "bank-check: the check refused the DEF with u_ctr_ram.u_macro raised 0.024 um off the M4 track grid"
 	@# With spare clusters (the grade's base) the check must also refuse a copy
 	@# with one spare flop renamed as a plain flop; a bank without spares (the
 	@# 1.1 GHz release) has no such flop and this copy is not made.
