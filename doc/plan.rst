@@ -2545,3 +2545,248 @@ levels (``fix-rtl-signoff``) and the sign-off mutants of both levels
 - Release 1.5's test patterns do not fit revision 1: chain 4 of each bank
   holds 417 flops and inverts. Capture through the zero detect and the gate
   is not simulated by the project's checks (DR-R16-15).
+
+23 Release 1.7: the 1.1 GHz product in the wide tile slot
+=========================================================
+
+23.1 Scope
+----------
+
+Release 1.7 is a derivative of the product with another outline. The next
+tile gives the predictor a slot at most 270.0 um wide and 180.0 um tall, at
+most 47,180 um2. Release 1.2's die, 183.168 x 255.96 um, does not fit it,
+and the bank's outer column of three 256x64 macros (126 um) does not fit in
+half of 180 um. The levels are ``dbp_bank_wide`` (four copies, ``u_bank0``
+to ``u_bank3``) and ``lenham_dbp_wide``, with the locked limits of the
+specification at 909 ps and, at the top, the slot as goals. Clock
+``mesh_clk``, modes ``func``, ``shift`` and ``mbist``, port names, pin sides
+and pin order, test access, instance names, bench figures and the one
+mirrored bank abstract are release 1.2's. Releases 1.2, 1.5 and 1.6 stay as
+they are and rebuild from the same scripts.
+
+23.2 Function
+-------------
+
+The derivative takes release 1.6's function from the same sources and
+patches: per-bank disable, one whole ``CTRL`` word per request,
+``REVISION``, and ``DEAD_THR`` = 0 turning dead predictions off (section
+22.2). Latency stays 7 cycles. ``REVISION`` reads 0: the derivative is a new
+base at metal revision 0 (DR-R17-1). The revision is one setting per
+product, read by the RTL, the model, the model's self-test and the tie
+check; section 23.9 gives its make targets.
+
+23.3 Bank outline and area
+--------------------------
+
+Height binds. Two banks stack in the 180 um slot on the step where the
+bank's rows (0.27 um), its pin tracks (M4 0.048 um, M6 0.064 um) and its M6
+straps (5.4 um) repeat, 43.2 um: two steps, 86.4 um (320 rows), a bank. The
+width follows from the partition's 10,600 um2 bound: 2,271 sites of
+0.054 um, 122.634 um, for 10,595.6 um2. The following table gives the area
+that the bank must hold at 52%, from release 1.2's and the grade's routed
+banks (DR-R17-5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Part
+     - Area (um2)
+     - Source
+   * - Standard cells and taps, routed
+     - about 2,720
+     - release 1.2's routed bank
+   * - Spare clusters
+     - about 51
+     - the grade's base (section 21.3)
+   * - Hold padding of the scan inputs under the grade's least delays
+     - about 17
+     - the grade's bank (section 20.3)
+   * - Macros: three 256x64 (16.72 x 42.0 um), two 128x64 (8.36 x 33.6 um)
+     - 2,668.5
+     - the kit's LEFs
+   * - Sum
+     - about 5,456
+     -
+   * - 52% of 10,595.6 um2
+     - 5,509.7
+     - about 54 um2 left
+
+A bank of 121 x 86.4 um would have put the same sum at 52.1%.
+
+23.4 Macro arrangement
+----------------------
+
+The macros keep the orientation MY: the kit's pin edge (west, M4) faces
+east, towards the logic and the spine edge. An MX or R180 macro would put
+its M4 pins half a track off the grid at every whole-track y, so it could
+stand only at a y 0.024 um past a multiple of 0.048 um (DR-R17-3). Each
+macro stands on whole rows, raised onto the M4 track grid.
+
+Columns run west to east. The first stands flush with the west edge; each
+next one stands one 18 um channel, macro edge to macro edge, in front of the
+pin edge of the one before, so that the rows inside the 1 um tap halos stay
+16 um long and get taps (DR-R17-4). A column stands centred on the bank's
+height where both gaps to the core edge either hold no row once the halo is
+cut away (under 1.27 um) or are channels of at least 16 um; else it stands
+flush with the south edge. Gaps under 16 um beside a macro take a placement
+blockage and hold no cells.
+
+The arrangement follows the data flow. The counter macro and both sampler
+macros serve one request in the same cycle and stand nearest the request
+entry on the spine edge; the two signature macros serve notices only and
+stand in the outer column. Two arrangements were placed and compared
+(``runs/dbp_bank_wide_floorplan_1.rst``):
+
+- ``wide_a``: signature macros, then the counter, then both samplers;
+- ``wide_b``: signature macros, then both samplers, then the counter.
+
+The two signature macros, 84.24 um stacked, stand centred in the outer
+column, 1.10 um from the south edge and 1.20 um from the north. ``wide_a``
+is the derivative's (section 23.11 gives the figures that chose it).
+
+23.5 Pins
+---------
+
+The bank's 241 signal pins stand on the spine edge, on M4 and M6 in turn, in
+release 1.2's grouping (``req_``, ``prd_``, ``ntc_``, ``cfg_``, ``bist_``,
+``tst_`` from south to north) with ``mesh_clk`` at mid-height, 43.2 um, and
+``mesh_rst_n`` and ``pwr_wake`` beside it. The groups split at the clock as
+in release 1.2: 105 pins south, 135 north. The north side must hold 135
+pitches in the 43.2 um above the middle, at most 0.320 um; the pitch is the
+largest whole number of M4 tracks under that, 6 tracks, 0.288 um (4.5 M6
+tracks; an M6 pin lands on every ninth M6 track). The north run ends at
+82.08 um, 4.32 um under the bank's north edge, and the south run starts at
+12.96 um. Release 1.2 and the grade keep 0.384 um.
+
+The top's 318 signal pins keep release 1.2's sides and order: the same
+table, taken from release 1.2's final DEF, with every pin at its distance
+from the west bank's spine edge and from its own die edge. The banks are
+40.338 um wider than release 1.2's, so the pins move 40.32 um east (840 M5
+pitches, the nearest whole number) and the north pins follow the north edge
+down by 83.16 um.
+
+23.6 Top floorplan
+------------------
+
+The spine stands between the two bank columns, the banks flush with the
+die's edges and the east pair mirrored (MY). The spine keeps release 1.2's
+18.576 um: 171 north-edge pins at 0.096 um need 16.42 um, plus 1.08 um of
+pin-access strip along each bank edge, rounded up to eight sites; the top's
+cells at 50% need 11.35 um over the 172.8 um spine. The die is 263.844 x
+172.8 um, 45,592 um2, within the slot's 270.0 x 180.0 um and 47,180 um2.
+The north pair stands at 86.4 um, on the bank step, so the stack gap is
+0 um and holds no cells.
+
+23.7 Budgets
+------------
+
+The constraints are the grade's set (section 20.3) at 909 ps: the scan
+enable timed as data in shift, setup taken off the scan inputs in func and
+mbist on the equivalence proof, and the bank's scan-input least delays
+derived from the top's shortest run (DR-R14-2). The derivative's layouts
+are new, so the grade's set applies; release 1.2 keeps its constants only
+because its layouts are frozen.
+
+The spine is 83 um shorter than release 1.2's and the bank 40 um wider, so
+a bank's far corner lies about 120 um from its spine edge and the top's run
+from a spine register to a bank pin at most about 90 um. The partition's
+port budgets are split again for these distances: 40 ps of each spine path
+move from the top's side to the bank's. The following table gives the
+bank's budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Ports
+     - Release 1.2 (ps)
+     - Wide (ps)
+     - Bank keeps at 909 ps (ps)
+   * - Spine inputs and outputs (``req_``, ``ntc_``, ``cfg_``, ``bist_``,
+       ``prd_``, ``pwr_wake``)
+     - 500
+     - 460
+     - 422 (909 - 460 - 27)
+   * - ``mesh_rst_n``: the top's port at 410 ps and up to about 90 ps of
+       spine at SS
+     - 500
+     - 500
+     - 382
+   * - ``tst_scan_in``, ``tst_scan_out``, shift
+     - 2000
+     - 2000
+     -
+   * - ``tst_scan_in`` least delay
+     - 0
+     - -39
+     - derived, checked on the layouts (``make wide-least``)
+   * - ``tst_scan_en`` in shift, max / least
+     - constant
+     - 2000 / -9
+     - derived, checked on the layouts
+
+The top's own port budgets are the specification's (410, 360 and 500 ps).
+Skew across the levels is held to 45 ps, 5% of 909 ps.
+
+23.8 Power
+----------
+
+The bank's grid ends on M6 as release 1.2's (M1 and M2 rails, M5 and M6
+straps at 5.4 um); the top's runs M7 to M9. On the 172.8 um die release
+1.2's bump pattern holds 15 VDD bumps instead of 20 for the same current,
+about 33% more a bump, which would take release 1.2's 1.54% on VDD to about
+2.05% against the top grid's 2% (DR-R17-2). The derivative's top grid
+therefore starts from the grade's: M9 straps of 2.4 um under the bumps and
+the fourth M8 pair (VSS at 18.75 um, VDD 25 um above it, every 50 um).
+Static drop is held to 1% in a bank and 2% in the top grid, with the macro
+power of the limits, 3 and 2 mW.
+
+The supply bumps stand at release 1.2's pitch and pattern on the new die:
+50 um apart in both axes, from the die's lower-left corner. The following
+table gives them; the top's sign-off configuration takes them as its supply
+sources on the M9 straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 35 35
+
+   * - Rail
+     - Bumps
+     - x (um)
+     - y (um)
+   * - VDD
+     - 15
+     - 25, 75, 125, 175, 225
+     - 25, 75, 125
+   * - VSS
+     - 15
+     - 50, 100, 150, 200, 250
+     - 50, 100, 150
+
+23.9 Flow
+---------
+
+The same stages build the derivative, given its plan by query and settings;
+no stage is copied. ``DBP_GRADE`` = ``wide`` selects the derivative's column
+of the stage settings (``flow/common/grade.tcl``): the bank's outline, its
+macro arrangement, its pin pitch, the top's pin table frame, and the grade's
+values wherever their reason is the grade's constraint set or its base for
+metal fixes (spares, delay cells for hold repair, tree leaf loading, slack
+for area, the scan enable's pin buffers, the routed repair margins, the M9
+width and the fourth M8 pair). The bank's floorplan places its columns from
+the arrangement that ``flow/bank/plan.tcl`` names; the top's floorplan sizes
+the die from the bank's abstract. Release 1.2's and the grade's first
+stages write byte-equal databases from the changed scripts.
+
+The floorplan check (``make bank-check``) holds the macro columns to the
+plan and the data-flow rule, every macro pin on an M4 track, an 18 um
+channel in front of every pin edge, no cell in a narrower gap, and a tap in
+every row with no row under 14 um beside a macro. It refuses a copy of the
+placed bank with the counter macro raised 0.024 um off the M4 grid.
+
+The base for metal fixes is release 1.5's (section 21): spare clusters of
+the same mix at both levels, every cell within 15 um (bank) and 25 um
+(spine) of each kind, clocked below the bank's root gate or on the spine's
+ungated branch; ``REVISION``'s 16 tie wrappers beside the AHB-Lite block;
+at sign-off at least +10 ps setup at SS and +5 ps hold at FF at both levels.
