@@ -2642,8 +2642,10 @@ stand in the outer column. Two arrangements were placed and compared
 - ``wide_b``: signature macros, then both samplers, then the counter.
 
 The two signature macros, 84.24 um stacked, stand centred in the outer
-column, 1.10 um from the south edge and 1.20 um from the north. ``wide_a``
-is the derivative's (section 23.11 gives the figures that chose it).
+column, 1.10 um from the south edge and 1.20 um from the north. ``wide_b``
+is the derivative's: at global route it kept more setup slack and more on
+the SRAM path group, with fewer congested gcell edges, for 4% more wire
+(``runs/dbp_bank_wide_floorplan_1.rst``).
 
 23.5 Pins
 ---------

@@ -95,8 +95,12 @@ if {$core_width * $core_height > $plan(die_area_limit_um2)} {
     error "floorplan: outline [expr {$core_width * $core_height}] um2 over the goal of $plan(die_area_limit_um2) um2"
 }
 
+# Where the north pair of banks abuts the south pair (plan section 23.6),
+# the rows stop short of the north edge (plan(north_cut_rows)), so that two
+# banks' edge rails and their V1 arrays never lie on one line.
+set rows_top [expr {$core_height - $plan(north_cut_rows) * $row_height}]
 initialize_floorplan -die_area [list 0 0 $core_width $core_height] \
-                     -core_area [list 0 0 $core_width $core_height] \
+                     -core_area [list 0 0 $core_width $rows_top] \
                      -site $site
 source $platform/openRoad/make_tracks.tcl
 

@@ -18,6 +18,7 @@ set plan(utilization)       0.52    ;# routed cells, taps and macros over the co
 set plan(utilization_band)  0.05    ;# placed result may differ by this much
 lassign [grade bank_core_um] plan(core_width_um) plan(core_height_um)   ;# plan sections 13.2 and 23.2
 set plan(die_area_limit_um2) [grade bank_die_area_limit_um2]           ;# the partition's die-area goal
+set plan(north_cut_rows)    [grade bank_north_cut_rows]   ;# rows left out under the north edge (plan section 23.6)
 set plan(channel_um)        18.0    ;# macro column to macro column, edge to edge
 set plan(least_channel_um)  16.0    ;# narrower gaps beside macros hold no cells
 set plan(macro_halo_um)     1.0     ;# keeps cells off the macro pins, rows stay 16 um wide
