@@ -29,6 +29,7 @@
   "bench": {
     "top": "lenham_dbp_tb",
     "files": [
+      "build/grade/tree_r1/rtl/top/lenham_rev_pkg.sv",
       "build/grade/tree_r1/rtl/top/lenham_hash.sv",
       "build/grade/tree_r1/rtl/top/lenham_event_counter.sv",
       "build/grade/tree_r1/rtl/top/lenham_ntc_queue.sv",
@@ -41,6 +42,7 @@
       "build/grade/tree_r1/rtl/top/lenham_dbp.sv",
       "build/grade/tree_r1/tb/macros/fakeram_256x64.sv",
       "build/grade/tree_r1/tb/macros/fakeregfile_128x64.sv",
+      "build/grade/tree_r1/tb/dbp_model_rev_pkg.sv",
       "build/grade/tree_r1/tb/dbp_model_pkg.sv",
       "build/grade/tree_r1/tb/lenham_dbp_tb.sv"
     ],

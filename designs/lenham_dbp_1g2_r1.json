@@ -1,6 +1,7 @@
 {
   "top": "lenham_dbp",
   "files": [
+    "build/grade/tree_r1/rtl/top/lenham_rev_pkg.sv",
     "build/grade/tree_r1/rtl/common/dbp_clock_gate.sv",
     "build/grade/tree_r1/rtl/common/dbp_sync.sv",
     "build/grade/tree_r1/rtl/bank/dbp_single_port_ram.sv",
@@ -41,6 +42,7 @@
     "files": [
       "build/grade/tree_r1/tb/macros/fakeram_256x64.sv",
       "build/grade/tree_r1/tb/macros/fakeregfile_128x64.sv",
+      "build/grade/tree_r1/tb/dbp_model_rev_pkg.sv",
       "build/grade/tree_r1/tb/dbp_model_pkg.sv",
       "build/grade/tree_r1/tb/lenham_dbp_tb.sv"
     ],

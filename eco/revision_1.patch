@@ -6,21 +6,32 @@
 # release 1.5 (release 1.1 with eco/bank_off.patch, eco/ctrl_word.patch and
 # eco/revision.patch), for patch -p1 from the project root, applied after
 # eco/revision.patch. tools/fix_fn.mk applies it to a copy of the grade's copy
-# under build/grade, which also holds a copy of doc/interface.rst; the
-# committed sources and the grade's copy stay as they are.
+# under build/grade for each product with release 1.6's function: release 1.6
+# (build/grade/tree_r1) and release 1.7 (build/grade/tree_wide,
+# tools/wide_fn.mk). Each copy also holds a copy of doc/interface.rst, which
+# the patch changes; the committed sources and the grade's copy stay as they
+# are.
 #
 # Bank: CTRL.DEAD_THR = 0 turns dead predictions off while live predictions go
 # on. cfg_dead_off_q is loaded from the bank's threshold input at the edge
 # that loads cfg_dead_thr_q, and takes the dead compare out of the
 # prediction, so that a counter that the compare would call dead reaches the
-# live test. Top: REVISION reads 0x0000_0001 (METAL_REVISION 8'h01). The model
-# answers no dead prediction at DEAD_THR 0, by the whole CTRL word that a
-# request sees, and reads REVISION as 1. The bench adds the test dead_off
-# (counters 0, 3, 8, 12 and 15 in every bank under DEAD_THR 0 and controls),
-# and to bank_off_window words that change DEAD_THR between 10 and 0 around
-# requests at E-8 to E+8, both directions, at counters 10 and 8 (LIVE_THR 10).
-# The interface specification's CTRL and REVISION rows and field behaviour
-# say what release 1.6 changes.
+# live test. Top: REVISION reads the product's metal revision, METAL_REVISION
+# of the package lenham_rev_pkg (rtl/top/lenham_rev_pkg.sv of the copy),
+# which make writes into each copy after this patch from the product's one
+# setting: 1 in release 1.6, 0 in release 1.7. The model answers no dead
+# prediction at DEAD_THR 0, by the whole CTRL word that a request sees, and
+# reads REVISION from the package dbp_model_rev_pkg (tb/dbp_model_rev_pkg.sv
+# of the copy), written from the same setting. The model's self-test compares
+# the model's REVISION with +metal_revision=HH, the setting as make gives it,
+# and fails without it. The protocol test's REVISION reads also compare with
+# +revision=HHHHHHHH where a run's configuration writes the product's word.
+# The bench adds the test dead_off (counters 0, 3, 8, 12 and 15 in every bank
+# under DEAD_THR 0 and controls), and to bank_off_window words that change
+# DEAD_THR between 10 and 0 around requests at E-8 to E+8, both directions,
+# at counters 10 and 8 (LIVE_THR 10). The interface specification's CTRL and
+# REVISION rows and field behaviour say what release 1.6 changes, and the
+# REVISION row gives each product's value.
 
 diff --git a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
@@ -42,11 +53,11 @@ diff --git a/doc/interface.rst b/doc/interface.rst
       - [7:0] metal revision, set by the wiring of one tie cell pair per bit
         (from release 1.5)
 -     - 0 in release 1.5
-+     - 0 in release 1.5, 1 from release 1.6
++     - 0 in release 1.5, 1 in release 1.6, 0 in release 1.7
     * - 0x100 + 0x40*b + 4*k
       - ``EVENT``
       - RO
-@@ -693,6 +694,22 @@
+@@ -693,6 +694,24 @@
  
  ``BANK_OFF`` applies under the same rule (section 6.4).
  
@@ -63,8 +74,10 @@ diff --git a/doc/interface.rst b/doc/interface.rst
 +a code that the old word or the new word gives.
 +
 +``REVISION`` reads the metal revision in bits 7:0 and 0 in bits 31:8:
-+0x0000_0000 in release 1.5 and 0x0000_0001 from release 1.6, the first
-+metal-only fix of the 1.2 GHz grade. A write is ignored with OKAY.
++0x0000_0000 in release 1.5, 0x0000_0001 in release 1.6, the first metal-only
++fix of the 1.2 GHz grade, and 0x0000_0000 in release 1.7, the 1.1 GHz product
++in the wide tile slot, a new base at metal revision 0. A write is ignored
++with OKAY.
 +
  A read of ``DBG_DATA_LO`` reads row ``DBG_SEL.row`` of macro
  ``DBG_SEL.m`` in bank ``DBG_SEL.b``, waits for the bank's answer and returns
@@ -105,7 +118,7 @@ diff --git a/rtl/top/lenham_regs.sv b/rtl/top/lenham_regs.sv
    // ---------------------------------------------------------------------------
    localparam logic [31:0] ID_VALUE        = 32'h4C44_4250;
 -  localparam logic [7:0]  METAL_REVISION  = 8'h00;   // release 1.5
-+  localparam logic [7:0]  METAL_REVISION  = 8'h01;   // release 1.6 (8'h00 in release 1.5)
++  localparam logic [7:0]  METAL_REVISION  = lenham_rev_pkg::METAL_REVISION;   // the product's setting (8'h00 in release 1.5)
  
    localparam logic [5:0]  WORD_ID         = 6'h00;
    localparam logic [5:0]  WORD_CTRL       = 6'h01;
@@ -117,7 +130,7 @@ diff --git a/tb/dbp_model_pkg.sv b/tb/dbp_model_pkg.sv
    localparam logic [15:0] CTRL_FIELDS = 16'hFFF1;   // BANK_OFF, LIVE_THR, DEAD_THR, ENABLE
    localparam logic [15:0] CTRL_RESET  = 16'h03C0;
 -  localparam logic [7:0]  METAL_REVISION = 8'h00;   // REVISION bits 7:0 of release 1.5
-+  localparam logic [7:0]  METAL_REVISION = 8'h01;   // REVISION bits 7:0 of release 1.6 (8'h00 in release 1.5)
++  localparam logic [7:0]  METAL_REVISION = dbp_model_rev_pkg::METAL_REVISION;   // REVISION bits 7:0, the product's setting
  
    // Event counter numbers
    localparam int EV_REQUESTS       = 0;
@@ -140,7 +153,15 @@ diff --git a/tb/dbp_model_pkg.sv b/tb/dbp_model_pkg.sv
 diff --git a/tb/dbp_model_test.sv b/tb/dbp_model_test.sv
 --- a/tb/dbp_model_test.sv
 +++ b/tb/dbp_model_test.sv
-@@ -114,7 +114,14 @@
+@@ -82,6 +82,7 @@
+     logic [39:0] fill_addr;
+     int          lo;
+     int          hi;
++    logic [7:0]  setting;
+ 
+     checks   = 0;
+     failures = 0;
+@@ -114,7 +115,14 @@
      check(prediction_code(8, 1, 8, 8) == 2'd2, "dead wins when DEAD_THR equals LIVE_THR");
      check(prediction_code(5, 1, 3, 12) == 2'd2, "dead wins when DEAD_THR is below LIVE_THR");
      check(prediction_code(2, 1, 3, 12) == 2'd1, "live below DEAD_THR when DEAD_THR is below LIVE_THR");
@@ -156,7 +177,7 @@ diff --git a/tb/dbp_model_test.sv b/tb/dbp_model_test.sv
      check(prediction_code(14, 1, 15, 15) == 2'd1, "LIVE_THR 15 makes 14 live");
      check(prediction_code(15, 1, 15, 0) == 2'd2, "15 at dead 15");
      check(prediction_code(0, 1, 15, 0) == 2'd1, "0 at live 0");
-@@ -342,6 +349,33 @@
+@@ -342,6 +350,40 @@
      model.write_ctrl(32'h0000_0381);
      check(model.port_codes(look, 995) == 4'b0100, "a write with no edge: the new word alone");
  
@@ -184,8 +205,15 @@ diff --git a/tb/dbp_model_test.sv b/tb/dbp_model_test.sv
 +    check(model.port_codes(look, 1000) == 4'b0101, "DEAD_THR 8 to 0 at LIVE_THR 3: dead or no prediction");
 +    check(model.port_codes(look, 1008) == 4'b0001, "DEAD_THR 0 at LIVE_THR 3: 8 is no prediction, never dead");
 +
-+    // REVISION (release 1.6): metal revision 1
-+    check(model.revision_word() == 32'h0000_0001, "REVISION reads 0x00000001");
++    // REVISION (release 1.6): the product's metal revision, which the make
++    // recipe that runs this test gives as +metal_revision=HH from the
++    // product's setting; a run without it fails
++    if ($value$plusargs("metal_revision=%h", setting)) begin
++      check(model.revision_word() == {24'd0, setting},
++            $sformatf("REVISION reads 0x%08h, the setting's metal revision 0x%02h", model.revision_word(), setting));
++    end else begin
++      check(1'b0, "REVISION: no +metal_revision=HH, the product's setting, was given");
++    end
 +
      $display("MODEL checks %0d, failed %0d", checks, failures);
      if (failures == 0) begin
@@ -193,7 +221,36 @@ diff --git a/tb/dbp_model_test.sv b/tb/dbp_model_test.sv
 diff --git a/tb/lenham_dbp_tb.sv b/tb/lenham_dbp_tb.sv
 --- a/tb/lenham_dbp_tb.sv
 +++ b/tb/lenham_dbp_tb.sv
-@@ -3070,6 +3070,141 @@
+@@ -1936,9 +1936,13 @@
+     end
+   endtask
+ 
+-  // REVISION (release 1.5) read against the model
++  // REVISION (release 1.5) read against the model. From release 1.6, a run
++  // that gives +revision=HHHHHHHH, the product's REVISION word as its
++  // configuration writes it, also holds the read to that word, which comes
++  // from neither the RTL nor the model.
+   task automatic check_revision(string when);
+     logic [31:0] data;
++    logic [31:0] written;
+     int          waits;
+ 
+     reg_read(REG_REVISION, data, waits);
+@@ -1948,6 +1952,13 @@
+     end
+     $display("CHECKED REVISION 0x%08h %s, the model's 0x%08h (metal revision bits 7:0, bits 31:8 zero)",
+              data, when, model.revision_word());
++    if ($value$plusargs("revision=%h", written)) begin
++      register_checks++;
++      if (data !== written) begin
++        fail($sformatf("written REVISION %s: read 0x%08h, the run's +revision gives 0x%08h", when, data, written));
++      end
++      $display("CHECKED written REVISION %s: read 0x%08h, the run's +revision 0x%08h", when, data, written);
++    end
+   endtask
+ 
+   // A read of the stated class; reg_read holds it to the class's wait states
+@@ -3070,6 +3081,141 @@
    endtask
  
    // --------------------------------------------------------------------------
@@ -335,7 +392,7 @@ diff --git a/tb/lenham_dbp_tb.sv b/tb/lenham_dbp_tb.sv
    // DR-14: registers written, then reset, then read back over AHB-Lite
    // --------------------------------------------------------------------------
    // CTRL, GEN_SIZE and DBG_SEL are written away from their reset values, a
-@@ -3356,6 +3491,7 @@
+@@ -3356,6 +3502,7 @@
            "pipe_reset":  test_pipe_reset();
            "drain_sig":   test_drain_sig();
            "inop_window": test_inop_window();
@@ -343,7 +400,7 @@ diff --git a/tb/lenham_dbp_tb.sv b/tb/lenham_dbp_tb.sv
            "bank_off_traffic":  test_bank_off_traffic();
            "bank_off_window":   test_bank_off_window();
            "bank_off_regs":     test_bank_off_regs();
-@@ -3511,6 +3647,7 @@
+@@ -3511,6 +3658,7 @@
      end
      write_bank_off(4'h0);
      ctrl_word_cases();
@@ -351,7 +408,7 @@ diff --git a/tb/lenham_dbp_tb.sv b/tb/lenham_dbp_tb.sv
      final_checks(4);
      $display("CHECKED BANK_OFF window: %0d writes around a request, the new value from %0d cycles on, the old one up to %0d cycles before",
               off_window_checks, CTRL_WINDOW, CTRL_WINDOW);
-@@ -3861,6 +3998,127 @@
+@@ -3861,6 +4009,127 @@
               word_turn, word_writes, word_requests, WORD_REACH, WORD_REACH, word_mixed);
    endtask
  
@@ -479,7 +536,7 @@ diff --git a/tb/lenham_dbp_tb.sv b/tb/lenham_dbp_tb.sv
    // Reset value, read-back, each bank's mask on both code bits, ENABLE 0, reset while set
    task automatic test_bank_off_regs();
      logic [31:0] word;
-@@ -4098,6 +4356,7 @@
+@@ -4098,6 +4367,7 @@
        "mbist_stuck":   test_mbist_boot(stuck_fail_bits());
        "resets":        test_resets();
        "thresholds":    test_thresholds();
