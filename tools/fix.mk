@@ -44,13 +44,16 @@ FIX_VARIANTS         ?= build/fix_variants
 FIX_HANDOFF          ?= build/handoff_1g2_r1
 FIX_HANDOFF_WORK     ?= build/handoff_dev/work_1g2_r1
 
-# The four-patch copy's RTL of each level (make fix-tree, tools/fix_fn.mk)
+# The four-patch copy's RTL of each level (make fix-tree, tools/fix_fn.mk),
+# the top's with the generated package of the metal revision first
 FIX_BANK_SOURCES = $(patsubst %,$(FIX_TREE)/%,$(BANK_RTL))
-FIX_TOP_SOURCES  = $(patsubst %,$(FIX_TREE)/%,$(TOP_RTL) $(GRADE_REV_RTL))
+FIX_TOP_SOURCES  = $(patsubst %,$(FIX_TREE)/%,$(REV_PKG) $(TOP_RTL) $(GRADE_REV_RTL))
 
-# The metal revision that the copy's REVISION reads, as the top stage takes it
-FIX_REV_FILE  = $(FIX_TREE)/rtl/top/lenham_regs.sv
-FIX_REV_VALUE = 0x$$(sed -n "s/.*METAL_REVISION  = 8'h\([0-9A-Fa-f]*\);.*/\1/p" $(FIX_REV_FILE))
+# The metal revision that the copy's REVISION reads, as the top stage takes
+# it: release 1.6's setting (tools/fix_fn.mk), and the copy's package written
+# from it, whose content the stage's stamp reads
+FIX_REV_FILE  = $(FIX_TREE)/$(REV_PKG)
+FIX_REV_VALUE = 0x$(FIX_METAL_REVISION)
 
 # The fix's make: the grade's make on the fix's folders, stage rules left out
 FIX_MAKE = $(GRADE_MAKE) BANK_BUILD=$(FIX_BANK_BUILD) TOP_BUILD=$(FIX_TOP_BUILD) BANK_FIX=1 TOP_FIX=1 \
@@ -282,21 +285,24 @@ fix-own-measure:
 	$(FIX_MAKE) measure MEASURE_BANK_RUN=$(FIX_BANK_SIGNOFF_OUT) MEASURE_TOP_RUN=$(FIX_TOP_SIGNOFF_OUT) \
 	    MEASURE_OUT=$(FIX_MEASURE_OUT)
 
-# REVISION's ties in the fixed top's final netlist, read as metal revision 1
+# REVISION's ties in the fixed top's final netlist, read as release 1.6's
+# setting, metal revision 1
 fix-rev-ties-routed:
 	@test -f $(FIX_TOP_BUILD)/8_final.v || { echo "fix-rev-ties-routed: make fix-top-gds first"; exit 1; }
 	$(MAKE) --no-print-directory grade-rev-ties GRADE_REV_NETLIST=$(FIX_TOP_BUILD)/8_final.v \
-	    GRADE_REV_DIR=$(GRADE_FN_DIR)/rev_ties_r1 GRADE_REV_VALUE=$$(sed -n "s/.*METAL_REVISION  = 8'h\([0-9A-Fa-f]*\);.*/\1/p" $(FIX_REV_FILE))
+	    GRADE_REV_DIR=$(GRADE_FN_DIR)/rev_ties_r1 GRADE_REV_VALUE=$(FIX_METAL_REVISION)
 
 # ------------------------------------------------------------------------------
 # Hand-off of the fixed grade: the release's rules on the fix's layouts and
-# configurations; make handoff builds release 1.2's views and these
+# configurations; make handoff builds release 1.2's views and these. The
+# manifest names the fix's stages for both levels' views (--fix).
 # ------------------------------------------------------------------------------
 fix-handoff: fix-tree
 	$(FIX_MAKE) handoff-views HANDOFF=$(FIX_HANDOFF) HANDOFF_WORK=$(FIX_HANDOFF_WORK) \
 	    HANDOFF_GRADE=$(GRADE_NAME) HANDOFF_BANK_CONFIG=$(FIX_BANK_CONFIG) \
 	    HANDOFF_TOP_CONFIG=$(FIX_TOP_CONFIG) HANDOFF_TOP_ODB=$(FIX_TOP_BUILD)/8_final.odb \
-	    HANDOFF_TOP_DEF=$(FIX_TOP_BUILD)/8_final.def HANDOFF_TOP_GDS=$(FIX_TOP_BUILD)/lenham_dbp.gds
+	    HANDOFF_TOP_DEF=$(FIX_TOP_BUILD)/8_final.def HANDOFF_TOP_GDS=$(FIX_TOP_BUILD)/lenham_dbp.gds \
+	    HANDOFF_MANIFEST_FLAGS=--fix
 
 handoff: handoff-views fix-handoff
 
@@ -319,11 +325,12 @@ fix-base-identity:
 
 # ------------------------------------------------------------------------------
 # Four-state reset check of the four-patch RTL, as grade-reset-x on the
-# grade's copy: the flag has no reset and loads from its input every cycle
+# grade's copy: the flag has no reset and loads from its input every cycle.
+# The copy's generated package of the metal revision is read first.
 # ------------------------------------------------------------------------------
 fix-reset-x: fix-tree
 	$(MAKE) --no-print-directory reset-x RESET_X_BUILD=$(GRADE_FN_DIR)/reset_x_r1 \
-	    POPPY_RTL="$(GRADE_RESET_X_TIES) $(patsubst %,$(FIX_TREE)/%,$(POPPY_RTL) $(GRADE_REV_RTL))"
+	    POPPY_RTL="$(GRADE_RESET_X_TIES) $(patsubst %,$(FIX_TREE)/%,$(REV_PKG) $(POPPY_RTL) $(GRADE_REV_RTL))"
 
 # ------------------------------------------------------------------------------
 # Release 1.6's checks in make signoff: what needs no whole run first, beside

@@ -6,8 +6,10 @@
 # ==============================================================================
 #
 #   make fix-tree              copy of build/grade/tree and doc/interface.rst
-#                              with eco/revision_1.patch
-#   make fix-bench             own bench build with probes on the copy
+#                              with eco/revision_1.patch and the generated
+#                              packages of metal revision 1
+#   make fix-bench             the model's self-test and the own bench build
+#                              with probes on the copy
 #   make fix-bench-selftest    the new cases on release 1.5's RTL
 #   make fix-mutants           own mutants of the DEAD_THR = 0 flag and of
 #                              REVISION
@@ -22,6 +24,16 @@
 # designs/lenham_dbp_1g2_r1.json). The new test dead_off and the new cases of
 # bank_off_window run in the sign-off run of thresholds; the REVISION read
 # runs in protocol.
+#
+# The metal revision is one setting a product, FIX_METAL_REVISION here
+# (release 1.6) and WIDE_METAL_REVISION in tools/wide_fn.mk (release 1.7,
+# the same four patches at metal revision 0). From it make writes two
+# packages into the product's copy after the patch: lenham_rev_pkg
+# (rtl/top/lenham_rev_pkg.sv), which the copy's rtl/top/lenham_regs.sv
+# reads, and dbp_model_rev_pkg (tb/dbp_model_rev_pkg.sv), which the model
+# reads. The model's self-test takes the setting as +metal_revision, the
+# top fix's stage as FIX_REV_VALUE (tools/fix.mk) and the tie check as its
+# expected value (fix-rev-ties-routed). No file of a copy is edited by hand.
 
 FIX_PATCH  := eco/revision_1.patch
 FIX_DOCS   := doc/interface.rst
@@ -41,38 +53,114 @@ FIX_WINDOW_RUN = +test=thresholds +then=dead_off,bank_off_window
 .PHONY: fix-tree fix-bench fix-bench-selftest fix-mutants
 
 # ------------------------------------------------------------------------------
-# Patched copy, redone when a patch, a source or the specification changes in
-# content
+# Metal revision: the product's one setting and the packages written from it
 # ------------------------------------------------------------------------------
-$(FIX_STAMP): FORCE
-	$(call stamp_recipe,$(ECO_PATCH) $(GRADE_FN_PATCHES) $(FIX_PATCH) $(ECO_SOURCES) $(FIX_DOCS))
+# REVISION bits 7:0 of release 1.6, two hex digits
+FIX_METAL_REVISION := 01
+
+# The generated packages in a copy: the RTL's and the model's
+REV_PKG       := rtl/top/lenham_rev_pkg.sv
+REV_MODEL_PKG := tb/dbp_model_rev_pkg.sv
+
+# Release 1.6's, written beside the copy's stamp
+FIX_PKG_DIR  = $(FIX_DIR)/fix_tree
+FIX_REV_PKGS = $(FIX_PKG_DIR)/$(notdir $(REV_PKG)) $(FIX_PKG_DIR)/$(notdir $(REV_MODEL_PKG))
+
+# $(call rev_pkg_write,VALUE,PRODUCT,SETTING): the target, a package named
+# as its file that holds METAL_REVISION = 8'hVALUE, replaced only when its
+# content changes, so that its date, and the copy's stamp, move with the
+# value alone
+define rev_pkg_write
+	@echo '$(1)' | grep -qx '[0-9A-Fa-f][0-9A-Fa-f]' || { echo "revision: $(3) is '$(1)', not two hex digits"; exit 1; }
+	@mkdir -p $(@D)
+	@new=$@.$$$$.new; printf '%s\n' \
+	  '// ----------------------------------------------------------------------------' \
+	  '// $(@F)  Metal revision of $(2)' \
+	  '// ----------------------------------------------------------------------------' \
+	  '// Written by make (rev_pkg_write, tools/fix_fn.mk) from the product'"'"'s one' \
+	  '// setting, $(3); not edited by hand.' \
+	  'package $(basename $(@F));' \
+	  '' \
+	  "  localparam logic [7:0] METAL_REVISION = 8'h$(1);   // REVISION bits 7:0" \
+	  '' \
+	  'endpackage' > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "revision: $@ written, metal revision 0x$(1)"; fi
+endef
+
+$(FIX_PKG_DIR)/%_pkg.sv: FORCE
+	$(call rev_pkg_write,$(FIX_METAL_REVISION),release 1.6,FIX_METAL_REVISION in tools/fix_fn.mk)
+
+# $(call four_patch_tree,PACKAGES): the target's folder made anew as the
+# four-patch copy, with the generated PACKAGES (the RTL's, then the model's)
+define four_patch_tree
+	rm -rf $(@D)
+	mkdir -p $(@D)/doc
+	cp -r $(GRADE_TREE)/rtl $(GRADE_TREE)/tb $(GRADE_TREE)/designs $(GRADE_TREE)/constraints $(@D)/
+	cp $(FIX_DOCS) $(@D)/doc/
+	patch -p1 -s -d $(@D) < $(FIX_PATCH)
+	@test ! -e $(@D)/$(REV_PKG) && test ! -e $(@D)/$(REV_MODEL_PKG) || \
+	  { echo "four-patch copy: the patches wrote $(REV_PKG) or $(REV_MODEL_PKG), which make generates"; exit 1; }
+	cp $(word 1,$(1)) $(@D)/$(REV_PKG)
+	cp $(word 2,$(1)) $(@D)/$(REV_MODEL_PKG)
+	cat $(GRADE_FN_PATCHES) $(FIX_PATCH) > $@
+endef
+
+# ------------------------------------------------------------------------------
+# Patched copy, redone when a patch, a source, the specification or the
+# setting's packages change in content
+# ------------------------------------------------------------------------------
+$(FIX_STAMP): $(FIX_REV_PKGS) FORCE
+	$(call stamp_recipe,$(ECO_PATCH) $(GRADE_FN_PATCHES) $(FIX_PATCH) $(ECO_SOURCES) $(FIX_DOCS) $(FIX_REV_PKGS))
 
 $(FIX_TREE)/patched: $(FIX_STAMP) $(GRADE_TREE)/patched
-	rm -rf $(FIX_TREE)
-	mkdir -p $(FIX_TREE)/doc
-	cp -r $(GRADE_TREE)/rtl $(GRADE_TREE)/tb $(GRADE_TREE)/designs $(GRADE_TREE)/constraints $(FIX_TREE)/
-	cp $(FIX_DOCS) $(FIX_TREE)/doc/
-	patch -p1 -s -d $(FIX_TREE) < $(FIX_PATCH)
-	cat $(GRADE_FN_PATCHES) $(FIX_PATCH) > $@
+	$(call four_patch_tree,$(FIX_REV_PKGS))
 
 fix-tree: $(FIX_TREE)/patched
 
 # ------------------------------------------------------------------------------
-# Own bench build with the probes on the copy: the model's self-test, the
-# release runs, the probe runs and the runs of releases 1.2 and 1.6 alone, at
-# the grade's period, as grade-bench builds it (C++ at -O0)
+# The model's self-test, then the own bench build with the probes on the
+# copy: the release runs, the probe runs and the runs of releases 1.2 and 1.6
+# alone, at the grade's period, as grade-bench builds it (C++ at -O0)
 # ------------------------------------------------------------------------------
 FIX_BENCH_MAKE = $(MAKE) --no-print-directory -C $(FIX_TREE) -f tb/bench.mk
 
+# A copy's model files: the generated package first
+FIX_MODEL_FILES = $(REV_MODEL_PKG) $(MODEL_FILES)
+
+# A copy's RTL and bench files for builds without the probes
+FIX_COPY_RTL   = $(REV_PKG) $(GRADE_FN_COPY_RTL)
+FIX_COPY_BENCH = $(REV_MODEL_PKG) $(BENCH_FILES)
+
+# $(call rev_model_build,TREE,FOLDER): the model's self-test of copy TREE,
+# built in FOLDER as tb/bench.mk builds it, with the generated package. The
+# copy's tb/bench.mk gives its run no argument, so the test is built here.
+define rev_model_build
+	@mkdir -p $(2)
+	$(VERILATOR) $(VERILATOR_FLAGS) -MAKEFLAGS OPT_FAST=-O0 --Mdir $(2) --top-module dbp_model_test \
+	  $(patsubst %,$(1)/%,$(FIX_MODEL_FILES) tb/dbp_model_test.sv) > $(2)/build.log 2>&1 || \
+	  { tail -n 30 $(2)/build.log; exit 1; }
+endef
+
+# $(call rev_model_run,FOLDER,VALUE): its run with +metal_revision=VALUE, the
+# product's setting; it passes on MODEL PASS alone
+define rev_model_run
+	$(1)/Vdbp_model_test +metal_revision=$(2) > $(1)/run.log 2>&1 || true
+	@cat $(1)/run.log
+	@grep -qx "MODEL PASS" $(1)/run.log
+endef
+
 fix-bench: $(FIX_TREE)/patched $(GRADE_CELL_MODELS)
-	$(FIX_BENCH_MAKE) model-test bench BENCH_DIR=$(abspath $(FIX_DIR)/fix_bench) \
+	$(call rev_model_build,$(FIX_TREE),$(FIX_DIR)/fix_bench/model)
+	$(call rev_model_run,$(FIX_DIR)/fix_bench/model,$(FIX_METAL_REVISION))
+	$(FIX_BENCH_MAKE) bench BENCH_DIR=$(abspath $(FIX_DIR)/fix_bench) MODEL_FILES='$(FIX_MODEL_FILES)' \
 	    CELL_MODELS='$(abspath $(GRADE_CELL_MODELS))' VERILATOR_FLAGS='$(VERILATOR_FLAGS) -MAKEFLAGS OPT_FAST=-O0' \
 	    PROBE_RUNS='$(PROBE_RUNS) $(FIX_RUNS)' PERIOD_NS=$(GRADE_PERIOD)
 
 # ------------------------------------------------------------------------------
 # Bad input: release 1.5's RTL (the copy with the RTL part of
-# eco/revision_1.patch taken back, checked to differ from the copy in those
-# files alone) under the copy's bench and model, built without the probes as
+# eco/revision_1.patch and the RTL's generated package taken back, checked to
+# differ from the copy in those files alone) under the copy's bench and model
+# (which reads its own generated package), built without the probes as
 # the sign-off bench is. Both sign-off runs that hold the new cases must end
 # in BENCH FAIL: in the run of thresholds, every case of dead_off under
 # DEAD_THR 0 with a bank on (release 1.5's bank answers dead) and every word
@@ -100,11 +188,11 @@ fix-bench-selftest: $(FIX_TREE)/patched $(GRADE_CELL_MODELS)
 	mkdir -p $(FIX_BREAK_DIR)
 	cp -r $(GRADE_TREE)/rtl $(FIX_TREE)/tb $(FIX_BREAK_DIR)/
 	@changed=$$($(call GRADE_FN_DIFFER,$(FIX_TREE),$(FIX_BREAK_DIR))); \
-	patched=$$(echo $(FIX_RTL_FILES) | tr ' ' '\n' | sort | paste -sd' '); \
+	patched=$$(echo $(FIX_RTL_FILES) $(REV_PKG) | tr ' ' '\n' | sort | paste -sd' '); \
 	echo "fix-bench-selftest: RTL taken back to release 1.5's: $$changed"; \
 	test -n "$$patched" && test "$$changed" = "$$patched" || \
-	  { echo "fix-bench-selftest: FAIL the copy differs in '$$changed', the patch's RTL is '$$patched'"; exit 1; }
-	$(call grade_fn_build,$(FIX_BREAK_DIR),$(BENCH_THREADS))
+	  { echo "fix-bench-selftest: FAIL the copy differs in '$$changed', the patch's RTL and package are '$$patched'"; exit 1; }
+	$(call grade_fn_build,$(FIX_BREAK_DIR),$(BENCH_THREADS),,,$(FIX_COPY_BENCH))
 	@log=$(FIX_BREAK_DIR)/window.log; \
 	$(call grade_fn_run,$(FIX_BREAK_DIR),$(FIX_WINDOW_RUN),$$log); \
 	echo "fix-bench-selftest: '$(FIX_WINDOW_RUN)' on release 1.5's RTL: $${verdict:-no verdict}, errors $$(sed -n 's/^errors: //p' $$log)"; \
@@ -142,7 +230,9 @@ fix-bench-selftest: $(FIX_TREE)/patched $(GRADE_CELL_MODELS)
 #   dead_off_dead_only  the flag gates the dead code alone: a counter at or
 #                       over DEAD_THR 0 (every counter) answers no prediction
 #                       and never reaches the live test
-#   rev_zero            REVISION back at release 1.5's 0
+#   rev_zero            REVISION back at release 1.5's 0: the RTL's
+#                       METAL_REVISION written as 8'h00 in place of the
+#                       setting's package, which the model still reads
 # ------------------------------------------------------------------------------
 FIX_MUT_DIR     = $(FIX_DIR)/fix_mutants
 FIX_MUTANTS     = dead_off_late dead_off_dead_only rev_zero
@@ -165,7 +255,7 @@ FIX_MUT_LINES_dead_off_dead_only = 2
 FIX_MUT_RUN_dead_off_dead_only  = $(FIX_WINDOW_RUN)
 FIX_MUT_WHAT_rev_zero           = REVISION back at 0, release 1.5's value
 FIX_MUT_FILE_rev_zero           = $(FIX_REGS_RTL)
-FIX_MUT_EDIT_rev_zero           = s/METAL_REVISION  = 8'h01;/METAL_REVISION  = 8'h00;/
+FIX_MUT_EDIT_rev_zero           = s/METAL_REVISION  = lenham_rev_pkg::METAL_REVISION;/METAL_REVISION  = 8'h00;/
 FIX_MUT_LINES_rev_zero          = 1
 FIX_MUT_RUN_rev_zero            = $(GRADE_REV_RUN)
 
@@ -182,7 +272,7 @@ $(FIX_MUT_DIR)/%/obj/Vlenham_dbp_tb: $(FIX_TREE)/patched $(GRADE_CELL_MODELS) to
 	test "$$changed" = "$(FIX_MUT_LINES_$*)" || { echo "fix-mutants: FAIL mutant $* changed $$changed lines, not $(FIX_MUT_LINES_$*)"; exit 1; }; \
 	files=$$($(call GRADE_FN_DIFFER,$(FIX_TREE),$(FIX_MUT_DIR)/$*)); \
 	test "$$files" = "$(FIX_MUT_FILE_$*)" || { echo "fix-mutants: FAIL mutant $* changed '$$files'"; exit 1; }
-	$(call grade_fn_build,$(FIX_MUT_DIR)/$*,1)
+	$(call grade_fn_build,$(FIX_MUT_DIR)/$*,1,,$(FIX_COPY_RTL),$(FIX_COPY_BENCH))
 
 # $(call fix_judge,MUTANT): its run, one row of the table
 define fix_judge

@@ -122,20 +122,23 @@ GRADE_FN_VFLAGS = $(subst -j $(BENCH_THREADS),-j 1,$(VERILATOR_FLAGS)) -O0 -MAKE
 # eco/revision.patch adds
 GRADE_FN_COPY_RTL = $(RTL_FILES) $(GRADE_REV_RTL)
 
-# $(call grade_fn_build,FOLDER,THREADS,PROBES,RTL): PROBES empty, or the
-# copy's probe files for a build with the probes; RTL the folder's RTL files,
-# the grade copy's where empty
+# $(call grade_fn_build,FOLDER,THREADS,PROBES,RTL,BENCH): PROBES empty, or
+# the copy's probe files for a build with the probes; RTL the folder's RTL
+# files, the grade copy's where empty; BENCH the folder's model and bench
+# files, the repository's list where empty (the four-patch copies add their
+# model's generated package, tools/fix_fn.mk)
 define grade_fn_build
 	@mkdir -p $(1)/obj
 	$(VERILATOR) $(subst -j 1,-j $(2),$(GRADE_FN_VFLAGS)) --Mdir $(1)/obj --top-module lenham_dbp_tb \
-	  $(GRADE_CELL_MODELS) $(patsubst %,$(1)/%,$(or $(4),$(GRADE_FN_COPY_RTL))) $(patsubst %,$(1)/%,$(BENCH_FILES)) \
+	  $(GRADE_CELL_MODELS) $(patsubst %,$(1)/%,$(or $(4),$(GRADE_FN_COPY_RTL))) $(patsubst %,$(1)/%,$(or $(5),$(BENCH_FILES))) \
 	  $(patsubst %,$(1)/%,$(3)) \
 	  > $(1)/obj/build.log 2>&1 || { tail -n 30 $(1)/obj/build.log; exit 1; }
 endef
 
-# $(call grade_fn_run,FOLDER,PLUSARGS,LOG): one run, its last verdict in $$verdict
+# $(call grade_fn_run,FOLDER,PLUSARGS,LOG,PERIOD): one run at PERIOD ns, the
+# grade's where empty; its last verdict in $$verdict
 define grade_fn_run
-timeout 60 $(1)/obj/Vlenham_dbp_tb +verilator+seed+1 $(2) +period_ns=$(GRADE_PERIOD) > $(3) 2>&1 || true; \
+timeout 60 $(1)/obj/Vlenham_dbp_tb +verilator+seed+1 $(2) +period_ns=$(or $(4),$(GRADE_PERIOD)) > $(3) 2>&1 || true; \
 verdict=$$(grep -x "BENCH PASS\|BENCH FAIL" $(3) | tail -n 1)
 endef
 
