@@ -4,11 +4,15 @@
 #
 #   $PYTHON_EXE scripts/handoff_manifest.py --handoff build/handoff --commit ID
 #       --view LEVEL/FILE ... --same LEVEL/FILE=SOURCE ... --layout LEVEL=DEF ...
-#       --gds lenham_dbp/lenham_dbp.gds [--grade GRADE] --out build/handoff/MANIFEST.txt
+#       --gds lenham_dbp/lenham_dbp.gds [--grade GRADE] [--fix] --out build/handoff/MANIFEST.txt
 #
 # --grade names the speed grade of the views: without it (or 1g1) they are
 # release 1.2's, with 1g2 the 1.2 GHz grade's (release 1.3, make
-# grade-handoff), whose stages the table GRADE_STAGES gives.
+# grade-handoff), whose stages the table GRADE_STAGES gives, with wide
+# release 1.7's (make wide-handoff, WIDE_STAGES). --fix, with 1g2, names the
+# views of the grade's metal-only fix (release 1.6, make fix-handoff): both
+# levels' netlists and parasitics come from the fix's final stages, its
+# abstract and GDS from the fix's make (FIX_STAGES).
 #
 # Each --view names one view; the table STAGES below gives the stage that
 # made it and that stage's script, and a view that it lacks fails. Each --same names a view that must equal the file another stage read (the
@@ -72,9 +76,54 @@ GRADE_STAGES = [
                                            "scripts/handoff_sdc.tcl"),
 ]
 
-# Title of the manifest and stage table by grade
+# Release 1.6, the grade's metal-only fix: both levels' final databases are
+# written by the fix's stages (flow/fix/, tools/fix.mk) on release 1.5's
+# routed databases; the views are made from them in the fix's make
+FIX_STAGES = [
+    (r"dbp_bank/dbp_bank\.lef",            "fixed bank abstract (make fix-bank-gds)", "flow/bank/9_abstract.tcl"),
+    (r"dbp_bank/dbp_bank_(SS|TT|FF)\.lib", "fixed bank timing view \\1 (make fix-bank-gds)",
+                                           "flow/bank/9_abstract.tcl"),
+    (r"dbp_bank/dbp_bank\.gds",            "fixed bank GDS (make fix-bank-gds)", "scripts/def_to_gds.py"),
+    (r"dbp_bank/dbp_bank\.v",              "fixed bank final DEF (make fix-bank-route), written out by sign-off",
+                                           "flow/fix/bank_3_finish.tcl"),
+    (r"dbp_bank/dbp_bank_(SS|TT|FF)\.spef", "fixed bank final DEF extracted by sign-off, \\1",
+                                           "flow/fix/bank_3_finish.tcl"),
+    (r"lenham_dbp/lenham_dbp\.gds",         "fixed top GDS, banks merged (make fix-top-gds)", "flow/top/9_gds.py"),
+    (r"lenham_dbp/lenham_dbp\.lef",         "block abstract of the fixed top's final database", "flow/top/views_lef.tcl"),
+    (r"lenham_dbp/lenham_dbp_(SS|TT|FF)\.lib", "block timing model \\1, func", "flow/top/views_timing_model.tcl"),
+    (r"lenham_dbp/lenham_dbp\.v",           "fixed top final DEF (make fix-top-route), written out by sign-off",
+                                           "flow/fix/top_3_finish.tcl"),
+    (r"lenham_dbp/lenham_dbp_(SS|TT|FF)\.spef", "fixed top final DEF extracted by sign-off, \\1",
+                                           "flow/fix/top_3_finish.tcl"),
+    (r"(dbp_bank|lenham_dbp)/\w+_(func|shift|mbist)\.sdc", "constraints/\\1.sdc resolved for \\2 at 1g2, checked",
+                                           "scripts/handoff_sdc.tcl"),
+]
+
+# Release 1.7, the 1.1 GHz product in the wide tile slot: both levels laid
+# out anew by the release's stages (tools/wide.mk)
+WIDE_STAGES = [
+    (r"dbp_bank/dbp_bank\.lef",            "wide bank abstract (make wide-bank-route)", "flow/bank/9_abstract.tcl"),
+    (r"dbp_bank/dbp_bank_(SS|TT|FF)\.lib", "wide bank timing view \\1 (make wide-bank-route)",
+                                           "flow/bank/9_abstract.tcl"),
+    (r"dbp_bank/dbp_bank\.gds",            "wide bank GDS (make wide-bank-gds)", "scripts/def_to_gds.py"),
+    (r"dbp_bank/dbp_bank\.v",              "wide bank final DEF (make wide-bank-route), written out by sign-off",
+                                           "flow/bank/8_finish.tcl"),
+    (r"dbp_bank/dbp_bank_(SS|TT|FF)\.spef", "wide bank final DEF extracted by sign-off, \\1", "flow/bank/8_finish.tcl"),
+    (r"lenham_dbp/lenham_dbp\.gds",         "wide top GDS, banks merged (make wide-top-gds)", "flow/top/9_gds.py"),
+    (r"lenham_dbp/lenham_dbp\.lef",         "block abstract of the wide top's final database", "flow/top/views_lef.tcl"),
+    (r"lenham_dbp/lenham_dbp_(SS|TT|FF)\.lib", "block timing model \\1, func", "flow/top/views_timing_model.tcl"),
+    (r"lenham_dbp/lenham_dbp\.v",           "wide top final DEF (make wide-top-route), written out by sign-off",
+                                           "flow/top/8_finish.tcl"),
+    (r"lenham_dbp/lenham_dbp_(SS|TT|FF)\.spef", "wide top final DEF extracted by sign-off, \\1", "flow/top/8_finish.tcl"),
+    (r"(dbp_bank|lenham_dbp)/\w+_(func|shift|mbist)\.sdc", "constraints/\\1.sdc resolved for \\2 at wide, checked",
+                                           "scripts/handoff_sdc.tcl"),
+]
+
+# Title of the manifest and stage table by grade, and of a grade's metal fix
 GRADES = {"1g1": ("Lenham-DBP hand-off manifest", STAGES),
-          "1g2": ("Lenham-DBP hand-off manifest, 1.2 GHz speed grade (1g2)", GRADE_STAGES)}
+          "1g2": ("Lenham-DBP hand-off manifest, 1.2 GHz speed grade (1g2)", GRADE_STAGES),
+          "wide": ("Lenham-DBP hand-off manifest, release 1.7, 1.1 GHz in the wide tile slot (wide)", WIDE_STAGES)}
+FIXES  = {"1g2": FIX_STAGES}
 
 
 def stage_of(name, stages=STAGES):
@@ -204,11 +253,16 @@ def main():
     parser.add_argument("--layout", action="append", default=[])
     parser.add_argument("--gds", required=True)
     parser.add_argument("--grade", default="1g1", choices=sorted(GRADES))
+    parser.add_argument("--fix", action="store_true", help="the views of the grade's metal-only fix")
     parser.add_argument("--out", required=True, type=Path)
     arguments = parser.parse_args()
+    if arguments.fix and arguments.grade not in FIXES:
+        parser.error(f"--fix: grade {arguments.grade} has no metal fix; {', '.join(FIXES)} has")
 
     faults = []
     title, stages = GRADES[arguments.grade]
+    if arguments.fix:
+        stages = FIXES[arguments.grade]
     rows = view_rows(arguments.handoff, arguments.view, faults, stages)
     same = same_lines(arguments.handoff, arguments.same, faults)
     gds = gds_lines(arguments.handoff / arguments.gds, faults)

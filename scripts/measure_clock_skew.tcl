@@ -6,7 +6,8 @@
 #   MEASURE_LIBS     the corner's kit Liberty and the SRAM views
 #   MEASURE_BANK     whole sign-off run of dbp_bank (layout/final.v, parasitics/CORNER.spef)
 #   MEASURE_TOP      the same of lenham_dbp; unset: the bank alone
-#   DBP_GRADE        speed grade, 1g1 (release 1.2, the default) or 1g2
+#   DBP_GRADE        speed grade, 1g1 (release 1.2, the default), 1g2 or wide
+#                    (release 1.7)
 #   MEASURE_CONSTRAINTS optional: folder of the levels' SDC files (constraints)
 #   MEASURE_JUDGE_PS optional: judge this skew alone, read nothing (self-test)
 #   run by the timer (tools/measure.mk)
@@ -17,8 +18,8 @@
 # by group: top registers, bank registers, SRAM clock pins. The skew is the
 # spread over all sinks of all groups. Limit 5 % of the grade's period,
 # sign-off's bound for ASAP7 registers, in whole picoseconds: 45 ps at 1g1
-# (909 ps, plan), 41 ps at 1g2 (833 ps). The period of the level's SDC in
-# func must be the grade's.
+# (909 ps, plan), 41 ps at 1g2 (833 ps), 45 ps at wide (909 ps). The period
+# of the level's SDC in func must be the grade's.
 #
 # With the top, insertion is also given by level: the top's tree from the
 # port to each bank's clock pin (the first cell input behind it), and the
@@ -26,7 +27,7 @@
 
 # Grade: period of func in ps, skew limit in ps. The names differ from the
 # SDC's own globals (grade, period_ps), which read_sdc sets in this scope.
-set skew_grades {1g1 {909 45.0} 1g2 {833 41.0}}
+set skew_grades {1g1 {909 45.0} 1g2 {833 41.0} wide {909 45.0}}
 set skew_grade  1g1
 if {[info exists ::env(DBP_GRADE)]} { set skew_grade $::env(DBP_GRADE) }
 set corner     $::env(MEASURE_CORNER)

@@ -3,19 +3,20 @@
 # ==============================================================================
 """python3 scripts/measure_flat.py FLAT_DIR
 
-FLAT_DIR is the output of make top-flat, eco-flat or grade-flat: one file a
-mode and corner (flat_MODE_CORNER.txt, written by flow/top/flat_timing.tcl),
-its slack line and its clock line, and the timer's setup report of each
-(setup_MODE_CORNER.txt).
+FLAT_DIR is the output of make top-flat, eco-flat, grade-flat or wide-flat:
+one file a mode and corner (flat_MODE_CORNER.txt, written by
+flow/top/flat_timing.tcl), its slack line and its clock line, and the
+timer's setup report of each (setup_MODE_CORNER.txt).
 
 Target: setup at SS and hold at FF, in every mode, worst slack over all paths
 at least 0 ps. The capture edge of every setup path reported at SS must be
 the grade's period in that mode: DBP_GRADE 1g1 (release 1.2, the default)
-909 ps, 1g2 833 ps, in func and mbist; 10 ns in shift in both. The other
-figures of each line (registers, bank edges, ports; hold at SS, setup at FF)
-are printed, not judged. Every session's clock line must count as many
-register clock pins with a rising clock arrival as it has, more than none,
-and show the scan enable timed as data in shift.
+909 ps, 1g2 833 ps, wide (release 1.7) 909 ps, in func and mbist; 10 ns in
+shift in all three. The other figures of each line (registers, bank edges,
+ports; hold at SS, setup at FF) are printed, not judged. Every session's
+clock line must count as many register clock pins with a rising clock
+arrival as it has, more than none, and show the scan enable timed as data in
+shift.
 
 Prints 'MEASURE name value unit limit PASS|FAIL' for flat_setup_SS,
 flat_hold_FF, flat_period and flat_clock_pins; a missing file or line, an
@@ -28,7 +29,8 @@ import sys
 MODES     = ("func", "shift", "mbist")
 CORNERS   = ("SS", "FF")
 PERIODS   = {"1g1": {"func": 909.0, "shift": 10000.0, "mbist": 909.0},
-             "1g2": {"func": 833.0, "shift": 10000.0, "mbist": 833.0}}
+             "1g2": {"func": 833.0, "shift": 10000.0, "mbist": 833.0},
+             "wide": {"func": 909.0, "shift": 10000.0, "mbist": 909.0}}
 NUMBER    = r"(-?\d+\.\d)"
 SIDE      = rf"all\s+{NUMBER} reg\s+{NUMBER} edge\s+{NUMBER} port\s+{NUMBER}(?: \| top\s+{NUMBER} bank\s+{NUMBER})?"
 LINE      = re.compile(rf"^(\w+)\s+(SS|FF)\s+setup {SIDE}\s+hold {SIDE}\s+\(ps\)$")

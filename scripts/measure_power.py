@@ -7,9 +7,9 @@ python3 scripts/measure_power.py --window OUT_DIR BANK_RUN TOP_RUN EARLY.saif LA
 The second form runs the window step alone on two SAIF files of the idle
 harness, for the self-test.
 
-DBP_GRADE (1g1, release 1.2, the default; or 1g2) gives the clock period of
-both benches and of the constraints that sta reads: 909 ps or 833 ps. Each
-window must last its cycles at that period.
+DBP_GRADE (1g1, release 1.2, the default; 1g2; or wide, release 1.7) gives
+the clock period of both benches and of the constraints that sta reads:
+909 ps, 833 ps or 909 ps. Each window must last its cycles at that period.
 
 Two gate-level windows on the top's final netlist with the bank's final
 netlist in all four places (BANK_RUN and TOP_RUN are the levels' whole
@@ -47,7 +47,7 @@ import measure_netlist
 LIMIT_PCT     = 15.0
 MIN_ANNOTATED = 95.0
 MIN_TRAFFIC   = 0.9
-PERIODS_PS    = {"1g1": 909, "1g2": 833}
+PERIODS_PS    = {"1g1": 909, "1g2": 833, "wide": 909}
 SETTLE        = 1000
 WINDOW        = 10000
 IDLE_SETTLE   = 200

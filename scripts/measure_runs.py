@@ -15,8 +15,8 @@ read. The pair is taken only when:
   channel measurement.
 
 The top's record of the bank run's report.json is compared too and printed.
-DBP_GRADE (1g1, the default, or 1g2) names the speed grade whose sign-off
-configurations the two runs must be.
+DBP_GRADE (1g1, the default, 1g2 or wide) names the speed grade whose
+sign-off configurations the two runs must be.
 Prints 'MEASURE layout_pair N mismatches 0 PASS|FAIL'."""
 
 import hashlib
@@ -30,10 +30,12 @@ BANK_LEF_VIEW = "macros/dbp_bank/signoff_view.lef"
 # The sign-off configurations of each level by speed grade: the top of
 # release 1.2 (1g1) is the ECO configuration of the same level; the 1.2 GHz
 # grade (1g2) has its base (release 1.5) and its metal revision 1 (release
-# 1.6), a configuration a level each; the pair must still share one bank GDS
+# 1.6), a configuration a level each; the pair must still share one bank GDS.
+# Release 1.7 (wide) has one configuration a level.
 CONFIGURATIONS = {
     "1g1": {"dbp_bank": ("dbp_bank",), "lenham_dbp": ("lenham_dbp", "lenham_dbp_eco")},
     "1g2": {"dbp_bank": ("dbp_bank_1g2", "dbp_bank_1g2_r1"), "lenham_dbp": ("lenham_dbp_1g2", "lenham_dbp_1g2_r1")},
+    "wide": {"dbp_bank": ("dbp_bank_wide",), "lenham_dbp": ("lenham_dbp_wide",)},
 }
 
 

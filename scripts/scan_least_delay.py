@@ -24,7 +24,12 @@ them, for the self-test); a class whose least margin lies below its value
 fails, since the bank's own hold check would then be kinder than the top's
 run. Prints one line a class and exits 1 on a failed class or a missing or
 unparsed line.
+
+DBP_GRADE names the grade whose skew limit gives the bound line: 1g2 (the
+1.2 GHz grade, 41 ps, also when unset) or wide (release 1.7, 45 ps). Release
+1.2 (1g1) derives no least delays.
 """
+import os
 import re
 import sys
 
@@ -32,11 +37,12 @@ CLASSES = ("tst_scan_in", "tst_scan_en")
 
 # A copy's late register clock mean can lag the top's by no more than the
 # skew across the levels, which the own skew measurement holds to 41 ps at
-# the grade at SS and FF (plan section 19.3). A hold check's frame adds the
-# spread between early and late clocks of the top's reference less the
-# bank's (the derates' share). The bound line gives the least delay that
-# this bound allows on this layout's runs; the measured lags give its check.
-LAG_BOUND_PS = 41.0
+# the grade (plan section 19.3) and to 45 ps at wide, at SS and FF. A hold
+# check's frame adds the spread between early and late clocks of the top's
+# reference less the bank's (the derates' share). The bound line gives the
+# least delay that this bound allows on this layout's runs; the measured
+# lags give its check.
+LAG_BOUNDS_PS = {"1g2": 41.0, "wide": 45.0}
 
 
 def fail(reason):
@@ -55,6 +61,10 @@ def lines(path, prefix):
 
 
 def main(top_log, bank_log, given):
+    grade = os.environ.get("DBP_GRADE", "1g2")
+    if grade not in LAG_BOUNDS_PS:
+        fail(f"DBP_GRADE is {grade}, not one of {', '.join(LAG_BOUNDS_PS)}")
+    lag_bound_ps = LAG_BOUNDS_PS[grade]
     sdc = lines(bank_log, "least: sdc ")
     match = re.fullmatch(r"least: sdc tst_scan_in (-?[0-9.]+) tst_scan_en (-?[0-9.]+)", sdc[0]) if len(sdc) == 1 else None
     if not match:
@@ -109,9 +119,9 @@ def main(top_log, bank_log, given):
               f"(run {run:.1f} ps, lag {copy_lag:+.1f} ps, bank driver and wire {own:.1f} ps), "
               f"SDC {sdc_ps[klass]:g} ps {verdict}")
         reach, bank, port, leaf = shortest[klass]
-        bound = LAG_BOUND_PS + share
+        bound = lag_bound_ps + share
         print(f"least: {klass} bound {reach - bound:.1f} ps: shortest run less the bank's driver and wire "
-              f"{reach:.1f} ps at {bank}/{port} -> {leaf}, less the {LAG_BOUND_PS:g} ps skew bound and "
+              f"{reach:.1f} ps at {bank}/{port} -> {leaf}, less the {lag_bound_ps:g} ps skew bound and "
               f"the derates' share {share:.1f} ps")
     sys.exit(1 if failed else 0)
 
