@@ -103,7 +103,8 @@ grade-least: macro-libs
 	$(call grade_least_session,bank,SS)
 	@set -o pipefail; ( status=0; for corner in FF SS; do \
 	    echo "least: corner $$corner"; \
-	    python3 scripts/scan_least_delay.py $(GRADE_LEAST)/top_$$corner.log $(GRADE_LEAST)/bank_$$corner.log || status=1; \
+	    DBP_GRADE=$(GRADE_NAME) python3 scripts/scan_least_delay.py $(GRADE_LEAST)/top_$$corner.log \
+	        $(GRADE_LEAST)/bank_$$corner.log || status=1; \
 	done; exit $$status ) | tee $(GRADE_LEAST)/least.txt
 
 # Bad input: FF's sessions against least delays 1 ps above the ones derived
@@ -114,7 +115,7 @@ grade-least-selftest:
 	    en=$$(sed -n '2,$$s/^least: tst_scan_en \([-0-9.]*\) ps at.*/\1/p' $(GRADE_LEAST)/least.txt | head -n 1); \
 	    test -n "$$in" -a -n "$$en" || { echo "grade-least-selftest: no derived values in $(GRADE_LEAST)/least.txt"; exit 1; }; \
 	    bad_in=$$(python3 -c "print(round($$in + 1, 1))"); bad_en=$$(python3 -c "print(round($$en + 1, 1))"); \
-	    if python3 scripts/scan_least_delay.py $(GRADE_LEAST)/top_FF.log $(GRADE_LEAST)/bank_FF.log $$bad_in $$bad_en \
+	    if DBP_GRADE=$(GRADE_NAME) python3 scripts/scan_least_delay.py $(GRADE_LEAST)/top_FF.log $(GRADE_LEAST)/bank_FF.log $$bad_in $$bad_en \
 	        > $(GRADE_LEAST)/selftest.txt; then \
 	        echo "grade-least-selftest: FAIL the verdict passed $$bad_in and $$bad_en ps"; exit 1; fi; \
 	    test $$(grep -c " FAIL$$" $(GRADE_LEAST)/selftest.txt) -eq 2 || \

@@ -22,9 +22,13 @@
 # The 1.2 GHz speed grade (release 1.3) runs these rules again in a make of
 # its own (tools/grade_release.mk, grade-handoff) with HANDOFF_GRADE=1g2,
 # its folders, final layouts and sign-off configurations, into
-# build/handoff_1g2. HANDOFF_GRADE names the grade in the manifest and the
+# build/handoff_1g2; its metal fix (release 1.6, tools/fix.mk, fix-handoff)
+# into build/handoff_1g2_r1 with HANDOFF_MANIFEST_FLAGS=--fix, and release
+# 1.7 (tools/wide_release.mk, wide-handoff) into build/handoff_wide with
+# HANDOFF_GRADE=wide. HANDOFF_GRADE names the grade in the manifest and the
 # resolved constraints; unset, the views are release 1.2's, and the manifest
 # refuses to be written when DBP_GRADE names another grade than the folder's.
+# HANDOFF_MANIFEST_FLAGS passes more options to the manifest script.
 
 HANDOFF         ?= build/handoff
 HANDOFF_WORK    ?= build/handoff_dev/work
@@ -44,9 +48,11 @@ HANDOFF_TOP_GDS    ?= $(ECO_GDS)
 HANDOFF_TOP_CONFIG ?= signoff/lenham_dbp_eco.toml
 HANDOFF_BANK_CONFIG ?= signoff/dbp_bank.toml
 
-# Speed grade of the views: unset for release 1.2 (1g1), 1g2 for the grade
+# Speed grade of the views: unset for release 1.2 (1g1), 1g2 for the grade,
+# wide for release 1.7
 HANDOFF_GRADE      ?=
 HANDOFF_GRADE_ARG   = $(if $(HANDOFF_GRADE),--grade $(HANDOFF_GRADE))
+HANDOFF_MANIFEST_FLAGS ?=
 
 .PHONY: handoff-views handoff-note handoff-sdc-test handoff-corners-test
 
@@ -235,7 +241,7 @@ handoff-grade-check:
 
 $(HANDOFF)/MANIFEST.txt: handoff-grade-check $(HANDOFF_BANK_VIEWS) $(HANDOFF_TOP_VIEWS) $(HANDOFF_CHECKS) \
                          $(HANDOFF_CORNER_CHECKS) scripts/handoff_manifest.py FORCE
-	$(PYTHON_EXE) scripts/handoff_manifest.py --handoff $(HANDOFF) --commit $(HANDOFF_COMMIT) $(HANDOFF_GRADE_ARG) \
+	$(PYTHON_EXE) scripts/handoff_manifest.py --handoff $(HANDOFF) --commit $(HANDOFF_COMMIT) $(HANDOFF_GRADE_ARG) $(HANDOFF_MANIFEST_FLAGS) \
 	    $(foreach view,$(HANDOFF_BANK_VIEWS) $(HANDOFF_TOP_VIEWS),--view $(view:$(HANDOFF)/%=%)) $(foreach pair,$(HANDOFF_SAME),--same $(pair)) \
 	    --layout dbp_bank=$(BANK_BUILD)/8_final.def --layout lenham_dbp=$(HANDOFF_TOP_DEF) \
 	    --gds lenham_dbp/lenham_dbp.gds --out $@

@@ -26,15 +26,23 @@
 #   measure-channels                          gaps between stacked banks at the top
 #   measure-power                             idle over full-load standard-cell power, whole block
 #   measure-skew-ss      measure-skew-ff      clock insertion and skew across the levels
+#   measure-sram-paths                        functional SRAM path group of the bank, setup at SS
 #
 # 'measure' writes MEASURE_OUT/summary.txt: the commit at its start, both
-# run folders and every MEASURE line.
+# run folders and every MEASURE line. It runs every target above but
+# measure-sram-paths, which a release adds by MEASURE_MORE (release 1.7,
+# make wide-measure); releases 1.2 to 1.6 read that figure from the bank
+# flow's final report.
 #
 # DBP_GRADE names the speed grade of the two runs, as for the constraints:
 # unset or 1g1, release 1.2 (909 ps); 1g2, the 1.2 GHz grade (833 ps,
-# make grade-measure). The pairing takes only that grade's sign-off
-# configurations, the power benches run at its period, and the skew limit is
-# its own (45 ps or 41 ps); the other limits are the same in both grades.
+# make grade-measure); wide, release 1.7 (909 ps, make wide-measure). The
+# pairing takes only that grade's sign-off configurations, the power benches
+# run at its period, and the skew limit is its own (45 ps, 41 ps or 45 ps);
+# the other limits are the same in all three.
+#
+#   make measure-sram-selftest   the SRAM path verdict on a truncated SPEF and
+#                                on a slack below its limit
 
 MEASURE_OUT      ?= build/measure
 MEASURE_THREADS  ?= 3
@@ -148,18 +156,31 @@ measure-skew-ff:
 	$(call measure_run,skew_ff,$(call measure_skew,FF))
 
 # ------------------------------------------------------------------------------
+# The functional SRAM path group of the bank, on its run's extraction
+# ------------------------------------------------------------------------------
+measure_sram = MEASURE_CORNER=SS MEASURE_LIBS="$(strip $(call measure_libs,SS) $(MEASURE_RAM_LIBS))" \
+               MEASURE_BANK=$(1) $(MEASURE_STA) scripts/measure_sram_paths.tcl
+
+measure-sram-paths:
+	$(call measure_run,sram_paths,$(call measure_sram,$(MEASURE_BANK_RUN)))
+
+# ------------------------------------------------------------------------------
 # Every measurement on one pair of runs, and the summary
 # ------------------------------------------------------------------------------
+# MEASURE_MORE: measurements that a release adds at the end (release 1.7:
+# measure-sram-paths); none by default
+MEASURE_MORE    ?=
 MEASURE_TARGETS := measure-chains-bank measure-chains-top measure-flush-bank measure-flush-top \
                    measure-slvt-bank measure-slvt-top measure-utilization measure-channels \
-                   measure-power measure-skew-ss measure-skew-ff
+                   measure-power measure-skew-ss measure-skew-ff $(MEASURE_MORE)
 
 # target=log for the summary, in the order above
 MEASURE_LOGS := pair=$(MEASURE_OUT)/pair.log \
                 $(foreach target,$(MEASURE_TARGETS),$(target:measure-%=%)=$(MEASURE_OUT)/$(subst -,_,$(target:measure-%=%)).log)
 
-MEASURE_COMMAND := make measure $(if $(DBP_GRADE),DBP_GRADE=$(DBP_GRADE) )MEASURE_BANK_RUN=$(MEASURE_BANK_RUN) \
-                   MEASURE_TOP_RUN=$(MEASURE_TOP_RUN) MEASURE_OUT=$(MEASURE_OUT) MEASURE_THREADS=$(MEASURE_THREADS)
+MEASURE_COMMAND := $(strip make measure $(if $(DBP_GRADE),DBP_GRADE=$(DBP_GRADE) )MEASURE_BANK_RUN=$(MEASURE_BANK_RUN) \
+                   MEASURE_TOP_RUN=$(MEASURE_TOP_RUN) MEASURE_OUT=$(MEASURE_OUT) MEASURE_THREADS=$(MEASURE_THREADS) \
+                   $(if $(MEASURE_MORE),MEASURE_MORE='$(MEASURE_MORE)'))
 
 measure:
 	@mkdir -p $(MEASURE_OUT)
@@ -291,6 +312,34 @@ measure-selftest:
 	    $(MEASURE_BANK_RUN) $(MEASURE_TOP_RUN) "measure-selftest" 0 $(MEASURE_BAD)/start.txt empty=$(MEASURE_BAD)/empty.log; \
 	if [ -n "$$failed" ]; then echo "measure-selftest: FAIL:$$failed"; exit 1; fi; \
 	echo "measure-selftest: PASS ($$count inputs judged: each bad one refused, each good one accepted)"
+
+# ------------------------------------------------------------------------------
+# Self-test of the SRAM path verdict: the bank's run with its SS parasitics
+# cut to half, and a slack 0.1 ps under the limit judged alone, must fail;
+# the limit itself judged alone must pass.
+# ------------------------------------------------------------------------------
+MEASURE_SRAM_BAD := $(MEASURE_OUT)/sram_selftest
+
+.PHONY: measure-sram-paths measure-sram-selftest
+
+measure-sram-selftest:
+	@rm -rf $(MEASURE_SRAM_BAD)
+	@mkdir -p $(MEASURE_SRAM_BAD)/bank_run/layout $(MEASURE_SRAM_BAD)/bank_run/parasitics
+	@cp $(MEASURE_BANK_V) $(MEASURE_SRAM_BAD)/bank_run/layout/final.v
+	@$(call measure_half,$(MEASURE_BANK_RUN)/parasitics/SS.spef,$(MEASURE_SRAM_BAD)/bank_run/parasitics/SS.spef)
+	@failed=""; \
+	judge() { \
+	    name=$$1; want=$$2; shift 2; \
+	    if env "$$@" > $(MEASURE_SRAM_BAD)/$$name.log 2>&1; then got=PASS; else got=FAIL; fi; \
+	    line=$$(grep -m 1 '^MEASURE sram_path_setup_SS .* '$$want $(MEASURE_SRAM_BAD)/$$name.log || true); \
+	    echo "SELFTEST sram $$name: $$got, $$want wanted ($${line:-no $$want line})" | cut -c1-200; \
+	    [ "$$got" = "$$want" ] && [ -n "$$line" ] || failed="$$failed $$name"; \
+	}; \
+	judge spef_truncated FAIL $(call measure_sram,$(MEASURE_SRAM_BAD)/bank_run); \
+	judge under_limit FAIL MEASURE_JUDGE_PS=24.9 $(call measure_sram,$(MEASURE_BANK_RUN)); \
+	judge at_limit PASS MEASURE_JUDGE_PS=25 $(call measure_sram,$(MEASURE_BANK_RUN)); \
+	if [ -n "$$failed" ]; then echo "measure-sram-selftest: FAIL:$$failed"; exit 1; fi; \
+	echo "measure-sram-selftest: PASS (2 bad inputs refused, the limit itself accepted)"
 
 # ------------------------------------------------------------------------------
 # Self-test of the flat timing verdict, on a folder of make eco-flat (grade
