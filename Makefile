@@ -20,7 +20,7 @@ SIGNOFF_OUT ?= $(BUILD)/signoff_runs
 SIGNOFF_JOBS ?= 8
 
 .PHONY: all ci ci-function ci-flow rtl-signoff mutants signoff handoff clean \
-        release-layouts release-checks grade-layouts grade-checks grade-fix-layouts
+        release-layouts release-checks grade-layouts grade-checks grade-fix-layouts wide-layouts wide-checks
 
 all: ci
 
@@ -46,6 +46,7 @@ all: ci
 -include tools/fix_measure.mk
 -include tools/wide.mk
 -include tools/wide_fn.mk
+-include tools/wide_release.mk
 -include formal/formal.mk
 -include doc/doc.mk
 
@@ -105,6 +106,15 @@ grade-checks: grade-bank-signoff-run grade-top-signoff-run grade-flat grade-leas
 # the others.
 grade-fix-layouts: grade-layouts fix-layouts
 
+# Release 1.7 is the 1.1 GHz product in the wide tile slot (tools/wide.mk,
+# tools/wide_fn.mk, tools/wide_release.mk): the second macro arrangement
+# through placement for the plan's comparison and both levels to GDS; then
+# the two whole runs (the top after the bank), the function checks that the
+# release run holds for the derivative, flat timing, the scan least delays
+# and pin hold, every own measurement, the spare checks and REVISION's ties.
+wide-layouts: wide-bank-arrangements wide-bank-gds wide-top-gds
+wide-checks: wide-bank-signoff-run wide-top-signoff-run wide-bench-selftest wide-spare-pictures $(WIDE_CHECKS)
+
 # make signoff runs the releases side by side, each in a make of its own with
 # its log in build/logs: first what all read (the macro views, the patched
 # copies, the bench's clock gate model), then the layouts (release 1.2; the
@@ -137,14 +147,14 @@ endef
 
 signoff: SIGNOFF_FLAGS = --record
 signoff:
-	$(MAKE) --no-print-directory macro-libs eco-tree grade-tree fix-tree $(CELL_MODELS)
-	$(call side_by_side,release-layouts grade-fix-layouts)
-	$(call side_by_side,release-checks grade-checks fix-checks)
+	$(MAKE) --no-print-directory macro-libs eco-tree grade-tree fix-tree wide-tree $(CELL_MODELS)
+	$(call side_by_side,release-layouts grade-fix-layouts wide-layouts)
+	$(call side_by_side,release-checks grade-checks fix-checks wide-checks)
 
 # ------------------------------------------------------------------------------
 # Hand-off views for the tile integrator (tools/handoff.mk)
 # ------------------------------------------------------------------------------
-handoff: handoff-views
+handoff: handoff-views wide-handoff
 
 clean:
 	rm -rf $(BUILD)/*

@@ -15,6 +15,9 @@
 #                                 of release 1.6 (dbp_bank_1g2_r1, lenham_dbp_1g2_r1)
 #   make fix-top-mutants          mutants of lenham_dbp_1g2_r1 (fix-bank-mutants:
 #                                 of dbp_bank_1g2_r1)
+#   make ci-wide                  release 1.7's bank through placement, its
+#                                 proof, floorplan check and early run, and the
+#                                 tie check of a synthesised wide top
 
 # ------------------------------------------------------------------------------
 # Schedule of make ci
@@ -41,31 +44,32 @@ CI_FLAGS       = --no-print-directory --output-sync=target --keep-going \
 
 # What several jobs read: the SRAM views, the patched copies, the bench's
 # clock gate and tie cell models
-CI_SHARED      = macro-libs eco-tree grade-tree fix-tree $(CELL_MODELS) $(GRADE_TIE_MODELS)
+CI_SHARED      = macro-libs eco-tree grade-tree fix-tree wide-tree $(CELL_MODELS) $(GRADE_TIE_MODELS)
 
 # The function checks by the sign-off command (Makefile, ci-function)
-CI_SIGNOFF     = mutants rtl-signoff eco-rtl-signoff grade-top-rtl-signoff fix-rtl-signoff
+CI_SIGNOFF     = mutants rtl-signoff eco-rtl-signoff grade-top-rtl-signoff fix-rtl-signoff wide-rtl-signoff
 
 # The bench lane, the three bench builds first
 CI_BENCH       = bench bench-bypass-selftest bench-inop-selftest bench-gate-selftest \
                  model-test macro-lib-test reset-x reset-x-selftest \
                  grade-bench grade-bench-selftest grade-reset-x \
-                 fix-bench fix-bench-selftest fix-reset-x
+                 fix-bench fix-bench-selftest fix-reset-x \
+                 $(WIDE_FN_CI_BENCH)
 
 # The checks lane's chains: each bank through placement and the top's
 # synthesis with black-box banks. A make starts the next step of a chain only
 # when its walk over the goals comes back to it, so a first make runs them;
 # the second takes them as made (-o), and the jobs that read them start at
 # once.
-CI_FLOWS       = $(BANK_BUILD)/3_global_place.odb $(BANK_BUILD)/4_place.odb grade-bank-place \
+CI_FLOWS       = $(BANK_BUILD)/3_global_place.odb $(BANK_BUILD)/4_place.odb grade-bank-place wide-bank-place \
                  $(TOP_CI_BUILD)/synth.v
 
 # Started first in the checks lane, as make takes its goals in order: the
 # longest jobs (the tops' mutants, release 1.6's bank mutants, the own
 # mutants of the grade's BANK_OFF delay and REVISION and of release 1.6's fix,
 # each bank's early run)
-CI_FIRST       = top-mutants grade-top-mutants fix-top-mutants fix-bank-mutants grade-mutants fix-mutants \
-                 bank-early grade-bank-early
+CI_FIRST       = top-mutants grade-top-mutants fix-top-mutants fix-bank-mutants wide-top-mutants wide-bank-mutants \
+                 grade-mutants fix-mutants bank-early grade-bank-early wide-bank-early
 
 .PHONY: ci-lanes ci-bench-lane ci-checks-lane
 
@@ -76,7 +80,7 @@ ci-bench-lane:
 
 ci-checks-lane:
 	$(MAKE) $(CI_FLAGS) --jobs=$(CI_JOBS) $(CI_FLOWS)
-	$(MAKE) $(CI_FLAGS) --jobs=$(CI_JOBS) $(addprefix -o ,$(CI_FLOWS)) $(CI_FIRST) $(CI_SIGNOFF) ci-flow ci-grade
+	$(MAKE) $(CI_FLAGS) --jobs=$(CI_JOBS) $(addprefix -o ,$(CI_FLOWS)) $(CI_FIRST) $(CI_SIGNOFF) ci-flow ci-grade ci-wide
 
 # ------------------------------------------------------------------------------
 # Equivalence proof of a placed bank
@@ -267,3 +271,25 @@ fix-bank-mutants: fix-tree
 
 fix-top-mutants: fix-tree
 	signoff run -j $(SIGNOFF_JOBS) signoff/lenham_dbp_1g2_r1.toml --only mutants --out $(SIGNOFF_OUT)/lenham_dbp_1g2_r1_mutants
+
+# ------------------------------------------------------------------------------
+# Release 1.7, the 1.1 GHz product in the wide tile slot (tools/wide.mk)
+# ------------------------------------------------------------------------------
+# The wide bank through placement, its equivalence to the four-patch copy's
+# bank RTL, its floorplan check (with the raised-macro bad input) and its
+# early run; the check of REVISION's ties, expected 0, on a wide top
+# synthesised with black-box banks. The derivative's function checks by the
+# sign-off command (wide-rtl-signoff, wide-bank-mutants, wide-top-mutants)
+# run above with the other levels', its own bench, the model's self-test on
+# the revision setting, the bench's REVISION read on release 1.6's RTL and
+# its reset check in the bench lane (tools/wide_fn.mk, WIDE_FN_CI_BENCH).
+.PHONY: ci-wide wide-bank-equivalence
+
+ci-wide: wide-bank-place wide-bank-equivalence wide-bank-check wide-bank-early wide-top-ci-rev-ties
+
+# The proof reads the copy's bank RTL, which the derivative's bank is built from.
+wide-bank-equivalence: EQ_BANK_RTL = $(patsubst %,$(WIDE_TREE)/%,rtl/common/dbp_clock_gate.sv rtl/common/dbp_sync.sv \
+                                         $(sort $(wildcard rtl/bank/*.sv)))
+wide-bank-equivalence: wide-bank-place $(MACRO_LIBS)
+	$(call bank_equivalence,$(WIDE_BANK_BUILD)/4_place.odb,bank_wide)
+	@echo "equivalence: PASS (placed dbp_bank_wide netlist against its RTL, functional mode)"

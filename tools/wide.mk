@@ -16,7 +16,7 @@
 #                            is built, building nothing
 #   make wide-bank-arrangements  the bank's second macro arrangement through
 #                            placement, beside the chosen one, for the
-#                            comparison of plan section 23.3
+#                            comparison of plan section 23.4
 #
 # The derivative runs the release's make recipes, stage scripts and
 # constraints in a make of its own with DBP_GRADE=wide and build folders of
@@ -35,9 +35,10 @@ WIDE_SIGNOFF_JOBS ?= $(TOP_SIGNOFF_JOBS)
 WIDE_BANK_SIGNOFF_OUT ?= build/signoff/dbp_bank_wide_full
 WIDE_TOP_SIGNOFF_OUT  ?= build/signoff/lenham_dbp_wide_full
 
-# The derivative's RTL: the copy's files in the release's lists
+# The derivative's RTL: the copy's files in the release's lists, the top's
+# with the copy's generated package of the metal revision first
 WIDE_BANK_RTL = $(patsubst %,$(WIDE_TREE)/%,$(BANK_RTL))
-WIDE_TOP_RTL  = $(patsubst %,$(WIDE_TREE)/%,$(TOP_RTL)) $(WIDE_TREE)/$(GRADE_REV_RTL)
+WIDE_TOP_RTL  = $(patsubst %,$(WIDE_TREE)/%,$(REV_PKG) $(TOP_RTL) $(GRADE_REV_RTL))
 
 # The make of the derivative: the release's recipes on its folders
 WIDE_MAKE = $(MAKE) --no-print-directory DBP_GRADE=$(WIDE_NAME) \
@@ -87,19 +88,26 @@ wide-bank-early: wide-bank-place
 	    --out $(WIDE_BANK_BUILD)/early
 
 # ------------------------------------------------------------------------------
-# The bank's second arrangement, for the comparison of plan section 23.3
+# The bank's second arrangement, for the comparison of plan section 23.4
 # ------------------------------------------------------------------------------
 # The same make in a folder of its own, the arrangement named by
-# DBP_BANK_ARRANGEMENT (flow/bank/plan.tcl): through placement, its
-# placement picture and its floorplan check.
-WIDE_OTHER_ARRANGEMENT := wide_b
-WIDE_OTHER_BUILD       := build/flow/bank_wide_b
+# DBP_BANK_ARRANGEMENT (flow/bank/plan.tcl): through global route, its
+# placement picture and its floorplan check. WIDE_ARRANGEMENT names the
+# derivative's own (flow/common/grade.tcl, bank_arrangement).
+WIDE_ARRANGEMENT       := wide_b
+WIDE_OTHER_ARRANGEMENT := wide_a
+WIDE_OTHER_BUILD       := build/flow/bank_wide_a
 
+# Both arrangements' placement pictures go to doc/figures for the run record.
 wide-bank-arrangements: wide-tree $(MACRO_LIBS)
+	$(WIDE_MAKE) bank-place bank-picture
 	DBP_BANK_ARRANGEMENT=$(WIDE_OTHER_ARRANGEMENT) $(WIDE_MAKE) BANK_BUILD=$(WIDE_OTHER_BUILD) \
-	    BANK_FIGURES=$(WIDE_OTHER_BUILD)/figures bank-place bank-picture
+	    BANK_FIGURES=$(WIDE_OTHER_BUILD)/figures bank-place bank-picture $(WIDE_OTHER_BUILD)/6_global_route.odb
 	DBP_BANK_ARRANGEMENT=$(WIDE_OTHER_ARRANGEMENT) $(WIDE_MAKE) BANK_BUILD=$(WIDE_OTHER_BUILD) \
 	    BANK_FIGURES=$(WIDE_OTHER_BUILD)/figures bank-check -o $(WIDE_OTHER_BUILD)/4_place.odb
+	@mkdir -p doc/figures
+	cp $(WIDE_BANK_BUILD)/figures/dbp_bank_placed.png doc/figures/dbp_bank_$(WIDE_ARRANGEMENT)_placed.png
+	cp $(WIDE_OTHER_BUILD)/figures/dbp_bank_placed.png doc/figures/dbp_bank_$(WIDE_OTHER_ARRANGEMENT)_placed.png
 
 # ------------------------------------------------------------------------------
 # Whole sign-off runs of the derivative, under the lock of every whole run
@@ -122,3 +130,19 @@ wide-top-signoff-run:
 	@test -f $(WIDE_BANK_SIGNOFF_OUT)/report.json || \
 	    { echo "wide-top-signoff: the wide bank's whole run $(WIDE_BANK_SIGNOFF_OUT) has not finished"; exit 1; }
 	$(call grade_signoff,lenham_dbp_wide,$(WIDE_TOP_CONFIG),$(WIDE_TOP_SIGNOFF_OUT))
+
+# ------------------------------------------------------------------------------
+# Routed pictures of both derivative levels with their spares marked
+# ------------------------------------------------------------------------------
+# Release 1.6's picture recipe (tools/fix_measure.mk, metal-pictures) on the
+# derivative's final layouts, read as a base: no spare is used.
+WIDE_METAL_OUT := build/measure_wide/metal
+
+.PHONY: wide-spare-pictures
+
+wide-spare-pictures:
+	$(MAKE) --no-print-directory metal-pictures METAL_MODE=base METAL_BANK_BUILD=$(WIDE_BANK_BUILD) \
+	    METAL_TOP_BUILD=$(WIDE_TOP_BUILD) METAL_OUT=$(WIDE_METAL_OUT)
+	@mkdir -p doc/figures
+	cp $(WIDE_METAL_OUT)/dbp_bank_spares.png doc/figures/dbp_bank_wide_spares.png
+	cp $(WIDE_METAL_OUT)/lenham_dbp_spares.png doc/figures/lenham_dbp_wide_spares.png
