@@ -22,7 +22,7 @@ if {$mode ni {func shift mbist}} {
 # DBP_GRADE names the grade: 1g1 (1.1 GHz, release 1.2 and earlier, the
 # default), 1g2 (1.2 GHz) or wide (release 1.7, the 1.1 GHz product in the
 # wide tile slot, under the grade's constraint set at 909 ps, plan section
-# 23.5). The sign-off configuration sets it under [[mode]] vars and the flow
+# 23.7). The sign-off configuration sets it under [[mode]] vars and the flow
 # in the stages' environment.
 set grade 1g1
 if {[info exists ::env(DBP_GRADE)]} {
@@ -36,7 +36,7 @@ if {$grade ni {1g1 1g2 wide}} {
 set grade_set [expr {$grade in {1g2 wide}}]
 
 # Period of func and mbist, and the part of each spine path outside the bank
-# (plan sections 15.3, 19.3 and 23.5): the bank keeps period - outside - 27 ps.
+# (plan sections 15.3, 19.3 and 23.7): the bank keeps period - outside - 27 ps.
 # At wide the spine is 83 um shorter and the bank 40 um wider than release
 # 1.2's, so 40 ps move from the top's part to the bank's: 460 ps outside,
 # 422 ps inside.
@@ -65,7 +65,7 @@ set scan_en_min_ps -9
 # the top's clock, over the spine to each bank (plan section 19.3). At 1g2
 # that run takes up to 110 ps at SS, so the reset's outside part is 530 ps;
 # release 1.2 kept it with the spine's. At wide the run to the north banks
-# is about 130 um against the grade's 250 um: 500 ps (plan section 23.5).
+# is about 130 um against the grade's 250 um: 500 ps (plan section 23.7).
 set reset_ps [dict get {1g1 500 1g2 530 wide 500} $grade]
 
 # ------------------------------------------------------------------------------

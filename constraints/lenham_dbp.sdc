@@ -22,7 +22,7 @@ if {$mode ni {func shift mbist}} {
 # DBP_GRADE names the grade: 1g1 (1.1 GHz, release 1.2 and earlier, the
 # default), 1g2 (1.2 GHz) or wide (release 1.7, the 1.1 GHz product in the
 # wide tile slot, under the grade's constraint set at 909 ps, plan section
-# 23.5). The sign-off configuration sets it under
+# 23.7). The sign-off configuration sets it under
 # [[mode]] vars and the flow in the stages' environment. Port budgets stay in
 # picoseconds in both grades.
 set grade 1g1

@@ -2612,7 +2612,10 @@ banks (DR-R17-5).
      - 5,509.7
      - about 54 um2 left
 
-A bank of 121 x 86.4 um would have put the same sum at 52.1%.
+A bank of 121 x 86.4 um would have put the same sum at 52.1%. The bank's
+rows stop one row under its north edge (section 23.6), which leaves 33.1 um2
+of the outline without rows; utilization stays measured over the die, as
+in release 1.2.
 
 23.4 Macro arrangement
 ----------------------
@@ -2633,9 +2636,13 @@ flush with the south edge. Gaps under 16 um beside a macro take a placement
 blockage and hold no cells.
 
 The arrangement follows the data flow. The counter macro and both sampler
-macros serve one request in the same cycle and stand nearest the request
-entry on the spine edge; the two signature macros serve notices only and
-stand in the outer column. Two arrangements were placed and compared
+macros serve one request in the same cycle and stand in the two columns
+nearest the spine edge, where requests enter and predictions leave; the
+two signature macros serve notices only and stand in the outer column.
+Within those two columns the macros stand by the column rule above, not by
+their pins' distance from the request pins: the centred counter's address
+pins stand 35 to 49 um north of the request pins (12.9 to 25.4 um), and
+the layouts keep the margin that section 23.11 gives. Two arrangements were placed and compared
 (``runs/dbp_bank_wide_floorplan_1.rst``):
 
 - ``wide_a``: signature macros, then the counter, then both samplers;
@@ -2678,7 +2685,13 @@ pin-access strip along each bank edge, rounded up to eight sites; the top's
 cells at 50% need 11.35 um over the 172.8 um spine. The die is 263.844 x
 172.8 um, 45,592 um2, within the slot's 270.0 x 180.0 um and 47,180 um2.
 The north pair stands at 86.4 um, on the bank step, so the stack gap is
-0 um and holds no cells.
+0 um and holds no cells. The abutting banks would put both banks' edge
+rails, and their M1-M2 via arrays, on one line at 86.4 um, where the two
+arrays' cuts interleave under the deck's 27 nm V1 spacing: the first top
+run found 964 V1.S.1 markers there in the windows that the deck ran. The
+bank's rows therefore stop one row under its north edge at wide
+(``bank_north_cut_rows``), and the south bank's last rail lies 0.27 um
+under the north bank's first, as inside a bank.
 
 23.7 Budgets
 ------------
@@ -2690,12 +2703,15 @@ derived from the top's shortest run (DR-R14-2). The derivative's layouts
 are new, so the grade's set applies; release 1.2 keeps its constants only
 because its layouts are frozen.
 
-The spine is 83 um shorter than release 1.2's and the bank 40 um wider, so
-a bank's far corner lies about 120 um from its spine edge and the top's run
-from a spine register to a bank pin at most about 90 um. The partition's
-port budgets are split again for these distances: 40 ps of each spine path
-move from the top's side to the bank's. The following table gives the
-bank's budgets.
+The spine is 83 um shorter than release 1.2's, so the top's run from a
+spine register to a bank pin is at most about 90 um, against about 200 um
+that release 1.2's 500 ps covered. Every bank port is registered beside its
+pin, so the bank's own side of a spine path does not grow with the wider
+bank. The partition's port budgets are split again for these distances:
+the top's share shrinks to 460 ps, the grade's share, which covered a
+256 um die at 833 ps, and the bank keeps the 40 ps freed. Neither side comes
+near its share (section 23.11). The following table gives the bank's
+budgets.
 
 .. list-table::
    :header-rows: 1

@@ -45,7 +45,7 @@ model = ["tb/macros/fakeregfile_128x64.sv"]
 
 # ------------------------------------------------------------------------------
 # Port budgets: the project's split of each spine path at 0.909 ns, 460 ps
-# outside the bank (plan section 23.5)
+# outside the bank (plan section 23.7)
 # ------------------------------------------------------------------------------
 # Spine inputs, the reset with them
 [[timing.port]]
@@ -57,7 +57,7 @@ name     = ["pwr_wake", "req_valid", "req_sig", "req_tag", "req_key",
 input_ns = [0.0, 0.460]
 
 # The reset runs from the top's port with no spine register: 410 ps outside
-# the die and up to 90 ps of spine at SS (plan section 23.5)
+# the die and up to 90 ps of spine at SS (plan section 23.7)
 [[timing.port]]
 name     = ["mesh_rst_n"]
 input_ns = [0.0, 0.500]
@@ -71,7 +71,7 @@ output_ns = [0.0, 0.460]
 
 # Scan data: the tester's budget in shift, the spine's in func and mbist.
 # The least delays at the scan pins are derived from the top's runs to each
-# copy's pins (plan sections 20.3 and 23.5): the bank's SDC sets -min -39 ps
+# copy's pins (plan sections 20.3 and 23.7): the bank's SDC sets -min -39 ps
 # on tst_scan_in and -9 ps on tst_scan_en, and the release run checks both on
 # the wide layouts (make wide-least). In func and mbist the SDC takes setup off tst_scan_in, on
 # the proof of the equivalence check with the scan enable at 0.

@@ -170,7 +170,7 @@ reason = "the tile's memory test pin is a static test net that changes only betw
 
 # ------------------------------------------------------------------------------
 # Supply: the tile's bumps on the M9 straps at release 1.2's pitch and
-# pattern, laid on the 263.844 x 172.8 um die (plan section 23.6): 50 um
+# pattern, laid on the 263.844 x 172.8 um die (plan section 23.8): 50 um
 # apart in both axes, VDD's at (25 + 50i, 25 + 50j) um and VSS's 25 um on
 # in both axes; 15 VDD and 15 VSS bumps
 # ------------------------------------------------------------------------------

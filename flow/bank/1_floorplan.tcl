@@ -259,7 +259,7 @@ define_pdn_grid -name bank -voltage_domains CORE -pins $plan(grid_pin_layer)
 add_pdn_stripe -grid bank -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid bank -layer M2 -width 0.018 -followpins
 # The M5 offset keeps every strap pair clear of the macro edges (16.72 and
-# 34.72 um at release 1.2; 16.72, 34.72, 51.44, 69.44 and 77.80 um at wide),
+# 34.72 um at release 1.2; 16.72, 34.72, 43.08, 61.13 and 77.85 um at wide),
 # where a strap half over a macro gets no via to its rails.
 add_pdn_stripe -grid bank -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.900
 add_pdn_stripe -grid bank -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513

@@ -16,7 +16,7 @@ if {[info procs grade] eq ""} {
 # ------------------------------------------------------------------------------
 set plan(utilization)       0.52    ;# routed cells, taps and macros over the core
 set plan(utilization_band)  0.05    ;# placed result may differ by this much
-lassign [grade bank_core_um] plan(core_width_um) plan(core_height_um)   ;# plan sections 13.2 and 23.2
+lassign [grade bank_core_um] plan(core_width_um) plan(core_height_um)   ;# plan sections 13.2 and 23.3
 set plan(die_area_limit_um2) [grade bank_die_area_limit_um2]           ;# the partition's die-area goal
 set plan(north_cut_rows)    [grade bank_north_cut_rows]   ;# rows left out under the north edge (plan section 23.6)
 set plan(channel_um)        18.0    ;# macro column to macro column, edge to edge
@@ -25,7 +25,7 @@ set plan(macro_halo_um)     1.0     ;# keeps cells off the macro pins, rows stay
 set plan(macro_orient)      MY      ;# kit pin edge (west, M4) turned east to the logic
 
 # Macro columns, west to east, each south to north (plan sections 13.2 and
-# 23.3). The first stands flush with the west core edge on whole rows; each
+# 23.4). The first stands flush with the west core edge on whole rows; each
 # next one stands a channel east of the one before, centred on the core's
 # height. DBP_BANK_ARRANGEMENT names another arrangement of the product for
 # a comparison run alone (make wide-bank-arrangements).
@@ -50,7 +50,7 @@ set plan(inner_column)      [lindex $plan(columns) end]   ;# nearest the spine e
 # ------------------------------------------------------------------------------
 set plan(pin_edge)          east
 set plan(pin_layers)        {M4 M6}
-set plan(pin_pitch_um)      [grade bank_pin_pitch_um]   ;# 0.384 um: 8 M4 tracks, 6 M6 tracks; 0.288 um: 6 and 4.5 (plan section 23.4)
+set plan(pin_pitch_um)      [grade bank_pin_pitch_um]   ;# 0.384 um: 8 M4 tracks, 6 M6 tracks; 0.288 um: 6 and 4.5 (plan section 23.5)
 set plan(pin_strap_keep_out_um) 0.10 ;# an M6 pin this near a supply strap moves to M4
 set plan(pin_groups)        {req_ prd_ ntc_ cfg_ bist_ tst_}    ;# south to north
 set plan(pins_beside_clock) {mesh_rst_n pwr_wake}   ;# south and north of mesh_clk: reset register, root gate enable

@@ -19,7 +19,7 @@ if {$::grade_name ni {1g1 1g2 wide}} {
 
 # Each row: setting, value at 1g1, value at 1g2, value at wide, reason. The
 # wide column takes the grade's value wherever the row's reason is the
-# grade's constraint set or its base for metal fixes (plan section 23.6).
+# grade's constraint set or its base for metal fixes (plan section 23.9).
 set ::grade_rows {
     bank_scan_en_port_buffer  {}  BUFx12f_ASAP7_75t_R  BUFx12f_ASAP7_75t_R
         "bank, 5_cts: at 1g2 the scan enable's port net, with its 18 loads left after the enable tree, read 326 to 373 ps against the 320 ps slew limit on global-route wires (release 1.3, where the buffer went in at 6_global_route after repair), and 330 to 386 ps on placement estimates at 5_cts in release 1.4's first run; a strong buffer at the pin ahead of the tree stage's repair, as at the top"
@@ -50,7 +50,7 @@ set ::grade_rows {
     top_scan_en_port_buffer  {}  BUFx12f_ASAP7_75t_R  BUFx12f_ASAP7_75t_R
         "top, 5_cts and 6_global_route: with the spine's spare clusters the scan enable's port net, 31 loads left after the enable tree, read 320.9 and 321.1 ps at two trunk buffers against the 320 ps slew limit on placement estimates at 5_cts (release 1.5's first top run), where release 1.4 met it there and buffered the port at 6_global_route; the same strong buffer at the pin goes in ahead of the tree stage's repair, as at the grade bank"
     bank_core_um  {82.296 126.36}  {82.296 126.36}  {122.634 86.4}
-        "bank, 1_floorplan and the floorplan check: core and die, um. Release 1.2 and the grade: 1,524 sites by 468 rows, the routed area at 52 % over the outer column of three 256x64 macros on whole rows (plan section 13.2). Wide: two banks stack in the 180 um slot on the 43.2 um step, 320 rows (86.4 um), and 2,271 sites (122.634 um) from the 10,600 um2 bound, about 54 um2 under 52 % with cells, taps, spares, hold padding and macros (plan section 23.2)"
+        "bank, 1_floorplan and the floorplan check: core and die, um. Release 1.2 and the grade: 1,524 sites by 468 rows, the routed area at 52 % over the outer column of three 256x64 macros on whole rows (plan section 13.2). Wide: two banks stack in the 180 um slot on the 43.2 um step, 320 rows (86.4 um), and 2,271 sites (122.634 um) from the 10,600 um2 bound, about 54 um2 under 52 % with cells, taps, spares, hold padding and macros (plan section 23.3)"
     bank_die_area_limit_um2  10470  10470  10600
         "bank, 1_floorplan and the floorplan check: the partition's die-area goal of the product's locked limits, um2"
     bank_north_cut_rows  0  0  1
@@ -58,11 +58,11 @@ set ::grade_rows {
     bank_arrangement  release  release  wide_b
         "bank, 1_floorplan and the floorplan check: macro columns (flow/bank/plan.tcl). Release 1.2 and the grade: three 256x64 at the west edge, counter in the middle, the sampler column in front. Wide: the two signature macros flush west, then the samplers' column, then the counter's nearest the spine edge; at global route it read +35.1 ps setup at SS, +123.9 ps on the SRAM path group and 6 gcell edges over the adjusted capacity, against +30.8 ps, +113.1 ps and 14 with the counter and samplers swapped (wide_a), for 4 % more wire (plan section 23.4)"
     bank_pin_pitch_um  0.384  0.384  0.288
-        "bank, 1_floorplan: pin pitch on the spine edge, um; the north side of the clock holds 135 of the 241 pins, which at wide must fit in the 43.2 um north of the edge's middle: 6 M4 tracks (plan section 23.4)"
+        "bank, 1_floorplan: pin pitch on the spine edge, um; the north side of the clock holds 135 of the 241 pins, which at wide must fit in the 43.2 um north of the edge's middle: 6 M4 tracks (plan section 23.5)"
     top_pin_table  {}  flow/top/pins_release_1_2.txt  flow/top/pins_release_1_2.txt
         "top, 1_floorplan: the grade drops into release 1.2's slot, so its pins stand where release 1.2's do; the tool's own pin placement follows the netlist and moved 244 of 318 pins. Wide keeps release 1.2's pin sides and order from the same table, on its own die (top_pin_table_frame)"
     top_pin_table_frame  {}  {}  {82.296 255.96}
-        "top, 1_floorplan: the die on which top_pin_table was taken, as its bank width and die height in um; wide keeps release 1.2's pin sides and order, each pin at its distance from the spine's west edge (40.32 um further east, the M5 pitches nearest the 40.338 um wider bank) and from its own die edge (plan section 23.4)"
+        "top, 1_floorplan: the die on which top_pin_table was taken, as its bank width and die height in um; wide keeps release 1.2's pin sides and order, each pin at its distance from the spine's west edge (40.32 um further east, the M5 pitches nearest the 40.338 um wider bank) and from its own die edge (plan section 23.5)"
 }
 
 set ::grade_settings [dict create]
