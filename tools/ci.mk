@@ -47,7 +47,7 @@ CI_FLAGS       = --no-print-directory --output-sync=target --keep-going \
 CI_SHARED      = macro-libs eco-tree grade-tree fix-tree wide-tree $(CELL_MODELS) $(GRADE_TIE_MODELS)
 
 # The function checks by the sign-off command (Makefile, ci-function)
-CI_SIGNOFF     = mutants rtl-signoff eco-rtl-signoff grade-top-rtl-signoff fix-rtl-signoff wide-rtl-signoff
+CI_SIGNOFF     = wide-rtl-signoff mutants rtl-signoff eco-rtl-signoff grade-top-rtl-signoff fix-rtl-signoff
 
 # The bench lane, the three bench builds first
 CI_BENCH       = bench bench-bypass-selftest bench-inop-selftest bench-gate-selftest \
@@ -65,10 +65,13 @@ CI_FLOWS       = $(BANK_BUILD)/3_global_place.odb $(BANK_BUILD)/4_place.odb grad
                  $(TOP_CI_BUILD)/synth.v
 
 # Started first in the checks lane, as make takes its goals in order: the
-# longest jobs (the tops' mutants, release 1.6's bank mutants, the own
-# mutants of the grade's BANK_OFF delay and REVISION and of release 1.6's fix,
-# each bank's early run)
-CI_FIRST       = top-mutants grade-top-mutants fix-top-mutants fix-bank-mutants wide-top-mutants wide-bank-mutants \
+# longest jobs (the tops' mutants, the banks' mutants of releases 1.6 and
+# 1.7, the own mutants of the grade's BANK_OFF delay and REVISION and of
+# release 1.6's fix, each bank's early run). In CI of commit 6b4f4ab the
+# derivative's top mutants and function checks, last in the list, ended
+# last (20 min 57 s with other runs loading the machine); they now start
+# first.
+CI_FIRST       = wide-top-mutants top-mutants grade-top-mutants fix-top-mutants fix-bank-mutants wide-bank-mutants \
                  grade-mutants fix-mutants bank-early grade-bank-early wide-bank-early
 
 .PHONY: ci-lanes ci-bench-lane ci-checks-lane
