@@ -112,7 +112,7 @@ grade-fix-layouts: grade-layouts fix-layouts
 # the two whole runs (the top after the bank), the function checks that the
 # release run holds for the derivative, flat timing, the scan least delays
 # and pin hold, every own measurement, the spare checks and REVISION's ties.
-wide-layouts: wide-bank-arrangements wide-bank-gds wide-bank-check wide-top-gds
+wide-layouts: wide-bank-arrangements wide-bank-gds wide-bank-check wide-congestion-pictures wide-top-gds
 wide-checks: wide-bank-signoff-run wide-top-signoff-run wide-bench-selftest wide-spare-pictures $(WIDE_CHECKS)
 
 # make signoff runs the releases side by side, each in a make of its own with

@@ -146,3 +146,35 @@ wide-spare-pictures:
 	@mkdir -p doc/figures
 	cp $(WIDE_METAL_OUT)/dbp_bank_spares.png doc/figures/dbp_bank_wide_spares.png
 	cp $(WIDE_METAL_OUT)/lenham_dbp_spares.png doc/figures/lenham_dbp_wide_spares.png
+
+# ------------------------------------------------------------------------------
+# Congestion pictures of the bank's two arrangements
+# ------------------------------------------------------------------------------
+# Each arrangement's placed cells (4_place.def) with the gcells of its global
+# route's congestion reports, before and after the stage's repair, drawn by
+# scripts/congestion_picture.py for the comparison of
+# runs/dbp_bank_wide_floorplan_1.rst: wide_b from $(WIDE_BANK_BUILD), wide_a
+# from $(WIDE_OTHER_BUILD). It judges what make wide-bank-arrangements built
+# and builds nothing. The kit's LEFs where they lie: KIT_LEFS (technology and
+# the three cell LEFs, tools/flow.mk) and MACRO_LEFS.
+WIDE_CONGESTION_LEFS = $(KIT_LEFS) $(MACRO_LEFS)
+WIDE_CONGESTION_FILES = 4_place.def 6_global_route_congestion.rpt 6_global_route_congestion_after_repair.rpt
+
+# $(call wide_congestion_picture,BUILD,ARRANGEMENT)
+define wide_congestion_picture
+	@for file in $(addprefix $(1)/,$(WIDE_CONGESTION_FILES)); do \
+	    test -f $$file || { echo "wide-congestion-pictures: $$file is missing (make wide-bank-arrangements)"; exit 1; }; \
+	done
+	$(PYTHON_EXE) scripts/congestion_picture.py --def $(1)/4_place.def \
+	    $(foreach lef,$(WIDE_CONGESTION_LEFS),--lef $(lef)) \
+	    --report $(1)/6_global_route_congestion.rpt --report-after $(1)/6_global_route_congestion_after_repair.rpt \
+	    --title "dbp_bank_wide, arrangement $(2), $(1) (make wide-bank-arrangements)" \
+	    --resolution 0.08 --png doc/figures/dbp_bank_$(2)_congestion.png
+endef
+
+.PHONY: wide-congestion-pictures
+
+wide-congestion-pictures:
+	@mkdir -p doc/figures
+	$(call wide_congestion_picture,$(WIDE_BANK_BUILD),$(WIDE_ARRANGEMENT))
+	$(call wide_congestion_picture,$(WIDE_OTHER_BUILD),$(WIDE_OTHER_ARRANGEMENT))
