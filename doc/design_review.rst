@@ -26,7 +26,12 @@ are the failing cases of release 1.6's fix that its plan answers (plan
 section 22), and DR-R16-6 to DR-R16-15 come from a fresh review of its
 stages, checks and development runs; their results are those of release
 run 12 (commit ``d7103d4``, ``make signoff``, ``runs/signoff_12.rst``)
-unless a row says otherwise. The function checks that ``make signoff``
+unless a row says otherwise. DR-R17-1 to DR-R17-5 come from the review
+of release 1.7's plan (plan section 23), and DR-R17-6 to DR-R17-14 from a
+fresh review of its floorplan scripts, plan and pictures on the
+development layouts, worked by cases from the stages' reports and the
+layouts' DEFs; their results are those of release run 13
+(``runs/signoff_13.rst``) unless a row says otherwise. The function checks that ``make signoff``
 does not run (the own bench, its self-test on release 1.5's RTL and the own
 mutants, test note section 7.11) give the results of development runs,
 which CI repeats. Results are those of the
@@ -933,3 +938,148 @@ The findings are listed in the following table.
        here (test note, section 8).
      - Test note section 7.11
      - open
+   * - DR-R17-1 The derivative's ``REVISION`` read 1
+     - The fourth patch wrote metal revision 1 in the register block and in
+       the model, with a model self-test on 1, and the tie check took its
+       value from the RTL, so the four patches built a derivative that read
+       0x00000001 and passed the bench, the model test and the tie check.
+     - high
+     - The revision is one make setting a product (``FIX_METAL_REVISION``
+       01, ``WIDE_METAL_REVISION`` 00), written into each copy's RTL and
+       model packages; the model self-test and the tie check read it; the
+       derivative's bench compares ``REVISION`` with a written 0
+       (``+revision=00000000``).
+     - Bench ``protocol`` in both whole runs, RTL and netlists; ``make
+       wide-bench-selftest`` (release 1.6's RTL under the written 0),
+       ``wide-model-selftest``, ``wide-rev-ties-routed``; release 1.6's
+       function checks rerun
+     - pass: ``REVISION`` 0x00000000 against the written 0 in both whole runs, RTL, synthesised and final netlists; release 1.6's RTL refused by the same read (2 of 2 reads); release 1.6's model refused under the setting 00 and with no setting; 16 of 16 tie cells at 0; release 1.6's function checks unchanged (development runs)
+   * - DR-R17-2 Fewer bumps for the same current
+     - Release 1.2's bump pattern on the 172.8 um die holds 15 VDD bumps
+       instead of 20, about 33% more current a bump, taking release 1.2's
+       1.54% on VDD to about 2.05% against the top's 2%.
+     - medium
+     - The top's grid starts from the grade's (2.4 um M9 straps, the fourth
+       M8 pair); plan section 23.8 states the 15 VDD and 15 VSS bumps and
+       their places, committed before the top's first whole run.
+     - ``lenham_dbp_wide`` whole run, ir, both rails
+     - pass: 1.505% on VDD, 1.692% on VSS, against 2%
+   * - DR-R17-3 A flipped macro's pins off the M4 grid
+     - In MX or R180, at a y on the track grid, a macro's M4 pins land half
+       a track off it, and the router finds no access point.
+     - medium
+     - Macros in R0 or MY; the floorplan check passes an MX or R180 macro
+       only at a y 0.024 um past a multiple of 0.048 um and holds every
+       macro pin on an M4 track.
+     - ``make wide-bank-check`` (CI and the release run's layouts), with
+       the counter macro raised 0.024 um as its bad input; detailed route
+     - pass: 837 of 837 macro pin shapes on M4 tracks, every macro in MY; the raised copy refused by ``macro_pin_tracks`` (139 of 837 off the tracks); 0 router markers
+   * - DR-R17-4 A 16 um channel leaves rows without taps
+     - A 16 um channel less the two 1 um tap halos leaves 13.9 um rows,
+       under the 14 um below which rows get no taps.
+     - medium
+     - 18 um from macro edge to macro edge in front of every pin edge;
+       narrower gaps blocked; the floorplan check holds the channels, a tap
+       in every row and no row under 14 um beside a macro.
+     - ``make wide-bank-check``; sign-off placement and drc
+     - pass: channels 18.00 and 18.05 um, 737 rows each with a tap, the shortest 15.93 um; sign-off placement and drc pass
+   * - DR-R17-5 The planned 121 um bank at 52.1%
+     - Cells and taps, spares, the scan inputs' hold padding and macros
+       make about 5,456 um2, 52.1% of a 121 x 86.4 um bank.
+     - low
+     - The bank is sized from its 10,600 um2 bound: 122.634 x 86.4 um,
+       about 54 um2 under 52% (plan section 23.3).
+     - Own utilization measurement on the routed bank; ``dbp_bank_wide``
+       goal on die area
+     - pass: 50.92% routed with spares; die 10,595.6 um2 against 10,600
+   * - DR-R17-6 The abutment line at 86.4 um
+     - The first top run's deck found 964 V1.S.1 markers along y =
+       86.4 um, where both banks' edge rails and via arrays lay on one
+       line; the deck runs on a fifth of the die's windows, so a later pass
+       need not cover the whole line.
+     - high
+     - The bank's rows stop one row under its north edge at wide; the south
+       bank's last rail and cuts lie at 86.13 um, 0.27 um under the north
+       bank's first, as inside a bank (plan section 23.6).
+     - ``lenham_dbp_wide`` whole run, drc; the bank's final DEF (no rail or
+       cut above 86.139 um)
+     - pass: drc passes, 0 V1.S.1 markers, in the whole run's 98 of the die's 486 windows and in a second draw of 98 (``signoff run signoff/lenham_dbp_wide.toml --only drc --seed 2``, release run 13's layout); no south-bank rail or cut above 86.139 um
+   * - DR-R17-7 The top's first run read ``REVISION`` 1
+     - The first top layout was synthesised from release 1.6's copy and
+       failed ``rtl`` and ``gatesim`` against the derivative's RTL and its
+       written 0.
+     - high
+     - The top's RTL list is the derivative's copy with its revision
+       package first (``tools/wide.mk``); the layouts were rebuilt.
+     - ``lenham_dbp_wide`` whole run, rtl and gatesim; ``make
+       wide-rev-ties-routed``
+     - pass: rtl 6 of 6, gatesim 24 of 24; 16 of 16 tie cells at 0
+   * - DR-R17-8 Scan least delays carried over from the grade
+     - The bank's -39 ps and -9 ps came from the grade's runs under a 41 ps
+       lag bound; at wide the bound is 45 ps and the north banks' scan pins
+       stand 9 to 21 um from the top's ports, against 17 to 29 um on the
+       grade's top.
+     - medium
+     - The release run derives the least delays again on the wide layouts
+       under the 45 ps bound and checks the SDC's values against them
+       (``make wide-least``, with its self-test); flat timing holds the
+       assembled block.
+     - ``make wide-least``, ``wide-least-selftest``, ``wide-flat``,
+       ``wide-scan-hold``
+     - pass: derived at FF -2.6 ps (``tst_scan_in``) and +32.6 ps (``tst_scan_en``), at SS +11.2 and +79.2 ps, all above the SDC's -39 and -9 ps; the self-test refused -1.6 and +33.6 ps; flat hold +11.1 ps at FF; scan pin hold 204 of 204 figures
+   * - DR-R17-9 The floorplan check's utilization band and data-flow rule
+     - The check passes a placed bank within 52% +- 5; one placed over
+       about 51.3% would pass it and miss 52% after routing. Its data-flow
+       rule asks only that the signature macros stand west of the other
+       three, so it passes either order of the counter and samplers.
+     - medium
+     - None in the check: the own utilization measurement holds the routed
+       bank to 52%, and the arrangement is the plan's setting, chosen by
+       the comparison at global route.
+     - Own utilization measurement on the routed bank
+     - open: the check keeps its band and rule
+   * - DR-R17-10 Skew across the levels and the borrowed tree trim
+     - The top's tree trims the banks' insertion by the grade's offsets
+       (17 ps at SS, 8 ps at FF), read on the grade's layout; the wide
+       top's registers and the bank view's sinks differ.
+     - medium
+     - The own skew measurement holds the wide layouts to 45 ps at SS and
+       FF.
+     - ``make wide-measure``, skew at SS and FF
+     - pass: 26.5 ps at SS, 24.4 ps at FF, against 45 ps
+   * - DR-R17-11 The counter's address pins far from the request pins
+     - In ``wide_b`` the centred counter's address pins stand 35 to 49 um
+       north of the request pins (y 12.9 to 25.4 um); the samplers stand
+       behind the counter, 79.6 um from the spine edge.
+     - low
+     - None: the columns stand by the plan's column rule; the margins on
+       the request and SRAM paths are those of the result.
+     - Sign-off slack; the SRAM path group measurement
+     - open: bank setup +62.3 ps at SS; the SRAM path group +154.7 ps at SS on the whole run's extraction
+   * - DR-R17-12 The budget split's reason
+     - The plan gave the bank's far corner, 120 um from its spine edge, as
+       the reason to move 40 ps to the bank; every bank port is registered
+       beside its pin, so that corner is on no port path.
+     - low
+     - Plan section 23.7 gives the top's shorter run to a bank pin, about
+       90 um against about 200 um, as the reason; the split stays 460 ps
+       outside the bank.
+     - Sign-off slack and sdc at both levels; flat timing
+     - pass: sdc 29 of 29 at each level; bank +62.3 ps, top +38.0 ps, flat +31.3 ps at SS
+   * - DR-R17-13 Fewer spine spares
+     - The spine holds 10 spare clusters (6 cover, 4 group) against the
+       grade's 22: the shorter spine needs fewer for the 25 um cover, and
+       leaves less for fixes.
+     - low
+     - None: the cover is the base's rule; the count is stated in the
+       integration note.
+     - ``make wide-spare-map``, ``wide-spare-reach``
+     - pass: 10 clusters, 140 cells, every cell within 18.63 um of each kind of spare, against 25 um; 0 faults in the map
+   * - DR-R17-14 Files untracked and section references off
+     - The derivative's design files, make includes and record were not
+       committed at the reviewed commit, the record held a placeholder,
+       and several files cited plan sections by the wrong number.
+     - low
+     - Committed; references corrected.
+     - A clean clone's ``make signoff`` and ``.ci/run``
+     - pass: release run 13 from a clean clone of ``6b4f4ab``; ``.ci/run`` on a clean clone of ``2717bd6``

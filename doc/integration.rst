@@ -1245,3 +1245,828 @@ chain lengths and inversions of the table. The flag's select passes the
 scan data while ``tst_scan_en`` is 1 and the zero detect while it is 0, so
 the capture procedure of the test note, section 3.3, holds; capture through
 the zero detect and the gate is not simulated (test note, section 7.11).
+
+13 Release 1.7: the wide tile slot
+==================================
+
+Release 1.7 is the 1.1 GHz product floorplanned anew for the next tile's
+slot, at most 270.0 um wide, 180.0 um tall and 47,180 um2 (Lenham-DBP plan,
+section 23). Its levels are ``lenham_dbp_wide``, the top ``lenham_dbp``, and
+``dbp_bank_wide``, the bank ``dbp_bank`` in four copies ``u_bank0`` to
+``u_bank3``. Its function is release 1.6's at metal revision 0 (section
+13.7). ``mesh_clk`` runs at 909 ps in func and mbist and 10 ns in shift. Port
+names, pin sides and pin order, test access, instance names, the block's port
+budgets (section 4.1) and the one mirrored bank abstract are release 1.2's.
+The outline, the pins' places and the bumps are new, so release 1.7 does not
+drop into release 1.2's slot (section 13.9).
+
+``make wide-handoff`` (part of ``make handoff``) writes the derivative's
+views into ``build/handoff_wide`` with their own manifest, in the layout of
+section 2; the bank's views there are byte-equal to those of the flow's
+folder ``build/flow/bank_wide``, which the top's sign-off run read.
+
+13.1 Figures
+------------
+
+The figures of this section are those of release run 13: one ``make
+signoff`` from a clean checkout of commit ``6b4f4ab`` (``runs/signoff_13.rst``),
+with ``make handoff`` in the same tree. The tables were first written from
+development runs of the same tree, which the comments ``development run``
+in the source still name; release run 13 rebuilt both levels byte for byte
+(the same SHA-256 of each final DEF and of the bank's LEF), its whole runs
+gave the same figures, and its measurements, spare map and reach the same
+lines. ``scripts/pin_table_wide.py`` writes the pin tables of sections 13.3
+and 13.5 from the final DEF and the LEF. The sources are given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - Source
+     - Folder or file
+     - Run
+   * - Layout, ``dbp_bank_wide``
+     - ``build/flow/bank_wide/8_final.def``
+     - ``make wide-bank-gds``; final DEF, SHA-256 ``dc7dc0f9cfc2...``
+   * - Bank abstract and timing views
+     - ``build/flow/bank_wide/abstract``, ``build/handoff_wide/dbp_bank``
+     - ``make wide-bank-route`` (``flow/bank/9_abstract.tcl``, one session a
+       view); LEF, SHA-256 ``22ce3f7e9e77...``
+   * - Layout, ``lenham_dbp_wide``
+     - ``build/flow/top_wide/8_final.def``
+     - ``make wide-top-gds``; final DEF, SHA-256 ``18d41c913f7e...``
+   * - Sign-off, ``dbp_bank_wide``
+     - ``build/signoff/dbp_bank_wide_full``
+     - ``make wide-bank-signoff-run`` with ``--record``: SIGNOFF PASS,
+       28 checks
+   * - Sign-off, ``lenham_dbp_wide``
+     - ``build/signoff/lenham_dbp_wide_full``
+     - ``make wide-top-signoff-run`` with ``--record``: SIGNOFF PASS,
+       29 checks
+   * - Measurements
+     - ``build/measure_wide``
+     - ``make wide-measure`` on the two whole runs
+   * - Spare map and reach
+     - ``build/measure_wide/spares``, ``spare_map_bank.txt``,
+       ``spare_map_top.txt``
+     - ``make wide-spare-map`` and ``make wide-spare-reach`` on the two final
+       layouts
+   * - Pictures with the spares marked
+     - ``build/measure_wide/metal``
+     - ``make wide-spare-pictures``, copied to ``doc/figures``
+   * - Hand-off views
+     - ``build/handoff_wide``, ``MANIFEST.txt``
+     - ``make handoff`` (``make wide-handoff``), 24 views
+
+13.2 Slot and die
+-----------------
+
+The die is sized from the bank's abstract: two bank columns flush with the
+die's west and east edges and the spine of release 1.2, 18.576 um, between
+them; two banks stacked in each column. The outlines are given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Tile slot, at most
+     - 270.0
+     - 180.0
+     - 47,180
+   * - Die, ``lenham_dbp_wide``
+     - 263.844
+     - 172.8
+     - 45,592
+   * - Bank, ``dbp_bank_wide``, four copies
+     - 122.634
+     - 86.4
+     - 10,595.6
+   * - Spine, between the bank columns
+     - 18.576
+     - 172.8
+     - 3,209.9
+
+The placements are given in the following table. The east pair is mirrored
+about the vertical axis (MY), so that every bank's pin edge faces the
+spine, as in section 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 34 12 12
+
+   * - Place
+     - Instance
+     - Lower-left corner of the outline (um)
+     - Orientation
+     - Pin edge
+   * - south-west
+     - ``u_bank0``
+     - (0.000, 0.000)
+     - R0
+     - east
+   * - south-east
+     - ``u_bank1``
+     - (141.210, 0.000)
+     - MY
+     - west
+   * - north-west
+     - ``u_bank2``
+     - (0.000, 86.400)
+     - R0
+     - east
+   * - north-east
+     - ``u_bank3``
+     - (141.210, 86.400)
+     - MY
+     - west
+
+The north pair stands at y = 86.4 um and abuts the south pair: there is no
+stack gap and no blockage between them. Each bank's rows stop one row under
+its north edge, so the south bank's last rail lies at 86.13 um, 0.27 um under
+the north bank's first, as inside a bank (plan section 23.6). The strip of
+1.08 um along each bank edge that faces the spine and the macro halos and
+blocked narrow gaps inside each bank are as in section 7.
+
+13.3 Pins
+---------
+
+The top's 318 signal pins keep release 1.2's sides, layer and order (plan
+section 23.5): the floorplan places each from release 1.2's pin table
+(``flow/top/pins_release_1_2.txt``, taken from release 1.2's final DEF),
+40.32 um further east (840 M5 pitches, the nearest whole number to the
+banks' 40.338 um of extra width) and, on the north edge, 83.16 um further
+south, so that each pin keeps its distance from the west bank's spine edge
+and from its own die edge. Every pin is an M5 shape of 0.024 x 0.084 um on
+the die edge, the 147 south pins at y = 0 to 0.084 um and the 171 north
+pins at y = 172.716 to 172.8 um, 0.096 um apart, all within the spine. The
+block's home-node ports, ``mesh_clk`` and ``mesh_rst_n`` are on the south
+edge, and the AHB-Lite port and test access on the north edge, as in
+section 3.
+
+The pins of each port are given in the following table. The rows are
+written by ``scripts/pin_table_wide.py`` (``python3
+scripts/pin_table_wide.py top build/flow/top_wide/8_final.def
+flow/top/pins_release_1_2.txt``), which also checks the DEF against
+release 1.2's table: the same pins on the same layer and edge, every one
+moved by the same 40.320 um east and the north ones by 83.160 um south.
+
+.. development run: build/flow/top_wide/8_final.def; rows written by scripts/pin_table_wide.py top
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 10 34 14
+
+   * - Edge
+     - Port
+     - Layer
+     - Pin centres, x (um)
+     - Pins
+   * - south
+     - ``req_valid``
+     - M5
+     - 123.756
+     - 1
+   * - south
+     - ``req_tag``
+     - M5
+     - 123.852 to 131.724
+     - 6
+   * - south
+     - ``req_ready``
+     - M5
+     - 124.140
+     - 1
+   * - south
+     - ``req_pc``
+     - M5
+     - 124.236 to 131.052
+     - 16
+   * - south
+     - ``req_addr``
+     - M5
+     - 124.908 to 137.676
+     - 40
+   * - south
+     - ``pred_tag``
+     - M5
+     - 127.404 to 128.268
+     - 6
+   * - south
+     - ``pred_code``
+     - M5
+     - 127.788 to 127.980
+     - 2
+   * - south
+     - ``ntc_idx``
+     - M5
+     - 128.460 to 136.140
+     - 13
+   * - south
+     - ``ntc_evict``
+     - M5
+     - 128.556
+     - 1
+   * - south
+     - ``ntc_pc``
+     - M5
+     - 129.420 to 136.524
+     - 16
+   * - south
+     - ``pred_valid``
+     - M5
+     - 129.516
+     - 1
+   * - south
+     - ``ntc_addr``
+     - M5
+     - 130.572 to 137.772
+     - 40
+   * - south
+     - ``ntc_credit``
+     - M5
+     - 130.764
+     - 1
+   * - south
+     - ``mesh_rst_n``
+     - M5
+     - 132.780
+     - 1
+   * - south
+     - ``ntc_valid``
+     - M5
+     - 135.660
+     - 1
+   * - south
+     - ``mesh_clk``
+     - M5
+     - 136.620
+     - 1
+   * - north
+     - ``tst_scan_in``
+     - M5
+     - 123.756 to 140.076
+     - 40
+   * - north
+     - ``tst_scan_out``
+     - M5
+     - 125.292 to 138.540
+     - 40
+   * - north
+     - ``tst_mbist_mode``
+     - M5
+     - 126.348
+     - 1
+   * - north
+     - ``ahb_hwdata``
+     - M5
+     - 127.500 to 136.908
+     - 32
+   * - north
+     - ``tst_scan_mode``
+     - M5
+     - 129.420
+     - 1
+   * - north
+     - ``tst_scan_en``
+     - M5
+     - 129.612
+     - 1
+   * - north
+     - ``ahb_haddr``
+     - M5
+     - 130.092 to 132.684
+     - 12
+   * - north
+     - ``ahb_hsize``
+     - M5
+     - 130.188 to 131.244
+     - 3
+   * - north
+     - ``tst_mbist_done``
+     - M5
+     - 130.764
+     - 1
+   * - north
+     - ``tst_mbist_pass``
+     - M5
+     - 131.340
+     - 1
+   * - north
+     - ``ahb_htrans``
+     - M5
+     - 131.820 to 137.004
+     - 2
+   * - north
+     - ``ahb_hsel``
+     - M5
+     - 131.916
+     - 1
+   * - north
+     - ``ahb_hready``
+     - M5
+     - 132.012
+     - 1
+   * - north
+     - ``ahb_hrdata``
+     - M5
+     - 132.108 to 135.564
+     - 32
+   * - north
+     - ``ahb_hwrite``
+     - M5
+     - 132.396
+     - 1
+   * - north
+     - ``ahb_hresp``
+     - M5
+     - 133.740
+     - 1
+   * - north
+     - ``ahb_hreadyout``
+     - M5
+     - 134.124
+     - 1
+
+The bank's 241 signal pins are in section 13.5.
+
+13.4 Supply bumps
+-----------------
+
+The bumps keep release 1.2's pitch and pattern on the new die (plan section
+23.8): 50 um apart in both axes, with the die's lower-left corner as origin,
+VDD at (25 + 50i, 25 + 50j) um and VSS 25 um on in both axes. On the
+172.8 um die the pattern holds 15 bumps a rail. The top's sign-off
+configuration (``signoff/lenham_dbp_wide.toml``, ``[power]``) feeds the grid
+from the points of the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 10 35 35
+
+   * - Net
+     - Layer
+     - Bumps
+     - x (um)
+     - y (um)
+   * - VDD
+     - M9
+     - 15
+     - 25, 75, 125, 175, 225
+     - 25, 75, 125
+   * - VSS
+     - M9
+     - 15
+     - 50, 100, 150, 200, 250
+     - 50, 100, 150
+
+The block's supply pins are its M9 straps, 2.4 um wide over the die's
+height (y = 0.261 to 172.539 um): VDD's five at x = 25, 75, 125, 175 and
+225 um, VSS's five at x = 50, 100, 150, 200 and 250 um, each centred under
+its bumps. The top's grid starts from the 1.2 GHz grade's: the 2.4 um M9
+straps and the fourth M8 pair (plan section 23.8). The short M8 shapes on
+the die's west and east edges are the ends of the M8 straps, as in section
+6.2, and need no connection. The bank's grid ends on M6, as in release 1.2
+(section 13.5).
+
+With 15 VDD bumps instead of release 1.2's 20, each VDD bump carries a
+third more current (design review DR-R17-2). The static drops that the whole
+runs measured, at 3 mW per 256x64 and 2 mW per 128x64 macro, are given in
+the following table.
+
+.. development run: build/signoff/dbp_bank_wide_full/report.json and build/signoff/lenham_dbp_wide_full/report.json, check ir
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 10 10 10 34 12
+
+   * - Level
+     - Net
+     - Drop (%)
+     - Limit (%)
+     - Drop (mV)
+     - Worst point
+     - Check
+   * - ``dbp_bank_wide``
+     - VDD
+     - 0.362
+     - 1
+     - 2.54
+     - sram_clock_buffer1834 (19.17, 85.05)
+     - pass
+   * - ``dbp_bank_wide``
+     - VSS
+     - 0.351
+     - 1
+     - 2.46
+     - sram_clock_buffer1834 (19.17, 85.32)
+     - pass
+   * - ``lenham_dbp_wide``
+     - VDD
+     - 1.505
+     - 2
+     - 10.5
+     - u_bank3 (149.215, 129.364)
+     - pass
+   * - ``lenham_dbp_wide``
+     - VSS
+     - 1.692
+     - 2
+     - 11.8
+     - clkbuf_leaf_16_mesh_clk (133.056, 9.45)
+     - pass
+
+13.5 Bank abstract and timing views
+-----------------------------------
+
+One abstract, ``build/flow/bank_wide/abstract/dbp_bank.lef``, serves all
+four banks: ``MACRO dbp_bank``, ``CLASS BLOCK``, ``SIZE 122.634 BY 86.4``.
+It blocks M1 to M6 and the threshold-voltage layers over the whole outline,
+as release 1.2's (section 7). Its 241 signal pins stand on the east edge,
+the spine edge as drawn, in release 1.2's grouping from south to north, with
+``mesh_clk`` on M4 at y = 43.212 um, the edge's middle, and ``mesh_rst_n``
+and ``pwr_wake`` beside it: 105 pins south of the clock and 135 north (plan
+section 23.5). The pins stand at a pitch of 0.288 um, six M4 tracks, on M4
+and M6 in turn but for short runs of M4 pins: 141 on M4, 0.084 x 0.024 um,
+and 100 on M6, 0.070 x 0.032 um. Each M4 pin's centre lies on the 0.288 um
+grid from ``mesh_clk``, and each M6 pin's on the M6 track next to it,
+0.004 um above or 0.028 um below the grid. The pin centres span y = 12.944
+to 42.896 um south of the clock and 43.500 to 82.092 um north of it.
+Release 1.2's bank keeps 0.384 um. The pins by group are given in the
+following table; the rows are written by ``scripts/pin_table_wide.py``
+(``python3 scripts/pin_table_wide.py bank
+build/flow/bank_wide/abstract/dbp_bank.lef``).
+
+.. development run: build/flow/bank_wide/abstract/dbp_bank.lef; rows written by scripts/pin_table_wide.py bank
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 40 16
+
+   * - Group
+     - On M4
+     - On M6
+     - Pin centres, y (um)
+     - Pins
+   * - ``req_*``
+     - 25
+     - 19
+     - 12.944 to 25.356
+     - 44
+   * - ``prd_*``
+     - 6
+     - 3
+     - 25.616 to 27.948
+     - 9
+   * - ``ntc_*``
+     - 29
+     - 22
+     - 28.236 to 42.636
+     - 51
+   * - ``mesh_*``
+     - 1
+     - 1
+     - 42.896 to 43.212
+     - 2
+   * - ``pwr_*``
+     - 1
+     - 0
+     - 43.500
+     - 1
+   * - ``cfg_*``
+     - 62
+     - 45
+     - 43.788 to 74.320
+     - 107
+   * - ``bist_*``
+     - 7
+     - 2
+     - 74.604 to 76.908
+     - 9
+   * - ``tst_*``
+     - 10
+     - 8
+     - 77.200 to 82.092
+     - 18
+
+The table is of the abstract as drawn (``u_bank0`` and ``u_bank2``); in the
+mirrored pair the same pins face west.
+
+The bank's grid ends on M6 as release 1.2's: rails on M1 and M2, straps on
+M5 and M6 at 5.4 um. Its supply pins are its M6 straps across the bank's
+width, 0.288 um wide: 16 a net, VDD's lowest edge at y = 0.753 um and VSS's
+at 0.369 um, each 5.4 um above the last. The top's M7 straps land on them
+through V6, as in section 6.2. The short M6 ends and the small M1, M2 and M5
+shapes on the bank's edges are the ends of rails and straps that the
+abstract writer lists with the pins, as in section 6.2; they need no
+connection. The supply pins are given in the
+following table, written by the same command.
+
+.. development run: build/flow/bank_wide/abstract/dbp_bank.lef; rows written by scripts/pin_table_wide.py bank
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 14 30 28
+
+   * - Net
+     - Layer
+     - Shapes
+     - Widest short side (um)
+     - Longest (um)
+   * - VDD
+     - M1
+     - 160
+     - 0.018
+     - 0.018
+   * - VDD
+     - M2
+     - 160
+     - 0.018
+     - 0.018
+   * - VDD
+     - M6
+     - 48
+     - 0.288
+     - 122.634
+   * - VSS
+     - M1
+     - 160
+     - 0.018
+     - 0.018
+   * - VSS
+     - M2
+     - 160
+     - 0.018
+     - 0.018
+   * - VSS
+     - M5
+     - 1
+     - 0.024
+     - 0.120
+   * - VSS
+     - M6
+     - 48
+     - 0.288
+     - 122.634
+
+The bank's timing views are the Liberty files ``dbp_bank_SS.lib``,
+``dbp_bank_TT.lib`` and ``dbp_bank_FF.lib`` beside the LEF, made by ``make
+wide-bank-gds`` (``flow/bank/9_abstract.tcl``) as release 1.2's: one
+session a view, the LEF and each corner apart, so that the fast view
+carries the fast clock-to-output. Each corner's session reads the bank's
+final database, that corner's cell libraries and the SRAMs' views alone,
+extracts the wires, propagates the clock tree and times mode func from
+``constraints/dbp_bank.sdc`` without the driving cells, with the scan
+enable's checks of the grade's constraint set (``DBP_GRADE`` = ``wide``).
+The sessions' logs are ``build/flow/bank_wide/9_abstract_lef.log``,
+``9_abstract_SS.log``, ``9_abstract_TT.log`` and ``9_abstract_FF.log``.
+The top is timed with the bank as one cell from these views (section 10,
+Estimates).
+
+13.6 Spare cells
+----------------
+
+Release 1.7 is a base for metal-only fixes as release 1.5 is (plan section
+23.9): spare clusters of release 1.5's mix at both levels, every standard
+cell within 15 um (bank) and 25 um (spine) of each kind, the spare flops
+clocked below the bank's root gate or on the spine's ungated branch of
+``mesh_clk``. As in release 1.5 the spare cells are not in the views'
+timing arcs: every input is tied and every output open, and every spare is
+unused. The spare flops are on no scan chain (section 13.8).
+
+The maps are written from each level's final database by
+``scripts/spare_map.tcl`` (``make wide-spare-map``, which runs release 1.5's
+map with every spare held unused) into
+``build/measure_wide/spare_map_bank.txt`` and ``spare_map_top.txt``, with
+their logs in ``build/measure_wide/spares``. Each row gives what release
+1.5's maps give (section 11, Release 1.5) and a use column. The reach, from
+every standard cell to the nearest spare of each kind, cell centre to cell
+centre, is measured over all spares by ``scripts/spare_reach.py`` (``make
+wide-spare-reach``). The maps of the
+development layouts are summarised in the following table.
+
+.. development run: build/measure_wide/spares/map_bank.log, map_top.log, reach_bank.log and reach_top.log
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - ``dbp_bank_wide`` (each bank)
+     - ``lenham_dbp_wide`` (spine)
+   * - Clusters (cover and module groups)
+     - 33 (30 and 3)
+     - 10 (6 and 4)
+   * - Cells, area
+     - 462, 52.44 um2
+     - 140, 15.89 um2
+   * - Cells of each of the 14 kinds
+     - 33
+     - 10
+   * - Used, unused
+     - 0, 462
+     - 0, 140
+   * - Spare flops, their clock
+     - 66, on 32 leaf nets below ``u_root_gate.u_icg/GCLK``
+     - 20, on 9 leaf nets of ``mesh_clk``'s ungated branch
+   * - Faults found by the map
+     - 0 (``spare_map_bank`` PASS)
+     - 0 (``spare_map_top`` PASS)
+   * - Farthest spare of any kind from a cell, worst cell (limit)
+     - 13.23 um, ``_23059_`` to the ``TIELOx1`` of ``spare_c30`` (15 um)
+     - 18.63 um, ``input810`` to the ``BUFx4`` of ``spare_c00`` (25 um)
+   * - Median and 99th percentile of that distance
+     - 7.47 and 12.37 um
+     - 8.85 and 16.76 um
+
+The spine holds 10 clusters against the 1.2 GHz grade's 22: its cells stand
+in a spine 172.8 um long against 255.96 um, and the 25 um cover needs fewer
+(design review DR-R17-13). The reach check refuses a copy of the bank's
+final DEF without ``spare_c02``, the cluster whose loss leaves the farthest
+cell, at 26.55 um (``make wide-spare-reach-selftest``,
+``build/measure_wide/spares/selftest``).
+
+The pictures with the spares marked are
+``doc/figures/dbp_bank_wide_spares.png`` (462 spares in 33 clusters, 0 used)
+and
+``doc/figures/lenham_dbp_wide_spares.png`` (the spine's 140 spares in 10
+clusters, 0 used; the banks' spares are in the bank's picture), copied from
+``build/measure_wide/metal`` by ``make wide-spare-pictures``.
+
+13.7 REVISION and the releases
+------------------------------
+
+Release 1.7 is a new base at metal revision 0: ``REVISION`` (0x034) reads
+0x0000_0000, bits 7:0 the metal revision and bits 31:8 zero, and a write is
+ignored with OKAY (plan section 23.2). ``CTRL.DEAD_THR`` = 0 turns dead
+predictions off as in release 1.6 (section 12.2), and every other register
+behaves as in release 1.6. ``REVISION``'s 16 tie cells
+(``u_regs.g_rev[i].u_rev_bit.u_tie_hi`` and ``u_tie_lo``) stand in bit order
+just north of the AHB-Lite register block's cells, and every bit is wired
+to its tie-low cell, as in release 1.5 (section 11, Release 1.5): a metal
+fix of release 1.7 sets a bit by moving its net to the tie-high output
+beside it. Their places in the final layout are given in the following
+table.
+
+.. development run: build/flow/top_wide/8_final.def
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Cells
+     - x of the placement points (um)
+     - y of the placement points (um)
+   * - 16 tie cells, bits 0 to 7
+     - 129.924 to 132.300
+     - 162.810 (14 cells), 162.540 and 163.080 (one each)
+
+``make wide-rev-ties-routed`` holds the top's final netlist
+(``build/flow/top_wide/8_final.v``) to the setting 0x00: 16 of 16 tie
+cells, each of the 8 bits read from its tie-low cell with its tie-high
+open, PASS; the bad input (bit 0's tie-high removed, bit 7's tie-low net
+cut) is refused at bits 0 and 7 (``build/grade/rev_ties_wide_routed``, on
+the tree of commit ``6b4f4ab``).
+
+The releases of the 1.2 GHz grade and release 1.7 are told apart as the
+following table gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 26 14 30 20
+
+   * - Release
+     - Slot and die (um)
+     - Clock
+     - ``CTRL.DEAD_THR`` = 0
+     - ``REVISION``
+   * - 1.5
+     - release 1.2's, 183.168 x 255.96
+     - 1.2 GHz, 833 ps
+     - every prediction of an enabled bank dead
+     - 0x0000_0000
+   * - 1.6
+     - release 1.2's, 183.168 x 255.96
+     - 1.2 GHz, 833 ps
+     - dead predictions off
+     - 0x0000_0001
+   * - 1.7
+     - the wide slot, 263.844 x 172.8
+     - 1.1 GHz, 909 ps
+     - dead predictions off
+     - 0x0000_0000
+
+Release 1.6 is told from release 1.5 by ``REVISION``. Release 1.7 reads the
+same ``REVISION`` and ``ID`` (0x4C44_4250) as release 1.5, so no register
+tells the two apart: the tile does, since each die fits only its own slot.
+``REVISION`` counts the metal revisions of each base, release 1.5's and
+release 1.7's. Firmware for the wide slot takes release 1.6's rule for
+``DEAD_THR`` = 0 at ``REVISION`` 0; firmware that serves both slots takes
+the product from the tile, not from ``REVISION`` alone.
+
+13.8 Scan chains for the tester
+-------------------------------
+
+Each bank has 8 chains and the top 8 of its own; the top's 40 scan ports
+reach each bank's chains as in release 1.2 (test note, section 3.1):
+``tst_scan_in`` and ``tst_scan_out`` bits 7:0 the top's own chains, bits
+15:8 ``u_bank0``'s, 23:16 ``u_bank1``'s, 31:24 ``u_bank2``'s and 39:32
+``u_bank3``'s. The spare flops, 66 in each bank and 20 in the spine, are on
+no chain, with their data on their cluster's tie net. The chains that the
+chain trace found on the final netlists are given in the following table.
+
+.. development run: build/measure_wide/chains_bank.log and chains_top.log (make wide-measure)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Chains
+     - Flops
+     - Inverting
+   * - ``dbp_bank_wide`` chain 0; top chains 8, 16, 24 and 32
+     - 416
+     - no
+   * - ``dbp_bank_wide`` chains 1 to 7; the top's other bank chains
+     - 417
+     - yes
+   * - Top's own chain 0
+     - 234
+     - no
+   * - Top's own chains 1 to 7
+     - 235
+     - yes
+
+The bank has 3,335 scan flops and the spine 1,879, each on exactly one
+chain. The longest chain, 417 flops against the specification's 500, loads
+in 4.17 us at 10 ns. The lengths and inversions are release 1.6's (section
+12.5), but the flag ``cfg_dead_off_q`` is here a flop of the synthesised
+logic, stitched by location as every other, on chain 4; no spare is used.
+Test patterns of release 1.6 do not fit release 1.7: its chains hold other
+flops in another order (``chains_dbp_bank.json`` of ``build/measure_wide``
+and ``build/measure_1g2_r1``). The flush shifted all 8 chains of the bank
+and all 40 of the top for 673 cycles at 10 ns with 0 wrong output bits
+(``build/measure_wide/flush_bank.log``, ``flush_top.log``).
+
+13.9 Against release 1.2's integration
+--------------------------------------
+
+The items in which release 1.7's integration differs from release 1.2's are
+given in the following table; sections 2 to 11 hold otherwise, the figures
+of their tables being release 1.2's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - Release 1.2
+     - Release 1.7
+   * - Die
+     - 183.168 x 255.96 um, 46,884 um2
+     - 263.844 x 172.8 um, 45,592 um2
+   * - Bank outline
+     - 82.296 x 126.36 um
+     - 122.634 x 86.4 um
+   * - East pair, north pair
+     - x = 100.872 um (MY), y = 129.6 um
+     - x = 141.210 um (MY), y = 86.4 um
+   * - Stack gap between the stacked banks
+     - 3.24 um, a placement blockage with no rows
+     - none: the banks abut; each bank's rows stop one row under its north
+       edge
+   * - Top pins: sides, layer, order
+     - south 147 and north 171 on M5, 0.096 um apart
+     - the same
+   * - Top pins: place
+     - pin centres x = 83.436 to 99.756 um; north pins at y = 255.876 to
+       255.96 um
+     - 40.32 um further east, x = 123.756 to 140.076 um; north pins at the
+       die's north edge, y = 172.716 to 172.8 um
+   * - Bank pins
+     - east edge, M4 and M6, 0.384 um apart
+     - east edge, M4 and M6, 0.288 um apart, y = 12.944 to 82.092 um
+   * - Bumps
+     - 20 VDD (x = 25 to 175 um, y = 25 to 225 um), 15 VSS (x = 50 to 150 um,
+       y = 50 to 250 um)
+     - 15 VDD (x = 25 to 225 um, y = 25 to 125 um), 15 VSS (x = 50 to 250 um,
+       y = 50 to 150 um)
+   * - Top's supply pins
+     - M9 straps 1.6 um wide: 4 VDD, 3 VSS
+     - M9 straps 2.4 um wide: 5 VDD, 5 VSS
+   * - Clock, ports, port budgets, test pins
+     - 909 ps in func and mbist, 10 ns in shift; section 4.1
+     - the same
+   * - Function, ``REVISION``
+     - release 1.2's; no ``REVISION``
+     - release 1.6's; ``REVISION`` 0x0000_0000 (section 13.7)
+
+Inside the block the bank's port budgets are split again for the shorter
+spine: 460 ps outside the bank for the spine paths, against release 1.2's
+500 ps, and 500 ps for ``mesh_rst_n`` (plan section 23.7). The tile sees
+none of this: the block's own budgets stay the specification's.

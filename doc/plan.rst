@@ -2573,7 +2573,13 @@ patches: per-bank disable, one whole ``CTRL`` word per request,
 22.2). Latency stays 7 cycles. ``REVISION`` reads 0: the derivative is a new
 base at metal revision 0 (DR-R17-1). The revision is one setting per
 product, read by the RTL, the model, the model's self-test and the tie
-check; section 23.9 gives its make targets.
+check: ``WIDE_METAL_REVISION`` = 00 for the derivative and
+``FIX_METAL_REVISION`` = 01 for release 1.6 (``tools/wide_fn.mk``,
+``tools/fix_fn.mk``), written by make into each copy's packages
+``lenham_rev_pkg`` and ``dbp_model_rev_pkg``. The derivative's bench
+compares ``REVISION`` with a written 0 (``+revision=00000000``), a read
+that refuses release 1.6's RTL; the test note's sections 7.12 and 7.13
+give the checks.
 
 23.3 Bank outline and area
 --------------------------
@@ -2808,3 +2814,91 @@ the same mix at both levels, every cell within 15 um (bank) and 25 um
 (spine) of each kind, clocked below the bank's root gate or on the spine's
 ungated branch; ``REVISION``'s 16 tie wrappers beside the AHB-Lite block;
 at sign-off at least +10 ps setup at SS and +5 ps hold at FF at both levels.
+
+23.10 Judgement, make and CI
+----------------------------
+
+Whole runs with ``--record`` judge ``dbp_bank_wide`` and ``lenham_dbp_wide``
+(``signoff/dbp_bank_wide.toml``, ``signoff/lenham_dbp_wide.toml``, with the
+locked limits); the top takes the derivative bank's views and its whole
+run's report. Flat timing across the levels, with extracted parasitics, in
+every mode; the bank's scan least delays derived again on the layouts under
+the 45 ps skew bound; the scan pins' hold bank alone, in the top's view and
+flat; every own measurement (chains and their flush, skew, idle power,
+SLVT, utilization with spares, channels, the functional SRAM path group on
+the whole run's extraction), the reset check, the spare map and reach, the
+pictures with the spares marked and ``REVISION``'s ties run in ``make
+signoff`` (``make wide-layouts wide-checks``). ``make handoff`` builds the
+derivative's views in ``build/handoff_wide``. CI runs the derivative's
+function checks and the wide bank through placement with its equivalence
+proof, floorplan check and early run.
+
+The flow's reading and sign-off's differ as release 1.6's bank showed
+(``runs/dbp_bank_1g2_r1_extraction_1.rst``): the flow's extraction gives
+about 8.6% more capacitance and its timer takes a gate's inputs on one net
+as switching together, so the flow's setup at the bank is the lower bound,
+and sign-off's hold is at most about 4 ps worse than the flow's. The wide
+bank keeps the stages' margins (15 ps on estimated wires, 5 ps routed, 10 ps
+hold): its flow reads +48.2 ps and sign-off +62.3 ps in the development
+runs, and the hold margin leaves more than +5 ps at sign-off.
+
+23.11 Budgets that moved
+------------------------
+
+The following table gives the budgets that the derivative moved and what
+release run 13 read (``runs/signoff_13.rst``; measurements from ``make
+wide-measure``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Budget
+     - Planned
+     - Read
+   * - Bank area and utilization
+     - 10,595.6 um2, at most 52% with spares
+     - 50.92% routed, spares and taps included; 462 spare cells in 33
+       clusters, 52.44 um2
+   * - Bank pin pitch on the spine edge
+     - 0.288 um, 241 pins from 12.94 to 82.09 um
+     - as planned; the bank's port paths pass sign-off with the 460 ps
+       split
+   * - Bank clock tree over 122.6 x 86.4 um
+     - skew within the bank's tree bound; 45 ps across the levels
+     - 26.5 ps across the levels at SS, 24.4 ps at FF
+   * - Top static drop, 15 VDD and 15 VSS bumps
+     - 2%
+     - 1.505% on VDD, 1.692% on VSS
+   * - Bank static drop
+     - 1%
+     - 0.362% on VDD, 0.351% on VSS
+   * - Setup and hold for metal fixes
+     - +10 ps at SS, +5 ps at FF at both levels
+     - bank +62.3 / +11.1 ps, top +38.0 / +12.6 ps; flat +31.3 / +11.1 ps
+   * - Functional SRAM path group
+     - at least 25 ps
+     - +154.7 ps at SS on the whole run's extraction
+   * - Scan least delays at the bank's scan pins
+     - -39 ps and -9 ps in the SDC
+     - derived on the layouts at FF: -2.6 ps and +32.6 ps, above both
+   * - Run time of ``make signoff``, nine configurations
+     - well inside a session
+     - 144 min 35 s for nine configurations (release run 12: 143 min 13 s for seven), one target
+   * - CI
+     - 20 minutes
+     - 14 min 49 s at commit ``2717bd6``, one measurement running beside it (20 min 57 s at ``6b4f4ab`` under load, before the derivative's longest jobs were started first)
+
+23.12 Risks
+-----------
+
+- The top's drc runs on a fifth of the die's windows. The abutment line at
+  86.4 um is clean by construction: no rail or V1 cut of a south bank lies
+  above 86.139 um.
+- The tree trims the banks' insertion by the grade's offsets (17 ps at SS,
+  8 ps at FF); a new top placement can move the skew across the levels.
+- The spine holds 10 spare clusters, enough for its 25 um cover and fewer
+  than the grade's 22: a fix at the top has fewer spares to choose from.
+- The centred counter's address pins stand 35 to 49 um from the request
+  pins; a later tightening of the request path would move the counter's
+  column flush south.

@@ -1,10 +1,144 @@
 =============================
 Lenham-DBP release notes
 =============================
-1 Release 1.6: the first metal-only fix on the grade's base
-===========================================================
+1 Release 1.7: the 1.1 GHz product in the wide tile slot
+========================================================
 
 1.1 Release
+-----------
+
+Release 1.7 of Lenham-DBP is a derivative of the product with another
+outline: release 1.6's function at 1.1 GHz (909 ps in func and mbist,
+10 ns in shift), floorplanned anew for a tile slot at most 270.0 um wide
+and 180.0 um tall (levels ``dbp_bank_wide``, four copies, and
+``lenham_dbp_wide``; plan section 23). It is a new base for metal-only
+fixes at metal revision 0. It is the tree of commit ``6b4f4ab``, as
+built and judged by one ``make signoff`` from a clean checkout, release run
+13 (``runs/signoff_13.rst``), which also rebuilt and signed off releases
+1.2, 1.5 and 1.6 with their results unchanged. ``make handoff`` in the same
+tree built release 1.7's views (section 1.6). The figures of this section
+are those of release run 13 unless a sentence names another run; the runs
+that chose the floorplan are in ``runs/dbp_bank_wide_floorplan_1.rst``.
+
+1.2 Products
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 36 16 24
+
+   * - Release
+     - Clock
+     - Outline (die; bank)
+     - ``REVISION``
+     - Function
+   * - 1.2
+     - 1.1 GHz
+     - 183.168 x 255.96 um; 82.296 x 126.36 um
+     - no register
+     - release 1.2's
+   * - 1.6
+     - 1.2 GHz
+     - 183.168 x 255.96 um; 82.296 x 126.36 um
+     - 0x0000_0001
+     - per-bank disable, whole ``CTRL`` word, ``DEAD_THR`` = 0 off
+   * - 1.7
+     - 1.1 GHz
+     - 263.844 x 172.8 um; 122.634 x 86.4 um
+     - 0x0000_0000
+     - release 1.6's
+
+Release 1.7 keeps release 1.2's clock, modes, port names, pin sides and pin
+order, test access and bench figures; its die, pin places, bumps and
+``REVISION`` differ (integration note, section 13).
+
+1.3 Changes
+-----------
+
+- Function: release 1.6's four patches; the metal revision is one make
+  setting a product (``FIX_METAL_REVISION`` 01 for release 1.6,
+  ``WIDE_METAL_REVISION`` 00 for release 1.7), written into each copy's RTL
+  and model packages and read by the model's self-test and the tie check;
+  the derivative's bench compares ``REVISION`` with a written 0 (DR-R17-1).
+  Release 1.6 rebuilds with its figures unchanged.
+- Floorplan: the bank from its 10,600 um2 bound, 122.634 x 86.4 um, rows
+  one row short of its north edge; macros in MY in three columns (signatures
+  flush west, samplers, counter nearest the spine edge), 18 um channels;
+  241 pins at 0.288 um. The top: 18.576 um spine, banks flush with the die's
+  edges, the north pair abutting at 86.4 um, release 1.2's pin table moved
+  40.32 um east, 15 VDD and 15 VSS bumps at release 1.2's pitch and pattern
+  on the grade's grid (2.4 um M9 straps, the fourth M8 pair).
+- Constraints: the grade's constraint set at 909 ps under ``DBP_GRADE`` =
+  ``wide``; 460 ps of each spine path outside the bank, the reset 500 ps.
+- Flow: the same stages, given the derivative's plan by the ``wide`` column
+  of ``flow/common/grade.tcl`` and the arrangements of
+  ``flow/bank/plan.tcl``; no stage copied. The floorplan check holds macro
+  orientation, every macro pin on an M4 track, the channels at the pin
+  edges and a tap in every row, with a bad input.
+- Checks: the derivative's function checks in CI and its layouts, whole
+  runs, flat timing, least delays, scan pin hold, own measurements with the
+  SRAM path group, spare map, reach, pictures and ``REVISION``'s ties in
+  ``make signoff``.
+
+1.4 Signed off
+--------------
+
+One ``make signoff`` from a clean checkout of commit ``6b4f4ab`` (release
+run 13, 144 min 35 s) gave SIGNOFF PASS at all nine configurations, each
+whole run with ``--record``: ``dbp_bank_wide`` 28 checks, ``lenham_dbp_wide``
+29, and releases 1.2, 1.5 and 1.6 with their recorded figures unchanged.
+``dbp_bank_wide``: +62.3 ps setup at SS, +11.1 ps hold at FF, static drop
+0.362%, die 10,595.6 um2. ``lenham_dbp_wide``: +38.0 and +12.6 ps, drop
+1.505% on VDD and 1.692% on VSS with 15 VDD and 15 VSS bumps, die 263.844 x
+172.8 um, 45,592.2 um2. Flat timing +31.3 ps setup at SS and +11.1 ps hold
+at FF, every mode, 15,523 clock pins rising. Own measurements
+(``runs/measure_10.rst``): chains at most 417 flops, flushed with 0 faults;
+skew 26.5 ps at SS and 24.4 ps at FF against 45 ps; idle power 3.97%;
+SLVT 3.28% (bank) and 1.22% (top); utilization 50.92% with spares;
+channels 0 um (the banks abut); SRAM path group +154.7 ps. Least delays at
+FF -2.6 and +32.6 ps above the SDC's -39 and -9 ps; scan pin hold; reset
+check; spare map 0 faults, reach 13.23 um (bank) and 18.63 um (spine);
+``REVISION``'s 16 ties at 0; the written-0 read refuses release 1.6's RTL.
+Bench on the RTL and final netlists: 7 cycles latency, 1,000 requests and
+1,000 notices per 1,000 cycles, memory test 5,912 cycles; coverage 100% and
+100% (bank), 99.66% and 98.94% (top); mutants 29 of 30 and 20 of 20 (bank),
+29 of 30 and 18 of 20 (top). ``signoff lock`` passes.
+
+1.5 Pending and open weaknesses
+-------------------------------
+
+No item of release 1.7 is pending; ``signoff/pending`` is empty. The open
+weaknesses are in the README and the review table (DR-R17-9, DR-R17-11,
+DR-R17-13): the floorplan check's utilization band and its data-flow rule,
+the counter's address pins 35 to 49 um from the request pins, and the
+spine's 10 spare clusters against the grade's 22.
+
+1.6 Hand-off views
+------------------
+
+``make handoff`` in release run 13's tree, beside the run's checks (16 min
+10 s at 2 threads a stage), built release 1.7's views in
+``build/handoff_wide``: for each level the GDS, LEF, netlist, Liberty views
+at SS, TT and FF, SPEF per corner and the constraints resolved for func,
+shift and mbist and checked, 24 views with a manifest
+(``build/handoff_wide/MANIFEST.txt``) that names each view's stage and
+script. The same command built release 1.2's views in ``build/handoff`` and
+release 1.6's in ``build/handoff_1g2_r1``, whose manifest now names the
+fix's stages for the fixed levels' files (``--fix``).
+
+1.7 Reproducing the release
+---------------------------
+
+From a clean checkout of commit ``6b4f4ab``, with ``build/`` a link
+to an empty folder outside the checkout::
+
+    make signoff FLOW_THREADS=6 TOP_THREADS=6 TOP_SIGNOFF_JOBS=8 GRADE_THREADS=6 GRADE_TOP_THREADS=6 GRADE_SIGNOFF_JOBS=8 MEASURE_THREADS=3 ECO_THREADS=6 ECO_SIGNOFF_JOBS=8 FIX_THREADS=6 FIX_TOP_THREADS=6 FIX_VARIANT_JOBS=4 WIDE_THREADS=6 WIDE_TOP_THREADS=6
+    make handoff
+
+2 Release 1.6: the first metal-only fix on the grade's base
+===========================================================
+
+2.1 Release
 -----------
 
 Release 1.6 of Lenham-DBP is metal revision 1 of release 1.5 (levels
@@ -18,11 +152,11 @@ from release 1.5's. It is the tree of commit ``d7103d4``, as built and
 judged by one ``make signoff`` from a clean checkout, release run 12
 (``runs/signoff_12.rst``), which also rebuilt and signed off releases 1.2
 and 1.5 with their results unchanged. ``make handoff`` in the same tree
-built release 1.6's views (section 1.6). The figures of this section are
+built release 1.6's views (section 2.6). The figures of this section are
 those of release run 12 unless a sentence names another run; the runs that
 made and chose the fix are in ``runs/lenham_dbp_1g2_r1_fix_1.rst``.
 
-1.2 Products
+2.2 Products
 ------------
 
 .. list-table::
@@ -47,7 +181,7 @@ Release 1.6 is the same die as release 1.5 but for the ten masks; the
 grade's two releases are told apart by ``REVISION`` (integration note,
 section 12.2).
 
-1.3 Changes against release 1.5
+2.3 Changes against release 1.5
 -------------------------------
 
 - Function (bank and top): ``eco/revision_1.patch``, applied by make after
@@ -84,7 +218,7 @@ section 12.2).
   ``fix-bench-selftest``, ``fix-reset-x``, ``fix-mutants``,
   ``fix-rtl-signoff``, ``fix-bank-mutants`` and ``fix-top-mutants``.
 
-1.4 Signed off
+2.4 Signed off
 --------------
 
 The installed sign-off command gave SIGNOFF PASS at every configuration in
@@ -147,7 +281,7 @@ release 1.5's RTL and the fix's own mutants (3 of 3 caught) ran in
 development runs and in CI (test note, section 7.11); ``make signoff``
 does not run them.
 
-1.5 Pending and open weaknesses
+2.5 Pending and open weaknesses
 -------------------------------
 
 ``signoff/pending`` is empty. The open items, none a missed target, are
@@ -160,7 +294,7 @@ reset or a gated-stage clock and a scan select from one cluster
 1.5's test patterns do not fit revision 1 (DR-R16-15); and the release 1.5
 weaknesses that stand.
 
-1.6 Hand-off views
+2.6 Hand-off views
 ------------------
 
 ``make handoff`` in the release run's tree built release 1.6's views of
@@ -169,7 +303,7 @@ the grade into ``build/handoff_1g2_r1`` with their manifest, beside release
 levels' final DEFs; ``make grade-handoff`` builds release 1.5's. The used
 spares are inside the bank's views; the flag adds no port.
 
-1.7 Reproducing the release
+2.7 Reproducing the release
 ---------------------------
 
 From a clean checkout of ``d7103d4`` with ``build/`` linked to an empty
@@ -187,10 +321,10 @@ the recipe wrote its log into ``build/fix_variants``, which a clean build
 does not have yet; commit ``d7103d4`` makes the folder
 (``runs/signoff_12.rst``, section 2).
 
-2 Release 1.5: the 1.2 GHz grade's base for metal-only fixes
+3 Release 1.5: the 1.2 GHz grade's base for metal-only fixes
 ============================================================
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.5 of Lenham-DBP is the 1.2 GHz grade (levels ``dbp_bank_1g2`` and
@@ -202,13 +336,13 @@ function is release 1.4's plus that register. It is the tree of commit
 ``19269d4``, as built and judged by one ``make signoff`` from a clean
 checkout (``runs/signoff_11.rst``), which also rebuilt and signed off
 release 1.2 with its results unchanged. ``make handoff`` in the same tree
-built both products' views (section 2.5). The commits after ``19269d4``
+built both products' views (section 3.5). The commits after ``19269d4``
 change documents, records and the routed pictures, and two recipes that
 no layout or sign-off step reads: the bench self-tests run without pipefail
 (Makefile) and one self-test prints with ``grep -m`` (``tools/grade_fn.mk``),
 after CI of ``19269d4`` failed on a SIGPIPE.
 
-2.2 Changes against release 1.4
+3.2 Changes against release 1.4
 -------------------------------
 
 - Function (top only): ``eco/revision.patch``, applied by make after the two
@@ -234,7 +368,7 @@ after CI of ``19269d4`` failed on a SIGPIPE.
   own mutants that flip a tie, and the floorplan check's spare flop rule.
 - CI: the grade's bench and mutant builds compile their C++ at -O0.
 
-2.3 Signed off
+3.3 Signed off
 --------------
 
 The installed sign-off command gave SIGNOFF PASS at every configuration in
@@ -274,7 +408,7 @@ reset check, the bench cases on release 1.2's top, the spare map (no fault),
 the spare reach (13.29 and 17.37 um against 15 and 25 um) and its self-test,
 and ``REVISION``'s 16 tie cells in the routed top.
 
-2.4 Pending and open weaknesses
+3.4 Pending and open weaknesses
 -------------------------------
 
 ``signoff/pending`` is empty. The open items, none a missed target, are
@@ -285,7 +419,7 @@ target trimmed by one layout's routed offset; the top's setup at sign-off
 that the flow reads 12 to 14 ps earlier; spare flops are unscanned; and the
 release 1.4 weaknesses that stand.
 
-2.5 Hand-off views
+3.5 Hand-off views
 ------------------
 
 ``make handoff`` in the release run's tree built release 1.5's views into
@@ -294,7 +428,7 @@ its manifest, in 11 min 20 s at 4 threads, with no layout stage run again.
 The spares and ``REVISION``'s ties are inside each level's views; they add
 no port and no timing arc.
 
-2.6 Reproducing the release
+3.6 Reproducing the release
 ---------------------------
 
 From a clean checkout of ``19269d4`` with ``build/`` linked to an empty
@@ -307,10 +441,10 @@ The release run took 105.4 minutes. The README's release table names the
 commit of every earlier release's run and of the first commit that builds
 its views.
 
-3 Release 1.4: the 1.2 GHz grade's revision
+4 Release 1.4: the 1.2 GHz grade's revision
 ===========================================
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.4 of Lenham-DBP is the 1.2 GHz grade (levels ``dbp_bank_1g2`` and
@@ -334,7 +468,7 @@ figures (``tools/grade_release.mk``), in the hand-off check's tied-pin allowance
 sign-off record check reads ``runs/signoff.csv`` as that run wrote it; no
 layout or sign-off step reads the rest.
 
-3.2 Products
+4.2 Products
 ------------
 
 .. list-table::
@@ -356,7 +490,7 @@ layout or sign-off step reads the rest.
      - Whole word: every request sees the old or the new ``CTRL`` word; any
        write may change any fields together
 
-3.3 Changes against release 1.3
+4.3 Changes against release 1.3
 -------------------------------
 
 - Function (top only): ``eco/ctrl_word.patch``, applied by make after
@@ -380,7 +514,7 @@ layout or sign-off step reads the rest.
   the own mutants of the delay line, its own bench with probes, the bench
   cases on release 1.2's top and its reset check.
 
-3.4 Signed off
+4.4 Signed off
 --------------
 
 The installed sign-off command gave SIGNOFF PASS at every configuration in
@@ -425,7 +559,7 @@ of 10 mixed). Coverage of the grade top 99.66% of lines and 98.94% of
 branches, mutants 29 of 30 and 18 of 20 (survivors 22, 100 and 108, test
 note section 7.6); the own mutants of the delay line 7 of 7 caught.
 
-3.5 Pending and open weaknesses
+4.5 Pending and open weaknesses
 -------------------------------
 
 ``signoff/pending`` is empty. The open weaknesses, none a missed target,
@@ -434,18 +568,18 @@ than flat), the grade bank's utilization near the ceiling, the firmware rule
 that releases 1.2 and 1.3 keep, the mutant survivors, and the typical-only
 SRAM views.
 
-3.6 Hand-off views
+4.6 Hand-off views
 ------------------
 
 ``make handoff`` builds release 1.4's views into ``build/handoff_1g2``
-beside release 1.2's in ``build/handoff``, as for release 1.3 (section 4.5),
+beside release 1.2's in ``build/handoff``, as for release 1.3 (section 5.5),
 from the grade tree's RTL. Its first run in the release run's tree refused
 the top's func SDC on the tied-pin warning at the banks' ``tst_scan_en``
 pins, which release 1.4's views carry; with that warning accepted by name
 (``tools/handoff.mk``, commit after ``e4b9fe5``) both products' views and
 manifests were built.
 
-3.7 Reproducing the release
+4.7 Reproducing the release
 ---------------------------
 
 From a clean checkout with ``build/`` linked to an empty folder::
@@ -459,10 +593,10 @@ The same run rebuilds release 1.2 from this tree. Release 1.3 is rebuilt the
 same way from a checkout of its tag ``v1.3``, and earlier releases from
 theirs (``v1.0`` to ``v1.2``).
 
-4 Release 1.3: the 1.2 GHz grade
+5 Release 1.3: the 1.2 GHz grade
 ================================
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.3 of Lenham-DBP is release 1.2's function built anew for the
@@ -477,7 +611,7 @@ records; it differs from ``f1e32d4`` only in ``doc/``, ``runs/``, the README
 and the routed pictures, which no build step reads but the sign-off record
 check, which reads ``runs/signoff.csv`` as that run wrote it.
 
-4.2 Changes against release 1.2
+5.2 Changes against release 1.2
 -------------------------------
 
 - No RTL, bench, model or patch change: the bank's RTL is release 1.1's and
@@ -499,7 +633,7 @@ check, which reads ``runs/signoff.csv`` as that run wrote it.
 - Checks: the test note takes each run's configuration from the run; the
   measurements take the grade's period and skew limit (41 ps).
 
-4.3 Signed off
+5.3 Signed off
 --------------
 
 The installed sign-off command gave SIGNOFF PASS at every configuration in
@@ -538,7 +672,7 @@ channels 3.24 um, idle power 4.47% of full load, skew across the levels
 38.2 ps at SS and 22.1 ps at FF against 41 ps). The reset check is release
 1.2's: the grade's RTL and harness are the same.
 
-4.4 Pending and open weaknesses
+5.4 Pending and open weaknesses
 -------------------------------
 
 ``signoff/pending`` is empty. The open weaknesses, none a missed target,
@@ -548,7 +682,7 @@ scan inputs padded against 31.5 ps), DR-SG-6 (flat timing in shift times
 almost no gated register), and release 1.2's DR-25, mutant survivors and
 typical-only SRAM views.
 
-4.5 Hand-off views
+5.5 Hand-off views
 ------------------
 
 ``make handoff`` builds the grade's views into ``build/handoff_1g2`` beside
@@ -558,7 +692,7 @@ in a session of its own), the final netlist, SPEF at SS, TT and FF and the SDC
 of each mode resolved at 833 ps, with ``MANIFEST.txt`` naming the stage and
 commit of each view.
 
-4.6 Reproducing the release
+5.6 Reproducing the release
 ---------------------------
 
 From a clean checkout with ``build/`` linked to an empty folder::
@@ -569,11 +703,11 @@ From a clean checkout with ``build/`` linked to an empty folder::
 The release run took 104.0 minutes (release 1.2 and the grade side by side, 6
 threads a flow, whole sign-off runs one at a time with ``-j 8``).
 
-5 Release 1.2
+6 Release 1.2
 =============
 
 
-5.1 Release
+6.1 Release
 -----------
 
 Release 1.2 of Lenham-DBP is release 1.1 with one functional change made as
@@ -591,7 +725,7 @@ bank and top to GDS and signs both off; the ECO then runs on the top's
 routed database. The RTL, model and bench change is the patch
 ``eco/bank_off.patch``, applied by make to a copy under ``build/eco``.
 
-5.2 Changes against release 1.1
+6.2 Changes against release 1.1
 -------------------------------
 
 - Function: ``CTRL[15:12]`` ``BANK_OFF``, one bit a bank. A bank whose bit
@@ -615,7 +749,7 @@ routed database. The RTL, model and bench change is the patch
 - CI starts from an empty build folder in every run, and runs the ECO
   configuration's lock, design and bench checks on the patched copy.
 
-5.3 Signed off
+6.3 Signed off
 --------------
 
 The installed sign-off command gave SIGNOFF PASS at every configuration in
@@ -652,13 +786,13 @@ SLVT share 1.25% and 5.02%, partition utilization 51.82%, channels 3.24 um,
 idle power 4.00% of full load, skew across the levels 37.3 ps at SS and
 25.4 ps at FF).
 
-5.4 Pending
+6.4 Pending
 -----------
 
 ``signoff/pending`` is empty: no check of the sign-off command and no target
 of the specification is open.
 
-5.5 Open weaknesses
+6.5 Open weaknesses
 -------------------
 
 The following items are not targets and stay open in this release:
@@ -681,7 +815,7 @@ The following items are not targets and stay open in this release:
   levels and the bank's flow through global placement.
 - Every SRAM path figure rests on typical-only SRAM views with a 10% derate.
 
-5.6 Hand-off views
+6.6 Hand-off views
 ------------------
 
 ``make handoff`` builds the views into ``build/handoff``, one folder a level,
@@ -711,7 +845,7 @@ routed pictures in its checkout, which the tag commit holds. The integration not
 (``doc/integration.rst``) and the test note (``doc/test.rst``) give their
 figures from the release run and its hand-off.
 
-5.7 Reproducing the release
+6.7 Reproducing the release
 ---------------------------
 
 From a clean checkout with ``build/`` linked to an empty folder::

@@ -440,6 +440,69 @@ give the whole sign-off run's figures. Area is the die.
      - 0
      - 46,884
      - ``make signoff`` on ``d7103d4``; ``signoff_12.rst``, ``measure_9.rst``; SIGNOFF PASS, recorded; drop 1.61%, skew 38.9 ps
+   * - release 1.7 ``dbp_bank_wide`` ``wide_a`` place and global route
+     - global route
+     - +30.8
+     - 0
+     - +12.2
+     - 14 / 6 gcell edges over the adjusted capacity, free tracks
+     - n/a
+     - 10,596
+     - ``make wide-bank-arrangements``; ``dbp_bank_wide_floorplan_1.rst``; HPWL 119,335.9 um, SRAM path group +113.1 ps; not chosen
+   * - release 1.7 ``dbp_bank_wide`` ``wide_b`` place and global route
+     - global route
+     - +35.1
+     - 0
+     - +10.2
+     - 6 / 1 gcell edges over the adjusted capacity, free tracks
+     - n/a
+     - 10,596
+     - ``make wide-bank-arrangements``; ``dbp_bank_wide_floorplan_1.rst``; HPWL 124,219.6 um, SRAM path group +123.9 ps; chosen
+   * - release 1.7 ``lenham_dbp_wide`` trial 1 (``wide_a``, uncut rows)
+     - GDS, sign-off
+     - +45.2
+     - 0
+     - +14.1
+     - n/a
+     - 964
+     - 45,592
+     - development run; ``dbp_bank_wide_floorplan_1.rst``; V1.S.1 along the abutment line, ``REVISION`` 1 in the layout against 0 in the RTL
+   * - release 1.7 ``dbp_bank_wide`` development run (``wide_b``)
+     - GDS, sign-off
+     - +62.3
+     - 0
+     - +11.1
+     - n/a
+     - 0
+     - 10,596
+     - development run; ``dbp_bank_wide_floorplan_1.rst``; every check but ``record``
+   * - release 1.7 ``lenham_dbp_wide`` development run (``wide_b``)
+     - GDS, sign-off
+     - +38.0
+     - 0
+     - +12.6
+     - n/a
+     - 0
+     - 45,592
+     - development run; ``dbp_bank_wide_floorplan_1.rst``; every check but ``levels`` and ``record``; drop 1.692%
+   * - release 1.7 ``dbp_bank_wide`` release run
+     - GDS, sign-off
+     - +62.3
+     - 0
+     - +11.1
+     - n/a
+     - 0
+     - 10,596
+     - ``make signoff`` on ``6b4f4ab``; ``signoff_13.rst``; SIGNOFF PASS, recorded; drop 0.362%, utilization 50.92%, reach 13.23 um
+   * - release 1.7 ``lenham_dbp_wide`` release run
+     - GDS, sign-off
+     - +38.0
+     - 0
+     - +12.6
+     - n/a
+     - 0
+     - 45,592
+     - ``make signoff`` on ``6b4f4ab``; ``signoff_13.rst``; SIGNOFF PASS, recorded; drop 1.692%, skew 26.5 ps, flat +31.3 / +11.1 ps
 
 2 Records
 =========

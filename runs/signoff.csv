@@ -50,6 +50,23 @@ dbp_bank_1g2_r1,setup_slack_ns,0.022301
 dbp_bank_1g2_r1,synth_cells,15579
 dbp_bank_1g2_r1,timed_endpoints,25152
 dbp_bank_1g2_r1,wire_length_um,143377
+dbp_bank_wide,bench_cycles,20569
+dbp_bank_wide,bench_mbist_cycles,5912
+dbp_bank_wide,bench_ntc_per_kcycle,1000
+dbp_bank_wide,bench_pred_latency_cycles,7
+dbp_bank_wide,bench_req_per_kcycle,1000
+dbp_bank_wide,cell_area_um2,2673
+dbp_bank_wide,core_area_um2,9032.28
+dbp_bank_wide,die_area_um2,10595.6
+dbp_bank_wide,excepted_endpoints,16
+dbp_bank_wide,exceptions,3
+dbp_bank_wide,hold_slack_ns,0.011077
+dbp_bank_wide,period_ns,0.909
+dbp_bank_wide,power_mw,19.2726
+dbp_bank_wide,setup_slack_ns,0.062256
+dbp_bank_wide,synth_cells,15462
+dbp_bank_wide,timed_endpoints,25156
+dbp_bank_wide,wire_length_um,144816
 lenham_dbp,bench_cycles,20569
 lenham_dbp,bench_mbist_cycles,5912
 lenham_dbp,bench_ntc_per_kcycle,1000
@@ -118,3 +135,20 @@ lenham_dbp_eco,setup_slack_ns,0.032696
 lenham_dbp_eco,synth_cells,6465
 lenham_dbp_eco,timed_endpoints,13190
 lenham_dbp_eco,wire_length_um,96945.6
+lenham_dbp_wide,bench_cycles,20569
+lenham_dbp_wide,bench_mbist_cycles,5912
+lenham_dbp_wide,bench_ntc_per_kcycle,1000
+lenham_dbp_wide,bench_pred_latency_cycles,7
+lenham_dbp_wide,bench_req_per_kcycle,1000
+lenham_dbp_wide,cell_area_um2,1382.02
+lenham_dbp_wide,core_area_um2,2827.82
+lenham_dbp_wide,die_area_um2,45592.2
+lenham_dbp_wide,excepted_endpoints,160
+lenham_dbp_wide,exceptions,5
+lenham_dbp_wide,hold_slack_ns,0.012561
+lenham_dbp_wide,period_ns,0.909
+lenham_dbp_wide,power_mw,80.7102
+lenham_dbp_wide,setup_slack_ns,0.03801
+lenham_dbp_wide,synth_cells,6519
+lenham_dbp_wide,timed_endpoints,15084
+lenham_dbp_wide,wire_length_um,74112.9
