@@ -421,7 +421,8 @@ Cycle          n-1    n     n+1    n+2    n+3
 req_ready      1      0     0      1      1
 =============  =====  ====  =====  =====  =====
 
-Each guard window adds one to ``GUARD_COUNT``.
+Each guard window adds one to ``GUARD_COUNT``. A window that begins as a
+memory-test stop begins is counted, though ``req_ready`` shows only the stop.
 
 5 Notices and credits
 =====================
@@ -438,9 +439,10 @@ sender never holds more than ``NTC_CREDITS`` = 8 credits.
 
 The predictor grants the eight credits once per reset, as eight pulses in
 consecutive cycles after the first initialisation has ended in all four
-banks. After that, each notice returns its credit with one pulse when it
-leaves the ingress queue, dispatched to its bank or dropped for an index
-mismatch. A re-initialisation after a memory test returns no credit.
+banks. ``req_ready`` rises at the edge of the first credit pulse. After
+that, each notice returns its credit with one pulse when it leaves the
+ingress queue, dispatched to its bank or dropped for an index mismatch. A
+re-initialisation after a memory test returns no credit.
 
 The following diagram shows the grant, which starts in a cycle ``g`` after
 initialisation has ended in all four banks.
@@ -522,7 +524,8 @@ listed in the following table.
      - 5
      - OKAY
    * - Read of ``DBG_DATA_LO``, ``DBG_SEL.m`` = 0 to 4
-     - 9 on an idle bank, more while the bank's macro is busy
+     - 9 on an idle bank, more while the bank's macro is busy, at most 300;
+       a read that meets an initialisation waits for its end
      - OKAY
    * - Read of ``DBG_DATA_LO`` during a memory test (the macro's read-data
        register is returned with no macro access)
@@ -637,7 +640,8 @@ ignore writes.
    * - 0x020
      - ``DBG_SEL``
      - RW
-     - [1:0] bank b, [4:2] macro m, [15:8] row ([14:8] for m = 3, 4)
+     - [1:0] bank b, [4:2] macro m, [15:8] row, stored for every m; a read
+       of m = 3 or 4 uses [14:8]
      - 0
    * - 0x024
      - ``DBG_DATA_LO``
@@ -675,7 +679,8 @@ not used for a debug read.
 
 ``STATUS.INIT_DONE`` is high while all four banks are initialised.
 ``MBIST_RUNNING`` is high from the entry into a memory test until
-``tst_mbist_done`` rises. ``MBIST_DONE`` and ``MBIST_PASS`` read
+``tst_mbist_done`` rises, or, when the pin falls first, until the engines
+end, at once if they had not started. ``MBIST_DONE`` and ``MBIST_PASS`` read
 ``tst_mbist_done`` and ``tst_mbist_pass``. ``CREDITS_GRANTED`` is set when the
 grant of the eight initial credits starts and stays set until reset.
 
@@ -685,11 +690,14 @@ set and cleared in the same cycle stays set. ``ERR_COUNT`` halves saturate at
 
 ``MBIST_FAIL`` and ``MBIST_CYCLES`` hold the result of the last memory test
 until the next one starts. ``MBIST_CYCLES`` counts the cycles from the
-engines' start to the last bank's end.
+engines' start to the last bank's end. Only a reset clears the event counters
+and ``GUARD_COUNT``; they count on through a memory test.
 
 A new value of ``CTRL`` or ``GEN_SIZE`` applies to every request accepted 8
 or more cycles after the end of the write's data phase. Requests in flight
-at the write may see the old or the new value.
+at the write may see the old or the new value. A fill accepted 8 or more
+cycles after the end of the data phase is counted against the new
+``GEN_SIZE``; an earlier one against either.
 
 ``BANK_OFF`` applies under the same rule (section 6.4).
 
