@@ -133,7 +133,8 @@ counted. The roles then swap and the count restarts at 0. While the older
 generation is being cleared, its probe result is ignored. ``GEN_SIZE`` = 0
 never swaps. The condition is evaluated only at a counted fill, so a write
 that lowers ``GEN_SIZE`` below the count starts the clear at the next fill.
-Initialisation clears both generations and makes generation 0 current.
+Initialisation clears both generations, makes generation 0 current and
+restarts the count at 0.
 
 At the reset value ``GEN_SIZE`` = 1024, a full generation holds 8 fills a row
 on average. With at most 3 bits set per fill, at most 31% of a row's 64 bits
@@ -429,9 +430,10 @@ both write ports at once. It then raises ``cfg_init_done``, a level that
 
 After reset with the synchronised ``tst_mbist_mode`` low, the top pulses
 ``cfg_init_start`` to all four banks. When all four report done, the eight
-credits go out and ``req_ready`` rises. After a memory test the top pulses
-``cfg_init_start`` again. That re-initialisation returns no credit. Held
-notices then go on and ``req_ready`` rises when all banks are initialised.
+credits go out and ``req_ready`` rises at the edge of the first credit pulse.
+After a memory test the top pulses ``cfg_init_start`` again. That
+re-initialisation returns no credit. Held notices then go on and
+``req_ready`` rises when all banks are initialised.
 
 9 Modes and test inputs
 =======================
@@ -561,7 +563,9 @@ one clock domain, at both levels. Registers are reset only where the function
 needs it; data registers have no reset.
 
 The minimum reset length is 4 rising edges of ``mesh_clk`` with
-``mesh_rst_n`` low. Each bank registers its reset pin once, like every other
+``mesh_rst_n`` low. The first cycle after reset is the first in which
+``mesh_rst_n`` is high; its transfer is sampled at the first edge with
+``mesh_rst_n`` high. Each bank registers its reset pin once, like every other
 partition port, so the bank's logic takes reset one edge after the top's and
 leaves it one edge later; the path from the top's reset port then ends at a
 register beside the bank's pin. The pin also sets the bank's root gate
@@ -570,10 +574,11 @@ edge misses that edge, so its logic sees three of the four edges of a
 minimum reset; an open bank sees four. The spine's gated register groups
 with a reset value open their gates at the first reset edge and see three. The longest chains that reset must clear take
 two edges after that register.
-The ``tst_mbist_mode`` synchroniser has no reset and needs two edges to hold
-the pin's present level, which the first decision after reset reads. The
-prediction port's tag and code have no reset and are cleared through the
-valid-qualified merge in two edges. A macro access launched at the last edge
+The ``tst_mbist_mode`` synchroniser is reset with the rest, both stages to 0,
+and takes the pin's level at the first two edges with ``mesh_rst_n`` high,
+before the first decision after reset reads it. The prediction port's tag
+and code have no reset and are cleared through the valid-qualified merge in
+two edges. A macro access launched at the last edge
 before reset completes at the first edge in reset, and the macro enables
 are reset at that edge. Three edges, the fewest that any register sees,
 still exceed the longest of these chains.
@@ -599,19 +604,21 @@ A reset in mid-traffic has the following effect at each port.
    * - Notice (``ntc_``)
      - Notices in the ingress queue and the banks' pending updates are lost,
        and a notice at an edge at which ``mesh_rst_n`` is low is ignored.
-       ``ntc_credit`` is low. Credits restart from zero: the sender holds
-       none after reset and gets eight once initialisation ends.
+       ``ntc_credit`` is low from the first edge in reset. Credits restart
+       from zero: the sender holds none after reset and gets eight once
+       initialisation ends.
    * - AHB-Lite (``ahb_``)
-     - ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY in reset. A
-       transfer in flight is abandoned: a write in its data phase is not
-       performed and a read in wait states ends without its data. No
-       transfer is accepted in reset. A transfer whose address phase is in
-       the first cycle after reset is served with its normal wait states,
-       during initialisation too. Every register takes its reset value.
+     - ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY from the first
+       edge in reset. A transfer in flight is abandoned: a write in its data
+       phase is not performed and a read in wait states ends without its
+       data. No transfer is accepted in reset. A transfer whose address
+       phase is in the first cycle after reset is served with its normal
+       wait states, during initialisation too. Every register takes its
+       reset value.
    * - Memory test (``tst_mbist_``)
-     - ``tst_mbist_done`` and ``tst_mbist_pass`` are low. A test in progress
-       is abandoned. With the pin high when reset ends, a new test runs and
-       no initialisation precedes it.
+     - ``tst_mbist_done`` and ``tst_mbist_pass`` are low from the first edge
+       in reset. A test in progress is abandoned. With the pin high when
+       reset ends, a new test runs and no initialisation precedes it.
    * - Scan (``tst_scan_``)
      - In shift the scan multiplexers select the chain, so ``mesh_rst_n``
        does not change shifted data.
