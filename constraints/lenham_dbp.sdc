@@ -57,15 +57,13 @@ set_timing_derate -late  1.05 -net_delay
 # ------------------------------------------------------------------------------
 # Test mode pins
 # ------------------------------------------------------------------------------
-# tst_scan_mode and tst_mbist_mode are static test nets, held by the tile
-# for the whole mode. tst_scan_en is 0 in func and mbist. In shift release
-# 1.2 holds it at 1; the grade times it as data from the tester (port budgets
-# below), so that its tree to every scan flop and clock-gate test enable is
-# timed. DBP_SHIFT_SCAN_EN=data asks the same of release 1.2 for analysis
+# tst_scan_mode is a static test net, held by the tile for the whole mode.
+# tst_scan_en is 0 in func and mbist. In shift release 1.2 holds it at 1;
+# the grade times it as data from the tester (port budgets below), so that
+# its tree to every scan flop and clock-gate test enable is timed. DBP_SHIFT_SCAN_EN=data asks the same of release 1.2 for analysis
 # alone (the flat shift session); its flow keeps the constant.
 set scan_mode  [dict get {func 0 shift 1 mbist 0} $mode]
 set scan_en    [dict get {func 0 shift 1 mbist 0} $mode]
-set mbist_mode [dict get {func 0 shift 0 mbist 1} $mode]
 
 set shift_scan_en [dict get {1g1 constant 1g2 data wide data} $grade]
 if {[info exists ::env(DBP_SHIFT_SCAN_EN)]} {
@@ -82,9 +80,30 @@ if {!$scan_en_is_data} {
     set_case_analysis $scan_en [get_ports tst_scan_en]
 }
 
-# tst_mbist_mode only changes between modes; its one functional use goes
-# through the two-flop synchroniser, listed as a crossing in sign-off.
-set_case_analysis $mbist_mode [get_ports tst_mbist_mode]
+# tst_mbist_mode is the block's one asynchronous input. In func and mbist
+# the tile raises it before or after reset and may lower it at any step,
+# while mesh_clk runs (Lenham-DBP test note, sections 4.2 and 4.3), so it
+# has no case analysis there. Its one use is the two-flop synchroniser
+# u_mbist_ctrl.u_mbist_sync; the first stage goes by its name in the
+# synthesised and final netlists. No clock launches the pin: this is an
+# asynchronous input, not a path inside one clock, and the sign-off crossing
+# check verifies the synchroniser's structure in the final netlist.
+if {$mode eq "shift"} {
+    # The tile holds tst_mbist_mode at 0 for the whole of scan shift
+    # (Lenham-DBP test note, section 3.2).
+    set_case_analysis 0 [get_ports tst_mbist_mode]
+} else {
+    set mbist_pin      [get_ports tst_mbist_mode]
+    set mbist_sync_d   [get_pins {u_mbist_ctrl.u_mbist_sync.sync_stage1_q$_SDFF_PP0_/D}]
+    # Asynchronous input into the synchroniser's first stage: its data path,
+    # clock latency left out, is bounded to one period, so that the first
+    # stage takes a change of the pin within one edge and no layout or ECO
+    # lengthens the path unseen.
+    set_max_delay $period_ps -ignore_clock_latency -from $mbist_pin -to $mbist_sync_d
+    # Asynchronous input: the pin has no timing relation to mesh_clk, so no
+    # hold check; the first stage samples whichever level arrives.
+    set_false_path -hold -from $mbist_pin -to $mbist_sync_d
+}
 
 # ------------------------------------------------------------------------------
 # Drivers and loads

@@ -161,12 +161,18 @@ to     = ["u_bank*.tst_scan_in"]
 modes  = ["func", "mbist"]
 reason = "the scan enable is 0 in func and mbist, so no scan multiplexer selects a scan input and no register samples it: each level's equivalence check, which holds tst_scan_en and tst_scan_mode at 0, proves its netlist equal to RTL that reads no scan input"
 
-# The SDC holds the pin by case analysis in every mode (0 in func and shift,
-# 1 in mbist), so the search finds no path from it for a synchroniser entry.
+# The tile changes tst_mbist_mode while mesh_clk runs in func and mbist
+# (Lenham-DBP test note, sections 4.2 and 4.3). The SDC gives it no case
+# analysis there, only a bound of one period into the synchroniser's first
+# stage, so the search finds the crossing and checks the synchroniser. In
+# shift the SDC holds it at 0 by case analysis, as the tile does.
 [[crossing]]
-scheme = "static"
+scheme = "synchroniser"
 from   = ["tst_mbist_mode"]
-reason = "the tile's memory test pin is a static test net that changes only between modes; its one functional use passes the two flip-flops of u_mbist_ctrl.u_mbist_sync"
+to     = ["u_mbist_ctrl.u_mbist_sync.sync_stage1_q$_SDFF_PP0_"]
+stages = 2
+modes  = ["func", "mbist"]
+reason = "the tile raises and lowers the memory test pin at any time while mesh_clk runs; the two flip-flops of u_mbist_ctrl.u_mbist_sync take its level into the clock's domain before the memory test sequencer reads it"
 
 # ------------------------------------------------------------------------------
 # Supply: the tile's bumps on the M9 straps at release 1.2's pitch and
