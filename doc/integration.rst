@@ -417,8 +417,12 @@ the delay that its hand-off SDC gives, is in the following table.
 
 .. generated: bank-budgets end
 
-The three static test pins are held by case analysis in each mode and carry
-no budget. The scan data pins keep the spine's 500 ps in func and mbist.
+``tst_scan_mode`` and ``tst_scan_en`` are held by case analysis in each mode
+and carry no budget. ``tst_mbist_mode`` carries no budget either: it is held
+at 0 by case analysis in shift, and in func and mbist it is an asynchronous
+input whose path inside the top is bounded to one clock period into the
+synchroniser's first stage (Lenham-DBP test note, section 5.1). The scan data
+pins keep the spine's 500 ps in func and mbist.
 
 4.3 Reference pins
 ------------------
@@ -874,10 +878,13 @@ tile that derates the block's arcs again counts them twice. A model holds no
 path exception: the func model keeps setup arcs to ``tst_scan_out``, which
 the func SDC takes out of setup, and the tile ignores them.
 
-The three test pins ``tst_scan_mode``, ``tst_scan_en`` and ``tst_mbist_mode``
-are static. The tile holds them by case analysis in each mode, as the
-hand-off SDC files do, and drives them from its test controller without
-registers between (Lenham-DBP test note, section 3). The worst slack of each
+The test pins ``tst_scan_mode`` and ``tst_scan_en`` are static: the tile
+holds them by case analysis in each mode, as the hand-off SDC files do. The
+tile may change ``tst_mbist_mode`` while ``mesh_clk`` runs, in func and
+mbist, and sign-off verifies the top's synchroniser on it; the hand-off SDC
+files hold it by case analysis in shift alone. The tile drives all three
+from its test controller without registers between (Lenham-DBP test note,
+section 3). The worst slack of each
 level in func, from the whole sign-off runs, is given in the following table.
 
 .. generated: slack begin

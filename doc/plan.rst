@@ -436,8 +436,8 @@ notices then go on and ``req_ready`` rises when all banks are initialised.
 9 Modes and test inputs
 =======================
 
-The design has three modes, set by the three static test inputs as the
-following table shows.
+The design has three modes, set by the three test inputs as the following
+table shows.
 
 .. list-table::
    :header-rows: 1
@@ -468,13 +468,20 @@ following table shows.
      - 909 ps
      - Memory test at speed
 
-The three inputs are static test nets, never registered. A registered one
-would be a scan flop itself and carry pattern bits during shift. They are
-buffered from the north edge to every scan multiplexer, clock-gate test
-enable and macro enable gate, and timed as data in shift. ``tst_mbist_mode``
-is the one exception at the top, where a two-flop synchroniser samples it
-once, since the memory test starts from its level. It does not reach the
-banks, whose collars follow the registered ``bist_mode``.
+``tst_scan_mode`` and ``tst_scan_en`` are static test nets, never
+registered. A registered one would be a scan flop itself and carry pattern
+bits during shift. They are buffered from the north edge to every scan
+multiplexer, clock-gate test enable and macro enable gate, and timed as data
+in shift. ``tst_mbist_mode`` is not static: the tile raises it before or
+after reset and may lower it at any step of a test, while ``mesh_clk`` runs
+(Lenham-DBP test note, sections 4.2 and 4.3). It is the block's one
+asynchronous input. A two-flop synchroniser at the top,
+``u_mbist_ctrl.u_mbist_sync``, samples it, since the memory test starts from
+its level. The constraints hold it by case analysis in shift alone; in func
+and mbist they bound its path into the synchroniser's first stage to one
+clock period, and sign-off's crossing check verifies the synchroniser in the
+final netlist. It does not reach the banks, whose collars follow the
+registered ``bist_mode``.
 
 Scan is full scan with mux-D flops, eight chains per bank and eight in the
 top's own logic, none over 500 flops. The test note gives the chains and
@@ -1190,11 +1197,17 @@ The following table gives the budget of every top port in func and mbist.
      - 500 / 0
      - 4 fF
      - Registered levels read by the tile's test controller
-   * - ``tst_scan_mode``, ``tst_scan_en``, ``tst_mbist_mode``
+   * - ``tst_scan_mode``, ``tst_scan_en``
      - Case analysis
      -
      - ``BUFx4_ASAP7_75t_R``
      - Static test nets, constant in every mode
+   * - ``tst_mbist_mode``
+     - Case analysis (shift); none (func, mbist)
+     -
+     - ``BUFx4_ASAP7_75t_R``
+     - Asynchronous input in func and mbist: maximum delay of one period to
+       the synchroniser's first stage, no hold check (section 9)
    * - ``tst_scan_in``, ``tst_scan_out``
      - 2000 / 0 (shift)
      - 2000 / 0 (shift)
