@@ -21,8 +21,8 @@ if {$::grade_name ni {1g1 1g2 wide}} {
 # wide column takes the grade's value wherever the row's reason is the
 # grade's constraint set or its base for metal fixes (plan section 23.9).
 set ::grade_rows {
-    bank_scan_en_port_buffer  {}  BUFx12f_ASAP7_75t_R  BUFx12f_ASAP7_75t_R
-        "bank, 5_cts: at 1g2 the scan enable's port net, with its 18 loads left after the enable tree, read 326 to 373 ps against the 320 ps slew limit on global-route wires (release 1.3, where the buffer went in at 6_global_route after repair), and 330 to 386 ps on placement estimates at 5_cts in release 1.4's first run; a strong buffer at the pin ahead of the tree stage's repair, as at the top"
+    bank_scan_en_port_buffer  BUFx12f_ASAP7_75t_R  BUFx12f_ASAP7_75t_R  BUFx12f_ASAP7_75t_R
+        "bank, 5_cts: at 1g2 the scan enable's port net, with its 18 loads left after the enable tree, read 326 to 373 ps against the 320 ps slew limit on global-route wires (release 1.3, where the buffer went in at 6_global_route after repair), and 330 to 386 ps on placement estimates at 5_cts in release 1.4's first run; a strong buffer at the pin ahead of the tree stage's repair, as at the top. At 1g1 the bank of release 1.8's engines read 321.2 to 325.1 ps at eight of those loads on global-route wires (first run of the round, 6_global_route's electrical check with the test pins free), so 1g1 takes the same buffer"
     top_area_per_period  {}  20  20
         "top, every repair stage: the spine rows have room (2,614 um2 free, 168 % of the top's cells) and at 1g2 setup repair stopped on its area price (RSZ-9933) with ends at 0 to 7 ps; 20 % of area for 1 % of period, the tool's figure for a core with room"
     top_wide_late_nets  {}  2  2
