@@ -184,7 +184,9 @@ Lenham-DBP test note.
    * - ``tst_mbist_mode``
      - in
      - 1
-     - Static test net; a memory test runs while it is high
+     - Asynchronous to ``mesh_clk``; the tile may raise or lower it at any
+       time while the clock runs. A memory test runs while it is high; a
+       two-flop synchroniser takes its level (section 7)
    * - ``tst_scan_in``
      - in
      - 40
