@@ -1,20 +1,27 @@
 # ==============================================================================
-# eco.mk : release 1.2 ECO, patched copy, synthesis and bench
+# eco.mk : the 1.1 GHz product's patched copy, its bench and self-tests
 # ==============================================================================
 #
-#   make eco-tree              copy of the sources with eco/bank_off.patch applied
-#   make eco-synth             top synthesised from the patched RTL, cell counts
+#   make eco-tree              copy of the sources with eco/bank_off.patch and
+#                              eco/engines.patch applied
 #   make eco-bench             own bench build with probes on the patched copy
 #   make eco-bench-selftest    the new runs refuse a patched copy without the mask
 #
-# The committed sources stay those of release 1.1; the patch is applied to a
-# copy under build/eco only. eco-synth takes the bank as the hardened block
-# through TOP_BANK_LIB, like the top's own synthesis (flow.mk), and compares
-# with that synthesis of the release RTL.
+# The committed sources stay those of release 1.1; the patches are applied to
+# a copy under build/eco only: eco/bank_off.patch (release 1.2), then the
+# engines' mend (eco/engines.patch). The copy is the RTL, bench and model from
+# which the 1.1 GHz product's levels are laid out (BANK_RTL and TOP_RTL,
+# tools/flow.mk) and judged (designs/dbp_bank.json, designs/lenham_dbp.json),
+# and the base of the grade's, four-patch and wide copies. eco-synth, the
+# synthesis of the copy's top for release 1.2's layout ECO, is outside the
+# build with that ECO (tools/eco_flow.mk, tools/eco_release.mk) and runs at
+# commit d11832f.
 
-ECO_PATCH   := eco/bank_off.patch
-ECO_DIR     := build/eco
-ECO_TREE    := $(ECO_DIR)/tree
+ECO_PATCH     := eco/bank_off.patch
+ENGINES_PATCH := eco/engines.patch
+ECO_PATCHES   := $(ECO_PATCH) $(ENGINES_PATCH)
+ECO_DIR       := build/eco
+ECO_TREE      := $(RELEASE_TREE)
 ECO_SOURCES  = $(sort $(wildcard rtl/*/*.sv tb/*.sv tb/*.mk tb/macros/*.sv designs/*.json constraints/*.sdc))
 
 # The runs that the patch adds to the bench
@@ -24,48 +31,23 @@ ECO_RUNS = \
   "+test=bank_off_regs" \
   "+test=bank_off_training"
 
-.PHONY: eco-tree eco-synth eco-bench eco-bench-selftest
+.PHONY: eco-tree eco-bench eco-bench-selftest
 
 # ------------------------------------------------------------------------------
-# Patched copy, redone when the patch or a source changes in content
+# Patched copy, redone when a patch or a source changes in content
 # ------------------------------------------------------------------------------
 $(ECO_DIR)/tree.sum: FORCE
-	$(call stamp_recipe,$(ECO_PATCH) $(ECO_SOURCES))
+	$(call stamp_recipe,$(ECO_PATCHES) $(ECO_SOURCES))
 
 $(ECO_TREE)/patched: $(ECO_DIR)/tree.sum
 	rm -rf $(ECO_TREE)
 	mkdir -p $(ECO_TREE)
 	cp -r rtl tb designs constraints $(ECO_TREE)/
 	patch -p1 -s -d $(ECO_TREE) < $(ECO_PATCH)
-	cp $(ECO_PATCH) $@
+	patch -p1 -s -d $(ECO_TREE) < $(ENGINES_PATCH)
+	cat $(ECO_PATCHES) > $@
 
 eco-tree: $(ECO_TREE)/patched
-
-# ------------------------------------------------------------------------------
-# Top synthesis of the patched RTL: tools/synth.tcl with the release settings
-# ------------------------------------------------------------------------------
-ECO_TOP_RTL = $(patsubst %,$(ECO_TREE)/%,$(TOP_RTL))
-
-$(ECO_DIR)/synth/synth.sum: $(ECO_TREE)/patched $(TOP_BANK_LIB) FORCE
-	$(call stamp_recipe,tools/synth.tcl scripts/cell_counts.tcl constraints/lenham_dbp.sdc $(ECO_TOP_RTL) $(TOP_BANK_LIB))
-
-$(ECO_DIR)/synth/synth.v: $(ECO_DIR)/synth/synth.sum
-	SYNTH_FILES="$(ECO_TOP_RTL)" SYNTH_SDC=constraints/lenham_dbp.sdc SYNTH_MACRO_LIBS="$(TOP_BANK_LIB)" \
-	SYNTH_THREADS=$(TOP_THREADS) $(GATESYN) tools/synth.tcl lenham_dbp $(ECO_DIR)/synth > $(ECO_DIR)/synth/synth.log 2>&1 \
-	    || { tail -30 $(ECO_DIR)/synth/synth.log; exit 1; }
-	tclsh scripts/cell_counts.tcl $@ > $(ECO_DIR)/synth/synth_counts.txt
-
-# Cell count of each netlist and the difference, patched less release
-$(ECO_DIR)/synth/cell_diff.txt: $(ECO_DIR)/synth/synth.v $(TOP_BUILD)/synth/synth.v
-	tclsh scripts/cell_counts.tcl $(TOP_BUILD)/synth/synth.v > $(ECO_DIR)/synth/release_counts.txt
-	paste -d '|' $(ECO_DIR)/synth/release_counts.txt $(ECO_DIR)/synth/synth_counts.txt | awk -F'|' \
-	  'NR == 1 {printf "%-28s %9s %9s %9s\n", "cell counts", "release", "patched", "change"; next} \
-	   {match($$1, / [0-9]+/); name = substr($$1, 3, RSTART - 3); before = substr($$1, RSTART, RLENGTH) + 0; \
-	    match($$2, / [0-9]+/); after = substr($$2, RSTART, RLENGTH) + 0; \
-	    sub(/ +$$/, "", name); printf "%-28s %9d %9d %+9d\n", name, before, after, after - before}' > $@
-	@cat $@
-
-eco-synth: $(ECO_DIR)/synth/cell_diff.txt
 
 # ------------------------------------------------------------------------------
 # Own bench build with the probes on the patched copy: the release runs, the

@@ -31,9 +31,16 @@
 # packages into the product's copy after the patch: lenham_rev_pkg
 # (rtl/top/lenham_rev_pkg.sv), which the copy's rtl/top/lenham_regs.sv
 # reads, and dbp_model_rev_pkg (tb/dbp_model_rev_pkg.sv), which the model
-# reads. The model's self-test takes the setting as +metal_revision, the
-# top fix's stage as FIX_REV_VALUE (tools/fix.mk) and the tie check as its
-# expected value (fix-rev-ties-routed). No file of a copy is edited by hand.
+# reads. The model's self-test takes the setting as +metal_revision and the
+# tie check as its expected value (grade-rev-ties, grade-rev-ties-routed). No
+# file of a copy is edited by hand.
+#
+# The four-patch copy at FIX_METAL_REVISION is the 1.2 GHz grade's RTL: the
+# grade's make lays both grade levels out from it (tools/grade.mk), and
+# designs/dbp_bank_1g2.json and designs/lenham_dbp_1g2.json name its files.
+# Release 1.6's metal fix on release 1.5's layouts (tools/fix.mk) is outside
+# the build; the reset check of the four-patch RTL is grade-reset-x
+# (tools/grade_release.mk).
 
 FIX_PATCH  := eco/revision_1.patch
 FIX_DOCS   := doc/interface.rst
@@ -110,7 +117,7 @@ endef
 # setting's packages change in content
 # ------------------------------------------------------------------------------
 $(FIX_STAMP): $(FIX_REV_PKGS) FORCE
-	$(call stamp_recipe,$(ECO_PATCH) $(GRADE_FN_PATCHES) $(FIX_PATCH) $(ECO_SOURCES) $(FIX_DOCS) $(FIX_REV_PKGS))
+	$(call stamp_recipe,$(ECO_PATCHES) $(GRADE_FN_PATCHES) $(FIX_PATCH) $(ECO_SOURCES) $(FIX_DOCS) $(FIX_REV_PKGS))
 
 $(FIX_TREE)/patched: $(FIX_STAMP) $(GRADE_TREE)/patched
 	$(call four_patch_tree,$(FIX_REV_PKGS))

@@ -37,8 +37,8 @@ WIDE_TOP_SIGNOFF_OUT  ?= build/signoff/lenham_dbp_wide_full
 
 # The derivative's RTL: the copy's files in the release's lists, the top's
 # with the copy's generated package of the metal revision first
-WIDE_BANK_RTL = $(patsubst %,$(WIDE_TREE)/%,$(BANK_RTL))
-WIDE_TOP_RTL  = $(patsubst %,$(WIDE_TREE)/%,$(REV_PKG) $(TOP_RTL) $(GRADE_REV_RTL))
+WIDE_BANK_RTL = $(patsubst %,$(WIDE_TREE)/%,$(BANK_RTL_FILES))
+WIDE_TOP_RTL  = $(patsubst %,$(WIDE_TREE)/%,$(REV_PKG) $(TOP_RTL_FILES) $(GRADE_REV_RTL))
 
 # The make of the derivative: the release's recipes on its folders
 WIDE_MAKE = $(MAKE) --no-print-directory DBP_GRADE=$(WIDE_NAME) \

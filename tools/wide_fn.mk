@@ -68,7 +68,7 @@ $(WIDE_PKG_DIR)/%_pkg.sv: FORCE
 	$(call rev_pkg_write,$(WIDE_METAL_REVISION),release 1.7,WIDE_METAL_REVISION in tools/wide_fn.mk)
 
 $(WIDE_STAMP): $(WIDE_REV_PKGS) FORCE
-	$(call stamp_recipe,$(ECO_PATCH) $(GRADE_FN_PATCHES) $(FIX_PATCH) $(ECO_SOURCES) $(FIX_DOCS) $(WIDE_REV_PKGS))
+	$(call stamp_recipe,$(ECO_PATCHES) $(GRADE_FN_PATCHES) $(FIX_PATCH) $(ECO_SOURCES) $(FIX_DOCS) $(WIDE_REV_PKGS))
 
 $(WIDE_TREE)/patched: $(WIDE_STAMP) $(GRADE_TREE)/patched
 	$(call four_patch_tree,$(WIDE_REV_PKGS))
@@ -199,7 +199,7 @@ wide-reset-x: wide-tree
 WIDE_REV_NETLIST  ?= $(WIDE_TOP_BUILD)/synth/synth.v
 WIDE_REV_DIR      ?= $(WIDE_FN_DIR)/rev_ties_wide
 WIDE_TOP_CI_BUILD := build/flow/top_ci_wide
-WIDE_TOP_CI_RTL    = $(patsubst %,$(WIDE_TREE)/%,$(REV_PKG) $(TOP_RTL) $(GRADE_REV_RTL))
+WIDE_TOP_CI_RTL    = $(patsubst %,$(WIDE_TREE)/%,$(REV_PKG) $(TOP_RTL_FILES) $(GRADE_REV_RTL))
 
 wide-rev-ties: wide-tree
 	@test -f $(WIDE_REV_NETLIST) || { echo "wide-rev-ties: FAIL no netlist $(WIDE_REV_NETLIST)"; exit 1; }
@@ -208,7 +208,7 @@ wide-rev-ties: wide-tree
 
 wide-top-ci-synth: wide-tree
 	$(MAKE) --no-print-directory top-ci-synth DBP_GRADE=$(WIDE_NAME) TOP_CI_BUILD=$(WIDE_TOP_CI_BUILD) \
-	    TOP_RTL="$(WIDE_TOP_CI_RTL)"
+	    TOP_RTL="$(WIDE_TOP_CI_RTL)" BANK_RTL="$(WIDE_BANK_RTL)"
 
 wide-top-ci-rev-ties: wide-top-ci-synth
 	$(MAKE) --no-print-directory wide-rev-ties WIDE_REV_NETLIST=$(WIDE_TOP_CI_BUILD)/synth.v
