@@ -2,6 +2,13 @@
 # eco_flow.mk : release 1.2 BANK_OFF layout ECO on the routed release top
 # ==============================================================================
 #
+# Outside the build: release 1.2's layout ECO is no longer laid out, judged or
+# handed off (the 1.1 GHz product is laid out anew from its copy, tools/flow.mk
+# and tools/release.mk), and the Makefile no longer includes this file. Its
+# start, $(TOP_BUILD)/8_final.odb, was release 1.1's routed top; the build now
+# lays that top out from the copy, which already holds BANK_OFF, so the ECO's
+# stages would mislead there. It runs at commit d11832f.
+#
 #   make eco-layout        the ECO stages through the final database
 #   make eco-gds           GDS of the ECO'd top and its routed picture
 #   make eco-chains        scan chains traced in the ECO's final netlist

@@ -2,6 +2,11 @@
 # eco_release.mk : release 1.2 sign-off, flat timing and measurements
 # ==============================================================================
 #
+# Outside the build: release 1.2's layout ECO is no longer laid out, judged or
+# handed off, and the Makefile no longer includes this file; the 1.1 GHz
+# product's flat timing, reset check and measurements are in
+# tools/release.mk. It runs at commit d11832f.
+#
 #   make eco-signoff   whole sign-off of the ECO'd top (signoff/lenham_dbp_eco.toml)
 #   make eco-flat      flat timing of both levels on the ECO layout
 #   make eco-reset-x   four-state reset check of the patched RTL

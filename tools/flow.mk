@@ -87,8 +87,18 @@ macro-lib-test: $(MACRO_LIBS)
 # ------------------------------------------------------------------------------
 # Synthesis, both levels
 # ------------------------------------------------------------------------------
-BANK_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/bank/*.sv))
-TOP_RTL  := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+# Each level's RTL files as the repository's rtl/ names them; every patched
+# copy holds them under the same names (BANK_RTL_FILES, TOP_RTL_FILES).
+BANK_RTL_FILES := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/bank/*.sv))
+TOP_RTL_FILES  := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+
+# The 1.1 GHz product is laid out from its patched copy (make eco-tree,
+# tools/eco.mk: the committed sources with eco/bank_off.patch and
+# eco/engines.patch), never from the committed RTL, which stays release
+# 1.1's. The grade's and the wide product's makes name their own copies.
+RELEASE_TREE := build/eco/tree
+BANK_RTL     := $(patsubst %,$(RELEASE_TREE)/%,$(BANK_RTL_FILES))
+TOP_RTL      := $(patsubst %,$(RELEASE_TREE)/%,$(TOP_RTL_FILES))
 
 # The top sees each bank through the bank's slow timing view.
 TOP_BANK_LIB ?= $(BANK_BUILD)/abstract/dbp_bank_SS.lib
@@ -132,10 +142,11 @@ define bank_stage
 	@! grep -E "\[WARNING STA-[0-9]+\] .* not found" $(BANK_BUILD)/$(2).log
 endef
 
-# BANK_FIX names a folder whose final database a metal-only fix's stages
-# write (tools/fix.mk): there these stage rules are left out, so that the
-# views, GDS and picture below are made from that database and never from a
-# placement of the folder's own.
+# BANK_FIX, set, leaves these stage rules out, so that the views, GDS and
+# picture below are made from the final database as built and never from a
+# placement of this make's own: the hand-offs set it (release-handoff,
+# grade-handoff, wide-handoff), as a metal-only fix's make did for the
+# database that its stages wrote (tools/fix.mk, outside the build).
 ifeq ($(BANK_FIX),)
 
 $(BANK_BUILD)/1_floorplan.sum: $(BANK_BUILD)/synth.v FORCE
@@ -261,6 +272,13 @@ $(BANK_BUILD)/8_final.odb: $(BANK_BUILD)/8_final.sum
 	tclsh scripts/cell_counts.tcl $(BANK_BUILD)/8_final.v | tee $(BANK_BUILD)/8_final_counts.txt
 
 $(BANK_BUILD)/8_final.def $(BANK_BUILD)/8_final.v: $(BANK_BUILD)/8_final.odb
+
+else
+
+# Where the stage rules are left out, the final database and its files are
+# taken as built: each is refused when missing, never made here.
+$(BANK_BUILD)/8_final.odb $(BANK_BUILD)/8_final.def $(BANK_BUILD)/8_final.v:
+	@test -f $@ || { echo "$@ is missing: BANK_FIX takes the final layout as built and makes none"; exit 1; }
 
 endif
 

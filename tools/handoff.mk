@@ -11,23 +11,23 @@
 #   make handoff-corners-test  the corner check refusing a level whose fast
 #                          view carries the slow delays
 #
-# Included after flow.mk, top.mk and eco_flow.mk. The views are taken from
-# their make targets' outputs: the bank's abstract (bank-abstract) and GDS
-# (bank-gds), the bank's final DEF, and the ECO'd top's final DEF, database
-# and GDS (eco-layout, eco-gds). The
+# Included after flow.mk and top.mk. The views are taken from their make
+# targets' outputs: the bank's abstract (bank-abstract) and GDS (bank-gds),
+# the bank's final DEF, and the top's final DEF, database and GDS
+# (top-route, top-gds), the 1.1 GHz product's levels as laid out from its
+# patched copy (make release-handoff, tools/release.mk). The
 # netlists and SPEF files come from a sign-off run of the parasitics check
 # alone, run here for each level; the whole block's abstract and timing
 # models are written here from the top's final database and netlist.
 #
-# The 1.2 GHz speed grade (release 1.3) runs these rules again in a make of
-# its own (tools/grade_release.mk, grade-handoff) with HANDOFF_GRADE=1g2,
-# its folders, final layouts and sign-off configurations, into
-# build/handoff_1g2; its metal fix (release 1.6, tools/fix.mk, fix-handoff)
-# into build/handoff_1g2_r1 with HANDOFF_MANIFEST_FLAGS=--fix, and release
-# 1.7 (tools/wide_release.mk, wide-handoff) into build/handoff_wide with
-# HANDOFF_GRADE=wide. HANDOFF_GRADE names the grade in the manifest and the
-# resolved constraints; unset, the views are release 1.2's, and the manifest
-# refuses to be written when DBP_GRADE names another grade than the folder's.
+# The 1.2 GHz grade runs these rules again in a make of its own
+# (tools/grade_release.mk, grade-handoff) with HANDOFF_GRADE=1g2, its
+# folders, final layouts and sign-off configurations, into
+# build/handoff_1g2, and the wide product (tools/wide_release.mk,
+# wide-handoff) into build/handoff_wide with HANDOFF_GRADE=wide.
+# HANDOFF_GRADE names the grade in the manifest and the resolved constraints;
+# unset, the views are the 1.1 GHz product's, and the manifest refuses to be
+# written when DBP_GRADE names another grade than the folder's.
 # HANDOFF_MANIFEST_FLAGS passes more options to the manifest script.
 
 HANDOFF         ?= build/handoff
@@ -40,16 +40,15 @@ HANDOFF_CORNERS := SS TT FF
 HANDOFF_BANK    := $(HANDOFF)/dbp_bank
 HANDOFF_TOP     := $(HANDOFF)/lenham_dbp
 
-# The top of release 1.2 is the ECO'd one (tools/eco_flow.mk); the bank is
-# release 1.1's, unchanged.
-HANDOFF_TOP_ODB    ?= $(ECO_BUILD)/4_final.odb
-HANDOFF_TOP_DEF    ?= $(ECO_BUILD)/4_final.def
-HANDOFF_TOP_GDS    ?= $(ECO_GDS)
-HANDOFF_TOP_CONFIG ?= signoff/lenham_dbp_eco.toml
+# The top's final layout; by default the 1.1 GHz product's
+HANDOFF_TOP_ODB    ?= $(TOP_BUILD)/8_final.odb
+HANDOFF_TOP_DEF    ?= $(TOP_BUILD)/8_final.def
+HANDOFF_TOP_GDS    ?= $(TOP_GDS)
+HANDOFF_TOP_CONFIG ?= signoff/lenham_dbp.toml
 HANDOFF_BANK_CONFIG ?= signoff/dbp_bank.toml
 
-# Speed grade of the views: unset for release 1.2 (1g1), 1g2 for the grade,
-# wide for release 1.7
+# Speed grade of the views: unset for the 1.1 GHz product (1g1), 1g2 for the
+# grade, wide for the wide product
 HANDOFF_GRADE      ?=
 HANDOFF_GRADE_ARG   = $(if $(HANDOFF_GRADE),--grade $(HANDOFF_GRADE))
 HANDOFF_MANIFEST_FLAGS ?=
@@ -254,7 +253,7 @@ handoff-views: $(HANDOFF)/MANIFEST.txt
 # ------------------------------------------------------------------------------
 handoff-note:
 	$(PYTHON_EXE) scripts/handoff_figures.py --handoff $(HANDOFF) \
-	    --bank-run $(BANK_SIGNOFF_OUT) --top-run $(ECO_SIGNOFF_OUT) --doc doc/integration.rst
+	    --bank-run $(BANK_SIGNOFF_OUT) --top-run $(TOP_SIGNOFF_OUT) --doc doc/integration.rst
 
 # ------------------------------------------------------------------------------
 # The constraints check must refuse a copy with one port renamed.

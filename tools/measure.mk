@@ -35,8 +35,9 @@
 # flow's final report.
 #
 # DBP_GRADE names the speed grade of the two runs, as for the constraints:
-# unset or 1g1, release 1.2 (909 ps); 1g2, the 1.2 GHz grade (833 ps,
-# make grade-measure); wide, release 1.7 (909 ps, make wide-measure). The
+# unset or 1g1, the 1.1 GHz product (909 ps, make release-measure); 1g2,
+# the 1.2 GHz grade (833 ps, make grade-measure); wide, the wide product
+# (909 ps, make wide-measure). The
 # pairing takes only that grade's sign-off configurations, the power benches
 # run at its period, and the skew limit is its own (45 ps, 41 ps or 45 ps);
 # the other limits are the same in all three.
@@ -342,14 +343,14 @@ measure-sram-selftest:
 	echo "measure-sram-selftest: PASS (2 bad inputs refused, the limit itself accepted)"
 
 # ------------------------------------------------------------------------------
-# Self-test of the flat timing verdict, on a folder of make eco-flat (grade
+# Self-test of the flat timing verdict, on a folder of make release-flat (grade
 # 1g1) or grade-flat (DBP_GRADE=1g2): the folder itself passes at its grade,
 # and fails at the other grade, with one hold figure below 0, without one
 # session's line, with a line cut short, without one session's clock line,
 # with one register clock pin fewer rising than counted, and with the scan
 # enable constant in one session.
 # ------------------------------------------------------------------------------
-MEASURE_FLAT     ?= build/eco/flat
+MEASURE_FLAT     ?= build/flow/top/flat
 MEASURE_FLAT_BAD := $(MEASURE_OUT)/flat_selftest
 
 .PHONY: measure-flat-selftest

@@ -78,9 +78,10 @@ $(TOP_BUILD)/synth/synth.v: FLOW_THREADS = $(TOP_THREADS)
 # ------------------------------------------------------------------------------
 # Layout stages
 # ------------------------------------------------------------------------------
-# TOP_FIX names a folder whose final database a metal-only fix's stages
-# write (tools/fix.mk): there the stage rules are left out, so that the GDS,
-# picture and checks below are made from that database alone.
+# TOP_FIX, set, leaves the stage rules out, so that the GDS, picture and
+# checks below are made from the final database as built: the hand-offs set
+# it, as a metal-only fix's make did for the database that its stages wrote
+# (tools/fix.mk, outside the build).
 ifeq ($(TOP_FIX),)
 
 $(TOP_BUILD)/1_floorplan.sum: $(TOP_BUILD)/synth/synth.v $(TOP_BANK_LEF) FORCE
@@ -204,6 +205,13 @@ $(TOP_BUILD)/8_final.odb: $(TOP_BUILD)/8_final.sum
 	$(call top_stage,8_finish)
 
 $(TOP_BUILD)/8_final.def $(TOP_BUILD)/8_final.v $(TOP_BUILD)/8_final.spef: $(TOP_BUILD)/8_final.odb
+
+else
+
+# Where the stage rules are left out, the final database and its files are
+# taken as built: each is refused when missing, never made here.
+$(TOP_BUILD)/8_final.odb $(TOP_BUILD)/8_final.def $(TOP_BUILD)/8_final.v $(TOP_BUILD)/8_final.spef:
+	@test -f $@ || { echo "$@ is missing: TOP_FIX takes the final layout as built and makes none"; exit 1; }
 
 endif
 
