@@ -8,13 +8,11 @@
 #   make bank-equivalence         release bank, global placement, against its RTL
 #   make grade-bank-equivalence   grade bank, placement, against its RTL
 #   make top-ci-early             early sign-off of a top with black-box banks
-#   make grade-top-ci-early       the same for the grade, from the patched RTL
-#   make grade-top-rtl-signoff    lock, design, bench and coverage of lenham_dbp_1g2
-#   make grade-top-mutants        mutants of lenham_dbp_1g2
-#   make fix-rtl-signoff          lock, design, bench and coverage of both levels
-#                                 of release 1.6 (dbp_bank_1g2_r1, lenham_dbp_1g2_r1)
-#   make fix-top-mutants          mutants of lenham_dbp_1g2_r1 (fix-bank-mutants:
-#                                 of dbp_bank_1g2_r1)
+#   make grade-top-ci-early       the same for the grade, from the four-patch copy
+#   make grade-rtl-signoff        lock, design, bench and coverage of both grade
+#                                 levels (grade-bank-rtl-signoff, grade-top-rtl-signoff)
+#   make grade-top-mutants        mutants of lenham_dbp_1g2 (grade-bank-mutants:
+#                                 of dbp_bank_1g2)
 #   make ci-wide                  release 1.7's bank through placement, its
 #                                 proof, floorplan check and early run, and the
 #                                 tie check of a synthesised wide top
@@ -46,15 +44,21 @@ CI_FLAGS       = --no-print-directory --output-sync=target --keep-going \
 # clock gate and tie cell models
 CI_SHARED      = macro-libs eco-tree grade-tree fix-tree wide-tree $(CELL_MODELS) $(GRADE_TIE_MODELS)
 
-# The function checks by the sign-off command (Makefile, ci-function)
-CI_SIGNOFF     = wide-rtl-signoff mutants rtl-signoff eco-rtl-signoff grade-top-rtl-signoff fix-rtl-signoff
+# The function checks by the sign-off command (Makefile, ci-function): the
+# six levels of the three products, each on its product's copy
+CI_SIGNOFF     = wide-rtl-signoff mutants rtl-signoff grade-rtl-signoff
 
-# The bench lane, the three bench builds first
+# The bench lane, the three bench builds first: the bench and its probes'
+# self-tests on the committed RTL; the 1.1 GHz product's reset check on its
+# copy; the grade's own benches (release 1.5's copy, and the four-patch
+# copy, whose RTL the grade is laid out from), their self-tests and the
+# reset check of the four-patch copy; the wide product's; and each
+# product's new bench tests on the unmended engines (tools/engines.mk)
 CI_BENCH       = bench bench-bypass-selftest bench-inop-selftest bench-gate-selftest \
-                 model-test macro-lib-test reset-x reset-x-selftest \
+                 model-test macro-lib-test release-reset-x reset-x-selftest \
                  grade-bench grade-bench-selftest grade-reset-x \
-                 fix-bench fix-bench-selftest fix-reset-x \
-                 $(WIDE_FN_CI_BENCH)
+                 fix-bench fix-bench-selftest \
+                 $(WIDE_FN_CI_BENCH) $(ENGINES_SELFTESTS)
 
 # The checks lane's chains: each bank through placement and the top's
 # synthesis with black-box banks. A make starts the next step of a chain only
@@ -65,13 +69,13 @@ CI_FLOWS       = $(BANK_BUILD)/3_global_place.odb $(BANK_BUILD)/4_place.odb grad
                  $(TOP_CI_BUILD)/synth.v
 
 # Started first in the checks lane, as make takes its goals in order: the
-# longest jobs (the tops' mutants, the banks' mutants of releases 1.6 and
-# 1.7, the own mutants of the grade's BANK_OFF delay and REVISION and of
-# release 1.6's fix, each bank's early run). In CI of commit 6b4f4ab the
-# derivative's top mutants and function checks, last in the list, ended
-# last (20 min 57 s with other runs loading the machine); they now start
-# first.
-CI_FIRST       = wide-top-mutants top-mutants grade-top-mutants fix-top-mutants fix-bank-mutants wide-bank-mutants \
+# longest jobs (the tops' mutants, the grade's and the wide product's banks'
+# mutants, the own mutants of the grade's BANK_OFF delay and REVISION and of
+# the four-patch copy's DEAD_THR flag, each bank's early run). In CI of
+# commit 6b4f4ab the wide product's top mutants and function checks, last
+# in the list, ended last (20 min 57 s with other runs loading the machine);
+# they now start first.
+CI_FIRST       = wide-top-mutants top-mutants grade-top-mutants grade-bank-mutants wide-bank-mutants \
                  grade-mutants fix-mutants bank-early grade-bank-early wide-bank-early
 
 .PHONY: ci-lanes ci-bench-lane ci-checks-lane
@@ -103,7 +107,10 @@ EQ_LIBS_SS     = $(foreach vt,RVT LVT SLVT, \
                    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
                    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
                    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
-EQ_BANK_RTL    = rtl/common/dbp_clock_gate.sv rtl/common/dbp_sync.sv $(sort $(wildcard rtl/bank/*.sv))
+# The bank's RTL that the proof reads: the product's copy, from which its
+# bank is built (the 1.1 GHz product's by default)
+EQ_BANK_FILES  = rtl/common/dbp_clock_gate.sv rtl/common/dbp_sync.sv $(sort $(wildcard rtl/bank/*.sv))
+EQ_BANK_RTL    = $(patsubst %,$(ECO_TREE)/%,$(EQ_BANK_FILES))
 
 # $(call bank_equivalence,DATABASE,NAME): prove the netlist of DATABASE equal
 # to the bank's RTL in build/eq/NAME, with the hints of synthesis beside
@@ -131,7 +138,8 @@ bank-equivalence: $(BANK_BUILD)/3_global_place.odb $(MACRO_LIBS)
 	$(call bank_equivalence,$(BANK_BUILD)/3_global_place.odb,bank)
 	@echo "equivalence: PASS (placed dbp_bank netlist against its RTL, functional mode)"
 
-# Grade bank: its last CI stage, placement
+# Grade bank: its last CI stage, placement; against the four-patch copy's RTL
+grade-bank-equivalence: EQ_BANK_RTL = $(patsubst %,$(FIX_TREE)/%,$(EQ_BANK_FILES))
 grade-bank-equivalence: grade-bank-place $(MACRO_LIBS)
 	$(call bank_equivalence,$(GRADE_BANK_BUILD)/4_place.odb,bank_1g2)
 	@echo "equivalence: PASS (placed dbp_bank_1g2 netlist against its RTL, functional mode)"
@@ -140,7 +148,7 @@ grade-bank-equivalence: grade-bank-place $(MACRO_LIBS)
 # Top level for CI: synthesised with the banks as black boxes, no views needed
 # ------------------------------------------------------------------------------
 TOP_CI_BUILD  := build/flow/top_ci
-TOP_CI_FILES   = $(TOP_RTL) rtl/bank/dbp_bank.sv
+TOP_CI_FILES   = $(TOP_RTL) $(filter %rtl/bank/dbp_bank.sv,$(BANK_RTL))
 TOP_CI_CONFIG := signoff/lenham_dbp.toml
 
 .PHONY: top-ci-synth top-ci-early
@@ -161,54 +169,51 @@ top-ci-early: $(TOP_CI_BUILD)/synth.v
 # Function checks by the sign-off command, one make target a level, so that
 # the levels run side by side (Makefile: rtl-signoff, mutants)
 # ------------------------------------------------------------------------------
-.PHONY: signoff-lock bank-rtl-signoff top-rtl-signoff bank-mutants top-mutants eco-rtl-signoff
+.PHONY: signoff-lock bank-rtl-signoff top-rtl-signoff bank-mutants top-mutants
 
 signoff-lock:
 	signoff lock
 
-bank-rtl-signoff:
+# The 1.1 GHz product's levels: their designs name its copy (make eco-tree)
+bank-rtl-signoff: eco-tree
 	signoff run -j $(SIGNOFF_JOBS) signoff/dbp_bank.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/dbp_bank_rtl
 
-top-rtl-signoff:
+top-rtl-signoff: eco-tree
 	signoff run -j $(SIGNOFF_JOBS) signoff/lenham_dbp.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/lenham_dbp_rtl
 
-bank-mutants:
+bank-mutants: eco-tree
 	signoff run -j $(SIGNOFF_JOBS) signoff/dbp_bank.toml --only mutants --out $(SIGNOFF_OUT)/dbp_bank_mutants
 
-top-mutants:
+top-mutants: eco-tree
 	signoff run -j $(SIGNOFF_JOBS) signoff/lenham_dbp.toml --only mutants --out $(SIGNOFF_OUT)/lenham_dbp_mutants
-
-# Release 1.2 ECO: the patched copy (tools/eco.mk) judged by the sign-off
-# command's design and bench checks, beside the release 1.1 sources
-eco-rtl-signoff: eco-tree
-	signoff run -j $(SIGNOFF_JOBS) signoff/lenham_dbp_eco.toml --only lock,design,bench --out $(SIGNOFF_OUT)/lenham_dbp_eco_rtl
 
 # ------------------------------------------------------------------------------
 # 1.2 GHz speed grade (tools/grade.mk)
 # ------------------------------------------------------------------------------
 # The grade's bank through placement, its proof, its floorplan check and its
-# early run; the grade's top from the patched RTL with black-box banks and its
-# early run; the design check of both grade levels. An early run reads no
-# [frozen] start (release 1.2's final DEFs), so CI builds no release layout.
+# early run; the grade's top from the four-patch copy with black-box banks
+# and its early run; the design check of both grade levels. An early run
+# reads no [frozen] start (the 1.1 GHz product's final DEFs), so CI builds
+# no layout of that product.
 #
-# The grade top's RTL, bench and model are the grade's patched copy
-# (build/grade/tree, tools/grade_fn.mk: release 1.4's, with release 1.5's
-# REVISION), so its lock, design, bench and coverage (grade-top-rtl-signoff)
-# and its mutants (grade-top-mutants) run here with the own mutants of the
-# BANK_OFF delay and of REVISION (grade-mutants); its own bench, the bench
-# cases on release 1.2's top and its reset check run in the bench lane. The
-# check of REVISION's tie cells runs on the synthesis of grade-top-ci-early.
-# Not run again for the grade, as their inputs are those of runs above:
-#   dbp_bank_1g2 bench, coverage and mutants: the release bank's RTL, bench
-#     and plusargs (bank-rtl-signoff, bank-mutants). The grade's runs differ
-#     only in +period_ns, 0.833 against 0.909: the bench's clock is the one
-#     delay in the bench, RTL and SRAM models, and every watchdog and wait
-#     counts cycles, so each run is the release's cycle for cycle.
+# Both grade levels' RTL, bench and model are the four-patch copy at metal
+# revision 01 (build/grade/tree_r1, tools/fix_fn.mk), whose bank RTL differs
+# from the 1.1 GHz product's (rtl/bank/dbp_bank.sv, eco/revision_1.patch):
+# so each level has its lock, design, bench and coverage (grade-rtl-signoff)
+# and its mutants (grade-bank-mutants, grade-top-mutants), beside the own
+# mutants of the BANK_OFF delay and REVISION on release 1.5's copy
+# (grade-mutants) and of the DEAD_THR flag and REVISION on the four-patch
+# copy (fix-mutants). The own benches, the bench cases on earlier RTL and
+# the reset check run in the bench lane. The check of REVISION's tie cells,
+# at the grade's setting FIX_METAL_REVISION, runs on the synthesis of
+# grade-top-ci-early. Every check here needs the sources alone: the
+# configurations' synthesis, layout, GDS and bank report files, which CI
+# does not build, are read only by checks left out by --only.
 
 GRADE_TOP_CI_BUILD := build/flow/top_ci_1g2
 
-.PHONY: ci-grade grade-bank-check grade-bank-early grade-top-ci-early grade-design \
-        grade-top-rtl-signoff grade-top-mutants
+.PHONY: ci-grade grade-bank-check grade-bank-early grade-top-ci-early grade-design grade-rtl-signoff \
+        grade-bank-rtl-signoff grade-top-rtl-signoff grade-bank-mutants grade-top-mutants
 
 ci-grade: grade-bank-place grade-bank-equivalence grade-bank-check grade-bank-early \
           grade-top-ci-early grade-design
@@ -225,55 +230,34 @@ grade-bank-early: grade-bank-place
 	signoff run signoff/dbp_bank_1g2.toml -j $(FLOW_THREADS) --early $(GRADE_BANK_BUILD)/4_place.def \
 	    --out $(GRADE_BANK_BUILD)/early
 
-# top-ci-early in the grade's make: the patched top RTL (TOP_RTL), DBP_GRADE
-# for the SDC, the grade's configuration and a folder of its own; then the
-# check of REVISION's tie cells on that synthesis (tools/grade_fn.mk)
-grade-top-ci-early: grade-tree
+# top-ci-early in the grade's make: the four-patch top RTL (TOP_RTL),
+# DBP_GRADE for the SDC, the grade's configuration and a folder of its own;
+# then the check of REVISION's tie cells on that synthesis (tools/grade_fn.mk)
+grade-top-ci-early: fix-tree
 	$(GRADE_MAKE) top-ci-early TOP_CI_BUILD=$(GRADE_TOP_CI_BUILD) TOP_CI_CONFIG=signoff/lenham_dbp_1g2.toml
 	$(MAKE) --no-print-directory grade-rev-ties GRADE_REV_NETLIST=$(GRADE_TOP_CI_BUILD)/synth.v
 
-grade-design: grade-tree
+grade-design: fix-tree
 	signoff run -j 1 signoff/dbp_bank_1g2.toml --only design --out $(SIGNOFF_OUT)/dbp_bank_1g2_design
 	signoff run -j 1 signoff/lenham_dbp_1g2.toml --only design --out $(SIGNOFF_OUT)/lenham_dbp_1g2_design
 
-# The grade top's function checks by the sign-off command, on its patched copy
-grade-top-rtl-signoff: grade-tree
+# The grade levels' function checks by the sign-off command, on the
+# four-patch copy
+grade-rtl-signoff: grade-bank-rtl-signoff grade-top-rtl-signoff
+
+grade-bank-rtl-signoff: fix-tree
+	signoff run -j $(SIGNOFF_JOBS) signoff/dbp_bank_1g2.toml --only lock,design,bench,coverage \
+	    --out $(SIGNOFF_OUT)/dbp_bank_1g2_rtl
+
+grade-top-rtl-signoff: fix-tree
 	signoff run -j $(SIGNOFF_JOBS) signoff/lenham_dbp_1g2.toml --only lock,design,bench,coverage \
 	    --out $(SIGNOFF_OUT)/lenham_dbp_1g2_rtl
 
-grade-top-mutants: grade-tree
+grade-bank-mutants: fix-tree
+	signoff run -j $(SIGNOFF_JOBS) signoff/dbp_bank_1g2.toml --only mutants --out $(SIGNOFF_OUT)/dbp_bank_1g2_mutants
+
+grade-top-mutants: fix-tree
 	signoff run -j $(SIGNOFF_JOBS) signoff/lenham_dbp_1g2.toml --only mutants --out $(SIGNOFF_OUT)/lenham_dbp_1g2_mutants
-
-# ------------------------------------------------------------------------------
-# Release 1.6, the first metal-only fix of release 1.5 (tools/fix_fn.mk)
-# ------------------------------------------------------------------------------
-# Both levels' RTL, bench and model are the fix's patched copy
-# (build/grade/tree_r1), since the fix changes the bank's RTL too; so, unlike
-# the grade's bank, the bank of release 1.6 has its own lock, design, bench
-# and coverage (fix-rtl-signoff) and mutants (fix-bank-mutants), beside the
-# top's (fix-top-mutants). The own mutants of the fix (fix-mutants) run in
-# this lane, its own bench and the bench cases on release 1.5's RTL in the
-# bench lane. Every check here needs the sources alone: the configurations'
-# synthesis, layout, GDS and bank report files, which CI does not build, are
-# read only by checks left out by --only (gatesim, the layout and timing
-# checks, levels and [frozen]).
-.PHONY: fix-rtl-signoff fix-bank-rtl-signoff fix-top-rtl-signoff fix-bank-mutants fix-top-mutants
-
-fix-rtl-signoff: fix-bank-rtl-signoff fix-top-rtl-signoff
-
-fix-bank-rtl-signoff: fix-tree
-	signoff run -j $(SIGNOFF_JOBS) signoff/dbp_bank_1g2_r1.toml --only lock,design,bench,coverage \
-	    --out $(SIGNOFF_OUT)/dbp_bank_1g2_r1_rtl
-
-fix-top-rtl-signoff: fix-tree
-	signoff run -j $(SIGNOFF_JOBS) signoff/lenham_dbp_1g2_r1.toml --only lock,design,bench,coverage \
-	    --out $(SIGNOFF_OUT)/lenham_dbp_1g2_r1_rtl
-
-fix-bank-mutants: fix-tree
-	signoff run -j $(SIGNOFF_JOBS) signoff/dbp_bank_1g2_r1.toml --only mutants --out $(SIGNOFF_OUT)/dbp_bank_1g2_r1_mutants
-
-fix-top-mutants: fix-tree
-	signoff run -j $(SIGNOFF_JOBS) signoff/lenham_dbp_1g2_r1.toml --only mutants --out $(SIGNOFF_OUT)/lenham_dbp_1g2_r1_mutants
 
 # ------------------------------------------------------------------------------
 # Release 1.7, the 1.1 GHz product in the wide tile slot (tools/wide.mk)

@@ -2,6 +2,15 @@
 # fix.mk : release 1.6, the first metal-only fix on release 1.5's base
 # ==============================================================================
 #
+# Outside the build: release 1.6's metal fix (flow/fix/, its layouts,
+# variants, base identity, mask list, sign-off runs and hand-off) is no longer
+# built or judged, and the Makefile no longer includes this file: it names
+# release 1.5's routed databases as its start, which the grade's make now
+# lays out anew from the four-patch copy (tools/grade.mk). The four-patch
+# copy, FIX_METAL_REVISION and the copy's function checks stay in
+# tools/fix_fn.mk; the reset check of the four-patch RTL is grade-reset-x
+# (tools/grade_release.mk). It runs at commit d11832f.
+#
 #   make fix-bank-route    the bank fix's stages on release 1.5's routed bank
 #   make fix-bank-gds      the fixed bank's views, GDS and routed picture
 #   make fix-top-route     the top fix's stages on release 1.5's routed top

@@ -25,9 +25,15 @@
 #   make metal-mask-selftest      mask list on edited copies of the bank's GDS
 #
 # Inputs: a level folder of each level (8_final.odb, 8_final.def, the GDS)
-# and the whole sign-off run of each (layout/final.v). The defaults are
-# release 1.5's, on which every target passes with all spares unused and no
-# mask layer changed; the self-tests read release 1.5's bank. Release 1.6:
+# and the whole sign-off run of each (layout/final.v). The defaults are the
+# grade's layouts and whole runs, the base for metal-only fixes, on which
+# every target passes with all spares unused; the self-tests read the grade's
+# bank. The wide product's spare map, reach and pictures run the base mode's
+# targets on its layouts (tools/wide.mk, tools/wide_release.mk). Release
+# 1.6's metal fix, measured in fix mode by the command below, is outside the
+# build (tools/fix.mk), and so is the mask list against a base GDS
+# (metal-mask-list), which no target of the build runs; both run at commit
+# d11832f. Release 1.6:
 #
 #   make metal-measure METAL_MODE=fix \
 #       METAL_BANK_BUILD=build/flow/bank_1g2_r1 METAL_TOP_BUILD=build/flow/top_1g2_r1 \

@@ -1,5 +1,6 @@
 # ==============================================================================
-# grade.mk : the 1.2 GHz speed grade (releases 1.4 and 1.5), both levels
+# grade.mk : the 1.2 GHz speed grade, both levels (dbp_bank_1g2,
+#            lenham_dbp_1g2)
 # ==============================================================================
 #
 #   make grade-bank-ci       grade bank through global placement
@@ -16,10 +17,11 @@
 #
 # The grade runs the release's make recipes, stage scripts and constraints in
 # a make of its own with DBP_GRADE=1g2 and build folders of its own; the
-# stage scripts take the grade's settings from flow/common/grade.tcl. The
-# bank's RTL is the release's; the top's is release 1.5's copy, release
-# 1.2's patched copy with eco/ctrl_word.patch and eco/revision.patch (make
-# grade-tree, tools/grade_fn.mk), which adds rtl/top/lenham_rev_bit.sv.
+# stage scripts take the grade's settings from flow/common/grade.tcl (spares
+# included). Both levels' RTL is the four-patch copy at the grade's metal
+# revision, 01 (FIX_METAL_REVISION; make fix-tree, tools/fix_fn.mk): release
+# 1.6's function with the engines' mend, the top's with the copy's generated
+# package of the metal revision first and rtl/top/lenham_rev_bit.sv.
 
 GRADE_NAME        := 1g2
 GRADE_TREE        ?= build/grade/tree
@@ -33,10 +35,14 @@ GRADE_BANK_SIGNOFF_OUT ?= build/signoff/dbp_bank_1g2_full
 GRADE_TOP_SIGNOFF_OUT  ?= build/signoff/lenham_dbp_1g2_full
 
 # The make of the grade: the release's recipes on the grade's folders
+# The grade's RTL: the four-patch copy's files in the release's lists
+GRADE_BANK_RTL = $(patsubst %,$(FIX_TREE)/%,$(BANK_RTL_FILES))
+GRADE_TOP_RTL  = $(patsubst %,$(FIX_TREE)/%,$(REV_PKG) $(TOP_RTL_FILES) $(GRADE_REV_RTL))
+
 GRADE_MAKE = $(MAKE) --no-print-directory DBP_GRADE=$(GRADE_NAME) \
              BANK_BUILD=$(GRADE_BANK_BUILD) TOP_BUILD=$(GRADE_TOP_BUILD) \
              FLOW_THREADS=$(GRADE_THREADS) TOP_THREADS=$(GRADE_TOP_THREADS) \
-             TOP_RTL="$(patsubst %,$(GRADE_TREE)/%,$(TOP_RTL)) $(GRADE_TREE)/$(GRADE_REV_RTL)" \
+             BANK_RTL="$(GRADE_BANK_RTL)" TOP_RTL="$(GRADE_TOP_RTL)" \
              BANK_FIGURES=$(GRADE_BANK_BUILD)/figures \
              TOP_PLACED_PNG=$(GRADE_TOP_BUILD)/lenham_dbp_1g2_placed.png \
              TOP_ROUTED_PNG=$(GRADE_TOP_BUILD)/lenham_dbp_1g2_routed.png \
@@ -45,36 +51,36 @@ GRADE_MAKE = $(MAKE) --no-print-directory DBP_GRADE=$(GRADE_NAME) \
 .PHONY: grade-bank-ci grade-bank-place grade-bank-route grade-bank-gds grade-top-place grade-top-route \
         grade-top-gds grade-bank-signoff grade-top-signoff grade-bank-signoff-run grade-top-signoff-run
 
-grade-bank-ci:
+grade-bank-ci: fix-tree
 	$(GRADE_MAKE) bank-ci
 
-grade-bank-place:
+grade-bank-place: fix-tree
 	$(GRADE_MAKE) bank-place
 
-grade-bank-route:
+grade-bank-route: fix-tree
 	$(GRADE_MAKE) bank-route bank-gate-slack
 
-grade-bank-gds:
+grade-bank-gds: fix-tree
 	$(GRADE_MAKE) bank-gds bank-gate-slack
 	@mkdir -p doc/figures
 	cp $(GRADE_BANK_BUILD)/figures/dbp_bank_routed.png doc/figures/dbp_bank_1g2_routed.png
 
-grade-top-place: grade-tree
+grade-top-place: fix-tree
 	$(GRADE_MAKE) top-place
 
-grade-top-route: grade-tree
+grade-top-route: fix-tree
 	$(GRADE_MAKE) top-route
 
-grade-top-gds: grade-tree
+grade-top-gds: fix-tree
 	$(GRADE_MAKE) top-gds
 	cp $(GRADE_TOP_BUILD)/lenham_dbp_1g2_routed.png doc/figures/lenham_dbp_1g2_routed.png
 
 # ------------------------------------------------------------------------------
 # Whole sign-off runs of the grade, under the lock of every whole run
 # ------------------------------------------------------------------------------
-# A grade level is judged against release 1.2's slot ([frozen] in its
-# configuration): the release bank's and the ECO'd top's final DEFs come
-# first (make bank-gds and eco-gds).
+# A grade level is judged against the 1.1 GHz product's slot ([frozen] in its
+# configuration): that product's final DEFs of both levels, as the release
+# flow lays them out from its copy, come first (make bank-gds and top-gds).
 GRADE_BANK_CONFIG := signoff/dbp_bank_1g2.toml
 GRADE_TOP_CONFIG  := signoff/lenham_dbp_1g2.toml
 
@@ -88,10 +94,10 @@ define grade_signoff
 endef
 
 # The -run targets judge what is built and build nothing, so that make
-# signoff can run them beside release 1.2's checks; the plain targets build
-# the grade's layout first.
+# signoff can run them beside the other products' checks; the plain targets
+# build the grade's layout first.
 GRADE_BANK_START := build/flow/bank/8_final.def
-GRADE_TOP_START  := build/eco/flow/4_final.def
+GRADE_TOP_START  := build/flow/top/8_final.def
 
 grade-bank-signoff: grade-bank-gds
 	$(MAKE) --no-print-directory grade-bank-signoff-run
@@ -100,12 +106,12 @@ grade-top-signoff: grade-top-gds
 	$(MAKE) --no-print-directory grade-top-signoff-run
 
 grade-bank-signoff-run:
-	@test -f $(GRADE_BANK_START) || { echo "grade-bank-signoff: release 1.2's bank $(GRADE_BANK_START) is missing (make bank-gds)"; exit 1; }
+	@test -f $(GRADE_BANK_START) || { echo "grade-bank-signoff: the 1.1 GHz product's bank $(GRADE_BANK_START) is missing (make bank-gds)"; exit 1; }
 	@test -f $(GRADE_BANK_BUILD)/dbp_bank.gds || { echo "grade-bank-signoff: the grade bank's GDS is missing (make grade-bank-gds)"; exit 1; }
 	$(call grade_signoff,dbp_bank_1g2,$(GRADE_BANK_CONFIG),$(GRADE_BANK_SIGNOFF_OUT))
 
 grade-top-signoff-run:
-	@test -f $(GRADE_TOP_START) || { echo "grade-top-signoff: release 1.2's top $(GRADE_TOP_START) is missing (make eco-gds)"; exit 1; }
+	@test -f $(GRADE_TOP_START) || { echo "grade-top-signoff: the 1.1 GHz product's top $(GRADE_TOP_START) is missing (make top-gds)"; exit 1; }
 	@test -f $(GRADE_TOP_BUILD)/lenham_dbp.gds || { echo "grade-top-signoff: the grade top's GDS is missing (make grade-top-gds)"; exit 1; }
 	@test -f $(GRADE_BANK_SIGNOFF_OUT)/report.json || \
 	    { echo "grade-top-signoff: the grade bank's whole run $(GRADE_BANK_SIGNOFF_OUT) has not finished"; exit 1; }

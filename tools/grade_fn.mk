@@ -51,7 +51,7 @@ GRADE_REV_RTL = rtl/top/lenham_rev_bit.sv
 # Patched copy, redone when either patch or a source changes in content
 # ------------------------------------------------------------------------------
 $(GRADE_FN_DIR)/tree.sum: FORCE
-	$(call stamp_recipe,$(ECO_PATCH) $(GRADE_FN_PATCHES) $(ECO_SOURCES))
+	$(call stamp_recipe,$(ECO_PATCHES) $(GRADE_FN_PATCHES) $(ECO_SOURCES))
 
 $(GRADE_TREE)/patched: $(GRADE_FN_DIR)/tree.sum $(ECO_TREE)/patched
 	rm -rf $(GRADE_TREE)
@@ -323,17 +323,20 @@ grade-mutants: $(GRADE_TREE)/patched $(GRADE_CELL_MODELS)
 	test $$survivors -eq 0
 
 # ------------------------------------------------------------------------------
-# REVISION's tie cells in the grade top's synthesis (release 1.5): the 16
-# cells, each bit's tie into the read data register and its other tie open
+# REVISION's tie cells in the grade top's synthesis: the 16 cells, each
+# bit's tie into the read data register and its other tie open
 # (scripts/rev_ties.py), on the netlist of the grade top's early run (make
-# grade-top-ci-early, which runs this after it). Then the check's bad input:
+# grade-top-ci-early, which runs this after it), expected at the grade's one
+# revision setting, FIX_METAL_REVISION (tools/fix_fn.mk): the grade is laid
+# out from the four-patch copy. A product's own target passes its setting
+# (wide-rev-ties: WIDE_METAL_REVISION). Then the check's bad input:
 # that netlist with bit 0's tie-high cell taken out and the readers of bit
 # 7's tie-low net tied to 0 in its place; the check must fail on those two
 # bits alone.
 # ------------------------------------------------------------------------------
 GRADE_REV_NETLIST ?= $(GRADE_TOP_CI_BUILD)/synth.v
 GRADE_REV_DIR      = $(GRADE_FN_DIR)/rev_ties
-GRADE_REV_VALUE    = $(shell sed -n "s/.*METAL_REVISION  = 8'h\([0-9A-Fa-f]*\);.*/\1/p" $(GRADE_TREE)/$(GRADE_FN_MUT_RTL))
+GRADE_REV_VALUE    = $(FIX_METAL_REVISION)
 
 # $(call grade_rev_check,NETLIST,NAME): the netlist as JSON (cells, their
 # pins' directions and nets), then the check, its lines in NAME.txt
@@ -345,7 +348,7 @@ endef
 
 grade-rev-ties: $(GRADE_TREE)/patched
 	@test -f $(GRADE_REV_NETLIST) || { echo "grade-rev-ties: FAIL no netlist $(GRADE_REV_NETLIST) (make grade-top-ci-early)"; exit 1; }
-	@test -n "$(GRADE_REV_VALUE)" || { echo "grade-rev-ties: FAIL no METAL_REVISION in the copy's $(GRADE_FN_MUT_RTL)"; exit 1; }
+	@test -n "$(GRADE_REV_VALUE)" || { echo "grade-rev-ties: FAIL no metal revision setting (GRADE_REV_VALUE)"; exit 1; }
 	@rm -rf $(GRADE_REV_DIR)
 	@mkdir -p $(GRADE_REV_DIR)
 	@echo "grade-rev-ties: $(GRADE_REV_NETLIST), metal revision 0x$(GRADE_REV_VALUE)"

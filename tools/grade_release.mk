@@ -1,6 +1,6 @@
 # ==============================================================================
-# grade_release.mk : 1.2 GHz speed grade (release 1.4), flat timing,
-#                    own measurements and hand-off views
+# grade_release.mk : 1.2 GHz speed grade, flat timing, own measurements,
+#                    spare checks, REVISION's ties and hand-off views
 # ==============================================================================
 #
 #   make grade-flat      flat timing of both grade levels from their whole
@@ -12,10 +12,12 @@
 # Included after tools/grade.mk: each target runs the release's recipes in the
 # grade's make (GRADE_MAKE), with DBP_GRADE=1g2 in the environment, so that
 # the constraints give 833 ps in func and mbist and 10 ns in shift, and the
-# grade's build and sign-off folders. Release 1.2's targets (eco-flat,
-# eco-measure, handoff-views) and their folders are left as they are.
+# grade's build and sign-off folders. The 1.1 GHz product's targets
+# (release-flat, release-measure, release-handoff) and their folders are
+# left as they are.
 #
-#   make grade-reset-x   four-state reset check of the grade's RTL
+#   make grade-reset-x   four-state reset check of the grade's RTL, the
+#                        four-patch copy
 #   make grade-least     the bank's scan least delays derived again on the
 #                        grade's whole runs, against the bank's SDC
 #   make grade-least-selftest  the same verdict refuses values above them
@@ -23,7 +25,7 @@
 #                        view and flat, on the grade's whole runs (DR-R14-2)
 #
 #   make grade-spare-map the map of every spare cell of both grade levels
-#                        (release 1.5's base for metal-only fixes), in
+#                        (the base for metal-only fixes), in
 #                        build/measure_1g2/spare_map_bank.txt and
 #                        spare_map_top.txt, and its checks
 #   make grade-spare-reach  distance from every standard cell to each kind
@@ -32,11 +34,13 @@
 #                        without the cluster whose loss leaves the farthest
 #                        cell, and passes the bank as it is
 #
-# Reset check: the grade's top RTL (build/grade/tree/rtl) adds the BANK_OFF
-# delay flops to release 1.2's, so the check runs on it as eco-reset-x runs
-# on release 1.2's copy; it simulates the RTL with no delays, so the period
-# does not enter it. The copy's REVISION bits (release 1.5) take the kit's
-# models of their tie cells, beside the clock gates' and flops'.
+# Reset check: the grade's RTL, the four-patch copy (build/grade/tree_r1),
+# adds the BANK_OFF delay flops and the DEAD_THR flag to the 1.1 GHz
+# product's, so the check runs on it as release-reset-x runs on that
+# product's copy; it simulates the RTL with no delays, so the period does
+# not enter it. The copy's REVISION bits take the kit's models of their tie
+# cells, beside the clock gates' and flops', and its generated package of
+# the metal revision is read first.
 
 GRADE_FLAT         := $(GRADE_TOP_BUILD)/flat
 GRADE_MEASURE_OUT  ?= build/measure_1g2
@@ -65,16 +69,16 @@ grade-flat:
 # ------------------------------------------------------------------------------
 # Reset check of the grade's RTL, by the release's own target
 # ------------------------------------------------------------------------------
-GRADE_RESET_X := build/grade/reset_x
+GRADE_RESET_X := build/grade/reset_x_r1
 
 # The kit's tie cell models lead the file list: a POPPY_CELLS given to the
 # make would reach poppy's environment, where poppy reads a setting of that
 # name and refuses a file list.
 GRADE_RESET_X_TIES = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 
-grade-reset-x: grade-tree
+grade-reset-x: fix-tree
 	$(MAKE) --no-print-directory reset-x RESET_X_BUILD=$(GRADE_RESET_X) \
-	    POPPY_RTL="$(GRADE_RESET_X_TIES) $(patsubst %,$(GRADE_TREE)/%,$(POPPY_RTL) $(GRADE_REV_RTL))"
+	    POPPY_RTL="$(GRADE_RESET_X_TIES) $(patsubst %,$(FIX_TREE)/%,$(REV_PKG) $(POPPY_RTL) $(GRADE_REV_RTL))"
 
 # ------------------------------------------------------------------------------
 # Least delays of the bank's scan pins (plan section 20.3), at FF and SS:
@@ -216,24 +220,33 @@ grade-spare-reach-selftest:
 # Hand-off: the release's rules (tools/handoff.mk) on the grade's final
 # layouts and sign-off configurations, in a folder of its own
 # ------------------------------------------------------------------------------
-# The top's RTL is the grade's patched copy, which the grade's make reads.
-grade-handoff: grade-tree
-	$(GRADE_MAKE) handoff-views HANDOFF=$(GRADE_HANDOFF) HANDOFF_WORK=$(GRADE_HANDOFF_WORK) \
+# The grade's RTL is the four-patch copy, which the grade's make reads. As in
+# wide-handoff (tools/wide_release.mk), BANK_FIX and TOP_FIX leave the flow's
+# synthesis-to-finish rules out of the grade's make, so that the views come
+# from the final databases as built and a hand-off never places or routes a
+# level anew.
+GRADE_HANDOFF_FINALS = $(GRADE_BANK_BUILD)/8_final.def $(GRADE_BANK_BUILD)/dbp_bank.gds \
+                       $(GRADE_BANK_BUILD)/abstract/dbp_bank.lef \
+                       $(foreach corner,SS TT FF,$(GRADE_BANK_BUILD)/abstract/dbp_bank_$(corner).lib) \
+                       $(GRADE_TOP_BUILD)/8_final.odb $(GRADE_TOP_BUILD)/8_final.def $(GRADE_TOP_BUILD)/lenham_dbp.gds
+
+grade-handoff: fix-tree
+	$(call grade_finals,grade-handoff,$(GRADE_HANDOFF_FINALS))
+	$(GRADE_MAKE) BANK_FIX=1 TOP_FIX=1 handoff-views HANDOFF=$(GRADE_HANDOFF) HANDOFF_WORK=$(GRADE_HANDOFF_WORK) \
 	    HANDOFF_GRADE=$(GRADE_NAME) HANDOFF_BANK_CONFIG=signoff/dbp_bank_1g2.toml \
 	    HANDOFF_TOP_CONFIG=signoff/lenham_dbp_1g2.toml HANDOFF_TOP_ODB=$(GRADE_TOP_BUILD)/8_final.odb \
 	    HANDOFF_TOP_DEF=$(GRADE_TOP_BUILD)/8_final.def HANDOFF_TOP_GDS=$(GRADE_TOP_BUILD)/lenham_dbp.gds
 
-# make handoff takes release 1.6's views of the grade (tools/fix.mk), not
-# these; make grade-handoff still builds release 1.5's.
-
 # ------------------------------------------------------------------------------
-# REVISION's tie cells in the grade top's final netlist (release 1.5): the
-# check of tools/grade_fn.mk (grade-rev-ties) on the routed top, in a folder
-# of its own, after the layout steps that might have merged or removed a tie
+# REVISION's tie cells in the grade top's final netlist: the check of
+# tools/grade_fn.mk (grade-rev-ties) on the routed top, in a folder of its
+# own, after the layout steps that might have merged or removed a tie, at the
+# grade's one revision setting, FIX_METAL_REVISION (tools/fix_fn.mk), as
+# wide-rev-ties-routed reads WIDE_METAL_REVISION
 # ------------------------------------------------------------------------------
 .PHONY: grade-rev-ties-routed
 
 grade-rev-ties-routed:
 	$(call grade_finals,grade-rev-ties-routed,$(GRADE_TOP_BUILD)/8_final.v)
 	$(MAKE) --no-print-directory grade-rev-ties GRADE_REV_NETLIST=$(GRADE_TOP_BUILD)/8_final.v \
-	    GRADE_REV_DIR=$(GRADE_FN_DIR)/rev_ties_routed
+	    GRADE_REV_DIR=$(GRADE_FN_DIR)/rev_ties_routed GRADE_REV_VALUE=$(FIX_METAL_REVISION)
