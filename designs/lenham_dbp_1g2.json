@@ -1,27 +1,28 @@
 {
   "top": "lenham_dbp",
   "files": [
-    "build/grade/tree/rtl/common/dbp_clock_gate.sv",
-    "build/grade/tree/rtl/common/dbp_sync.sv",
-    "build/grade/tree/rtl/bank/dbp_single_port_ram.sv",
-    "build/grade/tree/rtl/bank/dbp_two_port_ram.sv",
-    "build/grade/tree/rtl/bank/dbp_notice_queue.sv",
-    "build/grade/tree/rtl/bank/dbp_event_counters.sv",
-    "build/grade/tree/rtl/bank/dbp_counter_engine.sv",
-    "build/grade/tree/rtl/bank/dbp_signature_engine.sv",
-    "build/grade/tree/rtl/bank/dbp_sampler.sv",
-    "build/grade/tree/rtl/bank/dbp_mbist.sv",
-    "build/grade/tree/rtl/bank/dbp_bank.sv",
-    "build/grade/tree/rtl/top/lenham_hash.sv",
-    "build/grade/tree/rtl/top/lenham_event_counter.sv",
-    "build/grade/tree/rtl/top/lenham_ntc_queue.sv",
-    "build/grade/tree/rtl/top/lenham_req_path.sv",
-    "build/grade/tree/rtl/top/lenham_ntc_path.sv",
-    "build/grade/tree/rtl/top/lenham_pred_merge.sv",
-    "build/grade/tree/rtl/top/lenham_rev_bit.sv",
-    "build/grade/tree/rtl/top/lenham_regs.sv",
-    "build/grade/tree/rtl/top/lenham_mbist_ctrl.sv",
-    "build/grade/tree/rtl/top/lenham_dbp.sv"
+    "build/grade/tree_r1/rtl/top/lenham_rev_pkg.sv",
+    "build/grade/tree_r1/rtl/common/dbp_clock_gate.sv",
+    "build/grade/tree_r1/rtl/common/dbp_sync.sv",
+    "build/grade/tree_r1/rtl/bank/dbp_single_port_ram.sv",
+    "build/grade/tree_r1/rtl/bank/dbp_two_port_ram.sv",
+    "build/grade/tree_r1/rtl/bank/dbp_notice_queue.sv",
+    "build/grade/tree_r1/rtl/bank/dbp_event_counters.sv",
+    "build/grade/tree_r1/rtl/bank/dbp_counter_engine.sv",
+    "build/grade/tree_r1/rtl/bank/dbp_signature_engine.sv",
+    "build/grade/tree_r1/rtl/bank/dbp_sampler.sv",
+    "build/grade/tree_r1/rtl/bank/dbp_mbist.sv",
+    "build/grade/tree_r1/rtl/bank/dbp_bank.sv",
+    "build/grade/tree_r1/rtl/top/lenham_hash.sv",
+    "build/grade/tree_r1/rtl/top/lenham_event_counter.sv",
+    "build/grade/tree_r1/rtl/top/lenham_ntc_queue.sv",
+    "build/grade/tree_r1/rtl/top/lenham_req_path.sv",
+    "build/grade/tree_r1/rtl/top/lenham_ntc_path.sv",
+    "build/grade/tree_r1/rtl/top/lenham_pred_merge.sv",
+    "build/grade/tree_r1/rtl/top/lenham_rev_bit.sv",
+    "build/grade/tree_r1/rtl/top/lenham_regs.sv",
+    "build/grade/tree_r1/rtl/top/lenham_mbist_ctrl.sv",
+    "build/grade/tree_r1/rtl/top/lenham_dbp.sv"
   ],
   "inc": [],
   "clocks": [
@@ -39,10 +40,11 @@
   "bench": {
     "top": "lenham_dbp_tb",
     "files": [
-      "build/grade/tree/tb/macros/fakeram_256x64.sv",
-      "build/grade/tree/tb/macros/fakeregfile_128x64.sv",
-      "build/grade/tree/tb/dbp_model_pkg.sv",
-      "build/grade/tree/tb/lenham_dbp_tb.sv"
+      "build/grade/tree_r1/tb/macros/fakeram_256x64.sv",
+      "build/grade/tree_r1/tb/macros/fakeregfile_128x64.sv",
+      "build/grade/tree_r1/tb/dbp_model_rev_pkg.sv",
+      "build/grade/tree_r1/tb/dbp_model_pkg.sv",
+      "build/grade/tree_r1/tb/lenham_dbp_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -57,13 +59,13 @@
       "+test=mbist_boot",
       "+test=mbist_stuck +mbist_stuck=u_bank1.u_sig_ram0",
       "+test=resets +then=reg_reset,pipe_reset",
-      "+test=thresholds +then=bank_off_window",
+      "+test=thresholds +then=dead_off,bank_off_window",
       "+test=idle_bursts +then=drain_sig",
       "+test=mbist_stuck +mbist_stuck=u_bank.u_sig_ram0"
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "build/grade/tree/tb/dbp_model_pkg.sv",
+  "model": "build/grade/tree_r1/tb/dbp_model_pkg.sv",
   "macros": [
     "dbp_bank",
     "fakeram_256x64",

@@ -1,6 +1,10 @@
 # ==============================================================================
 # dbp_bank.toml : sign-off of the bank partition
 # ==============================================================================
+#
+# The 1.1 GHz product: release 1.1's RTL with eco/bank_off.patch and the
+# engines' mend, eco/engines.patch, in the copy build/eco/tree (make
+# eco-tree), which the design names and the release's flow lays out.
 
 include = "signoff/dbp_bank.limits.toml"
 design  = "designs/dbp_bank.json"

@@ -2,8 +2,9 @@
 # dbp_bank_1g2.toml : sign-off of the bank partition, 1.2 GHz speed grade
 # ==============================================================================
 #
-# The release's bank RTL, constraints and flow at 0.833 ns (DBP_GRADE=1g2,
-# make grade-bank-gds), in the same tile slot as release 1.2's bank.
+# The four-patch copy's bank RTL at metal revision 01 (make fix-tree), the
+# release's constraints and flow at 0.833 ns with spares (DBP_GRADE=1g2, make
+# grade-bank-gds), in the same tile slot as the 1.1 GHz product's bank.
 
 include = "signoff/dbp_bank_1g2.limits.toml"
 design  = "designs/dbp_bank_1g2.json"
@@ -123,11 +124,12 @@ def   = "build/flow/bank_1g2/8_final.def"
 gds   = "build/flow/bank_1g2/dbp_bank.gds"
 
 # ------------------------------------------------------------------------------
-# Same tile slot as release 1.2's bank (make bank-gds)
+# Same tile slot as the 1.1 GHz product's bank (make bank-gds)
 # ------------------------------------------------------------------------------
-# Kept: the ports, their pin shapes, edge and order, and the die and core.
-# Everything inside is the grade's own layout.
+# Kept: the ports, their pin shapes, edge and order, and the die and core, as
+# the 1.1 GHz product's final DEF has them, laid out in the same round from
+# its copy. Everything inside is the grade's own layout.
 [frozen]
 start  = "build/flow/bank/8_final.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "the grade drops into release 1.2's bank slot: same ports, pins, pin order and outline, a new layout inside"
+reason = "the grade drops into the 1.1 GHz product's bank slot: same ports, pins, pin order and outline, a new layout inside"

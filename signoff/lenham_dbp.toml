@@ -1,6 +1,10 @@
 # ==============================================================================
 # lenham_dbp.toml : sign-off of the top level with four hardened banks
 # ==============================================================================
+#
+# The 1.1 GHz product: release 1.1's RTL with eco/bank_off.patch and the
+# engines' mend, eco/engines.patch, in the copy build/eco/tree (make
+# eco-tree), which the design names and the release's flow lays out.
 
 include = "signoff/lenham_dbp.limits.toml"
 design  = "designs/lenham_dbp.json"

@@ -2,10 +2,12 @@
 # lenham_dbp_1g2.toml : sign-off of the top level, 1.2 GHz speed grade
 # ==============================================================================
 #
-# Release 1.4: release 1.2's function with one whole CTRL word per request
-# (release 1.1's top RTL with eco/bank_off.patch and eco/ctrl_word.patch, make
-# grade-tree) laid out at 0.833 ns (DBP_GRADE=1g2, make grade-top-gds) with
-# four dbp_bank_1g2 banks, in the same tile slot as release 1.2's top.
+# The four-patch copy at metal revision 01 (release 1.6's function with the
+# engines' mend: release 1.1's RTL with eco/bank_off.patch, eco/engines.patch,
+# eco/ctrl_word.patch, eco/revision.patch and eco/revision_1.patch, and the
+# generated packages of FIX_METAL_REVISION; make fix-tree) laid out at
+# 0.833 ns with spares (DBP_GRADE=1g2, make grade-top-gds) with four
+# dbp_bank_1g2 banks, in the same tile slot as the 1.1 GHz product's top.
 
 include = "signoff/lenham_dbp_1g2.limits.toml"
 design  = "designs/lenham_dbp_1g2.json"
@@ -187,19 +189,20 @@ sources.VSS = [
 # ------------------------------------------------------------------------------
 # Files
 # ------------------------------------------------------------------------------
-# The patched RTL synthesised at 0.833 ns, and the final DEF and GDS of make
-# grade-top-route and grade-top-gds
+# The four-patch RTL synthesised at 0.833 ns, and the final DEF and GDS of
+# make grade-top-route and grade-top-gds
 [files]
 synth = "build/flow/top_1g2/synth/synth.v"
 def   = "build/flow/top_1g2/8_final.def"
 gds   = "build/flow/top_1g2/lenham_dbp.gds"
 
 # ------------------------------------------------------------------------------
-# Same tile slot as release 1.2's top (make eco-gds)
+# Same tile slot as the 1.1 GHz product's top (make top-gds)
 # ------------------------------------------------------------------------------
-# Kept: the ports, their pin shapes, edge and order, and the die and core.
-# Everything inside is the grade's own layout.
+# Kept: the ports, their pin shapes, edge and order, and the die and core, as
+# the 1.1 GHz product's final DEF has them, laid out in the same round from
+# its copy. Everything inside is the grade's own layout.
 [frozen]
-start  = "build/eco/flow/4_final.def"
+start  = "build/flow/top/8_final.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "the grade drops into release 1.2's tile slot: same ports, pins, pin order and outline, a new layout inside"
+reason = "the grade drops into the 1.1 GHz product's tile slot: same ports, pins, pin order and outline, a new layout inside"
