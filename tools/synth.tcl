@@ -70,6 +70,11 @@ if {[info exists ::env(SYNTH_BLACKBOX)]} {
         lappend boxes -blackbox $module
     }
 }
+# Each RTL file by its path, so that the log shows which copy a level was
+# built from (a product's patched copy under build/, never the committed rtl/)
+foreach file $::env(SYNTH_FILES) {
+    puts "synth: reads $file"
+}
 read_rtl -top $level {*}$boxes {*}$::env(SYNTH_FILES)
 
 # The metal revision's tie cells (REVISION, release 1.5): both ties of every
