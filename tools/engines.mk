@@ -65,7 +65,7 @@ define engines_selftest
 	  $(call grade_fn_run,$(3),$$run,$$log,$(6)); \
 	  unknown=$$(grep -c "unknown test" $$log || true); \
 	  echo "$(1): '$$run' on the unmended engines: $${verdict:-no verdict}, errors $$(sed -n 's/^errors: //p' $$log)"; \
-	  grep -m 5 "^ERROR" $$log | sed 's/^/    /'; \
+	  { grep -m 5 "^ERROR" $$log || true; } | sed 's/^/    /'; \
 	  test "$$verdict" = "BENCH FAIL" && test "$$unknown" = 0 || \
 	    { echo "$(1): FAIL '$$run' must end in BENCH FAIL on the unmended engines, by a test the bench knows"; failed=1; }; \
 	done; \
