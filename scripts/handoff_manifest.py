@@ -7,12 +7,13 @@
 #       --gds lenham_dbp/lenham_dbp.gds [--grade GRADE] [--fix] --out build/handoff/MANIFEST.txt
 #
 # --grade names the speed grade of the views: without it (or 1g1) they are
-# release 1.2's, with 1g2 the 1.2 GHz grade's (release 1.3, make
-# grade-handoff), whose stages the table GRADE_STAGES gives, with wide
-# release 1.7's (make wide-handoff, WIDE_STAGES). --fix, with 1g2, names the
-# views of the grade's metal-only fix (release 1.6, make fix-handoff): both
-# levels' netlists and parasitics come from the fix's final stages, its
-# abstract and GDS from the fix's make (FIX_STAGES).
+# the 1.1 GHz product's (make release-handoff), with 1g2 the 1.2 GHz grade's
+# (make grade-handoff), whose stages the table GRADE_STAGES gives, with wide
+# the wide product's (make wide-handoff, WIDE_STAGES). --fix, with 1g2, names
+# the views of the grade's metal-only fix (release 1.6, make fix-handoff,
+# outside the build; it runs at commit d11832f): both levels' netlists and
+# parasitics come from the fix's final stages, its abstract and GDS from the
+# fix's make (FIX_STAGES).
 #
 # Each --view names one view; the table STAGES below gives the stage that
 # made it and that stage's script, and a view that it lacks fails. Each --same names a view that must equal the file another stage read (the
@@ -46,18 +47,18 @@ STAGES = [
     (r"dbp_bank/dbp_bank\.v",              "bank final DEF (make bank-route), written out by sign-off",
                                            "flow/bank/8_finish.tcl"),
     (r"dbp_bank/dbp_bank_(SS|TT|FF)\.spef", "bank final DEF extracted by sign-off, \\1", "flow/bank/8_finish.tcl"),
-    (r"lenham_dbp/lenham_dbp\.gds",         "ECO'd top GDS, banks merged (make eco-gds)", "flow/top/9_gds.py"),
-    (r"lenham_dbp/lenham_dbp\.lef",         "block abstract of the ECO's final database", "flow/top/views_lef.tcl"),
+    (r"lenham_dbp/lenham_dbp\.gds",         "top GDS, banks merged (make top-gds)", "flow/top/9_gds.py"),
+    (r"lenham_dbp/lenham_dbp\.lef",         "block abstract of the top's final database", "flow/top/views_lef.tcl"),
     (r"lenham_dbp/lenham_dbp_(SS|TT|FF)\.lib", "block timing model \\1, func", "flow/top/views_timing_model.tcl"),
-    (r"lenham_dbp/lenham_dbp\.v",           "ECO's final DEF (make eco-layout), written out by sign-off",
-                                           "eco/4_finish.tcl"),
-    (r"lenham_dbp/lenham_dbp_(SS|TT|FF)\.spef", "ECO's final DEF extracted by sign-off, \\1", "eco/4_finish.tcl"),
+    (r"lenham_dbp/lenham_dbp\.v",           "top final DEF (make top-route), written out by sign-off",
+                                           "flow/top/8_finish.tcl"),
+    (r"lenham_dbp/lenham_dbp_(SS|TT|FF)\.spef", "top final DEF extracted by sign-off, \\1", "flow/top/8_finish.tcl"),
     (r"(dbp_bank|lenham_dbp)/\w+_(func|shift|mbist)\.sdc", "constraints/\\1.sdc resolved for \\2, checked",
                                            "scripts/handoff_sdc.tcl"),
 ]
 
 # The 1.2 GHz grade: both levels laid out anew by the release's stages
-# (tools/grade.mk), the top from release 1.2's patched RTL
+# (tools/grade.mk) from the four-patch copy at metal revision 01
 GRADE_STAGES = [
     (r"dbp_bank/dbp_bank\.lef",            "grade bank abstract (make grade-bank-route)", "flow/bank/9_abstract.tcl"),
     (r"dbp_bank/dbp_bank_(SS|TT|FF)\.lib", "grade bank timing view \\1 (make grade-bank-route)",
