@@ -48,13 +48,14 @@ CI_SHARED      = macro-libs eco-tree grade-tree fix-tree wide-tree $(CELL_MODELS
 # six levels of the three products, each on its product's copy
 CI_SIGNOFF     = wide-rtl-signoff mutants rtl-signoff grade-rtl-signoff
 
-# The bench lane, the three bench builds first: the bench and its probes'
-# self-tests on the committed RTL; the 1.1 GHz product's reset check on its
-# copy; the grade's own benches (release 1.5's copy, and the four-patch
+# The bench lane, the three bench builds first: the 1.1 GHz product's own
+# bench with the probes on its copy (eco-bench, the designs' runs and the
+# mend's further runs) and the probes' self-tests on the committed RTL; the
+# 1.1 GHz product's reset check on its copy; the grade's own benches (release 1.5's copy, and the four-patch
 # copy, whose RTL the grade is laid out from), their self-tests and the
 # reset check of the four-patch copy; the wide product's; and each
 # product's new bench tests on the unmended engines (tools/engines.mk)
-CI_BENCH       = bench bench-bypass-selftest bench-inop-selftest bench-gate-selftest \
+CI_BENCH       = eco-bench bench-bypass-selftest bench-inop-selftest bench-gate-selftest \
                  model-test macro-lib-test release-reset-x reset-x-selftest \
                  grade-bench grade-bench-selftest grade-reset-x \
                  fix-bench fix-bench-selftest \

@@ -55,8 +55,31 @@ eco-tree: $(ECO_TREE)/patched
 # ------------------------------------------------------------------------------
 ECO_BENCH_MAKE = $(MAKE) --no-print-directory -C $(ECO_TREE) -f tb/bench.mk
 
+# The sign-off runs that the 1.1 GHz product's designs list (designs/
+# lenham_dbp.json, the same list as designs/dbp_bank.json), quoted as
+# tb/bench.mk's BENCH_RUNS. The locked tb/bench.mk holds release 1.1's twelve
+# runs, and its bench-runs-check compares each copy's designs/dbp_bank.json
+# and designs/lenham_dbp.json with BENCH_RUNS: every own bench of a copy runs
+# with this list as BENCH_RUNS, so that the check compares the designs with
+# the runs that the bench makes.
+SIGNOFF_BENCH_RUNS := $(shell python3 -c "import json; print(' '.join('\"%s\"' % r for r in json.load(open('designs/lenham_dbp.json'))['bench']['plusargs']))")
+
+# The mend's bench tests beside the sign-off runs: dbg_init alone, and the
+# stream with misses, at 75 and 50 requests in 100 cycles and for 9,000
+# cycles (tb/lenham_dbp_tb.sv of the copy, test_stream_visible); the lower
+# rates and longer streams take more notices, so more entries to evict
+ENGINES_OWN_RUNS = \
+  "+test=dbg_init" \
+  "+test=stream_visible +stream_hits=0" \
+  "+test=stream_visible +stream_rate=75 +stream_entries=1024" \
+  "+test=stream_visible +stream_rate=50 +stream_entries=1024" \
+  "+test=stream_visible +stream_hits=0 +stream_rate=75 +stream_entries=1024" \
+  "+test=stream_visible +stream_cycles=9000 +stream_entries=1536" \
+  "+test=stream_visible +stream_hits=0 +stream_cycles=9000 +stream_entries=2000"
+
 eco-bench: $(ECO_TREE)/patched
-	$(ECO_BENCH_MAKE) model-test bench BENCH_DIR=$(abspath $(ECO_DIR)/bench) PROBE_RUNS='$(PROBE_RUNS) $(ECO_RUNS)'
+	$(ECO_BENCH_MAKE) model-test bench BENCH_DIR=$(abspath $(ECO_DIR)/bench) BENCH_RUNS='$(SIGNOFF_BENCH_RUNS)' \
+	    VERILATOR_FLAGS='$(VERILATOR_FLAGS) -MAKEFLAGS OPT_FAST=-O0' PROBE_RUNS='$(PROBE_RUNS) $(ECO_RUNS) $(ENGINES_OWN_RUNS)'
 
 # Bad input: the prediction merge without the mask. Every new run must end in
 # BENCH FAIL on it, and the release runs' workload must still pass.

@@ -19,16 +19,13 @@
 # hold the mend's new bench tests, must end in BENCH FAIL there, and not by a
 # test that the bench does not know.
 #
-# ENGINES_RUNS is empty while eco/engines.patch is the stand-in, which
-# changes comment lines alone and adds no bench test (its header line
-# '# Stand-in:' says so). Then the copy and its file check run, and the
+# ENGINES_RUNS holds the mend's two tests, one run each. With the stand-in
+# patch (header line '# Stand-in:'), which adds no bench test, the list is
+# set empty on the command line: the copy and its file check run, and the
 # target says plainly that no run was made; with the mend's patch in place
-# and no run listed, it fails. The mend's tests are dbg_init and
-# stream_visible, in one run:
-#
-#   ENGINES_RUNS = "+test=dbg_init +then=stream_visible"
+# and no run listed, it fails.
 
-ENGINES_RUNS ?=
+ENGINES_RUNS ?= "+test=dbg_init" "+test=stream_visible"
 
 ENGINES_DIR       = $(ECO_DIR)/engines
 ENGINES_RTL_FILES = $(shell sed -n 's|^+++ b/\(rtl/.*\)|\1|p' $(ENGINES_PATCH) | sort -u)

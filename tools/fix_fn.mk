@@ -159,9 +159,9 @@ endef
 fix-bench: $(FIX_TREE)/patched $(GRADE_CELL_MODELS)
 	$(call rev_model_build,$(FIX_TREE),$(FIX_DIR)/fix_bench/model)
 	$(call rev_model_run,$(FIX_DIR)/fix_bench/model,$(FIX_METAL_REVISION))
-	$(FIX_BENCH_MAKE) bench BENCH_DIR=$(abspath $(FIX_DIR)/fix_bench) MODEL_FILES='$(FIX_MODEL_FILES)' \
+	$(FIX_BENCH_MAKE) bench BENCH_DIR=$(abspath $(FIX_DIR)/fix_bench) MODEL_FILES='$(FIX_MODEL_FILES)' BENCH_RUNS='$(SIGNOFF_BENCH_RUNS)' \
 	    CELL_MODELS='$(abspath $(GRADE_CELL_MODELS))' VERILATOR_FLAGS='$(VERILATOR_FLAGS) -MAKEFLAGS OPT_FAST=-O0' \
-	    PROBE_RUNS='$(PROBE_RUNS) $(FIX_RUNS)' PERIOD_NS=$(GRADE_PERIOD)
+	    PROBE_RUNS='$(PROBE_RUNS) $(FIX_RUNS) $(ENGINES_OWN_RUNS)' PERIOD_NS=$(GRADE_PERIOD)
 
 # ------------------------------------------------------------------------------
 # Bad input: release 1.5's RTL (the copy with the RTL part of

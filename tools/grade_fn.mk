@@ -99,7 +99,7 @@ $(BENCH_DIR)/cells/TIELOx1_ASAP7_75t_R.sv:
 GRADE_FN_BENCH_MAKE = $(MAKE) --no-print-directory -C $(GRADE_TREE) -f tb/bench.mk
 
 grade-bench: $(GRADE_TREE)/patched $(GRADE_CELL_MODELS)
-	$(GRADE_FN_BENCH_MAKE) model-test bench BENCH_DIR=$(abspath $(GRADE_FN_DIR)/bench) \
+	$(GRADE_FN_BENCH_MAKE) model-test bench BENCH_DIR=$(abspath $(GRADE_FN_DIR)/bench) BENCH_RUNS='$(SIGNOFF_BENCH_RUNS)' \
 	    CELL_MODELS='$(abspath $(GRADE_CELL_MODELS))' VERILATOR_FLAGS='$(VERILATOR_FLAGS) -MAKEFLAGS OPT_FAST=-O0' \
 	    PROBE_RUNS='$(PROBE_RUNS) $(GRADE_FN_RUNS)' PERIOD_NS=$(GRADE_PERIOD)
 

@@ -84,9 +84,9 @@ WIDE_BENCH_MAKE = $(MAKE) --no-print-directory -C $(WIDE_TREE) -f tb/bench.mk
 wide-bench: $(WIDE_TREE)/patched $(GRADE_CELL_MODELS)
 	$(call rev_model_build,$(WIDE_TREE),$(WIDE_FN_DIR)/wide_bench/model)
 	$(call rev_model_run,$(WIDE_FN_DIR)/wide_bench/model,$(WIDE_METAL_REVISION))
-	$(WIDE_BENCH_MAKE) bench BENCH_DIR=$(abspath $(WIDE_FN_DIR)/wide_bench) MODEL_FILES='$(FIX_MODEL_FILES)' \
+	$(WIDE_BENCH_MAKE) bench BENCH_DIR=$(abspath $(WIDE_FN_DIR)/wide_bench) MODEL_FILES='$(FIX_MODEL_FILES)' BENCH_RUNS='$(SIGNOFF_BENCH_RUNS)' \
 	    CELL_MODELS='$(abspath $(GRADE_CELL_MODELS))' VERILATOR_FLAGS='$(VERILATOR_FLAGS) -MAKEFLAGS OPT_FAST=-O0' \
-	    PROBE_RUNS='$(PROBE_RUNS) $(WIDE_RUNS)' PERIOD_NS=$(WIDE_PERIOD)
+	    PROBE_RUNS='$(PROBE_RUNS) $(WIDE_RUNS) $(ENGINES_OWN_RUNS)' PERIOD_NS=$(WIDE_PERIOD)
 
 # ------------------------------------------------------------------------------
 # Bad input of the model's self-test: release 1.6's copy, whose model reads
