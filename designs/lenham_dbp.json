@@ -48,14 +48,14 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=one_bank +then=bank_off_traffic",
+      "+test=one_bank +then=bank_off_traffic,stream_visible",
       "+test=same_row +then=inop_window",
       "+test=protocol +then=bank_off_regs",
       "+test=gen_swap +then=gen_sampler,bank_off_training",
       "+test=mbist_traffic",
       "+test=mbist_boot",
       "+test=mbist_stuck +mbist_stuck=u_bank1.u_sig_ram0",
-      "+test=resets +then=reg_reset,pipe_reset",
+      "+test=resets +then=reg_reset,pipe_reset,dbg_init",
       "+test=thresholds +then=bank_off_window",
       "+test=idle_bursts +then=drain_sig",
       "+test=mbist_stuck +mbist_stuck=u_bank.u_sig_ram0"

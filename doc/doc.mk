@@ -17,9 +17,9 @@
 # Works alone or included by the Makefile; it names no tool.
 
 TEST_NOTE_BANK_RUN ?= build/signoff/dbp_bank_full
-# Release 1.2: the ECO'd top's whole run and the measurement of its layout
-TEST_NOTE_TOP_RUN  ?= build/signoff/lenham_dbp_eco_full
-TEST_NOTE_MEASURE  ?= build/measure_eco
+# The 1.1 GHz product: the top's whole run and the measurement of its layout
+TEST_NOTE_TOP_RUN  ?= build/signoff/lenham_dbp_full
+TEST_NOTE_MEASURE  ?= build/measure
 
 # Release 1.3's speed grade: both levels' whole runs and their measurement
 TEST_NOTE_GRADE_BANK_RUN ?= build/signoff/dbp_bank_1g2_full
