@@ -31,7 +31,11 @@ of release 1.7's plan (plan section 23), and DR-R17-6 to DR-R17-14 from a
 fresh review of its floorplan scripts, plan and pictures on the
 development layouts, worked by cases from the stages' reports and the
 layouts' DEFs; their results are those of release run 13
-(``runs/signoff_13.rst``) unless a row says otherwise. The function checks that ``make signoff``
+(``runs/signoff_13.rst``) unless a row says otherwise. DR-R18-1 to DR-R18-3
+come from a review of release 1.7's design against the interface
+specification, the plan and the test note, worked by cases at the ports on
+a copy of the RTL; their results are those of release run 14
+(``runs/signoff_14.rst``) and the runs that each row names. The function checks that ``make signoff``
 does not run (the own bench, its self-test on release 1.5's RTL and the own
 mutants, test note section 7.11) give the results of development runs,
 which CI repeats. Results are those of the
@@ -1083,3 +1087,61 @@ The findings are listed in the following table.
      - Committed; references corrected.
      - A clean clone's ``make signoff`` and ``.ci/run``
      - pass: release run 13 from a clean clone of ``6b4f4ab``; ``.ci/run`` on a clean clone of ``2717bd6``
+   * - DR-R18-1 Debug read lost at the start of an initialisation
+     - A read of ``DBG_DATA_LO`` for macro 0, 1 or 2 sampled at the first
+       or second edge after reset, or two edges after the memory-test pin
+       is seen low, was picked by the counter or signature engine one or
+       two cycles before the bank's initialisation began; the
+       initialisation overwrote the prepared access and emptied the read
+       pipeline, so ``ahb_hreadyout`` stayed low until the next reset.
+     - high
+     - Each engine marks a debug read in flight from its pick to
+       ``dbg_done``; an initialisation that begins while one is in flight
+       makes it pending again, and it is issued after the initialisation
+       (``eco/engines.patch``, plan section 24.2).
+     - Bench ``dbg_init`` (sign-off run ``resets``), ``make
+       engines-selftest``, ``grade-engines-selftest``,
+       ``wide-engines-selftest``
+     - pass: 13 reads (1 at R, 6 at R+1, 6 at P+1 to P+3) completed in 264
+       to 267 wait states with the row as the macro holds it, in every
+       whole run on the RTL and netlists; on each product's copy with the
+       engines put back, ``dbg_init`` ends in BENCH FAIL (9 errors)
+   * - DR-R18-2 Notices applied long after 512 cycles under a one-bank
+       request stream
+     - Under a request in every cycle to one bank, increments waited
+       behind decrements for write-buffer slots and macro cycles, and the
+       guard's wait restarted at every served access, decrement
+       write-backs included: a notice waited up to 1,993 cycles in the
+       ingress queue, and probes 512 to 530 cycles after an evict read the
+       counter before its increment.
+     - high
+     - The guard's wait is counted by each read that can't be dropped,
+       from its arrival until its macro read is issued; while the oldest
+       has waited 16 cycles, decrements take no free slot and reopen none
+       in write-back. Plan section 6 states what the wait counts and the
+       one-bank rate.
+     - Bench ``stream_visible`` (sign-off run ``one_bank``) and its own
+       bench variants (misses, 75 and 50 requests in 100 cycles, 9,000
+       cycles), ``workload``, the engines' self-tests
+     - pass: every probe saw its increment (323 of 323 in the sign-off
+       run; 1,074 of 1,074 in 9,000 cycles with hits, 1,076 of 1,076 with
+       misses), longest ingress wait 65 cycles, 761 requests and 119
+       notices per 1,000 cycles; ``workload`` 1,000 and 1,000 with
+       ``GUARD_COUNT`` 0; on the unmended engines ``stream_visible`` ends in
+       BENCH FAIL (70 errors)
+   * - DR-R18-3 The memory-test pin's crossing taken on its reason alone
+     - Every top-level configuration listed ``tst_mbist_mode`` as a static
+       crossing while the SDC held the pin by case analysis in every mode,
+       so sign-off printed it as not verified; the tile changes the pin
+       while the clock runs.
+     - medium
+     - In func and mbist the SDC bounds the pin's path into the first stage
+       of ``u_mbist_ctrl.u_mbist_sync`` to one period and takes it out of
+       hold; every top-level configuration lists it as a synchroniser
+       crossing (plan section 24.4).
+     - Sign-off crossings at every top level; two bad netlists
+     - pass: the crossing found and verified in func and mbist at
+       ``lenham_dbp``, ``lenham_dbp_1g2`` and ``lenham_dbp_wide``; a netlist
+       with the pin into the second stage, and one with it into another
+       flop, fail crossings (development runs on the 1.1 GHz layouts of
+       commit ``d11832f``)

@@ -32,18 +32,18 @@ following table.
      - Run
    * - Hand-off views
      - ``build/handoff``
-     - ``make handoff`` at commit ``f1e32d4-dirty``
+     - ``make handoff`` at commit ``037c346-dirty``
    * - Layout, ``dbp_bank``
      - ``build/flow/bank/8_final.def``
-     - final DEF, SHA-256 ``3660d259904c...``
+     - final DEF, SHA-256 ``8a277b2c44bb...``
    * - Layout, ``lenham_dbp``
-     - ``build/eco/flow/4_final.def``
-     - final DEF, SHA-256 ``92746c81b46b...``
+     - ``build/flow/top/8_final.def``
+     - final DEF, SHA-256 ``4d08e58816c7...``
    * - Sign-off, ``dbp_bank``
      - ``build/signoff/dbp_bank_full``
      - SIGNOFF PASS, signoff 1.6d, whole run of that layout
    * - Sign-off, ``lenham_dbp``
-     - ``build/signoff/lenham_dbp_eco_full``
+     - ``build/signoff/lenham_dbp_full``
      - SIGNOFF PASS, signoff 1.6d, whole run of that layout
 
 .. generated: sources end
@@ -145,23 +145,23 @@ table.
    * - View
      - Size
    * - ``dbp_bank/dbp_bank.gds``
-     - 36.3 MiB
+     - 37.3 MiB
    * - ``dbp_bank/dbp_bank.lef``
      - 84 KiB
    * - ``dbp_bank/dbp_bank.v``
-     - 2.3 MiB
+     - 2.2 MiB
    * - ``dbp_bank/dbp_bank_FF.lib``
-     - 642 KiB
+     - 626 KiB
    * - ``dbp_bank/dbp_bank_FF.spef``
-     - 35.7 MiB
+     - 37.0 MiB
    * - ``dbp_bank/dbp_bank_SS.lib``
-     - 642 KiB
+     - 630 KiB
    * - ``dbp_bank/dbp_bank_SS.spef``
-     - 35.7 MiB
+     - 37.0 MiB
    * - ``dbp_bank/dbp_bank_TT.lib``
-     - 637 KiB
+     - 628 KiB
    * - ``dbp_bank/dbp_bank_TT.spef``
-     - 35.7 MiB
+     - 37.0 MiB
    * - ``dbp_bank/dbp_bank_func.sdc``
      - 5 KiB
    * - ``dbp_bank/dbp_bank_mbist.sdc``
@@ -169,27 +169,27 @@ table.
    * - ``dbp_bank/dbp_bank_shift.sdc``
      - 5 KiB
    * - ``lenham_dbp/lenham_dbp.gds``
-     - 56.2 MiB
+     - 57.1 MiB
    * - ``lenham_dbp/lenham_dbp.lef``
      - 52 KiB
    * - ``lenham_dbp/lenham_dbp.v``
      - 1.2 MiB
    * - ``lenham_dbp/lenham_dbp_FF.lib``
-     - 774 KiB
+     - 763 KiB
    * - ``lenham_dbp/lenham_dbp_FF.spef``
-     - 16.1 MiB
+     - 15.8 MiB
    * - ``lenham_dbp/lenham_dbp_SS.lib``
-     - 778 KiB
+     - 775 KiB
    * - ``lenham_dbp/lenham_dbp_SS.spef``
-     - 16.1 MiB
+     - 15.8 MiB
    * - ``lenham_dbp/lenham_dbp_TT.lib``
      - 779 KiB
    * - ``lenham_dbp/lenham_dbp_TT.spef``
-     - 16.1 MiB
+     - 15.8 MiB
    * - ``lenham_dbp/lenham_dbp_func.sdc``
-     - 5 KiB
+     - 6 KiB
    * - ``lenham_dbp/lenham_dbp_mbist.sdc``
-     - 5 KiB
+     - 6 KiB
    * - ``lenham_dbp/lenham_dbp_shift.sdc``
      - 5 KiB
 
@@ -443,22 +443,22 @@ following table.
      - Reference pin of the port delays
    * - ``dbp_bank``
      - func
-     - ``u_counter_engine.wb_data_q[1][12]$_DFFE_PP_/CLK``
+     - ``u_counter_engine.wb_row_q[6][5]$_DFFE_PP_/CLK``
    * - ``dbp_bank``
      - shift
-     - ``u_counter_engine.wb_data_q[1][12]$_DFFE_PP_/CLK``
+     - ``u_counter_engine.wb_row_q[6][5]$_DFFE_PP_/CLK``
    * - ``dbp_bank``
      - mbist
-     - ``u_counter_engine.wb_data_q[1][12]$_DFFE_PP_/CLK``
+     - ``u_counter_engine.wb_row_q[6][5]$_DFFE_PP_/CLK``
    * - ``lenham_dbp``
      - func
-     - ``u_req_path.bank_sig_q[30]$_DFFE_PP_/CLK``
+     - ``u_ntc_path.u_queue.entry_q[295]$_DFFE_PP_/CLK``
    * - ``lenham_dbp``
      - shift
-     - ``u_req_path.bank_sig_q[30]$_DFFE_PP_/CLK``
+     - ``u_ntc_path.u_queue.entry_q[295]$_DFFE_PP_/CLK``
    * - ``lenham_dbp``
      - mbist
-     - ``u_req_path.bank_sig_q[30]$_DFFE_PP_/CLK``
+     - ``u_ntc_path.u_queue.entry_q[295]$_DFFE_PP_/CLK``
 
 .. generated: references end
 
@@ -523,34 +523,34 @@ path of the level's Liberty model at a 20 ps clock slew.
      - Model clock tree path max (ps)
    * - ``dbp_bank``
      - SS
-     - 304.7
-     - 269.1
-     - 308.2
+     - 271.1
+     - 235.0
+     - 280.3
    * - ``dbp_bank``
      - TT
-     - 210.9
-     - 188.6
-     - 216.3
+     - 188.3
+     - 166.6
+     - 198.4
    * - ``dbp_bank``
      - FF
-     - 158.6
-     - 141.8
-     - 163.3
+     - 143.0
+     - 126.7
+     - 152.4
    * - ``lenham_dbp``
      - SS
-     - 459.8
-     - 416.1
-     - 474.8
+     - 412.0
+     - 372.4
+     - 434.6
    * - ``lenham_dbp``
      - TT
-     - 328.6
-     - 299.5
-     - 341.9
+     - 291.6
+     - 269.9
+     - 312.1
    * - ``lenham_dbp``
      - FF
-     - 254.2
-     - 231.7
-     - 265.9
+     - 223.3
+     - 209.7
+     - 242.4
 
 .. generated: insertion end
 
@@ -584,14 +584,14 @@ sign-off measured, are given in the following table.
      - Register clock skew, sign-off (ps)
    * - ``dbp_bank``
      - 9
-     - 3334
+     - 3361
      - yes
-     - 21.8
+     - 22.8
    * - ``lenham_dbp``
      - 19
      - 1867
      - yes
-     - 17.0
+     - 14.7
 
 .. generated: gates end
 
@@ -756,31 +756,31 @@ that the whole sign-off runs measured are given in the following table.
      - Check
    * - ``dbp_bank``
      - VDD
-     - 0.25
+     - 0.42
      - 1
-     - 1.76
-     - sram_clock_buffer2290 (45.36, 95.31)
+     - 2.94
+     - clkbuf_0_mesh_clk (45.684, 61.29)
      - pass
    * - ``dbp_bank``
      - VSS
-     - 0.24
+     - 0.37
      - 1
-     - 1.69
-     - sram_clock_buffer2290 (45.36, 95.58)
+     - 2.61
+     - hold2160 (18.063, 83.7)
      - pass
    * - ``lenham_dbp``
      - VDD
-     - 1.09
+     - 1.23
      - 2
-     - 7.6
-     - u_bank3 (106.366, 192.755)
+     - 8.58
+     - clkbuf_leaf_1__02207_ (84.24, 50.22)
      - pass
    * - ``lenham_dbp``
      - VSS
-     - 1.75
+     - 1.70
      - 2
-     - 12.2
-     - hold2920 (83.673, 19.71)
+     - 11.9
+     - hold3066 (83.619, 19.71)
      - pass
 
 .. generated: ir end
@@ -899,28 +899,28 @@ level in func, from the whole sign-off runs, is given in the following table.
      - Hold slack, func (ps)
    * - ``dbp_bank``
      - SS
-     - 38.0
-     - 33.1
+     - 28.5
+     - 24.5
    * - ``dbp_bank``
      - TT
-     - 191.6
-     - 20.5
+     - 187.5
+     - 13.2
    * - ``dbp_bank``
      - FF
-     - 245.7
-     - 10.9
+     - 241.0
+     - 4.7
    * - ``lenham_dbp``
      - SS
-     - 32.7
-     - 34.7
+     - 26.2
+     - 46.6
    * - ``lenham_dbp``
      - TT
-     - 141.1
-     - 21.8
+     - 133.5
+     - 29.2
    * - ``lenham_dbp``
      - FF
-     - 193.1
-     - 13.8
+     - 188.5
+     - 15.9
 
 .. generated: slack end
 
@@ -2077,3 +2077,44 @@ Inside the block the bank's port budgets are split again for the shorter
 spine: 460 ps outside the bank for the spine paths, against release 1.2's
 500 ps, and 500 ps for ``mesh_rst_n`` (plan section 23.7). The tile sees
 none of this: the block's own budgets stay the specification's.
+
+14 Release 1.8: the three products laid out anew
+================================================
+
+Release 1.8 lays out every product again with the mend of the bank's
+engines (Lenham-DBP plan, section 24). The tile sees no change of slot,
+ports, pin places, pin order, bumps, clock, port budgets or register map in
+any product; the views are new. ``make handoff`` writes them, each product
+with its own ``MANIFEST.txt`` in the layout of section 2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 50
+
+   * - Product
+     - Folder
+     - Slot and function
+   * - 1.1 GHz
+     - ``build/handoff``
+     - release 1.2's slot (sections 3 and 6) and function; pins from
+       release 1.2's table
+   * - 1.2 GHz grade
+     - ``build/handoff_1g2``
+     - release 1.2's slot (section 10); release 1.6's function,
+       ``REVISION`` 0x0000_0001
+   * - wide
+     - ``build/handoff_wide``
+     - release 1.7's slot (section 13); release 1.7's function,
+       ``REVISION`` 0x0000_0000
+
+The grade's views are those of one all-layer layout of release 1.6's
+function with spare cells, at metal revision 1: the masks, spares used and
+scan chain of section 12 describe release 1.6's metal fix, which release
+1.8 does not ship. Its spare maps are written from release 1.8's layouts
+(``make grade-spare-map``). Release 1.8's figures are in the release note,
+section 1, and release run 14 (``runs/signoff_14.rst``).
+
+For the tile, ``tst_mbist_mode`` may change while ``mesh_clk`` runs in func
+and mbist (section 9); the resolved SDCs of those modes bound its path to
+the synchroniser's first stage and take it out of hold, and the shift SDC
+holds it at 0.

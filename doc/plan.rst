@@ -389,16 +389,38 @@ no free slot. The accesses that can't be dropped thus use at most three of
 every four cycles, so the pending updates drain as fast as they arrive and no
 backlog builds up.
 
-The starvation guard covers uneven traffic. A bank whose oldest pending macro
-access (a notice update or a debug read, never a decrement) has waited 16
-cycles raises ``cfg_starve``, a registered output. The spine, seeing any
-bank's starve flag, holds ``req_ready`` low for two cycles and then ignores
-the flags for at least two more. The two cycles without requests give every
-bank one read and one write slot. A request stream to a single bank therefore
-runs slightly below one request a cycle, and ``UPD_DEPTH`` bounds how long the
-bank absorbs it before credits are withheld. ``GUARD_COUNT`` counts the guard
-events. The workload run with the heavy evict-and-hit mix must leave it at 0
-(measured: 0, bench ``workload``).
+The starvation guard covers uneven traffic. Each counter-macro read that
+can't be dropped counts its own wait: an increment from the cycle after the
+signature engine pushes it into the counter engine's increment queue, a debug
+read from the cycle after the bank takes it, every cycle, through the prepared
+access register, until the cycle in which its read is issued to the macro.
+Decrements and write-backs neither count nor restart a wait, and an
+initialisation holds every wait at 0. A bank raises ``cfg_starve``, a
+registered output, while the oldest such read has waited 16 cycles or more.
+The spine, seeing any bank's starve flag, holds ``req_ready`` low for two
+cycles and then ignores the flags for five more, so a window begins at most
+every 8 cycles. While a bank's oldest read has waited 16 cycles, its
+decrements take no free write-buffer slot and reopen no slot whose write-back
+is in flight: a decrement merges into a dirty entry, or into the increment
+that merges in the same cycle, or is dropped and counted in
+``DROPPED_DECS``. Each two-cycle window then gives the starving bank one
+write-back, which frees its slot, and one increment read.
+
+A request stream to one bank with that bank's notice updates waiting keeps its
+flag up: the guard acts every 8 cycles, the bank takes 6 requests in 8 cycles
+(0.75 a cycle) and applies one increment a window. Ahead of a notice stand at
+most 7 notices of the ingress queue, the bank's 16 and 4 in the counter
+engine, 27 increments at 8 cycles each, so every notice is applied well inside
+the 512 cycles of the interface specification (section 8.1) for any legal
+traffic (measured in the own bench, ``make eco-bench`` at commit ``179a781``:
+over 9,000 cycles of a request in every cycle to one bank, with evicts at
+full credit, 761 requests and 119 notices were accepted per 1,000 cycles,
+a notice's credit returned at most 65 cycles after its acceptance, and
+every probe 512 to 533 cycles after an evict saw its increment, 1,074 of
+1,074 with requests that hit the sampler and 1,076 of 1,076 with requests
+that miss it). A stream without pending updates runs at one request a
+cycle. ``GUARD_COUNT`` counts the guard events. The workload run with the heavy
+evict-and-hit mix must leave it at 0 (measured: 0, bench ``workload``).
 
 7 Notice credits
 ================
@@ -2922,3 +2944,160 @@ wide-measure``).
 - The centred counter's address pins stand 35 to 49 um from the request
   pins; a later tightening of the request path would move the counter's
   column flush south.
+
+24 Release 1.8: the engines' mend in every product
+==================================================
+
+24.1 Scope
+----------
+
+Release 1.8 mends two faults of the bank's engines and restores one
+sign-off check, in every product that is still handed off, in one layout
+round. It adds no feature. The products keep their clocks, outlines, pins,
+bumps, register values and functions:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 30 18 24
+
+   * - Product
+     - Clock
+     - Levels
+     - ``REVISION``
+     - Function of
+   * - 1.1 GHz, release 1.2's slot
+     - 909 ps
+     - ``dbp_bank``, ``lenham_dbp``
+     - no register
+     - release 1.2
+   * - 1.2 GHz grade
+     - 833 ps
+     - ``dbp_bank_1g2``, ``lenham_dbp_1g2``
+     - 0x0000_0001
+     - release 1.6
+   * - Wide tile slot
+     - 909 ps
+     - ``dbp_bank_wide``, ``lenham_dbp_wide``
+     - 0x0000_0000
+     - release 1.7
+
+The mend is a fifth patch, ``eco/engines.patch``, which make applies to the
+copy ``build/eco/tree`` right after ``eco/bank_off.patch``, so that every
+product's copy carries it: release 1.2's copy, the grade's four-patch copy
+at metal revision 01 and the wide copy at 00. The committed RTL, bench and
+earlier patches are left as they are. Every level is laid out anew by its
+flow from its copy. Release 1.2's layout ECO (``eco/*.tcl``,
+``lenham_dbp_eco``) and release 1.6's metal fix (``flow/fix/``, the
+``_r1`` configurations) are outside the build; they run at commit
+``d11832f``. The grade keeps ``REVISION`` 1, so that software that reads
+it finds release 1.6's ``DEAD_THR`` = 0 rule.
+
+24.2 Function: debug reads and initialisation
+---------------------------------------------
+
+The counter and signature engines each hold a debug read as pending from
+``dbg_start`` until their row read is picked, and as in flight from the
+pick until ``dbg_done``. An initialisation that begins while a debug read is
+in flight overwrites the prepared access and empties the read return
+pipeline, so the engine makes that read pending again, and issues it after
+the initialisation. The read returns the row as the macro then holds it,
+and the AHB-Lite transfer completes within the 300 wait states of the
+interface specification (section 6.1), whatever the cycle after reset or
+after the memory-test pin falls in which it is sampled (section 11). The
+sampler engine's debug read is not cancelled by an initialisation.
+
+24.3 Function: notice updates under a request stream to one bank
+----------------------------------------------------------------
+
+The counter engine counts the starvation guard's wait by read and holds
+decrements off the free write-buffer slots while the oldest read has waited
+16 cycles, as section 6 states. The spine's guard is that of every
+release. Latency stays 7 cycles; spread traffic takes 1,000 requests and
+1,000 notices per 1,000 cycles with ``GUARD_COUNT`` at 0; a request stream
+to one bank with that bank's updates waiting runs at 0.75 requests a cycle,
+and every notice is applied within the 512 cycles of the interface
+specification (section 8.1).
+
+24.4 Constraints: the memory-test pin
+-------------------------------------
+
+``tst_mbist_mode`` is the block's one asynchronous input (section 9). In
+func and mbist the SDC gives it no case analysis: it bounds the pin's path
+into the first stage of ``u_mbist_ctrl.u_mbist_sync`` to one period,
+without clock latency, and takes it out of hold; shift keeps case analysis
+at 0. Every top-level configuration lists the pin as a synchroniser
+crossing into that stage, which sign-off verifies in the final netlist.
+
+24.5 Layout
+-----------
+
+Each product's stages, settings and floorplan are those of its release; the
+bank's scan enable pin of the 1.1 GHz product takes the strong buffer that
+the grade and the wide bank have (``flow/common/grade.tcl``, row
+``bank_scan_en_port_buffer``), since the bank of the round read up to
+325.1 ps against the 320 ps slew limit at global route without it. The
+grade's levels hold release 1.2's slot against the 1.1 GHz product's new
+final DEFs. Figures are in section 24.7.
+
+24.6 Judgement, make and CI
+---------------------------
+
+``make signoff`` lays out the three products side by side, then runs their
+checks side by side: six whole runs with ``--record``, flat timing, the
+least delays and scan pin hold (grade and wide), reset checks on each
+copy, every own measurement, the spare map and reach (grade and wide),
+``REVISION``'s ties (01 and 00), and for each product the bench tests of the
+mend on its copy with the engines put back as the committed RTL has them,
+which must end in BENCH FAIL (``make engines-selftest``,
+``grade-engines-selftest``, ``wide-engines-selftest``). ``make handoff``
+builds the three products' views in ``build/handoff``,
+``build/handoff_1g2`` and ``build/handoff_wide``. CI runs the function
+checks of the three copies and the three self-tests of the mend.
+
+24.7 Budgets that moved
+-----------------------
+
+The figures are those of release run 14 (``runs/signoff_14.rst``), against
+release runs 12 and 13 for the releases each product replaces.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Budget
+     - Before (release it replaces)
+     - Release 1.8
+   * - 1.1 GHz bank setup / hold at sign-off
+     - +38.0 / +10.9 ps (release 1.2)
+     - +28.5 / +4.7 ps; the hold end is the ``bist_mode`` port's path
+   * - 1.1 GHz top setup / hold at sign-off
+     - +32.7 / +13.8 ps (release 1.2's ECO)
+     - +26.2 / +15.9 ps
+   * - Grade bank and top setup / hold
+     - +22.3 / +11.2 and +12.3 / +13.5 ps (release 1.6)
+     - +45.9 / +10.2 and +25.5 / +7.6 ps
+   * - Wide bank and top setup / hold
+     - +62.3 / +11.1 and +38.0 / +12.6 ps (release 1.7)
+     - +59.7 / +11.4 and +41.7 / +10.8 ps
+   * - Wide skew across the levels at SS (45 ps)
+     - 26.5 ps
+     - 41.2 ps
+   * - Bank cells, synthesised (22,000 planned)
+     - 15,552 (1.1 GHz), 15,579 (grade), 15,453 (wide)
+     - 15,621, 15,754, 15,561
+   * - Scan chains (500 flops)
+     - at most 417
+     - at most 421
+   * - One-bank request stream with updates waiting
+     - slightly below one a cycle (stated; notices late)
+     - 0.76 a cycle measured, every notice within 512 cycles
+
+24.8 Risks
+----------
+
+- The read-modify-write model (``formal/rmw.m``) keeps the release rule for
+  decrements and does not hold the starvation hold's drops; a drop leaves
+  every row as it was, which the model's properties allow, and the bench's
+  counter sums check it.
+- Under a one-bank request stream with notice updates waiting, the guard
+  acts every 8 cycles and the stream runs at 0.75 requests a cycle.

@@ -503,6 +503,60 @@ give the whole sign-off run's figures. Area is the die.
      - 0
      - 45,592
      - ``make signoff`` on ``6b4f4ab``; ``signoff_13.rst``; SIGNOFF PASS, recorded; drop 1.692%, skew 26.5 ps, flat +31.3 / +11.1 ps
+   * - release 1.8 ``dbp_bank`` release run
+     - GDS, sign-off
+     - +28.5
+     - 0
+     - +4.7
+     - n/a
+     - 0
+     - 10,399
+     - release run 14 (``d9fbab7``, ``179a781``, ``037c346``); ``signoff_14.rst``; SIGNOFF PASS, recorded; drop 0.421%, utilization 51.78%
+   * - release 1.8 ``lenham_dbp`` release run
+     - GDS, sign-off
+     - +26.2
+     - 0
+     - +15.9
+     - n/a
+     - 0
+     - 46,884
+     - release run 14 (``d9fbab7``, ``179a781``, ``037c346``); ``signoff_14.rst``; SIGNOFF PASS, recorded; drop 1.699%, flat +28.4 / +11.3 ps, pins from release 1.2's table
+   * - release 1.8 ``dbp_bank_1g2`` release run
+     - GDS, sign-off
+     - +45.9
+     - 0
+     - +10.2
+     - n/a
+     - 0
+     - 10,399
+     - release run 14 (``d9fbab7``, ``179a781``, ``037c346``); ``signoff_14.rst``; SIGNOFF PASS, recorded; 833 ps; drop 0.473%, reach 13.51 um
+   * - release 1.8 ``lenham_dbp_1g2`` release run
+     - GDS, sign-off
+     - +25.5
+     - 0
+     - +7.6
+     - n/a
+     - 0
+     - 46,884
+     - release run 14 (``d9fbab7``, ``179a781``, ``037c346``); ``signoff_14.rst``; SIGNOFF PASS, recorded; 833 ps; frozen 0 changes against the 1.1 GHz top (first run refused the tool's pins); flat +29.9 / +6.4 ps
+   * - release 1.8 ``dbp_bank_wide`` release run
+     - GDS, sign-off
+     - +59.7
+     - 0
+     - +11.4
+     - n/a
+     - 0
+     - 10,596
+     - release run 14 (``d9fbab7``, ``179a781``, ``037c346``); ``signoff_14.rst``; SIGNOFF PASS, recorded; drop 0.448%, utilization 51.06%
+   * - release 1.8 ``lenham_dbp_wide`` release run
+     - GDS, sign-off
+     - +41.7
+     - 0
+     - +10.8
+     - n/a
+     - 0
+     - 45,592
+     - release run 14 (``d9fbab7``, ``179a781``, ``037c346``); ``signoff_14.rst``; SIGNOFF PASS, recorded; drop 1.636%, skew 41.2 ps, flat +24.1 / +11.3 ps
 
 2 Records
 =========
