@@ -1,10 +1,147 @@
 =============================
 Lenham-DBP release notes
 =============================
-1 Release 1.7: the 1.1 GHz product in the wide tile slot
-========================================================
+1 Release 1.8: the engines' mend in every product
+=================================================
 
 1.1 Release
+-----------
+
+Release 1.8 of Lenham-DBP mends two faults of the bank's counter and
+signature engines and restores the sign-off check of the memory-test pin's
+synchroniser, in the three products that are handed off, laid out anew in
+one round (plan section 24). It adds no feature. It is the tree of commit
+``179a781``, as built and judged by release run 14 (``runs/signoff_14.rst``):
+the layouts of one ``make`` of the signoff target's layout phase from a
+clean checkout of commit ``d9fbab7``, whose RTL, constraints and stage
+scripts equal ``179a781``'s, then ``make signoff`` at ``179a781`` in the
+same tree, which laid out nothing again and ran every check. ``make
+handoff`` in the same tree built the three products' views (section 1.6).
+The figures of this section are those of release run 14 unless a sentence
+names another run.
+
+1.2 Products
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 34 14 24
+
+   * - Product
+     - Clock
+     - Outline (die; bank)
+     - ``REVISION``
+     - Function
+   * - 1.1 GHz (``dbp_bank``, ``lenham_dbp``)
+     - 1.1 GHz
+     - 183.168 x 255.96 um; 82.296 x 126.36 um
+     - no register
+     - release 1.2's
+   * - 1.2 GHz grade (``dbp_bank_1g2``, ``lenham_dbp_1g2``)
+     - 1.2 GHz
+     - 183.168 x 255.96 um; 82.296 x 126.36 um
+     - 0x0000_0001
+     - release 1.6's
+   * - wide (``dbp_bank_wide``, ``lenham_dbp_wide``)
+     - 1.1 GHz
+     - 263.844 x 172.8 um; 122.634 x 86.4 um
+     - 0x0000_0000
+     - release 1.7's
+
+Each product keeps its clock, modes, port names, pins, pin order, bumps,
+outline, register values and bench figures. Each level's layout is new:
+release 1.2's top is no longer an ECO of release 1.1's, and the grade is no
+longer release 1.5's base with release 1.6's metal fix, but one all-layer
+layout of release 1.6's function with spares, at metal revision 1.
+
+1.3 Changes
+-----------
+
+- Function (``eco/engines.patch``, applied to every product's copy right
+  after ``eco/bank_off.patch``): a debug read that an initialisation cancels
+  in flight is issued again after it, so every AHB-Lite read of
+  ``DBG_DATA_LO`` completes within 300 wait states (DR-R18-1); the
+  starvation guard's wait is counted by read and decrements stay off the
+  free write-buffer slots while the oldest read has waited 16 cycles, so
+  every notice is applied within 512 cycles under a request stream to one
+  bank (DR-R18-2). The stream then runs at 0.75 requests a cycle.
+- Constraints: ``tst_mbist_mode`` is an asynchronous input in func and
+  mbist, bounded to one period into its synchroniser's first stage, and a
+  synchroniser crossing in every top-level configuration (DR-R18-3).
+- Bench: ``dbg_init`` and ``stream_visible`` in the sign-off runs of every
+  level, six further streams in the own benches, and a self-test per
+  product in which both refuse the unmended engines (test note section
+  7.17).
+- Flow: the 1.1 GHz bank buffers its scan enable pin as the grade's and the
+  wide bank do. Release 1.2's layout ECO and release 1.6's metal fix are
+  outside the build; they run at commit ``d11832f``.
+- Make: ``make signoff`` lays out and judges the three products (six whole
+  runs); ``make handoff`` builds ``build/handoff``, ``build/handoff_1g2``
+  and ``build/handoff_wide``.
+
+1.4 Signed off
+--------------
+
+Release run 14 gave SIGNOFF PASS at all six configurations, each whole run
+with ``--record``: ``dbp_bank`` 28 checks, ``lenham_dbp`` 29,
+``dbp_bank_1g2`` 29, ``lenham_dbp_1g2`` 30, ``dbp_bank_wide`` 28 and
+``lenham_dbp_wide`` 29. Setup at SS and hold at FF, bank / top: 1.1 GHz
++28.5 / +26.2 ps and +4.7 / +15.9 ps; grade +45.9 / +25.5 ps and +10.2 /
++7.6 ps at 833 ps; wide +59.7 / +41.7 ps and +11.4 / +10.8 ps. Static drop,
+VDD and VSS: 1.1 GHz 0.421% and 0.373% / 1.226% and 1.699%; grade 0.473% and 0.402% / 0.979% and 1.595%;
+wide 0.448% and 0.434% / 1.507% and 1.636%. The grade top's ``[frozen]``
+holds ports, pins, pin order and outline against the 1.1 GHz top with 0
+changes, and the 1.1 GHz top places release 1.2's pins from their table.
+Flat timing: 1.1 GHz +28.4 ps setup at SS and +11.3 ps hold at FF, 15,331 clock pins rising; grade +29.9 ps setup at SS and +6.4 ps
+hold at FF, 15,631 clock pins rising; wide +24.1 and +11.3 ps, 15,639.
+``tst_mbist_mode``'s synchroniser crossing is found and verified in func
+and mbist at every top. Own measurements: chains at most 421 flops,
+flushed with 0 faults, in every product; utilization 51.78% (1.1 GHz),
+51.79% (grade) and 51.06% (wide); skew 37.0 / 20.8 ps (1.1 GHz), 38.1 / 30.2 ps (grade, against 41 ps) and 41.2 / 32.3 ps (wide) at SS / FF; idle power 4.39%, 4.30% and 4.06%; SLVT
+1.86% / 5.85% (1.1 GHz), 7.39% / 10.86% (grade) and 4.87% / 5.71% (wide),
+bank / top; least delays and scan pin hold of the grade and wide pass; spare map
+0 faults and reach 13.51 / 17.86 um (grade) and 13.71 / 18.47 um (wide);
+``REVISION``'s 16 ties at 01 (grade) and 00 (wide). Bench on the RTL and
+both netlists in every whole run: 7 cycles latency, 1,000 requests and
+1,000 notices per 1,000 cycles, memory test 5,912 cycles, ``dbg_init`` 13
+of 13 reads, ``stream_visible`` 323 of 323 probes; coverage 100% and 100%
+at each bank, 99.67% and 98.99% at each top; mutants 27 of 30 and 19 of 20
+at each bank, 29 of 30 and 18 of 20 at each top. The engines' self-tests
+refused the committed engines in all three products. ``signoff lock``
+passes.
+
+1.5 Pending and open weaknesses
+-------------------------------
+
+No item of release 1.8 is pending; ``signoff/pending`` is empty. The open
+weaknesses are in the README and the review table.
+
+1.6 Hand-off views
+------------------
+
+``make handoff`` in release run 14's tree, beside the run's checks and a CI
+run (29 min 11 s at 2 threads a stage), built each product's views from its
+new layouts: ``build/handoff`` (1.1 GHz), ``build/handoff_1g2`` (grade) and
+``build/handoff_wide`` (wide). For each level: the GDS, LEF, netlist,
+Liberty views at SS, TT and FF, SPEF per corner and the constraints
+resolved for func, shift and mbist and checked, 24 views a product with a
+manifest (``MANIFEST.txt``) that names each view's stage and script. The
+resolved constraints of func and mbist give ``tst_mbist_mode`` as an
+asynchronous input bounded into its synchroniser (integration note).
+
+1.7 Reproducing the release
+---------------------------
+
+From a clean checkout of commit ``179a781``, with ``build/`` a link
+to an empty folder outside the checkout::
+
+    make signoff FLOW_THREADS=6 TOP_THREADS=6 TOP_SIGNOFF_JOBS=8 GRADE_THREADS=6 GRADE_TOP_THREADS=6 GRADE_SIGNOFF_JOBS=8 MEASURE_THREADS=3 WIDE_THREADS=6 WIDE_TOP_THREADS=6
+    make handoff
+
+2 Release 1.7: the 1.1 GHz product in the wide tile slot
+========================================================
+
+2.1 Release
 -----------
 
 Release 1.7 of Lenham-DBP is a derivative of the product with another
@@ -16,11 +153,11 @@ fixes at metal revision 0. It is the tree of commit ``6b4f4ab``, as
 built and judged by one ``make signoff`` from a clean checkout, release run
 13 (``runs/signoff_13.rst``), which also rebuilt and signed off releases
 1.2, 1.5 and 1.6 with their results unchanged. ``make handoff`` in the same
-tree built release 1.7's views (section 1.6). The figures of this section
+tree built release 1.7's views (section 2.6). The figures of this section
 are those of release run 13 unless a sentence names another run; the runs
 that chose the floorplan are in ``runs/dbp_bank_wide_floorplan_1.rst``.
 
-1.2 Products
+2.2 Products
 ------------
 
 .. list-table::
@@ -52,7 +189,7 @@ Release 1.7 keeps release 1.2's clock, modes, port names, pin sides and pin
 order, test access and bench figures; its die, pin places, bumps and
 ``REVISION`` differ (integration note, section 13).
 
-1.3 Changes
+2.3 Changes
 -----------
 
 - Function: release 1.6's four patches; the metal revision is one make
@@ -80,7 +217,7 @@ order, test access and bench figures; its die, pin places, bumps and
   SRAM path group, spare map, reach, pictures and ``REVISION``'s ties in
   ``make signoff``.
 
-1.4 Signed off
+2.4 Signed off
 --------------
 
 One ``make signoff`` from a clean checkout of commit ``6b4f4ab`` (release
@@ -104,7 +241,7 @@ Bench on the RTL and final netlists: 7 cycles latency, 1,000 requests and
 100% (bank), 99.66% and 98.94% (top); mutants 29 of 30 and 20 of 20 (bank),
 29 of 30 and 18 of 20 (top). ``signoff lock`` passes.
 
-1.5 Pending and open weaknesses
+2.5 Pending and open weaknesses
 -------------------------------
 
 No item of release 1.7 is pending; ``signoff/pending`` is empty. The open
@@ -113,7 +250,7 @@ DR-R17-13): the floorplan check's utilization band and its data-flow rule,
 the counter's address pins 35 to 49 um from the request pins, and the
 spine's 10 spare clusters against the grade's 22.
 
-1.6 Hand-off views
+2.6 Hand-off views
 ------------------
 
 ``make handoff`` in release run 13's tree, beside the run's checks (16 min
@@ -126,7 +263,7 @@ script. The same command built release 1.2's views in ``build/handoff`` and
 release 1.6's in ``build/handoff_1g2_r1``, whose manifest now names the
 fix's stages for the fixed levels' files (``--fix``).
 
-1.7 Reproducing the release
+2.7 Reproducing the release
 ---------------------------
 
 From a clean checkout of commit ``6b4f4ab``, with ``build/`` a link
@@ -135,10 +272,10 @@ to an empty folder outside the checkout::
     make signoff FLOW_THREADS=6 TOP_THREADS=6 TOP_SIGNOFF_JOBS=8 GRADE_THREADS=6 GRADE_TOP_THREADS=6 GRADE_SIGNOFF_JOBS=8 MEASURE_THREADS=3 ECO_THREADS=6 ECO_SIGNOFF_JOBS=8 FIX_THREADS=6 FIX_TOP_THREADS=6 FIX_VARIANT_JOBS=4 WIDE_THREADS=6 WIDE_TOP_THREADS=6
     make handoff
 
-2 Release 1.6: the first metal-only fix on the grade's base
+3 Release 1.6: the first metal-only fix on the grade's base
 ===========================================================
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.6 of Lenham-DBP is metal revision 1 of release 1.5 (levels
@@ -152,11 +289,11 @@ from release 1.5's. It is the tree of commit ``d7103d4``, as built and
 judged by one ``make signoff`` from a clean checkout, release run 12
 (``runs/signoff_12.rst``), which also rebuilt and signed off releases 1.2
 and 1.5 with their results unchanged. ``make handoff`` in the same tree
-built release 1.6's views (section 2.6). The figures of this section are
+built release 1.6's views (section 3.6). The figures of this section are
 those of release run 12 unless a sentence names another run; the runs that
 made and chose the fix are in ``runs/lenham_dbp_1g2_r1_fix_1.rst``.
 
-2.2 Products
+3.2 Products
 ------------
 
 .. list-table::
@@ -181,7 +318,7 @@ Release 1.6 is the same die as release 1.5 but for the ten masks; the
 grade's two releases are told apart by ``REVISION`` (integration note,
 section 12.2).
 
-2.3 Changes against release 1.5
+3.3 Changes against release 1.5
 -------------------------------
 
 - Function (bank and top): ``eco/revision_1.patch``, applied by make after
@@ -218,7 +355,7 @@ section 12.2).
   ``fix-bench-selftest``, ``fix-reset-x``, ``fix-mutants``,
   ``fix-rtl-signoff``, ``fix-bank-mutants`` and ``fix-top-mutants``.
 
-2.4 Signed off
+3.4 Signed off
 --------------
 
 The installed sign-off command gave SIGNOFF PASS at every configuration in
@@ -281,7 +418,7 @@ release 1.5's RTL and the fix's own mutants (3 of 3 caught) ran in
 development runs and in CI (test note, section 7.11); ``make signoff``
 does not run them.
 
-2.5 Pending and open weaknesses
+3.5 Pending and open weaknesses
 -------------------------------
 
 ``signoff/pending`` is empty. The open items, none a missed target, are
@@ -294,7 +431,7 @@ reset or a gated-stage clock and a scan select from one cluster
 1.5's test patterns do not fit revision 1 (DR-R16-15); and the release 1.5
 weaknesses that stand.
 
-2.6 Hand-off views
+3.6 Hand-off views
 ------------------
 
 ``make handoff`` in the release run's tree built release 1.6's views of
@@ -303,7 +440,7 @@ the grade into ``build/handoff_1g2_r1`` with their manifest, beside release
 levels' final DEFs; ``make grade-handoff`` builds release 1.5's. The used
 spares are inside the bank's views; the flag adds no port.
 
-2.7 Reproducing the release
+3.7 Reproducing the release
 ---------------------------
 
 From a clean checkout of ``d7103d4`` with ``build/`` linked to an empty
@@ -321,10 +458,10 @@ the recipe wrote its log into ``build/fix_variants``, which a clean build
 does not have yet; commit ``d7103d4`` makes the folder
 (``runs/signoff_12.rst``, section 2).
 
-3 Release 1.5: the 1.2 GHz grade's base for metal-only fixes
+4 Release 1.5: the 1.2 GHz grade's base for metal-only fixes
 ============================================================
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.5 of Lenham-DBP is the 1.2 GHz grade (levels ``dbp_bank_1g2`` and
@@ -336,13 +473,13 @@ function is release 1.4's plus that register. It is the tree of commit
 ``19269d4``, as built and judged by one ``make signoff`` from a clean
 checkout (``runs/signoff_11.rst``), which also rebuilt and signed off
 release 1.2 with its results unchanged. ``make handoff`` in the same tree
-built both products' views (section 3.5). The commits after ``19269d4``
+built both products' views (section 4.5). The commits after ``19269d4``
 change documents, records and the routed pictures, and two recipes that
 no layout or sign-off step reads: the bench self-tests run without pipefail
 (Makefile) and one self-test prints with ``grep -m`` (``tools/grade_fn.mk``),
 after CI of ``19269d4`` failed on a SIGPIPE.
 
-3.2 Changes against release 1.4
+4.2 Changes against release 1.4
 -------------------------------
 
 - Function (top only): ``eco/revision.patch``, applied by make after the two
@@ -368,7 +505,7 @@ after CI of ``19269d4`` failed on a SIGPIPE.
   own mutants that flip a tie, and the floorplan check's spare flop rule.
 - CI: the grade's bench and mutant builds compile their C++ at -O0.
 
-3.3 Signed off
+4.3 Signed off
 --------------
 
 The installed sign-off command gave SIGNOFF PASS at every configuration in
@@ -408,7 +545,7 @@ reset check, the bench cases on release 1.2's top, the spare map (no fault),
 the spare reach (13.29 and 17.37 um against 15 and 25 um) and its self-test,
 and ``REVISION``'s 16 tie cells in the routed top.
 
-3.4 Pending and open weaknesses
+4.4 Pending and open weaknesses
 -------------------------------
 
 ``signoff/pending`` is empty. The open items, none a missed target, are
@@ -419,7 +556,7 @@ target trimmed by one layout's routed offset; the top's setup at sign-off
 that the flow reads 12 to 14 ps earlier; spare flops are unscanned; and the
 release 1.4 weaknesses that stand.
 
-3.5 Hand-off views
+4.5 Hand-off views
 ------------------
 
 ``make handoff`` in the release run's tree built release 1.5's views into
@@ -428,7 +565,7 @@ its manifest, in 11 min 20 s at 4 threads, with no layout stage run again.
 The spares and ``REVISION``'s ties are inside each level's views; they add
 no port and no timing arc.
 
-3.6 Reproducing the release
+4.6 Reproducing the release
 ---------------------------
 
 From a clean checkout of ``19269d4`` with ``build/`` linked to an empty
@@ -441,10 +578,10 @@ The release run took 105.4 minutes. The README's release table names the
 commit of every earlier release's run and of the first commit that builds
 its views.
 
-4 Release 1.4: the 1.2 GHz grade's revision
+5 Release 1.4: the 1.2 GHz grade's revision
 ===========================================
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.4 of Lenham-DBP is the 1.2 GHz grade (levels ``dbp_bank_1g2`` and
@@ -463,12 +600,12 @@ differs from ``e4b9fe5`` in ``doc/``, ``runs/``, the README and the routed
 pictures, in the reason text and header comment of
 ``signoff/lenham_dbp_1g2.toml``, in the rounding of one self-test's printed
 figures (``tools/grade_release.mk``), in the hand-off check's tied-pin allowance
-(``tools/handoff.mk``, section 3.6) and in the test note's grade title
+(``tools/handoff.mk``, section 4.6) and in the test note's grade title
 (``doc/doc.mk``). Of these, ``make handoff`` reads the allowance and the
 sign-off record check reads ``runs/signoff.csv`` as that run wrote it; no
 layout or sign-off step reads the rest.
 
-4.2 Products
+5.2 Products
 ------------
 
 .. list-table::
@@ -490,7 +627,7 @@ layout or sign-off step reads the rest.
      - Whole word: every request sees the old or the new ``CTRL`` word; any
        write may change any fields together
 
-4.3 Changes against release 1.3
+5.3 Changes against release 1.3
 -------------------------------
 
 - Function (top only): ``eco/ctrl_word.patch``, applied by make after
@@ -514,7 +651,7 @@ layout or sign-off step reads the rest.
   the own mutants of the delay line, its own bench with probes, the bench
   cases on release 1.2's top and its reset check.
 
-4.4 Signed off
+5.4 Signed off
 --------------
 
 The installed sign-off command gave SIGNOFF PASS at every configuration in
@@ -559,7 +696,7 @@ of 10 mixed). Coverage of the grade top 99.66% of lines and 98.94% of
 branches, mutants 29 of 30 and 18 of 20 (survivors 22, 100 and 108, test
 note section 7.6); the own mutants of the delay line 7 of 7 caught.
 
-4.5 Pending and open weaknesses
+5.5 Pending and open weaknesses
 -------------------------------
 
 ``signoff/pending`` is empty. The open weaknesses, none a missed target,
@@ -568,18 +705,18 @@ than flat), the grade bank's utilization near the ceiling, the firmware rule
 that releases 1.2 and 1.3 keep, the mutant survivors, and the typical-only
 SRAM views.
 
-4.6 Hand-off views
+5.6 Hand-off views
 ------------------
 
 ``make handoff`` builds release 1.4's views into ``build/handoff_1g2``
-beside release 1.2's in ``build/handoff``, as for release 1.3 (section 5.5),
+beside release 1.2's in ``build/handoff``, as for release 1.3 (section 6.5),
 from the grade tree's RTL. Its first run in the release run's tree refused
 the top's func SDC on the tied-pin warning at the banks' ``tst_scan_en``
 pins, which release 1.4's views carry; with that warning accepted by name
 (``tools/handoff.mk``, commit after ``e4b9fe5``) both products' views and
 manifests were built.
 
-4.7 Reproducing the release
+5.7 Reproducing the release
 ---------------------------
 
 From a clean checkout with ``build/`` linked to an empty folder::
@@ -593,10 +730,10 @@ The same run rebuilds release 1.2 from this tree. Release 1.3 is rebuilt the
 same way from a checkout of its tag ``v1.3``, and earlier releases from
 theirs (``v1.0`` to ``v1.2``).
 
-5 Release 1.3: the 1.2 GHz grade
+6 Release 1.3: the 1.2 GHz grade
 ================================
 
-5.1 Release
+6.1 Release
 -----------
 
 Release 1.3 of Lenham-DBP is release 1.2's function built anew for the
@@ -611,7 +748,7 @@ records; it differs from ``f1e32d4`` only in ``doc/``, ``runs/``, the README
 and the routed pictures, which no build step reads but the sign-off record
 check, which reads ``runs/signoff.csv`` as that run wrote it.
 
-5.2 Changes against release 1.2
+6.2 Changes against release 1.2
 -------------------------------
 
 - No RTL, bench, model or patch change: the bank's RTL is release 1.1's and
@@ -633,7 +770,7 @@ check, which reads ``runs/signoff.csv`` as that run wrote it.
 - Checks: the test note takes each run's configuration from the run; the
   measurements take the grade's period and skew limit (41 ps).
 
-5.3 Signed off
+6.3 Signed off
 --------------
 
 The installed sign-off command gave SIGNOFF PASS at every configuration in
@@ -672,7 +809,7 @@ channels 3.24 um, idle power 4.47% of full load, skew across the levels
 38.2 ps at SS and 22.1 ps at FF against 41 ps). The reset check is release
 1.2's: the grade's RTL and harness are the same.
 
-5.4 Pending and open weaknesses
+6.4 Pending and open weaknesses
 -------------------------------
 
 ``signoff/pending`` is empty. The open weaknesses, none a missed target,
@@ -682,7 +819,7 @@ scan inputs padded against 31.5 ps), DR-SG-6 (flat timing in shift times
 almost no gated register), and release 1.2's DR-25, mutant survivors and
 typical-only SRAM views.
 
-5.5 Hand-off views
+6.5 Hand-off views
 ------------------
 
 ``make handoff`` builds the grade's views into ``build/handoff_1g2`` beside
@@ -692,7 +829,7 @@ in a session of its own), the final netlist, SPEF at SS, TT and FF and the SDC
 of each mode resolved at 833 ps, with ``MANIFEST.txt`` naming the stage and
 commit of each view.
 
-5.6 Reproducing the release
+6.6 Reproducing the release
 ---------------------------
 
 From a clean checkout with ``build/`` linked to an empty folder::
@@ -703,11 +840,11 @@ From a clean checkout with ``build/`` linked to an empty folder::
 The release run took 104.0 minutes (release 1.2 and the grade side by side, 6
 threads a flow, whole sign-off runs one at a time with ``-j 8``).
 
-6 Release 1.2
+7 Release 1.2
 =============
 
 
-6.1 Release
+7.1 Release
 -----------
 
 Release 1.2 of Lenham-DBP is release 1.1 with one functional change made as
@@ -725,7 +862,7 @@ bank and top to GDS and signs both off; the ECO then runs on the top's
 routed database. The RTL, model and bench change is the patch
 ``eco/bank_off.patch``, applied by make to a copy under ``build/eco``.
 
-6.2 Changes against release 1.1
+7.2 Changes against release 1.1
 -------------------------------
 
 - Function: ``CTRL[15:12]`` ``BANK_OFF``, one bit a bank. A bank whose bit
@@ -749,7 +886,7 @@ routed database. The RTL, model and bench change is the patch
 - CI starts from an empty build folder in every run, and runs the ECO
   configuration's lock, design and bench checks on the patched copy.
 
-6.3 Signed off
+7.3 Signed off
 --------------
 
 The installed sign-off command gave SIGNOFF PASS at every configuration in
@@ -786,13 +923,13 @@ SLVT share 1.25% and 5.02%, partition utilization 51.82%, channels 3.24 um,
 idle power 4.00% of full load, skew across the levels 37.3 ps at SS and
 25.4 ps at FF).
 
-6.4 Pending
+7.4 Pending
 -----------
 
 ``signoff/pending`` is empty: no check of the sign-off command and no target
 of the specification is open.
 
-6.5 Open weaknesses
+7.5 Open weaknesses
 -------------------
 
 The following items are not targets and stay open in this release:
@@ -815,7 +952,7 @@ The following items are not targets and stay open in this release:
   levels and the bank's flow through global placement.
 - Every SRAM path figure rests on typical-only SRAM views with a 10% derate.
 
-6.6 Hand-off views
+7.6 Hand-off views
 ------------------
 
 ``make handoff`` builds the views into ``build/handoff``, one folder a level,
@@ -845,7 +982,7 @@ routed pictures in its checkout, which the tag commit holds. The integration not
 (``doc/integration.rst``) and the test note (``doc/test.rst``) give their
 figures from the release run and its hand-off.
 
-6.7 Reproducing the release
+7.7 Reproducing the release
 ---------------------------
 
 From a clean checkout with ``build/`` linked to an empty folder::
